@@ -1,0 +1,18 @@
+// Clock gate with a test enable, latch-based, transparent while the clock is low.
+module hpe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,   // scan_en: opens the gate during shift
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk)
+      enable_latched = enable | test_enable;
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule
