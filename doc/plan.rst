@@ -1,0 +1,482 @@
+Hairpin engine plan
+===================
+
+The hairpin engine carries VXLAN traffic between virtual machines on one host.
+The packet buffer hands it the first 128 bytes of each packet as a header
+window on one of eight lanes, while the payload stays in the buffer. A lane
+decapsulates the window, looks up the inner destination, and sends one copy per
+destination to the egress, either with a rebuilt outer header (tunnel copy) or
+with the outer header stripped (local copy). Configuration arrives in band, as
+windows with a reserved EtherType, and is answered in band.
+
+The engine is built in ASAP7 at 1.0625 GHz on two levels. The lane partition is
+hardened once and placed eight times. The top holds the 14 SRAMs, the lookup
+crossbar, the table logic, the maintenance engine and the clock and reset
+generation.
+
+============ ============================= ===================================================
+Level        Instances                     Planned size
+============ ============================= ===================================================
+``hpe_lane`` ``u_lane0`` to ``u_lane7``    about 26,000 instances each, no macros
+``hpe_top``  one                           about 16,000 instances of its own, 8 lanes, 14 SRAMs
+============ ============================= ===================================================
+
+Ports, formats, commands and the effect of each reset are given in the
+Interface specification, and the signals between the lane units in the Lane
+microarchitecture note. This plan does not repeat them.
+
+Lane
+----
+
+A window is written into a slot of the window store as it arrives, eight beats
+of 128 bits. The parser and the hashes run on the beats as they pass, the
+lookup runs on ``clk_tbl``, and the rewrite builds each copy from the stored
+window and a copy descriptor.
+
+========================== ========== ==============================================================
+Unit                       Clock      Job
+========================== ========== ==============================================================
+``hpe_lane_ingress``       core       AXI4-Stream slave, eight beats per window, writes the store
+``hpe_window_store``       core       ``WAIT_SLOTS + HELD_WINDOWS`` slots of 8 x (128 + 16) bits
+                                      plus ``tuser``, in flops
+``hpe_lane_parser``        core       outer Ethernet, one VLAN tag, IPv4 with options or IPv6, UDP,
+                                      VXLAN, inner Ethernet, configuration EtherType
+``hpe_lane_hash``          core       the two lookup hashes and the UDP source port
+``hpe_lane_lookup``        tbl        request register, two lookups in flight with tags, result
+                                      register
+``hpe_lane_replicate``     core, tbl  flood list walk, split-horizon, tunnel prefetch two copies
+                                      ahead
+``hpe_lane_rewrite``       core       outer header build or strip, byte alignment of the inner frame,
+                                      IPv4 checksum
+``hpe_lane_egress``        core       AXI4-Stream master, up to 10 beats per copy
+``hpe_lane_config``        tbl        configuration commands to the top, replies back, lane counters
+========================== ========== ==============================================================
+
+The rewrite is the critical unit. It must emit copies back to back without an
+idle cycle at the worst copy length of 10 beats (74 bytes of outer IPv6 header
+with a VLAN tag and 78 bytes of inner frame, 152 bytes), so it is written and
+timed first.
+
+The split-horizon decision runs from the lane's ``clk_tbl`` flood-member
+register to the ``clk_core`` next-copy state in one ``clk_core`` cycle. It is a
+16-bit compare of the member with the source port from ``tuser``, taken as the
+member enters the two-deep prefetch, so a skipped member costs neither a tunnel
+read nor prefetch lead.
+
+Top
+---
+
+========================== ======= ===============================================================
+Unit                       Clock   Job
+========================== ======= ===============================================================
+``hpe_clock_gen``          core    scan source mux, the two dividers, bypass muxes of the divided
+                                   roots
+``hpe_reset_gen``          each    retiming and distribution of the three resets
+``hpe_lookup_xbar``        tbl     per-lane request registers, arbitration per bank with a
+                                   maintenance slot, response routing and pairing
+``hpe_flow_bank`` x 8      tbl     one 256x128 SRAM, key compare, 256 hit bits for aging
+``hpe_tunnel_table`` x 2   tbl     copy A for lanes 0 to 3, copy B for lanes 4 to 7, two 256x128
+                                   SRAMs read together as 256 bits
+``hpe_flood_table`` x 2    tbl     copies A and B, one 256x64 SRAM each, four members per word
+``hpe_maint``              mnt     configuration commands, two-choice insert, aging sweep, replies
+========================== ======= ===============================================================
+
+Hash A addresses banks 0 to 3 and hash B banks 4 to 7, so every lookup reads
+one bank in each half. The halves are granted and read independently, and the
+top pairs the two results per lane and tag. A bank read answers every request
+that waits for the same index, so eight lanes looking up one key cost one read.
+
+``hpe_maint`` writes a tunnel or flood entry into both copies in the same
+``clk_tbl`` cycle. It serializes the aging read-modify-write with its commands,
+because the SRAMs have no write mask. SRAMs, clock gates, clock muxes and
+synchronizers sit behind wrappers (``hpe_sram_256x128``, ``hpe_sram_256x64``,
+``hpe_clock_gate``, ``hpe_clock_mux``).
+
+Window timeline
+---------------
+
+The table follows one window of a unicast tunnel copy at line rate, with an
+outer IPv4 header without a VLAN tag on both sides, so the copy is 8 beats.
+Edges are ``clk_core`` edges counted from the edge that accepts beat 0. The
+spread between the two columns comes from the phase of ``clk_tbl`` and from the
+wait for the lane's tunnel slot, and it assumes no bank conflict.
+
+============================================================== ====== =======
+Step                                                           Best   Worst
+============================================================== ====== =======
+beat 0 accepted, store slot taken                              0      0
+beat 3 accepted, which holds the last key byte                 3      3
+key register (parser)                                          4      4
+hash register, written only on an edge that is not shared      5      6
+lane lookup request register (``clk_tbl``)                     6      7
+lane lookup result register, five ``clk_tbl`` cycles later     16     17
+result taken by the core side                                  17     18
+tunnel request register in the lane's slot (wait 0 to 3)       18     25
+tunnel entry in the lane, five ``clk_tbl`` edges later         28     35
+entry taken by the core side, copy descriptor                  30     37
+first beat on ``tx``                                           32     39
+eighth beat on ``tx``, store slot freed                        39     46
+============================================================== ====== =======
+
+A unicast tunnel copy therefore takes about 40 ``clk_core`` cycles from its
+first beat in to its last beat out. A window with the deepest header (inner
+offset 94) has its key three cycles later but a shorter copy, and ends within
+two cycles of the worst column.
+
+The lookup-wait part of the store is sized from this life. Windows arrive every
+8 cycles, so a slot life of at most 46 cycles needs ceil(46 / 8) = 6 slots,
+which allow lives up to 48 cycles. We plan ``WAIT_SLOTS`` = 6.
+
+Note that this leaves no room for a lookup delayed by a bank conflict past the
+lane's tunnel slot. Such a window waits for the next slot, 8 cycles later, and
+lives up to 54 cycles, which would need a seventh slot. The line-rate run with
+random keys decides this, and ``WAIT_SLOTS`` goes to 7 if its figure falls below
+1,000.
+
+``HELD_WINDOWS`` counts only flood windows between the start of their list walk
+and their last descriptor. Unicast traffic runs at one window per 8 cycles with
+``HELD_WINDOWS`` = 1. With 1, the next flood cannot start its walk under the
+current one, and the ingress stalls through every flood once the wait part has
+filled. We plan 2, within a range of 1 to 3. Each step changes the store by one
+slot of 1,184 flops. The value is set once, after the first synthesis, to the
+one whose lane comes nearest 26,000 instances.
+
+Throughput
+----------
+
+Each lane accepts a window every 8 cycles and, at the worst copy length, emits
+a copy every 10 cycles.
+
+- The copy rate is 8 x 1.0625 GHz / 10 = 850 M copies/s, against 595 Mpps for
+  400G at 64-byte frames.
+- The window rate is 8 x 1.0625 GHz / 8 = 1,062.5 M windows/s.
+- One lookup per lane every 8 ``clk_core`` cycles is one every 4 ``clk_tbl``
+  cycles. Eight lanes make 2 lookups per ``clk_tbl`` cycle, and each reads one
+  of the 4 banks in each half, so a bank is busy 2 / 4 = 50% of its cycles.
+- A unicast copy of 8 beats needs one 256-bit tunnel read per lane every 4
+  ``clk_tbl`` cycles. Four lanes share a tunnel copy, which is then busy in
+  every cycle. Each lane therefore owns a fixed slot, ``clk_tbl`` cycle L
+  modulo 4, on its half's tunnel and flood copies, and loses nothing to
+  arbitration. At 8-beat copies the lane uses all of its slots, at 10-beat
+  copies 8 of 10.
+- A tunnel read waits up to 3 ``clk_tbl`` cycles for the slot, takes 5
+  ``clk_tbl`` edges to reach the lane and one ``clk_core`` cycle into the core
+  side, 6 + 10 + 1 = 17 cycles. One 10-beat copy hides 10 of them and two hide
+  20, so the prefetch runs two copies ahead.
+
+A maintenance write takes one slot on both copies of a half, so the line-rate
+figure is stated without configuration traffic.
+
+The testbench measures both rates, counting from each lane's first
+steady-state copy or window to its last, not from reset.
+
+============== ============================================================= ================================
+Run            Traffic                                                       Figure
+============== ============================================================= ================================
+``workload``   all lanes flooding 10-beat copies, egress always ready        ``copies_per_kcycle``, at least
+                                                                             800 (850 M copies/s)
+``line_rate``  unicast 8-beat tunnel copies on every lane, random keys, no   ``windows_per_kcycle``, at least
+               configuration traffic                                         1,000
+============== ============================================================= ================================
+
+The line-rate figure has no margin, because 1,000 per kcycle is exactly one
+window per 8 cycles on each lane.
+
+Lookup round trip
+-----------------
+
+The requirement allows 7 ``clk_tbl`` cycles from the lane's request register to
+its result register without bank conflicts. We plan 5. The arbiter's grant
+drives the SRAM address directly, because one ``clk_tbl`` period of 1,882 ps
+covers the wire from the farthest lane's top request register.
+
+==== =========================================================
+Edge Register
+==== =========================================================
+0    lane request register
+1    top request register beside the lane
+2    SRAM address capture
+3    bank result register, read data compared with the key
+4    top response register beside the lane
+5    lane result register
+==== =========================================================
+
+The SRAM model gives 218 ps from clock to read data at a single typical corner,
+so every SRAM figure here is an estimate. The read and the key compare fit one
+``clk_tbl`` cycle with a wide margin. Tunnel and flood reads use the same five
+edges.
+
+Clocks and crossings
+--------------------
+
+============ ========== =================================== ============= ==================================
+Clock        Period     Source                              Uncertainty   Runs
+                                                            (setup, hold)
+============ ========== =================================== ============= ==================================
+``clk_core`` 941.18 ps  port, from the chip PLL             30 ps, 8 ps   lane datapaths, every data port
+``clk_tbl``  1882.35 ps divide-by-2 at the top, rises on    40 ps, 8 ps   SRAMs, crossbar, table logic, each
+                        alternate ``clk_core`` rising edges               lane's lookup side
+``clk_mnt``  3764.71 ps divide-by-4 at the top, rises with  80 ps, 8 ps   maintenance engine
+                        ``clk_tbl``
+``scan_clk`` 5 ns       port, from the test controller      100 ps, 8 ps  every flop in scan shift
+============ ========== =================================== ============= ==================================
+
+The three functional clocks are synchronous, and every path between them is
+timed at its real edge relation. A crossing with ``clk_core`` gets one
+``clk_core`` period, and a crossing between ``clk_tbl`` and ``clk_mnt`` one
+``clk_tbl`` period. We use no multicycle path on a crossing.
+
+An edge where ``clk_core`` and ``clk_tbl`` rise together is a shared edge. The
+crossing rule is:
+
+- A ``clk_core`` register that feeds a ``clk_tbl`` or ``clk_mnt`` register is
+  written only on an edge that is not shared, and holds its value across the
+  next shared edge. The slow side then samples each value exactly once.
+- A slow value that the core side must act on once is taken only on an edge
+  that is not shared, when the slow register is steady.
+- Each lane derives the phase from a ``clk_tbl`` toggle register sampled by
+  ``clk_core``. The maintenance side takes it from the divider state.
+
+The rule is also what makes simulation agree with silicon. The simulator treats
+a shared edge as one time step in which the divider and the ``clk_core``
+registers update, and the ``clk_tbl`` registers triggered by the new divider
+output then read the new values of the ``clk_core`` registers. Silicon reads the
+old values. Under the rule the old and new values are equal at every shared
+edge, so both read the same. Both dividers run on the same source clock, so
+``clk_tbl`` and ``clk_mnt`` rise in the same step and the same argument holds
+between them. A testbench assertion checks the rule at every crossing register.
+
+Every signal between a lane and the top, other than the data ports, clocks,
+resets and scan, is launched and captured on ``clk_tbl``. The ``clk_core`` to
+``clk_tbl`` crossings therefore stay inside one lane, between one pair of
+matched trees.
+
+Resets
+------
+
+The three resets and what each does alone are given in the Interface
+specification, section Resets. Each port reset is retimed into its own domain by
+two registers at the top and distributed through reset registers, one stage at
+the top (planned) and two more inside a lane.
+
+The minimum length follows from one rule. Every register that a reset clears
+must be in reset at one instant, to avoid a domain that has left reset handing a
+request to a domain that has not yet entered it. With synchronous resets this
+means the port must stay low for the longest path from the port to a cleared
+register.
+
+================================ ========================================================== ======
+Reset, farthest register         Path                                                       Cycles
+================================ ========================================================== ======
+``rst_core_n``, lane ``clk_tbl`` 2 retiming, 1 top stage and 2 lane stages in ``clk_core``, 10
+state                            up to 3 to cross under the rule, one ``clk_tbl`` edge to
+                                 flush
+``rst_tbl_n``, ``hpe_maint``     2 retiming and 1 stage in ``clk_tbl`` (up to 6), then two  14
+                                 ``clk_mnt`` edges
+``rst_mnt_n``, ``hpe_maint``     2 retiming, 1 stage and the clearing edge, four            16
+                                 ``clk_mnt`` edges
+================================ ========================================================== ======
+
+Four ``clk_mnt`` edges take at most 16 cycles, the first one included, because
+``clk_mnt`` rises on every fourth ``clk_core`` edge. We double the longest path
+to 32 ``clk_core`` cycles, which leaves four ``clk_mnt`` periods for reset stages
+added during layout without a change to the specification. The testbench holds
+each reset for exactly 32 cycles, alone and together.
+
+Floorplan
+---------
+
+The data flow runs west to east in every lane, so the lanes are wide strips
+stacked north to south with ``u_lane0`` at the north, all in the same
+orientation. Their ingress pins face the die's west edge. East of the stack
+stand two columns of seven SRAMs, unrotated, with their pins facing west. The
+egress crosses the columns on M5 to M7 above the SRAMs, whose obstruction ends
+at M4.
+
+Lane outline. The lane is near 2:1 (width to height) at 58% utilization. From a
+cell area A the core area is A / 0.58, the height is sqrt(A / 1.16) and the
+width twice that, rounded to rows of 0.27 um and sites of 0.054 um. We plan
+about 121 x 60 um, which holds 4,210 um2 of cells. The outline is replaced by
+the figure from the first synthesis and fixed at RTL freeze.
+
+Note that the store alone may not fit this outline. At ``WAIT_SLOTS`` = 6 and
+``HELD_WINDOWS`` = 2 it holds 8 x 1,184 = 9,472 flops, which as scan flops of
+1.35 x 0.27 um take 3,450 um2, or 82% of the planned cell area. We expect the
+first synthesis to give a larger lane, and the die below is derived again from
+it.
+
+Die. Channels are at most 12 um wide. They lie between the lanes, at the die
+edges, between the stack and the first column, and between the columns. Top
+cells (crossbar, bank logic, maintenance) are placed in the channels beside the
+pins they serve.
+
+====================== ======================================================== ========
+Dimension              Sum                                                      Planned
+====================== ======================================================== ========
+die width              12 + 121 + 12 + 16.72 + 12 + 16.72 + 12                  202.4 um
+die height             8 x 60 + 9 x 12                                          588 um
+SRAM column height     6 x 84 (``fakeram_256x128``) + 42 (``fakeram_256x64``)    546 um
+space left in a column 588 - 2 x 12 - 546                                       18 um
+====================== ======================================================== ========
+
+Each column holds one 128-bit half of each tunnel copy, one flood copy and four
+flow banks. The two SRAMs of tunnel copy A stand side by side at the north, in
+the rows of lanes 0 to 3, and those of copy B at the south. Flood copy A is in
+the western column near the north end, flood copy B in the eastern column near
+the south end, and the flow banks fill the middle of both columns.
+
+Layers.
+
+- Lanes route on M1 to M6, the top on M1 to M7. M8 and M9 carry power only.
+- One third of the M7 tracks over the whole die is reserved for the chip's host
+  DMA bus, which crosses the block. M7 runs north to south at a 64 nm pitch, so
+  the planned die width has 3,163 tracks, of which 1,054 are reserved. The
+  floorplan draws them as M7 routing blockages in regular stripes (planned 40
+  tracks, 2.56 um, in every 120), and the top's abstract leaves them free.
+- The clock trunks and the north-south buses of the top use M5 and the other
+  two thirds of M7. Over a column (16.72 um) that is 348 M5 tracks and 174 free
+  M7 tracks.
+
+Pins. Lane pins on the east edge sit on M4 and M6, in the order of the channel
+logic they meet, with both lane clock pins side by side.
+
+================ ====== ================================================================ ======
+Edge             Layers Ports                                                            Pins
+================ ====== ================================================================ ======
+top, west        M4, M6 ``rxL_*``, 179 per lane, in the rows of lane L                    1,432
+top, east        M4, M6 ``txL_*``, 179 per lane, in the rows of lane L                    1,432
+top, south       M5     clocks, resets, ``scan_mode``, ``scan_en``, 72 + 72 scan           151
+lane, west       M4, M6 ``rx_*``                                                         179
+lane, east       M4, M6 ``tx_*`` (179), table side (604), clocks, resets and scan (22)    805
+================ ====== ================================================================ ======
+
+The lane's east edge of 60 um has 1,250 M4 and 937 M6 tracks, so its 805 pins
+take 37% of them.
+
+Power
+-----
+
+The top has an M8 and M9 mesh over the whole die, fed from the chip's bumps. We
+assume a 50 um bump pitch with VDD and VSS alternating, which on the planned die
+gives 4 columns by 12 rows of bump sites. The mesh reaches the lanes' M6 pins
+and the SRAMs' M4 pins through via stacks placed between the reserved M7
+stripes. Lanes use M1 and M2 rails with M5 and M6 straps.
+
+The static drop is limited to 3% per rail and is split between the levels,
+since their drops add. The top gets 2% and a lane 1%, which at the slow corner's
+0.63 V are 12.6 mV and 6.3 mV.
+
+The SRAM power comes from estimates, 3.5 mW per 256x128 and 2 mW per 256x64
+macro, so 12 x 3.5 + 2 x 2 = 46 mW in the two columns, 23 mW in each. A lane's
+power is taken from the workload run's activity. At a first estimate of about
+15 mW the drop inside a lane is near 0.2%.
+
+Clock trees
+-----------
+
+``hpe_clock_gen`` sits at the middle of the east channel of the stack, between
+lanes 3 and 4. The path from the south-edge ports to it is common to all three
+clocks. A scan mux there selects ``scan_clk`` or ``clk_core`` as the source,
+both dividers run on the source, and each divided root has a bypass mux. From
+the generator three trunks of the same buffers and routes run north and south
+to equal-length taps at each lane's clock pins and to the SRAMs and top
+registers. SRAM clock pins hang on the ``clk_tbl`` register tree, not on a tree
+of their own.
+
+The trunk from the south edge to the northern lane is 294 + 252 = 546 um. At
+0.41 ps/um on M7 with LVT buffers at SS it costs 224 ps, and the port buffer,
+the source mux and the taps take the rest of the top's 290 ps. The divided
+roots start one divider stage later and reach a lane about 100 ps after
+``clk_core``, so the lane's ``clk_tbl`` tree, which serves only the lookup side
+near the east edge, is built 100 ps shallower. ``clk_core`` gets no added
+delay.
+
+========================================= ==== ==== ==== ========================== ====== ======
+Budget (SS, LVT clock cells, ps)          Top  Lane Sum  With 5% OCV                Target Margin
+========================================= ==== ==== ==== ========================== ====== ======
+``clk_core`` insertion                    290  230  520  520 x 1.05 = 546           595    49
+``clk_tbl``, ``clk_mnt`` insertion        390  130  520  520 x 1.05 = 546           714    168
+skew within a domain                      30   30   60   60 + 2 x 0.05 x 300 = 90   100    10
+skew at ``clk_core`` to ``clk_tbl`` or    20   25   45   45 + 2 x 0.05 x 340 = 79   100    21
+``clk_mnt`` crossing pairs
+========================================= ==== ==== ==== ========================== ====== ======
+
+The OCV term of a skew is 5% of the unshared tree on each side, about 300 ps
+between two registers of one domain and 340 ps between the two trees at a
+crossing pair. A crossing pair shares its tree only up to the generator, which
+is why its nominal budget is the smaller one.
+
+Scan and clock gating
+---------------------
+
+In mode ``shift`` the source mux selects ``scan_clk``, and the bypass muxes pass
+it to the divided roots through a delay equal to the divider's clock-to-output,
+so the roots keep one relation in both modes. Every flop shifts on
+``scan_clk``, the dividers included, and clock gates are opened by ``scan_en``
+on their test enable.
+
+Scan flops replace plain flops after the floorplan, and the chains are stitched
+by location after a first global placement. There are eight chains in each lane
+and eight at the top (72 in all, numbered as in the Interface specification), at
+most 1,200 flops each, with counts set from the first synthesis. Chains are
+ordered by clock tree, a lockup latch is placed wherever a chain changes tree or
+partition, and no chain ends on the first stage of a synchronizer. At 200 MHz a
+chain of 1,200 flops shifts in 6 us.
+
+Note that the limit is tight in the lane. The store alone gives 9,472 flops at
+the planned sizes, against 9,600 for eight full chains, so the rest of the lane
+will not fit in them. The chain length is decided from the first synthesis,
+before scan insertion.
+
+Modes and constraints
+---------------------
+
+===== ========================== ==================================================================
+Mode  ``scan_mode``, ``scan_en`` Clocks
+===== ========================== ==================================================================
+func  0, 0 (case analysis)       ``clk_core``, ``clk_tbl``, ``clk_mnt``
+shift 1, 1 (case analysis)       ``scan_clk`` on every clock pin, including both lane clock ports
+===== ========================== ==================================================================
+
+Each mode has its own SDC at both levels, arranged by clock and interface.
+Every exception carries a written reason, and none is a blanket. At the top the
+port budgets are taken against the mean clock arrival in mode ``func``. Every
+port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, and all minimum
+delays are 0 ps.
+
+Lane source latency. The lane's clock ports carry the top's part of each tree
+as source latency, with early and late values per corner. The late value is the
+top's part with the 5% late derate, and the early value takes off the top's
+skew budget and applies the 5% early derate. The planned values at SS are
+below. The FF values come from the top's tree at FF.
+
+============== ========================== ==========================
+Lane port      Late (SS)                  Early (SS)
+============== ========================== ==========================
+``clk_core``   290 x 1.05 = 305 ps        (290 - 30) x 0.95 = 247 ps
+``clk_tbl``    390 x 1.05 = 410 ps        (390 - 30) x 0.95 = 342 ps
+============== ========================== ==========================
+
+Lane port budgets. The lane's data port budgets are the top's budgets plus the
+top's wire between the die edge and the lane pin. On the west side that wire
+crosses one 12 um channel, and we allow 20 ps. On the east side it crosses the
+two columns and three channels, 69 um above the SRAMs, and we allow 45 ps with
+one buffer. The rest of the period, less the 30 ps uncertainty, is left to the
+lane. These values are planned, and the constraints set the final ones.
+
+================== ========== ============= =========== ================
+Lane port          Top budget Top allowance Lane budget Left in the lane
+================== ========== ============= =========== ================
+``rx_*`` in        425 ps     20 ps         445 ps      466 ps
+``rx_tready`` out  470 ps     20 ps         490 ps      421 ps
+``tx_*`` out       470 ps     45 ps         515 ps      396 ps
+``tx_tready`` in   425 ps     45 ps         470 ps      441 ps
+================== ========== ============= =========== ================
+
+The table-side ports run on ``clk_tbl``, between one lane register and a top
+register. The top's side includes the 256-bit tunnel response, which runs
+across the rows of four lanes, so we give the top two thirds of the period and
+the lane one third. Every table-side port gets an input or output delay of
+1,255 ps, which leaves 627 ps in the lane before the 40 ps uncertainty
+(planned). Minimum delays stay at 0 ps on every lane port, which is the safe
+side for hold because the top's wire only adds delay.
