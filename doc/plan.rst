@@ -175,8 +175,8 @@ Run            Traffic                                                       Fig
 ============== ============================================================= ================================
 ``workload``   all lanes flooding 10-beat copies, egress always ready        ``copies_per_kcycle``, at least
                                                                              800 (850 M copies/s)
-``line_rate``  unicast 8-beat tunnel copies on every lane, random keys, no   ``windows_per_kcycle``, at least
-               configuration traffic                                         1,000
+``line_rate``  unicast 8-beat tunnel copies on every lane, random keys and   ``windows_per_kcycle``, at least
+               a phase with one destination, no configuration traffic        1,000
 ============== ============================================================= ================================
 
 The line-rate figure has no margin, because 1,000 per kcycle is exactly one
