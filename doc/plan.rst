@@ -115,7 +115,7 @@ tunnel request register in the lane's slot (wait 0 to 3)       18     25
 tunnel entry in the lane, five ``clk_tbl`` edges later         28     35
 entry taken by the core side, copy descriptor                  30     37
 first beat on ``tx``                                           32     39
-eighth beat on ``tx``, store slot freed about then            39     46
+eighth beat on ``tx``, store slot freed about then             39     46
 ============================================================== ====== =======
 
 A unicast tunnel copy therefore takes about 40 ``clk_core`` cycles from its
