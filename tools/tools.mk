@@ -1,0 +1,17 @@
+# SYNTHESIS
+# Run as: SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_NETLIST and SYNTH_REPORTS in the
+# environment, with SYNTH_BLACKBOXES, SYNTH_PARAMETERS and SYNTH_MACRO_LIBS where needed.
+SYNTH_THREADS := 4
+SYNTH = gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_THREADS := 4
+PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# SIMULATION
+SIM = poppy sim
+
+# EQUIVALENCE
+EQUIV = eqcheck --config
+
+export SYNTH_THREADS
