@@ -1,0 +1,95 @@
+# Times in ps, capacitances in fF.
+
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+
+set role slow
+if {[info exists ::SIGNOFF_ROLE]} {
+  set role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set role $::env(SIGNOFF_ROLE)
+}
+
+# CLOCKS
+create_clock -name clk_core -period 941.2 [get_ports clk_core]
+create_clock -name clk_tbl -period 1882.4 [get_ports clk_tbl]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+set_clock_uncertainty -setup 40 [get_clocks clk_tbl]
+set_clock_uncertainty -hold 8 [get_clocks clk_tbl]
+
+# ARRIVAL FROM THE TOP
+# Early and late arrivals at the lane ports, per corner: the top's trunks with their
+# crossing skew and 5% OCV. clk_tbl comes one divider later, and that gap shrinks at the
+# fast corner, so one set of values for every corner would overstate hold on crossings.
+set latency [dict create \
+  slow    {clk_core {271 310 290} clk_tbl {366 415 390}} \
+  typical {clk_core {207 239 223} clk_tbl {280 320 300}} \
+  fast    {clk_core {172 201 186} clk_tbl {233 268 250}}]
+
+# Before the tree, ideal clocks see the nominal arrival plus the lane's own tree budget,
+# because early and late values on an ideal clock would also skew paths within one clock.
+set lane_tree {clk_core 230 clk_tbl 130}
+
+foreach clock {clk_core clk_tbl} {
+  lassign [dict get $latency $role $clock] early late nominal
+  if {$::clock_tree_built} {
+    set_clock_latency -source -early $early [get_clocks $clock]
+    set_clock_latency -source -late $late [get_clocks $clock]
+  } else {
+    set_clock_latency -source $nominal [get_clocks $clock]
+    set_clock_latency [dict get $lane_tree $clock] [get_clocks $clock]
+  }
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SCAN
+# Functional mode: scan enables and the scan mode are held low.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: scan flops take their data input and clock gates follow their enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set table [at_mean_arrival clk_tbl]
+
+# INGRESS
+set rx_inputs [get_ports {rx_tvalid rx_tdata* rx_tkeep* rx_tuser* rx_tlast}]
+set_input_delay {*}$core -max 460 $rx_inputs
+set_input_delay {*}$core -min 0 $rx_inputs
+set_output_delay {*}$core -max 505 [get_ports rx_tready]
+set_output_delay {*}$core -min 0 [get_ports rx_tready]
+
+# EGRESS
+set tx_outputs [get_ports {tx_tvalid tx_tdata* tx_tkeep* tx_tuser* tx_tlast}]
+set_output_delay {*}$core -max 530 $tx_outputs
+set_output_delay {*}$core -min 0 $tx_outputs
+set_input_delay {*}$core -max 485 [get_ports tx_tready]
+set_input_delay {*}$core -min 0 [get_ports tx_tready]
+
+# TABLE SIDE
+set table_inputs [get_ports {lk_rsp_* tf_slot tn_rsp_* fl_rsp_* cf_rsp_* rst_tbl_n}]
+set table_outputs [get_ports {lk_req_* tn_req_* fl_req_* cf_req_*}]
+set_input_delay {*}$table -max 1129 $table_inputs
+set_input_delay {*}$table -min 0 $table_inputs
+set_output_delay {*}$table -max 1129 $table_outputs
+set_output_delay {*}$table -min 0 $table_outputs
+
+# RESET AND SCAN
+set core_control [get_ports {rst_core_n scan_mode scan_en scan_in*}]
+set_input_delay {*}$core -max 565 $core_control
+set_input_delay {*}$core -min 0 $core_control
+set_output_delay {*}$core -max 565 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
