@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := lane-place
+
+include flow/asap7.mk
+include tools/tools.mk
+
+BUILD_DIR := build
+SYNTH_DIR := $(BUILD_DIR)/synth
+LANE_DIR := $(BUILD_DIR)/lane
+export LANE_DIR
+
+# RTL
+COMMON_RTL := rtl/common/hpe_pkg.sv $(filter-out rtl/common/hpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL := $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+
+# Synthesis binds the clock gate wrapper to the kit's integrated clock gate.
+SYNTH_COMMON_RTL := $(filter-out rtl/common/hpe_clock_gate.sv,$(COMMON_RTL)) flow/cells/hpe_clock_gate.sv
+LANE_PARAMETERS ?=
+
+# CONTENT STAMPS
+# $(call stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the content of the files or
+# the settings change, so that a stage reruns on content and not on dates.
+stamp = mkdir -p $(dir $1) && { echo '$(strip $3)'; sha256sum $2; } > $1.new && \
+  if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+# $(call synthesize,TOP,RTL,SDC,BLACKBOXES,PARAMETERS,MACRO_LIBS)
+synthesize = mkdir -p $(SYNTH_DIR) && \
+  SYNTH_TOP=$1 SYNTH_RTL="$2" SYNTH_SDC=$3 SYNTH_BLACKBOXES="$4" SYNTH_PARAMETERS="$5" \
+  SYNTH_MACRO_LIBS="$6" SYNTH_NETLIST=$(SYNTH_DIR)/$1.v SYNTH_REPORTS=$(SYNTH_DIR)/$1 \
+  $(SYNTH) > $(SYNTH_DIR)/$1.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$1.log; exit 1; }
+
+SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk flow/asap7.mk
+
+LANE_SDC := constraints/hpe_lane.func.sdc
+LANE_NETLIST := $(SYNTH_DIR)/hpe_lane.v
+export LANE_NETLIST
+
+$(SYNTH_DIR)/hpe_lane.sum: FORCE
+	@$(call stamp,$@,$(SYNTH_COMMON_RTL) $(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPTS),$(LANE_PARAMETERS))
+
+$(LANE_NETLIST): $(SYNTH_DIR)/hpe_lane.sum
+	$(call synthesize,hpe_lane,$(SYNTH_COMMON_RTL) $(LANE_RTL),$(LANE_SDC),,$(LANE_PARAMETERS),)
+
+TOP_SDC ?= constraints/hpe_top.func.sdc
+TOP_NETLIST := $(SYNTH_DIR)/hpe_top.v
+export TOP_SDC TOP_NETLIST
+
+$(SYNTH_DIR)/hpe_top.sum: FORCE
+	@$(call stamp,$@,$(SYNTH_COMMON_RTL) $(LANE_RTL) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPTS),$(LANE_PARAMETERS))
+
+$(TOP_NETLIST): $(SYNTH_DIR)/hpe_top.sum
+	$(call synthesize,hpe_top,$(SYNTH_COMMON_RTL) $(LANE_RTL) $(TOP_RTL),$(TOP_SDC),hpe_lane,$(LANE_PARAMETERS),$(MACRO_LIBS))
+
+.PHONY: lane-synth top-synth
+lane-synth: $(LANE_NETLIST)
+top-synth: $(TOP_NETLIST)
+
+# LANE LAYOUT
+# Each stage reads the database of the one before and writes its own, as .odb and .def.
+LANE_FLOW := flow/lane/common.tcl flow/lane/settings.tcl $(LANE_SDC) tools/tools.mk flow/asap7.mk
+
+define lane_stage
+$(LANE_DIR)/$1.sum: $2 FORCE
+	@$$(call stamp,$$@,flow/lane/$1.tcl $(LANE_FLOW) $2)
+
+$(LANE_DIR)/$1.odb: $(LANE_DIR)/$1.sum
+	@mkdir -p $(LANE_DIR)/logs
+	$$(PNR) flow/lane/$1.tcl > $(LANE_DIR)/logs/$1.log 2>&1 || \
+	  { tail -n 40 $(LANE_DIR)/logs/$1.log; exit 1; }
+endef
+
+$(eval $(call lane_stage,1_floorplan,$(LANE_NETLIST)))
+$(eval $(call lane_stage,2_pdn,$(LANE_DIR)/1_floorplan.odb))
+$(eval $(call lane_stage,3_scan_swap,$(LANE_DIR)/2_pdn.odb))
+$(eval $(call lane_stage,4_global_place,$(LANE_DIR)/3_scan_swap.odb))
+$(eval $(call lane_stage,5_scan_stitch,$(LANE_DIR)/4_global_place.odb))
+$(eval $(call lane_stage,6_detail_place,$(LANE_DIR)/5_scan_stitch.odb))
+
+LANE_PICTURE := $(LANE_DIR)/reports/hpe_lane_placed.png
+
+$(LANE_PICTURE): $(LANE_DIR)/6_detail_place.odb flow/lane/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lane/picture.tcl \
+	  > $(LANE_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: lane-floorplan lane-pdn lane-scan-swap lane-global-place lane-scan-stitch lane-place lane-picture
+lane-floorplan: $(LANE_DIR)/1_floorplan.odb
+lane-pdn: $(LANE_DIR)/2_pdn.odb
+lane-scan-swap: $(LANE_DIR)/3_scan_swap.odb
+lane-global-place: $(LANE_DIR)/4_global_place.odb
+lane-scan-stitch: $(LANE_DIR)/5_scan_stitch.odb
+lane-place: $(LANE_DIR)/6_detail_place.odb $(LANE_PICTURE)
+lane-picture: $(LANE_PICTURE)
+
+# CHECKS
+.PHONY: check-lane-floorplan
+check-lane-floorplan: $(LANE_DIR)/6_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(LANE_DIR)/6_detail_place.def \
+	  --settings flow/lane/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+
+# CLEAN
+.PHONY: clean-lane clean-synth
+clean-lane:
+	rm -rf $(LANE_DIR)
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+-include flow/top/top.mk

@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# NETLIST
+read_libraries
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(LANE_NETLIST)
+link_design $DESIGN_NAME
+read_sdc $SDC_FILE
+
+# CELL AREA AFTER THE SCAN SWAP
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> edge size vt]} {
+    set master [$db findMaster SDF$edge${size}_ASAP7_75t_$vt]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# OUTLINE
+# Near 2:1 at the planned utilization, the core height rounded to whole rows and the
+# width to whole sites. The margin is four rows, which also keeps the M6 straps clear of
+# the edge pins.
+foreach lib [$db getLibs] {
+  set site [$lib findSite $PLACE_SITE]
+  if {$site ne "NULL"} break
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set core_area [expr {$cell_area * 100.0 / $CORE_UTILIZATION}]
+set rows [expr {round(sqrt($core_area * $CORE_ASPECT_RATIO) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
+set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
+initialize_floorplan -site $PLACE_SITE \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$die_width - $CORE_MARGIN}] [expr {$die_height - $CORE_MARGIN}]]
+source $::env(TRACKS_TCL)
+set_layout_rules
+
+set summary [open $build_dir/reports/floorplan.txt w]
+puts $summary [format "cells %d, flops %d, cell area with scan flops %.1f um2" \
+  [llength [$block getInsts]] $flops $cell_area]
+puts $summary [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $rows [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+close $summary
+
+# PINS
+# Ingress enters on the west edge. The east edge carries, from north to south, the egress
+# that crosses the table column, the clocks and resets from the trunk taps, the lookup,
+# tunnel, flood and configuration buses in the order of the channel logic, and the chains.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+  }
+  return $names
+}
+
+set west [port_names {rx_tvalid rx_tready rx_tlast rx_tuser* rx_tkeep* rx_tdata*}]
+set east [list \
+  [port_names {tx_tvalid tx_tready tx_tlast tx_tuser* tx_tkeep* tx_tdata*}] \
+  [port_names {clk_core clk_tbl rst_core_n rst_tbl_n scan_mode scan_en}] \
+  [port_names {lk_req_* lk_rsp_*}] \
+  [port_names {tf_slot tn_req_* tn_rsp_*}] \
+  [port_names {fl_req_* fl_rsp_*}] \
+  [port_names {cf_req_* cf_rsp_*}] \
+  [port_names {scan_in* scan_out*}]]
+
+set_io_pin_constraint -pin_names $west -region left:*
+
+set east_count [llength [concat {*}$east]]
+set top_edge [expr {$die_height - $CORE_MARGIN}]
+set span [expr {$die_height - 2 * $CORE_MARGIN}]
+foreach group $east {
+  set bottom_edge [expr {$top_edge - $span * [llength $group] / $east_count}]
+  set_io_pin_constraint -pin_names $group -region [format "right:%.3f-%.3f" $bottom_edge $top_edge]
+  set top_edge $bottom_edge
+}
+set_io_pin_constraint -pin_names {clk_core clk_tbl} -group -order
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $CORE_MARGIN
+
+# TAPS
+tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME
+
+save_stage 1_floorplan

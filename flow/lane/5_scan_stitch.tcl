@@ -1,0 +1,207 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 4_global_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# CLOCK TREE OF EACH FLOP
+# The driver is found by pin direction, since a clock gate's output is a clock pin, which
+# the database does not count as a signal driver.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The port that a clock pin reaches back through buffers, inverters and clock gates.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+          break
+        }
+      }
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    set domain($inst) [clock_port [[$inst findITerm CLK] getNet]]
+  }
+}
+
+# ORDER BY LOCATION
+# Each tree is walked in bands across the core, alternate bands in opposite directions,
+# and the clk_tbl flops come first. The chains are consecutive pieces of that walk, so a
+# tree changes at most once in a chain.
+set core [$block getCoreArea]
+set band_height [expr {double([$core dy]) / (3 * $SCAN_CHAINS)}]
+
+proc walk {flops} {
+  global band_height core
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {int(($y - [$core yMin]) / $band_height)}]
+    set along [expr {$band % 2 ? $x : -$x}]
+    lappend keyed [list $band $along $inst]
+  }
+  return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $item 2}]
+}
+
+set table_flops {}
+set core_flops {}
+foreach inst $flops {
+  if {$domain($inst) eq "clk_tbl"} {
+    lappend table_flops $inst
+  } else {
+    lappend core_flops $inst
+  }
+}
+set order [concat [walk $table_flops] [walk $core_flops]]
+
+# CHAIN ENDS
+# A chain must not end on a flop whose data comes from the other tree, which is where a
+# crossing check looks for a synchronizer. Such a flop trades places with the one before.
+proc fed_across {inst} {
+  global domain
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $pending] && [dict size $seen] < 20000} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[info exists domain($source)]} {
+      if {$domain($source) ne $domain($inst)} {
+        return 1
+      }
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+set count [llength $order]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+  set length [expr {$count / $SCAN_CHAINS + ($chain < $count % $SCAN_CHAINS)}]
+  set members [lrange $order $first [expr {$first + $length - 1}]]
+  for {set back 1} {$back < $length && [fed_across [lindex $members end]]} {incr back} {
+    set last [lindex $members end]
+    set members [lreplace $members end-1 end $last [lindex $members end-1]]
+  }
+  lappend chains $members
+  incr first $length
+}
+
+# STITCHING
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set lockup_master [$db findMaster $SCAN_LOCKUP_CELL]
+set report [open $build_dir/reports/scan_chains.txt w]
+set lockups 0
+
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+  set members [lindex $chains $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  set previous ""
+  set position 0
+  foreach inst $members {
+    if {$previous ne "" && $domain($previous) ne $domain($inst)} {
+      # Lockup latch, transparent while the launching clock is low, so the next tree
+      # sees the bit half a cycle late and the trees' skew cannot break hold.
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$block findBTerm $domain($previous)] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_$chain"]
+      [$latch findITerm Q] connect $net
+      lassign [$previous getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      puts $report [format "%d %4d lockup %s %s" $chain $position [$latch getName] $domain($previous)]
+      incr lockups
+    }
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+    puts $report [format "%d %4d flop %s %s" $chain $position [$inst getName] $domain($inst)]
+    set previous $inst
+    incr position
+  }
+
+  # The RTL ties scan_out low. The port moves to the last flop, and the tie cell goes.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]] && [llength [$tie_net getITerms]] == 1} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+close $report
+global_connect
+
+set summary [open $build_dir/reports/scan_summary.txt w]
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+  set members [lindex $chains $chain]
+  set table [llength [lmap inst $members {expr {$domain($inst) eq "clk_tbl" ? 1 : [continue]}}]]
+  set line [format "chain %d: %d flops (%d clk_tbl, %d clk_core)" $chain [llength $members] \
+    $table [expr {[llength $members] - $table}]]
+  puts $summary $line
+  puts $line
+}
+puts $summary "lockup latches: $lockups"
+close $summary
+
+save_stage 5_scan_stitch

@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(LANE_DIR)
+file mkdir $build_dir/reports
+
+# LIBRARIES AND WIRES
+proc read_libraries {} {
+  foreach lib $::env(LIBS_SLOW) {
+    read_liberty $lib
+  }
+}
+
+proc set_layout_rules {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER \
+    -clock $::MIN_CLK_ROUTING_LAYER-$::MAX_ROUTING_LAYER
+}
+
+# STAGES
+proc open_stage {previous} {
+  read_libraries
+  read_db $::build_dir/$previous.odb
+  read_sdc $::SDC_FILE
+  set_layout_rules
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# REPORTS
+proc report_clock_slack {clock file} {
+  set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach end $ends {
+    set total [expr {$total + [$end slack]}]
+  }
+  set worst [expr {[llength $ends] ? [[lindex $ends 0] slack] : 0.0}]
+  set line [format "%-8s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock \
+    [sta::time_sta_ui $worst] [sta::time_sta_ui $total] [llength $ends]]
+  puts $line
+  puts $file $line
+}
