@@ -92,11 +92,12 @@ module hpe_lane_parser
   logic [7:0]  ip_byte9;
   logic        ipv4_good;
   logic        ipv6_good;
-  logic [6:0]  network_offset;
-  logic [6:0]  udp_offset_next;
+  logic [6:0]  inner_base;
+  logic [6:0]  inner_offset_next;
   logic        config_window;
   logic        network_good;
-  logic [6:0]  udp_offset;
+  logic [6:0]  inner_offset;
+  logic [7:0]  inner_end;        // inner offset plus the inner Ethernet header
 
   assign outer_type = head[23:8];
   assign vlan_tagged = (outer_type == ETH_VLAN);
@@ -117,21 +118,24 @@ module hpe_lane_parser
                    & (ip_byte0[7:4] == 4'd6)
                    & (ip_byte6 == IP_UDP);
 
-  assign network_offset = vlan_tagged ? 7'd18 : 7'd14;
-  assign udp_offset_next = network_offset + (ipv6_good ? 7'd40 : {1'b0, ip_byte0[3:0], 2'b00});
+  // Ethernet header, optional tag, UDP and VXLAN headers, then the IP header
+  assign inner_base = vlan_tagged ? 7'd34 : 7'd30;
+  assign inner_offset_next = inner_base + ((network_type == ETH_IPV6) ? 7'd40 : {1'b0, ip_byte0[3:0], 2'b00});
 
   always_ff @(posedge clk) begin
     if (second_beat) begin
       config_window <= (outer_type == ETH_CONFIG);
       network_good <= ipv4_good | ipv6_good;
-      udp_offset <= udp_offset_next;
+      inner_offset <= inner_offset_next;
+      inner_end <= 8'(inner_offset_next) + 8'd14;
     end
   end
 
   // UDP AND VXLAN FIELDS
-  // The beat is rotated by the UDP offset within the beat, so header byte j
-  // (counted from the UDP header) always sits in lane j mod 16. Each byte is
-  // taken in the beat that holds it.
+  // The beat is rotated by the UDP offset within the beat, so byte j of the
+  // UDP header always sits in lane j mod 16. The inner offset lies 16 bytes
+  // further and has the same low bits. Each byte is taken in the beat that
+  // holds it.
   logic [127:0] rotated;
   logic         port_high_good;
   logic         port_low_good;
@@ -140,28 +144,28 @@ module hpe_lane_parser
   logic [47:0]  inner_dmac;
   logic [47:0]  inner_smac;
 
-  assign rotated = 128'({beat_data, beat_data} >> {udp_offset[3:0], 3'b000});
+  assign rotated = 128'({beat_data, beat_data} >> {inner_offset[3:0], 3'b000});
 
   function automatic logic field_beat(input logic [6:0] offset, input logic [4:0] header_byte, input logic [2:0] index);
-    return 3'((offset + 7'(header_byte)) >> 4) == index;
+    return 3'((offset + 7'(header_byte) - 7'd16) >> 4) == index;
   endfunction
 
   always_ff @(posedge clk) begin
     if (stored_beat) begin
-      if (field_beat(udp_offset, 5'd2, beat_index))
+      if (field_beat(inner_offset, 5'd2, beat_index))
         port_high_good <= (beat_byte(rotated, 2) == VXLAN_PORT[15:8]);
-      if (field_beat(udp_offset, 5'd3, beat_index))
+      if (field_beat(inner_offset, 5'd3, beat_index))
         port_low_good <= (beat_byte(rotated, 3) == VXLAN_PORT[7:0]);
-      if (field_beat(udp_offset, 5'd8, beat_index))
+      if (field_beat(inner_offset, 5'd8, beat_index))
         vxlan_i_flag <= rotated[8*8 + 3];
       for (int j = 0; j < 3; j++) begin
-        if (field_beat(udp_offset, 5'(12 + j), beat_index))
+        if (field_beat(inner_offset, 5'(12 + j), beat_index))
           vni[23 - 8*j -: 8] <= beat_byte(rotated, 12 + j);
       end
       for (int j = 0; j < 6; j++) begin
-        if (field_beat(udp_offset, 5'(16 + j), beat_index))
+        if (field_beat(inner_offset, 5'(16 + j), beat_index))
           inner_dmac[47 - 8*j -: 8] <= beat_byte(rotated, j);
-        if (field_beat(udp_offset, 5'(22 + j), beat_index))
+        if (field_beat(inner_offset, 5'(22 + j), beat_index))
           inner_smac[47 - 8*j -: 8] <= beat_byte(rotated, 6 + j);
       end
     end
@@ -170,10 +174,11 @@ module hpe_lane_parser
   // RECORD
   logic        record_valid;
   logic        record_whole;     // exactly eight beats
-  logic [6:0]  inner_offset;
-  logic [7:0]  inner_end;
   logic [1:0]  record_kind;
   logic [71:0] record_key;
+  logic [9:0]  hash_a_next;
+  logic [9:0]  hash_b_next;
+  logic [15:0] sport_next;
   logic [9:0]  record_hash_a;
   logic [9:0]  record_hash_b;
   logic [15:0] record_sport;
@@ -190,8 +195,6 @@ module hpe_lane_parser
       record_whole <= !beat_extra & (beat_index == 3'd7);
   end
 
-  assign inner_offset = udp_offset + 7'd16;
-  assign inner_end = 8'(inner_offset) + 8'd14;
   assign record_key = {vni, inner_dmac};
 
   always_comb begin
@@ -205,13 +208,23 @@ module hpe_lane_parser
       record_kind = WIN_EXCEPTION;
   end
 
+  // HASHES
+  // The hashes are registered in every cycle. No key or source MAC byte
+  // arrives after beat 6, so in the cycle after the last beat the registers
+  // already hold the hashes of the finished fields.
   hpe_lane_hash u_hash (
     .key        (record_key),
     .inner_smac (inner_smac),
-    .hash_a     (record_hash_a),
-    .hash_b     (record_hash_b),
-    .sport      (record_sport)
+    .hash_a     (hash_a_next),
+    .hash_b     (hash_b_next),
+    .sport      (sport_next)
   );
+
+  always_ff @(posedge clk) begin
+    record_hash_a <= hash_a_next;
+    record_hash_b <= hash_b_next;
+    record_sport <= sport_next;
+  end
 
   // RECORD QUEUE
   localparam int RECORD_BITS = 4 + 2 + 72 + 10 + 10 + 16 + 7 + 8 + 32;

@@ -383,6 +383,10 @@ module hpe_lane_front_tb;
       fail("rx_tready not high two cycles after reset");
     if (rst_before && (count_window != window_end_before || count_malformed != malformed_before))
       fail("count pulse mismatch");
+    if (rst_before && $isunknown({rx_tready, win_valid, count_window, count_malformed}))
+      fail("unknown control output");
+    if (rst_before && win_valid && $isunknown({win_slot, win_kind, win_tuser}))
+      fail("unknown record control field");
     window_end_before <= 1'b0;
     malformed_before <= 1'b0;
 
