@@ -1,0 +1,12 @@
+// Clock delay wrapper bound to an ASAP7 buffer for synthesis.
+module hpe_clock_delay (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_cell (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
