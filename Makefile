@@ -16,8 +16,9 @@ COMMON_RTL := rtl/common/hpe_pkg.sv $(filter-out rtl/common/hpe_pkg.sv,$(sort $(
 LANE_RTL := $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
 
-# Synthesis binds the clock gate wrapper to the kit's integrated clock gate.
-SYNTH_COMMON_RTL := $(filter-out rtl/common/hpe_clock_gate.sv,$(COMMON_RTL)) flow/cells/hpe_clock_gate.sv
+# Synthesis binds the clock wrappers (gate, mux, delay) to the kit's cells.
+CELL_BINDINGS := $(sort $(wildcard flow/cells/*.sv))
+SYNTH_COMMON_RTL := $(filter-out $(addprefix rtl/common/,$(notdir $(CELL_BINDINGS))),$(COMMON_RTL)) $(CELL_BINDINGS)
 LANE_PARAMETERS ?=
 
 # CONTENT STAMPS
