@@ -58,24 +58,29 @@ module hpe_lane_parser
   end
 
   // VALID LENGTH
-  logic [4:0] keep_prefix;
-  logic [7:0] valid_length;
-  logic       keep_unbroken;     // every keep bit so far was set
+  logic [15:0] keep_run;         // bit i: keep bits 0 to i are all set
+  logic [4:0]  keep_prefix;
+  logic [7:0]  valid_length;
+  logic        keep_unbroken;    // every keep bit so far was set
 
+  // Bit b of the count is the parity of the run bits i with i + 1 a multiple
+  // of 2^b. This avoids a sixteen-stage priority chain ahead of the adder.
   always_comb begin
-    keep_prefix = 5'd16;
-    for (int i = 15; i >= 0; i--) begin
-      if (!beat_keep[i])
-        keep_prefix = 5'(i);
+    for (int i = 0; i < 16; i++)
+      keep_run[i] = &(beat_keep | ~16'((32'd1 << (i + 1)) - 1));
+    for (int b = 0; b < 5; b++) begin
+      keep_prefix[b] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        if ((i + 1) % (1 << b) == 0)
+          keep_prefix[b] = keep_prefix[b] ^ keep_run[i];
+      end
     end
   end
 
+  // While the keep bits are unbroken, every earlier beat counts 16 bytes.
   always_ff @(posedge clk) begin
-    if (first_beat) begin
-      valid_length <= 8'(keep_prefix);
-      keep_unbroken <= &beat_keep;
-    end else if (stored_beat && keep_unbroken) begin
-      valid_length <= valid_length + 8'(keep_prefix);
+    if (first_beat || (stored_beat && keep_unbroken)) begin
+      valid_length <= {1'b0, beat_index, 4'b0000} + {3'b000, keep_prefix};
       keep_unbroken <= &beat_keep;
     end
   end
@@ -93,7 +98,9 @@ module hpe_lane_parser
   logic        ipv4_good;
   logic        ipv6_good;
   logic [6:0]  inner_base;
+  logic [6:0]  ip_length;
   logic [6:0]  inner_offset_next;
+  logic [7:0]  inner_end_next;
   logic        config_window;
   logic        network_good;
   logic [6:0]  inner_offset;
@@ -120,14 +127,16 @@ module hpe_lane_parser
 
   // Ethernet header, optional tag, UDP and VXLAN headers, then the IP header
   assign inner_base = vlan_tagged ? 7'd34 : 7'd30;
-  assign inner_offset_next = inner_base + ((network_type == ETH_IPV6) ? 7'd40 : {1'b0, ip_byte0[3:0], 2'b00});
+  assign ip_length = (network_type == ETH_IPV6) ? 7'd40 : {1'b0, ip_byte0[3:0], 2'b00};
+  assign inner_offset_next = inner_base + ip_length;
+  assign inner_end_next = 8'(inner_base + 7'd14) + 8'(ip_length);
 
   always_ff @(posedge clk) begin
     if (second_beat) begin
       config_window <= (outer_type == ETH_CONFIG);
       network_good <= ipv4_good | ipv6_good;
       inner_offset <= inner_offset_next;
-      inner_end <= 8'(inner_offset_next) + 8'd14;
+      inner_end <= inner_end_next;
     end
   end
 
