@@ -88,7 +88,9 @@ The parser reads the first valid bytes of the window:
 
 1. Bytes 0 to 11 are the outer MACs, bytes 12 and 13 the EtherType.
 2. EtherType ``16'h88b5`` at bytes 12 and 13 marks a configuration window
-   (`Configuration`_). It is not recognized behind a VLAN tag.
+   (`Configuration`_) when the valid length is at least 14. It is not
+   recognized behind a VLAN tag. The command bytes are taken as stored,
+   whatever their ``tkeep``.
 3. EtherType ``16'h8100`` is one VLAN tag. The next EtherType is then at bytes
    16 and 17. A second tag (``8100`` or ``88a8``) is not parsed.
 4. ``16'h0800`` is IPv4. Version must be 4, IHL at least 5, protocol 17, the
@@ -100,8 +102,8 @@ The parser reads the first valid bytes of the window:
 7. The VXLAN flags byte must have bit 3 (the I flag) set. Other flag bits and
    the reserved bytes are ignored. The VNI is bytes 4 to 6 of the VXLAN header.
 8. The inner Ethernet header starts right after the VXLAN header, at the inner
-   offset (50 to 94). Its destination MAC must lie within the valid length,
-   which means valid length at least inner offset plus 14.
+   offset (50 to 94). Its 14 bytes must lie within the valid length, which
+   means valid length at least inner offset plus 14.
 
 A window that fails any rule from 3 on, or whose EtherType is none of the
 above, is an exception window. The key of a VXLAN window is
@@ -204,9 +206,11 @@ the inner frame:
 - VXLAN (8 bytes): ``08 00 00 00``, the window's VNI (3 bytes), ``00``.
 
 The outer header is 50, 54, 70 or 74 bytes, so a copy has at most 10 beats.
-Every copy has ``tkeep`` set from byte 0 to its last byte, and ``tlast`` on its
-last beat. A release beat is one beat with ``tkeep`` zero, ``tdata`` zero and
-``tlast`` set.
+Tunnel copies, local copies and replies have ``tkeep`` set from byte 0 to
+their last byte, with data bytes beyond it driven as zero. An exception copy
+keeps the received ``tkeep`` and data of all eight beats. Every copy has
+``tlast`` on its last beat. A release beat is one beat with ``tkeep`` zero,
+``tdata`` zero, ``tlast`` set and ``tx_tuser`` kind 0.
 
 Egress tuser
 ~~~~~~~~~~~~
@@ -288,7 +292,7 @@ Address Name               Bits Description
 0x11    ``LOST``           32   lane counter, read only: windows dropped after a table reset
 0x12    ``EXCEPTIONS``     32   lane counter, read only: exception copies
 0x13    ``WINDOWS``        32   lane counter, read only: windows accepted
-0x14    ``COPIES``         32   lane counter, read only: copies and replies emitted
+0x14    ``COPIES``         32   lane counter, read only: copies and replies emitted, release beats not counted
 ======= ================== ==== ============================================================
 
 Registers 0x00 to 0x05 are global and reset by ``rst_tbl_n`` to zero. The lane
