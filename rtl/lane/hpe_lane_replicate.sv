@@ -1,0 +1,713 @@
+// Lane replication: turns result records into copy descriptors, walking flood lists and prefetching tunnel entries.
+module hpe_lane_replicate
+  import hpe_pkg::*;
+#(
+  parameter int HELD_WINDOWS = 2
+) (
+  input  logic         clk_core,
+  input  logic         clk_tbl,
+  input  logic         core_rst_n,        // lane core reset, core domain
+  input  logic         core_rst_tbl_n,    // core reset copy, table domain
+  input  logic         tbl_rst_core_n,    // table side in or near reset, core domain
+  input  logic         shared_edge_next,
+  input  logic         scan_en,
+
+  // RESULT RECORD
+  input  logic         rs_valid,
+  output logic         rs_ready,
+  input  logic [3:0]   rs_slot,
+  input  logic [1:0]   rs_kind,
+  input  logic [31:0]  rs_tuser,
+  input  logic [15:0]  rs_sport,
+  input  logic [6:0]   rs_offset,
+  input  logic [7:0]   rs_length,
+  input  logic [23:0]  rs_vni,
+  input  logic         rs_lost,
+  input  logic         rs_hit,
+  input  logic [1:0]   rs_action,
+  input  logic [7:0]   rs_tunnel,
+  input  logic [11:0]  rs_vm_port,
+  input  logic [7:0]   rs_flood,
+
+  // TUNNEL AND FLOOD PORTS
+  input  logic         tf_slot,
+  output logic         tn_req_valid,
+  output logic [7:0]   tn_req_index,
+  input  logic         tn_rsp_valid,
+  input  logic [255:0] tn_rsp_data,
+  output logic         fl_req_valid,
+  output logic [7:0]   fl_req_index,
+  input  logic         fl_rsp_valid,
+  input  logic [63:0]  fl_rsp_data,
+
+  // CONFIGURATION UNIT
+  output logic         config_start,
+  output logic [3:0]   config_slot,
+  output logic         config_release,
+  input  logic         config_idle,
+  input  logic         config_done,
+  input  logic         config_abort,
+  input  logic [23:0]  config_reply,
+  input  logic [255:0] config_data,
+  input  logic [11:0]  exception_dest,
+
+  // COPY DESCRIPTOR
+  output logic         cd_valid,
+  input  logic         cd_ready,
+  output logic [3:0]   cd_slot,
+  output logic [2:0]   cd_kind,
+  output logic [11:0]  cd_dest,
+  output logic         cd_last,
+  output logic [15:0]  cd_handle,
+  output logic [6:0]   cd_offset,
+  output logic [7:0]   cd_length,
+  output logic [15:0]  cd_sport,
+  output logic [23:0]  cd_vni,
+  output logic [255:0] cd_entry,
+  output logic [23:0]  cd_reply,
+
+  // COUNTER PULSES
+  output logic         count_lost,
+  output logic         count_exception
+);
+
+  localparam logic [2:0] KIND_TUNNEL    = 3'd0;
+  localparam logic [2:0] KIND_LOCAL     = 3'd1;
+  localparam logic [2:0] KIND_EXCEPTION = 3'd2;
+  localparam logic [2:0] KIND_REPLY     = 3'd3;
+  localparam logic [2:0] KIND_RELEASE   = 3'd4;
+
+  localparam logic [1:0] ENTRY_READY   = 2'd0;
+  localparam logic [1:0] ENTRY_WANTED  = 2'd1;
+  localparam logic [1:0] ENTRY_READING = 2'd2;
+
+  localparam logic [1:0] BUFFER_EMPTY   = 2'd0;
+  localparam logic [1:0] BUFFER_WANTED  = 2'd1;
+  localparam logic [1:0] BUFFER_READING = 2'd2;
+  localparam logic [1:0] BUFFER_READY   = 2'd3;
+
+  localparam logic [1:0] WALK_IDLE   = 2'd0;
+  localparam logic [1:0] WALK_FLOOD  = 2'd1;
+  localparam logic [1:0] WALK_CONFIG = 2'd2;
+
+  localparam int WINDOW_BITS = 4 + 16 + 7 + 8 + 16 + 24;
+
+  // TABLE SIDE REGISTERS SEEN BY THE CORE
+  logic         tunnel_issue_entry;
+  logic         tunnel_arrived;
+  logic         tunnel_arrived_entry;
+  logic         tunnel_arrived_ok;
+  logic [255:0] tunnel_data [2];
+  logic         flood_issue_buffer;
+  logic         flood_arrived;
+  logic         flood_arrived_buffer;
+  logic         flood_arrived_ok;
+  logic [63:0]  flood_word [2];
+
+  // COPY QUEUE
+  // Two entries in copy order, each with its own tunnel entry register on the
+  // table side. An entry leaves when the rewrite takes its descriptor.
+  logic [1:0]             entry_valid;
+  logic [1:0]             entry_closed;    // last flag known
+  logic [1:0]             entry_last;
+  logic [1:0]             entry_flood;
+  logic [1:0]             entry_reply;
+  logic [2:0]             entry_kind [2];
+  logic [11:0]            entry_dest [2];
+  logic [1:0]             entry_state [2];
+  logic [1:0]             entry_state_next [2];
+  logic [WINDOW_BITS-1:0] entry_window [2];
+  logic                   queue_head;
+  logic                   queue_tail;
+  logic                   can_alloc;
+  logic                   cd_take;
+
+  // An entry can be refilled in the cycle its descriptor leaves.
+  assign cd_take = cd_valid & cd_ready;
+  assign can_alloc = !entry_valid[queue_tail] | (cd_take & (queue_head == queue_tail));
+
+  logic                   release_pending;   // configuration release waits for a core-only edge
+
+  // HOLD REGISTER
+  // One descriptor waits here for a queue entry, so a flood walk can finish
+  // and the next window's list can be read one copy earlier.
+  logic                   hold_valid;
+  logic                   hold_closed;
+  logic                   hold_last;
+  logic                   hold_flood;
+  logic                   hold_reply;
+  logic [2:0]             hold_kind;
+  logic [11:0]            hold_dest;
+  logic [WINDOW_BITS-1:0] hold_window;
+  logic                   hold_move;
+  logic                   new_room;
+
+  assign hold_move = hold_valid & can_alloc;
+  assign new_room = !hold_valid | hold_move;
+
+  // WALK STATE
+  logic [1:0] walk_state;
+  logic [3:0] walk_count;       // flood members passed
+  logic       walk_base;        // buffer of the first list word
+  logic       tail_open;        // newest descriptor waits for its last flag
+  logic [1:0] buffer_state [2];
+  logic [1:0] buffer_state_next [2];
+  logic [1:0] buffer_stale;     // word read for a walk that has ended
+  logic [1:0] buffer_stale_next;
+  logic [7:0] buffer_index [2];
+  logic [1:0] flood_windows;    // flood windows from walk start to last descriptor
+  logic       phase_step;       // a core edge that no table edge shares
+
+  assign phase_step = !shared_edge_next;
+
+  // RECORD DECISION
+  logic        record_flood;
+  logic        record_config;
+  logic        single_new;
+  logic [2:0]  single_kind;
+  logic [11:0] single_dest;
+  logic        flood_start;
+  logic        start_base;
+  logic        config_begin;
+  logic        config_finish;
+  logic        config_lost;
+
+  assign record_config = (rs_kind == WIN_CONFIG);
+  assign record_flood = (rs_kind == WIN_VXLAN) & !rs_lost & rs_hit & (rs_action == ACT_FLOOD);
+
+  always_comb begin
+    single_kind = KIND_RELEASE;
+    single_dest = 12'd0;
+    case (rs_kind)
+      WIN_EXCEPTION: begin
+        single_kind = KIND_EXCEPTION;
+        single_dest = exception_dest;
+      end
+      WIN_VXLAN: begin
+        if (rs_lost) begin
+          single_kind = KIND_RELEASE;
+        end else if (!rs_hit) begin
+          single_kind = KIND_EXCEPTION;
+          single_dest = exception_dest;
+        end else if (rs_action == ACT_TUNNEL) begin
+          single_kind = KIND_TUNNEL;
+          single_dest = {4'd0, rs_tunnel};
+        end else if (rs_action == ACT_LOCAL) begin
+          single_kind = KIND_LOCAL;
+          single_dest = rs_vm_port;
+        end
+      end
+      default: begin
+        single_kind = KIND_RELEASE;
+      end
+    endcase
+  end
+
+  assign single_new = (walk_state == WALK_IDLE) & rs_valid & !record_flood & !record_config & new_room;
+
+  // Flood walks and configuration commands start only on a core-only edge,
+  // where the table side state they test is settled.
+  assign flood_start = (walk_state == WALK_IDLE) & rs_valid & record_flood & phase_step
+                     & (flood_windows != 2'(HELD_WINDOWS))
+                     & !flood_wanted
+                     & !fl_req_valid;
+  assign start_base = (buffer_state[0] == BUFFER_READING);
+
+  // A reply still queued reads its data from the configuration unit, so the
+  // next command waits for it to leave, also across a table reset.
+  logic reply_queued;
+
+  assign reply_queued = |(entry_valid & entry_reply) | (hold_valid & hold_reply) | release_pending | config_release;
+
+  assign config_begin = (walk_state == WALK_IDLE) & rs_valid & record_config & phase_step
+                      & config_idle & tbl_rst_core_n & !config_start & !reply_queued;
+
+  assign config_finish = (walk_state == WALK_CONFIG) & phase_step & new_room & !config_start
+                       & (config_done | !tbl_rst_core_n);
+  assign config_lost = !config_done;
+
+  // FLOOD WALK
+  // The member leaves the table side flood word register, is compared with the
+  // source port and becomes a descriptor in the same core cycle, so a skipped
+  // member never costs a tunnel read.
+  logic        walk_buffer;
+  logic [15:0] member;
+  logic        member_end;
+  logic        member_source;
+  logic        member_take;
+  logic        member_final;
+  logic        walk_ready;
+  logic        walk_take;
+  logic        walk_release;
+  logic        walk_close;
+  logic        walk_step;
+  logic        walk_end;
+  logic        word_done;
+  logic        word_again;
+  logic [7:0]  word_again_index;
+
+  assign walk_buffer = walk_count[2] ^ walk_base;
+  assign member = flood_word[walk_buffer][16*walk_count[1:0] +: 16];
+  assign member_end = (member == MEMBER_END);
+  assign member_source = (member == rs_tuser[31:16]);
+  assign member_take = !member_end & !member_source;
+  assign member_final = member_end | (walk_count == 4'd15);
+  assign walk_ready = (walk_state == WALK_FLOOD) & (buffer_state[walk_buffer] == BUFFER_READY);
+
+  assign walk_take = walk_ready & member_take & new_room;
+  assign walk_release = walk_ready & !member_take & member_final & !tail_open & new_room;
+  assign walk_close = walk_ready & tail_open & (member_take | member_final);
+  assign walk_step = walk_ready & (member_take ? new_room : (!member_final | tail_open | new_room));
+  assign walk_end = walk_step & member_final;
+
+  assign word_done = walk_step & !member_final & (walk_count[1:0] == 2'd3);
+  assign word_again = word_done & !walk_count[3];
+  assign word_again_index = rs_flood + {5'd0, walk_count[3:2] + 3'd2};
+
+  // NEW DESCRIPTOR
+  logic        new_valid;
+  logic [2:0]  new_kind;
+  logic [11:0] new_dest;
+  logic        new_closed;
+  logic        new_flood;
+  logic        new_reply;
+  logic        new_direct;
+
+  assign new_valid = single_new | walk_take | walk_release | config_finish;
+  assign new_direct = new_valid & !hold_valid & can_alloc;
+  assign rs_ready = single_new | walk_end | config_finish;
+
+  always_comb begin
+    new_kind = single_kind;
+    new_dest = single_dest;
+    new_closed = 1'b1;
+    new_flood = 1'b0;
+    new_reply = 1'b0;
+    if (walk_state == WALK_FLOOD) begin
+      new_kind = walk_take ? (member[PORT_TUNNEL_BIT] ? KIND_TUNNEL : KIND_LOCAL) : KIND_RELEASE;
+      new_dest = !walk_take ? 12'd0 : member[PORT_TUNNEL_BIT] ? {4'd0, member[7:0]} : member[11:0];
+      new_closed = member_final;
+      new_flood = 1'b1;
+    end else if (walk_state == WALK_CONFIG) begin
+      new_kind = (config_done && !config_abort) ? KIND_REPLY : KIND_RELEASE;
+      new_dest = 12'd0;
+      new_reply = config_done & !config_abort;
+    end
+  end
+
+  // The last flag of the newest descriptor is settled by the next member:
+  // cleared by a member that is taken, set by the end of the list.
+  logic close_hold;
+  logic close_queue;
+
+  assign close_hold = walk_close & hold_valid;
+  assign close_queue = walk_close & !hold_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= new_valid ? !new_direct : (hold_valid & !hold_move);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (new_valid && !new_direct) begin
+      hold_kind <= new_kind;
+      hold_dest <= new_dest;
+      hold_closed <= new_closed;
+      hold_last <= new_closed;
+      hold_flood <= new_flood;
+      hold_reply <= new_reply;
+    end else if (close_hold) begin
+      hold_closed <= 1'b1;
+      hold_last <= !member_take;
+    end
+  end
+
+  logic hold_clk;
+
+  hpe_clock_gate u_hold_gate (
+    .clk         (clk_core),
+    .enable      (new_valid & !new_direct),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_window <= {rs_slot, rs_tuser[15:0], rs_offset, rs_length, rs_sport, rs_vni};
+  end
+
+  // QUEUE WRITE
+  logic                   alloc;
+  logic [2:0]             alloc_kind;
+  logic [11:0]            alloc_dest;
+  logic                   alloc_closed;
+  logic                   alloc_last;
+  logic                   alloc_flood;
+  logic                   alloc_reply;
+  logic [WINDOW_BITS-1:0] alloc_window;
+
+  assign alloc = hold_move | new_direct;
+  assign alloc_kind = hold_valid ? hold_kind : new_kind;
+  assign alloc_dest = hold_valid ? hold_dest : new_dest;
+  assign alloc_closed = hold_valid ? (hold_closed | close_hold) : new_closed;
+  assign alloc_last = hold_valid ? (close_hold ? !member_take : hold_last) : new_closed;
+  assign alloc_flood = hold_valid ? hold_flood : new_flood;
+  assign alloc_reply = hold_valid ? hold_reply : new_reply;
+  assign alloc_window = hold_valid ? hold_window : {rs_slot, rs_tuser[15:0], rs_offset, rs_length, rs_sport, rs_vni};
+
+  // ENTRY STATE
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_state_next[e] = entry_state[e];
+      if (phase_step && tn_req_valid && tunnel_issue_entry == 1'(e))
+        entry_state_next[e] = ENTRY_READING;
+      if (phase_step && tunnel_arrived && tunnel_arrived_entry == 1'(e) && entry_state[e] == ENTRY_READING)
+        entry_state_next[e] = tunnel_arrived_ok ? ENTRY_READY : ENTRY_WANTED;
+      if (alloc && queue_tail == 1'(e))
+        entry_state_next[e] = (alloc_kind == KIND_TUNNEL) ? ENTRY_WANTED : ENTRY_READY;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      entry_valid <= '0;
+      entry_closed <= '0;
+      entry_last <= '0;
+      entry_flood <= '0;
+      entry_reply <= '0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+      for (int e = 0; e < 2; e++)
+        entry_state[e] <= ENTRY_READY;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        entry_state[e] <= entry_state_next[e];
+        if (alloc && queue_tail == 1'(e)) begin
+          entry_valid[e] <= 1'b1;
+          entry_closed[e] <= alloc_closed;
+          entry_last[e] <= alloc_last;
+          entry_flood[e] <= alloc_flood;
+          entry_reply[e] <= alloc_reply;
+        end else if (cd_take && queue_head == 1'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (close_queue && queue_tail != 1'(e)) begin
+          entry_closed[e] <= 1'b1;
+          entry_last[e] <= !member_take;
+        end
+      end
+      if (alloc)
+        queue_tail <= !queue_tail;
+      if (cd_take)
+        queue_head <= !queue_head;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int e = 0; e < 2; e++) begin
+      if (alloc && queue_tail == 1'(e)) begin
+        entry_kind[e] <= alloc_kind;
+        entry_dest[e] <= alloc_dest;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_window
+    logic                   window_clk;
+    logic [WINDOW_BITS-1:0] window;
+
+    hpe_clock_gate u_window_gate (
+      .clk         (clk_core),
+      .enable      (alloc & (queue_tail == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window <= alloc_window;
+    end
+
+    assign entry_window[e] = window;
+  end
+
+  // WALK CONTROL
+  // A word read for a walk that has ended is dropped when it arrives, and the
+  // next walk starts its list in the other buffer meanwhile.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_state_next[b] = buffer_state[b];
+      buffer_stale_next[b] = buffer_stale[b];
+      if (phase_step && fl_req_valid && flood_issue_buffer == 1'(b)) begin
+        buffer_state_next[b] = BUFFER_READING;
+        buffer_stale_next[b] = (buffer_state[b] != BUFFER_WANTED) | (walk_state != WALK_FLOOD);
+      end
+      if (phase_step && flood_arrived && flood_arrived_buffer == 1'(b) && buffer_state[b] == BUFFER_READING) begin
+        buffer_stale_next[b] = 1'b0;
+        if (buffer_stale[b])
+          buffer_state_next[b] = (walk_state == WALK_FLOOD || flood_start) ? BUFFER_WANTED : BUFFER_EMPTY;
+        else
+          buffer_state_next[b] = flood_arrived_ok ? BUFFER_READY : BUFFER_WANTED;
+      end
+      if (flood_start) begin
+        if (buffer_state_next[b] == BUFFER_READING)
+          buffer_stale_next[b] = 1'b1;
+        else
+          buffer_state_next[b] = BUFFER_WANTED;
+      end
+      if (word_done && walk_buffer == 1'(b))
+        buffer_state_next[b] = word_again ? BUFFER_WANTED : BUFFER_EMPTY;
+      if (walk_end) begin
+        if (buffer_state_next[b] == BUFFER_READING)
+          buffer_stale_next[b] = 1'b1;
+        else
+          buffer_state_next[b] = BUFFER_EMPTY;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      walk_state <= WALK_IDLE;
+      walk_count <= '0;
+      walk_base <= 1'b0;
+      tail_open <= 1'b0;
+      flood_windows <= '0;
+      buffer_stale <= '0;
+      for (int b = 0; b < 2; b++)
+        buffer_state[b] <= BUFFER_EMPTY;
+    end else begin
+      buffer_stale <= buffer_stale_next;
+      for (int b = 0; b < 2; b++)
+        buffer_state[b] <= buffer_state_next[b];
+
+      if (flood_start)
+        walk_state <= WALK_FLOOD;
+      else if (config_begin)
+        walk_state <= WALK_CONFIG;
+      else if (walk_end || config_finish)
+        walk_state <= WALK_IDLE;
+
+      if (flood_start) begin
+        walk_count <= '0;
+        walk_base <= start_base;
+      end else if (walk_step) begin
+        walk_count <= walk_count + 4'd1;
+      end
+
+      if (walk_take)
+        tail_open <= !member_final;
+      else if (walk_close)
+        tail_open <= 1'b0;
+
+      flood_windows <= flood_windows + 2'(flood_start) - 2'(cd_take && entry_flood[queue_head] && cd_last);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (flood_start) begin
+      buffer_index[start_base] <= rs_flood;
+      buffer_index[!start_base] <= rs_flood + 8'd1;
+    end else if (word_again) begin
+      buffer_index[walk_buffer] <= word_again_index;
+    end
+  end
+
+  // READ REQUESTS TO THE TABLE SIDE
+  // Each request is a level that the table side issues in the lane's slot.
+  // The level moves on once the issue is seen, always on a core-only edge.
+  logic       tunnel_wanted;
+  logic       tunnel_wanted_entry;
+  logic [7:0] tunnel_wanted_index;
+  logic       flood_wanted;
+  logic       flood_wanted_buffer;
+  logic [7:0] flood_wanted_index;
+  logic       tunnel_pick;
+  logic       flood_pick;
+
+  logic       walk_buffer_next;
+  logic [7:0] tunnel_pick_index;
+
+  assign walk_buffer_next = flood_start ? start_base : walk_buffer ^ word_done;
+
+  always_comb begin
+    tunnel_pick = (entry_state_next[queue_head] == ENTRY_WANTED) ? queue_head : !queue_head;
+    flood_pick = (buffer_state_next[walk_buffer_next] == BUFFER_WANTED) ? walk_buffer_next : !walk_buffer_next;
+  end
+
+  // A new entry is written at this edge too, so its index comes from the allocation.
+  assign tunnel_pick_index = (alloc && queue_tail == tunnel_pick) ? alloc_dest[7:0] : entry_dest[tunnel_pick][7:0];
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      tunnel_wanted <= 1'b0;
+      flood_wanted <= 1'b0;
+    end else if (phase_step) begin
+      tunnel_wanted <= (entry_state_next[tunnel_pick] == ENTRY_WANTED);
+      flood_wanted <= (buffer_state_next[flood_pick] == BUFFER_WANTED);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (phase_step) begin
+      tunnel_wanted_entry <= tunnel_pick;
+      tunnel_wanted_index <= tunnel_pick_index;
+      flood_wanted_buffer <= flood_pick;
+      flood_wanted_index <= flood_start ? ((flood_pick == start_base) ? rs_flood : rs_flood + 8'd1)
+                          : (word_again && walk_buffer == flood_pick) ? word_again_index
+                          : buffer_index[flood_pick];
+    end
+  end
+
+  // CONFIGURATION HANDSHAKE
+  logic release_event;
+
+  assign release_event = (config_finish & config_done & config_abort)
+                       | (cd_take & entry_reply[queue_head]);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      config_start <= 1'b0;
+      config_release <= 1'b0;
+      release_pending <= 1'b0;
+    end else if (phase_step) begin
+      config_start <= config_begin;
+      config_release <= release_pending | release_event;
+      release_pending <= 1'b0;
+    end else begin
+      release_pending <= release_pending | release_event;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (config_begin)
+      config_slot <= rs_slot;
+  end
+
+  // COPY DESCRIPTOR
+  // A tunnel entry is offered in the core cycle after it is registered,
+  // before its state is updated on the next core-only edge.
+  logic head_arriving;
+
+  assign head_arriving = (entry_state[queue_head] == ENTRY_READING)
+                       & tunnel_arrived
+                       & (tunnel_arrived_entry == queue_head)
+                       & tunnel_arrived_ok;
+  assign cd_valid = entry_valid[queue_head] & entry_closed[queue_head]
+                  & ((entry_state[queue_head] == ENTRY_READY) | head_arriving);
+  assign cd_kind = entry_kind[queue_head];
+  assign cd_dest = entry_dest[queue_head];
+  assign cd_last = entry_last[queue_head];
+  assign {cd_slot, cd_handle, cd_offset, cd_length, cd_sport, cd_vni} = entry_window[queue_head];
+  assign cd_entry = entry_reply[queue_head] ? config_data : tunnel_data[queue_head];
+  assign cd_reply = config_reply;
+
+  // COUNTER PULSES
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      count_lost <= 1'b0;
+      count_exception <= 1'b0;
+    end else begin
+      count_lost <= (single_new & (rs_kind == WIN_VXLAN) & rs_lost) | (config_finish & config_lost);
+      count_exception <= cd_take & (cd_kind == KIND_EXCEPTION);
+    end
+  end
+
+  // TABLE SIDE: REQUEST REGISTERS
+  // tf_slot in cycle n allows a request in cycle n+1. The answer is on the
+  // port in cycle n+5 and is registered at the edge that ends it.
+  logic [3:0] tunnel_flight;
+  logic [3:0] tunnel_flight_entry;
+  logic [3:0] flood_flight;
+  logic [3:0] flood_flight_buffer;
+
+  always_ff @(posedge clk_tbl) begin
+    if (!core_rst_tbl_n) begin
+      tn_req_valid <= 1'b0;
+      fl_req_valid <= 1'b0;
+      tunnel_flight <= '0;
+      flood_flight <= '0;
+      tunnel_arrived <= 1'b0;
+      flood_arrived <= 1'b0;
+    end else begin
+      tn_req_valid <= tunnel_wanted & tf_slot;
+      fl_req_valid <= flood_wanted & tf_slot;
+      tunnel_flight <= {tunnel_flight[2:0], tn_req_valid};
+      flood_flight <= {flood_flight[2:0], fl_req_valid};
+      tunnel_arrived <= tunnel_flight[3];
+      flood_arrived <= flood_flight[3];
+    end
+  end
+
+  always_ff @(posedge clk_tbl) begin
+    tn_req_index <= tunnel_wanted_index;
+    tunnel_issue_entry <= tunnel_wanted_entry;
+    fl_req_index <= flood_wanted_index;
+    flood_issue_buffer <= flood_wanted_buffer;
+    tunnel_flight_entry <= {tunnel_flight_entry[2:0], tunnel_issue_entry};
+    flood_flight_buffer <= {flood_flight_buffer[2:0], flood_issue_buffer};
+    tunnel_arrived_entry <= tunnel_flight_entry[3];
+    tunnel_arrived_ok <= tn_rsp_valid;
+    flood_arrived_buffer <= flood_flight_buffer[3];
+    flood_arrived_ok <= fl_rsp_valid;
+  end
+
+  // TABLE SIDE: ANSWER REGISTERS
+  for (genvar e = 0; e < 2; e++) begin : g_tunnel
+    logic tunnel_clk;
+
+    hpe_clock_gate u_tunnel_gate (
+      .clk         (clk_tbl),
+      .enable      (tunnel_flight[3] & (tunnel_flight_entry[3] == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (tunnel_clk)
+    );
+
+    logic [255:0] data;
+
+    always_ff @(posedge tunnel_clk) begin
+      data <= tn_rsp_data;
+    end
+
+    assign tunnel_data[e] = data;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_flood
+    logic flood_clk;
+
+    hpe_clock_gate u_flood_gate (
+      .clk         (clk_tbl),
+      .enable      (flood_flight[3] & (flood_flight_buffer[3] == 1'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (flood_clk)
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge flood_clk) begin
+      word <= fl_rsp_data;
+    end
+
+    assign flood_word[b] = word;
+  end
+
+  // CHECKS
+  a_request_phase: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    $changed({tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index,
+              flood_wanted, flood_wanted_buffer, flood_wanted_index,
+              config_start, config_slot, config_release}) |-> !$past(shared_edge_next));
+
+  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_rst_tbl_n)
+    tn_req_valid |-> $past(tf_slot));
+
+  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_rst_tbl_n)
+    fl_req_valid |-> $past(tf_slot));
+
+  a_descriptor_held: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    cd_valid && !cd_ready |=> cd_valid && $stable({cd_slot, cd_kind, cd_dest, cd_last, cd_handle}));
+
+  a_held_windows: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    flood_windows <= 2'(HELD_WINDOWS));
+
+endmodule
