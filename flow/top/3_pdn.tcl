@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 2_place_macros
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 STRAPS
+# They keep to the free part of each DMA period, VDD a quarter and VSS three quarters of
+# the way across it, so the via stacks from M8 to the lanes and SRAMs never land on a
+# reserved track.
+set period [expr {$DMA_PERIOD * $M7_PITCH}]
+set free_start [expr {$M7_OFFSET + ($DMA_TRACKS - 0.5) * $M7_PITCH}]
+set free_width [expr {($DMA_PERIOD - $DMA_TRACKS) * $M7_PITCH}]
+set m7_offset [expr {fmod($free_start + $free_width / 4 - $PDN_M7_WIDTH / 2, $period)}]
+set m7_spacing [expr {$free_width / 2 - $PDN_M7_WIDTH}]
+
+# CORE GRID
+# Rails on M1 and M2, M5 and M6 straps over the channels and the SRAMs, M7 between the
+# DMA stripes, and the M8 and M9 mesh over the whole die, whose M9 straps are the pins
+# that the bumps feed.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $PDN_RAIL_WIDTH -followpins
+add_pdn_stripe -grid core -layer M2 -width $PDN_RAIL_WIDTH -followpins
+add_pdn_stripe -grid core -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACING \
+  -pitch $PDN_M5_PITCH -offset $PDN_M5_OFFSET
+add_pdn_stripe -grid core -layer M6 -width $PDN_M6_WIDTH -spacing $PDN_M6_SPACING \
+  -pitch $PDN_M6_PITCH -offset $PDN_M6_OFFSET
+add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $m7_spacing \
+  -pitch $period -offset $m7_offset
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $PDN_MESH_WIDTH -spacing $PDN_MESH_SPACING \
+    -pitch $PDN_MESH_PITCH -offset $PDN_MESH_OFFSET
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# LANES
+# The lane's M6 straps are its supply pins, under the top's M7 straps.
+define_pdn_grid -name lanes -macro -cells $LANE_MASTER -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMS
+# The fakeram supply pins are M4 bars across the macro. Its own M5 straps, placed from
+# the macro's edge, land clear of the pin ends, which the core grid's would not.
+define_pdn_grid -name rams -macro -cells $RAM_MASTERS -voltage_domains CORE
+add_pdn_stripe -grid rams -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACING \
+  -pitch $PDN_M5_PITCH -offset $PDN_M5_OFFSET
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

@@ -1,0 +1,68 @@
+# DESIGN
+set DESIGN_NAME hpe_top
+set PLACE_SITE asap7sc7p5t
+set SDC_FILE constraints/hpe_top.func.sdc
+set LANE_MASTER hpe_lane
+set RAM_MASTERS {fakeram_256x128 fakeram_256x64}
+
+# FLOORPLAN
+set EDGE_CHANNEL 12.0
+# The grid stops short of the die edge, so that only the M9 straps become supply pins.
+set CORE_MARGIN 1.08
+set LANE_CHANNEL 12.0
+set TABLE_CHANNEL 12.0
+set MACRO_HALO 1.0
+set CLOCK_GEN_FENCE 8.0
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4
+set IO_PLACER_H {M4 M6}
+set IO_PLACER_V M5
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE 25
+
+# SRAM COLUMNS
+# North to south. Tunnel copy A stands at the north and copy B at the south, each with
+# its two 128-bit halves side by side, and the flow banks fill the middle.
+set RAM_COLUMNS {
+  west {u_tunnel_table_a.u_sram_low u_flood_table_a u_flow_bank0 u_flow_bank1 u_flow_bank2 u_flow_bank3 u_tunnel_table_b.u_sram_low}
+  east {u_tunnel_table_a.u_sram_high u_flow_bank4 u_flow_bank5 u_flow_bank6 u_flow_bank7 u_flood_table_b u_tunnel_table_b.u_sram_high}
+}
+
+# HOST DMA RESERVATION
+# M7 tracks are counted from the die's west edge, and the first 40 of every 120 go to the
+# chip's bus. Starting each period with its reserved part keeps the share at a third or
+# more whatever the partial period at the east edge.
+set M7_PITCH 0.064
+set M7_OFFSET 0.016
+set DMA_PERIOD 120
+set DMA_TRACKS 40
+
+# POWER GRID
+set PDN_RAIL_WIDTH 0.018
+set PDN_M5_WIDTH 0.12
+set PDN_M5_SPACING 0.96
+set PDN_M5_PITCH 2.16
+set PDN_M5_OFFSET 0.96
+set PDN_M6_WIDTH 0.288
+set PDN_M6_SPACING 1.872
+set PDN_M6_PITCH 4.32
+set PDN_M6_OFFSET 0.96
+set PDN_M7_WIDTH 0.544
+set PDN_MESH_WIDTH 1.6
+set PDN_MESH_SPACING 0.9
+set PDN_MESH_PITCH 5.0
+set PDN_MESH_OFFSET 1.0
+
+# SCAN
+# Top chains take scan_in and scan_out bits 64 to 71, and the lanes own the rest.
+set SCAN_CHAINS 8
+set SCAN_FIRST_BIT 64
+set SCAN_CHAIN_LIMIT 1200
+set SCAN_LOCKUP_CELL DLLx1_ASAP7_75t_R
+set SCAN_ENABLE scan_en
+
+# PLACEMENT
+set PLACE_DENSITY 0.6
+set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 1
+set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0

@@ -1,0 +1,55 @@
+# TOP LAYOUT
+# Each stage reads the database of the one before and writes its own, as .odb and .def.
+# The lanes enter as the abstract and slow-corner timing view of the placed lane.
+TOP_DIR := $(BUILD_DIR)/top
+LANE_LEF ?= $(LANE_DIR)/hpe_lane.lef
+LANE_LIB_SLOW ?= $(LANE_DIR)/hpe_lane_slow.lib
+export TOP_DIR LANE_LEF LANE_LIB_SLOW
+
+TOP_FLOW := flow/top/common.tcl flow/top/settings.tcl $(TOP_SDC) tools/tools.mk flow/asap7.mk
+TOP_VIEWS := $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB_SLOW)
+
+define top_stage
+$(TOP_DIR)/$1.sum: $2 FORCE
+	@$$(call stamp,$$@,flow/top/$1.tcl $(TOP_FLOW) $2)
+
+$(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.sum
+	@mkdir -p $(TOP_DIR)/logs
+	$$(PNR) flow/top/$1.tcl > $(TOP_DIR)/logs/$1.log 2>&1 || \
+	  { tail -n 40 $(TOP_DIR)/logs/$1.log; exit 1; }
+endef
+
+$(eval $(call top_stage,1_floorplan,$(TOP_VIEWS)))
+$(eval $(call top_stage,2_place_macros,$(TOP_DIR)/1_floorplan.odb))
+$(eval $(call top_stage,3_pdn,$(TOP_DIR)/2_place_macros.odb))
+$(eval $(call top_stage,4_scan_swap,$(TOP_DIR)/3_pdn.odb))
+$(eval $(call top_stage,5_global_place,$(TOP_DIR)/4_scan_swap.odb))
+$(eval $(call top_stage,6_scan_stitch,$(TOP_DIR)/5_global_place.odb))
+$(eval $(call top_stage,7_detail_place,$(TOP_DIR)/6_scan_stitch.odb))
+
+TOP_PICTURE := $(TOP_DIR)/reports/hpe_top_placed.png
+
+$(TOP_PICTURE): $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
+	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: top-floorplan top-place-macros top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-picture
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-place-macros: $(TOP_DIR)/2_place_macros.odb
+top-pdn: $(TOP_DIR)/3_pdn.odb
+top-scan-swap: $(TOP_DIR)/4_scan_swap.odb
+top-global-place: $(TOP_DIR)/5_global_place.odb
+top-scan-stitch: $(TOP_DIR)/6_scan_stitch.odb
+top-place: $(TOP_DIR)/7_detail_place.odb $(TOP_PICTURE)
+top-picture: $(TOP_PICTURE)
+
+# CHECKS
+.PHONY: check-top-floorplan
+check-top-floorplan: $(TOP_DIR)/5_global_place.odb
+	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/5_global_place.def \
+	  --settings flow/top/settings.tcl --lef $(TECH_LEF) $(MACRO_LEFS) $(LANE_LEF)
+
+# CLEAN
+.PHONY: clean-top
+clean-top:
+	rm -rf $(TOP_DIR)
