@@ -18,6 +18,10 @@ create_generated_clock -name clk_tbl -source [get_ports clk_core] -master_clock 
   -divide_by 2 [get_pins u_clock_gen.u_tbl_mux.u_cell/Y]
 create_generated_clock -name clk_mnt -source [get_ports clk_core] -master_clock clk_core \
   -divide_by 4 [get_pins u_clock_gen.u_mnt_mux.u_cell/Y]
+# The bypass delay feeds only the mux inputs that scan_mode deselects here. Its arc is
+# cut so that clk_core does not stand beside the divider outputs at the muxes, where the
+# timer would look for a gating check.
+set_disable_timing [get_cells u_clock_gen.u_bypass_delay.u_cell]
 set_clock_uncertainty -setup 40 [get_clocks clk_tbl]
 set_clock_uncertainty -hold 8 [get_clocks clk_tbl]
 set_clock_uncertainty -setup 80 [get_clocks clk_mnt]
