@@ -1,0 +1,85 @@
+// Clock source selection, table and maintenance dividers, and their scan bypass.
+module hpe_clock_gen (
+  input  logic clk_core,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  input  logic rst_core_n,
+  input  logic rst_tbl_n,
+  input  logic rst_mnt_n,
+  output logic clk_core_root,
+  output logic clk_tbl,
+  output logic clk_mnt,
+  output logic mnt_edge_next    // clk_tbl register: this clk_tbl cycle ends on a clk_mnt edge
+);
+
+  logic source_clk;
+  logic source_delayed;
+  logic tbl_divider;
+  logic mnt_divider;
+  logic full_reset;
+  logic full_reset_seen;
+  logic mnt_phase;
+
+  // SOURCE
+  hpe_clock_mux u_source_mux (
+    .clk_a   (clk_core),
+    .clk_b   (scan_clk),
+    .select  (scan_mode),
+    .clk_out (source_clk)
+  );
+
+  assign clk_core_root = source_clk;
+
+  // DIVIDERS
+  // Both dividers are loaded with zero on the first source edge of a full reset, so clk_mnt
+  // rises with clk_tbl from then on. The condition is written so that an unknown start state
+  // in a four-state simulation takes the loading branch.
+  assign full_reset = !rst_core_n && !rst_tbl_n && !rst_mnt_n;
+
+  always_ff @(posedge source_clk) begin
+    full_reset_seen <= full_reset;
+    if (!full_reset || full_reset_seen) begin
+      tbl_divider <= !tbl_divider;
+      if (!tbl_divider)
+        mnt_divider <= !mnt_divider;
+    end else begin
+      tbl_divider <= 1'b0;
+      mnt_divider <= 1'b0;
+    end
+  end
+
+  // MAINTENANCE PHASE
+  // Updated only on source edges where clk_tbl falls, so clk_tbl samples it away from its own edges.
+  always_ff @(posedge source_clk) begin
+    if (tbl_divider)
+      mnt_phase <= mnt_divider;
+  end
+
+  always_ff @(posedge clk_tbl) begin
+    mnt_edge_next <= mnt_phase;
+  end
+
+  // BYPASS FOR SCAN SHIFT
+  hpe_clock_delay u_bypass_delay (
+    .clk_in  (source_clk),
+    .clk_out (source_delayed)
+  );
+
+  hpe_clock_mux u_tbl_mux (
+    .clk_a   (tbl_divider),
+    .clk_b   (source_delayed),
+    .select  (scan_mode),
+    .clk_out (clk_tbl)
+  );
+
+  hpe_clock_mux u_mnt_mux (
+    .clk_a   (mnt_divider),
+    .clk_b   (source_delayed),
+    .select  (scan_mode),
+    .clk_out (clk_mnt)
+  );
+
+  // CROSSING CHECKS
+  mnt_phase_holds_at_tbl_edge: assert property (@(posedge source_clk) $past(scan_mode || tbl_divider) || mnt_phase == $past(mnt_phase));
+
+endmodule

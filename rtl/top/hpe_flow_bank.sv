@@ -1,0 +1,150 @@
+// One flow-table bank: SRAM, lookup result register, hit bits and the clear sweep.
+module hpe_flow_bank
+  import hpe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // LOOKUP
+  input  logic         lookup_read,
+  input  logic [7:0]   lookup_index,
+  output logic         result_valid,
+  output logic [7:0]   result_index,
+  output logic [102:0] result_entry,    // {valid, entry bits 101:0}
+  input  logic         hit_set,         // a lookup answered from the result hit
+
+  // MAINTENANCE
+  input  logic         maint_read,
+  input  logic         maint_age,       // the read also takes and clears the hit bit
+  input  logic         maint_write,
+  input  logic         maint_clear_hit,
+  input  logic [7:0]   maint_index,
+  input  logic [127:0] maint_entry,
+  output logic [127:0] read_data,
+  output logic         read_hit,
+  output logic         clearing
+);
+
+  logic         sram_enable;
+  logic         sram_write;
+  logic [7:0]   sram_address;
+  logic [127:0] sram_write_data;
+  logic [127:0] sram_read_data;
+  logic [7:0]   clear_index;
+  logic         lookup_done;
+  logic         lookup_blank;
+  logic [7:0]   lookup_index_q;
+  logic         maint_read_done;
+  logic         maint_age_q;
+  logic [7:0]   maint_index_q;
+  logic         write_cleared;
+  logic [7:0]   write_cleared_index;
+  logic [255:0] hit_bits;
+  logic         set_from_earlier_read;
+  logic         age_clear;
+  logic         write_clear;
+
+  // CLEAR SWEEP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_index <= 8'd0;
+    end else if (clearing) begin
+      clear_index <= clear_index + 8'd1;
+      if (clear_index == 8'hff)
+        clearing <= 1'b0;
+    end
+  end
+
+  // SRAM PORT
+  // The sweep owns the port while it runs, and lookups granted meanwhile answer miss.
+  assign sram_enable = clearing || lookup_read || maint_read || maint_write;
+  assign sram_write = clearing || maint_write;
+
+  always_comb begin
+    if (clearing)
+      sram_address = clear_index;
+    else if (maint_read || maint_write)
+      sram_address = maint_index;
+    else
+      sram_address = lookup_index;
+  end
+
+  assign sram_write_data = clearing ? 128'd0 : maint_entry;
+
+  hpe_sram_256x128 u_sram (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data),
+    .read_data  (sram_read_data)
+  );
+
+  // LOOKUP RESULT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_done <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      lookup_done <= lookup_read;
+      result_valid <= lookup_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_blank <= clearing;
+    lookup_index_q <= lookup_index;
+    if (lookup_done) begin
+      result_index <= lookup_index_q;
+      result_entry <= {sram_read_data[FE_VALID_BIT] && !lookup_blank, sram_read_data[101:0]};
+    end
+  end
+
+  // MAINTENANCE READ
+  // The hit bit is taken one edge after the SRAM read, together with the set made at that edge
+  // by a lookup read one cycle earlier, so the sweep and the lookups see the bank in read order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      maint_read_done <= 1'b0;
+      write_cleared <= 1'b0;
+    end else begin
+      maint_read_done <= maint_read;
+      write_cleared <= maint_write && maint_clear_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    maint_age_q <= maint_age;
+    maint_index_q <= maint_index;
+    write_cleared_index <= maint_index;
+  end
+
+  assign read_data = sram_read_data;
+  assign read_hit = hit_bits[maint_index_q] || (hit_set && result_index == maint_index_q);
+
+  // HIT BITS
+  // A lookup that read the entry just before a maintenance write must not mark the new entry,
+  // so its set one edge after the write is dropped.
+  assign set_from_earlier_read = write_cleared && write_cleared_index == result_index;
+  assign age_clear = maint_read_done && maint_age_q;
+  assign write_clear = maint_write && maint_clear_hit;
+
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      hit_bits[clear_index] <= 1'b0;
+    end else begin
+      if (hit_set && !set_from_earlier_read)
+        hit_bits[result_index] <= 1'b1;
+      if (age_clear)
+        hit_bits[maint_index_q] <= 1'b0;
+      if (write_clear)
+        hit_bits[maint_index] <= 1'b0;
+    end
+  end
+
+  // PORT CHECKS
+  lookup_alone: assert property (@(posedge clk) disable iff (!rst_n) !lookup_read || !(maint_read || maint_write));
+  maint_after_clear: assert property (@(posedge clk) disable iff (!rst_n) !(maint_read || maint_write) || !clearing);
+
+endmodule

@@ -1,0 +1,67 @@
+// Reset retiming and distribution for the core, table and maintenance domains.
+module hpe_reset_gen (
+  input  logic       clk_core,
+  input  logic       clk_tbl,
+  input  logic       clk_mnt,
+  input  logic       rst_core_n,
+  input  logic       rst_tbl_n,
+  input  logic       rst_mnt_n,
+  output logic [7:0] lane_rst_core_n,
+  output logic [7:0] lane_rst_tbl_n,
+  output logic       xbar_rst_n,
+  output logic       bank_rst_n,
+  output logic       table_rst_n,
+  output logic       maint_tbl_rst_n,
+  output logic       engine_rst_n,      // clk_mnt: maintenance or table reset
+  output logic       registers_rst_n    // clk_mnt: table reset only
+);
+
+  logic core_retimed_n;
+  logic tbl_retimed_n;
+  logic mnt_retimed_n;
+  logic tbl_in_mnt_retimed_n;
+
+  // RETIMING
+  hpe_reset_sync u_core_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (core_retimed_n)
+  );
+
+  hpe_reset_sync u_tbl_sync (
+    .clk       (clk_tbl),
+    .rst_in_n  (rst_tbl_n),
+    .rst_out_n (tbl_retimed_n)
+  );
+
+  hpe_reset_sync u_mnt_sync (
+    .clk       (clk_mnt),
+    .rst_in_n  (rst_mnt_n),
+    .rst_out_n (mnt_retimed_n)
+  );
+
+  hpe_reset_sync u_tbl_in_mnt_sync (
+    .clk       (clk_mnt),
+    .rst_in_n  (rst_tbl_n),
+    .rst_out_n (tbl_in_mnt_retimed_n)
+  );
+
+  // DISTRIBUTION
+  always_ff @(posedge clk_core) begin
+    lane_rst_core_n <= {8{core_retimed_n}};
+  end
+
+  always_ff @(posedge clk_tbl) begin
+    lane_rst_tbl_n <= {8{tbl_retimed_n}};
+    xbar_rst_n <= tbl_retimed_n;
+    bank_rst_n <= tbl_retimed_n;
+    table_rst_n <= tbl_retimed_n;
+    maint_tbl_rst_n <= tbl_retimed_n;
+  end
+
+  always_ff @(posedge clk_mnt) begin
+    engine_rst_n <= mnt_retimed_n && tbl_in_mnt_retimed_n;
+    registers_rst_n <= tbl_in_mnt_retimed_n;
+  end
+
+endmodule

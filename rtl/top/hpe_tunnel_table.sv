@@ -1,0 +1,135 @@
+// One copy of the tunnel table with the fixed lane slots of its half.
+module hpe_tunnel_table (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // MAINTENANCE
+  input  logic         maint_reserve,   // this cycle ends on a clk_mnt edge: take the slot four edges on
+  input  logic         maint_select,    // the reserved slot accesses this table
+  input  logic         maint_write,
+  input  logic [7:0]   maint_index,
+  input  logic [255:0] maint_data,      // held by the engine until the SRAM edge
+  output logic         maint_read_ready,
+  output logic [255:0] read_data,
+
+  // LANES OF THE HALF
+  output logic [3:0]   slot_strobe,
+  input  logic [3:0]   req_valid,
+  input  logic [7:0]   req_index [4],
+  output logic [3:0]   rsp_valid,
+  output logic [255:0] rsp_data
+);
+
+  logic [1:0]   slot_count;
+  logic [2:0]   maint_stage;
+  logic [3:0]   request_valid;
+  logic [7:0]   request_index [4];
+  logic         sram_enable;
+  logic         sram_write;
+  logic         sram_maint;
+  logic [7:0]   sram_address;
+  logic [3:0]   sram_owner;
+  logic [3:0]   read_owner;
+
+  // SLOTS
+  // A strobe in cycle n opens the lane request register in cycle n+1, whose read reaches the
+  // SRAM at edge n+4. A reserved slot drops the owner strobe of both copies.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_count <= 2'd0;
+      slot_strobe <= 4'd0;
+      maint_stage <= 3'd0;
+    end else begin
+      slot_count <= slot_count + 2'd1;
+      for (int l = 0; l < 4; l++)
+        slot_strobe[l] <= slot_count == 2'(l + 2) && !maint_reserve;
+      maint_stage <= {maint_stage[1:0], maint_reserve && maint_select};
+    end
+  end
+
+  // TOP REQUEST REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_valid <= 4'd0;
+    else
+      request_valid <= req_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++)
+      request_index[l] <= req_index[l];
+  end
+
+  // SRAM ADDRESS REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+      sram_maint <= 1'b0;
+      sram_owner <= 4'd0;
+    end else begin
+      sram_enable <= maint_stage[2] || |request_valid;
+      sram_write <= maint_stage[2] && maint_write;
+      sram_maint <= maint_stage[2];
+      sram_owner <= maint_stage[2] ? 4'd0 : request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (maint_stage[2]) begin
+      sram_address <= maint_index;
+    end else begin
+      sram_address <= 8'd0;
+      for (int l = 0; l < 4; l++) begin
+        if (request_valid[l])
+          sram_address <= request_index[l];
+      end
+    end
+  end
+
+  // SRAMS
+  hpe_sram_256x128 u_sram_low (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (maint_data[127:0]),
+    .read_data  (read_data[127:0])
+  );
+
+  hpe_sram_256x128 u_sram_high (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (maint_data[255:128]),
+    .read_data  (read_data[255:128])
+  );
+
+  // RESPONSE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_owner <= 4'd0;
+      rsp_valid <= 4'd0;
+      maint_read_ready <= 1'b0;
+    end else begin
+      read_owner <= sram_owner;
+      rsp_valid <= read_owner;
+      maint_read_ready <= sram_maint && !sram_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|read_owner)
+      rsp_data <= read_data;
+  end
+
+  // SLOT CHECKS
+  read_by_owner_or_maintenance: assert property (@(posedge clk) disable iff (!rst_n) !sram_enable || sram_maint || $countones(sram_owner) == 1);
+  one_request_per_slot: assert property (@(posedge clk) disable iff (!rst_n) $countones(request_valid) <= 1);
+  for (genvar l = 0; l < 4; l++) begin : g_slot
+    request_in_own_slot: assert property (@(posedge clk) disable iff (!rst_n) !request_valid[l] || $past(slot_strobe[l], 2));
+    read_in_own_slot: assert property (@(posedge clk) disable iff (!rst_n) !sram_owner[l] || ($past(slot_strobe[l], 3) && !sram_maint));
+  end
+
+endmodule
