@@ -53,35 +53,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ORDER BY LOCATION
-# Each tree is walked in bands across the core, alternate bands in opposite directions,
-# and the clk_tbl flops come first. The chains are consecutive pieces of that walk, so a
-# tree changes at most once in a chain.
-set core [$block getCoreArea]
-set band_height [expr {double([$core dy]) / (3 * $SCAN_CHAINS)}]
-
+# CHAINS BY LOCATION
+# Each chain takes one horizontal band of the core with an equal share of the flops,
+# chain 0 in the south beside the scan ports. Inside a band the clk_tbl flops come
+# first and the clk_core flops after them, so the tree changes once, and each tree is
+# walked west along the upper half of the band and back east along the lower half, so
+# that the chain starts and ends at the east edge where its ports are.
 proc walk {flops} {
-  global band_height core
-  set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set band [expr {int(($y - [$core yMin]) / $band_height)}]
-    set along [expr {$band % 2 ? $x : -$x}]
-    lappend keyed [list $band $along $inst]
-  }
-  return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $item 2}]
+  set keyed [lmap inst $flops {list {*}[$inst getLocation] $inst}]
+  set keyed [lsort -index 1 -integer $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set lower [lsort -index 0 -integer [lrange $keyed 0 [expr {$half - 1}]]]
+  set upper [lsort -index 0 -integer -decreasing [lrange $keyed $half end]]
+  return [lmap item [concat $upper $lower] {lindex $item 2}]
 }
 
-set table_flops {}
-set core_flops {}
-foreach inst $flops {
-  if {$domain($inst) eq "clk_tbl"} {
-    lappend table_flops $inst
-  } else {
-    lappend core_flops $inst
-  }
+set by_height [lmap item [lsort -index 1 -integer [lmap inst $flops {list {*}[$inst getLocation] $inst}]] {lindex $item 2}]
+set count [llength $by_height]
+set bands {}
+set first 0
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+  set length [expr {$count / $SCAN_CHAINS + ($chain < $count % $SCAN_CHAINS)}]
+  lappend bands [lrange $by_height $first [expr {$first + $length - 1}]]
+  incr first $length
 }
-set order [concat [walk $table_flops] [walk $core_flops]]
 
 # CHAIN ENDS
 # A chain must not end on a flop whose data comes from the other tree, which is where a
@@ -116,18 +111,23 @@ proc fed_across {inst} {
   return 0
 }
 
-set count [llength $order]
 set chains {}
-set first 0
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-  set length [expr {$count / $SCAN_CHAINS + ($chain < $count % $SCAN_CHAINS)}]
-  set members [lrange $order $first [expr {$first + $length - 1}]]
-  for {set back 1} {$back < $length && [fed_across [lindex $members end]]} {incr back} {
+foreach band $bands {
+  set table_flops {}
+  set core_flops {}
+  foreach inst $band {
+    if {$domain($inst) eq "clk_tbl"} {
+      lappend table_flops $inst
+    } else {
+      lappend core_flops $inst
+    }
+  }
+  set members [concat [walk $table_flops] [walk $core_flops]]
+  for {set back 1} {$back < [llength $members] && [fed_across [lindex $members end]]} {incr back} {
     set last [lindex $members end]
     set members [lreplace $members end-1 end $last [lindex $members end-1]]
   }
   lappend chains $members
-  incr first $length
 }
 
 # STITCHING
