@@ -54,6 +54,16 @@ set PDN_MESH_SPACING 0.9
 set PDN_MESH_PITCH 5.0
 set PDN_MESH_OFFSET 1.0
 
+# BUMPS AND DROP
+# The chip's bumps are assumed on a 50 um grid centred on the die, VDD and VSS alternating
+# in both directions, with 16 um pads. The drop estimate takes the SRAM powers of the
+# specification and 15 mW for each lane, the plan's figure, until the lane's own run
+# gives one.
+set BUMP_PITCH 50.0
+set BUMP_PAD 16.0
+set LANE_POWER_MW 15.0
+set RAM_POWER_MW {fakeram_256x128 3.5 fakeram_256x64 2.0}
+
 # SCAN
 # Top chains take scan_in and scan_out bits 64 to 71, and the lanes own the rest.
 set SCAN_CHAINS 8

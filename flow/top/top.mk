@@ -43,6 +43,12 @@ top-scan-stitch: $(TOP_DIR)/6_scan_stitch.odb
 top-place: $(TOP_DIR)/7_detail_place.odb $(TOP_PICTURE)
 top-picture: $(TOP_PICTURE)
 
+# DROP ESTIMATE
+.PHONY: top-ir
+top-ir: $(TOP_DIR)/7_detail_place.odb flow/top/ir_drop.tcl
+	$(PNR) flow/top/ir_drop.tcl > $(TOP_DIR)/logs/ir_drop.log 2>&1 || \
+	  { tail -n 40 $(TOP_DIR)/logs/ir_drop.log; exit 1; }
+
 # CHECKS
 .PHONY: check-top-floorplan
 check-top-floorplan: $(TOP_DIR)/5_global_place.odb
