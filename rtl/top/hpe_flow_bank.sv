@@ -4,6 +4,7 @@ module hpe_flow_bank
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // LOOKUP
   input  logic         lookup_read,
@@ -19,7 +20,7 @@ module hpe_flow_bank
   input  logic         maint_write,
   input  logic         maint_clear_hit,
   input  logic [7:0]   maint_index,
-  input  logic [127:0] maint_entry,
+  input  logic [127:0] maint_entry,     // zero while the bank clears
   output logic [127:0] read_data,
   output logic         read_hit,
   output logic         clearing
@@ -28,7 +29,6 @@ module hpe_flow_bank
   logic         sram_enable;
   logic         sram_write;
   logic [7:0]   sram_address;
-  logic [127:0] sram_write_data;
   logic [127:0] sram_read_data;
   logic [7:0]   clear_index;
   logic         lookup_done;
@@ -40,9 +40,13 @@ module hpe_flow_bank
   logic         write_cleared;
   logic [7:0]   write_cleared_index;
   logic [255:0] hit_bits;
+  logic         result_clk;
   logic         set_from_earlier_read;
+  logic         set_enable;
   logic         age_clear;
   logic         write_clear;
+  logic         clear_enable;
+  logic [7:0]   clear_address;
 
   // CLEAR SWEEP
   always_ff @(posedge clk) begin
@@ -57,7 +61,8 @@ module hpe_flow_bank
   end
 
   // SRAM PORT
-  // The sweep owns the port while it runs, and lookups granted meanwhile answer miss.
+  // The sweep owns the port while it runs and writes the maintenance entry, which the engine
+  // holds at zero from the table reset until its first write. Lookups granted meanwhile answer miss.
   assign sram_enable = clearing || lookup_read || maint_read || maint_write;
   assign sram_write = clearing || maint_write;
 
@@ -70,14 +75,12 @@ module hpe_flow_bank
       sram_address = lookup_index;
   end
 
-  assign sram_write_data = clearing ? 128'd0 : maint_entry;
-
   hpe_sram_256x128 u_sram (
     .clk        (clk),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),
-    .write_data (sram_write_data),
+    .write_data (maint_entry),
     .read_data  (sram_read_data)
   );
 
@@ -95,10 +98,18 @@ module hpe_flow_bank
   always_ff @(posedge clk) begin
     lookup_blank <= clearing;
     lookup_index_q <= lookup_index;
-    if (lookup_done) begin
-      result_index <= lookup_index_q;
-      result_entry <= {sram_read_data[FE_VALID_BIT] && !lookup_blank, sram_read_data[101:0]};
-    end
+  end
+
+  hpe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (lookup_done),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_index <= lookup_index_q;
+    result_entry <= {sram_read_data[FE_VALID_BIT] && !lookup_blank, sram_read_data[101:0]};
   end
 
   // MAINTENANCE READ
@@ -125,26 +136,36 @@ module hpe_flow_bank
 
   // HIT BITS
   // A lookup that read the entry just before a maintenance write must not mark the new entry,
-  // so its set one edge after the write is dropped.
+  // so its set one edge after the write is dropped. Aging never clears together with a command
+  // write, so one clear address serves the sweep, aging and writes.
   assign set_from_earlier_read = write_cleared && write_cleared_index == result_index;
+  assign set_enable = hit_set && !set_from_earlier_read;
   assign age_clear = maint_read_done && maint_age_q;
   assign write_clear = maint_write && maint_clear_hit;
+  assign clear_enable = clearing || age_clear || write_clear;
+
+  always_comb begin
+    if (clearing)
+      clear_address = clear_index;
+    else if (age_clear)
+      clear_address = maint_index_q;
+    else
+      clear_address = maint_index;
+  end
 
   always_ff @(posedge clk) begin
-    if (clearing) begin
-      hit_bits[clear_index] <= 1'b0;
-    end else begin
-      if (hit_set && !set_from_earlier_read)
-        hit_bits[result_index] <= 1'b1;
-      if (age_clear)
-        hit_bits[maint_index_q] <= 1'b0;
-      if (write_clear)
-        hit_bits[maint_index] <= 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      if (clear_enable && clear_address == 8'(i))
+        hit_bits[i] <= 1'b0;
+      else if (set_enable && result_index == 8'(i))
+        hit_bits[i] <= 1'b1;
     end
   end
 
   // PORT CHECKS
   lookup_alone: assert property (@(posedge clk) disable iff (!rst_n) !lookup_read || !(maint_read || maint_write));
   maint_after_clear: assert property (@(posedge clk) disable iff (!rst_n) !(maint_read || maint_write) || !clearing);
+  sweep_writes_zero: assert property (@(posedge clk) disable iff (!rst_n) !clearing || maint_entry == 128'd0);
+  one_clear_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(age_clear && write_clear));
 
 endmodule

@@ -4,6 +4,7 @@ module hpe_lookup_xbar
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // LANE REQUESTS
   input  logic [7:0]   req_valid,
@@ -75,6 +76,7 @@ module hpe_lookup_xbar
   logic [29:0]        merged_fields [ENTRIES];
   logic [ENTRIES-1:0] responded;
   logic [2:0]         maint_read_bank;
+  logic [ENTRIES-1:0] allocate;
 
   function automatic logic [3:0] round_robin(input logic [ENTRIES-1:0] requests, input logic [3:0] pointer);
     logic [2*ENTRIES-1:0] rotated;
@@ -203,6 +205,11 @@ module hpe_lookup_xbar
 
   // ENTRY STATE
   // A new request takes the first free entry of its lane.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++)
+      allocate[e] = req_valid[e / 2] && !entry_valid[e] && (e % 2 == 0 || entry_valid[e - 1]);
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (!rst_n) begin
@@ -213,7 +220,7 @@ module hpe_lookup_xbar
         entry_flying[1][e] <= 1'b0;
         entry_ripe[0][e] <= 1'b0;
         entry_ripe[1][e] <= 1'b0;
-      end else if (req_valid[e / 2] && !entry_valid[e] && (e % 2 == 0 || entry_valid[e - 1])) begin
+      end else if (allocate[e]) begin
         entry_valid[e] <= 1'b1;
         entry_pending[0][e] <= 1'b1;
         entry_pending[1][e] <= 1'b1;
@@ -239,19 +246,57 @@ module hpe_lookup_xbar
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (req_valid[e / 2] && !entry_valid[e] && (e % 2 == 0 || entry_valid[e - 1])) begin
-        entry_tag[e] <= req_tag[e / 2];
-        entry_key[e] <= req_key[e / 2];
-        entry_hash[0][e] <= req_hash_a[e / 2];
-        entry_hash[1][e] <= req_hash_b[e / 2];
+      if (allocate[e]) begin
         entry_hit[e] <= 1'b0;
         entry_hit_a[e] <= 1'b0;
       end else begin
         entry_hit[e] <= merged_hit[e];
         entry_hit_a[e] <= merged_hit_a[e];
-        entry_fields[e] <= merged_fields[e];
       end
     end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic request_clk;
+    logic answer_clk;
+
+    hpe_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (allocate[e]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    logic [1:0]  tag;
+    logic [71:0] key;
+    logic [9:0]  index_a;
+    logic [9:0]  index_b;
+    logic [29:0] fields;
+
+    always_ff @(posedge request_clk) begin
+      tag <= req_tag[e / 2];
+      key <= req_key[e / 2];
+      index_a <= req_hash_a[e / 2];
+      index_b <= req_hash_b[e / 2];
+    end
+
+    assign entry_tag[e] = tag;
+    assign entry_key[e] = key;
+    assign entry_hash[0][e] = index_a;
+    assign entry_hash[1][e] = index_b;
+
+    hpe_clock_gate u_answer_gate (
+      .clk         (clk),
+      .enable      (answer[0][e] || answer[1][e]),
+      .test_enable (scan_en),
+      .gated_clk   (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+      fields <= merged_fields[e];
+    end
+
+    assign entry_fields[e] = fields;
   end
 
   // MAINTENANCE READ RESULT

@@ -8,6 +8,7 @@ module hpe_maint
   input  logic         engine_rst_n,       // clk_mnt: maintenance or table reset
   input  logic         registers_rst_n,    // clk_mnt: table reset only
   input  logic         mnt_edge_next,      // this clk_tbl cycle ends on a clk_mnt edge
+  input  logic         scan_en,
 
   // LANE COMMANDS AND RESPONSES
   input  logic [7:0]   cf_req_valid,
@@ -81,6 +82,7 @@ module hpe_maint
   logic [255:0] message_data;
   logic [63:0]  message_header;
   logic [63:0]  message_word;
+  logic         read_clk;
 
   // ENGINE
   state_t       state;
@@ -126,6 +128,11 @@ module hpe_maint
   logic         visit_due;
   logic         visit;
   logic         command_start;
+  logic         aging_write;
+  logic         command_write;
+  logic         place_write;
+  logic         write_issue;
+  logic         write_clk;
   logic [127:0] aged_entry;
   logic [4:0]   next_age;
 
@@ -155,19 +162,34 @@ module hpe_maint
     end
   end
 
-  always_ff @(posedge clk_tbl) begin
-    for (int l = 0; l < 8; l++) begin
-      if (cf_req_valid[l] && cf_req_first[l])
-        buffer_header[l] <= {cf_req_data[l][63:40], cf_req_data[l][31:0]};
-      else if (cf_req_valid[l]) begin
-        case (buffer_count[l])
-          3'd1:    buffer_data[l][255:192] <= cf_req_data[l];
-          3'd2:    buffer_data[l][191:128] <= cf_req_data[l];
-          3'd3:    buffer_data[l][127:64] <= cf_req_data[l];
-          3'd4:    buffer_data[l][63:0] <= cf_req_data[l];
-          default: ;
-        endcase
+  for (genvar l = 0; l < 8; l++) begin : g_buffer_words
+    logic [4:0] word_clk;
+
+    for (genvar w = 0; w < 5; w++) begin : g_word
+      hpe_clock_gate u_word_gate (
+        .clk         (clk_tbl),
+        .enable      (cf_req_valid[l] && (w == 0 ? cf_req_first[l] : !cf_req_first[l] && buffer_count[l] == 3'(w))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk[w])
+      );
+    end
+
+    logic [55:0] header;
+
+    always_ff @(posedge word_clk[0]) begin
+      header <= {cf_req_data[l][63:40], cf_req_data[l][31:0]};
+    end
+
+    assign buffer_header[l] = header;
+
+    for (genvar w = 1; w < 5; w++) begin : g_data
+      logic [63:0] word;
+
+      always_ff @(posedge word_clk[w]) begin
+        word <= cf_req_data[l];
       end
+
+      assign buffer_data[l][256 - 64 * w +: 64] = word;
     end
   end
 
@@ -204,7 +226,14 @@ module hpe_maint
   end
 
   // READ REGISTER
-  always_ff @(posedge clk_tbl) begin
+  hpe_clock_gate u_read_gate (
+    .clk         (clk_tbl),
+    .enable      (flow_read_ready || tunnel_read_ready || flood_read_ready),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (flow_read_ready) begin
       read_data <= {128'd0, flow_read_entry};
       read_hit <= flow_read_hit;
@@ -316,6 +345,12 @@ module hpe_maint
     reply_value = command_table == TBL_REGISTER ? register_value : {117'd0, result_address};
   end
 
+  assign aging_write = age_pipe_valid[1] && read_data[FE_VALID_BIT];
+  assign command_write = command_start && command_ok && command_table == TBL_FLOW && command_opcode == OP_WRITE;
+  assign place_write = state == PLACES && step == 2'd2
+                       && (place_a_match || place_b_match || (command_opcode == OP_INSERT && (!place_a_valid || !place_b_valid)));
+  assign write_issue = aging_write || command_write || place_write;
+
   assign place_b_valid = read_data[FE_VALID_BIT];
   assign place_b_match = read_data[FE_VALID_BIT] && read_data[71:0] == command_data[71:0];
 
@@ -384,12 +419,10 @@ module hpe_maint
       table_start <= 1'b0;
     end else begin
       send <= 1'b0;
-      flow_write_pending <= 1'b0;
+      flow_write_pending <= write_issue;
       flow_read_pending <= visit;
       table_start <= 1'b0;
       step <= step + 2'd1;
-      if (age_pipe_valid[1] && read_data[FE_VALID_BIT])
-        flow_write_pending <= 1'b1;
       case (state)
         IDLE: begin
           step <= 2'd0;
@@ -407,7 +440,6 @@ module hpe_maint
                     flow_read_pending <= 1'b1;
                     state <= FLOW_READ;
                   end else begin
-                    flow_write_pending <= 1'b1;
                     send <= 1'b1;
                     state <= SENDING;
                   end
@@ -435,8 +467,6 @@ module hpe_maint
           if (step == 2'd0) begin
             flow_read_pending <= 1'b1;
           end else if (step == 2'd2) begin
-            if (place_a_match || place_b_match || (command_opcode == OP_INSERT && (!place_a_valid || !place_b_valid)))
-              flow_write_pending <= 1'b1;
             send <= 1'b1;
             state <= SENDING;
             step <= 2'd0;
@@ -514,11 +544,31 @@ module hpe_maint
       flow_read_address <= state == PLACES ? place_b : (state == IDLE && command_opcode == OP_READ ? command_address[10:0] : place_a);
       flow_read_age <= 1'b0;
     end
-    if (age_pipe_valid[1]) begin
+    if (state == PLACES && step == 2'd1) begin
+      place_a_valid <= read_data[FE_VALID_BIT];
+      place_a_match <= read_data[FE_VALID_BIT] && read_data[71:0] == command_data[71:0];
+    end
+  end
+
+  // The entry stays zero from the table reset until the first write, because the banks
+  // clear with it.
+  hpe_clock_gate u_write_gate (
+    .clk         (clk_mnt),
+    .enable      (write_issue || !engine_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!engine_rst_n) begin
+      flow_write_address <= 11'd0;
+      flow_write_entry <= 128'd0;
+      flow_write_clear_hit <= 1'b0;
+    end else if (aging_write) begin
       flow_write_address <= age_pipe_address[1];
       flow_write_entry <= aged_entry;
       flow_write_clear_hit <= 1'b0;
-    end else if (state == PLACES) begin
+    end else if (place_write) begin
       flow_write_address <= place_a_match || (command_opcode == OP_INSERT && !place_b_match && !place_a_valid) ? place_a : place_b;
       flow_write_entry <= command_opcode == OP_INSERT ? insert_entry : 128'd0;
       flow_write_clear_hit <= 1'b1;
@@ -526,10 +576,6 @@ module hpe_maint
       flow_write_address <= command_address[10:0];
       flow_write_entry <= command_data[127:0];
       flow_write_clear_hit <= 1'b1;
-    end
-    if (state == PLACES && step == 2'd1) begin
-      place_a_valid <= read_data[FE_VALID_BIT];
-      place_a_match <= read_data[FE_VALID_BIT] && read_data[71:0] == command_data[71:0];
     end
   end
 

@@ -663,6 +663,7 @@ module hpe_top
   hpe_lookup_xbar u_lookup_xbar (
     .clk                   (clk_tbl),
     .rst_n                 (xbar_rst_n),
+    .scan_en               (scan_en),
     .req_valid             (lane_lk_req_valid),
     .req_tag               (lane_lk_req_tag),
     .req_key               (lane_lk_req_key),
@@ -700,6 +701,7 @@ module hpe_top
   hpe_flow_bank u_flow_bank0 (
     .clk             (clk_tbl),
     .rst_n           (bank_rst_n),
+    .scan_en         (scan_en),
     .lookup_read     (bank_lookup[0]),
     .lookup_index    (bank_lookup_index[0]),
     .result_valid    (bank_result_valid[0]),
@@ -720,6 +722,7 @@ module hpe_top
   hpe_flow_bank u_flow_bank1 (
     .clk             (clk_tbl),
     .rst_n           (bank_rst_n),
+    .scan_en         (scan_en),
     .lookup_read     (bank_lookup[1]),
     .lookup_index    (bank_lookup_index[1]),
     .result_valid    (bank_result_valid[1]),
@@ -740,6 +743,7 @@ module hpe_top
   hpe_flow_bank u_flow_bank2 (
     .clk             (clk_tbl),
     .rst_n           (bank_rst_n),
+    .scan_en         (scan_en),
     .lookup_read     (bank_lookup[2]),
     .lookup_index    (bank_lookup_index[2]),
     .result_valid    (bank_result_valid[2]),
@@ -760,6 +764,7 @@ module hpe_top
   hpe_flow_bank u_flow_bank3 (
     .clk             (clk_tbl),
     .rst_n           (bank_rst_n),
+    .scan_en         (scan_en),
     .lookup_read     (bank_lookup[3]),
     .lookup_index    (bank_lookup_index[3]),
     .result_valid    (bank_result_valid[3]),
@@ -780,6 +785,7 @@ module hpe_top
   hpe_flow_bank u_flow_bank4 (
     .clk             (clk_tbl),
     .rst_n           (bank_rst_n),
+    .scan_en         (scan_en),
     .lookup_read     (bank_lookup[4]),
     .lookup_index    (bank_lookup_index[4]),
     .result_valid    (bank_result_valid[4]),
@@ -800,6 +806,7 @@ module hpe_top
   hpe_flow_bank u_flow_bank5 (
     .clk             (clk_tbl),
     .rst_n           (bank_rst_n),
+    .scan_en         (scan_en),
     .lookup_read     (bank_lookup[5]),
     .lookup_index    (bank_lookup_index[5]),
     .result_valid    (bank_result_valid[5]),
@@ -820,6 +827,7 @@ module hpe_top
   hpe_flow_bank u_flow_bank6 (
     .clk             (clk_tbl),
     .rst_n           (bank_rst_n),
+    .scan_en         (scan_en),
     .lookup_read     (bank_lookup[6]),
     .lookup_index    (bank_lookup_index[6]),
     .result_valid    (bank_result_valid[6]),
@@ -840,6 +848,7 @@ module hpe_top
   hpe_flow_bank u_flow_bank7 (
     .clk             (clk_tbl),
     .rst_n           (bank_rst_n),
+    .scan_en         (scan_en),
     .lookup_read     (bank_lookup[7]),
     .lookup_index    (bank_lookup_index[7]),
     .result_valid    (bank_result_valid[7]),
@@ -861,6 +870,7 @@ module hpe_top
   hpe_tunnel_table u_tunnel_table_a (
     .clk              (clk_tbl),
     .rst_n            (table_rst_n),
+    .scan_en          (scan_en),
     .maint_reserve    (table_reserve),
     .maint_select     (table_tunnel),
     .maint_write      (table_write),
@@ -878,6 +888,7 @@ module hpe_top
   hpe_flood_table u_flood_table_a (
     .clk              (clk_tbl),
     .rst_n            (table_rst_n),
+    .scan_en          (scan_en),
     .maint_reserve    (table_reserve),
     .maint_select     (!table_tunnel),
     .maint_write      (table_write),
@@ -895,6 +906,7 @@ module hpe_top
   hpe_tunnel_table u_tunnel_table_b (
     .clk              (clk_tbl),
     .rst_n            (table_rst_n),
+    .scan_en          (scan_en),
     .maint_reserve    (table_reserve),
     .maint_select     (table_tunnel),
     .maint_write      (table_write),
@@ -912,6 +924,7 @@ module hpe_top
   hpe_flood_table u_flood_table_b (
     .clk              (clk_tbl),
     .rst_n            (table_rst_n),
+    .scan_en          (scan_en),
     .maint_reserve    (table_reserve),
     .maint_select     (!table_tunnel),
     .maint_write      (table_write),
@@ -939,6 +952,7 @@ module hpe_top
     .engine_rst_n         (engine_rst_n),
     .registers_rst_n      (registers_rst_n),
     .mnt_edge_next        (mnt_edge_next),
+    .scan_en              (scan_en),
     .cf_req_valid         (lane_cf_req_valid),
     .cf_req_first         (lane_cf_req_first),
     .cf_req_last          (lane_cf_req_last),

@@ -2,6 +2,7 @@
 module hpe_tunnel_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // MAINTENANCE
   input  logic         maint_reserve,   // this cycle ends on a clk_mnt edge: take the slot four edges on
@@ -30,6 +31,7 @@ module hpe_tunnel_table (
   logic [7:0]   sram_address;
   logic [3:0]   sram_owner;
   logic [3:0]   read_owner;
+  logic         response_clk;
 
   // SLOTS
   // A strobe in cycle n opens the lane request register in cycle n+1, whose read reaches the
@@ -119,9 +121,15 @@ module hpe_tunnel_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|read_owner)
-      rsp_data <= read_data;
+  hpe_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (|read_owner),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_data <= read_data;
   end
 
   // SLOT CHECKS
