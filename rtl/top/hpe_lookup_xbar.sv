@@ -55,7 +55,7 @@ module hpe_lookup_xbar
   logic [9:0]         entry_hash    [2][ENTRIES];   // half A, half B
   logic [ENTRIES-1:0] entry_pending [2];            // half not answered yet
   logic [ENTRIES-1:0] entry_flying  [2];            // half read granted, answer not back
-  logic [ENTRIES-1:0] entry_ripe    [2];            // in flight since the last edge
+  logic [ENTRIES-1:0] entry_ripe    [2];            // the bank result holds the read of its grant
   logic [ENTRIES-1:0] entry_hit;
   logic [ENTRIES-1:0] entry_hit_a;
   logic [29:0]        entry_fields  [ENTRIES];
@@ -135,12 +135,12 @@ module hpe_lookup_xbar
   end
 
   // ANSWERS AND MERGE
-  // Half A wins when both halves hit.
+  // A request in flight is answered by the read of the grant that marked it, whose result
+  // stands in the bank result register two edges after the grant. Half A wins when both hit.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        answer[h][e] = entry_ripe[h][e] && bank_result_valid[answer_bank[h][e]]
-                       && bank_result_index[answer_bank[h][e]] == entry_hash[h][e][7:0];
+        answer[h][e] = entry_ripe[h][e];
         answer_hit[h][e] = answer[h][e] && bank_result_entry[answer_bank[h][e]][102]
                            && bank_result_entry[answer_bank[h][e]][71:0] == entry_key[e];
       end
@@ -315,6 +315,13 @@ module hpe_lookup_xbar
   assign maint_read_hit = bank_read_hit[maint_read_bank];
 
   // REQUEST CHECKS
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_answer_check
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      answer_matches_read: assert property (@(posedge clk) disable iff (!rst_n)
+        !entry_ripe[h][e] || (bank_result_valid[answer_bank[h][e]] && bank_result_index[answer_bank[h][e]] == entry_hash[h][e][7:0]));
+    end
+  end
+
   for (genvar l = 0; l < 8; l++) begin : g_check
     at_most_two_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
       !req_valid[l] || !(entry_valid[2 * l] && entry_valid[2 * l + 1]));
