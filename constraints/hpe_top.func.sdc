@@ -67,13 +67,16 @@ set_input_delay {*}$core -max 425 [get_ports tx*_tready]
 set_input_delay {*}$core -min 0 [get_ports tx*_tready]
 
 # RESETS AND CHAINS
-# The resets come from the chip's clk_core registers and get the ingress budget, and so
-# do the chain inputs, which reach the scan flops' SI pins in this mode too.
+# The resets come from the chip's clk_core registers and get the ingress budget. The
+# chains get the ingress and egress budgets too, so that no port is left open.
 set core_control [get_ports {rst_core_n rst_tbl_n rst_mnt_n scan_in*}]
 set_input_delay {*}$core -max 425 $core_control
 set_input_delay {*}$core -min 0 $core_control
 set_output_delay {*}$core -max 470 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# The chip reads scan_out only in shift, where the shift constraints time it. In this
-# mode it shows the last flop of each chain, whose clock may be either divided clock.
-set_false_path -to [get_ports scan_out*]
+# The chip drives and reads the chains only in shift, where the shift constraints time
+# their setup. Here a chain input only reaches SI pins, whose flops take D, and a chain
+# output shows the last flop of its chain, which may sit in a lane at the far north edge.
+# Hold stays timed, since the ports still toggle.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
