@@ -60,7 +60,6 @@ proc floorplan_geometry {} {
   set column_height [expr {6 * [ord::dbu_to_microns [$flow getHeight]] \
     + [ord::dbu_to_microns [[$db findMaster fakeram_256x64] getHeight]]}]
   set stack_height [expr {8 * $lane_height + 7 * $::LANE_CHANNEL}]
-  set ram_gap [expr {max(0.0, ($stack_height - $column_height) / 6)}]
 
   # Lane origins sit on a 0.576 um grid in x and 0.192 um in y, the common pitch of the
   # M3 to M7 tracks, so that lane pins fall on the top's tracks. Every channel is rounded
@@ -75,8 +74,9 @@ proc floorplan_geometry {} {
   for {set index 0} {$index < 8} {incr index} {
     set lane_y($index) [expr {$stack_bottom + (7 - $index) * $lane_pitch}]
   }
-  set column_top [expr {$bottom + max($stack_height, $column_height)}]
-  set die_height [snap_down [expr {max($lane_y(0) + $lane_height, $column_top) + $::EDGE_CHANNEL}] 0.27]
+  set column_top [expr {max($lane_y(0) + $lane_height, $bottom + $column_height)}]
+  set ram_gap [expr {max(0.0, ($column_top - $bottom - $column_height) / 6)}]
+  set die_height [snap_down [expr {$column_top + $::EDGE_CHANNEL}] 0.27]
 }
 
 proc snap_up {value step} {
