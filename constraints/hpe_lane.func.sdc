@@ -21,13 +21,14 @@ set_clock_uncertainty -setup 40 [get_clocks clk_tbl]
 set_clock_uncertainty -hold 8 [get_clocks clk_tbl]
 
 # ARRIVAL FROM THE TOP
-# Early and late arrivals at the lane ports, per corner: the top's trunks with their
-# crossing skew and 5% OCV. clk_tbl comes one divider later, and that gap shrinks at the
-# fast corner, so one set of values for every corner would overstate hold on crossings.
+# Early and late arrivals at the lane ports, per corner: the top's part of each tree,
+# late with 5% OCV, early less the top's skew and with 5% OCV. clk_tbl comes one divider
+# later, and that gap shrinks at the fast corner, so one set of values for every corner
+# would overstate hold on crossings.
 set latency [dict create \
-  slow    {clk_core {271 310 290} clk_tbl {366 415 390}} \
-  typical {clk_core {207 239 223} clk_tbl {280 320 300}} \
-  fast    {clk_core {172 201 186} clk_tbl {233 268 250}}]
+  slow    {clk_core {247 305 290} clk_tbl {342 410 390}} \
+  typical {clk_core {190 234 223} clk_tbl {263 315 300}} \
+  fast    {clk_core {158 195 186} clk_tbl {219 262 250}}]
 
 # Before the tree, ideal clocks see the nominal arrival plus the lane's own tree budget,
 # because early and late values on an ideal clock would also skew paths within one clock.
@@ -67,29 +68,29 @@ set table [at_mean_arrival clk_tbl]
 
 # INGRESS
 set rx_inputs [get_ports {rx_tvalid rx_tdata* rx_tkeep* rx_tuser* rx_tlast}]
-set_input_delay {*}$core -max 460 $rx_inputs
+set_input_delay {*}$core -max 445 $rx_inputs
 set_input_delay {*}$core -min 0 $rx_inputs
-set_output_delay {*}$core -max 505 [get_ports rx_tready]
+set_output_delay {*}$core -max 490 [get_ports rx_tready]
 set_output_delay {*}$core -min 0 [get_ports rx_tready]
 
 # EGRESS
 set tx_outputs [get_ports {tx_tvalid tx_tdata* tx_tkeep* tx_tuser* tx_tlast}]
-set_output_delay {*}$core -max 530 $tx_outputs
+set_output_delay {*}$core -max 515 $tx_outputs
 set_output_delay {*}$core -min 0 $tx_outputs
-set_input_delay {*}$core -max 485 [get_ports tx_tready]
+set_input_delay {*}$core -max 470 [get_ports tx_tready]
 set_input_delay {*}$core -min 0 [get_ports tx_tready]
 
 # TABLE SIDE
 set table_inputs [get_ports {lk_rsp_* tf_slot tn_rsp_* fl_rsp_* cf_rsp_* rst_tbl_n}]
 set table_outputs [get_ports {lk_req_* tn_req_* fl_req_* cf_req_*}]
-set_input_delay {*}$table -max 1129 $table_inputs
+set_input_delay {*}$table -max 1255 $table_inputs
 set_input_delay {*}$table -min 0 $table_inputs
-set_output_delay {*}$table -max 1129 $table_outputs
+set_output_delay {*}$table -max 1255 $table_outputs
 set_output_delay {*}$table -min 0 $table_outputs
 
 # RESET AND SCAN
 set core_control [get_ports {rst_core_n scan_mode scan_en scan_in*}]
-set_input_delay {*}$core -max 565 $core_control
+set_input_delay {*}$core -max 627 $core_control
 set_input_delay {*}$core -min 0 $core_control
-set_output_delay {*}$core -max 565 [get_ports scan_out*]
+set_output_delay {*}$core -max 627 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -25,9 +25,9 @@ set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_tbl}]
 # source through a delay equal to the divider's, so both ports keep their functional
 # arrivals per corner.
 set latency [dict create \
-  slow    {clk_core {271 310 290} clk_tbl {366 415 390}} \
-  typical {clk_core {207 239 223} clk_tbl {280 320 300}} \
-  fast    {clk_core {172 201 186} clk_tbl {233 268 250}}]
+  slow    {clk_core {247 305 290} clk_tbl {342 410 390}} \
+  typical {clk_core {190 234 223} clk_tbl {263 315 300}} \
+  fast    {clk_core {158 195 186} clk_tbl {219 262 250}}]
 set lane_tree {clk_core 230 clk_tbl 130}
 
 foreach {clock port} {scan_clk clk_core scan_clk_tbl clk_tbl} {
@@ -62,9 +62,9 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # CHAINS
-set_input_delay {*}$scan -max 3000 [get_ports scan_in*]
+set_input_delay {*}$scan -max 3333 [get_ports scan_in*]
 set_input_delay {*}$scan -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan -max 3000 [get_ports scan_out*]
+set_output_delay {*}$scan -max 3333 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # OTHER PORTS
@@ -72,7 +72,7 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 # the scan period.
 set data_inputs [get_ports {rx_tvalid rx_tdata* rx_tkeep* rx_tuser* rx_tlast tx_tready lk_rsp_* tf_slot tn_rsp_* fl_rsp_* cf_rsp_* rst_core_n rst_tbl_n}]
 set data_outputs [get_ports {rx_tready tx_tvalid tx_tdata* tx_tkeep* tx_tuser* tx_tlast lk_req_* tn_req_* fl_req_* cf_req_*}]
-set_input_delay {*}$scan -max 3000 $data_inputs
+set_input_delay {*}$scan -max 3333 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
-set_output_delay {*}$scan -max 3000 $data_outputs
+set_output_delay {*}$scan -max 3333 $data_outputs
 set_output_delay {*}$scan -min 0 $data_outputs
