@@ -65,11 +65,15 @@ top-synth: $(TOP_NETLIST)
 
 # LANE LAYOUT
 # Each stage reads the database of the one before and writes its own, as .odb and .def.
-LANE_FLOW := flow/lane/common.tcl flow/lane/settings.tcl $(LANE_SDC) tools/tools.mk flow/asap7.mk
+# A stage's stamp holds only the sections of the settings that it reads, so a change of
+# placement settings restarts the flow at placement.
+LANE_FLOW := flow/lane/common.tcl $(LANE_SDC) tools/tools.mk flow/asap7.mk
+settings_sections = awk -v wanted='$1' '/^\# [A-Z ]+$$/ { keep = index(":" wanted ":", ":" substr($$0, 3) ":") > 0 } keep' flow/lane/settings.tcl
 
 define lane_stage
 $(LANE_DIR)/$1.sum: $2 FORCE
-	@$$(call stamp,$$@,flow/lane/$1.tcl $(LANE_FLOW) $2)
+	@mkdir -p $(LANE_DIR) && { $$(call settings_sections,$3); sha256sum flow/lane/$1.tcl $(LANE_FLOW) $2; } > $$@.new && \
+	  if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(LANE_DIR)/$1.odb: $(LANE_DIR)/$1.sum
 	@mkdir -p $(LANE_DIR)/logs
@@ -77,12 +81,12 @@ $(LANE_DIR)/$1.odb: $(LANE_DIR)/$1.sum
 	  { tail -n 40 $(LANE_DIR)/logs/$1.log; exit 1; }
 endef
 
-$(eval $(call lane_stage,1_floorplan,$(LANE_NETLIST)))
-$(eval $(call lane_stage,2_pdn,$(LANE_DIR)/1_floorplan.odb))
-$(eval $(call lane_stage,3_scan_swap,$(LANE_DIR)/2_pdn.odb))
-$(eval $(call lane_stage,4_global_place,$(LANE_DIR)/3_scan_swap.odb))
-$(eval $(call lane_stage,5_scan_stitch,$(LANE_DIR)/4_global_place.odb))
-$(eval $(call lane_stage,6_detail_place,$(LANE_DIR)/5_scan_stitch.odb))
+$(eval $(call lane_stage,1_floorplan,$(LANE_NETLIST),DESIGN:FLOORPLAN))
+$(eval $(call lane_stage,2_pdn,$(LANE_DIR)/1_floorplan.odb,DESIGN:FLOORPLAN:POWER GRID))
+$(eval $(call lane_stage,3_scan_swap,$(LANE_DIR)/2_pdn.odb,DESIGN:FLOORPLAN:SCAN))
+$(eval $(call lane_stage,4_global_place,$(LANE_DIR)/3_scan_swap.odb,DESIGN:FLOORPLAN:PLACEMENT))
+$(eval $(call lane_stage,5_scan_stitch,$(LANE_DIR)/4_global_place.odb,DESIGN:FLOORPLAN:SCAN))
+$(eval $(call lane_stage,6_detail_place,$(LANE_DIR)/5_scan_stitch.odb,DESIGN:FLOORPLAN:PLACEMENT))
 
 LANE_PICTURE := $(LANE_DIR)/reports/hpe_lane_placed.png
 

@@ -30,18 +30,3 @@ proc save_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
 }
-
-# REPORTS
-proc report_clock_slack {clock file} {
-  set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]
-  set total 0.0
-  foreach end $ends {
-    set total [expr {$total + [$end slack]}]
-  }
-  set worst [expr {[llength $ends] ? [[lindex $ends 0] slack] : 0.0}]
-  set line [format "%-8s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock \
-    [sta::time_sta_ui $worst] [sta::time_sta_ui $total] [llength $ends]]
-  puts $line
-  puts $file $line
-}
