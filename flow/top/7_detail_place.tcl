@@ -11,6 +11,13 @@ repair_design
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 
+# TIMING REPAIR
+# The repair buffers above are only sized for slew, and left the long crossbar and
+# maintenance paths up to 600 ps short. Setup repair on the placement estimates closes
+# them before the tree is built, keeping each gate's logic and pins for the equivalence
+# proof.
+repair_timing -setup -skip_pin_swap
+
 # LEGAL PLACEMENT
 set_placement_padding -global -left $CELL_PAD_IN_SITES_DETAIL_PLACEMENT -right $CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 detailed_placement
@@ -35,3 +42,24 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
   -format end -digits 1 > $reports/place_setup_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+# THRESHOLD MIX
+set counts {RVT 0 LVT 0 SLVT 0}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  switch -glob [$master getName] {
+    *_ASAP7_75t_SL { dict incr counts SLVT }
+    *_ASAP7_75t_L { dict incr counts LVT }
+    default { dict incr counts RVT }
+  }
+}
+set mix [open $reports/place_vt.txt w]
+dict for {flavor count} $counts {
+  puts $mix [format "%-4s %6d cells  %5.1f%%" $flavor $count [expr {100.0 * $count / $cells}]]
+}
+close $mix
