@@ -6,7 +6,9 @@ SYNTH = gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR_THREADS := 4
-PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+# --no-guess stops a stage at a dropped or guessed input, such as a constraint that
+# matches nothing.
+PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) --no-guess -exit
 
 # SIMULATION
 SIM = poppy sim
