@@ -204,4 +204,22 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 puts $summary "lockup latches: $lockups"
 close $summary
 
+# CONSTRAINT AND SUPPLY CHECK
+# Once the chains are stitched every endpoint must be timed and every supply pin joined.
+check_setup -verbose > $build_dir/reports/check_setup.txt
+if {[file size $build_dir/reports/check_setup.txt]} {
+  error "constraints leave gaps, see $build_dir/reports/check_setup.txt"
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "$open_supplies supply pins are not connected"
+}
+
 save_stage 5_scan_stitch
