@@ -77,6 +77,7 @@ module hpe_lookup_xbar
   logic [ENTRIES-1:0] responded;
   logic [2:0]         maint_read_bank;
   logic [ENTRIES-1:0] allocate;
+  logic [2*ENTRIES-1:0] answer_checked;
 
   function automatic logic [3:0] round_robin(input logic [ENTRIES-1:0] requests, input logic [3:0] pointer);
     logic [2*ENTRIES-1:0] rotated;
@@ -315,13 +316,16 @@ module hpe_lookup_xbar
   assign maint_read_hit = bank_read_hit[maint_read_bank];
 
   // REQUEST CHECKS
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_answer_check
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      answer_matches_read: assert property (@(posedge clk) disable iff (!rst_n)
-        !entry_ripe[h][e] || (bank_result_valid[answer_bank[h][e]] && bank_result_index[answer_bank[h][e]] == entry_hash[h][e][7:0]));
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        answer_checked[ENTRIES * h + e] = !entry_ripe[h][e] || (bank_result_valid[answer_bank[h][e]]
+                                          && bank_result_index[answer_bank[h][e]] == entry_hash[h][e][7:0]);
+      end
     end
   end
 
+  answer_matches_read: assert property (@(posedge clk) disable iff (!rst_n) &answer_checked);
   for (genvar l = 0; l < 8; l++) begin : g_check
     at_most_two_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
       !req_valid[l] || !(entry_valid[2 * l] && entry_valid[2 * l + 1]));

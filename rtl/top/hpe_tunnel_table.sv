@@ -134,6 +134,7 @@ module hpe_tunnel_table (
 
   // SLOT CHECKS
   read_by_owner_or_maintenance: assert property (@(posedge clk) disable iff (!rst_n) !sram_enable || sram_maint || $countones(sram_owner) == 1);
+  reserved_slot_is_free: assert property (@(posedge clk) disable iff (!rst_n) !(maint_stage[2] && |request_valid));
   one_request_per_slot: assert property (@(posedge clk) disable iff (!rst_n) $countones(request_valid) <= 1);
   for (genvar l = 0; l < 4; l++) begin : g_slot
     request_in_own_slot: assert property (@(posedge clk) disable iff (!rst_n) !request_valid[l] || $past(slot_strobe[l], 2));
