@@ -1,0 +1,91 @@
+{
+  "top": "hpe_lane",
+  "files": [
+    "rtl/common/hpe_pkg.sv",
+    "rtl/common/hpe_clock_gate.sv",
+    "rtl/lane/hpe_lane_ingress.sv",
+    "rtl/lane/hpe_window_store.sv",
+    "rtl/lane/hpe_lane_hash.sv",
+    "rtl/lane/hpe_lane_record_fifo.sv",
+    "rtl/lane/hpe_lane_parser.sv",
+    "rtl/lane/hpe_lane_front.sv",
+    "rtl/lane/hpe_lane_lookup.sv",
+    "rtl/lane/hpe_lane_replicate.sv",
+    "rtl/lane/hpe_lane_config.sv",
+    "rtl/lane/hpe_lane_rewrite.sv",
+    "rtl/lane/hpe_lane_egress.sv",
+    "rtl/lane/hpe_lane_reset.sv",
+    "rtl/lane/hpe_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    },
+    {
+      "port": "clk_tbl",
+      "period_ns": 1.8824,
+      "target_ns": 1.8824
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_tbl_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "hpe_tb",
+    "files": [
+      "rtl/common/hpe_clock_mux.sv",
+      "rtl/common/hpe_clock_delay.sv",
+      "rtl/common/hpe_reset_sync.sv",
+      "rtl/common/hpe_sram_256x128.sv",
+      "rtl/common/hpe_sram_256x64.sv",
+      "rtl/top/hpe_clock_gen.sv",
+      "rtl/top/hpe_reset_gen.sv",
+      "rtl/top/hpe_lookup_xbar.sv",
+      "rtl/top/hpe_flow_bank.sv",
+      "rtl/top/hpe_tunnel_table.sv",
+      "rtl/top/hpe_flood_table.sv",
+      "rtl/top/hpe_maint.sv",
+      "rtl/top/hpe_top.sv",
+      "model/hpe_model_pkg.sv",
+      "tb/hpe_tb_pkg.sv",
+      "tb/hpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hpe_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hpe_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_copies_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
