@@ -6,9 +6,12 @@ SYNTH = gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR_THREADS := 4
-# --no-guess stops a stage at a dropped or guessed input, such as a constraint that
-# matches nothing.
-PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) --no-guess -exit
+PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# PNR_STRICT also stops a stage at a dropped or guessed input, such as a constraint that
+# matches nothing, and fails it on the end checks that stage_checks.tcl names for the
+# stage in PNR_STAGE.
+PNR_STRICT = PNR_HOOK=tools/stage_checks.tcl laypnr -no_init -no_splash -threads $(PNR_THREADS) --no-guess -exit
 
 # SIMULATION
 SIM = poppy sim
