@@ -77,7 +77,7 @@ $(LANE_DIR)/$1.sum: $2 FORCE
 
 $(LANE_DIR)/$1.odb: $(LANE_DIR)/$1.sum
 	@mkdir -p $(LANE_DIR)/logs
-	$$(PNR) flow/lane/$1.tcl > $(LANE_DIR)/logs/$1.log 2>&1 || \
+	PNR_STAGE=$1 $$(PNR_STRICT) flow/lane/$1.tcl > $(LANE_DIR)/logs/$1.log 2>&1 || \
 	  { tail -n 40 $(LANE_DIR)/logs/$1.log; exit 1; }
 endef
 

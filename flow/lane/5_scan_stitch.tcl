@@ -80,7 +80,8 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 
 # CHAIN ENDS
 # A chain must not end on a flop whose data comes from the other tree, which is where a
-# crossing check looks for a synchronizer. Such a flop trades places with the one before.
+# crossing check looks for a synchronizer. The last flop of the walk that is fed from its
+# own tree moves to the end.
 proc fed_across {inst} {
   global domain
   set pending [list [[$inst findITerm D] getNet]]
@@ -123,11 +124,12 @@ foreach band $bands {
     }
   }
   set members [concat [walk $table_flops] [walk $core_flops]]
-  for {set back 1} {$back < [llength $members] && [fed_across [lindex $members end]]} {incr back} {
-    set last [lindex $members end]
-    set members [lreplace $members end-1 end $last [lindex $members end-1]]
+  set index [expr {[llength $members] - 1}]
+  while {$index > [llength $table_flops] && [fed_across [lindex $members $index]]} {
+    incr index -1
   }
-  lappend chains $members
+  set last [lindex $members $index]
+  lappend chains [concat [lreplace $members $index $index] [list $last]]
 }
 
 # STITCHING

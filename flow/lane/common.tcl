@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set build_dir $::env(LANE_DIR)
 file mkdir $build_dir/reports
 
+# Tool hook, for checks that the place-and-route tool makes at the end of a stage
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
+
 # LIBRARIES AND WIRES
 proc read_libraries {} {
   foreach lib $::env(LIBS_SLOW) {
