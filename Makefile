@@ -32,15 +32,15 @@ FORCE:
 
 # SYNTHESIS
 # $(call synthesize,TOP,RTL,SDC,BLACKBOXES,PARAMETERS,MACRO_LIBS)
-synthesize = mkdir -p $(SYNTH_DIR) && \
+synthesize = mkdir -p $(SYNTH_DIR)/$1 && \
   SYNTH_TOP=$1 SYNTH_RTL="$2" SYNTH_SDC=$3 SYNTH_BLACKBOXES="$4" SYNTH_PARAMETERS="$5" \
-  SYNTH_MACRO_LIBS="$6" SYNTH_NETLIST=$(SYNTH_DIR)/$1.v SYNTH_REPORTS=$(SYNTH_DIR)/$1 \
-  $(SYNTH) > $(SYNTH_DIR)/$1.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$1.log; exit 1; }
+  SYNTH_MACRO_LIBS="$6" SYNTH_NETLIST=$(SYNTH_DIR)/$1/synth.v SYNTH_REPORTS=$(SYNTH_DIR)/$1 \
+  $(SYNTH) > $(SYNTH_DIR)/$1/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$1/synth.log; exit 1; }
 
 SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk flow/asap7.mk
 
 LANE_SDC := constraints/hpe_lane.func.sdc
-LANE_NETLIST := $(SYNTH_DIR)/hpe_lane.v
+LANE_NETLIST := $(SYNTH_DIR)/hpe_lane/synth.v
 export LANE_NETLIST
 
 $(SYNTH_DIR)/hpe_lane.sum: FORCE
@@ -50,7 +50,7 @@ $(LANE_NETLIST): $(SYNTH_DIR)/hpe_lane.sum
 	$(call synthesize,hpe_lane,$(SYNTH_COMMON_RTL) $(LANE_RTL),$(LANE_SDC),,$(LANE_PARAMETERS),)
 
 TOP_SDC ?= constraints/hpe_top.func.sdc
-TOP_NETLIST := $(SYNTH_DIR)/hpe_top.v
+TOP_NETLIST := $(SYNTH_DIR)/hpe_top/synth.v
 export TOP_SDC TOP_NETLIST
 
 $(SYNTH_DIR)/hpe_top.sum: FORCE
