@@ -76,17 +76,16 @@ module hpe_lane_config
   // LANE COUNTERS
   // Core registers read by the table side, so they change only on core-only
   // edges. A pulse on a shared edge is held for the next edge.
-  logic [31:0]         counter [COUNTERS];
-  logic [COUNTERS-1:0] counter_pulse;
-  logic [COUNTERS-1:0] counter_held;
+  logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0]       counter_pulse;
+  logic [COUNTERS-1:0]       counter_held;
 
   assign counter_pulse = {count_copy, count_window, count_exception, count_lost, count_malformed};
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       counter_held <= '0;
-      for (int c = 0; c < COUNTERS; c++)
-        counter[c] <= '0;
+      counter <= '0;
     end else if (!shared_edge_next) begin
       counter_held <= '0;
       for (int c = 0; c < COUNTERS; c++)
@@ -357,9 +356,9 @@ module hpe_lane_config
 
   // CHECKS
   a_counter_phase: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    $changed({counter[0], counter[1], counter[2], counter[3], counter[4]}) |-> !$past(shared_edge_next));
+    counter == $past(counter) || !$past(shared_edge_next));
 
   a_start_when_idle: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n || !core_rst_tbl_n)
-    config_start |-> state == STATE_IDLE);
+    !config_start || state == STATE_IDLE);
 
 endmodule

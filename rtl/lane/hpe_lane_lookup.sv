@@ -288,15 +288,16 @@ module hpe_lane_lookup
 
   // CHECKS
   a_issue_phase: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    $changed({issue_now, issue_tag}) |-> !$past(shared_edge_next));
+    {issue_now, issue_tag} == $past({issue_now, issue_tag}) || !$past(shared_edge_next));
 
   a_issue_record_stable: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    issue_now && $past(issue_now) |-> win_valid && $stable({win_key, win_hash_a, win_hash_b}));
+    !issue_now || !$past(issue_now)
+    || (win_valid && {win_key, win_hash_a, win_hash_b} == $past({win_key, win_hash_a, win_hash_b})));
 
   a_tag_free_at_issue: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n || !core_rst_tbl_n)
-    issue_now |-> !tag_busy[issue_tag] || tag_answered[issue_tag]);
+    !issue_now || !tag_busy[issue_tag] || tag_answered[issue_tag]);
 
   a_answer_expected: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n)
-    result_valid |-> result_tag[1] == 1'b0 && tag_busy[result_tag[0]]);
+    !result_valid || (result_tag[1] == 1'b0 && tag_busy[result_tag[0]]));
 
 endmodule

@@ -92,6 +92,14 @@ module hpe_lane_replicate
 
   localparam int WINDOW_BITS = 4 + 16 + 7 + 8 + 16 + 24;
 
+  // READ REQUEST LEVELS TO THE TABLE SIDE
+  logic       tunnel_wanted;
+  logic       tunnel_wanted_entry;
+  logic [7:0] tunnel_wanted_index;
+  logic       flood_wanted;
+  logic       flood_wanted_buffer;
+  logic [7:0] flood_wanted_index;
+
   // TABLE SIDE REGISTERS SEEN BY THE CORE
   logic         tunnel_issue_entry;
   logic         tunnel_arrived;
@@ -517,12 +525,6 @@ module hpe_lane_replicate
   // READ REQUESTS TO THE TABLE SIDE
   // Each request is a level that the table side issues in the lane's slot.
   // The level moves on once the issue is seen, always on a core-only edge.
-  logic       tunnel_wanted;
-  logic       tunnel_wanted_entry;
-  logic [7:0] tunnel_wanted_index;
-  logic       flood_wanted;
-  logic       flood_wanted_buffer;
-  logic [7:0] flood_wanted_index;
   logic       tunnel_pick;
   logic       flood_pick;
 
@@ -694,18 +696,21 @@ module hpe_lane_replicate
 
   // CHECKS
   a_request_phase: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    $changed({tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index,
-              flood_wanted, flood_wanted_buffer, flood_wanted_index,
-              config_start, config_slot, config_release}) |-> !$past(shared_edge_next));
+    {tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
+     flood_wanted_index, config_start, config_slot, config_release}
+    == $past({tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
+              flood_wanted_index, config_start, config_slot, config_release})
+    || !$past(shared_edge_next));
 
   a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_rst_tbl_n)
-    tn_req_valid |-> $past(tf_slot));
+    !tn_req_valid || $past(tf_slot));
 
   a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_rst_tbl_n)
-    fl_req_valid |-> $past(tf_slot));
+    !fl_req_valid || $past(tf_slot));
 
   a_descriptor_held: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    cd_valid && !cd_ready |=> cd_valid && $stable({cd_slot, cd_kind, cd_dest, cd_last, cd_handle}));
+    !$past(cd_valid && !cd_ready)
+    || (cd_valid && {cd_slot, cd_kind, cd_dest, cd_last, cd_handle} == $past({cd_slot, cd_kind, cd_dest, cd_last, cd_handle})));
 
   a_held_windows: assert property (@(posedge clk_core) disable iff (!core_rst_n)
     flood_windows <= 2'(HELD_WINDOWS));

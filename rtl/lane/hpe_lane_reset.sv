@@ -8,7 +8,8 @@ module hpe_lane_reset (
   output logic tbl_rst_n,          // lane table reset
   output logic core_rst_tbl_n,     // copy of the core reset on clk_tbl
   output logic tbl_rst_core_n,     // low while the table side is in or entering reset
-  output logic shared_edge_next    // the next clk_core edge is also a clk_tbl edge
+  output logic shared_edge_next,   // the next clk_core edge is also a clk_tbl edge
+  output logic accept_enable       // ingress may take beats in the next cycle
 );
 
   // TABLE RESET PIPELINE
@@ -73,11 +74,15 @@ module hpe_lane_reset (
     core_rst_tbl_n <= core_rst_n;
   end
 
+  // The ingress registers rx_tready, so it is closed from the first stage of
+  // the core reset and is low in every cycle of either lane reset.
+  assign accept_enable = core_stage & core_rst_n & tbl_rst_core_n;
+
   // CHECKS
   a_phase_alternates: assert property (@(posedge clk_core) disable iff (!core_rst_n)
     shared_edge_next != $past(shared_edge_next));
 
   a_core_release_phase: assert property (@(posedge clk_core)
-    $rose(core_rst_n) |-> !$past(shared_edge_next));
+    !core_rst_n || $past(core_rst_n) || !$past(shared_edge_next));
 
 endmodule

@@ -56,7 +56,8 @@ module hpe_lane_config_tb;
     .tbl_rst_n        (tbl_rst_n),
     .core_rst_tbl_n   (core_rst_tbl_n),
     .tbl_rst_core_n   (tbl_rst_core_n),
-    .shared_edge_next (shared_edge_next)
+    .shared_edge_next (shared_edge_next),
+    .accept_enable    ()
   );
 
   hpe_lane_config dut (
