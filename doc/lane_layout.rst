@@ -20,8 +20,8 @@ round the core, so the M6 straps end inside the edge pins.
 =============================================== ===============
 Figure (``HELD_WINDOWS`` = 2)                   Value
 =============================================== ===============
-synthesized cells, flops                        40,425, 16,698
-synthesized cell area                           6,854 um2
+synthesized cells, flops                        40,442, 16,698
+synthesized cell area                           6,853 um2
 cell area with scan flops                       8,071 um2
 core                                            166.806 x 83.430 um (309 rows)
 die                                             168.966 x 85.590 um
@@ -150,12 +150,12 @@ uncertainty:
 ========================== ==========================================
 Figure                     Value
 ========================== ==========================================
-placed instances           46,497 (1,551 taps, 3,344 buffers)
-cell area                  8,500 um2, 61% of the core
-threshold mix              92.5% RVT, 5.6% LVT, 1.9% SLVT
-``clk_core`` worst slack   +33.2 ps, no failing endpoint
-``clk_tbl`` worst slack    +153.5 ps, no failing endpoint
-run time                   8 s synthesis, 36 s floorplan to placement
+placed instances           46,511 (1,551 taps, 984 port buffers)
+cell area                  8,484 um2, 61% of the core
+threshold mix              93.4% RVT, 4.5% LVT, 2.1% SLVT
+``clk_core`` worst slack   +37.2 ps, no failing endpoint
+``clk_tbl`` worst slack    +127.3 ps, no failing endpoint
+run time                   8 s synthesis, 30 s floorplan to placement
 ========================== ==========================================
 
 Not done here: the clock tree, hold repair, routing and everything after them.

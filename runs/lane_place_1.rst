@@ -46,6 +46,22 @@ clk_tbl  ``scan_in[7]``                                          ``u_lookup.resu
 clk_tbl  ``u_front.u_store.g_slot[2].g_beat[0].word[35]``        ``u_config.config_data[1]``, 16 cells                +159.0
 ======== ======================================================= =================================================== =======
 
+Run lane-4 is the same flow on the RTL of the later unit commits, with the
+chain-end rule mended (it had swapped the last two flops back and forth when
+both were fed from the other tree). Its worst paths:
+
+======== ======================================================= =================================================== =======
+Clock    Start                                                   End                                                 Slack
+======== ======================================================= =================================================== =======
+clk_core ``u_egress.tx_tuser[29]`` (chain end)                   ``scan_out[7]``                                     +37.2
+clk_core ``u_rewrite.read_beat[1]``                              ``u_rewrite.g_fifo[1].entry[126]``, 18 cells         +44.5
+clk_core ``rx_tvalid``                                           ``u_front.u_ingress.count_malformed``, 8 cells       +48.9
+clk_core ``u_front.u_ingress.beat_keep[6]``                      ``u_front.u_parser.valid_length[1]``, 9 cells        +48.9
+clk_core ``u_lookup.head[0]``                                    ``u_replicate.flood_wanted_index[4]``, 20 cells      +82.9
+clk_tbl  ``scan_in[7]``                                          ``u_lookup.lk_req_key[61]``                          +127.3
+clk_tbl  ``u_front.u_store.g_slot[2].g_beat[0].word[43]``        ``u_config.config_data[31]``, 18 cells               +170.9
+======== ======================================================= =================================================== =======
+
 Not settled: the eight chains hold 2,087 or 2,088 flops against the limit of
 1,200, so the floorplan check fails on them. Hold, the clock tree and routing
 were not run.

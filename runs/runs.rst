@@ -10,6 +10,7 @@ Run      Level  Stage reached         WNS            TNS     Hold  Overflow DRC 
 lane-1   lane   detailed placement    -15.8          -15.8   -     -        -     8,478      `lane_place_1.rst`_
 lane-2   lane   detailed placement    +61.9          0       -     -        -     8,477      `lane_place_1.rst`_
 lane-3   lane   detailed placement    +33.2          0       -     -        -     8,500      `lane_place_1.rst`_
+lane-4   lane   detailed placement    +37.2          0       -     -        -     8,484      `lane_place_1.rst`_
 ======== ====== ===================== ============== ======= ===== ======== ===== ========== =====================
 
 .. _lane_place_1.rst: lane_place_1.rst
