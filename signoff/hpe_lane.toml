@@ -27,3 +27,58 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# Lane port budgets, derived in the plan from the top's budgets and wires
+[[timing.clock]]
+name = "scan_clk_tbl"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.100]
+
+[[timing.port]]
+name = "rx_tready"
+modes = ["func"]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "tx_tready"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.627]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.627]
+output_ns = [0.0, 0.627]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.255]
+output_ns = [0.0, 1.255]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
