@@ -49,8 +49,9 @@ set PDN_M6_SPACING 1.872
 set PDN_M6_PITCH 4.32
 set PDN_M6_OFFSET 0.96
 set PDN_M7_WIDTH 0.544
-set PDN_MESH_WIDTH 1.6
-set PDN_MESH_SPACING 0.9
+# Straps that run the die's length need 1 um to their neighbours.
+set PDN_MESH_WIDTH 1.5
+set PDN_MESH_SPACING 1.0
 set PDN_MESH_PITCH 5.0
 set PDN_MESH_OFFSET 1.0
 
