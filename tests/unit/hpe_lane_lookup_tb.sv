@@ -140,6 +140,7 @@ module hpe_lane_lookup_tb;
   request_t    pending[$];
   int          tbl_cycle = 0;
   int          answer_delay_max = 0;     // 0: every answer at the earliest cycle
+  int          late_share = 0;           // percent of answers held past a core reset
   int          round_trip_checks = 0;
   int          round_trip_due[$];
   logic [1:0]  round_trip_tag[$];
@@ -172,6 +173,8 @@ module hpe_lane_lookup_tb;
         r.key = lk_req_key;
         r.tag = lk_req_tag;
         r.due = tbl_cycle + 3 + $urandom_range(answer_delay_max, 0);
+        if ($urandom_range(99, 0) < late_share)
+          r.due = tbl_cycle + 3 + $urandom_range(40, 20);
         pending.push_back(r);
         if (answer_delay_max == 0) begin
           round_trip_due.push_back(tbl_cycle + 5);
@@ -360,7 +363,9 @@ module hpe_lane_lookup_tb;
     answer_delay_max = 6;
     wait_windows(1500);
 
-    // Resets alone, in mid-traffic.
+    // Resets alone, in mid-traffic. Some answers come back after a core
+    // reset has ended and must be dropped.
+    late_share = 20;
     repeat (6) begin
       core_reset();
       wait_windows(200);

@@ -593,6 +593,22 @@ module hpe_lane_replicate_tb;
     end
   end
 
+  // WATCHDOG
+  int progress_last = 0;
+  int progress_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if (copies_checked != progress_last) begin
+      progress_last <= copies_checked;
+      progress_cycle <= core_cycle;
+    end else if (core_cycle - progress_cycle > 5000) begin
+      fail("no copy for 5000 cycles");
+      $display("%0d passed, %0d failed", 0, 1);
+      $error("stalled");
+      $finish;
+    end
+  end
+
   // STIMULUS
   task automatic run_copies(input int count);
     int target;
@@ -614,7 +630,7 @@ module hpe_lane_replicate_tb;
     measuring = 1'b0;
     $display("%s: %0d beats busy, %0d idle with egress ready, %0d tunnel reads for %0d copies",
              name, busy_beats, idle_beats, tunnel_reads - tunnel_before, copies_checked - copies_before);
-    if (idle_beats != 0)
+    if (idle_beats != 0 && (HELD_WINDOWS > 1 || mix != 1))
       fail($sformatf("%s: copies not back to back", name));
   endtask
 

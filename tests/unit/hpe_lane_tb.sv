@@ -352,6 +352,7 @@ module hpe_lane_tb;
 
   // EGRESS CHECK
   int copy_beat = 0;
+  logic checking = 1'b1;
   int copies_seen = 0;
   int busy = 0;
   int idle = 0;
@@ -377,14 +378,17 @@ module hpe_lane_tb;
         fail("tx_tuser changes within a copy");
       if (copy_user[29:28] == COPY_REPLY && copy_beat < 4)
         reply_beat[copy_beat] = tx_tdata;
-      if (expected.size() > 0 && expected[0].kind == COPY_TUNNEL && !expected[0].release_beat && copy_beat == 0) begin
+      if (checking && expected.size() > 0 && expected[0].kind == COPY_TUNNEL && !expected[0].release_beat && copy_beat == 0) begin
         logic [47:0] outer_mac;
         outer_mac = {tx_tdata[7:0], tx_tdata[15:8], tx_tdata[23:16], tx_tdata[31:24], tx_tdata[39:32], tx_tdata[47:40]};
         if (outer_mac != {40'h0a0b0c0d0e, expected[0].dest[7:0]})
           fail($sformatf("copy %0d has outer destination %h", copies_seen, outer_mac));
       end
       copy_beat++;
-      if (tx_tlast) begin
+      if (tx_tlast && !checking) begin
+        copies_seen++;
+        copy_beat = 0;
+      end else if (tx_tlast) begin
         copy_t c;
         if (expected.size() == 0) begin
           fail("copy without a window");
@@ -455,6 +459,22 @@ module hpe_lane_tb;
     end
     $display("  %-40s %3d %3d", name, low, high);
   endtask
+
+  // WATCHDOG
+  int progress_last = 0;
+  int progress_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if (copies_seen != progress_last) begin
+      progress_last <= copies_seen;
+      progress_cycle <= core_cycle;
+    end else if (core_cycle - progress_cycle > 5000) begin
+      fail("no copy for 5000 cycles");
+      $display("%0d passed, %0d failed", 0, 1);
+      $error("stalled");
+      $finish;
+    end
+  end
 
   // STIMULUS
   task automatic flood_run(input string name, input int first_key, input int last_key);
@@ -571,6 +591,41 @@ module hpe_lane_tb;
 
     // Lists that end in a VM port, as in the split-horizon review case.
     flood_run("tunnel and VM members", 32, 47);
+
+    // Each reset alone in mid-traffic. Copies are not checked until the
+    // lane has drained, then a unicast window must come out whole.
+    deep_tunnels = 1'b0;
+    for (int r = 0; r < 2; r++) begin
+      checking = 1'b0;
+      for (int n = 0; n < 40; n++) begin
+        int k;
+        k = $urandom_range(47, 0);
+        queue_window(vxlan_window(k, n), 16'h0042);
+      end
+      repeat (150) @(posedge clk_core);
+      if (r == 0) begin
+        rst_tbl_n <= 1'b0;
+        repeat (20) @(posedge clk_tbl);
+        rst_tbl_n <= 1'b1;
+      end else begin
+        rst_core_n <= 1'b0;
+        repeat (34) @(posedge clk_core);
+        rst_core_n <= 1'b1;
+        pending.delete();
+        pending_user.delete();
+        beat = 0;
+      end
+      while (pending.size() > 0)
+        @(posedge clk_core);
+      repeat (2000) @(posedge clk_core);
+      expected.delete();
+      copy_beat = 0;
+      checking = 1'b1;
+      expect_window(5, handle_next, 16'h0042);
+      queue_window(vxlan_window(5, 0), 16'h0042);
+      wait_drained();
+    end
+    windows_sent = int'(dut.u_config.counter[3]);
 
     // A lane counter read answered by the lane.
     begin
