@@ -1,0 +1,1410 @@
+package hpe_bench_pkg;
+  import hpe_model_pkg::*;
+  import hpe_tb_pkg::*;
+
+  // A reset reaches the lanes through two retiming registers and two pipeline registers in its own
+  // domain, at most ten clk_core cycles for the table reset. Checks of its effect start 16 cycles in.
+  localparam int RESET_LATENCY = 16;
+  localparam int RESET_CYCLES = 32;
+  localparam int ERROR_LIMIT = 12;
+  localparam int QUIET_LIMIT = 6000;
+
+  class hpe_bench;
+    virtual hpe_tb_if port;
+    real period_ns;
+    string test;
+    hpe_scoreboard board;
+    hpe_random random;
+    hpe_random ready_random;
+    longint cycle;
+    longint cycle_limit;
+    bit checking;
+    int quiet_cycles;
+    bit moved;
+
+    // SOURCES AND SINKS
+    beat_t drive[LANES][$];
+    logic [12:0] next_handle[LANES];
+    int ready_percent[LANES];
+    int stall_per_mille[LANES];
+    int stall_longest[LANES];
+    int stall_left[LANES];
+
+    // MONITORS
+    int core_low;
+    int table_low;
+    int maintenance_low;
+    hpe_window building[LANES];
+    hpe_frame forming[LANES];
+    bit tx_held[LANES];
+    logic [176:0] tx_last_seen[LANES];
+    int accepted_windows[LANES];
+
+    // MEASUREMENT
+    bit measuring;
+    int skip_copies;
+    int skip_windows;
+    int phase_windows;           // counted windows of the first phase, per lane
+    int copies_seen[LANES];
+    int copies_counted[LANES];
+    longint copy_first[LANES];
+    longint copy_last[LANES];
+    int windows_seen[LANES];
+    int windows_counted[2][LANES];
+    longint window_first[2][LANES];
+    longint window_last[2][LANES];
+    longint window_start[LANES];
+    longint steady_start;
+    longint steady_end;
+
+    function new(virtual hpe_tb_if port, real period_ns, int seed, string test);
+      this.port = port;
+      this.period_ns = period_ns;
+      this.test = test;
+      board = new;
+      random = new(seed);
+      ready_random = new(seed + 1000);
+      cycle = 0;
+      cycle_limit = 400000;
+      checking = 0;
+      quiet_cycles = 0;
+      moved = 0;
+      core_low = 0;
+      table_low = 0;
+      maintenance_low = 0;
+      measuring = 0;
+      skip_copies = 0;
+      skip_windows = 0;
+      phase_windows = 1 << 30;
+      steady_start = -1;
+      steady_end = -1;
+      command_lane = 0;
+      feeding = 0;
+      foreach (place_taken[i])
+        place_taken[i] = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        command_lanes.push_back(lane);
+        next_handle[lane] = 0;
+        ready_percent[lane] = 100;
+        stall_per_mille[lane] = 0;
+        stall_longest[lane] = 1;
+        stall_left[lane] = 0;
+        building[lane] = null;
+        forming[lane] = null;
+        tx_held[lane] = 0;
+        tx_last_seen[lane] = 0;
+        accepted_windows[lane] = 0;
+        copies_seen[lane] = 0;
+        copies_counted[lane] = 0;
+        windows_seen[lane] = 0;
+        for (int phase = 0; phase < 2; phase++)
+          windows_counted[phase][lane] = 0;
+      end
+    endfunction
+
+    // EGRESS READY
+    function bit ready(int lane);
+      if (stall_left[lane] > 0) begin
+        stall_left[lane]--;
+        return 0;
+      end
+      if (stall_per_mille[lane] > 0 && ready_random.below(1000) < stall_per_mille[lane]) begin
+        stall_left[lane] = ready_random.range(1, stall_longest[lane]) - 1;
+        return 0;
+      end
+      return ready_random.below(100) < ready_percent[lane];
+    endfunction
+
+    // CYCLE START, with the reset levels that the design samples at this edge
+    function void begin_cycle(logic core_n, logic table_n, logic maintenance_n);
+      bit core_began;
+      bit core_ended;
+      bit table_began;
+      bit table_ended;
+      bit maintenance_began;
+      bit maintenance_ended;
+
+      cycle++;
+      board.now = cycle;
+      moved = 0;
+      core_began = !core_n && core_low == 0;
+      core_ended = core_n && core_low != 0;
+      table_began = !table_n && table_low == 0;
+      table_ended = table_n && table_low != 0;
+      maintenance_began = !maintenance_n && maintenance_low == 0;
+      maintenance_ended = maintenance_n && maintenance_low != 0;
+      core_low = core_n ? 0 : core_low + 1;
+      table_low = table_n ? 0 : table_low + 1;
+      maintenance_low = maintenance_n ? 0 : maintenance_low + 1;
+
+      // Nothing is judged before every reset has acted.
+      if (!checking && core_low > RESET_LATENCY && table_low > RESET_LATENCY && maintenance_low > RESET_LATENCY) begin
+        checking = 1;
+        core_began = 1;
+        table_began = 1;
+        maintenance_began = 1;
+      end
+      if (!checking)
+        return;
+
+      if (core_began)
+        board.core_reset_begin();
+      if (table_began)
+        board.table_reset_begin();
+      if (maintenance_began)
+        board.maintenance_reset_begin();
+      if (core_ended) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (forming[lane] != null)
+            board.cut_copy(lane, forming[lane]);
+          forming[lane] = null;
+          building[lane] = null;
+        end
+        board.core_reset_end();
+      end
+      if (table_ended)
+        board.table_reset_end();
+      if (maintenance_ended)
+        board.maintenance_reset_end();
+    endfunction
+
+    // PORT RULES
+    function void check_ports(int lane, logic rx_tready, logic tx_tvalid, logic tx_tready, logic [176:0] tx_beat);
+      if (checking && (core_low > RESET_LATENCY || table_low > RESET_LATENCY) && rx_tready)
+        board.error($sformatf("lane %0d: rx_tready is high %0d cycles into a reset", lane,
+                              core_low > table_low ? core_low : table_low));
+      if (checking && core_low > RESET_LATENCY && tx_tvalid)
+        board.error($sformatf("lane %0d: tx_tvalid is high %0d cycles into a core reset", lane, core_low));
+      if (checking && tx_held[lane] && core_low == 0) begin
+        if (!tx_tvalid)
+          board.error($sformatf("lane %0d: tx_tvalid fell before the beat was taken", lane));
+        else if (tx_beat != tx_last_seen[lane])
+          board.error($sformatf("lane %0d: tx beat changed before it was taken", lane));
+      end
+      tx_held[lane] = tx_tvalid && !tx_tready;
+      tx_last_seen[lane] = tx_beat;
+    endfunction
+
+    // INGRESS TRANSFER
+    function void ingress(int lane, logic [127:0] data, logic [15:0] keep, logic [31:0] user, logic last);
+      moved = 1;
+      void'(drive[lane].pop_front());
+      if (building[lane] == null) begin
+        building[lane] = new;
+        building[lane].user = user;
+        window_start[lane] = cycle;
+      end
+      building[lane].data.push_back(data);
+      building[lane].keep.push_back(keep);
+      if (last) begin
+        accepted_windows[lane]++;
+        if (checking)
+          board.window_accepted(lane, building[lane]);
+        if (measuring)
+          count_window(lane);
+        building[lane] = null;
+      end
+    endfunction
+
+    // EGRESS TRANSFER
+    function void egress(int lane, logic [127:0] data, logic [15:0] keep, logic [31:0] user, logic last);
+      moved = 1;
+      if (forming[lane] == null) begin
+        forming[lane] = new;
+        forming[lane].started = cycle;
+        forming[lane].user = user;
+      end else if (user != forming[lane].user && checking) begin
+        board.error($sformatf("lane %0d: tuser changes within a copy, %08h then %08h", lane, forming[lane].user, user));
+      end
+      forming[lane].data.push_back(data);
+      forming[lane].keep.push_back(keep);
+      if (last || forming[lane].data.size() > 10) begin
+        if (!last && checking)
+          board.error($sformatf("lane %0d: copy of more than 10 beats", lane));
+        if (checking)
+          board.copy_seen(lane, forming[lane]);
+        if (measuring)
+          count_copy(lane, forming[lane]);
+        forming[lane] = null;
+      end
+    endfunction
+
+    // WATCHDOG
+    function void end_cycle();
+      quiet_cycles = moved || board.idle() ? 0 : quiet_cycles + 1;
+      if (checking && quiet_cycles > QUIET_LIMIT) begin
+        board.error($sformatf("no beat moved for %0d cycles while copies are outstanding", QUIET_LIMIT));
+        board.report_waiting();
+        verdict();
+      end
+      if (cycle > cycle_limit) begin
+        board.error($sformatf("the run did not end within %0d cycles", cycle_limit));
+        board.report_waiting();
+        verdict();
+      end
+      if (board.errors >= ERROR_LIMIT)
+        verdict();
+    endfunction
+
+    function void count_window(int lane);
+      int phase;
+      windows_seen[lane]++;
+      if (windows_seen[lane] <= skip_windows)
+        return;
+      phase = windows_seen[lane] - skip_windows > phase_windows ? 1 : 0;
+      if (windows_counted[phase][lane] == 0)
+        window_first[phase][lane] = window_start[lane];
+      window_last[phase][lane] = cycle;
+      windows_counted[phase][lane]++;
+    endfunction
+
+    function void count_copy(int lane, hpe_frame frame);
+      if (frame.user[31])
+        return;
+      copies_seen[lane]++;
+      if (copies_seen[lane] <= skip_copies)
+        return;
+      if (copies_counted[lane] == 0)
+        copy_first[lane] = frame.started;
+      copy_last[lane] = cycle;
+      copies_counted[lane]++;
+      if (steady_start < 0 || frame.started < steady_start)
+        steady_start = frame.started;
+      if (cycle > steady_end)
+        steady_end = cycle;
+    endfunction
+
+    function void verdict();
+      $display("checked %0d windows and %0d copies in %0d cycles", board.windows_checked, board.copies_checked, cycle);
+      if (board.errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors in run %s", board.errors, test);
+      $finish;
+    endfunction
+
+    // RUN
+    task run();
+      repeat (RESET_CYCLES + 8) @(posedge port.clk_core);
+      port.rst_core_n <= 1'b1;
+      port.rst_tbl_n <= 1'b1;
+      port.rst_mnt_n <= 1'b1;
+      repeat (4) @(posedge port.clk_core);
+
+      case (test)
+        "workload":     test_workload();
+        "line_rate":    test_line_rate();
+        "parser":       test_parser();
+        "flood":        test_flood();
+        "banks":        test_banks();
+        "backpressure": test_backpressure();
+        "config":       test_config();
+        "aging":        test_aging();
+        "reset_core":   test_reset_core();
+        "reset_table":  test_reset_table();
+        "reset_maint":  test_reset_maintenance();
+        "reset_all":    test_reset_all();
+        default:        board.error($sformatf("no test named %s", test));
+      endcase
+
+      wait_idle();
+      cycles(200);
+      if (!drained())
+        board.error("copies arrived after the run had drained");
+      verdict();
+    endtask
+
+    // STIMULUS HELPERS
+    function logic [15:0] handle_of(int lane);
+      next_handle[lane]++;
+      return {lane[2:0], next_handle[lane]};
+    endfunction
+
+    function void send(int lane, hpe_packet packet);
+      beat_t beats[$];
+      packet.to_beats(random, beats);
+      foreach (beats[i])
+        drive[lane].push_back(beats[i]);
+    endfunction
+
+    function hpe_packet window_of(int lane, logic [71:0] key, logic [15:0] source);
+      frame_spec_t spec;
+      spec = vxlan_spec(key, source, handle_of(lane));
+      spec.inner_smac = random.mac();
+      return vxlan_packet(spec, random);
+    endfunction
+
+    int command_lane;
+    int command_lanes[$];
+
+    function int next_command_lane();
+      command_lane = (command_lane + 1) % command_lanes.size();
+      return command_lanes[command_lane];
+    endfunction
+
+    function void command_on(int lane, logic [7:0] opcode, logic [7:0] table_id, logic [31:0] address,
+                                       logic [255:0] data);
+      send(lane, command_packet(opcode, random.next(), table_id, address, data, handle_of(lane), random));
+    endfunction
+
+    function void command(logic [7:0] opcode, logic [7:0] table_id, logic [31:0] address, logic [255:0] data);
+      command_on(next_command_lane(), opcode, table_id, address, data);
+    endfunction
+
+    function void write_list(int pointer, logic [15:0] members[$]);
+      logic [63:0] word;
+      int words;
+      if (members.size() < 16)
+        members.push_back(LIST_END);
+      words = (members.size() + 3) / 4;
+      for (int w = 0; w < words; w++) begin
+        word = {4{LIST_END}};
+        for (int k = 0; k < 4; k++)
+          if (4 * w + k < members.size())
+            word[16 * k +: 16] = members[4 * w + k];
+        command(OPCODE_WRITE, TABLE_FLOOD, (pointer + w) % FLOOD_WORDS, word);
+      end
+    endfunction
+
+    task cycles(int count);
+      repeat (count) @(posedge port.clk_core);
+    endtask
+
+    function bit drained();
+      for (int lane = 0; lane < LANES; lane++)
+        if (drive[lane].size() != 0 || forming[lane] != null || building[lane] != null)
+          return 0;
+      return board.idle();
+    endfunction
+
+    function bit lane_drained(int lane);
+      return drive[lane].size() == 0 && forming[lane] == null && building[lane] == null
+             && board.lane_idle(lane);
+    endfunction
+
+    task wait_idle();
+      do
+        @(posedge port.clk_core);
+      while (!drained());
+    endtask
+
+    task wait_lane_idle(int lane);
+      do
+        @(posedge port.clk_core);
+      while (!lane_drained(lane));
+    endtask
+
+    task wait_sent(int lane);
+      while (drive[lane].size() != 0)
+        @(posedge port.clk_core);
+    endtask
+
+    // Drive a reset low for the given number of cycles, counted at the port.
+    task pulse(bit core, bit table_reset, bit maintenance, int length);
+      @(posedge port.clk_core);
+      if (core)
+        port.rst_core_n <= 1'b0;
+      if (table_reset)
+        port.rst_tbl_n <= 1'b0;
+      if (maintenance)
+        port.rst_mnt_n <= 1'b0;
+      repeat (length) @(posedge port.clk_core);
+      if (core)
+        port.rst_core_n <= 1'b1;
+      if (table_reset)
+        port.rst_tbl_n <= 1'b1;
+      if (maintenance)
+        port.rst_mnt_n <= 1'b1;
+    endtask
+
+    // WORLD
+    // Tunnels 0 to 15 cycle through the four outer header kinds. Flows are placed at hash A.
+    logic [71:0] world_keys[$];
+    logic [127:0] world_entries[$];
+    logic [15:0] world_sources[$][$];
+
+    function void set_registers();
+      command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_MAC, random.mac());
+      command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_IPV4, random.next());
+      command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_IPV6, random.wide());
+      command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_EXCEPTION_PORT, random.chance(50) ? tunnel_member(random.range(0, 255))
+                                                                                         : 16'(random.range(0, 4095)));
+    endfunction
+
+    function void set_tunnels(int first, int count);
+      for (int t = first; t < first + count; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(t[1], t[0], random));
+    endfunction
+
+    // Explicit writes go to place A, so every key takes a place A of its own.
+    bit place_taken[FLOW_ENTRIES];
+
+    function logic [71:0] fresh_key(int bank, int low, int high);
+      logic [71:0] key;
+      do
+        key = key_at(random, bank, low, high, -1);
+      while (place_taken[place_a(key)]);
+      place_taken[place_a(key)] = 1;
+      return key;
+    endfunction
+
+    function void add_flow(logic [71:0] key, logic [127:0] entry, logic [15:0] sources[$], bit insert);
+      world_keys.push_back(key);
+      world_entries.push_back(entry);
+      world_sources.push_back(sources);
+      if (insert)
+        command(OPCODE_INSERT, TABLE_FLOW, 0, entry);
+      else
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(key), entry);
+    endfunction
+
+    function void replay_flows();
+      foreach (world_keys[i])
+        command(OPCODE_INSERT, TABLE_FLOW, 0, world_entries[i]);
+    endfunction
+
+    function logic [15:0] some_source();
+      return random.chance(50) ? tunnel_member(random.range(0, 255)) : 16'(random.range(0, 4095));
+    endfunction
+
+    // Lists at word 8 (six mixed members), 16 (sixteen tunnels), 40 (one member), 48 (VM ports only),
+    // 254 (wrapping to word 0) and 60 (empty).
+    logic [15:0] list_members[int][$];
+
+    function void standard_lists();
+      logic [15:0] members[$];
+      members = {tunnel_member(0), tunnel_member(1), tunnel_member(2), tunnel_member(3), 16'h0011, tunnel_member(5)};
+      list_members[8] = members;
+      members = {};
+      for (int i = 0; i < 16; i++)
+        members.push_back(tunnel_member((5 * i + 3) % 16));
+      list_members[16] = members;
+      list_members[40] = {tunnel_member(6)};
+      list_members[48] = {16'h0101, 16'h0202, 16'h0303, 16'h0404, 16'h0505};
+      list_members[254] = {tunnel_member(8), 16'h0042, tunnel_member(9), tunnel_member(10), tunnel_member(11), 16'h0077};
+      members.delete();
+      list_members[60] = members;
+      foreach (list_members[pointer])
+        write_list(pointer, list_members[pointer]);
+    endfunction
+
+    function void standard_flows(int count);
+      logic [71:0] key;
+      logic [127:0] entry;
+      logic [15:0] sources[$];
+      int pointers[6] = '{8, 16, 40, 48, 254, 60};
+      int pointer;
+      for (int i = 0; i < count; i++) begin
+        key = fresh_key(-1, 0, 255);
+        sources = {some_source(), some_source()};
+        // fields that the action does not use are random
+        case (i % 8)
+          0, 1: entry = flow_entry(key, ACTION_TUNNEL, random.range(0, 15), random.next(), random.next());
+          2: entry = flow_entry(key, ACTION_LOCAL, random.next(), random.range(0, 4095), random.next());
+          7: entry = flow_entry(key, ACTION_DROP, random.next(), random.next(), random.next());
+          default: begin
+            pointer = random.below(6);
+            pointer = pointers[pointer];
+            entry = flow_entry(key, ACTION_FLOOD, random.next(), random.next(), pointer);
+            foreach (list_members[pointer][m])
+              sources.push_back(list_members[pointer][m]);
+          end
+        endcase
+        add_flow(key, entry, sources, random.chance(50));
+      end
+    endfunction
+
+    task standard_world(int flows);
+      set_registers();
+      set_tunnels(0, 16);
+      standard_lists();
+      standard_flows(flows);
+      wait_idle();
+    endtask
+
+    // Windows of the world's keys with every outer header shape and, now and then, an exception.
+    function hpe_packet world_window(int lane, int exception_percent);
+      frame_spec_t spec;
+      int k;
+      int offset;
+      k = random.below(world_keys.size());
+      spec = vxlan_spec(world_keys[k], world_sources[k][random.below(world_sources[k].size())], handle_of(lane));
+      spec.inner_smac = random.mac();
+      spec.vlan = random.chance(25);
+      spec.ipv6 = random.chance(30);
+      spec.ihl = random.chance(20) ? random.range(5, 15) : 5;
+      if (spec.ipv6)
+        spec.version = 8'h60;
+      offset = inner_offset(spec);
+      spec.length = random.chance(70) ? 128 : random.range(offset + 14, 128);
+      spec.holes = random.chance(20);
+      if (random.chance(exception_percent))
+        case (random.below(6))
+          0: spec.udp_port = 16'd4790;
+          1: spec.flags = 8'hf7;
+          2: spec.protocol = 8'd6;
+          3: spec.length = offset + 13;
+          4: spec.inner_dmac = random.mac();
+          default: spec.ethertype = 16'h0806;
+        endcase
+      return vxlan_packet(spec, random);
+    endfunction
+
+    function void world_traffic(int lane, int count, int exception_percent);
+      for (int i = 0; i < count; i++)
+        send(lane, world_window(lane, exception_percent));
+    endfunction
+
+    // TESTS
+
+    // All lanes flood 10-beat copies: IPv4 windows of 128 bytes (78 inner bytes) to sixteen IPv6 tunnels
+    // with a tag, the window's source being one of the members at a position that moves with every window.
+    task test_workload();
+      logic [15:0] members[LANES][$];
+      logic [71:0] keys[LANES][2];
+      frame_spec_t spec;
+      real total;
+      real rate;
+
+      set_registers();
+      for (int t = 16; t < 32; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(1, 1, random));
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < 16; i++)
+          members[lane].push_back(tunnel_member(16 + (5 * i + 3 * lane) % 16));
+        write_list(64 + 4 * lane, members[lane]);
+        for (int k = 0; k < 2; k++) begin
+          keys[lane][k] = fresh_key(-1, 0, 255);
+          command(OPCODE_WRITE, TABLE_FLOW, place_a(keys[lane][k]),
+                  flow_entry(keys[lane][k], ACTION_FLOOD, random.next(), random.next(), 64 + 4 * lane));
+        end
+      end
+      wait_idle();
+
+      skip_copies = 30;
+      measuring = 1;
+      for (int w = 0; w < 12; w++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          spec = vxlan_spec(keys[lane][w % 2], members[lane][(w + lane) % 16], handle_of(lane));
+          spec.inner_smac = random.mac();
+          send(lane, vxlan_packet(spec, random));
+        end
+      wait_idle();
+      measuring = 0;
+
+      total = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rate = 1000.0 * copies_counted[lane] / (copy_last[lane] - copy_first[lane] + 1);
+        $display("lane %0d: %0d copies in cycles %0d to %0d, %0.1f per kcycle", lane, copies_counted[lane],
+                 copy_first[lane], copy_last[lane], rate);
+        total += rate;
+      end
+      $display("FIGURE copies_per_kcycle %0.1f", total);
+      $display("FIGURE workload_start_ns %0.1f", steady_start * period_ns);
+      $display("FIGURE workload_end_ns %0.1f", steady_end * period_ns);
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // Unicast tunnel copies of 8 beats on every lane, first to keys of each lane's own, then all lanes
+    // to one key.
+    task test_line_rate();
+      logic [71:0] keys[LANES][4];
+      logic [71:0] shared;
+      real total;
+      real rate[3];
+      int counted;
+
+      set_registers();
+      for (int t = 32; t < 48; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < 4; k++) begin
+          keys[lane][k] = fresh_key(-1, 0, 255);
+          command(OPCODE_WRITE, TABLE_FLOW, place_a(keys[lane][k]),
+                  flow_entry(keys[lane][k], ACTION_TUNNEL, 32 + (4 * lane + k) % 16, random.next(), random.next()));
+        end
+      shared = fresh_key(-1, 0, 255);
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(shared), flow_entry(shared, ACTION_TUNNEL, 40, 0, 0));
+      wait_idle();
+
+      skip_windows = 4;
+      phase_windows = 36;
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int w = 0; w < 40; w++)
+          send(lane, window_of(lane, keys[lane][w % 4], 16'(random.range(0, 4095))));
+        for (int w = 0; w < 40; w++)
+          send(lane, window_of(lane, shared, 16'(random.range(0, 4095))));
+      end
+      wait_idle();
+      measuring = 0;
+
+      total = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int phase = 0; phase < 2; phase++)
+          rate[phase] = 1000.0 * windows_counted[phase][lane] / (window_last[phase][lane] - window_first[phase][lane] + 1);
+        counted = windows_counted[0][lane] + windows_counted[1][lane];
+        rate[2] = 1000.0 * counted / (window_last[1][lane] - window_first[0][lane] + 1);
+        $display("lane %0d: %0d windows, %0.1f per kcycle on its own keys, %0.1f on the shared key, %0.1f in all",
+                 lane, counted, rate[0], rate[1], rate[2]);
+        total += rate[2];
+      end
+      $display("FIGURE windows_per_kcycle %0.1f", total);
+    endtask
+
+    // HAND-WORKED CASES
+    // The model must give exactly the bytes worked out by hand; the design then gets the same window.
+    task run_case(string name, int lane);
+      logic [7:0] image[0:511];
+      hpe_model model;
+      hpe_window window;
+      hpe_packet packet;
+      parse_t parsed;
+      hpe_outcome outcome;
+      hpe_frame frame;
+      hpe_frame expected;
+      logic [7:0] bytes[$];
+      logic [127:0] flow;
+      logic [255:0] tunnel;
+      int length;
+      int index;
+      string reason;
+
+      foreach (image[i])
+        image[i] = 0;
+      $readmemh({"tests/cases/", name, ".hex"}, image);
+      length = image['h80];
+      index = image['hc8];
+      for (int i = 0; i < 16; i++)
+        flow[127 - 8 * i -: 8] = image['hd0 + i];
+      for (int i = 0; i < 32; i++)
+        tunnel[255 - 8 * i -: 8] = image['he0 + i];
+
+      packet = new;
+      foreach (packet.bytes[i])
+        packet.bytes[i] = image[i];
+      packet.valid_bytes(length);
+      for (int i = length + 1; i < 128; i += 3)
+        packet.keep[i] = 1;
+      packet.user = {image['h90], image['h91], image['h92], image['h93]};
+
+      model = new;
+      model.globals.src_mac = {image['ha0], image['ha1], image['ha2], image['ha3], image['ha4], image['ha5]};
+      model.globals.src_ipv4 = {image['ha6], image['ha7], image['ha8], image['ha9]};
+      for (int i = 0; i < 16; i++)
+        model.globals.src_ipv6[127 - 8 * i -: 8] = image['hb0 + i];
+      model.globals.exception_port = {image['hc0], image['hc1]};
+      model.tunnel[index] = tunnel;
+      model.tunnel_known[index] = 1;
+      model.flow[place_a(flow[71:0])] = flow;
+
+      window = new;
+      for (int b = 0; b < 8; b++) begin
+        logic [127:0] data;
+        logic [15:0] keep;
+        for (int i = 0; i < 16; i++) begin
+          data[8 * i +: 8] = packet.bytes[16 * b + i];
+          keep[i] = packet.keep[16 * b + i];
+        end
+        window.data.push_back(data);
+        window.keep.push_back(keep);
+      end
+      window.user = packet.user;
+      parsed = parse(window);
+      outcome = model.evaluate(window, parsed, 0);
+      frame = render(outcome.copies[0], model.globals);
+
+      for (int i = 0; i < {image['h100], image['h101]}; i++)
+        bytes.push_back(image['h110 + i]);
+      expected = new;
+      expected.from_bytes(bytes);
+      expected.user = {image['h104], image['h105], image['h106], image['h107]};
+      expected.user_care = 32'hffff_ffff;
+      reason = outcome.copies.size() == 1 ? compare(expected, frame, 0) : "more than one copy";
+      if (reason != "")
+        board.error($sformatf("the model disagrees with case %s: %s\n    model %s\n    case  %s", name, reason,
+                              frame.show(), expected.show()));
+
+      command_on(lane, OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_MAC, model.globals.src_mac);
+      command_on(lane, OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_IPV4, model.globals.src_ipv4);
+      command_on(lane, OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_IPV6, model.globals.src_ipv6);
+      command_on(lane, OPCODE_WRITE, TABLE_REGISTER, REGISTER_EXCEPTION_PORT, model.globals.exception_port);
+      command_on(lane, OPCODE_WRITE, TABLE_TUNNEL, index, tunnel);
+      command_on(lane, OPCODE_WRITE, TABLE_FLOW, place_a(flow[71:0]), flow);
+      place_taken[place_a(flow[71:0])] = 1;
+      wait_idle();
+      send(lane, packet);
+      wait_idle();
+    endtask
+
+    // PARSER
+    function void parser_variant(int lane, int variant);
+      frame_spec_t spec;
+      hpe_packet packet;
+      int k;
+      int offset;
+
+      k = random.below(world_keys.size());
+      spec = vxlan_spec(world_keys[k], world_sources[k][0], handle_of(lane));
+      spec.inner_smac = random.mac();
+      case (variant)
+        0: ;
+        1: spec.vlan = 1;
+        2: spec.ihl = random.range(6, 15);
+        3: begin spec.vlan = 1; spec.ihl = 15; end
+        4: begin spec.ipv6 = 1; spec.version = 8'h60; end
+        5: begin spec.vlan = 1; spec.ipv6 = 1; spec.version = 8'h6f; end
+        6: spec.fragment = 8'h00;
+        7: spec.fragment = 8'hc0;
+        8: spec.ethertype = 16'h0806;
+        9: begin spec.vlan = 1; spec.ethertype = ETHERTYPE_VLAN; end
+        10: begin spec.vlan = 1; spec.ethertype = 16'h88a8; end
+        11: begin spec.vlan = 1; spec.ethertype = ETHERTYPE_CONFIG; end
+        12: spec.version = 8'h55;
+        13: spec.ihl = 4;
+        14: spec.protocol = 8'd6;
+        15: spec.fragment = 8'h20;
+        16: spec.fragment_low = 8'h01;
+        17: spec.fragment = 8'h41;
+        18: begin spec.ipv6 = 1; spec.version = 8'h40; end
+        19: begin spec.ipv6 = 1; spec.version = 8'h60; spec.protocol = 8'd6; end
+        20: spec.udp_port = 16'd4790;
+        21: spec.udp_port = 16'hb512;
+        22: spec.flags = 8'h00;
+        23: spec.flags = 8'hf7;
+        24: spec.flags = 8'hff;
+        25: spec.length = inner_offset(spec) + 14;
+        26: begin spec.vlan = 1; spec.ipv6 = 1; spec.version = 8'h60; spec.length = inner_offset(spec) + 14; end
+        27: spec.length = inner_offset(spec) + 13;
+        28: begin spec.length = 0; spec.holes = 1; end
+        29: begin spec.length = random.range(inner_offset(spec) + 14, 127); spec.holes = 1; end
+        30: begin spec.length = random.range(1, inner_offset(spec) + 13); spec.holes = 1; end
+        31: spec.inner_dmac = random.mac();
+        32: spec.vni = spec.vni ^ 24'h000001;
+        default: ;
+      endcase
+      packet = vxlan_packet(spec, random);
+      case (variant)
+        33: packet.beats = random.range(1, 7);
+        34: packet.beats = random.range(9, 12);
+        35: packet.beats = 1;
+        default: ;
+      endcase
+      send(lane, packet);
+    endfunction
+
+    task test_parser();
+      run_case("ipv4_tunnel", 0);
+      run_case("ipv6_vlan_tunnel", 3);
+      run_case("local_short", 6);
+
+      standard_world(24);
+      for (int round = 0; round < 3; round++)
+        for (int variant = 0; variant < 36; variant++)
+          parser_variant((variant + round) % LANES, variant);
+      for (int lane = 0; lane < LANES; lane++)
+        world_traffic(lane, 6, 20);
+      wait_idle();
+    endtask
+
+    // FLOOD LISTS
+    task test_flood();
+      logic [15:0] sixteen[$];
+      logic [15:0] mixed[$];
+      logic [71:0] key_sixteen;
+      logic [71:0] key_one;
+      logic [71:0] key_double;
+      logic [71:0] key_wrap;
+      logic [71:0] key_empty;
+      logic [71:0] key_ports;
+      logic [71:0] key_four;
+      logic [71:0] key_mixed;
+      logic [15:0] list[$];
+      frame_spec_t spec;
+      int lane;
+
+      set_registers();
+      set_tunnels(0, 16);
+      for (int i = 0; i < 16; i++)
+        sixteen.push_back(tunnel_member((7 * i + 2) % 16));
+      write_list(100, sixteen);
+      write_list(120, {tunnel_member(6)});
+      write_list(124, {tunnel_member(1), 16'h0010, tunnel_member(1), tunnel_member(2)});
+      write_list(254, {tunnel_member(3), 16'h0044, tunnel_member(4), tunnel_member(5), tunnel_member(6), 16'h0123,
+                       tunnel_member(7)});
+      list.delete();
+      write_list(130, list);
+      write_list(132, {16'h0001, 16'h0202, 16'h0303, 16'h0404, 16'h0fff});
+      write_list(136, {tunnel_member(9), tunnel_member(10), tunnel_member(11), tunnel_member(12)});
+      for (int i = 0; i < 12; i++)
+        mixed.push_back(tunnel_member(i % 4));
+      write_list(140, mixed);
+
+      key_sixteen = fresh_key(-1, 0, 255);
+      key_one = fresh_key(-1, 0, 255);
+      key_double = fresh_key(-1, 0, 255);
+      key_wrap = fresh_key(-1, 0, 255);
+      key_empty = fresh_key(-1, 0, 255);
+      key_ports = fresh_key(-1, 0, 255);
+      key_four = fresh_key(-1, 0, 255);
+      key_mixed = fresh_key(-1, 0, 255);
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(key_sixteen), flow_entry(key_sixteen, ACTION_FLOOD, 1, 2, 100));
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(key_one), flow_entry(key_one, ACTION_FLOOD, 3, 4, 120));
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(key_double), flow_entry(key_double, ACTION_FLOOD, 0, 0, 124));
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(key_wrap), flow_entry(key_wrap, ACTION_FLOOD, 0, 0, 254));
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(key_empty), flow_entry(key_empty, ACTION_FLOOD, 0, 0, 130));
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(key_ports), flow_entry(key_ports, ACTION_FLOOD, 0, 0, 132));
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(key_four), flow_entry(key_four, ACTION_FLOOD, 0, 0, 136));
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(key_mixed), flow_entry(key_mixed, ACTION_FLOOD, 0, 0, 140));
+      wait_idle();
+
+      // source at every position of a full list, then a source from outside it
+      for (int position = 0; position <= 16; position++) begin
+        lane = position % LANES;
+        send(lane, window_of(lane, key_sixteen, position < 16 ? sixteen[position] : tunnel_member(200)));
+      end
+
+      // the only member, twice the same member, the wrap from word 255 to word 0, an empty list
+      for (lane = 0; lane < LANES; lane++) begin
+        send(lane, window_of(lane, key_one, tunnel_member(6)));
+        send(lane, window_of(lane, key_one, 16'h0006));
+        send(lane, window_of(lane, key_double, tunnel_member(1)));
+        send(lane, window_of(lane, key_double, 16'h0010));
+        send(lane, window_of(lane, key_wrap, lane % 2 ? tunnel_member(7) : 16'h0123));
+        send(lane, window_of(lane, key_wrap, tunnel_member(3)));
+        send(lane, window_of(lane, key_empty, 16'h0001));
+        send(lane, window_of(lane, key_ports, 16'h0303));
+        send(lane, window_of(lane, key_ports, 16'h0fff));
+        send(lane, window_of(lane, key_four, tunnel_member(12)));
+        send(lane, window_of(lane, key_four, tunnel_member(9)));
+      end
+
+      // copies of 8, 9 and 10 beats back to back, and shorter ones from shorter windows
+      for (lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < 4; w++) begin
+          spec = vxlan_spec(key_mixed, w == 3 ? tunnel_member(lane % 4) : 16'h0999, handle_of(lane));
+          spec.inner_smac = random.mac();
+          spec.length = w == 2 ? random.range(64, 127) : 128;
+          spec.vlan = w == 1;
+          send(lane, vxlan_packet(spec, random));
+        end
+      wait_idle();
+
+      // all lanes at once, sources anywhere in the list
+      for (int w = 0; w < 6; w++)
+        for (lane = 0; lane < LANES; lane++)
+          send(lane, window_of(lane, key_sixteen, sixteen[random.below(16)]));
+      wait_idle();
+    endtask
+
+    // BANK CONFLICTS
+    // Every lane's keys sit in bank 0, some at place B behind a key of place A, one key has entries at
+    // both places, and all lanes share one key at the end.
+    task test_banks();
+      logic [71:0] keys[LANES][3];
+      logic [71:0] behind[LANES];
+      logic [71:0] both;
+      logic [71:0] shared;
+      int index;
+
+      set_registers();
+      set_tunnels(0, 16);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 3; k++) begin
+          keys[lane][k] = fresh_key(0, 0, 255);
+          command(OPCODE_INSERT, TABLE_FLOW, 0,
+                  flow_entry(keys[lane][k], k == 2 ? ACTION_LOCAL : ACTION_TUNNEL, random.range(0, 15), random.next(), 0));
+        end
+        index = key_hash_a(keys[lane][0]);
+        behind[lane] = key_at(random, 0, index[7:0], index[7:0], -1);
+      end
+      both = fresh_key(0, 0, 255);
+      shared = fresh_key(0, 0, 255);
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(both), flow_entry(both, ACTION_TUNNEL, 5, 0, 0));
+      command(OPCODE_WRITE, TABLE_FLOW, place_b(both), flow_entry(both, ACTION_LOCAL, 0, 12'h0aa, 0));
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(shared), flow_entry(shared, ACTION_TUNNEL, 9, 0, 0));
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++)
+        command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(behind[lane], ACTION_LOCAL, 0, 16'(lane), 0));
+      wait_idle();
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_percent[lane] = 80;
+        for (int w = 0; w < 24; w++)
+          case (w % 6)
+            0, 1, 2: send(lane, window_of(lane, keys[lane][w % 3], some_source()));
+            3: send(lane, window_of(lane, behind[(lane + w) % LANES], some_source()));
+            4: send(lane, window_of(lane, both, some_source()));
+            default: send(lane, window_of(lane, shared, some_source()));
+          endcase
+      end
+      wait_idle();
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_percent[lane] = 100;
+        for (int w = 0; w < 12; w++)
+          send(lane, window_of(lane, shared, some_source()));
+      end
+      wait_idle();
+    endtask
+
+    // EGRESS BACKPRESSURE
+    task test_backpressure();
+      hpe_packet packet;
+
+      standard_world(24);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane < 4) begin
+          stall_per_mille[lane] = 6;
+          stall_longest[lane] = 400;
+        end else begin
+          ready_percent[lane] = 25 + 10 * lane;
+        end
+        for (int w = 0; w < 30; w++) begin
+          packet = world_window(lane, 10);
+          packet.gap = random.chance(30) ? random.range(1, 12) : 0;
+          packet.beat_gap_percent = 15;
+          send(lane, packet);
+        end
+      end
+      wait_idle();
+
+      // one lane held for a long time while the others run
+      for (int lane = 0; lane < LANES; lane++) begin
+        stall_per_mille[lane] = 0;
+        ready_percent[lane] = lane == 2 ? 0 : 100;
+        world_traffic(lane, 20, 10);
+      end
+      cycles(2000);
+      ready_percent[2] = 100;
+      wait_idle();
+    endtask
+
+    // CONFIGURATION
+    task counter_reads(int lane);
+      for (int address = REGISTER_MALFORMED; address <= REGISTER_COPIES; address++) begin
+        command_on(lane, OPCODE_READ, TABLE_REGISTER, address, random.wide());
+        wait_lane_idle(lane);
+      end
+    endtask
+
+    task test_config();
+      logic [71:0] key;
+      logic [71:0] other;
+      logic [71:0] twin;
+      logic [71:0] moving;
+      logic [127:0] entry;
+      int place;
+
+      standard_world(16);
+
+      // every register
+      for (int round = 0; round < 2; round++) begin
+        set_registers();
+        command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'(random.next()), 8'h00, 8'h50});
+        wait_idle();
+        for (int address = REGISTER_SRC_MAC; address <= REGISTER_STATUS; address++)
+          command(OPCODE_READ, TABLE_REGISTER, address, random.wide());
+        wait_idle();
+      end
+      foreach (command_lanes[i]) begin
+        command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_MALFORMED + i % 5, random.wide());
+        command(OPCODE_READ, TABLE_REGISTER, i % 2 ? 32'h06 : 32'h0f, 0);
+        command(OPCODE_WRITE, TABLE_REGISTER, i % 2 ? 32'h15 : 32'h8000_0000, random.wide());
+      end
+      wait_idle();
+
+      // every table, at both ends and out of range
+      command(OPCODE_WRITE, TABLE_FLOW, 0, flow_entry(fresh_key(0, 0, 0), ACTION_LOCAL, 1, 2, 3));
+      command(OPCODE_WRITE, TABLE_FLOW, 2047, flow_entry(key_at(random, -1, 0, 255, -1), ACTION_DROP, 4, 5, 6));
+      place_taken[2047] = 1;
+      command(OPCODE_WRITE, TABLE_TUNNEL, 255, tunnel_entry(1, 0, random));
+      command(OPCODE_WRITE, TABLE_TUNNEL, 200, tunnel_entry(0, 1, random));
+      command(OPCODE_WRITE, TABLE_FLOOD, 255, {random.next(), random.next()});
+      command(OPCODE_WRITE, TABLE_FLOOD, 0, {random.next(), random.next()});
+      wait_idle();
+      command(OPCODE_READ, TABLE_FLOW, 0, random.wide());
+      command(OPCODE_READ, TABLE_FLOW, 2047, 0);
+      command(OPCODE_READ, TABLE_TUNNEL, 255, 0);
+      command(OPCODE_READ, TABLE_TUNNEL, 200, 0);
+      command(OPCODE_READ, TABLE_TUNNEL, 3, 0);
+      command(OPCODE_READ, TABLE_FLOOD, 255, 0);
+      command(OPCODE_READ, TABLE_FLOOD, 0, 0);
+      command(OPCODE_READ, TABLE_FLOOD, 16, 0);
+      command(OPCODE_READ, TABLE_FLOW, place_a(world_keys[0]), 0);
+      command(OPCODE_READ, TABLE_FLOW, 2048, 0);
+      command(OPCODE_WRITE, TABLE_FLOW, 32'h0001_0000, random.wide());
+      command(OPCODE_READ, TABLE_TUNNEL, 256, 0);
+      command(OPCODE_WRITE, TABLE_FLOOD, 256, random.wide());
+      command(OPCODE_READ, 8'd4, 0, 0);
+      command(OPCODE_WRITE, 8'd9, 0, 0);
+      command(8'd0, TABLE_FLOW, 0, 0);
+      command(8'd5, TABLE_TUNNEL, 0, 0);
+      command(8'h81, TABLE_REGISTER, 0, 0);
+      wait_idle();
+      write_list(254, list_members[254]);
+      wait_idle();
+
+      // insert and delete
+      key = fresh_key(3, 0, 255);
+      entry = flow_entry(key, ACTION_TUNNEL, 4, 0, 0);
+      entry[105:102] = 4'h9;
+      entry[127] = 1'b0;
+      command(OPCODE_INSERT, TABLE_FLOW, 0, entry);
+      wait_idle();
+      place = key_hash_a(key);
+      other = key_at(random, 3, place % 256, place % 256, -1);
+      command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(other, ACTION_LOCAL, 0, 12'h077, 0));
+      command(OPCODE_READ, TABLE_FLOW, place_a(key), 0);
+      wait_idle();
+      command(OPCODE_READ, TABLE_FLOW, place_b(other), 0);
+      command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(other, ACTION_TUNNEL, 7, 0, 0));
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        send(lane, window_of(lane, key, some_source()));
+        send(lane, window_of(lane, other, some_source()));
+      end
+
+      twin = fresh_key(2, 0, 255);
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(twin), flow_entry(key_at(random, 1, 0, 255, -1), ACTION_DROP, 0, 0, 0));
+      command(OPCODE_WRITE, TABLE_FLOW, place_b(twin), flow_entry(key_at(random, 1, 0, 255, -1), ACTION_DROP, 0, 0, 0));
+      wait_idle();
+      command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(twin, ACTION_LOCAL, 0, 12'h0123, 0));
+      command(OPCODE_DELETE, TABLE_FLOW, 0, flow_entry(twin, ACTION_LOCAL, 0, 0, 0));
+      wait_idle();
+
+      moving = fresh_key(2, 0, 255);
+      command(OPCODE_WRITE, TABLE_FLOW, place_b(moving), flow_entry(moving, ACTION_LOCAL, 0, 12'h0321, 0));
+      wait_idle();
+      command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(moving, ACTION_TUNNEL, 2, 0, 0));
+      wait_idle();
+      command(OPCODE_READ, TABLE_FLOW, place_a(moving), 0);
+      command(OPCODE_READ, TABLE_FLOW, place_b(moving), 0);
+      for (int lane = 0; lane < LANES; lane++)
+        send(lane, window_of(lane, moving, some_source()));
+      wait_idle();
+      command(OPCODE_DELETE, TABLE_FLOW, 0, flow_entry(moving, ACTION_DROP, 1, 1, 1));
+      wait_idle();
+      command(OPCODE_DELETE, TABLE_FLOW, 0, flow_entry(moving, ACTION_TUNNEL, 2, 0, 0));
+      command(OPCODE_DELETE, TABLE_FLOW, 0, flow_entry(fresh_key(-1, 0, 255), ACTION_TUNNEL, 0, 0, 0));
+      for (int lane = 0; lane < LANES; lane++)
+        send(lane, window_of(lane, moving, some_source()));
+      wait_idle();
+
+      // one key inserted by every lane at once
+      twin = fresh_key(1, 0, 255);
+      entry = flow_entry(twin, ACTION_LOCAL, 0, 12'h0456, 0);
+      for (int lane = 0; lane < LANES; lane++)
+        command_on(lane, OPCODE_INSERT, TABLE_FLOW, 0, entry);
+      wait_idle();
+      command(OPCODE_READ, TABLE_FLOW, place_a(twin), 0);
+      command(OPCODE_READ, TABLE_FLOW, place_b(twin), 0);
+      wait_idle();
+
+      // lane counters after known traffic, one read at a time per lane
+      for (int lane = 0; lane < LANES; lane++) begin
+        world_traffic(lane, 8, 30);
+        parser_variant(lane, 33);
+        parser_variant(lane, 34);
+      end
+      wait_idle();
+      fork
+        counter_reads(0);
+        counter_reads(1);
+        counter_reads(2);
+        counter_reads(3);
+        counter_reads(4);
+        counter_reads(5);
+        counter_reads(6);
+        counter_reads(7);
+      join
+
+      // lookups meet writes of their own entry, copies meet register writes
+      command_lanes = {6, 7};
+      moving = world_keys[0];
+      for (int lane = 0; lane < 6; lane++)
+        for (int w = 0; w < 30; w++)
+          send(lane, w % 2 ? window_of(lane, moving, some_source()) : world_window(lane, 0));
+      for (int round = 0; round < 6; round++) begin
+        cycles(30);
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(moving),
+                flow_entry(moving, round % 2 ? ACTION_LOCAL : ACTION_TUNNEL, round, 12'h0200 + round, 0));
+        wait_lane_idle(6);
+        wait_lane_idle(7);
+        command(OPCODE_WRITE, TABLE_REGISTER, round % 2 ? REGISTER_SRC_MAC : REGISTER_SRC_IPV4, random.wide());
+        command(OPCODE_WRITE, TABLE_REGISTER, round % 2 ? REGISTER_EXCEPTION_PORT : REGISTER_SRC_IPV6, random.wide() & 128'hffff);
+        command(OPCODE_WRITE, TABLE_TUNNEL, random.range(0, 15), tunnel_entry(random.next() & 1, random.next() & 1, random));
+        wait_lane_idle(6);
+        wait_lane_idle(7);
+      end
+      wait_idle();
+      command_lanes = {0, 1, 2, 3, 4, 5, 6, 7};
+    endtask
+
+    // AGING
+    // Test entries sit at addresses 0 to 15 of bank 0, where the sweep comes first after a maintenance
+    // reset, and no other entry is placed below address 256. The sweep is stopped long before it could
+    // come back, so every test entry is visited exactly once per phase.
+    bit feeding;
+    logic [71:0] fed_keys[$];
+
+    task feeder();
+      while (feeding) begin
+        for (int lane = 0; lane < 4; lane++)
+          if (drive[lane].size() < 24)
+            send(lane, window_of(lane, fed_keys[random.below(fed_keys.size())], some_source()));
+        @(posedge port.clk_core);
+      end
+    endtask
+
+    task read_aging_entries();
+      command_lanes = {4, 5, 6, 7};
+      for (int address = 0; address < 16; address++)
+        command(OPCODE_READ, TABLE_FLOW, address, 0);
+      wait_lane_idle(4);
+      wait_lane_idle(5);
+      wait_lane_idle(6);
+      wait_lane_idle(7);
+    endtask
+
+    task test_aging();
+      logic [71:0] keys[16];
+      logic [127:0] entries[16];
+
+      set_registers();
+      set_tunnels(0, 16);
+      for (int address = 0; address < 16; address++) begin
+        keys[address] = fresh_key(0, address, address);
+        entries[address] = flow_entry(keys[address], ACTION_TUNNEL, address, 0, 0);
+        if (address >= 8 && address < 12)
+          entries[address][105:102] = 4'd1;
+        command(OPCODE_WRITE, TABLE_FLOW, address, entries[address]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        fed_keys.push_back(fresh_key(i % 3 + 1, 0, 255));
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(fed_keys[i]), flow_entry(fed_keys[i], ACTION_LOCAL, i, i, i));
+      end
+      wait_idle();
+
+      // entries 12 to 15 are hit, then written again, which clears their hit bits
+      for (int lane = 0; lane < LANES; lane++)
+        for (int address = 12; address < 16; address++)
+          send(lane, window_of(lane, keys[address], some_source()));
+      wait_idle();
+      for (int address = 12; address < 16; address++)
+        command(OPCODE_WRITE, TABLE_FLOW, address, entries[address]);
+      wait_idle();
+
+      // phase 1: limit 2, interval 4, entries 4 to 7 kept alive by traffic
+      for (int address = 4; address < 8; address++)
+        fed_keys.push_back(keys[address]);
+      feeding = 1;
+      fork
+        feeder();
+      join_none
+      cycles(100);
+      pulse(0, 0, 1, RESET_CYCLES);
+      cycles(4);
+      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'h00, 8'h21});
+      wait_lane_idle(4);
+      cycles(700);
+      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'h00, 8'h20});
+      wait_lane_idle(4);
+      for (int address = 0; address < 16; address++)
+        board.model.age_visit(address);
+      read_aging_entries();
+
+      // phase 2: limit 0 taken as 15, interval 0 taken as 1
+      for (int address = 0; address < 4; address++) begin
+        entries[address][105:102] = 4'd14;
+        command_on(5, OPCODE_WRITE, TABLE_FLOW, address, entries[address]);
+      end
+      wait_lane_idle(5);
+      pulse(0, 0, 1, RESET_CYCLES);
+      cycles(4);
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd0, 8'h00, 8'h01});
+      wait_lane_idle(5);
+      cycles(200);
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, 0);
+      wait_lane_idle(5);
+      for (int address = 0; address < 16; address++)
+        board.model.age_visit(address);
+      feeding = 0;
+      wait_idle();
+      read_aging_entries();
+
+      // aged out entries miss, kept ones still hit
+      for (int lane = 0; lane < LANES; lane++)
+        for (int address = 0; address < 16; address += 3)
+          send(lane, window_of(lane, keys[address], some_source()));
+      wait_idle();
+      command_lanes = {0, 1, 2, 3, 4, 5, 6, 7};
+    endtask
+
+    // RESETS
+    // Each trial waits for a window to complete on lane 0 and asserts the reset a number of cycles
+    // later, sweeping that number over successive cycles, so that it falls in every phase of the
+    // crossing from clk_core to clk_tbl and clk_mnt.
+    task wait_window(int lane);
+      int seen;
+      seen = accepted_windows[lane];
+      while (accepted_windows[lane] == seen)
+        @(posedge port.clk_core);
+    endtask
+
+    task reads_on(int lane, int count);
+      for (int i = 0; i < count; i++)
+        case (random.below(4))
+          0: command_on(lane, OPCODE_READ, TABLE_TUNNEL, random.range(0, 15), 0);
+          1: command_on(lane, OPCODE_READ, TABLE_FLOOD, 16 + random.below(4), 0);
+          2: command_on(lane, OPCODE_READ, TABLE_REGISTER, random.range(0, 5), 0);
+          default: command_on(lane, OPCODE_READ, TABLE_FLOW, place_a(world_keys[random.below(world_keys.size())]), 0);
+        endcase
+    endtask
+
+    task test_reset_core();
+      standard_world(16);
+      for (int offset = 0; offset < 16; offset++) begin
+        for (int lane = 0; lane < 7; lane++)
+          world_traffic(lane, 8, 10);
+        reads_on(7, 3);
+        wait_window(0);
+        wait_window(0);
+        cycles(offset);
+        fork
+          pulse(1, 0, 0, RESET_CYCLES);
+          begin
+            cycles(RESET_CYCLES - 4);
+            for (int lane = 0; lane < LANES; lane++)
+              if (drive[lane].size() == 0)
+                world_traffic(lane, 1, 0);
+            reads_on(7, 1);
+          end
+        join
+        for (int lane = 0; lane < 7; lane++)
+          world_traffic(lane, 4, 10);
+        reads_on(7, 2);
+        wait_idle();
+        counter_reads(offset % LANES);
+      end
+    endtask
+
+    task test_reset_table();
+      logic [71:0] late_key;
+      logic [127:0] late_entry;
+
+      standard_world(12);
+      late_key = fresh_key(2, 0, 255);
+      late_entry = flow_entry(late_key, ACTION_LOCAL, 0, 12'h0abc, 0);
+      for (int offset = 0; offset < 8; offset++) begin
+        // the first trial resets in the middle of an aging sweep
+        if (offset == 0)
+          command_on(7, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'hf1});
+        for (int lane = 0; lane < 6; lane++) begin
+          world_traffic(lane, 6, 10);
+          send(lane, window_of(lane, late_key, 16'h0001));
+        end
+        command_on(7, OPCODE_INSERT, TABLE_FLOW, 0, late_entry);
+        reads_on(6, 2);
+        wait_window(0);
+        cycles(offset);
+        fork
+          pulse(0, 1, 0, RESET_CYCLES);
+          begin
+            cycles(RESET_CYCLES - 4);
+            for (int lane = 0; lane < 6; lane++) begin
+              world_traffic(lane, 1, 0);
+              send(lane, window_of(lane, late_key, 16'h0001));
+            end
+            command_on(7, OPCODE_INSERT, TABLE_FLOW, 0, late_entry);
+            command_on(6, OPCODE_READ, TABLE_TUNNEL, 1, 0);
+          end
+        join
+
+        // traffic through the clear sweep, then commands and lookups as it ends
+        for (int lane = 0; lane < 6; lane++)
+          for (int w = 0; w < 8; w++)
+            send(lane, w % 2 ? world_window(lane, 0) : window_of(lane, late_key, 16'h0001));
+        wait_lane_idle(7);
+        command_on(6, OPCODE_READ, TABLE_FLOW, place_a(world_keys[0]), 0);
+        command_on(7, OPCODE_READ, TABLE_FLOW, place_a(late_key), 0);
+        for (int lane = 0; lane < 6; lane++)
+          send(lane, window_of(lane, late_key, 16'h0001));
+        wait_idle();
+        command_lanes = {6, 7};
+        set_registers();
+        replay_flows();
+        command_lanes = {0, 1, 2, 3, 4, 5, 6, 7};
+        wait_idle();
+      end
+    endtask
+
+    task test_reset_maintenance();
+      logic [255:0] same;
+      standard_world(12);
+      for (int offset = 0; offset < 16; offset++) begin
+        for (int lane = 0; lane < 4; lane++)
+          world_traffic(lane, 6, 10);
+        for (int lane = 4; lane < LANES; lane++) begin
+          reads_on(lane, 2);
+          command_on(lane, OPCODE_INSERT, TABLE_FLOW, 0, world_entries[lane]);
+          command_on(lane, OPCODE_WRITE, TABLE_TUNNEL, 0, board.model.tunnel[0]);
+          command_on(lane, OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_MAC, board.model.globals.src_mac);
+        end
+        wait_window(4);
+        cycles(offset);
+        fork
+          pulse(0, 0, 1, RESET_CYCLES);
+          begin
+            // the last beat of this command arrives as the reset ends
+            cycles(RESET_CYCLES - 8);
+            reads_on(5, 1);
+          end
+        join
+        reads_on(6, 2);
+        for (int lane = 0; lane < 4; lane++)
+          world_traffic(lane, 4, 10);
+        wait_idle();
+      end
+    endtask
+
+    task test_reset_all();
+      standard_world(12);
+      for (int offset = 0; offset < 8; offset++) begin
+        for (int lane = 0; lane < 6; lane++)
+          world_traffic(lane, 6, 10);
+        reads_on(6, 2);
+        reads_on(7, 2);
+        wait_window(offset % 6);
+        cycles(offset);
+        if (offset < 6) begin
+          pulse(1, 1, 1, RESET_CYCLES);
+        end else begin
+          // overlapping resets that start and end apart
+          fork
+            pulse(1, 0, 0, RESET_CYCLES + 7);
+            begin
+              cycles(offset - 3);
+              pulse(0, 1, 0, RESET_CYCLES);
+            end
+            begin
+              cycles(5);
+              pulse(0, 0, 1, RESET_CYCLES + 20);
+            end
+          join
+        end
+        for (int lane = 0; lane < LANES; lane++)
+          world_traffic(lane, 2, 10);
+        wait_idle();
+        set_registers();
+        replay_flows();
+        wait_idle();
+        for (int lane = 0; lane < LANES; lane++)
+          world_traffic(lane, 4, 10);
+        wait_idle();
+        counter_reads(offset);
+      end
+    endtask
+  endclass
+
+endpackage
