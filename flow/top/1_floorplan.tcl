@@ -14,11 +14,6 @@ initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_heigh
 source $::env(TRACKS_TCL)
 set_layout_rules
 
-set summary [open $build_dir/reports/floorplan.txt w]
-puts $summary [format "die %.3f x %.3f um, lane %.3f x %.3f um, stack %.3f um, SRAM column %.3f um, SRAM gap %.3f um" \
-  $die_width $die_height $lane_width $lane_height $stack_height $column_height $ram_gap]
-close $summary
-
 # HOST DMA STRIPES
 set block [ord::get_db_block]
 set m7 [[[ord::get_db] getTech] findLayer M7]
@@ -32,6 +27,12 @@ for {set first 0} {$first < $tracks} {incr first $DMA_PERIOD} {
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $die_height]
   incr reserved [expr {$last - $first + 1}]
 }
-puts "M7 tracks reserved for the DMA bus: $reserved of $tracks"
+
+set summary [open $build_dir/reports/floorplan.txt w]
+puts $summary [format "die %.3f x %.3f um, lane %.3f x %.3f um, stack %.3f um, SRAM column %.3f um, SRAM gap %.3f um" \
+  $die_width $die_height $lane_width $lane_height $stack_height $column_height $ram_gap]
+puts $summary [format "M7 tracks reserved for the DMA bus: %d of %d (%.1f%%)" $reserved $tracks \
+  [expr {100.0 * $reserved / $tracks}]]
+close $summary
 
 save_stage 1_floorplan

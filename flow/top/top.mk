@@ -6,12 +6,16 @@ LANE_LEF ?= $(LANE_DIR)/hpe_lane.lef
 LANE_LIB_SLOW ?= $(LANE_DIR)/hpe_lane_slow.lib
 export TOP_DIR LANE_LEF LANE_LIB_SLOW
 
-TOP_FLOW := flow/top/common.tcl flow/top/settings.tcl $(TOP_SDC) tools/tools.mk flow/asap7.mk
+# A stage's stamp holds only the sections of the settings that it reads, so a change of
+# placement settings restarts the flow at placement.
+TOP_FLOW := flow/top/common.tcl $(TOP_SDC) tools/tools.mk flow/asap7.mk
 TOP_VIEWS := $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB_SLOW)
+top_settings_sections = awk -v wanted='$1' '/^\# [A-Z ]+$$/ { keep = index(":" wanted ":", ":" substr($$0, 3) ":") > 0 } keep' flow/top/settings.tcl
 
 define top_stage
 $(TOP_DIR)/$1.sum: $2 FORCE
-	@$$(call stamp,$$@,flow/top/$1.tcl $(TOP_FLOW) $2)
+	@mkdir -p $(TOP_DIR) && { $$(call top_settings_sections,$3); sha256sum flow/top/$1.tcl $(TOP_FLOW) $2; } > $$@.new && \
+	  if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.sum
 	@mkdir -p $(TOP_DIR)/logs
@@ -19,13 +23,13 @@ $(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.sum
 	  { tail -n 40 $(TOP_DIR)/logs/$1.log; exit 1; }
 endef
 
-$(eval $(call top_stage,1_floorplan,$(TOP_VIEWS)))
-$(eval $(call top_stage,2_place_macros,$(TOP_DIR)/1_floorplan.odb))
-$(eval $(call top_stage,3_pdn,$(TOP_DIR)/2_place_macros.odb))
-$(eval $(call top_stage,4_scan_swap,$(TOP_DIR)/3_pdn.odb))
-$(eval $(call top_stage,5_global_place,$(TOP_DIR)/4_scan_swap.odb))
-$(eval $(call top_stage,6_scan_stitch,$(TOP_DIR)/5_global_place.odb))
-$(eval $(call top_stage,7_detail_place,$(TOP_DIR)/6_scan_stitch.odb))
+$(eval $(call top_stage,1_floorplan,$(TOP_VIEWS),DESIGN:FLOORPLAN:HOST DMA RESERVATION))
+$(eval $(call top_stage,2_place_macros,$(TOP_DIR)/1_floorplan.odb,DESIGN:FLOORPLAN:SRAM COLUMNS))
+$(eval $(call top_stage,3_pdn,$(TOP_DIR)/2_place_macros.odb,DESIGN:FLOORPLAN:HOST DMA RESERVATION:POWER GRID))
+$(eval $(call top_stage,4_scan_swap,$(TOP_DIR)/3_pdn.odb,DESIGN:FLOORPLAN:SCAN))
+$(eval $(call top_stage,5_global_place,$(TOP_DIR)/4_scan_swap.odb,DESIGN:FLOORPLAN:PLACEMENT))
+$(eval $(call top_stage,6_scan_stitch,$(TOP_DIR)/5_global_place.odb,DESIGN:FLOORPLAN:SCAN))
+$(eval $(call top_stage,7_detail_place,$(TOP_DIR)/6_scan_stitch.odb,DESIGN:FLOORPLAN:PLACEMENT))
 
 TOP_PICTURE := $(TOP_DIR)/reports/hpe_top_placed.png
 
@@ -45,7 +49,7 @@ top-picture: $(TOP_PICTURE)
 
 # DROP ESTIMATE
 .PHONY: top-ir
-top-ir: $(TOP_DIR)/7_detail_place.odb flow/top/ir_drop.tcl
+top-ir: $(TOP_DIR)/7_detail_place.odb flow/top/ir_drop.tcl flow/top/settings.tcl
 	$(PNR) flow/top/ir_drop.tcl > $(TOP_DIR)/logs/ir_drop.log 2>&1 || \
 	  { tail -n 40 $(TOP_DIR)/logs/ir_drop.log; exit 1; }
 
