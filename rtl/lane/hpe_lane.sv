@@ -422,6 +422,6 @@ module hpe_lane
 
   // CHECKS
   a_ready_out_of_reset: assert property (@(posedge clk_core)
-    !rx_tready || (core_rst_n && tbl_rst_n));
+    rx_tready !== 1'b1 || (core_rst_n === 1'b1 && tbl_rst_n === 1'b1));
 
 endmodule

@@ -355,10 +355,10 @@ module hpe_lane_config
   end
 
   // CHECKS
-  a_counter_phase: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    counter == $past(counter) || !$past(shared_edge_next));
+  a_counter_phase: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    counter === $past(counter) || !$past(shared_edge_next));
 
-  a_start_when_idle: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n || !core_rst_tbl_n)
+  a_start_when_idle: assert property (@(posedge clk_tbl) disable iff (tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
     !config_start || state == STATE_IDLE);
 
 endmodule

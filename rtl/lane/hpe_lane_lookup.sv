@@ -287,17 +287,17 @@ module hpe_lane_lookup
   end
 
   // CHECKS
-  a_issue_phase: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    {issue_now, issue_tag} == $past({issue_now, issue_tag}) || !$past(shared_edge_next));
+  a_issue_phase: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    {issue_now, issue_tag} === $past({issue_now, issue_tag}) || !$past(shared_edge_next));
 
-  a_issue_record_stable: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  a_issue_record_stable: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     !issue_now || !$past(issue_now)
-    || (win_valid && {win_key, win_hash_a, win_hash_b} == $past({win_key, win_hash_a, win_hash_b})));
+    || (win_valid && {win_key, win_hash_a, win_hash_b} === $past({win_key, win_hash_a, win_hash_b})));
 
-  a_tag_free_at_issue: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n || !core_rst_tbl_n)
+  a_tag_free_at_issue: assert property (@(posedge clk_tbl) disable iff (tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
     !issue_now || !tag_busy[issue_tag] || tag_answered[issue_tag]);
 
-  a_answer_expected: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n)
+  a_answer_expected: assert property (@(posedge clk_tbl) disable iff (tbl_rst_n !== 1'b1)
     !result_valid || (result_tag[1] == 1'b0 && tag_busy[result_tag[0]]));
 
 endmodule

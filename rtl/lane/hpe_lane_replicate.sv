@@ -695,24 +695,24 @@ module hpe_lane_replicate
   end
 
   // CHECKS
-  a_request_phase: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  a_request_phase: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     {tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
      flood_wanted_index, config_start, config_slot, config_release}
-    == $past({tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
+    === $past({tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
               flood_wanted_index, config_start, config_slot, config_release})
     || !$past(shared_edge_next));
 
-  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_rst_tbl_n)
+  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (core_rst_tbl_n !== 1'b1)
     !tn_req_valid || $past(tf_slot));
 
-  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_rst_tbl_n)
+  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (core_rst_tbl_n !== 1'b1)
     !fl_req_valid || $past(tf_slot));
 
-  a_descriptor_held: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  a_descriptor_held: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     !$past(cd_valid && !cd_ready)
-    || (cd_valid && {cd_slot, cd_kind, cd_dest, cd_last, cd_handle} == $past({cd_slot, cd_kind, cd_dest, cd_last, cd_handle})));
+    || (cd_valid && {cd_slot, cd_kind, cd_dest, cd_last, cd_handle} === $past({cd_slot, cd_kind, cd_dest, cd_last, cd_handle})));
 
-  a_held_windows: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  a_held_windows: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     flood_windows <= 2'(HELD_WINDOWS));
 
 endmodule

@@ -79,10 +79,10 @@ module hpe_lane_reset (
   assign accept_enable = core_stage & core_rst_n & tbl_rst_core_n;
 
   // CHECKS
-  a_phase_alternates: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    shared_edge_next != $past(shared_edge_next));
+  a_phase_alternates: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    shared_edge_next !== $past(shared_edge_next));
 
   a_core_release_phase: assert property (@(posedge clk_core)
-    !core_rst_n || $past(core_rst_n) || !$past(shared_edge_next));
+    core_rst_n !== 1'b1 || $past(core_rst_n) !== 1'b0 || $past(shared_edge_next) === 1'b0);
 
 endmodule
