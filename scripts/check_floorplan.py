@@ -226,7 +226,7 @@ def check_scan(checks, design, settings):
                                        if owner == "PIN" and pin.startswith("scan_out")][0]))
         return found
 
-    count = int(settings["SCAN_CHAINS"])
+    count = sum(1 for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name))
     limit = int(settings["SCAN_CHAIN_LIMIT"])
     flops = {name for name, (master, *_) in components.items() if master.startswith(SCAN_CELLS)}
     stitched = set()
@@ -260,7 +260,7 @@ def check_scan(checks, design, settings):
                 found = next_stage(drivers.get((name, "Q")), seen)
         lengths.append(length)
     loose = len(flops - stitched)
-    passed = not problems and len(lengths) == count and max(lengths) <= limit and not loose
+    passed = count > 0 and not problems and len(lengths) == count and max(lengths, default=0) <= limit and not loose
     checks.report("scan chains", passed,
                   f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
                   f" (limit {limit}), {loose} flops outside"

@@ -68,12 +68,23 @@ proc walk {flops} {
   return [lmap item [concat $upper $lower] {lindex $item 2}]
 }
 
+# One chain for each scan input port that the netlist has.
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} {
+    incr chain_count
+  }
+}
+if {!$chain_count} {
+  error "the netlist has no scan_in ports"
+}
+
 set by_height [lmap item [lsort -index 1 -integer [lmap inst $flops {list {*}[$inst getLocation] $inst}]] {lindex $item 2}]
 set count [llength $by_height]
 set bands {}
 set first 0
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-  set length [expr {$count / $SCAN_CHAINS + ($chain < $count % $SCAN_CHAINS)}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$count / $chain_count + ($chain < $count % $chain_count)}]
   lappend bands [lrange $by_height $first [expr {$first + $length - 1}]]
   incr first $length
 }
@@ -147,7 +158,7 @@ set lockup_master [$db findMaster $SCAN_LOCKUP_CELL]
 set report [open $build_dir/reports/scan_chains.txt w]
 set lockups 0
 
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
@@ -195,7 +206,7 @@ close $report
 global_connect
 
 set summary [open $build_dir/reports/scan_summary.txt w]
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set table [llength [lmap inst $members {expr {$domain($inst) eq "clk_tbl" ? 1 : [continue]}}]]
   set line [format "chain %d: %d flops (%d clk_tbl, %d clk_core)" $chain [llength $members] \
