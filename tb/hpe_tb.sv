@@ -22,7 +22,7 @@ module hpe_tb;
 
   // PORTS
   hpe_tb_if port (clk_core);
-  logic [71:0] scan_out;
+  logic [137:0] scan_out;
 
   logic rx_tvalid[LANES];
   logic rx_tready[LANES];
@@ -46,7 +46,7 @@ module hpe_tb;
     .rst_mnt_n(port.rst_mnt_n),
     .scan_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(72'h0),
+    .scan_in(138'h0),
     .scan_out(scan_out),
     .rx0_tvalid(rx_tvalid[0]),
     .rx0_tready(rx_tready[0]),
