@@ -60,13 +60,26 @@
       "rtl/top/hpe_top.sv",
       "model/hpe_model_pkg.sv",
       "tb/hpe_tb_pkg.sv",
+      "tb/hpe_bench_pkg.sv",
+      "tb/hpe_tb_if.sv",
       "tb/hpe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=line_rate",
+      "+test=parser",
+      "+test=flood",
+      "+test=banks",
+      "+test=backpressure",
+      "+test=config",
+      "+test=aging",
+      "+test=reset_core",
+      "+test=reset_table",
+      "+test=reset_maint",
+      "+test=reset_all"
     ],
     "instance": "dut.u_lane0"
   },
