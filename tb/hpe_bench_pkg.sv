@@ -140,6 +140,10 @@ package hpe_bench_pkg;
       // Nothing is judged before every reset has acted.
       if (!checking && core_low > RESET_LATENCY && table_low > RESET_LATENCY && maintenance_low > RESET_LATENCY) begin
         checking = 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          forming[lane] = null;
+          building[lane] = null;
+        end
         core_began = 1;
         table_began = 1;
         maintenance_began = 1;
@@ -189,6 +193,8 @@ package hpe_bench_pkg;
     function void ingress(int lane, logic [127:0] data, logic [15:0] keep, logic [31:0] user, logic last);
       moved = 1;
       void'(drive[lane].pop_front());
+      if (!checking)
+        return;
       if (building[lane] == null) begin
         building[lane] = new;
         building[lane].user = user;
@@ -198,8 +204,7 @@ package hpe_bench_pkg;
       building[lane].keep.push_back(keep);
       if (last) begin
         accepted_windows[lane]++;
-        if (checking)
-          board.window_accepted(lane, building[lane]);
+        board.window_accepted(lane, building[lane]);
         if (measuring)
           count_window(lane);
         building[lane] = null;
@@ -209,20 +214,21 @@ package hpe_bench_pkg;
     // EGRESS TRANSFER
     function void egress(int lane, logic [127:0] data, logic [15:0] keep, logic [31:0] user, logic last);
       moved = 1;
+      if (!checking)
+        return;
       if (forming[lane] == null) begin
         forming[lane] = new;
         forming[lane].started = cycle;
         forming[lane].user = user;
-      end else if (user != forming[lane].user && checking) begin
+      end else if (user != forming[lane].user) begin
         board.error($sformatf("lane %0d: tuser changes within a copy, %08h then %08h", lane, forming[lane].user, user));
       end
       forming[lane].data.push_back(data);
       forming[lane].keep.push_back(keep);
       if (last || forming[lane].data.size() > 10) begin
-        if (!last && checking)
+        if (!last)
           board.error($sformatf("lane %0d: copy of more than 10 beats", lane));
-        if (checking)
-          board.copy_seen(lane, forming[lane]);
+        board.copy_seen(lane, forming[lane]);
         if (measuring)
           count_copy(lane, forming[lane]);
         forming[lane] = null;
@@ -276,6 +282,9 @@ package hpe_bench_pkg;
 
     function void verdict();
       $display("checked %0d windows and %0d copies in %0d cycles", board.windows_checked, board.copies_checked, cycle);
+      $display("%0d malformed windows, %0d lost to a table reset, %0d with another allowed outcome", board.malformed_windows,
+               board.lost_windows, board.other_outcomes);
+      $display("%0d copies during a core reset, %0d of them cut short", board.reset_copies + board.cut_copies, board.cut_copies);
       if (board.errors == 0)
         $display("BENCH PASS");
       else

@@ -308,6 +308,11 @@ package hpe_tb_pkg;
     int errors;
     int windows_checked;
     int copies_checked;
+    int other_outcomes;          // windows that took an outcome other than the first
+    int reset_copies;            // copies seen while a core reset removed their window
+    int cut_copies;
+    int lost_windows;
+    int malformed_windows;
 
     function new();
       model = new;
@@ -321,6 +326,11 @@ package hpe_tb_pkg;
       errors = 0;
       windows_checked = 0;
       copies_checked = 0;
+      other_outcomes = 0;
+      reset_copies = 0;
+      cut_copies = 0;
+      lost_windows = 0;
+      malformed_windows = 0;
     endfunction
 
     function void error(string text);
@@ -523,6 +533,7 @@ package hpe_tb_pkg;
       hpe_expect waiting;
       hpe_outcome survivors[$];
       hpe_outcome chosen;
+      hpe_outcome first;
       string reason;
       string first_reason;
       int index;
@@ -543,6 +554,7 @@ package hpe_tb_pkg;
       end
 
       waiting = queue[lane][0];
+      first = waiting.alternatives[0];
       index = waiting.seen.size();
       waiting.seen.push_back(seen);
       first_reason = "";
@@ -569,8 +581,14 @@ package hpe_tb_pkg;
 
       if (seen.user[30]) begin
         chosen = survivors[0];
-        if (chosen.lost)
+        if (chosen != first)
+          other_outcomes++;
+        if (chosen.lost) begin
           model.counters[lane][COUNTER_LOST]++;
+          lost_windows++;
+        end
+        if (waiting.parsed.kind == WINDOW_MALFORMED)
+          malformed_windows++;
         if (waiting.command != null)
           settle(waiting.command);
         windows_checked++;
@@ -593,6 +611,10 @@ package hpe_tb_pkg;
 
     // A copy of a window that a core reset removes may still appear before the reset acts.
     function void orphan_copy(int lane, hpe_frame seen, bit prefix);
+      if (prefix)
+        cut_copies++;
+      else
+        reset_copies++;
       foreach (orphans[lane][w])
         foreach (orphans[lane][w].alternatives[a])
           foreach (orphans[lane][w].alternatives[a].copies[c])
