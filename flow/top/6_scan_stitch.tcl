@@ -162,14 +162,16 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   foreach inst $members {
     if {$previous ne "" && $domain($previous) ne $domain($inst)} {
       # Lockup latch, transparent while the launching clock is low, so the next tree
-      # sees the bit half a cycle late and the trees' skew cannot break hold.
+      # sees the bit half a cycle late and the trees' skew cannot break hold. Each side
+      # of the latch then has half a period, so it stands midway between the two flops.
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[root_net $domain($previous)] getNet]
       set net [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
       [$latch findITerm Q] connect $net
-      lassign [$previous getLocation] x y
-      $latch setLocation $x $y
+      lassign [$previous getLocation] x1 y1
+      lassign [$inst getLocation] x2 y2
+      $latch setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
       $latch setPlacementStatus PLACED
       puts $report [format "%d %5d lockup %s %s" $chain $position [$latch getName] $domain($previous)]
       incr lockups
