@@ -18,6 +18,10 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 # proof.
 repair_timing -setup -skip_pin_swap
 
+# Setup repair sizes some drivers down past their slew limit, so the electrical repair
+# runs once more on what it left.
+repair_design
+
 # LEGAL PLACEMENT
 set_placement_padding -global -left $CELL_PAD_IN_SITES_DETAIL_PLACEMENT -right $CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 detailed_placement
