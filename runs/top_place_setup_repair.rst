@@ -50,11 +50,23 @@ which also placed the cells afresh. Its worst paths:
 - ``clk_mnt``: lockup latch ``scan_lockup_7_1`` to the SI pin of
   ``u_reset_gen.u_mnt_sync.first_stage``, +23.8 ps.
 
+Later run
+---------
+
+The RTL then gained ten top chains (scan bits 128 to 137) and a smaller
+crossbar (41,712 cells and 9,983 flops from synthesis). With each lockup latch
+placed midway between its two flops and a second electrical repair after the
+setup repair, the placed top met every clock: ``clk_core`` +47.8 ps
+(``u_lane1`` to ``tx1_tuser[20]``), ``clk_tbl`` +183.1 ps (``u_lane0`` to
+``u_lookup_xbar.g_entry[0].index_b[0]``) and ``clk_mnt`` +155.0 ps (lockup
+latch ``scan_lockup_9_1`` to ``u_reset_gen.u_mnt_sync.first_stage``). SLVT
+cells were 10.4% of the cells, and six pins stayed over the 320 ps slew limit.
+
 Not checked
 -----------
 
 Hold, the fast corner, the clock trees and routing were not run. The lane's
 timing model came from its placed database before its own tree, so the
-lane-to-top paths will move once the lane's final views replace it. Top chains
-hold 1,248 to 1,249 flops, over the limit of 1,200, because the top has 9,991
-flops for eight chains.
+lane-to-top paths will move once the lane's final views replace it. In the
+later run the lane view was that of an eight-chain lane with its eight new
+chain pins added by hand, without arcs.
