@@ -67,7 +67,7 @@ top-synth: $(TOP_NETLIST)
 # Each stage reads the database of the one before and writes its own, as .odb and .def.
 # A stage's stamp holds only the sections of the settings that it reads, so a change of
 # placement settings restarts the flow at placement.
-LANE_FLOW := flow/lane/common.tcl $(LANE_SDC) tools/tools.mk flow/asap7.mk
+LANE_FLOW := flow/lane/common.tcl $(LANE_SDC) constraints/hpe_lane.shift.sdc tools/tools.mk flow/asap7.mk
 settings_sections = awk -v wanted='$1' '/^\# [A-Z ]+$$/ { keep = index(":" wanted ":", ":" substr($$0, 3) ":") > 0 } keep' flow/lane/settings.tcl
 
 define lane_stage
@@ -87,6 +87,8 @@ $(eval $(call lane_stage,3_scan_swap,$(LANE_DIR)/2_pdn.odb,DESIGN:FLOORPLAN:SCAN
 $(eval $(call lane_stage,4_global_place,$(LANE_DIR)/3_scan_swap.odb,DESIGN:FLOORPLAN:PLACEMENT))
 $(eval $(call lane_stage,5_scan_stitch,$(LANE_DIR)/4_global_place.odb,DESIGN:FLOORPLAN:SCAN))
 $(eval $(call lane_stage,6_detail_place,$(LANE_DIR)/5_scan_stitch.odb,DESIGN:FLOORPLAN:PLACEMENT))
+$(eval $(call lane_stage,7_cts,$(LANE_DIR)/6_detail_place.odb,DESIGN:FLOORPLAN:CLOCK TREE))
+$(eval $(call lane_stage,8_repair,$(LANE_DIR)/7_cts.odb,DESIGN:FLOORPLAN:TIMING REPAIR))
 
 LANE_PICTURE := $(LANE_DIR)/reports/hpe_lane_placed.png
 
@@ -95,6 +97,7 @@ $(LANE_PICTURE): $(LANE_DIR)/6_detail_place.odb flow/lane/picture.tcl
 	  > $(LANE_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/picture.log; exit 1; }
 
 .PHONY: lane-floorplan lane-pdn lane-scan-swap lane-global-place lane-scan-stitch lane-place lane-picture
+.PHONY: lane-cts lane-repair
 lane-floorplan: $(LANE_DIR)/1_floorplan.odb
 lane-pdn: $(LANE_DIR)/2_pdn.odb
 lane-scan-swap: $(LANE_DIR)/3_scan_swap.odb
@@ -102,6 +105,8 @@ lane-global-place: $(LANE_DIR)/4_global_place.odb
 lane-scan-stitch: $(LANE_DIR)/5_scan_stitch.odb
 lane-place: $(LANE_DIR)/6_detail_place.odb $(LANE_PICTURE)
 lane-picture: $(LANE_PICTURE)
+lane-cts: $(LANE_DIR)/7_cts.odb
+lane-repair: $(LANE_DIR)/8_repair.odb
 
 # CHECKS
 .PHONY: check-lane-floorplan
@@ -117,3 +122,5 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 -include flow/top/top.mk
+-include flow/checks.mk
+include flow/ci.mk
