@@ -1,0 +1,75 @@
+// ASAP7 cells that the models made from the Liberty files leave out.
+
+// CLOCK GATES
+// Latch open while CLK is low, test enable ahead of the latch.
+`define ASAP7_CLOCK_GATE(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg enable; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      enable = ENA | SE; \
+  assign GCLK = CLK & enable; \
+endmodule
+
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
+
+// CELLS WITHOUT LOGIC
+module DECAPx1_ASAP7_75t_L; endmodule
+module DECAPx1_ASAP7_75t_R; endmodule
+module DECAPx1_ASAP7_75t_SL; endmodule
+module DECAPx2_ASAP7_75t_L; endmodule
+module DECAPx2_ASAP7_75t_R; endmodule
+module DECAPx2_ASAP7_75t_SL; endmodule
+module DECAPx2b_ASAP7_75t_L; endmodule
+module DECAPx2b_ASAP7_75t_R; endmodule
+module DECAPx2b_ASAP7_75t_SL; endmodule
+module DECAPx4_ASAP7_75t_L; endmodule
+module DECAPx4_ASAP7_75t_R; endmodule
+module DECAPx4_ASAP7_75t_SL; endmodule
+module DECAPx6_ASAP7_75t_L; endmodule
+module DECAPx6_ASAP7_75t_R; endmodule
+module DECAPx6_ASAP7_75t_SL; endmodule
+module DECAPx10_ASAP7_75t_L; endmodule
+module DECAPx10_ASAP7_75t_R; endmodule
+module DECAPx10_ASAP7_75t_SL; endmodule
+module FILLER_ASAP7_75t_L; endmodule
+module FILLER_ASAP7_75t_R; endmodule
+module FILLER_ASAP7_75t_SL; endmodule
+module FILLERxp5_ASAP7_75t_L; endmodule
+module FILLERxp5_ASAP7_75t_R; endmodule
+module FILLERxp5_ASAP7_75t_SL; endmodule
+module TAPCELL_ASAP7_75t_L; endmodule
+module TAPCELL_ASAP7_75t_R; endmodule
+module TAPCELL_ASAP7_75t_SL; endmodule
+module TAPCELL_WITH_FILLER_ASAP7_75t_L; endmodule
+module TAPCELL_WITH_FILLER_ASAP7_75t_R; endmodule
+module TAPCELL_WITH_FILLER_ASAP7_75t_SL; endmodule
