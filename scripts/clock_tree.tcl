@@ -138,16 +138,16 @@ foreach clock [lsort [array names sinks]] {
 set failed 0
 if {[llength $insertion_limits]} {
   if {[llength $insertion_failures]} {
-    puts "CHECK insertion_delay FAIL $mode $corner: [join $insertion_failures {; }]"
+    puts "CHECK clock_tree FAIL $mode $corner insertion: [join $insertion_failures {; }]"
     set failed 1
   } else {
-    puts "CHECK insertion_delay PASS $mode $corner: every lane and the top within [join $insertion_limits { }] ps"
+    puts "CHECK clock_tree PASS $mode $corner insertion: every lane and the top within [join $insertion_limits { }] ps"
   }
 }
 if {[llength $skew_failures]} {
-  puts "CHECK clock_skew FAIL $mode $corner: [join $skew_failures {; }]"
+  puts "CHECK clock_tree FAIL $mode $corner skew: [join $skew_failures {; }]"
   set failed 1
 } else {
-  puts "CHECK clock_skew PASS $mode $corner: every clock within $skew_limit ps"
+  puts "CHECK clock_tree PASS $mode $corner skew: every clock within $skew_limit ps"
 }
 exit $failed

@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 
 def metal(layer):
@@ -40,6 +41,8 @@ def main():
                         help="metals of supply wires")
     args = parser.parse_args()
 
+    if not Path(args.def_file).exists():
+        sys.exit(f"missing DEF {args.def_file}")
     text = open(args.def_file).read()
     vias = via_metals(text, args.lef)
     nets = section(text, "NETS")

@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 FLAVOR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 NO_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -10,6 +11,8 @@ NO_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 def count_cells(path):
     """Cells of each threshold flavour in a DEF, and the instances of hpe_lane."""
+    if not Path(path).exists():
+        sys.exit(f"missing DEF {path}")
     text = open(path).read()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
