@@ -64,9 +64,11 @@ constraints, less the ideal edge. Clock gates count as cells of the tree.
 - Skew within a domain is the largest late arrival at one sink less the earliest
   arrival at another, less the pessimism of their common path (late less early
   arrival where their clock paths part). It is taken over all pairs of sinks of
-  the clock, not only over pairs joined by a path.
-- A crossing pair is a register of one clock in the fan-in of an endpoint of the
-  other, where the endpoint is a data or scan pin or a clock gate's enable. Its
+  the clock, not only over pairs joined by a path. Clock gates are no sinks, so
+  the timer's own skew report, which counts the gating checks, reads higher.
+- A crossing pair is a register of one clock in the fan-in of a data or scan pin
+  of a register of the other. Paths to a clock gate's enable are left to the
+  gate's own gating check, because the gate sits high in the tree. Its
   skew is the larger of late launch less early capture and late capture less
   early launch, less the pessimism of the path up to the divider that the two
   clocks share. On a pair that we compared, this credit equals the timer's own

@@ -39,11 +39,11 @@ proc rising_arrivals {pin} {
 
 # Arrivals of a pin that is no sink, such as a clock gate's clock pin or a pin of the tree.
 proc remember {pin} {
-  global latency route known
-  set known($pin) 1
+  global clock_latency clock_route clock_known
+  set clock_known($pin) 1
   foreach {clock values} [rising_arrivals $pin] {
-    set latency($pin,$clock) [lrange $values 0 1]
-    set route($pin,$clock) [lindex $values 2]
+    set clock_latency($pin,$clock) [lrange $values 0 1]
+    set clock_route($pin,$clock) [lindex $values 2]
   }
 }
 
@@ -57,15 +57,15 @@ proc part_of {pin} {
 
 # SINKS AND GATES
 # For the rising edge of each clock at every register and SRAM clock pin:
-#   latency(PIN,CLOCK)  {early late} in ps from the clock's ideal edge
-#   route(PIN,CLOCK)    pins of the late clock path, from the root to PIN
-#   sinks(CLOCK)        register and SRAM clock pins of CLOCK
-# A clock gate's clock pin goes to gates(CLOCK), as a cell of the tree and no sink.
-array unset latency
-array unset route
-array unset sinks
-array unset gates
-array unset known
+#   clock_latency(PIN,CLOCK)  {early late} in ps from the clock's ideal edge
+#   clock_route(PIN,CLOCK)    pins of the late clock path, from the root to PIN
+#   clock_sinks(CLOCK)        register and SRAM clock pins of CLOCK
+# A clock gate's clock pin goes to clock_gates(CLOCK), as a cell of the tree and no sink.
+array unset clock_latency
+array unset clock_route
+array unset clock_sinks
+array unset clock_gates
+array unset clock_known
 foreach pin [all_registers -clock_pins] {
   set gate 0
   foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
@@ -73,18 +73,18 @@ foreach pin [all_registers -clock_pins] {
       set gate 1
     }
   }
-  set known($pin) 1
+  set clock_known($pin) 1
   foreach {clock values} [rising_arrivals $pin] {
     lassign $values early late path
-    set latency($pin,$clock) [list $early $late]
-    set route($pin,$clock) $path
+    set clock_latency($pin,$clock) [list $early $late]
+    set clock_route($pin,$clock) $path
     if {$gate} {
-      lappend gates($clock) $pin
+      lappend clock_gates($clock) $pin
     } else {
-      lappend sinks($clock) $pin
+      lappend clock_sinks($clock) $pin
     }
   }
 }
-foreach clock [array names sinks] {
-  puts "clock $clock: [llength $sinks($clock)] sinks, [expr {[info exists gates($clock)] ? [llength $gates($clock)] : 0}] gates"
+foreach clock [array names clock_sinks] {
+  puts "clock $clock: [llength $clock_sinks($clock)] sinks, [expr {[info exists clock_gates($clock)] ? [llength $clock_gates($clock)] : 0}] gates"
 }

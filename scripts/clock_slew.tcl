@@ -48,8 +48,8 @@ source [file join [file dirname [info script]] flat_design.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set tree {}
-foreach key [array names route] {
-  foreach pin $route($key) {
+foreach key [array names clock_route] {
+  foreach pin $clock_route($key) {
     dict set tree $pin 1
   }
 }

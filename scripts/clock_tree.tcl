@@ -10,10 +10,10 @@ set skew_failures {}
 # INSERTION DELAY
 # The late arrival at each sink, per lane and for the top's own sinks.
 puts [format "%-10s %-8s %7s %10s %10s %8s" clock part sinks early_ps late_ps limit]
-foreach clock [lsort [array names sinks]] {
+foreach clock [lsort [array names clock_sinks]] {
   set parts {}
-  foreach pin $sinks($clock) {
-    lassign $latency($pin,$clock) early late
+  foreach pin $clock_sinks($clock) {
+    lassign $clock_latency($pin,$clock) early late
     set part [part_of $pin]
     if {![dict exists $parts $part]} {
       dict set parts $part [list 0 $early $late $pin]
@@ -36,7 +36,7 @@ foreach clock [lsort [array names sinks]] {
 }
 
 foreach clock [dict keys $insertion_limits] {
-  if {![info exists sinks($clock)]} {
+  if {![info exists clock_sinks($clock)]} {
     lappend insertion_failures "$clock reaches no sink"
   }
 }
@@ -47,14 +47,14 @@ foreach clock [dict keys $insertion_limits] {
 # pairs of sinks of the clock. The clock paths form a tree, so each branching pin compares
 # the latest sink of one branch with the earliest of another.
 proc node_spread {pin clock} {
-  global latency known
-  if {![info exists known($pin)]} {
+  global clock_latency clock_known
+  if {![info exists clock_known($pin)]} {
     remember $pin
   }
-  if {![info exists latency($pin,$clock)]} {
+  if {![info exists clock_latency($pin,$clock)]} {
     error "no arrival of $clock at [get_full_name $pin]"
   }
-  lassign $latency($pin,$clock) early late
+  lassign $clock_latency($pin,$clock) early late
   return [expr {$late - $early}]
 }
 
@@ -62,9 +62,9 @@ proc node_spread {pin clock} {
 # the worst pair takes the latest sink of one branch and the earliest of another, so the two
 # latest and two earliest branches are enough.
 proc subtree {pin clock} {
-  global children latency
+  global children clock_latency
   if {![info exists children($pin)]} {
-    lassign $latency($pin,$clock) early late
+    lassign $clock_latency($pin,$clock) early late
     return [list $late $pin $early $pin -1e9 {}]
   }
   set best [list -1e9 {}]
@@ -101,12 +101,12 @@ proc subtree {pin clock} {
 
 puts ""
 puts [format "%-10s %8s %10s  %s" clock skew_ps limit "late sink, early sink"]
-foreach clock [lsort [array names sinks]] {
+foreach clock [lsort [array names clock_sinks]] {
   array unset children
   set roots {}
-  foreach pin $sinks($clock) {
+  foreach pin $clock_sinks($clock) {
     set parent ""
-    foreach node $route($pin,$clock) {
+    foreach node $clock_route($pin,$clock) {
       if {$parent eq ""} {
         dict set roots $node 1
       } elseif {![info exists seen($parent,$node)]} {

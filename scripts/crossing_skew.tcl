@@ -7,19 +7,30 @@ set fast_clock clk_core
 set slow_clocks {clk_tbl clk_mnt}
 
 # CLOCK PIN OF AN ENDPOINT
-# A crossing ends at a register's data or scan pin or at a clock gate's enable. The clock
-# pin of that cell gives the capture arrival.
+# A crossing ends at a register's data or scan pin. The clock pin of that cell gives the
+# capture arrival. A path to a clock gate's enable returns nothing: the gate is a cell of the
+# tree, high above the registers it feeds, and its own gating check times that path.
 proc clock_pin {pin} {
-  global known
-  foreach other [get_pins -of_objects [$pin instance] -filter "direction == input"] {
-    if {[sta::is_clock $other]} {
-      if {![info exists known($other)]} {
-        remember $other
-      }
-      return $other
+  global clock_known
+  set cell [$pin instance]
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      return ""
     }
   }
-  error "[get_full_name $pin] has no clock pin"
+  set found ""
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[sta::is_clock $input]} {
+      set found $input
+    }
+  }
+  if {$found eq ""} {
+    error "[get_full_name $pin] has no clock pin"
+  }
+  if {![info exists clock_known($found)]} {
+    remember $found
+  }
+  return $found
 }
 
 # COMMON PATH WITH EACH DIVIDER
@@ -31,14 +42,14 @@ foreach clock $slow_clocks {
   set root [lindex [get_clocks $clock] 0]
   set divider {}
   foreach source [get_fanin -to [$root sources] -startpoints_only] {
-    if {[info exists latency($source,$fast_clock)]} {
+    if {[info exists clock_latency($source,$fast_clock)]} {
       lappend divider $source
     }
   }
   if {[llength $divider] != 1} {
     error "$clock comes from [llength $divider] $fast_clock registers, not one divider"
   }
-  set divider_route($clock) $route([lindex $divider 0],$fast_clock)
+  set divider_route($clock) $clock_route([lindex $divider 0],$fast_clock)
   foreach node $divider_route($clock) {
     set on_divider($clock,$node) 1
   }
@@ -46,12 +57,12 @@ foreach clock $slow_clocks {
 }
 
 proc common_spread {pin slow} {
-  global route on_divider latency known fast_clock spread_cache
+  global clock_route on_divider clock_latency clock_known fast_clock spread_cache
   if {[info exists spread_cache($pin,$slow)]} {
     return $spread_cache($pin,$slow)
   }
   set common ""
-  foreach node $route($pin,$fast_clock) {
+  foreach node $clock_route($pin,$fast_clock) {
     if {![info exists on_divider($slow,$node)]} {
       break
     }
@@ -59,10 +70,10 @@ proc common_spread {pin slow} {
   }
   set spread 0.0
   if {$common ne ""} {
-    if {![info exists known($common)]} {
+    if {![info exists clock_known($common)]} {
       remember $common
     }
-    lassign $latency($common,$fast_clock) early late
+    lassign $clock_latency($common,$fast_clock) early late
     set spread [expr {$late - $early}]
   }
   set spread_cache($pin,$slow) $spread
@@ -77,6 +88,7 @@ proc common_spread {pin slow} {
 set pairs {}
 set worst {}
 set count 0
+set gate_ends 0
 foreach slow $slow_clocks {
   foreach {launch capture} [list $fast_clock $slow $slow $fast_clock] {
     set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
@@ -84,20 +96,24 @@ foreach slow $slow_clocks {
     foreach end $ends {
       set endpoint [$end pin]
       set capture_pin [clock_pin $endpoint]
-      if {![info exists latency($capture_pin,$capture)]} {
+      if {$capture_pin eq ""} {
+        incr gate_ends
+        continue
+      }
+      if {![info exists clock_latency($capture_pin,$capture)]} {
         error "$capture does not reach [get_full_name $capture_pin]"
       }
-      lassign $latency($capture_pin,$capture) capture_early capture_late
+      lassign $clock_latency($capture_pin,$capture) capture_early capture_late
       set part [part_of $endpoint]
       foreach start [get_fanin -to $endpoint -startpoints_only] {
-        if {![info exists latency($start,$launch)]} {
+        if {![info exists clock_latency($start,$launch)]} {
           continue
         }
         if {[info exists paired($start,$capture_pin)]} {
           continue
         }
         set paired($start,$capture_pin) 1
-        lassign $latency($start,$launch) launch_early launch_late
+        lassign $clock_latency($start,$launch) launch_early launch_late
         set core_pin [expr {$launch eq $fast_clock ? $start : $capture_pin}]
         set spread [common_spread $core_pin $slow]
         set skew [expr {max($launch_late - $capture_early, $capture_late - $launch_early) - $spread}]
@@ -143,6 +159,7 @@ foreach group [lsort -dictionary [dict keys $pairs]] {
 }
 puts $report ""
 puts $report [format "%d pairs, worst %.1f ps in %s" $count [lindex $overall 0] [lindex $overall 1]]
+puts $report [format "%d crossing paths end at a clock gate's enable and are left to its gating check" $gate_ends]
 if {[llength $worst]} {
   puts $report ""
   puts $report "Pairs over the limit ([llength $worst]), worst first:"
