@@ -40,7 +40,8 @@ set_reset_gates -where_needed
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence check of the placed netlist (make lane-equiv).
+synthesize -stages $reports/stages
 write_netlist $netlist
 
 # REPORTS
