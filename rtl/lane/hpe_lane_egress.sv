@@ -59,13 +59,26 @@ module hpe_lane_egress (
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (output_open) begin
-      if (skid_valid) begin
+      if (skid_valid)
         tx_tdata <= skid_data;
+      else
+        tx_tdata <= ob_data;
+    end
+  end
+
+  // Keep, user and last are cleared in reset, so that no control output of the
+  // lane is unknown before its first copy.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_tkeep <= '0;
+      tx_tuser <= '0;
+      tx_tlast <= 1'b0;
+    end else if (output_open) begin
+      if (skid_valid) begin
         tx_tkeep <= skid_keep;
         tx_tuser <= skid_user;
         tx_tlast <= skid_last;
       end else begin
-        tx_tdata <= ob_data;
         tx_tkeep <= ob_keep;
         tx_tuser <= ob_user;
         tx_tlast <= ob_last;
