@@ -58,7 +58,7 @@ module hpe_lane_egress (
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (output_open) begin
+    if (output_open && (skid_valid || ob_valid)) begin
       if (skid_valid)
         tx_tdata <= skid_data;
       else
@@ -66,14 +66,14 @@ module hpe_lane_egress (
     end
   end
 
-  // Keep, user and last are cleared in reset, so that no control output of the
-  // lane is unknown before its first copy.
+  // Keep, user and last are cleared in reset and load only with a beat, so that no
+  // control output of the lane is unknown before its first copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_tkeep <= '0;
       tx_tuser <= '0;
       tx_tlast <= 1'b0;
-    end else if (output_open) begin
+    end else if (output_open && (skid_valid || ob_valid)) begin
       if (skid_valid) begin
         tx_tkeep <= skid_keep;
         tx_tuser <= skid_user;
