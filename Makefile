@@ -89,24 +89,67 @@ $(eval $(call lane_stage,5_scan_stitch,$(LANE_DIR)/4_global_place.odb,DESIGN:FLO
 $(eval $(call lane_stage,6_detail_place,$(LANE_DIR)/5_scan_stitch.odb,DESIGN:FLOORPLAN:PLACEMENT))
 $(eval $(call lane_stage,7_cts,$(LANE_DIR)/6_detail_place.odb,DESIGN:FLOORPLAN:CLOCK TREE))
 $(eval $(call lane_stage,8_repair,$(LANE_DIR)/7_cts.odb,DESIGN:FLOORPLAN:TIMING REPAIR))
+$(eval $(call lane_stage,9_global_route,$(LANE_DIR)/8_repair.odb,DESIGN:FLOORPLAN:TIMING REPAIR))
+$(eval $(call lane_stage,10_detail_route,$(LANE_DIR)/9_global_route.odb,DESIGN:FLOORPLAN))
+$(eval $(call lane_stage,11_eco,$(LANE_DIR)/10_detail_route.odb,DESIGN:FLOORPLAN))
+$(eval $(call lane_stage,12_final,$(LANE_DIR)/11_eco.odb,DESIGN:FLOORPLAN:FINISH))
 
 LANE_PICTURE := $(LANE_DIR)/reports/hpe_lane_placed.png
+LANE_ROUTED_PICTURE := $(LANE_DIR)/reports/hpe_lane_routed.png
 
 $(LANE_PICTURE): $(LANE_DIR)/6_detail_place.odb flow/lane/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lane/picture.tcl \
-	  > $(LANE_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/picture.log; exit 1; }
+	PICTURE_DEF=$(LANE_DIR)/6_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lane/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(LANE_DIR)/logs/picture.log; exit 1; }
+
+$(LANE_ROUTED_PICTURE): $(LANE_DIR)/12_final.odb flow/lane/picture.tcl
+	PICTURE_DEF=$(LANE_DIR)/12_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lane/picture.tcl > $(LANE_DIR)/logs/picture_routed.log 2>&1 || \
+	  { tail -n 20 $(LANE_DIR)/logs/picture_routed.log; exit 1; }
+
+# LANE VIEWS
+# GDS with the kit's cells, an abstract, and a timing model for each corner, each written
+# in a session of its own from an SDC without driving cells.
+LANE_GDS := $(LANE_DIR)/hpe_lane.gds
+LANE_VIEW_SDC := $(LANE_DIR)/views/hpe_lane.func.sdc
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE_GDS): $(LANE_DIR)/12_final.odb flow/lane/gds.py
+	klayout -zz -r flow/lane/gds.py -rd design=$(LANE_DIR)/12_final.def -rd output=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	  -rd cells="$(CELL_GDS)" > $(LANE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/gds.log; exit 1; }
+
+$(LANE_VIEW_SDC): $(LANE_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_DIR)/hpe_lane_%.lib: $(LANE_DIR)/12_final.odb $(LANE_VIEW_SDC) flow/lane/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEW_SDC) $(PNR) flow/lane/views.tcl > $(LANE_DIR)/logs/views_$*.log 2>&1 || \
+	  { tail -n 20 $(LANE_DIR)/logs/views_$*.log; exit 1; }
+
+$(LANE_DIR)/hpe_lane.lef: $(LANE_DIR)/hpe_lane_slow.lib
+
+LANE_VIEWS := $(LANE_GDS) $(LANE_DIR)/hpe_lane.lef $(LANE_DIR)/hpe_lane_slow.lib $(LANE_DIR)/hpe_lane_fast.lib
 
 .PHONY: lane-floorplan lane-pdn lane-scan-swap lane-global-place lane-scan-stitch lane-place lane-picture
-.PHONY: lane-cts lane-repair
+.PHONY: lane-cts lane-repair lane-global-route lane-detail-route lane-eco lane-final lane-views lane
 lane-floorplan: $(LANE_DIR)/1_floorplan.odb
 lane-pdn: $(LANE_DIR)/2_pdn.odb
 lane-scan-swap: $(LANE_DIR)/3_scan_swap.odb
 lane-global-place: $(LANE_DIR)/4_global_place.odb
 lane-scan-stitch: $(LANE_DIR)/5_scan_stitch.odb
 lane-place: $(LANE_DIR)/6_detail_place.odb $(LANE_PICTURE)
-lane-picture: $(LANE_PICTURE)
+lane-picture: $(LANE_PICTURE) $(LANE_ROUTED_PICTURE)
 lane-cts: $(LANE_DIR)/7_cts.odb
 lane-repair: $(LANE_DIR)/8_repair.odb
+lane-global-route: $(LANE_DIR)/9_global_route.odb
+lane-detail-route: $(LANE_DIR)/10_detail_route.odb
+lane-eco: $(LANE_DIR)/11_eco.odb
+lane-final: $(LANE_DIR)/12_final.odb
+lane-views: $(LANE_VIEWS)
+lane: lane-views $(LANE_ROUTED_PICTURE)
+
+include tools/equiv.mk
 
 # CHECKS
 .PHONY: check-lane-floorplan

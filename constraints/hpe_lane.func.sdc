@@ -94,3 +94,9 @@ set_input_delay {*}$core -max 627 $core_control
 set_input_delay {*}$core -min 0 $core_control
 set_output_delay {*}$core -max 627 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Functional mode holds scan_en at 0, so no flop takes its scan input: the paths from
+# scan_in and to scan_out carry no data here, and their setup is timed in shift mode,
+# where the chains run. Their hold stays, as at every clocked port. Timed at this
+# clock, a chain's first flop needed more hold delay at FF than its setup left at SS.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -23,6 +23,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # CELL CHOICE
 # Flops without a scan twin are barred, and so are the scan flops themselves, which
@@ -30,4 +31,4 @@ RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_*
 
 export FLOW_HOME PLATFORM_DIR LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACRO_LIBS
-export TECH_LEF CELL_LEFS MACRO_LEFS TRACKS_TCL RC_TCL DONT_USE_CELLS
+export TECH_LEF CELL_LEFS MACRO_LEFS TRACKS_TCL RC_TCL RCX_RULES DONT_USE_CELLS

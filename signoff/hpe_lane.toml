@@ -3,8 +3,8 @@ design = "designs/hpe_lane.json"
 
 [files]
 synth = "build/synth/hpe_lane/synth.v"
-def = "build/lane/6_final.def"
-gds = "build/lane/6_final.gds"
+def = "build/lane/12_final.def"
+gds = "build/lane/hpe_lane.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +19,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk_core tree to the clk_tbl tree"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -55,10 +55,12 @@ foreach inst [$block getInsts] {
 
 # CHAINS BY LOCATION
 # Each chain takes one horizontal band of the core with an equal share of the flops,
-# chain 0 in the south beside the scan ports. Inside a band the clk_tbl flops come
-# first and the clk_core flops after them, so the tree changes once, and each tree is
+# chain 0 in the south beside the scan ports. Inside a band the clk_core flops come
+# first and the clk_tbl flops after them, so the tree changes once, and each tree is
 # walked west along the upper half of the band and back east along the lower half, so
-# that the chain starts and ends at the east edge where its ports are.
+# that the chain starts and ends at the east edge where its ports are. The chain starts
+# in clk_core because scan_in is timed to it. A first flop on clk_tbl, whose root comes
+# about 100 ps later, would need that much hold delay behind every scan input.
 proc walk {flops} {
   set keyed [lmap inst $flops {list {*}[$inst getLocation] $inst}]
   set keyed [lsort -index 1 -integer $keyed]
@@ -134,9 +136,10 @@ foreach band $bands {
       lappend core_flops $inst
     }
   }
-  set members [concat [walk $table_flops] [walk $core_flops]]
+  set members [concat [walk $core_flops] [walk $table_flops]]
+  set tail_start [expr {[llength $table_flops] ? [llength $core_flops] : 0}]
   set index [expr {[llength $members] - 1}]
-  while {$index > [llength $table_flops] && [fed_across [lindex $members $index]]} {
+  while {$index > $tail_start && [fed_across [lindex $members $index]]} {
     incr index -1
   }
   set last [lindex $members $index]

@@ -2,6 +2,7 @@
 set DESIGN_NAME hpe_lane
 set PLACE_SITE asap7sc7p5t
 set SDC_FILE constraints/hpe_lane.func.sdc
+set SHIFT_SDC_FILE constraints/hpe_lane.shift.sdc
 
 # FLOORPLAN
 # The outline comes from the synthesized area with every flop counted as its scan twin.
@@ -37,3 +38,15 @@ set PORT_BUFFER_CELL BUFx2_ASAP7_75t_L
 set PLACE_DENSITY 0.70
 set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 1
 set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
+
+# CLOCK TREE
+set CTS_BUFFERS {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_L
+set CTS_MAX_SKEW 25
+
+# TIMING REPAIR
+set SETUP_MARGIN 20
+set HOLD_MARGIN 6
+
+# ROUTING
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
