@@ -13,6 +13,7 @@ TOP_LAYER = "M6"
 SCAN_CELLS = ("SDFH", "SDFL")
 LOCKUP_CELLS = ("DLL",)
 PASS_THROUGH_CELLS = ("BUF", "INV", "HB")
+FILL_CELLS = ("FILLER", "DECAP")
 
 
 def read_settings(path):
@@ -117,8 +118,11 @@ def check_outline(checks, design, settings, sizes):
     core = (min(row[0] for row in rows), heights[0],
             max(row[0] + row[2] * row[4] for row in rows), heights[-1] + pitch)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
-    missing = sorted({master for master, *_ in design["components"].values() if master not in sizes})
-    cell_area = sum(sizes.get(master, 0.0) for master, *_ in design["components"].values())
+    # Fill and decap cells only take up the space left, so a routed layout reads the same
+    # utilization as its placement would.
+    cells = [master for master, *_ in design["components"].values() if not master.startswith(FILL_CELLS)]
+    missing = sorted({master for master in cells if master not in sizes})
+    cell_area = sum(sizes.get(master, 0.0) for master in cells)
     utilization = 100.0 * cell_area / core_area
     target = float(settings["CORE_UTILIZATION"])
     checks.report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE and not missing,
