@@ -19,7 +19,7 @@ first copy::
   tx_tuser unknown in 8248 lane cycles, last at cycle 1030 (of 1400 cycles after the resets)
 
 ``tx_tvalid`` is low all that time, so no sink takes these values, but the
-specification's limit counts every tlast and tuser bit. The egress registers
+check counts every tlast and tuser bit as a control output. The egress registers
 behind them need a reset, or the limit a written exception. It stands in
 ``signoff/pending``.
 
