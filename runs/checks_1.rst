@@ -11,17 +11,23 @@ showing that the checks run and fail.
 Findings
 --------
 
-The four-state reset run fails on the RTL. ``tx_tlast`` and ``tx_tuser`` of
-every lane are unknown from the end of the resets until the lane sends its
-first copy::
+The four-state reset run failed on the RTL as it then stood. ``tx_tlast`` and
+``tx_tuser`` of every lane were unknown from the end of the resets until the
+lane sent its first copy::
 
   CHECK reset_unknowns FAIL: tx_tlast unknown in 8248 lane cycles, last at cycle 1030;
   tx_tuser unknown in 8248 lane cycles, last at cycle 1030 (of 1400 cycles after the resets)
 
-``tx_tvalid`` is low all that time, so no sink takes these values, but the
-check counts every tlast and tuser bit as a control output. The egress registers
-behind them need a reset, or the limit a written exception. It stands in
-``signoff/pending``.
+``tx_tvalid`` was low all that time, so no sink took these values, but the
+check counts every tlast and tuser bit as a control output. The egress keep,
+user and last registers now clear in reset, and the check passes:
+
+============================ ======================================== =================
+RTL                          ``tx_tlast``, ``tx_tuser`` unknown        Verdict
+============================ ======================================== =================
+egress registers not reset   8,248 lane cycles, last at cycle 1,030    fail
+cleared in reset             none in 1,400 cycles                      pass
+============================ ======================================== =================
 
 The routed lane reads 68.4% utilization against the floorplan's 58%. The
 placed lane read 61.1%, and the clock tree, the repairs and hold buffers added
