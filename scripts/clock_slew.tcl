@@ -1,9 +1,7 @@
-# Clock-path slew against the limit that an SDC sets with set_max_transition -clock_path.
-# The limits are read from every file in constraints/, so that a limit in either level's
-# constraints of this mode is measured on the flat design.
-
 # LIMITS
-# {level ps}, the smallest clock-path limit of each level's SDC of this mode.
+# {level ps}, the smallest set_max_transition -clock_path of each level's SDC of this mode.
+# Every file in constraints/ is read, so that a limit in the lane's constraints is also
+# measured on the lanes of the flat design.
 set mode $::env(CHECK_MODE)
 set limits {}
 foreach sdc [lsort [glob -directory constraints *.sdc]] {
