@@ -21,3 +21,13 @@ top-4  top   detailed placement +48   0        -    0.099    -   146,152  `top_p
 
 .. _lane_place_1.rst: lane_place_1.rst
 .. _top_place_setup_repair.rst: top_place_setup_repair.rst
+
+Checks of our own
+-----------------
+
+Runs of the checks in ``doc/checks.rst`` time no flow stage of their own, so
+they are recorded apart: `checks_1.rst`_ covers the placed views and the routed
+lane, and `checks_2.rst`_ the top's clock tree with the routed lane.
+
+.. _checks_1.rst: checks_1.rst
+.. _checks_2.rst: checks_2.rst
