@@ -609,6 +609,8 @@ package hpe_bench_pkg;
         total += rate;
       end
       $display("FIGURE copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle, below the required 800 (a 10-beat copy every 10 cycles per lane)", total));
       $display("FIGURE workload_start_ns %0.1f", steady_start * period_ns);
       $display("FIGURE workload_end_ns %0.1f", steady_end * period_ns);
       $display("FIGURE cycles %0d", cycle);
@@ -620,6 +622,7 @@ package hpe_bench_pkg;
       logic [71:0] keys[LANES][4];
       logic [71:0] shared;
       real total;
+      real phase_total[2];
       real rate[3];
       int counted;
 
@@ -649,9 +652,12 @@ package hpe_bench_pkg;
       measuring = 0;
 
       total = 0;
+      phase_total = '{0.0, 0.0};
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int phase = 0; phase < 2; phase++)
+        for (int phase = 0; phase < 2; phase++) begin
           rate[phase] = 1000.0 * windows_counted[phase][lane] / (window_last[phase][lane] - window_first[phase][lane] + 1);
+          phase_total[phase] += rate[phase];
+        end
         counted = windows_counted[0][lane] + windows_counted[1][lane];
         rate[2] = 1000.0 * counted / (window_last[1][lane] - window_first[0][lane] + 1);
         $display("lane %0d: %0d windows, %0.1f per kcycle on its own keys, %0.1f on the shared key, %0.1f in all",
@@ -659,6 +665,9 @@ package hpe_bench_pkg;
         total += rate[2];
       end
       $display("FIGURE windows_per_kcycle %0.1f", total);
+      if (total < 1000.0 || phase_total[0] < 1000.0 || phase_total[1] < 1000.0)
+        board.error($sformatf("%0.1f windows per kcycle (%0.1f on own keys, %0.1f on one key), below the required 1000",
+                              total, phase_total[0], phase_total[1]));
     endtask
 
     // HAND-WORKED CASES
@@ -803,6 +812,7 @@ package hpe_bench_pkg;
     endfunction
 
     task test_parser();
+      hpe_packet packet;
       run_case("ipv4_tunnel", 0);
       run_case("ipv6_vlan_tunnel", 3);
       run_case("local_short", 6);
@@ -814,6 +824,21 @@ package hpe_bench_pkg;
       for (int lane = 0; lane < LANES; lane++)
         world_traffic(lane, 6, 20);
       wait_idle();
+
+      // long windows among held ones, with the egress slowed down
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_percent[lane] = 20;
+        for (int w = 0; w < 4; w++) begin
+          world_traffic(lane, 2, 0);
+          packet = world_window(lane, 0);
+          packet.beats = random.range(9, 24);
+          send(lane, packet);
+        end
+        world_traffic(lane, 2, 0);
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++)
+        ready_percent[lane] = 100;
     endtask
 
     // FLOOD LISTS
@@ -1133,7 +1158,10 @@ package hpe_bench_pkg;
       moving = world_keys[0];
       for (int lane = 0; lane < 6; lane++)
         for (int w = 0; w < 30; w++)
-          send(lane, w % 2 ? window_of(lane, moving, some_source()) : world_window(lane, 0));
+          if (w % 2)
+            send(lane, window_of(lane, moving, some_source()));
+          else
+            send(lane, world_window(lane, 0));
       for (int round = 0; round < 6; round++) begin
         cycles(30);
         command(OPCODE_WRITE, TABLE_FLOW, place_a(moving),
@@ -1179,6 +1207,8 @@ package hpe_bench_pkg;
     task test_aging();
       logic [71:0] keys[16];
       logic [127:0] entries[16];
+      logic [71:0] late_keys[$];
+      logic [127:0] entry;
 
       set_registers();
       set_tunnels(0, 16);
@@ -1190,7 +1220,7 @@ package hpe_bench_pkg;
         command(OPCODE_WRITE, TABLE_FLOW, address, entries[address]);
       end
       for (int i = 0; i < 8; i++) begin
-        fed_keys.push_back(fresh_key(i % 3 + 1, 0, 255));
+        fed_keys.push_back(fresh_key(i % 3 + 1, 32, 255));
         command(OPCODE_WRITE, TABLE_FLOW, place_a(fed_keys[i]), flow_entry(fed_keys[i], ACTION_LOCAL, i, i, i));
       end
       wait_idle();
@@ -1246,6 +1276,46 @@ package hpe_bench_pkg;
       for (int lane = 0; lane < LANES; lane++)
         for (int address = 0; address < 16; address += 3)
           send(lane, window_of(lane, keys[address], some_source()));
+      wait_idle();
+
+      // phase 3: limit 3 and interval 1 over the whole table, stopped before the sweep comes back to
+      // address 0, with entries at indices 16 to 19 of every bank
+      for (int bank = 0; bank < 4; bank++)
+        for (int i = 0; i < 4; i++)
+          late_keys.push_back(fresh_key(bank, 16 + i, 16 + i));
+      for (int bank = 4; bank < 8; bank++)
+        for (int i = 0; i < 4; i++)
+          late_keys.push_back(key_at_b(random, bank, 16 + i));
+      foreach (late_keys[k]) begin
+        entry = flow_entry(late_keys[k], ACTION_TUNNEL, k / 4, 0, 0);
+        entry[105:102] = k % 4 == 0 ? 4'd2 : 4'd0;
+        command_on(4 + k % 4, OPCODE_WRITE, TABLE_FLOW, 256 * (k / 4) + 16 + k % 4, entry);
+        if (k % 4 >= 2)
+          fed_keys.push_back(late_keys[k]);
+      end
+      wait_idle();
+      feeding = 1;
+      fork
+        feeder();
+      join_none
+      cycles(100);
+      pulse(0, 0, 1, RESET_CYCLES);
+      cycles(4);
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h31});
+      wait_lane_idle(5);
+      cycles(7600);
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h30});
+      wait_lane_idle(5);
+      feeding = 0;
+      wait_idle();
+      for (int address = 0; address < FLOW_ENTRIES; address++)
+        board.model.age_visit(address);
+      read_aging_entries();
+      for (int bank = 0; bank < 8; bank++)
+        for (int i = 0; i < 4; i++)
+          command_on(4 + i, OPCODE_READ, TABLE_FLOW, 256 * bank + 16 + i, 0);
+      foreach (late_keys[k])
+        send(k % 4, window_of(k % 4, late_keys[k], some_source()));
       wait_idle();
       command_lanes = {0, 1, 2, 3, 4, 5, 6, 7};
     endtask
@@ -1313,6 +1383,7 @@ package hpe_bench_pkg;
           world_traffic(lane, 6, 10);
           send(lane, window_of(lane, late_key, 16'h0001));
         end
+        world_traffic(7, 3, 10);
         command_on(7, OPCODE_INSERT, TABLE_FLOW, 0, late_entry);
         reads_on(6, 2);
         wait_window(0);
@@ -1333,7 +1404,10 @@ package hpe_bench_pkg;
         // traffic through the clear sweep, then commands and lookups as it ends
         for (int lane = 0; lane < 6; lane++)
           for (int w = 0; w < 8; w++)
-            send(lane, w % 2 ? world_window(lane, 0) : window_of(lane, late_key, 16'h0001));
+            if (w % 2)
+              send(lane, world_window(lane, 0));
+            else
+              send(lane, window_of(lane, late_key, 16'h0001));
         wait_lane_idle(7);
         command_on(6, OPCODE_READ, TABLE_FLOW, place_a(world_keys[0]), 0);
         command_on(7, OPCODE_READ, TABLE_FLOW, place_a(late_key), 0);
@@ -1346,6 +1420,18 @@ package hpe_bench_pkg;
         command_lanes = {0, 1, 2, 3, 4, 5, 6, 7};
         wait_idle();
       end
+
+      // counters after lost windows, which only a core reset clears
+      fork
+        counter_reads(0);
+        counter_reads(1);
+        counter_reads(2);
+        counter_reads(3);
+        counter_reads(4);
+        counter_reads(5);
+        counter_reads(6);
+        counter_reads(7);
+      join
     endtask
 
     task test_reset_maintenance();

@@ -261,14 +261,23 @@ package hpe_tb_pkg;
     logic [71:0] key;
     logic [9:0] a;
     logic [9:0] b;
-    forever begin
+    do begin
       key = {random.next(), random.next(), random.next()};
       key[40] = 1'b0;
       a = key_hash_a(key);
       b = key_hash_b(key);
-      if ((bank_a < 0 || a[9:8] == bank_a) && a[7:0] >= low && a[7:0] <= high && (bank_b < 0 || b[9:8] == bank_b - 4))
-        return key;
-    end
+    end while (!((bank_a < 0 || a[9:8] == bank_a) && a[7:0] >= low && a[7:0] <= high
+                 && (bank_b < 0 || b[9:8] == bank_b - 4)));
+    return key;
+  endfunction
+
+  function automatic logic [71:0] key_at_b(hpe_random random, int bank, int index);
+    logic [71:0] key;
+    do begin
+      key = {random.next(), random.next(), random.next()};
+      key[40] = 1'b0;
+    end while (place_b(key) != 256 * bank + index);
+    return key;
   endfunction
 
   // COMMAND IN FLIGHT
@@ -276,6 +285,7 @@ package hpe_tb_pkg;
     logic [127:0] value;
     longint accepted;
     longint settled;             // the reply has left the egress, -1 before
+    bit reset;                   // cleared by a table reset
   endclass
 
   class hpe_command;
@@ -292,6 +302,7 @@ package hpe_tb_pkg;
     hpe_outcome alternatives[$];
     hpe_frame seen[$];
     hpe_command command;
+    bit lost_read;               // reads LOST while its count is uncertain
   endclass
 
   // SCOREBOARD
@@ -302,6 +313,9 @@ package hpe_tb_pkg;
     bit lenient[LANES];
     hpe_command pending[$];
     hpe_version versions[4][$];
+    // A window whose own outcome is a release beat looks the same as one lost to a table reset, so
+    // LOST may exceed the model's count by this much until the lane reads it.
+    int unsigned lost_extra[LANES];
     bit table_zone;
     bit maintenance_zone;
     longint now;
@@ -316,8 +330,10 @@ package hpe_tb_pkg;
 
     function new();
       model = new;
-      foreach (lenient[lane])
+      foreach (lenient[lane]) begin
         lenient[lane] = 0;
+        lost_extra[lane] = 0;
+      end
       for (int r = 0; r < 4; r++)
         void'(push_version(r, 0, -1, 0));
       table_zone = 0;
@@ -344,6 +360,7 @@ package hpe_tb_pkg;
       version.value = value;
       version.accepted = accepted;
       version.settled = settled;
+      version.reset = 0;
       versions[index].push_back(version);
       while (versions[index].size() > 2 && versions[index][1].settled >= 0 && versions[index][1].settled < now - 50000)
         void'(versions[index].pop_front());
@@ -351,30 +368,32 @@ package hpe_tb_pkg;
     endfunction
 
     // REGISTER VALUES THAT A COPY STARTED AT THAT CYCLE MAY USE
-    function void register_values(int index, longint started, ref logic [127:0] values[$]);
+    // A window held through a table reset may keep the register values from before it.
+    function void register_values(int index, longint started, longint accepted, ref logic [127:0] values[$]);
       bit superseded;
       foreach (versions[index][k]) begin
         if (versions[index][k].accepted >= started)
           continue;
         superseded = 0;
         for (int j = k + 1; j < versions[index].size(); j++)
-          if (versions[index][j].settled >= 0 && versions[index][j].settled < started)
+          if (versions[index][j].settled >= 0 && versions[index][j].settled < started
+              && !(versions[index][j].reset && accepted <= versions[index][j].settled))
             superseded = 1;
         if (!superseded)
           values.push_back(versions[index][k].value);
       end
     endfunction
 
-    function void globals_at(longint started, ref globals_t choices[$]);
+    function void globals_at(longint started, longint accepted, ref globals_t choices[$]);
       logic [127:0] mac[$];
       logic [127:0] ipv4[$];
       logic [127:0] ipv6[$];
       logic [127:0] port[$];
       globals_t globals;
-      register_values(0, started, mac);
-      register_values(1, started, ipv4);
-      register_values(2, started, ipv6);
-      register_values(3, started, port);
+      register_values(0, started, accepted, mac);
+      register_values(1, started, accepted, ipv4);
+      register_values(2, started, accepted, ipv6);
+      register_values(3, started, accepted, port);
       foreach (mac[a])
         foreach (ipv4[b])
           foreach (ipv6[c])
@@ -390,7 +409,7 @@ package hpe_tb_pkg;
     function string match(hpe_copy copy, hpe_frame seen, bit prefix);
       globals_t choices[$];
       string reason;
-      globals_at(seen.started, choices);
+      globals_at(seen.started, copy.window.accepted, choices);
       reason = "no register value is possible";
       foreach (choices[i]) begin
         reason = compare(render(copy, choices[i]), seen, prefix);
@@ -411,7 +430,9 @@ package hpe_tb_pkg;
     function void add_reset_outcomes(hpe_expect waiting);
       hpe_outcome outcome;
       if (waiting.parsed.kind == WINDOW_CONFIG) begin
-        waiting.alternatives.push_back(model.release_only(waiting.window, waiting.parsed));
+        outcome = model.release_only(waiting.window, waiting.parsed);
+        outcome.lost = 1;
+        waiting.alternatives.push_back(outcome);
         return;
       end
       if (waiting.parsed.kind != WINDOW_VXLAN)
@@ -475,6 +496,19 @@ package hpe_tb_pkg;
           outcome.address = -1;
           outcome.copies.push_back(reply);
           waiting.alternatives.push_back(outcome);
+          if (window.octet(14) == OPCODE_READ && window.octet(16) == TABLE_REGISTER
+              && {window.octet(18), window.octet(19), window.octet(20), window.octet(21)} == REGISTER_LOST
+              && lost_extra[lane] > 0) begin
+            waiting.lost_read = 1;
+            for (int extra = 1; extra <= lost_extra[lane]; extra++) begin
+              model.counters[lane][COUNTER_LOST] += 1;
+              outcome = new;
+              outcome.address = -1;
+              outcome.copies.push_back(model.command(window, waiting.parsed, lane, command.changes));
+              waiting.alternatives.push_back(outcome);
+            end
+            model.counters[lane][COUNTER_LOST] -= lost_extra[lane];
+          end
           foreach (command.changes[i]) begin
             if (command.changes[i].table_id == TABLE_REGISTER) begin
               if (command.changes[i].address <= REGISTER_EXCEPTION_PORT)
@@ -534,6 +568,8 @@ package hpe_tb_pkg;
       hpe_outcome survivors[$];
       hpe_outcome chosen;
       hpe_outcome first;
+      bit some_lost;
+      bit all_lost;
       string reason;
       string first_reason;
       int index;
@@ -583,9 +619,23 @@ package hpe_tb_pkg;
         chosen = survivors[0];
         if (chosen != first)
           other_outcomes++;
-        if (chosen.lost) begin
+        some_lost = 0;
+        all_lost = 1;
+        foreach (survivors[a])
+          if (survivors[a].lost)
+            some_lost = 1;
+          else
+            all_lost = 0;
+        if (all_lost) begin
           model.counters[lane][COUNTER_LOST]++;
           lost_windows++;
+        end else if (some_lost) begin
+          lost_extra[lane]++;
+        end
+        if (waiting.lost_read) begin
+          model.counters[lane][COUNTER_LOST] = {chosen.copies[0].reply[52], chosen.copies[0].reply[53],
+                                                chosen.copies[0].reply[54], chosen.copies[0].reply[55]};
+          lost_extra[lane] = 0;
         end
         if (waiting.parsed.kind == WINDOW_MALFORMED)
           malformed_windows++;
@@ -600,7 +650,7 @@ package hpe_tb_pkg;
       globals_t choices[$];
       string text;
       text = "";
-      globals_at(started, choices);
+      globals_at(started, waiting.window.accepted, choices);
       foreach (waiting.alternatives[a]) begin
         text = {text, $sformatf("\n    alternative %0d:%s", a, waiting.alternatives[a].describe())};
         if (index < waiting.alternatives[a].copies.size() && choices.size() > 0)
@@ -647,17 +697,21 @@ package hpe_tb_pkg;
             settle(orphans[lane][i].command);
         orphans[lane].delete();
         lenient[lane] = 0;
+        lost_extra[lane] = 0;
         model.reset_counters(lane);
       end
     endfunction
 
     function void table_reset_begin();
+      hpe_version version;
       table_zone = 1;
       foreach (queue[lane])
         foreach (queue[lane][i])
           add_reset_outcomes(queue[lane][i]);
-      for (int r = 0; r < 4; r++)
-        void'(push_version(r, 0, now, -1));
+      for (int r = 0; r < 4; r++) begin
+        version = push_version(r, 0, now, -1);
+        version.reset = 1;
+      end
     endfunction
 
     // Commands wait for the clear sweep, so one caught by the reset may still be carried out after it:

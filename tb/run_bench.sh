@@ -37,9 +37,9 @@ printf '%-14s %-6s %8s  %s\n' test result seconds figures
 for test in "${tests[@]}"; do
   log="$out/$test.log"
   start=$(date +%s.%N)
-  timeout 600 "$out/obj/bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || true
+  timeout 120 "$out/obj/bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1)
+  last=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1 || true)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     result=pass
   else
