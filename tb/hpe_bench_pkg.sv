@@ -3,8 +3,8 @@ package hpe_bench_pkg;
   import hpe_tb_pkg::*;
 
   // A reset reaches the lanes through two retiming registers and two pipeline registers in its own
-  // domain, at most ten clk_core cycles for the table reset. Checks of its effect start 16 cycles in.
-  localparam int RESET_LATENCY = 16;
+  // domain, about ten clk_core cycles for the table reset. Checks of its effect start 12 cycles in.
+  localparam int RESET_LATENCY = 12;
   localparam int RESET_CYCLES = 32;
   localparam int ERROR_LIMIT = 12;
   localparam int QUIET_LIMIT = 6000;

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tb/run_bench.sh [test ...]   (all tests when none is named)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
