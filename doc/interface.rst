@@ -260,7 +260,8 @@ The reply is a 4-beat copy of kind 3 (64 bytes): bytes 0 to 5 the command's
 source MAC, 6 to 11 its destination MAC, 12 and 13 ``88b5``, 14 the opcode with
 bit 7 set, 15 the tag, 16 the status, 17 to 23 zero, 24 to 55 the data, 56 to
 63 zero. Status: 0 done, 1 both slots taken, 2 not found, 3 bad opcode, table
-or address.
+or address (a write to ``STATUS`` included). The data of a reply with a
+non-zero status is zero.
 
 ================ ============================================================================
 Command          Effect and reply data
@@ -298,9 +299,9 @@ Address Name               Bits Description
 Registers 0x00 to 0x05 are global and reset by ``rst_tbl_n`` to zero. The lane
 counters belong to the lane that carries the command, are answered by that
 lane, and are reset by its ``rst_core_n``; a write to them answers status 3, as
-does any other address. A register write takes effect for copies that start
-after its reply has left the egress; for copies already in progress the order
-is free.
+does any other address. A register write takes effect for copies whose windows
+are accepted after its reply has left the egress; for windows already accepted
+the order is free.
 
 Aging. While ``AGE_CONTROL[0]`` is set, the sweep visits the flow entries in
 address order, one every ``interval`` ``clk_mnt`` cycles (an interval of 0 is
@@ -352,8 +353,9 @@ rst_core_n Every lane's core side is cleared: windows held are discarded without
 rst_tbl_n  The crossbar, arbiters, lane lookup sides and ``hpe_maint`` are reset, and the global
            registers clear. Every flow bank then writes zero to its 256 entries, one per
            ``clk_tbl`` cycle. Lookups meanwhile answer miss, and configuration commands wait until
-           every bank has finished. Windows whose lookup response was lost are dropped, counted in
-           ``LOST``, and end in a release beat. ``rx_tready`` is low while the lookup side is in
+           every bank has finished. Windows whose lookup response or configuration command was
+           lost are dropped, counted in ``LOST``, and end in a release beat. Windows accepted
+           before the reset ended may still carry the global register values from before it. ``rx_tready`` is low while the lookup side is in
            reset. Tunnel and flood tables keep their contents.
 rst_mnt_n  The command in progress is aborted without a reply: the lane that sent it emits a release
            beat for that window. The aging sweep restarts at address 0. Tables and registers keep

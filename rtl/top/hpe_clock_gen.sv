@@ -80,6 +80,7 @@ module hpe_clock_gen (
   );
 
   // CROSSING CHECKS
-  mnt_phase_holds_at_tbl_edge: assert property (@(posedge source_clk) $past(scan_mode || tbl_divider) || mnt_phase == $past(mnt_phase));
+  // Quiet through a full reset, since the dividers start from any state.
+  mnt_phase_holds_at_tbl_edge: assert property (@(posedge source_clk) disable iff (full_reset) $past(scan_mode || tbl_divider) || mnt_phase == $past(mnt_phase));
 
 endmodule
