@@ -139,7 +139,33 @@ and their last descriptor. Unicast traffic runs at one window per 8 cycles with
 current one, and the ingress stalls through every flood once the wait part has
 filled. We plan 2, within a range of 1 to 3. Each step changes the store by one
 slot of 1,184 flops. The value is set once, after the first synthesis, to the
-one whose lane comes nearest 26,000 instances.
+one whose lane comes nearest 26,000 instances, unless that value cuts function.
+
+First synthesis. The lane and the top came out far above their planned sizes
+(cells after synthesis at SS, flops included, registers kept by name):
+
+============== ============== ====== =========== ====================================
+Level          HELD_WINDOWS   Cells  Flops       Note
+============== ============== ====== =========== ====================================
+``hpe_lane``   1              37,476 15,384      nearest the plan, but cuts flood rate
+``hpe_lane``   2              40,442 16,698      chosen
+``hpe_lane``   3              42,580 18,015
+``hpe_top``    (own cells)    41,656 9,983       lanes as black boxes
+============== ============== ====== =========== ====================================
+
+We set ``HELD_WINDOWS`` = 2. With 1 the lane is nearest 26,000, but its
+egress is only about two thirds busy during floods, because the next list walk
+cannot start until the last descriptor of the current window. That is below
+the 850 M copies/s of the requirements, so 1 would cut function. With 2 the
+workload run measures 800 copies per kcycle, the minimum the goal allows.
+
+The planned sizes are corrected to the measured ones: about 40,000 cells per
+lane and 42,000 of the top's own. The lane's size is set by the window store,
+8 slots of 1,184 flops with two full read ports (about 2,800 cells a slot).
+The top's is set by the lookup crossbar (about 20,400 cells: a 72-bit key
+compare per waiting request and half, which the combining of equal indexes
+needs), the 2,048 hit bits and the per-lane command buffers. Neither level is
+padded or cut.
 
 Throughput
 ----------
@@ -297,8 +323,10 @@ at M4.
 Lane outline. The lane is near 2:1 (width to height) at 58% utilization. From a
 cell area A the core area is A / 0.58, the height is sqrt(A / 1.16) and the
 width twice that, rounded to rows of 0.27 um and sites of 0.054 um. We plan
-about 121 x 60 um, which holds 4,210 um2 of cells. The outline is replaced by
-the figure from the first synthesis and fixed at RTL freeze.
+about 121 x 60 um, which holds 4,210 um2 of cells. From the first synthesis
+(8,071 um2 with scan flops) the lane is 168.966 x 85.590 um with a core of
+166.806 x 83.430 um, and the top die is 249.264 x 792.180 um (see Lane layout
+and the run records). These outlines are fixed at RTL freeze.
 
 Note that the store alone may not fit this outline. At ``WAIT_SLOTS`` = 6 and
 ``HELD_WINDOWS`` = 2 it holds 8 x 1,184 = 9,472 flops, which as scan flops of
@@ -417,17 +445,14 @@ so the roots keep one relation in both modes. Every flop shifts on
 on their test enable.
 
 Scan flops replace plain flops after the floorplan, and the chains are stitched
-by location after a first global placement. There are eight chains in each lane
-and eight at the top (72 in all, numbered as in the Interface specification), at
-most 1,200 flops each, with counts set from the first synthesis. Chains are
+by location after a first global placement. The first synthesis gave 16,698
+flops per lane and 9,983 at the top, so there are sixteen chains in each lane
+(1,043 or 1,044 flops) and ten at the top (998 or 999), 138 in all, numbered as
+in the Interface specification, at most 1,200 flops each. Chains are
 ordered by clock tree, a lockup latch is placed wherever a chain changes tree or
 partition, and no chain ends on the first stage of a synchronizer. At 200 MHz a
 chain of 1,200 flops shifts in 6 us.
 
-Note that the limit is tight in the lane. The store alone gives 9,472 flops at
-the planned sizes, against 9,600 for eight full chains, so the rest of the lane
-will not fit in them. The chain length is decided from the first synthesis,
-before scan insertion.
 
 Modes and constraints
 ---------------------
