@@ -6,22 +6,76 @@ and recomputing its budgets. Rows R1 to R11 come from the first review of the
 plan, and rows S1 to S6 from a second review of the plan after those fixes.
 Every fix below is in the plan or in the Interface specification.
 
-The tests named here are testbench runs (``workload``, ``line_rate``) and
-directed runs (``parser``, ``split_horizon``, ``copy_lengths``, ``conflicts``,
-``configuration``, ``aging``, and ``reset_core``, ``reset_tbl`` and
-``reset_mnt`` for the three resets), together with sign-off and
-the project's own scripts. None of these tests has been written yet, so every
-test entry is planned, and the names may still be refined.
+Tests and runs
+--------------
+
+Each row names the tests and runs that now cover it and what they gave. We
+draw on four kinds of evidence:
+
+- The top testbench (``tb/hpe_bench_pkg.sv``) with its twelve runs, listed
+  below. All twelve pass on the RTL in the sign-off command's bench check, with
+  the figures ``copies_per_kcycle`` 800.0 and ``windows_per_kcycle`` 1000.0.
+  The testbench builds the engine as it stands, with ``HELD_WINDOWS`` = 2,
+  because the sign-off bench may not override a parameter.
+- The assertions in the RTL (``assert property``). The simulator checks them in
+  every run of the testbench, and a failed assertion fails the run, so each of
+  them held in all twelve runs.
+- The unit testbenches in ``tests/unit``. The lane testbench drives one lane
+  against a behavioural model of the top and takes ``HELD_WINDOWS`` as a
+  parameter.
+- The checks of our own (``doc/checks.rst``) and the run records in ``runs/``.
+  These have run on the RTL, the placed views, the routed lane and the top at
+  its clock-tree stage. Neither level has been through a passing sign-off run,
+  so no check has run on sign-off views yet.
+
+The testbench runs are these:
+
+================ ==============================================================
+Run              What it drives
+================ ==============================================================
+``workload``     all lanes flooding 10-beat copies to 16-member lists, with the
+                 source a member at a position that moves with every window
+``line_rate``    8-beat unicast tunnel copies on every lane, first to keys of
+                 each lane's own, then all lanes to one key
+``parser``       three hand-worked cases, 36 header variants including short
+                 and long windows, and long windows among held ones
+``flood``        the source at every list position, one-member, repeated,
+                 wrapping, empty and VM-only lists, and 8, 9 and 10-beat copies
+                 back to back
+``banks``        every lane's keys in bank 0, keys behind other keys, a key at
+                 both places, and all lanes on one key
+``backpressure`` long and random egress stalls, gaps on the ingress, and one
+                 lane held for 2,000 cycles
+``config``       every register and table, out-of-range commands, inserts,
+                 deletes, counters, and lookups that meet writes of their entry
+``aging``        three aging phases, two over 16 entries of bank 0 and one over
+                 every bank
+``reset_core``   ``rst_core_n`` alone in 16 trials during mixed traffic
+``reset_table``  ``rst_tbl_n`` alone in 8 trials, with inserts and lookups
+``reset_maint``  ``rst_mnt_n`` alone in 16 trials during commands from 4 lanes
+``reset_all``    the three resets together and overlapping, in 8 trials
+================ ==============================================================
+
+Every run checks each copy against the reference model and ends by draining,
+so a window that never completes fails the run.
+
+Rows
+----
+
+A row is marked passed only where its named tests ran in full and passed.
+Where they cover only part of the failing case, or did not run, the row says
+so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 29 20
+   :widths: 4 22 7 19 36 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - A unicast window held its store slot from its first beat to the end of
        its copy, about 37 cycles. Two slots then carried one window per 18.5
@@ -31,7 +85,13 @@ test entry is planned, and the names may still be refined.
      - The store has a lookup-wait part sized from the per-window timeline,
        and ``HELD_WINDOWS`` counts only flood windows. The grant drives the
        SRAM address, so the lookup round trip is 5 ``clk_tbl`` cycles.
-     - ``line_rate`` with ``HELD_WINDOWS`` of 1, 2 and 3 (planned)
+     - ``line_rate`` measures 1,000 windows per kcycle at ``HELD_WINDOWS`` =
+       2. The lane testbench ran unicast line rate at ``HELD_WINDOWS`` 1, 2
+       and 3, and at each value took 400 windows in 3,200 cycles with
+       ``rx_tready`` never low. The ``lookup_round_trip`` check measured 5
+       ``clk_tbl`` cycles at worst over 32 lookups on the RTL. The top
+       testbench cannot run values 1 and 3.
+     - Passed
    * - R2
      - Unicast copies with outer IPv4 on both sides are 8 beats, so the four
        lanes of a half need a tunnel read in every ``clk_tbl`` cycle. Round
@@ -41,8 +101,12 @@ test entry is planned, and the names may still be refined.
      - Lane L owns ``clk_tbl`` cycle L modulo 4 on its half's tunnel and
        flood copies. A maintenance write takes one slot from both copies, and
        the line-rate figure is stated without configuration traffic.
-     - ``line_rate`` with 8-beat tunnel copies on all lanes, and an assertion
-       that each copy is read only in its owner's slot (planned)
+     - ``line_rate`` sends 8-beat IPv4 tunnel copies on all eight lanes with
+       no configuration traffic while it measures. The assertions
+       ``request_in_own_slot`` and ``read_in_own_slot`` in both table copies,
+       and ``a_tunnel_in_slot`` and ``a_flood_in_slot`` in the lane, held in
+       all twelve runs.
+     - Passed
    * - R3
      - In the flood list {T1, T2, T3, T4, VM5} with T2 as the source tunnel,
        T2's entry was fetched before the skip was decided. T3 was then only
@@ -51,9 +115,13 @@ test entry is planned, and the names may still be refined.
      - major
      - Split-horizon is decided as each member enters the prefetch, so a
        skipped member costs no read.
-     - ``workload`` with the source in every flood list, and
-       ``split_horizon`` with the source at each position, last, and as the
-       only member (planned)
+     - In ``workload`` every window skips its source, and each lane still
+       sends one 10-beat copy every 10 cycles (800 copies per kcycle).
+       ``flood`` puts the source at each of the 16 positions of a full list,
+       first and last included, outside the list, and as the only member. The
+       lane testbench keeps the egress busy in every cycle for lists that end
+       in a VM port with the source in every other window.
+     - Passed
    * - R4
      - A one-cycle ``clk_core`` strobe launched on a shared edge is never seen
        by ``clk_tbl``. With 9-beat copies every second "member taken" strobe
@@ -65,9 +133,14 @@ test entry is planned, and the names may still be refined.
        edge that is not shared and holds across the shared edge. Each lane
        takes the phase from a ``clk_tbl`` toggle register, and both dividers
        run on one source.
-     - An assertion at every crossing register, ``copy_lengths`` with 8, 9
-       and 10 beats back to back, and netlist simulation from random start
-       states (planned)
+     - The crossing assertions in the lane's lookup, replicate, configuration
+       and reset units, in ``hpe_maint`` and in ``hpe_clock_gen`` held in all
+       twelve runs. ``flood`` sends copies of 8, 9 and 10 beats back to back
+       on all lanes. We have not shown that these assertions reach every
+       crossing register. Netlist simulation from random start states, which
+       the sign-off command runs, has not run yet because neither level has a
+       final netlist.
+     - Passed on the RTL. Netlist part not yet run.
    * - R5
      - ``rst_tbl_n`` alone dropped the aging read in flight and left
        ``hpe_maint`` waiting forever. An insert during the 256-cycle clear saw
@@ -76,9 +149,14 @@ test entry is planned, and the names may still be refined.
      - major
      - ``rst_tbl_n`` also resets ``hpe_maint``. The maintenance slot and every
        ``cf_req`` stay closed until every bank has cleared.
-     - ``reset_tbl`` during ``aging`` traffic and during an insert, then an
-       insert and a lookup in the first cycle after the reset and after the
-       clear (planned)
+     - ``reset_table`` resets 0 to 7 cycles after a window on lane 0, the first
+       time during an aging sweep. Each trial sends an insert just before the
+       reset, queues another insert and lookups that enter as the reset ends,
+       keeps traffic running through the clear, and reads and looks up the
+       inserted key after it. The
+       assertions ``maint_after_clear`` and ``sweep_writes_zero`` in every
+       bank held.
+     - Passed
    * - R6
      - ``rst_core_n`` alone during copy 4 of a 12-member flood left members
        and prefetched tunnel entries in the lane's ``clk_tbl`` side. The next
@@ -86,8 +164,13 @@ test entry is planned, and the names may still be refined.
      - major
      - A retimed ``rst_core_n`` flushes the lane's per-window ``clk_tbl``
        state, and answers still in flight are dropped.
-     - ``reset_core`` asserted in each cycle of a flood and of a lookup, with
-       every later copy checked by the model (planned)
+     - ``reset_core`` asserts the reset 0 to 15 cycles after the last beat of
+       a window on lane 0, with floods, unicast windows and exceptions on
+       seven lanes. Every later copy is checked by the model. The 16 offsets
+       span that window's lookup but not each cycle of a long flood, and
+       copies of windows held through the reset are checked only against the
+       outcomes that the specification allows.
+     - Passed, in part
    * - R7
      - With the scan muxes after the dividers, the divider flops ran on raw
        ``clk_core`` in shift. Moving them behind the mux left the matching
@@ -96,8 +179,11 @@ test entry is planned, and the names may still be refined.
      - major
      - One source mux ahead of the dividers. The bypass muxes take the source
        through a delay equal to the divider's clock-to-output.
-     - Sign-off timing in mode ``shift`` at both levels, and the scan shift
-       simulation through every chain
+     - Sign-off timing in mode ``shift`` has not run at either level. The
+       ``scan_flush`` check passed on the placed views (all 138 chains) and on
+       the routed lane's netlist (16 chains), with the divider flops on a top
+       chain. It has not run on sign-off netlists.
+     - Scan flush passed on placed views. Shift timing not yet run.
    * - R8
      - The trunk to the northern lane is about 546 um. At 0.41 ps/um, with a
        72 ps matching delay, a scan mux and the port driver, the top part came
@@ -106,8 +192,12 @@ test entry is planned, and the names may still be refined.
      - ``clk_core`` has no added delay. The divided roots carry the divider
        delay within 714 ps, and the lane's shallower ``clk_tbl`` tree is
        stated as source latency in the lane constraints.
-     - Insertion-delay script per lane through the hierarchy, at SS with
-       derates
+     - The ``clock_tree`` check has not run on sign-off views. At the top's
+       clock-tree stage, with placement parasitics and before repair, it gave
+       ``clk_core`` 764 to 782 ps in the lanes against 595 ps, and
+       ``clk_tbl`` 1,404 ps at the top and 908 ps in ``u_lane6`` against
+       714 ps (run record Flat clock checks at the top's clock tree).
+     - Fails at the tree stage. Not yet run on sign-off views.
    * - R9
      - The skew budgets were nominal sums. With 5% OCV on 338 ps of unshared
        trunk each side, ``clk_tbl`` skew between lane 0's top register and a
@@ -115,14 +205,26 @@ test entry is planned, and the names may still be refined.
      - major
      - Budgets restated with the OCV term, 60 ps nominal within a domain and
        45 ps at crossing pairs.
-     - Crossing-skew script at every register pair, and skew per domain
-       through the hierarchy at every corner
+     - The ``crossing_skew`` and ``clock_tree`` checks have not run on
+       sign-off views. At the top's clock-tree stage at SS, every one of the
+       3,044,235 crossing pairs was over 100 ps, 190 to 218 ps inside a lane,
+       and skew within a domain was 563, 589 and 251 ps on ``clk_core``,
+       ``clk_tbl`` and ``clk_mnt``. The lane alone, with its repaired tree and
+       placement parasitics, had 53.4 ps on ``clk_core`` and 31.5 ps on
+       ``clk_tbl``.
+     - Fails at the tree stage. Not yet run on sign-off views.
    * - R10
      - Four top chains of at most 1,200 flops hold 4,800 flops, while the top
        has 5,300 to 6,500.
      - minor
-     - Eight top chains, with lengths set from the first synthesis.
-     - Floorplan and scan script (chain count and length at each level)
+     - Eight top chains, with lengths set from the first synthesis. The first
+       synthesis gave the top 9,983 flops, so it now has ten.
+     - The stitched top has ten chains of 998 to 999 flops on ``scan_in`` bits
+       128 to 137, and the routed lane has 16 chains of 1,043 to 1,044 flops,
+       all within 1,200. ``scan_flush`` passed on all 138 chains of the placed
+       views, and the floorplan check passes the chains of the routed lane.
+       The floorplan check of the final top has not run.
+     - Passed on placed views. Final top not yet run.
    * - R11
      - Counted from reset, the first copy leaves near cycle 40, so a
        10,000-cycle run gives at most 796.8 copies per kcycle. A line-rate mix
@@ -130,7 +232,11 @@ test entry is planned, and the names may still be refined.
      - minor
      - Both figures count from each lane's first steady-state transfer. The
        line-rate run uses 8-beat unicast copies and no configuration traffic.
-     - ``workload`` and ``line_rate`` as the plan defines them
+     - ``workload`` counts each lane from its first steady-state copy and
+       measures 800.0 copies per kcycle, exactly the minimum. ``line_rate``
+       counts from each lane's first steady-state window with 8-beat unicast
+       copies and measures 1,000.0 windows per kcycle.
+     - Passed
    * - S1
      - With a separate round-robin arbiter per half, lanes 0 and 1 looking up
        one key that lies in banks 0 and 4 can each win one bank. Both lanes
@@ -138,17 +244,25 @@ test entry is planned, and the names may still be refined.
      - blocking
      - The halves are granted and read independently, and the results are
        paired per lane and tag (Interface specification, Lane ports).
-     - ``conflicts`` with several lanes on one key in every arbitration order
-       (planned)
+     - ``banks`` puts every lane's keys in bank 0, some behind another key,
+       and sends all eight lanes to one key. ``config`` inserts one key from
+       all eight lanes at once. The crossbar assertions
+       ``answer_matches_read`` and ``at_most_two_outstanding`` held in all
+       runs. The arbitration orders come from the traffic and are not
+       enumerated one by one.
+     - Passed, in part
    * - S2
      - The packet buffer cannot tell when a flooded window's payload may be
        freed, and a window without copies never returns its handle.
      - major
      - ``tx_tuser`` carries a last-copy flag, and a window without copies ends
        in a release beat (Interface specification, Egress tuser).
-     - ``split_horizon`` with a list holding only the source, ``parser`` with
-       drop and malformed windows, and one last beat per accepted window
-       checked in every run (planned)
+     - Every run closes a window only at a beat with the last flag and fails
+       if a window is still open when it drains. ``flood`` sends lists whose
+       only member is the source and an empty list, and ``parser`` sends drop
+       actions and 41 malformed windows, all ending in release beats. The kind
+       bits of a release beat are not checked yet.
+     - Passed
    * - S3
      - A core or maintenance reset alone cuts a configuration command in half,
        leaving half a command at the top or a lane waiting for a reply.
@@ -157,27 +271,44 @@ test entry is planned, and the names may still be refined.
        incomplete command. On a core reset the lane marks its command in
        flight, and a maintenance reset sends an abort that releases the
        window.
-     - ``reset_core`` and ``reset_mnt`` in each word of a command, and
-       ``configuration`` (planned)
+     - ``reset_maint`` resets 0 to 15 cycles after a window on lane 4 while
+       lanes 4 to 7 send reads, inserts and writes, with one command ending
+       as the reset ends. ``reset_core`` has reads in flight on lane 7 in each
+       trial, and ``reset_all`` overlaps the three resets. ``config`` sends
+       every opcode. The reset is not placed at each word of a command in
+       turn, and the data of replies with status 1 to 3 is not checked.
+     - Passed, in part
    * - S4
      - Traffic to one destination VM halves the lookup rate, because eight
        lanes on one key make 8 reads per 4 cycles on two banks.
      - major
      - One bank read answers every waiting request with the same index.
-     - ``line_rate`` including single-destination traffic, and ``conflicts``
-       (planned)
+     - The second phase of ``line_rate`` sends all eight lanes to one key and
+       must reach 1,000 windows per kcycle on its own. Each lane measured 125
+       windows per kcycle there. ``banks`` ends with all lanes on one key.
+     - Passed
    * - S5
      - After ``rst_core_n`` alone, the rest of a window cut by the reset is
        parsed as a new packet.
      - major
      - A window ends at ``tlast``. A window that is not exactly 8 beats is
        dropped, counted and released.
-     - ``reset_core`` with a source that is not reset, and ``parser`` with
-       short and long windows (planned)
+     - The testbench's sources are never reset and hold their beat through
+       every reset, so in ``reset_core`` the rest of each cut window arrives
+       after the reset. That run dropped 99 windows as malformed, and every
+       later copy matched the model. ``parser`` sends windows of 1 to 7 and 9
+       to 12 beats, and windows of 9 to 24 beats among held ones.
+     - Passed
    * - S6
      - A single source latency for both corners overstates the lane's clock
        arrival by about 40 ps at FF and hides hold failures inside the lane.
      - major
      - The lane constraints give source latency per corner with early and
        late values, including the top's skew and 5% OCV.
-     - Lane sign-off at FF, and flat timing across the hierarchy
+     - The lane constraints now set early and late source latency per corner.
+       Lane sign-off at FF has not run in full. The lane flow's own timing
+       after its ECO stage gives +4.5 ps of hold at FF (run record Lane,
+       clock trees to the first routed lane). Flat timing across the
+       hierarchy has not run on sign-off views, and at the top's clock-tree
+       stage it fails, with ``clk_tbl`` hold at -499.6 ps at SS.
+     - Not yet run

@@ -52,53 +52,113 @@ For functional operation ``scan_mode`` and ``scan_en`` are tied low.
 Floorplan, bumps and routing
 ----------------------------
 
-The planned die is about 202 x 588 um (width by height), with ``u_lane0`` at
-the north. It is derived from the planned lane outline and will change with the
-lane's measured size. The final outline comes with the LEF abstract.
+The die is 249.264 x 792.180 um (width by height), with ``u_lane0`` at the
+north. It holds the stack of eight lanes, each 168.966 x 85.590 um, and the
+table column east of it. The lane's outline is derived again from each
+synthesis until RTL freeze, so both outlines may still change slightly. The
+final outline comes with the LEF abstract.
 
-- Bumps. We assume the chip's bumps at a 50 um pitch with VDD and VSS
-  alternating. The block's M8 and M9 mesh is fed at those positions. The
-  floorplan will state them with coordinates, and the chip team must confirm
-  them before the power grid is fixed.
-- Static drop. The block keeps its drop within 3% per rail from its bumps, 2% in
-  the top and 1% in a lane. The drop from the package to the bumps is outside
-  this budget.
-- Host DMA bus. One third of the M7 tracks over the whole block is left free
-  for the chip's host DMA bus, which runs north to south across it. The free
-  tracks form regular stripes, planned as 40 tracks of every 120 at the 64 nm
-  M7 pitch, and the LEF abstract shows them as free of obstruction. The block
-  uses M1 to M7 elsewhere, and M8 and M9 for power only.
+Bumps
+~~~~~
+
+We assume the chip's bumps on a 50 um grid centred on the die, with 16 um pads
+and VDD and VSS alternating in both directions. The die takes 80 sites, 5
+columns by 16 rows. Site (i, j), with i from 0 to 4 and j from 0 to 15, is
+centred at:
+
+- x = 24.632 + 50 i um
+- y = 21.090 + 50 j um
+
+It carries VDD where i + j is even and VSS where it is odd, so each net has 40
+sites and the south-west site (24.632, 21.090) is VDD. Each bump feeds the
+block's M9 straps of its own net that lie under its pad. The flow lists every
+site with its feed points in ``build/top/reports/bumps.txt``. The chip team
+must confirm these positions before the power grid is fixed.
+
+Static drop
+~~~~~~~~~~~
+
+The block keeps its drop within 3% per rail from its bumps, 2% in the top and
+1% in a lane. The drop from the package to the bumps is outside this budget.
+A first analysis of the placed top from these bumps gave the figures below.
+They are estimates, because they take the specification's SRAM powers and the
+plan's 15 mW for each lane rather than measured ones.
+
+====== ========== ========== =========
+Rail   Worst drop Share      Top limit
+====== ========== ========== =========
+VDD    6.99 mV    1.11%      2%
+VSS    7.39 mV    1.17%      2%
+====== ========== ========== =========
+
+Host DMA bus
+~~~~~~~~~~~~
+
+One third of the M7 tracks over the whole block is left free for the chip's
+host DMA bus, which runs north to south across it. The tracks are counted from
+the die's west edge (x = 0) at the 64 nm M7 pitch, and the first 40 of every
+120 are reserved. Each reserved stripe is therefore 2.56 um wide in every
+7.68 um, starting at the west edge, which reserves 1,320 of the die's 3,895
+tracks (33.9%). The floorplan draws the stripes as M7 obstructions, so no wire
+of the block is routed there, and the top's M7 power straps sit between them.
+The block uses M1 to M7 elsewhere, and M8 and M9 for power only.
 
 Scan
 ----
 
-The block has 72 scan chains, 64 in the lanes (eight per lane) and 8 in the
-top. ``scan_in[8L+c]`` and ``scan_out[8L+c]`` are chain ``c`` of lane ``L``,
-and bits 64 to 71 are the top chains. In shift mode (``scan_mode`` and
+The block has 138 scan chains, 128 in the lanes (16 per lane) and 10 in the
+top. ``scan_in[16L+c]`` and ``scan_out[16L+c]`` are chain ``c`` of lane ``L``,
+and bits 128 to 137 are the top chains. In shift mode (``scan_mode`` and
 ``scan_en`` high) every flop, the clock dividers included, shifts on
-``scan_clk``. The chain lengths are set after the first synthesis, and the
-netlist delivered with the views fixes them.
+``scan_clk``. The dividers lie on a top chain.
+
+========== ====== =========================== ================================
+Level      Chains Flops per chain             Source
+========== ====== =========================== ================================
+lane       16     1,043 to 1,044              routed lane
+top        10     998 to 999                  stitched top, before routing
+========== ====== =========================== ================================
+
+A lane chain starts with its ``clk_core`` flops and ends with its ``clk_tbl``
+flops. The netlist delivered with the views fixes the final lengths.
 
 Hand-off views
 --------------
 
-================================== =================================================================
-View                               Contents
-================================== =================================================================
-GDS                                ``hpe_lane`` and ``hpe_top``, the top merged with the lanes
-LEF abstracts                      ``hpe_lane`` and ``hpe_top``, with pins, obstructions and the
-                                   free M7 stripes
-Liberty timing models              both levels, every functional clock, at SS and FF
-Netlists                           both levels, after scan insertion and routing
-SPEF                               both levels, per corner
-SDC                                both levels, per mode (``func`` and ``shift``)
-Crossing-skew report               skew at every ``clk_core`` to ``clk_tbl`` or ``clk_mnt`` register
-                                   pair, through the hierarchy
-================================== =================================================================
+The lane's flow writes its views from the routed lane (``make lane-views``
+for GDS, abstract and timing models, and the final stage for the netlist and
+parasitics). The top has no view yet.
+
+================================== =============================================== ===========================
+View                               Contents                                        Delivered so far
+================================== =============================================== ===========================
+GDS                                ``hpe_lane`` and ``hpe_top``, the top merged    lane
+                                   with the lanes
+LEF abstracts                      ``hpe_lane`` and ``hpe_top``, with pins,        lane
+                                   obstructions and the free M7 stripes
+Liberty timing models              both levels, every functional clock, at SS and  lane, SS and FF
+                                   FF
+Netlists                           both levels, after scan insertion and routing   lane
+SPEF                               both levels, per corner                         lane, one extraction
+SDC                                both levels, per mode (``func`` and ``shift``)  both levels, both modes
+Crossing-skew report               skew at every ``clk_core`` to ``clk_tbl`` or    none
+                                   ``clk_mnt`` register pair, through the
+                                   hierarchy
+================================== =============================================== ===========================
+
+The lane's views are ``build/lane/hpe_lane.gds``, ``hpe_lane.lef``,
+``hpe_lane_slow.lib``, ``hpe_lane_fast.lib``, the netlist ``12_final.v`` and
+the parasitics ``hpe_lane.spef`` in the same folder. The constraints of both
+levels stand in ``constraints/``. The crossing-skew check has run only on the
+top at its clock-tree stage, so its report is not a hand-off file yet.
 
 Status
 ------
 
-Nothing has been delivered yet. The views are produced by the flow, and no run
-of the flow has been recorded so far. Sign-off is pending at both levels, so
-every figure in these notes is a planned value or a target, not a measurement.
+The lane's flow runs to GDS and writes its views. The top's flow runs through
+placement, the clock trees and timing repair, but its global routing does not
+finish yet because of congestion. The testbench passes all twelve runs on the
+RTL. Sign-off has not passed at either level, so no view is signed off. The
+outlines and chain counts above are measured, and the bump sites follow from
+the measured die. Clock, port and drop figures in these notes are targets,
+except where an estimate is given.
