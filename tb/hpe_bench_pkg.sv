@@ -1318,6 +1318,90 @@ package hpe_bench_pkg;
         send(k % 4, window_of(k % 4, late_keys[k], some_source()));
       wait_idle();
       command_lanes = {0, 1, 2, 3, 4, 5, 6, 7};
+
+      // phase 4: an entry at every address, limit 1 and interval 1, for the hit bit of each address
+      every_address_aging();
+    endtask
+
+    // One key for each place of a half. The hash is affine in the key, so stepping the low 16 key
+    // bits in Gray code order moves it by the hash of one bit at a time.
+    function void keys_for_every_place(bit half_b, ref logic [71:0] keys[FLOW_ENTRIES]);
+      logic [71:0] base;
+      logic [9:0] start;
+      logic [9:0] step[16];
+      logic [9:0] hash;
+      bit found[1024];
+      int left;
+      int flip;
+
+      base = {random.next(), random.next(), random.next()};
+      base[40] = 1'b0;
+      start = half_b ? key_hash_b(base) : key_hash_a(base);
+      for (int k = 0; k < 16; k++)
+        step[k] = start ^ (half_b ? key_hash_b(base ^ (72'd1 << k)) : key_hash_a(base ^ (72'd1 << k)));
+
+      hash = start;
+      left = 1024;
+      for (int j = 1; left > 0; j++) begin
+        if (!found[hash]) begin
+          found[hash] = 1;
+          keys[{half_b, hash}] = base;
+          left--;
+        end
+        flip = 0;
+        while (!j[flip])
+          flip++;
+        base[flip] = !base[flip];
+        hash = hash ^ step[flip];
+      end
+    endfunction
+
+    task look_up_places(logic [71:0] keys[FLOW_ENTRIES], int first, int last);
+      for (int address = first; address <= last; address++)
+        send(address % LANES, window_of(address % LANES, keys[address], some_source()));
+      wait_idle();
+    endtask
+
+    // From address 0 with limit 1 and interval 1, stopped within 64 visits past the count
+    task sweep_from_start(int visits);
+      pulse(0, 0, 1, RESET_CYCLES);
+      cycles(4);
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h11});
+      wait_lane_idle(5);
+      cycles(4 * visits + 64);
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h10});
+      wait_lane_idle(5);
+      for (int visit = 0; visit < visits; visit++)
+        board.model.age_visit(visit % FLOW_ENTRIES);
+    endtask
+
+    // Each address is kept once by its hit bit and cleared once without it. Entries that are not hit
+    // go at their first visit, so a few more visits of the lowest addresses change nothing.
+    task every_address_aging();
+      logic [71:0] keys[FLOW_ENTRIES];
+
+      keys_for_every_place(0, keys);
+      keys_for_every_place(1, keys);
+      foreach (keys[address])
+        command(OPCODE_WRITE, TABLE_FLOW, address, flow_entry(keys[address], ACTION_DROP, 0, 0, 0));
+      wait_idle();
+
+      // one pass keeps the entries from 64 up, which were hit
+      look_up_places(keys, 64, FLOW_ENTRIES - 1);
+      sweep_from_start(FLOW_ENTRIES);
+      look_up_places(keys, 64, FLOW_ENTRIES - 1);
+
+      // a short pass keeps entries 0 to 63, written again and hit
+      for (int address = 0; address < 64; address++)
+        command(OPCODE_WRITE, TABLE_FLOW, address, flow_entry(keys[address], ACTION_DROP, 0, 0, 0));
+      wait_idle();
+      look_up_places(keys, 0, 63);
+      sweep_from_start(64);
+      look_up_places(keys, 0, 63);
+
+      // two passes clear every entry, hit or not
+      sweep_from_start(2 * FLOW_ENTRIES);
+      look_up_places(keys, 0, FLOW_ENTRIES - 1);
     endtask
 
     // RESETS
