@@ -21,3 +21,24 @@ ci-lane-flow: check-lane-floorplan lane-equiv
 ci-early: $(LANE_DIR)/6_detail_place.odb $(TOP_NETLIST)
 	signoff run signoff/hpe_lane.toml --early $(LANE_DIR)/6_detail_place.def -j $(CI_CORES) --out $(CI_OUT)/early-lane
 	signoff run signoff/hpe_top.toml --early $(TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/early-top
+
+# FULL SIGN-OFF
+# Outside CI: every level from a clean checkout to GDS, the sign-off command on
+# the lane and then on the top, whose levels check reads the lane's report, and
+# the project's own checks. The checks run even when a level fails, and the
+# target fails if any part failed.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-lane signoff-top
+signoff:
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+signoff-lane: lane
+	signoff run signoff/hpe_lane.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top
+	signoff run signoff/hpe_top.toml -j $(SIGNOFF_CORES)
