@@ -52,8 +52,40 @@ clk_mnt  hold  -60.0    ``u_maint.flow_write_address[10]`` D
 The top's own stage report gave ``clk_core`` -425.4 ps and ``clk_tbl``
 -226.5 ps at the same point, with the lane as its timing model.
 
+Second run, with the lane's sign-off parasitics
+-----------------------------------------------
+
+A sign-off run of the lane limited to its parasitics check wrote the lane's
+final netlist and its SS and FF parasitics. With those in place of the flow's,
+``make checks`` ran every check on the same top in 14 minutes. The SS figures
+moved by a few ps (``clk_core`` setup -427.5 ps), and the FF corner and mode
+``shift`` came in:
+
+=============================== ================================================
+Check                           FF, or mode ``shift``
+=============================== ================================================
+``flat_timing`` func FF         ``clk_core`` setup -86.4 ps, ``clk_tbl`` hold
+                                -301.1 ps at ``u_clock_gen.mnt_edge_next``
+``flat_timing`` shift SS, FF    ``scan_clk`` hold -502.7 and -312.6 ps, same
+                                endpoint
+``clock_tree`` FF               skew 343.1 ps on ``clk_core``, 148.7 ps on
+                                ``clk_mnt``
+``crossing_skew`` FF            366.4 ps in the clock generator
+``scan_flush``                  16 lane chains on the lane's sign-off netlist,
+                                138 chains through the top's tree netlist, pass
+``slvt_share``                  2.6% of 549,327 cells in the block
+``top_floorplan``               60,746 of 60,746 items pass at the tree stage
+=============================== ================================================
+
+That sign-off run failed its parasitics check on 15 nets of the lane, the
+lockup latches' outputs, which carry the same names as the latches
+(``scan_lockup_0`` is both). The timer of our checks read them whole, but
+OpenSTA, given the same flat timing script, reported 178 partially annotated
+drivers and the loader stopped, as it should. The stitching has to give those
+nets names of their own.
+
 Not run
 -------
 
-The FF corner, mode ``shift``, the routed top and the sign-off parasitics.
-The crossing-skew report of this run is not a hand-off file.
+The routed top and its sign-off parasitics. The crossing-skew report of these
+runs is not a hand-off file.
