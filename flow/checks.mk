@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # What the sign-off command does not measure, on the views that its runs leave: each level's
 # final netlist and extracted parasitics, and the final DEFs that the configurations name.
-# make signoff runs these after the sign-off run of each level.
+# They are meant to run after the sign-off run of each level.
 include tools/checks.mk
 
 CHECKS_DIR := $(BUILD_DIR)/checks
