@@ -5,14 +5,21 @@ file mkdir $build_dir/reports
 
 # LIBRARIES AND WIRES
 # The cell libraries come first, since the first file sets the time unit (ps), and the
-# SRAM views, which are in ns, last.
-proc read_libraries {} {
-  foreach lib $::env(LIBS_SLOW) {
-    read_liberty $lib
-  }
-  read_liberty $::env(LANE_LIB_SLOW)
-  foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+# SRAM views, which are in ns and typical only, last. They serve every corner.
+proc corner_libraries {corner} {
+  set upper [string toupper $corner]
+  concat $::env(LIBS_$upper) $::env(LANE_LIB_$upper) $::env(MACRO_LIBS)
+}
+
+proc read_libraries {{corners slow}} {
+  set done {}
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      if {$lib ni $done} {
+        read_liberty $lib
+        lappend done $lib
+      }
+    }
   }
 }
 
@@ -37,6 +44,48 @@ proc open_stage {previous} {
   read_db $::build_dir/$previous.odb
   read_sdc $::SDC_FILE
   set_layout_rules
+}
+
+# Behind the tree each mode is timed at both corners, each pair as a scene of its own,
+# because the port delays count from the registers' mean arrival at that corner. Wires are
+# estimated or read before the SDC, which picks the registers that the port delays count
+# from. In the shift scenes scan_en is released: held at 1 it closes every clock gate to
+# the timer, which then leaves the gated flops untimed and their chains without hold
+# repair. It gets the setup budget of the other shift inputs and no hold check, because
+# it stands still through a shift and both sign-off modes hold it constant.
+proc open_clocked_stage {previous {wires placement}} {
+  read_libraries {slow fast}
+  read_db $::build_dir/$previous.odb
+  set_layout_rules
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set_mode ${mode}_$corner
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [corner_libraries $corner]
+    }
+  }
+
+  if {$wires eq "placement"} {
+    estimate_parasitics -placement
+  } elseif {$wires eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    read_spef $wires
+  }
+
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      read_sdc -mode ${mode}_$corner [dict get $::MODE_SDC $mode]
+      set_mode ${mode}_$corner
+      set_propagated_clock [all_clocks]
+      if {$mode eq "shift"} {
+        set scan_enable [get_ports $::SCAN_ENABLE]
+        unset_case_analysis $scan_enable
+        set_input_delay -clock scan_clk -max 3000 $scan_enable
+      }
+    }
+  }
+  set_mode func_slow
 }
 
 proc save_stage {name} {
@@ -101,4 +150,23 @@ proc report_clock_slack {clock file} {
     [sta::time_sta_ui $worst] [sta::time_sta_ui $total] [llength $ends]]
   puts $line
   puts $file $line
+}
+
+# One line for each scene, in ps: setup and hold worst slack and total negative slack.
+proc report_scenes {name} {
+  set summary [open $::build_dir/reports/${name}_timing.txt w]
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set line [format "%-10s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    puts $line
+    puts $summary $line
+  }
+  close $summary
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $::build_dir/reports/${name}_setup.txt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $::build_dir/reports/${name}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::build_dir/reports/${name}_electrical.txt
 }

@@ -77,3 +77,37 @@ set SCAN_ENABLE scan_en
 set PLACE_DENSITY 0.6
 set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 1
 set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
+
+# MODES
+set MODE_SDC {func constraints/hpe_top.func.sdc shift constraints/hpe_top.shift.sdc}
+
+# CLOCK TREE
+# The trunks are built from one SLVT buffer, with a repeater at most every CTS_TRUNK_STEP
+# um, in three columns of the east channel. From the port to the northern lane the path
+# is 760 um, and LVT buffers every 100 um put the lane's clock pin 50 ps later. The
+# register trees take the three largest SLVT buffers, which brought the deepest of them,
+# clk_tbl's, 36 ps earlier than LVT cells down to BUFx4.
+set CTS_TRUNK_BUFFER BUFx16f_ASAP7_75t_SL
+set CTS_TRUNK_STEP 150.0
+set CTS_BUFFERS {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
+set CTS_MAX_SKEW 25
+# Early groups are brought to the latest within CTS_BALANCE_TOLERANCE ps by the delay
+# cells below, each with its delay at SS ahead of a clock buffer, largest first.
+set CTS_BALANCE_TOLERANCE 12
+set CTS_DELAY_STEPS {HB4xp67_ASAP7_75t_R 110 HB3xp67_ASAP7_75t_R 90 HB2xp67_ASAP7_75t_R 70 HB1xp67_ASAP7_75t_R 50 BUFx2_ASAP7_75t_L 20}
+# The generator's cells are SLVT, so that the divided roots follow the source by about
+# the 100 ps that the lane's constraints assume between its two clock pins.
+set CLOCK_MUX_CELL AO22x2_ASAP7_75t_SL
+set DIVIDER_FLOP SDFHx4_ASAP7_75t_SL
+set DIVIDER_INVERTER INVx4_ASAP7_75t_SL
+set BYPASS_CANDIDATES {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4}
+
+# TIMING REPAIR
+# Hold gets a margin of its own because the fakeram inputs need about 50 ps of hold at
+# every corner, which the repair meets with chains of buffers.
+set SETUP_MARGIN 20
+set HOLD_MARGIN 10
+
+# ROUTING
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

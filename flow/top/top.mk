@@ -4,7 +4,8 @@
 TOP_DIR := $(BUILD_DIR)/top
 LANE_LEF ?= $(LANE_DIR)/hpe_lane.lef
 LANE_LIB_SLOW ?= $(LANE_DIR)/hpe_lane_slow.lib
-export TOP_DIR LANE_LEF LANE_LIB_SLOW
+LANE_LIB_FAST ?= $(LANE_DIR)/hpe_lane_fast.lib
+export TOP_DIR LANE_LEF LANE_LIB_SLOW LANE_LIB_FAST
 
 # A stage's stamp holds only the sections of the settings that it reads, so a change of
 # placement settings restarts the flow at placement.
@@ -31,6 +32,9 @@ $(eval $(call top_stage,5_global_place,$(TOP_DIR)/4_scan_swap.odb,DESIGN:FLOORPL
 $(eval $(call top_stage,6_scan_stitch,$(TOP_DIR)/5_global_place.odb,DESIGN:FLOORPLAN:SCAN))
 $(eval $(call top_stage,7_detail_place,$(TOP_DIR)/6_scan_stitch.odb,DESIGN:FLOORPLAN:PLACEMENT))
 
+$(eval $(call top_stage,8_cts,$(TOP_DIR)/7_detail_place.odb $(LANE_LIB_SLOW),DESIGN:FLOORPLAN:MODES:CLOCK TREE))
+$(eval $(call top_stage,9_repair,$(TOP_DIR)/8_cts.odb $(LANE_LIB_FAST),DESIGN:MODES:TIMING REPAIR))
+
 TOP_PICTURE := $(TOP_DIR)/reports/hpe_top_placed.png
 
 $(TOP_PICTURE): $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl
@@ -38,6 +42,7 @@ $(TOP_PICTURE): $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl
 	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
 .PHONY: top-floorplan top-place-macros top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-picture
+.PHONY: top-cts top-repair
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place-macros: $(TOP_DIR)/2_place_macros.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
@@ -46,6 +51,8 @@ top-global-place: $(TOP_DIR)/5_global_place.odb
 top-scan-stitch: $(TOP_DIR)/6_scan_stitch.odb
 top-place: $(TOP_DIR)/7_detail_place.odb $(TOP_PICTURE)
 top-picture: $(TOP_PICTURE)
+top-cts: $(TOP_DIR)/8_cts.odb
+top-repair: $(TOP_DIR)/9_repair.odb
 
 # DROP ESTIMATE
 .PHONY: top-ir
