@@ -34,15 +34,40 @@ $(eval $(call top_stage,7_detail_place,$(TOP_DIR)/6_scan_stitch.odb,DESIGN:FLOOR
 
 $(eval $(call top_stage,8_cts,$(TOP_DIR)/7_detail_place.odb $(LANE_LIB_SLOW),DESIGN:FLOORPLAN:MODES:CLOCK TREE))
 $(eval $(call top_stage,9_repair,$(TOP_DIR)/8_cts.odb $(LANE_LIB_FAST),DESIGN:MODES:TIMING REPAIR))
+$(eval $(call top_stage,10_global_route,$(TOP_DIR)/9_repair.odb,DESIGN:FLOORPLAN:MODES:TIMING REPAIR))
+$(eval $(call top_stage,11_detail_route,$(TOP_DIR)/10_global_route.odb,DESIGN:FLOORPLAN:MODES))
+$(eval $(call top_stage,12_eco,$(TOP_DIR)/11_detail_route.odb,DESIGN:MODES))
+$(eval $(call top_stage,13_final,$(TOP_DIR)/12_eco.odb,DESIGN:MODES:ROUTING))
 
+# PICTURES
 TOP_PICTURE := $(TOP_DIR)/reports/hpe_top_placed.png
+TOP_ROUTED_PICTURE := $(TOP_DIR)/reports/hpe_top_routed.png
 
 $(TOP_PICTURE): $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
-	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
+	PICTURE_DEF=$(TOP_DIR)/7_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+$(TOP_ROUTED_PICTURE): $(TOP_DIR)/13_final.odb flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/13_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1 || \
+	  { tail -n 20 $(TOP_DIR)/logs/picture_routed.log; exit 1; }
+
+# GDS
+# The top's DEF with the kit's cell layouts and the lane's own GDS. The SRAMs have no
+# layout in the kit and stay empty cells, which sign-off takes as black boxes.
+LANE_GDS ?= $(LANE_DIR)/hpe_lane.gds
+TOP_GDS := $(TOP_DIR)/hpe_top.gds
+TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_GDS): $(TOP_DIR)/13_final.odb $(LANE_GDS) flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd design=$(TOP_DIR)/13_final.def -rd output=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_LEF)" \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks=$(LANE_GDS) > $(TOP_DIR)/logs/gds.log 2>&1 || \
+	  { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
 
 .PHONY: top-floorplan top-place-macros top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-picture
-.PHONY: top-cts top-repair
+.PHONY: top-cts top-repair top-global-route top-detail-route top-eco top-final top-gds top
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place-macros: $(TOP_DIR)/2_place_macros.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
@@ -50,9 +75,15 @@ top-scan-swap: $(TOP_DIR)/4_scan_swap.odb
 top-global-place: $(TOP_DIR)/5_global_place.odb
 top-scan-stitch: $(TOP_DIR)/6_scan_stitch.odb
 top-place: $(TOP_DIR)/7_detail_place.odb $(TOP_PICTURE)
-top-picture: $(TOP_PICTURE)
+top-picture: $(TOP_PICTURE) $(TOP_ROUTED_PICTURE)
 top-cts: $(TOP_DIR)/8_cts.odb
 top-repair: $(TOP_DIR)/9_repair.odb
+top-global-route: $(TOP_DIR)/10_global_route.odb
+top-detail-route: $(TOP_DIR)/11_detail_route.odb
+top-eco: $(TOP_DIR)/12_eco.odb
+top-final: $(TOP_DIR)/13_final.odb
+top-gds: $(TOP_GDS)
+top: $(TOP_GDS) $(TOP_ROUTED_PICTURE)
 
 # DROP ESTIMATE
 .PHONY: top-ir

@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_clocked_stage 10_global_route
+
+# DETAILED ROUTE
+# The global route is built again from the same placement, since guides read from a file
+# give the timer no estimates.
+global_route -congestion_report_file $build_dir/reports/congestion_detail_route.rpt
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/antenna_detail_route.txt
+
+save_stage 11_detail_route
+
+# EXTRACTED TIMING
+# Extraction drops the router's patches from the database, so it follows the save, and
+# the next stage reads the parasitics from this file.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/11_detail_route.spef

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_clocked_stage 11_detail_route $build_dir/11_detail_route.spef
+report_scenes eco_before
+
+# REPAIR ON EXTRACTED WIRES
+# Only the ends that still miss are changed. New and resized cells are legalized, and
+# only their nets are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+save_stage 12_eco
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/12_eco.spef
