@@ -3,8 +3,8 @@ design = "designs/hpe_top.json"
 
 [files]
 synth = "build/synth/hpe_top/synth.v"
-def = "build/top/6_final.def"
-gds = "build/top/6_final.gds"
+def = "build/top/13_final.def"
+gds = "build/top/hpe_top.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "hpe_lane"
 lef = "build/lane/hpe_lane.lef"
-gds = "build/lane/6_final.gds"
+gds = "build/lane/hpe_lane.gds"
 lib = { slow = "build/lane/hpe_lane_slow.lib", fast = "build/lane/hpe_lane_fast.lib" }
 
 [[inserted]]
@@ -51,3 +51,292 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# SUPPLY SOURCES
+# One feed point on each M9 strap under a bump pad: bumps at a 50 um pitch with 16 um
+# pads, VDD and VSS alternating.
+[power]
+sources.VDD = [
+  ["M9", 17.080, 21.090],
+  ["M9", 22.080, 21.090],
+  ["M9", 27.080, 21.090],
+  ["M9", 32.080, 21.090],
+  ["M9", 17.080, 121.090],
+  ["M9", 22.080, 121.090],
+  ["M9", 27.080, 121.090],
+  ["M9", 32.080, 121.090],
+  ["M9", 17.080, 221.090],
+  ["M9", 22.080, 221.090],
+  ["M9", 27.080, 221.090],
+  ["M9", 32.080, 221.090],
+  ["M9", 17.080, 321.090],
+  ["M9", 22.080, 321.090],
+  ["M9", 27.080, 321.090],
+  ["M9", 32.080, 321.090],
+  ["M9", 17.080, 421.090],
+  ["M9", 22.080, 421.090],
+  ["M9", 27.080, 421.090],
+  ["M9", 32.080, 421.090],
+  ["M9", 17.080, 521.090],
+  ["M9", 22.080, 521.090],
+  ["M9", 27.080, 521.090],
+  ["M9", 32.080, 521.090],
+  ["M9", 17.080, 621.090],
+  ["M9", 22.080, 621.090],
+  ["M9", 27.080, 621.090],
+  ["M9", 32.080, 621.090],
+  ["M9", 17.080, 721.090],
+  ["M9", 22.080, 721.090],
+  ["M9", 27.080, 721.090],
+  ["M9", 32.080, 721.090],
+  ["M9", 67.080, 71.090],
+  ["M9", 72.080, 71.090],
+  ["M9", 77.080, 71.090],
+  ["M9", 82.080, 71.090],
+  ["M9", 67.080, 171.090],
+  ["M9", 72.080, 171.090],
+  ["M9", 77.080, 171.090],
+  ["M9", 82.080, 171.090],
+  ["M9", 67.080, 271.090],
+  ["M9", 72.080, 271.090],
+  ["M9", 77.080, 271.090],
+  ["M9", 82.080, 271.090],
+  ["M9", 67.080, 371.090],
+  ["M9", 72.080, 371.090],
+  ["M9", 77.080, 371.090],
+  ["M9", 82.080, 371.090],
+  ["M9", 67.080, 471.090],
+  ["M9", 72.080, 471.090],
+  ["M9", 77.080, 471.090],
+  ["M9", 82.080, 471.090],
+  ["M9", 67.080, 571.090],
+  ["M9", 72.080, 571.090],
+  ["M9", 77.080, 571.090],
+  ["M9", 82.080, 571.090],
+  ["M9", 67.080, 671.090],
+  ["M9", 72.080, 671.090],
+  ["M9", 77.080, 671.090],
+  ["M9", 82.080, 671.090],
+  ["M9", 67.080, 771.090],
+  ["M9", 72.080, 771.090],
+  ["M9", 77.080, 771.090],
+  ["M9", 82.080, 771.090],
+  ["M9", 117.080, 21.090],
+  ["M9", 122.080, 21.090],
+  ["M9", 127.080, 21.090],
+  ["M9", 132.080, 21.090],
+  ["M9", 117.080, 121.090],
+  ["M9", 122.080, 121.090],
+  ["M9", 127.080, 121.090],
+  ["M9", 132.080, 121.090],
+  ["M9", 117.080, 221.090],
+  ["M9", 122.080, 221.090],
+  ["M9", 127.080, 221.090],
+  ["M9", 132.080, 221.090],
+  ["M9", 117.080, 321.090],
+  ["M9", 122.080, 321.090],
+  ["M9", 127.080, 321.090],
+  ["M9", 132.080, 321.090],
+  ["M9", 117.080, 421.090],
+  ["M9", 122.080, 421.090],
+  ["M9", 127.080, 421.090],
+  ["M9", 132.080, 421.090],
+  ["M9", 117.080, 521.090],
+  ["M9", 122.080, 521.090],
+  ["M9", 127.080, 521.090],
+  ["M9", 132.080, 521.090],
+  ["M9", 117.080, 621.090],
+  ["M9", 122.080, 621.090],
+  ["M9", 127.080, 621.090],
+  ["M9", 132.080, 621.090],
+  ["M9", 117.080, 721.090],
+  ["M9", 122.080, 721.090],
+  ["M9", 127.080, 721.090],
+  ["M9", 132.080, 721.090],
+  ["M9", 167.080, 71.090],
+  ["M9", 172.080, 71.090],
+  ["M9", 177.080, 71.090],
+  ["M9", 182.080, 71.090],
+  ["M9", 167.080, 171.090],
+  ["M9", 172.080, 171.090],
+  ["M9", 177.080, 171.090],
+  ["M9", 182.080, 171.090],
+  ["M9", 167.080, 271.090],
+  ["M9", 172.080, 271.090],
+  ["M9", 177.080, 271.090],
+  ["M9", 182.080, 271.090],
+  ["M9", 167.080, 371.090],
+  ["M9", 172.080, 371.090],
+  ["M9", 177.080, 371.090],
+  ["M9", 182.080, 371.090],
+  ["M9", 167.080, 471.090],
+  ["M9", 172.080, 471.090],
+  ["M9", 177.080, 471.090],
+  ["M9", 182.080, 471.090],
+  ["M9", 167.080, 571.090],
+  ["M9", 172.080, 571.090],
+  ["M9", 177.080, 571.090],
+  ["M9", 182.080, 571.090],
+  ["M9", 167.080, 671.090],
+  ["M9", 172.080, 671.090],
+  ["M9", 177.080, 671.090],
+  ["M9", 182.080, 671.090],
+  ["M9", 167.080, 771.090],
+  ["M9", 172.080, 771.090],
+  ["M9", 177.080, 771.090],
+  ["M9", 182.080, 771.090],
+  ["M9", 217.080, 21.090],
+  ["M9", 222.080, 21.090],
+  ["M9", 227.080, 21.090],
+  ["M9", 232.080, 21.090],
+  ["M9", 217.080, 121.090],
+  ["M9", 222.080, 121.090],
+  ["M9", 227.080, 121.090],
+  ["M9", 232.080, 121.090],
+  ["M9", 217.080, 221.090],
+  ["M9", 222.080, 221.090],
+  ["M9", 227.080, 221.090],
+  ["M9", 232.080, 221.090],
+  ["M9", 217.080, 321.090],
+  ["M9", 222.080, 321.090],
+  ["M9", 227.080, 321.090],
+  ["M9", 232.080, 321.090],
+  ["M9", 217.080, 421.090],
+  ["M9", 222.080, 421.090],
+  ["M9", 227.080, 421.090],
+  ["M9", 232.080, 421.090],
+  ["M9", 217.080, 521.090],
+  ["M9", 222.080, 521.090],
+  ["M9", 227.080, 521.090],
+  ["M9", 232.080, 521.090],
+  ["M9", 217.080, 621.090],
+  ["M9", 222.080, 621.090],
+  ["M9", 227.080, 621.090],
+  ["M9", 232.080, 621.090],
+  ["M9", 217.080, 721.090],
+  ["M9", 222.080, 721.090],
+  ["M9", 227.080, 721.090],
+  ["M9", 232.080, 721.090],
+]
+sources.VSS = [
+  ["M9", 19.580, 71.090],
+  ["M9", 24.580, 71.090],
+  ["M9", 29.580, 71.090],
+  ["M9", 19.580, 171.090],
+  ["M9", 24.580, 171.090],
+  ["M9", 29.580, 171.090],
+  ["M9", 19.580, 271.090],
+  ["M9", 24.580, 271.090],
+  ["M9", 29.580, 271.090],
+  ["M9", 19.580, 371.090],
+  ["M9", 24.580, 371.090],
+  ["M9", 29.580, 371.090],
+  ["M9", 19.580, 471.090],
+  ["M9", 24.580, 471.090],
+  ["M9", 29.580, 471.090],
+  ["M9", 19.580, 571.090],
+  ["M9", 24.580, 571.090],
+  ["M9", 29.580, 571.090],
+  ["M9", 19.580, 671.090],
+  ["M9", 24.580, 671.090],
+  ["M9", 29.580, 671.090],
+  ["M9", 19.580, 771.090],
+  ["M9", 24.580, 771.090],
+  ["M9", 29.580, 771.090],
+  ["M9", 69.580, 21.090],
+  ["M9", 74.580, 21.090],
+  ["M9", 79.580, 21.090],
+  ["M9", 69.580, 121.090],
+  ["M9", 74.580, 121.090],
+  ["M9", 79.580, 121.090],
+  ["M9", 69.580, 221.090],
+  ["M9", 74.580, 221.090],
+  ["M9", 79.580, 221.090],
+  ["M9", 69.580, 321.090],
+  ["M9", 74.580, 321.090],
+  ["M9", 79.580, 321.090],
+  ["M9", 69.580, 421.090],
+  ["M9", 74.580, 421.090],
+  ["M9", 79.580, 421.090],
+  ["M9", 69.580, 521.090],
+  ["M9", 74.580, 521.090],
+  ["M9", 79.580, 521.090],
+  ["M9", 69.580, 621.090],
+  ["M9", 74.580, 621.090],
+  ["M9", 79.580, 621.090],
+  ["M9", 69.580, 721.090],
+  ["M9", 74.580, 721.090],
+  ["M9", 79.580, 721.090],
+  ["M9", 119.580, 71.090],
+  ["M9", 124.580, 71.090],
+  ["M9", 129.580, 71.090],
+  ["M9", 119.580, 171.090],
+  ["M9", 124.580, 171.090],
+  ["M9", 129.580, 171.090],
+  ["M9", 119.580, 271.090],
+  ["M9", 124.580, 271.090],
+  ["M9", 129.580, 271.090],
+  ["M9", 119.580, 371.090],
+  ["M9", 124.580, 371.090],
+  ["M9", 129.580, 371.090],
+  ["M9", 119.580, 471.090],
+  ["M9", 124.580, 471.090],
+  ["M9", 129.580, 471.090],
+  ["M9", 119.580, 571.090],
+  ["M9", 124.580, 571.090],
+  ["M9", 129.580, 571.090],
+  ["M9", 119.580, 671.090],
+  ["M9", 124.580, 671.090],
+  ["M9", 129.580, 671.090],
+  ["M9", 119.580, 771.090],
+  ["M9", 124.580, 771.090],
+  ["M9", 129.580, 771.090],
+  ["M9", 169.580, 21.090],
+  ["M9", 174.580, 21.090],
+  ["M9", 179.580, 21.090],
+  ["M9", 169.580, 121.090],
+  ["M9", 174.580, 121.090],
+  ["M9", 179.580, 121.090],
+  ["M9", 169.580, 221.090],
+  ["M9", 174.580, 221.090],
+  ["M9", 179.580, 221.090],
+  ["M9", 169.580, 321.090],
+  ["M9", 174.580, 321.090],
+  ["M9", 179.580, 321.090],
+  ["M9", 169.580, 421.090],
+  ["M9", 174.580, 421.090],
+  ["M9", 179.580, 421.090],
+  ["M9", 169.580, 521.090],
+  ["M9", 174.580, 521.090],
+  ["M9", 179.580, 521.090],
+  ["M9", 169.580, 621.090],
+  ["M9", 174.580, 621.090],
+  ["M9", 179.580, 621.090],
+  ["M9", 169.580, 721.090],
+  ["M9", 174.580, 721.090],
+  ["M9", 179.580, 721.090],
+  ["M9", 219.580, 71.090],
+  ["M9", 224.580, 71.090],
+  ["M9", 229.580, 71.090],
+  ["M9", 219.580, 171.090],
+  ["M9", 224.580, 171.090],
+  ["M9", 229.580, 171.090],
+  ["M9", 219.580, 271.090],
+  ["M9", 224.580, 271.090],
+  ["M9", 229.580, 271.090],
+  ["M9", 219.580, 371.090],
+  ["M9", 224.580, 371.090],
+  ["M9", 229.580, 371.090],
+  ["M9", 219.580, 471.090],
+  ["M9", 224.580, 471.090],
+  ["M9", 229.580, 471.090],
+  ["M9", 219.580, 571.090],
+  ["M9", 224.580, 571.090],
+  ["M9", 229.580, 571.090],
+  ["M9", 219.580, 671.090],
+  ["M9", 224.580, 671.090],
+  ["M9", 229.580, 671.090],
+  ["M9", 219.580, 771.090],
+  ["M9", 224.580, 771.090],
+  ["M9", 229.580, 771.090],
+]
