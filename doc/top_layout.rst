@@ -1,0 +1,103 @@
+Top layout
+==========
+
+The top is laid out once, with the eight lanes as copies of the routed lane's
+abstract and the fourteen SRAMs from the kit. The flow runs from the netlist
+through the floorplan, the power grid, the scan swap, global placement, scan
+stitching and detailed placement (placement stages 1 to 7), then the clock
+trees, timing repair, global and detailed routing, an ECO stage on the
+extracted wires and fill (stages 8 to 13), one script per stage in
+``flow/top``, each reading the database of the stage before. ``make top`` runs
+it to the GDS and the routed picture, and ``tools/README.rst`` names the tool
+behind each step. The floorplan and the clock plan are those of the plan,
+sections Floorplan and Clock trees.
+
+The lanes enter through their LEF abstract and their slow and fast timing
+views. Stages 8 and 9 time the lanes by these views, so every figure below
+leaves out the paths inside the lanes.
+
+Clock trees
+-----------
+
+``hpe_clock_gen`` holds the source mux, the two dividers, the bypass and the
+muxes of the divided roots. Its cells are on the root of every tree, so stage
+8 takes them to SLVT (``AO22x2``, ``SDFHx4`` and ``INVx4``) and leaves them as
+they are. ``clk_core`` and ``scan_clk`` climb from the south edge to the
+source mux in a chain of their own.
+
+Trunks. The ``clk_core`` and ``clk_tbl`` roots each drive a binary trunk in
+the east channel of the stack. Every branching point lies midway between the
+pins of the lanes that it serves, so the wire from the generator to each lane
+is 366 um long with five ``BUFx16f`` buffers, whatever the lane. The lane's
+clock pin is the only load of its tap, and every lane sees each clock at the
+same time, within 0.5 ps at SS. ``clk_mnt`` reaches no lane and has no trunk.
+
+Register trees. The top's registers, clock gates and SRAMs take a tree of their
+own from a buffer beside each root. The tree builder makes the gated trees
+first and then the three register trees, which count the time behind the
+gates. The SRAM clock pins are taken off ``clk_tbl`` before the trees are
+built and joined afterwards to the ungated ``clk_tbl`` leaf whose driver
+stands nearest, because the builder would otherwise clock them on a tree of
+their own, well before the registers that they talk to.
+
+Balance. Every register, in a lane or at the top, should see its clock at one
+time. The lanes' registers see it at the pin plus the inner latency of the
+lane's Liberty view (257 ps for ``clk_core`` and 158 ps for ``clk_tbl`` at SS),
+the top's at the mean arrival of their tree. The latest of the five groups
+sets the target, and the others get delay cells ahead of their first buffer.
+The two lane trunks are delayed alike, so the ``clk_tbl`` pin follows the
+``clk_core`` pin by 100 ps (524 and 624 ps at SS), as the lane's constraints
+assume.
+
+Bypass. In shift the divided roots take the source through the bypass
+(``hpe_clock_delay``) instead of a divider. Stage 8 measures the divider's
+clock pin to the mux input at SS and tries chains of one to three cells of
+seven kinds for the bypass. It keeps the nearest, three ``BUFx3`` at 66.6 ps
+against 66.6 ps.
+
+=================================== ============ ===========
+Group at SS (func, 5% derates)      Before       Balanced
+=================================== ============ ===========
+lane registers on ``clk_core``      660.5 ps     786.0 ps
+lane registers on ``clk_tbl``       671.9 ps     792.0 ps
+top registers on ``clk_core``       494.2 ps     787.6 ps
+top registers on ``clk_tbl``        795.9 ps     803.6 ps
+top registers on ``clk_mnt``        579.9 ps     796.8 ps
+=================================== ============ ===========
+
+The ``clk_tbl`` register tree sets the target, because the registers of a
+crossbar entry or a maintenance buffer word sit far apart behind one gate. At
+about 800 ps every clock is over its insertion target (595 ps for ``clk_core``
+and 714 ps for the divided clocks), which ``signoff/pending`` records.
+
+Timing repair
+-------------
+
+From stage 9 on each mode is timed at SS and FF, as four scenes. The port
+delays count from the registers' mean arrival at each corner, so the SDC is
+read once the wires are estimated. In the shift scenes ``scan_en`` is
+released, because held at 1 it closes every clock gate to the timer and the
+gated chains would get no hold repair. The repair aims at 20 ps of setup and
+10 ps of hold, the latter for the fakeram inputs.
+
+Routing
+-------
+
+Signal nets route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry the
+supply mesh alone, and the DMA stripes are M7 obstructions from the
+floorplan. The global route must finish without overflow before the detailed
+route starts. Stage 12 repairs the last misses on the extracted wires and
+routes only what it changed, and stage 13 fills the rows with plain fillers.
+
+At the present floorplan the global route does not close. The crossbar's
+north-south nets overflow the east channel and the pins of the lanes and SRAMs
+that face it (run top-6 of ``runs/runs.rst``), so the stages after it have not
+run on a clean route, and the top has no GDS yet.
+
+GDS
+---
+
+``flow/top/gds.py`` streams the final DEF with the kit's cell layouts, fills
+each lane from the lane's own GDS and copies the top's pin shapes to drawn
+metal. The kit has no layout for the fakeram, so the SRAMs stay empty cells,
+which sign-off takes as black boxes with their LEF pins.

@@ -1,0 +1,135 @@
+Top clock trees and the first global routes
+===========================================
+
+These runs took the top from detailed placement through the clock trees, the
+timing repair at SS and FF and into global routing, where both stopped with
+overflow. The lanes entered as the abstract and the slow and fast models that
+the lane's flow writes from its final stage, so the slacks below leave out the
+paths inside the lanes. They are the flow's own figures in ps, on placement
+estimates, in mode ``func`` unless named.
+
+Clock trees
+-----------
+
+Run top-5 built the trees as the plan draws them: three trunks to a tap at
+each lane, and at each tap a tree for the lane's pin and the top's registers
+near it. The lane pins then arrived where their tap's tree put them, 529 to
+746 ps for ``clk_tbl``, and the taps in the middle, where the crossbar's gated
+registers spread furthest, came out up to 300 ps later than those at the ends.
+Repair needed 9,481 hold buffers, mostly on ``clk_mnt`` to ``clk_tbl`` paths
+of the maintenance engine and on paths between taps::
+
+  clk_tbl  -245.0  u_maint.flow_write_entry[107]$_DFF_P_ -> u_lookup_xbar.g_entry[1].key[33]$_DFF_P_
+  clk_tbl  -191.7  u_tunnel_table_a.rsp_data[78]$_DFF_P_ -> u_lookup_xbar.g_entry[10].key[31]$_DFF_P_
+
+In shift every register runs on ``scan_clk`` through the same trees, so the
+port budgets count from a mean that the ``clk_tbl`` registers set, and every
+lane output needed hold delay too.
+
+Run top-6 changed three things.
+
+- The lane pins are the only loads of the trunks' taps, so all lanes see each
+  clock at one time, and the top's registers get a tree of their own from the
+  generator.
+- Every group of registers is brought to the latest: the lanes at their pin
+  plus the inner latency of their Liberty view, the top's trees at their mean.
+- The generator's muxes, divider flops and inverters are SLVT, which cut the
+  divider path from 148 to 67 ps, so the ``clk_tbl`` pin follows the
+  ``clk_core`` pin by 100 ps, as the lane's constraints assume.
+
+==================================== ================ ================
+Figure (SS)                          top-5            top-6
+==================================== ================ ================
+``clk_core`` at the lane pins        375 to 400 ps    524.1 to 524.2 ps
+``clk_tbl`` at the lane pins         529 to 746 ps    623.5 to 624.0 ps
+top ``clk_tbl`` registers            977 ps (latest)  804 ps (mean)
+hold buffers from repair             9,481            5,487
+worst hold after repair, all scenes  +0.7             +8.5
+==================================== ================ ================
+
+With the lanes' inner latency of 257 ps on ``clk_core`` and 158 ps on
+``clk_tbl``, all five groups of top-6 land within 12 ps of 796 ps, which is
+over both insertion targets. The
+``clk_tbl`` register tree sets that figure: the registers of one crossbar
+entry or maintenance buffer word sit up to 240 um apart behind one clock gate,
+and their trees are up to sixteen buffers deep. Larger SLVT buffers took 36 ps
+off it, and wider sink clusters added 57 ps.
+
+Timing
+------
+
+After repair, every scene met hold and shift met setup. Setup in ``func``
+missed on two groups of paths::
+
+  func_slow  -464.8  rst_core_n -> u_clock_gen.mnt_divider$_DFFE_PP_
+  func_fast  -104.8  rst_core_n -> u_clock_gen.mnt_divider$_DFFE_PP_
+  func_slow    -7.9  tx2_tready -> u_lane2
+
+The dividers load on a full reset that the RTL decodes from the three reset
+ports. They are clocked at the root of every tree, about 630 ps before the
+registers that the port budget counts from, so no layout can meet these
+paths. The decode needs to come from the retimed resets of ``hpe_reset_gen``,
+whose registers are clocked with the rest. The ``tx*_tready`` inputs cross the
+two SRAM columns to the lanes and take up to 8 ps more than the 45 ps that the
+lane's budget leaves for the top's wire.
+
+Global route
+------------
+
+Both runs stopped at the global route::
+
+  [WARNING GRT-9012] 25% of the die asks for more than detailed routing can fill, up to 1625% near (176.7, 306.7) um.
+  With 538505 tracks over 115% and 158340 gcell edges short of free tracks (3.5 tracks a crowded gcell), it is unlikely to close
+  [WARNING GRT-1285] 4491 nets must cross the edge of the area from (137.9, 375.1) to (192.7, 458.3) um, but at these
+  settings the router counts 3703 tracks across it, so the route can't finish.
+
+The overflow lies in a band from the lanes' east edge (x 168 um) to the west
+SRAM column (x 204 um) between y 250 and 550 um: vertical in the east channel
+and horizontal at the lane pins and at the SRAM pins, which all face that
+channel. The top's nets there run north to south: the requests of eight lanes
+to four banks each and the banks' results back to every lane. Their vertical
+extent sums to 1.50 m of 2.27 m in all. Inside the table region they have M3
+in the 12 um channels and M5 and two thirds of M7 over everything, and M7 over
+the lanes can only be reached through the channels between lanes, so the
+router left M7 at 26% while the channel overflowed.
+
+We judged each change at the global route. The first three rows are the same
+placement at its stages.
+
+================================================== =========== ==============
+Variant                                            Gcell edges Tracks over
+                                                   short       115%
+================================================== =========== ==============
+after global placement and scan stitching          60,706      219,360
+after detailed placement and its setup repair      148,190     512,213
+after the tree and repair, top-5                   152,529     534,088
+top-5 without the wider rule on clock nets         162,496     551,422
+placement, lanes closed to global routing on M2-M6 207,649     560,655
+placement density 0.35 (placement only)            102,829     344,676
+placement density 0.25 (placement only)            96,840      314,815
+density 0.25, M5 and M6 straps at twice the pitch  61,157      230,923
+density 0.6, M5 and M6 straps at twice the pitch   100,135     391,054
+after the tree and repair, top-6                   158,340     538,505
+================================================== =========== ==============
+
+The setup repair before the tree more than doubled the overflow: it split the
+long crossbar nets into 34,426 buffered pieces. A lower density and lighter straps
+halve the overflow, but no variant comes near zero, and the lighter straps
+raised the static drop to 2.29% on VDD and 2.38% on VSS, over the top's 2%. The
+lower density also made the ``clk_tbl`` register tree 350 ps longer. We kept the
+placement and the grid as they were, and took the wider rule off the clock nets,
+which gave no gain at the end but costs tracks in the channel.
+
+The crossbar's traffic does not fit the table region as the floorplan draws
+it, with 12 um channels, SRAMs that face the east channel, M8 and M9 for power
+alone and a third of M7 reserved. The floorplan needs a change that the plan
+must review first, such as wider channels beside the table column, the table
+column in the middle of the stack, or signal tracks on M8.
+
+Not run
+-------
+
+Detailed routing, the ECO, fill and the GDS were not run on either
+placement, and neither was sign-off beyond its early check, since the global
+route did not close. The insertion delay, the crossing skew and flat timing
+through the hierarchy are unmeasured beyond the flow's own figures above.
