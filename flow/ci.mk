@@ -11,7 +11,7 @@ ci-lock:
 	signoff lock
 
 ci-bench:
-	signoff run signoff/hpe_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/ci-top
+	signoff run signoff/hpe_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci-top
 	signoff run signoff/hpe_lane.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/ci-lane
 
 # Flow of the main partition through placement, its floorplan and scan targets,
