@@ -506,3 +506,29 @@ the lane one third. Every table-side port gets an input or output delay of
 1,255 ps, which leaves 627 ps in the lane before the 40 ps uncertainty
 (planned). Minimum delays stay at 0 ps on every lane port, which is the safe
 side for hold because the top's wire only adds delay.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that adds this section. The testbench
+reaches 98.8% of the RTL's lines and 98.3% of its branches (all twelve runs,
+before the last aging phase was added), the mutant check passes with 29 of 30
+and 16 of 20 caught, and the last RTL changes before the freeze came from
+failing checks (unknown egress outputs after reset, and a crossing assertion
+that fired before the first reset).
+
+The outlines are fixed with it. They follow from the measured cell area with
+scan flops (8,079 um2) at 58% utilization of the lane core and near 2:1, and
+from the top's floorplan around eight lanes and two SRAM columns:
+
+======= ======================= ============ ===============================
+Level   Die                     Area         Derivation
+======= ======================= ============ ===============================
+lane    169.128 x 85.590 um     14,476 um2   core 166.968 x 83.430 um, 309 rows
+top     249.426 x 792.180 um    197,593 um2  lane width plus four channels of at most
+                                             12 um, two SRAM columns of 16.72 um;
+                                             eight lane heights plus nine channels
+======= ======================= ============ ===============================
+
+From now on the coverage check runs in CI, and an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
