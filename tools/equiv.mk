@@ -39,6 +39,6 @@ lane-equiv: $(LANE_DIR)/6_detail_place.odb tools/equiv.mk tools/equiv_netlist.py
 	  echo "threads: $(LANE_EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(LANE_EQUIV_BUDGET)"; \
 	  echo "report_json: report.json"; } > $$work/job.yaml && \
-	cd $$work && timeout $$(( $(LANE_EQUIV_BUDGET) + 300 )) eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	status=$$?; tail -n 5 $$work/eqcheck.log; \
+	status=0 && { cd $$work && timeout $$(( $(LANE_EQUIV_BUDGET) + 300 )) eqcheck --config job.yaml > eqcheck.log 2>&1; } || \
+	status=$$?; tail -n 2 $$work/eqcheck.log; \
 	if [ $$status -ne 0 ]; then echo "lane-equiv: not proved (exit $$status), see $$work/eqcheck.log"; exit 1; fi
