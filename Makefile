@@ -91,7 +91,7 @@ $(eval $(call lane_stage,7_cts,$(LANE_DIR)/6_detail_place.odb,DESIGN:FLOORPLAN:C
 $(eval $(call lane_stage,8_repair,$(LANE_DIR)/7_cts.odb,DESIGN:FLOORPLAN:TIMING REPAIR))
 $(eval $(call lane_stage,9_global_route,$(LANE_DIR)/8_repair.odb,DESIGN:FLOORPLAN:TIMING REPAIR))
 $(eval $(call lane_stage,10_detail_route,$(LANE_DIR)/9_global_route.odb,DESIGN:FLOORPLAN))
-$(eval $(call lane_stage,11_eco,$(LANE_DIR)/10_detail_route.odb,DESIGN:FLOORPLAN))
+$(eval $(call lane_stage,11_eco,$(LANE_DIR)/10_detail_route.odb,DESIGN:FLOORPLAN:ECO))
 $(eval $(call lane_stage,12_final,$(LANE_DIR)/11_eco.odb,DESIGN:FLOORPLAN:FINISH))
 
 LANE_PICTURE := $(LANE_DIR)/reports/hpe_lane_placed.png

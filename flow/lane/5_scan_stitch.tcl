@@ -178,7 +178,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$block findBTerm $domain($previous)] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_$chain"]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_output"]
       [$latch findITerm Q] connect $net
       lassign [$previous getLocation] x y
       $latch setLocation $x $y
