@@ -26,7 +26,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "hpe_lane"
 lef = "build/lane/hpe_lane.lef"
 gds = "build/lane/hpe_lane.gds"
-lib = { slow = "build/lane/hpe_lane_slow.lib", fast = "build/lane/hpe_lane_fast.lib" }
+lib = { slow = "build/lane/hpe_lane_slow.lib", fast = "build/lane/hpe_lane_fast.lib", typical = "build/lane/hpe_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

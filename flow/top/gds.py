@@ -1,9 +1,11 @@
+import os
 import pya
 
-# Inputs come from make as -rd variables.
-lef_files = lefs.split()
-cell_layouts = cells.split()
-block_layouts = blocks.split()
+# Inputs come from make as -rd variables. Relative LEF paths would be taken from the DEF's
+# folder, so every path is made absolute first.
+lef_files = [os.path.abspath(path) for path in lefs.split()]
+cell_layouts = [os.path.abspath(path) for path in cells.split()]
+block_layouts = [os.path.abspath(path) for path in blocks.split()]
 
 # TOP FROM DEF
 # The kit's cells come from their GDS files. The lanes and the SRAMs come in as empty

@@ -83,7 +83,9 @@ top-detail-route: $(TOP_DIR)/11_detail_route.odb
 top-eco: $(TOP_DIR)/12_eco.odb
 top-final: $(TOP_DIR)/13_final.odb
 top-gds: $(TOP_GDS)
-top: $(TOP_GDS) $(TOP_ROUTED_PICTURE)
+# Sign-off times the top at the typical corner too, so the lane's typical view is made
+# with the others.
+top: $(TOP_GDS) $(TOP_ROUTED_PICTURE) $(LANE_DIR)/hpe_lane_typical.lib
 
 # DROP ESTIMATE
 .PHONY: top-ir
