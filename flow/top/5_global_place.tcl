@@ -2,11 +2,40 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 4_scan_swap
 
+# EAST CHANNEL
+# Every lane's table pins and the west SRAM column's pins face the channel east of the
+# stack, and left to itself the placer filled it, so that the wires between its cells
+# overflowed the channel's tracks. Partial blockages hold its cells to a share of the
+# area during global placement, outside the clock generator's fence, and are taken out
+# again before legalization.
+set block [ord::get_db_block]
+set channel_west 0
+set channel_east [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $LANE_MASTER} {
+    set channel_west [expr {max($channel_west, [[$inst getBBox] xMax])}]
+  } elseif {$master in $RAM_MASTERS} {
+    set channel_east [expr {min($channel_east, [[$inst getBBox] xMin])}]
+  }
+}
+set die [$block getDieArea]
+set fence [lindex [[$block findRegion clock_gen] getBoundaries] 0]
+set blockages {}
+foreach {low high} [list [$die yMin] [$fence yMin] [$fence yMax] [$die yMax]] {
+  set blockage [odb::dbBlockage_create $block $channel_west $low $channel_east $high]
+  $blockage setMaxDensity $EAST_CHANNEL_DENSITY
+  lappend blockages $blockage
+}
+
 # PLACEMENT
 # The macros are fixed, so the top's cells can only take the channels, and the ports
 # and macro pins draw each unit beside the lanes or banks it serves.
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY \
   -pad_left $CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_right $CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 estimate_parasitics -placement
 report_design_area

@@ -75,6 +75,8 @@ set SCAN_ENABLE scan_en
 
 # PLACEMENT
 set PLACE_DENSITY 0.6
+# Highest cell density in the east channel during global placement, in percent.
+set EAST_CHANNEL_DENSITY 30
 set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 1
 set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
 
