@@ -42,32 +42,32 @@ their own, well before the registers that they talk to.
 
 Balance. Every register, in a lane or at the top, should see its clock at one
 time. The lanes' registers see it at the pin plus the inner latency of the
-lane's Liberty view (257 ps for ``clk_core`` and 158 ps for ``clk_tbl`` at SS),
+lane's Liberty view (265 ps for ``clk_core`` and 162 ps for ``clk_tbl`` at SS),
 the top's at the mean arrival of their tree. The latest of the five groups
 sets the target, and the others get delay cells ahead of their first buffer.
-The two lane trunks are delayed alike, so the ``clk_tbl`` pin follows the
-``clk_core`` pin by 100 ps (524 and 624 ps at SS), as the lane's constraints
-assume.
+Each lane trunk is delayed on its own, and the ``clk_tbl`` pin then follows
+the ``clk_core`` pin by 84 ps (667 and 751 ps at SS), against the 100 ps that
+the lane's constraints assume.
 
 Bypass. In shift the divided roots take the source through the bypass
 (``hpe_clock_delay``) instead of a divider. Stage 8 measures the divider's
 clock pin to the mux input at SS and tries chains of one to three cells of
-seven kinds for the bypass. It keeps the nearest, three ``BUFx3`` at 66.6 ps
-against 66.6 ps.
+seven kinds for the bypass. It keeps the nearest, three ``BUFx4`` at 125.6 ps
+against 130.2 ps.
 
 =================================== ============ ===========
 Group at SS (func, 5% derates)      Before       Balanced
 =================================== ============ ===========
-lane registers on ``clk_core``      660.5 ps     786.0 ps
-lane registers on ``clk_tbl``       671.9 ps     792.0 ps
-top registers on ``clk_core``       494.2 ps     787.6 ps
-top registers on ``clk_tbl``        795.9 ps     803.6 ps
-top registers on ``clk_mnt``        579.9 ps     796.8 ps
+lane registers on ``clk_core``      670.4 ps     932.6 ps
+lane registers on ``clk_tbl``       804.6 ps     923.0 ps
+top registers on ``clk_core``       452.6 ps     919.5 ps
+top registers on ``clk_tbl``        929.3 ps     934.3 ps
+top registers on ``clk_mnt``        555.9 ps     927.7 ps
 =================================== ============ ===========
 
 The ``clk_tbl`` register tree sets the target, because the registers of a
 crossbar entry or a maintenance buffer word sit far apart behind one gate. At
-about 800 ps every clock is over its insertion target (595 ps for ``clk_core``
+about 930 ps every clock is over its insertion target (595 ps for ``clk_core``
 and 714 ps for the divided clocks), which ``signoff/pending`` records.
 
 Timing repair
@@ -89,9 +89,12 @@ floorplan. The global route must finish without overflow before the detailed
 route starts. Stage 12 repairs the last misses on the extracted wires and
 routes only what it changed, and stage 13 fills the rows with plain fillers.
 
-At the present floorplan the global route does not close. The crossbar's
+Global placement holds the east channel to 30% of its area, because the
+lanes' table pins and the west SRAM column's pins all face it and a full
+channel left no tracks for the wires between its cells. Even so, at the
+present floorplan the global route does not close. The crossbar's
 north-south nets overflow the east channel and the pins of the lanes and SRAMs
-that face it (run top-6 of ``runs/runs.rst``), so the stages after it have not
+that face it (run top-7 of ``runs/runs.rst``), so the stages after it have not
 run on a clean route, and the top has no GDS yet.
 
 GDS

@@ -20,6 +20,7 @@ top-3  top   detailed placement +24    0        -    0.089    -   144,835  `top_
 top-4  top   detailed placement +48    0        -    0.099    -   146,152  `top_place_setup_repair.rst`_
 top-5  top   global route       -380.1 -3,734.5 +0.7 202,715  -   146,350  `top_route_1.rst`_
 top-6  top   global route       -464.8 -1,378.2 +8.5 203,727  -   145,708  `top_route_1.rst`_
+top-7  top   global route       -593.5 -4,620.6 +1.2 116,868  -   145,924  `top_route_1.rst`_
 ====== ===== ================== ====== ======== ==== ======== === ======== =============================
 
 .. _lane_place_1.rst: lane_place_1.rst

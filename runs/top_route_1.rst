@@ -126,10 +126,48 @@ alone and a third of M7 reserved. The floorplan needs a change that the plan
 must review first, such as wider channels beside the table column, the table
 column in the middle of the stack, or signal tracks on M8.
 
+Run top-7
+---------
+
+Of the variants above, a limit on the cell density of the east channel alone
+removed as much as the lower density and the lighter straps together, with
+neither the drop nor the clock tree paying for it. On the placement of top-6
+a limit of 30% during global placement gave 84,544 gcell edges short and
+335,284 tracks over 115%, and placement timing stayed met (``clk_core`` +85.9,
+``clk_tbl`` +158.2, ``clk_mnt`` +147.5). The flow now places that way.
+
+Run top-7 took the whole flow through again with the limit, on the lane's
+views of its next run, whose outline had grown to 169.128 um wide::
+
+  Total         14899180       5307840           35.63%            24 / 27 / 116868
+  [WARNING GRT-9012] 25% of the die asks for more than detailed routing can fill, up to 892% near (176.7, 378.5) um.
+  With 389710 tracks over 115% and 105079 gcell edges short of free tracks (2.6 tracks a crowded gcell)
+
+============================== ============ ============
+Figure                         top-6        top-7
+============================== ============ ============
+global route total congestion  203,727      116,868
+gcell edges short              158,340      105,079
+balanced clock arrival (SS)    796 ps       929 ps
+hold buffers from repair       5,487        7,694
+worst setup, func SS           -464.8       -593.5
+worst setup, func FF           -104.8       -157.0
+worst hold, all scenes         +8.5         +1.2
+============================== ============ ============
+
+The overflow fell by 43% and stays in the same band. The cells that left the
+channel spread the crossbar's gated registers further, so the ``clk_tbl``
+register tree, and with it every balanced arrival, came out 133 ps later, and
+the generator's reset paths lost as much. The ``clk_tbl`` pin follows the
+``clk_core`` pin by 84 ps.
+
 Not run
 -------
 
-Detailed routing, the ECO, fill and the GDS were not run on either
-placement, and neither was sign-off beyond its early check, since the global
-route did not close. The insertion delay, the crossing skew and flat timing
+Detailed routing, the ECO, fill and the GDS were not run on any of these
+placements, since the global route did not close. The GDS script was run on
+the placed database of top-6 alone, where each lane cell came out equal to the
+lane's own GDS. Sign-off ran its early check on top-6 (lock, placement, sdc,
+constrained and exceptions pass); its layout, timing, decks and logic groups
+fail for want of a final DEF. The insertion delay, the crossing skew and flat timing
 through the hierarchy are unmeasured beyond the flow's own figures above.
