@@ -1,5 +1,8 @@
 include = "signoff/hpe_lane.limits.toml"
 design = "designs/hpe_lane.json"
+# clk_tbl is the top's divide-by-2 of clk_core, rising on alternate clk_core edges, and
+# every path between the two is timed at that relation.
+related_clocks = [["clk_core", "clk_tbl"]]
 
 [files]
 synth = "build/synth/hpe_lane/synth.v"
@@ -24,6 +27,11 @@ reason = "scan flops, chains and lockup latches are added in the layout flow"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the clk_core tree to the clk_tbl tree"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane has no clock mux or divider; scan_mode selects scan_clk at the top, and the lane keeps the port so that every level has the same scan ports"
 
 [[macro]]
 name = "fakeram_256x128"
