@@ -3,8 +3,10 @@ Lane layout
 
 The lane is synthesized as a level of its own and laid out once. The flow runs
 from the netlist through the floorplan, the power grid, the scan swap, global
-placement, scan stitching and detailed placement, one script per stage, each
-reading the database of the stage before. ``make lane-place`` runs it, and
+placement, scan stitching, detailed placement, the clock trees, timing repair,
+global and detailed routing, an ECO stage and fill, one script per stage, each
+reading the database of the stage before. ``make lane-place`` stops after
+detailed placement, ``make lane`` goes on to the GDS and the views, and
 ``tools/README.rst`` names the tool behind each step.
 
 Outline
@@ -20,11 +22,10 @@ round the core, so the M6 straps end inside the edge pins.
 =============================================== ===============
 Figure (``HELD_WINDOWS`` = 2)                   Value
 =============================================== ===============
-synthesized cells, flops                        40,442, 16,698
-synthesized cell area                           6,853 um2
-cell area with scan flops                       8,071 um2
-core                                            166.806 x 83.430 um (309 rows)
-die                                             168.966 x 85.590 um
+synthesized cells, flops                        40,528, 16,698
+cell area with scan flops                       8,079 um2
+core                                            166.968 x 83.430 um (309 rows)
+die                                             169.128 x 85.590 um
 utilization at the floorplan, after placement   58.0%, 61%
 =============================================== ===============
 
@@ -49,7 +50,7 @@ Order Ports                                                      Pins
 4     ``tf_slot``, ``tn_req_*``, ``tn_rsp_*``                       267
 5     ``fl_req_*``, ``fl_rsp_*``                                   74
 6     ``cf_req_*``, ``cf_rsp_*``                                   134
-7     ``scan_in``, ``scan_out``                                   16
+7     ``scan_in``, ``scan_out``                                   32
 ===== ========================================================== ====
 
 Power grid
@@ -118,6 +119,12 @@ output is loaded with 5 fF, and budgets count from the mean clock arrival
 (``at_mean_arrival``). The sign-off configuration of the lane states these
 budgets as its own port limits.
 
+The chain ports are timed for hold alone in ``func``. There ``scan_en`` is 0,
+so no flop takes its scan input, and the chains run only in ``shift``, where
+their setup is timed against the scan period. Timed for setup at the
+functional clock, the first flop of a chain needed more hold delay at FF than
+its setup left at SS. This is the lane's only timing exception.
+
 Scan
 ----
 
@@ -126,38 +133,153 @@ after the floorplan. SE goes to ``scan_en``, whose buffer tree comes from the
 electrical repair. The ASAP7 scan flops have only ``QN``, so the chains invert
 at every flop.
 
-After global placement the flops are stitched into eight chains by location.
-Chain ``c`` takes the ``c``-th horizontal band of the core from the south, with
-an equal share of the flops. Inside a band the ``clk_tbl`` flops come first,
-then a lockup latch (``DLLx1``, clocked by ``clk_tbl``, transparent while it is
-low), then the ``clk_core`` flops. Each part runs west along the upper half of
-the band and back along the lower half, so the chain starts and ends at the
-east edge beside its ports. A chain never ends on a flop whose data comes from
-the other tree, and the last flop drives ``scan_out[c]`` in place of the RTL's
-tie.
+After global placement the flops are stitched into one chain for each
+``scan_in`` port, sixteen in all, by location. Chain ``c`` takes the ``c``-th
+horizontal band of the core from the south, with an equal share of the flops.
+Inside a band the ``clk_core`` flops come first, then a lockup latch
+(``DLLx1``, clocked by ``clk_core``, transparent while it is low), then the
+``clk_tbl`` flops. Each part runs west along the upper half of the band and
+back along the lower half, so the chain starts and ends at the east edge beside
+its ports. A chain never ends on a flop whose data comes from the other tree,
+and the last flop drives ``scan_out[c]`` in place of the RTL's tie.
 
-Note that the chains break the plan's limit of 1,200 flops. Eight chains hold
-at most 9,600 flops, and the lane has 16,698, so each chain has 2,087 or 2,088.
-The limit needs 14 chains or more, which means more scan ports at the lane and
-the top. The floorplan check fails on this until it is settled.
+The chains start in ``clk_core`` because ``scan_in`` is timed to it. The
+``clk_tbl`` root reaches the lane about 100 ps later, so a first flop on that
+tree would need as much hold delay behind every scan input. Each chain holds
+1,043 or 1,044 flops, within the limit of 1,200, and 15 chains change tree once.
+
+Clock trees
+-----------
+
+Both trees are built at SS from LVT buffers (``BUFx12f``, ``BUFx16f`` and
+``BUFx24``, with ``BUFx24`` at the root), with clock wires estimated on M5 and a
+skew limit of 25 ps. The tree builder balances the branches behind the 101
+clock gates against the free ones. The ``clk_tbl`` tree serves only the lookup
+side, so it comes out shallower, which makes up for most of the later divided
+root. Smaller buffers gave trees one level deeper and about 25 ps slower.
+
+=========================== ============ ============
+Tree after routing          ``clk_core`` ``clk_tbl``
+=========================== ============ ============
+network latency at SS (ps)  208 to 291   168 to 204
+network latency at FF (ps)  132 to 186   101 to 125
+=========================== ============ ============
+
+These figures carry the 5% derates, early on the least and late on the
+largest. The ``clk_core`` tree is about 35 ps over the plan's lane part of
+230 ps, which the 49 ps of margin through the hierarchy covers, and the
+``clk_tbl`` tree is about 75 ps shallower than the ``clk_core`` tree, not
+100 ps. Crossing pairs therefore see ``clk_tbl`` about 25 ps late in nominal
+terms.
+
+``rst_core_n`` may arrive 627 ps after the mean clock edge and as soon as the
+edge itself. Its first register takes its clock from two buffers further up
+the tree than its leaf, about 60 ps early at SS. Behind a late leaf it needed
+more hold delay at FF than its setup left at SS, since a hold cell is about 2.4
+times slower at SS and a clock buffer about 1.6 times.
+
+Timing repair and routing
+-------------------------
+
+From the tree on, every stage times both modes at both corners, each pair as a
+scene with its own reading of the SDC, because the top's arrivals at the lane
+pins differ by corner. In the shift scenes ``scan_en`` is released, since held
+at 1 it closes every clock gate to the timer and leaves the gated flops, and
+their chains, untimed. It then gets the setup budget of the other shift
+inputs and no hold check, because it stands still through a shift and both
+sign-off modes hold it constant. ASAP7 has one set of wire rules, so both
+corners take the same resistance and capacitance.
+
+============================= =================================================
+Stage                         Work
+============================= =================================================
+``7_cts``                     clock trees, the early clock at the reset port,
+                              legal placement
+``8_repair``                  slew, setup (20 ps margin) and hold (6 ps margin)
+                              on placement estimates, pins not swapped
+``9_global_route``            global routing on M2 to M6 (clocks on M4 to M6),
+                              the same repair on the global routes, antenna
+                              check
+``10_detail_route``           detailed routing, extraction
+``11_eco``                    repair on the extracted wires with LVT buffers in
+                              place of hold cells on late paths, threshold
+                              swaps for the last hold misses, incremental route
+``12_final``                  fillers of each threshold, final database,
+                              netlist and SPEF
+============================= =================================================
+
+Hold cells grow about 2.4 times in delay from FF to SS and LVT buffers about
+2.0 times, so the ECO stage bars hold cells. Its hold repair aims a hair under
+0 ps, so that it pads no end that already meets, and an end that still misses
+gets the cells of its path moved to the next slower threshold while its setup
+stays met. The kit's LEF has no antenna rules, so the antenna check finds
+nothing. The fillers carry no metal, unlike the decap cells, whose M1 could
+meet routed wires after routing.
+
+Views
+-----
+
+``make lane-views`` writes the hand-off views into ``build/lane``.
+
+===================================== ==========================================
+File                                  Contents
+===================================== ==========================================
+``hpe_lane.gds``                      the routed lane with the kit's cell
+                                      layouts, pins also drawn as metal
+``hpe_lane.lef``                      abstract: pins on M4 and M6, ingress on
+                                      the west edge, the rest on the east,
+                                      obstructions up to M6
+``hpe_lane_slow.lib``,                timing models at SS and FF, every port
+``hpe_lane_fast.lib``                 against ``clk_core`` or ``clk_tbl``
+``12_final.v``, ``hpe_lane.spef``     netlist and extracted parasitics
+``views/hpe_lane.func.sdc``           the functional SDC of the models
+===================================== ==========================================
+
+The GDS is merged in KLayout with the kit's layer map. The router's pin shapes
+come on the pin datatype only, so they are also copied to the drawn datatype,
+which keeps a top wire that ends on a pin's edge on real metal. Each timing
+model is written in a session of its own, because with both corners loaded
+the fast model took the slow clock-to-output and would hide hold misses at the
+top. The models come from an SDC without the driving cells, which the model
+would otherwise count into every arc.
+
+The placed netlist, with its chains stitched, is proved equal to the RTL by
+``make lane-equiv`` with ``scan_en`` and ``scan_mode`` at 0 and ``scan_out``
+left out on both sides. The RTL is read as synthesis reads it, with the kit's
+clock gate bound in its wrapper.
 
 Results
 -------
 
-Latest placement at SS, with ideal clocks, scan flops, clock gates, 5% OCV and
-uncertainty:
+Run lane-8 (``runs/lane_route_1.rst``), from the frozen RTL with
+``HELD_WINDOWS`` = 2. Slacks are in ps from the flow's own timing, with 5% OCV
+and uncertainty, at SS for setup and at both corners for hold. Up to global
+routing the wires are estimated, after it they are extracted.
 
-========================== ==========================================
-Figure                     Value
-========================== ==========================================
-placed instances           46,511 (1,551 taps, 984 port buffers)
-cell area                  8,484 um2, 61% of the core
-threshold mix              93.4% RVT, 4.5% LVT, 2.1% SLVT
-``clk_core`` worst slack   +37.2 ps, no failing endpoint
-``clk_tbl`` worst slack    +127.3 ps, no failing endpoint
-run time                   8 s synthesis, 30 s floorplan to placement
-========================== ==========================================
+================ ========== ========== ======== ======== ========
+Stage            Setup WNS  Setup TNS  Hold WNS Hold WNS Area um2
+                 SS         SS         SS       FF
+================ ========== ========== ======== ======== ========
+placement        +65.7      0                            8,486
+timing repair    +3.3       0          +30.3    +6.7     9,557
+global route     -17.6      -185.5     +28.4    +6.0     9,625
+detailed route   +10.9      0          +27.2    +3.7     9,625
+final            +9.1       0          +27.2    +3.7     9,625
+================ ========== ========== ======== ======== ========
 
-Not done here: the clock tree, hold repair, routing and everything after them.
-The flow reads the slow corner only, and the placement timing has no clock
-tree, so skew and crossing skew are not yet seen.
+The shift mode meets setup by over a nanosecond and hold as in ``func``.
+Global routing ends with no overflow, and detailed routing and the ECO stage
+leave no violation. The final lane holds 58,714 cells besides 156,568 fillers,
+with 1,394 clock buffers and 101 clock gates. Hold repair put in about 10,900
+buffers, nearly all on the chains' scan inputs, where neighbouring flops hang
+on different leaves of the tree.
+
+============================== =========================================
+Figure                         Value
+============================== =========================================
+cell area                      9,625 um2, 69% of the core
+run time, netlist to views     10 minutes on four threads
+============================== =========================================
+
+Not done here: insertion delay and crossing skew through the hierarchy, which
+need the routed top, and flat timing of the lane inside the top.
