@@ -129,12 +129,12 @@ column in the middle of the stack, or signal tracks on M8.
 Run top-7
 ---------
 
-Of the variants above, a limit on the cell density of the east channel alone
-removed as much as the lower density and the lighter straps together, with
-neither the drop nor the clock tree paying for it. On the placement of top-6
-a limit of 30% during global placement gave 84,544 gcell edges short and
-335,284 tracks over 115%, and placement timing stayed met (``clk_core`` +85.9,
-``clk_tbl`` +158.2, ``clk_mnt`` +147.5). The flow now places that way.
+A limit on the cell density of the east channel alone removed nearly as much
+as the lower density and the lighter straps together, and left the grid as it
+was. On the placement of top-6 a limit of 30% during global placement gave
+84,544 gcell edges short and 335,284 tracks over 115%, and placement timing
+stayed met (``clk_core`` +85.9, ``clk_tbl`` +158.2, ``clk_mnt`` +147.5). The
+flow now places that way.
 
 Run top-7 took the whole flow through again with the limit, on the lane's
 views of its next run, whose outline had grown to 169.128 um wide::
@@ -155,11 +155,24 @@ worst setup, func FF           -104.8       -157.0
 worst hold, all scenes         +8.5         +1.2
 ============================== ============ ============
 
-The overflow fell by 43% and stays in the same band. The cells that left the
-channel spread the crossbar's gated registers further, so the ``clk_tbl``
-register tree, and with it every balanced arrival, came out 133 ps later, and
-the generator's reset paths lost as much. The ``clk_tbl`` pin follows the
-``clk_core`` pin by 84 ps.
+On the placement of top-7 alone the route had 105,441 gcell edges short, so
+the tree and the repair now add next to nothing. A further try held the east
+channel to 20% and the channel between the SRAM columns to 30%, at a density
+of 0.35. It left 58,618 gcell edges short and 222,949 tracks over 115%, and
+placement timing then missed ``clk_tbl`` by 129.2 ps on 874 endpoints, so we
+did not take it.
+
+The overflow of top-7 fell by 43% and stays in the same band. The cells that
+left the channel spread the crossbar's gated registers further, so the
+``clk_tbl`` register tree, and with it every balanced arrival, came out 133 ps
+later, and the generator's reset paths lost as much. The ``clk_tbl`` pin
+follows the ``clk_core`` pin by 84 ps.
+
+The flow's drop estimate on the placement of top-7 rose to 5.13% on VDD and
+3.71% on VSS, against 1.11% and 1.17% on that of top-4, with the same grid.
+The worst nodes are cells at the row ends beside ``u_flow_bank4`` (x 219 um,
+y 608 um), a VDD M7 strap and two M5 straps lie within 1.2 um of them, and
+the cause is not yet found.
 
 Not run
 -------

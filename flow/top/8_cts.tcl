@@ -68,6 +68,8 @@ foreach clock [dict keys $roots] {
 }
 
 # TRUNKS
+# The trunk wires get no wider rule: the east channel is the most crowded part of the
+# die, and double spacing took tracks that its signal wires need.
 set trunk_master [$db findMaster $CTS_TRUNK_BUFFER]
 set trunk_cells {}
 set trunk_nets {}
@@ -175,8 +177,6 @@ dict for {clock root} $roots {
 }
 global_connect
 
-# The trunk wires get no wider rule: the east channel is the most crowded part of the
-# die, and double spacing cost the global route a tenth of its tracks there.
 set register_nets [dict values $register_roots]
 
 # REGISTER TREES
@@ -303,12 +303,12 @@ lappend generator {*}$chain
 # Each SRAM clock pin joins the ungated clk_tbl leaf net whose driver stands nearest to
 # it. A leaf belongs to clk_tbl if buffers alone lead up from it to the clk_tbl register
 # root.
-set table_taps [list [dict get $register_roots clk_tbl]]
+set table_root [dict get $register_roots clk_tbl]
 
 proc ungated_table_net {net} {
-  global table_taps
+  global table_root
   for {set depth 0} {$depth < 32} {incr depth} {
-    if {[$net getName] in $table_taps} {
+    if {[$net getName] eq $table_root} {
       return 1
     }
     set driver ""
