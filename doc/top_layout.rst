@@ -9,8 +9,10 @@ trees, timing repair, global and detailed routing, an ECO stage on the
 extracted wires and fill (stages 8 to 13), one script per stage in
 ``flow/top``, each reading the database of the stage before. ``make top`` runs
 it to the GDS and the routed picture, and ``tools/README.rst`` names the tool
-behind each step. The floorplan and the clock plan are those of the plan,
-sections Floorplan and Clock trees.
+behind each step. The floorplan is that of the plan, section Floorplan. The
+clock trees follow its section Clock trees with one change, which needs the
+plan's review: the trunks' taps serve the lanes alone, and the top's registers
+take trees of their own from the generator, as described below.
 
 The lanes enter through their LEF abstract and their slow and fast timing
 views. Stages 8 and 9 time the lanes by these views, so every figure below
