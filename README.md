@@ -1,0 +1,105 @@
+# Ditchlingbeacon-HPE
+
+The overlay tunnel hairpin engine of a 400G SmartNIC, implemented in ASAP7 at
+1.0625 GHz. VXLAN traffic between VMs on one host arrives from the packet
+buffer as 128-byte header windows on eight lanes. Each lane parses the window,
+looks up `{VNI, inner destination MAC}` in a two-choice hashed flow table, and
+emits one copy per destination with a rebuilt outer header (IPv4 or IPv6, with
+or without VLAN), with the outer header stripped for local delivery, or
+unchanged to the exception port, with split-horizon on floods. A maintenance
+engine takes in-band configuration windows, writes and reads the tables and
+ages flow entries.
+
+The block has two levels: the lane partition `hpe_lane`, hardened once and
+placed eight times, and the top `hpe_top` with the 14 SRAMs, the lookup
+crossbar, the table logic, the maintenance engine and the clock and reset
+generation.
+
+![Routed lane](doc/images/hpe_lane_routed.png)
+
+**Status: not signed off.** The RTL is frozen. The testbench, coverage and
+mutant checks pass, and both throughput goals are met exactly. The lane is
+routed to GDS with its hand-off views, and meets setup and hold in the flow at
+SS and FF. The top is placed on its designed floorplan, but its global route
+overflows in the east channel, so it has no routed layout, no GDS and no
+sign-off run. Every miss stands in `signoff/pending` with its figure, and
+`runs/` records each run. The lane's whole sign-off run had not ended when
+this README was last updated, so the lane is not signed off either.
+
+![Placed top (an early placement run)](doc/images/hpe_top_placed.png)
+
+## Targets and results
+
+Figures name the commit and the run that made them. Timing figures of the lane
+are the flow's own reports at the stage named, not sign-off figures.
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Copy rate, workload run | at least 800 copies per kcycle | 800.0 | f8c9bb3, bench check of the CI run | met |
+| Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000.0 | f8c9bb3, bench check of the CI run | met |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.3% branches | 30466a3, bench run; coverage check passes at f8c9bb3 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | ece37dd, mutant run `mutants-aging` | met, five survivors listed |
+| Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 79f5380, `checks-round-trip` | met |
+| Lane setup, func, SS | 0 ps | +9.1 ps | 296153f, run lane-8 (GDS) | met in the flow |
+| Lane hold, func, FF | 0 ps | +3.7 ps | 296153f, run lane-8 | met in the flow |
+| Lane router violations, overflow | 0 | 0, 0 | 296153f, run lane-8 | met in the flow |
+| Lane outline | near 2:1 at 58% | 169.128 x 85.590 um, 1.97; 58.0% at floorplan, 68.4% routed | 296153f, run lane-8, `check-lane-floorplan` | utilization open |
+| Lane routing layers | M1 to M6 | M1 to M6 | run lane-8, `checks-layout` | met |
+| SLVT share | at most 35% of cells | lane 0.8% | run lane-8, `checks-layout` | met for the lane |
+| Scan chains | at most 1,200 flops | 1,044 (lane), 999 (top) | runs lane-8 and top-5, `checks-scan` | met |
+| Top channels | at most 12 um | at most 12 um | run top-4, `check-top-floorplan` | met |
+| M7 reservation | one third of the tracks | 1,320 of 3,895 (33.9%) | run top-4 | met |
+| Top global route | no overflow | 116,868 | run top-7 | open |
+| Top setup at global route | 0 ps | -593.5 ps | run top-7 | open |
+| Insertion delay through the hierarchy | 595 ps, 714 ps | 790 ps, 1,404 ps at the top's tree stage | run top-5, `checks-clock-tree` | open |
+| Skew, crossing skew | 100 ps | up to 589 ps and 654 ps at the top's tree stage | run top-5, `checks-crossing-skew` | open |
+| Static IR drop, top | 2% per rail | 5.13% VDD (estimate, placement of run top-7) | run top-7 | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: see status; top: not run | | open |
+
+What is closed: the specification, model and testbench, the RTL at full size
+with its freeze, the lane from RTL to GDS and views, the top's floorplan,
+placement and clock trees, and the landing check. What is open: the top's
+routing (the crossbar's north-south nets do not fit the 12 um east channel), and
+with it the top's sign-off, flat timing, insertion delay, skew, crossing skew
+and the top's IR drop; the lane's routed utilization above 58%.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (package and wrappers), `lane/`, `top/` |
+| `model/`, `tb/` | reference model and self-checking top-level testbench |
+| `tests/cases/` | hand-worked windows with their expected copies; `tests/unit/` unit benches |
+| `constraints/` | SDC of each level for the modes `func` and `shift` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts of each level, make includes, the checks of our own |
+| `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools (see `tools/README.rst`) |
+| `signoff/` | sign-off configuration of each level, the locked limits and the open items (`signoff/pending`) |
+| `designs/` | design descriptions for the sign-off command |
+| `doc/` | plan, interface specification, lane microarchitecture, lane layout, checks, design review, integration notes |
+| `runs/` | table of runs and a record of each run that decided something |
+| `scripts/` | floorplan and layout checks and the scripts of our own checks |
+
+## Tools needed
+
+- `signoff` (version 1.6d here), the project's sign-off command. Only a whole
+  run ending in SIGNOFF PASS signs a level off.
+- The synthesis, place-and-route, simulation and equivalence tools named in
+  `tools/README.rst`, with their versions.
+- OpenROAD (pictures), KLayout (GDS merge), Verilator 5, Python 3 and GNU make,
+  and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock comparison, testbench, coverage and mutants, the lane flow through placement with its floorplan, scan and equivalence checks, and the early sign-off of both levels (`.ci/run` installs what it uses and calls it) |
+| `tb/run_bench.sh [test ...]` | builds and runs the testbench alone |
+| `make lane`, `make top` | each level from RTL to GDS and hand-off views |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, and the checks of our own |
+| `make checks` | the checks of our own (`doc/checks.rst`) |
+
+`build/` is created by the flow. It is not part of the repository.
+
+The landing check passed from a clean clone of commit f8c9bb3 in 1,550 s
+(26 minutes, with six cores on a loaded machine), over the aim of 20 minutes.
+Most of it is the mutant check (1,057 s) and the two early sign-off runs.
