@@ -171,8 +171,11 @@ follows the ``clk_core`` pin by 84 ps.
 The flow's drop estimate on the placement of top-7 rose to 5.13% on VDD and
 3.71% on VSS, against 1.11% and 1.17% on that of top-4, with the same grid.
 The worst nodes are cells at the row ends beside ``u_flow_bank4`` (x 219 um,
-y 608 um), a VDD M7 strap and two M5 straps lie within 1.2 um of them, and
-the cause is not yet found.
+y 608 um), under a knot of 46 XOR and XNOR cells, mostly SLVT, that the
+limit pushed out of the east channel. At the default activity of the
+estimate they draw 1.5 mW in about 24 um2, against the grid's M5 and M7
+straps within 1.2 um. Sign-off takes the power from the workload's activity
+instead, so this figure is an upper bound until that run.
 
 Not run
 -------
