@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 7_detail_place
+# The placed top by default, or the stage that IR_STAGE names, such as the final one.
+set stage 7_detail_place
+if {[info exists ::env(IR_STAGE)]} {
+  set stage $::env(IR_STAGE)
+}
+open_stage $stage
 set block [ord::get_db_block]
 set reports $build_dir/reports
 

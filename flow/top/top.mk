@@ -88,10 +88,15 @@ top-gds: $(TOP_GDS)
 top: $(TOP_GDS) $(TOP_ROUTED_PICTURE) $(LANE_DIR)/hpe_lane_typical.lib
 
 # DROP ESTIMATE
-.PHONY: top-ir
+# On the placed top, and with top-ir-final on the filled one.
+.PHONY: top-ir top-ir-final
 top-ir: $(TOP_DIR)/7_detail_place.odb flow/top/ir_drop.tcl flow/top/settings.tcl
 	$(PNR) flow/top/ir_drop.tcl > $(TOP_DIR)/logs/ir_drop.log 2>&1 || \
 	  { tail -n 40 $(TOP_DIR)/logs/ir_drop.log; exit 1; }
+
+top-ir-final: $(TOP_DIR)/13_final.odb flow/top/ir_drop.tcl flow/top/settings.tcl
+	IR_STAGE=13_final $(PNR) flow/top/ir_drop.tcl > $(TOP_DIR)/logs/ir_drop_final.log 2>&1 || \
+	  { tail -n 40 $(TOP_DIR)/logs/ir_drop_final.log; exit 1; }
 
 # CHECKS
 .PHONY: check-top-floorplan
