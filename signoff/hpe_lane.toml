@@ -3,6 +3,9 @@ design = "designs/hpe_lane.json"
 # clk_tbl is the top's divide-by-2 of clk_core, rising on alternate clk_core edges, and
 # every path between the two is timed at that relation.
 related_clocks = [["clk_core", "clk_tbl"]]
+# The constraint audit at SS walks every port and clock pair of the routed lane on one
+# thread and did not finish within the default hour.
+patience = 3
 
 [files]
 synth = "build/synth/hpe_lane/synth.v"
