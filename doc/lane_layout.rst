@@ -281,5 +281,32 @@ cell area                      9,625 um2, 69% of the core
 run time, netlist to views     10 minutes on four threads
 ============================== =========================================
 
+Sign-off
+--------
+
+The whole sign-off run on this layout took 91 minutes with four cores. It
+passed 19 checks, among them slack (setup +10.8 ps, hold +3.3 ps), electrical,
+routing, DRC, LVS, the power grid and IR drop, equivalence with the
+synthesized netlist and with the RTL, the testbench, coverage and mutants. It
+failed these:
+
+=================== ============================================================
+Check               Cause
+=================== ============================================================
+``structure``       ``scan_mode`` reaches no cell in the lane, now allowed with
+                    its reason
+``crossings``       ``clk_core`` and ``clk_tbl`` were not yet stated as related
+``gatesim``         the top's assertion ``read_data_holds`` fires 3 ns into
+                    every run from a random start, before the resets act, with
+                    the synthesized netlist as with the routed one
+``sdc``,            the constraint audit at SS did not finish within its hour
+``exceptions``,
+``clocks``,
+``constrained``
+``record``          the run was made without ``--record``
+=================== ============================================================
+
+The open items stand in ``signoff/pending`` with their figures.
+
 Not done here: insertion delay and crossing skew through the hierarchy, which
 need the routed top, and flat timing of the lane inside the top.
