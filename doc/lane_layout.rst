@@ -293,13 +293,15 @@ failed these:
 =================== ============================================================
 Check               Cause
 =================== ============================================================
-``structure``       ``scan_mode`` reaches no cell in the lane, now allowed with
-                    its reason
-``crossings``       ``clk_core`` and ``clk_tbl`` were not yet stated as related
+``structure``       ``scan_mode`` reaches no cell in the lane; passes now that
+                    the configuration allows it with its reason
+``crossings``       ``clk_core`` and ``clk_tbl`` were not yet stated as related;
+                    passes now that they are
 ``gatesim``         the top's assertion ``read_data_holds`` fires 3 ns into
                     every run from a random start, before the resets act, with
                     the synthesized netlist as with the routed one
-``sdc``,            the constraint audit at SS did not finish within its hour
+``sdc``,            the constraint audit at SS did not finish within its hour;
+                    the configuration now allows it three hours
 ``exceptions``,
 ``clocks``,
 ``constrained``
