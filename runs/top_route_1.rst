@@ -124,7 +124,8 @@ The crossbar's traffic does not fit the table region as the floorplan draws
 it, with 12 um channels, SRAMs that face the east channel, M8 and M9 for power
 alone and a third of M7 reserved. The floorplan needs a change that the plan
 must review first, such as wider channels beside the table column, the table
-column in the middle of the stack, or signal tracks on M8.
+column in the middle of the stack, or signal tracks on M8. The section Channel
+width below measures the first.
 
 Run top-7
 ---------
@@ -176,6 +177,34 @@ limit pushed out of the east channel. At the default activity of the
 estimate they draw 1.5 mW in about 24 um2, against the grid's M5 and M7
 straps within 1.2 um. Sign-off takes the power from the workload's activity
 instead, so this figure is an upper bound until that run.
+
+Channel width
+-------------
+
+To size the change, we ran the flow on copies of the floorplan with both
+channels of the table column, the one east of the stack and the one between
+the SRAM columns, at 24 um and at 36 um. Nothing else changed, so the die
+grew by 24 and 48 um in width. These runs break the specification's limit of
+12 um on the top's channels and stay out of the flow's settings.
+
+============================================ ============= ============ ============
+Figure                                       12 um (top-7) 24 um        36 um
+============================================ ============= ============ ============
+die width                                    249.264 um    273.456 um   297.648 um
+gcell edges short, placement alone           105,441       424          0
+gcell edges short after the tree and repair  105,079       905          0
+global route total congestion                116,868       949          0
+balanced clock arrival (SS)                  929 ps        686 ps       683 ps
+worst setup after repair, func SS            -593.5        -417.6       -349.1
+worst hold after repair, all scenes          +1.2          -438.1       +7.6
+============================================ ============= ============ ============
+
+At 24 um the router expects such a die to close at placement, and a little
+overflow is left after the tree. At 36 um the global route closes. Wider
+channels also keep the crossbar's gated registers together, so the
+``clk_tbl`` register tree sets a target 246 ps earlier, within the 714 ps of
+the divided clocks though still over the 595 ps of ``clk_core``. The setup
+misses left are the reset paths into the clock generator in every variant.
 
 Not run
 -------
