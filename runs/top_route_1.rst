@@ -206,6 +206,18 @@ channels also keep the crossbar's gated registers together, so the
 the divided clocks though still over the 595 ps of ``clk_core``. The setup
 misses left are the reset paths into the clock generator in every variant.
 
+We let the 36 um variant go on to the detailed route. After 23 minutes on
+four threads it stopped with 2,650 violations (977 end-of-line keep-out, 436
+cut spacing, 269 of them on V6, 386 shorts), most of them where the nets meet
+the pins of the east SRAM column (x 250 to 266 um, y 374 to 406 um)::
+
+  40 at ( 263.57 378.86 ) - ( 264.96 380.09 ): an obstruction takes the tracks
+  31 at ( 250.63 374.52 ) - ( 251.82 375.43 ): more nets than tracks
+
+Extraction then refused the layout for 617 shorts, so the ECO, fill and GDS
+did not run on it either. Wider channels are therefore necessary and not yet
+enough: the access to the SRAM pins needs its own work.
+
 Not run
 -------
 
