@@ -223,9 +223,9 @@ Not run
 
 Detailed routing, the ECO, fill and the GDS were not run on the flow's own
 placements, since their global route did not close, and only the detailed
-route ran on the 36 um variant. The GDS script was run on
-the placed database of top-6 alone, where each lane cell came out equal to the
-lane's own GDS. Sign-off ran its early check on top-6 (lock, placement, sdc,
-constrained and exceptions pass); its layout, timing, decks and logic groups
-fail for want of a final DEF. The insertion delay, the crossing skew and flat timing
-through the hierarchy are unmeasured beyond the flow's own figures above.
+route ran on the 36 um variant. The GDS script was run on the placed database
+of top-6 alone, where each lane cell came out equal to the lane's own GDS.
+Sign-off ran its early check on top-6 (lock, placement, sdc, constrained and
+exceptions pass); its layout, timing, decks and logic groups fail for want of
+a final DEF. The insertion delay, the crossing skew and flat timing through
+the hierarchy are unmeasured beyond the flow's own figures above.
