@@ -525,7 +525,7 @@ from the top's floorplan around eight lanes and two SRAM columns:
 Level   Die                     Area         Derivation
 ======= ======================= ============ ===============================
 lane    169.128 x 85.590 um     14,476 um2   core 166.968 x 83.430 um, 309 rows
-top     249.426 x 792.180 um    197,593 um2  lane width plus four channels of at most
+top     249.264 x 792.180 um    197,462 um2  lane width plus four channels of at most
                                              12 um, two SRAM columns of 16.72 um;
                                              eight lane heights plus nine channels
 ======= ======================= ============ ===============================

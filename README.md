@@ -23,8 +23,10 @@ routed to GDS with its hand-off views, and meets setup and hold in the flow at
 SS and FF. The top is placed on its designed floorplan, but its global route
 overflows in the east channel, so it has no routed layout, no GDS and no
 sign-off run. Every miss stands in `signoff/pending` with its figure, and
-`runs/` records each run. The lane's whole sign-off run had not ended when
-this README was last updated, so the lane is not signed off either.
+`runs/` records each run. The lane's whole sign-off run on run lane-8 ended
+SIGNOFF FAIL: gate-level simulation of the synthesized netlist stops on an
+assertion in the maintenance engine, 382,206 clock crossings have no entry,
+and four timing groups did not finish within their time-out.
 
 ![Placed top (an early placement run)](doc/images/hpe_top_placed.png)
 
@@ -54,7 +56,7 @@ are the flow's own reports at the stage named, not sign-off figures.
 | Insertion delay through the hierarchy | 595 ps, 714 ps | 790 ps, 1,404 ps at the top's tree stage | run top-5, `checks-clock-tree` | open |
 | Skew, crossing skew | 100 ps | up to 589 ps and 654 ps at the top's tree stage | run top-5, `checks-crossing-skew` | open |
 | Static IR drop, top | 2% per rail | 5.13% VDD (estimate, placement of run top-7) | run top-7 | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: see status; top: not run | | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF FAIL; top: not run | 3f68ca2, whole lane run on run lane-8 | open |
 
 What is closed: the specification, model and testbench, the RTL at full size
 with its freeze, the lane from RTL to GDS and views, the top's floorplan,
