@@ -301,14 +301,25 @@ Check               Cause
                     every run from a random start, before the resets act, with
                     the synthesized netlist as with the routed one
 ``sdc``,            the constraint audit at SS did not finish within its hour;
-                    the configuration now allows it three hours
-``exceptions``,
-``clocks``,
-``constrained``
+``exceptions``,     with three hours, in a run of these checks alone (103
+``constrained``     minutes), all three pass
+``clocks``          stopped with the same audit; in the run of its own it
+                    fails one item, the port skew of ``u_reset.core_stage``
+                    (59.7 ps before the mean arrival at SS, against 47.1 ps),
+                    whose clock is early on purpose
 ``record``          the run was made without ``--record``
 =================== ============================================================
 
-The open items stand in ``signoff/pending`` with their figures.
+The open items stand in ``signoff/pending`` with their figures. The early
+clock behind ``rst_core_n`` is the third attempt at that port's window. Its
+first register must take the port between hold at FF, with a minimum delay of
+0 ps, and setup at SS, with 627 ps outside the lane, while the top's early and
+late arrivals differ by 58 ps at SS and 37 ps at FF. On its own leaf the
+register missed setup by 1.7 ps and hold by 3.1 ps, one buffer up it missed
+hold by 0.86 ps, and two buffers up it meets both but stands outside the port
+skew limit. A wider window needs a smaller budget outside the lane, or a
+minimum delay from the top's own register, both of which the locked port
+limits fix.
 
 Not done here: insertion delay and crossing skew through the hierarchy, which
 need the routed top, and flat timing of the lane inside the top.

@@ -152,8 +152,17 @@ equivalence, RTL comparison, bench, coverage and mutants::
 once it stated both. The constraint audit behind ``sdc``, ``exceptions``,
 ``clocks`` and ``constrained`` walks every port and clock pair on one thread
 and ran out of its hour at SS, so the configuration now triples its
-patience. ``gatesim`` fails on the top's own assertion from random starts,
-with the synthesized lane as with the routed one.
+patience. With three hours, a run of those four checks alone took 103 minutes.
+``sdc``, ``exceptions`` and ``constrained`` passed, and ``clocks`` failed one
+item::
+
+  fail port_skew/func/SS/clk_core: 0.059747 ns (at most 0.04706), u_reset.core_stage$_DFF_P_/CLK at 0.4757, mean 0.5354; 1 of 383 port registers over
+
+That register is the one whose clock is taken two buffers up the tree. One
+buffer up (lane-7) stays within the limit but misses hold by 0.86 ps, so the
+port's window, not the tree, is the cause, and it stays an open item.
+``gatesim`` fails on the top's own assertion from random starts, with the
+synthesized lane as with the routed one.
 
 Not checked
 -----------
