@@ -24,9 +24,11 @@ SS and FF. The top is placed on its designed floorplan, but its global route
 overflows in the east channel, so it has no routed layout, no GDS and no
 sign-off run. Every miss stands in `signoff/pending` with its figure, and
 `runs/` records each run. The lane's whole sign-off run on run lane-8 ended
-SIGNOFF FAIL: gate-level simulation of the synthesized netlist stops on an
-assertion in the maintenance engine, 382,206 clock crossings have no entry,
-and four timing groups did not finish within their time-out.
+SIGNOFF FAIL with 19 checks passed (slack +10.8 ps setup, +3.3 ps hold, DRC,
+LVS and IR drop among them). After configuration changes, re-runs of the
+failed groups leave three items open: gate-level simulation stops on an
+assertion in the maintenance engine, the first reset register misses the port
+skew limit (59.7 ps against 47.1 ps), and no whole run has been recorded.
 
 ![Placed top (an early placement run)](doc/images/hpe_top_placed.png)
 
