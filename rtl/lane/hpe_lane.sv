@@ -421,7 +421,28 @@ module hpe_lane
   );
 
   // CHECKS
-  a_ready_out_of_reset: assert property (@(posedge clk_core)
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] core_reset_edges;
+  logic [3:0] tbl_reset_edges;
+
+  initial begin
+    core_reset_edges = 4'd0;
+    tbl_reset_edges = 4'd0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!core_reset_edges[3])
+      core_reset_edges <= core_rst_n === 1'b1 ? 4'd0 : core_reset_edges + 4'd1;
+  end
+
+  always @(posedge clk_tbl) begin
+    if (!tbl_reset_edges[3])
+      tbl_reset_edges <= tbl_rst_n === 1'b1 ? 4'd0 : tbl_reset_edges + 4'd1;
+  end
+
+  a_ready_out_of_reset: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || !tbl_reset_edges[3])
     rx_tready !== 1'b1 || (core_rst_n === 1'b1 && tbl_rst_n === 1'b1));
 
 endmodule

@@ -355,10 +355,38 @@ module hpe_lane_config
   end
 
   // CHECKS
-  a_counter_phase: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] core_reset_edges;
+  logic [3:0] tbl_reset_edges;
+  logic [3:0] core_tbl_reset_edges;
+
+  initial begin
+    core_reset_edges = 4'd0;
+    tbl_reset_edges = 4'd0;
+    core_tbl_reset_edges = 4'd0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!core_reset_edges[3])
+      core_reset_edges <= core_rst_n === 1'b1 ? 4'd0 : core_reset_edges + 4'd1;
+  end
+
+  always @(posedge clk_tbl) begin
+    if (!tbl_reset_edges[3])
+      tbl_reset_edges <= tbl_rst_n === 1'b1 ? 4'd0 : tbl_reset_edges + 4'd1;
+  end
+
+  always @(posedge clk_tbl) begin
+    if (!core_tbl_reset_edges[3])
+      core_tbl_reset_edges <= core_rst_tbl_n === 1'b1 ? 4'd0 : core_tbl_reset_edges + 4'd1;
+  end
+
+  a_counter_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
     counter === $past(counter) || !$past(shared_edge_next));
 
-  a_start_when_idle: assert property (@(posedge clk_tbl) disable iff (tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
+  a_start_when_idle: assert property (@(posedge clk_tbl) disable iff (!tbl_reset_edges[3] || !core_tbl_reset_edges[3] || tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
     !config_start || state == STATE_IDLE);
 
 endmodule

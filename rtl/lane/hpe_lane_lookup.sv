@@ -287,17 +287,45 @@ module hpe_lane_lookup
   end
 
   // CHECKS
-  a_issue_phase: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] core_reset_edges;
+  logic [3:0] tbl_reset_edges;
+  logic [3:0] core_tbl_reset_edges;
+
+  initial begin
+    core_reset_edges = 4'd0;
+    tbl_reset_edges = 4'd0;
+    core_tbl_reset_edges = 4'd0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!core_reset_edges[3])
+      core_reset_edges <= core_rst_n === 1'b1 ? 4'd0 : core_reset_edges + 4'd1;
+  end
+
+  always @(posedge clk_tbl) begin
+    if (!tbl_reset_edges[3])
+      tbl_reset_edges <= tbl_rst_n === 1'b1 ? 4'd0 : tbl_reset_edges + 4'd1;
+  end
+
+  always @(posedge clk_tbl) begin
+    if (!core_tbl_reset_edges[3])
+      core_tbl_reset_edges <= core_rst_tbl_n === 1'b1 ? 4'd0 : core_tbl_reset_edges + 4'd1;
+  end
+
+  a_issue_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
     {issue_now, issue_tag} === $past({issue_now, issue_tag}) || !$past(shared_edge_next));
 
-  a_issue_record_stable: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+  a_issue_record_stable: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
     !issue_now || !$past(issue_now)
     || (win_valid && {win_key, win_hash_a, win_hash_b} === $past({win_key, win_hash_a, win_hash_b})));
 
-  a_tag_free_at_issue: assert property (@(posedge clk_tbl) disable iff (tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
+  a_tag_free_at_issue: assert property (@(posedge clk_tbl) disable iff (!tbl_reset_edges[3] || !core_tbl_reset_edges[3] || tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
     !issue_now || !tag_busy[issue_tag] || tag_answered[issue_tag]);
 
-  a_answer_expected: assert property (@(posedge clk_tbl) disable iff (tbl_rst_n !== 1'b1)
+  a_answer_expected: assert property (@(posedge clk_tbl) disable iff (!tbl_reset_edges[3] || tbl_rst_n !== 1'b1)
     !result_valid || (result_tag[1] == 1'b0 && tag_busy[result_tag[0]]));
 
 endmodule

@@ -61,7 +61,19 @@ module hpe_lane_record_fifo #(
   assign pop_data = entry[read_pointer];
 
   // CHECKS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] reset_edges;
+
+  initial reset_edges = 4'd0;
+
+  always @(posedge clk) begin
+    if (!reset_edges[3])
+      reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
     !push_valid || (fill != (POINTER_BITS + 1)'(DEPTH)));
 
 endmodule

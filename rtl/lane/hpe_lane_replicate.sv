@@ -695,24 +695,45 @@ module hpe_lane_replicate
   end
 
   // CHECKS
-  a_request_phase: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] core_reset_edges;
+  logic [3:0] core_tbl_reset_edges;
+
+  initial begin
+    core_reset_edges = 4'd0;
+    core_tbl_reset_edges = 4'd0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!core_reset_edges[3])
+      core_reset_edges <= core_rst_n === 1'b1 ? 4'd0 : core_reset_edges + 4'd1;
+  end
+
+  always @(posedge clk_tbl) begin
+    if (!core_tbl_reset_edges[3])
+      core_tbl_reset_edges <= core_rst_tbl_n === 1'b1 ? 4'd0 : core_tbl_reset_edges + 4'd1;
+  end
+
+  a_request_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
     {tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
      flood_wanted_index, config_start, config_slot, config_release}
     === $past({tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
               flood_wanted_index, config_start, config_slot, config_release})
     || !$past(shared_edge_next));
 
-  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (core_rst_tbl_n !== 1'b1)
+  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
     !tn_req_valid || $past(tf_slot));
 
-  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (core_rst_tbl_n !== 1'b1)
+  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
     !fl_req_valid || $past(tf_slot));
 
-  a_descriptor_held: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+  a_descriptor_held: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
     !$past(cd_valid && !cd_ready)
     || (cd_valid && {cd_slot, cd_kind, cd_dest, cd_last, cd_handle} === $past({cd_slot, cd_kind, cd_dest, cd_last, cd_handle})));
 
-  a_held_windows: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+  a_held_windows: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
     flood_windows <= 2'(HELD_WINDOWS));
 
 endmodule

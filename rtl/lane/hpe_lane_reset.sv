@@ -79,10 +79,22 @@ module hpe_lane_reset (
   assign accept_enable = core_stage & core_rst_n & tbl_rst_core_n;
 
   // CHECKS
-  a_phase_alternates: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] core_reset_edges;
+
+  initial core_reset_edges = 4'd0;
+
+  always @(posedge clk_core) begin
+    if (!core_reset_edges[3])
+      core_reset_edges <= core_rst_n === 1'b1 ? 4'd0 : core_reset_edges + 4'd1;
+  end
+
+  a_phase_alternates: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
     shared_edge_next !== $past(shared_edge_next));
 
-  a_core_release_phase: assert property (@(posedge clk_core)
+  a_core_release_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3])
     core_rst_n !== 1'b1 || $past(core_rst_n) !== 1'b0 || $past(shared_edge_next) === 1'b0);
 
 endmodule

@@ -750,11 +750,23 @@ module hpe_lane_rewrite
   end
 
   // PROTOCOL CHECKS
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] reset_edges;
+
+  initial reset_edges = 4'd0;
+
+  always @(posedge clk) begin
+    if (!reset_edges[3])
+      reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && cd_accept && accept_span)
+    if (reset_edges[3] && rst_n && cd_accept && accept_span)
       assert (cd_length >= 8'(cd_offset) + 8'd14 && cd_offset >= 7'd50)
         else $error("copy descriptor with inner frame outside the window");
-    if (rst_n && cd_accept)
+    if (reset_edges[3] && rst_n && cd_accept)
       assert (cd_kind <= 3'd4)
         else $error("copy descriptor of unknown kind");
   end

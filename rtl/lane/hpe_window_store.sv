@@ -110,17 +110,29 @@ module hpe_window_store #(
   assign rd_b_keep = read_b[143:128];
 
   // CHECKS
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] reset_edges;
+
+  initial reset_edges = 4'd0;
+
+  always @(posedge clk) begin
+    if (!reset_edges[3])
+      reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
+  end
+
   logic [15:0] free_wide;
 
   assign free_wide = 16'(free_mask);
 
-  a_take_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_take_free: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
     !alloc_take || alloc_valid);
 
-  a_release_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_busy: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
     !free_valid || ((free_slot < 4'(SLOTS)) && !free_wide[free_slot]));
 
-  a_write_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_busy: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
     !wr_valid || ((wr_slot < 4'(SLOTS)) && !free_wide[wr_slot]));
 
 endmodule

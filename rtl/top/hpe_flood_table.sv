@@ -115,12 +115,24 @@ module hpe_flood_table (
   end
 
   // SLOT CHECKS
-  read_by_owner_or_maintenance: assert property (@(posedge clk) disable iff (!rst_n) !sram_enable || sram_maint || $countones(sram_owner) == 1);
-  reserved_slot_is_free: assert property (@(posedge clk) disable iff (!rst_n) !(maint_stage[2] && |request_valid));
-  one_request_per_slot: assert property (@(posedge clk) disable iff (!rst_n) $countones(request_valid) <= 1);
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] reset_edges;
+
+  initial reset_edges = 4'd0;
+
+  always @(posedge clk) begin
+    if (!reset_edges[3])
+      reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
+  end
+
+  read_by_owner_or_maintenance: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !sram_enable || sram_maint || $countones(sram_owner) == 1);
+  reserved_slot_is_free: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !(maint_stage[2] && |request_valid));
+  one_request_per_slot: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) $countones(request_valid) <= 1);
   for (genvar l = 0; l < 4; l++) begin : g_slot
-    request_in_own_slot: assert property (@(posedge clk) disable iff (!rst_n) !request_valid[l] || $past(slot_strobe[l], 2));
-    read_in_own_slot: assert property (@(posedge clk) disable iff (!rst_n) !sram_owner[l] || ($past(slot_strobe[l], 3) && !sram_maint));
+    request_in_own_slot: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !request_valid[l] || $past(slot_strobe[l], 2));
+    read_in_own_slot: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !sram_owner[l] || ($past(slot_strobe[l], 3) && !sram_maint));
   end
 
 endmodule

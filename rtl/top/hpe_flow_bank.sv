@@ -163,9 +163,21 @@ module hpe_flow_bank
   end
 
   // PORT CHECKS
-  lookup_alone: assert property (@(posedge clk) disable iff (!rst_n) !lookup_read || !(maint_read || maint_write));
-  maint_after_clear: assert property (@(posedge clk) disable iff (!rst_n) !(maint_read || maint_write) || !clearing);
-  sweep_writes_zero: assert property (@(posedge clk) disable iff (!rst_n) !clearing || maint_entry == 128'd0);
-  one_clear_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(age_clear && write_clear));
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] reset_edges;
+
+  initial reset_edges = 4'd0;
+
+  always @(posedge clk) begin
+    if (!reset_edges[3])
+      reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
+  end
+
+  lookup_alone: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !lookup_read || !(maint_read || maint_write));
+  maint_after_clear: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !(maint_read || maint_write) || !clearing);
+  sweep_writes_zero: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !clearing || maint_entry == 128'd0);
+  one_clear_at_a_time: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !(age_clear && write_clear));
 
 endmodule

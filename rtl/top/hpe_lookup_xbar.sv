@@ -316,6 +316,18 @@ module hpe_lookup_xbar
   assign maint_read_hit = bank_read_hit[maint_read_bank];
 
   // REQUEST CHECKS
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] reset_edges;
+
+  initial reset_edges = 4'd0;
+
+  always @(posedge clk) begin
+    if (!reset_edges[3])
+      reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
+  end
+
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -325,9 +337,9 @@ module hpe_lookup_xbar
     end
   end
 
-  answer_matches_read: assert property (@(posedge clk) disable iff (!rst_n) &answer_checked);
+  answer_matches_read: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) &answer_checked);
   for (genvar l = 0; l < 8; l++) begin : g_check
-    at_most_two_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
+    at_most_two_outstanding: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
       !req_valid[l] || !(entry_valid[2 * l] && entry_valid[2 * l + 1]));
   end
 

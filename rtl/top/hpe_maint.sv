@@ -600,13 +600,25 @@ module hpe_maint
 
   // CROSSING CHECKS
   // Every clk_tbl register read by the engine holds across the shared edge.
-  command_valid_holds: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n) !$past(mnt_edge_next) || command_valid == $past(command_valid));
-  command_lane_holds: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n) !$past(mnt_edge_next) || command_lane == $past(command_lane));
-  read_data_holds: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n) !$past(mnt_edge_next) || {read_hit, read_data} == $past({read_hit, read_data}));
-  clearing_holds: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n) !$past(mnt_edge_next) || clearing_seen == $past(clearing_seen));
-  running_holds: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n) !$past(mnt_edge_next) || engine_running == $past(engine_running));
+  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // random register values also starts the retimed resets and $past() at random, which
+  // can show a reset low for up to five edges before the real one arrives.
+  logic [3:0] reset_edges;
+
+  initial reset_edges = 4'd0;
+
+  always @(posedge clk_tbl) begin
+    if (!reset_edges[3])
+      reset_edges <= tbl_rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
+  end
+
+  command_valid_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || command_valid == $past(command_valid));
+  command_lane_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || command_lane == $past(command_lane));
+  read_data_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || {read_hit, read_data} == $past({read_hit, read_data}));
+  clearing_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || clearing_seen == $past(clearing_seen));
+  running_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || engine_running == $past(engine_running));
   for (genvar l = 0; l < 8; l++) begin : g_buffer
-    buffer_holds: assert property (@(posedge clk_tbl) disable iff (!tbl_rst_n) !(command_valid && command_lane == 3'(l)) || !cf_req_valid[l]);
+    buffer_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !(command_valid && command_lane == 3'(l)) || !cf_req_valid[l]);
   end
 
 endmodule
