@@ -91,13 +91,52 @@ floorplan. The global route must finish without overflow before the detailed
 route starts. Stage 12 repairs the last misses on the extracted wires and
 routes only what it changed, and stage 13 fills the rows with plain fillers.
 
+Placement
+---------
+
 Global placement holds the east channel to 30% of its area, because the
 lanes' table pins and the west SRAM column's pins all face it and a full
-channel left no tracks for the wires between its cells. Even so, at the
-present floorplan the global route does not close. The crossbar's
-north-south nets overflow the east channel and the pins of the lanes and SRAMs
-that face it (run top-7 of ``runs/runs.rst``), so the stages after it have not
-run on a clean route, and the top has no GDS yet.
+channel left no tracks for the wires between its cells. It also keeps the
+top's cells within 40 um of the lanes' east edge. Left free, the placer put
+weakly tied registers, such as the banks' hit bits, into the west edge channel
+and the far ends of the lane channels, and their nets then had to cross a
+lane, where the top has M7 alone and no horizontal layer. Both limits hold
+during global placement only. The setup repair at placement sizes gates and
+adds no buffers, since buffers on the crossbar's long nets cost tracks in the
+table channels and sizing alone met the same slack.
+
+Floorplan change
+----------------
+
+The table column's two channels, east of the stack and between the SRAM
+columns, are 30 um wide, over the specification's limit of 12 um. At 12 um
+the crossbar's north-south nets do not fit: every lookup entry compares its
+key with the results of all eight banks, so 824 result wires run the height
+of the table column, beside the maintenance read data and the lanes' request
+and response buses, and the lanes offer the top nothing but M7. We measured
+the placement alone, from the scan swap through the placement repair to a
+global route, at each width:
+
+=========================================== =========== ============== ===================
+Variant                                     Gcell edges Tracks over    Setup at placement,
+                                            short       115%           worst clock (ps)
+=========================================== =========== ============== ===================
+12 um, placement of run top-7               106,108     390,491        -90.8
+12 um, top cells within 80 um of the lanes  108,501     420,296        +63.3
+12 um, top cells within 40 um of the lanes  42,615      247,522        +18.9
+24 um, top cells within 40 um of the lanes  16          27,710         +47.3
+30 um, top cells within 40 um of the lanes  0           3,212          +48.7
+36 um, top cells within 40 um of the lanes  0           0              +47.9
+=========================================== =========== ============== ===================
+
+At 12 um the overflow stays in the band from the lanes' east edge to the west
+SRAM column, both on the channels' vertical tracks and where routes are forced
+across a lane's edge. We took 30 um, the narrowest width that left no gcell
+edge short, so that the clock trees and the hold repair have room. The die
+grows by 36 um in width, and the top's floorplan check reports both channels
+as a miss. Fitting the column into 12 um channels needs a change to the
+crossbar's structure or to the floorplan that the plan must review first, and
+the item is left open in ``signoff/pending``.
 
 GDS
 ---

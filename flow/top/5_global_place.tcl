@@ -28,6 +28,13 @@ foreach {low high} [list [$die yMin] [$fence yMin] [$fence yMax] [$die yMax]] {
   lappend blockages $blockage
 }
 
+# WEST OF THE TABLE SIDE
+# Left free, the placer spread weakly tied registers (the banks' hit bits among them) into
+# the west edge channel and the far ends of the lane channels, and their nets then crossed
+# the lanes, where only M7 runs, and overflowed.
+set reach_west [expr {$channel_west - [ord::microns_to_dbu $TOP_CELL_REACH]}]
+lappend blockages [odb::dbBlockage_create $block [$die xMin] [$die yMin] $reach_west [$die yMax]]
+
 # PLACEMENT
 # The macros are fixed, so the top's cells can only take the channels, and the ports
 # and macro pins draw each unit beside the lanes or banks it serves.

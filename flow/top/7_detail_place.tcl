@@ -12,11 +12,11 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 
 # TIMING REPAIR
-# The repair buffers above are only sized for slew, and left the long crossbar and
-# maintenance paths up to 600 ps short. Setup repair on the placement estimates closes
-# them before the tree is built, keeping each gate's logic and pins for the equivalence
-# proof.
-repair_timing -setup -skip_pin_swap
+# The repair buffers above are only sized for slew. Setup repair on the placement
+# estimates closes what they leave by sizing alone, keeping each gate's logic and pins
+# for the equivalence proof, because buffers on the long crossbar nets take tracks in
+# the table channels.
+repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning
 
 # Setup repair sizes some drivers down past their slew limit, so the electrical repair
 # runs once more on what it left.

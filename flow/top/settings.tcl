@@ -10,7 +10,9 @@ set EDGE_CHANNEL 12.0
 # The grid stops short of the die edge, so that only the M9 straps become supply pins.
 set CORE_MARGIN 1.08
 set LANE_CHANNEL 12.0
-set TABLE_CHANNEL 12.0
+# The two channels of the table column are 30 um wide, over the 12 um limit, because at
+# 12 um the crossbar's north-south nets overflow them (Top layout, Floorplan change).
+set TABLE_CHANNEL 30.0
 set MACRO_HALO 1.0
 set CLOCK_GEN_FENCE 8.0
 set MIN_ROUTING_LAYER M2
@@ -77,6 +79,9 @@ set SCAN_ENABLE scan_en
 set PLACE_DENSITY 0.6
 # Highest cell density in the east channel during global placement, in percent.
 set EAST_CHANNEL_DENSITY 30
+# During global placement the top's cells stay within this distance of the lanes' east
+# edge, because a net from further west must cross a lane, which has no horizontal layer.
+set TOP_CELL_REACH 40.0
 set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 1
 set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
 
