@@ -71,7 +71,8 @@ Unit                       Clock   Job
 ========================== ======= ===============================================================
 ``hpe_clock_gen``          core    scan source mux, the two dividers, bypass muxes of the divided
                                    roots
-``hpe_reset_gen``          each    retiming and distribution of the three resets
+``hpe_reset_gen``          each    retiming and distribution of the three resets, and the
+                                   registered full-reset decode that loads the dividers
 ``hpe_lookup_xbar``        tbl     per-lane request registers, arbitration per bank with a
                                    maintenance slot, response routing and pairing
 ``hpe_flow_bank`` x 8      tbl     one 256x128 SRAM, key compare, 256 hit bits for aging
@@ -406,11 +407,16 @@ Clock trees
 ``hpe_clock_gen`` sits at the middle of the east channel of the stack, between
 lanes 3 and 4. The path from the south-edge ports to it is common to all three
 clocks. A scan mux there selects ``scan_clk`` or ``clk_core`` as the source,
-both dividers run on the source, and each divided root has a bypass mux. From
-the generator three trunks of the same buffers and routes run north and south
-to equal-length taps at each lane's clock pins and to the SRAMs and top
-registers. SRAM clock pins hang on the ``clk_tbl`` register tree, not on a tree
-of their own.
+both dividers run on the source, and each divided root has a bypass mux. The
+dividers load on a full reset that ``hpe_reset_gen`` decodes in a ``clk_core``
+register, because the reset ports are timed to the leaves and the dividers are
+clocked at the root. The decode rises once all three resets have been low for
+eight ``clk_core`` edges, when the lanes' core sides and the top's table units
+are in reset, because the load can drop one ``clk_tbl`` edge. From the
+generator three trunks of the same buffers and routes run north and south to
+equal-length taps at each lane's clock pins and to the SRAMs and top registers.
+SRAM clock pins hang on the ``clk_tbl`` register tree, not on a tree of their
+own.
 
 The trunk from the south edge to the northern lane is 294 + 252 = 546 um. At
 0.41 ps/um on M7 with LVT buffers at SS it costs 224 ps, and the port buffer,

@@ -3,9 +3,7 @@ module hpe_clock_gen (
   input  logic clk_core,
   input  logic scan_clk,
   input  logic scan_mode,
-  input  logic rst_core_n,
-  input  logic rst_tbl_n,
-  input  logic rst_mnt_n,
+  input  logic full_reset,       // clk_core register: all three resets low
   output logic clk_core_root,
   output logic clk_tbl,
   output logic clk_mnt,
@@ -16,7 +14,6 @@ module hpe_clock_gen (
   logic source_delayed;
   logic tbl_divider;
   logic mnt_divider;
-  logic full_reset;
   logic full_reset_seen;
   logic mnt_phase;
 
@@ -31,11 +28,9 @@ module hpe_clock_gen (
   assign clk_core_root = source_clk;
 
   // DIVIDERS
-  // Both dividers are loaded with zero on the first source edge of a full reset, so clk_mnt
-  // rises with clk_tbl from then on. The condition is written so that an unknown start state
-  // in a four-state simulation takes the loading branch.
-  assign full_reset = !rst_core_n && !rst_tbl_n && !rst_mnt_n;
-
+  // Both dividers are loaded with zero on the first source edge that sees the full reset, so
+  // clk_mnt rises with clk_tbl from then on. The condition is written so that an unknown start
+  // state in a four-state simulation takes the loading branch.
   always_ff @(posedge source_clk) begin
     full_reset_seen <= full_reset;
     if (!full_reset || full_reset_seen) begin
@@ -80,7 +75,19 @@ module hpe_clock_gen (
   );
 
   // CROSSING CHECKS
-  // Quiet through a full reset, since the dividers start from any state.
-  mnt_phase_holds_at_tbl_edge: assert property (@(posedge source_clk) disable iff (full_reset) $past(scan_mode || tbl_divider) || mnt_phase == $past(mnt_phase));
+  // Quiet through a full reset, since the dividers start from any state. The check starts once
+  // the full reset has been high for eight edges in a row, because a run from random register
+  // values also starts the decode register and $past() at random.
+  logic [3:0] reset_edges;
+
+  initial reset_edges = 4'd0;
+
+  always @(posedge source_clk) begin
+    if (!reset_edges[3])
+      reset_edges <= full_reset === 1'b0 ? 4'd0 : reset_edges + 4'd1;
+  end
+
+  mnt_phase_holds_at_tbl_edge: assert property (@(posedge source_clk) disable iff (!reset_edges[3] || full_reset)
+    $past(scan_mode || tbl_divider) || mnt_phase == $past(mnt_phase));
 
 endmodule

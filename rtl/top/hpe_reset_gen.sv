@@ -13,7 +13,8 @@ module hpe_reset_gen (
   output logic       table_rst_n,
   output logic       maint_tbl_rst_n,
   output logic       engine_rst_n,      // clk_mnt: maintenance or table reset
-  output logic       registers_rst_n    // clk_mnt: table reset only
+  output logic       registers_rst_n,   // clk_mnt: table reset only
+  output logic       full_reset         // clk_core: all three resets low, loads the dividers
 );
 
   logic core_retimed_n;
@@ -62,6 +63,18 @@ module hpe_reset_gen (
   always_ff @(posedge clk_mnt) begin
     engine_rst_n <= mnt_retimed_n && tbl_in_mnt_retimed_n;
     registers_rst_n <= tbl_in_mnt_retimed_n;
+  end
+
+  // FULL RESET
+  // Registered at the clk_core leaves, because the ports are timed to the leaves and the
+  // clock generator's dividers sit at the root. It rises only after all three ports have been
+  // low for eight edges in a row, when the lanes' core sides and the top's table units are in
+  // reset, because the divider load can drop one clk_tbl edge.
+  logic [6:0] full_reset_stages;    // all three ports low at each of the last seven edges
+
+  always_ff @(posedge clk_core) begin
+    full_reset_stages <= {full_reset_stages[5:0], !rst_core_n && !rst_tbl_n && !rst_mnt_n};
+    full_reset <= &full_reset_stages && !rst_core_n && !rst_tbl_n && !rst_mnt_n;
   end
 
 endmodule

@@ -130,6 +130,7 @@ module hpe_top
   logic          clk_tbl;
   logic          clk_mnt;
   logic          mnt_edge_next;
+  logic          full_reset;
   logic [7:0]    lane_rst_core_n;
   logic [7:0]    lane_rst_tbl_n;
   logic          xbar_rst_n;
@@ -215,9 +216,7 @@ module hpe_top
     .clk_core      (clk_core),
     .scan_clk      (scan_clk),
     .scan_mode     (scan_mode),
-    .rst_core_n    (rst_core_n),
-    .rst_tbl_n     (rst_tbl_n),
-    .rst_mnt_n     (rst_mnt_n),
+    .full_reset    (full_reset),
     .clk_core_root (clk_core_root),
     .clk_tbl       (clk_tbl),
     .clk_mnt       (clk_mnt),
@@ -239,7 +238,8 @@ module hpe_top
     .table_rst_n     (table_rst_n),
     .maint_tbl_rst_n (maint_tbl_rst_n),
     .engine_rst_n    (engine_rst_n),
-    .registers_rst_n (registers_rst_n)
+    .registers_rst_n (registers_rst_n),
+    .full_reset      (full_reset)
   );
 
   // LANES
