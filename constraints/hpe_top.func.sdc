@@ -27,6 +27,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk_tbl]
 set_clock_uncertainty -setup 80 [get_clocks clk_mnt]
 set_clock_uncertainty -hold 8 [get_clocks clk_mnt]
 
+# MAINTENANCE PHASE
+# The generator's mnt_phase register loads only on source edges where clk_tbl falls, so it
+# never changes at the clk_tbl edge where the timer puts the hold check of mnt_edge_next,
+# which is clocked at the leaves. The assertion mnt_phase_holds_at_tbl_edge in the
+# generator checks this in every simulation. Setup stays timed.
+set_false_path -hold -from [get_cells u_clock_gen.mnt_phase*] -to [get_cells u_clock_gen.mnt_edge_next*]
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

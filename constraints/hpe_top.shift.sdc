@@ -28,6 +28,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the source mux shuts clk_core out, so it is held low here.
 set_case_analysis 0 [get_ports clk_core]
 
+# MAINTENANCE PHASE
+# In shift mnt_edge_next takes its scan input, so the path from the generator's mnt_phase
+# register to its data input carries nothing. The layout flow times shift with scan_en
+# free, and would otherwise pad this root-to-leaf path for hold.
+set_false_path -hold -from [get_cells u_clock_gen.mnt_phase*] -to [get_cells u_clock_gen.mnt_edge_next*]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -70,10 +70,24 @@ proc walk {flops} {
   return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $item 2}]
 }
 
+# The generator's own registers are clocked at the root of the trees, several hundred ps
+# before the leaves, so a leaf flop behind them in a chain would miss hold by that much.
+# They end the last chain instead, behind a leaf flop and ahead of the scan output. The
+# dividers go first, since their outputs are clock roots and must not also drive the long
+# wire to the scan output.
+set generator {}
+foreach pattern {u_clock_gen.*divider* u_clock_gen.*} {
+  foreach inst $flops {
+    if {[string match $pattern [$inst getName]] && $domain($inst) eq "clk_core" && $inst ni $generator} {
+      lappend generator $inst
+    }
+  }
+}
 set order {}
 foreach tree {clk_tbl clk_core clk_mnt} {
-  lappend order {*}[walk [lmap inst $flops {expr {$domain($inst) eq $tree ? $inst : [continue]}}]]
+  lappend order {*}[walk [lmap inst $flops {expr {$domain($inst) eq $tree && $inst ni $generator ? $inst : [continue]}}]]
 }
+lappend order {*}$generator
 
 # CHAIN ENDS
 # A chain must not end on a flop whose data comes from another tree, which is where a
