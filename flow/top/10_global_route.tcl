@@ -10,8 +10,10 @@ estimate_parasitics -global_routing
 report_scenes global_route_before
 
 # TIMING REPAIR ON THE ROUTES
+# No electrical repair here: on the routes it buffered 46,864 nets for length and for
+# coupling over the lanes and SRAMs, which no limit asks for, and the buffers overflowed
+# the table channels. Slew and load were met after the tree.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

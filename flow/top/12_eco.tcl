@@ -6,8 +6,9 @@ report_scenes eco_before
 # REPAIR ON EXTRACTED WIRES
 # Only the ends that still miss are changed. New and resized cells are legalized, and
 # only their nets are routed again.
+# As at the global route, the electrical repair stays out, since it buffers long nets
+# over the lanes and SRAMs for coupling that no limit asks for.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin 0
 detailed_placement
