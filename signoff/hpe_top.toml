@@ -54,7 +54,8 @@ output_ns = [0.0, 3.0]
 
 # SUPPLY SOURCES
 # One feed point on each M9 strap under a bump pad: bumps at a 50 um pitch with 16 um
-# pads, VDD and VSS alternating.
+# pads, VDD and VSS alternating. The lists are written from the layout's bump listing by
+# scripts/power_sources.py (make top-power-sources).
 [power]
 sources.VDD = [
   ["M9", 17.080, 21.090],

@@ -98,6 +98,11 @@ top-ir-final: $(TOP_DIR)/13_final.odb flow/top/ir_drop.tcl flow/top/settings.tcl
 	IR_STAGE=13_final $(PNR) flow/top/ir_drop.tcl > $(TOP_DIR)/logs/ir_drop_final.log 2>&1 || \
 	  { tail -n 40 $(TOP_DIR)/logs/ir_drop_final.log; exit 1; }
 
+# The sign-off configuration takes its supply sources from the bumps over the final die.
+.PHONY: top-power-sources
+top-power-sources: top-ir-final
+	python3 scripts/power_sources.py --bumps $(TOP_DIR)/reports/bumps.txt --config signoff/hpe_top.toml
+
 # CHECKS
 .PHONY: check-top-floorplan
 check-top-floorplan: $(TOP_DIR)/5_global_place.odb
