@@ -26,7 +26,8 @@ ci-early: $(LANE_DIR)/6_detail_place.odb $(TOP_NETLIST)
 # Outside CI: every level from a clean checkout to GDS, the sign-off command on
 # the lane and then on the top, whose levels check reads the lane's report, and
 # the project's own checks. The checks run even when a level fails, and the
-# target fails if any part failed.
+# target fails if any part failed. Each whole run writes its figures to
+# runs/signoff.csv, which is then committed with the run's record.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-lane signoff-top
@@ -38,7 +39,7 @@ signoff:
 	exit $$status
 
 signoff-lane: lane
-	signoff run signoff/hpe_lane.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hpe_lane.toml --record -j $(SIGNOFF_CORES)
 
 signoff-top: top
-	signoff run signoff/hpe_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hpe_top.toml --record -j $(SIGNOFF_CORES)
