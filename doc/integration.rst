@@ -52,25 +52,27 @@ For functional operation ``scan_mode`` and ``scan_en`` are tied low.
 Floorplan, bumps and routing
 ----------------------------
 
-The die is 249.264 x 792.180 um (width by height), with ``u_lane0`` at the
-north. It holds the stack of eight lanes, each 168.966 x 85.590 um, and the
-table column east of it. The lane's outline is derived again from each
-synthesis until RTL freeze, so both outlines may still change slightly. The
-final outline comes with the LEF abstract.
+The die is 285.552 x 792.180 um (width by height), with ``u_lane0`` at the
+north. It holds the stack of eight lanes, each 169.128 x 85.590 um, and the
+table column east of it, whose two channels are 30 um wide, over the 12 um
+that the plan allows (Top layout, section Floorplan change). The outline comes
+with the top's LEF abstract. Every data port is on M4. A lane's ingress ports
+face its ingress pins on the west edge, and its egress ports are spread over
+the lane's height on the east edge, in the order of the lane's pins.
 
 Bumps
 ~~~~~
 
 We assume the chip's bumps on a 50 um grid centred on the die, with 16 um pads
-and VDD and VSS alternating in both directions. The die takes 80 sites, 5
-columns by 16 rows. Site (i, j), with i from 0 to 4 and j from 0 to 15, is
+and VDD and VSS alternating in both directions. The die takes 96 sites, 6
+columns by 16 rows. Site (i, j), with i from 0 to 5 and j from 0 to 15, is
 centred at:
 
-- x = 24.632 + 50 i um
+- x = 17.776 + 50 i um
 - y = 21.090 + 50 j um
 
-It carries VDD where i + j is even and VSS where it is odd, so each net has 40
-sites and the south-west site (24.632, 21.090) is VDD. Each bump feeds the
+It carries VDD where i + j is even and VSS where it is odd, so each net has 48
+sites and the south-west site (17.776, 21.090) is VDD. Each bump feeds the
 block's M9 straps of its own net that lie under its pad. The flow lists every
 site with its feed points in ``build/top/reports/bumps.txt``. The chip team
 must confirm these positions before the power grid is fixed.

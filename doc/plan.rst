@@ -326,8 +326,8 @@ cell area A the core area is A / 0.58, the height is sqrt(A / 1.16) and the
 width twice that, rounded to rows of 0.27 um and sites of 0.054 um. We plan
 about 121 x 60 um, which holds 4,210 um2 of cells. From the first synthesis
 (8,071 um2 with scan flops) the lane is 168.966 x 85.590 um with a core of
-166.806 x 83.430 um, and the top die is 249.264 x 792.180 um (see Lane layout
-and the run records). These outlines are fixed at RTL freeze.
+166.806 x 83.430 um, and the top die is 285.552 x 792.180 um (see Lane layout,
+Top layout and the run records). The lane's outline is fixed at RTL freeze.
 
 Note that the store alone may not fit this outline. At ``WAIT_SLOTS`` = 6 and
 ``HELD_WINDOWS`` = 2 it holds 8 x 1,184 = 9,472 flops, which as scan flops of
@@ -531,10 +531,16 @@ from the top's floorplan around eight lanes and two SRAM columns:
 Level   Die                     Area         Derivation
 ======= ======================= ============ ===============================
 lane    169.128 x 85.590 um     14,476 um2   core 166.968 x 83.430 um, 309 rows
-top     249.264 x 792.180 um    197,462 um2  lane width plus four channels of at most
-                                             12 um, two SRAM columns of 16.72 um;
-                                             eight lane heights plus nine channels
+top     285.552 x 792.180 um    226,209 um2  lane width, two edge channels of 12 um,
+                                             two table channels of 30 um and two
+                                             SRAM columns of 16.72 um; eight lane
+                                             heights plus nine channels of 12 um
 ======= ======================= ============ ===============================
+
+The top die was 249.264 um wide at freeze, with every channel at 12 um. The
+crossbar's nets did not fit the two table channels at that width, which are
+now 30 um (Top layout, section Floorplan change). This breaks the limit of
+12 um on the top's channels and stays open until the plan is reviewed.
 
 From now on the coverage check runs in CI, and an RTL change needs a reason
 from a report, a review or a failing test, named in its commit.

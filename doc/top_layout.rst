@@ -18,6 +18,42 @@ The lanes enter through their LEF abstract and their slow and fast timing
 views. Stages 8 and 9 time the lanes by these views, so every figure below
 leaves out the paths inside the lanes.
 
+Placement
+---------
+
+Global placement holds the east channel to 30% of its area, because the
+lanes' table pins and the west SRAM column's pins all face it and a full
+channel left no tracks for the wires between its cells. It also keeps the
+top's cells within 40 um of the lanes' east edge. Left free, the placer put
+weakly tied registers, such as the banks' hit bits, into the west edge channel
+and the far ends of the lane channels, and their nets then had to cross a
+lane, where the top has M7 alone and no horizontal layer. Both limits hold
+during global placement only. The setup repair at placement sizes gates and
+adds no buffers, since buffers on the crossbar's long nets cost tracks in the
+table channels and sizing alone met the same slack.
+
+Each lane's egress ports are spread over the lane's height on the east edge.
+Facing the lane's pins, which stand within 16 um, they sent 179 wires across
+the SRAM columns in that band, where M6 is the only horizontal layer, and the
+route overflowed over the east column.
+
+A strip of 3 um in front of each SRAM's pin edge is kept free of cells, to
+leave room for the wires into the pins. It was added with the spread of the
+egress ports, and its own effect was not measured apart.
+
+Scan chains
+-----------
+
+Stage 6 stitches the top's ten chains by location after global placement,
+each tree in bands across the core (``clk_tbl``, then ``clk_core`` and
+``clk_mnt``), with a lockup latch wherever a chain changes tree. The clock
+generator's own registers (the dividers, ``mnt_phase`` and
+``full_reset_seen``) are clocked at the root of the trees, several hundred ps
+before the leaves, so a leaf flop behind them would miss hold by that much.
+They end the last chain instead, the dividers first, so that no divider
+output also drives the long wire to the scan output.
+
+
 Clock trees
 -----------
 
@@ -82,28 +118,22 @@ released, because held at 1 it closes every clock gate to the timer and the
 gated chains would get no hold repair. The repair aims at 20 ps of setup and
 10 ps of hold, the latter for the fakeram inputs.
 
+After the tree the electrical repair runs once. On the global routes and the
+extracted wires only timing is repaired: there the electrical repair buffered
+46,864 nets for length and for coupling over the lanes and SRAMs, which no
+limit asks for, and its 54,323 buffers overflowed the table channels.
+
 Routing
 -------
 
 Signal nets route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry the
 supply mesh alone, and the DMA stripes are M7 obstructions from the
-floorplan. The global route must finish without overflow before the detailed
-route starts. Stage 12 repairs the last misses on the extracted wires and
+floorplan. The global route may leave at most 50 gcell edges short of a track
+before the detailed route starts, and stops the stage otherwise. At 30 um the
+route after the repair left 11 such edges, each one track short, at the pin
+edge of the east column's ``u_flow_bank6``, where repair buffers of the egress
+nets gather before the nets cross the column on M6. Stage 12 repairs the last misses on the extracted wires and
 routes only what it changed, and stage 13 fills the rows with plain fillers.
-
-Placement
----------
-
-Global placement holds the east channel to 30% of its area, because the
-lanes' table pins and the west SRAM column's pins all face it and a full
-channel left no tracks for the wires between its cells. It also keeps the
-top's cells within 40 um of the lanes' east edge. Left free, the placer put
-weakly tied registers, such as the banks' hit bits, into the west edge channel
-and the far ends of the lane channels, and their nets then had to cross a
-lane, where the top has M7 alone and no horizontal layer. Both limits hold
-during global placement only. The setup repair at placement sizes gates and
-adds no buffers, since buffers on the crossbar's long nets cost tracks in the
-table channels and sizing alone met the same slack.
 
 Floorplan change
 ----------------

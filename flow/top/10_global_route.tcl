@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_clocked_stage 9_repair
+source [file join [file dirname [info script]] route_check.tcl]
 
 # GLOBAL ROUTE
 # Signal nets take M2 to M7 and clock nets M4 to M7. M8 and M9 carry the supply mesh
 # alone, and the reserved M7 tracks are obstructions from the floorplan.
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+checked_global_route $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes global_route_before
 
@@ -18,7 +19,7 @@ repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+checked_global_route $build_dir/reports/congestion_repair.rpt -end_incremental
 
 # ANTENNAS
 # The kit's LEF states no antenna rules, so this finds nothing unless it gains them.

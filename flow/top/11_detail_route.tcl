@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_clocked_stage 10_global_route
+source [file join [file dirname [info script]] route_check.tcl]
 
 # DETAILED ROUTE
 # The global route is built again from the same placement, since guides read from a file
 # give the timer no estimates.
-global_route -congestion_report_file $build_dir/reports/congestion_detail_route.rpt
+checked_global_route $build_dir/reports/congestion_detail_route.rpt
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/antenna_detail_route.txt
 

@@ -46,19 +46,43 @@ foreach inst [$block getInsts] {
 }
 
 # DATA PINS
-# Each ingress and egress port faces the lane pin that it feeds, so its wire runs
-# straight along one M4 track.
+# Each ingress port faces the lane pin that it feeds, so its wire runs straight along one
+# M4 track. The egress ports spread over their lane's height in the order of its pins,
+# because the lane's 179 egress pins stand within 16 um and their wires, which cross the
+# SRAM columns on M6 alone, overflowed that band over the SRAMs.
+set egress {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^(rx|tx)\d+_} [$bterm getName] -> side]} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne $LANE_MASTER} {
+    set lane [$iterm getInst]
+    if {[[$lane getMaster] getName] ne $LANE_MASTER} {
       continue
     }
-    set x [expr {$side eq "rx" ? 0 : $die_width}]
     set y [ord::dbu_to_microns [[$iterm getBBox] yCenter]]
-    place_pin -pin_name [$bterm getName] -layer M4 -location [list $x $y] -force_to_die_boundary
+    if {$side eq "rx"} {
+      place_pin -pin_name [$bterm getName] -layer M4 -location [list 0 $y] -force_to_die_boundary
+    } else {
+      dict lappend egress [$lane getName] [list $y [$bterm getName]]
+    }
+  }
+}
+set m4_pitch 0.048
+dict for {lane ports} $egress {
+  set box [[$block findInst $lane] getBBox]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set height [ord::dbu_to_microns [$box dy]]
+  set ports [lsort -real -index 0 $ports]
+  set reference [lindex $ports 0 0]
+  set step [expr {floor($height / [llength $ports] / $m4_pitch) * $m4_pitch}]
+  set start [expr {$bottom + ($height - $step * ([llength $ports] - 1)) / 2}]
+  set index 0
+  foreach port $ports {
+    set y [expr {$start + $index * $step}]
+    set y [expr {$reference + round(($y - $reference) / $m4_pitch) * $m4_pitch}]
+    place_pin -pin_name [lindex $port 1] -layer M4 -location [list $die_width $y] -force_to_die_boundary
+    incr index
   }
 }
 
@@ -74,5 +98,16 @@ place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
 # TAPS
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+# SRAM PIN KEEPOUT
+# Cells right at an SRAM's pin edge took the tracks that its pins are reached on, and the
+# route overflowed there, so the placer keeps a strip along each pin edge free. The
+# blockage is soft, because the row ends' taps stand in it.
+foreach ram $rams {
+  set box [[$block findInst $ram] getBBox]
+  set keepout [odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $RAM_PIN_KEEPOUT]}] \
+    [$box yMin] [$box xMin] [$box yMax]]
+  $keepout setSoft
+}
 
 save_stage 2_place_macros

@@ -35,6 +35,15 @@ foreach {low high} [list [$die yMin] [$fence yMin] [$fence yMax] [$die yMax]] {
 set reach_west [expr {$channel_west - [ord::microns_to_dbu $TOP_CELL_REACH]}]
 lappend blockages [odb::dbBlockage_create $block [$die xMin] [$die yMin] $reach_west [$die yMax]]
 
+# SRAM PIN KEEPOUT
+# The floorplan's keepouts are soft, for the taps in them, so they are made hard here.
+foreach keepout [$block getBlockages] {
+  if {[$keepout isSoft]} {
+    set box [$keepout getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # PLACEMENT
 # The macros are fixed, so the top's cells can only take the channels, and the ports
 # and macro pins draw each unit beside the lanes or banks it serves.

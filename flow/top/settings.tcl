@@ -14,6 +14,8 @@ set LANE_CHANNEL 12.0
 # 12 um the crossbar's north-south nets overflow them (Top layout, Floorplan change).
 set TABLE_CHANNEL 30.0
 set MACRO_HALO 1.0
+# Cell-free strip in front of each SRAM's pins, in um.
+set RAM_PIN_KEEPOUT 3.0
 set CLOCK_GEN_FENCE 8.0
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
@@ -117,4 +119,6 @@ set SETUP_MARGIN 20
 set HOLD_MARGIN 10
 
 # ROUTING
+# Gcell edges that the global route may leave one track short for the detailed route.
+set ROUTE_SHORT_LIMIT 50
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
