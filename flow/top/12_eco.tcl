@@ -14,7 +14,7 @@ repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $ECO_ROUTE_ITERATIONS -verbose 1
 
 save_stage 12_eco
 
