@@ -32,6 +32,15 @@ top-7  top   global route       -593.5 -4,620.6 +1.2  116,868  -   145,924  `top
 .. _top_place_setup_repair.rst: top_place_setup_repair.rst
 .. _top_route_1.rst: top_route_1.rst
 
+Sign-off runs
+-------------
+
+Whole runs of the sign-off command are recorded apart, with their figures in
+``signoff.csv``: `signoff_lane_1.rst`_ is the recorded run of the lane on
+lane-8.
+
+.. _signoff_lane_1.rst: signoff_lane_1.rst
+
 Checks of our own
 -----------------
 
