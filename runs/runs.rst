@@ -5,32 +5,37 @@ Each row is one run of a level's flow. Slacks are the worst over the clocks at
 SS in ps, hold is the worst at SS and FF once the tree stands, and area is the
 cell area at the stage reached, at the top with the lanes and SRAMs. Overflow
 is the placer's last density overflow for placed runs and the global router's
-total congestion for routed ones.
+total congestion for routed ones (from top-9 on, the gcell edges short in the
+last global route). DRC is the detailed router's count of violations.
 
-====== ===== ================== ====== ======== ===== ======== === ======== =============================
-Run    Level Stage reached      WNS    TNS      Hold  Overflow DRC Area um2 Record
-====== ===== ================== ====== ======== ===== ======== === ======== =============================
-lane-1 lane  detailed placement -15.8  -15.8    -     -        -   8,478    `lane_place_1.rst`_
-lane-2 lane  detailed placement +61.9  0        -     -        -   8,477    `lane_place_1.rst`_
-lane-3 lane  detailed placement +33.2  0        -     -        -   8,500    `lane_place_1.rst`_
-lane-4 lane  detailed placement +37.2  0        -     -        -   8,484    `lane_place_1.rst`_
-lane-5 lane  timing repair      -19.4  -279.7   -13.5 -        -   9,190    `lane_route_1.rst`_
-lane-6 lane  GDS                -3.7   -3.7     +4.5  0        0   9,520    `lane_route_1.rst`_
-lane-7 lane  GDS                +3.4   0        +1.1  0        0   9,610    `lane_route_1.rst`_
-lane-8 lane  GDS                +9.1   0        +3.7  0        0   9,625    `lane_route_1.rst`_
-top-1  top   detailed placement -585   -706,300 -     -        -   -        `top_place_setup_repair.rst`_
-top-2  top   detailed placement -26    -26      -     -        -   145,185  `top_place_setup_repair.rst`_
-top-3  top   detailed placement +24    0        -     0.089    -   144,835  `top_place_setup_repair.rst`_
-top-4  top   detailed placement +48    0        -     0.099    -   146,152  `top_place_setup_repair.rst`_
-top-5  top   global route       -380.1 -3,734.5 +0.7  202,715  -   146,350  `top_route_1.rst`_
-top-6  top   global route       -464.8 -1,378.2 +8.5  203,727  -   145,708  `top_route_1.rst`_
-top-7  top   global route       -593.5 -4,620.6 +1.2  116,868  -   145,924  `top_route_1.rst`_
-====== ===== ================== ====== ======== ===== ======== === ======== =============================
+====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
+Run    Level Stage reached      WNS    TNS      Hold  Overflow DRC   Area um2 Record
+====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
+lane-1 lane  detailed placement -15.8  -15.8    -     -        -     8,478    `lane_place_1.rst`_
+lane-2 lane  detailed placement +61.9  0        -     -        -     8,477    `lane_place_1.rst`_
+lane-3 lane  detailed placement +33.2  0        -     -        -     8,500    `lane_place_1.rst`_
+lane-4 lane  detailed placement +37.2  0        -     -        -     8,484    `lane_place_1.rst`_
+lane-5 lane  timing repair      -19.4  -279.7   -13.5 -        -     9,190    `lane_route_1.rst`_
+lane-6 lane  GDS                -3.7   -3.7     +4.5  0        0     9,520    `lane_route_1.rst`_
+lane-7 lane  GDS                +3.4   0        +1.1  0        0     9,610    `lane_route_1.rst`_
+lane-8 lane  GDS                +9.1   0        +3.7  0        0     9,625    `lane_route_1.rst`_
+top-1  top   detailed placement -585   -706,300 -     -        -     -        `top_place_setup_repair.rst`_
+top-2  top   detailed placement -26    -26      -     -        -     145,185  `top_place_setup_repair.rst`_
+top-3  top   detailed placement +24    0        -     0.089    -     144,835  `top_place_setup_repair.rst`_
+top-4  top   detailed placement +48    0        -     0.099    -     146,152  `top_place_setup_repair.rst`_
+top-5  top   global route       -380.1 -3,734.5 +0.7  202,715  -     146,350  `top_route_1.rst`_
+top-6  top   global route       -464.8 -1,378.2 +8.5  203,727  -     145,708  `top_route_1.rst`_
+top-7  top   global route       -593.5 -4,620.6 +1.2  116,868  -     145,924  `top_route_1.rst`_
+top-8  top   global route       -391.4 -22,080  -383  100      -     145,126  `top_route_2.rst`_
+top-9  top   global route       -352.1 -3,016.5 -28.7 6        -     147,223  `top_route_2.rst`_
+top-10 top   detailed route     -118.6 -40,114  +1.1  11       8,886 147,121  `top_route_2.rst`_
+====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
 .. _lane_place_1.rst: lane_place_1.rst
 .. _lane_route_1.rst: lane_route_1.rst
 .. _top_place_setup_repair.rst: top_place_setup_repair.rst
 .. _top_route_1.rst: top_route_1.rst
+.. _top_route_2.rst: top_route_2.rst
 
 Sign-off runs
 -------------

@@ -28,6 +28,25 @@ foreach {low high} [list [$die yMin] [$fence yMin] [$fence yMax] [$die yMax]] {
   lappend blockages $blockage
 }
 
+# CHANNEL BETWEEN THE SRAM COLUMNS
+# Left to itself the placer packed the crossbar's middle into this channel beside
+# u_flow_bank6, and the detailed route left 7,042 of its 8,886 violations there.
+set west_column_east 0
+set east_column_west [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $RAM_MASTERS} {
+    set box [$inst getBBox]
+    if {[$box xMin] == $channel_east} {
+      set west_column_east [expr {max($west_column_east, [$box xMax])}]
+    } else {
+      set east_column_west [expr {min($east_column_west, [$box xMin])}]
+    }
+  }
+}
+set blockage [odb::dbBlockage_create $block $west_column_east [$die yMin] $east_column_west [$die yMax]]
+$blockage setMaxDensity $MID_CHANNEL_DENSITY
+lappend blockages $blockage
+
 # WEST OF THE TABLE SIDE
 # Left free, the placer spread weakly tied registers (the banks' hit bits among them) into
 # the west edge channel and the far ends of the lane channels, and their nets then crossed

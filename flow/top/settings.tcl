@@ -81,6 +81,7 @@ set SCAN_ENABLE scan_en
 set PLACE_DENSITY 0.6
 # Highest cell density in the east channel during global placement, in percent.
 set EAST_CHANNEL_DENSITY 30
+set MID_CHANNEL_DENSITY 30
 # During global placement the top's cells stay within this distance of the lanes' east
 # edge, because a net from further west must cross a lane, which has no horizontal layer.
 set TOP_CELL_REACH 40.0
