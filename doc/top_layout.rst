@@ -53,6 +53,14 @@ before the leaves, so a leaf flop behind them would miss hold by that much.
 They end the last chain instead, the dividers first, so that no divider
 output also drives the long wire to the scan output.
 
+Both modes cut the hold check from ``mnt_phase`` to the data input of
+``mnt_edge_next``. In ``func`` the register changes only where ``clk_tbl``
+falls, which the generator's assertion ``mnt_phase_holds_at_tbl_edge`` checks in
+every simulation. In ``shift`` the exception is exact by construction: the
+shift constraints hold ``scan_en`` at 1, so ``mnt_edge_next`` takes its scan
+input, and the cut only matters to the layout flow, which times shift with
+``scan_en`` free.
+
 
 Clock trees
 -----------
