@@ -29,6 +29,7 @@ top-7  top   global route       -593.5 -4,620.6 +1.2  116,868  -     145,924  `t
 top-8  top   global route       -391.4 -22,080  -383  100      -     145,126  `top_route_2.rst`_
 top-9  top   global route       -352.1 -3,016.5 -28.7 6        -     147,223  `top_route_2.rst`_
 top-10 top   detailed route     -118.6 -40,114  +1.1  11       8,886 147,121  `top_route_2.rst`_
+top-11 top   detailed route     -138.6 -4,291.3 +0.9  1        1,404 146,099  `top_route_2.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
 .. _lane_place_1.rst: lane_place_1.rst

@@ -125,3 +125,49 @@ crossbar there.
 
 Run top-11 limits the channel between the SRAM columns to 30% of cell
 density during global placement, as the east channel is.
+
+Run top-11
+----------
+
+Run top-11 is run top-10 with that limit, from global placement on (commit
+0b7a534). The crossbar's registers spread further, so the ``clk_tbl``
+register tree grew and set a later target.
+
+=================================== ============ ============
+Figure                              top-10       top-11
+=================================== ============ ============
+balanced clock arrival (SS)         685.5 ps     744.1 ps
+setup after the tree repair, SS     -33.1        -45.3
+global route, edges short           11, then 9   1, then 1
+setup after the route repair, SS    -118.6       -138.6
+TNS after the route repair, SS      -40,114      -4,291
+detailed route, first iteration     168,950      33,243
+detailed route, end                 8,886        1,404
+faults that stop extraction         2,571        442
+=================================== ============ ============
+
+The route again stopped by itself::
+
+  [WARNING DRT-9910] 1404 violations are left after 4 rounds; this call does not close the route.
+  Why: violations at obstructions, pins or supply wires do not move.
+
+The violations have moved to the lanes' edges. 860 of the 1,404 lie within
+1.5 um of a lane's east or west edge, most of them on M6 and V6 (531 and 296),
+the lane's top layer and the via from it to M7, where the top's wires meet the
+lane's pins and drop from the M7 tracks over the lanes; 253 involve a supply
+net. Extraction refused the layout again (442 faults), so the ECO, fill and
+GDS did not run, and the top has no sign-off run.
+
+The setup misses after the route repair are the path from the registered full
+reset (``u_reset_gen.full_reset``, clocked at the leaves) into the dividers at
+the root (-87.7 ps), which needs that register clocked from higher up the
+tree, and the ports whose lane budgets leave the top's wire too little time
+(``tx0_tready`` -61.4 ps, ``rx2_tvalid`` -58.0 ps).
+
+Not run
+-------
+
+Fill, the ECO, the GDS, the drop analysis on the final layout and the top's
+sign-off run did not run on any of these layouts. The own checks that need the
+top's sign-off views (flat timing, insertion delay, crossing skew, clock slew
+and the top's scan flush) ran only where their inputs exist.
