@@ -52,7 +52,9 @@ Checks of our own
 
 Runs of the checks in ``doc/checks.rst`` time no flow stage of their own, so
 they are recorded apart: `checks_1.rst`_ covers the placed views and the routed
-lane, and `checks_2.rst`_ the top's clock tree with the routed lane.
+lane, `checks_2.rst`_ the top's clock tree with the routed lane, and
+`checks_3.rst`_ the lane's recorded sign-off views with the top unrouted.
 
 .. _checks_1.rst: checks_1.rst
 .. _checks_2.rst: checks_2.rst
+.. _checks_3.rst: checks_3.rst

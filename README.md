@@ -17,55 +17,58 @@ generation.
 
 ![Routed lane](doc/images/hpe_lane_routed.png)
 
-**Status: not signed off.** The RTL is frozen. The testbench, coverage and
-mutant checks pass, and both throughput goals are met exactly. The lane is
-routed to GDS with its hand-off views, and meets setup and hold in the flow at
-SS and FF. The top is placed on its designed floorplan, but its global route
-overflows in the east channel, so it has no routed layout, no GDS and no
-sign-off run. Every miss stands in `signoff/pending` with its figure, and
-`runs/` records each run. The lane's whole sign-off run on run lane-8 ended
-SIGNOFF FAIL with 19 checks passed (slack +10.8 ps setup, +3.3 ps hold, DRC,
-LVS and IR drop among them). After configuration changes, re-runs of the
-failed groups leave three items open: gate-level simulation stops on an
-assertion in the maintenance engine, the first reset register misses the port
-skew limit (59.7 ps against 47.1 ps), and no whole run has been recorded.
+**Status: not signed off.** The RTL is frozen, with two changes since the
+freeze, each with its reason in its commit: the assertions wait for their
+reset, and the clock dividers load from a registered full reset. The
+testbench, coverage and mutant checks pass, and both throughput goals are met
+exactly. The lane is routed to GDS with its hand-off views, and its recorded
+whole sign-off run passes every check but one item of `clocks` (port skew of
+the first reset register, 59.7 ps against 47.1 ps), which stands in
+`signoff/pending`. The top routes globally only since its table channels were
+widened from 12 to 30 um, against the plan's limit, and its detailed route
+still stops at 1,404 violations at the lanes' edges, so the top has no clean
+routed layout and no sign-off run yet. Every miss stands in `signoff/pending`
+with its figure, and `runs/` records each run.
 
-![Placed top (an early placement run)](doc/images/hpe_top_placed.png)
+![Placed top (an early placement run, 12 um channels)](doc/images/hpe_top_placed.png)
 
 ## Targets and results
 
-Figures name the commit and the run that made them. Timing figures of the lane
+Figures name the commit and the run that made them. Timing figures of the top
 are the flow's own reports at the stage named, not sign-off figures.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Copy rate, workload run | at least 800 copies per kcycle | 800.0 | f8c9bb3, bench check of the CI run | met |
-| Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000.0 | f8c9bb3, bench check of the CI run | met |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.3% branches | 30466a3, bench run; coverage check passes at f8c9bb3 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | ece37dd, mutant run `mutants-aging` | met, five survivors listed |
+| Copy rate, workload run | at least 800 copies per kcycle | 800 | 9b91f3b, whole lane sign-off run (`runs/signoff.csv`) | met |
+| Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000 | 9b91f3b, whole lane sign-off run | met |
+| Coverage | 90% of lines and branches | 98.87% lines, 95.88% branches | 7d1d82f, coverage check `rtlfix-top` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 7d1d82f, mutant check `rtlfix-top` | met, five survivors listed |
 | Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 79f5380, `checks-round-trip` | met |
-| Lane setup, func, SS | 0 ps | +9.1 ps | 296153f, run lane-8 (GDS) | met in the flow |
-| Lane hold, func, FF | 0 ps | +3.7 ps | 296153f, run lane-8 | met in the flow |
-| Lane router violations, overflow | 0 | 0, 0 | 296153f, run lane-8 | met in the flow |
+| Lane setup, func, SS | 0 ps | +10.8 ps | 9b91f3b, whole lane sign-off run on lane-8 | met |
+| Lane hold, func, FF | 0 ps | +3.3 ps | 9b91f3b, whole lane sign-off run on lane-8 | met |
+| Lane port skew | 47.1 ps | 59.7 ps (first reset register) | 9b91f3b, whole lane sign-off run | open |
+| Lane router violations, overflow | 0 | 0, 0 | 296153f, run lane-8 | met |
 | Lane outline | near 2:1 at 58% | 169.128 x 85.590 um, 1.97; 58.0% at floorplan, 68.4% routed | 296153f, run lane-8, `check-lane-floorplan` | utilization open |
 | Lane routing layers | M1 to M6 | M1 to M6 | run lane-8, `checks-layout` | met |
 | SLVT share | at most 35% of cells | lane 0.8% | run lane-8, `checks-layout` | met for the lane |
 | Scan chains | at most 1,200 flops | 1,044 (lane), 999 (top) | runs lane-8 and top-5, `checks-scan` | met |
-| Top channels | at most 12 um | at most 12 um | run top-4, `check-top-floorplan` | met |
-| M7 reservation | one third of the tracks | 1,320 of 3,895 (33.9%) | run top-4 | met |
-| Top global route | no overflow | 116,868 | run top-7 | open |
-| Top setup at global route | 0 ps | -593.5 ps | run top-7 | open |
-| Insertion delay through the hierarchy | 595 ps, 714 ps | 790 ps, 1,404 ps at the top's tree stage | run top-5, `checks-clock-tree` | open |
-| Skew, crossing skew | 100 ps | up to 589 ps and 654 ps at the top's tree stage | run top-5, `checks-crossing-skew` | open |
+| Top channels | at most 12 um | 30 um for the two table channels | 21f9606, runs top-8 to top-11 | open, plan change needed |
+| M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | 225be49, run top-10 | met |
+| Top global route | no overflow | 1 gcell edge one track short | 0b7a534, run top-11 | open |
+| Top detailed route | 0 violations | 1,404 | 0b7a534, run top-11 | open |
+| Top setup at global route | 0 ps | -138.6 ps | 0b7a534, run top-11 | open |
+| Balanced clock arrival at the top's tree | 595 ps, 714 ps | 744.1 ps | 0b7a534, run top-11 | open |
+| Skew, crossing skew | 100 ps | up to 589 ps and 654 ps at the top's tree stage | run top-5, `checks-crossing-skew` | open, not measured since |
 | Static IR drop, top | 2% per rail | 5.13% VDD (estimate, placement of run top-7) | run top-7 | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF FAIL; top: not run | 3f68ca2, whole lane run on run lane-8 | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: FAIL (record row and port skew); top: not run | 9b91f3b, whole lane run on lane-8 | open |
 
 What is closed: the specification, model and testbench, the RTL at full size
-with its freeze, the lane from RTL to GDS and views, the top's floorplan,
-placement and clock trees, and the landing check. What is open: the top's
-routing (the crossbar's north-south nets do not fit the 12 um east channel), and
-with it the top's sign-off, flat timing, insertion delay, skew, crossing skew
-and the top's IR drop; the lane's routed utilization above 58%.
+with its freeze, the lane from RTL to GDS and views with its recorded whole
+sign-off run, the top's floorplan, placement, clock trees and global route at
+30 um channels, and the landing check. What is open: the top's channel width
+against the plan, its detailed route, and with it the top's GDS, sign-off,
+flat timing, insertion delay, skew, crossing skew and IR drop; the lane's port
+skew and routed utilization above 58%.
 
 ## Layout of the repository
 
@@ -104,6 +107,6 @@ and the top's IR drop; the lane's routed utilization above 58%.
 
 `build/` is created by the flow. It is not part of the repository.
 
-The landing check passed from a clean clone of commit f8c9bb3 in 1,550 s
-(26 minutes, with six cores on a loaded machine), over the aim of 20 minutes.
-Most of it is the mutant check (1,057 s) and the two early sign-off runs.
+The landing check passed from a clean clone of commit 7df2a9b in 2,005 s
+(33 minutes, on four cores beside a layout run), over the aim of 20 minutes.
+Most of it is the mutant check and the two early sign-off runs.
