@@ -14,6 +14,12 @@ save_stage 11_detail_route
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database, so it follows the save, and
-# the next stage reads the parasitics from this file.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/11_detail_route.spef
+# the next stage reads the parasitics from this file. A layout with shorts is refused,
+# and is then carried to fill and GDS without the ECO, with its faults in the route
+# report.
+file delete $build_dir/11_detail_route.spef
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  puts "extraction refused: $message"
+} else {
+  write_spef $build_dir/11_detail_route.spef
+}
