@@ -122,10 +122,14 @@ set HOLD_MARGIN 10
 # ROUTING
 # Gcell edges that the global route may leave one track short for the detailed route.
 set ROUTE_SHORT_LIMIT 50
-set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # DETAILED ROUTE
 # Iterations of the detailed route, and of the ECO's. Uncapped, the route of the 30 um
 # table column still had 8,886 violations after 7 iterations and 31 minutes.
 set DETAIL_ROUTE_ITERATIONS 8
 set ECO_ROUTE_ITERATIONS 3
+
+# FILL
+# Each threshold flavour has its own fillers, since a row's implant must run on across
+# the gaps beside LVT and SLVT cells.
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -37,7 +37,7 @@ $(eval $(call top_stage,9_repair,$(TOP_DIR)/8_cts.odb $(LANE_LIB_FAST),DESIGN:MO
 $(eval $(call top_stage,10_global_route,$(TOP_DIR)/9_repair.odb flow/top/route_check.tcl,DESIGN:FLOORPLAN:MODES:TIMING REPAIR:ROUTING))
 $(eval $(call top_stage,11_detail_route,$(TOP_DIR)/10_global_route.odb flow/top/route_check.tcl,DESIGN:FLOORPLAN:MODES:ROUTING:DETAILED ROUTE))
 $(eval $(call top_stage,12_eco,$(TOP_DIR)/11_detail_route.odb,DESIGN:MODES:DETAILED ROUTE))
-$(eval $(call top_stage,13_final,$(TOP_DIR)/12_eco.odb,DESIGN:MODES:ROUTING))
+$(eval $(call top_stage,13_final,$(TOP_DIR)/12_eco.odb,DESIGN:MODES:FILL))
 
 # PICTURES
 TOP_PICTURE := $(TOP_DIR)/reports/hpe_top_placed.png
