@@ -58,286 +58,294 @@ output_ns = [0.0, 3.0]
 # scripts/power_sources.py (make top-power-sources).
 [power]
 sources.VDD = [
+  ["M9", 12.080, 21.090],
   ["M9", 17.080, 21.090],
   ["M9", 22.080, 21.090],
-  ["M9", 27.080, 21.090],
-  ["M9", 32.080, 21.090],
+  ["M9", 12.080, 121.090],
   ["M9", 17.080, 121.090],
   ["M9", 22.080, 121.090],
-  ["M9", 27.080, 121.090],
-  ["M9", 32.080, 121.090],
+  ["M9", 12.080, 221.090],
   ["M9", 17.080, 221.090],
   ["M9", 22.080, 221.090],
-  ["M9", 27.080, 221.090],
-  ["M9", 32.080, 221.090],
+  ["M9", 12.080, 321.090],
   ["M9", 17.080, 321.090],
   ["M9", 22.080, 321.090],
-  ["M9", 27.080, 321.090],
-  ["M9", 32.080, 321.090],
+  ["M9", 12.080, 421.090],
   ["M9", 17.080, 421.090],
   ["M9", 22.080, 421.090],
-  ["M9", 27.080, 421.090],
-  ["M9", 32.080, 421.090],
+  ["M9", 12.080, 521.090],
   ["M9", 17.080, 521.090],
   ["M9", 22.080, 521.090],
-  ["M9", 27.080, 521.090],
-  ["M9", 32.080, 521.090],
+  ["M9", 12.080, 621.090],
   ["M9", 17.080, 621.090],
   ["M9", 22.080, 621.090],
-  ["M9", 27.080, 621.090],
-  ["M9", 32.080, 621.090],
+  ["M9", 12.080, 721.090],
   ["M9", 17.080, 721.090],
   ["M9", 22.080, 721.090],
-  ["M9", 27.080, 721.090],
-  ["M9", 32.080, 721.090],
+  ["M9", 62.080, 71.090],
   ["M9", 67.080, 71.090],
   ["M9", 72.080, 71.090],
-  ["M9", 77.080, 71.090],
-  ["M9", 82.080, 71.090],
+  ["M9", 62.080, 171.090],
   ["M9", 67.080, 171.090],
   ["M9", 72.080, 171.090],
-  ["M9", 77.080, 171.090],
-  ["M9", 82.080, 171.090],
+  ["M9", 62.080, 271.090],
   ["M9", 67.080, 271.090],
   ["M9", 72.080, 271.090],
-  ["M9", 77.080, 271.090],
-  ["M9", 82.080, 271.090],
+  ["M9", 62.080, 371.090],
   ["M9", 67.080, 371.090],
   ["M9", 72.080, 371.090],
-  ["M9", 77.080, 371.090],
-  ["M9", 82.080, 371.090],
+  ["M9", 62.080, 471.090],
   ["M9", 67.080, 471.090],
   ["M9", 72.080, 471.090],
-  ["M9", 77.080, 471.090],
-  ["M9", 82.080, 471.090],
+  ["M9", 62.080, 571.090],
   ["M9", 67.080, 571.090],
   ["M9", 72.080, 571.090],
-  ["M9", 77.080, 571.090],
-  ["M9", 82.080, 571.090],
+  ["M9", 62.080, 671.090],
   ["M9", 67.080, 671.090],
   ["M9", 72.080, 671.090],
-  ["M9", 77.080, 671.090],
-  ["M9", 82.080, 671.090],
+  ["M9", 62.080, 771.090],
   ["M9", 67.080, 771.090],
   ["M9", 72.080, 771.090],
-  ["M9", 77.080, 771.090],
-  ["M9", 82.080, 771.090],
+  ["M9", 112.080, 21.090],
   ["M9", 117.080, 21.090],
   ["M9", 122.080, 21.090],
-  ["M9", 127.080, 21.090],
-  ["M9", 132.080, 21.090],
+  ["M9", 112.080, 121.090],
   ["M9", 117.080, 121.090],
   ["M9", 122.080, 121.090],
-  ["M9", 127.080, 121.090],
-  ["M9", 132.080, 121.090],
+  ["M9", 112.080, 221.090],
   ["M9", 117.080, 221.090],
   ["M9", 122.080, 221.090],
-  ["M9", 127.080, 221.090],
-  ["M9", 132.080, 221.090],
+  ["M9", 112.080, 321.090],
   ["M9", 117.080, 321.090],
   ["M9", 122.080, 321.090],
-  ["M9", 127.080, 321.090],
-  ["M9", 132.080, 321.090],
+  ["M9", 112.080, 421.090],
   ["M9", 117.080, 421.090],
   ["M9", 122.080, 421.090],
-  ["M9", 127.080, 421.090],
-  ["M9", 132.080, 421.090],
+  ["M9", 112.080, 521.090],
   ["M9", 117.080, 521.090],
   ["M9", 122.080, 521.090],
-  ["M9", 127.080, 521.090],
-  ["M9", 132.080, 521.090],
+  ["M9", 112.080, 621.090],
   ["M9", 117.080, 621.090],
   ["M9", 122.080, 621.090],
-  ["M9", 127.080, 621.090],
-  ["M9", 132.080, 621.090],
+  ["M9", 112.080, 721.090],
   ["M9", 117.080, 721.090],
   ["M9", 122.080, 721.090],
-  ["M9", 127.080, 721.090],
-  ["M9", 132.080, 721.090],
+  ["M9", 162.080, 71.090],
   ["M9", 167.080, 71.090],
   ["M9", 172.080, 71.090],
-  ["M9", 177.080, 71.090],
-  ["M9", 182.080, 71.090],
+  ["M9", 162.080, 171.090],
   ["M9", 167.080, 171.090],
   ["M9", 172.080, 171.090],
-  ["M9", 177.080, 171.090],
-  ["M9", 182.080, 171.090],
+  ["M9", 162.080, 271.090],
   ["M9", 167.080, 271.090],
   ["M9", 172.080, 271.090],
-  ["M9", 177.080, 271.090],
-  ["M9", 182.080, 271.090],
+  ["M9", 162.080, 371.090],
   ["M9", 167.080, 371.090],
   ["M9", 172.080, 371.090],
-  ["M9", 177.080, 371.090],
-  ["M9", 182.080, 371.090],
+  ["M9", 162.080, 471.090],
   ["M9", 167.080, 471.090],
   ["M9", 172.080, 471.090],
-  ["M9", 177.080, 471.090],
-  ["M9", 182.080, 471.090],
+  ["M9", 162.080, 571.090],
   ["M9", 167.080, 571.090],
   ["M9", 172.080, 571.090],
-  ["M9", 177.080, 571.090],
-  ["M9", 182.080, 571.090],
+  ["M9", 162.080, 671.090],
   ["M9", 167.080, 671.090],
   ["M9", 172.080, 671.090],
-  ["M9", 177.080, 671.090],
-  ["M9", 182.080, 671.090],
+  ["M9", 162.080, 771.090],
   ["M9", 167.080, 771.090],
   ["M9", 172.080, 771.090],
-  ["M9", 177.080, 771.090],
-  ["M9", 182.080, 771.090],
+  ["M9", 212.080, 21.090],
   ["M9", 217.080, 21.090],
   ["M9", 222.080, 21.090],
-  ["M9", 227.080, 21.090],
-  ["M9", 232.080, 21.090],
+  ["M9", 212.080, 121.090],
   ["M9", 217.080, 121.090],
   ["M9", 222.080, 121.090],
-  ["M9", 227.080, 121.090],
-  ["M9", 232.080, 121.090],
+  ["M9", 212.080, 221.090],
   ["M9", 217.080, 221.090],
   ["M9", 222.080, 221.090],
-  ["M9", 227.080, 221.090],
-  ["M9", 232.080, 221.090],
+  ["M9", 212.080, 321.090],
   ["M9", 217.080, 321.090],
   ["M9", 222.080, 321.090],
-  ["M9", 227.080, 321.090],
-  ["M9", 232.080, 321.090],
+  ["M9", 212.080, 421.090],
   ["M9", 217.080, 421.090],
   ["M9", 222.080, 421.090],
-  ["M9", 227.080, 421.090],
-  ["M9", 232.080, 421.090],
+  ["M9", 212.080, 521.090],
   ["M9", 217.080, 521.090],
   ["M9", 222.080, 521.090],
-  ["M9", 227.080, 521.090],
-  ["M9", 232.080, 521.090],
+  ["M9", 212.080, 621.090],
   ["M9", 217.080, 621.090],
   ["M9", 222.080, 621.090],
-  ["M9", 227.080, 621.090],
-  ["M9", 232.080, 621.090],
+  ["M9", 212.080, 721.090],
   ["M9", 217.080, 721.090],
   ["M9", 222.080, 721.090],
-  ["M9", 227.080, 721.090],
-  ["M9", 232.080, 721.090],
+  ["M9", 262.080, 71.090],
+  ["M9", 267.080, 71.090],
+  ["M9", 272.080, 71.090],
+  ["M9", 262.080, 171.090],
+  ["M9", 267.080, 171.090],
+  ["M9", 272.080, 171.090],
+  ["M9", 262.080, 271.090],
+  ["M9", 267.080, 271.090],
+  ["M9", 272.080, 271.090],
+  ["M9", 262.080, 371.090],
+  ["M9", 267.080, 371.090],
+  ["M9", 272.080, 371.090],
+  ["M9", 262.080, 471.090],
+  ["M9", 267.080, 471.090],
+  ["M9", 272.080, 471.090],
+  ["M9", 262.080, 571.090],
+  ["M9", 267.080, 571.090],
+  ["M9", 272.080, 571.090],
+  ["M9", 262.080, 671.090],
+  ["M9", 267.080, 671.090],
+  ["M9", 272.080, 671.090],
+  ["M9", 262.080, 771.090],
+  ["M9", 267.080, 771.090],
+  ["M9", 272.080, 771.090],
 ]
 sources.VSS = [
+  ["M9", 14.580, 71.090],
   ["M9", 19.580, 71.090],
   ["M9", 24.580, 71.090],
-  ["M9", 29.580, 71.090],
+  ["M9", 14.580, 171.090],
   ["M9", 19.580, 171.090],
   ["M9", 24.580, 171.090],
-  ["M9", 29.580, 171.090],
+  ["M9", 14.580, 271.090],
   ["M9", 19.580, 271.090],
   ["M9", 24.580, 271.090],
-  ["M9", 29.580, 271.090],
+  ["M9", 14.580, 371.090],
   ["M9", 19.580, 371.090],
   ["M9", 24.580, 371.090],
-  ["M9", 29.580, 371.090],
+  ["M9", 14.580, 471.090],
   ["M9", 19.580, 471.090],
   ["M9", 24.580, 471.090],
-  ["M9", 29.580, 471.090],
+  ["M9", 14.580, 571.090],
   ["M9", 19.580, 571.090],
   ["M9", 24.580, 571.090],
-  ["M9", 29.580, 571.090],
+  ["M9", 14.580, 671.090],
   ["M9", 19.580, 671.090],
   ["M9", 24.580, 671.090],
-  ["M9", 29.580, 671.090],
+  ["M9", 14.580, 771.090],
   ["M9", 19.580, 771.090],
   ["M9", 24.580, 771.090],
-  ["M9", 29.580, 771.090],
+  ["M9", 64.580, 21.090],
   ["M9", 69.580, 21.090],
   ["M9", 74.580, 21.090],
-  ["M9", 79.580, 21.090],
+  ["M9", 64.580, 121.090],
   ["M9", 69.580, 121.090],
   ["M9", 74.580, 121.090],
-  ["M9", 79.580, 121.090],
+  ["M9", 64.580, 221.090],
   ["M9", 69.580, 221.090],
   ["M9", 74.580, 221.090],
-  ["M9", 79.580, 221.090],
+  ["M9", 64.580, 321.090],
   ["M9", 69.580, 321.090],
   ["M9", 74.580, 321.090],
-  ["M9", 79.580, 321.090],
+  ["M9", 64.580, 421.090],
   ["M9", 69.580, 421.090],
   ["M9", 74.580, 421.090],
-  ["M9", 79.580, 421.090],
+  ["M9", 64.580, 521.090],
   ["M9", 69.580, 521.090],
   ["M9", 74.580, 521.090],
-  ["M9", 79.580, 521.090],
+  ["M9", 64.580, 621.090],
   ["M9", 69.580, 621.090],
   ["M9", 74.580, 621.090],
-  ["M9", 79.580, 621.090],
+  ["M9", 64.580, 721.090],
   ["M9", 69.580, 721.090],
   ["M9", 74.580, 721.090],
-  ["M9", 79.580, 721.090],
+  ["M9", 114.580, 71.090],
   ["M9", 119.580, 71.090],
   ["M9", 124.580, 71.090],
-  ["M9", 129.580, 71.090],
+  ["M9", 114.580, 171.090],
   ["M9", 119.580, 171.090],
   ["M9", 124.580, 171.090],
-  ["M9", 129.580, 171.090],
+  ["M9", 114.580, 271.090],
   ["M9", 119.580, 271.090],
   ["M9", 124.580, 271.090],
-  ["M9", 129.580, 271.090],
+  ["M9", 114.580, 371.090],
   ["M9", 119.580, 371.090],
   ["M9", 124.580, 371.090],
-  ["M9", 129.580, 371.090],
+  ["M9", 114.580, 471.090],
   ["M9", 119.580, 471.090],
   ["M9", 124.580, 471.090],
-  ["M9", 129.580, 471.090],
+  ["M9", 114.580, 571.090],
   ["M9", 119.580, 571.090],
   ["M9", 124.580, 571.090],
-  ["M9", 129.580, 571.090],
+  ["M9", 114.580, 671.090],
   ["M9", 119.580, 671.090],
   ["M9", 124.580, 671.090],
-  ["M9", 129.580, 671.090],
+  ["M9", 114.580, 771.090],
   ["M9", 119.580, 771.090],
   ["M9", 124.580, 771.090],
-  ["M9", 129.580, 771.090],
+  ["M9", 164.580, 21.090],
   ["M9", 169.580, 21.090],
   ["M9", 174.580, 21.090],
-  ["M9", 179.580, 21.090],
+  ["M9", 164.580, 121.090],
   ["M9", 169.580, 121.090],
   ["M9", 174.580, 121.090],
-  ["M9", 179.580, 121.090],
+  ["M9", 164.580, 221.090],
   ["M9", 169.580, 221.090],
   ["M9", 174.580, 221.090],
-  ["M9", 179.580, 221.090],
+  ["M9", 164.580, 321.090],
   ["M9", 169.580, 321.090],
   ["M9", 174.580, 321.090],
-  ["M9", 179.580, 321.090],
+  ["M9", 164.580, 421.090],
   ["M9", 169.580, 421.090],
   ["M9", 174.580, 421.090],
-  ["M9", 179.580, 421.090],
+  ["M9", 164.580, 521.090],
   ["M9", 169.580, 521.090],
   ["M9", 174.580, 521.090],
-  ["M9", 179.580, 521.090],
+  ["M9", 164.580, 621.090],
   ["M9", 169.580, 621.090],
   ["M9", 174.580, 621.090],
-  ["M9", 179.580, 621.090],
+  ["M9", 164.580, 721.090],
   ["M9", 169.580, 721.090],
   ["M9", 174.580, 721.090],
-  ["M9", 179.580, 721.090],
+  ["M9", 214.580, 71.090],
   ["M9", 219.580, 71.090],
   ["M9", 224.580, 71.090],
-  ["M9", 229.580, 71.090],
+  ["M9", 214.580, 171.090],
   ["M9", 219.580, 171.090],
   ["M9", 224.580, 171.090],
-  ["M9", 229.580, 171.090],
+  ["M9", 214.580, 271.090],
   ["M9", 219.580, 271.090],
   ["M9", 224.580, 271.090],
-  ["M9", 229.580, 271.090],
+  ["M9", 214.580, 371.090],
   ["M9", 219.580, 371.090],
   ["M9", 224.580, 371.090],
-  ["M9", 229.580, 371.090],
+  ["M9", 214.580, 471.090],
   ["M9", 219.580, 471.090],
   ["M9", 224.580, 471.090],
-  ["M9", 229.580, 471.090],
+  ["M9", 214.580, 571.090],
   ["M9", 219.580, 571.090],
   ["M9", 224.580, 571.090],
-  ["M9", 229.580, 571.090],
+  ["M9", 214.580, 671.090],
   ["M9", 219.580, 671.090],
   ["M9", 224.580, 671.090],
-  ["M9", 229.580, 671.090],
+  ["M9", 214.580, 771.090],
   ["M9", 219.580, 771.090],
   ["M9", 224.580, 771.090],
-  ["M9", 229.580, 771.090],
+  ["M9", 264.580, 21.090],
+  ["M9", 269.580, 21.090],
+  ["M9", 274.580, 21.090],
+  ["M9", 264.580, 121.090],
+  ["M9", 269.580, 121.090],
+  ["M9", 274.580, 121.090],
+  ["M9", 264.580, 221.090],
+  ["M9", 269.580, 221.090],
+  ["M9", 274.580, 221.090],
+  ["M9", 264.580, 321.090],
+  ["M9", 269.580, 321.090],
+  ["M9", 274.580, 321.090],
+  ["M9", 264.580, 421.090],
+  ["M9", 269.580, 421.090],
+  ["M9", 274.580, 421.090],
+  ["M9", 264.580, 521.090],
+  ["M9", 269.580, 521.090],
+  ["M9", 274.580, 521.090],
+  ["M9", 264.580, 621.090],
+  ["M9", 269.580, 621.090],
+  ["M9", 274.580, 621.090],
+  ["M9", 264.580, 721.090],
+  ["M9", 269.580, 721.090],
+  ["M9", 274.580, 721.090],
 ]
