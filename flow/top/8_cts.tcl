@@ -81,11 +81,12 @@ proc trunk_buffer {name x y input} {
     [ord::microns_to_dbu [expr {$y - [ord::dbu_to_microns [$trunk_master getHeight]] / 2}]]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # A net named like its driver stops the netlist readers of sign-off.
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lappend trunk_cells $name
-  lappend trunk_nets $name
+  lappend trunk_nets [$output getName]
   return $output
 }
 
