@@ -140,8 +140,15 @@ floorplan. The global route may leave at most 50 gcell edges short of a track
 before the detailed route starts, and stops the stage otherwise. At 30 um the
 route after the repair left 11 such edges, each one track short, at the pin
 edge of the east column's ``u_flow_bank6``, where repair buffers of the egress
-nets gather before the nets cross the column on M6. Stage 12 repairs the last misses on the extracted wires and
-routes only what it changed, and stage 13 fills the rows with plain fillers.
+nets gather before the nets cross the column on M6. The detailed route is capped at 8 iterations, and the router also stops by
+itself when its count no longer falls. Stage 12 repairs the last misses on the
+extracted wires and routes only what it changed, and stage 13 fills the rows
+with the fillers of all three threshold flavours. A route that extraction
+refuses for its shorts is carried to fill and GDS unrepaired, so that its
+violations can be inspected and judged, and the route and final DRC reports
+hold them. Run top-11 ended so, with 1,404 violations after the route and
+1,323 in the final check (346 shorts), most of them on M6 and V6 within
+1.5 um of the lanes' edges.
 
 Floorplan change
 ----------------

@@ -30,7 +30,7 @@ still stops at 1,404 violations at the lanes' edges, so the top has no clean
 routed layout and no sign-off run yet. Every miss stands in `signoff/pending`
 with its figure, and `runs/` records each run.
 
-![Placed top (an early placement run, 12 um channels)](doc/images/hpe_top_placed.png)
+![Routed top, run top-11, with 1,323 router violations left](doc/images/hpe_top_routed.png)
 
 ## Targets and results
 
