@@ -189,4 +189,6 @@ GDS
 ``flow/top/gds.py`` streams the final DEF with the kit's cell layouts, fills
 each lane from the lane's own GDS and copies the top's pin shapes to drawn
 metal. The kit has no layout for the fakeram, so the SRAMs stay empty cells,
-which sign-off takes as black boxes with their LEF pins.
+which sign-off takes as black boxes with their LEF pins. The picture in
+``doc/images/hpe_top_routed.png`` is the flow's ``make top-picture`` output,
+reduced to 400 pixels wide and 64 colours.

@@ -155,8 +155,16 @@ The violations have moved to the lanes' edges. 860 of the 1,404 lie within
 1.5 um of a lane's east or west edge, most of them on M6 and V6 (531 and 296),
 the lane's top layer and the via from it to M7, where the top's wires meet the
 lane's pins and drop from the M7 tracks over the lanes; 253 involve a supply
-net. Extraction refused the layout again (442 faults), so the ECO, fill and
-GDS did not run, and the top has no sign-off run.
+net. Extraction refused the layout again (442 faults). The flow then carried
+the route unrepaired through the ECO stage to fill and GDS (commits bbd6d4f
+and 1b2a57c, which rebuilt only stages 11 to 13 on the same placement and
+gave the same route). The final DRC report holds 1,323 violations::
+
+  Cut Spacing 347, Short 346, Metal Spacing 295, Lef58EolKeepOut 229,
+  Lef58SpacingEndOfLine 88, Corner Spacing 7, Min Area 7, Cut Short 4
+
+The flow's drop estimate on the filled layout, at its default activity and
+with the bumps over the wider die, is 1.27% on VDD and 1.53% on VSS.
 
 The setup misses after the route repair are the path from the registered full
 reset (``u_reset_gen.full_reset``, clocked at the leaves) into the dividers at
@@ -167,7 +175,7 @@ tree, and the ports whose lane budgets leave the top's wire too little time
 Not run
 -------
 
-Fill, the ECO, the GDS, the drop analysis on the final layout and the top's
-sign-off run did not run on any of these layouts. The own checks that need the
+The ECO's repair never ran on a routed top, since no route was extracted.
+The own checks that need the
 top's sign-off views (flat timing, insertion delay, crossing skew, clock slew
 and the top's scan flush) ran only where their inputs exist.
