@@ -43,9 +43,11 @@ Sign-off runs
 
 Whole runs of the sign-off command are recorded apart, with their figures in
 ``signoff.csv``: `signoff_lane_1.rst`_ is the recorded run of the lane on
-lane-8.
+lane-8, and `signoff_top_1.rst`_ the first run of the top, on top-11, which was
+stopped before it ended and recorded nothing.
 
 .. _signoff_lane_1.rst: signoff_lane_1.rst
+.. _signoff_top_1.rst: signoff_top_1.rst
 
 Checks of our own
 -----------------

@@ -26,8 +26,10 @@ whole sign-off run passes every check but one item of `clocks` (port skew of
 the first reset register, 59.7 ps against 47.1 ps), which stands in
 `signoff/pending`. The top routes globally only since its table channels were
 widened from 12 to 30 um, against the plan's limit, and its detailed route
-still stops at 1,404 violations at the lanes' edges, so the top has no clean
-routed layout and no sign-off run yet. Every miss stands in `signoff/pending`
+still stops at 1,404 violations at the lanes' edges. The flow carries that
+route to a GDS, and a first sign-off run on it was stopped before its verdict
+(LVS finds 181 shorts, and the final netlist could not be read for the logic
+checks, a naming fault of the tree stage since fixed). Every miss stands in `signoff/pending`
 with its figure, and `runs/` records each run.
 
 ![Routed top, run top-11, with 1,323 router violations left](doc/images/hpe_top_routed.png)
@@ -60,7 +62,9 @@ are the flow's own reports at the stage named, not sign-off figures.
 | Balanced clock arrival at the top's tree | 595 ps, 714 ps | 744.1 ps | 0b7a534, run top-11 | open |
 | Skew, crossing skew | 100 ps | up to 589 ps and 654 ps at the top's tree stage | run top-5, `checks-crossing-skew` | open, not measured since |
 | Static IR drop, top | 2% per rail | 5.13% VDD (estimate, placement of run top-7) | run top-7 | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: FAIL (record row and port skew); top: not run | 9b91f3b, whole lane run on lane-8 | open |
+| Top sign-off timing, func | 0 ps | setup -123.8 ps at SS (rx3_tvalid), hold +8.8 ps at FF | 359405a, stopped sign-off run on top-11 | open |
+| Top DRC | 0 | 140 markers on 464 of 2,320 windows | 359405a, stopped sign-off run on top-11 | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: FAIL (record row and port skew); top: run stopped before its verdict | 9b91f3b and 359405a | open |
 
 What is closed: the specification, model and testbench, the RTL at full size
 with its freeze, the lane from RTL to GDS and views with its recorded whole
