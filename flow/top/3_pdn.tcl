@@ -44,7 +44,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
 # The lane's M6 straps are its supply pins, under the top's M7 straps.
-define_pdn_grid -name lanes -macro -cells $LANE_MASTER -voltage_domains CORE
+define_pdn_grid -name lanes -macro -cells $LANE_MASTER -voltage_domains CORE \
+  -halo [lrepeat 4 $LANE_PDN_HALO]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
@@ -60,5 +61,22 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# LANE LAYERS
+# The lanes own M1 to M6. The abstract leaves the gaps between a lane's own wires open,
+# and the router threaded top nets up to 38 um into them (run top-11), where the detailed
+# route then stalled. Each lane is closed on those layers but for a strip along its east
+# and west edges, where its pins are.
+set block [ord::get_db_block]
+set fringe [ord::microns_to_dbu $LANE_PIN_FRINGE]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $LANE_MASTER} { continue }
+  set box [$inst getBBox]
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer [expr {[$box xMin] + $fringe}] [$box yMin] \
+      [expr {[$box xMax] - $fringe}] [$box yMax]
+  }
+}
 
 save_stage 3_pdn

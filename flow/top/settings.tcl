@@ -58,6 +58,12 @@ set PDN_MESH_WIDTH 1.5
 set PDN_MESH_SPACING 1.0
 set PDN_MESH_PITCH 5.0
 set PDN_MESH_OFFSET 1.0
+# The core grid's straps stop this far from the lanes, in um, so that no M7 strap over a
+# lane's edge joins both a top M6 strap and the lane's own.
+set LANE_PDN_HALO 1.0
+# Top routing on M1 to M6 reaches this far into a lane from its east and west edges, in
+# um, for the pins there.
+set LANE_PIN_FRINGE 0.2
 
 # BUMPS AND DROP
 # The chip's bumps are assumed on a 50 um grid centred on the die, VDD and VSS alternating
