@@ -135,20 +135,33 @@ Routing
 -------
 
 Signal nets route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry the
-supply mesh alone, and the DMA stripes are M7 obstructions from the
-floorplan. The global route may leave at most 50 gcell edges short of a track
+supply mesh alone, and the DMA stripes are M7 obstructions from the floorplan.
+The lanes own M1 to M6: after the power grid, stage 3 closes each lane on those
+layers but for a strip of 0.2 um along its east and west pin edges, so the top
+crosses a lane on M7 alone. Without this the router threaded top nets up to 38
+um into the gaps of the lane's abstract (run top-11). The lanes' macro grid
+keeps the core grid's straps 1 um off the lanes, so that an M7 strap over a
+lane's edge does not join a top M6 strap and the lane's own with two via arrays
+2 nm apart. The global route may leave at most 50 gcell edges short of a track
 before the detailed route starts, and stops the stage otherwise. At 30 um the
 route after the repair left 11 such edges, each one track short, at the pin
 edge of the east column's ``u_flow_bank6``, where repair buffers of the egress
-nets gather before the nets cross the column on M6. The detailed route is capped at 8 iterations, and the router also stops by
-itself when its count no longer falls. Stage 12 repairs the last misses on the
-extracted wires and routes only what it changed, and stage 13 fills the rows
-with the fillers of all three threshold flavours. A route that extraction
-refuses for its shorts is carried to fill and GDS unrepaired, so that its
-violations can be inspected and judged, and the route and final DRC reports
-hold them. Run top-11 ended so, with 1,404 violations after the route and
-1,323 in the final check (346 shorts), most of them on M6 and V6 within
-1.5 um of the lanes' edges.
+nets gather before the nets cross the column on M6. The detailed route is
+capped at 8 iterations, and the router also stops by itself when its count no
+longer falls. Stage 12 repairs the last misses on the extracted wires and
+routes only what it changed, and stage 13 fills the rows with the fillers of
+all three threshold flavours. A route that extraction refuses for its shorts is
+carried to fill and GDS unrepaired, so that its violations can be inspected and
+judged, and the route and final DRC reports hold them. Run top-11 ended so,
+with 1,404 violations after the route and 1,323 in the final check (346
+shorts), most of them on M6 and V6 within 1.5 um of the lanes' edges. Run
+top-12, with the lanes closed, ended with 1,414 after the route, now outside
+the lanes' east edge and most of all at the north-east corners of ``u_lane4``
+and ``u_lane5``, where the lanes' table replies run from lane to lane, and at
+the pin edge of the west SRAM column (record "Top routing with the lanes
+closed"). Its final check counts 1,622, of which 266 are top supply shapes that
+reach into a lane, against the lanes' routing obstructions, which the GDS does
+not carry.
 
 Floorplan change
 ----------------

@@ -30,6 +30,7 @@ top-8  top   global route       -391.4 -22,080  -383  100      -     145,126  `t
 top-9  top   global route       -352.1 -3,016.5 -28.7 6        -     147,223  `top_route_2.rst`_
 top-10 top   detailed route     -118.6 -40,114  +1.1  11       8,886 147,121  `top_route_2.rst`_
 top-11 top   detailed route     -138.6 -4,291.3 +0.9  1        1,404 146,099  `top_route_2.rst`_
+top-12 top   detailed route     -73.0  -38,108  +0.8  0        1,414 146,390  `top_route_3.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
 .. _lane_place_1.rst: lane_place_1.rst
@@ -37,6 +38,7 @@ top-11 top   detailed route     -138.6 -4,291.3 +0.9  1        1,404 146,099  `t
 .. _top_place_setup_repair.rst: top_place_setup_repair.rst
 .. _top_route_1.rst: top_route_1.rst
 .. _top_route_2.rst: top_route_2.rst
+.. _top_route_3.rst: top_route_3.rst
 
 Sign-off runs
 -------------
