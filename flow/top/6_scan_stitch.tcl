@@ -181,7 +181,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[root_net $domain($previous)] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm Q] connect $net
       lassign [$previous getLocation] x1 y1
       lassign [$inst getLocation] x2 y2
