@@ -109,9 +109,12 @@ set CTS_BUFFERS {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
 set CTS_MAX_SKEW 25
 # Early groups are brought to the latest within CTS_BALANCE_TOLERANCE ps by the delay
-# cells below, each with its delay at SS ahead of a clock buffer, largest first.
+# cells below, each with its delay at SS ahead of a clock buffer, largest first. Only LVT
+# buffers, like the lanes' own trees: the HB delay cells are about twice as slow at SS as
+# at FF, so a register tree padded with them met the lanes at SS and ran 110 ps ahead of
+# them at FF, and the lanes' inputs then took hold buffers that broke setup at SS.
 set CTS_BALANCE_TOLERANCE 12
-set CTS_DELAY_STEPS {HB4xp67_ASAP7_75t_R 110 HB3xp67_ASAP7_75t_R 90 HB2xp67_ASAP7_75t_R 70 HB1xp67_ASAP7_75t_R 50 BUFx2_ASAP7_75t_L 20}
+set CTS_DELAY_STEPS {BUFx2_ASAP7_75t_L 20}
 # The generator's cells are SLVT, so that the divided roots follow the source by about
 # the 100 ps that the lane's constraints assume between its two clock pins.
 set CLOCK_MUX_CELL AO22x2_ASAP7_75t_SL
