@@ -31,6 +31,7 @@ top-9  top   global route       -352.1 -3,016.5 -28.7 6        -     147,223  `t
 top-10 top   detailed route     -118.6 -40,114  +1.1  11       8,886 147,121  `top_route_2.rst`_
 top-11 top   detailed route     -138.6 -4,291.3 +0.9  1        1,404 146,099  `top_route_2.rst`_
 top-12 top   detailed route     -73.0  -38,108  +0.8  0        1,414 146,390  `top_route_3.rst`_
+top-13 top   detailed route     -76.7  -1,055   +2.0  2        1,260 146,552  `top_route_3.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
 .. _lane_place_1.rst: lane_place_1.rst

@@ -107,3 +107,72 @@ clocked 751.5 ps and the lanes' registers about 850 ps, the other way round
 from run top-12, so the egress outputs missed instead of the inputs; the
 balance therefore stays on placement estimates, and the difference between
 the two is listed as open.
+
+Timing at the lanes' inputs
+---------------------------
+
+The lanes' ingress inputs missed setup in every run since top-9. On run
+top-12 the flow's timer, with the global route's wires, gave for
+``rx5_tvalid`` into ``u_lane5``::
+
+  scene      check  top reference  lane clock pin  lane arc  top path  slack
+  func_slow  setup  845.1 (late)   501.1 (early)   99.2      117.4     -74.6
+  func_fast  hold   468.3 (early)  409.2 (late)    91.0       45.7      +5.8
+
+The reference register of the top's port budgets takes its clock through five
+delay cells (two BUFx2 and three HB cells, 296 ps at SS), which the balance put
+there to meet the lanes' inner latency of 265 ps at SS. The HB cells are about
+twice as slow at SS as at FF, and the lanes' trees are LVT buffers (inner
+latency 265 ps at SS, 174 ps at FF). Without derates the top's reference
+stands 12 ps after the lanes' registers at SS but 71 ps before them at FF;
+with the derates of each check, 79 ps after them in the setup check at SS and
+115 ps before them in the hold check at FF. Hold at FF then asks the path for
+40 ps, where the input buffer alone gives about 10, and the two hold buffers
+that the repair put in for it cost 94 ps at SS. The balance now pads with LVT buffers only (commit 0ed104b). From the
+detailed placement of run top-12, the global route stage then gave:
+
+=================================== ============ ============
+Figure at the route repair          top-12       LVT padding
+=================================== ============ ============
+setup WNS, SS                       -73.0        -76.7
+setup TNS, SS                       -38,107.6    -1,054.9
+hold WNS, FF                        +0.8         +2.0
+gcell edges short                   0            2
+=================================== ============ ============
+
+The ingress inputs no longer stand among the ten worst paths. The worst are
+now the ``tx*_tready`` inputs, whose ports stand on the die's east edge and
+whose wire crosses both SRAM columns to the lane (97 ps from port to pin on
+``tx2_tready``, against the 45 ps between the top's budget of 425 ps and the
+lane's of 470 ps), and the egress outputs of ``u_lane5``.
+
+Netlist names
+-------------
+
+The sign-off run started on run top-12 could not read its final netlist: each
+lockup latch of the top's scan chains and its output net were both named
+``scan_lockup_<chain>_<n>``. Its logic checks, which read that netlist, did
+not run, and the run was stopped after 14 minutes. The nets now end in
+``_q`` (commit a49304b). A scan of the top-12 netlist for names that are both
+a cell and a net found these three alone.
+
+Run top-13
+----------
+
+Run top-13 is the make flow at commit 0ed104b, with both changes above, from
+the scan stitch on. Its global route and its repair gave the figures of the
+LVT padding above. The detailed route stopped at 1,260 violations (1,150 in
+its report), and extraction found 436 faults. The final check counts 1,416:
+
+========================================================= ======
+Place                                                     Count
+========================================================= ======
+north-east corners of ``u_lane4`` and ``u_lane5``          443
+rest of the lanes' east edge, up to 7.4 um east of it      358
+pin edge of the west SRAM column (x 209 to 212 um)         237
+top supply shapes against the lanes' routing obstructions  275
+lanes' west edge                                           35
+elsewhere                                                  68
+========================================================= ======
+
+The sign-off run of the top was made on this run.
