@@ -28,6 +28,18 @@ lef = "build/lane/hpe_lane.lef"
 gds = "build/lane/hpe_lane.gds"
 lib = { slow = "build/lane/hpe_lane_slow.lib", fast = "build/lane/hpe_lane_fast.lib", typical = "build/lane/hpe_lane_typical.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "in func scan_en is held at 0, so the lanes' scan flops take their data inputs, and the scan_in ports, which feed only the first scan input of each lane chain, are never captured"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
