@@ -47,10 +47,13 @@ Sign-off runs
 Whole runs of the sign-off command are recorded apart, with their figures in
 ``signoff.csv``: `signoff_lane_1.rst`_ is the recorded run of the lane on
 lane-8, and `signoff_top_1.rst`_ the first run of the top, on top-11, which was
-stopped before it ended and recorded nothing.
+stopped before it ended and recorded nothing. `signoff_top_2.rst`_ is the
+run on top-13, stopped after 3 h 27 min before its routing and record checks,
+which also recorded nothing.
 
 .. _signoff_lane_1.rst: signoff_lane_1.rst
 .. _signoff_top_1.rst: signoff_top_1.rst
+.. _signoff_top_2.rst: signoff_top_2.rst
 
 Checks of our own
 -----------------
@@ -58,7 +61,8 @@ Checks of our own
 Runs of the checks in ``doc/checks.rst`` time no flow stage of their own, so
 they are recorded apart: `checks_1.rst`_ covers the placed views and the routed
 lane, `checks_2.rst`_ the top's clock tree with the routed lane, and
-`checks_3.rst`_ the lane's recorded sign-off views with the top unrouted.
+`checks_3.rst`_ the lane's recorded sign-off views with the top unrouted. The
+checks on the sign-off views of top-13 are given in `signoff_top_2.rst`_.
 
 .. _checks_1.rst: checks_1.rst
 .. _checks_2.rst: checks_2.rst

@@ -19,20 +19,22 @@ generation.
 
 **Status: not signed off.** The RTL is frozen, with two changes since the
 freeze, each with its reason in its commit: the assertions wait for their
-reset, and the clock dividers load from a registered full reset. The
-testbench, coverage and mutant checks pass, and both throughput goals are met
-exactly. The lane is routed to GDS with its hand-off views, and its recorded
-whole sign-off run passes every check but one item of `clocks` (port skew of
-the first reset register, 59.7 ps against 47.1 ps), which stands in
-`signoff/pending`. The top routes globally only since its table channels were
-widened from 12 to 30 um, against the plan's limit, and its detailed route
-still stops at 1,404 violations at the lanes' edges. The flow carries that
-route to a GDS, and a first sign-off run on it was stopped before its verdict
-(LVS finds 181 shorts, and the final netlist could not be read for the logic
-checks, a naming fault of the tree stage since fixed). Every miss stands in `signoff/pending`
-with its figure, and `runs/` records each run.
+reset, and the clock dividers load from a registered full reset. The testbench,
+coverage and mutant checks pass, and both throughput goals are met exactly. The
+lane is routed to GDS with its hand-off views, and its recorded whole sign-off
+run passes every check but one item of `clocks` (port skew of the first reset
+register, 59.7 ps against 47.1 ps), which stands in `signoff/pending`. The top
+routes globally since its table channels were widened from 12 to 30 um, against
+the plan's limit, and its detailed route stops at 1,260 violations at the
+lanes' east edge and the west SRAM column's pin edge (run top-13). The flow
+carries that route to a GDS, and the whole sign-off run of the top on it was
+stopped after 3 h 27 min, before its routing and record checks and its verdict:
+LVS finds 160 shorts and one open net, DRC 157 markers on the sampled windows,
+and func timing misses setup by 31.8 ps and hold by 16.6 ps at the lanes'
+ports. Every miss stands in `signoff/pending` with its figure, and `runs/`
+records each run.
 
-![Routed top, run top-11, with 1,323 router violations left](doc/images/hpe_top_routed.png)
+![Routed top, run top-13, with 1,260 router violations left](doc/images/hpe_top_routed.png)
 
 ## Targets and results
 
@@ -52,27 +54,32 @@ are the flow's own reports at the stage named, not sign-off figures.
 | Lane router violations, overflow | 0 | 0, 0 | 296153f, run lane-8 | met |
 | Lane outline | near 2:1 at 58% | 169.128 x 85.590 um, 1.97; 58.0% at floorplan, 68.4% routed | 296153f, run lane-8, `check-lane-floorplan` | utilization open |
 | Lane routing layers | M1 to M6 | M1 to M6 | run lane-8, `checks-layout` | met |
-| SLVT share | at most 35% of cells | lane 0.8% | run lane-8, `checks-layout` | met for the lane |
-| Scan chains | at most 1,200 flops | 1,044 (lane), 999 (top) | runs lane-8 and top-5, `checks-scan` | met |
-| Top channels | at most 12 um | 30 um for the two table channels | 21f9606, runs top-8 to top-11 | open, plan change needed |
+| SLVT share | at most 35% of cells | 4.0% of 554,007 cells in the block (lane 0.8%) | 0ed104b, run top-13, `checks-layout` | met |
+| Scan chains | at most 1,200 flops | 1,044 (lane), 999 (top); every chain of both levels shifts its pattern through | runs lane-8 and top-13, `checks-scan` | met |
+| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels | 0ed104b, run top-13, `checks-layout` | open, plan change needed |
 | M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | 225be49, run top-10 | met |
-| Top global route | no overflow | 1 gcell edge one track short | 0b7a534, run top-11 | open |
-| Top detailed route | 0 violations | 1,404 | 0b7a534, run top-11 | open |
-| Top setup at global route | 0 ps | -138.6 ps | 0b7a534, run top-11 | open |
-| Balanced clock arrival at the top's tree | 595 ps, 714 ps | 744.1 ps | 0b7a534, run top-11 | open |
-| Skew, crossing skew | 100 ps | up to 589 ps and 654 ps at the top's tree stage | run top-5, `checks-crossing-skew` | open, not measured since |
-| Static IR drop, top | 2% per rail | 5.13% VDD (estimate, placement of run top-7) | run top-7 | open |
-| Top sign-off timing, func | 0 ps | setup -123.8 ps at SS (rx3_tvalid), hold +8.8 ps at FF | 359405a, stopped sign-off run on top-11 | open |
-| Top DRC | 0 | 140 markers on 464 of 2,320 windows | 359405a, stopped sign-off run on top-11 | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: FAIL (record row and port skew); top: run stopped before its verdict | 9b91f3b and 359405a | open |
+| Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 0ed104b, run top-13, `checks-layout` | met |
+| Top global route | no overflow | 2 gcell edges one track short | 0ed104b, run top-13 | open |
+| Top detailed route | 0 violations | 1,260 | 0ed104b, run top-13 | open |
+| Top setup at global route | 0 ps | -76.7 ps, TNS -1,055 ps | 0ed104b, run top-13 | open |
+| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 833.1 ps, 899.0 ps (clk_tbl), 806.6 ps (clk_mnt) | 0ed104b, run top-13, `checks-clock-tree` | open |
+| Skew, crossing skew | 100 ps | skew 567.7 ps (clk_core at the generator), 151.2 ps (clk_tbl); crossing skew 575.4 ps at the generator, up to 107.5 ps in the lanes | 0ed104b, run top-13, `checks-clock-tree`, `checks-crossing-skew` | open |
+| Flat timing | 0 ps | func setup -40.2 ps at SS, hold -9.1 ps at FF; shift setup -53.1 ps at SS | 0ed104b, run top-13, `checks-flat-timing` | open |
+| Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0ed104b, whole sign-off run on top-13 | met (estimate) |
+| Top sign-off timing, func | 0 ps | setup -31.8 ps at SS (tx2_tready), hold -16.6 ps at FF (rx2_tvalid) | 0ed104b, whole sign-off run on top-13 | open |
+| Top DRC | 0 | 157 markers on 464 of 2,320 windows | 0ed104b, whole sign-off run on top-13 | open |
+| Top LVS | no short or open | 160 shorts, 1 open net | 0ed104b, whole sign-off run on top-13 | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: FAIL (record row and port skew); top: run stopped before routing, levels and record reported; no verdict | 9b91f3b and 0ed104b | open |
 
 What is closed: the specification, model and testbench, the RTL at full size
 with its freeze, the lane from RTL to GDS and views with its recorded whole
 sign-off run, the top's floorplan, placement, clock trees and global route at
-30 um channels, and the landing check. What is open: the top's channel width
-against the plan, its detailed route, and with it the top's GDS, sign-off,
-flat timing, insertion delay, skew, crossing skew and IR drop; the lane's port
-skew and routed utilization above 58%.
+30 um channels, the top's GDS with a complete whole sign-off run on it, the
+scan flush of both levels, and the landing check. What is open: the top's
+channel width against the plan, its detailed route and with it its DRC, LVS
+and extraction, the top's port timing and clock insertion, skew and crossing
+skew, flat timing, and the lane's port skew and routed utilization above
+58%.
 
 ## Layout of the repository
 
@@ -111,6 +118,6 @@ skew and routed utilization above 58%.
 
 `build/` is created by the flow. It is not part of the repository.
 
-The landing check passed from a clean clone of commit 7df2a9b in 2,005 s
-(33 minutes, on four cores beside a layout run), over the aim of 20 minutes.
+The landing check passed from a clean clone of commit 98ddde7 in 1,618 s
+(27 minutes, on four cores beside a sign-off run), over the aim of 20 minutes.
 Most of it is the mutant check and the two early sign-off runs.
