@@ -64,7 +64,10 @@ The stale open items of equiv, gatesim, rtl, corners, power, ir and macros
 described the netlist names of run top-11 and the missing final DEF; they were not removed before
 the run, so these checks fail on the items alone and are otherwise met. The
 [[allow]] entry for the lockup latches and a [[crossing]] entry for the scan
-inputs were added to the configuration after the run.
+inputs were added to the configuration after the run. A partial run of
+``structure`` and ``crossings`` alone with them (own output folder, same
+views) met every item of both but the two open items, which are now removed;
+the crossing entry is static, taken on its reason and not verified.
 
 Timing
 ------
