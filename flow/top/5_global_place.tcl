@@ -6,8 +6,10 @@ open_stage 4_scan_swap
 # Every lane's table pins and the west SRAM column's pins face the channel east of the
 # stack, and left to itself the placer filled it, so that the wires between its cells
 # overflowed the channel's tracks. Partial blockages hold its cells to a share of the
-# area during global placement, outside the clock generator's fence, and are taken out
-# again before legalization.
+# area during global placement, everywhere but in the clock generator's fence, and are
+# taken out again before legalization. The fence's band of the channel is held too: left
+# free, it took the crossbar's cells at up to 59% beside the north-east corner of
+# u_lane4, where the detailed route then stalled.
 set block [ord::get_db_block]
 set channel_west 0
 set channel_east [[$block getDieArea] xMax]
@@ -24,6 +26,11 @@ set fence [lindex [[$block findRegion clock_gen] getBoundaries] 0]
 set blockages {}
 foreach {low high} [list [$die yMin] [$fence yMin] [$fence yMax] [$die yMax]] {
   set blockage [odb::dbBlockage_create $block $channel_west $low $channel_east $high]
+  $blockage setMaxDensity $EAST_CHANNEL_DENSITY
+  lappend blockages $blockage
+}
+foreach {west east} [list $channel_west [$fence xMin] [$fence xMax] $channel_east] {
+  set blockage [odb::dbBlockage_create $block $west [$fence yMin] $east [$fence yMax]]
   $blockage setMaxDensity $EAST_CHANNEL_DENSITY
   lappend blockages $blockage
 }
@@ -53,6 +60,22 @@ lappend blockages $blockage
 # the lanes, where only M7 runs, and overflowed.
 set reach_west [expr {$channel_west - [ord::microns_to_dbu $TOP_CELL_REACH]}]
 lappend blockages [odb::dbBlockage_create $block [$die xMin] [$die yMin] $reach_west [$die yMax]]
+
+# LANE CHANNELS AND LANE PINS
+# The channels between the lanes hold the top's cells to a smaller share within that
+# reach: the mouths of the channels on either side of u_lane4 held 45 to 59% of cells
+# beside the lanes' pins, which stalled the detailed route there. A strip in front of
+# each lane's east edge, where its 821 pins are, holds no cells during global placement.
+set blockage [odb::dbBlockage_create $block $reach_west [$die yMin] $channel_west [$die yMax]]
+$blockage setMaxDensity $LANE_CHANNEL_DENSITY
+lappend blockages $blockage
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $LANE_MASTER} {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+      [expr {[$box xMax] + [ord::microns_to_dbu $LANE_PIN_KEEPOUT]}] [$box yMax]]
+  }
+}
 
 # SRAM PIN KEEPOUT
 # The floorplan's keepouts are soft, for the taps in them, so they are made hard here.

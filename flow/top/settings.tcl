@@ -88,6 +88,9 @@ set PLACE_DENSITY 0.6
 # Highest cell density in the east channel during global placement, in percent.
 set EAST_CHANNEL_DENSITY 30
 set MID_CHANNEL_DENSITY 30
+set LANE_CHANNEL_DENSITY 15
+# Cell-free strip in front of each lane's east edge during global placement, in um.
+set LANE_PIN_KEEPOUT 3.0
 # During global placement the top's cells stay within this distance of the lanes' east
 # edge, because a net from further west must cross a lane, which has no horizontal layer.
 set TOP_CELL_REACH 40.0
