@@ -139,6 +139,11 @@ set ROUTE_SHORT_LIMIT 50
 # Iterations of the detailed route, and of the ECO's. Uncapped, the route of the 30 um
 # table column still had 8,886 violations after 7 iterations and 31 minutes.
 set DETAIL_ROUTE_ITERATIONS 8
+# Calls of the detailed route, each after the last has stopped, and the wall time of each
+# further call in seconds. Three further calls took a placement from 388 violations to
+# 305 in two minutes.
+set DETAIL_ROUTE_CALLS 4
+set DETAIL_ROUTE_CALL_SECONDS 900
 set ECO_ROUTE_ITERATIONS 3
 
 # FILL
