@@ -148,7 +148,7 @@ route after the repair left 11 such edges, each one track short, at the pin
 edge of the east column's ``u_flow_bank6``, where repair buffers of the egress
 nets gather before the nets cross the column on M6. The detailed route is
 capped at 8 iterations, and the router also stops by itself when its count no
-longer falls. Stage 12 repairs the last misses on the extracted wires and
+longer falls; three further calls then start again from its wires. Stage 12 repairs the last misses on the extracted wires and
 routes only what it changed, and stage 13 fills the rows with the fillers of
 all three threshold flavours. A route that extraction refuses for its shorts is
 carried to fill and GDS unrepaired, so that its violations can be inspected and
@@ -162,6 +162,15 @@ the pin edge of the west SRAM column (record "Top routing with the lanes
 closed"). Its final check counts 1,622, of which 266 are top supply shapes that
 reach into a lane, against the lanes' routing obstructions, which the GDS does
 not carry.
+
+Those two corners were the mouths of the channels on either side of
+``u_lane4``, where global placement had packed the crossbar's cells at 36 to
+59%: the clock generator's band of the east channel had no density limit, and
+the lane channels none within the top's reach. Stage 5 now holds that band to
+the east channel's limit, the lane channels to 15%, and a 3 um strip in front
+of each lane's east edge free of cells. Run top-15 then stopped at 305
+violations, 264 of them on the lanes' east pins (record "Top routing at the
+lanes' corners").
 
 Floorplan change
 ----------------

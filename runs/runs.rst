@@ -32,6 +32,8 @@ top-10 top   detailed route     -118.6 -40,114  +1.1  11       8,886 147,121  `t
 top-11 top   detailed route     -138.6 -4,291.3 +0.9  1        1,404 146,099  `top_route_2.rst`_
 top-12 top   detailed route     -73.0  -38,108  +0.8  0        1,414 146,390  `top_route_3.rst`_
 top-13 top   detailed route     -76.7  -1,055   +2.0  2        1,260 146,552  `top_route_3.rst`_
+top-14 top   detailed route     -26.8  -1,513   -1.5  0        388   146,565  `top_route_4.rst`_
+top-15 top   detailed route     -26.8  -1,513   -1.5  0        305   146,565  `top_route_4.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
 .. _lane_place_1.rst: lane_place_1.rst
@@ -40,6 +42,7 @@ top-13 top   detailed route     -76.7  -1,055   +2.0  2        1,260 146,552  `t
 .. _top_route_1.rst: top_route_1.rst
 .. _top_route_2.rst: top_route_2.rst
 .. _top_route_3.rst: top_route_3.rst
+.. _top_route_4.rst: top_route_4.rst
 
 Sign-off runs
 -------------
