@@ -121,3 +121,31 @@ The two hot spots of run top-13 and the SRAM pin edge are gone. What is
 left stands on the lanes' pins and stays open (``hpe_top:routing``): the
 whole sign-off run of this session was made on run top-13, before these
 runs, and run top-15 has had none.
+
+Sign-off timing of run top-15
+-----------------------------
+
+A partial run of the sign-off command (``--only slack,electrical``, 47
+minutes beside the whole run of the top, on a copy of the configuration that
+names run top-15's DEF and GDS) gave, against the whole run on run top-13:
+
+=================================== ================================ ================================
+Item                                top-13 (whole run)               top-15 (partial run)
+=================================== ================================ ================================
+setup, func, SS                     -31.8 ps, tx2_tready into        -15.1 ps, rst_tbl_n into
+                                    u_lane2, 9 endpoints             u_reset_gen's clk_mnt
+                                                                     synchronizer, 2 endpoints
+hold, func, SS                      met                              -9.8 ps, rst_mnt_n into
+                                                                     u_reset_gen, 1 endpoint
+hold, func, TT                      met                              -7.8 ps, the same, 2 endpoints
+hold, func, FF                      -16.6 ps, rx2_tvalid, 47         -18.2 ps, rx0_tlast into
+                                    endpoints                        u_lane0, 52 endpoints
+hold, shift, FF                     -9.1 ps, 2 endpoints             -9.1 ps, an SI pin of
+                                                                     u_lookup_xbar, 8 endpoints
+slew                                7 pins over at SS, 1 at TT       none over
+=================================== ================================ ================================
+
+The tx*_tready inputs now meet setup and no pin breaks the slew limit; the
+lanes' ingress inputs still miss hold at FF by up to 18 ps, and the reset
+inputs of u_reset_gen now miss setup and hold by up to 15 ps. These figures
+are the partial run's, not a sign-off.
