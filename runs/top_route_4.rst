@@ -149,3 +149,33 @@ The tx*_tready inputs now meet setup and no pin breaks the slew limit; the
 lanes' ingress inputs still miss hold at FF by up to 18 ps, and the reset
 inputs of u_reset_gen now miss setup and hold by up to 15 ps. These figures
 are the partial run's, not a sign-off.
+
+What stays at the lanes' pins
+-----------------------------
+
+The 200 M6 spacing violations between a top wire and a lane lie at the same
+200 places, to 10 nm, in runs K3, top-14 and P1 below, whatever the
+placement and route around them: they are a property of the lane's pins and
+its abstract, not of the top's placement. At the one read closely (y 22.56
+um, ``u_lane7``), the wire into the lane's M6 pin ``cf_rsp_data[23]`` comes
+within spacing of the lane's M6 obstruction, which the abstract draws over
+the whole 83 nm strip along the lane's east edge (lane x 169.045 to 169.128
+um), pins and the gaps between them alike. Written again from the routed
+lane with a bloat factor of 3 and of 1 instead of the default 10, the
+abstract still covers that strip around the pins (from y 8.448 to 18.976 um,
+and from 10.624 to 11.424 um). Those abstracts were only read, not used in a
+top run; the lane's views are unchanged.
+
+One more change was run on a copy of the flow, from the power grid:
+
+=== ============================================== ======== ======== ===== ===== ==========
+Run Change                                         Setup    TNS      Hold  Short Violations
+                                                   (GR)     (GR)     FF          (DR)
+=== ============================================== ======== ======== ===== ===== ==========
+P1  the top's M7 straps moved 0.77 um east, so     -45.9    -4,120   +1.6  0     310
+    that the nearest leaves 1.12 um free in front
+    of each lane's east pins, against 0.35 um
+=== ============================================== ======== ======== ===== ===== ==========
+
+The M7 shorts over the pins fell from 63 to 29 and the V6 cut spacings from
+28 to 15, but the total stayed (305 on run top-15), and P1 is not kept.
