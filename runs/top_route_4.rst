@@ -177,5 +177,7 @@ P1  the top's M7 straps moved 0.77 um east, so     -45.9    -4,120   +1.6  0    
     of each lane's east pins, against 0.35 um
 === ============================================== ======== ======== ===== ===== ==========
 
-The M7 shorts over the pins fell from 63 to 29 and the V6 cut spacings from
-28 to 15, but the total stayed (305 on run top-15), and P1 is not kept.
+Against run top-15, which had the same route calls, the M7 shorts at the
+lanes' east edge went from 31 to 29 and the V6 cut spacings from 10 to 15,
+and the total from 305 to 310: the straps are not what holds the route
+there, and P1 is not kept.
