@@ -52,11 +52,14 @@ Whole runs of the sign-off command are recorded apart, with their figures in
 lane-8, and `signoff_top_1.rst`_ the first run of the top, on top-11, which was
 stopped before it ended and recorded nothing. `signoff_top_2.rst`_ is the
 run on top-13, stopped after 3 h 27 min before its routing and record checks,
-which also recorded nothing.
+which also recorded nothing. `signoff_top_3.rst`_ is the complete, recorded run
+on the same layout (4 h 6 min, SIGNOFF OPEN), whose figures are the ``hpe_top``
+rows of ``signoff.csv``.
 
 .. _signoff_lane_1.rst: signoff_lane_1.rst
 .. _signoff_top_1.rst: signoff_top_1.rst
 .. _signoff_top_2.rst: signoff_top_2.rst
+.. _signoff_top_3.rst: signoff_top_3.rst
 
 Checks of our own
 -----------------

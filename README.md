@@ -23,18 +23,18 @@ reset, and the clock dividers load from a registered full reset. The testbench,
 coverage and mutant checks pass, and both throughput goals are met exactly. The
 lane is routed to GDS with its hand-off views, and its recorded whole sign-off
 run passes every check but one item of `clocks` (port skew of the first reset
-register, 59.7 ps against 47.1 ps), which stands in `signoff/pending`. The top
-routes globally since its table channels were widened from 12 to 30 um, against
-the plan's limit, and its detailed route stops at 1,260 violations at the
-lanes' east edge and the west SRAM column's pin edge (run top-13). The flow
-carries that route to a GDS, and the whole sign-off run of the top on it was
-stopped after 3 h 27 min, before its routing and record checks and its verdict:
-LVS finds 160 shorts and one open net, DRC 157 markers on the sampled windows,
-and func timing misses setup by 31.8 ps and hold by 16.6 ps at the lanes'
-ports. Every miss stands in `signoff/pending` with its figure, and `runs/`
+register, 59.7 ps against 47.1 ps), which stands in `signoff/pending`. The
+top's table channels are 30 um wide, against the plan's limit of 12 um. The
+complete, recorded whole sign-off run of the top on run top-13 ends SIGNOFF
+OPEN: 21 checks pass, and routing, DRC, LVS, parasitics, slack, clocks,
+electrical and levels are open, every miss with its figure in
+`signoff/pending`. Its detailed route had stopped at 1,260 violations; the
+flow now keeps the top's cells back from the lanes' corners and calls the
+router again, and stops at 305 (run top-15), 264 of them on the lanes' east
+pins, which has had a partial sign-off run of its timing only. `runs/`
 records each run.
 
-![Routed top, run top-13, with 1,260 router violations left](doc/images/hpe_top_routed.png)
+![Routed top, run top-15, with 305 router violations left](doc/images/hpe_top_routed.png)
 
 ## Targets and results
 
@@ -59,27 +59,30 @@ are the flow's own reports at the stage named, not sign-off figures.
 | Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels | 0ed104b, run top-13, `checks-layout` | open, plan change needed |
 | M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | 225be49, run top-10 | met |
 | Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 0ed104b, run top-13, `checks-layout` | met |
-| Top global route | no overflow | 2 gcell edges one track short | 0ed104b, run top-13 | open |
-| Top detailed route | 0 violations | 1,260 | 0ed104b, run top-13 | open |
-| Top setup at global route | 0 ps | -76.7 ps, TNS -1,055 ps | 0ed104b, run top-13 | open |
+| Top global route | no overflow | no gcell edge short | c07bdbe, run top-14 (the same in top-15) | met |
+| Top detailed route | 0 violations | 305 (264 on the lanes' east pins); 1,260 on run top-13 | 9e4d614, run top-15 | open |
+| Top setup at global route | 0 ps | -26.8 ps, TNS -1,513 ps | c07bdbe, run top-14 (the same in top-15) | open |
 | Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 833.1 ps, 899.0 ps (clk_tbl), 806.6 ps (clk_mnt) | 0ed104b, run top-13, `checks-clock-tree` | open |
 | Skew, crossing skew | 100 ps | skew 567.7 ps (clk_core at the generator), 151.2 ps (clk_tbl); crossing skew 575.4 ps at the generator, up to 107.5 ps in the lanes | 0ed104b, run top-13, `checks-clock-tree`, `checks-crossing-skew` | open |
 | Flat timing | 0 ps | func setup -40.2 ps at SS, hold -9.1 ps at FF; shift setup -53.1 ps at SS | 0ed104b, run top-13, `checks-flat-timing` | open |
-| Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0ed104b, whole sign-off run on top-13 | met (estimate) |
-| Top sign-off timing, func | 0 ps | setup -31.8 ps at SS (tx2_tready), hold -16.6 ps at FF (rx2_tvalid) | 0ed104b, whole sign-off run on top-13 | open |
-| Top DRC | 0 | 157 markers on 464 of 2,320 windows | 0ed104b, whole sign-off run on top-13 | open |
-| Top LVS | no short or open | 160 shorts, 1 open net | 0ed104b, whole sign-off run on top-13 | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: FAIL (record row and port skew); top: run stopped before routing, levels and record reported; no verdict | 9b91f3b and 0ed104b | open |
+| Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0ed104b, complete whole sign-off run on top-13 | met (estimate) |
+| Top sign-off timing, func | 0 ps | setup -31.8 ps at SS (tx2_tready), hold -16.6 ps at FF (rx2_tvalid); run top-15: setup -15.1 ps (rst_tbl_n), hold -18.2 ps at FF (rx0_tlast) | 0ed104b, complete whole sign-off run on top-13; 9e4d614, partial run (slack, electrical) on top-15 | open |
+| Top DRC | 0 | 157 markers on 464 of 2,320 windows | 0ed104b, complete whole sign-off run on top-13 | open |
+| Top LVS | no short or open | 160 shorts, 1 open net | 0ed104b, complete whole sign-off run on top-13 | open |
+| Top routing check | no marker, short or open | 1,091 markers, 282 shorts, 1 open net | 0ed104b, complete whole sign-off run on top-13 | open |
+| Top slew | 320 ps at SS | 7 pins over, worst 489.8 ps; none over on run top-15 | 0ed104b, complete whole sign-off run on top-13; 9e4d614, partial run on top-15 | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: FAIL (a stale open item and port skew); top: SIGNOFF OPEN, 21 checks passed, 8 open | 9b91f3b, lane-8; 0ed104b, top-13 (`runs/signoff_top_3.rst`) | open |
 
 What is closed: the specification, model and testbench, the RTL at full size
 with its freeze, the lane from RTL to GDS and views with its recorded whole
 sign-off run, the top's floorplan, placement, clock trees and global route at
-30 um channels, the top's GDS with a complete whole sign-off run on it, the
-scan flush of both levels, and the landing check. What is open: the top's
-channel width against the plan, its detailed route and with it its DRC, LVS
-and extraction, the top's port timing and clock insertion, skew and crossing
-skew, flat timing, and the lane's port skew and routed utilization above
-58%.
+30 um channels, the top's GDS with a complete, recorded whole sign-off run on
+it (run top-13), the scan flush of both levels, and the landing check. What is
+open: the top's channel width against the plan, its detailed route (305
+violations on the lanes' pins in run top-15) and with it its DRC, LVS and
+extraction, the top's port timing and clock insertion, skew and crossing
+skew, flat timing, the lane's port skew and routed utilization above 58%, and
+a whole sign-off run on the flow's present layout (run top-15).
 
 ## Layout of the repository
 
