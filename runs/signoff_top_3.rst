@@ -87,3 +87,23 @@ The exceptions check notes the hold cut from ``mnt_phase`` to
 ``mnt_edge_next`` in the shift constraints as in need of the project's proof;
 its reason is in the shift SDC and in the top layout document (Scan), and it
 has no assertion of its own in shift.
+
+Checks of our own
+-----------------
+
+``make checks`` ran again on this run's views (``build/signoff/hpe_top``) and
+the lane's of run lane-8, and gave the same figures as on the stopped run:
+``CHECKS OPEN``, every miss on the open list.
+
+::
+
+  PASS  scan_flush (both levels), reset_unknowns, lookup_round_trip (5
+        clk_tbl cycles against 7), slvt_share (4.0%), routing_layers (both
+        levels), clock_slew (no clock-path slew limit in the SDC)
+  FAIL  flat_timing     func SS setup -40.2 ps (tx5_tdata[127]), clk_mnt
+                        -22.0 ps; FF hold -9.1 ps; shift SS setup -53.1 ps
+  FAIL  clock_tree      insertion at SS clk_core 833.1 ps against 595; skew
+                        clk_core 567.7 ps at SS, clk_tbl 151.2 ps
+  FAIL  crossing_skew   575.4 ps at SS, 395.2 ps at FF, at u_clock_gen
+  FAIL  lane_floorplan  routed utilization 68.4% against 58%
+  FAIL  top_floorplan   3 of 100,192: the 30 um table channels
