@@ -31,7 +31,7 @@ electrical and levels are open, every miss with its figure in
 `signoff/pending`. Its detailed route had stopped at 1,260 violations; the
 flow now keeps the top's cells back from the lanes' corners and calls the
 router again, and stops at 305 (run top-15), 264 of them on the lanes' east
-pins, which has had a partial sign-off run of its timing only. `runs/`
+pins; run top-15 has had a partial sign-off run of its timing only. `runs/`
 records each run.
 
 ![Routed top, run top-15, with 305 router violations left](doc/images/hpe_top_routed.png)
@@ -39,7 +39,8 @@ records each run.
 ## Targets and results
 
 Figures name the commit and the run that made them. Timing figures of the top
-are the flow's own reports at the stage named, not sign-off figures.
+are the flow's own reports at the stage named, unless the row names a sign-off
+run.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
