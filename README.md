@@ -122,6 +122,6 @@ a whole sign-off run on the flow's present layout (run top-15).
 
 `build/` is created by the flow. It is not part of the repository.
 
-The landing check passed from a clean clone of commit 98ddde7 in 1,618 s
-(27 minutes, on four cores beside a sign-off run), over the aim of 20 minutes.
+The landing check passed from a clean clone of commit 210ea43 in 1,614 s
+(27 minutes, on four cores beside our own checks), over the aim of 20 minutes.
 Most of it is the mutant check and the two early sign-off runs.
