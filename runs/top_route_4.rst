@@ -119,8 +119,9 @@ elsewhere                                                 9
 
 The two hot spots of run top-13 and the SRAM pin edge are gone. What is
 left stands on the lanes' pins and stays open (``hpe_top:routing``): the
-whole sign-off run of this session was made on run top-13, before these
-runs, and run top-15 has had none.
+complete whole sign-off run (record "Complete sign-off run of the top on
+run top-13") was made on run top-13, before these runs, and run top-15 has
+had none.
 
 Sign-off timing of run top-15
 -----------------------------
