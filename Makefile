@@ -127,7 +127,18 @@ $(LANE_DIR)/hpe_lane_%.lib: $(LANE_DIR)/12_final.odb $(LANE_VIEW_SDC) flow/lane/
 	VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEW_SDC) $(PNR) flow/lane/views.tcl > $(LANE_DIR)/logs/views_$*.log 2>&1 || \
 	  { tail -n 20 $(LANE_DIR)/logs/views_$*.log; exit 1; }
 
-$(LANE_DIR)/hpe_lane.lef: $(LANE_DIR)/hpe_lane_slow.lib
+$(LANE_DIR)/views/hpe_lane.abstract.lef: $(LANE_DIR)/hpe_lane_slow.lib
+
+# The abstract writer merges the pins' neighbourhood into one obstruction along each
+# edge, which the top's wires into the pins then violate. Within this strip along the
+# east and west edges, the obstructions on M4 to M6 are the lane's real metal. The
+# strip takes in the pins (84 nm deep) and the wires and vias behind them.
+LANE_PIN_STRIP := 0.3
+
+$(LANE_DIR)/hpe_lane.lef: $(LANE_DIR)/views/hpe_lane.abstract.lef $(LANE_GDS) flow/lane/abstract.py
+	klayout -zz -r flow/lane/abstract.py -rd raw=$< -rd gds=$(LANE_GDS) -rd strip=$(LANE_PIN_STRIP) \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd output=$@ > $(LANE_DIR)/logs/abstract.log 2>&1 || \
+	  { tail -n 20 $(LANE_DIR)/logs/abstract.log; exit 1; }
 
 LANE_VIEWS := $(LANE_GDS) $(LANE_DIR)/hpe_lane.lef $(LANE_DIR)/hpe_lane_slow.lib $(LANE_DIR)/hpe_lane_fast.lib
 

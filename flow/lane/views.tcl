@@ -17,6 +17,8 @@ set_propagated_clock [all_clocks]
 
 # VIEWS
 write_timing_model -library_name hpe_lane_$corner $build_dir/hpe_lane_$corner.lib
+# The abstract as written; the make rule draws its obstructions along the pin edges
+# from the lane's GDS (abstract.py).
 if {$corner eq "slow"} {
-  write_abstract_lef $build_dir/hpe_lane.lef
+  write_abstract_lef $build_dir/views/hpe_lane.abstract.lef
 }
