@@ -16,7 +16,7 @@ report_scenes global_route_before
 # the table channels. Slew and load were met after the tree.
 global_route -start_incremental
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 checked_global_route $build_dir/reports/congestion_repair.rpt -end_incremental

@@ -7,11 +7,7 @@ source [file join [file dirname [info script]] route_check.tcl]
 # The global route is built again from the same placement, since guides read from a file
 # give the timer no estimates.
 checked_global_route $build_dir/reports/congestion_detail_route.rpt
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $DETAIL_ROUTE_ITERATIONS -verbose 1
-# The router ends a call that stops gaining; a further call starts again from its wires.
-for {set call 2} {$call <= $DETAIL_ROUTE_CALLS} {incr call} {
-  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_time_limit $DETAIL_ROUTE_CALL_SECONDS -verbose 1
-}
+route_in_calls $build_dir/reports/route_drc.rpt $DETAIL_ROUTE_ITERATIONS
 check_antennas -report_file $build_dir/reports/antenna_detail_route.txt
 
 save_stage 11_detail_route

@@ -18,14 +18,19 @@ if {![file exists $build_dir/11_detail_route.spef]} {
   # over the lanes and SRAMs for coupling that no limit asks for.
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -skip_pin_swap
-  repair_timing -hold -hold_margin 0
+  repair_hold 0
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $ECO_ROUTE_ITERATIONS -verbose 1
+  route_in_calls $build_dir/reports/eco_drc.rpt $ECO_ROUTE_ITERATIONS
 
   save_stage 12_eco
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build_dir/12_eco.spef
+  # As after the detailed route, a layout with shorts is refused and goes on to fill and
+  # GDS with its faults in the route report.
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    puts "extraction refused: $message"
+  } else {
+    write_spef $build_dir/12_eco.spef
+  }
 }

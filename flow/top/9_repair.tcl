@@ -8,7 +8,7 @@ report_scenes repair_before
 # every gate keeps its logic.
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold $HOLD_MARGIN
 repair_design
 
 # LEGAL PLACEMENT

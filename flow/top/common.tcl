@@ -170,3 +170,34 @@ proc report_scenes {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $::build_dir/reports/${name}_electrical.txt
 }
+
+# PORT HOLD MARGIN
+# The port budgets count from the register nearest the clock's mean arrival. Behind the
+# tree the flow picks it among the flip-flops alone, while sign-off's timer also counts
+# the lockup latches: on run top-15 sign-off's pick arrived 11 ps earlier at FF, and the
+# lanes' rx_tvalid and rx_tlast pins that held at -6.8 ps in the flow missed by 17.9 ps
+# there. Each hold repair therefore asks PORT_HOLD_MARGIN ps more of the inputs that
+# count from that register, and the margin is taken off again before any report.
+proc port_hold_margin {margin} {
+  set ports [get_ports $::PORT_HOLD_PORTS]
+  foreach scene {func_slow func_fast} {
+    set_mode $scene
+    set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$margin}] -add_delay $ports
+  }
+  set_mode func_slow
+}
+
+proc repair_hold {margin} {
+  port_hold_margin $::PORT_HOLD_MARGIN
+  repair_timing -hold -hold_margin $margin
+  port_hold_margin 0
+}
+
+# DETAILED ROUTE IN CALLS
+# The router ends a call that stops gaining; a further call starts again from its wires.
+proc route_in_calls {report iterations} {
+  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+  for {set call 2} {$call <= $::DETAIL_ROUTE_CALLS} {incr call} {
+    detailed_route -output_drc $report -droute_time_limit $::DETAIL_ROUTE_CALL_SECONDS -verbose 1
+  }
+}

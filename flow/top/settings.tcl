@@ -130,6 +130,10 @@ set BYPASS_CANDIDATES {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4}
 # every corner, which the repair meets with chains of buffers.
 set SETUP_MARGIN 20
 set HOLD_MARGIN 10
+# Further hold margin at the inputs that count from the mean-arrival register, in ps
+# (common.tcl, port_hold_margin).
+set PORT_HOLD_MARGIN 15
+set PORT_HOLD_PORTS {rx*_tvalid rx*_tdata* rx*_tkeep* rx*_tuser* rx*_tlast tx*_tready rst_core_n rst_tbl_n rst_mnt_n}
 
 # ROUTING
 # Gcell edges that the global route may leave one track short for the detailed route.
