@@ -59,6 +59,46 @@ add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
 
+# NESTED VIA ARRAYS
+# Where a core M6 strap meets the M7 strap over a lane's west edge, the two grids placed
+# their M6 to M7 via arrays one inside the other, and the inner arrays' cuts stood 1 nm
+# from the outer one's (eight V6 cut spacing faults in run top-16). A via array that lies
+# within another of the same net, layers and rows is removed.
+proc remove_nested_vias {block} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { continue }
+    foreach swire [$net getSWires] {
+      set rows [dict create]
+      foreach box [$swire getWires] {
+        if {![$box isVia]} { continue }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        dict lappend rows [list [[$via getBottomLayer] getName] [$box yMin] [$box yMax]] \
+          [list [$box xMin] [$box xMax] $box]
+      }
+      dict for {key row} $rows {
+        # West to east, the widest first where two start together.
+        set row [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $row]]
+        set reach -1
+        foreach entry $row {
+          lassign $entry x1 x2 box
+          if {$x2 <= $reach} {
+            puts "nested via array removed: [$net getName] [lindex $key 0] at\
+              [ord::dbu_to_microns $x1] [ord::dbu_to_microns [lindex $key 1]]"
+            odb::dbSBox_destroy $box
+            incr removed
+          } else {
+            set reach $x2
+          }
+        }
+      }
+    }
+  }
+  return $removed
+}
+remove_nested_vias [ord::get_db_block]
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
