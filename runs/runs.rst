@@ -34,6 +34,9 @@ top-12 top   detailed route     -73.0  -38,108  +0.8  0        1,414 146,390  `t
 top-13 top   detailed route     -76.7  -1,055   +2.0  2        1,260 146,552  `top_route_3.rst`_
 top-14 top   detailed route     -26.8  -1,513   -1.5  0        388   146,565  `top_route_4.rst`_
 top-15 top   detailed route     -26.8  -1,513   -1.5  0        305   146,565  `top_route_4.rst`_
+top-16 top   ECO                -49.5  -3,372   +1.6  0        8     147,056  `top_route_5.rst`_
+top-17 top   GDS                -80.6  -6,453   -11.6 0        8     147,234  `top_route_5.rst`_
+top-18 top   GDS                -80.6  -6,453   -11.6 0        0     147,234  `top_route_5.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
 .. _lane_place_1.rst: lane_place_1.rst
@@ -43,6 +46,7 @@ top-15 top   detailed route     -26.8  -1,513   -1.5  0        305   146,565  `t
 .. _top_route_2.rst: top_route_2.rst
 .. _top_route_3.rst: top_route_3.rst
 .. _top_route_4.rst: top_route_4.rst
+.. _top_route_5.rst: top_route_5.rst
 
 Sign-off runs
 -------------
