@@ -131,8 +131,9 @@ $(LANE_DIR)/views/hpe_lane.abstract.lef: $(LANE_DIR)/hpe_lane_slow.lib
 
 # The abstract writer merges the pins' neighbourhood into one obstruction along each
 # edge, which the top's wires into the pins then violate. Within this strip along the
-# east and west edges, the obstructions on M4 to M6 are the lane's real metal. The
-# strip takes in the pins (84 nm deep) and the wires and vias behind them.
+# east and west edges, the obstructions on M4 to M6 are the lane's real metal, with its
+# V4 and V5 cuts. The strip takes in the pins (84 nm deep) and the wires and vias
+# behind them.
 LANE_PIN_STRIP := 0.3
 
 $(LANE_DIR)/hpe_lane.lef: $(LANE_DIR)/views/hpe_lane.abstract.lef $(LANE_GDS) flow/lane/abstract.py

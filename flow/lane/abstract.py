@@ -12,13 +12,16 @@ import pya
 # track from the next. The top's wires into those pins then break the spacing rule
 # against the obstruction at every pin. Within a strip along each edge, this script
 # replaces the abstract's obstructions on the pin layers and the layer between them
-# by the lane's real metal from its GDS, less the pins themselves. Elsewhere the
-# abstract is unchanged.
+# by the lane's real metal from its GDS, less the pins themselves, and adds the lane's
+# V4 and V5 cuts there, which the writer leaves out: without them the top's vias onto
+# the pins stood 24 nm from the lane's own (V5 spacing at sign-off, run top-18).
+# Elsewhere the abstract is unchanged.
 #
 # Inputs come from make as -rd variables: raw (the abstract as written), gds (the
 # lane's GDS), lyt (the kit's layer map), strip (width in um), output.
 
 TRIM_LAYERS = ["M4", "M5", "M6"]
+CUT_LAYERS = ["V4", "V5"]
 STRIP = float(strip)
 
 
@@ -36,7 +39,7 @@ numbers = {}
 for name, number, datatype in re.findall(r"^(\w+) : (\d+)/(\d+)$", mapping, re.M):
     if datatype == "0":
         numbers[name] = int(number)
-for name in TRIM_LAYERS:
+for name in TRIM_LAYERS + CUT_LAYERS:
     if name not in numbers:
         fail("no GDS layer for %s in the layer map" % name)
 
@@ -137,6 +140,17 @@ for name in TRIM_LAYERS:
     print("abstract: %s: %d obstruction rectangles as written, %d after, %d real shapes in the strips"
           % (name, before, len(rects), real.count()))
 
+# The abstract draws no cuts. Within the strips the lane's own cuts are added, so that
+# the top's cuts keep their spacing to them.
+cut_obstruction = {}
+for name in CUT_LAYERS:
+    index = layout.find_layer(numbers[name], 0)
+    if index is None:
+        fail("no %s in %s" % (name, gds))
+    cuts = pya.Region(top.begin_shapes_rec(index)).transformed(pya.ICplxTrans(scale)) & strips
+    cut_obstruction[name] = [polygon.bbox() for polygon in cuts.merged().each()]
+    print("abstract: %s: %d cuts in the strips" % (name, len(cut_obstruction[name])))
+
 # WRITE
 output_lines = lines[:obstruction_start + 1]
 for name in obstruction_order:
@@ -147,6 +161,13 @@ for name in obstruction_order:
                 rect.left / units, rect.bottom / units, rect.right / units, rect.top / units))
     else:
         output_lines.extend(obstruction[name])
+for name in CUT_LAYERS:
+    if name in obstruction:
+        fail("the abstract already draws %s" % name)
+    output_lines.append("    LAYER %s ;" % name)
+    for rect in cut_obstruction[name]:
+        output_lines.append("     RECT  %g %g %g %g ;" % (
+            rect.left / units, rect.bottom / units, rect.right / units, rect.top / units))
 output_lines.extend(lines[obstruction_end:])
 with open(output, "w") as handle:
     handle.write("\n".join(output_lines))
