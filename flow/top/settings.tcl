@@ -131,9 +131,12 @@ set BYPASS_CANDIDATES {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4}
 set SETUP_MARGIN 20
 set HOLD_MARGIN 10
 # Further hold margin at the inputs that count from the mean-arrival register, in ps
-# (common.tcl, port_hold_margin).
-set PORT_HOLD_MARGIN 15
+# (common.tcl, port_hold_margin). At 15 ps the lanes' rx_tvalid pins still missed hold
+# at FF by 0.5 ps at sign-off (run top-18).
+set PORT_HOLD_MARGIN 20
 set PORT_HOLD_PORTS {rx*_tvalid rx*_tdata* rx*_tkeep* rx*_tuser* rx*_tlast tx*_tready rst_core_n rst_tbl_n rst_mnt_n}
+# Buffer for the tree of the static scan_mode net into the lanes (9_repair.tcl).
+set STATIC_NET_BUFFER BUFx4f_ASAP7_75t_R
 
 # ROUTING
 # Gcell edges that the global route may leave one track short for the detailed route.
