@@ -37,6 +37,7 @@ top-15 top   detailed route     -26.8  -1,513   -1.5  0        305   146,565  `t
 top-16 top   ECO                -49.5  -3,372   +1.6  0        8     147,056  `top_route_5.rst`_
 top-17 top   GDS                -80.6  -6,453   -11.6 0        8     147,234  `top_route_5.rst`_
 top-18 top   GDS                -80.6  -6,453   -11.6 0        0     147,234  `top_route_5.rst`_
+top-19 top   GDS                -114.5 -13,039  -1.2  0        0     147,312  `top_route_5.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
 .. _lane_place_1.rst: lane_place_1.rst

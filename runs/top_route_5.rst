@@ -142,9 +142,52 @@ that sign-off picked (``scan_lockup_9_1``):
   the port paths. How the 262 ps between the two leads divides between the
   derates, the lanes' trunks and the register tree was not worked out.
 
+After the whole run of run top-18
+---------------------------------
+
+The whole sign-off run of run top-18 (record "Complete sign-off run of the
+top on run top-18") found V5 spacing faults at the lanes' pins and slew on
+the scan_mode net. These runs started from the clock tree of run top-18 (or,
+where the abstract changed, from the floorplan) in folders of their own, so
+that the whole run could go on reading the build folder:
+
+=== =============================================== ===== ======== ======== ================
+Run Change                                          DR    Setup    Hold     Top V5 cuts within
+                                                    (ECO) (flow,   (flow,   33 nm of a lane's
+                                                          final)   final)
+=== =============================================== ===== ======== ======== ================
+18  none (commit 0d534d9)                           0     -46.4    +8.7     712 (514 east, 198
+                                                                            west)
+X1  the scan_mode buffers sized to BUFx4f           0     -54.8    +8.7     not counted
+X3  X1 and an inputs' hold margin of 20 ps          0     -90.9    +9.2     not counted
+X4  X3, with M5 left as the writer drew it          0     -111.7   +9.2     99 (12 east, 87
+                                                                            west)
+19  X3, with the lane's V4 and V5 cuts in the       0     -68.4    +9.2     0
+    abstract (commits 55f70d3 and 72308b5)
+=== =============================================== ===== ======== ======== ================
+
+The last column comes from a separation check of each GDS with KLayout
+(top cuts on V5 against the lanes' own, 33 nm): it counts pairs, not the
+deck's markers, and the deck was not run on these layouts. Sign-off's slack
+and electrical checks on X1 gave setup -41.3 ps at SS (rx4_tvalid, 14
+endpoints), hold -0.8 ps at FF (rx1_tlast, 2 endpoints) and 3 slew pins at
+325.6 ps on one hold buffer's net, none on the scan_mode net. A partial run
+on X3 was stopped unfinished to leave memory to the whole run. Run top-19 is
+the flow of commit 72308b5.
+
+The whole run's routing check also found end-of-line keep-out markers
+(Lef58EolKeepOut) at every lane pin on M4 and M6, which the router did not
+count: each top wire ends on a pin with the lane's own metal of that pin's
+net right behind it, and the abstract draws that metal as obstruction. A
+change that draws such metal as part of the pin, since metal that touches a
+pin is on its net (281 of the 572 M4 pins and 428 of the 429 M6 pins have
+some behind them), was written and its abstract generated, but no top run
+has used it, and it is not in the flow.
+
 Not done
 --------
 
-The 22 slew violations were not mended: the ECO leaves electrical repair
-out, and they appeared only at sign-off. The flow's four-scene timing was
-not replaced by one session a corner.
+The slew of the one hold buffer's net (3 pins at 325.6 ps on X1) was not
+mended, and the ECO still leaves electrical repair out. The flow's
+four-scene timing was not replaced by one session a corner, so the flow's
+setup figures above are not sign-off's.
