@@ -59,10 +59,14 @@ stopped before it ended and recorded nothing. `signoff_top_2.rst`_ is the
 run on top-13, stopped after 3 h 27 min before its routing and record checks,
 which also recorded nothing. `signoff_top_3.rst`_ is the complete, recorded run
 on the same layout (4 h 6 min, SIGNOFF OPEN), whose figures are the ``hpe_top``
-rows of ``signoff.csv``.
+rows of ``signoff.csv``. `signoff_lane_2.rst`_ is the lane's recorded run
+again at commit daeca18 (SIGNOFF OPEN), and `signoff_top_4.rst`_ the whole
+run on top-18, stopped before its routing check ended.
 
 .. _signoff_lane_1.rst: signoff_lane_1.rst
 .. _signoff_top_1.rst: signoff_top_1.rst
+.. _signoff_lane_2.rst: signoff_lane_2.rst
+.. _signoff_top_4.rst: signoff_top_4.rst
 .. _signoff_top_2.rst: signoff_top_2.rst
 .. _signoff_top_3.rst: signoff_top_3.rst
 

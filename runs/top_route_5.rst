@@ -145,7 +145,7 @@ that sign-off picked (``scan_lockup_9_1``):
 After the whole run of run top-18
 ---------------------------------
 
-The whole sign-off run of run top-18 (record "Complete sign-off run of the
+The whole sign-off run of run top-18 (record "Whole sign-off run of the
 top on run top-18") found V5 spacing faults at the lanes' pins and slew on
 the scan_mode net. These runs started from the clock tree of run top-18 (or,
 where the abstract changed, from the floorplan) in folders of their own, so

@@ -1,5 +1,8 @@
 include = "signoff/hpe_top.limits.toml"
 design = "designs/hpe_top.json"
+# The constraint audit at SS walks every port and clock pair of the top on one thread,
+# and ran out of its hour on run top-18 beside other runs.
+patience = 6
 
 [files]
 synth = "build/synth/hpe_top/synth.v"

@@ -22,19 +22,26 @@ freeze, each with its reason in its commit: the assertions wait for their
 reset, and the clock dividers load from a registered full reset. The testbench,
 coverage and mutant checks pass, and both throughput goals are met exactly. The
 lane is routed to GDS with its hand-off views, and its recorded whole sign-off
-run passes every check but one item of `clocks` (port skew of the first reset
-register, 59.7 ps against 47.1 ps), which stands in `signoff/pending`. The
-top's table channels are 30 um wide, against the plan's limit of 12 um. The
-complete, recorded whole sign-off run of the top on run top-13 ends SIGNOFF
-OPEN: 21 checks pass, and routing, DRC, LVS, parasitics, slack, clocks,
-electrical and levels are open, every miss with its figure in
-`signoff/pending`. Its detailed route had stopped at 1,260 violations; the
-flow now keeps the top's cells back from the lanes' corners and calls the
-router again, and stops at 305 (run top-15), 264 of them on the lanes' east
-pins; run top-15 has had a partial sign-off run of its timing only. `runs/`
-records each run.
+run (run again at commit daeca18) ends SIGNOFF OPEN on one item of `clocks`
+(port skew of the first reset register, 59.7 ps against 47.1 ps), which stands
+in `signoff/pending`. The top's table channels are 30 um wide, against the
+plan's limit of 12 um. The top now routes to 0 router violations (run top-18):
+the lane's abstract draws its pin edges as the lane's metal is, the ECO routes
+its repairs to the end, and the grid's nested via arrays are removed. The
+whole sign-off run of the top on run top-18 was stopped at landing before its
+routing check ended (record "Whole sign-off run of the top on run
+top-18"): LVS, parasitics, IR drop and 16 more checks pass; DRC failed on V5
+spacing at the lanes' pins, with its open item taken out before the run on
+the expectation that a clean route passes it; the constraint audit ran out
+of time; slack (setup -36.9 ps at SS and hold -0.5 ps at FF at the lanes'
+ingress pins), clocks and electrical (22 slew pins) are open; and the
+routing check had found end-of-line keep-out markers at the lanes' pins. The
+complete, recorded run on run top-13 ended SIGNOFF OPEN. The flow has moved
+on to run top-19, which draws the lanes' V4 and V5 cuts in the abstract and
+sizes the scan_mode buffers; it routes to 0 and has had no sign-off run.
+`runs/` records each run.
 
-![Routed top, run top-15, with 305 router violations left](doc/images/hpe_top_routed.png)
+![Routed top, run top-18, with no router violation left](doc/images/hpe_top_routed.png)
 
 ## Targets and results
 
@@ -51,7 +58,7 @@ run.
 | Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 79f5380, `checks-round-trip` | met |
 | Lane setup, func, SS | 0 ps | +10.8 ps | 9b91f3b, whole lane sign-off run on lane-8 | met |
 | Lane hold, func, FF | 0 ps | +3.3 ps | 9b91f3b, whole lane sign-off run on lane-8 | met |
-| Lane port skew | 47.1 ps | 59.7 ps (first reset register) | 9b91f3b, whole lane sign-off run | open |
+| Lane port skew | 47.1 ps | 59.7 ps (first reset register) | daeca18, whole lane sign-off run on lane-8 (`runs/signoff_lane_2.rst`) | open |
 | Lane router violations, overflow | 0 | 0, 0 | 296153f, run lane-8 | met |
 | Lane outline | near 2:1 at 58% | 169.128 x 85.590 um, 1.97; 58.0% at floorplan, 68.4% routed | 296153f, run lane-8, `check-lane-floorplan` | utilization open |
 | Lane routing layers | M1 to M6 | M1 to M6 | run lane-8, `checks-layout` | met |
@@ -60,30 +67,35 @@ run.
 | Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels | 0ed104b, run top-13, `checks-layout` | open, plan change needed |
 | M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | 225be49, run top-10 | met |
 | Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 0ed104b, run top-13, `checks-layout` | met |
-| Top global route | no overflow | no gcell edge short | c07bdbe, run top-14 (the same in top-15) | met |
-| Top detailed route | 0 violations | 305 (264 on the lanes' east pins); 1,260 on run top-13 | 9e4d614, run top-15 | open |
-| Top setup at global route | 0 ps | -26.8 ps, TNS -1,513 ps | c07bdbe, run top-14 (the same in top-15) | open |
+| Top global route | no overflow | no gcell edge short | 0d534d9, run top-18 (the same in top-19) | met |
+| Top detailed route | 0 violations | 0 in the router's count, after the ECO's 1,404 hold buffers too; 305 on run top-15 | 0d534d9, run top-18; 72308b5, run top-19 | met in the router's count (see the routing check) |
+| Top setup at global route, the flow's timer | 0 ps | -80.6 ps, TNS -6,453 ps (the flow's timer and sign-off's differ at the ports, `runs/top_route_5.rst`) | 0d534d9, run top-18 | open |
 | Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 833.1 ps, 899.0 ps (clk_tbl), 806.6 ps (clk_mnt) | 0ed104b, run top-13, `checks-clock-tree` | open |
 | Skew, crossing skew | 100 ps | skew 567.7 ps (clk_core at the generator), 151.2 ps (clk_tbl); crossing skew 575.4 ps at the generator, up to 107.5 ps in the lanes | 0ed104b, run top-13, `checks-clock-tree`, `checks-crossing-skew` | open |
 | Flat timing | 0 ps | func setup -40.2 ps at SS, hold -9.1 ps at FF; shift setup -53.1 ps at SS | 0ed104b, run top-13, `checks-flat-timing` | open |
-| Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0ed104b, complete whole sign-off run on top-13 | met (estimate) |
-| Top sign-off timing, func | 0 ps | setup -31.8 ps at SS (tx2_tready), hold -16.6 ps at FF (rx2_tvalid); run top-15: setup -15.1 ps (rst_tbl_n), hold -18.2 ps at FF (rx0_tlast) | 0ed104b, complete whole sign-off run on top-13; 9e4d614, partial run (slack, electrical) on top-15 | open |
-| Top DRC | 0 | 157 markers on 464 of 2,320 windows | 0ed104b, complete whole sign-off run on top-13 | open |
-| Top LVS | no short or open | 160 shorts, 1 open net | 0ed104b, complete whole sign-off run on top-13 | open |
-| Top routing check | no marker, short or open | 1,091 markers, 282 shorts, 1 open net | 0ed104b, complete whole sign-off run on top-13 | open |
-| Top slew | 320 ps at SS | 7 pins over, worst 489.8 ps; none over on run top-15 | 0ed104b, complete whole sign-off run on top-13; 9e4d614, partial run on top-15 | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: FAIL (a stale open item and port skew); top: SIGNOFF OPEN, 21 checks passed, 8 open | 9b91f3b, lane-8; 0ed104b, top-13 (`runs/signoff_top_3.rst`) | open |
+| Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 (the same on top-13) | met (estimate) |
+| Top sign-off timing, func | 0 ps | setup -36.9 ps at SS (rx0_tvalid, 32 endpoints), hold -0.5 ps at FF (rx2_tvalid, 3 endpoints); no window meets both at the rx_tvalid pins | 0d534d9, whole sign-off run on top-18 | open |
+| Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on 464 of 2,320 windows, those shown at the lanes' east pins; run top-19: no top V5 cut within 33 nm of a lane's (a separation check of our own, not the deck) | 0d534d9, whole sign-off run on top-18; 72308b5, run top-19 | open |
+| Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met |
+| Top routing check | no marker, short or open | end-of-line keep-out markers at every lane pin on M4 and M6 (434 a lane on the west edges in the first strip reported), which the router does not count; run top-13: 1,091 markers, 282 shorts, 1 open net | 0d534d9, whole sign-off run on top-18, stopped before the check ended | open |
+| Top slew | 320 ps at SS | 22 pins over, worst 446 ps, 19 of them on the scan_mode net; 3 pins at 325.6 ps with the scan_mode buffers sized | 0d534d9, whole sign-off run on top-18; partial run on X1 (`runs/top_route_5.rst`) | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF OPEN (port skew); top: the whole run on top-18 was stopped before its routing, levels and record checks, with DRC failed and the constraint audit out of time; the complete run on top-13 ended SIGNOFF OPEN | daeca18, lane-8 (`runs/signoff_lane_2.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`); 0ed104b, top-13 (`runs/signoff_top_3.rst`) | open |
 
 What is closed: the specification, model and testbench, the RTL at full size
 with its freeze, the lane from RTL to GDS and views with its recorded whole
 sign-off run, the top's floorplan, placement, clock trees and global route at
-30 um channels, the top's GDS with a complete, recorded whole sign-off run on
-it (run top-13), the scan flush of both levels, and the landing check. What is
-open: the top's channel width against the plan, its detailed route (305
-violations on the lanes' pins in run top-15) and with it its DRC, LVS and
-extraction, the top's port timing and clock insertion, skew and crossing
-skew, flat timing, the lane's port skew and routed utilization above 58%, and
-a whole sign-off run on the flow's present layout (run top-15).
+30 um channels, its detailed route to no router violation with its LVS and
+extraction, the top's GDS with a complete, recorded whole sign-off run on run
+top-13, the scan flush of both levels, and the landing check. What is open:
+the top's channel width against the plan, the lanes' pin edges (V5 spacing
+at the pins, mended in the flow on run top-19 but not yet judged by the
+deck, and end-of-line keep-out markers, for which an abstract change is
+written but not run), the top's port timing, which needs the clock
+insertion, skew and crossing skew brought to their budgets, the slew of one
+hold buffer's net, flat timing, the lane's port skew and routed utilization
+above 58%, and a complete whole sign-off run on the flow's present layout
+(run top-19). Our own checks (flat timing, clock trees, crossing skew, top
+floorplan) were last run on run top-13.
 
 ## Layout of the repository
 
@@ -107,7 +119,8 @@ a whole sign-off run on the flow's present layout (run top-15).
   run ending in SIGNOFF PASS signs a level off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, with their versions.
-- OpenROAD (pictures), KLayout (GDS merge), Verilator 5, Python 3 and GNU make,
+- OpenROAD (pictures), KLayout (GDS merge, and the lane abstract's pin edges),
+  Verilator 5, Python 3 and GNU make,
   and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Commands
@@ -122,6 +135,9 @@ a whole sign-off run on the flow's present layout (run top-15).
 
 `build/` is created by the flow. It is not part of the repository.
 
-The landing check passed from a clean clone of commit 210ea43 in 1,614 s
-(27 minutes, on four cores beside our own checks), over the aim of 20 minutes.
-Most of it is the mutant check and the two early sign-off runs.
+The landing check passed from a clean clone of commit 6585063 in 1,609 s
+(27 minutes, on four cores beside a whole sign-off run), over the aim of 20
+minutes. Most of it is the mutant check and the two early sign-off runs.
+The commits after it change records, documents, the open items and the top's
+sign-off patience, which the landing check reads only through the early
+sign-off run.
