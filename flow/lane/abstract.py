@@ -64,8 +64,20 @@ def box(x1, y1, x2, y2):
     return pya.Box(round(x1 * units), round(y1 * units), round(x2 * units), round(y2 * units))
 
 
-# Pin shapes and the obstruction section, layer by layer.
+def rectangles(region, name):
+    result = []
+    for polygon in region.merged().each():
+        for piece in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
+            if piece.area() != piece.bbox().area():
+                fail("a piece on %s is no rectangle: %s" % (name, piece))
+            result.append(piece.bbox())
+    return result
+
+
+# Pin shapes and the obstruction section, layer by layer. For each pin shape on a
+# trimmed layer, the line after which further shapes of that pin can go.
 pins = {}
+pin_shapes = []
 obstruction = {}
 obstruction_order = []
 obstruction_start = obstruction_end = None
@@ -97,6 +109,8 @@ for index, line in enumerate(lines):
         shape = box(*[float(value) for value in found.groups()])
         if section == "pin":
             pins.setdefault(layer, pya.Region()).insert(shape)
+            if layer in TRIM_LAYERS:
+                pin_shapes.append((index, layer, shape))
         elif section == "obs":
             obstruction[layer].append(line)
 if obstruction_start is None or obstruction_end is None:
@@ -117,28 +131,37 @@ top = layout.top_cell()
 scale = layout.dbu * units  # GDS database units to LEF database units
 
 new_obstruction = {}
+pin_extension = {}
 for name in TRIM_LAYERS:
     index = layout.find_layer(numbers[name], 0)
     if index is None:
         fail("no %s in %s" % (name, gds))
     metal = pya.Region(top.begin_shapes_rec(index))
     metal = metal.transformed(pya.ICplxTrans(scale))
-    real = (metal & strips) - pins.get(name, pya.Region())
+    # Metal that touches a pin is that pin's net and joins the pin whole, so that a top
+    # wire ending on the pin has no obstruction at its end. Cut at the strip's edge, such
+    # a wire itself ended against the obstruction there. The rest of the metal in the
+    # strips is obstruction.
+    layer_pins = pins.get(name, pya.Region())
+    in_strips = (metal & strips).merged()
+    joined = metal.merged().interacting(layer_pins)
+    real = in_strips - joined
+    for line_index, layer, shape in pin_shapes:
+        if layer == name:
+            extra = joined.interacting(pya.Region(shape)) - layer_pins
+            pin_extension[line_index] = rectangles(extra, name)
     kept = pya.Region()
     for line in obstruction[name]:
         kept.insert(box(*[float(value) for value in RECT.match(line).groups()]))
     before = kept.count()
     kept = kept - strips
-    merged = (kept + real).merged()
-    rects = []
-    for polygon in merged.each():
-        for piece in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
-            if piece.area() != piece.bbox().area():
-                fail("a piece on %s is no rectangle: %s" % (name, piece))
-            rects.append(piece.bbox())
+    rects = rectangles(kept + real, name)
     new_obstruction[name] = rects
-    print("abstract: %s: %d obstruction rectangles as written, %d after, %d real shapes in the strips"
-          % (name, before, len(rects), real.count()))
+    joined_pins = sum(1 for line_index, layer, shape in pin_shapes
+                      if layer == name and pin_extension[line_index])
+    print("abstract: %s: %d obstruction rectangles as written, %d after, %d shapes of other"
+          " metal in the strips, %d pins joined by metal behind them"
+          % (name, before, len(rects), real.count(), joined_pins))
 
 # The abstract draws no cuts. Within the strips the lane's own cuts are added, so that
 # the top's cuts keep their spacing to them.
@@ -152,7 +175,16 @@ for name in CUT_LAYERS:
     print("abstract: %s: %d cuts in the strips" % (name, len(cut_obstruction[name])))
 
 # WRITE
-output_lines = lines[:obstruction_start + 1]
+def rect_line(rect, indent):
+    return "%sRECT  %g %g %g %g ;" % (indent, rect.left / units, rect.bottom / units,
+                                      rect.right / units, rect.top / units)
+
+
+output_lines = []
+for index, line in enumerate(lines[:obstruction_start + 1]):
+    output_lines.append(line)
+    for rect in pin_extension.get(index, []):
+        output_lines.append(rect_line(rect, line[:len(line) - len(line.lstrip())]))
 for name in obstruction_order:
     output_lines.append("    LAYER %s ;" % name)
     if name in new_obstruction:
