@@ -1,6 +1,67 @@
 source [file join [file dirname [info script]] common.tcl]
 
 file delete $build_dir/12_eco.spef
+
+# SLEW ON THE ROUTES
+# The drivers of nets over the slew limit on the extracted wires, most of them routed
+# around the table column, take the next larger cell of their own function. The electrical
+# repair is left out here, since it buffers thousands of long nets for no limit.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "slew report: [llength $pins] pins read, [sta::max_slew_violation_count] violations counted"
+  }
+  return $pins
+}
+
+proc size_up_slew_drivers {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach pin [slew_violators] {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[get_full_name $cell] ni $drivers} {
+          lappend drivers [get_full_name $cell]
+        }
+      }
+    }
+    puts "slew round $round: [llength $drivers] drivers"
+    if {![llength $drivers]} {
+      return
+    }
+    foreach name $drivers {
+      set master [get_lib_cells -of_objects [get_cells $name]]
+      set area [get_property $master area]
+      set flavor [regsub {.*_} [get_name $master] {}]
+      set best ""
+      foreach candidate [sta::find_equiv_cells $master] {
+        set candidate_area [get_property $candidate area]
+        if {$candidate_area <= $area || [regsub {.*_} [get_name $candidate] {}] ne $flavor} {
+          continue
+        }
+        if {$best eq "" || $candidate_area < [get_property $best area]} {
+          set best $candidate
+        }
+      }
+      if {$best eq ""} {
+        puts "slew: no larger cell for $name ([get_name $master])"
+        continue
+      }
+      puts "slew: $name [get_name $master] -> [get_name $best]"
+      replace_cell [get_cells $name] [get_name $best]
+    }
+  }
+  if {[llength [slew_violators]]} {
+    puts "slew: [llength [slew_violators]] pins still over the limit"
+  }
+}
+
 if {![file exists $build_dir/11_detail_route.spef]} {
   # UNEXTRACTED LAYOUT
   # Extraction refused the route, so nothing is repaired and the layout goes on as it is.
@@ -19,6 +80,7 @@ if {![file exists $build_dir/11_detail_route.spef]} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -skip_pin_swap
   repair_hold 0
+  size_up_slew_drivers
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
