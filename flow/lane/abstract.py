@@ -23,6 +23,7 @@ import pya
 TRIM_LAYERS = ["M4", "M5", "M6"]
 CUT_LAYERS = ["V4", "V5"]
 STRIP = float(strip)
+CLEARANCE = 0.1  # um of exact drawing around the metal joined to a pin
 
 
 def fail(message):
@@ -132,6 +133,7 @@ scale = layout.dbu * units  # GDS database units to LEF database units
 
 new_obstruction = {}
 pin_extension = {}
+drawn_everywhere = pya.Region()
 for name in TRIM_LAYERS:
     index = layout.find_layer(numbers[name], 0)
     if index is None:
@@ -139,13 +141,14 @@ for name in TRIM_LAYERS:
     metal = pya.Region(top.begin_shapes_rec(index))
     metal = metal.transformed(pya.ICplxTrans(scale))
     # Metal that touches a pin is that pin's net and joins the pin whole, so that a top
-    # wire ending on the pin has no obstruction at its end. Cut at the strip's edge, such
-    # a wire itself ended against the obstruction there. The rest of the metal in the
-    # strips is obstruction.
+    # wire ending on the pin has no obstruction at its end. Around that metal, as in the
+    # strips, the obstruction is the lane's own metal of other nets, since the merged
+    # obstruction against the far end of such a wire broke the end-of-line keep-out.
     layer_pins = pins.get(name, pya.Region())
-    in_strips = (metal & strips).merged()
     joined = metal.merged().interacting(layer_pins)
-    real = in_strips - joined
+    drawn = (strips + joined.sized(round(CLEARANCE * units))).merged()
+    real = (metal & drawn).merged() - joined
+    drawn_everywhere += drawn
     for line_index, layer, shape in pin_shapes:
         if layer == name:
             extra = joined.interacting(pya.Region(shape)) - layer_pins
@@ -154,7 +157,7 @@ for name in TRIM_LAYERS:
     for line in obstruction[name]:
         kept.insert(box(*[float(value) for value in RECT.match(line).groups()]))
     before = kept.count()
-    kept = kept - strips
+    kept = kept - drawn
     rects = rectangles(kept + real, name)
     new_obstruction[name] = rects
     joined_pins = sum(1 for line_index, layer, shape in pin_shapes
@@ -163,14 +166,14 @@ for name in TRIM_LAYERS:
           " metal in the strips, %d pins joined by metal behind them"
           % (name, before, len(rects), real.count(), joined_pins))
 
-# The abstract draws no cuts. Within the strips the lane's own cuts are added, so that
-# the top's cuts keep their spacing to them.
+# The abstract draws no cuts. Where the metal is drawn exactly, the lane's own cuts are
+# added, so that the top's cuts keep their spacing to them.
 cut_obstruction = {}
 for name in CUT_LAYERS:
     index = layout.find_layer(numbers[name], 0)
     if index is None:
         fail("no %s in %s" % (name, gds))
-    cuts = pya.Region(top.begin_shapes_rec(index)).transformed(pya.ICplxTrans(scale)) & strips
+    cuts = pya.Region(top.begin_shapes_rec(index)).transformed(pya.ICplxTrans(scale)) & drawn_everywhere
     cut_obstruction[name] = [polygon.bbox() for polygon in cuts.merged().each()]
     print("abstract: %s: %d cuts in the strips" % (name, len(cut_obstruction[name])))
 
