@@ -80,6 +80,26 @@ foreach tree {clk_tbl clk_core clk_mnt} {
 }
 lappend order {*}$generator
 
+# A register clocked at the root must not drive the scan output either, since sign-off
+# holds the registers on port paths to the mean arrival. The clk_core leaf flop nearest
+# the generator moves behind it, and a lockup latch clocked at the root, which the tree
+# keeps there, holds its input for the half period that the leaf comes later.
+lassign [[lindex $generator end] getLocation] generator_x generator_y
+set tail ""
+foreach inst $order {
+  if {$domain($inst) ne "clk_core" || $inst in $generator} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $generator_x) + abs($y - $generator_y)}]
+  if {$tail eq "" || $distance < $nearest} {
+    set tail $inst
+    set nearest $distance
+  }
+}
+set order [lsearch -all -inline -not -exact $order $tail]
+lappend order $tail
+
 # CHAIN ENDS
 # A chain that would end on a flop fed from another tree swaps that flop with the one
 # before. A chain over the limit is stitched anyway and flagged in the summary, where the
@@ -119,13 +139,13 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   set previous ""
   set position 0
   foreach inst $members {
-    if {$previous ne "" && $domain($previous) ne $domain($inst)} {
+    if {$previous ne "" && ($domain($previous) ne $domain($inst) || ($previous in $generator && $inst ni $generator))} {
       # Each side of the latch has half a period, so it stands midway between the two
-      # flops.
-      set name scan_lockup_${chain}_$lockups
+      # flops. The generator's stands beside the generator, on the root.
+      set name [expr {$previous in $generator ? $GENERATOR_LOCKUP : "scan_lockup_${chain}_$lockups"}]
       set clock [[root_net $domain($previous)] getNet]
       lassign [$previous getLocation] x1 y1
-      lassign [$inst getLocation] x2 y2
+      lassign [expr {$previous in $generator ? [$previous getLocation] : [$inst getLocation]}] x2 y2
       set net [lockup_latch $lockup_master $name $net $clock ${name}_q \
         [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
       puts $report [format "%d %5d lockup %s %s" $chain $position $name $domain($previous)]

@@ -140,7 +140,7 @@ proc grow_trunk {clock input y_from group} {
 # The lanes' clock pins are the only loads of the taps, so every lane sees its clock at
 # the same time, which its own constraints count on. The top's registers leave each root
 # for a buffer at the generator, from which the tree builder grows their tree. Only the
-# dividers and the bypass stay on the source net.
+# generator's own registers, its scan lockup latch and the bypass stay on the source net.
 set taps [dict create]
 set order [lsort -integer [array names tap_y]]
 set register_roots [dict create]
@@ -150,7 +150,8 @@ dict for {clock root} $roots {
   set lane_pins {}
   set registers {}
   foreach iterm [$root_net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" || ($clock eq "clk_core" && [string match u_clock_gen.* [[$iterm getInst] getName]])} {
+    set name [[$iterm getInst] getName]
+    if {[$iterm getIoType] eq "OUTPUT" || ($clock eq "clk_core" && ([string match u_clock_gen.* $name] || $name eq $GENERATOR_LOCKUP))} {
       continue
     }
     if {[[[$iterm getInst] getMaster] getName] eq $LANE_MASTER} {
