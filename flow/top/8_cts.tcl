@@ -181,6 +181,67 @@ global_connect
 
 set register_nets [dict values $register_roots]
 
+# GATE CLONES
+# A clock gate whose registers lie far apart, such as a flow bank's result gate with
+# registers over 440 um of the column, put a deep tree behind the gate, and the clk_tbl
+# registers were the latest group by about 90 ps. Each gate's registers are split into
+# bands of at most CTS_GATE_SPAN um along y, and every band beyond the first takes a copy
+# of the gate with the same inputs, placed amid its registers, so that the distance is
+# run by the ungated tree.
+set gate_clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  set keyed [lsort -real -index 0 [lmap iterm $sinks {list [ord::dbu_to_microns [[$iterm getBBox] yCenter]] $iterm}]]
+  set bands {}
+  set band {}
+  foreach item $keyed {
+    if {[llength $band] && [lindex $item 0] - [lindex $band 0 0] > $CTS_GATE_SPAN} {
+      lappend bands $band
+      set band {}
+    }
+    lappend band $item
+  }
+  lappend bands $band
+  set index 0
+  foreach band $bands {
+    set x 0.0
+    set y 0.0
+    foreach item $band {
+      set x [expr {$x + [[[lindex $item 1] getBBox] xCenter]}]
+      set y [expr {$y + [[[lindex $item 1] getBBox] yCenter]}]
+    }
+    set x [expr {int($x / [llength $band])}]
+    set y [expr {int($y / [llength $band])}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+    } else {
+      set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getMTerm] eq [[$inst findITerm CLK] getMTerm]} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set output [odb::dbNet_create $block [$gated getName]_$index]
+      $output setSigType CLOCK
+      [$clone findITerm GCLK] connect $output
+      foreach item $band {
+        [lindex $item 1] disconnect
+        [lindex $item 1] connect $output
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr gate_clones
+    }
+    incr index
+  }
+}
+puts "clock gates copied: $gate_clones"
+global_connect
+
 # REGISTER TREES
 # The clock gates' output nets get their trees first. Each register root then gets a tree
 # that counts the time behind the gates.

@@ -112,6 +112,8 @@ set CTS_TRUNK_STEP 150.0
 set CTS_BUFFERS {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
 set CTS_MAX_SKEW 25
+# Greatest spread along y, in um, of the registers behind one clock gate.
+set CTS_GATE_SPAN 120.0
 # Early groups are brought to the latest within CTS_BALANCE_TOLERANCE ps by the delay
 # cells below, each with its delay at SS ahead of a clock buffer, largest first. Only LVT
 # buffers, like the lanes' own trees: the HB delay cells are about twice as slow at SS as
