@@ -179,3 +179,4 @@ clean-synth:
 -include flow/top/top.mk
 -include flow/checks.mk
 include flow/ci.mk
+include flow/views.mk
