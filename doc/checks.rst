@@ -74,9 +74,11 @@ constraints, less the ideal edge. Clock gates count as cells of the tree.
   clocks share. On a pair that we compared, this credit equals the timer's own
   clock reconvergence pessimism.
 
-The crossing-skew report of the hand-off is
+``make checks`` writes the crossing-skew report of both corners to
 ``build/checks/hpe_top_crossing_skew.txt``, with the worst pair of each lane and
-direction at both corners and every pair over the limit.
+direction and every pair over the limit. The hand-off copy is made by ``make
+views`` from the flow's final layouts (Integration notes, section Hand-off
+views).
 
 Scan shift
 ----------

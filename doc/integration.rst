@@ -1,166 +1,312 @@
 Integration notes
 =================
 
-``hpe_top`` is the NIC's one hairpin engine. It takes header windows from the
-packet buffer on eight ingress lanes at the west edge and returns copies on
-eight egress lanes at the east edge. Clocks, resets and scan enter at the south
-edge. The ports, window and copy formats, the in-band configuration and the
-reset effects are specified in the Interface specification, sections Top ports
-to Resets, and are not repeated here.
+``hpe_top`` is the NIC's one hairpin engine. It takes 128-byte header windows
+from the packet buffer on eight ingress lanes at its west edge and returns the
+copies on eight egress lanes at its east edge, all on ``clk_core``. Clocks,
+resets and scan enter at the south edge. The block divides ``clk_core`` by 2
+and by 4 itself, so the chip delivers one functional clock. The ports, the
+window and copy formats, the in-band configuration and what each reset does are
+given in the Interface specification, sections Top ports to Resets, and are not
+repeated here.
 
-Each lane accepts a window every 8 ``clk_core`` cycles and emits a copy of up
-to 10 beats at least every 10 cycles while the egress is ready. The block
-therefore carries 1,062.5 M windows/s and, at the worst copy length, 850 M
-copies/s.
+The block is not signed off (see `What is not signed off`_). The views and
+figures below come from run top-18 of the top and run lane-8 of the lane,
+unless a row names another run. The flow has since moved on to run top-19,
+which has no views and no sign-off run yet.
 
-Clocks
-------
+Outline and pins
+----------------
 
-============ ========== ============================ ==================================================
-Port         Frequency  Source                       Requirement
-============ ========== ============================ ==================================================
-``clk_core`` 1.0625 GHz chip PLL                     the 30 ps setup and 8 ps hold uncertainty must
-                                                     cover the PLL jitter at the port
-``scan_clk`` 200 MHz    chip test controller         used only with ``scan_mode`` high, for shift
-============ ========== ============================ ==================================================
+The die is 285.552 x 792.180 um (width by height) and has no pins on its north
+edge. Signals use M1 to M7, and M8 and M9 carry the supply only. The lanes are
+stacked with ``u_lane0`` at the north.
 
-The block divides ``clk_core`` by 2 and by 4 itself, so no divided clock enters
-it. The insertion delay from the ``clk_core`` port is at most 595 ps to
-``clk_core`` registers and 714 ps to registers on the divided clocks, and the
-Liberty models give the measured values for the chip's clock balancing.
+===== ====== ===== ============================================================
+Edge  Layer  Pins  Ports
+===== ====== ===== ============================================================
+west  M4     1,432 ``rxL_*``, 179 a lane in the lane's rows, ``rx0`` from
+                   y = 741.6 to 777.5 um and each further lane 97.536 um lower
+east  M4     1,432 ``txL_*``, 179 a lane spread over the lane's height, ``tx0``
+                   from y = 699.0 to 775.9 um and each further lane 97.536 um
+                   lower
+south M5     283   clocks, resets, ``scan_mode`` and ``scan_en`` between x =
+                   192.768 and 203.904 um, and 276 scan pins spread over the
+                   edge
+top   M9     2     ``VDD`` and ``VSS``, the straps of the supply mesh
+===== ====== ===== ============================================================
 
-Port timing is budgeted against the mean clock arrival in the block. The chip
-may use 425 ps of the period before the block's inputs (``rx*`` and
-``tx*_tready``) and 470 ps after its outputs (``rx*_tready`` and ``tx*``), with
-minimum delays of 0 ps. The block is timed with every input driven by a
-``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
-
-Resets
-------
-
-``rst_core_n``, ``rst_tbl_n`` and ``rst_mnt_n`` are active low and synchronous
-to ``clk_core`` at the port, so ``clk_core`` must run while they are asserted.
-Each must be held low for at least 32 ``clk_core`` cycles.
-
-The chip may assert and release the three resets in any order, alone or
-together. What each does alone is given in the Interface specification, section
-Resets. Note that a core reset drops the windows held in the lanes without a
-beat, and the packet buffer must reclaim their descriptor handles afterwards.
-
-For functional operation ``scan_mode`` and ``scan_en`` are tied low.
-
-Floorplan, bumps and routing
-----------------------------
-
-The die is 285.552 x 792.180 um (width by height), with ``u_lane0`` at the
-north. It holds the stack of eight lanes, each 169.128 x 85.590 um, and the
-table column east of it, whose two channels are 30 um wide, over the 12 um
-that the plan allows (Top layout, section Floorplan change). The outline comes
-with the top's LEF abstract. Every data port is on M4. A lane's ingress ports
-face its ingress pins on the west edge, and its egress ports are spread over
-the lane's height on the east edge, in the order of the lane's pins.
-
-Bumps
-~~~~~
-
-We assume the chip's bumps on a 50 um grid centred on the die, with 16 um pads
-and VDD and VSS alternating in both directions. The die takes 96 sites, 6
-columns by 16 rows. Site (i, j), with i from 0 to 5 and j from 0 to 15, is
-centred at:
-
-- x = 17.776 + 50 i um
-- y = 21.090 + 50 j um
-
-It carries VDD where i + j is even and VSS where it is odd, so each net has 48
-sites and the south-west site (17.776, 21.090) is VDD. Each bump feeds the
-block's M9 straps of its own net that lie under its pad. The flow lists every
-site with its feed points in ``build/top/reports/bumps.txt``. The chip team
-must confirm these positions before the power grid is fixed.
-
-Static drop
-~~~~~~~~~~~
-
-The block keeps its drop within 3% per rail from its bumps, 2% in the top and
-1% in a lane. The drop from the package to the bumps is outside this budget.
-A first analysis of the placed top from these bumps gave the figures below.
-They are estimates, because they take the specification's SRAM powers and the
-plan's 15 mW for each lane rather than measured ones.
-
-====== ========== ========== =========
-Rail   Worst drop Share      Top limit
-====== ========== ========== =========
-VDD    6.99 mV    1.11%      2%
-VSS    7.39 mV    1.17%      2%
-====== ========== ========== =========
+The abstract draws each pin as it is in the GDS. Along every edge with pins
+its obstructions on M3 to M6 are the block's own metal within 0.3 um of the
+edge, with the V3 to V5 cuts there, so that the chip's wires can end on the
+pins. Further in, the obstructions cover the block's metal as the abstract
+writer merges it. The SRAMs have no layout in the kit and stand in the GDS as
+empty cells of their LEF outline.
 
 Host DMA bus
-~~~~~~~~~~~~
+------------
 
-One third of the M7 tracks over the whole block is left free for the chip's
-host DMA bus, which runs north to south across it. The tracks are counted from
-the die's west edge (x = 0) at the 64 nm M7 pitch, and the first 40 of every
-120 are reserved. Each reserved stripe is therefore 2.56 um wide in every
-7.68 um, starting at the west edge, which reserves 1,320 of the die's 3,895
-tracks (33.9%). The floorplan draws the stripes as M7 obstructions, so no wire
-of the block is routed there, and the top's M7 power straps sit between them.
-The block uses M1 to M7 elsewhere, and M8 and M9 for power only.
+One third of the M7 tracks over the whole block is free for the chip's host
+DMA bus, which runs north to south across it. The tracks are counted from the
+die's west edge at the 64 nm M7 pitch (the first at x = 0.016 um), and the
+first 40 of every 120 are reserved. Each stripe is 2.56 um wide in every
+7.68 um, the first from x = 0 to 2.544 um, and the die has 38 of them, 1,502
+of its 4,462 tracks (33.7%).
+
+The floorplan draws the stripes as M7 routing obstructions, so the block routes
+no wire there and its M7 supply straps sit between them. The abstract's M7
+obstructions leave the stripes open, and its make rule fails if the GDS holds
+an M7 shape or a V6 or V7 cut inside one. The chip's bus wires then pass under
+the block's M8 and M9 mesh.
+
+Supply
+------
+
+The supply enters on M9. The mesh has straps of 1.5 um on M8 (east to west)
+and M9 (north to south) over the whole die, VDD and VSS alternating every
+2.5 um, and reaches the lanes' M6 pins and the SRAMs' M4 pins through via
+stacks between the DMA stripes.
+
+We assume the chip's bumps on a 50 um grid centred on the die, with 16 um pads
+and VDD and VSS alternating in both directions, 96 sites in 6 columns by 16
+rows. Site (i, j), with i from 0 to 5 and j from 0 to 15, is centred at x =
+17.776 + 50 i um and y = 21.090 + 50 j um, and carries VDD where i + j is even.
+Each bump feeds the M9 straps of its net under its pad. The flow lists every
+site in ``build/top/reports/bumps.txt``. The chip team must confirm these
+positions, since the drop figures below rest on them.
+
+The specification allows 3% of static drop per rail. Since the drops of the
+two levels add, the top takes 2% from the bumps to the lanes' pins and a lane
+1% from its pins to its cells. The drop from the package to the bumps is
+outside this budget.
+
+======= ================= ================= ===== ==================================================
+Level   VDD               VSS               Limit Run
+======= ================= ================= ===== ==================================================
+top     0.41%             0.59%             2%    whole sign-off runs on top-13 and top-18, 133.6 mW
+                                                  on the workload at TT
+lane    0.50% (3.49 mV)   0.49% (3.44 mV)   1%    the lane's recorded sign-off run on lane-8, 6.7 mW,
+                                                  with its 16 M6 pin shapes of each rail as sources
+======= ================= ================= ===== ==================================================
+
+Both figures are estimates, because the SRAMs count only with the power that
+their views state, and the top figure takes the bumps above.
+
+Clocks and resets
+-----------------
+
+============== ======= ========== =========================================================
+Port           x (um)  Timed to   What the chip provides
+============== ======= ========== =========================================================
+``rst_core_n`` 192.768 clk_core   synchronous, active low, at least 32 ``clk_core`` cycles
+``clk_core``   192.864            1.0625 GHz from the chip PLL, with its jitter within the
+                                  30 ps setup and 8 ps hold uncertainty
+``scan_mode``  192.960            0 in functional mode, 1 in shift
+``scan_clk``   193.056            200 MHz from the test controller, low in functional mode
+``rst_mnt_n``  193.152 clk_core   as ``rst_core_n``
+``rst_tbl_n``  193.248 clk_core   as ``rst_core_n``
+``scan_en``    203.904            0 in functional mode, 1 in shift
+============== ======= ========== =========================================================
+
+The resets are synchronous to ``clk_core`` at the port, so ``clk_core`` must run
+while they are low. The chip may assert and release them in any order. A core
+reset drops the windows held in the lanes without a beat, and the packet buffer
+must reclaim their descriptor handles.
+
+Insertion. Every port budget counts from the mean clock arrival at the block's
+registers, not from the ``clk_core`` pin, so the chip must clock its own
+interface registers at the block's insertion delay. The timing models carry it
+as the clock tree paths of each clock pin, here at an input slew of 0 ps (the
+tables grow with the slew, by up to 45 ps at SS at their last slew of about
+300 ps):
+
+============ ============ ========= ========= ========= =========
+Model        Clock pin    Min, SS   Max, SS   Min, FF   Max, FF
+============ ============ ========= ========= ========= =========
+``hpe_top``  ``clk_core`` 224 ps    838 ps    170 ps    603 ps
+``hpe_lane`` ``clk_core`` 181 ps    265 ps    117 ps    174 ps
+``hpe_lane`` ``clk_tbl``  146 ps    162 ps    96 ps     108 ps
+============ ============ ========= ========= ========= =========
+
+The tables hold the 5% derates already. The top's minimum is the clock
+generator's own registers, which are clocked at the root of the trees, and its
+maximum the latest ``clk_core`` register, in ``u_lane5``. The registers of the
+divided clocks, which reach 890.8 ps, do not enter these tables. The lane's
+figures count from its own clock pins.
+
+The specification asks for 595 ps of insertion to ``clk_core`` registers and
+714 ps to the divided clocks through the hierarchy, and for 100 ps of skew
+within a domain and at every ``clk_core`` to ``clk_tbl`` or ``clk_mnt``
+register pair. None of these is met yet. The figures below are from the flat
+block of run top-18 with run lane-8, at SS with the 5% derates:
+
+====================================== =========================================== ========
+Figure                                 Measured                                    Target
+====================================== =========================================== ========
+``clk_core`` insertion                 832.1 ps at the top, 830.3 to 838.5 ps in   595 ps
+                                       the lanes
+``clk_tbl`` insertion                  890.8 ps at an SRAM, 790.2 to 800.7 ps in   714 ps
+                                       the lanes
+``clk_mnt`` insertion                  831.1 ps                                    714 ps
+skew, ``clk_core``                     586.3 ps (387.4 at FF), the dividers at the 100 ps
+                                       root against a lane's leaf
+skew, ``clk_tbl``                      166.7 ps (147.9 at FF)                      100 ps
+crossing skew, at the generator        607.6 ps (422.2 at FF), ``mnt_phase`` to    100 ps
+                                       ``mnt_edge_next``
+crossing skew, in the lanes            109.6 to 121.7 ps (73.9 to 84.7 at FF)      100 ps
+====================================== =========================================== ========
+
+The insertion and skew figures come from our clock-tree check, run by hand on
+the flow's final netlists and parasitics of these runs, and the crossing skew
+from the crossing-skew views.
+
+Port budgets
+------------
+
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on
+each output. Delays count from the mean clock arrival at the block's registers
+(the reference register of each mode, which the SDC picks), and every minimum
+delay is 0 ps.
+
+============== ======================================== ============= ======== ========
+Interface      Ports                                    Direction     func     shift
+============== ======================================== ============= ======== ========
+ingress        ``rxL_tvalid``, ``_tdata``, ``_tkeep``,  in            425 ps   3,000 ps
+               ``_tuser``, ``_tlast``
+ingress        ``rxL_tready``                           out           470 ps   3,000 ps
+egress         ``txL_tvalid``, ``_tdata``, ``_tkeep``,  out           470 ps   3,000 ps
+               ``_tuser``, ``_tlast``
+egress         ``txL_tready``                           in            425 ps   3,000 ps
+resets         ``rst_core_n``, ``rst_tbl_n``,           in            425 ps   3,000 ps
+               ``rst_mnt_n``
+scan           ``scan_in``                              in            hold     3,000 ps
+                                                                      only
+scan           ``scan_out``                             out           hold     3,000 ps
+                                                                      only
+============== ======================================== ============= ======== ========
+
+In ``func`` the delays are against ``clk_core`` and the chains' setup is cut,
+since ``scan_en`` is 0 and no flop takes its scan input. In ``shift`` they are
+against ``scan_clk``, whose period is 5 ns. ``scan_mode`` and ``scan_en`` are
+held constant in both modes and are not timed.
 
 Scan
 ----
 
-The block has 138 scan chains, 128 in the lanes (16 per lane) and 10 in the
-top. ``scan_in[16L+c]`` and ``scan_out[16L+c]`` are chain ``c`` of lane ``L``,
-and bits 128 to 137 are the top chains. In shift mode (``scan_mode`` and
-``scan_en`` high) every flop, the clock dividers included, shifts on
-``scan_clk``. The dividers lie on a top chain.
+The block has 138 chains, 16 in each lane and 10 at the top. Our scan shift
+check on the routed netlists of runs lane-8 and top-13 counted 1,043 or 1,044
+shift cycles through a lane chain and 999 or 1,000 through a top chain, and
+shifted a pattern through every one. ``scan_in[16L+c]`` and
+``scan_out[16L+c]`` are chain ``c`` of lane ``L``, and bits 128 to 137 the top
+chains. A lockup latch
+(``DLLx1_ASAP7_75t_R``) sits wherever a chain passes from one clock tree to
+another or into a lane, and a lane chain starts on its ``clk_core`` flops and
+ends on its ``clk_tbl`` flops. The ASAP7 scan flop has only ``QN``, so a chain
+inverts at every flop, and its output is its input inverted where the chain
+has an odd number of inversions.
 
-========== ====== =========================== ================================
-Level      Chains Flops per chain             Source
-========== ====== =========================== ================================
-lane       16     1,043 to 1,044              routed lane
-top        10     998 to 999                  stitched top, before routing
-========== ====== =========================== ================================
+In shift (``scan_mode`` and ``scan_en`` at 1) the source mux of the clock
+generator selects ``scan_clk``, and the muxes of the divided roots bypass the
+dividers through a delay equal to the divider's clock-to-output, so every flop
+shifts on ``scan_clk``, the dividers included, and clock gates are open. The
+dividers and the generator's other registers end the last top chain. At
+200 MHz a chain of 1,044 flops shifts in 5.2 us.
 
-A lane chain starts with its ``clk_core`` flops and ends with its ``clk_tbl``
-flops. The netlist delivered with the views fixes the final lengths.
+SRAM models
+-----------
+
+The fourteen SRAMs (twelve ``fakeram_256x128`` and two ``fakeram_256x64``)
+come from the kit with one typical timing view, which every corner reads, and a
+10% derate each way in the constraints. Every path into or out of an SRAM, the
+SRAMs' part of the top's timing models, the power and the drop are therefore
+estimates. The SRAMs have no layout, so the chip must place the real memories
+into their cells of the GDS, at the outline and pins of their LEF.
 
 Hand-off views
 --------------
 
-The lane's flow writes its views from the routed lane (``make lane-views``
-for GDS, abstract and timing models, and the final stage for the netlist and
-parasitics). The top has no view yet.
+``make views`` builds every view of both levels from the routed layouts and
+gathers them in ``build/views/hpe_lane`` and ``build/views/hpe_top``, with the
+checks' logs in ``build/views/checks``. Large files are hard links into the
+flows' folders (``build/lane``, ``build/top``). None of them is committed.
 
-================================== =============================================== ===========================
-View                               Contents                                        Delivered so far
-================================== =============================================== ===========================
-GDS                                ``hpe_lane`` and ``hpe_top``, the top merged    lane
-                                   with the lanes
-LEF abstracts                      ``hpe_lane`` and ``hpe_top``, with pins,        lane
-                                   obstructions and the free M7 stripes
-Liberty timing models              both levels, every functional clock, at SS and  lane, SS and FF
-                                   FF
-Netlists                           both levels, after scan insertion and routing   lane
-SPEF                               both levels, per corner                         lane, one extraction
-SDC                                both levels, per mode (``func`` and ``shift``)  both levels, both modes
-Crossing-skew report               skew at every ``clk_core`` to ``clk_tbl`` or    none
-                                   ``clk_mnt`` register pair, through the
-                                   hierarchy
-================================== =============================================== ===========================
+================================== ============================================= ==============================
+File in ``build/views/NAME``       Contents                                      Checked against the layout
+================================== ============================================= ==============================
+``NAME.gds``                       merged layout with the filler cells (the kit  through the abstract's pins
+                                   has no metal fill), the top with the lanes
+                                   and empty SRAM cells
+``NAME.lef``                       abstract with pins, obstructions, the cuts    every pin against the GDS pin
+                                   along the pin edges, and at the top the free  shapes, no obstruction over a
+                                   M7 stripes                                    pin, the stripes free
+``NAME_slow.lib``,                 timing model of mode ``func`` at SS and FF    the top's against flat timing
+``NAME_fast.lib``                                                                at every port, at each corner
+``NAME.v``                         final netlist with the scan chains            not checked here
+``NAME_slow.spef``,                extracted parasitics, the same file twice     not checked here
+``NAME_fast.spef``                 because ASAP7 has one set of rules
+``NAME.func.sdc``,                 the constraints that closed the layout        not checked here
+``NAME.shift.sdc``
+``hpe_top_crossing_skew_*.txt``    skew of every ``clk_core`` to ``clk_tbl`` and the report is itself a check
+                                   ``clk_mnt`` register pair, flat, at SS
+                                   (``slow``) and FF (``fast``)
+================================== ============================================= ==============================
 
-The lane's views are ``build/lane/hpe_lane.gds``, ``hpe_lane.lef``,
-``hpe_lane_slow.lib``, ``hpe_lane_fast.lib``, the netlist ``12_final.v`` and
-the parasitics ``hpe_lane.spef`` in the same folder. The constraints of both
-levels stand in ``constraints/``. The crossing-skew check has run only on the
-top at its clock-tree stage, so its report is not a hand-off file yet.
+Timing models. Each corner's model is written in a session of its own, so that
+the fast model keeps its own clock-to-output, and from the constraints less
+their driving cells (at the top the model came out the same with them). The
+top's model is written with the lanes as their models of the same corner and
+has one clock pin, ``clk_core``. Paths into ``clk_tbl`` and ``clk_mnt`` registers
+(from ``rst_tbl_n`` and ``rst_mnt_n``) are arcs of ``clk_core`` with the
+divided clocks' latency inside. The lane's model has both of its clock pins.
+As the model check shows, the models hold the 5% OCV in their setup and hold
+arcs and clock tree paths, while their delays are nominal and take the chip's
+own derate. They hold no clock uncertainty. The chip's 30 ps on ``clk_core``
+covers every port but ``rst_tbl_n`` and ``rst_mnt_n``, whose registers the
+constraints time with 40 and 80 ps of setup uncertainty, so the chip must add
+10 and 50 ps there. The writer also leaves out exceptions with ``-to``, so the
+chip must repeat the cut of setup to ``scan_out`` in functional mode.
 
-Status
-------
+Model check. A session times the flat block (both final netlists with their
+parasitics, the lane's once for each copy) with every port at 0 ps against
+``clk_core`` and no uncertainty, and another session times the model alone in
+a wrapper with the same delays and derates. Every port's setup and hold slack
+must agree within 5 ps. On run top-18 the largest difference was -2.1 ps at
+SS (setup at ``tx5_tdata[79]``) and -1.1 ps at FF (setup at ``tx2_tdata[5]``),
+over 6,010 port checks at each corner.
 
-The lane's flow runs to GDS and writes its views. The top's flow runs through
-placement, the clock trees and timing repair, but its global routing does not
-finish yet because of congestion. The testbench passes all twelve runs on the
-RTL. Sign-off has not passed at either level, so no view is signed off. The
-outlines and chain counts above are measured, and the bump sites follow from
-the measured die. Clock, port and drop figures in these notes are targets,
-except where an estimate is given.
+Constraints. The SDC files are the committed constraints. They take the port
+delays against the mean clock arrival through the helper of the sign-off
+command (``at_mean_arrival``), which picks the reference register at each
+corner, and at the lane they give the top's part of each tree as source
+latency.
+
+What is not signed off
+----------------------
+
+Neither level has passed sign-off. The items below stand in
+``signoff/pending`` with their figures and runs.
+
+- Top timing at the ports: setup -36.9 ps at SS on 32 endpoints, most at the
+  lanes' ingress pins, and hold -0.5 ps at FF at ``rx2_tvalid`` (whole
+  sign-off run on top-18). At the ``rx_tvalid`` pins setup at SS and hold at
+  FF add up to less than zero, and the cure lies in the clock insertion and
+  skew above.
+- Clock insertion, skew and crossing skew through the hierarchy, and the top's
+  port skew (95.1 ps at SS on top-13 against 47.1 ps).
+- Flat timing (func setup -40.2 ps at SS, hold -9.1 ps at FF on top-13).
+- Top DRC: 351 V5 spacing faults at the lanes' pins on top-18. The lane's
+  abstract now draws its V4 and V5 cuts, and run top-19 has no such pair in
+  our own separation check, but the deck has not run on it. Note that the
+  lane abstract delivered here is the one with the cuts, while the top GDS
+  of top-18 was routed against the one before.
+- Top routing check: end-of-line keep-out markers at every lane pin on M4 and
+  M6 (top-18).
+- Slew: 22 pins over 320 ps at SS on top-18, 19 of them on the ``scan_mode``
+  net, which the flow now sizes.
+- The top's two table channels are 30 um wide against 12 um, so the die is
+  226,209 um2 against a goal of 198,700 um2.
+- The lane's port skew (``u_reset.core_stage``, 59.7 ps against 47.1 ps at SS)
+  and its routed utilization (68.4% against 58%).
+- The top's levels check, which waits for the lane's own PASS.
+- Testbench gaps that the open list names (unchecked reply data and release
+  kinds, among others).

@@ -129,7 +129,8 @@ floorplan) were last run on run top-13.
 |---|---|
 | `make ci` | the test command: lock comparison, testbench, coverage and mutants, the lane flow through placement with its floorplan, scan and equivalence checks, and the early sign-off of both levels (`.ci/run` installs what it uses and calls it) |
 | `tb/run_bench.sh [test ...]` | builds and runs the testbench alone |
-| `make lane`, `make top` | each level from RTL to GDS and hand-off views |
+| `make lane`, `make top` | each level from RTL to GDS, the lane with its views |
+| `make views` | the hand-off views of both levels with their checks (`doc/integration.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, and the checks of our own |
 | `make checks` | the checks of our own (`doc/checks.rst`) |
 
