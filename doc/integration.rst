@@ -158,7 +158,11 @@ crossing skew, in the lanes            109.6 to 121.7 ps (73.9 to 84.7 at FF)   
 
 The insertion and skew figures come from our clock-tree check, run by hand on
 the flow's final netlists and parasitics of these runs, and the crossing skew
-from the crossing-skew views.
+from the crossing-skew views. Of the 3,044,236 crossing pairs, 2,909,266 are
+over 100 ps at SS and two (the generator's own) at FF. Each report lists the
+worst pair of each lane and direction and the 200 worst pairs over the limit.
+The 80 crossing paths that end at a clock gate's enable are left to the gate's
+own gating check.
 
 Port budgets
 ------------
