@@ -261,7 +261,10 @@ their driving cells (at the top the model came out the same with them). The
 top's model is written with the lanes as their models of the same corner and
 has one clock pin, ``clk_core``. Paths into ``clk_tbl`` and ``clk_mnt`` registers
 (from ``rst_tbl_n`` and ``rst_mnt_n``) are arcs of ``clk_core`` with the
-divided clocks' latency inside. The lane's model has both of its clock pins.
+divided clocks' latency inside. The lane's model has both of its clock pins,
+and times ``rx_*``, ``tx_*`` and ``rst_core_n`` against ``clk_core``, every
+table-side port and ``rst_tbl_n`` against ``clk_tbl``, and each scan port
+against the clock of its chain's end.
 As the model check shows, the models hold the 5% OCV in their setup and hold
 arcs and clock tree paths, while their delays are nominal and take the chip's
 own derate. They hold no clock uncertainty. The chip's 30 ps on ``clk_core``
