@@ -282,9 +282,9 @@ SS (setup at ``tx5_tdata[79]``) and -1.1 ps at FF (setup at ``tx2_tdata[5]``),
 over 6,010 port checks at each corner.
 
 Constraints. The SDC files are the committed constraints. They take the port
-delays against the mean clock arrival through the helper of the sign-off
-command (``at_mean_arrival``), which picks the reference register at each
-corner, and at the lane they give the top's part of each tree as source
+delays against the mean clock arrival through ``at_mean_arrival``, a procedure
+of the sign-off command's SDC library, which picks the reference register at
+each corner. At the lane they give the top's part of each tree as source
 latency.
 
 What is not signed off
