@@ -83,14 +83,15 @@ outside this budget.
 ======= ================= ================= ===== ==================================================
 Level   VDD               VSS               Limit Run
 ======= ================= ================= ===== ==================================================
-top     0.41%             0.59%             2%    whole sign-off runs on top-13 and top-18, 133.6 mW
-                                                  on the workload at TT
+top     0.41%             0.59%             2%    whole sign-off runs on top-13 and top-18, with
+                                                  133.6 mW on the workload at TT (top-13)
 lane    0.50% (3.49 mV)   0.49% (3.44 mV)   1%    the lane's recorded sign-off run on lane-8, 6.7 mW,
                                                   with its 16 M6 pin shapes of each rail as sources
 ======= ================= ================= ===== ==================================================
 
-Both figures are estimates, because the SRAMs count only with the power that
-their views state, and the top figure takes the bumps above.
+The top's figures are estimates, because the SRAMs count only with the power
+that their views state and the bumps are assumed. The lane's figures count
+from its own pins, so the two levels' drops add.
 
 Clocks and resets
 -----------------
