@@ -9,6 +9,7 @@
     "rtl/lane/hpe_lane_record_fifo.sv",
     "rtl/lane/hpe_lane_parser.sv",
     "rtl/lane/hpe_lane_front.sv",
+    "rtl/lane/hpe_lane_rx_slice.sv",
     "rtl/lane/hpe_lane_lookup.sv",
     "rtl/lane/hpe_lane_replicate.sv",
     "rtl/lane/hpe_lane_config.sv",

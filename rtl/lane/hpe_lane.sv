@@ -99,6 +99,33 @@ module hpe_lane
     .accept_enable    (accept_enable)
   );
 
+  // INGRESS SLICE
+  logic         slice_tvalid;
+  logic         slice_tready;
+  logic [127:0] slice_tdata;
+  logic [15:0]  slice_tkeep;
+  logic [31:0]  slice_tuser;
+  logic         slice_tlast;
+
+  hpe_lane_rx_slice u_rx_slice (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .accept_enable (accept_enable),
+    .rx_tvalid     (rx_tvalid),
+    .rx_tready     (rx_tready),
+    .rx_tdata      (rx_tdata),
+    .rx_tkeep      (rx_tkeep),
+    .rx_tuser      (rx_tuser),
+    .rx_tlast      (rx_tlast),
+    .out_tvalid    (slice_tvalid),
+    .out_tready    (slice_tready),
+    .out_tdata     (slice_tdata),
+    .out_tkeep     (slice_tkeep),
+    .out_tuser     (slice_tuser),
+    .out_tlast     (slice_tlast)
+  );
+
   // FRONT END
   logic         win_valid;
   logic         win_ready;
@@ -130,12 +157,12 @@ module hpe_lane
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .accept_enable   (accept_enable),
-    .rx_tvalid       (rx_tvalid),
-    .rx_tready       (rx_tready),
-    .rx_tdata        (rx_tdata),
-    .rx_tkeep        (rx_tkeep),
-    .rx_tuser        (rx_tuser),
-    .rx_tlast        (rx_tlast),
+    .rx_tvalid       (slice_tvalid),
+    .rx_tready       (slice_tready),
+    .rx_tdata        (slice_tdata),
+    .rx_tkeep        (slice_tkeep),
+    .rx_tuser        (slice_tuser),
+    .rx_tlast        (slice_tlast),
     .win_valid       (win_valid),
     .win_ready       (win_ready),
     .win_slot        (win_slot),
@@ -405,6 +432,7 @@ module hpe_lane
   hpe_lane_egress u_egress (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .ob_valid   (ob_valid),
     .ob_ready   (ob_ready),
     .ob_data    (ob_data),

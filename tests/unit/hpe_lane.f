@@ -8,6 +8,7 @@ rtl/lane/hpe_lane_ingress.sv
 rtl/lane/hpe_window_store.sv
 rtl/lane/hpe_lane_parser.sv
 rtl/lane/hpe_lane_front.sv
+rtl/lane/hpe_lane_rx_slice.sv
 rtl/lane/hpe_lane_lookup.sv
 rtl/lane/hpe_lane_replicate.sv
 rtl/lane/hpe_lane_config.sv
