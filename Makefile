@@ -169,6 +169,12 @@ check-lane-floorplan: $(LANE_DIR)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(LANE_DIR)/6_detail_place.def \
 	  --settings flow/lane/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
 
+# Every lane port other than clocks and scan meets a register within two cells.
+.PHONY: check-lane-ports
+check-lane-ports: $(LANE_NETLIST)
+	python3 scripts/port_registers.py --netlist $(LANE_NETLIST) --top hpe_lane --liberty $(LIBS_SLOW) \
+	  --exempt 'clk_*' 'scan_*' --input-cells 2 --output-cells 1
+
 # CLEAN
 .PHONY: clean-lane clean-synth
 clean-lane:
