@@ -88,8 +88,16 @@ set_input_delay {*}$table -min 0 $table_inputs
 set_output_delay {*}$table -max 1255 $table_outputs
 set_output_delay {*}$table -min 0 $table_outputs
 
-# RESET AND SCAN
-set core_control [get_ports {rst_core_n scan_mode scan_en scan_in*}]
+# RESET
+# The top drives each lane's rst_core_n from a register of its own on the clk_core tree,
+# so the port gets the ingress budget rather than two thirds of the period. At 627 ps the
+# lane's first reset register met setup at SS and hold at FF only on a clock taken two
+# buffers up the tree, which the port skew limit does not allow.
+set_input_delay {*}$core -max 445 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+
+# SCAN PORTS
+set core_control [get_ports {scan_mode scan_en scan_in*}]
 set_input_delay {*}$core -max 627 $core_control
 set_input_delay {*}$core -min 0 $core_control
 set_output_delay {*}$core -max 627 [get_ports scan_out*]

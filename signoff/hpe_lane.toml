@@ -74,7 +74,7 @@ output_ns = [0.0, 0.515]
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
-input_ns = [0.0, 0.627]
+input_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = "scan_*"

@@ -8,51 +8,6 @@ open_stage 6_detail_place
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW
 set_propagated_clock [all_clocks]
 
-# EARLY CLOCK BEHIND THE RESET PORT
-# rst_core_n may come 627 ps after the mean clock edge and as soon as the edge itself.
-# Behind a late leaf its first register needed more hold delay at FF than its setup
-# left at SS, because a hold cell is 2.4 times slower at SS. That register takes its
-# clock from EARLY_CLOCK_LEVELS buffers further up the tree, about 30 ps earlier at SS
-# for each, which trades setup for hold it would otherwise buy with hold cells.
-proc first_registers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      lappend found $inst
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend found {*}[first_registers [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-
-set block [ord::get_db_block]
-foreach port $EARLY_CLOCK_PORTS {
-  foreach register [first_registers [[$block findBTerm $port] getNet]] {
-    set clock_pin [$register findITerm CLK]
-    set upstream [$clock_pin getNet]
-    for {set level 0} {$level < $EARLY_CLOCK_LEVELS} {incr level} {
-      set input NULL
-      foreach iterm [$upstream getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          set input [[$iterm getInst] findITerm A]
-        }
-      }
-      if {$input eq "NULL"} {
-        break
-      }
-      set upstream [$input getNet]
-    }
-    $clock_pin disconnect
-    $clock_pin connect $upstream
-    puts "[$register getName] clocked from [$upstream getName]"
-  }
-}
-
 # LEGAL PLACEMENT
 detailed_placement
 check_placement -verbose
