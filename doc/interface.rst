@@ -376,8 +376,10 @@ Port               Dir   Width Description
 ================== ===== ===== ==================================================================
 ``clk_core``       in    1     core clock (``scan_clk`` in shift mode)
 ``clk_tbl``        in    1     table clock (``scan_clk`` in shift mode)
-``rst_core_n``     in    1     core reset, retimed at the top, synchronous to ``clk_core``
-``rst_tbl_n``      in    1     table reset, retimed at the top, synchronous to ``clk_tbl``
+``rst_core_n``     in    1     core reset, retimed at the top and driven by one register of the
+                               top for each lane, synchronous to ``clk_core``
+``rst_tbl_n``      in    1     table reset, retimed at the top and driven by one register of the
+                               top for each lane, synchronous to ``clk_tbl``
 ``scan_mode``      in    1
 ``scan_en``        in    1
 ``scan_in``        in    16    sixteen chains of at most 1,200 flops
@@ -413,6 +415,13 @@ Port               Dir   Width Description
 ``cf_rsp_last``    in    1
 ``cf_rsp_data``    in    64
 ================== ===== ===== ==================================================================
+
+Every lane input other than the clocks and scan ports goes to a register
+through at most two cells, and every lane output comes from a register.
+``rx_tready`` is a register output, and a beat taken at ``rx`` reaches the
+window store one ``clk_core`` cycle later at the earliest. ``tx_tready``
+reaches the egress output registers only through the enable of their clock
+gate.
 
 A lookup request in cycle ``n`` is answered at the earliest in cycle ``n+4``, so
 the round trip from the lane's request register to its result register is 5

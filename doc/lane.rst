@@ -10,7 +10,10 @@ rewrite has read the last bytes of its last copy.
 Units and their signals
 -----------------------
 
-Front end (core). ``hpe_lane_ingress`` writes each accepted beat into a free
+Front end (core). Every ``rx`` input goes straight into ``hpe_lane_rx_slice``,
+a register slice of two entries beside the pins, which passes one beat per
+cycle to the front end and drives ``rx_tready`` from a register.
+``hpe_lane_ingress`` writes each beat that it takes from the slice into a free
 slot of ``hpe_window_store``. ``hpe_lane_parser`` reads the same beats as they
 arrive, and ``hpe_lane_hash`` computes the two lookup hashes and the UDP source
 port from its fields. A window record leaves the front end a few cycles after
@@ -75,8 +78,10 @@ shifts the inner frame to its byte position and computes the IPv4 header
 checksum. It emits copies back to back, a beat per cycle, on ``ob_valid``,
 ``ob_ready``, ``ob_data``, ``ob_keep``, ``ob_user`` and ``ob_last``. It frees a
 slot after it has read the last store beat of a descriptor with ``cd_last``.
-``hpe_lane_egress`` is the AXI4-Stream master with a skid register on
-``tx_tready``, and gives ``count_copy`` for each copy or reply that leaves.
+``hpe_lane_egress`` is the AXI4-Stream master. Its output registers load
+through a clock gate, and a skid register in front of them keeps ``ob_ready``
+free of ``tx_tready``. It gives ``count_copy`` for each copy or reply that
+leaves.
 
 Clock crossings in the lane
 ---------------------------
@@ -90,13 +95,53 @@ A ``clk_tbl`` value that the core side must act on once is taken only while
 ``shared_edge_next`` is low. The lane counters are core registers read by the
 configuration unit, so they also change only while ``shared_edge_next`` is low.
 
+Port registers
+--------------
+
+Every lane input other than the clocks and scan ports meets a register within
+two cells, and every output comes from a register through at most an inverter
+(``make check-lane-ports`` on the synthesized lane). This keeps the lane's own
+setup and hold times at each pin small, so that the top's wire to the pin can
+meet both at every corner.
+
+====================================================== ============================================= =============
+Inputs                                                 First registers                               Cells
+====================================================== ============================================= =============
+``rx_tdata``, ``rx_tkeep``, ``rx_tuser``, ``rx_tlast`` ``u_rx_slice.landing_beat``, on a clock gate  0
+                                                       opened by the registered ``rx_tready``
+``rx_tvalid``                                          ``u_rx_slice.landing_valid``                  1
+``tx_tready``                                          the enable of ``u_egress.u_output_gate``,     2
+                                                       ``tx_tvalid``, ``skid_valid``, ``count_copy``
+``lk_rsp_*``, ``cf_rsp_*``                             the lookup result and configuration response  0, and 1
+                                                       registers                                     on each valid
+``tn_rsp_*``, ``fl_rsp_*``                             the two tunnel and two flood answer buffers,  0
+                                                       the arrival flags
+``tf_slot``                                            ``tn_req_valid``, ``fl_req_valid``            2
+``rst_core_n``, ``rst_tbl_n``                          ``u_reset.core_stage``, ``u_reset.tbl_stage`` 0
+====================================================== ============================================= =============
+
+The slice holds the older beat in its skid register whenever both registers
+are full, so a beat that the front end does not take is kept while the next
+one lands. ``rx_tready`` is high only while the skid register is empty, and
+also falls from the first stage of either lane reset. Windows therefore reach
+the front end one cycle after the pins, with no loss of rate.
+
+``tx_tready`` cannot end on one register, because an AXI4-Stream master must
+change its beat in the cycle after a transfer. It reaches only the enable of
+the output clock gate and the last gate in front of three flops, and all else
+in front of them is worked out from registers.
+
+The table-side answer data land on two registers each, one per answer buffer,
+and ``tf_slot`` on the two request flags, each with no more than two cells in
+front. These ports have 1,255 ps of the ``clk_tbl`` period outside the lane.
+
 Resets in the lane
 ------------------
 
-``rst_core_n`` and ``rst_tbl_n`` arrive retimed from the top and pass through
-two pipeline registers in their own domains. A copy of the core reset is taken
-into the ``clk_tbl`` domain under the crossing rule above. It flushes the
-lane's per-window ``clk_tbl`` state and marks lookups, tunnel reads and a
-configuration command still in flight, so that their answers are dropped when
-they arrive. The tags and slot bookkeeping themselves are reset only by
+``rst_core_n`` and ``rst_tbl_n`` each come from a register of their own at the
+top, one for each lane, and pass through two pipeline registers in their own
+domains. A copy of the core reset is taken into the ``clk_tbl`` domain under
+the crossing rule above. It flushes the lane's per-window ``clk_tbl`` state and
+marks lookups, tunnel reads and a configuration command still in flight, so
+that their answers are dropped when they arrive. The tags and slot bookkeeping themselves are reset only by
 ``rst_tbl_n``, so the top never holds more requests of a lane than it can.

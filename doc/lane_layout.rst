@@ -110,7 +110,8 @@ Ports                                                   Clock Mode     Max delay
 ``tx_*`` out                                            core  func     515
 ``tx_tready`` in                                        core  func     470
 table side and ``rst_tbl_n``                            tbl   func     1,255
-``rst_core_n``, ``scan_mode``, ``scan_en``, scan ports  core  func     627
+``rst_core_n``                                          core  func     445
+``scan_mode``, ``scan_en``, scan ports                  core  func     627
 every data and scan port                                scan  shift    3,333
 ======================================================= ===== ======== =========
 
@@ -172,11 +173,13 @@ largest. The ``clk_core`` tree is about 35 ps over the plan's lane part of
 100 ps. Crossing pairs therefore see ``clk_tbl`` about 25 ps late in nominal
 terms.
 
-``rst_core_n`` may arrive 627 ps after the mean clock edge and as soon as the
-edge itself. Its first register takes its clock from two buffers further up
-the tree than its leaf, about 60 ps early at SS. Behind a late leaf it needed
-more hold delay at FF than its setup left at SS, since a hold cell is about 2.4
-times slower at SS and a clock buffer about 1.6 times.
+``rst_core_n`` may arrive 445 ps after the mean clock edge and as soon as the
+edge itself, and its first register takes it on an ordinary leaf. With the
+earlier budget of 627 ps that register met setup at SS and hold at FF only on
+a clock taken two buffers up the tree, which broke the port skew limit
+(section Sign-off). The top drives the port from a register of its own for
+each lane, and the smaller budget still leaves it about 400 ps from that
+register to the pin.
 
 Timing repair and routing
 -------------------------
@@ -193,8 +196,7 @@ corners take the same resistance and capacitance.
 ============================= =================================================
 Stage                         Work
 ============================= =================================================
-``7_cts``                     clock trees, the early clock at the reset port,
-                              legal placement
+``7_cts``                     clock trees, legal placement
 ``8_repair``                  slew, setup (20 ps margin) and hold (6 ps margin)
                               on placement estimates, pins not swapped
 ``9_global_route``            global routing on M2 to M6 (clocks on M4 to M6),
@@ -311,15 +313,15 @@ Check               Cause
 =================== ============================================================
 
 The open items stand in ``signoff/pending`` with their figures. The early
-clock behind ``rst_core_n`` is the third attempt at that port's window. Its
-first register must take the port between hold at FF, with a minimum delay of
-0 ps, and setup at SS, with 627 ps outside the lane, while the top's early and
-late arrivals differ by 58 ps at SS and 37 ps at FF. On its own leaf the
+clock behind ``rst_core_n`` was the third attempt at that port's window. Its
+first register had to take the port between hold at FF, with a minimum delay
+of 0 ps, and setup at SS, with 627 ps outside the lane, while the top's early
+and late arrivals differ by 58 ps at SS and 37 ps at FF. On its own leaf the
 register missed setup by 1.7 ps and hold by 3.1 ps, one buffer up it missed
-hold by 0.86 ps, and two buffers up it meets both but stands outside the port
-skew limit. A wider window needs a smaller budget outside the lane, or a
-minimum delay from the top's own register, both of which the locked port
-limits fix.
+hold by 0.86 ps, and two buffers up it met both but stood outside the port
+skew limit. The port's budget is now 445 ps and the register is back on its
+own leaf, which widens the window by 182 ps. The lane has not been taken
+through its clock tree and routing with that change yet.
 
 Not done here: insertion delay and crossing skew through the hierarchy, which
 need the routed top, and flat timing of the lane inside the top.

@@ -98,35 +98,39 @@ Window timeline
 
 The table follows one window of a unicast tunnel copy at line rate, with an
 outer IPv4 header without a VLAN tag on both sides, so the copy is 8 beats.
-Edges are ``clk_core`` edges counted from the edge that accepts beat 0. The
-spread between the two columns comes from the phase of ``clk_tbl`` and from the
-wait for the lane's tunnel slot, and it assumes no bank conflict.
+Edges are ``clk_core`` edges counted from the edge that accepts beat 0 at the
+lane's pins. The spread between the two columns comes from the phase of
+``clk_tbl`` and from the wait for the lane's tunnel slot, and it assumes no bank
+conflict.
 
 ============================================================== ====== =======
 Step                                                           Best   Worst
 ============================================================== ====== =======
-beat 0 accepted, store slot taken                              0      0
-beat 3 accepted, which holds the last key byte                 3      3
-key register (parser)                                          4      4
-hash register, written only on an edge that is not shared      5      6
-lane lookup request register (``clk_tbl``)                     6      7
-lane lookup result register, five ``clk_tbl`` cycles later     16     17
-result taken by the core side                                  17     18
-tunnel request register in the lane's slot (wait 0 to 3)       18     25
-tunnel entry in the lane, five ``clk_tbl`` edges later         28     35
-entry taken by the core side, copy descriptor                  30     37
-first beat on ``tx``                                           32     39
-eighth beat on ``tx``, store slot freed about then             39     46
+beat 0 accepted into the ingress slice                         0      0
+beat 0 taken by the ingress, store slot taken                  1      1
+beat 3 taken by the ingress, which holds the last key byte     4      4
+key register (parser)                                          5      5
+hash register, written only on an edge that is not shared      6      7
+lane lookup request register (``clk_tbl``)                     7      8
+lane lookup result register, five ``clk_tbl`` cycles later     17     18
+result taken by the core side                                  18     19
+tunnel request register in the lane's slot (wait 0 to 3)       19     26
+tunnel entry in the lane, five ``clk_tbl`` edges later         29     36
+entry taken by the core side, copy descriptor                  31     38
+first beat on ``tx``                                           33     40
+eighth beat on ``tx``, store slot freed about then             40     47
 ============================================================== ====== =======
 
-A unicast tunnel copy therefore takes about 40 ``clk_core`` cycles from its
+A unicast tunnel copy therefore takes about 41 ``clk_core`` cycles from its
 first beat in to its last beat out. A window with the deepest header (inner
 offset 94) has its key three cycles later but a shorter copy, and ends within
 two cycles of the worst column.
 
-The lookup-wait part of the store is sized from this life. Windows arrive every
-8 cycles, so a slot life of at most 46 cycles needs ceil(46 / 8) = 6 slots,
-which allow lives up to 48 cycles. We plan ``WAIT_SLOTS`` = 6.
+The lookup-wait part of the store is sized from this life. The slice delays
+the slot's allocation as much as the rest of the window, so a slot lives from
+edge 1 to edge 47 at most. Windows arrive every 8 cycles, so a slot life of at
+most 46 cycles needs ceil(46 / 8) = 6 slots, which allow lives up to 48
+cycles. We plan ``WAIT_SLOTS`` = 6.
 
 Note that this leaves no room for a lookup delayed by a bank conflict past the
 lane's tunnel slot. Such a window waits for the next slot, 8 cycles later, and
@@ -285,7 +289,8 @@ Resets
 The three resets and what each does alone are given in the Interface
 specification, section Resets. Each port reset is retimed into its own domain by
 two registers at the top and distributed through reset registers, one stage at
-the top (planned) and two more inside a lane.
+the top, with a register for each lane and each reset that the lane takes, and
+two more inside a lane.
 
 The minimum length follows from one rule. Every register that a reset clears
 must be in reset at one instant, to avoid a domain that has left reset handing a
@@ -310,6 +315,12 @@ Four ``clk_mnt`` edges take at most 16 cycles, the first one included, because
 to 32 ``clk_core`` cycles, which leaves four ``clk_mnt`` periods for reset stages
 added during layout without a change to the specification. The testbench holds
 each reset for exactly 32 cycles, alone and together.
+
+The lane's ingress slice is cleared by the second lane stage, like the rest of
+the core side, and ``rx_tready`` still falls from the first, so the slice adds
+no reset stage. ``rx_tready`` is low from the fifth ``clk_core`` edge after
+``rst_core_n`` falls at the top's port (two retiming registers, the top stage,
+the first lane stage and ``rx_tready`` itself).
 
 Floorplan
 ---------
@@ -505,13 +516,24 @@ Lane port          Top budget Top allowance Lane budget Left in the lane
 ``tx_tready`` in   425 ps     45 ps         470 ps      441 ps
 ================== ========== ============= =========== ================
 
+Every lane input other than the clocks and scan ports meets a register within
+two cells, and every output leaves a register (Lane microarchitecture, section
+Port registers). The lane's own setup and hold times at a pin are then set by
+its clock tree alone, so the top's wire can meet both at every corner. The
+ingress has a register slice of two entries for this, which adds one cycle
+before the window store and keeps the rate at a beat per cycle.
+
 The table-side ports run on ``clk_tbl``, between one lane register and a top
 register. The top's side includes the 256-bit tunnel response, which runs
 across the rows of four lanes, so we give the top two thirds of the period and
 the lane one third. Every table-side port gets an input or output delay of
 1,255 ps, which leaves 627 ps in the lane before the 40 ps uncertainty
-(planned). Minimum delays stay at 0 ps on every lane port, which is the safe
-side for hold because the top's wire only adds delay.
+(planned). ``rst_core_n`` comes from a register of the top for each lane, on
+the top's ``clk_core`` tree, and gets the ingress budget of 445 ps. The top
+then has about 400 ps from that register to the pin, and the lane's first reset
+register takes the port on an ordinary leaf. Minimum delays stay at 0 ps on
+every lane port, which is the safe side for hold because the top's wire only
+adds delay.
 
 RTL freeze
 ----------
