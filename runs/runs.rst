@@ -82,3 +82,12 @@ checks on the sign-off views of top-13 are given in `signoff_top_2.rst`_.
 .. _checks_1.rst: checks_1.rst
 .. _checks_2.rst: checks_2.rst
 .. _checks_3.rst: checks_3.rst
+
+RTL changes after the freeze
+----------------------------
+
+`lane_port_registers.rst`_ records the registers put at the lane's ports, with
+the lane's flow through timing repair and the testbench, coverage and mutant
+checks that followed.
+
+.. _lane_port_registers.rst: lane_port_registers.rst

@@ -1,0 +1,87 @@
+Registers at the lane's ports
+=============================
+
+The whole sign-off run of the top on run top-18 (record "Whole sign-off run
+of the top on run top-18") missed func setup at SS by 36.9 ps at rx0_tvalid
+into ``u_lane0`` and func hold at FF by 0.5 ps at rx2_tvalid. At the
+rx_tvalid pins setup at SS plus hold at FF came to -24 to -31 ps, so no delay
+on the top's side met both. The lane's whole run (record "Whole sign-off of
+the lane, recorded again") failed one item::
+
+  fail port_skew/func/SS/clk_core: 0.059747 ns (at most 0.04706), u_reset.core_stage$_DFF_P_/CLK at 0.4757, mean 0.5354; 1 of 383 port registers over
+
+Cause
+-----
+
+Both came from the lane. rx_tvalid and rx_tlast reached the beat count, the
+slot allocation and the input clock gate through ``accept`` before any
+register, and tx_tready reached the enables of all 180 egress output flops.
+The lane's own setup time at those pins was therefore large, and the top had
+no window left. The first reset register took its clock two buffers up the
+tree only because ``rst_core_n`` had a budget of 627 ps, which left it about
+10 ps between setup at SS and hold at FF on its own leaf.
+
+Fix
+---
+
+- Commit 2c3fc85: a two-entry register slice lands every rx input on a
+  register beside the pins, with a registered rx_tready, and the egress output
+  registers load through a clock gate, so that tx_tready reaches only that
+  gate's enable and three flops.
+- Commit 065b4e9: ``make check-lane-ports`` counts the cells between each
+  port and its registers in the synthesized lane.
+- Commit f08df3d: ``rst_core_n`` gets the ingress budget of 445 ps, since the
+  top drives it from a register for each lane, and the clock tree stage no
+  longer moves the first reset register off its leaf.
+
+Results
+-------
+
+Synthesis and the port check ran on the lane before and after the change.
+The changed lane's flow ran through timing repair (stage ``8_repair``), so its
+timing is estimated from placement, with the clock trees built. The lane before the
+change is that of run lane-8.
+
+=============================================== ============== =============
+Figure                                          Before         After
+=============================================== ============== =============
+cells after synthesis                           40,528         40,979
+registers after synthesis                       16,698         17,055
+rx_tvalid: cells to registers, registers        7, 27          1, 1
+rx_tlast: cells to registers, registers         4, 8           0, 1
+tx_tready: cells to registers, registers        5, 180         2, 4
+utilization at detailed placement               60.9%          60.8%
+flops per scan chain                            1,043 to 1,044 1,065 to 1,066
+clk_core setup slack at detailed placement      +65.7 ps       +62.3 ps
+setup WNS at SS, after repair                   +3.3 ps        +1.0 ps
+hold WNS at FF, after repair                    +6.7 ps        +6.9 ps
+cell area after repair                          9,557 um2      9,388 um2
+rst_core_n setup at SS, after repair            not read       +97.1 ps
+rst_core_n hold at SS and FF, after repair      not read       +89.0, +22.5 ps
+=============================================== ============== =============
+
+After repair every port path is positive: rx_tvalid has +110.5 ps of setup
+at SS and tx_tready +17.3 ps (into ``u_egress.count_copy``). ``u_reset.core_stage``
+sits on its own leaf, behind two hold buffers from the repair.
+
+The equivalence check proved the placed netlist, chains stitched, equal to
+the RTL, and the floorplan and scan check passed. ``make check-lane-floorplan
+lane-equiv`` took 56 s on three threads, synthesis included.
+
+The sign-off command with ``--only lock,design,bench,coverage,mutants`` on the
+top passed in 25 minutes: copies 800 and windows 1,000 per kcycle, lines
+98.87% and branches 95.78% covered, mutants 29 of 30 and 16 of 20 in control
+caught, with the same five survivors as before. With ``--only
+lock,design,bench`` the lane passed in 65 s with the same figures. The lane
+testbench in ``tests/unit`` took 400 windows in 3,200 cycles with rx_tready
+never low, at every ``HELD_WINDOWS`` value, and the rewrite and egress
+testbench passed with the same figures as before the change. The four-state
+reset check and the lookup round trip (5 ``clk_tbl`` cycles) passed.
+
+Not run
+-------
+
+The lane was not routed with the change, so its sign-off timing and port
+skew are not measured, and the top was not rebuilt around the new lane.
+Whether the top's wires now meet setup and hold at the lane pins waits for
+both. Nothing places the top's reset register of each lane beside its lane.
