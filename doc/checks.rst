@@ -53,6 +53,12 @@ Key                   Target                   Measured                         
 
 The limits are the specification's and stand in ``flow/checks.mk``.
 
+``make check-lane-ports`` runs apart from these, on the synthesized lane, and
+fails where an input passes more than two cells before its first register or
+an output more than one after its last (Lane microarchitecture, section Port
+registers). It reads the synthesized netlist and not a sign-off view, because
+the layout adds port and hold buffers in front of the first registers.
+
 Clock measures
 --------------
 
