@@ -78,10 +78,61 @@ never low, at every ``HELD_WINDOWS`` value, and the rewrite and egress
 testbench passed with the same figures as before the change. The four-state
 reset check and the lookup round trip (5 ``clk_tbl`` cycles) passed.
 
+Routed lane
+-----------
+
+The flow then ran to the final stage, with the same settings, and the lane's
+slow and fast timing models were written from it. The detailed route ends
+with 0 violations.
+
+=============================================== ============== =============
+Figure (run lane-8 before)                      Before         After
+=============================================== ============== =============
+flow's setup WNS at SS, final                   +9.1 ps        +36.9 ps
+flow's hold WNS at FF, final                    +3.7 ps        +3.7 ps
+cell area, final                                9,625 um2      9,478 um2
+sign-off setup WNS at SS, func                  +10.8 ps       +42.6 ps
+sign-off hold WNS at FF, func                   +3.3 ps        +3.3 ps
+sign-off rst_core_n setup at SS, hold at FF     +10.8, not     +104.3,
+                                                read           +19.7 ps
+=============================================== ============== =============
+
+The sign-off figures come from ``signoff run signoff/hpe_lane.toml --only
+slack,clocks`` on this layout, whose ``slack`` passed all 30 items. Its
+worst setup path is now tx_tready into ``u_egress.count_copy``, which the
+repair padded with two hold cells::
+
+  0.4700    1.0387 ^ input external delay
+  0.0311    1.0717 ^ input5090/Y (BUFx3_ASAP7_75t_R)
+  0.0184    1.0902 v _41291_/Y (INVx1_ASAP7_75t_R)
+  0.0362    1.1264 ^ _64534_/Y (NOR5xp2_ASAP7_75t_L)
+  0.0612    1.1876 ^ rebuffer4005/Y (BUFx3_ASAP7_75t_R)
+  0.0694    1.2570 ^ hold6970/Y (HB2xp67_ASAP7_75t_R)
+  0.0481    1.3051 ^ hold13003/Y (HB2xp67_ASAP7_75t_R)
+            0.0426   slack (MET)
+
+What the top sees at a lane pin is the lane's setup time at SS plus its hold
+time at FF, from the timing models. The models' tables span the input and
+clock slews, so we give their lowest and highest entries (ps):
+
+============= ===================== =====================
+Pin           lane-8                After
+============= ===================== =====================
+rx_tvalid     107.8 to 259.5        27.6 to 218.0
+rx_tlast      66.7 to 242.8         2.1 to 181.2
+tx_tready     79.3 to 245.4         51.1 to 244.3
+============= ===================== =====================
+
+At the slews of the top's run top-18 the rx_tvalid pin read 200 ps (108.5
+at SS and 91.2 at FF), and the top missed by 24 to 31 ps there. The new
+models are lower by 41 to 80 ps at rx_tvalid across the tables, but the
+highest entries of tx_tready did not move, since the lane's own hold repair
+pads its port paths against a minimum input delay of 0 ps.
+
 Not run
 -------
 
-The lane was not routed with the change, so its sign-off timing and port
-skew are not measured, and the top was not rebuilt around the new lane.
-Whether the top's wires now meet setup and hold at the lane pins waits for
-both. Nothing places the top's reset register of each lane beside its lane.
+The top was not rebuilt around the new lane, so whether its wires now meet
+setup and hold at the lane pins is not known. Nothing places the top's reset
+register of each lane beside its lane. The lane's whole sign-off run was not
+made.
