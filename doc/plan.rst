@@ -518,10 +518,11 @@ Lane port          Top budget Top allowance Lane budget Left in the lane
 
 Every lane input other than the clocks and scan ports meets a register within
 two cells, and every output leaves a register (Lane microarchitecture, section
-Port registers). The lane's own setup and hold times at a pin are then set by
-its clock tree alone, so the top's wire can meet both at every corner. The
-ingress has a register slice of two entries for this, which adds one cycle
-before the window store and keeps the rate at a beat per cycle.
+Port registers). The lane's own setup and hold times at a pin then come from
+its clock tree and the hold delay that its repair adds, not from logic, which
+leaves the top's wire a window in which to meet both. The ingress has a
+register slice of two entries for this, which adds one cycle before the window
+store and keeps the rate at a beat per cycle.
 
 The table-side ports run on ``clk_tbl``, between one lane register and a top
 register. The top's side includes the 256-bit tunnel response, which runs
