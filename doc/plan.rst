@@ -383,6 +383,145 @@ lane, east       M4, M6 ``tx_*`` (179), table side (604), clocks, resets and sca
 The lane's east edge of 60 um has 1,250 M4 and 937 M6 tracks, so its 805 pins
 take 37% of them.
 
+Table column wiring
+-------------------
+
+Every wire between the lanes and the tables, and between the tables, runs
+north and south in the table column, between the lanes' east edge and the
+die's east edge. Over a lane the top owns M7 alone, and a wire reaches those
+tracks only from a lane channel. The lanes' table pins stand on their east
+edges and the SRAM pins on the columns' west edges, so the router keeps the
+column's wires on the column's own tracks. This section counts tracks and
+wires at 12 um channels and gives the changes that make the wires fit. The
+figures come from the record "Top floorplan with 12 um table channels" (runs
+ch12-a to ch12-g and ch24, and the 30 um placement of the main build), counted
+on horizontal lines through the middle of each lane and channel.
+
+With every channel at 12 um the die is 12 + 169.128 + 12 + 16.72 + 12 + 16.72 +
+12 = 250.568 um wide and 8 x 85.590 + 9 x 12 = 792.72 um high, 198,630 um2
+against the goal of 198,700 um2. The flow's grids make it 249.264 x 792.180 um
+(197,462 um2).
+
+Tracks. The free vertical tracks at a lane's row, after the DMA stripes, the
+supply straps and the SRAM obstructions (run ch12-a):
+
+=============================== ========= ===== ===== ========== ===========
+Region                          Width     M3    M5    M7         All
+=============================== ========= ===== ===== ========== ===========
+east channel                    12 um     326   214   101        641
+SRAM column, beside an SRAM     16.72 um  0     304   124 to 145 428 to 449
+SRAM column, between SRAMs      16.72 um  465   304   124 to 145 893 to 914
+channel between the columns     12 um     319   206   100        625
+east edge channel               12 um     331   218   80         629
+table column                    68.66 um                         2,772 to 3,237
+one lane                        169.13 um             1,367      1,367
+=============================== ========= ===== ===== ========== ===========
+
+A 12 um channel has 333 M3, 250 M5 and 187 M7 tracks. The M5 straps take one
+M5 track in seven, and the DMA stripes and the M7 straps leave 101 M7 tracks.
+
+M7 over the lanes. A lane is 2,642 M7 tracks wide. The DMA stripes take a
+third of them (881) and the M7 supply straps about 394, which leaves 1,367 to
+the top at every line, nearly half as many as the whole table column has. No
+run at 12 um used more than 126 of them. Fencing the crossbar's lane ports in
+the lane channels under them (run ch12-b) and moving the scan ports under the
+lanes (run ch12-d) did not bring the column's wires onto them. The DMA stripes
+and the M7 straps stay as they are.
+
+Wires. At 12 um the worst line, through ``u_lane3``, carries 3,250 vertical
+wires against 3,237 tracks, and every line from lane 2 to lane 5 is 92% to 101%
+full. The wires hardly depend on the width. What closes the route is the share
+of the tracks that they take:
+
+========================= ====================== ============ ==============
+Table channels            Wires at the worst     Share of the Gcell edges
+                          line                   tracks       short
+========================= ====================== ============ ==============
+12 um (run ch12-a)        3,250                  100%         116,480
+24 um (run ch24)          3,540                  78%          12
+30 um (main build)        3,483                  67%          0
+========================= ====================== ============ ==============
+
+We therefore plan the column for at most 75% of the tracks at every line,
+2,080 to 2,430 wires at 12 um. The wires at the worst line of run ch12-a, by
+what they carry:
+
+=============================================== ====== =======================
+Wires at the line through ``u_lane3``           ch12-a Run ch12-f
+=============================================== ====== =======================
+flow bank SRAM outputs                          601    193 and the read chain
+maintenance write data, replies, addresses      555    293
+crossbar logic fed by the entries               482    534
+lookup requests                                 364    395
+configuration requests                          367    356
+flow bank results                               236    229
+tunnel and flood responses                      191    195
+scan chains of the lanes                        130    156
+lookup responses, egress and the rest           324    186
+all                                             3,250  2,492 and the read chain
+=============================================== ====== =======================
+
+The right column is run ch12-f, which removes the two maintenance buses from
+the netlist. The maintenance engine's buses, not the crossbar, are the largest
+part of the load.
+
+Change 1, maintenance read chain (RTL). Today the eight banks' SRAM outputs,
+1,024 wires, run to one 8:1 multiplexer in ``hpe_lookup_xbar``
+(``maint_read_entry``), which stands at ``hpe_maint`` near the north end. Each
+``hpe_flow_bank`` gets a 129-bit read chain input and output (read data and
+hit bit). A bank passes the chain on and ORs its own read data into it in the
+cycle after its maintenance read. The chain starts at the southern bank row
+and takes both banks of a row before the next row, 3 and 7, 2 and 6, 1 and 5,
+0 and 4, so it crosses each line once, and ends in ``u_maint.read_data`` at the
+north. It keeps the present timing: the SRAM read and at most eight OR stages
+with 550 um of wire fit the one ``clk_tbl`` cycle before the read register.
+The cost is 129 two-input gates per bank, and the chain's order must survive
+synthesis, so each bank's gates stay behind its own output port. Measured
+without the chain's own 129 wires, the route at placement fell from 116,480
+gcell edges short to 47,600 (run ch12-e).
+
+Change 2, one maintenance write bus (RTL). Today ``hpe_maint`` drives a 128-bit
+flow entry to the eight banks and a 256-bit table word to the tunnel and flood
+copies, each over the whole column. Both go onto the 128-bit bus of the flow
+banks. A tunnel copy is already two 256x128 SRAMs, so a tunnel write takes two
+``clk_tbl`` cycles, the low SRAM and then the high SRAM, and a flood write
+takes the low 64 bits. The maintenance engine reserves both cycles on both
+copies, so that no lane reads a half-written entry. A tunnel write
+then costs the lanes one slot more than today, which the line-rate figure,
+stated without configuration traffic, does not see. The Interface
+specification (section Where requests meet) then writes both copies in the
+same two ``clk_tbl`` cycles, and a read still returns the old or the new entry
+whole. Measured together with change 1, again without
+the chain, the route at placement fell to 3,204 gcell edges short, and the
+worst line (through ``u_lane6``) to 90% of its tracks (run ch12-f).
+
+Change 3, the lookup buses over the lanes (flow). Changes 1 and 2, with the
+chain's 129 wires, leave the worst line near 95%. The rest is to come from the
+1,367 free M7 tracks over the lanes. The lookup requests and responses of
+lanes 0 to 2 and 5 to 7 (129 wires a lane, 774 in all) are each given a
+repeater in the lane's own channel and one in the channel of the crossbar's
+rows, both under the east half of the lanes, so that the wire between the two
+can only run on M7 over the lanes. That takes up to about 390 wires off the
+column at its middle lines and uses about 390 of the 1,367 M7 tracks there,
+and the two channels of a lane's repeaters each carry 129 more horizontal
+wires. The repeaters are buffers, so the round trip keeps its registers. This
+change has not been run. If it leaves a line above 75%, the tunnel and flood
+responses (191 wires) are taken over the lanes the same way.
+
+Round trip. None of the changes adds a register to the lookup path, which
+stays at 5 ``clk_tbl`` cycles from the lane's request register to its result
+register, against the 7 allowed. The two spare cycles remain for a register
+stage on each side of change 3, should its repeated wires miss the
+``clk_tbl`` period.
+
+Lanes. The lanes' pin edges, their pin order and their abstract stay as they
+are. None of the changes touches the lane.
+
+Until changes 1 and 2 are made in the RTL and a 12 um layout routes, the flow
+keeps the 30 um table channels (Top layout, section Floorplan change). The
+changes alter the architecture and are to be reviewed like the plan before
+the RTL is changed.
+
 Power
 -----
 
@@ -538,9 +677,11 @@ top     285.552 x 792.180 um    226,209 um2  lane width, two edge channels of 12
 ======= ======================= ============ ===============================
 
 The top die was 249.264 um wide at freeze, with every channel at 12 um. The
-crossbar's nets did not fit the two table channels at that width, which are
-now 30 um (Top layout, section Floorplan change). This breaks the limit of
-12 um on the top's channels and stays open until the plan is reviewed.
+table column's wires did not fit the two table channels at that width, which
+are now 30 um (Top layout, section Floorplan change). This breaks the limit of
+12 um on the top's channels. Section Table column wiring gives the changes
+that bring the column back to 12 um, two of them to the RTL, and the limit
+stays open until they are reviewed, made and routed.
 
 From now on the coverage check runs in CI, and an RTL change needs a reason
 from a report, a review or a failing test, named in its commit.

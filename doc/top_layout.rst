@@ -201,9 +201,37 @@ SRAM column, both on the channels' vertical tracks and where routes are forced
 across a lane's edge. We took 30 um, the narrowest width that left no gcell
 edge short, so that the clock trees and the hold repair have room. The die
 grows by 36 um in width, and the top's floorplan check reports both channels
-as a miss. Fitting the column into 12 um channels needs a change to the
-crossbar's structure or to the floorplan that the plan must review first, and
-the item is left open in ``signoff/pending``.
+as a miss.
+
+A later count of tracks and wires (record "Top floorplan with 12 um table
+channels") found the column's wires the same at every width, about 3,250 to
+3,540 at the worst line, against 3,237 free vertical tracks at 12 um, 4,551 at
+24 um and 5,197 at 30 um. A third of them are the maintenance engine's buses
+(the flow banks' SRAM outputs to its read multiplexer, and its write words),
+and about a tenth the bank results. Over the lanes 1,367 free M7 tracks a line
+stay nearly unused, because no wire of the column has an end in a lane
+channel.
+
+================================================ =========== ===========
+Run at 12 um                                     Worst line  Edges short
+================================================ =========== ===========
+ch12-a, the present flow                         100%        116,480
+ch12-b, crossbar ports in the lane channels      115%        492,697
+ch12-c, east edge closed, table channels at 60%  101%        136,663
+ch12-d, scan ports under the lanes               99%         117,003
+ch12-e, no maintenance read multiplexer (edit)   99%         47,600
+ch12-f, and no table write data (edit)           90%         3,204
+ch12-g, ch12-f with each bank at its SRAM        107%        203,689
+================================================ =========== ===========
+
+No flow measure helped. At 12 um the density limits of the two table
+channels, set for 30 um, sent 38% of the top's cell area into the east edge
+channel (run ch12-a), and lifting them (run ch12-c) moved the cells but not
+the wires. The plan (section Table column wiring) now gives two RTL changes to
+the maintenance buses, which runs ch12-e and ch12-f measured as netlist edits,
+and repeaters that take the lookup buses over the lanes. The flow keeps 30 um
+until those changes are made and a 12 um layout routes, and the item stays
+open in ``signoff/pending``.
 
 GDS
 ---
