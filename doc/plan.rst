@@ -422,11 +422,12 @@ M5 track in seven, and the DMA stripes and the M7 straps leave 101 M7 tracks.
 
 M7 over the lanes. A lane is 2,642 M7 tracks wide. The DMA stripes take a
 third of them (881) and the M7 supply straps about 394, which leaves 1,367 to
-the top at every line, nearly half as many as the whole table column has. No
-run at 12 um used more than 126 of them. Fencing the crossbar's lane ports in
-the lane channels under them (run ch12-b) and moving the scan ports under the
-lanes (run ch12-d) did not bring the column's wires onto them. The DMA stripes
-and the M7 straps stay as they are.
+the top at every line, nearly half as many as the whole table column has.
+Without repeaters no run at 12 um used more than 126 of them. Fencing the
+crossbar's lane ports in the lane channels under them (run ch12-b) and moving
+the scan ports under the lanes (run ch12-d) did not bring the column's wires
+onto them. Repeater pairs in the lane channels did, up to 526 wires (change 3
+below). The DMA stripes and the M7 straps stay as they are.
 
 Wires. At 12 um the worst line, through ``u_lane3``, carries 3,250 vertical
 wires against 3,237 tracks, and every line from lane 2 to lane 5 is 92% to 101%
@@ -495,29 +496,51 @@ whole. Measured together with change 1, again without
 the chain, the route at placement fell to 3,204 gcell edges short, and the
 worst line (through ``u_lane6``) to 90% of its tracks (run ch12-f).
 
-Change 3, the lookup buses over the lanes (flow). Changes 1 and 2, with the
-chain's 129 wires, leave the worst line near 95%. The rest is to come from the
-1,367 free M7 tracks over the lanes. The lookup requests and responses of
-lanes 0 to 2 and 5 to 7 (129 wires a lane, 774 in all) are each given a
-repeater in the lane's own channel and one in the channel of the crossbar's
-rows, both under the east half of the lanes, so that the wire between the two
-can only run on M7 over the lanes. That takes up to about 390 wires off the
-column at its middle lines and uses about 390 of the 1,367 M7 tracks there,
-and the two channels of a lane's repeaters each carry 129 more horizontal
-wires. The repeaters are buffers, so the round trip keeps its registers. This
-change has not been run. If it leaves a line above 75%, the tunnel and flood
-responses (191 wires) are taken over the lanes the same way.
+Change 3, still open. Changes 1 and 2, with the chain's 129 wires, leave the
+worst line near 95%, against the 75% that we plan for. About 1,160 of the
+2,492 wires at the line through ``u_lane3`` in run ch12-f belong to the
+crossbar (entry logic 534, lookup requests 395, bank results 229), whose
+entries the placer puts around the rows of lane 5 (mean y 200 to 265 um).
+Three flow measures on the netlist of run ch12-f did not take them off the
+column:
 
-Round trip. None of the changes adds a register to the lookup path, which
-stays at 5 ``clk_tbl`` cycles from the lane's request register to its result
-register, against the 7 allowed. The two spare cycles remain for a register
-stage on each side of change 3, should its repeated wires miss the
-``clk_tbl`` period.
+- Each bank's registers fenced in its SRAM's rows (run ch12-g): the channels
+  beside the SRAMs filled, 203,689 gcell edges short.
+- A repeater pair on each lookup request and response of lanes 0 to 2 and 5
+  to 7, one in the lane's outer channel and one in a channel beside the middle
+  of the stack, both under the lanes' east half, with the wire between them
+  kept from the repair (run ch12-i). Up to 465 wires ran on the M7 tracks over
+  the lanes and the northern lines fell to 62% to 71%, but the crossbar stayed
+  in the rows of lane 5, whose line rose to 98%, and the route got worse,
+  44,491 edges short.
+- The same with the middle repeaters in the channels around the crossbar's
+  rows and lanes 0 to 3, 6 and 7 repeated (run ch12-j). The M7 tracks over the
+  lanes carried up to 526 wires and the lines from lane 0 to lane 4 fell to
+  37% to 76%, but the line through ``u_lane5``, where the requests and the bank
+  results meet the entries, stayed at 96%, 24,872 edges short.
+
+So the last part must come from the crossbar's own structure, whose wires at
+the worst line must fall from about 1,160 to about 600. Every arrangement
+that we measured brings the lanes' requests and the banks' results together
+in one band of the column. Comparing keys at the bank, so that only the
+requests (95 bits a lane) and narrow answers (32 bits a lane and half) travel
+the column, gives about 380 + 256 = 636 wires at the middle line. It needs
+each half's waiting keys beside that half's banks, and the 412 result wires of
+a half then still run between its four banks, which span 400 um of its
+column. We have not found an arrangement that meets the 600 on paper, and
+change 3 is not designed. It may use the two spare cycles of the round trip,
+one register stage on each side of the crossbar, 7 cycles in all, and it will
+come to the review with changes 1 and 2.
+
+Round trip. Changes 1 and 2 add no register to the lookup path, which stays
+at 5 ``clk_tbl`` cycles from the lane's request register to its result
+register, against the 7 allowed. The two spare cycles are kept for the
+crossbar of change 3.
 
 Lanes. The lanes' pin edges, their pin order and their abstract stay as they
 are. None of the changes touches the lane.
 
-Until changes 1 and 2 are made in the RTL and a 12 um layout routes, the flow
+Until the changes are made in the RTL and a 12 um layout routes, the flow
 keeps the 30 um table channels (Top layout, section Floorplan change). The
 changes alter the architecture and are to be reviewed like the plan before
 the RTL is changed.

@@ -222,6 +222,7 @@ ch12-d, scan ports under the lanes               99%         117,003
 ch12-e, no maintenance read multiplexer (edit)   99%         47,600
 ch12-f, and no table write data (edit)           90%         3,204
 ch12-g, ch12-f with each bank at its SRAM        107%        203,689
+ch12-j, ch12-f with lookup repeaters over lanes  96%         24,872
 ================================================ =========== ===========
 
 No flow measure helped. At 12 um the density limits of the two table
@@ -229,7 +230,7 @@ channels, set for 30 um, sent 38% of the top's cell area into the east edge
 channel (run ch12-a), and lifting them (run ch12-c) moved the cells but not
 the wires. The plan (section Table column wiring) now gives two RTL changes to
 the maintenance buses, which runs ch12-e and ch12-f measured as netlist edits,
-and repeaters that take the lookup buses over the lanes. The flow keeps 30 um
+and leaves a third, to the crossbar, open. The flow keeps 30 um
 until those changes are made and a 12 um layout routes, and the item stays
 open in ``signoff/pending``.
 
