@@ -38,7 +38,24 @@ top-16 top   ECO                -49.5  -3,372   +1.6  0        8     147,056  `t
 top-17 top   GDS                -80.6  -6,453   -11.6 0        8     147,234  `top_route_5.rst`_
 top-18 top   GDS                -80.6  -6,453   -11.6 0        0     147,234  `top_route_5.rst`_
 top-19 top   GDS                -114.5 -13,039  -1.2  0        0     147,312  `top_route_5.rst`_
+ch12-a top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
+ch12-b top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
+ch12-c top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
+ch12-d top   detailed placement +54.9  0        -     117,003  -     145,378  `top_floorplan_2.rst`_
+ch12-e top   detailed placement +18.1  0        -     47,600   -     146,126  `top_floorplan_2.rst`_
+ch12-f top   global route       -200.6 -310,883 -131  12,568   -     147,383  `top_floorplan_2.rst`_
+ch12-g top   detailed placement -321.7 -37,268  -     203,689  -     146,100  `top_floorplan_2.rst`_
+ch12-h top   detailed placement +47.7  0        -     114,011  -     145,527  `top_floorplan_2.rst`_
+ch12-i top   detailed placement +48.6  0        -     44,491   -     145,051  `top_floorplan_2.rst`_
+ch12-j top   detailed placement -2.7   -5.3     -     24,872   -     144,821  `top_floorplan_2.rst`_
+ch24   top   detailed placement +32.4  0        -     12       -     145,567  `top_floorplan_2.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
+
+Runs ch12-a to ch12-j have 12 um table channels and ch24 24 um, against 30 um
+in the flow. The overflow of a run that stops at detailed placement is the
+gcell edges short in a global route of its placement. Runs ch12-e to ch12-j
+route a netlist with buses removed, as a measure of two RTL changes, and are
+no designs.
 
 .. _lane_place_1.rst: lane_place_1.rst
 .. _lane_route_1.rst: lane_route_1.rst
@@ -48,6 +65,7 @@ top-19 top   GDS                -114.5 -13,039  -1.2  0        0     147,312  `t
 .. _top_route_3.rst: top_route_3.rst
 .. _top_route_4.rst: top_route_4.rst
 .. _top_route_5.rst: top_route_5.rst
+.. _top_floorplan_2.rst: top_floorplan_2.rst
 
 Sign-off runs
 -------------

@@ -25,7 +25,9 @@ lane is routed to GDS with its hand-off views, and its recorded whole sign-off
 run (run again at commit daeca18) ends SIGNOFF OPEN on one item of `clocks`
 (port skew of the first reset register, 59.7 ps against 47.1 ps), which stands
 in `signoff/pending`. The top's table channels are 30 um wide, against the
-plan's limit of 12 um. The top now routes to 0 router violations (run top-18):
+plan's limit of 12 um. The plan now gives the changes for 12 um, two of them
+to the RTL and not yet made (`runs/top_floorplan_2.rst`). The top now routes
+to 0 router violations (run top-18):
 the lane's abstract draws its pin edges as the lane's metal is, the ECO routes
 its repairs to the end, and the grid's nested via arrays are removed. The
 whole sign-off run of the top on run top-18 was stopped at landing before its
@@ -64,7 +66,7 @@ run.
 | Lane routing layers | M1 to M6 | M1 to M6 | run lane-8, `checks-layout` | met |
 | SLVT share | at most 35% of cells | 4.0% of 554,007 cells in the block (lane 0.8%) | 0ed104b, run top-13, `checks-layout` | met |
 | Scan chains | at most 1,200 flops | 1,044 (lane), 999 (top); every chain of both levels shifts its pattern through | runs lane-8 and top-13, `checks-scan` | met |
-| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels | 0ed104b, run top-13, `checks-layout` | open, plan change needed |
+| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels | 0ed104b, run top-13, `checks-layout` | open, plan change written, RTL change not made |
 | M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | 225be49, run top-10 | met |
 | Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 0ed104b, run top-13, `checks-layout` | met |
 | Top global route | no overflow | no gcell edge short | 0d534d9, run top-18 (the same in top-19) | met |
