@@ -501,7 +501,7 @@ worst line near 95%, against the 75% that we plan for. About 1,160 of the
 2,492 wires at the line through ``u_lane3`` in run ch12-f belong to the
 crossbar (entry logic 534, lookup requests 395, bank results 229), whose
 entries the placer puts around the rows of lane 5 (mean y 200 to 265 um).
-Three flow measures on the netlist of run ch12-f did not take them off the
+Four flow measures on the netlist of run ch12-f did not take them off the
 column:
 
 - Each bank's registers fenced in its SRAM's rows (run ch12-g): the channels
@@ -518,6 +518,10 @@ column:
   lanes carried up to 526 wires and the lines from lane 0 to lane 4 fell to
   37% to 76%, but the line through ``u_lane5``, where the requests and the bank
   results meet the entries, stayed at 96%, 24,872 edges short.
+- The crossbar's lane ports and the logic that serves them (15,374 cells)
+  fenced in one band of the column between y 290 and 510 um, around the
+  middle of the banks (run ch12-l). The lines in the band went to 92% to 107%,
+  165,778 edges short.
 
 So the last part must come from the crossbar's own structure, whose wires at
 the worst line must fall from about 1,160 to about 600. Every arrangement

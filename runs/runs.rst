@@ -48,12 +48,14 @@ ch12-g top   detailed placement -321.7 -37,268  -     203,689  -     146,100  `t
 ch12-h top   detailed placement +47.7  0        -     114,011  -     145,527  `top_floorplan_2.rst`_
 ch12-i top   detailed placement +48.6  0        -     44,491   -     145,051  `top_floorplan_2.rst`_
 ch12-j top   detailed placement -2.7   -5.3     -     24,872   -     144,821  `top_floorplan_2.rst`_
+ch12-k top   detailed placement +19.7  0        -     11,558   -     144,894  `top_floorplan_2.rst`_
+ch12-l top   detailed placement -323.7 -29,898  -     165,778  -     145,346  `top_floorplan_2.rst`_
 ch24   top   detailed placement +32.4  0        -     12       -     145,567  `top_floorplan_2.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
-Runs ch12-a to ch12-j have 12 um table channels and ch24 24 um, against 30 um
+Runs ch12-a to ch12-l have 12 um table channels and ch24 24 um, against 30 um
 in the flow. The overflow of a run that stops at detailed placement is the
-gcell edges short in a global route of its placement. Runs ch12-e to ch12-j
+gcell edges short in a global route of its placement. Runs ch12-e to ch12-l
 route a netlist with buses removed, as a measure of two RTL changes, and are
 no designs.
 

@@ -11,8 +11,8 @@ section Table column wiring.
 
 Every run took the top netlist and the lane's abstract and timing views as
 they stand at commit 0b4d9b9, with the flow's stage scripts at four threads.
-Runs ch12-b to ch12-j repeat the stages from global placement to detailed
-placement (ch12-d from the macro placement, ch24 from the floorplan), and then
+Runs ch12-b to ch12-l repeat the stages from global placement to detailed
+placement (ch12-d and ch12-k from the macro placement, ch24 from the floorplan), and then
 every run routes its placement globally with overflow allowed, as the earlier
 record did. Runs ch12-a and ch12-f also went on through the clock trees, the
 repair and the global route stage, with the stage's limit on short gcell edges
@@ -211,6 +211,21 @@ to be kept.
 The repeaters take the load off the lines that they cross but bring it all to
 the crossbar's rows, so they are no fix by themselves.
 
+Two more runs on the netlist of ch12-f tested the other large groups:
+
+- ch12-k. The scan chains of the lanes still carried 156 to 248 wires at the
+  lines south of lane 3, so their ports went to the west end of the south
+  edge (x 1 to 40 um), to climb the empty west edge channel. The router took
+  them east along the south edge channel and up the column as before (156 to
+  248 wires), and the route came out at 11,558 edges short, most of the new
+  overflow horizontal in the south edge channel.
+- ch12-l. To test whether a compact crossbar needs fewer wires than the
+  placer's spread one, the lanes' crossbar ports and the logic that serves
+  them (15,374 cells) were fenced in one band of the column between y 290 and
+  510 um, around the middle of the banks, leaving out the clock generator's
+  channel. The lines in the band went to 92 to 107%, and the route came out
+  at 165,778 edges short, with setup at placement at -323.7 ps.
+
 Results
 -------
 
@@ -228,6 +243,8 @@ ch12-g     ch12-f with the banks fenced at their SRAMs  -321.7     107%       20
 ch12-h     ch12-f with lookup repeaters over the lanes  +47.7      106%       114,011
 ch12-i     ch12-h with the repeated wires kept          +48.6      98%        44,491
 ch12-j     ch12-i with the middle repeaters moved       -2.7       96%        24,872
+ch12-k     ch12-f with scan ports at the south-west     +19.7      90%        11,558
+ch12-l     ch12-f with the crossbar in one band         -323.7     107%       165,778
 ch24       present flow at 24 um                        +32.4      78%        12
 ========== ============================================ ========== ========== ===========
 
