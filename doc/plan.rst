@@ -394,7 +394,7 @@ edges and the SRAM pins on the columns' west edges, so the router keeps the
 column's wires on the column's own tracks. This section counts tracks and
 wires at 12 um channels and gives the changes that make the wires fit. The
 figures come from the record "Top floorplan with 12 um table channels" (runs
-ch12-a to ch12-g and ch24, and the 30 um placement of the main build), counted
+ch12-a to ch12-l and ch24, and the 30 um placement of the main build), counted
 on horizontal lines through the middle of each lane and channel.
 
 With every channel at 12 um the die is 12 + 169.128 + 12 + 16.72 + 12 + 16.72 +
@@ -469,17 +469,17 @@ part of the load.
 Change 1, maintenance read chain (RTL). Today the eight banks' SRAM outputs,
 1,024 wires, run to one 8:1 multiplexer in ``hpe_lookup_xbar``
 (``maint_read_entry``), which stands at ``hpe_maint`` near the north end. Each
-``hpe_flow_bank`` gets a 129-bit read chain input and output (read data and
-hit bit). A bank passes the chain on and ORs its own read data into it in the
-cycle after its maintenance read. The chain starts at the southern bank row
-and takes both banks of a row before the next row, 3 and 7, 2 and 6, 1 and 5,
-0 and 4, so it crosses each line once, and ends in ``u_maint.read_data`` at the
-north. It keeps the present timing: the SRAM read and at most eight OR stages
-with 550 um of wire fit the one ``clk_tbl`` cycle before the read register.
-The cost is 129 two-input gates per bank, and the chain's order must survive
-synthesis, so each bank's gates stay behind its own output port. Measured
-without the chain's own 129 wires, the route at placement fell from 116,480
-gcell edges short to 47,600 (run ch12-e).
+``hpe_flow_bank`` gets a 129-bit read chain input and output (read data and hit
+bit). A bank passes the chain on and ORs its own read data into it in the cycle
+after its maintenance read. The chain starts at the southern bank row and takes
+both banks of a row before the next row, 3 and 7, 2 and 6, 1 and 5, 0 and 4, so
+it crosses each line once, and ends in ``u_maint.read_data`` at the north. It
+keeps the present timing, since the SRAM read and at most eight OR stages with
+550 um of wire fit the one ``clk_tbl`` cycle before the read register. The cost is 129
+AND-OR gates per bank, and the chain's order must survive synthesis, so each
+bank's gates stay behind its own output port. Measured without the chain's own
+129 wires, the route at placement fell from 116,480 gcell edges short to 47,600
+(run ch12-e).
 
 Change 2, one maintenance write bus (RTL). Today ``hpe_maint`` drives a 128-bit
 flow entry to the eight banks and a 256-bit table word to the tunnel and flood
@@ -487,14 +487,14 @@ copies, each over the whole column. Both go onto the 128-bit bus of the flow
 banks. A tunnel copy is already two 256x128 SRAMs, so a tunnel write takes two
 ``clk_tbl`` cycles, the low SRAM and then the high SRAM, and a flood write
 takes the low 64 bits. The maintenance engine reserves both cycles on both
-copies, so that no lane reads a half-written entry. A tunnel write
-then costs the lanes one slot more than today, which the line-rate figure,
-stated without configuration traffic, does not see. The Interface
-specification (section Where requests meet) then writes both copies in the
-same two ``clk_tbl`` cycles, and a read still returns the old or the new entry
-whole. Measured together with change 1, again without
-the chain, the route at placement fell to 3,204 gcell edges short, and the
-worst line (through ``u_lane6``) to 90% of its tracks (run ch12-f).
+copies, so that no lane reads a half-written entry. A tunnel write then costs
+the lanes one slot more than today, which the line-rate figure, stated without
+configuration traffic, does not see. The Interface specification (section Where
+requests meet) then writes both copies in the same two ``clk_tbl`` cycles, and
+a read still returns the old or the new entry whole. Measured together with
+change 1, again without the chain, the route at placement fell to 3,204 gcell
+edges short, and the worst line (through ``u_lane6``) to 90% of its tracks (run
+ch12-f).
 
 Change 3, still open. Changes 1 and 2, with the chain's 129 wires, leave the
 worst line near 95%, against the 75% that we plan for. About 1,160 of the
