@@ -394,7 +394,7 @@ edges and the SRAM pins on the columns' west edges, so the router keeps the
 column's wires on the column's own tracks. This section counts tracks and
 wires at 12 um channels and gives the changes that make the wires fit. The
 figures come from the record "Top floorplan with 12 um table channels" (runs
-ch12-a to ch12-l and ch24, and the 30 um placement of the main build), counted
+ch12-a to ch12-m and ch24, and the 30 um placement of the main build), counted
 on horizontal lines through the middle of each lane and channel.
 
 With every channel at 12 um the die is 12 + 169.128 + 12 + 16.72 + 12 + 16.72 +

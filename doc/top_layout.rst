@@ -227,8 +227,9 @@ ch12-j, ch12-f with lookup repeaters over lanes  96%         24,872
 
 No flow measure helped. At 12 um the density limits of the two table
 channels, set for 30 um, sent 38% of the top's cell area into the east edge
-channel (run ch12-a), and lifting them (run ch12-c) moved the cells but not
-the wires. The plan (section Table column wiring) now gives two RTL changes to
+channel (run ch12-a), and lifting them moved the cells but not the wires, and
+raised the horizontal overflow once the maintenance buses were gone (runs
+ch12-c and ch12-m). The plan (section Table column wiring) now gives two RTL changes to
 the maintenance buses, which runs ch12-e and ch12-f measured as netlist edits,
 and leaves a third, to the crossbar, open. The flow keeps 30 um until those
 changes are made and a 12 um layout routes, and the item stays open in

@@ -50,12 +50,13 @@ ch12-i top   detailed placement +48.6  0        -     44,491   -     145,051  `t
 ch12-j top   detailed placement -2.7   -5.3     -     24,872   -     144,821  `top_floorplan_2.rst`_
 ch12-k top   detailed placement +19.7  0        -     11,558   -     144,894  `top_floorplan_2.rst`_
 ch12-l top   detailed placement -323.7 -29,898  -     165,778  -     145,346  `top_floorplan_2.rst`_
+ch12-m top   detailed placement +25.2  0        -     27,033   -     145,567  `top_floorplan_2.rst`_
 ch24   top   detailed placement +32.4  0        -     12       -     145,567  `top_floorplan_2.rst`_
 ====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
-Runs ch12-a to ch12-l have 12 um table channels and ch24 24 um, against 30 um
+Runs ch12-a to ch12-m have 12 um table channels and ch24 24 um, against 30 um
 in the flow. The overflow of a run that stops at detailed placement is the
-gcell edges short in a global route of its placement. Runs ch12-e to ch12-l
+gcell edges short in a global route of its placement. Runs ch12-e to ch12-m
 route a netlist with buses removed, as a measure of two RTL changes, and are
 no designs.
 

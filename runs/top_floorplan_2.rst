@@ -11,8 +11,9 @@ section Table column wiring.
 
 Every run took the top netlist and the lane's abstract and timing views as
 they stand at commit 0b4d9b9, with the flow's stage scripts at four threads.
-Runs ch12-b to ch12-l repeat the stages from global placement to detailed
-placement (ch12-d and ch12-k from the macro placement, ch24 from the floorplan), and then
+Runs ch12-b to ch12-m repeat the stages from global placement to detailed
+placement (ch12-d and ch12-k from the macro placement, ch12-m and ch24 from
+the floorplan), and then
 every run routes its placement globally with overflow allowed, as the earlier
 record did. Runs ch12-a and ch12-f also went on through the clock trees, the
 repair and the global route stage, with the stage's limit on short gcell edges
@@ -211,7 +212,8 @@ to be kept.
 The repeaters take the load off the lines that they cross but bring it all to
 the crossbar's rows, so they are no fix by themselves.
 
-Two more runs on the netlist of ch12-f tested the other large groups:
+Three more runs on the netlist of ch12-f tested the other large groups and
+the cell spread:
 
 - ch12-k. The scan chains of the lanes still carried 156 to 248 wires at the
   lines south of lane 3, so their ports went to the west end of the south
@@ -225,6 +227,12 @@ Two more runs on the netlist of ch12-f tested the other large groups:
   510 um, around the middle of the banks, leaving out the clock generator's
   channel. The lines in the band went to 92 to 107%, and the route came out
   at 165,778 edges short, with setup at placement at -323.7 ps.
+- ch12-m. Run ch12-f still had 38% of the top's cell area in the east edge
+  channel, so the measure of ch12-c (edge channel closed, table channels at
+  60%) was tried again with the column's wires lower. The cells moved into
+  the channels and the SRAM gaps, the worst line stayed at 91%, and the
+  horizontal overflow rose (M2, M4 and M6 near 7,000 tracks over each), 27,033
+  edges short.
 
 Results
 -------
@@ -245,6 +253,7 @@ ch12-i     ch12-h with the repeated wires kept          +48.6      98%        44
 ch12-j     ch12-i with the middle repeaters moved       -2.7       96%        24,872
 ch12-k     ch12-f with scan ports at the south-west     +19.7      90%        11,558
 ch12-l     ch12-f with the crossbar in one band         -323.7     107%       165,778
+ch12-m     ch12-f with the east edge closed             +25.2      91%        27,033
 ch24       present flow at 24 um                        +32.4      78%        12
 ========== ============================================ ========== ========== ===========
 
