@@ -85,8 +85,8 @@ Over the lanes the top has 1,367 free M7 tracks at every line, and no run at
 column is between 92% and 101% full.
 
 We measured the same lines on two wider columns: run ch24, and the 30 um
-placement in the shared build of the main branch (its stage 7 database, made
-with the flow of the main branch after commit 0b4d9b9), routed the same way.
+placement of the main branch's own build (its stage 7 database, made with the
+flow of the main branch after commit 0b4d9b9), routed the same way.
 The wires hardly change with the width, so what the route needs is a share of
 the tracks:
 
