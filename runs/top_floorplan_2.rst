@@ -13,11 +13,11 @@ Every run took the top netlist and the lane's abstract and timing views as
 they stand at commit 0b4d9b9, with the flow's stage scripts at four threads.
 Runs ch12-b to ch12-m repeat the stages from global placement to detailed
 placement (ch12-d and ch12-k from the macro placement, ch12-m and ch24 from
-the floorplan), and then
-every run routes its placement globally with overflow allowed, as the earlier
-record did. Runs ch12-a and ch12-f also went on through the clock trees, the
-repair and the global route stage, with the stage's limit on short gcell edges
-lifted. No run went on to the detailed route.
+the floorplan), and then every run routes its placement globally with overflow
+allowed, as the earlier record did. Runs ch12-a and ch12-f also went on
+through the clock trees, the repair and the global route stage, with the
+stage's limit on short gcell edges lifted. No run went on to the detailed
+route.
 
 We counted tracks and wires on a horizontal line through the middle of each
 lane and of each channel. A track counts as free where no obstruction, DMA
