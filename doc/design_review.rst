@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows R1 to R11 come from the first review of the
 plan, and rows S1 to S6 from a second review of the plan after those fixes.
-Every fix below is in the plan or in the Interface specification.
+Every fix of those rows is in the plan or in the Interface specification. Rows
+T1 to T10 review the plan's changes for 12 um table channels (section Table
+column changes below) and are open.
 
 Tests and runs
 --------------
@@ -312,3 +314,229 @@ so.
        hierarchy has not run on sign-off views, and at the top's clock-tree
        stage it fails, with ``clk_tbl`` hold at -499.6 ps at SS.
      - Not yet run
+
+Table column changes
+--------------------
+
+These rows review the plan's section Table column wiring, with the sections
+that it relies on (Floorplan, Window timeline, Throughput, Lookup round trip,
+Resets) and the section Floorplan change of Top layout. Each case was worked
+through from the figures of those sections and of the Interface specification
+(Lane ports, Configuration, Where requests meet, Resets), and the tracks, the
+die, the window life and the lane's growth were recomputed with a short
+calculation. The wire and track counts of runs ch12-a to ch12-m are taken as
+the plan gives them and were not recounted. No layout, simulation or timing run
+was made for this review, so every row is open and names the run or test that
+must cover it. The lane growth in T5 is scaled from the first synthesis and is
+an estimate. The review did not cover the clock trees, hold, the power grid and
+IR drop, the horizontal overflow other than that of the read chain, or the
+timing of change 3, which is not designed.
+
+Blocking rows must be fixed in the plan before the RTL of changes 1 and 2 is
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 19 36 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - Changes 1 and 2 leave the worst line far above the plan's own 75%. Run
+       ch12-f gives 90% at the line through ``u_lane6`` without the read
+       chain, and the chain's 129 wires take it to 94% or 95% for 2,772 to
+       3,237 tracks. That line must lose 545 to 615 wires to reach 75%. The
+       plan's cut of the crossbar from about 1,160 to about 600 wires is
+       counted at the line through ``u_lane3``, which with the chain carries
+       2,621 wires on 3,237 tracks (81%), and the crossbar's share at
+       ``u_lane6`` is not given. The one sketch of change 3, keys compared at
+       the banks, already needs 380 + 256 = 636 wires at the middle line
+       before the result wires between a half's four banks are added.
+     - blocking
+     - Design change 3 and count its wires at every line, ``u_lane6`` first,
+       before changes 1 and 2 go into the RTL. Without it the two changes
+       cost an interface change and lane slots and still leave the column
+       wider than 12 um.
+     - A placement and global route at 12 um of the netlist with all three
+       changes, with no line above 75% and at most 50 gcell edges short, then
+       the detailed route. The top's floorplan check must then pass both table
+       channels at 12 um.
+     - Open
+   * - T2
+     - Change 1 was measured without its own wires. Run ch12-e, without the
+       chain, still has a worst line of 99%, so change 1 alone with its 129
+       wires is near 103%. The chain's order (3 and 7, 2 and 6, 1 and 5, 0
+       and 4) crosses the west column at least four times, because the west
+       banks' pins face the east channel and the east banks' pins the channel
+       between the columns. That is 516 to 903 horizontal wires over the west
+       column, on M6 over an SRAM or in a gap, where run ch12-m already shows
+       horizontal overflow. The timing argument names 550 um of wire without
+       saying whether these crossings are in it, and gives no delay figure. ``u_maint.read_data`` is
+       in ``hpe_maint`` on ``clk_mnt``, which captures on every second
+       ``clk_tbl`` edge, while a lookup read of the same bank in the next
+       cycle changes the SRAM output.
+     - major
+     - Give the chain's route with its crossings, counted against the M6
+       tracks over the west column (1,312 over an 84 um SRAM, less the
+       egress). Give the chain's delay at SS against the 1,882 ps period less
+       40 ps: SRAM clock to data (218 ps at a typical corner, an estimate),
+       eight AND-OR stages and the routed length. State the read register's
+       clock and the ``clk_tbl`` edge on which a maintenance read is placed.
+       State that at most one bank drives the chain in a cycle, because two
+       would OR two entries into one.
+     - Run ch12-f again with the chain in the netlist, and the chain's timing
+       at placement at SS. An assertion that at most one bank drives the
+       chain, in every testbench run. ``config`` with inserts whose two
+       places are read back to back, and with maintenance reads that meet
+       lookups of the same bank in the next cycle.
+     - Open
+   * - T3
+     - A reset between the two cycles of a tunnel write leaves a mixed entry.
+       In the first cycle both copies take the new low half (MAC, VLAN tag,
+       IP version, TTL), and in the second the new high half (destination
+       address). ``rst_tbl_n`` resets ``hpe_maint`` and the crossbar,
+       ``rst_mnt_n`` aborts the command, and both keep the tunnel tables'
+       contents. A clearing edge that stops the second cycle leaves both
+       copies with the new low half and the old address, and every later
+       copy to that tunnel index carries it until the entry is written again,
+       against the Interface specification's old or new entry whole. A
+       clearing edge before the first cycle or after the second leaves a
+       whole entry, and ``rst_core_n`` alone does not reach the tables. In
+       normal operation no lane reads a mixed entry on either copy, provided
+       the reserved cycles are the SRAM cycles of the two writes. A read in
+       the cycle before returns the old entry and one in the cycle after the
+       new.
+     - blocking
+     - Make the pair atomic. One way is to hold the low half in a 128-bit
+       register at each tunnel copy and write both SRAMs of the copy in the
+       cycle of the high half. That keeps the one-cycle write of the
+       Interface specification and one lost slot per copy, and a reset
+       between the two bus cycles writes nothing. Otherwise the plan must
+       name the logic that completes the second cycle through both resets.
+       In either case state the written SRAM cycles relative to the omitted
+       ``tf_slot`` strobes.
+     - ``reset_table`` and ``reset_maint`` with the clearing edge in each
+       cycle from the one before the write to the one after it, followed by a
+       configuration read and a tunnel copy of the entry, both checked whole.
+       An assertion on both copies that no tunnel read is captured in a write
+       cycle or between the two halves of one write.
+     - Open
+   * - T4
+     - Change 2 contradicts the plan's section Top, which still writes a
+       tunnel entry into both copies in one ``clk_tbl`` cycle, and the
+       Interface specification (command ``write`` and Where requests meet). A
+       two-cycle write leaves out two ``tf_slot`` strobes on each copy, so
+       four lanes lose a slot instead of two. The plan's one slot more holds
+       only per copy. The plan does not say whether the reply to a tunnel
+       write waits for the second half.
+     - major
+     - Bring the section Top and the Interface specification in line with
+       the write chosen under T3, give the strobes lost per tunnel and flood
+       write on each copy, and send the reply only after the last SRAM write.
+     - ``config`` with tunnel and flood writes that meet tunnel reads of every
+       lane, and an assertion that a write leaves out only the stated
+       strobes.
+     - Open
+   * - T5
+     - The two spare cycles that change 3 may use are not spare. A 7-cycle
+       round trip moves the lookup result 4 ``clk_core`` cycles later, so the
+       worst window life of the Window timeline grows from 46 to 50 cycles,
+       over the 48 that ``WAIT_SLOTS`` = 6 covers. A seventh slot adds 1,184
+       flops and about 2,800 cells (430 to 560 um2), which puts the frozen
+       lane at 61% to 62% utilization against 58%. Kept at 58% and 2:1, the
+       lane grows by about 2.2 to 2.9 um in height and 4.3 to 5.6 um in
+       width, and the 12 um die to about 206,600 to 209,000 um2, over the goal
+       of 198,700 um2. The two lookup tags then cover about one ``clk_tbl``
+       cycle of bank conflict instead of three. With the same registers on
+       the tunnel and flood paths, a tunnel read would take 6 + 14 + 1 = 21
+       ``clk_core`` cycles against the 20 that two 10-beat copies hide, and the
+       Interface specification's return exactly 4 cycles after the request
+       would change.
+     - blocking
+     - Design change 3 within the present 5 cycles, or re-derive
+       ``WAIT_SLOTS``, the lane outline and the die before choosing 7. State
+       that the tunnel and flood paths keep their timing.
+     - The ``lookup_round_trip`` check at its stated figure, ``line_rate``
+       with random keys at 1,000 windows per kcycle with ``WAIT_SLOTS`` = 6,
+       and ``workload`` at 800 copies per kcycle.
+     - Open
+   * - T6
+     - The plan offers 1,367 free M7 tracks a line over each lane, but a wire
+       can leave M7 only in a 12 um lane channel, whose horizontal layers hold
+       333 M2, 250 M4 and 187 M6 tracks, 770 before rails and cells. The
+       lanes' table pins stay on their east edges, so each such wire also
+       runs in the east channel between its pin and a channel's mouth, and
+       along a lane channel at each end of its M7 part. If the requests and responses of six
+       lanes come down in one channel beside the middle of the stack, as in
+       run ch12-i, they are 6 x (95 + 34) = 774 wires against 770 tracks. The
+       plan gives no horizontal count for any lane channel.
+     - major
+     - Any use of M7 over the lanes in change 3 gives, for each lane channel,
+       the wires that enter or cross it against its horizontal tracks after
+       rails, the 3 um strip and the clock generator's band, and the east
+       channel's tracks between the lanes' pins and each mouth. The DMA
+       stripes, the M7 straps and the lanes' pin edges can stay as they are.
+     - The global route of T1, with the horizontal overflow of each lane
+       channel.
+     - Open
+   * - T7
+     - The M7 figures for the DMA bus belong to the 202.4 um die (3,163
+       tracks, 1,054 reserved). The 12 um die of 249.264 um has 3,894 M7
+       tracks, and a third is 1,298. Stripes of 40 tracks in every 120 give
+       1,280 in the first 3,840 tracks and 0 to 40 in the last 54, so the
+       reservation reaches a third only if the stripe phase puts at least 18
+       stripe tracks in those 54.
+     - minor
+     - State the M7 tracks, the reserved count and the stripe phase of the
+       12 um die.
+     - The floorplan check counts at least 1,298 reserved M7 tracks over the
+       12 um die.
+     - Open
+   * - T8
+     - The pin counts predate the sixteen lane chains and the 85.59 um lane.
+       The lane's east edge has 179 egress, 604 table-side and 38 clock,
+       reset and scan pins, 821 in all, on 1,783 M4 and 1,337 M6 tracks
+       (26%), where the plan gives 805 pins on a 60 um edge (37%). The top's
+       south edge has 138 scan inputs, 138 scan outputs and seven clock,
+       reset and mode pins, 283 rather than 151.
+     - minor
+     - Correct the pin table and the edge's share.
+     - The floorplan check of pin sides on the lane and the top.
+     - Open
+   * - T9
+     - At 12 um the derived die is 250.568 x 792.72 um, 198,630 um2, only 70
+       um2 under the goal of 198,700 um2. The flow's grids give 249.264 x
+       792.180 um, 197,462 um2, 1,238 um2 under, and one more lane row (8 x
+       0.27 um of height) adds 541 um2. The regions of the track table sum to
+       69.44 um, the column is given as 68.66 um, and the flow's die leaves
+       68.136 um, so the table counts up to 1.3 um (about 70 tracks, 2% of
+       the worst line) that the die does not have. The section Floorplan still
+       gives a lane 168.966 um wide with 8,071 um2, against 169.128 um and
+       8,079 um2 at freeze. The present 30 um die of 226,209 um2 misses the
+       area goal by 27,509 um2, which the plan does not say.
+     - minor
+     - Derive the die from the flow's grid and the frozen lane, say which
+       channels come out under 12 um and by how much, and count their tracks
+       at those widths. Name the area goal beside the channel width as open
+       in ``signoff/pending``.
+     - The floorplan check of channel widths and die area at 12 um.
+     - Open
+   * - T10
+     - The 75% target rests on two widths, 78% at 24 um (12 gcell edges
+       short, within the flow's limit of 50) and 67% at 30 um. The SRAM
+       columns keep their width, so at the worst line they give 1,342 tracks
+       at every width, and the channels hold 1,895 of 3,237 tracks (59%) at
+       12 um against about 3,855 of 5,197 (74%) at 30 um. The column's cells and pins stand in the
+       channels, so one line share loads a 12 um channel harder. The plan
+       also gives no figure at which a 12 um layout counts as routed.
+     - minor
+     - Add a share for the east channel alone, which holds every lane's table
+       pins and the west column's SRAM pins, and state the acceptance figures
+       (gcell edges short after the global route, violations after the
+       detailed route).
+     - The global route of T1, reported per line and per channel.
+     - Open
