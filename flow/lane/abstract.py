@@ -78,7 +78,9 @@ def rectangles(region, name):
 # Pin shapes and the obstruction section, layer by layer. For each pin shape on a
 # trimmed layer, the line after which further shapes of that pin can go.
 pins = {}
+signal_pins = {}
 pin_shapes = []
+supply = False
 obstruction = {}
 obstruction_order = []
 obstruction_start = obstruction_end = None
@@ -88,6 +90,9 @@ for index, line in enumerate(lines):
     stripped = line.strip()
     if re.match(r"PIN \S+$", stripped):
         section = "pin"
+        supply = False
+    elif section == "pin" and re.match(r"USE (POWER|GROUND) ;", stripped):
+        supply = True
     elif stripped == "OBS":
         section = "obs"
         obstruction_start = index
@@ -110,7 +115,8 @@ for index, line in enumerate(lines):
         shape = box(*[float(value) for value in found.groups()])
         if section == "pin":
             pins.setdefault(layer, pya.Region()).insert(shape)
-            if layer in TRIM_LAYERS:
+            if layer in TRIM_LAYERS and not supply:
+                signal_pins.setdefault(layer, pya.Region()).insert(shape)
                 pin_shapes.append((index, layer, shape))
         elif section == "obs":
             obstruction[layer].append(line)
@@ -140,12 +146,12 @@ for name in TRIM_LAYERS:
         fail("no %s in %s" % (name, gds))
     metal = pya.Region(top.begin_shapes_rec(index))
     metal = metal.transformed(pya.ICplxTrans(scale))
-    # Metal that touches a pin is that pin's net and joins the pin whole, so that a top
+    # Metal that touches a signal pin is that pin's net and joins the pin whole, so that a top
     # wire ending on the pin has no obstruction at its end. Around that metal, as in the
     # strips, the obstruction is the lane's own metal of other nets, since the merged
     # obstruction against the far end of such a wire broke the end-of-line keep-out.
     layer_pins = pins.get(name, pya.Region())
-    joined = metal.merged().interacting(layer_pins)
+    joined = metal.merged().interacting(signal_pins.get(name, pya.Region()))
     drawn = (strips + joined.sized(round(CLEARANCE * units))).merged()
     real = (metal & drawn).merged() - joined
     drawn_everywhere += drawn
