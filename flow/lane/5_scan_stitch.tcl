@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
 open_stage 4_global_place
 
@@ -6,17 +7,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # CLOCK TREE OF EACH FLOP
-# The driver is found by pin direction, since a clock gate's output is a clock pin, which
-# the database does not count as a signal driver.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # The port that a clock pin reaches back through buffers, inverters and clock gates.
 proc clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -92,39 +82,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # CHAIN ENDS
-# A chain must not end on a flop whose data comes from the other tree, which is where a
-# crossing check looks for a synchronizer. The last flop of the walk that is fed from its
-# own tree moves to the end.
-proc fed_across {inst} {
-  global domain
-  set pending [list [[$inst findITerm D] getNet]]
-  set seen {}
-  while {[llength $pending] && [dict size $seen] < 20000} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL" || [dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set source [$driver getInst]
-    if {[info exists domain($source)]} {
-      if {$domain($source) ne $domain($inst)} {
-        return 1
-      }
-      continue
-    }
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pending [$iterm getNet]
-      }
-    }
-  }
-  return 0
-}
-
+# The last flop of the walk that is fed from its own tree moves to the end.
 set chains {}
 foreach band $bands {
   set table_flops {}
@@ -147,43 +105,21 @@ foreach band $bands {
 }
 
 # STITCHING
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 set lockup_master [$db findMaster $SCAN_LOCKUP_CELL]
 set report [open $build_dir/reports/scan_chains.txt w]
 set lockups 0
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
-  }
+  set net [scan_in_net $chain]
   set previous ""
   set position 0
   foreach inst $members {
     if {$previous ne "" && $domain($previous) ne $domain($inst)} {
-      # Lockup latch, transparent while the launching clock is low, so the next tree
-      # sees the bit half a cycle late and the trees' skew cannot break hold.
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-      [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect [[$block findBTerm $domain($previous)] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_output"]
-      [$latch findITerm Q] connect $net
-      lassign [$previous getLocation] x y
-      $latch setLocation $x $y
-      $latch setPlacementStatus PLACED
-      puts $report [format "%d %4d lockup %s %s" $chain $position [$latch getName] $domain($previous)]
+      set clock [[$block findBTerm $domain($previous)] getNet]
+      set net [lockup_latch $lockup_master scan_lockup_$chain $net $clock scan_lockup_${chain}_output \
+        {*}[$previous getLocation]]
+      puts $report [format "%d %4d lockup %s %s" $chain $position scan_lockup_$chain $domain($previous)]
       incr lockups
     }
     [$inst findITerm SI] connect $net
@@ -193,17 +129,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The RTL ties scan_out low. The port moves to the last flop, and the tie cell goes.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $net
-  if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]] && [llength [$tie_net getITerms]] == 1} {
-    foreach iterm [$tie_net getITerms] {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-    odb::dbNet_destroy $tie_net
-  }
+  move_scan_out $chain $net
 }
 close $report
 global_connect

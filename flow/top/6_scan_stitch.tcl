@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
 open_stage 5_global_place
 
@@ -7,21 +8,11 @@ set block [ord::get_db_block]
 
 # CLOCK TREE OF EACH FLOP
 # Each flop is traced back through buffers to the clock generator's mux that roots its
-# tree. The driver is found by pin direction, since a mux output that is a clock is not
-# counted as a signal driver.
+# tree.
 set roots [dict create \
   u_clock_gen.u_source_mux.u_cell clk_core \
   u_clock_gen.u_tbl_mux.u_cell clk_tbl \
   u_clock_gen.u_mnt_mux.u_cell clk_mnt]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 proc clock_tree {net} {
   global roots
@@ -90,40 +81,9 @@ foreach tree {clk_tbl clk_core clk_mnt} {
 lappend order {*}$generator
 
 # CHAIN ENDS
-# A chain must not end on a flop whose data comes from another tree, which is where a
-# crossing check looks for a synchronizer. Such a flop trades places with the one before.
-proc fed_across {inst} {
-  global domain
-  set pending [list [[$inst findITerm D] getNet]]
-  set seen {}
-  while {[llength $pending] && [dict size $seen] < 20000} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL" || [dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set source [$driver getInst]
-    if {[info exists domain($source)]} {
-      if {$domain($source) ne $domain($inst)} {
-        return 1
-      }
-      continue
-    }
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pending [$iterm getNet]
-      }
-    }
-  }
-  return 0
-}
-
-# A chain over the limit is stitched anyway and flagged in the summary, where the scan
-# check reads it.
+# A chain that would end on a flop fed from another tree swaps that flop with the one
+# before. A chain over the limit is stitched anyway and flagged in the summary, where the
+# scan check reads it.
 set count [llength $order]
 set chains {}
 set first 0
@@ -139,16 +99,6 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 }
 
 # STITCHING
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 proc root_net {tree} {
   global roots
   dict for {name root} $roots {
@@ -165,29 +115,20 @@ set lockups 0
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   set bit [expr {$SCAN_FIRST_BIT + $chain}]
   set members [lindex $chains $chain]
-  set scan_in [$block findBTerm "scan_in\[$bit\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$bit\]"]
-    $scan_in connect $net
-  }
+  set net [scan_in_net $bit]
   set previous ""
   set position 0
   foreach inst $members {
     if {$previous ne "" && $domain($previous) ne $domain($inst)} {
-      # Lockup latch, transparent while the launching clock is low, so the next tree
-      # sees the bit half a cycle late and the trees' skew cannot break hold. Each side
-      # of the latch then has half a period, so it stands midway between the two flops.
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
-      [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect [[root_net $domain($previous)] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
-      [$latch findITerm Q] connect $net
+      # Each side of the latch has half a period, so it stands midway between the two
+      # flops.
+      set name scan_lockup_${chain}_$lockups
+      set clock [[root_net $domain($previous)] getNet]
       lassign [$previous getLocation] x1 y1
       lassign [$inst getLocation] x2 y2
-      $latch setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
-      $latch setPlacementStatus PLACED
-      puts $report [format "%d %5d lockup %s %s" $chain $position [$latch getName] $domain($previous)]
+      set net [lockup_latch $lockup_master $name $net $clock ${name}_q \
+        [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+      puts $report [format "%d %5d lockup %s %s" $chain $position $name $domain($previous)]
       incr lockups
     }
     [$inst findITerm SI] connect $net
@@ -197,18 +138,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     incr position
   }
 
-  # The RTL ties the top's scan outputs low. The port moves to the last flop, and the
-  # tie cell goes.
-  set scan_out [$block findBTerm "scan_out\[$bit\]"]
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $net
-  if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]] && [llength [$tie_net getITerms]] == 1} {
-    foreach iterm [$tie_net getITerms] {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-    odb::dbNet_destroy $tie_net
-  }
+  move_scan_out $bit $net
 }
 close $report
 global_connect

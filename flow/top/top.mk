@@ -29,7 +29,7 @@ $(eval $(call top_stage,2_place_macros,$(TOP_DIR)/1_floorplan.odb,DESIGN:FLOORPL
 $(eval $(call top_stage,3_pdn,$(TOP_DIR)/2_place_macros.odb,DESIGN:FLOORPLAN:HOST DMA RESERVATION:POWER GRID))
 $(eval $(call top_stage,4_scan_swap,$(TOP_DIR)/3_pdn.odb,DESIGN:FLOORPLAN:SCAN))
 $(eval $(call top_stage,5_global_place,$(TOP_DIR)/4_scan_swap.odb,DESIGN:FLOORPLAN:PLACEMENT))
-$(eval $(call top_stage,6_scan_stitch,$(TOP_DIR)/5_global_place.odb,DESIGN:FLOORPLAN:SCAN))
+$(eval $(call top_stage,6_scan_stitch,$(TOP_DIR)/5_global_place.odb flow/scan_stitch.tcl,DESIGN:FLOORPLAN:SCAN))
 $(eval $(call top_stage,7_detail_place,$(TOP_DIR)/6_scan_stitch.odb,DESIGN:FLOORPLAN:PLACEMENT))
 
 $(eval $(call top_stage,8_cts,$(TOP_DIR)/7_detail_place.odb $(LANE_LIB_SLOW),DESIGN:FLOORPLAN:MODES:CLOCK TREE))
