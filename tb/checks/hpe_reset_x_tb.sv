@@ -1,55 +1,13 @@
 // Four-state check that no control output of hpe_top is unknown once the resets end.
 `timescale 1ns / 1ps
-`include "hpe_top_ports.svh"
 
 module hpe_reset_x_tb;
 
-  localparam int LANES = 8;
   localparam int RESET_CYCLES = 32;    // minimum length of the Interface specification
   localparam int IDLE_CYCLES = 1000;   // covers the 256 clk_tbl cycles of the bank clear
   localparam int TRAFFIC_CYCLES = 400;
 
-  logic clk_core;
-  logic rst_n;
-  logic [137:0] scan_out;
-
-  logic         rx_tvalid [LANES];
-  logic         rx_tready [LANES];
-  logic [127:0] rx_tdata  [LANES];
-  logic [15:0]  rx_tkeep  [LANES];
-  logic [31:0]  rx_tuser  [LANES];
-  logic         rx_tlast  [LANES];
-  logic         tx_tvalid [LANES];
-  logic         tx_tready [LANES];
-  logic [127:0] tx_tdata  [LANES];
-  logic [15:0]  tx_tkeep  [LANES];
-  logic [31:0]  tx_tuser  [LANES];
-  logic         tx_tlast  [LANES];
-
-  initial begin
-    clk_core = 1'b0;
-    forever #0.4706 clk_core = ~clk_core;
-  end
-
-  hpe_top dut (
-    .clk_core   (clk_core),
-    .scan_clk   (1'b0),
-    .rst_core_n (rst_n),
-    .rst_tbl_n  (rst_n),
-    .rst_mnt_n  (rst_n),
-    .scan_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_in    ('0),
-    .scan_out   (scan_out),
-    `HPE_LANE_PORTS(0),
-    `HPE_LANE_PORTS(1),
-    `HPE_LANE_PORTS(2),
-    `HPE_LANE_PORTS(3),
-    `HPE_LANE_PORTS(4),
-    `HPE_LANE_PORTS(5),
-    `HPE_LANE_PORTS(6),
-    `HPE_LANE_PORTS(7)
-  );
+  `include "hpe_top_harness.svh"
 
   // WINDOW
   logic [7:0] window [512];
@@ -99,18 +57,9 @@ module hpe_reset_x_tb;
       unknown[kind] = 0;
       last_unknown[kind] = -1;
     end
-    rst_n = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      rx_tvalid[lane] = 1'b0;
-      rx_tdata[lane] = '0;
-      rx_tkeep[lane] = '0;
-      rx_tuser[lane] = '0;
-      rx_tlast[lane] = 1'b0;
-      tx_tready[lane] = 1'b1;
+    foreach (sent[lane])
       sent[lane] = 0;
-    end
-    repeat (RESET_CYCLES) @(posedge clk_core);
-    #0.1 rst_n = 1'b1;
+    reset_top(RESET_CYCLES);
 
     for (int cycle = 0; cycle < IDLE_CYCLES + TRAFFIC_CYCLES; cycle++) begin
       @(negedge clk_core);
