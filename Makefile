@@ -136,7 +136,7 @@ $(LANE_DIR)/views/hpe_lane.abstract.lef: $(LANE_DIR)/hpe_lane_slow.lib
 # behind them.
 LANE_PIN_STRIP := 0.3
 
-$(LANE_DIR)/hpe_lane.lef: $(LANE_DIR)/views/hpe_lane.abstract.lef $(LANE_GDS) flow/lane/abstract.py
+$(LANE_DIR)/hpe_lane.lef: $(LANE_DIR)/views/hpe_lane.abstract.lef $(LANE_GDS) flow/lane/abstract.py flow/abstract_common.py
 	klayout -zz -r flow/lane/abstract.py -rd raw=$< -rd gds=$(LANE_GDS) -rd strip=$(LANE_PIN_STRIP) \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd output=$@ > $(LANE_DIR)/logs/abstract.log 2>&1 || \
 	  { tail -n 20 $(LANE_DIR)/logs/abstract.log; exit 1; }

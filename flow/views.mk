@@ -27,7 +27,7 @@ $(TOP_RAW_ABSTRACT) $(TOP_STRIPES) &: $(TOP_DIR)/13_final.odb flow/top/abstract.
 	mkdir -p $(dir $(TOP_RAW_ABSTRACT)) $(TOP_DIR)/logs
 	$(PNR) flow/top/abstract.tcl > $(TOP_DIR)/logs/abstract_raw.log 2>&1 || $(call view_log,$(TOP_DIR)/logs/abstract_raw.log)
 
-$(TOP_LEF): $(TOP_RAW_ABSTRACT) $(TOP_STRIPES) $(TOP_GDS) flow/top/abstract.py
+$(TOP_LEF): $(TOP_RAW_ABSTRACT) $(TOP_STRIPES) $(TOP_GDS) flow/top/abstract.py flow/abstract_common.py
 	klayout -zz -r flow/top/abstract.py -rd raw=$(TOP_RAW_ABSTRACT) -rd gds=$(TOP_GDS) -rd strip=$(TOP_PIN_STRIP) \
 	  -rd stripes=$(TOP_STRIPES) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd output=$@ \
 	  > $(TOP_DIR)/logs/abstract.log 2>&1 || $(call view_log,$(TOP_DIR)/logs/abstract.log)

@@ -1,8 +1,11 @@
-import math
+import os
 import re
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from abstract_common import RECT, fail, layer_numbers, read_abstract, rectangles  # noqa: E402
 
 # The lane's abstract with its obstructions drawn exactly along the pin edges.
 #
@@ -26,53 +29,15 @@ STRIP = float(strip)
 CLEARANCE = 0.1  # um of exact drawing around the metal joined to a pin
 
 
-def fail(message):
-    print("abstract: " + message)
-    sys.exit(1)
-
-
 # KIT LAYER NUMBERS
-technology = pya.Technology()
-technology.load(lyt)
-options = technology.load_layout_options
-mapping = options.lefdef_config.layer_map.to_string()
-numbers = {}
-for name, number, datatype in re.findall(r"^(\w+) : (\d+)/(\d+)$", mapping, re.M):
-    if datatype == "0":
-        numbers[name] = int(number)
-for name in TRIM_LAYERS + CUT_LAYERS:
-    if name not in numbers:
-        fail("no GDS layer for %s in the layer map" % name)
+numbers = layer_numbers(lyt, TRIM_LAYERS + CUT_LAYERS)
 
 # ABSTRACT
-lines = open(raw).read().split("\n")
-units = None
-size = None
-for line in lines:
-    found = re.match(r"\s*DATABASE MICRONS (\d+) ;", line)
-    if found:
-        units = int(found.group(1))
-    found = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+) ;", line)
-    if found:
-        size = (float(found.group(1)), float(found.group(2)))
-if units is None or size is None:
-    fail("no UNITS or SIZE in " + raw)
-
-RECT = re.compile(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;")
+lines, units, size = read_abstract(raw)
 
 
 def box(x1, y1, x2, y2):
     return pya.Box(round(x1 * units), round(y1 * units), round(x2 * units), round(y2 * units))
-
-
-def rectangles(region, name):
-    result = []
-    for polygon in region.merged().each():
-        for piece in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
-            if piece.area() != piece.bbox().area():
-                fail("a piece on %s is no rectangle: %s" % (name, piece))
-            result.append(piece.bbox())
-    return result
 
 
 # Pin shapes and the obstruction section, layer by layer. For each pin shape on a

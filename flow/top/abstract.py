@@ -1,28 +1,17 @@
+import os
 import re
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from abstract_common import RECT, fail, layer_numbers, read_abstract, rectangles  # noqa: E402
 
 # Inputs come from make as -rd variables: raw, gds, lyt, strip (um), stripes, output.
 TRIM_LAYERS = ["M3", "M4", "M5", "M6"]
 CUT_LAYERS = ["V3", "V4", "V5"]
 STRIP = float(strip)
 
-
-def fail(message):
-    print("abstract: " + message)
-    sys.exit(1)
-
-
-# KIT LAYER NUMBERS
-technology = pya.Technology()
-technology.load(lyt)
-options = technology.load_layout_options
-mapping = options.lefdef_config.layer_map.to_string()
-numbers = {}
-for name, number, datatype in re.findall(r"^(\w+) : (\d+)/(\d+)$", mapping, re.M):
-    if datatype == "0":
-        numbers[name] = int(number)
 
 # RESERVED STRIPES
 reserved = {}
@@ -35,25 +24,12 @@ for line in open(stripes).read().split("\n"):
     reserved.setdefault(fields[0], []).append([float(value) for value in fields[1:]])
 if not reserved:
     fail("no reserved stripe in " + stripes)
-for name in TRIM_LAYERS + CUT_LAYERS + list(reserved) + ["V6", "V7"]:
-    if name not in numbers:
-        fail("no GDS layer for %s in the layer map" % name)
+
+# KIT LAYER NUMBERS
+numbers = layer_numbers(lyt, TRIM_LAYERS + CUT_LAYERS + list(reserved) + ["V6", "V7"])
 
 # ABSTRACT
-lines = open(raw).read().split("\n")
-units = None
-size = None
-for line in lines:
-    found = re.match(r"\s*DATABASE MICRONS (\d+) ;", line)
-    if found:
-        units = int(found.group(1))
-    found = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+) ;", line)
-    if found:
-        size = (float(found.group(1)), float(found.group(2)))
-if units is None or size is None:
-    fail("no UNITS or SIZE in " + raw)
-
-RECT = re.compile(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;")
+lines, units, size = read_abstract(raw)
 
 
 def box(x1, y1, x2, y2):
@@ -120,16 +96,6 @@ for edge, band in edges.items():
 strips.merge()
 if strips.is_empty():
     fail("no signal pin lies on an edge of the die")
-
-
-def rectangles(region, name):
-    rects = []
-    for polygon in region.merged().each():
-        for piece in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
-            if piece.area() != piece.bbox().area():
-                fail("a piece on %s is no rectangle: %s" % (name, piece))
-            rects.append(piece.bbox())
-    return rects
 
 
 def written(name):
