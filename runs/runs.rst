@@ -19,6 +19,7 @@ lane-5 lane  timing repair      -19.4  -279.7   -13.5 -        -     9,190    `l
 lane-6 lane  GDS                -3.7   -3.7     +4.5  0        0     9,520    `lane_route_1.rst`_
 lane-7 lane  GDS                +3.4   0        +1.1  0        0     9,610    `lane_route_1.rst`_
 lane-8 lane  GDS                +9.1   0        +3.7  0        0     9,625    `lane_route_1.rst`_
+lane-9 lane  GDS                +36.9  0        +3.7  0        0     9,478    `lane_port_registers.rst`_
 top-1  top   detailed placement -585   -706,300 -     -        -     -        `top_place_setup_repair.rst`_
 top-2  top   detailed placement -26    -26      -     -        -     145,185  `top_place_setup_repair.rst`_
 top-3  top   detailed placement +24    0        -     0.089    -     144,835  `top_place_setup_repair.rst`_
@@ -38,6 +39,12 @@ top-16 top   ECO                -49.5  -3,372   +1.6  0        8     147,056  `t
 top-17 top   GDS                -80.6  -6,453   -11.6 0        8     147,234  `top_route_5.rst`_
 top-18 top   GDS                -80.6  -6,453   -11.6 0        0     147,234  `top_route_5.rst`_
 top-19 top   GDS                -114.5 -13,039  -1.2  0        0     147,312  `top_route_5.rst`_
+top-20 top   GDS                -42.3  -5,893.7 -12.8 0        0     147,445  `top_route_6.rst`_
+E1     top   GDS                -53.6  -8,839   +9.5  -        0     -        `top_route_6.rst`_
+G1     top   timing repair      -76.4  -532.5   +3.8  -        -     -        `top_route_6.rst`_
+G2     top   timing repair      -84.8  -699.7   +2.8  -        -     -        `top_route_6.rst`_
+top-21 top   GDS                -14.1  -199.7   +1.0  0        4     -        `top_route_6.rst`_
+top-22 top   GDS                +0.1   0        -5.4  0        0     148,186  `top_route_6.rst`_
 ch12-a top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
@@ -69,6 +76,7 @@ no designs.
 .. _top_route_4.rst: top_route_4.rst
 .. _top_route_5.rst: top_route_5.rst
 .. _top_floorplan_2.rst: top_floorplan_2.rst
+.. _top_route_6.rst: top_route_6.rst
 
 Sign-off runs
 -------------
