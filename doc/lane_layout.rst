@@ -320,8 +320,11 @@ and late arrivals differ by 58 ps at SS and 37 ps at FF. On its own leaf the
 register missed setup by 1.7 ps and hold by 3.1 ps, one buffer up it missed
 hold by 0.86 ps, and two buffers up it met both but stood outside the port
 skew limit. The port's budget is now 445 ps and the register is back on its
-own leaf, which widens the window by 182 ps. The lane has not been taken
-through its clock tree and routing with that change yet.
+own leaf, which widens the window by 182 ps. Routed with that change, it
+meets setup at SS by 104.3 ps and hold at FF by 19.7 ps in the sign-off
+timer (record "Registers at the lane's ports"). Its port skew has not been
+measured, because the ``clocks`` check waits for the constraint audit, which
+had not ended after 86 minutes.
 
 Not done here: insertion delay and crossing skew through the hierarchy, which
 need the routed top, and flat timing of the lane inside the top.

@@ -132,7 +132,10 @@ pads its port paths against a minimum input delay of 0 ps.
 Not run
 -------
 
-The top was not rebuilt around the new lane, so whether its wires now meet
-setup and hold at the lane pins is not known. Nothing places the top's reset
+The ``clocks`` check of the same sign-off run, which holds the port skew,
+was stopped at 11:03 after 86 minutes in the constraint audit at SS, so the
+port skew of ``u_reset.core_stage`` on its own leaf is not measured. The top
+was not rebuilt around the new lane, so whether its wires now meet setup and
+hold at the lane pins is not known. Nothing places the top's reset
 register of each lane beside its lane. The lane's whole sign-off run was not
 made.
