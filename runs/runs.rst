@@ -82,3 +82,13 @@ checks on the sign-off views of top-13 are given in `signoff_top_2.rst`_.
 .. _checks_1.rst: checks_1.rst
 .. _checks_2.rst: checks_2.rst
 .. _checks_3.rst: checks_3.rst
+
+Utilization of the lane
+-----------------------
+
+`lane_utilization.rst`_ sorts the cells that each stage of run lane-8 adds
+by kind, from the floorplan's 58.0% to the routed 69.1%, and records five
+trials of flow changes (lane-8a to lane-8e) run from lane-8's databases
+outside the make flow.
+
+.. _lane_utilization.rst: lane_utilization.rst

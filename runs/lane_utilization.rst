@@ -1,0 +1,215 @@
+Lane utilization by stage
+=========================
+
+The lane's outline is sized at the floorplan so that the synthesized cells,
+with every flop counted as its scan twin, fill 58% of the core: 8,078.9 um2
+of a core of 166.968 x 83.430 um (13,930.1 um2) on run lane-8. The routed
+lane of the same run holds 58,714 cells and 9,625.5 um2 besides its fillers,
+69.1% of the core. We read every stage database of lane-8 with
+``scripts/stage_cells.tcl``, which runs in the place-and-route tool, takes
+the databases in flow order from ``STAGE_DATABASES``, compares each stage
+with the one before by instance name, and sorts the cells that a stage adds,
+removes or resizes by kind. It stops with an error on a database that is
+missing or damaged, as it did on a misspelt name and on a cut copy of
+``8_repair.odb``. The kind comes from the master for
+taps, ties, flops, clock gates and latches, and from the name that the
+command gives otherwise (``clkbuf_``, ``hold``, ``input`` and ``output``,
+``rebuffer`` and ``split``, ``load_slew``). Cells that keep their name and
+master count as logic.
+
+Area by stage
+-------------
+
+Lane-8, in um2 and in points of the core. The floorplan's 58.0% already
+counts the scan swap of 16,698 flops (+1,217.3 um2), so the table below
+starts from it.
+
+=================== ============================= ======== ========= ======
+Stage               Kind                          Cells    Area um2  Points
+=================== ============================= ======== ========= ======
+floorplan           taps                          1,551    +45.2     +0.32
+global placement    timing buffers of the placer  3,502    +280.4    +2.01
+global placement    logic resized (4,300) and     143      +2.8      +0.02
+                    removed
+scan stitching      lockup latches                15       +3.3      +0.02
+scan stitching,     ties                          +59, -18 +1.8      +0.01
+detailed placement
+detailed placement  port buffers                  996      +72.6     +0.52
+clock tree          clock buffers                 1,394    +388.4    +2.79
+clock tree          clock gates resized           101      +17.8     +0.13
+timing repair       hold buffers                  9,598    +634.6    +4.56
+timing repair       setup resizing (5,644 cells)           +36.9     +0.27
+timing repair       port buffers sized down       995      -11.6     -0.08
+all stages          electrical buffers            63       +5.9      +0.04
+global route        hold buffers                  1,169    +68.4     +0.49
+detailed route,     none                                   0         0
+ECO
+total                                                      +1,546.6  +11.10
+=================== ============================= ======== ========= ======
+
+Nearly three quarters of the 11.1 points are hold buffers and the clock
+tree. The detailed route and the ECO stage changed no cell on lane-8.
+
+Hold buffers
+------------
+
+The script follows each hold buffer back to its driver and forward to the
+pins that it feeds:
+
+================================ ======= ======== ======
+Path                             Buffers Area um2 Points
+================================ ======= ======== ======
+scan chain, flop to next SI      7,922   465.8    3.34
+input port to register           1,457   134.5    0.97
+register to register, functional 1,379   102.1    0.73
+register to output port          9       0.5      0.00
+total                            10,767  703.0    5.05
+================================ ======= ======== ======
+
+Scan chains. The chains are stitched by location after the first global
+placement, before the tree exists. Of their 16,667 links, 13,332 join two
+flops on different leaf nets of the tree and 3,335 join flops on the same
+leaf net. In the routed lane not one same-leaf link holds a buffer, and
+7,475 of the links between leaves hold 7,925 buffers. The SI path has no
+logic, so a link between two leaves misses hold as soon as the capturing
+leaf is later than the launching one by more than the flop's clock-to-QN
+less its hold time, the 8 ps uncertainty and the 6 ps margin, with the 5%
+derate on both unshared branches. These buffers serve only the shift,
+because in ``func`` no flop takes SI.
+
+Inputs. Every input port has a minimum delay of 0 ps against the mean clock
+arrival of its registers, while the register captures at its late arrival
+with the top's late source latency. Before repair, after the tree, at SS::
+
+  Startpoint: rx_tdata[122] (input port clocked by clk_core)
+   492.4  492.4   clock network delay (propagated)
+     0.0  492.4 v input external delay
+    20.5  514.0 v input4762/Y (BUFx2_ASAP7_75t_L)
+   597.7  597.7   clock network delay (propagated)
+     7.8  613.5   library hold time
+        -99.5   slack (VIOLATED)
+
+These 1,457 buffers follow from the lane's port budgets. A port register
+clocked earlier would need less hold delay, but the port skew limit of
+47.1 ps bars that (the open item of ``rst_core_n``). We count them as
+forced while the minimum delays stay at 0 ps.
+
+Other additions
+---------------
+
+- The global placement runs in its timing-driven mode, which removed 143
+  cells of the netlist and kept its own repair: 3,502 buffers and inverters
+  named ``rebuffer``, from ``INVxp33`` to ``BUFx12f``. Placement ended with
+  +65.7 ps of setup on ideal clocks.
+- Both trees use only ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. The 1,026
+  leaf buffers take 274.7 um2, 964 of them ``BUFx12f`` at 0.262 um2 for
+  about 16 flops each. Smaller buffers gave a tree one level deeper and
+  about 25 ps slower (Lane, clock trees to the first routed lane), and the
+  lane's ``clk_core`` tree is already 35 ps over its part of the insertion
+  budget.
+- The 996 port buffers, 1,551 taps, 59 ties and 15 lockup latches are part
+  of the lane's design and stay.
+
+Trials
+------
+
+Each trial ran the lane's own stage scripts from a copy of a lane-8
+database to the end of the flow, at two threads, with the change of its row
+made on copies outside the repository. The chain order was changed by a
+script of the trial, kept outside the repository, on the clock-tree
+database: each part of a chain (before and after
+its lockup latch) keeps its flops and its first and last flop, and the
+flops between are grouped by leaf net. In lane-8a the groups follow their
+mean place in the old order, in lane-8b the groups in the upper half of the
+band run west and those in the lower half east, each by the x of its
+centre, as the stitching does with single flops. Figures are the flow's own
+timing at the final stage, in ps, and the global router's wire length.
+
+======= ================================= ====== ======== ===== ====== ====== =======
+Run     Change, from stage                Cells  Area um2 Util. Setup  Hold   Wire um
+                                                                SS     FF
+======= ================================= ====== ======== ===== ====== ====== =======
+lane-8  none                              58,714 9,625.5  69.1% +9.1   +3.7   483,726
+lane-8a chains in leaf groups by mean     53,161 9,304.9  66.8% +16.0  +6.2   635,888
+        place, from ``7_cts``
+lane-8b chains in leaf groups along the   52,736 9,259.7  66.5% +12.3  +6.5   539,199
+        band, from ``7_cts``
+lane-8c hold margin 0 ps in place of 6,   56,620 9,513.5  68.3% +28.1  +0.3   481,612
+        from ``7_cts``
+lane-8d global placement keeps none of    55,461 9,325.3  66.9% +15.5  +2.8   482,018
+        its repair, from ``3_scan_swap``
+lane-8e lane-8b and lane-8d, from         50,969 9,082.4  65.2% +8.5   +6.6   558,334
+        ``3_scan_swap``
+======= ================================= ====== ======== ===== ====== ====== =======
+
+Every trial routed to 0 violations, and every chain of lane-8b still holds
+its 1,043 or 1,044 flops.
+
+Chains by leaf. In lane-8b, 12,539 of the 16,667 links join flops on one
+leaf net, and the chains hold 1,887 buffers in place of 7,925. The hold
+repair put in 4,918 buffers against 10,767, and the lane is 365.8 um2
+(2.6 points) smaller. The links between leaves are longer, since the
+groups cross each other's flops: the distance from flop to flop along the
+chains grew from 23,042 to 88,177 um, and the routed wire by 11.5%. Ordering
+the groups by their mean place (lane-8a) saved less and cost 31% more wire.
+
+Placement without its repair. In lane-8d the placer left the netlist as it
+was, and its 3,502 buffers did not appear. Placement then missed setup by
+299.5 ps on ideal clocks, and the later stages put in 1,821 electrical
+buffers at detailed placement and 1,510 timing buffers in the repairs. The
+clock trees came out with 930 buffers (269.2 um2) against 1,394, with a
+skew of 26.2 ps against 17.5 ps in ``clk_core`` as built, so part of the
+300.2 um2 (2.2 points) that it saves depends on where the placer put the
+registers.
+
+Hold margin. With a margin of 0 ps (lane-8c) the repairs put in 8,648 hold
+buffers against 10,767 and the lane is 112.0 um2 (0.8 points) smaller, but
+the routed hold at FF is +0.3 ps, less than the 2 ps by which the flow's
+hold had read more than sign-off's on lane-7.
+
+What a flow change would gain
+-----------------------------
+
+About 5 of the 11.1 points are set by the design and its budgets: the
+taps (0.32), port buffers (0.44), ties and lockup latches (0.03), the hold
+buffers behind the inputs (0.97) and between registers (0.73), and the
+clock trees (2.92 on lane-8, 2.07 on lane-8d). The avoidable part lies in
+two places:
+
+- The hold buffers on chain links between leaves, 3.34 points. A chain
+  order by leaf after the tree saved 2.6 points (lane-8b).
+- The placer's own timing buffers, 2.01 points. Leaving the netlist to the
+  later repairs saved 2.2 points, part of it in a smaller tree (lane-8d).
+
+Both changes together (lane-8e) leave 9,082.4 um2, 65.2% of the core, which
+is 543.1 um2 (3.9 points) less than lane-8, with setup and hold still met
+by the flow's own timing and 15% more wire. Its chains hold 1,269 buffers,
+and 12,844 of their links join flops on one leaf net. Smaller leaf buffers were not
+tried. Every ``BUFx12f`` leaf as a ``BUFx6f`` would save
+112 um2 (0.8 points) at most, for a deeper or slower tree in a lane whose
+``clk_core`` tree is already over its part of the insertion budget.
+
+No such change brings the routed lane to 58%. That would take a core of
+15,659 um2 for the cells of lane-8e, against 13,930 um2, while the
+specification's die area goal for the lane is 14,476 um2 and the outline
+is fixed at RTL freeze. The
+58% can therefore only be met where the outline is derived, at the
+floorplan.
+
+Utilization figure in the open item
+-----------------------------------
+
+The floorplan check (``check_floorplan.py``) on a DEF written from lane-8's
+final database reads 69.1%, and on lane-8's detailed placement 60.9%. The
+open item and the records before this one give 68.4% and 61.1%, which do
+not come from lane-8's databases.
+
+Not checked
+-----------
+
+No trial went through a sign-off run, the equivalence check or the scan
+shift simulation. The chain order of the trials keeps each chain's flops
+and ends and changes only the order between them, and the trials' routed
+hold margin at FF is the flow's own figure, which on lane-7 was 2 ps more
+optimistic than sign-off at the reset port. The 1,379 hold buffers between
+registers were not traced to their clock pairs.
