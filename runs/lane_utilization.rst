@@ -142,8 +142,12 @@ lane-8e lane-8b and lane-8d, from         50,969 9,082.4  65.2% +8.5   +6.6   55
         ``3_scan_swap``
 ======= ================================= ====== ======== ===== ====== ====== =======
 
-Every trial routed to 0 violations, and every chain of lane-8b still holds
-its 1,043 or 1,044 flops.
+Every trial routed to 0 violations. The floorplan check
+(``check_floorplan.py``) on the final DEFs of lane-8b and lane-8e passes
+every item but utilization (66.5% and 65.2%), its scan chains included:
+16 chains of 1,043 to 1,044 flops, none outside. The scan shift
+simulation of our checks, run by hand on the routed netlists of both, passes
+(every chain shifts its pattern through).
 
 Chains by leaf. In lane-8b, 12,539 of the 16,667 links join flops on one
 leaf net, and the chains hold 1,887 buffers in place of 7,925. The hold
@@ -207,8 +211,8 @@ not come from lane-8's databases.
 Not checked
 -----------
 
-No trial went through a sign-off run, the equivalence check or the scan
-shift simulation. The chain order of the trials keeps each chain's flops
+No trial went through a sign-off run or the equivalence check. The chain
+order of the trials keeps each chain's flops
 and ends and changes only the order between them, and the trials' routed
 hold margin at FF is the flow's own figure, which on lane-7 was 2 ps more
 optimistic than sign-off at the reset port. The 1,379 hold buffers between
