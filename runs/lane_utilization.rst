@@ -103,10 +103,9 @@ Other additions
   +65.7 ps of setup on ideal clocks.
 - Both trees use only ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. The 1,026
   leaf buffers take 274.7 um2, 964 of them ``BUFx12f`` at 0.262 um2 for
-  about 16 flops each. Smaller buffers gave a tree one level deeper and
-  about 25 ps slower (Lane, clock trees to the first routed lane), and the
-  lane's ``clk_core`` tree is already 35 ps over its part of the insertion
-  budget.
+  about 16 flops each. The set was chosen after a tree of ``BUFx4`` to
+  ``BUFx16f``, without ``BUFx24`` at the root, came out one level deeper
+  and about 25 ps slower (Lane, clock trees to the first routed lane).
 - The 996 port buffers, 1,551 taps, 59 ties and 15 lockup latches are part
   of the lane's design and stay.
 
@@ -140,14 +139,21 @@ lane-8d global placement keeps none of    55,461 9,325.3  66.9% +15.5  +2.8   48
         its repair, from ``3_scan_swap``
 lane-8e lane-8b and lane-8d, from         50,969 9,082.4  65.2% +8.5   +6.6   558,334
         ``3_scan_swap``
+lane-8f clock trees also of ``BUFx6f``    54,062 9,200.4  66.0% +32.2  +3.7   468,202
+        and ``BUFx8``, from
+        ``6_detail_place``
+lane-8g lane-8e and lane-8f, from         51,282 9,089.1  65.2% +20.9  +6.2   555,514
+        ``3_scan_swap``
+lane-8h lane-8b and lane-8f, from         50,864 9,014.2  64.7% +21.3  +5.2   538,073
+        ``6_detail_place``
 ======= ================================= ====== ======== ===== ====== ====== =======
 
 Every trial routed to 0 violations. The floorplan check
-(``check_floorplan.py``) on the final DEFs of lane-8b and lane-8e passes
-every item but utilization (66.5% and 65.2%), its scan chains included:
-16 chains of 1,043 to 1,044 flops, none outside. The scan shift
-simulation of our checks, run by hand on the routed netlists of both, passes
-(every chain shifts its pattern through).
+(``check_floorplan.py``) on the final DEFs of lane-8b, lane-8e and lane-8h
+passes every item but utilization (66.5%, 65.2% and 64.7%), its scan
+chains included: 16 chains of 1,043 to 1,044 flops, none outside. The scan
+shift simulation of our checks, run by hand on the routed netlists of the
+three, passes (every chain shifts its pattern through).
 
 Chains by leaf. In lane-8b, 12,539 of the 16,667 links join flops on one
 leaf net, and the chains hold 1,887 buffers in place of 7,925. The hold
@@ -156,6 +162,8 @@ repair put in 4,918 buffers against 10,767, and the lane is 365.8 um2
 groups cross each other's flops: the distance from flop to flop along the
 chains grew from 23,042 to 88,177 um, and the routed wire by 11.5%. Ordering
 the groups by their mean place (lane-8a) saved less and cost 31% more wire.
+Behind a placement without its repair (lane-8e) the chains hold 1,269
+buffers.
 
 Placement without its repair. In lane-8d the placer left the netlist as it
 was, and its 3,502 buffers did not appear. Placement then missed setup by
@@ -166,6 +174,16 @@ skew of 26.2 ps against 17.5 ps in ``clk_core`` as built, so part of the
 300.2 um2 (2.2 points) that it saves depends on where the placer put the
 registers.
 
+Smaller clock buffers. With ``BUFx6f`` and ``BUFx8`` added to the tree
+builder's set and ``BUFx24`` kept at the root (lane-8f), the trees took 878
+buffers (225.6 um2) against 1,394 (388.4 um2) and one level less. They
+came out faster as well, at 243.0 to 265.2 ps in ``clk_core`` and 150.7 to
+168.9 ps in ``clk_tbl`` as built, against 266.7 to 284.1 ps and 202.9 to
+206.9 ps, with a skew of 22.2 and 18.2 ps against 17.5 and 4.0 ps. The
+``clk_tbl`` tree is then about 100 ps shallower than the ``clk_core`` tree,
+as the plan intends, where lane-8 has 75 ps. The repairs put in 6,779 hold
+buffers against 10,767, and the lane is 425.1 um2 (3.05 points) smaller.
+
 Hold margin. With a margin of 0 ps (lane-8c) the repairs put in 8,648 hold
 buffers against 10,767 and the lane is 112.0 um2 (0.8 points) smaller, but
 the routed hold at FF is +0.3 ps, less than the 2 ps by which the flow's
@@ -174,31 +192,42 @@ hold had read more than sign-off's on lane-7.
 What a flow change would gain
 -----------------------------
 
-About 5 of the 11.1 points are set by the design and its budgets: the
+About 4 to 5 of the 11.1 points are set by the design and its budgets: the
 taps (0.32), port buffers (0.44), ties and lockup latches (0.03), the hold
-buffers behind the inputs (0.97) and between registers (0.73), and the
-clock trees (2.92 on lane-8, 2.07 on lane-8d). The avoidable part lies in
-two places:
+buffers behind the inputs (0.97) and between registers (0.73), and clock
+trees of 1.75 to 2.92 points. The avoidable part lies in three places:
 
 - The hold buffers on chain links between leaves, 3.34 points. A chain
   order by leaf after the tree saved 2.6 points (lane-8b).
+- The trees' large buffers, 2.92 points with the resized clock gates.
+  Adding ``BUFx6f`` and ``BUFx8`` to the tree builder's set saved 3.05
+  points (lane-8f), partly in hold buffers, with faster trees.
 - The placer's own timing buffers, 2.01 points. Leaving the netlist to the
   later repairs saved 2.2 points, part of it in a smaller tree (lane-8d).
 
-Both changes together (lane-8e) leave 9,082.4 um2, 65.2% of the core, which
-is 543.1 um2 (3.9 points) less than lane-8, with setup and hold still met
-by the flow's own timing and 15% more wire. Its chains hold 1,269 buffers,
-and 12,844 of their links join flops on one leaf net. Smaller leaf buffers were not
-tried. Every ``BUFx12f`` leaf as a ``BUFx6f`` would save
-112 um2 (0.8 points) at most, for a deeper or slower tree in a lane whose
-``clk_core`` tree is already over its part of the insertion budget.
+The savings do not add up, because each change also moves the hold buffers
+that the others leave. Chains by leaf and placement without repair together
+(lane-8e) leave 9,082.4 um2, 65.2% of the core. The smaller clock buffers
+gain nothing behind that placement (lane-8g, 9,089.1 um2), where the tree
+builder made 1,032 buffers of 273.4 um2 from the wider set and 930 of
+269.2 um2 from the present one. Chains by leaf with the smaller clock
+buffers on lane-8's own placement (lane-8h) give the smallest lane, 9,014.2
+um2 and 64.7% of the core. That is 611.3 um2 (4.39 points) less than
+lane-8, with 3,619 hold buffers against 10,767 (751 of them on the chains),
+setup +21.3 ps and hold +5.2 ps by the flow's own timing, and 11.2% more
+wire. Its ``clk_core`` tree reaches 272.0 ps and its ``clk_tbl`` tree
+168.2 ps at SS, against 291.0 and 204.1 ps on lane-8.
+
+The changes worth taking into the flow are therefore the chain order by
+leaf after the tree and the wider set of clock buffers, as in lane-8h. The
+placement without its repair gains nothing beside them (lane-8g, which
+has it too, is 74.9 um2 larger), and the hold margin stays at 6 ps.
 
 No such change brings the routed lane to 58%. That would take a core of
-15,659 um2 for the cells of lane-8e, against 13,930 um2, while the
+15,542 um2 for the cells of lane-8h, against 13,930 um2, while the
 specification's die area goal for the lane is 14,476 um2 and the outline
-is fixed at RTL freeze. The
-58% can therefore only be met where the outline is derived, at the
-floorplan.
+is fixed at RTL freeze. The 58% can therefore only be met where the outline
+is derived, at the floorplan.
 
 Utilization figure in the open item
 -----------------------------------
