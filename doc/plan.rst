@@ -339,6 +339,13 @@ about 121 x 60 um, which holds 4,210 um2 of cells. From the first synthesis
 (8,071 um2 with scan flops) the lane is 168.966 x 85.590 um with a core of
 166.806 x 83.430 um, and the top die is 285.552 x 792.180 um (see Lane layout,
 Top layout and the run records). The lane's outline is fixed at RTL freeze.
+We judge the 58% at the floorplan, on the cell area of the synthesized netlist
+with every flop counted as its scan twin, because the outline is derived from
+that area and is fixed at RTL freeze. The cells that the layout adds later
+(taps, port buffers, the clock trees and the hold and timing repairs) are not
+budgeted in it. Run lane-8 reads 58.0% at the floorplan and 69.1% of the core
+routed, fill left out (record "Lane utilization by stage"), and both figures
+are reported.
 
 Note that the store alone may not fit this outline. At ``WAIT_SLOTS`` = 6 and
 ``HELD_WINDOWS`` = 2 it holds 8 x 1,184 = 9,472 flops, which as scan flops of

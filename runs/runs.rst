@@ -126,7 +126,7 @@ Utilization of the lane
 
 `lane_utilization.rst`_ sorts the cells that each stage of run lane-8 adds
 by kind, from the floorplan's 58.0% to the routed 69.1%, and records seven
-trials of flow changes (lane-8b to lane-8h) run from lane-8's databases
+trials of flow changes (lane-8a to lane-8h) run from lane-8's databases
 outside the make flow.
 
 .. _lane_utilization.rst: lane_utilization.rst
