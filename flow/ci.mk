@@ -35,8 +35,8 @@ ci-lane-bench:
 	$(CI_SIGNOFF) run signoff/hpe_lane.toml --only lock,design,bench -j $(CI_SIDE_CORES) --out $(CI_OUT)/ci-lane
 
 # Flow of the main partition through placement, its floorplan and scan targets,
-# and the equivalence of its last netlist with the RTL.
-ci-lane-flow: check-lane-floorplan lane-equiv
+# the equivalence of its last netlist with the RTL, and its port registers.
+ci-lane-flow: check-lane-floorplan lane-equiv check-lane-ports
 
 ci-early-lane: $(LANE_DIR)/6_detail_place.odb
 	$(CI_SIGNOFF) run signoff/hpe_lane.toml --early $(LANE_DIR)/6_detail_place.def -j $(CI_SIDE_CORES) --out $(CI_OUT)/early-lane
