@@ -267,7 +267,7 @@ package hpe_model_pkg;
     logic [255:0] entry;         // tunnel entry
     bit last;
     logic [7:0] reply[64];
-    bit reply_free;              // reply data not fixed by the specification
+    bit reply_free;              // data of a table entry never written
 
     function string describe();
       string text;
@@ -416,7 +416,6 @@ package hpe_model_pkg;
       default: begin
         destination = 0;
         kind_bits = 0;
-        frame.user_care[29:28] = 2'b00;
         frame.data.push_back(0);
         frame.care.push_back({128{1'b1}});
         frame.keep.push_back(0);
@@ -767,7 +766,6 @@ package hpe_model_pkg;
                 place = b;
               if (place < 0) begin
                 status = STATUS_FULL;
-                reply.reply_free = 1;
               end else begin
                 changes.push_back(change_of(TABLE_FLOW, place, flow[place], 0, 1));
                 flow[place] = data[127:0];
@@ -780,7 +778,6 @@ package hpe_model_pkg;
             end else begin
               if (place < 0) begin
                 status = STATUS_NOT_FOUND;
-                reply.reply_free = 1;
               end else begin
                 changes.push_back(change_of(TABLE_FLOW, place, flow[place], 0, 1));
                 flow[place][127] = 1'b0;
@@ -794,9 +791,6 @@ package hpe_model_pkg;
 
         default: ;
       endcase
-
-      if (status == STATUS_BAD)
-        reply.reply_free = 1;
 
       for (int i = 0; i < 6; i++) begin
         reply.reply[i] = window.octet(6 + i);
