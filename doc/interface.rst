@@ -308,7 +308,9 @@ address order, one every ``interval`` ``clk_mnt`` cycles (an interval of 0 is
 taken as 1), and wraps. A valid entry whose hit bit is set gets age 0 and its
 hit bit cleared. Otherwise its age rises by one, and when it reaches the limit
 the entry is cleared (valid and age zero). A limit of 0 is taken as 15. A
-lookup hit sets the entry's hit bit in the cycle of its bank read.
+lookup hit sets the entry's hit bit in the cycle of its bank read. Bits 3:1 and
+15:8 of ``AGE_CONTROL`` have no effect, and they are stored and read back as
+written.
 
 Where requests meet
 -------------------

@@ -207,7 +207,7 @@ package hpe_model_pkg;
     result.length = window.valid_length();
 
     ethertype = window.field16(12);
-    if (ethertype == ETHERTYPE_CONFIG) begin
+    if (ethertype == ETHERTYPE_CONFIG && result.length >= 14) begin
       result.kind = WINDOW_CONFIG;
       return result;
     end

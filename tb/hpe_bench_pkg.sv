@@ -1022,6 +1022,39 @@ package hpe_bench_pkg;
       end
     endtask
 
+    // Command windows with 0 to 56 valid bytes. Under 14 they are exception windows, and from 14 on
+    // every command byte counts whatever its tkeep.
+    task short_commands();
+      hpe_packet packet;
+      int lane;
+      for (int length = 0; length <= 56; length++) begin
+        lane = length % LANES;
+        case (length % 4)
+          0: packet = command_packet(OPCODE_READ, random.next(), TABLE_REGISTER, random.chance(20) ? 0 : random.range(2, 5),
+                                     random.wide(), handle_of(lane), random);
+          1: packet = command_packet(OPCODE_WRITE, random.next(), TABLE_FLOOD, 200 + length / 4 % 8,
+                                     {random.wide(), random.wide()}, handle_of(lane), random);
+          2: packet = command_packet(OPCODE_READ, random.next(), TABLE_FLOOD, 16 + length / 4 % 4, random.wide(),
+                                     handle_of(lane), random);
+          default: begin
+            // one lane only, so that the writes are served in window order
+            lane = 3;
+            packet = command_packet(OPCODE_WRITE, random.next(), TABLE_REGISTER, REGISTER_SRC_IPV4,
+                                    {random.wide(), random.wide()}, handle_of(lane), random);
+          end
+        endcase
+        packet.valid_bytes(length);
+        for (int i = length + 1; i < 128; i++)
+          packet.keep[i] = random.chance(50);
+        send(lane, packet);
+      end
+      wait_idle();
+      for (int word = 200; word < 208; word++)
+        command(OPCODE_READ, TABLE_FLOOD, word, 0);
+      command(OPCODE_READ, TABLE_REGISTER, REGISTER_SRC_IPV4, 0);
+      wait_idle();
+    endtask
+
     task test_config();
       logic [71:0] key;
       logic [71:0] other;
@@ -1035,12 +1068,15 @@ package hpe_bench_pkg;
       // every register
       for (int round = 0; round < 2; round++) begin
         set_registers();
-        command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'(random.next()), 8'h00, 8'h50});
+        command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL,
+                {random.wide(), 16'(random.next()), 8'(random.next()), 4'h5, 3'(random.next()), 1'b0});
+        command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_STATUS, random.wide());
         wait_idle();
         for (int address = REGISTER_SRC_MAC; address <= REGISTER_STATUS; address++)
           command(OPCODE_READ, TABLE_REGISTER, address, random.wide());
         wait_idle();
       end
+      short_commands();
       foreach (command_lanes[i]) begin
         command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_MALFORMED + i % 5, random.wide());
         command(OPCODE_READ, TABLE_REGISTER, i % 2 ? 32'h06 : 32'h0f, 0);
@@ -1092,6 +1128,7 @@ package hpe_bench_pkg;
       command(OPCODE_READ, TABLE_FLOW, place_a(key), 0);
       wait_idle();
       command(OPCODE_READ, TABLE_FLOW, place_b(other), 0);
+      wait_idle();
       command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(other, ACTION_TUNNEL, 7, 0, 0));
       wait_idle();
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1181,7 +1218,8 @@ package hpe_bench_pkg;
     // AGING
     // Test entries sit at addresses 0 to 15 of bank 0, where the sweep comes first after a maintenance
     // reset, and no other entry is placed below address 256. The sweep is stopped long before it could
-    // come back, so every test entry is visited exactly once per phase.
+    // come back, so every test entry is visited exactly once per phase. The first three phases write
+    // AGE_CONTROL with its unused bits set, which must change nothing.
     bit feeding;
     logic [71:0] fed_keys[$];
 
@@ -1196,6 +1234,7 @@ package hpe_bench_pkg;
 
     task read_aging_entries();
       command_lanes = {4, 5, 6, 7};
+      command(OPCODE_READ, TABLE_REGISTER, REGISTER_AGE_CONTROL, 0);
       for (int address = 0; address < 16; address++)
         command(OPCODE_READ, TABLE_FLOW, address, 0);
       wait_lane_idle(4);
@@ -1244,10 +1283,10 @@ package hpe_bench_pkg;
       cycles(100);
       pulse(0, 0, 1, RESET_CYCLES);
       cycles(4);
-      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'h00, 8'h21});
+      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'hff, 8'h2f});
       wait_lane_idle(4);
       cycles(700);
-      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'h00, 8'h20});
+      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'hff, 8'h2e});
       wait_lane_idle(4);
       for (int address = 0; address < 16; address++)
         board.model.age_visit(address);
@@ -1261,10 +1300,10 @@ package hpe_bench_pkg;
       wait_lane_idle(5);
       pulse(0, 0, 1, RESET_CYCLES);
       cycles(4);
-      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd0, 8'h00, 8'h01});
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd0, 8'h5a, 8'h0b});
       wait_lane_idle(5);
       cycles(200);
-      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, 0);
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd0, 8'ha5, 8'h04});
       wait_lane_idle(5);
       for (int address = 0; address < 16; address++)
         board.model.age_visit(address);
@@ -1301,10 +1340,10 @@ package hpe_bench_pkg;
       cycles(100);
       pulse(0, 0, 1, RESET_CYCLES);
       cycles(4);
-      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h31});
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h81, 8'h3d});
       wait_lane_idle(5);
       cycles(7600);
-      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h30});
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h18, 8'h32});
       wait_lane_idle(5);
       feeding = 0;
       wait_idle();
