@@ -364,6 +364,33 @@ rst_mnt_n  The command in progress is aborted without a reply: the lane that sen
            their contents.
 ========== ===========================================================================================
 
+Windows held through a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until ``rst_core_n`` reaches a lane's egress, the lane goes on with the copies
+of its held windows in their normal order. The copy on the port when the reset
+takes effect stops at any beat and is never finished. A configuration command
+of a removed window is still carried out at the top if all its words had
+reached it, and otherwise it is not. The window gets no reply either way.
+
+A lane looks up its data windows in window order, with at most two lookups
+outstanding. When ``rst_tbl_n`` is asserted, the data windows that a lane
+holds therefore fall into three groups:
+
+- windows whose lookup was answered before the reset keep their own outcome,
+- windows whose lookup was outstanding are lost, at most two for each lane,
+- the remaining windows are looked up after the reset and miss, unless a
+  later command has written their entry. Once a window of a lane has been
+  looked up after the reset, every later window of that lane has too.
+
+A lane loses at most one configuration command to a table reset, the one it
+is sending or waiting on. Its later commands wait for the clear sweep
+and are carried out on the cleared tables.
+
+The engine carries out one command at a time, so ``rst_mnt_n`` aborts at most
+one command. Commands that wait at the top or in a lane are carried out after
+the reset.
+
 Lane ports
 ----------
 

@@ -453,17 +453,30 @@ package hpe_model_pkg;
     bit known_before;
   endclass
 
+  // WHERE AN OUTCOME COMES FROM
+  typedef enum int {
+    ORIGIN_OWN,                  // the window's own outcome
+    ORIGIN_LOST,                 // lookup or command lost to a table reset
+    ORIGIN_MISSED,               // looked up after a table reset
+    ORIGIN_CLEARED,              // command carried out after a table reset
+    ORIGIN_ABORTED               // command aborted by a maintenance reset
+  } origin_e;
+
   class hpe_outcome;
     hpe_copy copies[$];
-    bit lost;                    // release after a table reset
+    origin_e origin;
     int address;                 // flow entry that hit, else -1
     string problem;              // the model lacks a table value
 
     function string describe();
       string text;
-      text = "";
-      if (lost)
-        text = "lost to a table reset:";
+      case (origin)
+        ORIGIN_LOST:    text = "lost to a table reset:";
+        ORIGIN_MISSED:  text = "looked up after a table reset:";
+        ORIGIN_CLEARED: text = "carried out after a table reset:";
+        ORIGIN_ABORTED: text = "aborted by a maintenance reset:";
+        default:        text = "";
+      endcase
       foreach (copies[i])
         text = {text, (i ? ", " : " "), copies[i].describe()};
       return text;

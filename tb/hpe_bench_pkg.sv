@@ -282,8 +282,8 @@ package hpe_bench_pkg;
 
     function void verdict();
       $display("checked %0d windows and %0d copies in %0d cycles", board.windows_checked, board.copies_checked, cycle);
-      $display("%0d malformed windows, %0d lost to a table reset, %0d with another allowed outcome", board.malformed_windows,
-               board.lost_windows, board.other_outcomes);
+      $display("%0d malformed windows, %0d lost to a table reset, %0d with another allowed outcome, %0d narrowed by earlier ones",
+               board.malformed_windows, board.lost_windows, board.other_outcomes, board.narrowed_windows);
       $display("%0d copies during a core reset, %0d of them cut short", board.reset_copies + board.cut_copies, board.cut_copies);
       if (board.errors == 0)
         $display("BENCH PASS");

@@ -309,8 +309,7 @@ package hpe_tb_pkg;
   class hpe_scoreboard;
     hpe_model model;
     hpe_expect queue[LANES][$];
-    hpe_expect orphans[LANES][$];
-    bit lenient[LANES];
+    bit lenient[LANES];          // in a core reset, where copies may stop at any beat
     hpe_command pending[$];
     hpe_version versions[4][$];
     // A window whose own outcome is a release beat looks the same as one lost to a table reset, so
@@ -318,11 +317,20 @@ package hpe_tb_pkg;
     int unsigned lost_extra[LANES];
     bit table_zone;
     bit maintenance_zone;
+    // Closed windows narrow what a reset leaves open for later ones: each lane loses at most two
+    // lookups and one command to a table reset, a lane looks up in window order, so once a window
+    // was looked up after the reset every later one was too, and a maintenance reset aborts at most
+    // one command in the engine.
+    int table_lost[LANES];
+    bit table_missed[LANES];
+    bit table_commands_reset[LANES];
+    int aborted_commands;
     longint now;
     int errors;
     int windows_checked;
     int copies_checked;
     int other_outcomes;          // windows that took an outcome other than the first
+    int narrowed_windows;        // held windows with outcomes ruled out by earlier ones
     int reset_copies;            // copies seen while a core reset removed their window
     int cut_copies;
     int lost_windows;
@@ -338,11 +346,18 @@ package hpe_tb_pkg;
         void'(push_version(r, 0, -1, 0));
       table_zone = 0;
       maintenance_zone = 0;
+      foreach (table_lost[lane]) begin
+        table_lost[lane] = 0;
+        table_missed[lane] = 0;
+        table_commands_reset[lane] = 0;
+      end
+      aborted_commands = 0;
       now = 0;
       errors = 0;
       windows_checked = 0;
       copies_checked = 0;
       other_outcomes = 0;
+      narrowed_windows = 0;
       reset_copies = 0;
       cut_copies = 0;
       lost_windows = 0;
@@ -427,20 +442,79 @@ package hpe_tb_pkg;
       waiting.alternatives.push_back(outcome);
     endfunction
 
+    function void add_origin(hpe_expect waiting, hpe_outcome outcome, origin_e origin);
+      outcome.origin = origin;
+      waiting.alternatives.push_back(outcome);
+    endfunction
+
     function void add_reset_outcomes(hpe_expect waiting);
-      hpe_outcome outcome;
       if (waiting.parsed.kind == WINDOW_CONFIG) begin
-        outcome = model.release_only(waiting.window, waiting.parsed);
-        outcome.lost = 1;
-        waiting.alternatives.push_back(outcome);
+        if (table_zone)
+          add_origin(waiting, model.release_only(waiting.window, waiting.parsed), ORIGIN_LOST);
+        if (maintenance_zone)
+          add_origin(waiting, model.release_only(waiting.window, waiting.parsed), ORIGIN_ABORTED);
         return;
       end
-      if (waiting.parsed.kind != WINDOW_VXLAN)
+      if (waiting.parsed.kind != WINDOW_VXLAN || !table_zone)
         return;
-      waiting.alternatives.push_back(model.exception_only(waiting.window, waiting.parsed));
-      outcome = model.release_only(waiting.window, waiting.parsed);
-      outcome.lost = 1;
-      waiting.alternatives.push_back(outcome);
+      add_origin(waiting, model.exception_only(waiting.window, waiting.parsed), ORIGIN_MISSED);
+      add_origin(waiting, model.release_only(waiting.window, waiting.parsed), ORIGIN_LOST);
+    endfunction
+
+    function bit has_origin(hpe_outcome outcomes[$], origin_e origin);
+      foreach (outcomes[a])
+        if (outcomes[a].origin == origin)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit only_origin(hpe_outcome outcomes[$], origin_e origin);
+      foreach (outcomes[a])
+        if (outcomes[a].origin != origin)
+          return 0;
+      return 1;
+    endfunction
+
+    // Drop the outcomes of a held window that the windows closed before it rule out.
+    function void narrow(int lane, hpe_expect waiting);
+      hpe_outcome kept[$];
+      bit drop_own;
+      bit drop_lost;
+      bit drop_aborted;
+      drop_own = 0;
+      drop_lost = 0;
+      drop_aborted = 0;
+      if (waiting.parsed.kind == WINDOW_VXLAN && has_origin(waiting.alternatives, ORIGIN_MISSED)) begin
+        drop_own = table_missed[lane];
+        drop_lost = table_missed[lane] || table_lost[lane] >= 2;
+      end else if (waiting.parsed.kind == WINDOW_CONFIG) begin
+        drop_own = table_commands_reset[lane] && has_origin(waiting.alternatives, ORIGIN_CLEARED);
+        drop_lost = table_commands_reset[lane];
+        drop_aborted = aborted_commands > 0;
+      end
+      foreach (waiting.alternatives[a])
+        if (!(waiting.alternatives[a].origin == ORIGIN_OWN && drop_own
+              || waiting.alternatives[a].origin == ORIGIN_LOST && drop_lost
+              || waiting.alternatives[a].origin == ORIGIN_ABORTED && drop_aborted))
+          kept.push_back(waiting.alternatives[a]);
+      if (kept.size() < waiting.alternatives.size())
+        narrowed_windows++;
+      waiting.alternatives = kept;
+    endfunction
+
+    // What a closed window tells of the reset it was held through
+    function void learn(int lane, hpe_expect waiting, hpe_outcome survivors[$]);
+      if (waiting.parsed.kind == WINDOW_VXLAN) begin
+        if (only_origin(survivors, ORIGIN_LOST))
+          table_lost[lane]++;
+        if (only_origin(survivors, ORIGIN_MISSED))
+          table_missed[lane] = 1;
+      end else if (waiting.parsed.kind == WINDOW_CONFIG) begin
+        if (only_origin(survivors, ORIGIN_LOST) || only_origin(survivors, ORIGIN_CLEARED))
+          table_commands_reset[lane] = 1;
+        if (only_origin(survivors, ORIGIN_ABORTED))
+          aborted_commands++;
+      end
     endfunction
 
     function void revert_pending(bit back);
@@ -521,8 +595,7 @@ package hpe_tb_pkg;
           pending.push_back(command);
           if (command.modifying)
             widen_waiting_windows();
-          if (table_zone || maintenance_zone)
-            add_reset_outcomes(waiting);
+          add_reset_outcomes(waiting);
         end
 
         default: begin
@@ -532,15 +605,11 @@ package hpe_tb_pkg;
             add_outcome(waiting, model.evaluate(window, waiting.parsed, 0));
             revert_pending(0);
           end
-          if (table_zone)
-            add_reset_outcomes(waiting);
+          add_reset_outcomes(waiting);
         end
       endcase
 
-      if (lenient[lane])
-        orphans[lane].push_back(waiting);
-      else
-        queue[lane].push_back(waiting);
+      queue[lane].push_back(waiting);
     endfunction
 
     // A window still waiting may meet the change in either order.
@@ -580,18 +649,18 @@ package hpe_tb_pkg;
       if (!seen.user[31] && seen.user[29:28] == KIND_EXCEPTION)
         model.counters[lane][COUNTER_EXCEPTIONS]++;
 
-      if (lenient[lane]) begin
-        orphan_copy(lane, seen, 0);
-        return;
-      end
+      if (lenient[lane])
+        reset_copies++;
       if (queue[lane].size() == 0) begin
         error($sformatf("lane %0d: copy with no window outstanding:\n    seen %s", lane, seen.show()));
         return;
       end
 
       waiting = queue[lane][0];
-      first = waiting.alternatives[0];
       index = waiting.seen.size();
+      if (index == 0)
+        narrow(lane, waiting);
+      first = waiting.alternatives[0];
       waiting.seen.push_back(seen);
       first_reason = "";
       foreach (waiting.alternatives[a]) begin
@@ -619,13 +688,9 @@ package hpe_tb_pkg;
         chosen = survivors[0];
         if (chosen != first)
           other_outcomes++;
-        some_lost = 0;
-        all_lost = 1;
-        foreach (survivors[a])
-          if (survivors[a].lost)
-            some_lost = 1;
-          else
-            all_lost = 0;
+        some_lost = has_origin(survivors, ORIGIN_LOST);
+        all_lost = only_origin(survivors, ORIGIN_LOST);
+        learn(lane, waiting, survivors);
         if (all_lost) begin
           model.counters[lane][COUNTER_LOST]++;
           lost_windows++;
@@ -659,43 +724,44 @@ package hpe_tb_pkg;
       return text;
     endfunction
 
-    // A copy of a window that a core reset removes may still appear before the reset acts.
-    function void orphan_copy(int lane, hpe_frame seen, bit prefix);
-      if (prefix)
-        cut_copies++;
-      else
-        reset_copies++;
-      foreach (orphans[lane][w])
-        foreach (orphans[lane][w].alternatives[a])
-          foreach (orphans[lane][w].alternatives[a].copies[c])
-            if (match(orphans[lane][w].alternatives[a].copies[c], seen, prefix) == "")
-              return;
-      error($sformatf("lane %0d: copy during a core reset matches no window held before it:\n    seen %s", lane, seen.show()));
-    endfunction
-
+    // Until a core reset acts, the lane goes on with its copies in order, and the last one may stop
+    // at any beat.
     function void cut_copy(int lane, hpe_frame seen);
-      if (lenient[lane])
-        orphan_copy(lane, seen, 1);
-      else
+      hpe_expect waiting;
+      int index;
+      cut_copies++;
+      if (!lenient[lane]) begin
         error($sformatf("lane %0d: copy cut short outside a core reset:\n    seen %s", lane, seen.show()));
+        return;
+      end
+      if (queue[lane].size() == 0) begin
+        error($sformatf("lane %0d: cut copy with no window outstanding:\n    seen %s", lane, seen.show()));
+        return;
+      end
+      waiting = queue[lane][0];
+      index = waiting.seen.size();
+      if (index == 0)
+        narrow(lane, waiting);
+      foreach (waiting.alternatives[a])
+        if (index < waiting.alternatives[a].copies.size() && match(waiting.alternatives[a].copies[index], seen, 1) == "")
+          return;
+      error($sformatf("lane %0d handle %04h: copy %0d cut by a core reset is no start of an expected copy:\n    seen %s\n    expected%s",
+                      lane, waiting.window.handle(), index, seen.show(), expected_text(waiting, index, seen.started)));
     endfunction
 
     // RESETS
     function void core_reset_begin();
-      foreach (queue[lane]) begin
+      foreach (lenient[lane])
         lenient[lane] = 1;
-        foreach (queue[lane][i])
-          orphans[lane].push_back(queue[lane][i]);
-        queue[lane].delete();
-      end
     endfunction
 
+    // Every window still held is gone without a copy.
     function void core_reset_end();
-      foreach (orphans[lane]) begin
-        foreach (orphans[lane][i])
-          if (orphans[lane][i].command != null && orphans[lane][i].command.settled < 0)
-            settle(orphans[lane][i].command);
-        orphans[lane].delete();
+      foreach (queue[lane]) begin
+        foreach (queue[lane][i])
+          if (queue[lane][i].command != null && queue[lane][i].command.settled < 0)
+            settle(queue[lane][i].command);
+        queue[lane].delete();
         lenient[lane] = 0;
         lost_extra[lane] = 0;
         model.reset_counters(lane);
@@ -705,6 +771,11 @@ package hpe_tb_pkg;
     function void table_reset_begin();
       hpe_version version;
       table_zone = 1;
+      foreach (table_lost[lane]) begin
+        table_lost[lane] = 0;
+        table_missed[lane] = 0;
+        table_commands_reset[lane] = 0;
+      end
       foreach (queue[lane])
         foreach (queue[lane][i])
           add_reset_outcomes(queue[lane][i]);
@@ -729,6 +800,7 @@ package hpe_tb_pkg;
           if (queue[lane][i].parsed.kind == WINDOW_CONFIG && queue[lane][i].window.octet(14) == OPCODE_READ) begin
             outcome = new;
             outcome.address = -1;
+            outcome.origin = ORIGIN_CLEARED;
             outcome.copies.push_back(model.command(queue[lane][i].window, queue[lane][i].parsed, lane, none));
             queue[lane][i].alternatives.push_back(outcome);
           end
@@ -736,10 +808,11 @@ package hpe_tb_pkg;
 
     function void maintenance_reset_begin();
       maintenance_zone = 1;
+      aborted_commands = 0;
       foreach (queue[lane])
         foreach (queue[lane][i])
           if (queue[lane][i].parsed.kind == WINDOW_CONFIG)
-            queue[lane][i].alternatives.push_back(model.release_only(queue[lane][i].window, queue[lane][i].parsed));
+            add_origin(queue[lane][i], model.release_only(queue[lane][i].window, queue[lane][i].parsed), ORIGIN_ABORTED);
     endfunction
 
     function void maintenance_reset_end();
@@ -748,7 +821,7 @@ package hpe_tb_pkg;
 
     // STATE
     function bit lane_idle(int lane);
-      return queue[lane].size() == 0 && orphans[lane].size() == 0;
+      return queue[lane].size() == 0;
     endfunction
 
     function bit idle();
