@@ -39,6 +39,7 @@ package hpe_bench_pkg;
     bit tx_held[LANES];
     logic [176:0] tx_last_seen[LANES];
     int accepted_windows[LANES];
+    int started_copies[LANES];
 
     // MEASUREMENT
     bit measuring;
@@ -94,6 +95,7 @@ package hpe_bench_pkg;
         tx_held[lane] = 0;
         tx_last_seen[lane] = 0;
         accepted_windows[lane] = 0;
+        started_copies[lane] = 0;
         copies_seen[lane] = 0;
         copies_counted[lane] = 0;
         windows_seen[lane] = 0;
@@ -217,6 +219,7 @@ package hpe_bench_pkg;
       if (!checking)
         return;
       if (forming[lane] == null) begin
+        started_copies[lane]++;
         forming[lane] = new;
         forming[lane].started = cycle;
         forming[lane].user = user;
@@ -294,7 +297,7 @@ package hpe_bench_pkg;
 
     // RUN
     task run();
-      repeat (RESET_CYCLES + 8) @(posedge port.clk_core);
+      repeat (RESET_CYCLES) @(posedge port.clk_core);
       port.rst_core_n <= 1'b1;
       port.rst_tbl_n <= 1'b1;
       port.rst_mnt_n <= 1'b1;
@@ -1454,6 +1457,11 @@ package hpe_bench_pkg;
         @(posedge port.clk_core);
     endtask
 
+    task wait_copies(int lane, int count);
+      while (started_copies[lane] < count)
+        @(posedge port.clk_core);
+    endtask
+
     task reads_on(int lane, int count);
       for (int i = 0; i < count; i++)
         case (random.below(4))
@@ -1465,6 +1473,8 @@ package hpe_bench_pkg;
     endtask
 
     task test_reset_core();
+      logic [71:0] flood_key;
+      int first;
       standard_world(16);
       for (int offset = 0; offset < 16; offset++) begin
         for (int lane = 0; lane < 7; lane++)
@@ -1489,11 +1499,42 @@ package hpe_bench_pkg;
         wait_idle();
         counter_reads(offset % LANES);
       end
+
+      // in each cycle of a flood's member and tunnel transfers, from the start of copy 4 of 16 on
+      // lane 0, with a second flood held behind it
+      flood_key = fresh_key(-1, 0, 255);
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(flood_key), flow_entry(flood_key, ACTION_FLOOD, 0, 0, 16));
+      wait_idle();
+      for (int offset = 0; offset < 20; offset++) begin
+        first = started_copies[0];
+        send(0, window_of(0, flood_key, 16'h0fff));
+        send(0, window_of(0, flood_key, tunnel_member(3)));
+        for (int lane = 1; lane < 7; lane++)
+          world_traffic(lane, 3, 10);
+        wait_copies(0, first + 4);
+        cycles(offset);
+        pulse(1, 0, 0, RESET_CYCLES);
+        wait_idle();
+      end
+
+      // in each cycle of a command's trip to the top and of its reply
+      for (int offset = 0; offset < 64; offset++) begin
+        reads_on(7, 1);
+        world_traffic(offset % 7, 2, 10);
+        wait_window(7);
+        cycles(offset);
+        pulse(1, 0, 0, RESET_CYCLES);
+        wait_idle();
+      end
+      counter_reads(7);
     endtask
 
     task test_reset_table();
       logic [71:0] late_key;
       logic [127:0] late_entry;
+      logic [71:0] unicast_key;
+      logic [71:0] flood_key;
+      int first;
 
       standard_world(12);
       late_key = fresh_key(2, 0, 255);
@@ -1544,6 +1585,45 @@ package hpe_bench_pkg;
         wait_idle();
       end
 
+      // in each cycle of a lookup's round trip, of a flood's member and tunnel transfers and of a
+      // command's trip, with one unicast and one flood entry written again after every reset
+      unicast_key = fresh_key(-1, 0, 255);
+      flood_key = fresh_key(-1, 0, 255);
+      for (int trial = 0; trial < 104; trial++) begin
+        command_on(6, OPCODE_WRITE, TABLE_FLOW, place_a(unicast_key), flow_entry(unicast_key, ACTION_TUNNEL, trial % 16, 0, 0));
+        command_on(7, OPCODE_WRITE, TABLE_FLOW, place_a(flood_key), flow_entry(flood_key, ACTION_FLOOD, 0, 0, 16));
+        wait_idle();
+        if (trial < 28) begin
+          for (int lane = 0; lane < 6; lane++)
+            for (int w = 0; w < 3; w++)
+              send(lane, window_of(lane, w == 1 ? flood_key : unicast_key, 16'h0fff));
+          wait_window(0);
+          cycles(trial);
+        end else if (trial < 48) begin
+          first = started_copies[0];
+          send(0, window_of(0, flood_key, 16'h0fff));
+          send(0, window_of(0, unicast_key, 16'h0fff));
+          for (int lane = 1; lane < 6; lane++)
+            send(lane, window_of(lane, unicast_key, 16'h0fff));
+          wait_copies(0, first + 4);
+          cycles(trial - 28);
+        end else begin
+          reads_on(6, 1);
+          send(0, window_of(0, unicast_key, 16'h0fff));
+          wait_window(6);
+          cycles(trial - 48);
+        end
+        pulse(0, 1, 0, RESET_CYCLES);
+        wait_idle();
+        if (trial % 8 == 7)
+          for (int lane = 0; lane < LANES; lane++)
+            command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_LOST, 0);
+      end
+      wait_idle();
+      set_registers();
+      replay_flows();
+      wait_idle();
+
       // counters after lost windows, which only a core reset clears
       fork
         counter_reads(0);
@@ -1582,6 +1662,21 @@ package hpe_bench_pkg;
         reads_on(6, 2);
         for (int lane = 0; lane < 4; lane++)
           world_traffic(lane, 4, 10);
+        wait_idle();
+      end
+
+      // in each cycle of one command's trip through the engine
+      for (int offset = 0; offset < 64; offset++) begin
+        case (offset % 4)
+          0: command_on(5, OPCODE_WRITE, TABLE_TUNNEL, 1, board.model.tunnel[1]);
+          1: command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_IPV4, board.model.globals.src_ipv4);
+          2: command_on(5, OPCODE_INSERT, TABLE_FLOW, 0, world_entries[offset % world_entries.size()]);
+          default: reads_on(5, 1);
+        endcase
+        world_traffic(offset % 4, 2, 10);
+        wait_window(5);
+        cycles(offset);
+        pulse(0, 0, 1, RESET_CYCLES);
         wait_idle();
       end
     endtask

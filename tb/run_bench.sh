@@ -26,7 +26,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
   --Mdir "$out/obj" "${includes[@]}" "${design[@]}" "${models[@]}" "${bench[@]}" > "$out/build.log" 2>&1 \
   || { grep -m5 '%Error' "$out/build.log"; exit 1; }
-make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$out/compile.log" 2>&1 \
+make -s -C "$out/obj" -f Vbench.mk -j "${BENCH_JOBS:-4}" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$out/compile.log" 2>&1 \
   || { tail -20 "$out/compile.log"; exit 1; }
 
 # RUNS
@@ -36,7 +36,7 @@ printf '%-14s %-6s %8s  %s\n' test result seconds figures
 for test in "${tests[@]}"; do
   log="$out/$test.log"
   start=$(date +%s.%N)
-  timeout 120 "$out/obj/bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || true
+  timeout 120 "$out/obj/bench" +verilator+seed+1 ${BENCH_PLUSARGS:-} "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1 || true)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
