@@ -81,7 +81,7 @@
       "+test=reset_core",
       "+test=reset_table",
       "+test=reset_maint",
-      "+test=reset_all"
+      "+test=reset_all +verilator+rand+reset+2"
     ],
     "instance": "dut.u_lane0"
   },

@@ -86,7 +86,7 @@
       "+test=reset_core",
       "+test=reset_table",
       "+test=reset_maint",
-      "+test=reset_all"
+      "+test=reset_all +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

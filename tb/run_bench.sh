@@ -36,7 +36,10 @@ printf '%-14s %-6s %8s  %s\n' test result seconds figures
 for test in "${tests[@]}"; do
   log="$out/$test.log"
   start=$(date +%s.%N)
-  timeout 120 "$out/obj/bench" +verilator+seed+1 ${BENCH_PLUSARGS:-} "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || true
+  read -r -a run_args <<< "$(python3 -c 'import json, sys
+runs = json.load(open("designs/hpe_top.json"))["bench"]["plusargs"]
+print(next((r for r in runs if r.split()[0] == "+test=" + sys.argv[1]), "+test=" + sys.argv[1]))' "$test")"
+  timeout 120 "$out/obj/bench" +verilator+seed+1 ${BENCH_PLUSARGS:-} "${run_args[@]}" "+period_ns=$period_ns" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1 || true)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
