@@ -1565,9 +1565,10 @@ package hpe_bench_pkg;
           end
         join
 
-        // traffic through the clear sweep, then commands and lookups as it ends
+        // traffic through the whole clear sweep (512 cycles) and past the insert that waits for
+        // it, then commands and lookups
         for (int lane = 0; lane < 6; lane++)
-          for (int w = 0; w < 8; w++)
+          for (int w = 0; w < 80; w++)
             if (w % 2)
               send(lane, world_window(lane, 0));
             else
@@ -1585,8 +1586,9 @@ package hpe_bench_pkg;
         wait_idle();
       end
 
-      // in each cycle of a lookup's round trip, of a flood's member and tunnel transfers and of a
-      // command's trip, with one unicast and one flood entry written again after every reset
+      // in each cycle of a lookup's round trip, of a flood's member and tunnel transfers (with four
+      // windows looked up behind the flood) and of a command's trip, with one unicast and one flood
+      // entry written again after every reset
       unicast_key = fresh_key(-1, 0, 255);
       flood_key = fresh_key(-1, 0, 255);
       for (int trial = 0; trial < 104; trial++) begin
@@ -1602,7 +1604,8 @@ package hpe_bench_pkg;
         end else if (trial < 48) begin
           first = started_copies[0];
           send(0, window_of(0, flood_key, 16'h0fff));
-          send(0, window_of(0, unicast_key, 16'h0fff));
+          for (int w = 0; w < 4; w++)
+            send(0, window_of(0, unicast_key, 16'h0fff));
           for (int lane = 1; lane < 6; lane++)
             send(lane, window_of(lane, unicast_key, 16'h0fff));
           wait_copies(0, first + 4);
