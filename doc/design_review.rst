@@ -13,10 +13,13 @@ Each row names the tests and runs that now cover it and what they gave. We
 draw on four kinds of evidence:
 
 - The top testbench (``tb/hpe_bench_pkg.sv``) with its twelve runs, listed
-  below. All twelve pass on the RTL in the sign-off command's bench check, with
-  the figures ``copies_per_kcycle`` 800.0 and ``windows_per_kcycle`` 1000.0.
-  The testbench builds the engine as it stands, with ``HELD_WINDOWS`` = 2,
-  because the sign-off bench may not override a parameter.
+  below. Eleven of them pass on the RTL in the sign-off command's bench check,
+  with the figures ``copies_per_kcycle`` 800.0 and ``windows_per_kcycle``
+  1000.0. ``reset_maint`` fails on a fault of ``hpe_maint`` (row S3), and while
+  it fails the coverage and mutant checks give no result, because both need
+  every run to pass first. The testbench builds the engine as it stands, with
+  ``HELD_WINDOWS`` = 2, because the sign-off bench may not override a
+  parameter.
 - The assertions in the RTL (``assert property``). The simulator checks them in
   every run of the testbench, and a failed assertion fails the run, so each of
   them held in all twelve runs.
@@ -46,18 +49,33 @@ Run              What it drives
                  both places, and all lanes on one key
 ``backpressure`` long and random egress stalls, gaps on the ingress, and one
                  lane held for 2,000 cycles
-``config``       every register and table, out-of-range commands, inserts,
+``config``       every register and table, out-of-range commands, command
+                 windows of 0 to 56 valid bytes, a write to ``STATUS``, inserts,
                  deletes, counters, and lookups that meet writes of their entry
-``aging``        three aging phases, two over 16 entries of bank 0 and one over
-                 every bank
-``reset_core``   ``rst_core_n`` alone in 16 trials during mixed traffic
-``reset_table``  ``rst_tbl_n`` alone in 8 trials, with inserts and lookups
-``reset_maint``  ``rst_mnt_n`` alone in 16 trials during commands from 4 lanes
-``reset_all``    the three resets together and overlapping, in 8 trials
+``aging``        four aging phases, two over 16 entries of bank 0, one over
+                 every bank and one over every address, the first three with the
+                 unused bits of ``AGE_CONTROL`` set
+``reset_core``   ``rst_core_n`` alone in 16 trials during mixed traffic, 20
+                 across the transfers of a flood and 64 across a command's trip
+``reset_table``  ``rst_tbl_n`` alone in 8 trials with inserts and lookups, and
+                 104 across a lookup, the transfers of a flood and a command
+``reset_maint``  ``rst_mnt_n`` alone in 16 trials during commands from 4 lanes,
+                 and 64 across one command in the engine
+``reset_all``    the three resets together and overlapping, in 8 trials, from
+                 random register values
 ================ ==============================================================
 
 Every run checks each copy against the reference model and ends by draining,
-so a window that never completes fails the run.
+so a window that never completes fails the run. The first reset of every run
+lasts exactly the minimum of 32 cycles. The trials "across" a transfer put the
+reset at each cycle offset from a port event (a window's last beat or the first
+beat of its fourth copy) over more cycles than the transfer takes, so that it
+falls in every cycle of the transfer and in both ``clk_tbl`` phases. Copies of
+windows held through a reset are checked by the rules of the Interface
+specification (Windows held through a reset): a lane goes on in order until a
+core reset acts, loses at most two lookups and one command to a table reset, and
+has no own outcome after a window looked up after it, and a maintenance reset
+aborts at most one command.
 
 Rows
 ----
@@ -152,10 +170,10 @@ so.
      - ``reset_table`` resets 0 to 7 cycles after a window on lane 0, the first
        time during an aging sweep. Each trial sends an insert just before the
        reset, queues another insert and lookups that enter as the reset ends,
-       keeps traffic running through the clear, and reads and looks up the
-       inserted key after it. The
-       assertions ``maint_after_clear`` and ``sweep_writes_zero`` in every
-       bank held.
+       keeps traffic running through the clear and past its end, and reads and
+       looks up the inserted key after it. 104 shorter trials put the reset
+       in each cycle of a lookup, a flood and a command. The assertions
+       ``maint_after_clear`` and ``sweep_writes_zero`` in every bank held.
      - Passed
    * - R6
      - ``rst_core_n`` alone during copy 4 of a 12-member flood left members
@@ -166,11 +184,12 @@ so.
        state, and answers still in flight are dropped.
      - ``reset_core`` asserts the reset 0 to 15 cycles after the last beat of
        a window on lane 0, with floods, unicast windows and exceptions on
-       seven lanes. Every later copy is checked by the model. The 16 offsets
-       span that window's lookup but not each cycle of a long flood, and
-       copies of windows held through the reset are checked only against the
-       outcomes that the specification allows.
-     - Passed, in part
+       seven lanes. Every later copy is checked by the model. 20 more trials
+       put the reset at offsets 0 to 19 from the start of copy 4 of a
+       16-member flood, with a second flood held behind it, which is each
+       cycle of two copy periods of the member and tunnel transfers. Copies
+       seen before the reset acts must continue their lane's order.
+     - Passed
    * - R7
      - With the scan muxes after the dividers, the divider flops ran on raw
        ``clk_core`` in shift. Moving them behind the mux left the matching
@@ -261,7 +280,7 @@ so.
        if a window is still open when it drains. ``flood`` sends lists whose
        only member is the source and an empty list, and ``parser`` sends drop
        actions and 41 malformed windows, all ending in release beats. The kind
-       bits of a release beat are not checked yet.
+       bits of every release beat are checked.
      - Passed
    * - S3
      - A core or maintenance reset alone cuts a configuration command in half,
@@ -275,9 +294,14 @@ so.
        lanes 4 to 7 send reads, inserts and writes, with one command ending
        as the reset ends. ``reset_core`` has reads in flight on lane 7 in each
        trial, and ``reset_all`` overlaps the three resets. ``config`` sends
-       every opcode. The reset is not placed at each word of a command in
-       turn, and the data of replies with status 1 to 3 is not checked.
-     - Passed, in part
+       every opcode and checks the data of every reply. ``reset_core``,
+       ``reset_table`` and ``reset_maint`` put their reset at each cycle of a
+       command's trip in 64, 56 and 64 trials. ``reset_maint`` fails there: a
+       maintenance reset in the ``clk_mnt`` cycle after a reply has started
+       lets ``hpe_maint`` change the reply's data source while the reply is
+       still being sent, so a register write is answered with the register's
+       value instead of zero.
+     - Fails in ``reset_maint``
    * - S4
      - Traffic to one destination VM halves the lookup rate, because eight
        lanes on one key make 8 reads per 4 cycles on two banks.
