@@ -1517,14 +1517,24 @@ package hpe_bench_pkg;
         wait_idle();
       end
 
-      // in each cycle of a command's trip to the top and of its reply
+      // in each cycle of a command's trip to the top and of its reply, every fourth command a write
+      // of a tunnel entry that no traffic uses, read back after the reset
+      set_tunnels(200, 8);
+      wait_idle();
       for (int offset = 0; offset < 64; offset++) begin
-        reads_on(7, 1);
+        if (offset % 4 == 1)
+          command_on(7, OPCODE_WRITE, TABLE_TUNNEL, 200 + offset / 4 % 8, tunnel_entry(1, 1, random));
+        else
+          reads_on(7, 1);
         world_traffic(offset % 7, 2, 10);
         wait_window(7);
         cycles(offset);
         pulse(1, 0, 0, RESET_CYCLES);
         wait_idle();
+        if (offset % 4 == 1) begin
+          command_on(7, OPCODE_READ, TABLE_TUNNEL, 200 + offset / 4 % 8, 0);
+          wait_idle();
+        end
       end
       counter_reads(7);
     endtask
@@ -1668,10 +1678,13 @@ package hpe_bench_pkg;
         wait_idle();
       end
 
-      // in each cycle of one command's trip through the engine
+      // in each cycle of one command's trip through the engine, every fourth command a write of a
+      // tunnel entry that no traffic uses, read back after the reset
+      set_tunnels(200, 8);
+      wait_idle();
       for (int offset = 0; offset < 64; offset++) begin
         case (offset % 4)
-          0: command_on(5, OPCODE_WRITE, TABLE_TUNNEL, 1, board.model.tunnel[1]);
+          0: command_on(5, OPCODE_WRITE, TABLE_TUNNEL, 200 + offset / 4 % 8, tunnel_entry(0, 1, random));
           1: command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_IPV4, board.model.globals.src_ipv4);
           2: command_on(5, OPCODE_INSERT, TABLE_FLOW, 0, world_entries[offset % world_entries.size()]);
           default: reads_on(5, 1);
@@ -1681,6 +1694,10 @@ package hpe_bench_pkg;
         cycles(offset);
         pulse(0, 0, 1, RESET_CYCLES);
         wait_idle();
+        if (offset % 4 == 0) begin
+          command_on(5, OPCODE_READ, TABLE_TUNNEL, 200 + offset / 4 % 8, 0);
+          wait_idle();
+        end
       end
     endtask
 

@@ -303,6 +303,8 @@ package hpe_tb_pkg;
     hpe_frame seen[$];
     hpe_command command;
     bit lost_read;               // reads LOST while its count is uncertain
+    hpe_change doubt;            // write that this read shows to have landed or not
+    hpe_outcome before_doubt;
   endclass
 
   // SCOREBOARD
@@ -322,6 +324,9 @@ package hpe_tb_pkg;
     // was looked up after the reset every later one was too, and a maintenance reset aborts at most
     // one command in the engine.
     int table_lost[LANES];
+    // Table writes that a reset may or may not have let through. The model keeps them, and the next
+    // read of the place tells which, so traffic must not use these places meanwhile.
+    hpe_change uncertain[$];
     bit table_missed[LANES];
     bit table_commands_reset[LANES];
     int aborted_commands;
@@ -512,8 +517,10 @@ package hpe_tb_pkg;
       end else if (waiting.parsed.kind == WINDOW_CONFIG) begin
         if (only_origin(survivors, ORIGIN_LOST) || only_origin(survivors, ORIGIN_CLEARED))
           table_commands_reset[lane] = 1;
-        if (only_origin(survivors, ORIGIN_ABORTED))
+        if (only_origin(survivors, ORIGIN_ABORTED)) begin
           aborted_commands++;
+          mark_uncertain(waiting.command);
+        end
       end
     endfunction
 
@@ -570,6 +577,8 @@ package hpe_tb_pkg;
           outcome.address = -1;
           outcome.copies.push_back(reply);
           waiting.alternatives.push_back(outcome);
+          if (window.octet(14) == OPCODE_READ)
+            add_doubt(waiting, lane);
           if (window.octet(14) == OPCODE_READ && window.octet(16) == TABLE_REGISTER
               && {window.octet(18), window.octet(19), window.octet(20), window.octet(21)} == REGISTER_LOST
               && lost_extra[lane] > 0) begin
@@ -610,6 +619,44 @@ package hpe_tb_pkg;
       endcase
 
       queue[lane].push_back(waiting);
+    endfunction
+
+    // A read of a place with an uncertain write may show the entry from before it.
+    function void add_doubt(hpe_expect waiting, int lane);
+      hpe_change none[$];
+      logic [31:0] address;
+      address = {waiting.window.octet(18), waiting.window.octet(19), waiting.window.octet(20), waiting.window.octet(21)};
+      for (int u = uncertain.size() - 1; u >= 0; u--)
+        if (uncertain[u].table_id == waiting.window.octet(16) && uncertain[u].address == address) begin
+          waiting.doubt = uncertain[u];
+          waiting.before_doubt = new;
+          waiting.before_doubt.address = -1;
+          model.undo(uncertain[u]);
+          waiting.before_doubt.copies.push_back(model.command(waiting.window, waiting.parsed, lane, none));
+          model.redo(uncertain[u]);
+          waiting.alternatives.push_back(waiting.before_doubt);
+          return;
+        end
+    endfunction
+
+    function void mark_uncertain(hpe_command command);
+      if (command == null)
+        return;
+      foreach (command.changes[i])
+        if (command.changes[i].table_id != TABLE_REGISTER)
+          uncertain.push_back(command.changes[i]);
+    endfunction
+
+    function void resolve_doubt(hpe_expect waiting, hpe_outcome survivors[$]);
+      if (waiting.doubt == null)
+        return;
+      if (survivors.size() == 1 && survivors[0] == waiting.before_doubt)
+        model.undo(waiting.doubt);
+      foreach (uncertain[u])
+        if (uncertain[u] == waiting.doubt) begin
+          uncertain.delete(u);
+          break;
+        end
     endfunction
 
     // A window still waiting may meet the change in either order.
@@ -704,6 +751,7 @@ package hpe_tb_pkg;
         end
         if (waiting.parsed.kind == WINDOW_MALFORMED)
           malformed_windows++;
+        resolve_doubt(waiting, survivors);
         if (waiting.command != null)
           settle(waiting.command);
         windows_checked++;
@@ -759,8 +807,10 @@ package hpe_tb_pkg;
     function void core_reset_end();
       foreach (queue[lane]) begin
         foreach (queue[lane][i])
-          if (queue[lane][i].command != null && queue[lane][i].command.settled < 0)
+          if (queue[lane][i].command != null && queue[lane][i].command.settled < 0) begin
+            mark_uncertain(queue[lane][i].command);
             settle(queue[lane][i].command);
+          end
         queue[lane].delete();
         lenient[lane] = 0;
         lost_extra[lane] = 0;
