@@ -75,7 +75,9 @@ windows held through a reset are checked by the rules of the Interface
 specification (Windows held through a reset): a lane goes on in order until a
 core reset acts, loses at most two lookups and one command to a table reset, and
 has no own outcome after a window looked up after it, and a maintenance reset
-aborts at most one command.
+aborts at most one command. A tunnel write that a core or maintenance reset may
+have stopped is read back after the reset, and the read must show the entry
+whole from before or after the write.
 
 Rows
 ----
