@@ -384,14 +384,14 @@ holds therefore fall into three groups:
   looked up after the reset, every later window of that lane has too.
 
 A lane loses at most one configuration command to a table reset, the one it
-is sending or waiting on. Its later commands wait for the clear sweep
-and are carried out on the cleared tables.
+is sending or waiting on. Its later commands wait for the clear sweep and are
+carried out on the cleared tables.
 
 The engine carries out one command at a time, so ``rst_mnt_n`` aborts at most
 one command. An aborted command may already have taken effect, and then it
 has taken effect whole. A command whose reply has started is not aborted, and
-its reply is sent whole. Commands that wait at the top or in a lane are carried out after
-the reset.
+its reply is sent whole. Commands that wait at the top or in a lane are
+carried out after the reset.
 
 Lane ports
 ----------
