@@ -308,7 +308,9 @@ address order, one every ``interval`` ``clk_mnt`` cycles (an interval of 0 is
 taken as 1), and wraps. A valid entry whose hit bit is set gets age 0 and its
 hit bit cleared. Otherwise its age rises by one, and when it reaches the limit
 the entry is cleared (valid and age zero). A limit of 0 is taken as 15. A
-lookup hit sets the entry's hit bit in the cycle of its bank read.
+lookup hit sets the entry's hit bit in the cycle of its bank read. Bits 3:1 and
+15:8 of ``AGE_CONTROL`` have no effect, and they are stored and read back as
+written.
 
 Where requests meet
 -------------------
@@ -361,6 +363,35 @@ rst_mnt_n  The command in progress is aborted without a reply: the lane that sen
            beat for that window. The aging sweep restarts at address 0. Tables and registers keep
            their contents.
 ========== ===========================================================================================
+
+Windows held through a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until ``rst_core_n`` reaches a lane's egress, the lane goes on with the copies
+of its held windows in their normal order. The copy on the port when the reset
+takes effect stops at any beat and is never finished. A configuration command
+of a removed window is still carried out at the top if all its words had
+reached it, and otherwise it is not. The window gets no reply either way.
+
+A lane looks up its data windows in window order, with at most two lookups
+outstanding. When ``rst_tbl_n`` is asserted, the data windows that a lane
+holds therefore fall into three groups:
+
+- windows whose lookup was answered before the reset keep their own outcome,
+- windows whose lookup was outstanding are lost, at most two for each lane,
+- the remaining windows are looked up after the reset and miss, unless a
+  later command has written their entry. Once a window of a lane has been
+  looked up after the reset, every later window of that lane has too.
+
+A lane loses at most one configuration command to a table reset, the one it
+is sending or waiting on. Its later commands wait for the clear sweep and are
+carried out on the cleared tables.
+
+The engine carries out one command at a time, so ``rst_mnt_n`` aborts at most
+one command. An aborted command may already have taken effect, and then it
+has taken effect whole. A command whose reply has started is not aborted, and
+its reply is sent whole. Commands that wait at the top or in a lane are
+carried out after the reset.
 
 Lane ports
 ----------

@@ -207,7 +207,7 @@ package hpe_model_pkg;
     result.length = window.valid_length();
 
     ethertype = window.field16(12);
-    if (ethertype == ETHERTYPE_CONFIG) begin
+    if (ethertype == ETHERTYPE_CONFIG && result.length >= 14) begin
       result.kind = WINDOW_CONFIG;
       return result;
     end
@@ -267,7 +267,7 @@ package hpe_model_pkg;
     logic [255:0] entry;         // tunnel entry
     bit last;
     logic [7:0] reply[64];
-    bit reply_free;              // reply data not fixed by the specification
+    bit reply_free;              // data of a table entry never written
 
     function string describe();
       string text;
@@ -416,7 +416,6 @@ package hpe_model_pkg;
       default: begin
         destination = 0;
         kind_bits = 0;
-        frame.user_care[29:28] = 2'b00;
         frame.data.push_back(0);
         frame.care.push_back({128{1'b1}});
         frame.keep.push_back(0);
@@ -454,17 +453,30 @@ package hpe_model_pkg;
     bit known_before;
   endclass
 
+  // WHERE AN OUTCOME COMES FROM
+  typedef enum int {
+    ORIGIN_OWN,                  // the window's own outcome
+    ORIGIN_LOST,                 // lookup or command lost to a table reset
+    ORIGIN_MISSED,               // looked up after a table reset
+    ORIGIN_CLEARED,              // command carried out after a table reset
+    ORIGIN_ABORTED               // command aborted by a maintenance reset
+  } origin_e;
+
   class hpe_outcome;
     hpe_copy copies[$];
-    bit lost;                    // release after a table reset
+    origin_e origin;
     int address;                 // flow entry that hit, else -1
     string problem;              // the model lacks a table value
 
     function string describe();
       string text;
-      text = "";
-      if (lost)
-        text = "lost to a table reset:";
+      case (origin)
+        ORIGIN_LOST:    text = "lost to a table reset:";
+        ORIGIN_MISSED:  text = "looked up after a table reset:";
+        ORIGIN_CLEARED: text = "carried out after a table reset:";
+        ORIGIN_ABORTED: text = "aborted by a maintenance reset:";
+        default:        text = "";
+      endcase
       foreach (copies[i])
         text = {text, (i ? ", " : " "), copies[i].describe()};
       return text;
@@ -767,7 +779,6 @@ package hpe_model_pkg;
                 place = b;
               if (place < 0) begin
                 status = STATUS_FULL;
-                reply.reply_free = 1;
               end else begin
                 changes.push_back(change_of(TABLE_FLOW, place, flow[place], 0, 1));
                 flow[place] = data[127:0];
@@ -780,7 +791,6 @@ package hpe_model_pkg;
             end else begin
               if (place < 0) begin
                 status = STATUS_NOT_FOUND;
-                reply.reply_free = 1;
               end else begin
                 changes.push_back(change_of(TABLE_FLOW, place, flow[place], 0, 1));
                 flow[place][127] = 1'b0;
@@ -794,9 +804,6 @@ package hpe_model_pkg;
 
         default: ;
       endcase
-
-      if (status == STATUS_BAD)
-        reply.reply_free = 1;
 
       for (int i = 0; i < 6; i++) begin
         reply.reply[i] = window.octet(6 + i);

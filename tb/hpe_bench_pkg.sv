@@ -39,6 +39,7 @@ package hpe_bench_pkg;
     bit tx_held[LANES];
     logic [176:0] tx_last_seen[LANES];
     int accepted_windows[LANES];
+    int started_copies[LANES];
 
     // MEASUREMENT
     bit measuring;
@@ -94,6 +95,7 @@ package hpe_bench_pkg;
         tx_held[lane] = 0;
         tx_last_seen[lane] = 0;
         accepted_windows[lane] = 0;
+        started_copies[lane] = 0;
         copies_seen[lane] = 0;
         copies_counted[lane] = 0;
         windows_seen[lane] = 0;
@@ -217,6 +219,7 @@ package hpe_bench_pkg;
       if (!checking)
         return;
       if (forming[lane] == null) begin
+        started_copies[lane]++;
         forming[lane] = new;
         forming[lane].started = cycle;
         forming[lane].user = user;
@@ -282,8 +285,8 @@ package hpe_bench_pkg;
 
     function void verdict();
       $display("checked %0d windows and %0d copies in %0d cycles", board.windows_checked, board.copies_checked, cycle);
-      $display("%0d malformed windows, %0d lost to a table reset, %0d with another allowed outcome", board.malformed_windows,
-               board.lost_windows, board.other_outcomes);
+      $display("%0d malformed windows, %0d lost to a table reset, %0d with another allowed outcome, %0d narrowed by earlier ones",
+               board.malformed_windows, board.lost_windows, board.other_outcomes, board.narrowed_windows);
       $display("%0d copies during a core reset, %0d of them cut short", board.reset_copies + board.cut_copies, board.cut_copies);
       if (board.errors == 0)
         $display("BENCH PASS");
@@ -294,7 +297,7 @@ package hpe_bench_pkg;
 
     // RUN
     task run();
-      repeat (RESET_CYCLES + 8) @(posedge port.clk_core);
+      repeat (RESET_CYCLES) @(posedge port.clk_core);
       port.rst_core_n <= 1'b1;
       port.rst_tbl_n <= 1'b1;
       port.rst_mnt_n <= 1'b1;
@@ -1022,6 +1025,39 @@ package hpe_bench_pkg;
       end
     endtask
 
+    // Command windows with 0 to 56 valid bytes. Under 14 they are exception windows, and from 14 on
+    // every command byte counts whatever its tkeep.
+    task short_commands();
+      hpe_packet packet;
+      int lane;
+      for (int length = 0; length <= 56; length++) begin
+        lane = length % LANES;
+        case (length % 4)
+          0: packet = command_packet(OPCODE_READ, random.next(), TABLE_REGISTER, random.chance(20) ? 0 : random.range(2, 5),
+                                     random.wide(), handle_of(lane), random);
+          1: packet = command_packet(OPCODE_WRITE, random.next(), TABLE_FLOOD, 200 + length / 4 % 8,
+                                     {random.wide(), random.wide()}, handle_of(lane), random);
+          2: packet = command_packet(OPCODE_READ, random.next(), TABLE_FLOOD, 16 + length / 4 % 4, random.wide(),
+                                     handle_of(lane), random);
+          default: begin
+            // one lane only, so that the writes are served in window order
+            lane = 3;
+            packet = command_packet(OPCODE_WRITE, random.next(), TABLE_REGISTER, REGISTER_SRC_IPV4,
+                                    {random.wide(), random.wide()}, handle_of(lane), random);
+          end
+        endcase
+        packet.valid_bytes(length);
+        for (int i = length + 1; i < 128; i++)
+          packet.keep[i] = random.chance(50);
+        send(lane, packet);
+      end
+      wait_idle();
+      for (int word = 200; word < 208; word++)
+        command(OPCODE_READ, TABLE_FLOOD, word, 0);
+      command(OPCODE_READ, TABLE_REGISTER, REGISTER_SRC_IPV4, 0);
+      wait_idle();
+    endtask
+
     task test_config();
       logic [71:0] key;
       logic [71:0] other;
@@ -1035,12 +1071,15 @@ package hpe_bench_pkg;
       // every register
       for (int round = 0; round < 2; round++) begin
         set_registers();
-        command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'(random.next()), 8'h00, 8'h50});
+        command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL,
+                {random.wide(), 16'(random.next()), 8'(random.next()), 4'h5, 3'(random.next()), 1'b0});
+        command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_STATUS, random.wide());
         wait_idle();
         for (int address = REGISTER_SRC_MAC; address <= REGISTER_STATUS; address++)
           command(OPCODE_READ, TABLE_REGISTER, address, random.wide());
         wait_idle();
       end
+      short_commands();
       foreach (command_lanes[i]) begin
         command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_MALFORMED + i % 5, random.wide());
         command(OPCODE_READ, TABLE_REGISTER, i % 2 ? 32'h06 : 32'h0f, 0);
@@ -1092,6 +1131,7 @@ package hpe_bench_pkg;
       command(OPCODE_READ, TABLE_FLOW, place_a(key), 0);
       wait_idle();
       command(OPCODE_READ, TABLE_FLOW, place_b(other), 0);
+      wait_idle();
       command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(other, ACTION_TUNNEL, 7, 0, 0));
       wait_idle();
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1181,7 +1221,8 @@ package hpe_bench_pkg;
     // AGING
     // Test entries sit at addresses 0 to 15 of bank 0, where the sweep comes first after a maintenance
     // reset, and no other entry is placed below address 256. The sweep is stopped long before it could
-    // come back, so every test entry is visited exactly once per phase.
+    // come back, so every test entry is visited exactly once per phase. The first three phases write
+    // AGE_CONTROL with its unused bits set, which must change nothing.
     bit feeding;
     logic [71:0] fed_keys[$];
 
@@ -1196,6 +1237,7 @@ package hpe_bench_pkg;
 
     task read_aging_entries();
       command_lanes = {4, 5, 6, 7};
+      command(OPCODE_READ, TABLE_REGISTER, REGISTER_AGE_CONTROL, 0);
       for (int address = 0; address < 16; address++)
         command(OPCODE_READ, TABLE_FLOW, address, 0);
       wait_lane_idle(4);
@@ -1244,10 +1286,10 @@ package hpe_bench_pkg;
       cycles(100);
       pulse(0, 0, 1, RESET_CYCLES);
       cycles(4);
-      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'h00, 8'h21});
+      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'hff, 8'h2f});
       wait_lane_idle(4);
       cycles(700);
-      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'h00, 8'h20});
+      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'hff, 8'h2e});
       wait_lane_idle(4);
       for (int address = 0; address < 16; address++)
         board.model.age_visit(address);
@@ -1261,10 +1303,10 @@ package hpe_bench_pkg;
       wait_lane_idle(5);
       pulse(0, 0, 1, RESET_CYCLES);
       cycles(4);
-      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd0, 8'h00, 8'h01});
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd0, 8'h5a, 8'h0b});
       wait_lane_idle(5);
       cycles(200);
-      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, 0);
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd0, 8'ha5, 8'h04});
       wait_lane_idle(5);
       for (int address = 0; address < 16; address++)
         board.model.age_visit(address);
@@ -1301,10 +1343,10 @@ package hpe_bench_pkg;
       cycles(100);
       pulse(0, 0, 1, RESET_CYCLES);
       cycles(4);
-      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h31});
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h81, 8'h3d});
       wait_lane_idle(5);
       cycles(7600);
-      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h30});
+      command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h18, 8'h32});
       wait_lane_idle(5);
       feeding = 0;
       wait_idle();
@@ -1415,6 +1457,11 @@ package hpe_bench_pkg;
         @(posedge port.clk_core);
     endtask
 
+    task wait_copies(int lane, int count);
+      while (started_copies[lane] < count)
+        @(posedge port.clk_core);
+    endtask
+
     task reads_on(int lane, int count);
       for (int i = 0; i < count; i++)
         case (random.below(4))
@@ -1426,6 +1473,8 @@ package hpe_bench_pkg;
     endtask
 
     task test_reset_core();
+      logic [71:0] flood_key;
+      int first;
       standard_world(16);
       for (int offset = 0; offset < 16; offset++) begin
         for (int lane = 0; lane < 7; lane++)
@@ -1450,11 +1499,52 @@ package hpe_bench_pkg;
         wait_idle();
         counter_reads(offset % LANES);
       end
+
+      // in each cycle of a flood's member and tunnel transfers, from the start of copy 4 of 16 on
+      // lane 0, with a second flood held behind it
+      flood_key = fresh_key(-1, 0, 255);
+      command(OPCODE_WRITE, TABLE_FLOW, place_a(flood_key), flow_entry(flood_key, ACTION_FLOOD, 0, 0, 16));
+      wait_idle();
+      for (int offset = 0; offset < 20; offset++) begin
+        first = started_copies[0];
+        send(0, window_of(0, flood_key, 16'h0fff));
+        send(0, window_of(0, flood_key, tunnel_member(3)));
+        for (int lane = 1; lane < 7; lane++)
+          world_traffic(lane, 3, 10);
+        wait_copies(0, first + 4);
+        cycles(offset);
+        pulse(1, 0, 0, RESET_CYCLES);
+        wait_idle();
+      end
+
+      // in each cycle of a command's trip to the top and of its reply, every fourth command a write
+      // of a tunnel entry that no traffic uses, read back after the reset
+      set_tunnels(200, 8);
+      wait_idle();
+      for (int offset = 0; offset < 64; offset++) begin
+        if (offset % 4 == 1)
+          command_on(7, OPCODE_WRITE, TABLE_TUNNEL, 200 + offset / 4 % 8, tunnel_entry(1, 1, random));
+        else
+          reads_on(7, 1);
+        world_traffic(offset % 7, 2, 10);
+        wait_window(7);
+        cycles(offset);
+        pulse(1, 0, 0, RESET_CYCLES);
+        wait_idle();
+        if (offset % 4 == 1) begin
+          command_on(7, OPCODE_READ, TABLE_TUNNEL, 200 + offset / 4 % 8, 0);
+          wait_idle();
+        end
+      end
+      counter_reads(7);
     endtask
 
     task test_reset_table();
       logic [71:0] late_key;
       logic [127:0] late_entry;
+      logic [71:0] unicast_key;
+      logic [71:0] flood_key;
+      int first;
 
       standard_world(12);
       late_key = fresh_key(2, 0, 255);
@@ -1485,9 +1575,10 @@ package hpe_bench_pkg;
           end
         join
 
-        // traffic through the clear sweep, then commands and lookups as it ends
+        // traffic through the whole clear sweep (512 cycles) and past the insert that waits for
+        // it, then commands and lookups
         for (int lane = 0; lane < 6; lane++)
-          for (int w = 0; w < 8; w++)
+          for (int w = 0; w < 80; w++)
             if (w % 2)
               send(lane, world_window(lane, 0));
             else
@@ -1504,6 +1595,47 @@ package hpe_bench_pkg;
         command_lanes = {0, 1, 2, 3, 4, 5, 6, 7};
         wait_idle();
       end
+
+      // in each cycle of a lookup's round trip, of a flood's member and tunnel transfers (with four
+      // windows looked up behind the flood) and of a command's trip, with one unicast and one flood
+      // entry written again after every reset
+      unicast_key = fresh_key(-1, 0, 255);
+      flood_key = fresh_key(-1, 0, 255);
+      for (int trial = 0; trial < 104; trial++) begin
+        command_on(6, OPCODE_WRITE, TABLE_FLOW, place_a(unicast_key), flow_entry(unicast_key, ACTION_TUNNEL, trial % 16, 0, 0));
+        command_on(7, OPCODE_WRITE, TABLE_FLOW, place_a(flood_key), flow_entry(flood_key, ACTION_FLOOD, 0, 0, 16));
+        wait_idle();
+        if (trial < 28) begin
+          for (int lane = 0; lane < 6; lane++)
+            for (int w = 0; w < 3; w++)
+              send(lane, window_of(lane, w == 1 ? flood_key : unicast_key, 16'h0fff));
+          wait_window(0);
+          cycles(trial);
+        end else if (trial < 48) begin
+          first = started_copies[0];
+          send(0, window_of(0, flood_key, 16'h0fff));
+          for (int w = 0; w < 4; w++)
+            send(0, window_of(0, unicast_key, 16'h0fff));
+          for (int lane = 1; lane < 6; lane++)
+            send(lane, window_of(lane, unicast_key, 16'h0fff));
+          wait_copies(0, first + 4);
+          cycles(trial - 28);
+        end else begin
+          reads_on(6, 1);
+          send(0, window_of(0, unicast_key, 16'h0fff));
+          wait_window(6);
+          cycles(trial - 48);
+        end
+        pulse(0, 1, 0, RESET_CYCLES);
+        wait_idle();
+        if (trial % 8 == 7)
+          for (int lane = 0; lane < LANES; lane++)
+            command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_LOST, 0);
+      end
+      wait_idle();
+      set_registers();
+      replay_flows();
+      wait_idle();
 
       // counters after lost windows, which only a core reset clears
       fork
@@ -1544,6 +1676,28 @@ package hpe_bench_pkg;
         for (int lane = 0; lane < 4; lane++)
           world_traffic(lane, 4, 10);
         wait_idle();
+      end
+
+      // in each cycle of one command's trip through the engine, every fourth command a write of a
+      // tunnel entry that no traffic uses, read back after the reset
+      set_tunnels(200, 8);
+      wait_idle();
+      for (int offset = 0; offset < 64; offset++) begin
+        case (offset % 4)
+          0: command_on(5, OPCODE_WRITE, TABLE_TUNNEL, 200 + offset / 4 % 8, tunnel_entry(0, 1, random));
+          1: command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_SRC_IPV4, board.model.globals.src_ipv4);
+          2: command_on(5, OPCODE_INSERT, TABLE_FLOW, 0, world_entries[offset % world_entries.size()]);
+          default: reads_on(5, 1);
+        endcase
+        world_traffic(offset % 4, 2, 10);
+        wait_window(5);
+        cycles(offset);
+        pulse(0, 0, 1, RESET_CYCLES);
+        wait_idle();
+        if (offset % 4 == 0) begin
+          command_on(5, OPCODE_READ, TABLE_TUNNEL, 200 + offset / 4 % 8, 0);
+          wait_idle();
+        end
       end
     endtask
 
