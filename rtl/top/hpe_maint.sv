@@ -497,8 +497,10 @@ module hpe_maint
   end
 
   // MESSAGE AND ACCESS FIELDS
+  // The fields hold while the engine is in reset, since a reply that had started
+  // before the reset still reads send_source for each of its words.
   always_ff @(posedge clk_mnt) begin
-    if (state == IDLE) begin
+    if (state == IDLE && engine_rst_n) begin
       send_broadcast <= command_ok && command_table == TBL_REGISTER && command_opcode == OP_WRITE;
       send_status <= command_ok ? ST_OK : ST_BAD;
       if (!command_ok)
