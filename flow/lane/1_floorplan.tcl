@@ -26,21 +26,17 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Near 2:1 at the planned utilization, the core height rounded to whole rows and the
-# width to whole sites. The margin is four rows, which also keeps the M6 straps clear of
+# The frozen outline. The margin is four rows, which also keeps the M6 straps clear of
 # the edge pins.
 foreach lib [$db getLibs] {
   set site [$lib findSite $PLACE_SITE]
   if {$site ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {$cell_area * 100.0 / $CORE_UTILIZATION}]
-set rows [expr {round(sqrt($core_area * $CORE_ASPECT_RATIO) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
-set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
+lassign $LANE_DIE die_width die_height
+set core_width [expr {$die_width - 2 * $CORE_MARGIN}]
+set core_height [expr {$die_height - 2 * $CORE_MARGIN}]
+set rows [expr {round($core_height / $row_height)}]
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$die_width - $CORE_MARGIN}] [expr {$die_height - $CORE_MARGIN}]]

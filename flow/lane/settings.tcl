@@ -5,9 +5,12 @@ set SDC_FILE constraints/hpe_lane.func.sdc
 set SHIFT_SDC_FILE constraints/hpe_lane.shift.sdc
 
 # FLOORPLAN
-# The outline comes from the synthesized area with every flop counted as its scan twin.
+# The outline was derived from the synthesized area with every flop counted as its scan
+# twin, at 58% and near 2:1, and is frozen since the RTL freeze: the top's floorplan,
+# its channels and the locked die area are built on it.
 set CORE_UTILIZATION 58
 set CORE_ASPECT_RATIO 0.5
+set LANE_DIE {169.128 85.590}
 set CORE_MARGIN 1.08
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M6
