@@ -11,14 +11,13 @@ given in the Interface specification, sections Top ports to Resets, and are not
 repeated here.
 
 The block is not signed off (see `What is not signed off`_). The views and
-figures below come from run top-18 of the top and run lane-8 of the lane,
-unless a row names another run. The flow has since moved on to run top-19,
-which has no views and no sign-off run yet.
+figures below come from run top-22 of the top and run lane-9 of the lane,
+unless a row names another run. Neither layout has had a whole sign-off run.
 
 Outline and pins
 ----------------
 
-The die is 285.552 x 792.180 um (width by height) and has no pins on its north
+The die is 286.632 x 798.390 um (width by height) and has no pins on its north
 edge. Signals use M1 to M7, and M8 and M9 carry the supply only. The lanes are
 stacked with ``u_lane0`` at the north.
 
@@ -26,19 +25,19 @@ stacked with ``u_lane0`` at the north.
 Edge  Layer  Pins  Ports
 ===== ====== ===== ============================================================
 west  M4     1,432 ``rxL_*``, 179 a lane in the lane's rows, ``rx0`` from
-                   y = 741.6 to 777.5 um and each further lane 97.536 um lower
+                   y = 753.8 to 783.8 um and each further lane 98.304 um lower
 east  M4     1,432 ``txL_*``, 179 a lane spread over the lane's height, ``tx0``
-                   from y = 699.0 to 775.9 um and each further lane 97.536 um
+                   from y = 700.5 to 786.0 um and each further lane 98.304 um
                    lower
 south M5     283   clocks, resets, ``scan_mode`` and ``scan_en`` between x =
-                   192.768 and 203.904 um, and 276 scan pins spread over the
+                   193.728 and 205.344 um, and 276 scan pins spread over the
                    edge
 top   M9     2     ``VDD`` and ``VSS``, the straps of the supply mesh
 ===== ====== ===== ============================================================
 
-The abstract draws each pin as it is in the GDS. Along every edge with pins
-its obstructions on M3 to M6 are the block's own metal within 0.3 um of the
-edge, with the V3 to V5 cuts there, so that the chip's wires can end on the
+The top's abstract draws each pin as it is in the GDS. Along every edge with
+pins its obstructions on M3 to M6 are the block's own metal within 0.3 um of
+the edge, with the V3 to V5 cuts there, so that the chip's wires can end on the
 pins. Further in, the obstructions cover the block's metal as the abstract
 writer merges it. The SRAMs have no layout in the kit and stand in the GDS as
 empty cells of their LEF outline.
@@ -50,8 +49,8 @@ One third of the M7 tracks over the whole block is free for the chip's host
 DMA bus, which runs north to south across it. The tracks are counted from the
 die's west edge at the 64 nm M7 pitch (the first at x = 0.016 um), and the
 first 40 of every 120 are reserved. Each stripe is 2.56 um wide in every
-7.68 um, the first from x = 0 to 2.544 um, and the die has 38 of them, 1,502
-of its 4,462 tracks (33.7%).
+7.68 um, the first from x = 0 to 2.544 um and the last from x = 284.144 um to
+the east edge, and the die has 38 of them, 1,519 of its 4,479 tracks (33.9%).
 
 The floorplan draws the stripes as M7 routing obstructions, so the block routes
 no wire there and its M7 supply straps sit between them. The abstract's M7
@@ -70,10 +69,10 @@ stacks between the DMA stripes.
 We assume the chip's bumps on a 50 um grid centred on the die, with 16 um pads
 and VDD and VSS alternating in both directions, 96 sites in 6 columns by 16
 rows. Site (i, j), with i from 0 to 5 and j from 0 to 15, is centred at x =
-17.776 + 50 i um and y = 21.090 + 50 j um, and carries VDD where i + j is even.
-Each bump feeds the M9 straps of its net under its pad. The flow lists every
-site in ``build/top/reports/bumps.txt``. The chip team must confirm these
-positions, since the drop figures below rest on them.
+18.316 + 50 i um and y = 24.195 + 50 j um, and carries VDD where i + j is even.
+Each bump feeds the M9 straps of its net under its pad. ``make top-ir-final``
+lists every site in ``build/top/reports/bumps.txt``. The chip team must
+confirm these positions, since the drop figures below rest on them.
 
 The specification allows 3% of static drop per rail. Since the drops of the
 two levels add, the top takes 2% from the bumps to the lanes' pins and a lane
@@ -90,8 +89,10 @@ lane    0.50% (3.49 mV)   0.49% (3.44 mV)   1%    the lane's recorded sign-off r
 ======= ================= ================= ===== ==================================================
 
 The top's figures are estimates, because the SRAMs count only with the power
-that their views state and the bumps are assumed. The lane's figures count
-from its own pins, so the two levels' drops add.
+that their views state and the bumps are assumed. They come from the die of
+those runs (285.552 x 792.180 um). The drop has not been run on top-22 or
+lane-9. The lane's figures count from its own pins, so the two levels' drops
+add.
 
 Clocks and resets
 -----------------
@@ -99,14 +100,14 @@ Clocks and resets
 ============== ======= ========== =========================================================
 Port           x (um)  Timed to   What the chip provides
 ============== ======= ========== =========================================================
-``rst_core_n`` 192.768 clk_core   synchronous, active low, at least 32 ``clk_core`` cycles
-``clk_core``   192.864            1.0625 GHz from the chip PLL, with its jitter within the
+``scan_mode``  193.728            0 in functional mode, 1 in shift
+``rst_core_n`` 193.824 clk_core   synchronous, active low, at least 32 ``clk_core`` cycles
+``clk_core``   193.920            1.0625 GHz from the chip PLL, with its jitter within the
                                   30 ps setup and 8 ps hold uncertainty
-``scan_mode``  192.960            0 in functional mode, 1 in shift
-``scan_clk``   193.056            200 MHz from the test controller, low in functional mode
-``rst_mnt_n``  193.152 clk_core   as ``rst_core_n``
-``rst_tbl_n``  193.248 clk_core   as ``rst_core_n``
-``scan_en``    203.904            0 in functional mode, 1 in shift
+``scan_clk``   194.016            200 MHz from the test controller, low in functional mode
+``rst_mnt_n``  194.112 clk_core   as ``rst_core_n``
+``rst_tbl_n``  194.208 clk_core   as ``rst_core_n``
+``scan_en``    205.344            0 in functional mode, 1 in shift
 ============== ======= ========== =========================================================
 
 The resets are synchronous to ``clk_core`` at the port, so ``clk_core`` must run
@@ -124,46 +125,54 @@ tables grow with the slew, by up to 45 ps at SS at their last slew of about
 ============ ============ ========= ========= ========= =========
 Model        Clock pin    Min, SS   Max, SS   Min, FF   Max, FF
 ============ ============ ========= ========= ========= =========
-``hpe_top``  ``clk_core`` 224 ps    838 ps    170 ps    603 ps
-``hpe_lane`` ``clk_core`` 181 ps    265 ps    117 ps    174 ps
-``hpe_lane`` ``clk_tbl``  146 ps    162 ps    96 ps     108 ps
+``hpe_top``  ``clk_core`` 213 ps    699 ps    161 ps    498 ps
+``hpe_lane`` ``clk_core`` 212 ps    247 ps    131 ps    163 ps
+``hpe_lane`` ``clk_tbl``  144 ps    159 ps    95 ps     107 ps
 ============ ============ ========= ========= ========= =========
 
 The tables hold the 5% derates already. The top's minimum is the clock
 generator's own registers, which are clocked at the root of the trees, and its
 maximum the latest ``clk_core`` register, in ``u_lane5``. The registers of the
-divided clocks, which reach 890.8 ps, do not enter these tables. The lane's
+divided clocks, which reach 744.2 ps, do not enter these tables. The lane's
 figures count from its own clock pins.
 
 The specification asks for 595 ps of insertion to ``clk_core`` registers and
 714 ps to the divided clocks through the hierarchy, and for 100 ps of skew
 within a domain and at every ``clk_core`` to ``clk_tbl`` or ``clk_mnt``
-register pair. None of these is met yet. The figures below are from the flat
-block of run top-18 with run lane-8, at SS with the 5% derates:
+register pair. The skew of ``clk_tbl`` and ``clk_mnt`` and the crossing skew
+inside the lanes are met. The insertion, the skew of ``clk_core`` and the
+crossing skew at the clock generator are not. The figures below are from the
+flat block of run top-22 with run lane-9, at SS with the 5% derates:
 
 ====================================== =========================================== ========
 Figure                                 Measured                                    Target
 ====================================== =========================================== ========
-``clk_core`` insertion                 832.1 ps at the top, 830.3 to 838.5 ps in   595 ps
+``clk_core`` insertion                 729.5 ps at the top, 728.8 to 740.3 ps in   595 ps
                                        the lanes
-``clk_tbl`` insertion                  890.8 ps at an SRAM, 790.2 to 800.7 ps in   714 ps
-                                       the lanes
-``clk_mnt`` insertion                  831.1 ps                                    714 ps
-skew, ``clk_core``                     586.3 ps (387.4 at FF), the dividers at the 100 ps
-                                       root against a lane's leaf
-skew, ``clk_tbl``                      166.7 ps (147.9 at FF)                      100 ps
-crossing skew, at the generator        607.6 ps (422.2 at FF), ``mnt_phase`` to    100 ps
+``clk_tbl`` insertion                  744.2 ps at the top, 704.3 to 707.6 ps in   714 ps
+                                       lanes 0 to 3, 721.8 to 726.6 ps in lanes 4
+                                       to 7
+``clk_mnt`` insertion                  731.1 ps                                    714 ps
+skew, ``clk_core``                     500.2 ps (336.4 at FF), the generator's     100 ps
+                                       ``full_reset_seen`` at the root against a
+                                       lane's leaf
+skew, ``clk_tbl``                      93.6 ps (82.5 at FF)                        100 ps
+skew, ``clk_mnt``                      50.2 ps (37.6 at FF)                        100 ps
+crossing skew, at the generator        476.5 ps (324.6 at FF), ``mnt_phase`` to    100 ps
                                        ``mnt_edge_next``
-crossing skew, in the lanes            109.6 to 121.7 ps (73.9 to 84.7 at FF)      100 ps
+crossing skew, in the lanes            76.1 to 93.7 ps (51.2 to 66.6 at FF)        100 ps
 ====================================== =========================================== ========
 
 The insertion and skew figures come from our clock-tree check, run by hand on
 the flow's final netlists and parasitics of these runs, and the crossing skew
-from the crossing-skew views. Of the 3,044,236 crossing pairs, 2,909,266 are
-over 100 ps at SS and two (the generator's own) at FF. Each report lists the
-worst pair of each lane and direction and the 200 worst pairs over the limit.
-The 80 crossing paths that end at a clock gate's enable are left to the gate's
-own gating check.
+from the crossing-skew views. Both use the flow's timer and the flow's
+extraction, not the sign-off run's. Of the 3,044,236 crossing pairs, two are
+over 100 ps at each corner, both at the generator: ``mnt_phase`` to
+``mnt_edge_next``, and a lockup latch of the last top chain
+(``scan_lockup_9_2``) to ``mnt_divider`` (459.2 ps at SS, 304.6 ps at FF).
+Each report lists the worst pair of each lane and direction and up to 200
+pairs over the limit. The 80 crossing paths that end at a clock gate's enable
+are left to the gate's own gating check.
 
 Port budgets
 ------------
@@ -198,12 +207,13 @@ held constant in both modes and are not timed.
 Scan
 ----
 
-The block has 138 chains, 16 in each lane and 10 at the top. Our scan shift
-check on the routed netlists of runs lane-8 and top-13 counted 1,043 or 1,044
-shift cycles through a lane chain and 999 or 1,000 through a top chain, and
-shifted a pattern through every one. ``scan_in[16L+c]`` and
-``scan_out[16L+c]`` are chain ``c`` of lane ``L``, and bits 128 to 137 the top
-chains. A lockup latch
+The block has 138 chains, 16 in each lane and 10 at the top. On the routed
+netlists of runs lane-9 and top-22 our chain trace finds 1,065 or 1,066 flops
+on a lane chain and 999 or 1,000 on a top chain, with the clock dividers on a
+top chain. The shift simulation of that check last ran on runs lane-8 and
+top-13, where it shifted a pattern through every chain, and has not run on
+these netlists. ``scan_in[16L+c]`` and ``scan_out[16L+c]`` are chain ``c`` of
+lane ``L``, and bits 128 to 137 the top chains. A lockup latch
 (``DLLx1_ASAP7_75t_R``) sits wherever a chain passes from one clock tree to
 another or into a lane, and a lane chain starts on its ``clk_core`` flops and
 ends on its ``clk_tbl`` flops. The ASAP7 scan flop has only ``QN``, so a chain
@@ -214,8 +224,10 @@ In shift (``scan_mode`` and ``scan_en`` at 1) the source mux of the clock
 generator selects ``scan_clk``, and the muxes of the divided roots bypass the
 dividers through a delay equal to the divider's clock-to-output, so every flop
 shifts on ``scan_clk``, the dividers included, and clock gates are open. The
-dividers and the generator's other registers end the last top chain. At
-200 MHz a chain of 1,044 flops shifts in 5.2 us.
+dividers and the generator's other registers lie on the last top chain, which
+then passes a lockup latch beside the generator and ends on the nearest
+``clk_core`` leaf flop, so that ``scan_out[137]`` is not launched at the root
+of the tree. At 200 MHz a chain of 1,066 flops shifts in 5.3 us.
 
 SRAM models
 -----------
@@ -258,14 +270,14 @@ File in ``build/views/NAME``       Contents                                     
 
 Timing models. Each corner's model is written in a session of its own, so that
 the fast model keeps its own clock-to-output, and from the constraints less
-their driving cells (at the top the model came out the same with them). The
-top's model is written with the lanes as their models of the same corner and
-has one clock pin, ``clk_core``. Paths into ``clk_tbl`` and ``clk_mnt`` registers
-(from ``rst_tbl_n`` and ``rst_mnt_n``) are arcs of ``clk_core`` with the
-divided clocks' latency inside. The lane's model has both of its clock pins,
-and times ``rx_*``, ``tx_*`` and ``rst_core_n`` against ``clk_core``, every
-table-side port and ``rst_tbl_n`` against ``clk_tbl``, and each scan port
-against the clock of its chain's end.
+their driving cells (on run top-18 the top's model came out the same with
+them). The top's model is written with the lanes as their models of the same
+corner and has one clock pin, ``clk_core``. Paths into ``clk_tbl`` and
+``clk_mnt`` registers (from ``rst_tbl_n`` and ``rst_mnt_n``) are arcs of
+``clk_core`` with the divided clocks' latency inside. The lane's model has both
+of its clock pins, and times ``rx_*``, ``tx_*`` and ``rst_core_n`` against
+``clk_core``, every table-side port and ``rst_tbl_n`` against ``clk_tbl``, and
+each scan port against the clock of its chain's end.
 As the model check shows, the models hold the 5% OCV in their setup and hold
 arcs and clock tree paths, while their delays are nominal and take the chip's
 own derate. They hold no clock uncertainty. The chip's 30 ps on ``clk_core``
@@ -278,8 +290,8 @@ Model check. A session times the flat block (both final netlists with their
 parasitics, the lane's once for each copy) with every port at 0 ps against
 ``clk_core`` and no uncertainty, and another session times the model alone in
 a wrapper with the same delays and derates. Every port's setup and hold slack
-must agree within 5 ps. On run top-18 the largest difference was -2.1 ps at
-SS (setup at ``tx5_tdata[79]``) and -1.1 ps at FF (setup at ``tx2_tdata[5]``),
+must agree within 5 ps. On run top-22 the largest difference was +2.0 ps at
+SS (hold at ``scan_out[52]``) and -1.1 ps at FF (setup at ``tx7_tdata[111]``),
 over 6,010 port checks at each corner.
 
 Constraints. The SDC files are the committed constraints. They take the port
