@@ -204,6 +204,35 @@ since ``scan_en`` is 0 and no flop takes its scan input. In ``shift`` they are
 against ``scan_clk``, whose period is 5 ns. ``scan_mode`` and ``scan_en`` are
 held constant in both modes and are not timed.
 
+The lanes have budgets of their own at their pins, derived in the plan from
+these and the top's wires and listed in the Lane layout, section Constraints.
+Since run lane-9 the lane's ``rst_core_n`` has the ingress budget of 445 ps,
+because the top drives it from a register of its own for each lane.
+
+We timed the flat block of runs top-22 and lane-9 at these budgets in mode
+``func``, with the flow's timer and extraction. The figures are the worst slack
+of the paths that start or end at each group of ports, setup at SS and hold at
+FF, with the 5% OCV and the clock uncertainties:
+
+============================ ========== ========= ========= ====================================
+Ports                        Setup, SS  Failing   Hold, FF  Worst setup endpoint
+============================ ========== ========= ========= ====================================
+``rxL_*`` inputs             -9.4 ps    268       +54.3 ps  ``u_lane5/u_rx_slice.landing_beat``
+``rxL_tready``               +116.0 ps  0         +72.7 ps  ``rx2_tready``
+``txL_*`` outputs            +36.5 ps   0         +59.9 ps  ``tx6_tdata[94]``
+``txL_tready``               -3.8 ps    5         +51.4 ps  ``u_lane2/u_egress.count_copy``
+resets                       -1.4 ps    1         +54.9 ps  ``u_reset_gen.u_tbl_in_mnt_sync``
+``scan_in``, ``scan_out``    cut        0         +58.6 ps  
+every path of the block      -9.4 ps    274       +0.2 ps   
+============================ ========== ========= ========= ====================================
+
+The setup misses are at the lanes' ingress landing registers, mostly in lanes 4
+and 5, at the registers that ``txL_tready`` loads and at the first stage of one
+reset synchronizer. These are the flow's figures and not sign-off's, and no
+sign-off run has timed top-22 yet. On one ingress path of run top-15 the
+flow's timer with SS alone agreed with sign-off within 1 ps (runs record "Top
+routing with the lane's abstract drawn at its pins").
+
 Scan
 ----
 
@@ -255,7 +284,8 @@ File in ``build/views/NAME``       Contents                                     
                                    and empty SRAM cells
 ``NAME.lef``                       abstract with pins, obstructions, the cuts    every pin against the GDS pin
                                    along the pin edges, and at the top the free  shapes, no obstruction over a
-                                   M7 stripes                                    pin, the stripes free
+                                   M7 stripes. The lane's signal pins take the   pin, the stripes free
+                                   lane's metal that touches them
 ``NAME_slow.lib``,                 timing model of mode ``func`` at SS and FF    the top's against flat timing
 ``NAME_fast.lib``                                                                at every port, at each corner
 ``NAME.v``                         final netlist with the scan chains            not checked here
@@ -267,6 +297,30 @@ File in ``build/views/NAME``       Contents                                     
                                    ``clk_mnt`` register pair, flat, at SS
                                    (``slow``) and FF (``fast``)
 ================================== ============================================= ==============================
+
+On runs lane-9 and top-22 (``make views``, with both flows' stamps unchanged)
+the checks gave:
+
+=============================== ====== =====================================================
+Check                           Result Figure
+=============================== ====== =====================================================
+``lef_pins``, ``hpe_top``       pass   3,149 pins with 3,261 shapes, 38 stripes free
+``lef_pins``, ``hpe_lane``      fail   720 of 1,002 pins differ from their GDS pin shapes
+``model_timing``, SS            pass   largest difference +2.0 ps (hold at
+                                       ``scan_out[52]``) over 6,010 port checks
+``model_timing``, FF            pass   largest difference -1.1 ps (setup at
+                                       ``tx7_tdata[111]``) over 6,010 port checks
+``crossing_skew``, SS and FF    fail   two pairs at the generator (see `Clocks and resets`_)
+=============================== ====== =====================================================
+
+Each of the 720 lane pins covers its GDS pin shape and goes on for up to
+7.0 um into the lane over the lane's own metal of that layer. The lane's
+abstract draws the metal that touches a signal pin as part of the pin, so that
+the top's wires meet no end-of-line keep-out there (runs record "Top routing
+against the routing check's own checker"), while the check still asks for
+the GDS pin shapes exactly. The top of run top-22 was routed against this
+abstract. The check has not been changed, and the lane's abstract stays open
+until the two agree.
 
 Timing models. Each corner's model is written in a session of its own, so that
 the fast model keeps its own clock-to-output, and from the constraints less
@@ -290,9 +344,8 @@ Model check. A session times the flat block (both final netlists with their
 parasitics, the lane's once for each copy) with every port at 0 ps against
 ``clk_core`` and no uncertainty, and another session times the model alone in
 a wrapper with the same delays and derates. Every port's setup and hold slack
-must agree within 5 ps. On run top-22 the largest difference was +2.0 ps at
-SS (hold at ``scan_out[52]``) and -1.1 ps at FF (setup at ``tx7_tdata[111]``),
-over 6,010 port checks at each corner.
+must agree within 5 ps. Its figures on run top-22 are in the table of checks
+above.
 
 Constraints. The SDC files are the committed constraints. They take the port
 delays against the mean clock arrival through ``at_mean_arrival``, a procedure
@@ -303,30 +356,39 @@ latency.
 What is not signed off
 ----------------------
 
-Neither level has passed sign-off. The items below stand in
-``signoff/pending`` with their figures and runs.
+Neither level has passed sign-off, and neither run top-22 nor run lane-9 has
+had a whole sign-off run. The items below stand in ``signoff/pending`` with
+their figures and runs.
 
 - Top timing at the ports: setup -36.9 ps at SS on 32 endpoints, most at the
   lanes' ingress pins, and hold -0.5 ps at FF at ``rx2_tvalid`` (whole
-  sign-off run on top-18). At the ``rx_tvalid`` pins setup at SS and hold at
-  FF add up to less than zero, and the cure lies in the clock insertion and
-  skew above.
-- Clock insertion, skew and crossing skew through the hierarchy, and the top's
-  port skew (95.1 ps at SS on top-13 against 47.1 ps).
-- Flat timing (func setup -40.2 ps at SS, hold -9.1 ps at FF on top-13).
+  sign-off run on top-18, before the lane's port registers). On top-22 with
+  lane-9 the flow's timer reads -9.4 ps of setup at SS at the lanes' ingress
+  landing registers and meets hold at FF (see `Port budgets`_).
+- Clock insertion and the skew of ``clk_core`` through the hierarchy, and the
+  crossing skew at the clock generator (top-22, above), and the top's port
+  skew (95.1 ps at SS on top-13 against 47.1 ps).
+- Flat timing: func setup -40.2 ps at SS and hold -9.1 ps at FF on the
+  sign-off views of top-13. On the flow's views of top-22 and lane-9, func
+  setup at SS is -9.4 ps on 274 endpoints and hold at FF +0.2 ps, and mode
+  ``shift`` has not been timed.
 - Top DRC: 351 V5 spacing faults at the lanes' pins on top-18. The lane's
-  abstract now draws its V4 and V5 cuts, and run top-19 has no such pair in
-  our own separation check, but the deck has not run on it. Note that the
-  lane abstract delivered here is the one with the cuts, while the top GDS
-  of top-18 was routed against the one before.
+  abstract has drawn its V4 and V5 cuts since run top-19, but the deck has not
+  run on a later layout.
 - Top routing check: end-of-line keep-out markers at every lane pin on M4 and
-  M6 (top-18).
-- Slew: 22 pins over 320 ps at SS on top-18, 19 of them on the ``scan_mode``
-  net, which the flow now sizes.
+  M6 on top-18. On top-20 our own run of the routing check's checker found
+  none at the lanes' pins with the lane's abstract as delivered, but 1,438 on
+  the top's own wires, which the router does not count.
+- Slew: 22 pins over 320 ps at SS on top-18. The flow's final report of top-22
+  lists no pin over the limit.
+- The lane's abstract against its GDS pin shapes (`Hand-off views`_).
 - The top's two table channels are 30 um wide against 12 um, so the die is
-  226,209 um2 against a goal of 198,700 um2.
-- The lane's port skew (``u_reset.core_stage``, 59.7 ps against 47.1 ps at SS)
-  and its routed utilization (68.4% against 58%).
+  228,844 um2 against a goal of 198,700 um2.
+- The lane's port skew (``u_reset.core_stage``, 59.7 ps against 47.1 ps at SS
+  on lane-8). Run lane-9 puts that register back on its own leaf, and has no
+  recorded figure of sign-off's clock check yet.
+- The lane's routed utilization: 67.0% on lane-9 against 58% (our floorplan
+  check on the final DEF, outline 170.15 x 86.40 um).
 - The top's levels check, which waits for the lane's own PASS.
 - Testbench gaps that the open list names (unchecked reply data and release
   kinds, among others).
