@@ -12,7 +12,8 @@ repeated here.
 
 The block is not signed off (see `What is not signed off`_). The views and
 figures below come from run top-22 of the top and run lane-9 of the lane,
-unless a row names another run. Neither layout has had a whole sign-off run.
+unless a row names another run. No whole sign-off run of either layout is
+recorded yet.
 
 Outline and pins
 ----------------
@@ -357,8 +358,8 @@ What is not signed off
 ----------------------
 
 Neither level has passed sign-off, and neither run top-22 nor run lane-9 has
-had a whole sign-off run. The items below stand in ``signoff/pending`` with
-their figures and runs.
+a recorded whole sign-off run. The items below stand in ``signoff/pending``
+with their figures and runs.
 
 - Top timing at the ports: setup -36.9 ps at SS on 32 endpoints, most at the
   lanes' ingress pins, and hold -0.5 ps at FF at ``rx2_tvalid`` (whole
