@@ -238,17 +238,15 @@ Scan
 ----
 
 The block has 138 chains, 16 in each lane and 10 at the top. On the routed
-netlists of runs lane-9 and top-22 our chain trace finds 1,065 or 1,066 flops
-on a lane chain and 999 or 1,000 on a top chain, with the clock dividers on a
-top chain. The shift simulation of that check last ran on runs lane-8 and
-top-13, where it shifted a pattern through every chain, and has not run on
-these netlists. ``scan_in[16L+c]`` and ``scan_out[16L+c]`` are chain ``c`` of
-lane ``L``, and bits 128 to 137 the top chains. A lockup latch
-(``DLLx1_ASAP7_75t_R``) sits wherever a chain passes from one clock tree to
-another or into a lane, and a lane chain starts on its ``clk_core`` flops and
-ends on its ``clk_tbl`` flops. The ASAP7 scan flop has only ``QN``, so a chain
-inverts at every flop, and its output is its input inverted where the chain
-has an odd number of inversions.
+netlists of runs lane-9 and top-22 our scan shift check finds 1,065 or 1,066
+flops on a lane chain and 999 or 1,000 on a top chain, with the clock dividers
+on a top chain, and shifts a pattern through every chain of both levels.
+``scan_in[16L+c]`` and ``scan_out[16L+c]`` are chain ``c`` of lane ``L``, and
+bits 128 to 137 the top chains. A lockup latch (``DLLx1_ASAP7_75t_R``) sits
+wherever a chain passes from one clock tree to another or into a lane, and a
+lane chain starts on its ``clk_core`` flops and ends on its ``clk_tbl`` flops.
+The ASAP7 scan flop has only ``QN``, so a chain inverts at every flop, and its
+output is its input inverted where the chain has an odd number of inversions.
 
 In shift (``scan_mode`` and ``scan_en`` at 1) the source mux of the clock
 generator selects ``scan_clk``, and the muxes of the divided roots bypass the
