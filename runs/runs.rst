@@ -107,10 +107,13 @@ they are recorded apart: `checks_1.rst`_ covers the placed views and the routed
 lane, `checks_2.rst`_ the top's clock tree with the routed lane, and
 `checks_3.rst`_ the lane's recorded sign-off views with the top unrouted. The
 checks on the sign-off views of top-13 are given in `signoff_top_2.rst`_.
+`checks_4.rst`_ covers the hand-off views of runs top-22 and lane-9, with the
+clock-tree, scan and port timing figures taken on the flow's final views.
 
 .. _checks_1.rst: checks_1.rst
 .. _checks_2.rst: checks_2.rst
 .. _checks_3.rst: checks_3.rst
+.. _checks_4.rst: checks_4.rst
 
 RTL changes after the freeze
 ----------------------------
