@@ -91,9 +91,9 @@ lane    0.50% (3.49 mV)   0.49% (3.44 mV)   1%    the lane's recorded sign-off r
 
 The top's figures are estimates, because the SRAMs count only with the power
 that their views state and the bumps are assumed. They come from the die of
-those runs (285.552 x 792.180 um). The drop has not been run on top-22 or
-lane-9. The lane's figures count from its own pins, so the two levels' drops
-add.
+those runs (285.552 x 792.180 um). No drop figure of top-22 or lane-9 is
+recorded yet. The lane's figures count from its own pins, so the two levels'
+drops add.
 
 Clocks and resets
 -----------------
@@ -227,12 +227,12 @@ resets                       -1.4 ps    1         +54.9 ps  ``u_reset_gen.u_tbl_
 every path of the block      -9.4 ps    274       +0.2 ps   
 ============================ ========== ========= ========= ====================================
 
-The setup misses are at the lanes' ingress landing registers, mostly in lanes 4
-and 5, at the registers that ``txL_tready`` loads and at the first stage of one
-reset synchronizer. These are the flow's figures and not sign-off's, and no
-sign-off run has timed top-22 yet. On one ingress path of run top-15 the
-flow's timer with SS alone agreed with sign-off within 1 ps (runs record "Top
-routing with the lane's abstract drawn at its pins").
+The setup misses are at the lanes' ingress landing registers, at the registers
+that ``txL_tready`` loads and at the first stage of one reset synchronizer.
+These are the flow's figures and not sign-off's, and no sign-off run has timed
+top-22 yet. On one ingress path of run top-15 the flow's timer with SS alone
+agreed with sign-off within 1 ps (runs record "Top routing with the lane's
+abstract drawn at its pins").
 
 Scan
 ----
@@ -372,15 +372,16 @@ with their figures and runs.
   setup at SS is -9.4 ps on 274 endpoints and hold at FF +0.2 ps, and mode
   ``shift`` has not been timed.
 - Top DRC: 351 V5 spacing faults at the lanes' pins on top-18. The lane's
-  abstract has drawn its V4 and V5 cuts since run top-19, but the deck has not
-  run on a later layout.
+  abstract has drawn its V4 and V5 cuts since run top-19, but the deck has no
+  recorded result on a later layout.
 - Top routing check: end-of-line keep-out markers at every lane pin on M4 and
   M6 on top-18. On top-20 our own run of the routing check's checker found
-  none at the lanes' pins with the lane's abstract as delivered, but 1,438 on
-  the top's own wires, which the router does not count.
+  none at the lanes' pins with the lane's abstract of commit d72001f, but
+  1,438 on the top's own wires, which the router does not count.
 - Slew: 22 pins over 320 ps at SS on top-18. The flow's final report of top-22
   lists no pin over the limit.
-- The lane's abstract against its GDS pin shapes (`Hand-off views`_).
+- The lane's abstract against its GDS pin shapes (`Hand-off views`_), which
+  is not yet listed in ``signoff/pending``.
 - The top's two table channels are 30 um wide against 12 um, so the die is
   228,844 um2 against a goal of 198,700 um2.
 - The lane's port skew (``u_reset.core_stage``, 59.7 ps against 47.1 ps at SS
