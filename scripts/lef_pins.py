@@ -95,9 +95,25 @@ for name, number in METALS.items():
 if not gds_pins:
     fail("no pin shape in " + arguments.gds)
 
+# GDS METAL
+# An abstract may draw the metal behind a signal pin as part of the pin; that part must
+# be the layout's own metal.
+metal = {}
+
+
+def drawn_metal(layer):
+    if layer not in metal:
+        index = layout.find_layer(METALS[layer], 0)
+        region = db.Region()
+        if index is not None:
+            region = db.Region(top.begin_shapes_rec(index)).transformed(scale)
+        metal[layer] = region.merged()
+    return metal[layer]
+
+
 # COMPARE
-# Each pin must have exactly the GDS's shapes on each layer, and no obstruction may cover
-# any part of a signal pin.
+# Each pin must hold the GDS's pin shapes on each layer, anything more must be the
+# layout's metal, and no obstruction may cover any part of a signal pin.
 shapes = 0
 for name in sorted(set(lef_pins) | set(gds_pins)):
     if name not in gds_pins:
@@ -110,8 +126,12 @@ for name in sorted(set(lef_pins) | set(gds_pins)):
         lef_shape = lef_pins[name].get(layer, db.Region()).merged()
         gds_shape = gds_pins[name].get(layer, db.Region()).merged()
         shapes += gds_shape.count()
-        if not (lef_shape ^ gds_shape).is_empty():
+        if not (gds_shape - lef_shape).is_empty():
             faults.append("pin %s on %s: abstract %s, GDS %s" % (name, layer, lef_shape.bbox(), gds_shape.bbox()))
+        extra = lef_shape - gds_shape
+        if not extra.is_empty() and not (extra - drawn_metal(layer)).is_empty():
+            faults.append("pin %s on %s: abstract beyond the layout's metal at %s"
+                          % (name, layer, (extra - drawn_metal(layer)).bbox()))
     if name in supply_pins:
         continue
     for layer, shape in lef_pins[name].items():
