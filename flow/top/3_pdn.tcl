@@ -62,8 +62,10 @@ pdngen
 # NESTED VIA ARRAYS
 # Where a core M6 strap meets the M7 strap over a lane's west edge, the two grids placed
 # their M6 to M7 via arrays one inside the other, and the inner arrays' cuts stood 1 nm
-# from the outer one's (eight V6 cut spacing faults in run top-16). A via array that lies
-# within another of the same net, layers and rows is removed.
+# from the outer one's (eight V6 cut spacing faults in run top-16). A via array that
+# overlaps another of the same net, layers and rows is removed, the narrower of the two:
+# on run top-24 a one-column array started 0.5 nm west of a four-column one, and their
+# cuts stood 3 nm apart (four V6 cut spacing faults).
 proc remove_nested_vias {block} {
   set removed 0
   foreach net [$block getNets] {
@@ -81,15 +83,22 @@ proc remove_nested_vias {block} {
         # West to east, the widest first where two start together.
         set row [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $row]]
         set reach -1
+        set kept ""
         foreach entry $row {
           lassign $entry x1 x2 box
-          if {$x2 <= $reach} {
-            puts "nested via array removed: [$net getName] [lindex $key 0] at\
+          if {$x1 < $reach} {
+            lassign $kept kept_x1 kept_x2 kept_box
+            if {$x2 - $x1 > $kept_x2 - $kept_x1} {
+              lassign [list $kept_x1 $kept_box $entry] x1 box kept
+              set reach $x2
+            }
+            puts "overlapping via array removed: [$net getName] [lindex $key 0] at\
               [ord::dbu_to_microns $x1] [ord::dbu_to_microns [lindex $key 1]]"
             odb::dbSBox_destroy $box
             incr removed
           } else {
             set reach $x2
+            set kept $entry
           }
         }
       }
