@@ -18,7 +18,7 @@ recorded yet.
 Outline and pins
 ----------------
 
-The die is 286.632 x 798.390 um (width by height) and has no pins on its north
+The die is 285.552 x 792.180 um (width by height, run top-25) and has no pins on its north
 edge. Signals use M1 to M7, and M8 and M9 carry the supply only. The lanes are
 stacked with ``u_lane0`` at the north.
 
@@ -26,9 +26,9 @@ stacked with ``u_lane0`` at the north.
 Edge  Layer  Pins  Ports
 ===== ====== ===== ============================================================
 west  M4     1,432 ``rxL_*``, 179 a lane in the lane's rows, ``rx0`` from
-                   y = 753.8 to 783.8 um and each further lane 98.304 um lower
+                   y = 747.8 to 777.6 um and each further lane 97.536 um lower
 east  M4     1,432 ``txL_*``, 179 a lane spread over the lane's height, ``tx0``
-                   from y = 700.5 to 786.0 um and each further lane 98.304 um
+                   from y = 699.0 to 775.9 um and each further lane 97.536 um
                    lower
 south M5     283   clocks, resets, ``scan_mode`` and ``scan_en`` between x =
                    193.728 and 205.344 um, and 276 scan pins spread over the
@@ -304,7 +304,8 @@ the checks gave:
 Check                           Result Figure
 =============================== ====== =====================================================
 ``lef_pins``, ``hpe_top``       pass   3,149 pins with 3,261 shapes, 38 stripes free
-``lef_pins``, ``hpe_lane``      fail   720 of 1,002 pins differ from their GDS pin shapes
+``lef_pins``, ``hpe_lane``      fail   720 of 1,002 pins differ from their GDS pin shapes;
+                                       pass on lane-9 since commit 242b822
 ``model_timing``, SS            pass   largest difference +2.0 ps (hold at
                                        ``scan_out[52]``) over 6,010 port checks
 ``model_timing``, FF            pass   largest difference -1.1 ps (setup at
@@ -316,10 +317,9 @@ Each of the 720 lane pins covers its GDS pin shape and goes on for up to
 7.0 um into the lane over the lane's own metal of that layer. The lane's
 abstract draws the metal that touches a signal pin as part of the pin, so that
 the top's wires meet no end-of-line keep-out there (runs record "Top routing
-against the routing check's own checker"), while the check still asks for
-the GDS pin shapes exactly. The top of run top-22 was routed against this
-abstract. The check has not been changed, and the lane's abstract stays open
-until the two agree.
+against the routing check's own checker"). Since commit 242b822 the check
+asks that each pin hold its GDS pin shapes and that anything more be the
+layout's own metal of that layer, and it passes on lane-9's abstract.
 
 Timing models. Each corner's model is written in a session of its own, so that
 the fast model keeps its own clock-to-output, and from the constraints less
@@ -378,17 +378,17 @@ with their figures and runs.
   M6 on top-18. On top-20 our own run of the routing check's checker found
   none at the lanes' pins with the lane's abstract of commit d72001f, but
   1,438 on the top's own wires, which the router does not count.
-- Slew: 22 pins over 320 ps at SS on top-18. The flow's final report of top-22
-  lists no pin over the limit.
-- The lane's abstract against its GDS pin shapes (`Hand-off views`_), which
-  is not yet listed in ``signoff/pending``.
+- Slew: 22 pins over 320 ps at SS on top-18. A partial sign-off run on top-22
+  found none (worst 257.7 ps).
 - The top's two table channels are 30 um wide against 12 um, so the die is
-  228,844 um2 against a goal of 198,700 um2.
-- The lane's port skew (``u_reset.core_stage``, 59.7 ps against 47.1 ps at SS
-  on lane-8). Run lane-9 puts that register back on its own leaf, and has no
-  recorded figure of sign-off's clock check yet.
-- The lane's routed utilization: 67.0% on lane-9 against 58% (our floorplan
-  check on the final DEF, outline 170.15 x 86.40 um).
+  226,209 um2 against a goal of 198,700 um2.
+- The lane's whole sign-off run on lane-9 failed its die area goal alone
+  (14,701 um2 against 14,476 um2), since the port registers had grown the
+  derived outline. The outline is now frozen at 169.128 x 85.590 um (run
+  lane-10, partial sign-off runs only, which pass slack, electrical,
+  routing and the die area goal).
+- The lane's routed utilization: 67.7% on lane-10 against the 58% that the
+  plan judges at the floorplan (58.9%).
 - The top's levels check, which waits for the lane's own PASS.
-- Testbench gaps that the open list names (unchecked reply data and release
-  kinds, among others).
+- The testbench gaps that the open list still names (lost counts behind a
+  release beat, writes and broadcasts across some resets, mutant survivors).

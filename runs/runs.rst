@@ -8,58 +8,62 @@ is the placer's last density overflow for placed runs and the global router's
 total congestion for routed ones (from top-9 on, the gcell edges short in the
 last global route). DRC is the detailed router's count of violations.
 
-====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
-Run    Level Stage reached      WNS    TNS      Hold  Overflow DRC   Area um2 Record
-====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
-lane-1 lane  detailed placement -15.8  -15.8    -     -        -     8,478    `lane_place_1.rst`_
-lane-2 lane  detailed placement +61.9  0        -     -        -     8,477    `lane_place_1.rst`_
-lane-3 lane  detailed placement +33.2  0        -     -        -     8,500    `lane_place_1.rst`_
-lane-4 lane  detailed placement +37.2  0        -     -        -     8,484    `lane_place_1.rst`_
-lane-5 lane  timing repair      -19.4  -279.7   -13.5 -        -     9,190    `lane_route_1.rst`_
-lane-6 lane  GDS                -3.7   -3.7     +4.5  0        0     9,520    `lane_route_1.rst`_
-lane-7 lane  GDS                +3.4   0        +1.1  0        0     9,610    `lane_route_1.rst`_
-lane-8 lane  GDS                +9.1   0        +3.7  0        0     9,625    `lane_route_1.rst`_
-lane-9 lane  GDS                +36.9  0        +3.7  0        0     9,478    `lane_port_registers.rst`_
-top-1  top   detailed placement -585   -706,300 -     -        -     -        `top_place_setup_repair.rst`_
-top-2  top   detailed placement -26    -26      -     -        -     145,185  `top_place_setup_repair.rst`_
-top-3  top   detailed placement +24    0        -     0.089    -     144,835  `top_place_setup_repair.rst`_
-top-4  top   detailed placement +48    0        -     0.099    -     146,152  `top_place_setup_repair.rst`_
-top-5  top   global route       -380.1 -3,734.5 +0.7  202,715  -     146,350  `top_route_1.rst`_
-top-6  top   global route       -464.8 -1,378.2 +8.5  203,727  -     145,708  `top_route_1.rst`_
-top-7  top   global route       -593.5 -4,620.6 +1.2  116,868  -     145,924  `top_route_1.rst`_
-top-8  top   global route       -391.4 -22,080  -383  100      -     145,126  `top_route_2.rst`_
-top-9  top   global route       -352.1 -3,016.5 -28.7 6        -     147,223  `top_route_2.rst`_
-top-10 top   detailed route     -118.6 -40,114  +1.1  11       8,886 147,121  `top_route_2.rst`_
-top-11 top   detailed route     -138.6 -4,291.3 +0.9  1        1,404 146,099  `top_route_2.rst`_
-top-12 top   detailed route     -73.0  -38,108  +0.8  0        1,414 146,390  `top_route_3.rst`_
-top-13 top   detailed route     -76.7  -1,055   +2.0  2        1,260 146,552  `top_route_3.rst`_
-top-14 top   detailed route     -26.8  -1,513   -1.5  0        388   146,565  `top_route_4.rst`_
-top-15 top   detailed route     -26.8  -1,513   -1.5  0        305   146,565  `top_route_4.rst`_
-top-16 top   ECO                -49.5  -3,372   +1.6  0        8     147,056  `top_route_5.rst`_
-top-17 top   GDS                -80.6  -6,453   -11.6 0        8     147,234  `top_route_5.rst`_
-top-18 top   GDS                -80.6  -6,453   -11.6 0        0     147,234  `top_route_5.rst`_
-top-19 top   GDS                -114.5 -13,039  -1.2  0        0     147,312  `top_route_5.rst`_
-top-20 top   GDS                -42.3  -5,893.7 -12.8 0        0     147,445  `top_route_6.rst`_
-E1     top   GDS                -53.6  -8,839   +9.5  -        0     -        `top_route_6.rst`_
-G1     top   timing repair      -76.4  -532.5   +3.8  -        -     -        `top_route_6.rst`_
-G2     top   timing repair      -84.8  -699.7   +2.8  -        -     -        `top_route_6.rst`_
-top-21 top   GDS                -14.1  -199.7   +1.0  0        4     -        `top_route_6.rst`_
-top-22 top   GDS                +0.1   0        -5.4  0        0     148,186  `top_route_6.rst`_
-ch12-a top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
-ch12-b top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
-ch12-c top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
-ch12-d top   detailed placement +54.9  0        -     117,003  -     145,378  `top_floorplan_2.rst`_
-ch12-e top   detailed placement +18.1  0        -     47,600   -     146,126  `top_floorplan_2.rst`_
-ch12-f top   global route       -200.6 -310,883 -131  12,568   -     147,383  `top_floorplan_2.rst`_
-ch12-g top   detailed placement -321.7 -37,268  -     203,689  -     146,100  `top_floorplan_2.rst`_
-ch12-h top   detailed placement +47.7  0        -     114,011  -     145,527  `top_floorplan_2.rst`_
-ch12-i top   detailed placement +48.6  0        -     44,491   -     145,051  `top_floorplan_2.rst`_
-ch12-j top   detailed placement -2.7   -5.3     -     24,872   -     144,821  `top_floorplan_2.rst`_
-ch12-k top   detailed placement +19.7  0        -     11,558   -     144,894  `top_floorplan_2.rst`_
-ch12-l top   detailed placement -323.7 -29,898  -     165,778  -     145,346  `top_floorplan_2.rst`_
-ch12-m top   detailed placement +25.2  0        -     27,033   -     145,567  `top_floorplan_2.rst`_
-ch24   top   detailed placement +32.4  0        -     12       -     145,567  `top_floorplan_2.rst`_
-====== ===== ================== ====== ======== ===== ======== ===== ======== =============================
+======= ===== ================== ====== ======== ===== ======== ===== ======== =============================
+Run     Level Stage reached      WNS    TNS      Hold  Overflow DRC   Area um2 Record
+======= ===== ================== ====== ======== ===== ======== ===== ======== =============================
+lane-1  lane  detailed placement -15.8  -15.8    -     -        -     8,478    `lane_place_1.rst`_
+lane-2  lane  detailed placement +61.9  0        -     -        -     8,477    `lane_place_1.rst`_
+lane-3  lane  detailed placement +33.2  0        -     -        -     8,500    `lane_place_1.rst`_
+lane-4  lane  detailed placement +37.2  0        -     -        -     8,484    `lane_place_1.rst`_
+lane-5  lane  timing repair      -19.4  -279.7   -13.5 -        -     9,190    `lane_route_1.rst`_
+lane-6  lane  GDS                -3.7   -3.7     +4.5  0        0     9,520    `lane_route_1.rst`_
+lane-7  lane  GDS                +3.4   0        +1.1  0        0     9,610    `lane_route_1.rst`_
+lane-8  lane  GDS                +9.1   0        +3.7  0        0     9,625    `lane_route_1.rst`_
+lane-9  lane  GDS                +36.9  0        +3.7  0        0     9,478    `lane_port_registers.rst`_
+lane-10 lane  GDS                +63.8  0        +3.6  0        0     9,437    `signoff_lane_3.rst`_
+top-1   top   detailed placement -585   -706,300 -     -        -     -        `top_place_setup_repair.rst`_
+top-2   top   detailed placement -26    -26      -     -        -     145,185  `top_place_setup_repair.rst`_
+top-3   top   detailed placement +24    0        -     0.089    -     144,835  `top_place_setup_repair.rst`_
+top-4   top   detailed placement +48    0        -     0.099    -     146,152  `top_place_setup_repair.rst`_
+top-5   top   global route       -380.1 -3,734.5 +0.7  202,715  -     146,350  `top_route_1.rst`_
+top-6   top   global route       -464.8 -1,378.2 +8.5  203,727  -     145,708  `top_route_1.rst`_
+top-7   top   global route       -593.5 -4,620.6 +1.2  116,868  -     145,924  `top_route_1.rst`_
+top-8   top   global route       -391.4 -22,080  -383  100      -     145,126  `top_route_2.rst`_
+top-9   top   global route       -352.1 -3,016.5 -28.7 6        -     147,223  `top_route_2.rst`_
+top-10  top   detailed route     -118.6 -40,114  +1.1  11       8,886 147,121  `top_route_2.rst`_
+top-11  top   detailed route     -138.6 -4,291.3 +0.9  1        1,404 146,099  `top_route_2.rst`_
+top-12  top   detailed route     -73.0  -38,108  +0.8  0        1,414 146,390  `top_route_3.rst`_
+top-13  top   detailed route     -76.7  -1,055   +2.0  2        1,260 146,552  `top_route_3.rst`_
+top-14  top   detailed route     -26.8  -1,513   -1.5  0        388   146,565  `top_route_4.rst`_
+top-15  top   detailed route     -26.8  -1,513   -1.5  0        305   146,565  `top_route_4.rst`_
+top-16  top   ECO                -49.5  -3,372   +1.6  0        8     147,056  `top_route_5.rst`_
+top-17  top   GDS                -80.6  -6,453   -11.6 0        8     147,234  `top_route_5.rst`_
+top-18  top   GDS                -80.6  -6,453   -11.6 0        0     147,234  `top_route_5.rst`_
+top-19  top   GDS                -114.5 -13,039  -1.2  0        0     147,312  `top_route_5.rst`_
+top-20  top   GDS                -42.3  -5,893.7 -12.8 0        0     147,445  `top_route_6.rst`_
+E1      top   GDS                -53.6  -8,839   +9.5  -        0     -        `top_route_6.rst`_
+G1      top   timing repair      -76.4  -532.5   +3.8  -        -     -        `top_route_6.rst`_
+G2      top   timing repair      -84.8  -699.7   +2.8  -        -     -        `top_route_6.rst`_
+top-21  top   GDS                -14.1  -199.7   +1.0  0        4     -        `top_route_6.rst`_
+top-22  top   GDS                +0.1   0        -5.4  0        0     148,186  `top_route_6.rst`_
+top-23  top   GDS                -31.9  -357.7   +1.4  0        0     148,073  `top_route_6.rst`_
+top-24  top   GDS                -41.5  -2,772.1 +4.1  0        4     145,598  `top_route_6.rst`_
+top-25  top   GDS                -41.5  -2,772.1 +4.1  0        0     145,598  `top_route_6.rst`_
+ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
+ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
+ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
+ch12-d  top   detailed placement +54.9  0        -     117,003  -     145,378  `top_floorplan_2.rst`_
+ch12-e  top   detailed placement +18.1  0        -     47,600   -     146,126  `top_floorplan_2.rst`_
+ch12-f  top   global route       -200.6 -310,883 -131  12,568   -     147,383  `top_floorplan_2.rst`_
+ch12-g  top   detailed placement -321.7 -37,268  -     203,689  -     146,100  `top_floorplan_2.rst`_
+ch12-h  top   detailed placement +47.7  0        -     114,011  -     145,527  `top_floorplan_2.rst`_
+ch12-i  top   detailed placement +48.6  0        -     44,491   -     145,051  `top_floorplan_2.rst`_
+ch12-j  top   detailed placement -2.7   -5.3     -     24,872   -     144,821  `top_floorplan_2.rst`_
+ch12-k  top   detailed placement +19.7  0        -     11,558   -     144,894  `top_floorplan_2.rst`_
+ch12-l  top   detailed placement -323.7 -29,898  -     165,778  -     145,346  `top_floorplan_2.rst`_
+ch12-m  top   detailed placement +25.2  0        -     27,033   -     145,567  `top_floorplan_2.rst`_
+ch24    top   detailed placement +32.4  0        -     12       -     145,567  `top_floorplan_2.rst`_
+======= ===== ================== ====== ======== ===== ======== ===== ======== =============================
 
 Runs ch12-a to ch12-m have 12 um table channels and ch24 24 um, against 30 um
 in the flow. The overflow of a run that stops at detailed placement is the

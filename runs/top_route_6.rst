@@ -96,6 +96,36 @@ ingress landing registers (rx_tdata of lanes 4 and 5), which the flow's
 timer reads about 60 ps worse at SS than sign-off's (record "Top routing
 with the lane's abstract drawn at its pins").
 
+Runs top-23 to top-25
+---------------------
+
+Run top-23 adds the maintenance engine's reset fix (commit 2126c5c). The
+lane's whole sign-off run on lane-9 then failed its die area goal, because
+the outline had been derived again from the larger netlist, and commit
+1cadb99 freezes it at 169.128 x 85.590 um (run lane-10: setup +63.8 ps at SS,
+hold +3.6 ps at FF in the flow, 0 router violations). Run top-24 is the top
+on lane-10. Its detailed route ended at 4 V6 cut spacing faults on VDD at
+x 173.56 um, y 287.0 to 287.3 um, where the grid stage had placed a
+one-column M6 to M7 array 0.5 nm west of a four-column one, so that the
+nested-array rule did not remove it. Commit b37ffbf removes the narrower of
+any two overlapping arrays, and run top-25 routes to 0.
+
+=========================== ============= ============= ============= =============
+Figure, the flow's timer    top-22        top-23        top-24        top-25
+=========================== ============= ============= ============= =============
+Setup at global route, SS   +0.1 ps       -31.9 ps      -41.5 ps      -41.5 ps
+TNS at global route, SS     0             -357.7 ps     -2,772.1 ps   -2,772.1 ps
+Final setup, SS             -5.8 ps       -11.7 ps      -22.8 ps      -22.8 ps
+Final TNS, SS               -68.3 ps      -81.7 ps      -614.1 ps     -615.5 ps
+Final hold, FF              +8.5 ps       +9.2 ps       +9.8 ps       +9.8 ps
+Router violations, ECO      0             0             4             0
+Clock gate copies           88            91            66            66
+Cell area                   148,186 um2   148,073 um2   145,598 um2   145,598 um2
+=========================== ============= ============= ============= =============
+
+The die of runs top-24 and top-25 is again 285.552 x 792.180 um, against
+286.632 x 798.390 um on top-22 and top-23 with the grown lane.
+
 The top's own wires
 -------------------
 
