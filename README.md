@@ -17,33 +17,31 @@ generation.
 
 ![Routed lane](doc/images/hpe_lane_routed.png)
 
-**Status: not signed off.** The RTL is frozen, with two changes since the
+**Status: not signed off.** The RTL is frozen, with four changes since the
 freeze, each with its reason in its commit: the assertions wait for their
-reset, and the clock dividers load from a registered full reset. The testbench,
-coverage and mutant checks pass, and both throughput goals are met exactly. The
-lane is routed to GDS with its hand-off views, and its recorded whole sign-off
-run (run again at commit daeca18) ends SIGNOFF OPEN on one item of `clocks`
-(port skew of the first reset register, 59.7 ps against 47.1 ps), which stands
-in `signoff/pending`. The top's table channels are 30 um wide, against the
-plan's limit of 12 um. The plan now gives the changes for 12 um, two of them
-to the RTL and not yet made (`runs/top_floorplan_2.rst`). The top now routes
-to 0 router violations (run top-18):
-the lane's abstract draws its pin edges as the lane's metal is, the ECO routes
-its repairs to the end, and the grid's nested via arrays are removed. The
-whole sign-off run of the top on run top-18 was stopped at landing before its
-routing check ended (record "Whole sign-off run of the top on run
-top-18"): LVS, parasitics, IR drop and 16 more checks pass; DRC failed on V5
-spacing at the lanes' pins, with its open item taken out before the run on
-the expectation that a clean route passes it; the constraint audit ran out
-of time; slack (setup -36.9 ps at SS and hold -0.5 ps at FF at the lanes'
-ingress pins), clocks and electrical (22 slew pins) are open; and the
-routing check had found end-of-line keep-out markers at the lanes' pins. The
-complete, recorded run on run top-13 ended SIGNOFF OPEN. The flow has moved
-on to run top-19, which draws the lanes' V4 and V5 cuts in the abstract and
-sizes the scan_mode buffers; it routes to 0 and has had no sign-off run.
+reset, the clock dividers load from a registered full reset, the lane's ports
+land on registers (the top's sign-off timing at the lanes' ingress pins), and
+the maintenance engine holds its message fields while in reset (a failing
+testbench run). The testbench now checks the release beats' kind bits, the
+replies' data, short commands and a reset in every cycle of a transfer; all
+twelve runs pass, and both throughput goals are met exactly.
+
+The lane is routed to GDS with its hand-off views. Its whole sign-off run on
+run lane-9 passed 26 checks, port skew among them, and failed only the die
+area goal, because the port registers had grown the outline; the flow now
+keeps the frozen 169.128 x 85.590 um outline (run lane-10, partial runs
+only). The top routes to 0 router violations (run top-25). A partial sign-off
+run on run top-22 passed every slack and slew item (setup +6.3 ps at SS, hold
++8.3 ps at FF), where run top-18 had missed setup by 36.9 ps at the lanes'
+ingress pins. The router's checker that the routing check runs finds no
+marker at the lanes' pins any more, but 1,438 end-of-line and spacing
+markers on the top's own wires, which the flow's router does not count. The
+table channels are 30 um wide against the plan's 12 um, so the die misses its
+area goal; the plan gives the changes for 12 um, with their review, and they
+are not made. Neither level has a whole sign-off run on its present layout.
 `runs/` records each run.
 
-![Routed top, run top-18, with no router violation left](doc/images/hpe_top_routed.png)
+![Routed top, run top-25, with no router violation left](doc/images/hpe_top_routed.png)
 
 ## Targets and results
 
@@ -53,51 +51,53 @@ run.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Copy rate, workload run | at least 800 copies per kcycle | 800 | 9b91f3b, whole lane sign-off run (`runs/signoff.csv`) | met |
-| Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000 | 9b91f3b, whole lane sign-off run | met |
-| Coverage | 90% of lines and branches | 98.87% lines, 95.88% branches | 7d1d82f, coverage check `rtlfix-top` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 7d1d82f, mutant check `rtlfix-top` | met, five survivors listed |
-| Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 79f5380, `checks-round-trip` | met |
-| Lane setup, func, SS | 0 ps | +10.8 ps | 9b91f3b, whole lane sign-off run on lane-8 | met |
-| Lane hold, func, FF | 0 ps | +3.3 ps | 9b91f3b, whole lane sign-off run on lane-8 | met |
-| Lane port skew | 47.1 ps | 59.7 ps (first reset register) | daeca18, whole lane sign-off run on lane-8 (`runs/signoff_lane_2.rst`) | open |
-| Lane router violations, overflow | 0 | 0, 0 | 296153f, run lane-8 | met |
-| Lane outline | near 2:1 at 58% | 169.128 x 85.590 um, 1.97; 58.0% at floorplan, 68.4% routed | 296153f, run lane-8, `check-lane-floorplan` | utilization open |
-| Lane routing layers | M1 to M6 | M1 to M6 | run lane-8, `checks-layout` | met |
-| SLVT share | at most 35% of cells | 4.0% of 554,007 cells in the block (lane 0.8%) | 0ed104b, run top-13, `checks-layout` | met |
-| Scan chains | at most 1,200 flops | 1,044 (lane), 999 (top); every chain of both levels shifts its pattern through | runs lane-8 and top-13, `checks-scan` | met |
-| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels | 0ed104b, run top-13, `checks-layout` | open, plan change written, RTL change not made |
-| M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | 225be49, run top-10 | met |
-| Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 0ed104b, run top-13, `checks-layout` | met |
-| Top global route | no overflow | no gcell edge short | 0d534d9, run top-18 (the same in top-19) | met |
-| Top detailed route | 0 violations | 0 in the router's count, after the ECO's 1,404 hold buffers too; 305 on run top-15 | 0d534d9, run top-18; 72308b5, run top-19 | met in the router's count (see the routing check) |
-| Top setup at global route, the flow's timer | 0 ps | -80.6 ps, TNS -6,453 ps (the flow's timer and sign-off's differ at the ports, `runs/top_route_5.rst`) | 0d534d9, run top-18 | open |
-| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 833.1 ps, 899.0 ps (clk_tbl), 806.6 ps (clk_mnt) | 0ed104b, run top-13, `checks-clock-tree` | open |
-| Skew, crossing skew | 100 ps | skew 567.7 ps (clk_core at the generator), 151.2 ps (clk_tbl); crossing skew 575.4 ps at the generator, up to 107.5 ps in the lanes | 0ed104b, run top-13, `checks-clock-tree`, `checks-crossing-skew` | open |
-| Flat timing | 0 ps | func setup -40.2 ps at SS, hold -9.1 ps at FF; shift setup -53.1 ps at SS | 0ed104b, run top-13, `checks-flat-timing` | open |
-| Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 (the same on top-13) | met (estimate) |
-| Top sign-off timing, func | 0 ps | setup -36.9 ps at SS (rx0_tvalid, 32 endpoints), hold -0.5 ps at FF (rx2_tvalid, 3 endpoints); no window meets both at the rx_tvalid pins | 0d534d9, whole sign-off run on top-18 | open |
-| Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on 464 of 2,320 windows, those shown at the lanes' east pins; run top-19: no top V5 cut within 33 nm of a lane's (a separation check of our own, not the deck) | 0d534d9, whole sign-off run on top-18; 72308b5, run top-19 | open |
-| Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met |
-| Top routing check | no marker, short or open | end-of-line keep-out markers at every lane pin on M4 and M6 (434 a lane on the west edges in the first strip reported), which the router does not count; run top-13: 1,091 markers, 282 shorts, 1 open net | 0d534d9, whole sign-off run on top-18, stopped before the check ended | open |
-| Top slew | 320 ps at SS | 22 pins over, worst 446 ps, 19 of them on the scan_mode net; 3 pins at 325.6 ps with the scan_mode buffers sized | 0d534d9, whole sign-off run on top-18; partial run on X1 (`runs/top_route_5.rst`) | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF OPEN (port skew); top: the whole run on top-18 was stopped before its routing, levels and record checks, with DRC failed and the constraint audit out of time; the complete run on top-13 ended SIGNOFF OPEN | daeca18, lane-8 (`runs/signoff_lane_2.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`); 0ed104b, top-13 (`runs/signoff_top_3.rst`) | open |
+| Copy rate, workload run | at least 800 copies per kcycle | 800 | b37ffbf, landing check; 800 also in the whole lane sign-off run on lane-9 (`runs/signoff.csv`) | met |
+| Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000 | b37ffbf, landing check; whole lane sign-off run on lane-9 | met |
+| Coverage | 90% of lines and branches | 99.05% lines, 99.10% branches | b37ffbf, landing check | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (top); lane's check passed with 3 survivors | b37ffbf, landing check; f92f517, whole lane sign-off run on lane-9 | met, survivors listed |
+| Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 2126c5c, `checks-round-trip` | met |
+| Lane setup, func, SS | 0 ps | +42.6 ps | f92f517, whole lane sign-off run on lane-9 (`runs/signoff_lane_3.rst`) | met |
+| Lane hold, func, FF | 0 ps | +3.3 ps | f92f517, whole lane sign-off run on lane-9 | met |
+| Lane port skew | 47.1 ps | within it (16 of 16 clock items) | f92f517, whole lane sign-off run on lane-9 | met |
+| Lane die area | at most 14,476 um2 | 14,475.7 um2 (169.128 x 85.590 um); 14,701 um2 on lane-9, before the outline was frozen | 1cadb99, run lane-10; f92f517, lane-9 | met on lane-10 |
+| Lane router violations, overflow | 0 | 0, 0 | 1cadb99, run lane-10 | met |
+| Lane outline | near 2:1 at 58%, judged at the floorplan | 1.98; 58.9% at the floorplan, 61.9% placed, 67.7% routed (the flow's cell area) | 1cadb99, run lane-10, `check-lane-floorplan`; `runs/lane_utilization.rst` | met at the floorplan, routed figure open |
+| Lane routing layers | M1 to M6 | M1 to M6 | 2126c5c, run lane-9, `checks-layout` | met |
+| SLVT share | at most 35% of cells | 3.8% of 526,561 cells in the block | 2126c5c, runs top-22 and lane-9, `checks-layout` | met |
+| Scan chains | at most 1,200 flops | 1,066 (lane), 1,000 (top); every chain of both levels shifts its pattern through | 2126c5c, runs lane-9 and top-22, `checks-scan` | met |
+| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels; at 12 um the column's wires fill its tracks (`runs/top_floorplan_2.rst`) | 0ed104b, run top-13, `checks-layout` (the same since) | open, plan change written and reviewed, RTL changes not made |
+| Top die area | at most 198,700 um2 | 226,209 um2 (285.552 x 792.180 um) | b37ffbf, run top-25 | open, follows the channels |
+| M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | b37ffbf, run top-25 | met |
+| Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 2126c5c, run top-23, `checks-layout` | met |
+| Top global route | no overflow | no gcell edge short | b37ffbf, run top-25 | met |
+| Top detailed route | 0 violations | 0 in the router's count, after the ECO too | b37ffbf, run top-25 | met in the router's count (see the routing check) |
+| Top setup, the flow's timer | 0 ps | -41.5 ps at global route, -22.8 ps at the end (TNS -615.5 ps), hold +9.8 ps at FF; the flow's timer reads the lanes' ingress paths about 60 ps worse than sign-off's | b37ffbf, run top-25 | see the sign-off rows |
+| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 769.2 ps (clk_core), 772.3 ps (clk_tbl, at an SRAM), 762.7 ps (clk_mnt); 833.1, 899.0 and 806.6 ps on top-13 | 2126c5c, sign-off views of top-22 with lane-9, `checks-clock-tree` | open |
+| Skew, crossing skew | 100 ps | clk_core skew 511.5 ps (the generator's registers at the root), clk_tbl within it; crossing skew 480.1 ps at the generator (mnt_phase to mnt_edge_next) | 2126c5c, sign-off views of top-22 with lane-9, `checks-clock-tree`, `checks-crossing-skew` | open |
+| Flat timing | 0 ps | func setup -14.5 ps at SS, hold -6.5 ps at FF; shift setup met at SS, hold -7.8 ps at FF | 2126c5c, sign-off views of top-22 with lane-9, `checks-flat-timing` | open |
+| Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 | met (estimate), not run since |
+| Top sign-off timing | 0 ps | setup +6.3 ps at SS, hold +8.3 ps at FF, shift met; top-18: setup -36.9 ps at the lanes' ingress pins | 10e8f43, partial sign-off run on top-22 (`runs/signoff_top_5.rst`) | met on top-22 |
+| Top slew | 320 ps at SS | 257.7 ps at the worst pin; top-18: 22 pins over | 10e8f43, partial sign-off run on top-22 | met on top-22 |
+| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | func 90.7 ps at SS at the reset ports' first synchronizer register; shift met (522.2 ps on top-13); clock slew 61.9 ps at TT at one reset register | 10e8f43, partial sign-off run on top-22 | open |
+| Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on top-18, at the lanes' pins; the abstract now draws the lanes' cuts; the deck's run on top-22 was stopped with 122 of 464 windows done | 0d534d9, whole sign-off run on top-18; 10e8f43, top-22 | open |
+| Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
+| Top routing check | no marker, short or open | 0 markers at the lanes' pins (1,812 at lane 0's east pins on top-19); 1,438 on the top's own wires, by the routing check's checker run as our own check | d72001f, run top-20 (`runs/top_route_6.rst`) | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF FAIL on the die area goal alone (lane-9); top: no whole run since top-18, whose run was stopped | f92f517, lane-9 (`runs/signoff_lane_3.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`) | open |
 
-What is closed: the specification, model and testbench, the RTL at full size
-with its freeze, the lane from RTL to GDS and views with its recorded whole
-sign-off run, the top's floorplan, placement, clock trees and global route at
-30 um channels, its detailed route to no router violation with its LVS and
-extraction, the top's GDS with a complete, recorded whole sign-off run on run
-top-13, the scan flush of both levels, and the landing check. What is open:
-the top's channel width against the plan, the lanes' pin edges (V5 spacing
-at the pins, mended in the flow on run top-19 but not yet judged by the
-deck, and end-of-line keep-out markers, for which an abstract change is
-written but not run), the top's port timing, which needs the clock
-insertion, skew and crossing skew brought to their budgets, the slew of one
-hold buffer's net, flat timing, the lane's port skew and routed utilization
-above 58%, and a complete whole sign-off run on the flow's present layout
-(run top-19). Our own checks (flat timing, clock trees, crossing skew, top
-floorplan) were last run on run top-13.
+What is closed: the specification, model and testbench with its known gaps
+closed, the RTL at full size with its freeze and four reasoned changes, the
+lane from RTL to GDS and views with its frozen outline, a whole lane sign-off
+run that fails only the die area goal which the frozen outline now meets, the
+top's floorplan, placement, clock trees and routes at 30 um channels to no
+router violation, the top's sign-off timing and slew (partial run on top-22),
+the scan flush of both levels, the hand-off views with their checks, and the
+landing check. What is open: the top's channel width and die area against the
+plan (the RTL changes for 12 um are written and reviewed, not made), the
+router leaving end-of-line and spacing markers on the top's own wires that
+the routing check's checker finds, the top's DRC since top-18, the clock
+insertion, the generator's skew and crossing skew, flat timing by a few ps,
+the lane's routed utilization, and whole sign-off runs of both levels on
+their present layouts (lane-10, top-25).
 
 ## Layout of the repository
 
@@ -138,9 +138,11 @@ floorplan) were last run on run top-13.
 
 `build/` is created by the flow. It is not part of the repository.
 
-The landing check passed from a clean clone of commit 6585063 in 1,609 s
-(27 minutes, on four cores beside a whole sign-off run), over the aim of 20
-minutes. Most of it is the mutant check and the two early sign-off runs.
-The commits after it change records, documents, the open items and the top's
-sign-off patience, which the landing check reads only through the early
-sign-off run.
+The landing check runs the top's mutant run beside the other jobs. From a
+clean clone it passed in 1,498 s with CI_CORES=4 and in 1,382 s with the
+default of 8, both on a machine loaded by other runs (commit 47dfd10), over
+the aim of 20 minutes. It needs about 5,000 core-seconds, most of them in the
+mutant run, so it needs about eight free cores to finish well inside the
+aim. On this session's last code commit, b37ffbf, it passed from a clean
+clone in 1,624 s with CI_CORES=4, beside partial sign-off runs; the commits
+after it change records, documents and the open items.
