@@ -45,8 +45,10 @@ The figures went to ``runs/signoff.csv``.
 Not checked
 -----------
 
-Run lane-10 has had partial runs only (record "Partial sign-off of the top
-on run top-22" names them with the top's). ``antenna`` (the kit has no
+Run lane-10, the lane at its frozen outline, has had one partial run
+(``--only placement,slack,electrical,routing,goals``, three cores): all five
+checks pass, with setup +57.2 ps at SS, hold +2.8 ps at FF and a die of
+14,476 um2. It has had no whole run. In this run ``antenna`` (the kit has no
 antenna rules), ``macros``, ``levels``, ``faults``, ``frozen`` and
 ``rebuilt`` had nothing to judge, and ``record`` compared nothing, since
 this run wrote the record.

@@ -1,5 +1,5 @@
-Partial sign-off of the top on run top-22
-=========================================
+Partial sign-off of the top on runs top-22 and top-25
+=====================================================
 
 Run top-22 is the first top routed with the lane of run lane-9, whose
 ports land on registers (record "Registers at the lane's ports"), with the
@@ -59,9 +59,30 @@ reached. Its window reports hold no V5 spacing marker (V5.S), against 351
 on run top-18, but the windows it had reached were not chosen to cover the
 lanes' pin edges, so this says little.
 
+Run top-25
+----------
+
+Run top-25 is the flow's present top, on the lane at its frozen outline (run
+lane-10), with the maintenance engine's reset fix. A partial run
+``--only slack,electrical`` on four cores timed it::
+
+  func SS setup  -25.9 ps  scan_lockup_9_1 to the SI pin of u_reset_gen.u_mnt_sync.first_stage (clk_mnt)
+                 -3.7 ps   rst_tbl_n to u_reset_gen.u_tbl_in_mnt_sync.first_stage
+                 -0.7 ps   rx7_tdata[110] to u_lane7
+  func FF hold   +9.6 ps
+  shift          setup +588.4 ps at SS, hold +9.6 ps at FF
+  slew at SS     298.1 ps at the worst pin (rebuffer59633/A), against 320 ps
+
+TOP25_VERDICT
+
+The worst miss is a scan link from the lockup latch between the clk_core and
+clk_mnt parts of the top's last chain into the maintenance reset
+synchronizer, which sign-off times in func as well; the layouts before
+top-24 had the latch elsewhere in the chain's order, and on top-22 that link
+met setup.
+
 Not checked
 -----------
 
-Run top-22 has had no routing, LVS, parasitics, IR drop or record check of
-sign-off. The top that the flow now builds (run top-24) differs from it by
-the maintenance engine's reset fix and by the lane's frozen outline.
+Neither run has had a routing, LVS, parasitics, IR drop or record check of
+sign-off, and run top-25 no clocks or DRC check.

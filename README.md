@@ -33,7 +33,11 @@ keeps the frozen 169.128 x 85.590 um outline (run lane-10, partial runs
 only). The top routes to 0 router violations (run top-25). A partial sign-off
 run on run top-22 passed every slack and slew item (setup +6.3 ps at SS, hold
 +8.3 ps at FF), where run top-18 had missed setup by 36.9 ps at the lanes'
-ingress pins. The router's checker that the routing check runs finds no
+ingress pins; its clocks check stayed open on the port skew of the reset
+ports' first synchronizer (90.7 ps against 47.1 ps). On the flow's present
+top, run top-25, setup at SS misses by 25.9 ps on a scan link into the
+maintenance reset synchronizer, which that run's partial sign-off times in
+func too. The router's checker that the routing check runs finds no
 marker at the lanes' pins any more, but 1,438 end-of-line and spacing
 markers on the top's own wires, which the flow's router does not count. The
 table channels are 30 um wide against the plan's 12 um, so the die misses its
@@ -76,8 +80,8 @@ run.
 | Skew, crossing skew | 100 ps | clk_core skew 511.5 ps (the generator's registers at the root), clk_tbl within it; crossing skew 480.1 ps at the generator (mnt_phase to mnt_edge_next) | 2126c5c, sign-off views of top-22 with lane-9, `checks-clock-tree`, `checks-crossing-skew` | open |
 | Flat timing | 0 ps | func setup -14.5 ps at SS, hold -6.5 ps at FF; shift setup met at SS, hold -7.8 ps at FF | 2126c5c, sign-off views of top-22 with lane-9, `checks-flat-timing` | open |
 | Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 | met (estimate), not run since |
-| Top sign-off timing | 0 ps | setup +6.3 ps at SS, hold +8.3 ps at FF, shift met; top-18: setup -36.9 ps at the lanes' ingress pins | 10e8f43, partial sign-off run on top-22 (`runs/signoff_top_5.rst`) | met on top-22 |
-| Top slew | 320 ps at SS | 257.7 ps at the worst pin; top-18: 22 pins over | 10e8f43, partial sign-off run on top-22 | met on top-22 |
+| Top sign-off timing | 0 ps | top-25: setup -25.9 ps at SS on a scan link into the clk_mnt reset synchronizer (3 endpoints), hold +9.6 ps at FF, shift met; top-22: setup +6.3 ps, hold +8.3 ps; top-18: setup -36.9 ps at the lanes' ingress pins | b37ffbf, partial sign-off run on top-25; 10e8f43, on top-22 (`runs/signoff_top_5.rst`) | open on top-25, met on top-22 |
+| Top slew | 320 ps at SS | 298.1 ps at the worst pin on top-25, 257.7 ps on top-22; top-18: 22 pins over | b37ffbf, partial sign-off run on top-25; 10e8f43, on top-22 | met |
 | Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | func 90.7 ps at SS at the reset ports' first synchronizer register; shift met (522.2 ps on top-13); clock slew 61.9 ps at TT at one reset register | 10e8f43, partial sign-off run on top-22 | open |
 | Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on top-18, at the lanes' pins; the abstract now draws the lanes' cuts; the deck's run on top-22 was stopped with 122 of 464 windows done | 0d534d9, whole sign-off run on top-18; 10e8f43, top-22 | open |
 | Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
@@ -89,12 +93,13 @@ closed, the RTL at full size with its freeze and four reasoned changes, the
 lane from RTL to GDS and views with its frozen outline, a whole lane sign-off
 run that fails only the die area goal which the frozen outline now meets, the
 top's floorplan, placement, clock trees and routes at 30 um channels to no
-router violation, the top's sign-off timing and slew (partial run on top-22),
+router violation, the top's sign-off slew, and its timing on top-22,
 the scan flush of both levels, the hand-off views with their checks, and the
 landing check. What is open: the top's channel width and die area against the
 plan (the RTL changes for 12 um are written and reviewed, not made), the
 router leaving end-of-line and spacing markers on the top's own wires that
-the routing check's checker finds, the top's DRC since top-18, the clock
+the routing check's checker finds, the top's DRC since top-18, setup on
+top-25 (-25.9 ps on one scan link) and the reset ports' port skew, the clock
 insertion, the generator's skew and crossing skew, flat timing by a few ps,
 the lane's routed utilization, and whole sign-off runs of both levels on
 their present layouts (lane-10, top-25).
