@@ -73,7 +73,16 @@ lane-10), with the maintenance engine's reset fix. A partial run
   shift          setup +588.4 ps at SS, hold +9.6 ps at FF
   slew at SS     298.1 ps at the worst pin (rebuffer59633/A), against 320 ps
 
-TOP25_VERDICT
+Both checks stayed open, slack on the three setup misses above and
+electrical on a port with no buffer::
+
+  OPEN  electrical   12 of 13 items passed, 2939 s
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_core_n
+  OPEN  slack        35 of 36 items passed, 2940 s
+        fail setup/func/SS: -0.025895 ns (at least 0), scan_lockup_9_1/Q to u_reset_gen.u_mnt_sync.first_stage$_DFF_P_/SI; 3 of 26772 endpoints miss, by 0.03038 ns in all
+
+On top-22 the port buffer item passed. Why top-25 leaves rst_core_n
+without one is not yet traced.
 
 The worst miss is a scan link from the lockup latch between the clk_core and
 clk_mnt parts of the top's last chain into the maintenance reset

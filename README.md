@@ -81,7 +81,7 @@ run.
 | Flat timing | 0 ps | func setup -14.5 ps at SS, hold -6.5 ps at FF; shift setup met at SS, hold -7.8 ps at FF | 2126c5c, sign-off views of top-22 with lane-9, `checks-flat-timing` | open |
 | Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 | met (estimate), not run since |
 | Top sign-off timing | 0 ps | top-25: setup -25.9 ps at SS on a scan link into the clk_mnt reset synchronizer (3 endpoints), hold +9.6 ps at FF, shift met; top-22: setup +6.3 ps, hold +8.3 ps; top-18: setup -36.9 ps at the lanes' ingress pins | b37ffbf, partial sign-off run on top-25; 10e8f43, on top-22 (`runs/signoff_top_5.rst`) | open on top-25, met on top-22 |
-| Top slew | 320 ps at SS | 298.1 ps at the worst pin on top-25, 257.7 ps on top-22; top-18: 22 pins over | b37ffbf, partial sign-off run on top-25; 10e8f43, on top-22 | met |
+| Top slew and port buffers | 320 ps at SS; a buffer at each switching port | 298.1 ps at the worst pin on top-25, 257.7 ps on top-22; top-25 leaves rst_core_n without a port buffer; top-18: 22 pins over | b37ffbf, partial sign-off run on top-25; 10e8f43, on top-22 | slew met, port buffer open on top-25 |
 | Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | func 90.7 ps at SS at the reset ports' first synchronizer register; shift met (522.2 ps on top-13); clock slew 61.9 ps at TT at one reset register | 10e8f43, partial sign-off run on top-22 | open |
 | Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on top-18, at the lanes' pins; the abstract now draws the lanes' cuts; the deck's run on top-22 was stopped with 122 of 464 windows done | 0d534d9, whole sign-off run on top-18; 10e8f43, top-22 | open |
 | Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
