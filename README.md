@@ -85,11 +85,11 @@ run.
 | Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | func 90.7 ps at SS at the reset ports' first synchronizer register; shift met (522.2 ps on top-13); clock slew 61.9 ps at TT at one reset register | 10e8f43, partial sign-off run on top-22 | open |
 | Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on top-18, at the lanes' pins; the abstract now draws the lanes' cuts; the deck's run on top-22 was stopped with 122 of 464 windows done | 0d534d9, whole sign-off run on top-18; 10e8f43, top-22 | open |
 | Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
-| Top routing check | no marker, short or open | 0 markers at the lanes' pins (1,812 at lane 0's east pins on top-19); 1,438 on the top's own wires, by the routing check's checker run as our own check | d72001f, run top-20 (`runs/top_route_6.rst`) | open |
+| Top routing check | no marker, short or open | 0 markers at the lanes' pins (1,812 at lane 0's east pins on top-19); 1,438 on the top's own wires, by the routing check's checker run as our own check | c461699 and d72001f, run top-20 (`runs/top_route_6.rst`) | open |
 | Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF FAIL on the die area goal alone (lane-9); top: no whole run since top-18, whose run was stopped | f92f517, lane-9 (`runs/signoff_lane_3.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`) | open |
 
-What is closed: the specification, model and testbench with its known gaps
-closed, the RTL at full size with its freeze and four reasoned changes, the
+What is closed: the specification, model and testbench with most of its
+listed gaps closed, the RTL at full size with its freeze and four reasoned changes, the
 lane from RTL to GDS and views with its frozen outline, a whole lane sign-off
 run that fails only the die area goal which the frozen outline now meets, the
 top's floorplan, placement, clock trees and routes at 30 um channels to no
