@@ -144,10 +144,7 @@ their present layouts (lane-10, top-25).
 `build/` is created by the flow. It is not part of the repository.
 
 The landing check runs the top's mutant run beside the other jobs. From a
-clean clone it passed in 1,498 s with CI_CORES=4 and in 1,382 s with the
-default of 8, both on a machine loaded by other runs (commit 47dfd10), over
-the aim of 20 minutes. It needs about 5,000 core-seconds, most of them in the
-mutant run, so it needs about eight free cores to finish well inside the
-aim. On this session's last code commit, b37ffbf, it passed from a clean
-clone in 1,624 s with CI_CORES=4, beside partial sign-off runs; the commits
-after it change records, documents and the open items.
+clean clone of commit aec3292 it passed in 1,039 s (17 minutes) with the
+default CI_CORES=8 on a machine with no other run, under the aim of 20
+minutes. Beside other runs it took 1,624 s with CI_CORES=4 (commit b37ffbf).
+It needs about 5,600 core-seconds, most of them in the mutant run.
