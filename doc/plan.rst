@@ -336,16 +336,15 @@ Lane outline. The lane is near 2:1 (width to height) at 58% utilization. From a
 cell area A the core area is A / 0.58, the height is sqrt(A / 1.16) and the
 width twice that, rounded to rows of 0.27 um and sites of 0.054 um. We plan
 about 121 x 60 um, which holds 4,210 um2 of cells. From the first synthesis
-(8,071 um2 with scan flops) the lane is 168.966 x 85.590 um with a core of
-166.806 x 83.430 um, and the top die is 285.552 x 792.180 um (see Lane layout,
-Top layout and the run records). The lane's outline is fixed at RTL freeze.
-We judge the 58% at the floorplan, on the cell area of the synthesized netlist
-with every flop counted as its scan twin, because the outline is derived from
-that area and is fixed at RTL freeze. The cells that the layout adds later
-(taps, port buffers, the clock trees and the hold and timing repairs) are not
-budgeted in it. Run lane-8 reads 58.0% at the floorplan and 69.1% of the core
-routed, fill left out (record "Lane utilization by stage"), and both figures
-are reported.
+(8,079 um2 with scan flops) the lane is 169.128 x 85.590 um with a core of
+166.968 x 83.430 um (see Lane layout and the run records). The lane's outline
+is fixed at RTL freeze. We judge the 58% at the floorplan, on the cell area of
+the synthesized netlist with every flop counted as its scan twin, because the
+outline is derived from that area and is fixed at RTL freeze. The cells that
+the layout adds later (taps, port buffers, the clock trees and the hold and
+timing repairs) are not budgeted in it. Run lane-8 reads 58.0% at the floorplan
+and 69.1% of the core routed, fill left out (record "Lane utilization by
+stage"), and both figures are reported.
 
 Note that the store alone may not fit this outline. At ``WAIT_SLOTS`` = 6 and
 ``HELD_WINDOWS`` = 2 it holds 8 x 1,184 = 9,472 flops, which as scan flops of
@@ -367,90 +366,174 @@ SRAM column height     6 x 84 (``fakeram_256x128``) + 42 (``fakeram_256x64``)   
 space left in a column 588 - 2 x 12 - 546                                       18 um
 ====================== ======================================================== ========
 
+With the lane of the first synthesis the die is set by the flow's grids, which
+round every channel down: lane origins sit on a 0.576 um grid in x and the lane
+pitch on 0.192 um in y, the die width on 0.216 um and its height on rows of
+0.27 um. At 12 um channels this gives the die below. Every channel comes out
+slightly under 12 um, and the die is 249.264 x 792.180 um, 197,462 um2, which
+is 1,238 um2 under the area goal of 198,700 um2. The frozen top of 30 um table
+channels (section RTL freeze) is 226,209 um2 and misses that goal by 27,509
+um2.
+
+=========================== ========== ====================
+Part, west to east          Width (um) x (um)
+=========================== ========== ====================
+west edge channel           11.520     0 to 11.520
+lanes                       169.128    11.520 to 180.648
+east channel                11.736     180.648 to 192.384
+west SRAM column            16.720     192.384 to 209.104
+channel between the columns 11.504     209.104 to 220.608
+east SRAM column            16.720     220.608 to 237.328
+east edge channel           11.936     237.328 to 249.264
+=========================== ========== ====================
+
+North to south, the south edge channel is 11.904 um, the lane channels 11.946
+um (a lane pitch of 97.536 um) and the north edge channel 11.934 um. Lane L
+stands from y = 11.904 + (7 - L) x 97.536 um, 85.590 um high.
+
 Each column holds one 128-bit half of each tunnel copy, one flood copy and four
 flow banks. The two SRAMs of tunnel copy A stand side by side at the north, in
 the rows of lanes 0 to 3, and those of copy B at the south. Flood copy A is in
 the western column near the north end, flood copy B in the eastern column near
-the south end, and the flow banks fill the middle of both columns.
+the south end, and the flow banks fill the middle of both columns. The flow
+stacks each column from the top of ``u_lane0`` down with equal gaps of 37.057
+um, which at 12 um puts the SRAMs here (y in um, bottom to top):
+
+===== ============== ================ ============== ================
+Place West column    y (um)           East column    y (um)
+===== ============== ================ ============== ================
+1     tunnel A low   696.24 to 780.24 tunnel A high  696.24 to 780.24
+2     flood A        617.14 to 659.14 bank 4         575.14 to 659.14
+3     bank 0         496.03 to 580.03 bank 5         454.03 to 538.03
+4     bank 1         374.93 to 458.93 bank 6         332.93 to 416.93
+5     bank 2         253.82 to 337.82 bank 7         211.82 to 295.82
+6     bank 3         132.72 to 216.72 flood B        132.72 to 174.72
+7     tunnel B low   11.62 to 95.62   tunnel B high  11.62 to 95.62
+===== ============== ================ ============== ================
+
+Every SRAM has its pins on its west edge, on M4. On a ``fakeram_256x128`` the
+read data lie 0 to 36.6 um above its bottom, the write data 39.2 to 75.8 um and
+the address and controls 78.4 to 83.6 um. On a ``fakeram_256x64`` they lie 0 to
+18.2, 19.1 to 37.2 and 38.2 to 41.7 um.
 
 Layers.
 
 - Lanes route on M1 to M6, the top on M1 to M7. M8 and M9 carry power only.
 - One third of the M7 tracks over the whole die is reserved for the chip's host
-  DMA bus, which crosses the block. M7 runs north to south at a 64 nm pitch, so
-  the planned die width has 3,163 tracks, of which 1,054 are reserved. The
-  floorplan draws them as M7 routing blockages in regular stripes (planned 40
-  tracks, 2.56 um, in every 120), and the top's abstract leaves them free.
-- The clock trunks and the north-south buses of the top use M5 and the other
-  two thirds of M7. Over a column (16.72 um) that is 348 M5 tracks and 174 free
-  M7 tracks.
+  DMA bus, which crosses the block. M7 runs north to south at a 64 nm pitch
+  from x = 0.016 um, so the 12 um die has 3,895 tracks. The floorplan draws the
+  reservation as M7 routing blockages: counted from the west edge, the first 40
+  tracks of every 120 (2.56 um in 7.68 um). The last period holds 55 tracks and
+  gives its first 40, so 1,320 tracks are reserved (33.9%). The top's abstract
+  leaves them free.
+- Two M7 supply straps of 0.544 um stand in the free part of every period. Over
+  a lane (x 11.52 to 180.648, 2,643 tracks) the stripes take 881 tracks and
+  the straps and their spacing about 395, which leaves 1,367 tracks to the
+  top's signals. The stripes and straps stay as they are in every change
+  below.
+- The clock trunks and the north-south buses of the top use M3, M5 and the
+  free M7 tracks. M7 over the lanes is reached only from a lane channel or an
+  edge channel, since the lanes own M1 to M6.
 
-Pins. Lane pins on the east edge sit on M4 and M6, in the order of the channel
-logic they meet, with both lane clock pins side by side.
+Pins. Lane pins on the east edge sit on M4 and M6, every second track, in the
+order of the channel logic they meet, with both lane clock pins side by side
+(Lane layout, section Pins). The bands below are those of the lane's abstract
+of run lane-10, measured from the lane's south edge.
 
 ================ ====== ================================================================ ======
 Edge             Layers Ports                                                            Pins
 ================ ====== ================================================================ ======
 top, west        M4, M6 ``rxL_*``, 179 per lane, in the rows of lane L                    1,432
 top, east        M4, M6 ``txL_*``, 179 per lane, in the rows of lane L                    1,432
-top, south       M5     clocks, resets, ``scan_mode``, ``scan_en``, 72 + 72 scan           151
+top, south       M5     ``clk_core``, ``scan_clk``, three resets, ``scan_mode``,            283
+                        ``scan_en``, 138 ``scan_in`` and 138 ``scan_out``
 lane, west       M4, M6 ``rx_*``                                                         179
-lane, east       M4, M6 ``tx_*`` (179), table side (604), clocks, resets and scan (22)    805
+lane, east       M4, M6 ``tx_*`` (179), table side (604), clocks, resets, ``scan_mode``, 821
+                        ``scan_en`` (6) and 32 scan
 ================ ====== ================================================================ ======
 
-The lane's east edge of 60 um has 1,250 M4 and 937 M6 tracks, so its 805 pins
-take 37% of them.
+The lane's east edge of 85.59 um has 1,783 M4 and 1,337 M6 tracks, so its 821
+pins take 26% of them.
+
+=================================== ===== ============
+Lane east-edge band                  Pins  Height (um)
+=================================== ===== ============
+``tx_*``                             179   66.3 to 82.4
+clocks, resets, ``scan_mode``,       6     65.8 to 66.3
+``scan_en``
+``lk_req_*`` and ``lk_rsp_*``        129   56.6 to 65.7
+``tf_slot``, ``tn_req_*``,           11    50.0 to 52.5
+``tn_rsp_valid``
+``tn_rsp_data``                      256   25.5 to 52.0
+``fl_req_*`` and ``fl_rsp_*``        74    18.0 to 25.5
+``cf_req_*`` and ``cf_rsp_*``        134   9.0 to 18.0
+``scan_in`` and ``scan_out``         32    1.2 to 4.2
+=================================== ===== ============
 
 Table column wiring
 -------------------
 
 Every wire between the lanes and the tables, and between the tables, runs
 north and south in the table column, between the lanes' east edge and the
-die's east edge. Over a lane the top owns M7 alone, and a wire reaches those
-tracks only from a lane channel. The lanes' table pins stand on their east
-edges and the SRAM pins on the columns' west edges, so the router keeps the
-column's wires on the column's own tracks. This section counts tracks and
-wires at 12 um channels and gives the changes that make the wires fit. The
-figures come from the record "Top floorplan with 12 um table channels" (runs
-ch12-a to ch12-m and ch24, and the 30 um placement of the main build), counted
-on horizontal lines through the middle of each lane and channel.
+die's east edge, unless a lane channel takes it over the lanes, where the top
+has M7 alone. The lanes' table pins stand on their east edges and the SRAM
+pins on the columns' west edges, so without such a channel the router keeps
+every wire of the column on the column's own tracks. This section counts the
+column's tracks and wires at 12 um channels and gives four changes that make
+the wires fit. Measured figures come from the record "Top floorplan with 12 um
+table channels" (runs ch12-a to ch12-m and ch24, and the 30 um placement of
+the main build). Wires are counted on the horizontal line through the middle
+of each lane, which we call the line of that lane.
 
-With every channel at 12 um the die is 12 + 169.128 + 12 + 16.72 + 12 + 16.72 +
-12 = 250.568 um wide and 8 x 85.590 + 9 x 12 = 792.72 um high, 198,630 um2
-against the goal of 198,700 um2. The flow's grids make it 249.264 x 792.180 um
-(197,462 um2).
+Place and tracks
+~~~~~~~~~~~~~~~~
 
-Tracks. The free vertical tracks at a lane's row, after the DMA stripes, the
-supply straps and the SRAM obstructions (run ch12-a):
+The die at 12 um channels, its lane rows and its SRAM places are those of
+section Floorplan. The line of ``u_laneL`` lies at y = 54.70 + (7 - L) x 97.536
+um, and on it each SRAM column stands either beside an SRAM or in a gap:
 
-=============================== ========= ===== ===== ========== ===========
-Region                          Width     M3    M5    M7         All
-=============================== ========= ===== ===== ========== ===========
-east channel                    12 um     326   214   101        641
-SRAM column, beside an SRAM     16.72 um  0     304   124 to 145 428 to 449
-SRAM column, between SRAMs      16.72 um  465   304   124 to 145 893 to 914
-channel between the columns     12 um     319   206   100        625
-east edge channel               12 um     331   218   80         629
-table column                    68.66 um                         2,772 to 3,237
-one lane                        169.13 um             1,367      1,367
-=============================== ========= ===== ===== ========== ===========
+=========== ====== ============ ============= ======
+Line        y (um) West column  East column   Tracks
+=========== ====== ============ ============= ======
+``u_lane0`` 737.45 tunnel A low tunnel A high 2,729
+``u_lane1`` 639.92 flood A      bank 4        2,729
+``u_lane2`` 542.38 bank 0       gap           3,194
+``u_lane3`` 444.84 bank 1       gap           3,194
+``u_lane4`` 347.31 gap          bank 6        3,194
+``u_lane5`` 249.77 gap          bank 7        3,194
+``u_lane6`` 152.24 bank 3       flood B       2,729
+``u_lane7`` 54.70  tunnel B low tunnel B high 2,729
+=========== ====== ============ ============= ======
 
-A 12 um channel has 333 M3, 250 M5 and 187 M7 tracks. The M5 straps take one
-M5 track in seven, and the DMA stripes and the M7 straps leave 101 M7 tracks.
+The free vertical tracks of each region, after the DMA stripes, the supply
+straps and the SRAM obstructions, were counted in run ch12-a. The counting
+took each channel as 12 um wide, so we scale the channels' counts to their
+widths at the flow's grid:
 
-M7 over the lanes. A lane is 2,642 M7 tracks wide. The DMA stripes take a
-third of them (881) and the M7 supply straps about 394, which leaves 1,367 to
-the top at every line, nearly half as many as the whole table column has.
-Without repeaters no run at 12 um used more than 126 of them. Fencing the
-crossbar's lane ports in the lane channels under them (run ch12-b) and moving
-the scan ports under the lanes (run ch12-d) did not bring the column's wires
-onto them. Repeater pairs in the lane channels did, up to 526 wires (change 3
-below). The DMA stripes and the M7 straps stay as they are.
+=========================== ========== ===== ===== ========== ==============
+Region                      Width (um) M3    M5    M7         All
+=========================== ========== ===== ===== ========== ==============
+east channel                11.736     319   209   99         627
+SRAM column beside an SRAM  16.72      0     304   124 to 145 428 to 449
+SRAM column in a gap        16.72      465   304   124 to 145 893 to 914
+channel between the columns 11.504     306   197   96         599
+east edge channel           11.936     329   217   80         626
+=========================== ========== ===== ===== ========== ==============
 
-Wires. At 12 um the worst line, through ``u_lane3``, carries 3,250 vertical
-wires against 3,237 tracks, and every line from lane 2 to lane 5 is 92% to 101%
-full. The wires hardly depend on the width. What closes the route is the share
-of the tracks that they take:
+A line with SRAMs beside it in both columns then has 2,729 tracks (taking the
+mean of each range), and a line with a gap in one column 3,194.
+
+Over a lane the top has 1,367 free M7 tracks at every line (section
+Floorplan, Layers). A wire reaches them only from a lane channel or an edge
+channel, whose horizontal layers hold 331 M2, 248 M4 and 186 M6 tracks in
+11.946 um. The M2 rails of the rows and the M6 straps leave about 700 of
+them.
+
+Target
+~~~~~~
+
+The wires hardly depend on the channel width. What closes the route is the
+share of the tracks that they take:
 
 ========================= ====================== ============ ==============
 Table channels            Wires at the worst     Share of the Gcell edges
@@ -461,14 +544,37 @@ Table channels            Wires at the worst     Share of the Gcell edges
 30 um (main build)        3,483                  67%          0
 ========================= ====================== ============ ==============
 
-We therefore plan the column for at most 75% of the tracks at every line,
-2,080 to 2,430 wires at 12 um. The wires at the worst line of run ch12-a, by
-what they carry:
+We plan the column for at most 75% of its tracks at every line, and M7 over
+the lanes for at most 75% of its free tracks. The counts below are bus counts
+from the RTL. A bus counts its width at every line that separates its ends,
+and a pin band cut by the line counts the share of its pins on the far side.
+In run ch12-f the groups whose ends are fixed measured 1,569 wires at the line
+of ``u_lane3`` against 1,437 from their buses, 9% more, and at most 69 wires
+more in one group (the maintenance write data, replies and addresses, 293
+against 224). We therefore add 25% to every count before taking its share. The allowance does not cover logic that the placer
+spreads across lines, so every unit of the column gets a fixed place below.
+
+A 12 um layout counts as routed when its global route leaves at most 50 gcell
+edges short (the flow's limit for starting the detailed route), no line of the
+column takes more than 75% of its tracks in the router's guides, the east
+channel alone takes at most 80% at every line, M7 over the lanes at most 75%,
+and the detailed route ends with no violation in the router's count. The east
+channel gets a limit of its own because it holds every lane's table pins and
+the west column's SRAM pins, and it ran at 98% at the line of ``u_lane3`` in
+run ch12-a. The plan gives no estimate for it, and the global route must show
+it.
+
+Where the wires were
+~~~~~~~~~~~~~~~~~~~~
+
+At 12 um with the present RTL the worst line, through ``u_lane3``, carries
+3,250 vertical wires against 3,237 tracks (the tracks of run ch12-a, before
+the scaling above):
 
 =============================================== ====== =======================
-Wires at the line through ``u_lane3``           ch12-a Run ch12-f
+Wires at the line of ``u_lane3``                ch12-a Run ch12-f
 =============================================== ====== =======================
-flow bank SRAM outputs                          601    193 and the read chain
+flow bank SRAM outputs                          601    148
 maintenance write data, replies, addresses      555    293
 crossbar logic fed by the entries               482    534
 lookup requests                                 364    395
@@ -477,95 +583,332 @@ flow bank results                               236    229
 tunnel and flood responses                      191    195
 scan chains of the lanes                        130    156
 lookup responses, egress and the rest           324    186
-all                                             3,250  2,492 and the read chain
+all                                             3,250  2,492
 =============================================== ====== =======================
 
-The right column is run ch12-f, which removes the two maintenance buses from
-the netlist. The maintenance engine's buses, not the crossbar, are the largest
-part of the load.
+Run ch12-f removes the two maintenance buses from the netlist, and its worst
+line is that of ``u_lane6``, at 2,493 of 2,772 tracks (90%). Its crossbar
+stood around the rows of ``u_lane5``. The buses of ch12-f account for about
+1,140 wires at the line of ``u_lane6``, and we take the rest to be the
+crossbar's logic, which the placer spread across that line. Flow measures
+alone did not move the crossbar's wires off the column (runs ch12-b, ch12-g
+and ch12-i to ch12-l), because every arrangement that we measured brought all
+lanes' requests and all banks' results together in one band of the column.
+The changes below therefore take the crossbar apart, and they take the
+maintenance engine's wide buses and its command buffers off the column.
 
-Change 1, maintenance read chain (RTL). Today the eight banks' SRAM outputs,
-1,024 wires, run to one 8:1 multiplexer in ``hpe_lookup_xbar``
-(``maint_read_entry``), which stands at ``hpe_maint`` near the north end. Each
-``hpe_flow_bank`` gets a 129-bit read chain input and output (read data and hit
-bit). A bank passes the chain on and ORs its own read data into it in the cycle
-after its maintenance read. The chain starts at the southern bank row and takes
-both banks of a row before the next row, 3 and 7, 2 and 6, 1 and 5, 0 and 4, so
-it crosses each line once, and ends in ``u_maint.read_data`` at the north. It
-keeps the present timing, since the SRAM read and at most eight OR stages with
-550 um of wire fit the one ``clk_tbl`` cycle before the read register. The cost is 129
-AND-OR gates per bank, and the chain's order must survive synthesis, so each
-bank's gates stay behind its own output port. Measured without the chain's own
-129 wires, the route at placement fell from 116,480 gcell edges short to 47,600
-(run ch12-e).
+Change 1, maintenance read chain (RTL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Change 2, one maintenance write bus (RTL). Today ``hpe_maint`` drives a 128-bit
-flow entry to the eight banks and a 256-bit table word to the tunnel and flood
-copies, each over the whole column. Both go onto the 128-bit bus of the flow
-banks. A tunnel copy is already two 256x128 SRAMs, so a tunnel write takes two
-``clk_tbl`` cycles, the low SRAM and then the high SRAM, and a flood write
-takes the low 64 bits. The maintenance engine reserves both cycles on both
-copies, so that no lane reads a half-written entry. A tunnel write then costs
-the lanes one slot more than today, which the line-rate figure, stated without
-configuration traffic, does not see. The Interface specification (section Where
-requests meet) then writes both copies in the same two ``clk_tbl`` cycles, and
-a read still returns the old or the new entry whole. Measured together with
-change 1, again without the chain, the route at placement fell to 3,204 gcell
-edges short, and the worst line (through ``u_lane6``) to 90% of its tracks (run
-ch12-f).
+Today the eight banks' SRAM outputs, 1,024 wires, run to one 8:1 multiplexer
+in ``hpe_lookup_xbar`` (``maint_read_entry``) at ``hpe_maint``. Each
+``hpe_flow_bank`` gets a 129-bit read chain input and output (read data and
+hit bit). A bank ANDs its SRAM output and hit bit with its own read flag and
+ORs them into the chain. The flag is the bank's register of its maintenance
+read, so a bank drives the chain only in the cycle after its own read. The
+engine issues at most one flow read per ``clk_mnt`` cycle, decoded to one bank,
+so at most one bank drives the chain in a cycle, and an assertion checks this
+in every testbench run. The cost is 129 AND-OR gates per bank, which stay
+behind the bank's own output port so that synthesis keeps the chain's order.
 
-Change 3, still open. Changes 1 and 2, with the chain's 129 wires, leave the
-worst line near 95%, against the 75% that we plan for. About 1,160 of the
-2,492 wires at the line through ``u_lane3`` in run ch12-f belong to the
-crossbar (entry logic 534, lookup requests 395, bank results 229), whose
-entries the placer puts around the rows of lane 5 (mean y 200 to 265 um).
-Four flow measures on the netlist of run ch12-f did not take them off the
-column:
+The chain starts at bank 3, takes both banks of a row before the next row (3,
+7, 2, 6, 1, 5, 0, 4) and ends in the read register of ``hpe_maint`` at the
+north, so it crosses each line once. A west bank's gates stand at its pins in
+the east channel and an east bank's in the channel between the columns, so
+each step crosses the west column, eight times in all. Each crossing lies
+between the two banks' read pins, on M6 over an SRAM or in a gap. The heaviest
+stretch of M6 is over bank 1, which also carries the egress of ``u_lane3`` and
+``u_lane4`` that crosses there (about 150 wires) and the results of bank 6
+(112, change 3). With the chain's 129 that is about 390 of the 1,312 M6 tracks
+over an SRAM, 30%.
 
-- Each bank's registers fenced in its SRAM's rows (run ch12-g): the channels
-  beside the SRAMs filled, 203,689 gcell edges short.
-- A repeater pair on each lookup request and response of lanes 0 to 2 and 5
-  to 7, one in the lane's outer channel and one in a channel beside the middle
-  of the stack, both under the lanes' east half, with the wire between them
-  kept from the repair (run ch12-i). Up to 465 wires ran on the M7 tracks over
-  the lanes and the northern lines fell to 62% to 71%, but the crossbar stayed
-  in the rows of lane 5, whose line rose to 98%, and the route got worse,
-  44,491 edges short.
-- The same with the middle repeaters in the channels around the crossbar's
-  rows and lanes 0 to 3, 6 and 7 repeated (run ch12-j). The M7 tracks over the
-  lanes carried up to 526 wires and the lines from lane 0 to lane 4 fell to
-  37% to 76%, but the line through ``u_lane5``, where the requests and the bank
-  results meet the entries, stayed at 96%, 24,872 edges short.
-- The crossbar's lane ports and the logic that serves them (15,374 cells)
-  fenced in one band of the column between y 290 and 510 um, around the
-  middle of the banks (run ch12-l). The lines in the band went to 92% to 107%,
-  165,778 edges short.
+The read register (``read_data`` of ``hpe_maint``) is clocked by ``clk_tbl``.
+A maintenance read is issued for the shared edge, so the SRAM reads at that
+edge and the register takes the chain at the next ``clk_tbl`` edge, which is
+not shared, and holds it across the next ``clk_mnt`` edge where the engine
+reads it. A lookup granted to the same bank at that edge changes the SRAM
+output only after its clock-to-output delay, which is the hold side of an
+ordinary timed path. At SS the path is the SRAM's clock to read data (218 ps
+from a typical-only model, an estimate), eight AND-OR stages (about 280 ps) and
+about 770 um of wire, 530 um north and the eight crossings, at 0.5 ps/um with
+repeaters (about 390 ps). That is about 920 ps against 1,842 ps (the period
+less 40 ps of uncertainty), an estimate until the layout is timed.
 
-So the last part must come from the crossbar's own structure, whose wires at
-the worst line must fall from about 1,160 to about 600. Every arrangement
-that we measured brings the lanes' requests and the banks' results together
-in one band of the column. Comparing keys at the bank, so that only the
-requests (95 bits a lane) and narrow answers (32 bits a lane and half) travel
-the column, gives about 380 + 256 = 636 wires at the middle line. It needs
-each half's waiting keys beside that half's banks, and the 412 result wires of
-a half then still run between its four banks, which span 400 um of its
-column. We have not found an arrangement that meets the 600 on paper, and
-change 3 is not designed. It may use the two spare cycles of the round trip,
-one register stage on each side of the crossbar, 7 cycles in all, and it will
-come to the review with changes 1 and 2.
+Change 2, one maintenance write bus (RTL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Round trip. Changes 1 and 2 add no register to the lookup path, which stays
-at 5 ``clk_tbl`` cycles from the lane's request register to its result
-register, against the 7 allowed. The two spare cycles are kept for the
-crossbar of change 3.
+Today ``hpe_maint`` drives a 128-bit flow entry to the eight banks and a
+256-bit table word to the four tunnel and flood copies, each over the whole
+column. Both go onto one 128-bit bus, which every SRAM's write data pins take.
+A flow write uses it as today. A table write needs 256 bits in one SRAM edge,
+because the Interface specification writes both copies in one ``clk_tbl``
+cycle and a read must return an entry whole. So the bus carries the word's
+bits 127:0 in the cycle before the reserved SRAM edge and bits 255:128 in the
+cycle of it, each with a strobe. Every tunnel copy holds the first half in a
+128-bit register and writes both of its SRAMs at the reserved edge, with the
+held half into the low SRAM and the bus into the high one. A flood copy writes
+bits 63:0 of the held half at the same edge. Both copies of a table therefore
+write in the same ``clk_tbl`` cycle, as the Interface specification states.
 
-Lanes. The lanes' pin edges, their pin order and their abstract stay as they
-are. None of the changes touches the lane.
+The reservation is that of today. ``table_reserve`` is taken in the cycle that
+ends on a ``clk_mnt`` edge E, both copies leave out the one ``tf_slot`` strobe
+that they would have raised at E, and the reserved SRAM edge is E + 4. The
+bus carries bits 127:0 from E + 2 to E + 3 and bits 255:128 from E + 3 to E
++ 4. The engine's own registers change only on ``clk_mnt`` edges, so the
+halves are selected by a ``clk_tbl`` register of ``hpe_maint`` that follows
+the copies' reservation stages, and the word comes from the engine's command
+register, which holds for the whole command. A write thus costs each copy one
+slot, that of the lane whose read would have reached the SRAM at edge E + 4,
+one lane of each half, as today. The engine sends the reply three ``clk_mnt``
+cycles after the reservation, two ``clk_tbl`` edges after the write. No flow write falls in
+those cycles, because the engine carries out one command at a time and the
+aging sweep waits while a command runs. An assertion checks that the bus
+carries one write at a time.
+
+Resets. An entry is written at one edge with both halves, so it is written
+whole or not at all. ``rst_tbl_n`` clears the copies' reservation stages, so a
+table reset before edge E + 4 writes nothing. ``rst_mnt_n`` leaves the copies'
+stages running and the command register holding, so a maintenance reset after
+the reservation lets the write finish whole, which the Interface
+specification allows for an aborted command. ``rst_core_n`` does not reach the
+tables.
+
+Change 3, crossbar stations in the lane channels (RTL and floorplan)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hpe_lookup_xbar`` holds two entries per lane, an arbiter per bank and a key
+compare per entry and half against its bank's result. We cut it along those
+lines into two new units, keeping every register and its next-state logic:
+
+- ``hpe_lookup_station``, one per lane, holds the lane's two entries (tag,
+  key, both hashes, the pending, in-flight and ready flags), the combining
+  compare of each entry's index with its bank's granted index, the 4:1
+  selection of its bank's result, the key compare, the merge of the halves
+  and the lane's response register.
+- ``hpe_bank_arbiter``, one per bank, holds the round-robin arbiter over the
+  sixteen entries with the maintenance slot, drives the SRAM address and
+  enable, and sits beside its SRAM's address pins. The bank's result register
+  stays in ``hpe_flow_bank`` beside the read pins, and its 256 hit bits go in
+  the SRAM gap next to it.
+
+Station L stands in the lane channel north of ``u_laneL``, station 0 in the
+north edge channel, spread along x 65 to 180 um under the result bus below.
+The lane's lookup pins (56.6 to 65.7 um) reach it up the east channel within
+the lane's own rows. A station is about 1,850 cells (the lane's crossbar port
+of run ch12-b). At an estimated 0.34 um2 a cell that is about 630 um2, which
+fills 12 x 115 um of its channel to 46%. The lane channels' density limit of
+15% and the top's 40 um reach from the lanes' east edge change for these
+fences alone.
+
+What crosses, and on which wires:
+
+======================== ===== ========================== =====================================
+Signal                   Width From, to                   Wires
+======================== ===== ========================== =====================================
+lookup request and       95,   lane pins, station         east channel in the lane's rows, then
+response of a lane       34                               the lane channel (M2, M4, M6)
+arbitration requests     44    station, the four banks    the lane channel, then the column
+                               of each half               (M3, M5, M7)
+bank result              103   result register, every     the bank's lane channel west, then M7
+                               station                    over the lanes
+granted index            9     arbiter, every station     as the bank result
+hit set                  1     stations, the bank's hit   an OR chain on M7 over the lanes, then
+                               bits                       the bank's lane channel
+======================== ===== ========================== =====================================
+
+A station's arbitration requests are the valid bit and the 10-bit hash of each
+entry and half, 2 x 2 x 11 = 44 wires. A bank result is the valid bit, the key
+and bits 101:72 of the entry (103 bits) as today. The banks take these lane
+channels, each the one that their read pins face or nearest to them:
+
+==================== =========================================================
+Lane channel         Banks
+==================== =========================================================
+north of ``u_lane2`` bank 4
+north of ``u_lane3`` banks 0 and 5
+north of ``u_lane4`` banks 1 and 6
+north of ``u_lane5`` bank 2
+north of ``u_lane6`` bank 7
+north of ``u_lane7`` bank 3
+==================== =========================================================
+
+The results of an east bank cross the west column at those rows, in a gap for
+banks 4 and 5 and on M6 over an SRAM for banks 6 and 7. The read pins of banks
+6 and 3 lie across the lines of ``u_lane4`` and ``u_lane6``, so part of their
+way to the channel crosses those lines (41 and 48 wires).
+
+On M7 the eight banks' copies of one result bit take neighbouring tracks, and
+the flow places each bank's result repeaters in its lane channel at the x of
+its tracks, so that each station's selection and compare of that bit stand
+beneath them. The bus takes 824 result, 72 index and 8 hit tracks, 904 of the
+1,367 free tracks over a lane (66%). These fill 15 periods of the DMA pattern
+at 62 free tracks each, about 115 um, x 65 to 180 um. The bus runs from station
+7, north of ``u_lane7``, to station 0, so it lies over lanes 0 to 6 and not
+over ``u_lane7``. It uses no DMA stripe and no strap track, and neither moves.
+Runs ch12-i and ch12-j put up to 526 wires on these tracks once both ends of a
+wire stood in lane channels.
+
+Each lane channel then carries, at its east end:
+
+==================== ======= =========== ======= =================
+Lane channel         Station Banks       Wires   Share of ~700
+==================== ======= =========== ======= =================
+north edge channel   0       none        173     25%
+north of ``u_lane1`` 1       none        173     25%
+north of ``u_lane2`` 2       4           285     41%
+north of ``u_lane3`` 3       0, 5        397     57%
+north of ``u_lane4`` 4       1, 6        397     57%
+north of ``u_lane5`` 5       2           285     41%
+north of ``u_lane6`` 6       7           285     41%
+north of ``u_lane7`` 7       3           285     41%
+==================== ======= =========== ======= =================
+
+A station adds 95 + 34 + 44 = 173 wires and a bank 103 + 9 = 112. The mouth of
+the channel north of ``u_lane4`` also holds the clock generator's fence in the
+east channel, which these wires pass over on M4 to M6. Within the lane's rows,
+between its lookup pins and the channel's mouth, the east channel also carries
+the lane's own 129 wires. Counted as below, the line 75 um above each lane's
+south edge, which crosses them, is at most 60% full (that of ``u_lane5``).
+
+Cycles. The lookup keeps its five ``clk_tbl`` cycles and their registers:
+
+==== ============================================ ===========================================
+Edge Register                                     Path into it (SS, estimate)
+==== ============================================ ===========================================
+0    lane request register                        in the lane
+1    station entry, in the lane channel           lane pin to the station, about 130 um
+2    SRAM address and the station's in-flight     station to the arbiter (up to 675 um), round
+     flags                                        robin and index selection, the granted index
+                                                  back on M7 (up to 780 um), index compare:
+                                                  about 1,150 ps
+3    bank result register, beside the read pins   SRAM read (218 ps, typical-only model)
+4    station response register                    result on M7 (up to 780 um), 4:1 selection,
+                                                  72-bit compare and merge: about 690 ps, and
+                                                  the hit set back to the bank: about 1,060 ps
+5    lane result register                         station to the lane pin, about 130 um
+==== ============================================ ===========================================
+
+Wires are taken at 0.5 ps/um with repeaters and the logic from the present
+crossbar's paths. The longest path of the four changes runs from a bank result
+register through a station's compare and the hit set back to the bank, where
+it joins the read chain's hit bit on its way to ``hpe_maint``, about 1,600
+ps. Every path fits the 1,842 ps of a ``clk_tbl`` period less its uncertainty,
+and these are estimates until the layout is timed. The lane's
+table-side budget of 1,255 ps covers the wires into edge 1 and out of edge 4.
+Change 3 adds no register to the lookup, tunnel or flood paths, and moves no
+register across a clock, so the equivalence checker can compare ``hpe_top``
+before and after it.
+
+Change 4, command buffers beside the lanes (RTL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Today every lane's configuration words, 67 wires, run to its command buffer
+inside ``hpe_maint`` at the north, so the line of ``u_laneL`` carries those of
+the lanes south of it, 469 wires at the line of ``u_lane1``. Each lane's buffer
+(five words, with today's rules for first and last words) moves into a unit of
+its own, ``hpe_command_buffer``, beside the lane's configuration pins in the
+east channel. It tells the engine that it holds a complete command with one
+wire. The engine dispatches as today and then fetches the command, one word
+per ``clk_tbl`` cycle, over a 64-bit AND-OR chain that runs from the buffer of
+``u_lane7`` north through the others to a command register in ``hpe_maint``.
+A fetch bus of 8 wires (lane, word, fetch and release) reaches every buffer.
+A command then starts five ``clk_tbl`` cycles later than today. The Interface
+specification gives no command latency, so no port changes.
+
+``hpe_maint`` itself stands in the column between flood A and tunnel A (y 660
+to 700 um), beside the copy A SRAMs that it reads.
+
+Count at every line
+~~~~~~~~~~~~~~~~~~~
+
+With the four changes, the line of ``u_lane6`` (y 152.24 um, bank 3 and flood
+B beside it, 2,729 tracks) carries:
+
+- the tunnel B response, 256 bits and three valids to lanes 4 to 6 from the
+  SRAMs below (259), and the flood B response with two valids (66),
+- the tunnel requests of lanes 4 to 6 to tunnel B (3 x 11) and the flood
+  requests of lanes 6 and 7 to flood B (2 x 10), 53 in all,
+- the write bus to tunnel B and flood B (128 bits, 38 address and control),
+  166,
+- the part of bank 3's read pins below the line on its way into the read
+  chain (69), the command chain from the buffers of lanes 6 and 7 (74) and
+  the replies on their way to lanes 6 and 7 (68),
+- the arbitration requests of station 7 (44) and bank 3's results on their
+  way to the channel north of ``u_lane7`` (48),
+- the egress of ``u_lane6`` (90), the scan chains of lanes 0 to 5 (192) and
+  the clock trunks, resets and top chains (80, as measured in run ch12-f).
+
+That is 1,209 wires, 1,511 with the allowance, 55% of the tracks. Every line,
+counted the same way:
+
+=============================== ====== ====== ====== ====== ====== ====== ====== ======
+Wires at the line of            lane 0 lane 1 lane 2 lane 3 lane 4 lane 5 lane 6 lane 7
+=============================== ====== ====== ====== ====== ====== ====== ====== ======
+tunnel responses                90     258    257    167    90     258    259    260
+flood responses                 0      65     66     65     0      65     66     65
+tunnel and flood requests       33     52     31     10     11     32     53     10
+write bus (change 2)            134    166    166    166    166    166    166    14
+read chain (change 1)           0      129    129    129    129    129    69     0
+flood A read to ``hpe_maint``   0      64     0      0      0      0      0      0
+command chain (change 4)        0      79     78     77     76     75     74     73
+replies                         0      73     72     71     70     69     68     67
+arbitration requests (change 3) 44     220    352    352    352    220    44     0
+bank results (change 3)         0      0      0      0      41     0      48     0
+egress                          90     90     90     90     90     90     90     90
+scan chains of the lanes        0      32     64     96     128    160    192    224
+clocks, resets, top chains      80     80     80     80     80     80     80     80
+all                             471    1,308  1,385  1,303  1,233  1,344  1,209  883
+with 25%                        589    1,635  1,731  1,629  1,541  1,680  1,511  1,104
+tracks                          2,729  2,729  3,194  3,194  3,194  3,194  2,729  2,729
+share                           22%    60%    54%    51%    48%    53%    55%    40%
+=============================== ====== ====== ====== ====== ====== ====== ====== ======
+
+The worst line is that of ``u_lane1`` at 60%. With 50% added in place of 25%
+it would be 72%, so the target holds at twice the allowance. Without change 4
+the line of ``u_lane1`` would carry 1,698 wires (78%). Without change 2 every
+line from ``u_lane1`` to ``u_lane6`` would carry the 256 wires of the table
+word as well, and that of ``u_lane1`` would be at 72%, or 86% at twice the
+allowance. We keep change 2 for that margin.
+
+Round trip and window life
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lookup stays at 5 ``clk_tbl`` cycles from the lane's request register to
+its result register, against 7 allowed, and tunnel and flood data still
+return exactly 4 cycles after their request. The window timeline, and with it
+``WAIT_SLOTS`` = 6, therefore stands as it is. The two spare cycles stay
+unused, because each one moves the lookup result two ``clk_core`` cycles
+later. One would bring the worst window life to 48 cycles, the most that six
+slots allow, and two to 50, which would need a seventh slot of 1,184 flops
+and a larger lane.
+
+Lanes
+~~~~~
+
+The lanes' RTL, outline, pin edges, pin order and abstract stay as they are,
+and the lane does not grow. Its lookup pins now meet a station in the channel
+north of the lane, and its other table pins meet the column as before.
+
+Open points
+~~~~~~~~~~~
+
+The counts rest on each unit keeping its place. The flow must fence the
+stations in their lane channels, the arbiters, result registers and hit bits
+at their banks, the command buffers beside their lanes and ``hpe_maint`` at
+the north. Fences filled their regions in runs ch12-g and ch12-l, so each
+fence is sized for at most half of its area. The bit order of the M7 bus must
+come from the placement of the result repeaters, and the route must follow
+it. Coupling between the bus and a lane's M6 is extracted by neither level.
+The stations' registers add leaves of the top's ``clk_tbl`` tree up to 115 um
+into the lane channels. The SRAM figures rest on a typical-only model, and the
+wire delays and the count's allowance are estimates. A placement and global
+route of the 12 um netlist with all four changes must show the acceptance
+figures above, and timing at placement must show the paths of change 3.
 
 Until the changes are made in the RTL and a 12 um layout routes, the flow
 keeps the 30 um table channels (Top layout, section Floorplan change). The
-changes alter the architecture and are to be reviewed like the plan before
-the RTL is changed.
+changes alter the architecture and are reviewed like the plan before the RTL
+is changed.
 
 Power
 -----
@@ -736,9 +1079,9 @@ top     285.552 x 792.180 um    226,209 um2  lane width, two edge channels of 12
 The top die was 249.264 um wide at freeze, with every channel at 12 um. The
 table column's wires did not fit the two table channels at that width, which
 are now 30 um (Top layout, section Floorplan change). This breaks the limit of
-12 um on the top's channels. Section Table column wiring gives the changes
-that bring the column back to 12 um, two of them to the RTL, and the limit
-stays open until they are reviewed, made and routed.
+12 um on the top's channels. Section Table column wiring gives the four changes
+that bring the column back to 12 um, all of them to the RTL and one also to the
+floorplan, and the limit stays open until they are reviewed, made and routed.
 
 From now on the coverage check runs in CI, and an RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
