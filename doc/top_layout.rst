@@ -229,11 +229,33 @@ No flow measure helped. At 12 um the density limits of the two table
 channels, set for 30 um, sent 38% of the top's cell area into the east edge
 channel (run ch12-a), and lifting them moved the cells but not the wires, and
 raised the horizontal overflow once the maintenance buses were gone (runs
-ch12-c and ch12-m). The plan (section Table column wiring) now gives two RTL changes to
-the maintenance buses, which runs ch12-e and ch12-f measured as netlist edits,
-and leaves a third, to the crossbar, open. The flow keeps 30 um until those
-changes are made and a 12 um layout routes, and the item stays open in
-``signoff/pending``.
+ch12-c and ch12-m). The plan (section Table column wiring) now gives four
+changes: a read chain through the flow banks, one maintenance write bus, the
+crossbar cut into a station per lane and an arbiter per bank, and the command
+buffers moved beside the lanes. By its count no line of the column takes more
+than 60% of its tracks.
+
+The floorplan at 12 um then differs from today's in these points:
+
+- ``TABLE_CHANNEL`` is 12 um, and the die is the plan's 249.264 x 792.180 um.
+  The SRAM order, the lanes' places and pins, the DMA stripes and the M7
+  straps stay as they are.
+- Each lookup station is fenced in the lane channel north of its lane
+  (station 0 in the north edge channel), over x 65 to 180 um. The lane
+  channels' density limit and the top's 40 um reach from the lanes' east edge
+  are lifted for these fences alone.
+- Each bank's result repeaters stand in the bank's lane channel at the x of
+  their M7 tracks, with the eight banks' copies of a bit on neighbouring
+  tracks, so that the results run north and south on M7 over the lanes.
+- Each bank's arbiter stands beside its SRAM's address pins, its result
+  register beside the read pins, and its hit bits in the SRAM gap next to it.
+- Each command buffer stands beside its lane's configuration pins, and
+  ``hpe_maint`` between flood A and tunnel A.
+- Every fence is sized for at most half of its area, since fences filled their
+  regions in runs ch12-g and ch12-l.
+
+The flow keeps 30 um until those changes are made and a 12 um layout routes,
+and the item stays open in ``signoff/pending``.
 
 GDS
 ---
