@@ -6,7 +6,8 @@ and recomputing its budgets. Rows R1 to R11 come from the first review of the
 plan, and rows S1 to S6 from a second review of the plan after those fixes.
 Every fix of those rows is in the plan or in the Interface specification. Rows
 T1 to T10 review the plan's changes for 12 um table channels (section Table
-column changes below) and are open.
+column changes below). The plan has since been reworked to fix them, and no
+layout or simulation has been run on that rework.
 
 Tests and runs
 --------------
@@ -15,11 +16,14 @@ Each row names the tests and runs that now cover it and what they gave. We
 draw on four kinds of evidence:
 
 - The top testbench (``tb/hpe_bench_pkg.sv``) with its twelve runs, listed
-  below. Eleven of them pass on the RTL in the sign-off command's bench check,
-  with the figures ``copies_per_kcycle`` 800.0 and ``windows_per_kcycle``
-  1000.0. ``reset_maint`` fails on a fault of ``hpe_maint`` (row S3), and while
-  it fails the coverage and mutant checks give no result, because both need
-  every run to pass first. The testbench builds the engine as it stands, with
+  below. All twelve pass on the RTL since commit 2126c5c, which fixed the
+  fault of ``hpe_maint`` that ``reset_maint`` had found (row S3). The landing
+  check of commit b37ffbf, which runs the sign-off command's bench, coverage
+  and mutant checks, measured ``copies_per_kcycle`` 800 and
+  ``windows_per_kcycle`` 1,000, covered 99.05% of the RTL's lines and 99.10%
+  of its branches, and caught 29 of 30 mutants and 16 of 20 in control (the
+  README's table of targets). The mutants that survive are listed in
+  ``signoff/pending``. The testbench builds the engine as it stands, with
   ``HELD_WINDOWS`` = 2, because the sign-off bench may not override a
   parameter.
 - The assertions in the RTL (``assert property``). The simulator checks them in
@@ -29,9 +33,12 @@ draw on four kinds of evidence:
   against a behavioural model of the top and takes ``HELD_WINDOWS`` as a
   parameter.
 - The checks of our own (``doc/checks.rst``) and the run records in ``runs/``.
-  These have run on the RTL, the placed views, the routed lane and the top at
-  its clock-tree stage. Neither level has been through a passing sign-off run,
-  so no check has run on sign-off views yet.
+  These have run on the RTL, the placed views, the routed lane, the top at its
+  clock-tree stage and the flow's final views of runs top-22 and lane-9
+  (record "Views and clock checks on runs top-22 and lane-9"). The clock-tree,
+  crossing-skew and flat-timing checks have also run on the sign-off views of
+  runs top-22 and lane-9, with their figures in ``signoff/pending``. Neither
+  level has been through a passing sign-off run.
 
 The testbench runs are these:
 
@@ -300,12 +307,14 @@ so.
        trial, and ``reset_all`` overlaps the three resets. ``config`` sends
        every opcode and checks the data of every reply. ``reset_core``,
        ``reset_table`` and ``reset_maint`` put their reset at each cycle of a
-       command's trip in 64, 56 and 64 trials. ``reset_maint`` fails there: a
-       maintenance reset in the ``clk_mnt`` cycle after a reply has started
-       lets ``hpe_maint`` change the reply's data source while the reply is
-       still being sent, so a register write is answered with the register's
-       value instead of zero.
-     - Fails in ``reset_maint``
+       command's trip in 64, 56 and 64 trials. ``reset_maint`` failed there on
+       a fault of ``hpe_maint``: a maintenance reset in the ``clk_mnt`` cycle
+       after a reply had started let the engine load the reply's data source
+       again while the reply was still being sent, so a register write was
+       answered with the register's value instead of zero. Commit 2126c5c
+       loads those fields only while the engine is out of reset, and
+       ``reset_maint`` and the other eleven runs pass since.
+     - Passed
    * - S4
      - Traffic to one destination VM halves the lookup rate, because eight
        lanes on one key make 8 reads per 4 cycles on two banks.
