@@ -353,22 +353,26 @@ so.
 Table column changes
 --------------------
 
-These rows review the plan's section Table column wiring, with the sections
-that it relies on (Floorplan, Window timeline, Throughput, Lookup round trip,
-Resets) and the section Floorplan change of Top layout. Each case was worked
-through from the figures of those sections and of the Interface specification
-(Lane ports, Configuration, Where requests meet, Resets), and the tracks, the
-die, the window life and the lane's growth were recomputed with a short
-calculation. The wire and track counts of runs ch12-a to ch12-m are taken as
-the plan gives them and were not recounted. No layout, simulation or timing run
-was made for this review, so every row is open and names the run or test that
-must cover it. The lane growth in T5 is scaled from the first synthesis and is
-an estimate. The review did not cover the clock trees, hold, the power grid and
-IR drop, the horizontal overflow other than that of the read chain, or the
-timing of change 3, which is not designed.
+These rows review the plan's first section Table column wiring, with the
+sections that it relies on (Floorplan, Window timeline, Throughput, Lookup
+round trip, Resets) and the section Floorplan change of Top layout. Each case
+was worked through from the figures of those sections and of the Interface
+specification (Lane ports, Configuration, Where requests meet, Resets), and
+the tracks, the die, the window life and the lane's growth were recomputed
+with a short calculation. The wire and track counts of runs ch12-a to ch12-m
+are taken as the plan gives them and were not recounted. The lane growth in
+T5 is scaled from the first synthesis and is an estimate. The review did not
+cover the clock trees, hold, the power grid and IR drop, the horizontal
+overflow other than that of the read chain, or the timing of change 3, which
+was not designed.
 
-Blocking rows must be fixed in the plan before the RTL of changes 1 and 2 is
-written.
+The plan was then reworked. Its section Table column wiring now designs
+change 3, adds change 4 and counts every line, and each row below gives the
+fix that the plan now holds and the section where it stands. The fixes are
+on paper: no layout, simulation or timing run has been made for them, the
+RTL is not changed, and the counts and path delays are estimates. The
+reworked plan goes to a second review, and the RTL of the changes waits for
+it.
 
 .. list-table::
    :header-rows: 1
@@ -392,15 +396,21 @@ written.
        the banks, already needs 380 + 256 = 636 wires at the middle line
        before the result wires between a half's four banks are added.
      - blocking
-     - Design change 3 and count its wires at every line, ``u_lane6`` first,
-       before changes 1 and 2 go into the RTL. Without it the two changes
-       cost an interface change and lane slots and still leave the column
-       wider than 12 um.
-     - A placement and global route at 12 um of the netlist with all three
-       changes, with no line above 75% and at most 50 gcell edges short, then
-       the detailed route. The top's floorplan check must then pass both table
-       channels at 12 um.
-     - Open
+     - Change 3 cuts the crossbar into a station per lane, in the lane channel
+       north of its lane, and an arbiter per bank beside its SRAM. The bank
+       results, granted indexes and hit sets run on M7 over the lanes (904 of
+       1,367 free tracks), and of the crossbar only the stations' arbitration
+       requests (44 wires each) use the column. Change 4 moves the command
+       buffers beside the lanes. The plan counts every line from the RTL's
+       buses, with 25% added from run ch12-f: the line of ``u_lane6`` comes to 55%
+       and the worst, that of ``u_lane1``, to 60% (72% with 50% added).
+     - A placement and global route at 12 um of the netlist with all four
+       changes, meeting the plan's acceptance figures (no line above 75%, the
+       east channel at most 80%, M7 over the lanes at most 75%, at most 50
+       gcell edges short), then the detailed route. The top's floorplan check
+       must then pass both table channels at 12 um. None of these has run.
+     - Fixed in the plan (Table column wiring, Change 3 and Count at every
+       line). Not yet run.
    * - T2
      - Change 1 was measured without its own wires. Run ch12-e, without the
        chain, still has a worst line of 99%, so change 1 alone with its 129
@@ -415,20 +425,24 @@ written.
        ``clk_tbl`` edge, while a lookup read of the same bank in the next
        cycle changes the SRAM output.
      - major
-     - Give the chain's route with its crossings, counted against the M6
-       tracks over the west column (1,312 over an 84 um SRAM, less the
-       egress). Give the chain's delay at SS against the 1,882 ps period less
-       40 ps: SRAM clock to data (218 ps at a typical corner, an estimate),
-       eight AND-OR stages and the routed length. State the read register's
-       clock and the ``clk_tbl`` edge on which a maintenance read is placed.
-       State that at most one bank drives the chain in a cycle, because two
-       would OR two entries into one.
+     - The chain keeps its order and crosses the west column eight times, each
+       between two banks' read pins, on M6 over an SRAM or in a gap. The
+       heaviest M6 stretch, over bank 1, carries about 390 of its 1,312 tracks
+       with the egress and bank 6's results. The path at SS is about 920 ps
+       against 1,842 ps (SRAM 218 ps from a typical-only model, eight AND-OR
+       stages, about 770 um of wire), an estimate. The read register (``read_data``
+       of ``hpe_maint``) is clocked by ``clk_tbl``, not ``clk_mnt``: a read is issued for
+       the shared edge and the register takes the chain at the next, non-shared
+       edge, where a lookup of the same bank changes the SRAM output only after
+       its clock-to-output delay. A bank drives the chain only in the cycle
+       after its own read, so at most one does, with an assertion. The counts
+       of the plan include the chain's 129 wires.
      - Run ch12-f again with the chain in the netlist, and the chain's timing
-       at placement at SS. An assertion that at most one bank drives the
-       chain, in every testbench run. ``config`` with inserts whose two
-       places are read back to back, and with maintenance reads that meet
-       lookups of the same bank in the next cycle.
-     - Open
+       at placement at SS. The assertion that at most one bank drives the
+       chain, in every testbench run. ``config`` with inserts whose two places are
+       read back to back, and with maintenance reads that meet lookups of the
+       same bank in the next cycle. None of these exists yet.
+     - Fixed in the plan (Table column wiring, Change 1). Not yet run.
    * - T3
      - A reset between the two cycles of a tunnel write leaves a mixed entry.
        In the first cycle both copies take the new low half (MAC, VLAN tag,
@@ -446,20 +460,21 @@ written.
        the cycle before returns the old entry and one in the cycle after the
        new.
      - blocking
-     - Make the pair atomic. One way is to hold the low half in a 128-bit
-       register at each tunnel copy and write both SRAMs of the copy in the
-       cycle of the high half. That keeps the one-cycle write of the
-       Interface specification and one lost slot per copy, and a reset
-       between the two bus cycles writes nothing. Otherwise the plan must
-       name the logic that completes the second cycle through both resets.
-       In either case state the written SRAM cycles relative to the omitted
-       ``tf_slot`` strobes.
-     - ``reset_table`` and ``reset_maint`` with the clearing edge in each
-       cycle from the one before the write to the one after it, followed by a
-       configuration read and a tunnel copy of the entry, both checked whole.
-       An assertion on both copies that no tunnel read is captured in a write
-       cycle or between the two halves of one write.
-     - Open
+     - Each tunnel copy holds bits 127:0 of the word in a register and writes
+       both of its SRAMs at the one reserved edge with bits 255:128 from the
+       bus, so an entry is written whole or not at all. The reservation is
+       taken in the cycle ending on a ``clk_mnt`` edge E, both copies leave out
+       their ``tf_slot`` strobe at E, the bus carries the two halves from E + 2 and
+       E + 3, and both copies write at E + 4. ``rst_tbl_n`` clears the copies'
+       reservation stages and writes nothing; ``rst_mnt_n`` lets a reserved write
+       finish whole, as the Interface specification allows for an aborted
+       command.
+     - ``reset_table`` and ``reset_maint`` with the clearing edge in each cycle from
+       the reservation to the one after the write, followed by a configuration
+       read and a tunnel copy of the entry, both checked whole. An assertion on
+       every copy that it writes its SRAMs only at an edge where it took both
+       halves. Neither exists yet.
+     - Fixed in the plan (Table column wiring, Change 2). Not yet run.
    * - T4
      - Change 2 contradicts the plan's section Top, which still writes a
        tunnel entry into both copies in one ``clk_tbl`` cycle, and the
@@ -469,13 +484,16 @@ written.
        only per copy. The plan does not say whether the reply to a tunnel
        write waits for the second half.
      - major
-     - Bring the section Top and the Interface specification in line with
-       the write chosen under T3, give the strobes lost per tunnel and flood
-       write on each copy, and send the reply only after the last SRAM write.
+     - The write keeps the one-cycle write of both copies, so the plan's
+       section Top and the Interface specification stand as they are. Each
+       table write leaves out one strobe on each copy, that of the lane whose
+       read would have reached the SRAM at the written edge, one lane of each
+       half, as today. The reply starts three ``clk_mnt`` cycles after the
+       reservation, two ``clk_tbl`` edges after the write.
      - ``config`` with tunnel and flood writes that meet tunnel reads of every
-       lane, and an assertion that a write leaves out only the stated
-       strobes.
-     - Open
+       lane, and an assertion that a write leaves out only the stated strobes.
+       Neither exists yet.
+     - Fixed in the plan (Table column wiring, Change 2). Not yet run.
    * - T5
      - The two spare cycles that change 3 may use are not spare. A 7-cycle
        round trip moves the lookup result 4 ``clk_core`` cycles later, so the
@@ -492,13 +510,19 @@ written.
        Interface specification's return exactly 4 cycles after the request
        would change.
      - blocking
-     - Design change 3 within the present 5 cycles, or re-derive
-       ``WAIT_SLOTS``, the lane outline and the die before choosing 7. State
-       that the tunnel and flood paths keep their timing.
-     - The ``lookup_round_trip`` check at its stated figure, ``line_rate``
-       with random keys at 1,000 windows per kcycle with ``WAIT_SLOTS`` = 6,
-       and ``workload`` at 800 copies per kcycle.
-     - Open
+     - Change 3 keeps the 5-cycle round trip and adds no register to the
+       lookup, tunnel or flood paths, so ``WAIT_SLOTS`` = 6, the lane's outline and
+       the die stay as they are, and tunnel and flood data still return 4
+       cycles after the request. The plan states why the spare cycles stay
+       unused: one would take the worst window life to 48 cycles, the limit of
+       six slots, and two to 50. Its path estimates for the five cycles rest on
+       0.5 ps/um of wire and the present crossbar's logic.
+     - The ``lookup_round_trip`` check at 5 cycles, ``line_rate`` with random keys at
+       1,000 windows per kcycle with ``WAIT_SLOTS`` = 6, and ``workload`` at 800 copies
+       per kcycle, all on the changed RTL, and timing at placement of the paths
+       of change 3. None has run on the changed RTL, which is not written.
+     - Fixed in the plan (Table column wiring, Change 3 and Round trip and
+       window life). Not yet run.
    * - T6
      - The plan offers 1,367 free M7 tracks a line over each lane, but a wire
        can leave M7 only in a 12 um lane channel, whose horizontal layers hold
@@ -510,14 +534,16 @@ written.
        run ch12-i, they are 6 x (95 + 34) = 774 wires against 770 tracks. The
        plan gives no horizontal count for any lane channel.
      - major
-     - Any use of M7 over the lanes in change 3 gives, for each lane channel,
-       the wires that enter or cross it against its horizontal tracks after
-       rails, the 3 um strip and the clock generator's band, and the east
-       channel's tracks between the lanes' pins and each mouth. The DMA
-       stripes, the M7 straps and the lanes' pin edges can stay as they are.
+     - Every station has a lane channel of its own, so no six lanes meet in one
+       channel. The plan counts each lane channel's horizontal wires at its
+       east end (173 for a station, 112 for each bank whose results go up
+       there, at most 397 of about 700 tracks left by the rails and straps) and
+       the east channel between a lane's lookup pins and the channel's mouth
+       (the lane's own 129 wires, the line 75 um up at most 60%). The DMA
+       stripes, the M7 straps and the lanes' pin edges stay as they are.
      - The global route of T1, with the horizontal overflow of each lane
-       channel.
-     - Open
+       channel. Not run.
+     - Fixed in the plan (Table column wiring, Change 3). Not yet run.
    * - T7
      - The M7 figures for the DMA bus belong to the 202.4 um die (3,163
        tracks, 1,054 reserved). The 12 um die of 249.264 um has 3,894 M7
@@ -526,11 +552,14 @@ written.
        reservation reaches a third only if the stripe phase puts at least 18
        stripe tracks in those 54.
      - minor
-     - State the M7 tracks, the reserved count and the stripe phase of the
-       12 um die.
-     - The floorplan check counts at least 1,298 reserved M7 tracks over the
-       12 um die.
-     - Open
+     - The plan gives the 12 um die's 3,895 M7 tracks, the stripes on the first
+       40 of every 120 counted from the west edge, and the last period of 55
+       tracks giving its first 40, 1,320 reserved (33.9%). The floorplan report
+       of run ch12-a gave the same count.
+     - The floorplan check counts at least 1,298 reserved M7 tracks over the 12
+       um die. Run ch12-a's floorplan report counted 1,320 of 3,895; the check
+       of our own has not run on a 12 um die.
+     - Fixed in the plan (Floorplan, Layers).
    * - T8
      - The pin counts predate the sixteen lane chains and the 85.59 um lane.
        The lane's east edge has 179 egress, 604 table-side and 38 clock,
@@ -539,9 +568,12 @@ written.
        south edge has 138 scan inputs, 138 scan outputs and seven clock,
        reset and mode pins, 283 rather than 151.
      - minor
-     - Correct the pin table and the edge's share.
-     - The floorplan check of pin sides on the lane and the top.
-     - Open
+     - The plan's pin table now gives the lane's east edge 821 pins on 1,783 M4
+       and 1,337 M6 tracks (26%) and the top's south edge 283 pins, with the
+       lane's pin bands as its abstract of run lane-10 places them.
+     - The floorplan check of pin sides on the lane and the top, which passes
+       on the present layouts; no 12 um layout has been checked.
+     - Fixed in the plan (Floorplan, Pins).
    * - T9
      - At 12 um the derived die is 250.568 x 792.72 um, 198,630 um2, only 70
        um2 under the goal of 198,700 um2. The flow's grids give 249.264 x
@@ -554,12 +586,15 @@ written.
        8,079 um2 at freeze. The present 30 um die of 226,209 um2 misses the
        area goal by 27,509 um2, which the plan does not say.
      - minor
-     - Derive the die from the flow's grid and the frozen lane, say which
-       channels come out under 12 um and by how much, and count their tracks
-       at those widths. Name the area goal beside the channel width as open
-       in ``signoff/pending``.
-     - The floorplan check of channel widths and die area at 12 um.
-     - Open
+     - The plan derives the 12 um die from the flow's grids and the frozen lane
+       (249.264 x 792.180 um, 197,462 um2, 1,238 um2 under the goal), gives
+       every channel's width (11.504 to 11.946 um), scales the measured channel
+       tracks to those widths (2,729 and 3,194 tracks a line), gives the lane
+       as 169.128 um wide with 8,079 um2, and states that the 30 um die misses
+       the goal by 27,509 um2. The goal already stands open in ``signoff/pending``
+       (``hpe_top:goals:die_area_um2``).
+     - The floorplan check of channel widths and die area at 12 um. Not run.
+     - Fixed in the plan (Floorplan, Table column wiring).
    * - T10
      - The 75% target rests on two widths, 78% at 24 um (12 gcell edges
        short, within the flow's limit of 50) and 67% at 30 um. The SRAM
@@ -569,9 +604,12 @@ written.
        channels, so one line share loads a 12 um channel harder. The plan
        also gives no figure at which a 12 um layout counts as routed.
      - minor
-     - Add a share for the east channel alone, which holds every lane's table
-       pins and the west column's SRAM pins, and state the acceptance figures
-       (gcell edges short after the global route, violations after the
-       detailed route).
-     - The global route of T1, reported per line and per channel.
-     - Open
+     - The plan states the acceptance figures of a 12 um layout: at most 50
+       gcell edges short after the global route, no line of the column above
+       75% and the east channel alone at most 80% of its tracks in the router's
+       guides, M7 over the lanes at most 75%, and no violation after the
+       detailed route. It gives no estimate for the east channel alone, which
+       only the route can show.
+     - The global route of T1, reported per line and per channel. Not run.
+     - Fixed in the plan (Table column wiring, Target). The east channel's
+       share is left to the route.
