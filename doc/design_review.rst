@@ -398,11 +398,11 @@ it.
      - blocking
      - Change 3 cuts the crossbar into a station per lane, in the lane channel
        north of its lane, and an arbiter per bank beside its SRAM. The bank
-       results, granted indexes and hit sets run on M7 over the lanes (904 of
+       results, granted indexes and hit sets run on M7 over the lanes (912 of
        1,367 free tracks), and of the crossbar only the stations' arbitration
        requests (44 wires each) use the column. Change 4 moves the command
        buffers beside the lanes. The plan counts every line from the RTL's
-       buses, with 25% added from run ch12-f: the line of ``u_lane6`` comes to 55%
+       buses, with 25% added from run ch12-f: the line of ``u_lane6`` comes to 56%
        and the worst, that of ``u_lane1``, to 60% (72% with 50% added).
      - A placement and global route at 12 um of the netlist with all four
        changes, meeting the plan's acceptance figures (no line above 75%, the
@@ -536,8 +536,8 @@ it.
      - major
      - Every station has a lane channel of its own, so no six lanes meet in one
        channel. The plan counts each lane channel's horizontal wires at its
-       east end (173 for a station, 112 for each bank whose results go up
-       there, at most 397 of about 700 tracks left by the rails and straps) and
+       east end (173 for a station, 114 for each bank whose results go up
+       there, at most 401 of about 700 tracks left by the rails and straps) and
        the east channel between a lane's lookup pins and the channel's mouth
        (the lane's own 129 wires, the line 75 um up at most 60%). The DMA
        stripes, the M7 straps and the lanes' pin edges stay as they are.

@@ -712,8 +712,9 @@ arbitration requests     44    station, the four banks    the lane channel, then
 bank result              103   result register, every     the bank's lane channel west, then M7
                                station                    over the lanes
 granted index            9     arbiter, every station     as the bank result
-hit set                  1     stations, the bank's hit   an OR chain on M7 over the lanes, then
-                               bits                       the bank's lane channel
+hit set                  2     stations, the bank's hit   two OR chains on M7 over the lanes,
+                               bits                       from the north and the south, then the
+                                                          bank's lane channel
 ======================== ===== ========================== =====================================
 
 A station's arbitration requests are the valid bit and the 10-bit hash of each
@@ -735,14 +736,17 @@ north of ``u_lane7`` bank 3
 The results of an east bank cross the west column at those rows, in a gap for
 banks 4 and 5 and on M6 over an SRAM for banks 6 and 7. The read pins of banks
 6 and 3 lie across the lines of ``u_lane4`` and ``u_lane6``, so part of their
-way to the channel crosses those lines (41 and 48 wires).
+way to the channel crosses those lines (41 and 48 wires). An arbiter stands at
+the top of its SRAM, so the granted index and the hit sets of banks 0, 1, 3, 4
+and 7 cross one line on their way between the arbiter or hit bits and the
+bank's channel (11 wires each).
 
 On M7 the eight banks' copies of one result bit take neighbouring tracks, and
 the flow places each bank's result repeaters in its lane channel at the x of
 its tracks, so that each station's selection and compare of that bit stand
-beneath them. The bus takes 824 result, 72 index and 8 hit tracks, 904 of the
-1,367 free tracks over a lane (66%). These fill 15 periods of the DMA pattern
-at 62 free tracks each, about 115 um, x 65 to 180 um. The bus runs from station
+beneath them. The bus takes 824 result, 72 index and 16 hit tracks, 912 of
+the 1,367 free tracks over a lane (67%). These fill 15 periods of the DMA
+pattern at 62 free tracks each, about 115 um, x 65 to 180 um. The bus runs from station
 7, north of ``u_lane7``, to station 0, so it lies over lanes 0 to 6 and not
 over ``u_lane7``. It uses no DMA stripe and no strap track, and neither moves.
 Runs ch12-i and ch12-j put up to 526 wires on these tracks once both ends of a
@@ -755,15 +759,17 @@ Lane channel         Station Banks       Wires   Share of ~700
 ==================== ======= =========== ======= =================
 north edge channel   0       none        173     25%
 north of ``u_lane1`` 1       none        173     25%
-north of ``u_lane2`` 2       4           285     41%
-north of ``u_lane3`` 3       0, 5        397     57%
-north of ``u_lane4`` 4       1, 6        397     57%
-north of ``u_lane5`` 5       2           285     41%
-north of ``u_lane6`` 6       7           285     41%
-north of ``u_lane7`` 7       3           285     41%
+north of ``u_lane2`` 2       4           287     41%
+north of ``u_lane3`` 3       0, 5        401     57%
+north of ``u_lane4`` 4       1, 6        401     57%
+north of ``u_lane5`` 5       2           287     41%
+north of ``u_lane6`` 6       7           287     41%
+north of ``u_lane7`` 7       3           287     41%
 ==================== ======= =========== ======= =================
 
-A station adds 95 + 34 + 44 = 173 wires and a bank 103 + 9 = 112. The mouth of
+A station adds 95 + 34 + 44 = 173 wires and a bank 103 + 9 + 2 = 114. Within
+the station its slices also send up to 60 field wires to its response
+register, which would take the fullest channel to 65%. The mouth of
 the channel north of ``u_lane4`` also holds the clock generator's fence in the
 east channel, which these wires pass over on M4 to M6. Within the lane's rows,
 between its lookup pins and the channel's mouth, the east channel also carries
@@ -797,7 +803,7 @@ and these are estimates until the layout is timed. The lane's
 table-side budget of 1,255 ps covers the wires into edge 1 and out of edge 4.
 Change 3 adds no register to the lookup, tunnel or flood paths, and moves no
 register across a clock, so the equivalence checker can compare ``hpe_top``
-before and after it.
+before and after it, with the registers matched by their new names.
 
 Change 4, command buffers beside the lanes (RTL)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -813,13 +819,56 @@ per ``clk_tbl`` cycle, over a 64-bit AND-OR chain that runs from the buffer of
 ``u_lane7`` north through the others to a command register in ``hpe_maint``.
 A fetch bus of 8 wires (lane, word, fetch and release) reaches every buffer.
 A command then starts five ``clk_tbl`` cycles later than today. The Interface
-specification gives no command latency, so no port changes.
+specification gives no command latency, so no port changes. The command
+register fills on edges that are not ``clk_mnt`` edges before
+``command_valid`` rises, so the engine reads it under the crossing rule as it
+reads the buffers today. A fetch runs down the fetch bus and back up the
+chain, about 1,300 um of wire and seven AND-OR stages, about 900 ps at SS (an
+estimate).
 
 ``hpe_maint`` itself stands in the column between flood A and tunnel A (y 660
 to 700 um), beside the copy A SRAMs that it reads.
 
 Count at every line
 ~~~~~~~~~~~~~~~~~~~
+
+Each group of wires has these ends. Heights in a lane are those of the pin
+bands in section Floorplan, and a unit beside an SRAM takes the height of the
+SRAM pins that it serves.
+
+=========================== ======================== ==========================================
+Group                       Width                    Ends
+=========================== ======================== ==========================================
+tunnel responses            256, a valid per lane    the copy's read pins, and the 25.5 to 52.0
+                                                     um band of each of its four lanes
+flood responses             64, a valid per lane     the copy's read pins, and the 18.0 to 25.5
+                                                     um band of each of its four lanes
+tunnel and flood requests   11 a lane to the tunnel  the lane's pins (52.3 and 24.7 um), and
+                            copy, 10 to the flood    the copy's address pins
+                            copy
+write bus                   128 data, 38 address,    ``hpe_maint`` (y 660 to 700 um), and
+                            control and status       every SRAM's write data and address pins
+read chain                  129                      bank 3's read pins, then each bank's in
+                                                     turn, and ``hpe_maint``
+flood A read                64                       flood A's read pins and ``hpe_maint``
+command chain               64, 8 fetch wires, a     the buffer at each lane's configuration
+                            flag per lane            pins (9.0 to 18.0 um) and ``hpe_maint``
+replies                     66, a valid per lane     ``hpe_maint`` and each lane's
+                                                     configuration pins
+arbitration requests        22 per station and half  the middle of the station's channel,
+                                                     5.97 um north of its lane, and the
+                                                     arbiters of the half, 79.4 um above each
+                                                     bank's bottom
+bank channels               103 + 9 + 2 per bank     the bank's read pins, arbiter and hit
+                                                     bits, and its lane channel
+egress                      90 a lane                half of the lane's 179, whose ports
+                                                     spread over the lane's height, at its
+                                                     own line only
+scan chains of the lanes    32 a lane                the lane's scan pins (1.2 to 4.2 um) and
+                                                     the south edge
+clocks, resets, top chains  80                       every line, as measured at the line of
+                                                     ``u_lane3`` in run ch12-f
+=========================== ======================== ==========================================
 
 With the four changes, the line of ``u_lane6`` (y 152.24 um, bank 3 and flood
 B beside it, 2,729 tracks) carries:
@@ -833,12 +882,12 @@ B beside it, 2,729 tracks) carries:
 - the part of bank 3's read pins below the line on its way into the read
   chain (69), the command chain from the buffers of lanes 6 and 7 (74) and
   the replies on their way to lanes 6 and 7 (68),
-- the arbitration requests of station 7 (44) and bank 3's results on their
-  way to the channel north of ``u_lane7`` (48),
+- the arbitration requests of station 7 (44), and bank 3's results, granted
+  index and hit sets on their way to the channel north of ``u_lane7`` (59),
 - the egress of ``u_lane6`` (90), the scan chains of lanes 0 to 5 (192) and
   the clock trunks, resets and top chains (80, as measured in run ch12-f).
 
-That is 1,209 wires, 1,511 with the allowance, 55% of the tracks. Every line,
+That is 1,220 wires, 1,525 with the allowance, 56% of the tracks. Every line,
 counted the same way:
 
 =============================== ====== ====== ====== ====== ====== ====== ====== ======
@@ -853,21 +902,21 @@ flood A read to ``hpe_maint``   0      64     0      0      0      0      0     
 command chain (change 4)        0      79     78     77     76     75     74     73
 replies                         0      73     72     71     70     69     68     67
 arbitration requests (change 3) 44     220    352    352    352    220    44     0
-bank results (change 3)         0      0      0      0      41     0      48     0
+bank channels (change 3)        0      11     11     11     41     11     59     0
 egress                          90     90     90     90     90     90     90     90
 scan chains of the lanes        0      32     64     96     128    160    192    224
 clocks, resets, top chains      80     80     80     80     80     80     80     80
-all                             471    1,308  1,385  1,303  1,233  1,344  1,209  883
-with 25%                        589    1,635  1,731  1,629  1,541  1,680  1,511  1,104
+all                             471    1,319  1,396  1,314  1,233  1,355  1,220  883
+with 25%                        589    1,649  1,745  1,643  1,541  1,694  1,525  1,104
 tracks                          2,729  2,729  3,194  3,194  3,194  3,194  2,729  2,729
-share                           22%    60%    54%    51%    48%    53%    55%    40%
+share                           22%    60%    55%    51%    48%    53%    56%    40%
 =============================== ====== ====== ====== ====== ====== ====== ====== ======
 
 The worst line is that of ``u_lane1`` at 60%. With 50% added in place of 25%
 it would be 72%, so the target holds at twice the allowance. Without change 4
-the line of ``u_lane1`` would carry 1,698 wires (78%). Without change 2 every
+the line of ``u_lane1`` would carry 1,709 wires (78%). Without change 2 every
 line from ``u_lane1`` to ``u_lane6`` would carry the 256 wires of the table
-word as well, and that of ``u_lane1`` would be at 72%, or 86% at twice the
+word as well, and that of ``u_lane1`` would be at 72%, or 87% at twice the
 allowance. We keep change 2 for that margin.
 
 Round trip and window life
