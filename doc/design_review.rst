@@ -466,7 +466,7 @@ it.
        taken in the cycle ending on a ``clk_mnt`` edge E, both copies leave out
        their ``tf_slot`` strobe at E, the bus carries the two halves from E + 2 and
        E + 3, and both copies write at E + 4. ``rst_tbl_n`` clears the copies'
-       reservation stages and writes nothing; ``rst_mnt_n`` lets a reserved write
+       reservation stages and writes nothing, and ``rst_mnt_n`` lets a reserved write
        finish whole, as the Interface specification allows for an aborted
        command.
      - ``reset_table`` and ``reset_maint`` with the clearing edge in each cycle from
@@ -557,7 +557,7 @@ it.
        tracks giving its first 40, 1,320 reserved (33.9%). The floorplan report
        of run ch12-a gave the same count.
      - The floorplan check counts at least 1,298 reserved M7 tracks over the 12
-       um die. Run ch12-a's floorplan report counted 1,320 of 3,895; the check
+       um die. Run ch12-a's floorplan report counted 1,320 of 3,895, and the check
        of our own has not run on a 12 um die.
      - Fixed in the plan (Floorplan, Layers).
    * - T8
@@ -572,7 +572,7 @@ it.
        and 1,337 M6 tracks (26%) and the top's south edge 283 pins, with the
        lane's pin bands as its abstract of run lane-10 places them.
      - The floorplan check of pin sides on the lane and the top, which passes
-       on the present layouts; no 12 um layout has been checked.
+       on the present layouts. No 12 um layout has been checked.
      - Fixed in the plan (Floorplan, Pins).
    * - T9
      - At 12 um the derived die is 250.568 x 792.72 um, 198,630 um2, only 70

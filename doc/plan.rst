@@ -544,15 +544,16 @@ Table channels            Wires at the worst     Share of the Gcell edges
 30 um (main build)        3,483                  67%          0
 ========================= ====================== ============ ==============
 
-We plan the column for at most 75% of its tracks at every line, and M7 over
-the lanes for at most 75% of its free tracks. The counts below are bus counts
-from the RTL. A bus counts its width at every line that separates its ends,
-and a pin band cut by the line counts the share of its pins on the far side.
-In run ch12-f the groups whose ends are fixed measured 1,569 wires at the line
-of ``u_lane3`` against 1,437 from their buses, 9% more, and at most 69 wires
-more in one group (the maintenance write data, replies and addresses, 293
-against 224). We therefore add 25% to every count before taking its share. The allowance does not cover logic that the placer
-spreads across lines, so every unit of the column gets a fixed place below.
+We plan the column for at most 75% of its tracks at every line, and M7 over the
+lanes for at most 75% of its free tracks. The counts below are bus counts from
+the RTL. A bus counts its width at every line that separates its ends, and a
+pin band cut by the line counts the share of its pins on the far side. In run
+ch12-f the groups whose ends are fixed measured 1,569 wires at the line of
+``u_lane3`` against 1,437 from their buses, 9% more, and at most 69 wires more
+in one group (the maintenance write data, replies and addresses, 293 against
+224). We therefore add 25% to every count before taking its share. The
+allowance does not cover logic that the placer spreads across lines, so every
+unit of the column gets a fixed place below.
 
 A 12 um layout counts as routed when its global route leaves at most 50 gcell
 edges short (the flow's limit for starting the detailed route), no line of the
@@ -646,21 +647,22 @@ cycle and a read must return an entry whole. So the bus carries the word's
 bits 127:0 in the cycle before the reserved SRAM edge and bits 255:128 in the
 cycle of it, each with a strobe. Every tunnel copy holds the first half in a
 128-bit register and writes both of its SRAMs at the reserved edge, with the
-held half into the low SRAM and the bus into the high one. A flood copy writes
-bits 63:0 of the held half at the same edge. Both copies of a table therefore
+held half into the low SRAM and the bus into the high one. A flood copy holds
+bits 63:0 of the first half in the same way and writes them at the same
+edge. Both copies of a table therefore
 write in the same ``clk_tbl`` cycle, as the Interface specification states.
 
 The reservation is that of today. ``table_reserve`` is taken in the cycle that
 ends on a ``clk_mnt`` edge E, both copies leave out the one ``tf_slot`` strobe
-that they would have raised at E, and the reserved SRAM edge is E + 4. The
-bus carries bits 127:0 from E + 2 to E + 3 and bits 255:128 from E + 3 to E
-+ 4. The engine's own registers change only on ``clk_mnt`` edges, so the
-halves are selected by a ``clk_tbl`` register of ``hpe_maint`` that follows
-the copies' reservation stages, and the word comes from the engine's command
-register, which holds for the whole command. A write thus costs each copy one
-slot, that of the lane whose read would have reached the SRAM at edge E + 4,
-one lane of each half, as today. The engine sends the reply three ``clk_mnt``
-cycles after the reservation, two ``clk_tbl`` edges after the write. No flow write falls in
+that they would have raised at E, and the reserved SRAM edge is E + 4. The bus
+carries bits 127:0 from E + 2 to E + 3 and bits 255:128 from E + 3 to E + 4.
+The engine's own registers change only on ``clk_mnt`` edges, so the halves are
+selected by a ``clk_tbl`` register of ``hpe_maint`` that follows the copies'
+reservation stages, and the word comes from the engine's command register,
+which holds for the whole command. A write thus costs each copy one slot, that
+of the lane whose read would have reached the SRAM at edge E + 4, one lane of
+each half, as today. The engine sends the reply three ``clk_mnt`` cycles after
+the reservation, two ``clk_tbl`` edges after the write. No flow write falls in
 those cycles, because the engine carries out one command at a time and the
 aging sweep waits while a command runs. An assertion checks that the bus
 carries one write at a time.
@@ -744,9 +746,9 @@ bank's channel (11 wires each).
 On M7 the eight banks' copies of one result bit take neighbouring tracks, and
 the flow places each bank's result repeaters in its lane channel at the x of
 its tracks, so that each station's selection and compare of that bit stand
-beneath them. The bus takes 824 result, 72 index and 16 hit tracks, 912 of
-the 1,367 free tracks over a lane (67%). These fill 15 periods of the DMA
-pattern at 62 free tracks each, about 115 um, x 65 to 180 um. The bus runs from station
+beneath them. The bus takes 824 result, 72 index and 16 hit tracks, 912 of the
+1,367 free tracks over a lane (67%). These fill 15 periods of the DMA pattern
+at 62 free tracks each, about 115 um, x 65 to 180 um. The bus runs from station
 7, north of ``u_lane7``, to station 0, so it lies over lanes 0 to 6 and not
 over ``u_lane7``. It uses no DMA stripe and no strap track, and neither moves.
 Runs ch12-i and ch12-j put up to 526 wires on these tracks once both ends of a
@@ -769,8 +771,8 @@ north of ``u_lane7`` 7       3           287     41%
 
 A station adds 95 + 34 + 44 = 173 wires and a bank 103 + 9 + 2 = 114. Within
 the station its slices also send up to 60 field wires to its response
-register, which would take the fullest channel to 65%. The mouth of
-the channel north of ``u_lane4`` also holds the clock generator's fence in the
+register, which would take the fullest channel to 65%. The mouth of the
+channel north of ``u_lane4`` also holds the clock generator's fence in the
 east channel, which these wires pass over on M4 to M6. Within the lane's rows,
 between its lookup pins and the channel's mouth, the east channel also carries
 the lane's own 129 wires. Counted as below, the line 75 um above each lane's
@@ -799,8 +801,8 @@ crossbar's paths. The longest path of the four changes runs from a bank result
 register through a station's compare and the hit set back to the bank, where
 it joins the read chain's hit bit on its way to ``hpe_maint``, about 1,600
 ps. Every path fits the 1,842 ps of a ``clk_tbl`` period less its uncertainty,
-and these are estimates until the layout is timed. The lane's
-table-side budget of 1,255 ps covers the wires into edge 1 and out of edge 4.
+and these are estimates until the layout is timed. The lane's table-side
+budget of 1,255 ps covers the wires into edge 1 and out of edge 4.
 Change 3 adds no register to the lookup, tunnel or flood paths, and moves no
 register across a clock, so the equivalence checker can compare ``hpe_top``
 before and after it, with the registers matched by their new names.
@@ -814,17 +816,16 @@ the lanes south of it, 469 wires at the line of ``u_lane1``. Each lane's buffer
 (five words, with today's rules for first and last words) moves into a unit of
 its own, ``hpe_command_buffer``, beside the lane's configuration pins in the
 east channel. It tells the engine that it holds a complete command with one
-wire. The engine dispatches as today and then fetches the command, one word
-per ``clk_tbl`` cycle, over a 64-bit AND-OR chain that runs from the buffer of
-``u_lane7`` north through the others to a command register in ``hpe_maint``.
-A fetch bus of 8 wires (lane, word, fetch and release) reaches every buffer.
-A command then starts five ``clk_tbl`` cycles later than today. The Interface
-specification gives no command latency, so no port changes. The command
-register fills on edges that are not ``clk_mnt`` edges before
-``command_valid`` rises, so the engine reads it under the crossing rule as it
-reads the buffers today. A fetch runs down the fetch bus and back up the
-chain, about 1,300 um of wire and seven AND-OR stages, about 900 ps at SS (an
-estimate).
+wire. The engine dispatches as today and then fetches the command over a
+64-bit AND-OR chain that runs from the buffer of ``u_lane7`` north through the
+others to a command register in ``hpe_maint``. A fetch bus of 8 wires (lane,
+word, fetch and release) reaches every buffer. The register takes one word at
+each ``clk_tbl`` edge that is not a ``clk_mnt`` edge, so it changes only where
+the crossing rule allows, and ``command_valid`` rises after the fifth word. A
+command then starts ten ``clk_tbl`` cycles later than today. The Interface
+specification gives no command latency, so no port changes. A fetch runs down
+the fetch bus and back up the chain, about 1,300 um of wire and seven AND-OR
+stages, about 900 ps at SS (an estimate).
 
 ``hpe_maint`` itself stands in the column between flood A and tunnel A (y 660
 to 700 um), beside the copy A SRAMs that it reads.
