@@ -823,7 +823,10 @@ word, fetch and release) reaches every buffer. The register takes one word at
 each ``clk_tbl`` edge that is not a ``clk_mnt`` edge, so it changes only where
 the crossing rule allows, and ``command_valid`` rises after the fifth word. A
 command then starts ten ``clk_tbl`` cycles later than today. The Interface
-specification gives no command latency, so no port changes. A fetch runs down
+specification gives no command latency, so no port changes. The buffers and
+the fetch are on the table side, which only ``rst_tbl_n`` resets, so a
+maintenance reset during a fetch lets it finish, and the engine then aborts
+the command as it aborts a dispatched command today. A fetch runs down
 the fetch bus and back up the chain, about 1,300 um of wire and seven AND-OR
 stages, about 900 ps at SS (an estimate).
 
