@@ -21,8 +21,8 @@ draw on four kinds of evidence:
   check of commit b37ffbf, which runs the sign-off command's bench, coverage
   and mutant checks, measured ``copies_per_kcycle`` 800 and
   ``windows_per_kcycle`` 1,000, covered 99.05% of the RTL's lines and 99.10%
-  of its branches, and caught 29 of 30 mutants and 16 of 20 in control (the
-  README's table of targets). The mutants that survive are listed in
+  of its branches, and caught 29 of 30 mutants and 16 of 20 in control (README,
+  section Targets and results). The mutants that survive are listed in
   ``signoff/pending``. The testbench builds the engine as it stands, with
   ``HELD_WINDOWS`` = 2, because the sign-off bench may not override a
   parameter.
