@@ -393,7 +393,8 @@ stands from y = 11.904 + (7 - L) x 97.536 um, 85.590 um high.
 
 Each column holds one 128-bit half of each tunnel copy, one flood copy and four
 flow banks. The two SRAMs of tunnel copy A stand side by side at the north, in
-the rows of lanes 0 to 3, and those of copy B at the south. Flood copy A is in
+the rows of ``u_lane0``, and those of copy B at the south, in the rows of
+``u_lane7``. Flood copy A is in
 the western column near the north end, flood copy B in the eastern column near
 the south end, and the flow banks fill the middle of both columns. The flow
 stacks each column from the top of ``u_lane0`` down with equal gaps of 37.057
@@ -455,20 +456,18 @@ lane, east       M4, M6 ``tx_*`` (179), table side (604), clocks, resets, ``scan
 The lane's east edge of 85.59 um has 1,783 M4 and 1,337 M6 tracks, so its 821
 pins take 26% of them.
 
-=================================== ===== ============
-Lane east-edge band                  Pins  Height (um)
-=================================== ===== ============
-``tx_*``                             179   66.3 to 82.4
-clocks, resets, ``scan_mode``,       6     65.8 to 66.3
-``scan_en``
-``lk_req_*`` and ``lk_rsp_*``        129   56.6 to 65.7
-``tf_slot``, ``tn_req_*``,           11    50.0 to 52.5
-``tn_rsp_valid``
-``tn_rsp_data``                      256   25.5 to 52.0
-``fl_req_*`` and ``fl_rsp_*``        74    18.0 to 25.5
-``cf_req_*`` and ``cf_rsp_*``        134   9.0 to 18.0
-``scan_in`` and ``scan_out``         32    1.2 to 4.2
-=================================== ===== ============
+=========================================== ===== ============
+Lane east-edge band                         Pins  Height (um)
+=========================================== ===== ============
+``tx_*``                                    179   66.3 to 82.4
+clocks, resets, ``scan_mode``, ``scan_en``  6     65.8 to 66.3
+``lk_req_*`` and ``lk_rsp_*``               129   56.6 to 65.7
+``tf_slot``, ``tn_req_*``, ``tn_rsp_valid`` 11    50.0 to 52.5
+``tn_rsp_data``                             256   25.5 to 52.0
+``fl_req_*`` and ``fl_rsp_*``               74    18.0 to 25.5
+``cf_req_*`` and ``cf_rsp_*``               134   9.0 to 18.0
+``scan_in`` and ``scan_out``                32    1.2 to 4.2
+=========================================== ===== ============
 
 Table column wiring
 -------------------
@@ -707,8 +706,8 @@ What crosses, and on which wires:
 ======================== ===== ========================== =====================================
 Signal                   Width From, to                   Wires
 ======================== ===== ========================== =====================================
-lookup request and       95,   lane pins, station         east channel in the lane's rows, then
-response of a lane       34                               the lane channel (M2, M4, M6)
+lookup request, response 129   lane pins, station         east channel in the lane's rows, then
+                                                          the lane channel (M2, M4, M6)
 arbitration requests     44    station, the four banks    the lane channel, then the column
                                of each half               (M3, M5, M7)
 bank result              103   result register, every     the bank's lane channel west, then M7
