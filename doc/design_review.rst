@@ -403,7 +403,7 @@ it.
        requests (44 wires each) use the column. Change 4 moves the command
        buffers beside the lanes. The plan counts every line from the RTL's
        buses, with 25% added from run ch12-f: the line of ``u_lane6`` comes to 56%
-       and the worst, that of ``u_lane1``, to 60% (72% with 50% added).
+       and the worst, that of ``u_lane1``, to 60% (73% with 50% added).
      - A placement and global route at 12 um of the netlist with all four
        changes, meeting the plan's acceptance figures (no line above 75%, the
        east channel at most 80%, M7 over the lanes at most 75%, at most 50

@@ -849,7 +849,7 @@ flood responses             64, a valid per lane     the copy's read pins, and t
 tunnel and flood requests   11 a lane to the tunnel  the lane's pins (52.3 and 24.7 um), and
                             copy, 10 to the flood    the copy's address pins
                             copy
-write bus                   128 data, 38 address,    ``hpe_maint`` (y 660 to 700 um), and
+write bus                   128 data, 40 address,    ``hpe_maint`` (y 660 to 700 um), and
                             control and status       every SRAM's write data and address pins
 read chain                  129                      bank 3's read pins, then each bank's in
                                                      turn, and ``hpe_maint``
@@ -880,8 +880,8 @@ B beside it, 2,729 tracks) carries:
   SRAMs below (259), and the flood B response with two valids (66),
 - the tunnel requests of lanes 4 to 6 to tunnel B (3 x 11) and the flood
   requests of lanes 6 and 7 to flood B (2 x 10), 53 in all,
-- the write bus to tunnel B and flood B (128 bits, 38 address and control),
-  166,
+- the write bus to tunnel B and flood B (128 bits, 40 address, control and
+  status), 168,
 - the part of bank 3's read pins below the line on its way into the read
   chain (69), the command chain from the buffers of lanes 6 and 7 (74) and
   the replies on their way to lanes 6 and 7 (68),
@@ -890,7 +890,7 @@ B beside it, 2,729 tracks) carries:
 - the egress of ``u_lane6`` (90), the scan chains of lanes 0 to 5 (192) and
   the clock trunks, resets and top chains (80, as measured in run ch12-f).
 
-That is 1,220 wires, 1,525 with the allowance, 56% of the tracks. Every line,
+That is 1,222 wires, 1,528 with the allowance, 56% of the tracks. Every line,
 counted the same way:
 
 =============================== ====== ====== ====== ====== ====== ====== ====== ======
@@ -899,7 +899,7 @@ Wires at the line of            lane 0 lane 1 lane 2 lane 3 lane 4 lane 5 lane 6
 tunnel responses                90     258    257    167    90     258    259    260
 flood responses                 0      65     66     65     0      65     66     65
 tunnel and flood requests       33     52     31     10     11     32     53     10
-write bus (change 2)            134    166    166    166    166    166    166    14
+write bus (change 2)            134    168    168    168    168    168    168    14
 read chain (change 1)           0      129    129    129    129    129    69     0
 flood A read to ``hpe_maint``   0      64     0      0      0      0      0      0
 command chain (change 4)        0      79     78     77     76     75     74     73
@@ -909,15 +909,16 @@ bank channels (change 3)        0      11     11     11     41     11     59    
 egress                          90     90     90     90     90     90     90     90
 scan chains of the lanes        0      32     64     96     128    160    192    224
 clocks, resets, top chains      80     80     80     80     80     80     80     80
-all                             471    1,319  1,396  1,314  1,233  1,355  1,220  883
-with 25%                        589    1,649  1,745  1,643  1,541  1,694  1,525  1,104
+all                             471    1,321  1,398  1,316  1,235  1,357  1,222  883
+with 25%                        589    1,651  1,748  1,645  1,544  1,696  1,528  1,104
 tracks                          2,729  2,729  3,194  3,194  3,194  3,194  2,729  2,729
-share                           22%    60%    55%    51%    48%    53%    56%    40%
+share                           22%    60%    55%    52%    48%    53%    56%    40%
 =============================== ====== ====== ====== ====== ====== ====== ====== ======
 
 The worst line is that of ``u_lane1`` at 60%. With 50% added in place of 25%
-it would be 72%, so the target holds at twice the allowance. Without change 4
-the line of ``u_lane1`` would carry 1,709 wires (78%). Without change 2 every
+it would be 73%, so the target holds at twice the allowance, and that line
+reaches 75% only with 55% added. Without change 4
+the line of ``u_lane1`` would carry 1,711 wires (78%). Without change 2 every
 line from ``u_lane1`` to ``u_lane6`` would carry the 256 wires of the table
 word as well, and that of ``u_lane1`` would be at 72%, or 87% at twice the
 allowance. We keep change 2 for that margin.
