@@ -915,13 +915,13 @@ tracks                          2,729  2,729  3,194  3,194  3,194  3,194  2,729 
 share                           22%    60%    55%    52%    48%    53%    56%    40%
 =============================== ====== ====== ====== ====== ====== ====== ====== ======
 
-The worst line is that of ``u_lane1`` at 60%. With 50% added in place of 25%
-it would be 73%, so the target holds at twice the allowance, and that line
-reaches 75% only with 55% added. Without change 4
-the line of ``u_lane1`` would carry 1,711 wires (78%). Without change 2 every
-line from ``u_lane1`` to ``u_lane6`` would carry the 256 wires of the table
-word as well, and that of ``u_lane1`` would be at 72%, or 87% at twice the
-allowance. We keep change 2 for that margin.
+The worst line is that of ``u_lane1`` at 60%. With 50% added in place of 25% it
+would be 73%, so the target holds at twice the allowance, and that line reaches
+75% only with 55% added. Without change 4 the line of ``u_lane1`` would carry
+1,711 wires (78%). Without change 2 every line from ``u_lane1`` to ``u_lane6``
+would carry the 256 wires of the table word as well, and that of ``u_lane1``
+would be at 72%, or 87% at twice the allowance. We keep change 2 for that
+margin.
 
 Round trip and window life
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
