@@ -353,8 +353,8 @@ so.
 Table column changes
 --------------------
 
-These rows review the plan's first section Table column wiring, with the
-sections that it relies on (Floorplan, Window timeline, Throughput, Lookup
+These rows review the first version of the plan's section Table column
+wiring, with the sections that it relies on (Floorplan, Window timeline, Throughput, Lookup
 round trip, Resets) and the section Floorplan change of Top layout. Each case
 was worked through from the figures of those sections and of the Interface
 specification (Lane ports, Configuration, Where requests meet, Resets), and
