@@ -41,17 +41,17 @@ stretch of the edge in proportion to its pin count. All signal pins are on M4
 and M6, every second track, and ``clk_core`` and ``clk_tbl`` stand side by
 side on one layer.
 
-===== ========================================================== ====
-Order Ports                                                      Pins
-===== ========================================================== ====
-1     ``tx_*``, which cross the table column to the die edge      179
-2     ``clk_core``, ``clk_tbl``, resets, ``scan_mode``, ``scan_en``  6
-3     ``lk_req_*``, ``lk_rsp_*``                                   129
-4     ``tf_slot``, ``tn_req_*``, ``tn_rsp_*``                       267
-5     ``fl_req_*``, ``fl_rsp_*``                                   74
-6     ``cf_req_*``, ``cf_rsp_*``                                   134
-7     ``scan_in``, ``scan_out``                                   32
-===== ========================================================== ====
+===== ============================================================= ====
+Order Ports                                                         Pins
+===== ============================================================= ====
+1     ``tx_*``, which cross the table column to the die edge         179
+2     ``clk_core``, ``clk_tbl``, resets, ``scan_mode``, ``scan_en``    6
+3     ``lk_req_*``, ``lk_rsp_*``                                     129
+4     ``tf_slot``, ``tn_req_*``, ``tn_rsp_*``                        267
+5     ``fl_req_*``, ``fl_rsp_*``                                      74
+6     ``cf_req_*``, ``cf_rsp_*``                                     134
+7     ``scan_in``, ``scan_out``                                       32
+===== ============================================================= ====
 
 Power grid
 ----------

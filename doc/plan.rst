@@ -1012,13 +1012,13 @@ Budget (SS, LVT clock cells, ps)          Top  Lane Sum  With 5% OCV            
 ``clk_core`` insertion                    290  230  520  520 x 1.05 = 546           595    49
 ``clk_tbl``, ``clk_mnt`` insertion        390  130  520  520 x 1.05 = 546           714    168
 skew within a domain                      30   30   60   60 + 2 x 0.05 x 300 = 90   100    10
-skew at ``clk_core`` to ``clk_tbl`` or    20   25   45   45 + 2 x 0.05 x 340 = 79   100    21
-``clk_mnt`` crossing pairs
+skew at crossing pairs                    20   25   45   45 + 2 x 0.05 x 340 = 79   100    21
 ========================================= ==== ==== ==== ========================== ====== ======
 
-The OCV term of a skew is 5% of the unshared tree on each side, about 300 ps
-between two registers of one domain and 340 ps between the two trees at a
-crossing pair. A crossing pair shares its tree only up to the generator, which
+The crossing pairs are the ``clk_core`` registers paired with ``clk_tbl`` or
+``clk_mnt`` registers. The OCV term of a skew is 5% of the unshared tree on each
+side, about 300 ps between two registers of one domain and 340 ps between the
+two trees at a crossing pair. A crossing pair shares its tree only up to the generator, which
 is why its nominal budget is the smaller one.
 
 Scan and clock gating
