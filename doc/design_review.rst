@@ -613,3 +613,164 @@ it.
      - The global route of T1, reported per line and per channel. Not run.
      - Fixed in the plan (Table column wiring, Target). The east channel's
        share is left to the route.
+
+Second review of the table column changes
+-----------------------------------------
+
+This review read the requirements, the plan, the Top layout and the Interface
+specification, and the top's RTL for its bus widths. It read none of the
+earlier review rows beyond the format of the last table, and neither the run
+records nor the history. We recounted every line by the plan's own rules in a
+short calculation and matched its table to within a few wires (the valid of
+each tunnel and flood response is counted twice, and the four slot strobes from
+tunnel B to flood B are missing at the line of ``u_lane6``), and we split each
+line into the two sides of the west SRAM column. We counted the free M7 tracks
+over the lanes from the flow's DMA and strap settings, took the M7 wire values
+of the kit, and worked by hand the lookup from ``u_lane0`` to bank 3, a table
+write with each reset at each edge from E to E + 4, and a lookup with each
+reset in each of its cycles. The lookup stays at five ``clk_tbl`` cycles. Its
+edge 2 path is about 1,200 ps, because bank 3's granted index first runs 109 um
+south to its lane channel (about 920 um in all, not 780 um), and its edge 4
+path is about 730 ps. Lookups and command fetches under each reset gave no
+finding, and the lane does not grow while the lookup keeps five cycles.
+
+Nothing was synthesized, placed, routed, timed or simulated for this review, so
+every delay, area and count below is an estimate, and the SRAM figures rest on
+the typical-only model. Cell areas come from the top's present synthesis (5,646
+um2 of logic in 41,412 cells, about 0.15 um2 a cell once the flops are scan
+flops). The east edge channel, pin access at the SRAMs, the power grid and scan
+were not looked at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 19 36 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - U1
+     - The M7 result bus does not fit beside the DMA stripes and the straps.
+       The plan keeps its 912 wires within x 65 to 180 um, where the flow's
+       pattern (tracks 40 to 119 of every 120 free, straps at a quarter and
+       three quarters of the free part) leaves 900 to 930 free tracks, so the
+       bus takes 98 to 101% of them. The plan's 67% is its share of the whole
+       lane width, and the acceptance figure for M7 over the lanes, taken over
+       a lane, would pass this layout.
+     - blocking
+     - Spread the bus, and the stations' selection and compare slices beneath
+       it, over the lanes' width, x 11.5 to 180.6 um, which holds about 1,320
+       to 1,367 free tracks. With the track beside each DMA stripe left free
+       (U11) the bus then takes about 70%. Judge M7 over the lanes in every
+       7.68 um period of the DMA pattern.
+     - A placement and global route of the 12 um netlist that reports M7 use in
+       each DMA period over lanes 0 to 6, at most 75% in every one, and the
+       detailed route's violations in the lane channels.
+     - Open
+   * - U2
+     - The share of the whole line hides the lanes' side of the west column. At
+       the line of ``u_lane2`` the groups whose ends all lie on that side
+       (tunnel and flood responses and requests, command chain, replies, half
+       A's arbitration requests, the lanes' scan chains, clocks and resets)
+       come to 824 wires, 1,030 with the allowance. That side has 627 tracks in
+       the east channel and about 439 on M5 and M7 over bank 0, so it is at
+       97%, while the plan gives the line 55%. The lines of ``u_lane6``,
+       ``u_lane7`` and ``u_lane1`` reach 95%, 91% and 88%. The other tracks of
+       a line lie east of the west column, and these wires reach them only by
+       crossing it twice. The east channel alone, held to its 80%, takes 502 of
+       the 824.
+     - major
+     - Count the two sides of the west column apart, each against 75%. Trunk
+       the high halves of the tunnel responses in the channel between the
+       columns and cross the west column in each lane's rows, and run the
+       lanes' scan chains west along the lane channels and down the west edge
+       channel. By the plan's own table that leaves the lanes' side at 74% or
+       less with the allowance (line of ``u_lane2``), for 128 more wires across
+       the west column in each lane's rows.
+     - The global route of the 12 um netlist, reported per line for the east
+       channel, for M5 and M7 over the west column and for the rest of the
+       column.
+     - Open
+   * - U3
+     - The hit set joins the read chain within one ``clk_tbl`` cycle and does
+       not fit it. Take a lookup from station 0 whose SRAM read of bank 3 falls
+       in the cycle before an aging read of bank 3, the first bank of the
+       chain. The result runs about 860 um to station 0 (430 ps), selection and
+       compare take 300 ps, the hit set runs about 820 um back through seven OR
+       stages (about 590 ps), the bank's hit term takes 60 ps and the chain to
+       ``hpe_maint`` 670 ps. That is about 2,050 ps before clock to output and
+       setup, against 1,842 ps. The plan's own parts (1,060 ps to the bank and
+       670 ps of chain) add to 1,730 ps, not the 1,600 ps that it gives.
+     - major
+     - Let each bank's arbiter grant no lookup in the ``clk_tbl`` cycle before
+       a maintenance read of its bank, which the engine's registers announce a
+       cycle ahead, and drop the hit-set term from the bank's read hit. Every
+       earlier hit set has then reached the hit bits by the read's edge, and
+       the read costs its bank one more lookup slot, as a write does. Otherwise
+       register read data and hit bit at each bank and take the chain one
+       ``clk_mnt`` cycle later. Both keep the lookup at five cycles, so the
+       lane does not grow.
+     - Timing at placement of the paths into the read register of
+       ``hpe_maint``, and a testbench case in which ``u_lane0`` looks up an
+       entry of bank 3 timed for the cycle before that entry's aging read,
+       whose age must follow the Interface specification (section
+       Configuration).
+     - Open
+   * - U4
+     - The M7 results need repeaters in the lane channels that they pass, and
+       the plan places them only in the bank's own channel. Bank 3's result
+       reaches station 0 over 683 um of M7, which at the kit's 12.5 ohm/um and
+       0.147 fF/um is 8.6 kohm and 100 fF before the station taps. Unrepeated,
+       that gives a far-end transition near 0.9 ns against the 320 ps limit of
+       the slow library, and about 500 ps of delay where 0.5 ps/um assumes 340
+       ps.
+     - major
+     - Place a repeater for every bus track in every lane channel that it
+       crosses, beside the station's taps, up to 912 in a channel (about 80 um2
+       of ``BUFx2``, each with a via stack down and one up), and count them in
+       the station fences and in the channels' via budget. The area is there,
+       because the fences' 630 um2 per station rest on 0.34 um2 a cell against
+       about 0.15 um2 in the top's present synthesis.
+     - The placement of the 12 um netlist with these repeaters, its slew check
+       on the M7 nets, and timing of edges 2 and 4 from banks 3 and 4 to the
+       farthest stations.
+     - Open
+   * - U5
+     - The chains may not survive synthesis. The top is synthesized flat (its
+       netlist holds one module, and only registers and wrapped cells keep
+       hierarchical names), so the eight AND-OR stages of the read chain, the
+       command chain and the hit-set OR chains can be rebalanced into trees. A
+       balanced OR of the eight banks' read data puts its gates at one point
+       and brings back the 1,024 wires that change 1 removes. Placing the gates
+       behind the bank's own output port does not prevent this.
+     - major
+     - Build every chain stage from a wrapped cell that synthesis keeps, as the
+       clock gates are built, or keep the hierarchy of ``hpe_flow_bank``,
+       ``hpe_command_buffer`` and ``hpe_lookup_station``. Check each chain in
+       the synthesized netlist.
+     - A check of the synthesized top netlist that traces the three kinds of
+       chain stage by stage, each stage fed by its own unit and the stage
+       before, and the per-line count of the 12 um global route.
+     - Open
+   * - U6
+     - The fences of the east channel are not sized. A command buffer holds 316
+       flops, about 115 um2 as scan flops and 135 um2 in all, so at half its
+       fence it needs about 47 um of the 5.7 um that the east channel leaves
+       between its two 3 um keep-off strips (in front of the lanes and of the
+       west column's pins). In every lane's rows that strip also holds a west
+       SRAM's registers near the same height. Bank 0's result register and
+       chain gates (about 50 um2) stand at 496 to 533 um beside the buffer of
+       ``u_lane2`` (pins at 509 to 518 um), which puts that stretch near 72%.
+     - major
+     - Give every fence of the east channel an area and a height range, lane
+       row by lane row (command buffers, the west banks' result registers,
+       chain gates and arbiters, the tunnel and flood registers with change 2's
+       hold registers, the clock generator). Where a row is over half, narrow
+       the keep-off strips there or move the buffer into the nearest free gap
+       of the west column.
+     - The placement of the 12 um netlist with these fences, reporting each
+       fence's utilization, and the global route's count for the east channel
+       per line.
+     - Open
