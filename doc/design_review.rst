@@ -774,3 +774,92 @@ were not looked at.
        fence's utilization, and the global route's count for the east channel
        per line.
      - Open
+   * - U7
+     - An uneven table reset can split a table write. The plan's "a table reset
+       before edge E + 4 writes nothing" holds only while both copies and the
+       engine's half select take ``rst_tbl_n`` at the same ``clk_tbl`` edge,
+       and the plan keeps room for reset stages added during layout. If tunnel
+       B, about 600 um from ``hpe_maint``, gets one stage more, a reset that
+       reaches ``hpe_maint`` and tunnel A at E + 3 and tunnel B at E + 4 leaves
+       copy A unwritten. Copy B still writes at E + 4, with its held bits 127:0
+       in the low SRAM and, in the high one, the flow entry that the bus
+       carries once the half select is cleared.
+     - minor
+     - State in the plan that the copies' reservation stages, their hold
+       registers' strobes and the half select of ``hpe_maint`` take the table
+       reset from one stage, and that a stage added in layout goes to all of
+       them. Add an assertion that the reservation stages of the two copies of
+       a table agree in every cycle.
+     - The table reset run of the testbench with the reset placed at each edge
+       from E to E + 4 of a tunnel write and of a flood write, and the new
+       assertion in every run.
+     - Open
+   * - U8
+     - The write bus is counted as one trunk, but its ends lie on both sides of
+       the west column (the west column's write pins face the east channel, the
+       east column's the channel between the columns). One trunk needs about
+       five crossings of the west column by 140 to 168 wires each, on M6 over
+       an SRAM or in a gap, which the count of M6 over bank 1 (390 of 1,312
+       tracks) leaves out. Two trunks put 1,489 wires on the line of
+       ``u_lane1``, 68% with 25% added and 82% with 50%, so the plan's
+       statement that the target holds at twice the allowance depends on the
+       route. The allowance is also below the 31% by which the write data group
+       of run ch12-f exceeded its bus count (293 against 224).
+     - minor
+     - Route the write bus's trunk in the channel between the columns, off the
+       lanes' side (U2), with a crossing on M6 over each SRAM of the west
+       column, and count the crossings with the other M6 traffic there (over
+       bank 1 about 560 of 1,312 tracks). Take the allowance of the write bus
+       from its own figure of run ch12-f.
+     - The global route of the 12 um netlist, reporting the write bus's wires
+       per line and M6 use over each SRAM of the west column.
+     - Open
+   * - U9
+     - The fullest lane channel, north of ``u_lane4``, carries 401 wires at its
+       mouth (461 with the station's field wires), and that mouth is also the
+       place of the clock generator, so these wires pass over the roots of all
+       three trees on M4 to M6. Run top-12's violations gathered at these
+       mouths, and the plan's acceptance figures measure no horizontal use in
+       the lane channels.
+     - minor
+     - Add a limit of 75% on the horizontal tracks at each lane channel's mouth
+       in the router's guides. Give bank 6 the channel north of ``u_lane5``,
+       which leaves 287 wires at the generator's mouth and 401 at a mouth
+       without clock cells, for 32 more wires at the line of ``u_lane4`` (48%
+       to about 50%).
+     - The global route of the 12 um netlist reported per lane channel mouth,
+       and the clock-tree stage's slew and skew at the generator.
+     - Open
+   * - U10
+     - The stations' registers are the farthest leaves of the top's ``clk_tbl``
+       tree, up to about 510 um from the generator (390 um north and 120 um
+       west to the west end of station 0) against 366 um to a lane's clock pin,
+       and no skew or insertion figure covers them. Each station's 129 lane
+       wires run about 130 um between a lane register and a station register,
+       some 50 to 60 ps at FF, so their hold rests on the FF skew between a lane's
+       ``clk_tbl`` leaves and its station's, which the plan budgets at SS only.
+       The held half of change 2 has the same case between ``hpe_maint`` and
+       tunnel A and flood A, 10 to 60 um apart with its hold check at E + 3.
+     - minor
+     - Budget the skew between each station and its lane's ``clk_tbl``
+       registers at SS and FF, and balance the stations as a group of their
+       own. Keep room in the station fences and beside tunnel A and flood A for
+       hold buffers on these nets.
+     - The clock-tree stage of the 12 um run, reporting insertion and skew per
+       station against its lane at SS and FF, and hold at FF after repair.
+     - Open
+   * - U11
+     - Coupling of the M7 bus is extracted by neither level. The free part of
+       each DMA period starts and ends beside a reserved stripe, so about 30 of
+       the bus tracks within U1's band (44 over the lanes' width) run up to 680
+       um beside the chip's DMA wires at minimum spacing, and the whole bus
+       crosses the lanes' M6 routing. The top's extraction has no DMA wires and
+       the lane's has no top M7.
+     - minor
+     - Leave the track beside each DMA stripe free (counted in U1), and state
+       the neighbours that remain in the integration notes. Time the lane once
+       with M7 metal drawn over its width, to bound the added capacitance,
+       before its views are used under the bus.
+     - A lane timing run at SS and FF with M7 over x 11.5 to 180.6 um, compared
+       with the lane's sign-off timing, and the integration notes.
+     - Open
