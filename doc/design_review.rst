@@ -836,10 +836,11 @@ were not looked at.
        west to the west end of station 0) against 366 um to a lane's clock pin,
        and no skew or insertion figure covers them. Each station's 129 lane
        wires run about 130 um between a lane register and a station register,
-       some 50 to 60 ps at FF, so their hold rests on the FF skew between a lane's
-       ``clk_tbl`` leaves and its station's, which the plan budgets at SS only.
-       The held half of change 2 has the same case between ``hpe_maint`` and
-       tunnel A and flood A, 10 to 60 um apart with its hold check at E + 3.
+       some 50 to 60 ps at FF, so their hold rests on the FF skew between a
+       lane's ``clk_tbl`` leaves and its station's, which the plan budgets at
+       SS only. The held half of change 2 has the same case between
+       ``hpe_maint`` and tunnel A and flood A, 10 to 60 um apart with its hold
+       check at E + 3.
      - minor
      - Budget the skew between each station and its lane's ``clk_tbl``
        registers at SS and FF, and balance the stations as a group of their
