@@ -636,10 +636,10 @@ finding, and the lane does not grow while the lookup keeps five cycles.
 
 Nothing was synthesized, placed, routed, timed or simulated for this review, so
 every delay, area and count below is an estimate, and the SRAM figures rest on
-the typical-only model. Cell areas come from the top's present synthesis (5,646
-um2 of logic in 41,412 cells, about 0.15 um2 a cell once the flops are scan
-flops). The east edge channel, pin access at the SRAMs, the power grid and scan
-were not looked at.
+the typical-only model. Cell areas come from the top's synthesis of the frozen
+RTL (5,646 um2 of logic in 41,412 cells, about 0.15 um2 a cell once the flops
+are scan flops). The east edge channel, pin access at the SRAMs, the power grid
+and scan were not looked at.
 
 .. list-table::
    :header-rows: 1
@@ -732,7 +732,7 @@ were not looked at.
        of ``BUFx2``, each with a via stack down and one up), and count them in
        the station fences and in the channels' via budget. The area is there,
        because the fences' 630 um2 per station rest on 0.34 um2 a cell against
-       about 0.15 um2 in the top's present synthesis.
+       about 0.15 um2 in the top's synthesis of the frozen RTL.
      - The placement of the 12 um netlist with these repeaters, its slew check
        on the M7 nets, and timing of edges 2 and 4 from banks 3 and 4 to the
        farthest stations.
