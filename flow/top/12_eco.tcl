@@ -80,7 +80,9 @@ if {![file exists $build_dir/11_detail_route.spef]} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -skip_pin_swap
   repair_hold 0
+  buffer_bare_ports $PORT_BUFFER
   size_up_slew_drivers
+  size_up_clock_leaves $CLOCK_PIN_SLEW $CTS_BUFFERS
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

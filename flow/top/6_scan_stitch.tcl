@@ -45,7 +45,10 @@ foreach inst [$block getInsts] {
 # ORDER BY LOCATION
 # Each tree is walked in bands across the core, alternate bands in opposite directions,
 # clk_tbl first, then clk_core and clk_mnt. The chains are consecutive pieces of that
-# walk, so a chain changes tree at most twice.
+# walk, so a chain changes tree at most twice. The clk_core walk runs from the north edge
+# down, so that each change of tree links two flops at the same edge of the core. Walked
+# the same way, the link from the last clk_core flop in the north to the first clk_mnt flop
+# in the south crossed the die, and its lockup latch missed setup at SS by 26 ps.
 set core [$block getCoreArea]
 set band_height [expr {double([$core dy]) / (3 * $SCAN_CHAINS)}]
 
@@ -61,22 +64,20 @@ proc walk {flops} {
   return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $item 2}]
 }
 
-# The generator's own registers are clocked at the root of the trees, several hundred ps
-# before the leaves, so a leaf flop behind them in a chain would miss hold by that much.
-# They end the last chain instead, behind a leaf flop and ahead of the scan output. The
-# dividers go first, since their outputs are clock roots and must not also drive the long
-# wire to the scan output.
+# The dividers are clocked at the root of the trees, several hundred ps before the
+# leaves, so a leaf flop behind them in a chain would miss hold by that much. They end the
+# last chain instead, behind a leaf flop and ahead of the scan output. The generator's
+# other registers are clocked at leaves and join the walk.
 set generator {}
-foreach pattern {u_clock_gen.*divider* u_clock_gen.*} {
-  foreach inst $flops {
-    if {[string match $pattern [$inst getName]] && $domain($inst) eq "clk_core" && $inst ni $generator} {
-      lappend generator $inst
-    }
+foreach inst $flops {
+  if {[string match u_clock_gen.*divider* [$inst getName]] && $domain($inst) eq "clk_core"} {
+    lappend generator $inst
   }
 }
 set order {}
 foreach tree {clk_tbl clk_core clk_mnt} {
-  lappend order {*}[walk [lmap inst $flops {expr {$domain($inst) eq $tree && $inst ni $generator ? $inst : [continue]}}]]
+  set walked [walk [lmap inst $flops {expr {$domain($inst) eq $tree && $inst ni $generator ? $inst : [continue]}}]]
+  lappend order {*}[expr {$tree eq "clk_core" ? [lreverse $walked] : $walked}]
 }
 lappend order {*}$generator
 

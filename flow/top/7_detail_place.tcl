@@ -21,6 +21,7 @@ repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning
 # Setup repair sizes some drivers down past their slew limit, so the electrical repair
 # runs once more on what it left.
 repair_design
+buffer_bare_ports $PORT_BUFFER
 
 # LEGAL PLACEMENT
 set_placement_padding -global -left $CELL_PAD_IN_SITES_DETAIL_PLACEMENT -right $CELL_PAD_IN_SITES_DETAIL_PLACEMENT

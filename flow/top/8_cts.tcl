@@ -140,7 +140,10 @@ proc grow_trunk {clock input y_from group} {
 # The lanes' clock pins are the only loads of the taps, so every lane sees its clock at
 # the same time, which its own constraints count on. The top's registers leave each root
 # for a buffer at the generator, from which the tree builder grows their tree. Only the
-# generator's own registers, its scan lockup latch and the bypass stay on the source net.
+# dividers, the muxes, the bypass and the dividers' scan lockup latch stay on the source
+# net. The generator's other registers go to the leaves: on the root they were 470 ps
+# ahead of the other clk_core registers, and pulled the mean arrival, from which the port
+# budgets count, down by about 34 ps.
 set taps [dict create]
 set order [lsort -integer [array names tap_y]]
 set register_roots [dict create]
@@ -151,7 +154,7 @@ dict for {clock root} $roots {
   set registers {}
   foreach iterm [$root_net getITerms] {
     set name [[$iterm getInst] getName]
-    if {[$iterm getIoType] eq "OUTPUT" || ($clock eq "clk_core" && ([string match u_clock_gen.* $name] || $name eq $GENERATOR_LOCKUP))} {
+    if {[$iterm getIoType] eq "OUTPUT" || ($clock eq "clk_core" && ([regexp {^u_clock_gen\.(u_|.*divider)} $name] || $name eq $GENERATOR_LOCKUP))} {
       continue
     }
     if {[[[$iterm getInst] getMaster] getName] eq $LANE_MASTER} {
@@ -533,6 +536,83 @@ dict for {name group} $groups {
 }
 close $balance
 lappend trunk_cells {*}$balance_cells
+
+# PORT REGISTERS
+# Sign-off holds the registers behind the reset ports within 5% of the period of their
+# clock's mean arrival, and that mean counts the lanes' clock pins with the top's
+# registers. The top's trees are balanced to the lanes' inner registers instead, so the
+# reset synchronizers came 91 ps after the mean at SS (run top-22). A late register
+# leaves its tree for a branch of its own from the root, and that branch, or an early
+# register's clock pin, takes delay cells up to PORT_REGISTER_OFFSET after the mean. The
+# port budgets count from the register nearest the mean, so at the mean itself these
+# registers would take about 120 ps from the egress paths, which leave the lanes' own
+# registers well after the mean (run top-26 at repair, -172 ps).
+set ::clock_tree_built 1
+read_sdc $SDC_FILE
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_registers [dict create]
+foreach pin [get_fanout -from [get_ports $PORT_REGISTER_PORTS] -endpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {![regexp {^(.*)/D$} $name -> register]} {
+    continue
+  }
+  set root [root_of [[[$block findInst $register] findITerm CLK] getNet]]
+  set pin $register/CLK
+  dict for {clock register_net} $register_roots {
+    if {$register_net eq $root && (![dict exists $port_registers $clock] || $pin ni [dict get $port_registers $clock])} {
+      dict lappend port_registers $clock $pin
+    }
+  }
+}
+
+set skew [open $reports/cts_port_registers.txt w]
+dict for {clock pins} $port_registers {
+  set mean [mean_clock_arrival $clock]
+  set target [expr {$mean + $PORT_REGISTER_OFFSET}]
+  set late {}
+  foreach pin $pins {
+    set arrival [rising_arrival $pin]
+    puts $skew [format "%-8s %-50s %7.1f ps, mean %7.1f ps" $clock $pin $arrival $mean]
+    if {$arrival - $target > $CTS_BALANCE_TOLERANCE} {
+      lappend late $pin
+    } elseif {$target - $arrival > $CTS_BALANCE_TOLERANCE} {
+      lappend trunk_cells {*}[pad_ahead $pin clk_delay_port_[regsub -all {[^A-Za-z0-9_]} $pin _] [list $pin] $target]
+    }
+  }
+  if {![llength $late]} {
+    continue
+  }
+
+  set x_to 0.0
+  set y_to 0.0
+  foreach pin $late {
+    set box [[$block findInst [regsub {/CLK$} $pin {}]] getBBox]
+    set x_to [expr {$x_to + [ord::dbu_to_microns [$box xCenter]] / [llength $late]}]
+    set y_to [expr {$y_to + [ord::dbu_to_microns [$box yCenter]] / [llength $late]}]
+  }
+  set root_net [[[$block findInst [dict get $roots $clock]] findITerm Y] getNet]
+  set generator_y [ord::dbu_to_microns [[[$block findInst [dict get $roots $clock]] getBBox] yCenter]]
+  set x_from $trunk_x($clock)
+  set y_from [expr {$generator_y - 2.0}]
+  set steps [expr {max(1, int(ceil(hypot($x_to - $x_from, $y_to - $y_from) / $CTS_TRUNK_STEP)))}]
+  set net $root_net
+  for {set step 0} {$step <= $steps} {incr step} {
+    set net [trunk_buffer clk_ports_${clock}_$step [expr {$x_from + $step * ($x_to - $x_from) / $steps}] \
+      [expr {$y_from + $step * ($y_to - $y_from) / $steps}] $net]
+  }
+  foreach pin $late {
+    set iterm [[$block findInst [regsub {/CLK$} $pin {}]] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  lappend trunk_cells {*}[pad_ahead clk_ports_${clock}_0/A clk_delay_ports_$clock [list $late] $target]
+  foreach pin $late {
+    puts $skew [format "%-8s %-50s %7.1f ps on the branch" $clock $pin [rising_arrival $pin]]
+  }
+}
+close $skew
 detailed_placement
 check_placement -verbose
 

@@ -39,6 +39,8 @@ proc size_up_static_tree {port cell} {
   puts "static net $port: $sized buffers sized to $cell"
 }
 size_up_static_tree scan_mode $STATIC_NET_BUFFER
+buffer_bare_ports $PORT_BUFFER
+size_up_clock_leaves $CLOCK_PIN_SLEW $CTS_BUFFERS
 
 # LEGAL PLACEMENT
 detailed_placement

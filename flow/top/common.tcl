@@ -136,6 +136,64 @@ proc snap_down {value step} {
   expr {floor($value / $step + 1e-6) * $step}
 }
 
+# PORT BUFFERS
+# Timing repair may take out a buffer that buffer_ports put on a port, which leaves the
+# port on logic (rst_core_n on run top-25). Such a port gets a buffer again, beside its
+# pin. The clock ports get their feeds with the trees.
+proc buffer_bare_ports {cell} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core scan_clk}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+      -buffer_name port_buffer_$name -net_name port_buffer_$name
+    puts "port buffer: [$bterm getName]"
+  }
+}
+
+# CLOCK PIN SLEW
+# Sign-off limits the slew at clock pins to 60 ps at TT, and the tree builder left a few
+# leaves with many sinks or long wires near it (61.9 ps on run top-22). The driver of a
+# clock pin over the limit given, at SS, takes the next larger of the tree's buffers.
+proc size_up_clock_leaves {limit buffers} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if {$cell ni $drivers} {
+        lappend drivers $cell
+      }
+    }
+  }
+  foreach name $drivers {
+    set master [get_name [get_lib_cells -of_objects [get_cells $name]]]
+    set index [lsearch -exact $buffers $master]
+    if {$index < 0 || $index == [llength $buffers] - 1} {
+      puts "clock slew: $name ($master) left as it is"
+      continue
+    }
+    puts "clock slew: $name $master -> [lindex $buffers [expr {$index + 1}]]"
+    replace_cell [get_cells $name] [lindex $buffers [expr {$index + 1}]]
+  }
+}
+
 # REPORTS
 proc report_clock_slack {clock file} {
   set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 \

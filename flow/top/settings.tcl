@@ -121,6 +121,14 @@ set CTS_GATE_SPAN 120.0
 # them at FF, and the lanes' inputs then took hold buffers that broke setup at SS.
 set CTS_BALANCE_TOLERANCE 12
 set CTS_DELAY_STEPS {BUFx2_ASAP7_75t_L 20}
+# The registers behind these ports are clocked PORT_REGISTER_OFFSET ps after their clock's
+# mean arrival at SS, less at most CTS_BALANCE_TOLERANCE (8_cts.tcl), inside sign-off's
+# 47.1 ps.
+set PORT_REGISTER_PORTS {rst_core_n rst_tbl_n rst_mnt_n}
+set PORT_REGISTER_OFFSET 30
+# Slew at SS over which a clock pin's driver is sized up (common.tcl), which keeps the pins
+# within sign-off's 60 ps at TT.
+set CLOCK_PIN_SLEW 62
 # The generator's cells are SLVT, so that the divided roots follow the source by about
 # the 100 ps that the lane's constraints assume between its two clock pins.
 set CLOCK_MUX_CELL AO22x2_ASAP7_75t_SL
@@ -140,6 +148,8 @@ set PORT_HOLD_MARGIN 20
 set PORT_HOLD_PORTS {rx*_tvalid rx*_tdata* rx*_tkeep* rx*_tuser* rx*_tlast tx*_tready rst_core_n rst_tbl_n rst_mnt_n}
 # Buffer for the tree of the static scan_mode net into the lanes (9_repair.tcl).
 set STATIC_NET_BUFFER BUFx4f_ASAP7_75t_R
+# Buffer for a port that the repairs left on logic (common.tcl, buffer_bare_ports).
+set PORT_BUFFER BUFx4f_ASAP7_75t_R
 
 # ROUTING
 # Gcell edges that the global route may leave one track short for the detailed route.
