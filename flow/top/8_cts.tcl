@@ -434,7 +434,10 @@ close $hung
 # the five groups sets the target. The trunks of early lanes and the roots of early
 # register trees get delay cells ahead of their first buffer until their mean arrival is
 # within CTS_BALANCE_TOLERANCE of the target. The lanes' trunks are delayed alike, so the
-# two lane clocks keep the relation that the lane's constraints assume.
+# two lane clocks keep the relation that the lane's constraints assume. The top's clk_core
+# registers come CTS_CORE_REGISTER_LAG after the target: the mean arrival, from which the
+# port budgets count, takes the lanes' clock pins ahead of their own trees, and sat about
+# 100 ps before the lanes' registers, which the egress outputs leave.
 proc lane_insertion {pin} {
   set text [read [open $::env(LANE_LIB_SLOW)]]
   set start [string first "pin(\"$pin\")" $text]
@@ -513,7 +516,7 @@ foreach clock {clk_core clk_tbl} {
   dict set groups lanes_$clock [list [lmap lane $lanes {expr {"$lane/$clock"}}] [lane_insertion $clock]]
 }
 dict for {clock root} $register_roots {
-  dict set groups registers_$clock [list [dict get $root_sinks $root] 0.0]
+  dict set groups registers_$clock [list [dict get $root_sinks $root] [expr {$clock eq "clk_core" ? -$CTS_CORE_REGISTER_LAG : 0.0}]]
 }
 set target 0.0
 set balance [open $reports/cts_balance.txt w]

@@ -121,6 +121,8 @@ set CTS_GATE_SPAN 120.0
 # them at FF, and the lanes' inputs then took hold buffers that broke setup at SS.
 set CTS_BALANCE_TOLERANCE 12
 set CTS_DELAY_STEPS {BUFx2_ASAP7_75t_L 20}
+# Lag of the top's clk_core registers behind the balance target, in ps (8_cts.tcl).
+set CTS_CORE_REGISTER_LAG 40
 # The registers behind these ports are clocked PORT_REGISTER_OFFSET ps after their clock's
 # mean arrival at SS, less at most CTS_BALANCE_TOLERANCE (8_cts.tcl), inside sign-off's
 # 47.1 ps.
@@ -141,6 +143,10 @@ set BYPASS_CANDIDATES {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4}
 # every corner, which the repair meets with chains of buffers.
 set SETUP_MARGIN 20
 set HOLD_MARGIN 10
+# Delay cells ahead of the generator's leaf registers on the paths from the dividers
+# (9_repair.tcl): about 440 ps at SS of the 470 ps that the trees put between them.
+set GENERATOR_HOLD_CELL HB4xp67_ASAP7_75t_R
+set GENERATOR_HOLD_CELLS 4
 # Further hold margin at the inputs that count from the mean-arrival register, in ps
 # (common.tcl, port_hold_margin). At 15 ps the lanes' rx_tvalid pins still missed hold
 # at FF by 0.5 ps at sign-off (run top-18).
