@@ -96,13 +96,15 @@ rows of ``signoff.csv``. `signoff_lane_2.rst`_ is the lane's recorded run
 again at commit daeca18 (SIGNOFF OPEN), and `signoff_top_4.rst`_ the whole
 run on top-18, stopped before its routing check ended. `signoff_lane_3.rst`_
 is the lane's recorded run on lane-9 (SIGNOFF FAIL on its die area alone),
-whose figures are now the ``hpe_lane`` rows of ``signoff.csv``, and
+whose figures were the ``hpe_lane`` rows of ``signoff.csv`` until
+`signoff_lane_4.rst`_, the lane's recorded run on lane-10 (SIGNOFF PASS), and
 `signoff_top_5.rst`_ the partial runs on top-22.
 
 .. _signoff_lane_1.rst: signoff_lane_1.rst
 .. _signoff_top_1.rst: signoff_top_1.rst
 .. _signoff_lane_2.rst: signoff_lane_2.rst
 .. _signoff_lane_3.rst: signoff_lane_3.rst
+.. _signoff_lane_4.rst: signoff_lane_4.rst
 .. _signoff_top_4.rst: signoff_top_4.rst
 .. _signoff_top_5.rst: signoff_top_5.rst
 .. _signoff_top_2.rst: signoff_top_2.rst
