@@ -57,6 +57,26 @@ proc size_up_slew_drivers {} {
       replace_cell [get_cells $name] [get_name $best]
     }
   }
+  # A long wire keeps its slew whatever drives it, so a pin still over the limit gets a
+  # buffer midway between its driver and itself.
+  foreach pin [slew_violators] {
+    set load [get_pins $pin]
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "slew: $pin has no single driver, left as it is"
+      continue
+    }
+    set ends {}
+    foreach end [list $driver $load] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $end]]]
+      lappend ends [[$inst getBBox] xCenter] [[$inst getBBox] yCenter]
+    }
+    lassign $ends x1 y1 x2 y2
+    set location [list [ord::dbu_to_microns [expr {($x1 + $x2) / 2}]] [ord::dbu_to_microns [expr {($y1 + $y2) / 2}]]]
+    insert_buffer -buffer_cell $::SLEW_BUFFER -load_pins $load -location $location \
+      -buffer_name slew_buffer -net_name slew_buffer
+    puts "slew: buffer at $location ahead of $pin"
+  }
   if {[llength [slew_violators]]} {
     puts "slew: [llength [slew_violators]] pins still over the limit"
   }
