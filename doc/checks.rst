@@ -72,6 +72,9 @@ constraints, less the ideal edge. Clock gates count as cells of the tree.
   arrival where their clock paths part). It is taken over all pairs of sinks of
   the clock, not only over pairs joined by a path. Clock gates are no sinks, so
   the timer's own skew report, which counts the gating checks, reads higher.
+  Nor are the dividers, whose outputs lead within two cells to the root of a
+  divided clock: they are clock-generation cells on the ``clk_core`` root, and
+  the timer times their data paths like any others.
 - A crossing pair is a register of one clock in the fan-in of a data or scan pin
   of a register of the other. Paths to a clock gate's enable are left to the
   gate's own gating check, because the gate sits high in the tree. Its

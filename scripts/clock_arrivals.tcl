@@ -61,16 +61,31 @@ proc part_of {pin} {
 #   clock_route(PIN,CLOCK)    pins of the late clock path, from the root to PIN
 #   clock_sinks(CLOCK)        register and SRAM clock pins of CLOCK
 # A clock gate's clock pin goes to clock_gates(CLOCK), as a cell of the tree and no sink.
+# So does a divider's, whose output leads within two cells to the root of a generated
+# clock.
 array unset clock_latency
 array unset clock_route
 array unset clock_sinks
 array unset clock_gates
 array unset clock_known
+set generated_roots {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach source [get_property $clock sources] {
+      lappend generated_roots [get_full_name $source]
+    }
+  }
+}
 foreach pin [all_registers -clock_pins] {
   set gate 0
   foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
     if {[sta::is_clock $output]} {
       set gate 1
+    }
+    foreach reached [get_fanout -from $output -flat -levels 2 -trace_arcs all] {
+      if {[get_full_name $reached] in $generated_roots} {
+        set gate 1
+      }
     }
   }
   set clock_known($pin) 1
