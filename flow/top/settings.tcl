@@ -149,9 +149,10 @@ set GENERATOR_HOLD_CELL HB4xp67_ASAP7_75t_R
 set GENERATOR_HOLD_CELLS 4
 # Further hold margin at the inputs that count from the mean-arrival register, in ps
 # (common.tcl, port_hold_margin). At 15 ps the lanes' rx_tvalid pins still missed hold
-# at FF by 0.5 ps at sign-off (run top-18); with the lanes' ports on registers, 20 ps
-# left +11.6 ps at FF and cost the ingress setup at SS as much again (run top-28).
-set PORT_HOLD_MARGIN 12
+# at FF by 0.5 ps at sign-off (run top-18). With the lanes' ports on registers, 20 ps
+# left +11.6 ps of hold at FF and -35.2 ps of setup at SS at those pins (run top-28),
+# and 12 ps left +9.3 and -9.7 ps (run top-29).
+set PORT_HOLD_MARGIN 6
 set PORT_HOLD_PORTS {rx*_tvalid rx*_tdata* rx*_tkeep* rx*_tuser* rx*_tlast tx*_tready rst_core_n rst_tbl_n rst_mnt_n}
 # Buffer for the tree of the static scan_mode net into the lanes (9_repair.tcl).
 set STATIC_NET_BUFFER BUFx4f_ASAP7_75t_R
