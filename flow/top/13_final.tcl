@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-if {[file exists $build_dir/12_eco.spef]} {
-  open_clocked_stage 12_eco $build_dir/12_eco.spef
+if {[file exists $build_dir/12_reroute.spef]} {
+  open_clocked_stage 12_reroute $build_dir/12_reroute.spef
 } else {
-  open_clocked_stage 12_eco placement
+  open_clocked_stage 12_reroute placement
 }
 
 # FILL

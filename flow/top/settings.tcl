@@ -160,3 +160,13 @@ set ECO_ROUTE_ITERATIONS 3
 # Each threshold flavour has its own fillers, since a row's implant must run on across
 # the gaps beside LVT and SLVT cells.
 set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# REROUTE
+# Rounds of the route after the ECO, each on the nets that the routing sign-off's checker
+# still marks, and the horizontal bands in which that checker takes the whole die.
+# Between rounds it takes tiles of REROUTE_TILE um around the routed nets, widened by
+# REROUTE_MARGIN um for the wires that the router moved to make way.
+set REROUTE_ROUNDS 8
+set REROUTE_CHECK_BANDS 8
+set REROUTE_TILE 20.0
+set REROUTE_MARGIN 2.0
