@@ -115,8 +115,8 @@ proc routed_boxes {names} {
 # ROUTE AGAIN
 # Each round removes the wires of the marked nets and routes them again, with a seed of
 # its own, since a route that repeats the last one repeats its markers. The checker then
-# looks only around the nets of the round, and once it finds nothing there, at the
-# whole die again. Supply nets are never taken up.
+# looks only around the nets of the round, and after the last round, or once it finds
+# nothing there, at the whole die. Supply nets are never taken up.
 set rerouted {}
 set round 0
 set check reroute_0
@@ -146,14 +146,16 @@ while {$markers > 0 && $round < $REROUTE_ROUNDS} {
   global_route -allow_congestion
   detailed_route -output_drc $build_dir/reports/reroute_route_$round.rpt -or_seed $round -verbose 1
 
-  set check reroute_$round
-  lassign [sign_off_markers $check [routed_boxes $taken]] markers names
-  if {$markers == 0} {
+  if {$round < $REROUTE_ROUNDS} {
+    set check reroute_$round
+    lassign [sign_off_markers $check [routed_boxes $taken]] markers names
+  }
+  if {$round == $REROUTE_ROUNDS || $markers == 0} {
     set check reroute_${round}_die
     lassign [sign_off_markers $check] markers names
   }
 }
-if {![string match *_0 $check] && ![string match *_die $check]} {
+if {$round > 0 && ![string match *_die $check]} {
   set check reroute_${round}_die
   lassign [sign_off_markers $check] markers names
 }

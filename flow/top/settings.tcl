@@ -165,8 +165,10 @@ set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # Rounds of the route after the ECO, each on the nets that the routing sign-off's checker
 # still marks, and the horizontal bands in which that checker takes the whole die.
 # Between rounds it takes tiles of REROUTE_TILE um around the routed nets, widened by
-# REROUTE_MARGIN um for the wires that the router moved to make way.
-set REROUTE_ROUNDS 8
+# REROUTE_MARGIN um for the wires that the router moved to make way. On run top-25 the
+# third round took the markers around its nets only from 281 to 259, at 13 minutes a
+# round.
+set REROUTE_ROUNDS 2
 set REROUTE_CHECK_BANDS 8
 set REROUTE_TILE 20.0
 set REROUTE_MARGIN 2.0
