@@ -6,7 +6,8 @@ abstract and the fourteen SRAMs from the kit. The flow runs from the netlist
 through the floorplan, the power grid, the scan swap, global placement, scan
 stitching and detailed placement (placement stages 1 to 7), then the clock
 trees, timing repair, global and detailed routing, an ECO stage on the
-extracted wires and fill (stages 8 to 13), one script per stage in
+extracted wires, a route of the nets that the routing sign-off's checker
+marks, and fill (stages 8 to 13), one script per stage in
 ``flow/top``, each reading the database of the stage before. ``make top`` runs
 it to the GDS and the routed picture, and ``tools/README.rst`` names the tool
 behind each step. The floorplan is that of the plan, section Floorplan. The
@@ -171,6 +172,20 @@ the east channel's limit, the lane channels to 15%, and a 3 um strip in front
 of each lane's east edge free of cells. Run top-15 then stopped at 305
 violations, 264 of them on the lanes' east pins (record "Top routing at the
 lanes' corners").
+
+Between the ECO and fill, stage ``12_reroute`` hands the layout as DEF to
+OpenROAD's detailed-route checker, which the routing sign-off runs, removes the
+wires of every net that it marks and routes them again with a new seed, for
+two rounds. The router reads the keep-out, end-of-line and corner rules of
+the kit as the checker does, but not the shapes that they apply to. Two vias
+of one net joined by a short wire are one shape to the router and two facing
+line ends to the checker, and corner spacing between nets is read more
+loosely. On run top-25 the stage took the checker's count from 1,342 markers
+to 281. Most of the rest are the router's jogs of one track through M2 at
+the top's cells east of the east SRAM column and at the SRAMs' pin edges,
+which it builds again on every route (record "Top routing to the sign-off
+checker's count"). The stage takes about 37 minutes, nearly all of it in three
+runs of the checker, which needs 15 GB.
 
 Floorplan change
 ----------------

@@ -49,6 +49,7 @@ top-22  top   GDS                +0.1   0        -5.4  0        0     148,186  `
 top-23  top   GDS                -31.9  -357.7   +1.4  0        0     148,073  `top_route_6.rst`_
 top-24  top   GDS                -41.5  -2,772.1 +4.1  0        4     145,598  `top_route_6.rst`_
 top-25  top   GDS                -41.5  -2,772.1 +4.1  0        0     145,598  `top_route_6.rst`_
+R1      top   GDS                -24.0  -631.8   +9.8  -        0     145,598  `top_route_7.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
@@ -71,6 +72,11 @@ gcell edges short in a global route of its placement. Runs ch12-e to ch12-m
 route a netlist with buses removed, as a measure of two RTL changes, and are
 no designs.
 
+Run R1 starts from the ECO database of run top-25 and runs the stage that
+routes again the nets marked by the routing sign-off's checker, then fill.
+Its slacks are the final ones, and its DRC count is the router's, while the
+checker leaves 281 markers (1,342 on top-25).
+
 .. _lane_place_1.rst: lane_place_1.rst
 .. _lane_route_1.rst: lane_route_1.rst
 .. _top_place_setup_repair.rst: top_place_setup_repair.rst
@@ -81,6 +87,7 @@ no designs.
 .. _top_route_5.rst: top_route_5.rst
 .. _top_floorplan_2.rst: top_floorplan_2.rst
 .. _top_route_6.rst: top_route_6.rst
+.. _top_route_7.rst: top_route_7.rst
 
 Sign-off runs
 -------------
