@@ -50,6 +50,12 @@ top-23  top   GDS                -31.9  -357.7   +1.4  0        0     148,073  `
 top-24  top   GDS                -41.5  -2,772.1 +4.1  0        4     145,598  `top_route_6.rst`_
 top-25  top   GDS                -41.5  -2,772.1 +4.1  0        0     145,598  `top_route_6.rst`_
 R1      top   GDS                -24.0  -631.8   +9.8  -        0     145,598  `top_route_7.rst`_
+top-26  top   global route       -187.0 -159,756 +0.9  -        -     -        `top_port_registers.rst`_
+top-27  top   GDS                -87.3  -24,722  +7.4  -        0     145,973  `top_port_registers.rst`_
+top-28  top   GDS                -58.7  -4,411.5 +7.7  -        0     145,840  `top_port_registers.rst`_
+top-29  top   GDS                -52.6  -1,176.6 +8.0  -        0     -        `top_port_registers.rst`_
+top-30  top   GDS                -47.5  -1,858.6 +7.3  0        0     145,813  `top_port_registers.rst`_
+top-31  top   GDS                -49.0  -2,058.6 +7.3  0        0     145,813  `top_route_7.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
@@ -70,7 +76,8 @@ Runs ch12-a to ch12-m have 12 um table channels and ch24 24 um, against 30 um
 in the flow. The overflow of a run that stops at detailed placement is the
 gcell edges short in a global route of its placement. Runs ch12-e to ch12-m
 route a netlist with buses removed, as a measure of two RTL changes, and are
-no designs.
+no designs. The global route logs of runs top-26 to top-29 were not kept;
+each passed the flow's limit of 50 gcell edges short.
 
 Run R1 starts from the ECO database of run top-25 and runs the stage that
 routes again the nets marked by the routing sign-off's checker, then fill.
@@ -87,6 +94,7 @@ checker leaves 281 markers (1,342 on top-25).
 .. _top_route_5.rst: top_route_5.rst
 .. _top_floorplan_2.rst: top_floorplan_2.rst
 .. _top_route_6.rst: top_route_6.rst
+.. _top_port_registers.rst: top_port_registers.rst
 .. _top_route_7.rst: top_route_7.rst
 
 Sign-off runs

@@ -161,6 +161,24 @@ flop pins. None is at a lane pin. 121 lie east of the east SRAM column, 70
 within 3 um of the SRAMs' pin edges, 64 elsewhere in the table column and 26
 in the east channel.
 
+Run top-31
+----------
+
+Run top-31 is the flow with this stage on the layout of run top-30 (record
+"Port registers and the mean arrival at the top"), from ``make top``. The
+stage took 36 minutes and left 321 markers on 138 nets::
+
+  reroute_0: 1251 markers on 576 nets
+  reroute_1: 390 markers on 177 nets
+  reroute_2_die: 321 markers on 138 nets
+  586 nets routed again in 2 rounds, 321 markers left
+
+The whole-die report holds 192 end-of-line keep-out, 59 metal spacing, 33
+end-of-line spacing, 31 corner spacing and 10 minimum width entries. The
+flow's final setup at SS is -49.0 ps (TNS -2,058.6 ps), against -47.5 ps on
+top-30, hold at FF +7.3 ps, no pin over the slew limit, and 0 router
+violations.
+
 What was not checked
 --------------------
 
