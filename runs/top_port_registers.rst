@@ -74,17 +74,33 @@ Hold at the end                  +9.8 ps   stopped   +7.4 ps   +7.7 ps   +8.0 ps
 
 The partial sign-off runs, setup at SS, hold at FF and slew at SS:
 
-================================ ============== ============== ============== ==============
-Item                             top-25         top-27         top-28         top-29
-================================ ============== ============== ============== ==============
-Worst setup                      -25.9 ps       -77.1 ps       -35.2 ps       -9.7 ps
-Where                            scan link      mnt_phase loop ingress        ingress
-Endpoints missing setup          3              510            384            204
-Egress outputs                   met            -34.8 ps       met            met
-Worst hold                       +9.6 ps        -2.0 ps        +6.7 ps        +9.3 ps
-Worst slew                       298.1 ps       331.2 ps       361.5 ps       under 320 ps
-Port buffers                     rst_core_n     pass           pass           pass
-================================ ============== ============== ============== ==============
+================================ ========== ============== ========== ========== ==========
+Item                             top-25     top-27         top-28     top-29     top-30
+================================ ========== ============== ========== ========== ==========
+Worst setup                      -25.9 ps   -77.1 ps       -35.2 ps   -9.7 ps    -10.0 ps
+Where                            scan link  mnt_phase loop ingress    ingress    ingress
+Endpoints missing setup          3          510            384        204        258
+Egress outputs                   met        -34.8 ps       met        met        met
+Worst hold                       +9.6 ps    -2.0 ps        +6.7 ps    +9.3 ps    +6.4 ps
+Worst slew                       298.1 ps   331.2 ps       361.5 ps   under 320  297.9 ps
+Port buffers                     missing    pass           pass       pass       pass
+================================ ========== ============== ========== ========== ==========
+
+The worst hold is sign-off's figure over both modes, except on top-29, where
+it is the worst of mode ``func`` at FF. Top-29 and top-30 pass every
+electrical item, so the pending row of the electrical check is gone.
+
+On top-27 the clocks check passed port skew at every corner in both modes,
+where top-22 had missed it by 43.6 ps at SS, and stayed open on one clock
+pin's slew at TT::
+
+  OPEN  clocks       14 of 16 items passed, 7975 s
+        fail slew/func/TT: 65.328 ps (at most 60), u_reset_gen.lane_rst_tbl_n[0]$_DFF_P_/CLK; 1 of 9995 pins over
+
+On top-25 the leaf that drives that pin served 29 registers from a
+BUFx12f about 25 um away. The flow sizes up the drivers of clock pins over
+62 ps at SS after the repair and in the ECO; the logs of top-27 that would
+show whether it sized this leaf were not kept.
 
 The reset registers' place is their clock arrival after the ``clk_core``
 mean in the flow's estimate at placement. Run top-26 was stopped at global
@@ -107,13 +123,20 @@ sign-off takes no reconvergence credit between the reference register and
 the lanes, whose clock paths part at the source mux, so each side carries
 about 35 ps of derate on each of two 700 ps clock paths. The hold delay on
 the ingress comes from the flow's extra hold margin at those inputs, which
-left +11.6 ps of hold at FF on top-28 and +9.3 ps on top-29, and run top-30
-takes it to 6 ps.
+left +11.6 ps of hold at FF on top-28 and +9.3 ps on top-29. Run top-30 takes
+the margin to 6 ps and misses by the same 10.0 ps, so the margin no longer
+sets these paths. On top-30 the worst path carries the port's input buffer
+(HB1xp67, 27 ps) and three hold cells (128 ps), and the lane's own setup time
+at that pin is 58 ps::
+
+  fail setup/func/SS: -0.009994 ns (at least 0), rx2_tdata[9] to u_lane2/rx_tdata[9]; 258 of 26772 endpoints miss, by 0.8632 ns in all
 
 Not checked
 -----------
 
 The clocks check (port skew and clock slew) ran on top-27 and top-29 only,
 and DRC, routing, LVS, IR drop and the record on none of these runs. Run
-top-30 has had a partial run of slack and electrical only. The global route
+top-30 has had a partial run of slack and electrical only, and run top-31,
+which is top-30 with the reroute stage (record "Top routing to the sign-off
+checker's count"), none. The global route
 logs of runs top-26 to top-29 were not kept.

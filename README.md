@@ -17,35 +17,39 @@ generation.
 
 ![Routed lane](doc/images/hpe_lane_routed.png)
 
-**Status: not signed off.** The RTL is frozen, with four changes since the
-freeze, each with its reason in its commit: the assertions wait for their
-reset, the clock dividers load from a registered full reset, the lane's ports
-land on registers (the top's sign-off timing at the lanes' ingress pins), and
-the maintenance engine holds its message fields while in reset (a failing
-testbench run). The testbench now checks the release beats' kind bits, the
-replies' data, short commands and a reset in every cycle of a transfer; all
-twelve runs pass, and both throughput goals are met exactly.
+**Status: the lane is signed off; the top is not.** The RTL is frozen, with
+four changes since the freeze, each with its reason in its commit: the
+assertions wait for their reset, the clock dividers load from a registered
+full reset, the lane's ports land on registers (the top's sign-off timing at
+the lanes' ingress pins), and the maintenance engine holds its message fields
+while in reset (a failing testbench run). All twelve testbench runs pass, and
+both throughput goals are met exactly.
 
-The lane is routed to GDS with its hand-off views. Its whole sign-off run on
-run lane-9 passed 26 checks, port skew among them, and failed only the die
-area goal, because the port registers had grown the outline; the flow now
-keeps the frozen 169.128 x 85.590 um outline (run lane-10, partial runs
-only). The top routes to 0 router violations (run top-25). A partial sign-off
-run on run top-22 passed every slack and slew item (setup +6.3 ps at SS, hold
-+8.3 ps at FF), where run top-18 had missed setup by 36.9 ps at the lanes'
-ingress pins; its clocks check stayed open on the port skew of the reset
-ports' first synchronizer (90.7 ps against 47.1 ps). On the flow's present
-top, run top-25, setup at SS misses by 25.9 ps on a scan link into the
-maintenance reset synchronizer, which that run's partial sign-off times in
-func too. The router's checker that the routing check runs finds no
-marker at the lanes' pins any more, but 1,438 end-of-line and spacing
-markers on the top's own wires, which the flow's router does not count. The
-table channels are 30 um wide against the plan's 12 um, so the die misses its
-area goal; the plan gives the changes for 12 um, with their review, and they
-are not made. Neither level has a whole sign-off run on its present layout.
-`runs/` records each run.
+The lane's whole sign-off run on run lane-10, at the frozen outline of
+169.128 x 85.590 um, ends SIGNOFF PASS with 27 checks: setup +57.2 ps at SS,
+hold +2.8 ps at FF, die 14,475.7 um2 (`runs/signoff_lane_4.rst`).
 
-![Routed top, run top-25, with no router violation left](doc/images/hpe_top_routed.png)
+The top routes to 0 router violations (run top-31). Partial sign-off runs on
+runs top-27 to top-30 closed what top-25 left open: the scan link into the
+maintenance reset synchronizer, the port buffer of `rst_core_n`, the slew
+(every electrical item passes on top-29) and the reset ports' port skew
+(passing on top-27, whose clocks check stays open on one clock pin's slew at
+TT, 65.3 ps against 60). Setup at SS still misses by 10.0 ps at the lanes'
+ingress pins on top-30 (258 endpoints), with hold +6.4 ps at FF. The port budgets
+count from the clock's mean arrival, which takes the lanes' clock pins ahead of
+their own trees; the flow now clocks the reset ports' registers 30 ps after
+that mean and the top's `clk_core` registers 40 ps after the balance target,
+and the ingress and egress budgets now pull against each other
+(`runs/top_port_registers.rst`). A reroute stage routes the nets that the
+routing check's checker marks again, which takes its markers from 1,251 to
+321 on top-31; the flow's router counts none of them. DRC has no verdict
+since top-18. The table channels are 30 um wide against 12 um, so the die
+misses its area goal; the plan now designs four RTL changes for 12 um that
+count every line at 60% of its tracks or less, and a second review of them
+leaves one blocking and five major rows open. None is made. The top has no
+whole sign-off run on its present layout. `runs/` records each run.
+
+![Routed top, run top-31, with no router violation left](doc/images/hpe_top_routed.png)
 
 ## Targets and results
 
@@ -55,54 +59,53 @@ run.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Copy rate, workload run | at least 800 copies per kcycle | 800 | b37ffbf, landing check; 800 also in the whole lane sign-off run on lane-9 (`runs/signoff.csv`) | met |
-| Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000 | b37ffbf, landing check; whole lane sign-off run on lane-9 | met |
+| Copy rate, workload run | at least 800 copies per kcycle | 800 | b37ffbf, landing check; 800 also in the whole lane sign-off run on lane-10 (`runs/signoff.csv`) | met |
+| Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000 | b37ffbf, landing check; whole lane sign-off run on lane-10 | met |
 | Coverage | 90% of lines and branches | 99.05% lines, 99.10% branches | b37ffbf, landing check | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (top); lane's check passed with 3 survivors | b37ffbf, landing check; f92f517, whole lane sign-off run on lane-9 | met, survivors listed |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (top); lane's check passed with 3 survivors | b37ffbf, landing check; 2545681, whole lane sign-off run on lane-10 | met, survivors listed |
 | Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 2126c5c, `checks-round-trip` | met |
-| Lane setup, func, SS | 0 ps | +42.6 ps | f92f517, whole lane sign-off run on lane-9 (`runs/signoff_lane_3.rst`) | met |
-| Lane hold, func, FF | 0 ps | +3.3 ps | f92f517, whole lane sign-off run on lane-9 | met |
-| Lane port skew | 47.1 ps | within it (16 of 16 clock items) | f92f517, whole lane sign-off run on lane-9 | met |
-| Lane die area | at most 14,476 um2 | 14,475.7 um2 (169.128 x 85.590 um); 14,701 um2 on lane-9, before the outline was frozen | 1cadb99, run lane-10; f92f517, lane-9 | met on lane-10 |
+| Lane setup, func, SS | 0 ps | +57.2 ps | 2545681, whole lane sign-off run on lane-10 (`runs/signoff_lane_4.rst`) | met |
+| Lane hold, func, FF | 0 ps | +2.8 ps | 2545681, whole lane sign-off run on lane-10 | met |
+| Lane port skew | 47.1 ps | within it (16 of 16 clock items) | 2545681, whole lane sign-off run on lane-10 | met |
+| Lane die area | at most 14,476 um2 | 14,475.7 um2 (169.128 x 85.590 um) | 2545681, whole lane sign-off run on lane-10 | met |
 | Lane router violations, overflow | 0 | 0, 0 | 1cadb99, run lane-10 | met |
 | Lane outline | near 2:1 at 58%, judged at the floorplan | 1.98; 58.9% at the floorplan, 61.9% placed, 67.7% routed (the flow's cell area) | 1cadb99, run lane-10, `check-lane-floorplan`; `runs/lane_utilization.rst` | met at the floorplan, routed figure open |
 | Lane routing layers | M1 to M6 | M1 to M6 | 2126c5c, run lane-9, `checks-layout` | met |
 | SLVT share | at most 35% of cells | 3.8% of 526,561 cells in the block | 2126c5c, runs top-22 and lane-9, `checks-layout` | met |
 | Scan chains | at most 1,200 flops | 1,066 (lane), 1,000 (top); every chain of both levels shifts its pattern through | 2126c5c, runs lane-9 and top-22, `checks-scan` | met |
-| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels; at 12 um the column's wires fill its tracks (`runs/top_floorplan_2.rst`) | 0ed104b, run top-13, `checks-layout` (the same since) | open, plan change written and reviewed, RTL changes not made |
+| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels; at 12 um the column's wires fill its tracks (`runs/top_floorplan_2.rst`) | 0ed104b, run top-13, `checks-layout` (the same since) | open; the plan designs four RTL changes, whose second review leaves one blocking row (Design review, section Second review of the table column changes) |
 | Top die area | at most 198,700 um2 | 226,209 um2 (285.552 x 792.180 um) | b37ffbf, run top-25 | open, follows the channels |
 | M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | b37ffbf, run top-25 | met |
 | Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 2126c5c, run top-23, `checks-layout` | met |
 | Top global route | no overflow | no gcell edge short | b37ffbf, run top-25 | met |
-| Top detailed route | 0 violations | 0 in the router's count, after the ECO too | b37ffbf, run top-25 | met in the router's count (see the routing check) |
-| Top setup, the flow's timer | 0 ps | -41.5 ps at global route, -22.8 ps at the end (TNS -615.5 ps), hold +9.8 ps at FF; the flow's timer reads the lanes' ingress paths about 60 ps worse than sign-off's | b37ffbf, run top-25 | see the sign-off rows |
-| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 769.2 ps (clk_core), 772.3 ps (clk_tbl, at an SRAM), 762.7 ps (clk_mnt); 833.1, 899.0 and 806.6 ps on top-13 | 2126c5c, sign-off views of top-22 with lane-9, `checks-clock-tree` | open |
-| Skew, crossing skew | 100 ps | clk_core skew 511.5 ps (the generator's registers at the root), clk_tbl within it; crossing skew 480.1 ps at the generator (mnt_phase to mnt_edge_next) | 2126c5c, sign-off views of top-22 with lane-9, `checks-clock-tree`, `checks-crossing-skew` | open |
-| Flat timing | 0 ps | func setup -14.5 ps at SS, hold -6.5 ps at FF; shift setup met at SS, hold -7.8 ps at FF | 2126c5c, sign-off views of top-22 with lane-9, `checks-flat-timing` | open |
+| Top detailed route | 0 violations | 0 in the router's count, after the ECO and the reroute stage too | 0b2ac69, run top-31 | met in the router's count (see the routing check) |
+| Top setup, the flow's timer | 0 ps | -49.0 ps at the end (TNS -2,058.6 ps) at the egress outputs, hold +7.3 ps at FF; the flow's timer reads the egress outputs about 52 ps worse than sign-off's (top-27) | 0b2ac69, run top-31 | see the sign-off rows |
+| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 800.9 ps (clk_core, at a reset register of the top), 796.7 ps (clk_tbl, at an SRAM), 756.8 ps (clk_mnt); 769.2, 772.3 and 762.7 ps on top-22 | db2c9b0, sign-off views of top-28 with lane-10, `checks-clock-tree` | open |
+| Skew, crossing skew | 100 ps | clk_core skew 556.9 ps at SS to the generator's scan lockup latch on the root, clk_tbl 123.6 ps at an SRAM; crossing skew 496.6 ps on the scan link from a clk_mnt lockup latch to a divider (mnt_phase now at a leaf) | db2c9b0 and 4080fe6, sign-off views of top-28 with lane-10, `checks-clock-tree`, `checks-crossing-skew` | open |
+| Flat timing | 0 ps | func setup -74.3 ps at SS at a lane's ingress register, hold -12.4 ps at FF; shift setup met at SS, hold -15.0 ps at FF | db2c9b0, sign-off views of top-28 with lane-10, `checks-flat-timing` | open |
 | Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 | met (estimate), not run since |
-| Top sign-off timing | 0 ps | top-25: setup -25.9 ps at SS on a scan link into the clk_mnt reset synchronizer (3 endpoints), hold +9.6 ps at FF, shift met; top-22: setup +6.3 ps, hold +8.3 ps; top-18: setup -36.9 ps at the lanes' ingress pins | b37ffbf, partial sign-off run on top-25; 10e8f43, on top-22 (`runs/signoff_top_5.rst`) | open on top-25, met on top-22 |
-| Top slew and port buffers | 320 ps at SS; a buffer at each switching port | 298.1 ps at the worst pin on top-25, 257.7 ps on top-22; top-25 leaves rst_core_n without a port buffer; top-18: 22 pins over | b37ffbf, partial sign-off run on top-25; 10e8f43, on top-22 | slew met, port buffer open on top-25 |
-| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | func 90.7 ps at SS at the reset ports' first synchronizer register; shift met (522.2 ps on top-13); clock slew 61.9 ps at TT at one reset register | 10e8f43, partial sign-off run on top-22 | open |
+| Top sign-off timing | 0 ps | top-30: setup -10.0 ps at SS at the lanes' ingress pins (258 endpoints), hold +6.4 ps at FF; top-29: -9.7 ps and +9.3 ps; top-28: -35.2 ps; top-25: -25.9 ps on a scan link | 87a3d1b, partial sign-off run on top-30; 6e9157e, on top-29 (`runs/top_port_registers.rst`) | open |
+| Top slew and port buffers | 320 ps at SS; a buffer at each switching port | every electrical item passes on top-29; worst slew 297.9 ps at SS on top-30 | 6e9157e, partial sign-off run on top-29; 87a3d1b, on top-30 | met |
+| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | top-27: port skew passes at every corner in both modes (90.7 ps at SS on top-22); clock slew 65.3 ps at TT at one reset register; top-29 pending | d83dacf, partial sign-off run on top-27; 6e9157e, on top-29 | open on the clock slew |
 | Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on top-18, at the lanes' pins; the abstract now draws the lanes' cuts; the deck's run on top-22 was stopped with 122 of 464 windows done | 0d534d9, whole sign-off run on top-18; 10e8f43, top-22 | open |
 | Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
-| Top routing check | no marker, short or open | 0 markers at the lanes' pins (1,812 at lane 0's east pins on top-19); 1,438 on the top's own wires, by the routing check's checker run as our own check | c461699 and d72001f, run top-20 (`runs/top_route_6.rst`) | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF FAIL on the die area goal alone (lane-9); top: no whole run since top-18, whose run was stopped | f92f517, lane-9 (`runs/signoff_lane_3.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`) | open |
+| Top routing check | no marker, short or open | 321 markers on the top's own wires by the routing check's checker run as our own check (1,251 before the reroute stage), none at the lanes' pins | 0b2ac69, run top-31 (`runs/top_route_7.rst`) | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS (lane-10); top: no whole run since top-18, whose run was stopped | 2545681, lane-10 (`runs/signoff_lane_4.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`) | lane met; top open |
 
 What is closed: the specification, model and testbench with most of its
-listed gaps closed, the RTL at full size with its freeze and four reasoned changes, the
-lane from RTL to GDS and views with its frozen outline, a whole lane sign-off
-run that fails only the die area goal which the frozen outline now meets, the
-top's floorplan, placement, clock trees and routes at 30 um channels to no
-router violation, the top's sign-off slew, and its timing on top-22,
-the scan flush of both levels, the hand-off views with their checks, and the
-landing check. What is open: the top's channel width and die area against the
-plan (the RTL changes for 12 um are written and reviewed, not made), the
-router leaving end-of-line and spacing markers on the top's own wires that
-the routing check's checker finds, the top's DRC since top-18, setup on
-top-25 (-25.9 ps on one scan link) and the reset ports' port skew, the clock
-insertion, the generator's skew and crossing skew, flat timing by a few ps,
-the lane's routed utilization, and whole sign-off runs of both levels on
-their present layouts (lane-10, top-25).
+listed gaps closed, the RTL at full size with its freeze and four reasoned
+changes, the lane from RTL to GDS and views with its whole sign-off run
+passing, the top's floorplan, placement, clock trees and routes at 30 um
+channels to no router violation, the top's sign-off slew and port buffers,
+its reset ports' port skew, the scan flush of both levels, the hand-off views
+with their checks, and the landing check. What is open: the top's channel
+width and die area against the plan (the RTL changes for 12 um are designed,
+with one blocking review row, and not made), the top's setup at the lanes'
+ingress pins (-10.0 ps on top-30), one clock pin's slew at TT, the markers
+that the routing check's checker finds on the top's own wires, the top's DRC
+since top-18, the clock insertion, skew and crossing skew through the
+hierarchy, flat timing, the lane's routed utilization, and a whole sign-off
+run of the top on its present layout (top-31).
 
 ## Layout of the repository
 
