@@ -10,10 +10,10 @@ window and copy formats, the in-band configuration and what each reset does are
 given in the Interface specification, sections Top ports to Resets, and are not
 repeated here.
 
-The block is not signed off (see `What is not signed off`_). The views and
-figures below come from run top-22 of the top and run lane-9 of the lane,
-unless a row names another run. No whole sign-off run of either layout is
-recorded yet.
+The block is not signed off (see `What is not signed off`_). The lane is,
+on run lane-10. The views and figures below come from run top-22 of the top
+and run lane-9 of the lane, unless a row names another run; the hand-off
+views have not been made again from runs top-31 and lane-10.
 
 Outline and pins
 ----------------
@@ -355,40 +355,32 @@ latency.
 What is not signed off
 ----------------------
 
-Neither level has passed sign-off, and neither run top-22 nor run lane-9 has
-a recorded whole sign-off run. The items below stand in ``signoff/pending``
-with their figures and runs.
+The lane is signed off: its whole run on run lane-10 ends SIGNOFF PASS. The
+top is not, and has had no whole sign-off run since run top-18. The items
+below stand in ``signoff/pending`` with their figures and runs.
 
-- Top timing at the ports: setup -36.9 ps at SS on 32 endpoints, most at the
-  lanes' ingress pins, and hold -0.5 ps at FF at ``rx2_tvalid`` (whole
-  sign-off run on top-18, before the lane's port registers). On top-22 with
-  lane-9 the flow's timer reads -9.4 ps of setup at SS at the lanes' ingress
-  landing registers and meets hold at FF (see `Port budgets`_).
-- Clock insertion and the skew of ``clk_core`` through the hierarchy, and the
-  crossing skew at the clock generator (top-22, above), and the top's port
-  skew (95.1 ps at SS on top-13 against 47.1 ps).
-- Flat timing: func setup -40.2 ps at SS and hold -9.1 ps at FF on the
-  sign-off views of top-13. On the flow's views of top-22 and lane-9, func
-  setup at SS is -9.4 ps on 274 endpoints and hold at FF +0.2 ps, and mode
-  ``shift`` has not been timed.
+- Top timing at the lanes' ingress pins: setup -10.0 ps at SS on 258
+  endpoints, hold +6.4 ps at FF (partial sign-off run on top-30). The port
+  budgets count from the mean clock arrival, which the lanes' clock pins
+  pull about 100 ps ahead of the registers; the egress outputs pass.
+- One clock pin's slew at TT, 65.3 ps against 60 ps (top-27). Port skew
+  passes at every corner in both modes.
+- Clock insertion (801 ps to ``clk_core`` against 595 ps), skew within
+  ``clk_core`` (556.9 ps, at the generator's scan lockup latch on the root)
+  and crossing skew (496.6 ps on a scan link into a divider), on the sign-off
+  views of top-28 with lane-10.
+- Flat timing: func setup -74.3 ps at SS at a lane's ingress register, hold
+  -12.4 ps at FF, and shift hold -15.0 ps at FF (top-28 with lane-10).
 - Top DRC: 351 V5 spacing faults at the lanes' pins on top-18. The lane's
   abstract has drawn its V4 and V5 cuts since run top-19, but the deck has no
   recorded result on a later layout.
-- Top routing check: end-of-line keep-out markers at every lane pin on M4 and
-  M6 on top-18. On top-20 our own run of the routing check's checker found
-  none at the lanes' pins with the lane's abstract of commit d72001f, but
-  1,438 on the top's own wires, which the router does not count.
-- Slew: 22 pins over 320 ps at SS on top-18. A partial sign-off run on top-22
-  found none (worst 257.7 ps).
+- Top routing check: our own run of the routing check's checker finds 321
+  markers on the top's own wires of top-31, none at the lanes' pins, after a
+  reroute stage that takes them from 1,251.
 - The top's two table channels are 30 um wide against 12 um, so the die is
   226,209 um2 against a goal of 198,700 um2.
-- The lane's whole sign-off run on lane-9 failed its die area goal alone
-  (14,701 um2 against 14,476 um2), since the port registers had grown the
-  derived outline. The outline is now frozen at 169.128 x 85.590 um (run
-  lane-10, partial sign-off runs only, which pass slack, electrical,
-  routing and the die area goal).
 - The lane's routed utilization: 67.7% on lane-10 against the 58% that the
   plan judges at the floorplan (58.9%).
-- The top's levels check, which waits for the lane's own PASS.
+- The top's levels check, which has not run with the lane of lane-10.
 - The testbench gaps that the open list still names (lost counts behind a
   release beat, writes and broadcasts across some resets, mutant survivors).
