@@ -81,18 +81,17 @@ Worst setup                      -25.9 ps   -77.1 ps       -35.2 ps   -9.7 ps   
 Where                            scan link  mnt_phase loop ingress    ingress    ingress
 Endpoints missing setup          3          510            384        204        258
 Egress outputs                   met        -34.8 ps       met        met        met
-Worst hold                       +9.6 ps    -2.0 ps        +6.7 ps    +9.3 ps    +6.4 ps
+Worst hold                       +9.6 ps    -2.0 ps        +6.7 ps    +6.9 ps    +6.4 ps
 Worst slew                       298.1 ps   331.2 ps       361.5 ps   under 320  297.9 ps
 Port buffers                     missing    pass           pass       pass       pass
 ================================ ========== ============== ========== ========== ==========
 
-The worst hold is sign-off's figure over both modes, except on top-29, where
-it is the worst of mode ``func`` at FF. Top-29 and top-30 pass every
-electrical item, so the pending row of the electrical check is gone.
+The worst hold is sign-off's figure over both modes. Top-29 and top-30 pass
+every electrical item, so the pending row of the electrical check is gone.
 
-On top-27 the clocks check passed port skew at every corner in both modes,
-where top-22 had missed it by 43.6 ps at SS, and stayed open on one clock
-pin's slew at TT::
+On top-27 and top-29 the clocks check passed port skew at every corner in
+both modes, where top-22 had missed it by 43.6 ps at SS, and stayed open on
+one clock pin's slew at TT (64.9 ps on top-29)::
 
   OPEN  clocks       14 of 16 items passed, 7975 s
         fail slew/func/TT: 65.328 ps (at most 60), u_reset_gen.lane_rst_tbl_n[0]$_DFF_P_/CLK; 1 of 9995 pins over
@@ -123,7 +122,7 @@ sign-off takes no reconvergence credit between the reference register and
 the lanes, whose clock paths part at the source mux, so each side carries
 about 35 ps of derate on each of two 700 ps clock paths. The hold delay on
 the ingress comes from the flow's extra hold margin at those inputs, which
-left +11.6 ps of hold at FF on top-28 and +9.3 ps on top-29. Run top-30 takes
+left +11.6 ps of hold at FF at those pins on top-28 and +9.3 ps on top-29. Run top-30 takes
 the margin to 6 ps and misses by the same 10.0 ps, so the margin no longer
 sets these paths. On top-30 the worst path carries the port's input buffer
 (HB1xp67, 27 ps) and three hold cells (128 ps), and the lane's own setup time

@@ -33,8 +33,8 @@ The top routes to 0 router violations (run top-31). Partial sign-off runs on
 runs top-27 to top-30 closed what top-25 left open: the scan link into the
 maintenance reset synchronizer, the port buffer of `rst_core_n`, the slew
 (every electrical item passes on top-29) and the reset ports' port skew
-(passing on top-27, whose clocks check stays open on one clock pin's slew at
-TT, 65.3 ps against 60). Setup at SS still misses by 10.0 ps at the lanes'
+(passing on top-27 and top-29, whose clocks checks stay open on one clock
+pin's slew at TT, 64.9 ps against 60 on top-29). Setup at SS still misses by 10.0 ps at the lanes'
 ingress pins on top-30 (258 endpoints), with hold +6.4 ps at FF. The port budgets
 count from the clock's mean arrival, which takes the lanes' clock pins ahead of
 their own trees; the flow now clocks the reset ports' registers 30 ps after
@@ -84,9 +84,9 @@ run.
 | Skew, crossing skew | 100 ps | clk_core skew 556.9 ps at SS to the generator's scan lockup latch on the root, clk_tbl 123.6 ps at an SRAM; crossing skew 496.6 ps on the scan link from a clk_mnt lockup latch to a divider (mnt_phase now at a leaf) | db2c9b0 and 4080fe6, sign-off views of top-28 with lane-10, `checks-clock-tree`, `checks-crossing-skew` | open |
 | Flat timing | 0 ps | func setup -74.3 ps at SS at a lane's ingress register, hold -12.4 ps at FF; shift setup met at SS, hold -15.0 ps at FF | db2c9b0, sign-off views of top-28 with lane-10, `checks-flat-timing` | open |
 | Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 | met (estimate), not run since |
-| Top sign-off timing | 0 ps | top-30: setup -10.0 ps at SS at the lanes' ingress pins (258 endpoints), hold +6.4 ps at FF; top-29: -9.7 ps and +9.3 ps; top-28: -35.2 ps; top-25: -25.9 ps on a scan link | 87a3d1b, partial sign-off run on top-30; 6e9157e, on top-29 (`runs/top_port_registers.rst`) | open |
+| Top sign-off timing | 0 ps | top-30: setup -10.0 ps at SS at the lanes' ingress pins (258 endpoints), hold +6.4 ps at FF; top-29: -9.7 ps and +6.9 ps; top-28: -35.2 ps; top-25: -25.9 ps on a scan link | 87a3d1b, partial sign-off run on top-30; 6e9157e, on top-29 (`runs/top_port_registers.rst`) | open |
 | Top slew and port buffers | 320 ps at SS; a buffer at each switching port | every electrical item passes on top-29; worst slew 297.9 ps at SS on top-30 | 6e9157e, partial sign-off run on top-29; 87a3d1b, on top-30 | met |
-| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | top-27: port skew passes at every corner in both modes (90.7 ps at SS on top-22); clock slew 65.3 ps at TT at one reset register; top-29 pending | d83dacf, partial sign-off run on top-27; 6e9157e, on top-29 | open on the clock slew |
+| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | top-27: port skew passes at every corner in both modes (90.7 ps at SS on top-22); clock slew 65.3 ps at TT at one reset register; top-29: port skew passes, clock slew 64.9 ps at the same pin | d83dacf, partial sign-off run on top-27; 6e9157e, on top-29 | open on the clock slew |
 | Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on top-18, at the lanes' pins; the abstract now draws the lanes' cuts; the deck's run on top-22 was stopped with 122 of 464 windows done | 0d534d9, whole sign-off run on top-18; 10e8f43, top-22 | open |
 | Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
 | Top routing check | no marker, short or open | 321 markers on the top's own wires by the routing check's checker run as our own check (1,251 before the reroute stage), none at the lanes' pins | 0b2ac69, run top-31 (`runs/top_route_7.rst`) | open |
@@ -147,7 +147,7 @@ run of the top on its present layout (top-31).
 `build/` is created by the flow. It is not part of the repository.
 
 The landing check runs the top's mutant run beside the other jobs. From a
-clean clone of commit aec3292 it passed in 1,039 s (17 minutes) with the
-default CI_CORES=8 on a machine with no other run, under the aim of 20
-minutes. Beside other runs it took 1,624 s with CI_CORES=4 (commit b37ffbf).
-It needs about 5,600 core-seconds, most of them in the mutant run.
+clean clone of commit a57d619 it passed in 1,006 s (17 minutes) with the
+default CI_CORES=8, beside a partial sign-off run on four cores, under the
+aim of 20 minutes (1,039 s on commit aec3292 with no other run). It needs
+about 5,600 core-seconds, most of them in the mutant run.
