@@ -129,7 +129,8 @@ run of the top on its present layout (top-31).
   run ending in SIGNOFF PASS signs a level off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, with their versions.
-- OpenROAD (pictures), KLayout (GDS merge, and the lane abstract's pin edges),
+- OpenROAD (pictures, and the detailed-route checker that picks the nets of the
+  top's reroute stage), KLayout (GDS merge, and the lane abstract's pin edges),
   Verilator 5, Python 3 and GNU make,
   and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
