@@ -82,6 +82,132 @@ proc size_up_slew_drivers {} {
   }
 }
 
+# PORT HOLD TRIM
+# Hold repair before the route pads the lanes' input pins against estimated clock
+# arrivals. On run top-31 the lanes' clock pins came 22 ps later at FF once routed than at
+# the placement estimate, and the global route's hold repair had added two more delay
+# cells to the ingress paths, which therefore carried 28 to 41 ps of hold slack at FF and
+# missed setup at SS. At each lane input pin short of TRIM_SETUP_TARGET, the hold cells on
+# its path are shrunk one step along TRIM_STEPS, or taken out, one at a time, as long as
+# the pin keeps TRIM_HOLD_MARGIN of hold slack in every scene. A shrink that leaves less
+# is undone.
+proc hold_cells_ahead_of {pin} {
+  set cells {}
+  set current $pin
+  while {1} {
+    set net [get_nets -of_objects $current]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {![regexp {^(BUF|HB)} $master] || [string match input* $name]} {
+      break
+    }
+    # Delay cells and the hold repair's buffers that serve this path alone
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && ([string match hold* $name] || [string match HB* $master])} {
+      lappend cells $name
+    }
+    set current [get_pins $name/A]
+  }
+  return $cells
+}
+
+proc trim_step {master} {
+  set flavor [regsub {^.*_ASAP7_75t_} $master {}]
+  set base [regsub {_ASAP7_75t_.*$} $master {}]
+  set index [lsearch -exact $::TRIM_STEPS $base]
+  if {$index < 0 || $index == [llength $::TRIM_STEPS] - 1} {
+    return ""
+  }
+  return [lindex $::TRIM_STEPS [expr {$index + 1}]]_ASAP7_75t_$flavor
+}
+
+proc trim_port_hold {target margin} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $target && [llength [hold_cells_ahead_of $pin]]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set removed 0
+  set shrunk 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set before [get_property $pin slack_max]
+    set steps 0
+    while {[get_property $pin slack_max] < $target && $steps < 8} {
+      incr steps
+      set hold [get_property $pin slack_min]
+      set done 0
+      # Take out the cell whose delay at the fast corner leaves the margin, the largest first.
+      set best ""
+      set best_delay 0.0
+      foreach cell [hold_cells_ahead_of $pin] {
+        set fast [expr {[get_property [get_pins $cell/Y] arrival_min] - [get_property [get_pins $cell/A] arrival_min]}]
+        if {$hold - $fast >= $margin && $fast > $best_delay} {
+          set best $cell
+          set best_delay $fast
+        }
+      }
+      if {$best ne ""} {
+        remove_buffers [get_cells $best]
+        incr removed
+        set done 1
+      } else {
+        # Else shrink one cell a step, and undo it if hold falls under the margin.
+        foreach cell [hold_cells_ahead_of $pin] {
+          set master [get_name [get_lib_cells -of_objects [get_cells $cell]]]
+          set next [trim_step $master]
+          if {$next eq ""} {
+            continue
+          }
+          replace_cell [get_cells $cell] $next
+          if {[get_property $pin slack_min] >= $margin} {
+            incr shrunk
+            set done 1
+            break
+          }
+          replace_cell [get_cells $cell] $master
+        }
+      }
+      if {!$done} {
+        break
+      }
+    }
+    puts [format "hold trim: %s setup %.1f -> %.1f ps, hold %.1f ps" $name $before \
+      [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  puts "hold trim: [llength $pins] pins, $removed cells taken out, $shrunk shrunk"
+}
+
+# CLOCK PINS FAR ALONG A LEAF
+# A clock pin still over the limit behind the largest leaf buffer sits far along the leaf's
+# wire: on run top-31 u_reset_gen.lane_rst_tbl_n[0] had 70.7 ps at SS, 24 um from a
+# BUFx24 whose nearer pins had 33 to 45 ps. Such a pin gets a small clock buffer of its own
+# beside it, ahead of the hold repair, which then sees the later clock.
+proc split_slow_clock_pins {limit buffer} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set location [list [ord::dbu_to_microns [[$inst getBBox] xCenter]] [ord::dbu_to_microns [[$inst getBBox] yCenter]]]
+    puts [format "clock split: %s at %.1f ps gets %s at %s" [get_full_name $pin] \
+      [get_property $pin slew_max] $buffer $location]
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location $location \
+      -buffer_name clk_split -net_name clk_split
+    incr count
+  }
+  puts "clock split: $count pins"
+}
+
 if {![file exists $build_dir/11_detail_route.spef]} {
   # UNEXTRACTED LAYOUT
   # Extraction refused the route, so nothing is repaired and the layout goes on as it is.
@@ -98,6 +224,8 @@ if {![file exists $build_dir/11_detail_route.spef]} {
   # As at the global route, the electrical repair stays out, since it buffers long nets
   # over the lanes and SRAMs for coupling that no limit asks for.
   global_route -start_incremental
+  size_up_clock_leaves $CLOCK_PIN_SLEW $CTS_BUFFERS
+  split_slow_clock_pins $CLOCK_PIN_SLEW $CLOCK_SPLIT_BUFFER
   repair_timing -setup -setup_margin 0 -skip_pin_swap
   repair_hold 0
   buffer_bare_ports $PORT_BUFFER
@@ -107,14 +235,35 @@ if {![file exists $build_dir/11_detail_route.spef]} {
   check_placement -verbose
   global_route -end_incremental
   route_in_calls $build_dir/reports/eco_drc.rpt $ECO_ROUTE_ITERATIONS
-
   save_stage 12_eco
 
+  # HOLD TRIM ON THE NEW WIRES
+  # The trim needs the wires of the round above: the hold repair pads every end that it
+  # finds narrow for coupling and variation, and would put the cells back, and on nets
+  # without wires the hold slack read about 6 ps short at the lanes' pins. A second round
+  # sees the wires of the first.
   # As after the detailed route, a layout with shorts is refused and goes on to fill and
   # GDS with its faults in the route report.
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     puts "extraction refused: $message"
   } else {
     write_spef $build_dir/12_eco.spef
+    for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
+      read_spef $build_dir/12_eco.spef
+      report_scenes eco_trim_$round
+      global_route -start_incremental
+      trim_port_hold $TRIM_SETUP_TARGET $TRIM_HOLD_MARGIN
+      detailed_placement
+      check_placement -verbose
+      global_route -end_incremental
+      route_in_calls $build_dir/reports/eco_drc.rpt $ECO_ROUTE_ITERATIONS
+      save_stage 12_eco
+      if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+        puts "extraction refused: $message"
+        file delete $build_dir/12_eco.spef
+        break
+      }
+      write_spef $build_dir/12_eco.spef
+    }
   }
 }

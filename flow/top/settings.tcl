@@ -192,3 +192,19 @@ set REROUTE_ROUNDS 2
 set REROUTE_CHECK_BANDS 8
 set REROUTE_TILE 20.0
 set REROUTE_MARGIN 2.0
+
+# ECO
+# Setup slack in ps that the ECO seeks at the lanes' input pins by taking out or shrinking
+# hold cells, and the hold slack that each such pin keeps in every scene (12_eco.tcl,
+# trim_port_hold). On run top-31 the routed ingress paths had 28 to 41 ps of hold at FF
+# and missed setup at SS by up to 5.7 ps in the flow's timer, which read their setup up to
+# 8 ps better than sign-off did on run top-30, and their hold 1.5 ps worse. The hold
+# margin is the flow's own (TIMING REPAIR).
+set TRIM_SETUP_TARGET 15
+set TRIM_HOLD_MARGIN 10
+set TRIM_ROUNDS 2
+# Hold cells from the slowest to the fastest, which the trim steps down one at a time.
+set TRIM_STEPS {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+# Clock buffer that the ECO puts beside a clock pin still over CLOCK_PIN_SLEW behind the
+# largest leaf buffer (12_eco.tcl, split_slow_clock_pins).
+set CLOCK_SPLIT_BUFFER BUFx4f_ASAP7_75t_SL
