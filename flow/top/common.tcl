@@ -235,11 +235,14 @@ proc report_scenes {name} {
 # the lockup latches: on run top-15 sign-off's pick arrived 11 ps earlier at FF, and the
 # lanes' rx_tvalid and rx_tlast pins that held at -6.8 ps in the flow missed by 17.9 ps
 # there. Each hold repair therefore asks PORT_HOLD_MARGIN ps more of the inputs that
-# count from that register, and the margin is taken off again before any report.
+# count from that register, and the margin is taken off again before any report. The
+# earlier early delay is removed first: added to, it stayed in force, and every report
+# and step after a hold repair read those inputs' hold 6 ps short (run top-32).
 proc port_hold_margin {margin} {
   set ports [get_ports $::PORT_HOLD_PORTS]
   foreach scene {func_slow func_fast} {
     set_mode $scene
+    unset_input_delay -min -clock clk_core $ports
     set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$margin}] -add_delay $ports
   }
   set_mode func_slow
