@@ -428,10 +428,11 @@ Layers.
   gives its first 40, so 1,320 tracks are reserved (33.9%). The top's abstract
   leaves them free.
 - Two M7 supply straps of 0.544 um stand in the free part of every period. Over
-  a lane (x 11.52 to 180.648, 2,643 tracks) the stripes take 881 tracks and
-  the straps and their spacing about 395, which leaves 1,367 tracks to the
-  top's signals. The stripes and straps stay as they are in every change
-  below.
+  a lane (x 11.52 to 180.648, 2,643 tracks) the stripes take 880 tracks, the
+  straps with their spacing 484 and the tracks beside the stripes 44, which
+  leaves 1,235 tracks to the top's signals by the kit's spacing rules (section
+  Table column wiring, Place and tracks). The stripes and straps stay as they
+  are in every change below.
 - The clock trunks and the north-south buses of the top use M3, M5 and the
   free M7 tracks. M7 over the lanes is reached only from a lane channel or an
   edge channel, since the lanes own M1 to M6.
@@ -481,8 +482,16 @@ every wire of the column on the column's own tracks. This section counts the
 column's tracks and wires at 12 um channels and gives four changes that make
 the wires fit. Measured figures come from the record "Top floorplan with 12 um
 table channels" (runs ch12-a to ch12-m and ch24, and the 30 um placement of
-the main build). Wires are counted on the horizontal line through the middle
-of each lane, which we call the line of that lane.
+the main build). Wires are counted on horizontal lines across the column, and
+the line through the middle of a lane is called the line of that lane.
+
+This version answers the second review of these changes (Design review,
+section Second review of the table column changes). The main differences
+from the first version are that every line is counted on each side of the
+west SRAM column, that the result bus spreads over the whole width of the
+lanes and the west edge channel, that the bus is repeated in every lane
+channel, and that the command buffers and the maintenance buses move to the
+channel between the columns. Nothing of it has been laid out.
 
 Place and tracks
 ~~~~~~~~~~~~~~~~
@@ -509,24 +518,73 @@ straps and the SRAM obstructions, were counted in run ch12-a. The counting
 took each channel as 12 um wide, so we scale the channels' counts to their
 widths at the flow's grid:
 
-=========================== ========== ===== ===== ========== ==============
-Region                      Width (um) M3    M5    M7         All
-=========================== ========== ===== ===== ========== ==============
-east channel                11.736     319   209   99         627
-SRAM column beside an SRAM  16.72      0     304   124 to 145 428 to 449
-SRAM column in a gap        16.72      465   304   124 to 145 893 to 914
-channel between the columns 11.504     306   197   96         599
-east edge channel           11.936     329   217   80         626
-=========================== ========== ===== ===== ========== ==============
+=========================== ========== === === ========== ==========
+Region                      Width (um) M3  M5  M7         All
+=========================== ========== === === ========== ==========
+east channel                11.736     319 209 99         627
+SRAM column beside an SRAM  16.72      0   304 124 to 145 428 to 449
+SRAM column in a gap        16.72      465 304 124 to 145 893 to 914
+channel between the columns 11.504     306 197 96         599
+east edge channel           11.936     329 217 80         626
+=========================== ========== === === ========== ==========
 
 A line with SRAMs beside it in both columns then has 2,729 tracks (taking the
 mean of each range), and a line with a gap in one column 3,194.
 
-Over a lane the top has 1,367 free M7 tracks at every line (section
-Floorplan, Layers). A wire reaches them only from a lane channel or an edge
-channel, whose horizontal layers hold 331 M2, 248 M4 and 186 M6 tracks in
-11.946 um. The M2 rails of the rows and the M6 straps leave about 700 of
-them.
+Sides of the west column. The west column's SRAMs block M1 to M4, so a wire
+between the east channel and the channel between the columns crosses the
+column on M6 over an SRAM or in a gap, and a line's share hides how its wires
+divide between the two sides. We count each line on both. The lanes' side is the east channel with the vertical tracks over the
+west column, and the far side is the channel between the columns, the east
+column and the east edge channel:
+
+================================================== ================= =======================
+Lines                                              Lanes' side       Far side
+================================================== ================= =======================
+``u_lane0``, ``u_lane1``, ``u_lane6``, ``u_lane7`` 627 + 438 = 1,065 599 + 438 + 626 = 1,663
+``u_lane2``, ``u_lane3`` (gap in the east column)  627 + 438 = 1,065 599 + 903 + 626 = 2,128
+``u_lane4``, ``u_lane5`` (gap in the west column)  627 + 903 = 1,530 599 + 438 + 626 = 1,663
+================================================== ================= =======================
+
+Wires cross the west column on M6 over an SRAM, 1,312 tracks over a
+``fakeram_256x128`` (84 um at 0.064 um) and 656 over the ``fakeram_256x64``,
+or in a gap of 37.1 um, which holds about 2,170 horizontal tracks on M2, M4
+and M6.
+
+Lane channels. A lane channel or edge channel holds 331 M2, 248 M4 and 186 M6
+tracks in 11.946 um. The M2 rails of the rows and the M6 straps leave about
+700 of them.
+
+M7 over the lanes. M7 runs north to south, and the top reaches it over the
+lanes only from a lane channel or an edge channel. Each 7.68 um DMA period
+holds 120 tracks, counted from its west end. The straps stand where the
+flow's power grid stage puts them in the main build, centred 4.632 and 7.192
+um into every period:
+
+======================== ===== =============================================================
+Tracks of a period       Count Use
+======================== ===== =============================================================
+0 to 39                  40    DMA stripe, an M7 blockage from x 0 to 2.544 um of the period
+40 and 119               2     0.016 um from a stripe's blockage, below the 0.032 um spacing
+67 to 77                 11    VDD strap (4.360 to 4.904 um) with the 0.072 um spacing that
+                               the kit asks next to a wire wider than 0.033 um
+107 to 117               11    VSS strap (6.920 to 7.464 um) with its spacing
+41 to 66, 78 to 106, 118 56    free for the top's signals
+======================== ===== =============================================================
+
+Run ch12-a took a track as free where no shape lay within half a pitch of it,
+which gives 62 a period and 1,367 over a lane. The kit's spacing rules take
+the six tracks beside the stripe and the straps as well, so we count 56 a
+period. Over a lane (x 11.52 to 180.648 um, 2,643 tracks) that leaves 1,235
+tracks to the top's signals, and from the die's west edge to the lanes' east
+edge (x 0 to 180.648 um, 2,823 tracks) 1,310:
+
+============================================== ======= =============== ====== =====
+Span                                           Stripes Beside a stripe Straps Free
+============================================== ======= =============== ====== =====
+over a lane, x 11.52 to 180.648 um             880     44              484    1,235
+west edge channel and lanes, x 0 to 180.648 um 960     47              506    1,310
+============================================== ======= =============== ====== =====
 
 Target
 ~~~~~~
@@ -534,35 +592,31 @@ Target
 The wires hardly depend on the channel width. What closes the route is the
 share of the tracks that they take:
 
-========================= ====================== ============ ==============
-Table channels            Wires at the worst     Share of the Gcell edges
-                          line                   tracks       short
-========================= ====================== ============ ==============
-12 um (run ch12-a)        3,250                  100%         116,480
-24 um (run ch24)          3,540                  78%          12
-30 um (main build)        3,483                  67%          0
-========================= ====================== ============ ==============
+================== ================== ============ ===========
+Table channels     Wires at the worst Share of the Gcell edges
+                   line               tracks       short
+================== ================== ============ ===========
+12 um (run ch12-a) 3,250              100%         116,480
+24 um (run ch24)   3,540              78%          12
+30 um (main build) 3,483              67%          0
+================== ================== ============ ===========
 
-We plan the column for at most 75% of its tracks at every line, and M7 over the
-lanes for at most 75% of its free tracks. The counts below are bus counts from
-the RTL. A bus counts its width at every line that separates its ends, and a
-pin band cut by the line counts the share of its pins on the far side. In run
-ch12-f the groups whose ends are fixed measured 1,569 wires at the line of
-``u_lane3`` against 1,437 from their buses, 9% more, and at most 69 wires more
-in one group (the maintenance write data, replies and addresses, 293 against
-224). We therefore add 25% to every count before taking its share. The
-allowance does not cover logic that the placer spreads across lines, so every
-unit of the column gets a fixed place below.
+We plan every region for at most 75% of its tracks: each side of the west
+column at every line, M6 over each SRAM of the west column, M7 in every DMA
+period over the lanes, and the horizontal tracks at each lane channel's
+mouth. The counts below are bus counts from the RTL. A bus counts its width at
+every line that separates its ends. Its bits spread evenly over each pin band
+in their order, and a bit counts at a line where its ends lie on both sides of
+it. In run ch12-f the groups whose ends are fixed measured 1,569 wires at the
+line of ``u_lane3`` against 1,437 from their buses, 9% more, and at most 69
+wires more in one group (the maintenance write data, replies and addresses,
+293 against 224). We therefore add 25% to every count before taking its
+share, and 31% to the write bus, which is that group's own excess.
+The allowance does not cover logic that the placer spreads across lines, so
+every unit of the column gets a fixed place (section Fences).
 
-A 12 um layout counts as routed when its global route leaves at most 50 gcell
-edges short (the flow's limit for starting the detailed route), no line of the
-column takes more than 75% of its tracks in the router's guides, the east
-channel alone takes at most 80% at every line, M7 over the lanes at most 75%,
-and the detailed route ends with no violation in the router's count. The east
-channel gets a limit of its own because it holds every lane's table pins and
-the west column's SRAM pins, and it ran at 98% at the line of ``u_lane3`` in
-run ch12-a. The plan gives no estimate for it, and the global route must show
-it.
+The figures that a 12 um placement and global route must show are listed in
+section Acceptance below.
 
 Where the wires were
 ~~~~~~~~~~~~~~~~~~~~
@@ -571,20 +625,20 @@ At 12 um with the present RTL the worst line, through ``u_lane3``, carries
 3,250 vertical wires against 3,237 tracks (the tracks of run ch12-a, before
 the scaling above):
 
-=============================================== ====== =======================
-Wires at the line of ``u_lane3``                ch12-a Run ch12-f
-=============================================== ====== =======================
-flow bank SRAM outputs                          601    148
-maintenance write data, replies, addresses      555    293
-crossbar logic fed by the entries               482    534
-lookup requests                                 364    395
-configuration requests                          367    356
-flow bank results                               236    229
-tunnel and flood responses                      191    195
-scan chains of the lanes                        130    156
-lookup responses, egress and the rest           324    186
-all                                             3,250  2,492
-=============================================== ====== =======================
+========================================== ====== ==========
+Wires at the line of ``u_lane3``           ch12-a Run ch12-f
+========================================== ====== ==========
+flow bank SRAM outputs                     601    148
+maintenance write data, replies, addresses 555    293
+crossbar logic fed by the entries          482    534
+lookup requests                            364    395
+configuration requests                     367    356
+flow bank results                          236    229
+tunnel and flood responses                 191    195
+scan chains of the lanes                   130    156
+lookup responses, egress and the rest      324    186
+all                                        3,250  2,492
+========================================== ====== ==========
 
 Run ch12-f removes the two maintenance buses from the netlist, and its worst
 line is that of ``u_lane6``, at 2,493 of 2,772 tracks (90%). Its crossbar
@@ -595,7 +649,8 @@ alone did not move the crossbar's wires off the column (runs ch12-b, ch12-g
 and ch12-i to ch12-l), because every arrangement that we measured brought all
 lanes' requests and all banks' results together in one band of the column.
 The changes below therefore take the crossbar apart, and they take the
-maintenance engine's wide buses and its command buffers off the column.
+maintenance engine's wide buses and its command buffers off the lanes' side
+of the column.
 
 Change 1, maintenance read chain (RTL)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,31 +663,65 @@ ORs them into the chain. The flag is the bank's register of its maintenance
 read, so a bank drives the chain only in the cycle after its own read. The
 engine issues at most one flow read per ``clk_mnt`` cycle, decoded to one bank,
 so at most one bank drives the chain in a cycle, and an assertion checks this
-in every testbench run. The cost is 129 AND-OR gates per bank, which stay
-behind the bank's own output port so that synthesis keeps the chain's order.
+in every testbench run. The cost is 129 AND-OR gates per bank.
 
 The chain starts at bank 3, takes both banks of a row before the next row (3,
 7, 2, 6, 1, 5, 0, 4) and ends in the read register of ``hpe_maint`` at the
-north, so it crosses each line once. A west bank's gates stand at its pins in
-the east channel and an east bank's in the channel between the columns, so
-each step crosses the west column, eight times in all. Each crossing lies
-between the two banks' read pins, on M6 over an SRAM or in a gap. The heaviest
-stretch of M6 is over bank 1, which also carries the egress of ``u_lane3`` and
-``u_lane4`` that crosses there (about 150 wires) and the results of bank 6
-(112, change 3). With the chain's 129 that is about 390 of the 1,312 M6 tracks
-over an SRAM, 30%.
+north, so it crosses each line once. Every bank's gates stand in the channel
+between the columns at the height of its read pins. A west bank's read data
+and hit bit cross its own SRAM on M6 to reach them (129 wires), and the chain
+runs north in that channel without crossing the west column again. It
+therefore stays on the far side of the west column at every line (section
+Wire routes).
 
-The read register (``read_data`` of ``hpe_maint``) is clocked by ``clk_tbl``.
-A maintenance read is issued for the shared edge, so the SRAM reads at that
-edge and the register takes the chain at the next ``clk_tbl`` edge, which is
-not shared, and holds it across the next ``clk_mnt`` edge where the engine
-reads it. A lookup granted to the same bank at that edge changes the SRAM
-output only after its clock-to-output delay, which is the hold side of an
+Read hit. The bank's read hit is its hit bit alone. Today it also takes the
+hit set of a lookup whose SRAM read came one edge before the maintenance read,
+because that set reaches the hit bits only at the edge after the read. With
+the stations of change 3 that set runs from the bank's result through a
+station's compare and back over M7, and the chain would follow it in the same
+``clk_tbl`` cycle, over 2,000 ps against 1,842 ps. Instead each bank's arbiter
+grants no lookup in the ``clk_tbl`` cycle before a maintenance read of its
+bank. The last lookup read before it is then two edges earlier, and its hit
+set reaches the hit bits at the edge of the read, in time for the read hit.
+The engine holds ``flow_read_pending`` and the read address from the
+``clk_mnt`` edge before the read, so the arbiter sees the read one cycle ahead
+with one more wire on the write bus (change 2). An assertion checks that no
+bank is read for a lookup at the edge before its maintenance read.
+
+A maintenance read now costs its bank two lookup slots. An aging visit, a read
+and a write, takes at most three of its bank's ``clk_tbl`` cycles, so the bank
+that the sweep visits keeps at least half of its cycles for lookups, as line
+rate needs, at an aging interval of 3 ``clk_mnt`` cycles or more (6 cycles, 3
+taken). Today an interval of 2 is enough. The line-rate figure is measured without
+configuration traffic and without aging, and neither figure changes.
+
+Timing. The read register (``read_data`` of ``hpe_maint``) is clocked by
+``clk_tbl``. A maintenance read is issued for the shared edge, so the SRAM reads
+at that edge and the register takes the chain at the next ``clk_tbl`` edge,
+which is not shared, and holds it across the next ``clk_mnt`` edge where the
+engine reads it. A lookup granted to the same bank at that edge changes the
+SRAM output only after its clock-to-output delay, which is the hold side of an
 ordinary timed path. At SS the path is the SRAM's clock to read data (218 ps
-from a typical-only model, an estimate), eight AND-OR stages (about 280 ps) and
-about 770 um of wire, 530 um north and the eight crossings, at 0.5 ps/um with
-repeaters (about 390 ps). That is about 920 ps against 1,842 ps (the period
-less 40 ps of uncertainty), an estimate until the layout is timed.
+from a typical-only model, an estimate), 17 um across bank 3, eight AND-OR
+stages (about 280 ps) and about 550 um north to ``hpe_maint`` at 0.53 ps/um
+(about 290 ps, section Change 3), about 830 ps with setup against 1,842 ps (the
+period less 40 ps of uncertainty). This is an estimate until the layout is
+timed.
+
+Synthesis. The chain's order, and with it its wire count, holds only while
+every stage stays in its own unit. The top is synthesized flat today, so
+synthesis could rebalance the eight stages into one OR tree at a single point,
+which would bring back the 1,024 wires, and the same holds for the command
+chain (change 4) and the hit-set chains (change 3). Synthesis therefore keeps
+the hierarchy of ``hpe_flow_bank``, ``hpe_command_buffer``,
+``hpe_lookup_station`` and ``hpe_bank_arbiter``, a setting of the synthesis
+script, and every chain stage ORs into its unit's own output port. The fences
+of section Fences find their cells by the same instance names. A check of our
+own walks the synthesized netlist and traces each chain stage by stage: the
+read chain, the command chain and the two hit-set chains of every bank. It
+fails unless every stage's output is driven inside its unit by a gate that
+takes the stage before and the unit's own data. The kept boundaries cost the
+optimization across them, which no count here relies on.
 
 Change 2, one maintenance write bus (RTL)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -648,8 +737,15 @@ cycle of it, each with a strobe. Every tunnel copy holds the first half in a
 128-bit register and writes both of its SRAMs at the reserved edge, with the
 held half into the low SRAM and the bus into the high one. A flood copy holds
 bits 63:0 of the first half in the same way and writes them at the same
-edge. Both copies of a table therefore
-write in the same ``clk_tbl`` cycle, as the Interface specification states.
+edge. Both copies of a table therefore write in the same ``clk_tbl`` cycle, as
+the Interface specification states.
+
+The bus is 128 data wires and 41 of address, control and status, including
+``flow_read_pending`` (change 1), 169 in all. It runs in the channel between
+the columns, on the far side of the west column. It reaches an east SRAM's
+write and address pins directly and a west SRAM's across that SRAM on M6, 169
+wires over tunnel A low, banks 0 to 3 and tunnel B low and 105 over flood A,
+which section Count at every line adds to the other M6 traffic there.
 
 The reservation is that of today. ``table_reserve`` is taken in the cycle that
 ends on a ``clk_mnt`` edge E, both copies leave out the one ``tf_slot`` strobe
@@ -668,11 +764,22 @@ carries one write at a time.
 
 Resets. An entry is written at one edge with both halves, so it is written
 whole or not at all. ``rst_tbl_n`` clears the copies' reservation stages, so a
-table reset before edge E + 4 writes nothing. ``rst_mnt_n`` leaves the copies'
-stages running and the command register holding, so a maintenance reset after
-the reservation lets the write finish whole, which the Interface
-specification allows for an aborted command. ``rst_core_n`` does not reach the
-tables.
+table reset before edge E + 4 writes nothing. That holds only while the four
+copies' reservation stages, their hold registers' strobes and the half select
+of ``hpe_maint`` leave reset at the same ``clk_tbl`` edge. If tunnel B took
+one stage more, a reset that reached ``hpe_maint`` and tunnel A at E + 3 and
+tunnel B at E + 4 would leave copy A unwritten and let copy B write a mixed
+word. These five loads therefore take ``rst_tbl_n`` from one register of
+``hpe_reset_gen`` that drives nothing else. Tunnel B and ``hpe_maint``, the
+loads farthest apart, are about 640 um apart, so even from one end the net
+takes about 340 ps at 0.53 ps/um, well within a ``clk_tbl`` period, and no
+stage is needed. A stage added during layout goes ahead of that register, so
+all five keep one edge. An assertion checks in
+every cycle that the reservation stages of the two copies of each table
+agree. ``rst_mnt_n`` leaves the copies' stages running and the command
+register holding, so a maintenance reset after the reservation lets the write
+finish whole, which the Interface specification allows for an aborted
+command. ``rst_core_n`` does not reach the tables.
 
 Change 3, crossbar stations in the lane channels (RTL and floorplan)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,147 +797,287 @@ lines into two new units, keeping every register and its next-state logic:
   sixteen entries with the maintenance slot, drives the SRAM address and
   enable, and sits beside its SRAM's address pins. The bank's result register
   stays in ``hpe_flow_bank`` beside the read pins, and its 256 hit bits go in
-  the SRAM gap next to it.
+  the gap of its column nearest its lane channel (section Fences).
 
 Station L stands in the lane channel north of ``u_laneL``, station 0 in the
-north edge channel, spread along x 65 to 180 um under the result bus below.
-The lane's lookup pins (56.6 to 65.7 um) reach it up the east channel within
-the lane's own rows. A station is about 1,850 cells (the lane's crossbar port
-of run ch12-b). At an estimated 0.34 um2 a cell that is about 630 um2, which
-fills 12 x 115 um of its channel to 46%. The lane channels' density limit of
-15% and the top's 40 um reach from the lanes' east edge change for these
-fences alone.
+north edge channel. It is fenced over the channel's whole length, from the
+core's west edge to the lanes' east edge (x 1.08 to 180.648 um), under the
+result bus below. The lane's lookup pins (56.6 to 65.7 um) reach it up the east
+channel within the lane's own rows. A station is about 1,850 cells (the lane's
+crossbar port of run ch12-b). We keep the first version's 0.34 um2 a cell,
+although the top's synthesis of the frozen RTL gives about 0.15 um2, so 630
+um2, and add the repeaters of the bus that stand in its channel (106 um2,
+below) and room for hold buffers (10 um2, section Clocks and hold). That is
+746 um2, 35% of the 2,145 um2 fence in a lane channel and 38% of the 1,948
+um2 in the north edge channel, whose height ends at the core margin. The lane
+channels' density limit of 15% and the top's 40 um reach from the lanes' east
+edge change for these fences alone.
 
 What crosses, and on which wires:
 
-======================== ===== ========================== =====================================
-Signal                   Width From, to                   Wires
-======================== ===== ========================== =====================================
-lookup request, response 129   lane pins, station         east channel in the lane's rows, then
-                                                          the lane channel (M2, M4, M6)
-arbitration requests     44    station, the four banks    the lane channel, then the column
-                               of each half               (M3, M5, M7)
-bank result              103   result register, every     the bank's lane channel west, then M7
-                               station                    over the lanes
-granted index            9     arbiter, every station     as the bank result
-hit set                  2     stations, the bank's hit   two OR chains on M7 over the lanes,
-                               bits                       from the north and the south, then the
-                                                          bank's lane channel
-======================== ===== ========================== =====================================
+======================== ===== ======================== ======================================
+Signal                   Width From, to                 Wires
+======================== ===== ======================== ======================================
+lookup request, response 129   lane pins, station       east channel in the lane's rows, then
+                                                        the lane channel (M2, M4, M6)
+arbitration requests     44    station, the four banks  the lane channel, then the column
+                               of each half             (M3, M5, M7)
+bank result              103   result register, every   the bank's lane channel west, then M7
+                               station                  over the lanes
+granted index            9     arbiter, every station   as the bank result
+hit set                  2     stations, the bank's hit two OR chains on M7 over the lanes,
+                               bits                     from the north and the south, then the
+                                                        bank's lane channel
+======================== ===== ======================== ======================================
 
 A station's arbitration requests are the valid bit and the 10-bit hash of each
 entry and half, 2 x 2 x 11 = 44 wires. A bank result is the valid bit, the key
 and bits 101:72 of the entry (103 bits) as today. The banks take these lane
 channels, each the one that their read pins face or nearest to them:
 
-==================== =========================================================
+==================== =============
 Lane channel         Banks
-==================== =========================================================
+==================== =============
 north of ``u_lane2`` bank 4
 north of ``u_lane3`` banks 0 and 5
-north of ``u_lane4`` banks 1 and 6
-north of ``u_lane5`` bank 2
+north of ``u_lane4`` bank 1
+north of ``u_lane5`` banks 2 and 6
 north of ``u_lane6`` bank 7
 north of ``u_lane7`` bank 3
-==================== =========================================================
+==================== =============
 
-The results of an east bank cross the west column at those rows, in a gap for
-banks 4 and 5 and on M6 over an SRAM for banks 6 and 7. The read pins of banks
-6 and 3 lie across the lines of ``u_lane4`` and ``u_lane6``, so part of their
-way to the channel crosses those lines (41 and 48 wires). An arbiter stands at
-the top of its SRAM, so the granted index and the hit sets of banks 0, 1, 3, 4
-and 7 cross one line on their way between the arbiter or hit bits and the
-bank's channel (11 wires each).
+Bank 6 takes the channel north of ``u_lane5`` and not that of ``u_lane4``,
+whose mouth holds the clock generator (section Clock trees), so that only one
+bank's wires pass over the roots of the trees there. Each east bank starts
+4.9 um below a gap of the west column, so its read pins face that gap, and its
+results cross the west column there. Bank 6's then run 34 to 65 um south in
+the east channel to their channel. An east bank's granted index and hit sets
+cross the west column in its channel's row. Bank 3's read pins lie across the
+line of ``u_lane6`` and bank 6's results pass the line of ``u_lane4``, so 48
+and 63 result wires cross those lines. The arbiters stand at the top of their
+SRAMs, so the granted index and hit sets of banks 0, 1, 3, 4, 6 and 7 cross a
+line on their way to the bank's channel (11 wires each).
 
-On M7 the eight banks' copies of one result bit take neighbouring tracks, and
-the flow places each bank's result repeaters in its lane channel at the x of
-its tracks, so that each station's selection and compare of that bit stand
-beneath them. The bus takes 824 result, 72 index and 16 hit tracks, 912 of the
-1,367 free tracks over a lane (67%). These fill 15 periods of the DMA pattern
-at 62 free tracks each, about 115 um, x 65 to 180 um. The bus runs from station
-7, north of ``u_lane7``, to station 0, so it lies over lanes 0 to 6 and not
-over ``u_lane7``. It uses no DMA stripe and no strap track, and neither moves.
-Runs ch12-i and ch12-j put up to 526 wires on these tracks once both ends of a
-wire stood in lane channels.
+Result bus. On M7 the bus takes 824 result, 72 index and 16 hit tracks, 912
+in all. It runs from station 7, north of ``u_lane7``, to station 0, so it lies
+over lanes 0 to 6 and not over ``u_lane7``. The first version kept it within x 65 to 180
+um, 15 DMA periods with 840 usable tracks by the kit's rules, which it could
+not fit. It now spreads over x 0 to 180.648 um, the west edge channel and the
+lanes' width, where every line holds 1,310 usable tracks (section Place and
+tracks):
 
-Each lane channel then carries, at its east end:
+============= ================= ============= ========== =====
+DMA periods   x (um)            Usable tracks Bus tracks Share
+============= ================= ============= ========== =====
+0 to 21, each 0 to 168.96       56            40         71%
+22            168.96 to 176.64  56            32         57%
+23, in part   176.64 to 180.648 22            0          0%
+all           0 to 180.648      1,310         912        70%
+============= ================= ============= ========== =====
 
-==================== ======= =========== ======= =================
-Lane channel         Station Banks       Wires   Share of ~700
-==================== ======= =========== ======= =================
-north edge channel   0       none        173     25%
-north of ``u_lane1`` 1       none        173     25%
-north of ``u_lane2`` 2       4           287     41%
-north of ``u_lane3`` 3       0, 5        401     57%
-north of ``u_lane4`` 4       1, 6        401     57%
-north of ``u_lane5`` 5       2           287     41%
-north of ``u_lane6`` 6       7           287     41%
-north of ``u_lane7`` 7       3           287     41%
-==================== ======= =========== ======= =================
+The bus uses tracks 42 to 66 and 78 to 106 of each period, 54 places for its
+40 wires, and never tracks 41 and 118 next to the empty tracks beside a
+stripe. Every bus wire then has at least two empty tracks between it and the
+nearest DMA wire, 0.192 um centre to centre. The bus uses no stripe and no
+strap track, and neither moves. Runs ch12-i and ch12-j put up to 526 wires on
+these tracks once both ends of a wire stood in lane channels.
 
-A station adds 95 + 34 + 44 = 173 wires and a bank 103 + 9 + 2 = 114. Within
-the station its slices also send up to 60 field wires to its response
-register, which would take the fullest channel to 65%. The mouth of the
-channel north of ``u_lane4`` also holds the clock generator's fence in the
-east channel, which these wires pass over on M4 to M6. Within the lane's rows,
-between its lookup pins and the channel's mouth, the east channel also carries
-the lane's own 129 wires. Counted as below, the line 75 um above each lane's
-south edge, which crosses them, is at most 60% full (that of ``u_lane5``).
+The eight banks' copies of one result bit take neighbouring tracks, and each
+station's selection and compare of that bit stand beneath them. The bit order
+is ours to choose. The key bits (576 tracks) take the west part, x 0 to about
+112 um, and the valid, field, index and hit tracks (336) the east part. The 60
+field wires, the combining compares and the four key compare results then stay
+at the channel's east end, beside the entries and the response register, and
+only the key bits run along the channel to their slices.
 
-Cycles. The lookup keeps its five ``clk_tbl`` cycles and their registers:
+Repeaters. Unrepeated, bank 3's result would reach station 0 over 683 um of
+M7, 8.6 kohm and 100 fF at the kit's 12.5 ohm/um and 0.147 fF/um, with a
+far-end transition near 0.9 ns against the slow library's limit of 320 ps.
+Every bus track therefore gets a repeater in every lane channel that it
+crosses, beside the station's taps, and the station takes the repeater's
+output. The repeater is ``BUFx4f_ASAP7_75t_L``, and the hit-set chains take
+an ``OR2x2_ASAP7_75t_L`` in its place. By the LVT tables at SS, with 40 ps at
+the input and one lane pitch of M7 (97.5 um, 14.3 fF, 1.22 kohm) with about
+1.6 fF of taps and the next repeater as load:
 
-==== ============================================ ===========================================
-Edge Register                                     Path into it (SS, estimate)
-==== ============================================ ===========================================
-0    lane request register                        in the lane
-1    station entry, in the lane channel           lane pin to the station, about 130 um
-2    SRAM address and the station's in-flight     station to the arbiter (up to 675 um), round
-     flags                                        robin and index selection, the granted index
-                                                  back on M7 (up to 780 um), index compare:
-                                                  about 1,150 ps
-3    bank result register, beside the read pins   SRAM read (218 ps, typical-only model)
-4    station response register                    result on M7 (up to 780 um), 4:1 selection,
-                                                  72-bit compare and merge: about 690 ps, and
-                                                  the hit set back to the bank: about 1,060 ps
-5    lane result register                         station to the lane pin, about 130 um
-==== ============================================ ===========================================
+======================= ========== ================================ ============== =======
+Stage                   Cell delay Wire delay                       Per lane pitch Per um
+======================= ========== ================================ ============== =======
+``BUFx4f`` repeater     44 ps      0.69 x 1.22 kohm x 8.8 fF = 7 ps 52 ps          0.53 ps
+``OR2x2`` hit-set stage 67 ps      7 ps                             74 ps          0.76 ps
+======================= ========== ================================ ============== =======
 
-Wires are taken at 0.5 ps/um with repeaters and the logic from the present
-crossbar's paths. The longest path of the four changes runs from a bank result
-register through a station's compare and the hit set back to the bank, where
-it joins the read chain's hit bit on its way to ``hpe_maint``, about 1,600
-ps. Every path fits the 1,842 ps of a ``clk_tbl`` period less its uncertainty,
-and these are estimates until the layout is timed. The lane's table-side
-budget of 1,255 ps covers the wires into edge 1 and out of edge 4.
+The repeater's output transition is about 50 ps and reaches about 55 ps at the
+far end, well inside 320 ps. Bank 3's result reaches station 0 through six
+repeaters in about 7 x 52 = 364 ps. Wires elsewhere in the table column are
+taken at the same 0.53 ps/um with repeaters.
+
+=================================== ==================== ======================= ====================
+Lane channel                        Bus tracks crossing  Repeaters and OR stages Via stacks, M1 to M7
+=================================== ==================== ======================= ====================
+north edge channel                  none, end of the bus none, 896 taps and 16   about 912
+                                                         chain starts
+north of ``u_lane1`` to ``u_lane6`` 912                  912, or the bank's      about 1,824
+                                                         drivers for its own 114
+north of ``u_lane7``                none, end of the bus none                    about 912
+=================================== ==================== ======================= ====================
+
+Six channels of 912 cells make about 5,470 cells and 640 um2 of
+``BUFx4f``, 106 um2 in each station fence. The repeaters stand under their own
+tracks and spread over the channel's rows rather than in one band, so the
+1,824 via stacks of a channel put about ten on each of its 186 M6 tracks over
+180 um. A cut across the channel meets only the stacks of one bus track, and
+we count the channel at 690 of its 700 horizontal tracks. Whether the
+horizontal wires pass the stacks shows only in the detailed route.
+
+Lane channels. Each lane channel carries at its mouth, the cut at the lanes'
+east edge, the wires of its station and banks and the scan chains of the lane
+south of which it lies, where those go west (section Wire routes):
+
+==================== ======= ===== ============== ===== ======== ============
+Lane channel         Station Banks Scan chains of Wires With 25% Share of 690
+==================== ======= ===== ============== ===== ======== ============
+north edge channel   0       none  none           173   216      31%
+north of ``u_lane1`` 1       none  ``u_lane0``    205   256      37%
+north of ``u_lane2`` 2       4     ``u_lane1``    319   399      58%
+north of ``u_lane3`` 3       0, 5  none           401   501      73%
+north of ``u_lane4`` 4       1     ``u_lane3``    319   399      58%
+north of ``u_lane5`` 5       2, 6  none           401   501      73%
+north of ``u_lane6`` 6       7     ``u_lane5``    319   399      58%
+north of ``u_lane7`` 7       3     ``u_lane6``    319   399      58%
+south edge channel   none    none  ``u_lane7``    32    40       6%
+==================== ======= ===== ============== ===== ======== ============
+
+A station adds 95 + 34 + 44 = 173 wires, a bank 103 + 9 + 2 = 114 and a lane's
+scan chains 32. The mouth is the fullest cut of a channel, because the lookup
+response ends at the response register near it, the key bits end one by one
+at their slices, and the field wires stay at the east end. The mouth of the channel north of ``u_lane4`` also holds the
+clock generator's fence in the east channel, and its 319 wires pass over the
+roots of the trees on M4 to M6.
+
+Cycles. The lookup keeps its five ``clk_tbl`` cycles and their registers. The
+worst paths, at SS and estimated from the positions above:
+
+==== ========================== ===================================================== ==============
+Edge Register                   Worst path into it                                    Delay
+==== ========================== ===================================================== ==============
+0    lane request register      in the lane
+1    station entry, key bits at lane pin up the east channel and west along the       110 ps of the
+     their slices               channel, up to 205 um                                 top's 1,255 ps
+2    SRAM address, and the      clock to output (60 ps), station 0's requests to      1,190 ps
+     in-flight flags of every   bank 3's arbiter, 580 um (310 ps), round robin and
+     station                    index selection (250 ps), the granted index 110 um
+                                south to its channel, 40 um west and 683 um north to
+                                station 0 (440 ps), index compare and flags (100 ps),
+                                setup (30 ps)
+3    bank result register       SRAM read (218 ps, typical-only model), valid         300 ps
+                                gating and setup
+4    station response register  clock to output (60 ps), bank 3's result 45 um to its 960 ps
+                                channel, 180 um west and 683 um north (480 ps),
+                                selection, 72-bit compare and merge (300 ps), the
+                                compare's 175 um east (90 ps), setup (30 ps)
+4    bank hit bits              the compare as above (930 ps), the hit set down the   1,550 ps
+                                OR chain from station 0 to bank 3's channel (6
+                                stages, 683 um, 520 ps), 20 um to the hit bits and
+                                their set enable (70 ps), setup (30 ps)
+5    lane result register       response register to the lane pin, about 30 um
+==== ========================== ===================================================== ==============
+
+Every path fits the 1,842 ps of a ``clk_tbl`` period less its uncertainty, and
+the longest, the hit set into the hit bits, has about 290 ps left. No path
+runs on from the hit set into the read chain (change 1), which with the first
+version's read hit came to over 2,000 ps. These are estimates until the layout
+is timed. The lane's table-side budget of 1,255 ps covers the wires into edge
+1 and out of edge 4.
+
 Change 3 adds no register to the lookup, tunnel or flood paths, and moves no
-register across a clock, so the equivalence checker can compare ``hpe_top``
-before and after it, with the registers matched by their new names.
+register across a clock. The arbiters' rule before a maintenance read (change
+1) changes behaviour, so it is made as a step of its own after the cut. The
+equivalence checker can then compare ``hpe_top`` before and after the cut
+alone, with the registers matched by their new names.
 
-Change 4, command buffers beside the lanes (RTL)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Change 4, a command buffer for each lane (RTL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Today every lane's configuration words, 67 wires, run to its command buffer
 inside ``hpe_maint`` at the north, so the line of ``u_laneL`` carries those of
 the lanes south of it, 469 wires at the line of ``u_lane1``. Each lane's buffer
 (five words, with today's rules for first and last words) moves into a unit of
-its own, ``hpe_command_buffer``, beside the lane's configuration pins in the
-east channel. It tells the engine that it holds a complete command with one
-wire. The engine dispatches as today and then fetches the command over a
-64-bit AND-OR chain that runs from the buffer of ``u_lane7`` north through the
-others to a command register in ``hpe_maint``. A fetch bus of 8 wires (lane,
-word, fetch and release) reaches every buffer. The register takes one word at
-each ``clk_tbl`` edge that is not a ``clk_mnt`` edge, so it changes only where
-the crossing rule allows, and ``command_valid`` rises after the fifth word. A
-command then starts ten ``clk_tbl`` cycles later than today. The Interface
-specification gives no command latency, so no port changes. The buffers and
-the fetch are on the table side, which only ``rst_tbl_n`` resets, so a
-maintenance reset during a fetch lets it finish, and the engine then aborts
-the command as it aborts a dispatched command today. A fetch runs down
+its own, ``hpe_command_buffer``, in the channel between the columns at the
+height of the lane's configuration pins. The lane's configuration requests and
+the replies to it (67 wires each way) cross the west column in those rows. The
+buffer tells the engine that it holds a complete command with one wire. The
+engine dispatches as today and then fetches the command over a 64-bit AND-OR
+chain that runs north in the same channel from the buffer of ``u_lane7``
+through the others to a command register in ``hpe_maint``. A fetch bus of 8
+wires (lane, word, fetch and release) reaches every buffer. The register takes
+one word at each ``clk_tbl`` edge that is not a ``clk_mnt`` edge, so it changes
+only where the crossing rule allows, and ``command_valid`` rises after the
+fifth word. A command then starts ten ``clk_tbl`` cycles later than today. The
+Interface specification gives no command latency, so no port changes. The
+buffers and the fetch are on the table side, which only ``rst_tbl_n`` resets,
+so a maintenance reset during a fetch lets it finish, and the engine then
+aborts the command as it aborts a dispatched command today. A fetch runs down
 the fetch bus and back up the chain, about 1,300 um of wire and seven AND-OR
 stages, about 900 ps at SS (an estimate).
 
-``hpe_maint`` itself stands in the column between flood A and tunnel A (y 660
-to 700 um), beside the copy A SRAMs that it reads.
+The first version put the buffers in the east channel, where with the tunnel
+copies and the clock generator they filled the rows of three lanes past half
+(section Fences), and where the chain added about 75 wires to the lanes' side
+of every line.
+
+``hpe_maint`` itself stands in the gaps of both columns between flood A and
+tunnel A and in the channel between them (y 659 to 696 um), beside the copy A
+SRAMs that it reads.
+
+Wire routes
+~~~~~~~~~~~
+
+Each group runs on one side of the west column at every line, and crosses the
+column only where the table says. We chose the sides so that no side of any
+line takes more than 75% of its tracks:
+
+=============================== =================================== =====================================
+Group                           Side                                Crossings of the west column
+=============================== =================================== =====================================
+tunnel responses, low half      lanes' side, but ``u_lane4``'s with ``u_lane4``'s in the gap above bank 2
+                                the high half
+tunnel responses, high half     far side, in the channel between    in each lane's rows, 128 wires
+                                the columns
+flood responses and requests    lanes' side                         flood B's in the gap below bank 3
+write bus                       far side                            over each west SRAM (change 2)
+read chain                      far side                            each west bank's own data, 129 wires
+flood A read                    lanes' side                         none
+command chain, fetch bus, flags far side                            configuration requests, 67 a lane
+replies                         far side                            in each lane's rows, 67 wires
+arbitration requests            half A lanes' side, half B far      half B in the station's row, 22 a
+                                side                                station
+bank channels                   lanes' side from the crossing on    an east bank's results in a gap, its
+                                                                    index and hit sets in its row
+egress                          far side                            in each lane's rows, 179 wires
+scan chains of the lanes        off the column, but those of        ``u_lane2``'s and ``u_lane4``'s in
+                                ``u_lane2`` and ``u_lane4`` on the  their rows, 32 a lane
+                                far side
+clocks, resets, top chains      lanes' side                         none
+=============================== =================================== =====================================
+
+The tunnel B low half reaches ``u_lane4`` with the high half, because on the
+lanes' side it met, in the rows just below the channel north of ``u_lane5``,
+that lane's lookup wires, half A's arbitration requests and bank 2's results
+on their way to that channel, 82% of the side's tracks at y 290.5 um.
+
+The scan chains of ``u_lane0``, ``u_lane1``, ``u_lane3``, ``u_lane5``,
+``u_lane6`` and ``u_lane7`` run west along the lane channel south of their
+lane and down the west edge channel, whose M3 and M5 (about 527 tracks) carry
+at most 192 wires, 46% with the allowance. Those of ``u_lane2`` and
+``u_lane4``, whose south channels carry two banks each, cross both columns in
+their rows and run down the east edge channel. Each chain that leaves the
+column gets a buffer in the channel that it must take (the west end of its
+lane channel, or the east edge channel), because in run ch12-k the router
+brought chains back into the column when only their ports had moved. The
+lanes' scan ports follow. The 192 of the six lanes whose chains go west stand
+on the south edge from x 1 um, on every second M5 track (about 19 um), and the
+64 of ``u_lane2`` and ``u_lane4`` under the east edge channel.
 
 Count at every line
 ~~~~~~~~~~~~~~~~~~~
@@ -839,89 +1086,239 @@ Each group of wires has these ends. Heights in a lane are those of the pin
 bands in section Floorplan, and a unit beside an SRAM takes the height of the
 SRAM pins that it serves.
 
-=========================== ======================== ==========================================
-Group                       Width                    Ends
-=========================== ======================== ==========================================
-tunnel responses            256, a valid per lane    the copy's read pins, and the 25.5 to 52.0
-                                                     um band of each of its four lanes
-flood responses             64, a valid per lane     the copy's read pins, and the 18.0 to 25.5
-                                                     um band of each of its four lanes
-tunnel and flood requests   11 a lane to the tunnel  the lane's pins (52.3 and 24.7 um), and
-                            copy, 10 to the flood    the copy's address pins
-                            copy
-write bus                   128 data, 40 address,    ``hpe_maint`` (y 660 to 700 um), and
-                            control and status       every SRAM's write data and address pins
-read chain                  129                      bank 3's read pins, then each bank's in
-                                                     turn, and ``hpe_maint``
-flood A read                64                       flood A's read pins and ``hpe_maint``
-command chain               64, 8 fetch wires, a     the buffer at each lane's configuration
-                            flag per lane            pins (9.0 to 18.0 um) and ``hpe_maint``
-replies                     66, a valid per lane     ``hpe_maint`` and each lane's
-                                                     configuration pins
-arbitration requests        22 per station and half  the middle of the station's channel,
-                                                     5.97 um north of its lane, and the
-                                                     arbiters of the half, 79.4 um above each
-                                                     bank's bottom
-bank channels               103 + 9 + 2 per bank     the bank's read pins, arbiter and hit
-                                                     bits, and its lane channel
-egress                      90 a lane                half of the lane's 179, whose ports
-                                                     spread over the lane's height, at its
-                                                     own line only
-scan chains of the lanes    32 a lane                the lane's scan pins (1.2 to 4.2 um) and
-                                                     the south edge
-clocks, resets, top chains  80                       every line, as measured at the line of
-                                                     ``u_lane3`` in run ch12-f
-=========================== ======================== ==========================================
+========================== ======================= ==========================================
+Group                      Width                   Ends
+========================== ======================= ==========================================
+tunnel responses           256, in two halves      the copy's read pins, and the 25.5 to 52.0
+                                                   um band of each of its four lanes, bits
+                                                   127:0 taken in the band's lower half
+flood responses            64                      the copy's read pins, and the 18.0 to 25.5
+                                                   um band of each of its four lanes
+tunnel and flood requests  11 a lane to the tunnel the lane's pins (50.0 to 52.5 and 18.0 to
+                           copy, 10 to the flood   25.5 um) and the copies' address pins.
+                           copy, 4 slot strobes    The responses' valids are counted here
+write bus                  169                     ``hpe_maint`` (y 660 to 700 um), and
+                                                   every SRAM's write data and address pins
+read chain                 129                     bank 3's read pins, then each bank's in
+                                                   turn, and ``hpe_maint``
+flood A read               64                      flood A's read pins and ``hpe_maint``
+command chain              64, 8 fetch wires, a    the buffer level with each lane's
+                           flag per lane           configuration pins (9.0 to 18.0 um) and
+                                                   ``hpe_maint``
+replies                    66, a valid per lane    ``hpe_maint`` and each lane's
+                                                   configuration pins
+arbitration requests       22 per station and half the middle of the station's channel,
+                                                   5.97 um north of its lane, and the
+                                                   arbiters of the half, 79.4 um above each
+                                                   bank's bottom
+bank channels              103 + 9 + 2 per bank    the bank's read pins, arbiter and hit
+                                                   bits, and its lane channel
+lookup wires               129 a lane              the lane's lookup pins (56.6 to 65.7 um)
+                                                   and its channel
+egress                     90 a lane               half of the lane's 179, whose ports
+                                                   spread over the lane's height, at its
+                                                   own line only
+lanes 2 and 4 scan chains  32 a lane               the lane's scan pins (1.2 to 4.2 um) and
+                                                   the south edge
+clocks, resets, top chains 80                      every line, as measured at the line of
+                                                   ``u_lane3`` in run ch12-f
+========================== ======================= ==========================================
 
-With the four changes, the line of ``u_lane6`` (y 152.24 um, bank 3 and flood
-B beside it, 2,729 tracks) carries:
+At the line of every lane the two sides then carry:
 
-- the tunnel B response, 256 bits and three valids to lanes 4 to 6 from the
-  SRAMs below (259), and the flood B response with two valids (66),
-- the tunnel requests of lanes 4 to 6 to tunnel B (3 x 11) and the flood
-  requests of lanes 6 and 7 to flood B (2 x 10), 53 in all,
-- the write bus to tunnel B and flood B (128 bits, 40 address, control and
-  status), 168,
-- the part of bank 3's read pins below the line on its way into the read
-  chain (69), the command chain from the buffers of lanes 6 and 7 (74) and
-  the replies on their way to lanes 6 and 7 (68),
-- the arbitration requests of station 7 (44), and bank 3's results, granted
-  index and hit sets on their way to the channel north of ``u_lane7`` (59),
-- the egress of ``u_lane6`` (90), the scan chains of lanes 0 to 5 (192) and
-  the clock trunks, resets and top chains (80, as measured in run ch12-f).
+============================ ====== ====== ====== ====== ====== ====== ====== ======
+Lanes' side at the line of   lane 0 lane 1 lane 2 lane 3 lane 4 lane 5 lane 6 lane 7
+============================ ====== ====== ====== ====== ====== ====== ====== ======
+tunnel responses, low half   0      128    128    128    0      0      128    128
+flood responses              0      64     64     64     0      64     64     64
+tunnel and flood requests    37     52     31     10     11     32     57     10
+flood A read                 0      64     0      0      0      0      0      0
+arbitration requests, half A 22     44     176    176    176    176    22     0
+bank channels                0      0      11     11     63     0      59     0
+clocks, resets, top chains   80     80     80     80     80     80     80     80
+all                          139    432    490    469    330    352    410    282
+with 25%                     174    540    612    586    412    440    512    352
+tracks                       1,065  1,065  1,065  1,065  1,530  1,530  1,065  1,065
+share                        16%    51%    58%    55%    27%    29%    48%    33%
+============================ ====== ====== ====== ====== ====== ====== ====== ======
 
-That is 1,222 wires, 1,528 with the allowance, 56% of the tracks. Every line,
-counted the same way:
+============================ ====== ====== ====== ====== ====== ====== ====== ======
+Far side at the line of      lane 0 lane 1 lane 2 lane 3 lane 4 lane 5 lane 6 lane 7
+============================ ====== ====== ====== ====== ====== ====== ====== ======
+tunnel responses, high half  89     128    128    39     89     128    128    128
+tunnel responses, low half   0      0      0      0      0      128    128    128
+arbitration requests, half B 22     176    176    176    176    44     22     0
+bank channels                0      11     0      0      11     11     0      0
+write bus                    162    169    169    169    169    169    169    14
+read chain                   0      129    129    129    129    129    69     0
+command chain                0      79     78     77     76     75     74     73
+replies                      0      73     72     71     70     69     68     67
+egress                       90     90     90     90     90     90     90     90
+scan chains of the lanes     0      0      0      32     32     64     64     64
+all                          363    855    842    783    842    907    812    564
+with 25%, write bus 31%      463    1,079  1,063  989    1,063  1,144  1,025  706
+tracks                       1,663  1,663  2,128  2,128  1,663  1,663  1,663  1,663
+share                        28%    65%    50%    46%    64%    69%    62%    42%
+============================ ====== ====== ====== ====== ====== ====== ====== ======
 
-=============================== ====== ====== ====== ====== ====== ====== ====== ======
-Wires at the line of            lane 0 lane 1 lane 2 lane 3 lane 4 lane 5 lane 6 lane 7
-=============================== ====== ====== ====== ====== ====== ====== ====== ======
-tunnel responses                90     258    257    167    90     258    259    260
-flood responses                 0      65     66     65     0      65     66     65
-tunnel and flood requests       33     52     31     10     11     32     53     10
-write bus (change 2)            134    168    168    168    168    168    168    14
-read chain (change 1)           0      129    129    129    129    129    69     0
-flood A read to ``hpe_maint``   0      64     0      0      0      0      0      0
-command chain (change 4)        0      79     78     77     76     75     74     73
-replies                         0      73     72     71     70     69     68     67
-arbitration requests (change 3) 44     220    352    352    352    220    44     0
-bank channels (change 3)        0      11     11     11     41     11     59     0
-egress                          90     90     90     90     90     90     90     90
-scan chains of the lanes        0      32     64     96     128    160    192    224
-clocks, resets, top chains      80     80     80     80     80     80     80     80
-all                             471    1,321  1,398  1,316  1,235  1,357  1,222  883
-with 25%                        589    1,651  1,748  1,645  1,544  1,696  1,528  1,104
-tracks                          2,729  2,729  3,194  3,194  3,194  3,194  2,729  2,729
-share                           22%    60%    55%    52%    48%    53%    56%    40%
-=============================== ====== ====== ====== ====== ====== ====== ====== ======
+Taken whole, as the first version took them, the lines of the lanes come to
+23%, 59%, 52%, 49%, 46%, 50%, 56% and 39% of their tracks.
 
-The worst line is that of ``u_lane1`` at 60%. With 50% added in place of 25% it
-would be 73%, so the target holds at twice the allowance, and that line reaches
-75% only with 55% added. Without change 4 the line of ``u_lane1`` would carry
-1,711 wires (78%). Without change 2 every line from ``u_lane1`` to ``u_lane6``
-would carry the 256 wires of the table word as well, and that of ``u_lane1``
-would be at 72%, or 87% at twice the allowance. We keep change 2 for that
-margin.
+The lines through the lanes' middles are not the fullest. We counted every
+line from the south edge to the north edge in steps of 0.5 um by the same
+rules:
+
+=========== ============ ================================================= ========================= ===== =========
+Side        Fullest line Where                                             Wires, with the allowance Share 75% at
+=========== ============ ================================================= ========================= ===== =========
+lanes' side y 565.5 um   66 um above ``u_lane2``'s south edge, where its   788 of 1,065              74%   27% added
+                         lookup wires climb to its channel beside half A's
+                         arbitration requests
+far side    y 291.5 um   85 um above ``u_lane5``'s south edge              1,183 of 1,663            71%   33% added
+=========== ============ ================================================= ========================= ===== =========
+
+The margin is therefore the allowance itself. With 50% added the lanes' side
+stays at 69% or less at the lanes' lines, but the far side reaches 82% at the
+line of ``u_lane5`` and 77% at that of ``u_lane1``, so the target no longer
+holds at twice the allowance. Run ch12-f measured 9% over the bus counts in all
+and 31% in its worst group, which the write bus now carries on its own.
+
+M6 over the west column. The wires that cross the west column over an SRAM
+take its M6, the only horizontal layer there. Each SRAM carries the crossings
+of the lanes and units in its rows:
+
+============ =============================================== ===== ====== ===== =========
+SRAM         Crossings on M6 over it                         Wires Tracks Share With the
+                                                                                allowance
+============ =============================================== ===== ====== ===== =========
+tunnel A low tunnel high half of ``u_lane0`` (128), its      620   1,312  47%   60%
+             configuration (134) and egress (179), write
+             bus (169), tunnel A high's address (10)
+flood A      tunnel high half of ``u_lane1`` (128), write    233   656    36%   45%
+             bus (105)
+bank 0       tunnel high half of ``u_lane2`` (128), its      749   1,312  57%   72%
+             configuration (134), scan chains (32) and
+             egress (157), write bus (169), read chain
+             (129)
+bank 1       tunnel high half of ``u_lane3`` (128), its      715   1,312  54%   69%
+             configuration (134), egress of ``u_lane4``
+             (133), write bus (169), read chain (129),
+             half B requests of station 4 (22)
+bank 2       configuration of ``u_lane4`` (134) and its      726   1,312  55%   70%
+             scan chains (32), tunnel high half (50) and
+             egress (179) of ``u_lane5``, write bus (169),
+             read chain (129), bank 6's index and hit sets
+             (11), half B requests of station 5 (22)
+bank 3       configuration of ``u_lane5`` (11), tunnel       649   1,312  49%   63%
+             high half (128) and egress (179) of
+             ``u_lane6``, write bus (169), read chain (129),
+             bank 7's index and hit sets (11), half B
+             requests of station 6 (22)
+tunnel B low tunnel high half of ``u_lane7`` (128), its      620   1,312  47%   60%
+             configuration (134) and egress (179), write
+             bus (169), tunnel B high's address (10)
+============ =============================================== ===== ====== ===== =========
+
+The write bus takes 31% and the rest 25% in the last column. The gaps of the
+west column carry the other crossings, at most 316 wires (the gap above bank
+2) on about 2,170 horizontal tracks. The first version counted 390 wires over
+bank 1 and no write bus, tunnel or configuration crossing there.
+
+Fences
+~~~~~~
+
+The counts rest on each unit keeping its place, so the flow fences every unit
+of the column, and each fence is sized for at most half of its area, since
+fences filled their regions in runs ch12-g and ch12-l. Areas are estimates from
+the first synthesis's flop counts at 0.3645 um2 a scan flop (1.35 x 0.27 um)
+and about 0.09 um2 a logic cell. For ``hpe_maint`` we take its logic as large
+as its flops, for want of a count by unit:
+
+============================= ========= =================== ====================================
+Unit                          Flops     Area (um2)          Place
+============================= ========= =================== ====================================
+station                       about 300 746, with repeaters its lane channel (section Change 3)
+                                        and hold buffers
+command buffer                316       135                 channel between the columns, level
+                                                            with its lane's configuration pins
+bank arbiter and SRAM port    few       65                  beside the SRAM's address pins
+bank result register          121       45                  beside the SRAM's read pins
+chain gates of a bank         none      11                  channel between the columns, at the
+                                                            bank's read pins
+hit bits                      256       140                 the gap of its column nearest the
+                                                            bank's lane channel
+tunnel copy and hold register 457       200                 east channel beside the low SRAM's
+                                                            pins
+flood copy and hold register  195       90                  beside its SRAM's pins
+``hpe_maint``                 848       about 620           gaps of both columns and the channel
+                                                            between them, y 659 to 696 um
+clock generator               9         64, its fence       east channel, between lanes 3 and 4
+============================= ========= =================== ====================================
+
+The fences of the east channel stand in the 5.736 um between its two keep-off
+strips of 3 um, in front of the lanes and in front of the west column's pins,
+which leaves 559 um2 in a lane's rows (97.536 um). The channel between the
+columns keeps 7.504 um beside its 3 um strip in front of the east column's
+pins and the 1 um halo of the west column, 732 um2 in a lane's rows:
+
+=========== ====================================== ==== ======================================= ====
+Rows of     East channel                           Used Channel between the columns             Used
+=========== ====================================== ==== ======================================= ====
+``u_lane0`` tunnel A copy (735 to 780 um), 200     36%  command buffer 0, 135                   18%
+``u_lane1`` flood A copy (636 to 659 um), 90       16%  command buffer 1, bank 4's arbiter      27%
+                                                        (654 to 659 um), 200
+``u_lane2`` bank 0's arbiter (574 to 580 um) and   20%  command buffer 2, bank 5's arbiter      36%
+            result register (496 to 533 um), 110        (532 to 538 um), bank 4's result
+                                                        register (575 to 612 um), chain gates
+                                                        of banks 0 and 4, 267
+``u_lane3`` bank 1's arbiter (453 to 459 um), 65   12%  command buffer 3, bank 6's arbiter      35%
+                                                        (411 to 417 um), bank 5's result
+                                                        register and chain gates (454 to 491
+                                                        um), 256
+``u_lane4`` clock generator (392 to 400 um), bank  31%  command buffer 4, bank 6's result       28%
+            1's result register (375 to 412 um),        register (333 to 370 um), chain gates
+            bank 2's arbiter (332 to 337 um), 174       of banks 1 and 6, 202
+``u_lane5`` bank 2's result register (254 to 290   20%  command buffer 5, bank 7's arbiter      36%
+            um), bank 3's arbiter (211 to 216 um),      (290 to 295 um) and result register
+            110                                         (212 to 248 um), chain gates of banks 2
+                                                        and 7, 267
+``u_lane6`` bank 3's result register (133 to 169   8%   command buffer 6, flood B copy (133     32%
+            um), 45                                     to 175 um), chain gates of bank 3, 236
+``u_lane7`` tunnel B copy (50 to 95 um), 200       36%  command buffer 7, 135                   18%
+=========== ====================================== ==== ======================================= ====
+
+The first version put the command buffers in the east channel, where the rows
+of ``u_lane0``, ``u_lane4`` and ``u_lane7`` came to 60%, 55% and 60% of the
+559 um2 with the units above. The hit bits take 140 of the 587 um2 of a gap
+within its halos (24%), and ``hpe_maint`` about 620 of the 1,550 um2 of its
+two gaps and the channel between them (40%).
+
+Clocks and hold
+~~~~~~~~~~~~~~~
+
+The stations' registers are leaves of the top's ``clk_tbl`` tree. The
+farthest, at the west end of station 0, is about 575 um of tree from the
+generator (390 um north and 185 um west), against 366 um of trunk to a lane's
+clock pin. The 129 lookup wires into a station and the 34 back run 30 to 205
+um between a lane register and a station register, so their hold rests on the
+skew between the two trees at FF.
+
+We budget 30 ps of nominal skew between each station's registers and its
+lane's ``clk_tbl`` registers, at SS and at FF. Each side has about 310 ps of
+tree that the other does not share (the lane's trunk and its 162 ps inner
+tree, the station's leaf path), so with 5% OCV the skew is at most 30 + 2 x
+0.05 x 310 = 61 ps at SS. The stations form a ``clk_tbl`` group of their own
+in the balance (Top layout, section Clock trees), brought to the lanes'
+``clk_tbl`` group within the balance's tolerance of 12 ps at SS, and their FF
+skew is measured. A 30 um wire has far less than the 61 ps of skew and 8 ps of
+hold uncertainty that it may have to cover at FF, so each station fence keeps
+room for a hold buffer on each of its 163 lane wires (``HB1xp67``, 0.058 um2,
+10 um2 a station).
+
+The held half of change 2 meets the same case. The write bus reaches tunnel
+A's and flood A's hold registers 5 to 110 um from ``hpe_maint``, with the
+hold check at E + 3, so the east channel keeps room for 192 hold buffers (11
+um2) in the rows of ``u_lane0`` and ``u_lane1``.
 
 Round trip and window life
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -942,21 +1339,62 @@ The lanes' RTL, outline, pin edges, pin order and abstract stay as they are,
 and the lane does not grow. Its lookup pins now meet a station in the channel
 north of the lane, and its other table pins meet the column as before.
 
+The bus crosses the lane's M6 routing on M7, and neither level's extraction
+holds the other's wires. Before the lane's views are used under the bus, the
+lane is timed once at SS and FF with M7 drawn over its whole width at the
+bus's density (40 wires in each DMA period, on tracks 42 to 66 and 78 to
+106) and extracted with its own wires, and the result is compared with its
+sign-off timing. The chip's DMA wires stand at least two empty tracks from
+every bus wire (section Change 3), and the integration notes will give that
+spacing once the bus is laid out.
+
+Acceptance
+~~~~~~~~~~
+
+A placement and global route of the 12 um netlist with all four changes
+bears out these counts when it shows:
+
+- at most 50 gcell edges short after the global route, the flow's limit for
+  starting the detailed route,
+- at every line of the column, at most 75% of each side's tracks in the
+  router's guides, and at most 80% in the east channel alone, which holds
+  every lane's table pins and the west column's SRAM pins and ran at 98% at
+  the line of ``u_lane3`` in run ch12-a (the plan gives no estimate of the east
+  channel alone),
+- at most 75% of M6 over each SRAM of the west column,
+- in every 7.68 um DMA period from x 0 to 180.648 um, at every line through
+  lanes 0 to 6, at most 42 of the 56 usable M7 tracks (75%), and no wire on
+  tracks 40 and 119 of a period,
+- at most 75% of the horizontal tracks at each lane channel's mouth,
+- every fence at most half full after detailed placement,
+- the chain check of the synthesized netlist passing (section Change 1),
+- setup met at placement on the paths of the cycle table (section Change 3),
+  the read chain and the command fetch, and every net of the bus within the
+  slow library's transition limit of 320 ps,
+- after the clock trees, each station within the skew budget of its lane at
+  SS and FF (section Clocks and hold), and hold met at FF after repair,
+- no violation after the detailed route in the router's count, with the lane
+  channels reported apart.
+
+Which side, period or channel fills first can only come from that run. The
+shares above are estimates.
+
 Open points
 ~~~~~~~~~~~
 
-The counts rest on each unit keeping its place. The flow must fence the
-stations in their lane channels, the arbiters, result registers and hit bits
-at their banks, the command buffers beside their lanes and ``hpe_maint`` at
-the north. Fences filled their regions in runs ch12-g and ch12-l, so each
-fence is sized for at most half of its area. The bit order of the M7 bus must
-come from the placement of the result repeaters, and the route must follow
-it. Coupling between the bus and a lane's M6 is extracted by neither level.
-The stations' registers add leaves of the top's ``clk_tbl`` tree up to 115 um
-into the lane channels. The SRAM figures rest on a typical-only model, and the
-wire delays and the count's allowance are estimates. A placement and global
-route of the 12 um netlist with all four changes must show the acceptance
-figures above, and timing at placement must show the paths of change 3.
+- The allowance of 25% rests on one run (ch12-f), and the lanes' side of the
+  fullest line reaches 75% with 27% added.
+- The SRAM figures rest on a typical-only model, and the wire delays, the
+  repeater delays and the unit areas are estimates.
+- The via stacks of the bus's repeaters are not seen by the global route, and
+  only the detailed route shows whether the lane channels' horizontal wires
+  pass them.
+- The bus's coupling into the lanes waits for the lane timing under M7
+  (section Lanes).
+- Keeping the hierarchy of four units costs optimization across their ports,
+  which has not been measured.
+- The arbiters' rule before a maintenance read takes one lookup slot more per
+  read, and the sweep's cost at short intervals has not been simulated.
 
 Until the changes are made in the RTL and a 12 um layout routes, the flow
 keeps the 30 um table channels (Top layout, section Floorplan change). The
