@@ -224,8 +224,8 @@ channels") found the column's wires the same at every width, about 3,250 to
 24 um and 5,197 at 30 um. A third of them are the maintenance engine's buses
 (the flow banks' SRAM outputs to its read multiplexer, and its write words),
 and about a tenth the bank results. Over the lanes 1,367 free M7 tracks a line
-stay nearly unused, because no wire of the column has an end in a lane
-channel.
+by that count (1,235 by the kit's spacing rules) stay nearly unused, because
+no wire of the column has an end in a lane channel.
 
 ================================================ =========== ===========
 Run at 12 um                                     Worst line  Edges short
@@ -246,9 +246,10 @@ channel (run ch12-a), and lifting them moved the cells but not the wires, and
 raised the horizontal overflow once the maintenance buses were gone (runs
 ch12-c and ch12-m). The plan (section Table column wiring) now gives four
 changes: a read chain through the flow banks, one maintenance write bus, the
-crossbar cut into a station per lane and an arbiter per bank, and the command
-buffers moved beside the lanes. By its count no line of the column takes more
-than 60% of its tracks.
+crossbar cut into a station per lane and an arbiter per bank, and a command
+buffer for each lane. By its count, made for each side of the west SRAM column
+at every line, no side takes more than 74% of its tracks with its allowance,
+and the result bus takes 40 of the 56 usable M7 tracks of each DMA period.
 
 The floorplan at 12 um then differs from today's in these points:
 
@@ -256,18 +257,35 @@ The floorplan at 12 um then differs from today's in these points:
   The SRAM order, the lanes' places and pins, the DMA stripes and the M7
   straps stay as they are.
 - Each lookup station is fenced in the lane channel north of its lane
-  (station 0 in the north edge channel), over x 65 to 180 um. The lane
-  channels' density limit and the top's 40 um reach from the lanes' east edge
-  are lifted for these fences alone.
-- Each bank's result repeaters stand in the bank's lane channel at the x of
-  their M7 tracks, with the eight banks' copies of a bit on neighbouring
-  tracks, so that the results run north and south on M7 over the lanes.
-- Each bank's arbiter stands beside its SRAM's address pins, its result
-  register beside the read pins, and its hit bits in the SRAM gap next to it.
-- Each command buffer stands beside its lane's configuration pins, and
-  ``hpe_maint`` between flood A and tunnel A.
+  (station 0 in the north edge channel) over the channel's whole length, x
+  1.08 to 180.648 um. The lane channels' density limit and the top's 40 um
+  reach from the lanes' east edge are lifted for these fences alone.
+- The result bus runs on M7 over x 0 to 180.648 um, on tracks 42 to 66 and 78
+  to 106 of each DMA period and at most 40 of them, with the eight banks'
+  copies of a bit on neighbouring tracks and the key bits in the west part.
+  Every bus track has a repeater (``BUFx4f``, or an ``OR2x2`` on the hit-set
+  chains) in each lane channel that it crosses, placed under the track, about
+  5,470 cells.
+- Each bank takes the lane channel that the plan names for it, bank 6 that
+  north of ``u_lane5``. Its arbiter stands beside its SRAM's address pins,
+  its result register beside the read pins, its chain gates in the channel
+  between the columns at the read pins, and its hit bits in the gap of its
+  column nearest its lane channel.
+- Each command buffer stands in the channel between the columns, level with
+  its lane's configuration pins, and ``hpe_maint`` in the gaps of both columns
+  between flood A and tunnel A and in the channel between them.
+- The tunnel responses' high halves, the write bus, the read chain, the
+  command chain, the replies and half B's arbitration requests run in the
+  channel between the columns and cross the west column where the plan's
+  section Wire routes says, and so does the low half to ``u_lane4``.
+- The scan chains of lanes 0, 1, 3, 5, 6 and 7 get a buffer at the west end of
+  the lane channel south of their lane and their ports on the south edge from
+  x 1 um, and those of lanes 2 and 4 a buffer in the east edge channel and
+  their ports under it.
 - Every fence is sized for at most half of its area, since fences filled their
-  regions in runs ch12-g and ch12-l.
+  regions in runs ch12-g and ch12-l (sizes in the plan's section Fences).
+- The stations form a ``clk_tbl`` group of their own in the balance, brought
+  to the lanes' ``clk_tbl`` group within its tolerance.
 
 The flow keeps 30 um until those changes are made and a 12 um layout routes,
 and the item stays open in ``signoff/pending``.
