@@ -6,8 +6,10 @@ and recomputing its budgets. Rows R1 to R11 come from the first review of the
 plan, and rows S1 to S6 from a second review of the plan after those fixes.
 Every fix of those rows is in the plan or in the Interface specification. Rows
 T1 to T10 review the plan's changes for 12 um table channels (section Table
-column changes below). The plan has since been reworked to fix them, and no
-layout or simulation has been run on that rework.
+column changes below), and rows U1 to U11 review the plan's rework of them
+(section Second review of the table column changes). The plan has been
+reworked again to answer those rows, and no layout or simulation has been run
+on either rework.
 
 Tests and runs
 --------------
@@ -641,6 +643,25 @@ RTL (5,646 um2 of logic in 41,412 cells, about 0.15 um2 a cell once the flops
 are scan flops). The east edge channel, pin access at the SRAMs, the power grid
 and scan were not looked at.
 
+The plan was then reworked, and each row's Status names the section that now
+holds its fix and its counts. Where the plan takes a fix other than the row's,
+that section gives the reason. The differences are these:
+
+- For U1 the bus also spreads over the west edge channel, and M7 is counted by
+  the kit's spacing rules, 56 usable tracks in each DMA period.
+- For U2 and U6 the replies and the command buffers also move to the far side
+  of the west column. Only the scan chains of ``u_lane2`` and ``u_lane4`` take
+  the far side, and the others go west as the row proposes.
+- For U3 the plan takes the first of the row's two fixes.
+- For U5 the plan keeps the hierarchy of the four units and checks the chains
+  in the synthesized netlist.
+- For U11 the bus also keeps off the track next to the empty one beside each
+  stripe.
+
+The rework is on paper. Nothing was synthesized, placed, routed, timed or
+simulated for it, the RTL is not changed, no run of the Covered by column has
+been made, and every count and delay is an estimate.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 22 7 19 36 12
@@ -668,7 +689,8 @@ and scan were not looked at.
      - A placement and global route of the 12 um netlist that reports M7 use in
        each DMA period over lanes 0 to 6, at most 75% in every one, and the
        detailed route's violations in the lane channels.
-     - Open
+     - Fixed in the plan (section Table column wiring, Place and tracks and
+       Change 3)
    * - U2
      - The share of the whole line hides the lanes' side of the west column. At
        the line of ``u_lane2`` the groups whose ends all lie on that side
@@ -692,7 +714,8 @@ and scan were not looked at.
      - The global route of the 12 um netlist, reported per line for the east
        channel, for M5 and M7 over the west column and for the rest of the
        column.
-     - Open
+     - Fixed in the plan (section Table column wiring, Wire routes and Count
+       at every line)
    * - U3
      - The hit set joins the read chain within one ``clk_tbl`` cycle and does
        not fit it. Take a lookup from station 0 whose SRAM read of bank 3 falls
@@ -717,7 +740,7 @@ and scan were not looked at.
        entry of bank 3 timed for the cycle before that entry's aging read,
        whose age must follow the Interface specification (section
        Configuration).
-     - Open
+     - Fixed in the plan (section Table column wiring, Change 1 and Change 3)
    * - U4
      - The M7 results need repeaters in the lane channels that they pass, and
        the plan places them only in the bank's own channel. Bank 3's result
@@ -736,7 +759,7 @@ and scan were not looked at.
      - The placement of the 12 um netlist with these repeaters, its slew check
        on the M7 nets, and timing of edges 2 and 4 from banks 3 and 4 to the
        farthest stations.
-     - Open
+     - Fixed in the plan (section Table column wiring, Change 3)
    * - U5
      - The chains may not survive synthesis. The top is synthesized flat (its
        netlist holds one module, and only registers and wrapped cells keep
@@ -753,7 +776,7 @@ and scan were not looked at.
      - A check of the synthesized top netlist that traces the three kinds of
        chain stage by stage, each stage fed by its own unit and the stage
        before, and the per-line count of the 12 um global route.
-     - Open
+     - Fixed in the plan (section Table column wiring, Change 1)
    * - U6
      - The fences of the east channel are not sized. A command buffer holds 316
        flops, about 115 um2 as scan flops and 135 um2 in all, so at half its
@@ -773,7 +796,7 @@ and scan were not looked at.
      - The placement of the 12 um netlist with these fences, reporting each
        fence's utilization, and the global route's count for the east channel
        per line.
-     - Open
+     - Fixed in the plan (section Table column wiring, Fences)
    * - U7
      - An uneven table reset can split a table write. The plan's "a table reset
        before edge E + 4 writes nothing" holds only while both copies and the
@@ -793,7 +816,7 @@ and scan were not looked at.
      - The table reset run of the testbench with the reset placed at each edge
        from E to E + 4 of a tunnel write and of a flood write, and the new
        assertion in every run.
-     - Open
+     - Fixed in the plan (section Table column wiring, Change 2)
    * - U8
      - The write bus is counted as one trunk, but its ends lie on both sides of
        the west column (the west column's write pins face the east channel, the
@@ -813,7 +836,8 @@ and scan were not looked at.
        from its own figure of run ch12-f.
      - The global route of the 12 um netlist, reporting the write bus's wires
        per line and M6 use over each SRAM of the west column.
-     - Open
+     - Fixed in the plan (section Table column wiring, Change 2 and Count at
+       every line)
    * - U9
      - The fullest lane channel, north of ``u_lane4``, carries 401 wires at its
        mouth (461 with the station's field wires), and that mouth is also the
@@ -829,7 +853,8 @@ and scan were not looked at.
        to about 50%).
      - The global route of the 12 um netlist reported per lane channel mouth,
        and the clock-tree stage's slew and skew at the generator.
-     - Open
+     - Fixed in the plan (section Table column wiring, Change 3 and
+       Acceptance)
    * - U10
      - The stations' registers are the farthest leaves of the top's ``clk_tbl``
        tree, up to about 510 um from the generator (390 um north and 120 um
@@ -848,7 +873,7 @@ and scan were not looked at.
        hold buffers on these nets.
      - The clock-tree stage of the 12 um run, reporting insertion and skew per
        station against its lane at SS and FF, and hold at FF after repair.
-     - Open
+     - Fixed in the plan (section Table column wiring, Clocks and hold)
    * - U11
      - Coupling of the M7 bus is extracted by neither level. The free part of
        each DMA period starts and ends beside a reserved stripe, so about 30 of
@@ -863,4 +888,4 @@ and scan were not looked at.
        before its views are used under the bus.
      - A lane timing run at SS and FF with M7 over x 11.5 to 180.6 um, compared
        with the lane's sign-off timing, and the integration notes.
-     - Open
+     - Fixed in the plan (section Table column wiring, Change 3 and Lanes)
