@@ -1177,7 +1177,9 @@ lanes' side y 565.5 um   66 um above ``u_lane2``'s south edge, where its   788 o
 far side    y 291.5 um   85 um above ``u_lane5``'s south edge              1,183 of 1,663            71%   33% added
 =========== ============ ================================================= ========================= ===== =========
 
-The margin is therefore the allowance itself. With 50% added the lanes' side
+At the fullest line of the lanes' side the east channel, held to its 80%,
+takes 502 of the 788 wires, and the other 286 take 65% of the 438 tracks over
+bank 0. The margin is therefore the allowance itself. With 50% added the lanes' side
 stays at 69% or less at the lanes' lines, but the far side reaches 82% at the
 line of ``u_lane5`` and 77% at that of ``u_lane1``, so the target no longer
 holds at twice the allowance. Run ch12-f measured 9% over the bus counts in all
@@ -1290,8 +1292,8 @@ Rows of     East channel                           Used Channel between the colu
 The first version put the command buffers in the east channel, where the rows
 of ``u_lane0``, ``u_lane4`` and ``u_lane7`` came to 60%, 55% and 60% of the
 559 um2 with the units above. The hit bits take 140 of the 587 um2 of a gap
-within its halos (24%), and ``hpe_maint`` about 620 of the 1,550 um2 of its
-two gaps and the channel between them (40%).
+within its halos (24%), and ``hpe_maint`` about 620 of the 1,580 um2 of its
+two gaps and the channel between them (39%).
 
 Clocks and hold
 ~~~~~~~~~~~~~~~
@@ -1310,10 +1312,10 @@ tree, the station's leaf path), so with 5% OCV the skew is at most 30 + 2 x
 0.05 x 310 = 61 ps at SS. The stations form a ``clk_tbl`` group of their own
 in the balance (Top layout, section Clock trees), brought to the lanes'
 ``clk_tbl`` group within the balance's tolerance of 12 ps at SS, and their FF
-skew is measured. A 30 um wire has far less than the 61 ps of skew and 8 ps of
-hold uncertainty that it may have to cover at FF, so each station fence keeps
-room for a hold buffer on each of its 163 lane wires (``HB1xp67``, 0.058 um2,
-10 um2 a station).
+skew is measured. The shortest of these paths, over about 30 um, has far less
+delay at FF than the 61 ps of skew and 8 ps of hold uncertainty that it may
+have to cover, so each station fence keeps room for a hold buffer on each of
+its 163 lane wires (``HB1xp67``, 0.058 um2, 10 um2 a station).
 
 The held half of change 2 meets the same case. The write bus reaches tunnel
 A's and flood A's hold registers 5 to 110 um from ``hpe_maint``, with the
@@ -1351,8 +1353,8 @@ spacing once the bus is laid out.
 Acceptance
 ~~~~~~~~~~
 
-A placement and global route of the 12 um netlist with all four changes
-bears out these counts when it shows:
+A 12 um layout of the netlist with all four changes bears out these counts
+when its placement and global route show:
 
 - at most 50 gcell edges short after the global route, the flow's limit for
   starting the detailed route,
@@ -1367,10 +1369,13 @@ bears out these counts when it shows:
   tracks 40 and 119 of a period,
 - at most 75% of the horizontal tracks at each lane channel's mouth,
 - every fence at most half full after detailed placement,
-- the chain check of the synthesized netlist passing (section Change 1),
 - setup met at placement on the paths of the cycle table (section Change 3),
   the read chain and the command fetch, and every net of the bus within the
   slow library's transition limit of 320 ps,
+
+and when its other steps show:
+
+- the chain check of the synthesized netlist passing (section Change 1),
 - after the clock trees, each station within the skew budget of its lane at
   SS and FF (section Clocks and hold), and hold met at FF after repair,
 - no violation after the detailed route in the router's count, with the lane
