@@ -44,9 +44,9 @@ and the ingress and egress budgets now pull against each other
 routing check's checker marks again, which takes its markers from 1,251 to
 321 on top-31; the flow's router counts none of them. DRC has no verdict
 since top-18. The table channels are 30 um wide against 12 um, so the die
-misses its area goal; the plan now designs four RTL changes for 12 um that
-count every line at 60% of its tracks or less, and a second review of them
-leaves one blocking and five major rows open. None is made. The top has no
+misses its area goal; the plan now designs four RTL changes for 12 um, reworked
+after their second review, which count each side of the west SRAM column at
+74% of its tracks or less at every line. None is made or laid out. The top has no
 whole sign-off run on its present layout. `runs/` records each run.
 
 ![Routed top, run top-31, with no router violation left](doc/images/hpe_top_routed.png)
@@ -73,7 +73,7 @@ run.
 | Lane routing layers | M1 to M6 | M1 to M6 | 2126c5c, run lane-9, `checks-layout` | met |
 | SLVT share | at most 35% of cells | 3.8% of 526,561 cells in the block | 2126c5c, runs top-22 and lane-9, `checks-layout` | met |
 | Scan chains | at most 1,200 flops | 1,066 (lane), 1,000 (top); every chain of both levels shifts its pattern through | 2126c5c, runs lane-9 and top-22, `checks-scan` | met |
-| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels; at 12 um the column's wires fill its tracks (`runs/top_floorplan_2.rst`) | 0ed104b, run top-13, `checks-layout` (the same since) | open; the plan designs four RTL changes, whose second review leaves one blocking row (Design review, section Second review of the table column changes) |
+| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels; at 12 um the column's wires fill its tracks (`runs/top_floorplan_2.rst`) | 0ed104b, run top-13, `checks-layout` (the same since) | open; the plan designs four RTL changes, reworked to answer their second review (Design review, section Second review of the table column changes), none made or laid out |
 | Top die area | at most 198,700 um2 | 226,209 um2 (285.552 x 792.180 um) | b37ffbf, run top-25 | open, follows the channels |
 | M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | b37ffbf, run top-25 | met |
 | Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 2126c5c, run top-23, `checks-layout` | met |
@@ -99,8 +99,8 @@ passing, the top's floorplan, placement, clock trees and routes at 30 um
 channels to no router violation, the top's sign-off slew and port buffers,
 its reset ports' port skew, the scan flush of both levels, the hand-off views
 with their checks, and the landing check. What is open: the top's channel
-width and die area against the plan (the RTL changes for 12 um are designed,
-with one blocking review row, and not made), the top's setup at the lanes'
+width and die area against the plan (the RTL changes for 12 um are designed
+and reworked after their second review, and not made), the top's setup at the lanes'
 ingress pins (-10.0 ps on top-30), one clock pin's slew at TT, the markers
 that the routing check's checker finds on the top's own wires, the top's DRC
 since top-18, the clock insertion, skew and crossing skew through the
