@@ -684,8 +684,9 @@ grants no lookup in the ``clk_tbl`` cycle before a maintenance read of its
 bank. The last lookup read before it is then two edges earlier, and its hit
 set reaches the hit bits at the edge of the read, in time for the read hit.
 The engine holds ``flow_read_pending`` and the read address from the
-``clk_mnt`` edge before the read, so the arbiter sees the read one cycle ahead
-with one more wire on the write bus (change 2). An assertion checks that no
+``clk_mnt`` edge before the read, so it raises a read notice, one more wire on
+the write bus (change 2), in the cycle before the read, and the addressed
+bank's arbiter grants no lookup in that cycle. An assertion checks that no
 bank is read for a lookup at the edge before its maintenance read.
 
 A maintenance read now costs its bank two lookup slots. An aging visit, a read
@@ -740,8 +741,8 @@ bits 63:0 of the first half in the same way and writes them at the same
 edge. Both copies of a table therefore write in the same ``clk_tbl`` cycle, as
 the Interface specification states.
 
-The bus is 128 data wires and 41 of address, control and status, including
-``flow_read_pending`` (change 1), 169 in all. It runs in the channel between
+The bus is 128 data wires and 41 of address, control and status, the read
+notice of change 1 among them, 169 in all. It runs in the channel between
 the columns, on the far side of the west column. It reaches an east SRAM's
 write and address pins directly and a west SRAM's across that SRAM on M6, 169
 wires over tunnel A low, banks 0 to 3 and tunnel B low and 105 over flood A,
