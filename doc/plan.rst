@@ -532,11 +532,11 @@ A line with SRAMs beside it in both columns then has 2,729 tracks (taking the
 mean of each range), and a line with a gap in one column 3,194.
 
 Sides of the west column. The west column's SRAMs block M1 to M4, so a wire
-between the east channel and the channel between the columns crosses the
-column on M6 over an SRAM or in a gap, and a line's share hides how its wires
-divide between the two sides. We count each line on both. The lanes' side is the east channel with the vertical tracks over the
-west column, and the far side is the channel between the columns, the east
-column and the east edge channel:
+between the east channel and the channel between the columns crosses the column
+on M6 over an SRAM or in a gap, and a line's share hides how its wires divide
+between the two sides. We count each line on both. The lanes' side is the east
+channel with the vertical tracks over the west column, and the far side is the
+channel between the columns, the east column and the east edge channel:
 
 ================================================== ================= =======================
 Lines                                              Lanes' side       Far side
@@ -693,14 +693,14 @@ A maintenance read now costs its bank two lookup slots. An aging visit, a read
 and a write, takes at most three of its bank's ``clk_tbl`` cycles, so the bank
 that the sweep visits keeps at least half of its cycles for lookups, as line
 rate needs, at an aging interval of 3 ``clk_mnt`` cycles or more (6 cycles, 3
-taken). Today an interval of 2 is enough. The line-rate figure is measured without
-configuration traffic and without aging, and neither figure changes.
+taken). Today an interval of 2 is enough. The line-rate figure is measured
+without configuration traffic and without aging, and neither figure changes.
 
 Timing. The read register (``read_data`` of ``hpe_maint``) is clocked by
-``clk_tbl``. A maintenance read is issued for the shared edge, so the SRAM reads
-at that edge and the register takes the chain at the next ``clk_tbl`` edge,
-which is not shared, and holds it across the next ``clk_mnt`` edge where the
-engine reads it. A lookup granted to the same bank at that edge changes the
+``clk_tbl``. A maintenance read is issued for the shared edge, so the SRAM
+reads at that edge and the register takes the chain at the next ``clk_tbl``
+edge, which is not shared, and holds it across the next ``clk_mnt`` edge where
+the engine reads it. A lookup granted to the same bank at that edge changes the
 SRAM output only after its clock-to-output delay, which is the hold side of an
 ordinary timed path. At SS the path is the SRAM's clock to read data (218 ps
 from a typical-only model, an estimate), 17 um across bank 3, eight AND-OR
@@ -859,13 +859,13 @@ and 63 result wires cross those lines. The arbiters stand at the top of their
 SRAMs, so the granted index and hit sets of banks 0, 1, 3, 4, 6 and 7 cross a
 line on their way to the bank's channel (11 wires each).
 
-Result bus. On M7 the bus takes 824 result, 72 index and 16 hit tracks, 912
-in all. It runs from station 7, north of ``u_lane7``, to station 0, so it lies
-over lanes 0 to 6 and not over ``u_lane7``. The first version kept it within x 65 to 180
-um, 15 DMA periods with 840 usable tracks by the kit's rules, which it could
-not fit. It now spreads over x 0 to 180.648 um, the west edge channel and the
-lanes' width, where every line holds 1,310 usable tracks (section Place and
-tracks):
+Result bus. On M7 the bus takes 824 result, 72 index and 16 hit tracks, 912 in
+all. It runs from station 7, north of ``u_lane7``, to station 0, so it lies
+over lanes 0 to 6 and not over ``u_lane7``. The first version kept it within x
+65 to 180 um, 15 DMA periods with 840 usable tracks by the kit's rules, which
+it could not fit. It now spreads over x 0 to 180.648 um, the west edge channel
+and the lanes' width, where every line holds 1,310 usable tracks (section Place
+and tracks):
 
 ============= ================= ============= ========== =====
 DMA periods   x (um)            Usable tracks Bus tracks Share
@@ -951,10 +951,10 @@ south edge channel   none    none  ``u_lane7``    32    40       6%
 
 A station adds 95 + 34 + 44 = 173 wires, a bank 103 + 9 + 2 = 114 and a lane's
 scan chains 32. The mouth is the fullest cut of a channel, because the lookup
-response ends at the response register near it, the key bits end one by one
-at their slices, and the field wires stay at the east end. The mouth of the channel north of ``u_lane4`` also holds the
-clock generator's fence in the east channel, and its 319 wires pass over the
-roots of the trees on M4 to M6.
+response ends at the response register near it, the key bits end one by one at
+their slices, and the field wires stay at the east end. The mouth of the
+channel north of ``u_lane4`` also holds the clock generator's fence in the east
+channel, and its 319 wires pass over the roots of the trees on M4 to M6.
 
 Cycles. The lookup keeps its five ``clk_tbl`` cycles and their registers. The
 worst paths, at SS and estimated from the positions above:
@@ -1178,9 +1178,9 @@ lanes' side y 565.5 um   66 um above ``u_lane2``'s south edge, where its   788 o
 far side    y 291.5 um   85 um above ``u_lane5``'s south edge              1,183 of 1,663            71%   33% added
 =========== ============ ================================================= ========================= ===== =========
 
-At the fullest line of the lanes' side the east channel, held to its 80%,
-takes 502 of the 788 wires, and the other 286 take 65% of the 438 tracks over
-bank 0. The margin is therefore the allowance itself. With 50% added the lanes' side
+At the fullest line of the lanes' side the east channel, held to its 80%, takes
+502 of the 788 wires, and the other 286 take 65% of the 438 tracks over bank 0.
+The margin is therefore the allowance itself. With 50% added the lanes' side
 stays at 69% or less at the lanes' lines, but the far side reaches 82% at the
 line of ``u_lane5`` and 77% at that of ``u_lane1``, so the target no longer
 holds at twice the allowance. Run ch12-f measured 9% over the bus counts in all
