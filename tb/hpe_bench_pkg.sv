@@ -1699,6 +1699,26 @@ package hpe_bench_pkg;
           wait_idle();
         end
       end
+
+      // the same with lane 5's egress stopped and 4 to 6 tunnel copies ahead of the command, which
+      // fill the lane's copy queue, so that an aborted command waits for room behind them
+      for (int trial = 0; trial < 24; trial++) begin
+        int ahead;
+        int first;
+        ahead = 4 + trial % 3;
+        ready_percent[5] = 0;
+        first = accepted_windows[5];
+        for (int w = 0; w < ahead; w++)
+          send(5, window_of(5, world_keys[0], some_source()));
+        reads_on(5, 1);
+        while (accepted_windows[5] < first + ahead + 1)
+          @(posedge port.clk_core);
+        cycles(8 + trial);
+        pulse(0, 0, 1, RESET_CYCLES);
+        cycles(40);
+        ready_percent[5] = 100;
+        wait_idle();
+      end
     endtask
 
     task test_reset_all();
