@@ -1472,6 +1472,79 @@ package hpe_bench_pkg;
         endcase
     endtask
 
+    // WRITES OF NEW VALUES ACROSS A RESET
+    // A flow entry and a flood list that only these trials use, each read back after the reset and
+    // then used by a window. A register is read back and then used by a flood to the four outer
+    // header kinds (the standard list at word 8) and by an exception copy.
+    localparam int PROBE_WORD = 176;
+    localparam int PROBE_TUNNEL = 216;
+    logic [71:0] probe_key;
+    logic [71:0] probe_list_key;
+    logic [71:0] probe_register_key;
+
+    function void probe_setup(int lane);
+      probe_key = fresh_key(-1, 0, 255);
+      probe_list_key = fresh_key(-1, 0, 255);
+      probe_register_key = fresh_key(-1, 0, 255);
+      command_on(lane, OPCODE_WRITE, TABLE_FLOW, place_a(probe_key), flow_entry(probe_key, ACTION_TUNNEL, 0, 0, 0));
+      command_on(lane, OPCODE_WRITE, TABLE_FLOOD, PROBE_WORD, {{3{16'h0123}}, LIST_END});
+      command_on(lane, OPCODE_WRITE, TABLE_TUNNEL, PROBE_TUNNEL, tunnel_entry(0, 0, random));
+      probe_list_entry(lane);
+    endfunction
+
+    function void probe_list_entry(int lane);
+      command_on(lane, OPCODE_WRITE, TABLE_FLOW, place_a(probe_list_key),
+                 flow_entry(probe_list_key, ACTION_FLOOD, 0, 0, PROBE_WORD));
+    endfunction
+
+    function logic [15:0] probe_member();
+      return random.chance(50) ? tunnel_member(random.range(0, 15)) : 16'(random.range(0, 4095));
+    endfunction
+
+    // kinds: 0 register, 1 flow entry, 2 flood word, 3 tunnel entry
+    function void write_anew(int lane, int kind, int trial);
+      int address;
+      case (kind)
+        0: begin
+          address = trial / 3 % 4;
+          command_on(lane, OPCODE_WRITE, TABLE_REGISTER, address,
+                     address == REGISTER_EXCEPTION_PORT ? {112'd0, some_source()} : random.wide());
+        end
+        1: command_on(lane, OPCODE_WRITE, TABLE_FLOW, place_a(probe_key),
+                      trial % 2 ? flow_entry(probe_key, ACTION_LOCAL, 0, random.range(0, 4095), 0)
+                                : flow_entry(probe_key, ACTION_TUNNEL, random.range(0, 15), 0, 0));
+        2: command_on(lane, OPCODE_WRITE, TABLE_FLOOD, PROBE_WORD, {LIST_END, probe_member(), probe_member(), probe_member()});
+        default: command_on(lane, OPCODE_WRITE, TABLE_TUNNEL, PROBE_TUNNEL, tunnel_entry(trial % 2, trial / 2 % 2, random));
+      endcase
+    endfunction
+
+    task check_anew(int lane, int kind, int trial, int user);
+      case (kind)
+        0: command_on(lane, OPCODE_READ, TABLE_REGISTER, trial / 3 % 4, 0);
+        1: command_on(lane, OPCODE_READ, TABLE_FLOW, place_a(probe_key), 0);
+        2: command_on(lane, OPCODE_READ, TABLE_FLOOD, PROBE_WORD, 0);
+        default: command_on(lane, OPCODE_READ, TABLE_TUNNEL, PROBE_TUNNEL, 0);
+      endcase
+      wait_lane_idle(lane);
+      case (kind)
+        0: begin
+          command_on(lane, OPCODE_WRITE, TABLE_FLOW, place_a(probe_register_key),
+                     flow_entry(probe_register_key, ACTION_FLOOD, 0, 0, 8));
+          wait_lane_idle(lane);
+          send(user, window_of(user, probe_register_key, some_source()));
+          send(user, window_of(user, key_at(random, -1, 0, 255, -1), some_source()));
+        end
+        1: send(user, window_of(user, probe_key, some_source()));
+        2: begin
+          probe_list_entry(lane);
+          wait_lane_idle(lane);
+          send(user, window_of(user, probe_list_key, some_source()));
+        end
+        default: ;
+      endcase
+      wait_idle();
+    endtask
+
     task test_reset_core();
       logic [71:0] flood_key;
       int first;
@@ -1524,6 +1597,8 @@ package hpe_bench_pkg;
       for (int offset = 0; offset < 64; offset++) begin
         if (offset % 4 == 1)
           command_on(7, OPCODE_WRITE, TABLE_TUNNEL, 200 + offset / 4 % 8, tunnel_entry(1, 1, random));
+        else if (offset % 4 == 3)
+          command_on(7, OPCODE_READ, TABLE_REGISTER, REGISTER_MALFORMED + offset / 4 % 5, 0);
         else
           reads_on(7, 1);
         world_traffic(offset % 7, 2, 10);
@@ -1537,6 +1612,19 @@ package hpe_bench_pkg;
         end
       end
       counter_reads(7);
+
+      // in every third cycle of a command's trip, a register, flow or flood write of a new value
+      probe_setup(7);
+      wait_idle();
+      for (int offset = 0; offset < 63; offset++) begin
+        write_anew(7, offset % 3, offset);
+        world_traffic(offset % 7, 2, 10);
+        wait_window(7);
+        cycles(offset);
+        pulse(1, 0, 0, RESET_CYCLES);
+        wait_idle();
+        check_anew(7, offset % 3, offset, offset % 7);
+      end
     endtask
 
     task test_reset_table();
@@ -1601,6 +1689,7 @@ package hpe_bench_pkg;
       // entry written again after every reset
       unicast_key = fresh_key(-1, 0, 255);
       flood_key = fresh_key(-1, 0, 255);
+      probe_setup(6);
       for (int trial = 0; trial < 104; trial++) begin
         command_on(6, OPCODE_WRITE, TABLE_FLOW, place_a(unicast_key), flow_entry(unicast_key, ACTION_TUNNEL, trial % 16, 0, 0));
         command_on(7, OPCODE_WRITE, TABLE_FLOW, place_a(flood_key), flow_entry(flood_key, ACTION_FLOOD, 0, 0, 16));
@@ -1621,13 +1710,25 @@ package hpe_bench_pkg;
           wait_copies(0, first + 4);
           cycles(trial - 28);
         end else begin
-          reads_on(6, 1);
+          // reads, lane counter reads and writes of new values in turn
+          case (trial % 5)
+            0: if (trial / 5 % 2)
+                 reads_on(6, 1);
+               else
+                 command_on(6, OPCODE_READ, TABLE_REGISTER, trial / 10 % 2 ? REGISTER_WINDOWS : REGISTER_COPIES, 0);
+            1: write_anew(6, 3, trial);
+            2: write_anew(6, 0, trial);
+            3: write_anew(6, 2, trial);
+            default: write_anew(6, 1, trial);
+          endcase
           send(0, window_of(0, unicast_key, 16'h0fff));
           wait_window(6);
           cycles(trial - 48);
         end
         pulse(0, 1, 0, RESET_CYCLES);
         wait_idle();
+        if (trial >= 48 && trial % 5 != 0)
+          check_anew(6, trial % 5 == 1 ? 3 : trial % 5 == 2 ? 0 : trial % 5 == 3 ? 2 : 1, trial, 1);
         if (trial % 8 == 7)
           for (int lane = 0; lane < LANES; lane++)
             command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_LOST, 0);
@@ -1718,6 +1819,20 @@ package hpe_bench_pkg;
         cycles(40);
         ready_percent[5] = 100;
         wait_idle();
+      end
+
+      // in every third cycle of one command's trip through the engine, a register, flow or flood
+      // write of a new value
+      probe_setup(5);
+      wait_idle();
+      for (int offset = 0; offset < 63; offset++) begin
+        write_anew(5, offset % 3, offset);
+        world_traffic(offset % 4, 2, 10);
+        wait_window(5);
+        cycles(offset);
+        pulse(0, 0, 1, RESET_CYCLES);
+        wait_idle();
+        check_anew(5, offset % 3, offset, offset % 4);
       end
     endtask
 

@@ -282,10 +282,18 @@ package hpe_tb_pkg;
 
   // COMMAND IN FLIGHT
   class hpe_version;
+    int index;
     logic [127:0] value;
     longint accepted;
     longint settled;             // the reply has left the egress, -1 before
     bit reset;                   // cleared by a table reset
+    bit uncertain;               // a reset may have stopped the write, until a read tells
+  endclass
+
+  // A write that a reset may or may not have let through, with its register version if any
+  class hpe_doubt;
+    hpe_change change;
+    hpe_version version;
   endclass
 
   class hpe_command;
@@ -293,6 +301,7 @@ package hpe_tb_pkg;
     longint settled;
     hpe_change changes[$];
     hpe_version versions[$];
+    hpe_doubt doubts[$];         // flow and register writes met by a table reset
     bit modifying;               // changes a flow, tunnel or flood entry
   endclass
 
@@ -303,7 +312,7 @@ package hpe_tb_pkg;
     hpe_frame seen[$];
     hpe_command command;
     bit lost_read;               // reads LOST while its count is uncertain
-    hpe_change doubt;            // write that this read shows to have landed or not
+    hpe_doubt doubt;             // write that this read shows to have landed or not
     hpe_outcome before_doubt;
   endclass
 
@@ -314,6 +323,8 @@ package hpe_tb_pkg;
     bit lenient[LANES];          // in a core reset, where copies may stop at any beat
     hpe_command pending[$];
     hpe_version versions[4][$];
+    hpe_version reset_versions[4];
+    hpe_command reset_commands[$];  // commands waiting for their reply when the table reset began
     // A window whose own outcome is a release beat looks the same as one lost to a table reset, so
     // LOST may exceed the model's count by this much until the lane reads it.
     int unsigned lost_extra[LANES];
@@ -324,9 +335,10 @@ package hpe_tb_pkg;
     // was looked up after the reset every later one was too, and a maintenance reset aborts at most
     // one command in the engine.
     int table_lost[LANES];
-    // Table writes that a reset may or may not have let through. The model keeps them, and the next
-    // read of the place tells which, so traffic must not use these places meanwhile.
-    hpe_change uncertain[$];
+    // Writes that a reset may or may not have let through. The model keeps them, and the next read
+    // of the place tells which, so traffic must not use these table places meanwhile. Copies may
+    // use either value of such a register.
+    hpe_doubt uncertain[$];
     bit table_missed[LANES];
     bit table_commands_reset[LANES];
     int aborted_commands;
@@ -377,10 +389,12 @@ package hpe_tb_pkg;
     function hpe_version push_version(int index, logic [127:0] value, longint accepted, longint settled);
       hpe_version version;
       version = new;
+      version.index = index;
       version.value = value;
       version.accepted = accepted;
       version.settled = settled;
       version.reset = 0;
+      version.uncertain = 0;
       versions[index].push_back(version);
       while (versions[index].size() > 2 && versions[index][1].settled >= 0 && versions[index][1].settled < now - 50000)
         void'(versions[index].pop_front());
@@ -517,6 +531,8 @@ package hpe_tb_pkg;
       end else if (waiting.parsed.kind == WINDOW_CONFIG) begin
         if (only_origin(survivors, ORIGIN_LOST) || only_origin(survivors, ORIGIN_CLEARED))
           table_commands_reset[lane] = 1;
+        if (only_origin(survivors, ORIGIN_LOST))
+          lose_command(waiting.command);
         if (only_origin(survivors, ORIGIN_ABORTED)) begin
           aborted_commands++;
           mark_uncertain(waiting.command);
@@ -627,36 +643,111 @@ package hpe_tb_pkg;
       logic [31:0] address;
       address = {waiting.window.octet(18), waiting.window.octet(19), waiting.window.octet(20), waiting.window.octet(21)};
       for (int u = uncertain.size() - 1; u >= 0; u--)
-        if (uncertain[u].table_id == waiting.window.octet(16) && uncertain[u].address == address) begin
+        if (uncertain[u].change.table_id == waiting.window.octet(16) && uncertain[u].change.address == address) begin
           waiting.doubt = uncertain[u];
           waiting.before_doubt = new;
           waiting.before_doubt.address = -1;
-          model.undo(uncertain[u]);
+          model.undo(uncertain[u].change);
           waiting.before_doubt.copies.push_back(model.command(waiting.window, waiting.parsed, lane, none));
-          model.redo(uncertain[u]);
+          model.redo(uncertain[u].change);
           waiting.alternatives.push_back(waiting.before_doubt);
           return;
         end
+    endfunction
+
+    function hpe_doubt add_uncertain(hpe_change change, hpe_version version);
+      hpe_doubt doubt;
+      doubt = new;
+      doubt.change = change;
+      doubt.version = version;
+      if (version != null)
+        version.uncertain = 1;
+      uncertain.push_back(doubt);
+      return doubt;
+    endfunction
+
+    function void drop_uncertain(hpe_doubt doubt);
+      foreach (uncertain[u])
+        if (uncertain[u] == doubt) begin
+          uncertain.delete(u);
+          break;
+        end
+    endfunction
+
+    function void drop_version(hpe_version version);
+      foreach (versions[version.index][k])
+        if (versions[version.index][k] == version) begin
+          versions[version.index].delete(k);
+          break;
+        end
+    endfunction
+
+    // The register version of each register change, in the order push_version gave them
+    function hpe_version version_of(hpe_command command, int change);
+      int k;
+      k = 0;
+      for (int i = 0; i < change; i++)
+        if (command.changes[i].table_id == TABLE_REGISTER && command.changes[i].address <= REGISTER_EXCEPTION_PORT)
+          k++;
+      if (command.changes[change].table_id != TABLE_REGISTER || command.changes[change].address > REGISTER_EXCEPTION_PORT
+          || k >= command.versions.size())
+        return null;
+      return command.versions[k];
+    endfunction
+
+    // A register write that leaves the value as it was needs no read to tell.
+    function bit changes_nothing(hpe_change change);
+      logic [255:0] mask;
+      if (change.table_id != TABLE_REGISTER)
+        return 0;
+      case (change.address)
+        REGISTER_SRC_MAC:        mask = {48{1'b1}};
+        REGISTER_SRC_IPV4:       mask = {32{1'b1}};
+        REGISTER_SRC_IPV6:       mask = {128{1'b1}};
+        REGISTER_EXCEPTION_PORT: mask = {16{1'b1}};
+        default:                 mask = {32{1'b1}};
+      endcase
+      return ((change.earlier ^ change.later) & mask) == 0;
     endfunction
 
     function void mark_uncertain(hpe_command command);
       if (command == null)
         return;
       foreach (command.changes[i])
-        if (command.changes[i].table_id != TABLE_REGISTER)
-          uncertain.push_back(command.changes[i]);
+        if (!changes_nothing(command.changes[i]))
+          void'(add_uncertain(command.changes[i], version_of(command, i)));
+    endfunction
+
+    // A command lost to a table reset: flow entries and registers are cleared whether it was carried
+    // out before the reset or not, and a tunnel or flood write may have landed.
+    function void lose_command(hpe_command command);
+      if (command == null)
+        return;
+      foreach (command.doubts[d]) begin
+        drop_uncertain(command.doubts[d]);
+        if (command.doubts[d].version != null)
+          drop_version(command.doubts[d].version);
+        model.undo(command.doubts[d].change);
+      end
+      command.doubts.delete();
+      foreach (command.changes[i])
+        if (command.changes[i].table_id == TABLE_TUNNEL || command.changes[i].table_id == TABLE_FLOOD)
+          void'(add_uncertain(command.changes[i], null));
     endfunction
 
     function void resolve_doubt(hpe_expect waiting, hpe_outcome survivors[$]);
       if (waiting.doubt == null)
         return;
-      if (survivors.size() == 1 && survivors[0] == waiting.before_doubt)
-        model.undo(waiting.doubt);
-      foreach (uncertain[u])
-        if (uncertain[u] == waiting.doubt) begin
-          uncertain.delete(u);
-          break;
-        end
+      if (survivors.size() == 1 && survivors[0] == waiting.before_doubt) begin
+        model.undo(waiting.doubt.change);
+        if (waiting.doubt.version != null)
+          drop_version(waiting.doubt.version);
+      end else if (waiting.doubt.version != null) begin
+        waiting.doubt.version.uncertain = 0;
+        if (waiting.doubt.version.settled < 0)
+          waiting.doubt.version.settled = now;
+      end
+      drop_uncertain(waiting.doubt);
     endfunction
 
     // A window still waiting may meet the change in either order.
@@ -670,7 +761,8 @@ package hpe_tb_pkg;
     function void settle(hpe_command command);
       command.settled = now;
       foreach (command.versions[i])
-        command.versions[i].settled = now;
+        if (!command.versions[i].uncertain)
+          command.versions[i].settled = now;
       foreach (pending[c])
         if (pending[c] == command) begin
           pending.delete(c);
@@ -832,6 +924,31 @@ package hpe_tb_pkg;
       for (int r = 0; r < 4; r++) begin
         version = push_version(r, 0, now, -1);
         version.reset = 1;
+        reset_versions[r] = version;
+      end
+      reset_commands = pending;
+      foreach (pending[c])
+        doubt_cleared_writes(pending[c]);
+    endfunction
+
+    // A flow or register write still waiting for its reply may have been carried out before the
+    // reset, which clears it, or after the clear sweep. Its register version moves behind the reset.
+    function void doubt_cleared_writes(hpe_command command);
+      hpe_change change;
+      hpe_version version;
+      foreach (command.changes[i]) begin
+        if (command.changes[i].table_id != TABLE_FLOW && command.changes[i].table_id != TABLE_REGISTER)
+          continue;
+        change = model.change_of(command.changes[i].table_id, command.changes[i].address, 0,
+                                 command.changes[i].later, 1);
+        if (changes_nothing(change))
+          continue;
+        version = version_of(command, i);
+        if (version != null) begin
+          drop_version(version);
+          versions[version.index].push_back(version);
+        end
+        command.doubts.push_back(add_uncertain(change, version));
       end
     endfunction
 
@@ -840,11 +957,38 @@ package hpe_tb_pkg;
     function void table_reset_end();
       hpe_change none[$];
       hpe_outcome outcome;
+      hpe_version version;
       table_zone = 0;
       model.reset_tables();
       for (int r = 0; r < 4; r++)
-        versions[r][$].settled = now;
+        reset_versions[r].settled = now;
       revert_pending(0);
+      foreach (pending[c])
+        foreach (pending[c].changes[i])
+          if (pending[c].changes[i].table_id == TABLE_REGISTER)
+            model.redo(pending[c].changes[i]);
+
+      // A reply seen while the reset was on comes from a command carried out before it, whose
+      // register version goes back ahead of the reset.
+      foreach (reset_commands[c])
+        if (reset_commands[c].settled >= 0) begin
+          foreach (reset_commands[c].doubts[d]) begin
+            drop_uncertain(reset_commands[c].doubts[d]);
+            version = reset_commands[c].doubts[d].version;
+            if (version != null) begin
+              drop_version(version);
+              version.uncertain = 0;
+              version.settled = reset_commands[c].settled;
+              foreach (versions[version.index][k])
+                if (versions[version.index][k] == reset_versions[version.index]) begin
+                  versions[version.index].insert(k, version);
+                  break;
+                end
+            end
+          end
+          reset_commands[c].doubts.delete();
+        end
+      reset_commands.delete();
       foreach (queue[lane])
         foreach (queue[lane][i])
           if (queue[lane][i].parsed.kind == WINDOW_CONFIG && queue[lane][i].window.octet(14) == OPCODE_READ) begin
