@@ -1540,7 +1540,13 @@ package hpe_bench_pkg;
           wait_lane_idle(lane);
           send(user, window_of(user, probe_list_key, some_source()));
         end
-        default: ;
+        default: begin
+          // one lane of each half, so that both copies of the entry are read
+          command_on(lane, OPCODE_WRITE, TABLE_FLOW, place_a(probe_key), flow_entry(probe_key, ACTION_TUNNEL, PROBE_TUNNEL, 0, 0));
+          wait_lane_idle(lane);
+          send(user, window_of(user, probe_key, some_source()));
+          send(user ^ 4, window_of(user ^ 4, probe_key, some_source()));
+        end
       endcase
       wait_idle();
     endtask

@@ -294,6 +294,7 @@ package hpe_tb_pkg;
   class hpe_doubt;
     hpe_change change;
     hpe_version version;
+    longint after;               // a register shown to have landed holds for copies from here, -1 for the read
   endclass
 
   class hpe_command;
@@ -535,7 +536,8 @@ package hpe_tb_pkg;
           lose_command(waiting.command);
         if (only_origin(survivors, ORIGIN_ABORTED)) begin
           aborted_commands++;
-          mark_uncertain(waiting.command);
+          // the broadcast of a register write that took effect comes before the abort
+          mark_uncertain(waiting.command, now);
         end
       end
     endfunction
@@ -660,6 +662,7 @@ package hpe_tb_pkg;
       doubt = new;
       doubt.change = change;
       doubt.version = version;
+      doubt.after = -1;
       if (version != null)
         version.uncertain = 1;
       uncertain.push_back(doubt);
@@ -710,12 +713,15 @@ package hpe_tb_pkg;
       return ((change.earlier ^ change.later) & mask) == 0;
     endfunction
 
-    function void mark_uncertain(hpe_command command);
+    function void mark_uncertain(hpe_command command, longint after);
+      hpe_doubt doubt;
       if (command == null)
         return;
       foreach (command.changes[i])
-        if (!changes_nothing(command.changes[i]))
-          void'(add_uncertain(command.changes[i], version_of(command, i)));
+        if (!changes_nothing(command.changes[i])) begin
+          doubt = add_uncertain(command.changes[i], version_of(command, i));
+          doubt.after = after;
+        end
     endfunction
 
     // A command lost to a table reset: flow entries and registers are cleared whether it was carried
@@ -745,7 +751,7 @@ package hpe_tb_pkg;
       end else if (waiting.doubt.version != null) begin
         waiting.doubt.version.uncertain = 0;
         if (waiting.doubt.version.settled < 0)
-          waiting.doubt.version.settled = now;
+          waiting.doubt.version.settled = waiting.doubt.after >= 0 ? waiting.doubt.after : now;
       end
       drop_uncertain(waiting.doubt);
     endfunction
@@ -763,6 +769,8 @@ package hpe_tb_pkg;
       foreach (command.versions[i])
         if (!command.versions[i].uncertain)
           command.versions[i].settled = now;
+      foreach (command.doubts[d])
+        command.doubts[d].after = now;
       foreach (pending[c])
         if (pending[c] == command) begin
           pending.delete(c);
@@ -900,7 +908,7 @@ package hpe_tb_pkg;
       foreach (queue[lane]) begin
         foreach (queue[lane][i])
           if (queue[lane][i].command != null && queue[lane][i].command.settled < 0) begin
-            mark_uncertain(queue[lane][i].command);
+            mark_uncertain(queue[lane][i].command, -1);
             settle(queue[lane][i].command);
           end
         queue[lane].delete();
