@@ -371,7 +371,10 @@ Until ``rst_core_n`` reaches a lane's egress, the lane goes on with the copies
 of its held windows in their normal order. The copy on the port when the reset
 takes effect stops at any beat and is never finished. A configuration command
 of a removed window is still carried out at the top if all its words had
-reached it, and otherwise it is not. The window gets no reply either way.
+reached it, and otherwise it is not. The window gets no reply either way. A
+register write carried out this way is broadcast to every lane like any other,
+the lanes in reset included, so the lanes' copies agree with a later read of
+the register. A lane counter read of a removed window is not answered.
 
 A lane looks up its data windows in window order, with at most two lookups
 outstanding. When ``rst_tbl_n`` is asserted, the data windows that a lane
@@ -387,11 +390,21 @@ A lane loses at most one configuration command to a table reset, the one it
 is sending or waiting on. Its later commands wait for the clear sweep and are
 carried out on the cleared tables.
 
+A lost command may have been carried out before the reset or not at all. A
+lost tunnel or flood write has therefore landed whole, in both copies, or not
+at all, and a read tells which. A flow or register write that was carried out
+before the reset is cleared by it, also when its reply leaves the egress after
+the reset began, and a lost one leaves zero whichever way it went. A lane
+counter read that the reset meets is either lost, with a release beat counted
+in ``LOST``, or answered after the sweep with the counters of that time.
+
 The engine carries out one command at a time, so ``rst_mnt_n`` aborts at most
 one command. An aborted command may already have taken effect, and then it
-has taken effect whole. A command whose reply has started is not aborted, and
-its reply is sent whole. Commands that wait at the top or in a lane are
-carried out after the reset.
+has taken effect whole. For a register write this includes the broadcast,
+which reaches every lane before the abort, so windows accepted after the
+release beat of the aborted command use the new value. A command whose reply
+has started is not aborted, and its reply is sent whole. Commands that wait at
+the top or in a lane are carried out after the reset.
 
 Lane ports
 ----------
