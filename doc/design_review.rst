@@ -65,11 +65,18 @@ Run              What it drives
                  every bank and one over every address, the first three with the
                  unused bits of ``AGE_CONTROL`` set
 ``reset_core``   ``rst_core_n`` alone in 16 trials during mixed traffic, 20
-                 across the transfers of a flood and 64 across a command's trip
+                 across the transfers of a flood, 64 across a command's trip
+                 (reads, lane counter reads and tunnel writes) and 63 across a
+                 register, flow or flood write of a new value
 ``reset_table``  ``rst_tbl_n`` alone in 8 trials with inserts and lookups, and
-                 104 across a lookup, the transfers of a flood and a command
+                 104 across a lookup, the transfers of a flood and a command,
+                 the commands in turn reads, lane counter reads and writes of
+                 new values to a tunnel entry, a register, a flood word and a
+                 flow entry
 ``reset_maint``  ``rst_mnt_n`` alone in 16 trials during commands from 4 lanes,
-                 and 64 across one command in the engine
+                 64 across one command in the engine, 24 with that lane's
+                 egress stopped behind 4 to 6 copies, and 63 across a register,
+                 flow or flood write of a new value
 ``reset_all``    the three resets together and overlapping, in 8 trials, from
                  random register values
 ================ ==============================================================
@@ -79,14 +86,23 @@ so a window that never completes fails the run. The first reset of every run
 lasts exactly the minimum of 32 cycles. The trials "across" a transfer put the
 reset at each cycle offset from a port event (a window's last beat or the first
 beat of its fourth copy) over more cycles than the transfer takes, so that it
-falls in every cycle of the transfer and in both ``clk_tbl`` phases. Copies of
+falls in every cycle of the transfer and in both ``clk_tbl`` phases. Where the
+commands of such trials take turns by kind, each kind meets its reset in every
+third cycle of the trip (every fifth in ``reset_table``), which still covers
+every phase of ``clk_tbl`` and ``clk_mnt``. Copies of
 windows held through a reset are checked by the rules of the Interface
 specification (Windows held through a reset): a lane goes on in order until a
 core reset acts, loses at most two lookups and one command to a table reset, and
 has no own outcome after a window looked up after it, and a maintenance reset
-aborts at most one command. A tunnel write that a core or maintenance reset may
-have stopped is read back after the reset, and the read must show the entry
-whole from before or after the write.
+aborts at most one command. A write that a reset may have stopped is read back
+after the reset, and the read must show the entry or register whole from
+before or after the write. Until that read, copies may use either value of such
+a register, and traffic keeps away from such a table entry. After it, the
+model holds what the read showed, and a window uses the entry: a flood to the
+four outer header kinds and an exception copy for a register, a lookup for a
+flow entry, a flood for a flood word, and a lane of each half for a tunnel
+entry. A register write that an aborted command carried out must reach the
+copies of every window whose copy starts after the abort's release beat.
 
 Rows
 ----

@@ -383,4 +383,5 @@ below stand in ``signoff/pending`` with their figures and runs.
   plan judges at the floorplan (58.9%).
 - The top's levels check, which has not run with the lane of lane-10.
 - The testbench gaps that the open list still names (lost counts behind a
-  release beat, writes and broadcasts across some resets, mutant survivors).
+  release beat, flow and register writes whose reply leaves after a table
+  reset, mutant survivors).

@@ -150,6 +150,15 @@ checks that followed.
 
 .. _lane_port_registers.rst: lane_port_registers.rst
 
+Testbench
+---------
+
+`bench_resets.rst`_ records the trials that put writes, broadcasts and lane
+counter reads across resets, the lane's mutant check that followed, and the
+testbench's run time before and after.
+
+.. _bench_resets.rst: bench_resets.rst
+
 Utilization of the lane
 -----------------------
 

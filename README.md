@@ -62,7 +62,7 @@ run.
 | Copy rate, workload run | at least 800 copies per kcycle | 800 | b37ffbf, landing check; 800 also in the whole lane sign-off run on lane-10 (`runs/signoff.csv`) | met |
 | Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000 | b37ffbf, landing check; whole lane sign-off run on lane-10 | met |
 | Coverage | 90% of lines and branches | 99.05% lines, 99.10% branches | b37ffbf, landing check | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (top); lane's check passed with 3 survivors | b37ffbf, landing check; 2545681, whole lane sign-off run on lane-10 | met, survivors listed |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (top); 30 of 30, 18 of 20 (lane) | b37ffbf, landing check, and ae21b5e, top's mutant check; 0db61ef, lane's mutant check (`runs/bench_resets.rst`) | met, survivors listed |
 | Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 2126c5c, `checks-round-trip` | met |
 | Lane setup, func, SS | 0 ps | +57.2 ps | 2545681, whole lane sign-off run on lane-10 (`runs/signoff_lane_4.rst`) | met |
 | Lane hold, func, FF | 0 ps | +2.8 ps | 2545681, whole lane sign-off run on lane-10 | met |
