@@ -1639,6 +1639,8 @@ package hpe_bench_pkg;
       logic [71:0] unicast_key;
       logic [71:0] flood_key;
       int first;
+      int kind;
+      int write_kinds[5] = '{-1, 3, 0, 2, 1};
 
       standard_world(12);
       late_key = fresh_key(2, 0, 255);
@@ -1697,6 +1699,7 @@ package hpe_bench_pkg;
       flood_key = fresh_key(-1, 0, 255);
       probe_setup(6);
       for (int trial = 0; trial < 104; trial++) begin
+        kind = -1;
         command_on(6, OPCODE_WRITE, TABLE_FLOW, place_a(unicast_key), flow_entry(unicast_key, ACTION_TUNNEL, trial % 16, 0, 0));
         command_on(7, OPCODE_WRITE, TABLE_FLOW, place_a(flood_key), flow_entry(flood_key, ACTION_FLOOD, 0, 0, 16));
         wait_idle();
@@ -1716,25 +1719,23 @@ package hpe_bench_pkg;
           wait_copies(0, first + 4);
           cycles(trial - 28);
         end else begin
-          // reads, lane counter reads and writes of new values in turn
-          case (trial % 5)
-            0: if (trial / 5 % 2)
-                 reads_on(6, 1);
-               else
-                 command_on(6, OPCODE_READ, TABLE_REGISTER, trial / 10 % 2 ? REGISTER_WINDOWS : REGISTER_COPIES, 0);
-            1: write_anew(6, 3, trial);
-            2: write_anew(6, 0, trial);
-            3: write_anew(6, 2, trial);
-            default: write_anew(6, 1, trial);
-          endcase
+          // reads and lane counter reads, then writes of a new value to a tunnel entry, a register,
+          // a flood word and a flow entry, in turn
+          kind = write_kinds[trial % 5];
+          if (kind >= 0)
+            write_anew(6, kind, trial);
+          else if (trial / 5 % 2)
+            reads_on(6, 1);
+          else
+            command_on(6, OPCODE_READ, TABLE_REGISTER, trial / 10 % 2 ? REGISTER_WINDOWS : REGISTER_COPIES, 0);
           send(0, window_of(0, unicast_key, 16'h0fff));
           wait_window(6);
           cycles(trial - 48);
         end
         pulse(0, 1, 0, RESET_CYCLES);
         wait_idle();
-        if (trial >= 48 && trial % 5 != 0)
-          check_anew(6, trial % 5 == 1 ? 3 : trial % 5 == 2 ? 0 : trial % 5 == 3 ? 2 : 1, trial, 1);
+        if (kind >= 0)
+          check_anew(6, kind, trial, 1);
         if (trial % 8 == 7)
           for (int lane = 0; lane < LANES; lane++)
             command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_LOST, 0);
