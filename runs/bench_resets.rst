@@ -21,7 +21,7 @@ The lane's mutant check (``signoff run signoff/hpe_lane.toml --only mutants
         note: survivor 95 (control): rtl/lane/hpe_lane_replicate.sv:544: u_replicate.tunnel_wanted inverted
 
 It caught 30 of 30 mutants and 18 of 20 in control, against 17 of 20 on
-lane-10. Mutant 102 (the ``STATE_WORD0`` match inverted in the logic of
+lane-10, and the same again on commit a2c653f (5 min 10 s). Mutant 102 (the ``STATE_WORD0`` match inverted in the logic of
 ``config_abort``) is now caught by ``reset_maint``. It clears the abort flag
 one ``clk_tbl`` cycle after the abort arrives, so an aborted command that must
 wait for room in the copy queue leaves as a reply with the header of the
@@ -88,20 +88,27 @@ Run time
 
 Measured with ``--only bench,coverage -j 4`` on the top and ``--only bench
 -j 4`` on the lane, beside other runs on the machine. Simulation is the sum of
-the twelve runs.
+the twelve runs' wall-clock times, and cycles the sum of their simulated
+``clk_core`` cycles. Commit a2c653f drives the same stimulus as ae21b5e.
 
-========================= =========== ===========
-Figure                    1ba7949     ae21b5e
-========================= =========== ===========
-Top bench check           117.4 s     119.1 s
-Top coverage check        125.3 s     131.1 s
-Top simulation            24.7 s      25.8 s
-Lane bench check          73.3 s      78.7 s
-Lane simulation           24.7 s      28.0 s
-``reset_core``            1.8 s       2.9 s
-``reset_maint``           2.6 s       4.1 s
-``reset_table``           8.6 s       8.3 s
-========================= =========== ===========
+============================== =========== =========== ===========
+Figure                         1ba7949     ae21b5e     a2c653f
+============================== =========== =========== ===========
+Top bench check                117.4 s     119.1 s     139.2 s
+Top coverage check             125.3 s     131.1 s     143.3 s
+Top simulation                 24.7 s      25.8 s      31.1 s
+Lane bench check               73.3 s      78.7 s      not run
+Lane simulation                24.7 s      28.0 s      not run
+Simulated cycles               259,551     309,261     309,261
+``reset_core`` cycles          22,068      39,309      39,309
+``reset_maint`` cycles         21,698      45,531      45,531
+``reset_table`` cycles         79,698      88,334      88,334
+============================== =========== =========== ===========
+
+The wall-clock figures move by a fifth with the load of the machine: ``aging``,
+which did not change, took 7.0, 6.6 and 8.4 s in the three top runs. The
+simulated cycles do not, and the twelve runs now simulate 19% more of them, all
+in the three reset runs.
 
 Coverage stays at 99.05% of lines and 99.10% of branches. The top's mutant
 check (``--only mutants -j 4``) ran on commit ae21b5e in 20 min 23 s and caught
