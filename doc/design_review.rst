@@ -889,3 +889,105 @@ been made, and every count and delay is an estimate.
      - A lane timing run at SS and FF with M7 over x 11.5 to 180.6 um, compared
        with the lane's sign-off timing, and the integration notes.
      - Fixed in the plan (section Table column wiring, Change 3 and Lanes)
+
+Third review of the table column changes
+----------------------------------------
+
+We read the plan's section Table column wiring with the sections that it
+relies on (Floorplan, Lookup round trip, Clocks and crossings, Resets, Power
+and Clock trees), the Top layout note (Placement, Clock trees and Floorplan
+change), the Interface specification on registers, aging and resets, the RTL
+of the top's units and of the lane's table ports, the flow's settings and
+power grid script, the kit's technology LEF, the slow and fast Liberty tables
+of ``BUFx4f`` and ``HB1xp67``, and the strap positions of the main build's
+power grid at 30 um, whose pattern in y the 12 um die shares. We recounted
+both sides of the west SRAM column every 0.5 um from the plan's own rules and
+the RTL's bus widths, and came within five wires of the plan at every lane's
+line. We then counted the tracks by the kit's spacing rules, worked the
+lookup, the read chain, the command fetch and the table write cycle by cycle
+with each of the three resets, and checked the fences against the unit areas
+that the plan gives. Nothing was synthesized, placed, routed or simulated for
+this review, so every figure below is an estimate, and the SRAM figures rest
+on a typical-only model.
+
+We found the plan sound in these points. The M7 pattern leaves 56 usable
+tracks in each DMA period and the result bus takes 40 of them. The lookup
+keeps five ``clk_tbl`` cycles, and its longest path, the hit set into bank 3's
+hit bits from station 0, comes to about 1,550 ps, or 1,630 ps with a 5% late
+derate, against 1,842 ps. The read chain takes about 830 ps. A table write
+is whole or absent under a table reset in each cycle from E to E + 4, runs to
+its end under a maintenance reset, and is not reached by a core reset. The
+stage 6 scan walk uses bands of 26 um, so a band holds at most one lane
+channel and its links reach a station along that channel. We did not work
+the power and IR drop of the repeaters, the detailed route around their via
+stacks, hold in mode ``shift``, M6 over the east column, or the text that the
+Interface specification needs.
+
+Two findings are blocking. The column has fewer tracks by the kit's spacing
+rules than the plan counts, over the west SRAMs (V1) and on both sides of the
+west column (V2), so the 12 um column does not fit as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 19 36 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - M6 over a west SRAM is counted as 84 / 0.064 = 1,312 tracks. The core
+       grid's M6 straps (0.288 um every 2.16 um) run over both columns, and
+       the kit asks 0.072 um from a wire wider than 0.033 um, so each strap
+       takes about 7 tracks and 1,026 to 1,030 are left. With the plan's own
+       crossings and allowance, bank 0 takes 92% of them, bank 2 89%, bank 1
+       88%, bank 3 80%, tunnel A low 77% and tunnel B low 76%, against 75%.
+     - blocking
+     - Count M6 over each SRAM with the straps. Move crossings into the gaps,
+       which hold about 2,000 horizontal tracks each: the egress of lanes 2,
+       4, 5, 6 and 7, whose pins stand 1 to 41 um from a gap, brings banks 0
+       to 3 and tunnel B low to 55 to 73% by our count, and lane 0's
+       configuration in the gap below tunnel A low brings that SRAM to 60%.
+       The egress jogs add to the lanes' side in the east channel (V2).
+     - The recount in the plan before any RTL change, then the acceptance
+       figure for M6 over each SRAM after a 12 um global route, read with
+       the same track rule.
+     - Open
+   * - V2
+     - The vertical tracks of the column come from run ch12-a's rule, a
+       track being free where no shape lies within half a pitch, which the
+       plan drops for M7 over the lanes but keeps in the column. By the kit's
+       rules the M5 straps (0.12 um every 1.08 um) take 6 of every 22.5 M5
+       tracks, and M7 keeps 56 of 120. The east channel then has 588 tracks
+       (not 627), the west column beside an SRAM 369 (not 438), the channel
+       between the columns 573, the east column beside an SRAM 389 and the
+       east edge channel 582. Counted by the plan's own rules, the fullest
+       line of the lanes' side (y 565.5 to 575 um) takes 82% of its 957
+       tracks, and that of the far side (y 273 um) 78% of 1,544.
+     - blocking
+     - Count every region by the kit's spacing table. One arrangement that our
+       count supports is M5 straps at half density in the table column (one
+       VDD and one VSS strap every 4.32 um), which the IR-drop run must
+       accept, together with half A's requests of stations 0 to 2 running
+       down the far side and crossing to the lanes' side in the gap between
+       banks 0 and 1 (458.9 to 496.0 um). The lanes' side then comes to 71%
+       and the far side to 73%, or 75% with the wires of V5.
+     - The recount in the plan, the per-line figures of the acceptance after a
+       12 um global route, and the IR-drop check of the top.
+     - Open
+   * - V3
+     - A lane channel is counted at about 700 horizontal tracks, 690 with the
+       repeaters' via stacks. M2 offers six tracks in each 0.27 um row (265
+       in the channel), and the channel's five M6 straps take about 36 of its
+       186 M6 tracks by the kit's spacing, which leaves about 663, or 653
+       with the stacks. The mouths of the channels north of ``u_lane3`` and
+       ``u_lane5``, which carry two banks each, then take 501 of 653 (77%).
+     - major
+     - Recount the lane channels, and give the two-bank channels about 15
+       tracks, for example with fewer or narrower M6 straps in the lane
+       channels, which the IR-drop run must accept.
+     - The acceptance figure at each lane channel's mouth after a 12 um
+       global route.
+     - Open
