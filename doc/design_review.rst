@@ -991,3 +991,162 @@ west column (V2), so the 12 um column does not fit as planned.
      - The acceptance figure at each lane channel's mouth after a 12 um
        global route.
      - Open
+   * - V4
+     - The tunnel copy's 256-bit response register (``rsp_data`` of
+       ``hpe_tunnel_table``, within the 457 flops of its fence) stands whole in
+       the east channel beside the low SRAM, but the counts start the high
+       half at the high SRAM's read pins on the far side. The high SRAM's 128
+       outputs must cross the west column to reach the register, and the high
+       half must cross back to run down the far side. Over tunnel A low and
+       tunnel B low that makes 748 wires instead of 620 (72% with the
+       allowance on the plan's 1,312 tracks, 92% on those of V1). If the
+       router keeps the high half on the lanes' side instead, that side
+       carries 948 of its 1,065 tracks at y 565.5 um (89%).
+     - major
+     - Split the response register by halves in the tunnel copy's RTL, with a
+       second response clock gate, and fence bits 255:128 in the channel
+       between the columns beside the high SRAM's read pins (about 60 um2 in
+       the rows of ``u_lane0`` and of ``u_lane7``).
+     - The fence check after detailed placement, and the recount of M6 over
+       tunnel A low and tunnel B low.
+     - Open
+   * - V5
+     - The far side has no row for clocks, resets and scan, although about
+       4,500 flops stand there after the changes (the command buffers' 2,528,
+       the east banks' 1,024 hit bits and 484 result bits, flood B's 195 and
+       the high response halves of V4). Their ``clk_tbl`` branches, resets,
+       scan enable and the top chains' links and port wires come to about 20
+       to 40 wires at a line, 1.5 to 3 points at the far side's fullest line.
+       By the plan's rules that line lies at y 273 um, where ``u_lane5``'s
+       egress pins begin (1,204 of 1,663 tracks, 72%), and not at y 291.5 um,
+       because the egress counts at every line and not only at the lane's
+       middle.
+     - major
+     - Add the row to each side from the flops that stand there, and place
+       the top chains' ports and links on the side with room.
+     - The plan's recount, and the per-line acceptance figure with the clock
+       and scan nets included.
+     - Open
+   * - V6
+     - The far side carries tunnel B's low half to ``u_lane4`` at the lines of
+       lanes 5, 6 and 7, so it crosses the west column below y 54.7 um, over
+       tunnel B low. The M6 table of tunnel B low leaves these 128 wires out,
+       and with them it carries 748 wires (72% with the allowance on the
+       plan's tracks).
+     - minor
+     - Let the branch cross in the gap between tunnel B low and bank 3 (95.6
+       to 132.7 um), and drop it from the far side at the line of
+       ``u_lane7``.
+     - The recount of M6 over tunnel B low.
+     - Open
+   * - V7
+     - Only the result bus has planned repeaters. The write bus (169 wires
+       over about 650 um), the arbitration requests (352 wires of up to 580
+       um), the replies and fetch bus (82 wires over about 680 um), the
+       tunnel and flood responses (640 wires of 250 to 400 um) and the lanes'
+       scan chains in the west edge channel (192 wires of up to 700 um) are
+       longer than an unrepeated wire carries within the slow library's 320
+       ps (about 230 um on M3, 300 um on M5 and 400 um on M7), so the
+       placement's electrical repair adds roughly 2,000 buffers wherever it
+       finds room, outside every fence and count. The plan also times the
+       column's wires at 0.53 ps/um, which is M7's figure. Repeated every
+       97.5 um, M3 costs about 0.69 ps/um and M5 0.61 ps/um, which puts the
+       edge 2 path near 1,280 ps, still within 1,842 ps.
+     - minor
+     - Plan the column's repeaters like the bus's, one on each net every 150
+       to 200 um in a fence on the net's own side, count their area and via
+       stacks, and time the cycle table at each layer's own rate.
+     - The acceptance's slew and setup figures at placement, taken for every
+       column net and not only for the bus.
+     - Open
+   * - V8
+     - The fence spans in section Fences hold their units well over half. A
+       bank arbiter of 65 um2 gets 5 to 6 um of the east channel or of the
+       channel between the columns (144 to 226%), a tunnel copy of 200 um2
+       gets 45 um (78%) and flood A's copy of 90 um2 gets 23 um (68%). Bank
+       1's result register (375 to 412 um) overlaps the clock generator's 8 by
+       8 um fence (392 to 400 um), which fills the east channel's free width
+       there. Banks 1 and 2 both find their nearest gap above bank 2 (337.8 to
+       374.9 um), so their hit bits take 280 of its 587 um2 (48%, not 24%),
+       in the gap where ``u_lane4``'s tunnel halves cross.
+     - minor
+     - Give each fence a box sized for 50%: an arbiter about 23 um of the
+       east channel or 17 um between the columns, a tunnel copy about 70 um,
+       flood A's copy 31 um. Keep bank 1's register clear of the generator,
+       and place bank 2's hit bits in the gap below it (216.7 to 253.8 um).
+     - The fence check after detailed placement (every fence at most half
+       full), and a floorplan check of our own that no two fences overlap.
+     - Open
+   * - V9
+     - Change 4 adds a command register of 312 flops (the header and four data
+       words) to ``hpe_maint``, which section Fences leaves out. With its
+       logic taken as large as its flops, ``hpe_maint`` then needs about 850
+       of its 1,580 um2 (54%). Its fence also lies across ``u_lane1``'s egress
+       pins (663 to 680 um), so 179 egress wires cross both gaps and the
+       channel between them among its cells.
+     - minor
+     - Size the fence with the command register, or place the register in the
+       channel between the columns at the end of the command chain. Count
+       ``u_lane1``'s egress in the horizontal tracks of those gaps together
+       with ``hpe_maint``'s own wiring.
+     - The fence check after detailed placement, and the recount of the gaps'
+       horizontal tracks.
+     - Open
+   * - V10
+     - The stations' hold budget takes 310 ps of tree on each side that the
+       other does not share. In the flow every register group is balanced to
+       about 930 ps at SS (Top layout, section Clock trees), and the lanes'
+       and the stations' trees part at the root, so about 900 ps a side is
+       unshared and the OCV term alone is about 2 x 0.05 x 900 = 90 ps at
+       SS, and about half of that at FF. One ``HB1xp67`` (about 15 ps at FF)
+       on each lane wire does not cover it. About four do, 38 um2 a station
+       instead of 10.
+     - minor
+     - Budget the skew from the balanced trees and keep about 40 um2 a
+       station for hold cells, which leaves the fence near 36% full. Measure
+       each station's skew to its lane at FF.
+     - The clock-tree and hold items of the acceptance (each station's skew
+       at SS and FF, hold met at FF after repair).
+     - Open
+   * - V11
+     - With the read notice an aging visit takes three of its bank's
+       ``clk_tbl`` cycles. At an interval of 2 ``clk_mnt`` cycles, which the
+       Interface specification allows (section Registers, ``AGE_CONTROL``),
+       the visited bank keeps 1 of every 4 cycles for lookups against the 2
+       that line rate needs, for the 1,024 cycles that the sweep spends in
+       one bank, and the lanes back up behind that bank. Today the same
+       interval leaves 2 of 4.
+     - minor
+     - Let the arbiter refuse, in the cycle before a maintenance read, only a
+       lookup whose index equals the read's, since only that entry's hit bit
+       is read (an 8-bit compare, about 60 ps on the edge 2 path). Otherwise
+       state the shortest aging interval for line rate in the Interface
+       specification.
+     - A line-rate run with aging at intervals 1, 2 and 3, and a directed test
+       with a lookup of the read entry in the cycle before the read.
+     - Open
+   * - V12
+     - The lane is to be timed under M7 and compared with its sign-off timing,
+       with no pass figure. Its hold margin at FF is 2.8 ps (run lane-10).
+       The bus ends at x 176.64 um, so the lane's ``clk_tbl`` tree near the
+       east edge sees less of the added coupling than its ``clk_core`` leaves
+       under the bus, which moves the crossing skew inside the lane.
+     - minor
+     - State the criterion (setup and hold met at SS and FF, crossing skew
+       within the lane's nominal 25 ps) and run it before the RTL changes,
+       since a lane that fails it loses its sign-off.
+     - The lane timing run under M7 that the plan names (section Lanes).
+     - Open
+   * - V13
+     - The crossbar's assertion ``answer_matches_read`` compares each answered
+       entry with ``bank_result_valid`` and ``bank_result_index``, which the
+       result bus does not carry (its 103 bits are the entry's valid bit, key
+       and bits 101:72). A station cannot make the check from its ports, so
+       the cut would drop a check that every testbench run makes today.
+     - minor
+     - Keep the check as an assertion in ``hpe_top`` over the stations'
+       in-flight state and the banks' result registers, and list it among the
+       checks of the cut.
+     - The testbench runs after the cut, with the list of assertions compared
+       before and after it.
+     - Open
