@@ -896,11 +896,11 @@ Third review of the table column changes
 We read the plan's section Table column wiring with the sections that it
 relies on (Floorplan, Lookup round trip, Clocks and crossings, Resets, Power
 and Clock trees), the Top layout note (Placement, Clock trees and Floorplan
-change), the Interface specification on registers, aging and resets, the RTL
-of the top's units and of the lane's table ports, the flow's settings and
+change), the Interface specification's sections Configuration and Resets, the
+RTL of the top's units and of the lane's table ports, the flow's settings and
 power grid script, the kit's technology LEF, the slow and fast Liberty tables
 of ``BUFx4f`` and ``HB1xp67``, and the strap positions of the main build's
-power grid at 30 um, whose pattern in y the 12 um die shares. We recounted
+power grid at 30 um, whose strap pitches the 12 um die shares. We recounted
 both sides of the west SRAM column every 0.5 um from the plan's own rules and
 the RTL's bus widths, and came within five wires of the plan at every lane's
 line. We then counted the tracks by the kit's spacing rules, worked the
@@ -914,14 +914,14 @@ We found the plan sound in these points. The M7 pattern leaves 56 usable
 tracks in each DMA period and the result bus takes 40 of them. The lookup
 keeps five ``clk_tbl`` cycles, and its longest path, the hit set into bank 3's
 hit bits from station 0, comes to about 1,550 ps, or 1,630 ps with a 5% late
-derate, against 1,842 ps. The read chain takes about 830 ps. A table write
-is whole or absent under a table reset in each cycle from E to E + 4, runs to
-its end under a maintenance reset, and is not reached by a core reset. The
-stage 6 scan walk uses bands of 26 um, so a band holds at most one lane
-channel and its links reach a station along that channel. We did not work
-the power and IR drop of the repeaters, the detailed route around their via
-stacks, hold in mode ``shift``, M6 over the east column, or the text that the
-Interface specification needs.
+derate, against 1,842 ps. The read chain takes about 830 ps, or 880 ps at M5's
+rate (V7). A table write is whole or absent under a table reset in each cycle
+from E to E + 4, runs to its end under a maintenance reset, and is not reached
+by a core reset. The stage 6 scan walk uses bands of 26 um, so a band holds at
+most one lane channel and its links reach a station along that channel. We did
+not work the power and IR drop of the repeaters, the detailed route around
+their via stacks, hold in mode ``shift``, M6 over the east column, or the text
+that the Interface specification needs.
 
 Two findings are blocking. The column has fewer tracks by the kit's spacing
 rules than the plan counts, over the west SRAMs (V1) and on both sides of the
@@ -1111,11 +1111,11 @@ west column (V2), so the 12 um column does not fit as planned.
    * - V11
      - With the read notice an aging visit takes three of its bank's
        ``clk_tbl`` cycles. At an interval of 2 ``clk_mnt`` cycles, which the
-       Interface specification allows (section Registers, ``AGE_CONTROL``),
-       the visited bank keeps 1 of every 4 cycles for lookups against the 2
-       that line rate needs, for the 1,024 cycles that the sweep spends in
-       one bank, and the lanes back up behind that bank. Today the same
-       interval leaves 2 of 4.
+       Interface specification allows (section Configuration, register
+       ``AGE_CONTROL``), the visited bank keeps 1 of every 4 cycles for
+       lookups against the 2 that line rate needs, for the 1,024 cycles that
+       the sweep spends in one bank, and the lanes back up behind that bank.
+       Today the same interval leaves 2 of 4.
      - minor
      - Let the arbiter refuse, in the cycle before a maintenance read, only a
        lookup whose index equals the read's, since only that entry's hit bit
