@@ -1127,10 +1127,10 @@ west column (V2), so the 12 um column does not fit as planned.
      - Open
    * - V12
      - The lane is to be timed under M7 and compared with its sign-off timing,
-       with no pass figure. Its hold margin at FF is 2.8 ps (run lane-10).
-       The bus ends at x 176.64 um, so the lane's ``clk_tbl`` tree near the
-       east edge sees less of the added coupling than its ``clk_core`` leaves
-       under the bus, which moves the crossing skew inside the lane.
+       with no pass figure. Its hold margin at FF is 2.8 ps (run lane-10), so
+       a few ps of skew that the added coupling puts between its two trees,
+       whose M5 and M6 wires run under the bus, decide whether it still
+       passes.
      - minor
      - State the criterion (setup and hold met at SS and FF, crossing skew
        within the lane's nominal 25 ps) and run it before the RTL changes,
