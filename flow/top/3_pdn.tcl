@@ -126,6 +126,10 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $layer [expr {[$box xMin] + $fringe}] [$box yMin] \
       [expr {[$box xMax] - $fringe}] [$box yMax]
   }
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set keepout [ord::microns_to_dbu $LANE_EDGE_M3_KEEPOUT]
+  odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
 }
 
 save_stage 3_pdn
