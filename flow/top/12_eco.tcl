@@ -103,13 +103,15 @@ proc hold_cells_ahead_of {pin} {
     set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
     set master [get_name [get_lib_cells -of_objects $cell]]
-    if {![regexp {^(BUF|HB)} $master] || [string match input* $name]} {
+    if {![regexp {^(BUF|HB)} $master]} {
       break
     }
-    # Delay cells and the hold repair's buffers that serve this path alone
+    # Delay cells and the hold repair's buffers that serve this path alone, on either side
+    # of the port's own buffer, which stays. Each goes with the pin that it drives.
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 1 && ([string match hold* $name] || [string match HB* $master])} {
-      lappend cells $name
+    if {[llength $loads] == 1 && ![string match input* $name] && \
+        ([string match hold* $name] || [string match HB* $master])} {
+      lappend cells [list $name [get_full_name $current]]
     }
     set current [get_pins $name/A]
   }
@@ -144,11 +146,18 @@ proc trim_port_hold {target margin} {
       incr steps
       set hold [get_property $pin slack_min]
       set done 0
-      # Take out the cell whose delay at the fast corner leaves the margin, the largest first.
+      # Take out the cell whose delay at the fast corner, wire to the next pin and slower edge
+      # included, leaves the margin, the largest first.
       set best ""
       set best_delay 0.0
-      foreach cell [hold_cells_ahead_of $pin] {
-        set fast [expr {[get_property [get_pins $cell/Y] arrival_min] - [get_property [get_pins $cell/A] arrival_min]}]
+      foreach entry [hold_cells_ahead_of $pin] {
+        lassign $entry cell load
+        set fast 0.0
+        foreach edge {rise fall} {
+          set delay [expr {[get_property [get_pins $load] arrival_min_$edge] \
+            - [get_property [get_pins $cell/A] arrival_min_$edge]}]
+          set fast [expr {max($fast, $delay)}]
+        }
         if {$hold - $fast >= $margin && $fast > $best_delay} {
           set best $cell
           set best_delay $fast
@@ -160,7 +169,8 @@ proc trim_port_hold {target margin} {
         set done 1
       } else {
         # Else shrink one cell a step, and undo it if hold falls under the margin.
-        foreach cell [hold_cells_ahead_of $pin] {
+        foreach entry [hold_cells_ahead_of $pin] {
+          set cell [lindex $entry 0]
           set master [get_name [get_lib_cells -of_objects [get_cells $cell]]]
           set next [trim_step $master]
           if {$next eq ""} {
