@@ -185,7 +185,8 @@ proc size_up_clock_leaves {limit buffers} {
   foreach name $drivers {
     set master [get_name [get_lib_cells -of_objects [get_cells $name]]]
     set index [lsearch -exact $buffers $master]
-    if {$index < 0 || $index == [llength $buffers] - 1} {
+    # The port registers' branch and the trunks are fixed (dont_touch) and keep their cells.
+    if {$index < 0 || $index == [llength $buffers] - 1 || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
       puts "clock slew: $name ($master) left as it is"
       continue
     }
