@@ -357,26 +357,29 @@ What is not signed off
 
 The lane is signed off: its whole run on run lane-10 ends SIGNOFF PASS. The
 top is not, and has had no whole sign-off run since run top-18. The items
-below stand in ``signoff/pending`` with their figures and runs.
+below after the first stand in ``signoff/pending`` with their figures and
+runs.
 
-- Top timing at the lanes' ingress pins: setup -10.0 ps at SS on 258
-  endpoints, hold +6.4 ps at FF (partial sign-off run on top-30). The port
-  budgets count from the mean clock arrival, which the lanes' clock pins
-  pull about 100 ps ahead of the registers; the egress outputs pass.
-- One clock pin's slew at TT, 65.3 ps against 60 ps (top-27). Port skew
-  passes at every corner in both modes.
-- Clock insertion (801 ps to ``clk_core`` against 595 ps), skew within
-  ``clk_core`` (556.9 ps, at the generator's scan lockup latch on the root)
-  and crossing skew (496.6 ps on a scan link into a divider), on the sign-off
-  views of top-28 with lane-10.
-- Flat timing: func setup -74.3 ps at SS at a lane's ingress register, hold
-  -12.4 ps at FF, and shift hold -15.0 ps at FF (top-28 with lane-10).
-- Top DRC: 351 V5 spacing faults at the lanes' pins on top-18. The lane's
-  abstract has drawn its V4 and V5 cuts since run top-19, but the deck has no
-  recorded result on a later layout.
-- Top routing check: our own run of the routing check's checker finds 321
-  markers on the top's own wires of top-31, none at the lanes' pins, after a
-  reroute stage that takes them from 1,251.
+- The top's slack, electrical and clocks checks pass every item in partial
+  sign-off runs (slack and electrical on top-34: setup +1.6 ps at SS, hold
+  +1.2 ps at FF; clocks on top-32), but the top has no whole run on these
+  layouts. The margins at the lanes' ingress pins are a few ps at both
+  corners, and sign-off read them up to 7 ps apart from the flow's timer.
+- Clock insertion (788 ps to ``clk_core`` against 595 ps), skew within
+  ``clk_core`` (550.0 ps, at the generator's scan lockup latch on the root)
+  and crossing skew (494.5 ps on a scan link into a divider), on the sign-off
+  views of top-34 with lane-10.
+- Flat timing: func setup -32.2 ps at SS at a lane's ingress register and
+  -44.3 ps at a ``clk_mnt`` reset synchronizer, hold -7.9 ps at FF, and shift
+  hold -11.2 ps at FF (top-34 with lane-10).
+- Top DRC: 4 M3 corner faults in a fifth of the windows on top-33, three
+  where the top's M3 entered the lanes' pin fringe (the top keeps off M3 over
+  the lanes from run top-35, not yet checked) and one between two of a
+  lane's own vias, which the lane's own run, on 36 of its 153 windows, did
+  not judge.
+- Top routing check: our own run of the routing check's checker finds 239
+  markers on the top's own wires of top-34, none at the lanes' pins, after a
+  reroute stage that takes them from about 1,250.
 - The top's two table channels are 30 um wide against 12 um, so the die is
   226,209 um2 against a goal of 198,700 um2.
 - The lane's routed utilization: 67.7% on lane-10 against the 58% that the

@@ -56,6 +56,9 @@ top-28  top   GDS                -58.7  -4,411.5 +7.7  -        0     145,840  `
 top-29  top   GDS                -52.6  -1,176.6 +8.0  -        0     -        `top_port_registers.rst`_
 top-30  top   GDS                -47.5  -1,858.6 +7.3  0        0     145,813  `top_port_registers.rst`_
 top-31  top   GDS                -49.0  -2,058.6 +7.3  0        0     145,813  `top_route_7.rst`_
+top-32  top   GDS                -48.3  -2,028.2 +8.6  0        0     -        `top_hold_trim.rst`_
+top-33  top   GDS                -37.4  -1,151.5 +5.4  0        0     -        `top_hold_trim.rst`_
+top-34  top   GDS                -37.1  -1,129.1 +8.7  0        0     146,212  `top_hold_trim.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
@@ -96,6 +99,7 @@ checker leaves 281 markers (1,342 on top-25).
 .. _top_route_6.rst: top_route_6.rst
 .. _top_port_registers.rst: top_port_registers.rst
 .. _top_route_7.rst: top_route_7.rst
+.. _top_hold_trim.rst: top_hold_trim.rst
 
 Sign-off runs
 -------------

@@ -29,27 +29,27 @@ The lane's whole sign-off run on run lane-10, at the frozen outline of
 169.128 x 85.590 um, ends SIGNOFF PASS with 27 checks: setup +57.2 ps at SS,
 hold +2.8 ps at FF, die 14,475.7 um2 (`runs/signoff_lane_4.rst`).
 
-The top routes to 0 router violations (run top-31). Partial sign-off runs on
-runs top-27 to top-30 closed what top-25 left open: the scan link into the
-maintenance reset synchronizer, the port buffer of `rst_core_n`, the slew
-(every electrical item passes on top-29) and the reset ports' port skew
-(passing on top-27 and top-29, whose clocks checks stay open on one clock
-pin's slew at TT, 64.9 ps against 60 on top-29). Setup at SS still misses by 10.0 ps at the lanes'
-ingress pins on top-30 (258 endpoints), with hold +6.4 ps at FF. The port budgets
-count from the clock's mean arrival, which takes the lanes' clock pins ahead of
-their own trees; the flow now clocks the reset ports' registers 30 ps after
-that mean and the top's `clk_core` registers 40 ps after the balance target,
-and the ingress and egress budgets now pull against each other
-(`runs/top_port_registers.rst`). A reroute stage routes the nets that the
-routing check's checker marks again, which takes its markers from 1,251 to
-321 on top-31; the flow's router counts none of them. DRC has no verdict
-since top-18. The table channels are 30 um wide against 12 um, so the die
-misses its area goal; the plan now designs four RTL changes for 12 um, reworked
-after their second review, which count each side of the west SRAM column at
-74% of its tracks or less at every line. None is made or laid out. The top has no
-whole sign-off run on its present layout. `runs/` records each run.
+The top routes to 0 router violations (run top-34). Partial sign-off runs
+pass every item of the slack, electrical and clocks checks: slack and
+electrical on run top-34 (setup +1.6 ps at SS, hold
++1.2 ps at FF), and clocks on run top-32, where the clock-pin slew at TT that
+stayed open since top-22 now passes. The lanes' ingress pins, which missed
+setup by 10.0 ps on top-30, carried hold cells that the repairs before the
+route had added against estimated clock arrivals. The ECO now trims them on
+the routed top while each pin keeps 10 ps of hold, and gives a clock pin far
+along its leaf a buffer of its own (`runs/top_hold_trim.rst`). A reroute
+stage routes the nets that the routing check's checker marks again, which
+leaves 239 markers on top-34; the flow's router counts none of them. The
+deck's DRC, on a fifth of the windows, finds 4 M3 corner faults on top-33:
+three where the top's M3 enters the lanes' pin fringe, which the flow's last
+change (run top-35) removes, and one between two of a lane's own vias. The
+table channels are 30 um wide against 12 um, so the die misses its area goal.
+The plan designs four RTL changes for 12 um, and their third review, which
+counts tracks by the kit's spacing rules, leaves two blocking rows. None is
+made. The top has had no whole sign-off run since top-18. `runs/` records
+each run.
 
-![Routed top, run top-31, with no router violation left](doc/images/hpe_top_routed.png)
+![Routed top, run top-34, with no router violation left](doc/images/hpe_top_routed.png)
 
 ## Targets and results
 
@@ -73,39 +73,39 @@ run.
 | Lane routing layers | M1 to M6 | M1 to M6 | 2126c5c, run lane-9, `checks-layout` | met |
 | SLVT share | at most 35% of cells | 3.8% of 526,561 cells in the block | 2126c5c, runs top-22 and lane-9, `checks-layout` | met |
 | Scan chains | at most 1,200 flops | 1,066 (lane), 1,000 (top); every chain of both levels shifts its pattern through | 2126c5c, runs lane-9 and top-22, `checks-scan` | met |
-| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels; at 12 um the column's wires fill its tracks (`runs/top_floorplan_2.rst`) | 0ed104b, run top-13, `checks-layout` (the same since) | open; the plan designs four RTL changes, reworked to answer their second review (Design review, section Second review of the table column changes), none made or laid out |
+| Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels; at 12 um the column's wires fill its tracks (`runs/top_floorplan_2.rst`) | 0ed104b, run top-13, `checks-layout` (the same since) | open; the plan designs four RTL changes, none made or laid out, and their third review leaves two blocking rows (Design review, section Third review of the table column changes) |
 | Top die area | at most 198,700 um2 | 226,209 um2 (285.552 x 792.180 um) | b37ffbf, run top-25 | open, follows the channels |
 | M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | b37ffbf, run top-25 | met |
 | Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 2126c5c, run top-23, `checks-layout` | met |
 | Top global route | no overflow | no gcell edge short | b37ffbf, run top-25 | met |
-| Top detailed route | 0 violations | 0 in the router's count, after the ECO and the reroute stage too | 0b2ac69, run top-31 | met in the router's count (see the routing check) |
-| Top setup, the flow's timer | 0 ps | -49.0 ps at the end (TNS -2,058.6 ps) at the egress outputs, hold +7.3 ps at FF; the flow's timer reads the egress outputs about 52 ps worse than sign-off's (top-27) | 0b2ac69, run top-31 | see the sign-off rows |
-| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 800.9 ps (clk_core, at a reset register of the top), 796.7 ps (clk_tbl, at an SRAM), 756.8 ps (clk_mnt); 769.2, 772.3 and 762.7 ps on top-22 | db2c9b0, sign-off views of top-28 with lane-10, `checks-clock-tree` | open |
-| Skew, crossing skew | 100 ps | clk_core skew 556.9 ps at SS to the generator's scan lockup latch on the root, clk_tbl 123.6 ps at an SRAM; crossing skew 496.6 ps on the scan link from a clk_mnt lockup latch to a divider (mnt_phase now at a leaf) | db2c9b0 and 4080fe6, sign-off views of top-28 with lane-10, `checks-clock-tree`, `checks-crossing-skew` | open |
-| Flat timing | 0 ps | func setup -74.3 ps at SS at a lane's ingress register, hold -12.4 ps at FF; shift setup met at SS, hold -15.0 ps at FF | db2c9b0, sign-off views of top-28 with lane-10, `checks-flat-timing` | open |
+| Top detailed route | 0 violations | 0 in the router's count, after the ECO and the reroute stage too | 368e7ca, run top-34 | met in the router's count (see the routing check) |
+| Top setup, the flow's timer | 0 ps | -37.1 ps at the end (TNS -1,129.1 ps) at the egress outputs, hold +8.7 ps at FF; the lanes' ingress pins +14.6 ps; the flow's timer reads the egress outputs about 52 ps worse than sign-off's (top-27) and the ingress pins up to 7 ps better (top-32) | 368e7ca, run top-34 | see the sign-off rows |
+| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 788.3 ps (clk_core, at a reset register of the top; 757 to 766 ps in the lanes), 771.0 ps (clk_tbl, at an SRAM), 745.5 ps (clk_mnt); 800.9, 796.7 and 756.8 ps on top-28 | 368e7ca, sign-off views of top-34 with lane-10, `checks-clock-tree` | open |
+| Skew, crossing skew | 100 ps | clk_core skew 550.0 ps at SS to the generator's scan lockup latch on the root, clk_tbl 118.2 ps at an SRAM; crossing skew 494.5 ps on the scan link from a clk_mnt lockup latch to a divider | 368e7ca, sign-off views of top-34 with lane-10, `checks-clock-tree`, `checks-crossing-skew` | open |
+| Flat timing | 0 ps | func setup -32.2 ps at SS at a lane's ingress register and -44.3 ps at a clk_mnt reset synchronizer, hold -7.9 ps at FF; shift setup met at SS, hold -11.2 ps at FF (top-28: -74.3, -12.4 and -15.0 ps) | 368e7ca, sign-off views of top-34 with lane-10, `checks-flat-timing` | open |
 | Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 | met (estimate), not run since |
-| Top sign-off timing | 0 ps | top-30: setup -10.0 ps at SS at the lanes' ingress pins (258 endpoints), hold +6.4 ps at FF; top-29: -9.7 ps and +6.9 ps; top-28: -35.2 ps; top-25: -25.9 ps on a scan link | 87a3d1b, partial sign-off run on top-30; 6e9157e, on top-29 (`runs/top_port_registers.rst`) | open |
-| Top slew and port buffers | 320 ps at SS; a buffer at each switching port | every electrical item passes on top-29; worst slew 297.9 ps at SS on top-30 | 6e9157e, partial sign-off run on top-29; 87a3d1b, on top-30 | met |
-| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | top-27: port skew passes at every corner in both modes (90.7 ps at SS on top-22); clock slew 65.3 ps at TT at one reset register; top-29: port skew passes, clock slew 64.9 ps at the same pin | d83dacf, partial sign-off run on top-27; 6e9157e, on top-29 | open on the clock slew |
-| Top DRC | 0 | 351 V5 spacing and 3 M3 corner spacing faults on top-18, at the lanes' pins; the abstract now draws the lanes' cuts; the deck's run on top-22 was stopped with 122 of 464 windows done | 0d534d9, whole sign-off run on top-18; 10e8f43, top-22 | open |
+| Top sign-off timing | 0 ps | top-34: every slack item passes, setup +1.6 ps at SS (a reset port into a clk_mnt synchronizer; +12.4 ps at the lanes' ingress pins), hold +1.2 ps at FF; top-32: +0.1 ps and +7.6 ps; top-33: -5.4 ps and -1.6 ps; top-30: -10.0 ps at the lanes' ingress pins | 368e7ca, partial sign-off run on top-34; a5f2240, on top-32; 830b697, on top-33 (`runs/top_hold_trim.rst`) | met on top-34 |
+| Top slew and port buffers | 320 ps at SS; a buffer at each switching port | every electrical item passes on top-32 and top-34 | a5f2240, partial sign-off run on top-32; 368e7ca, on top-34 | met |
+| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | top-32: every clocks item passes, port skew at every corner in both modes and the clock-pin slew at TT (64.9 ps on top-29 at u_reset_gen.lane_rst_tbl_n[0], which now has a clock buffer of its own) | a5f2240, partial sign-off run on top-32 | met on top-32 |
+| Top DRC | 0 | 4 M3 corner faults in 464 of 2,320 windows on top-33, three where the top's M3 enters the lanes' pin fringe and one between two of a lane's own vias; 5 on top-31; the V5 faults of top-18 are gone | 830b697, sign-off DRC run on top-33; 0b2ac69, on top-31 | open; the top's M3 leaves the lanes from 39aeefc (run top-35), not yet checked |
 | Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
-| Top routing check | no marker, short or open | 321 markers on the top's own wires by the routing check's checker run as our own check (1,251 before the reroute stage), none at the lanes' pins | 0b2ac69, run top-31 (`runs/top_route_7.rst`) | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS (lane-10); top: no whole run since top-18, whose run was stopped | 2545681, lane-10 (`runs/signoff_lane_4.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`) | lane met; top open |
+| Top routing check | no marker, short or open | 239 markers on the top's own wires by the routing check's checker run as our own check (about 1,250 before the reroute stage), none at the lanes' pins | 368e7ca, run top-34 (`runs/top_route_7.rst`) | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS (lane-10); top: no whole run since top-18, whose run was stopped; partial runs on top-32 and top-34 pass slack, electrical and clocks | 2545681, lane-10 (`runs/signoff_lane_4.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`) | lane met; top open |
 
 What is closed: the specification, model and testbench with most of its
 listed gaps closed, the RTL at full size with its freeze and four reasoned
 changes, the lane from RTL to GDS and views with its whole sign-off run
 passing, the top's floorplan, placement, clock trees and routes at 30 um
-channels to no router violation, the top's sign-off slew and port buffers,
-its reset ports' port skew, the scan flush of both levels, the hand-off views
-with their checks, and the landing check. What is open: the top's channel
-width and die area against the plan (the RTL changes for 12 um are designed
-and reworked after their second review, and not made), the top's setup at the lanes'
-ingress pins (-10.0 ps on top-30), one clock pin's slew at TT, the markers
-that the routing check's checker finds on the top's own wires, the top's DRC
-since top-18, the clock insertion, skew and crossing skew through the
+channels to no router violation, the top's sign-off timing, slew, port
+buffers, port skew and clock-pin slew in partial runs, the scan flush of both
+levels, the hand-off views with their checks, and the landing check. What is
+open: the top's channel width and die area against the plan (the RTL changes
+for 12 um are designed, with two blocking rows in their third review, and not
+made), the markers that the routing check's checker finds on the top's own
+wires, the top's DRC (M3 corner faults at the lanes' pin fringe, and one
+inside the lane), the clock insertion, skew and crossing skew through the
 hierarchy, flat timing, the lane's routed utilization, and a whole sign-off
-run of the top on its present layout (top-31).
+run of the top on its present layout.
 
 ## Layout of the repository
 
