@@ -218,6 +218,15 @@ proc split_slow_clock_pins {limit buffer} {
   puts "clock split: $count pins"
 }
 
+# New and resized cells are legalized, and only their nets are routed again.
+proc route_changes {} {
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  route_in_calls $::build_dir/reports/eco_drc.rpt $::ECO_ROUTE_ITERATIONS
+  save_stage 12_eco
+}
+
 if {![file exists $build_dir/11_detail_route.spef]} {
   # UNEXTRACTED LAYOUT
   # Extraction refused the route, so nothing is repaired and the layout goes on as it is.
@@ -229,8 +238,7 @@ if {![file exists $build_dir/11_detail_route.spef]} {
   report_scenes eco_before
 
   # REPAIR ON EXTRACTED WIRES
-  # Only the ends that still miss are changed. New and resized cells are legalized, and
-  # only their nets are routed again.
+  # Only the ends that still miss are changed.
   # As at the global route, the electrical repair stays out, since it buffers long nets
   # over the lanes and SRAMs for coupling that no limit asks for.
   global_route -start_incremental
@@ -241,11 +249,7 @@ if {![file exists $build_dir/11_detail_route.spef]} {
   buffer_bare_ports $PORT_BUFFER
   size_up_slew_drivers
   size_up_clock_leaves $CLOCK_PIN_SLEW $CTS_BUFFERS
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-  route_in_calls $build_dir/reports/eco_drc.rpt $ECO_ROUTE_ITERATIONS
-  save_stage 12_eco
+  route_changes
 
   # HOLD TRIM ON THE NEW WIRES
   # The trim needs the wires of the round above: the hold repair pads every end that it
@@ -263,11 +267,7 @@ if {![file exists $build_dir/11_detail_route.spef]} {
       report_scenes eco_trim_$round
       global_route -start_incremental
       trim_port_hold $TRIM_SETUP_TARGET $TRIM_HOLD_MARGIN
-      detailed_placement
-      check_placement -verbose
-      global_route -end_incremental
-      route_in_calls $build_dir/reports/eco_drc.rpt $ECO_ROUTE_ITERATIONS
-      save_stage 12_eco
+      route_changes
       if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
         puts "extraction refused: $message"
         file delete $build_dir/12_eco.spef
