@@ -1551,6 +1551,22 @@ package hpe_bench_pkg;
       wait_idle();
     endtask
 
+    // Writes of the three kinds in turn from one lane, each met by a core or maintenance reset
+    // one cycle later than the last, with traffic from the first users lanes.
+    task anew_sweep(int lane, int users, bit core, bit maintenance);
+      probe_setup(lane);
+      wait_idle();
+      for (int offset = 0; offset < 63; offset++) begin
+        write_anew(lane, offset % 3, offset);
+        world_traffic(offset % users, 2, 10);
+        wait_window(lane);
+        cycles(offset);
+        pulse(core, 0, maintenance, RESET_CYCLES);
+        wait_idle();
+        check_anew(lane, offset % 3, offset, offset % users);
+      end
+    endtask
+
     task test_reset_core();
       logic [71:0] flood_key;
       int first;
@@ -1620,17 +1636,7 @@ package hpe_bench_pkg;
       counter_reads(7);
 
       // in every third cycle of a command's trip, a register, flow or flood write of a new value
-      probe_setup(7);
-      wait_idle();
-      for (int offset = 0; offset < 63; offset++) begin
-        write_anew(7, offset % 3, offset);
-        world_traffic(offset % 7, 2, 10);
-        wait_window(7);
-        cycles(offset);
-        pulse(1, 0, 0, RESET_CYCLES);
-        wait_idle();
-        check_anew(7, offset % 3, offset, offset % 7);
-      end
+      anew_sweep(7, 7, 1, 0);
     endtask
 
     task test_reset_table();
@@ -1830,17 +1836,7 @@ package hpe_bench_pkg;
 
       // in every third cycle of one command's trip through the engine, a register, flow or flood
       // write of a new value
-      probe_setup(5);
-      wait_idle();
-      for (int offset = 0; offset < 63; offset++) begin
-        write_anew(5, offset % 3, offset);
-        world_traffic(offset % 4, 2, 10);
-        wait_window(5);
-        cycles(offset);
-        pulse(0, 0, 1, RESET_CYCLES);
-        wait_idle();
-        check_anew(5, offset % 3, offset, offset % 4);
-      end
+      anew_sweep(5, 4, 0, 1);
     endtask
 
     task test_reset_all();
