@@ -208,6 +208,11 @@ proc split_slow_clock_pins {limit buffer} {
       continue
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    # The dividers are fixed cells of the tree's root and keep their clock pins as they are.
+    if {[$inst isDoNotTouch]} {
+      puts [format "clock split: %s at %.1f ps left as it is" [get_full_name $pin] [get_property $pin slew_max]]
+      continue
+    }
     set location [list [ord::dbu_to_microns [[$inst getBBox] xCenter]] [ord::dbu_to_microns [[$inst getBBox] yCenter]]]
     puts [format "clock split: %s at %.1f ps gets %s at %s" [get_full_name $pin] \
       [get_property $pin slew_max] $buffer $location]
