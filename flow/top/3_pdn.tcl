@@ -123,10 +123,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach name {M1 M2 M3 M4 M5 M6} {
     set layer [[ord::get_db_tech] findLayer $name]
-    set inset [expr {$name in $LANE_SEALED_LAYERS ? 0 : $fringe}]
-    odb::dbObstruction_create $block $layer [expr {[$box xMin] + $inset}] [$box yMin] \
-      [expr {[$box xMax] - $inset}] [$box yMax]
+    odb::dbObstruction_create $block $layer [expr {[$box xMin] + $fringe}] [$box yMin] \
+      [expr {[$box xMax] - $fringe}] [$box yMax]
   }
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set keepout [ord::microns_to_dbu $LANE_EDGE_M3_KEEPOUT]
+  odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
 }
 
 save_stage 3_pdn

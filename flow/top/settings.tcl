@@ -64,10 +64,10 @@ set LANE_PDN_HALO 1.0
 # Top routing on M1 to M6 reaches this far into a lane from its east and west edges, in
 # um, for the pins there.
 set LANE_PIN_FRINGE 0.2
-# Layers closed over the whole lane, fringe included. The lane's pins are on M4 and M6, and
-# the top's M3 in the fringe stood 18 nm from the lane's own M3 corner to corner, against
-# the deck's 20 nm (M3.S.6, runs top-31 and top-33).
-set LANE_SEALED_LAYERS {M3}
+# Width in um of an M3 keep-out outside each lane's east and west edges. The lane has M3
+# at its own edge that its abstract leaves out, and the top's vias just outside stood
+# 18 nm from it corner to corner, against the deck's 20 nm (M3.S.6, run top-31).
+set LANE_EDGE_M3_KEEPOUT 0.036
 
 # BUMPS AND DROP
 # The chip's bumps are assumed on a 50 um grid centred on the die, VDD and VSS alternating
