@@ -148,7 +148,8 @@ run of the top on its present layout.
 `build/` is created by the flow. It is not part of the repository.
 
 The landing check runs the top's mutant run beside the other jobs. From a
-clean clone of commit a57d619 it passed in 1,006 s (17 minutes) with the
-default CI_CORES=8, beside a partial sign-off run on four cores, under the
-aim of 20 minutes (1,039 s on commit aec3292 with no other run). It needs
-about 5,600 core-seconds, most of them in the mutant run.
+clean clone of commit da9cb53 it passed in 1,118 s (19 minutes) with the
+default CI_CORES=8, beside a partial sign-off run and the top's flow on four
+cores each, under the aim of 20 minutes (1,006 s on commit a57d619, before
+the testbench's reset trials added 19% to its simulated cycles). It needs
+about 5,900 core-seconds, most of them in the mutant run.
