@@ -373,8 +373,7 @@ runs.
   -44.3 ps at a ``clk_mnt`` reset synchronizer, hold -7.9 ps at FF, and shift
   hold -11.2 ps at FF (top-34 with lane-10).
 - Top DRC: 4 M3 corner faults in a fifth of the windows on top-33, three
-  where the top's M3 entered the lanes' pin fringe (the top keeps off M3 over
-  the lanes from run top-35, not yet checked) and one between two of a
+  where the top's M3 enters the lanes' pin fringe and one between two of a
   lane's own vias, which the lane's own run, on 36 of its 153 windows, did
   not judge.
 - Top routing check: our own run of the routing check's checker finds 239

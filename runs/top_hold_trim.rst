@@ -81,8 +81,8 @@ found 4 markers on top-33 (464 windows, 65 minutes), three in the fringe and
 one 2.7 um inside a lane, between the lane's own VIA23 and VIA34 enclosures
 at (166.45, 17.43) um in the lane. The lane's whole run on lane-10 judged 36
 of its 153 windows and did not meet that one. The lane's pins are all on M4
-and M6, so from top-35 the top has no M3 over the lanes at all
-(``LANE_SEALED_LAYERS``).
+and M6, so top-35 closed M3 over the whole lane, which cost the ingress
+window (below) and was taken back. The faults stay open.
 
 Results
 -------
@@ -91,10 +91,18 @@ Run top-32 is the flow of commit a5f2240 from run top-31's detailed route:
 ``12_eco`` with the trim and the clock pin buffers, then ``12_reroute`` and
 ``13_final``. Run top-33 is the whole flow again with the margin fix and an
 M3 keep-out outside the lanes (commit 830b697), and top-34 the ECO onward with
-the trim's two fixes (commit 368e7ca). Run top-35 closes M3 over the whole
-lane (commit 39aeefc); it stopped in its timing repair stage, where the
-clock-pin sizing tried to change a fixed buffer of the port registers'
-branch, and runs again from commit d0d637a, which leaves such buffers alone.
+the trim's two fixes (commit 368e7ca). Run top-35 closed M3 over the whole
+lane (commit 39aeefc). It stopped twice on fixed clock cells, in the timing
+repair stage where the clock-pin sizing tried to change a dont_touch buffer
+of the port registers' branch, and in the ECO where a clock-pin buffer would
+have gone ahead of a divider; commits d0d637a and e6265fa leave such cells
+alone, and act only where those steps would stop with an error. Its ECO then
+left 9 lane input pins short of setup after the trim, the worst at -9.0 ps in
+the flow's timer, with 17 pins under 10 ps of hold, against none short on
+top-34. The M3 closure changes every stage from the power grid on, and the
+lanes' ingress window follows the whole clock tree, so we took it back
+(commit b5408ac) and stopped top-35 in its reroute. Run top-36 is the flow of
+b5408ac from the power grid on, to show that it rebuilds top-34.
 
 The trim:
 
@@ -107,6 +115,8 @@ top-33, 1        1,152          1,147          25
 top-33, 2        0              0              0
 top-34, 1        1,153          1,137          36
 top-34, 2        1              1              0
+top-35, 1        1,323          815            909
+top-35, 2        139            1              15
 ================ ============== ============== ==============
 
 The flow's timer on the final database, at SS for setup and FF for hold:

@@ -41,8 +41,9 @@ along its leaf a buffer of its own (`runs/top_hold_trim.rst`). A reroute
 stage routes the nets that the routing check's checker marks again, which
 leaves 239 markers on top-34; the flow's router counts none of them. The
 deck's DRC, on a fifth of the windows, finds 4 M3 corner faults on top-33:
-three where the top's M3 enters the lanes' pin fringe, which the flow's last
-change (run top-35) removes, and one between two of a lane's own vias. The
+three where the top's M3 enters the lanes' pin fringe and one between two of
+a lane's own vias. Closing M3 over the lanes (run top-35) cost the ingress
+window and was taken back. The
 table channels are 30 um wide against 12 um, so the die misses its area goal.
 The plan designs four RTL changes for 12 um, and their third review, which
 counts tracks by the kit's spacing rules, leaves two blocking rows. None is
@@ -87,7 +88,7 @@ run.
 | Top sign-off timing | 0 ps | top-34: every slack item passes, setup +1.6 ps at SS (a reset port into a clk_mnt synchronizer; +12.4 ps at the lanes' ingress pins), hold +1.2 ps at FF; top-32: +0.1 ps and +7.6 ps; top-33: -5.4 ps and -1.6 ps; top-30: -10.0 ps at the lanes' ingress pins | 368e7ca, partial sign-off run on top-34; a5f2240, on top-32; 830b697, on top-33 (`runs/top_hold_trim.rst`) | met on top-34 |
 | Top slew and port buffers | 320 ps at SS; a buffer at each switching port | every electrical item passes on top-32 and top-34 | a5f2240, partial sign-off run on top-32; 368e7ca, on top-34 | met |
 | Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | top-32: every clocks item passes, port skew at every corner in both modes and the clock-pin slew at TT (64.9 ps on top-29 at u_reset_gen.lane_rst_tbl_n[0], which now has a clock buffer of its own) | a5f2240, partial sign-off run on top-32 | met on top-32 |
-| Top DRC | 0 | 4 M3 corner faults in 464 of 2,320 windows on top-33, three where the top's M3 enters the lanes' pin fringe and one between two of a lane's own vias; 5 on top-31; the V5 faults of top-18 are gone | 830b697, sign-off DRC run on top-33; 0b2ac69, on top-31 | open; the top's M3 leaves the lanes from 39aeefc (run top-35), not yet checked |
+| Top DRC | 0 | 4 M3 corner faults in 464 of 2,320 windows on top-33, three where the top's M3 enters the lanes' pin fringe and one between two of a lane's own vias; 5 on top-31; the V5 faults of top-18 are gone | 830b697, sign-off DRC run on top-33; 0b2ac69, on top-31 | open; closing M3 over the lanes cost the ingress window on top-35 and was taken back |
 | Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
 | Top routing check | no marker, short or open | 239 markers on the top's own wires by the routing check's checker run as our own check (about 1,250 before the reroute stage), none at the lanes' pins | 368e7ca, run top-34 (`runs/top_route_7.rst`) | open |
 | Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS (lane-10); top: no whole run since top-18, whose run was stopped; partial runs on top-32 and top-34 pass slack, electrical and clocks | 2545681, lane-10 (`runs/signoff_lane_4.rst`); 0d534d9, top-18 (`runs/signoff_top_4.rst`) | lane met; top open |
