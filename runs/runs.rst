@@ -60,6 +60,7 @@ top-32  top   GDS                -48.3  -2,028.2 +8.6  0        0     -        `
 top-33  top   GDS                -37.4  -1,151.5 +5.4  0        0     -        `top_hold_trim.rst`_
 top-34  top   GDS                -37.1  -1,129.1 +8.7  0        0     146,212  `top_hold_trim.rst`_
 top-35  top   ECO                -65.5  -7,258.5 +6.0  0        0     -        `top_hold_trim.rst`_
+top-36  top   GDS                -37.1  -1,129.1 +8.7  0        0     146,212  `top_hold_trim.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_

@@ -164,6 +164,20 @@ through different branches of the tree from the source mux, with no
 reconvergence credit at sign-off, and the two extractions of those branches
 differ by a few ps either way from layout to layout.
 
+Run top-36
+----------
+
+Run top-36 is ``make top`` on commit b5408ac, from the power grid on. Its
+reports match those of top-33 and top-34 at every stage that we compared:
+after the timing repair (setup -21.5 ps, TNS -280.6 ps, hold +7.2 ps at FF),
+after the global route's repair (-68.4 ps, -5,693.8 ps), before the ECO
+(-40.1 ps, -5,876.6 ps) and in the trim (1,153 pins, 1,137 cells out, 36
+shrunk, then 1 pin and 1 cell). The guards on fixed clock cells therefore
+changed nothing here, and the sign-off figures of top-34 stand for the
+committed flow. Its final report is top-34's too:
+setup -37.1 ps (TNS -1,129.1 ps) at SS, hold +8.7 ps at FF, 146,212 um2 of
+cells, and 239 checker markers after the reroute.
+
 What was not checked
 --------------------
 

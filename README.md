@@ -43,7 +43,8 @@ leaves 239 markers on top-34; the flow's router counts none of them. The
 deck's DRC, on a fifth of the windows, finds 4 M3 corner faults on top-33:
 three where the top's M3 enters the lanes' pin fringe and one between two of
 a lane's own vias. Closing M3 over the lanes (run top-35) cost the ingress
-window and was taken back. The
+window and was taken back; run top-36 rebuilds top-34 from the committed
+flow, with the same reports at every stage. The
 table channels are 30 um wide against 12 um, so the die misses its area goal.
 The plan designs four RTL changes for 12 um, and their third review, which
 counts tracks by the kit's spacing rules, leaves two blocking rows. None is
@@ -151,6 +152,8 @@ run of the top on its present layout.
 The landing check runs the top's mutant run beside the other jobs. From a
 clean clone of commit da9cb53 it passed in 1,118 s (19 minutes) with the
 default CI_CORES=8, beside a partial sign-off run and the top's flow on four
-cores each, under the aim of 20 minutes (1,006 s on commit a57d619, before
-the testbench's reset trials added 19% to its simulated cycles). It needs
-about 5,900 core-seconds, most of them in the mutant run.
+cores each, and from commit 09623a3 in 1,462 s beside the top's flow alone,
+over the aim of 20 minutes; its mutant run took 963 s and 1,092 s. It took
+1,006 s on commit a57d619, before the testbench's reset trials added 19% to
+its simulated cycles. It needs about 5,900 to 6,800 core-seconds, most of
+them in the mutant run.
