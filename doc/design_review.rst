@@ -79,8 +79,10 @@ Run              What it drives
                  64 across one command in the engine, 24 with that lane's
                  egress stopped behind 4 to 6 copies, and 63 across a register,
                  flow or flood write of a new value
-``reset_all``    the three resets together and overlapping, in 8 trials, from
-                 random register values
+``reset_all``    two trials of 100 ``scan_clk`` cycles in shift mode, with the
+                 functional resets held low and then high, each ended by a full
+                 reset, then the three resets together and overlapping, in 8
+                 trials, from random register values
 ================ ==============================================================
 
 Every run checks each copy against the reference model and ends by draining,

@@ -19,6 +19,7 @@ package hpe_bench_pkg;
     longint cycle;
     longint cycle_limit;
     bit checking;
+    bit scanning;
     int quiet_cycles;
     bit moved;
 
@@ -68,6 +69,7 @@ package hpe_bench_pkg;
       cycle = 0;
       cycle_limit = 400000;
       checking = 0;
+      scanning = 0;
       quiet_cycles = 0;
       moved = 0;
       core_low = 0;
@@ -129,6 +131,17 @@ package hpe_bench_pkg;
       cycle++;
       board.now = cycle;
       moved = 0;
+
+      // Shift mode clocks every register from scan_clk, so judging starts again after the full
+      // reset that follows it.
+      if (scanning) begin
+        checking = 0;
+        core_low = 0;
+        table_low = 0;
+        maintenance_low = 0;
+        return;
+      end
+
       core_began = !core_n && core_low == 0;
       core_ended = core_n && core_low != 0;
       table_began = !table_n && table_low == 0;
@@ -427,6 +440,48 @@ package hpe_bench_pkg;
         port.rst_tbl_n <= 1'b1;
       if (maintenance)
         port.rst_mnt_n <= 1'b1;
+    endtask
+
+    // SCAN SHIFT
+    // The source mux switches only while both clocks are low, so that no clock gets a short pulse.
+    task both_clocks_low();
+      @(negedge port.scan_clk);
+      if (port.clk_core)
+        @(negedge port.clk_core);
+    endtask
+
+    // 100 scan_clk cycles of random scan data with the functional resets held high or low, then a
+    // full reset, asserted before shift mode ends.
+    task scan_shift(bit resets_low);
+      scanning = 1;
+      both_clocks_low();
+      port.scan_mode = 1'b1;
+      port.scan_en = 1'b1;
+      if (resets_low) begin
+        port.rst_core_n = 1'b0;
+        port.rst_tbl_n = 1'b0;
+        port.rst_mnt_n = 1'b0;
+      end
+      repeat (100) begin
+        @(negedge port.scan_clk);
+        port.scan_in = {random.wide(), 10'(random.next())};
+      end
+
+      @(negedge port.scan_clk);
+      port.scan_en = 1'b0;
+      port.scan_in = '0;
+      port.rst_core_n = 1'b0;
+      port.rst_tbl_n = 1'b0;
+      port.rst_mnt_n = 1'b0;
+      repeat (4) @(negedge port.scan_clk);
+      both_clocks_low();
+      port.scan_mode = 1'b0;
+      scanning = 0;
+      repeat (RESET_CYCLES) @(posedge port.clk_core);
+      port.rst_core_n <= 1'b1;
+      port.rst_tbl_n <= 1'b1;
+      port.rst_mnt_n <= 1'b1;
+      repeat (4) @(posedge port.clk_core);
     endtask
 
     // WORLD
@@ -1840,6 +1895,8 @@ package hpe_bench_pkg;
     endtask
 
     task test_reset_all();
+      scan_shift(1);
+      scan_shift(0);
       standard_world(12);
       for (int offset = 0; offset < 8; offset++) begin
         for (int lane = 0; lane < 6; lane++)

@@ -21,7 +21,7 @@ module hpe_tb;
   end
 
   // PORTS
-  hpe_tb_if port (clk_core);
+  hpe_tb_if port (clk_core, scan_clk);
   logic [137:0] scan_out;
 
   logic rx_tvalid[LANES];
@@ -44,9 +44,9 @@ module hpe_tb;
     .rst_core_n(port.rst_core_n),
     .rst_tbl_n(port.rst_tbl_n),
     .rst_mnt_n(port.rst_mnt_n),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(138'h0),
+    .scan_mode(port.scan_mode),
+    .scan_en(port.scan_en),
+    .scan_in(port.scan_in),
     .scan_out(scan_out),
     .rx0_tvalid(rx_tvalid[0]),
     .rx0_tready(rx_tready[0]),
@@ -155,6 +155,9 @@ module hpe_tb;
     port.rst_core_n = 1'b0;
     port.rst_tbl_n = 1'b0;
     port.rst_mnt_n = 1'b0;
+    port.scan_mode = 1'b0;
+    port.scan_en = 1'b0;
+    port.scan_in = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       rx_tvalid[lane] = 1'b0;
       rx_tdata[lane] = 0;
