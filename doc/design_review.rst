@@ -49,8 +49,9 @@ Run              What it drives
 ================ ==============================================================
 ``workload``     all lanes flooding 10-beat copies to 16-member lists, with the
                  source a member at a position that moves with every window
-``line_rate``    8-beat unicast tunnel copies on every lane, first to keys of
-                 each lane's own, then all lanes to one key
+``line_rate``    8-beat unicast tunnel copies on every lane, 1,000 windows per
+                 lane to keys drawn at random from 256 flows, then all lanes to
+                 one key
 ``parser``       three hand-worked cases, 36 header variants including short
                  and long windows, and long windows among held ones
 ``flood``        the source at every list position, one-member, repeated,

@@ -207,12 +207,16 @@ Run            Traffic                                                       Fig
 ============== ============================================================= ================================
 ``workload``   all lanes flooding 10-beat copies, egress always ready        ``copies_per_kcycle``, at least
                                                                              800 (850 M copies/s)
-``line_rate``  unicast 8-beat tunnel copies on every lane, random keys and   ``windows_per_kcycle``, at least
-               a phase with one destination, no configuration traffic        1,000
+``line_rate``  unicast 8-beat tunnel copies on every lane, 1,000 windows per ``windows_per_kcycle``, at least
+               lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles
+               then 40 to one key, no configuration traffic                  between accepted windows
 ============== ============================================================= ================================
 
 The line-rate figure has no margin, because 1,000 per kcycle is exactly one
-window per 8 cycles on each lane.
+window per 8 cycles on each lane. One stall of a few cycles moves it only in
+the second decimal, so the run also fails when a lane takes more than 8 cycles
+between two accepted windows after its first four. Random keys spread the
+lookups over every bank, where they meet bank conflicts.
 
 Lookup round trip
 -----------------

@@ -56,6 +56,8 @@ package hpe_bench_pkg;
     longint window_first[2][LANES];
     longint window_last[2][LANES];
     longint window_start[LANES];
+    longint window_previous[LANES];  // last beat of the lane's last counted window, -1 before
+    int window_gap[LANES];           // longest time between last beats of counted windows
     longint steady_start;
     longint steady_end;
 
@@ -101,6 +103,8 @@ package hpe_bench_pkg;
         copies_seen[lane] = 0;
         copies_counted[lane] = 0;
         windows_seen[lane] = 0;
+        window_previous[lane] = -1;
+        window_gap[lane] = 0;
         for (int phase = 0; phase < 2; phase++)
           windows_counted[phase][lane] = 0;
       end
@@ -278,6 +282,9 @@ package hpe_bench_pkg;
         window_first[phase][lane] = window_start[lane];
       window_last[phase][lane] = cycle;
       windows_counted[phase][lane]++;
+      if (window_previous[lane] >= 0 && cycle - window_previous[lane] > window_gap[lane])
+        window_gap[lane] = cycle - window_previous[lane];
+      window_previous[lane] = cycle;
     endfunction
 
     function void count_copy(int lane, hpe_frame frame);
@@ -674,35 +681,37 @@ package hpe_bench_pkg;
       $display("FIGURE cycles %0d", cycle);
     endtask
 
-    // Unicast tunnel copies of 8 beats on every lane, first to keys of each lane's own, then all lanes
-    // to one key.
+    // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
+    // 32 tunnels, which spreads the lookups over every bank, then all lanes to one key.
+    localparam int LINE_RATE_KEYS = 256;
+    localparam int LINE_RATE_WINDOWS = 1000;
+
     task test_line_rate();
-      logic [71:0] keys[LANES][4];
+      logic [71:0] keys[LINE_RATE_KEYS];
       logic [71:0] shared;
       real total;
       real phase_total[2];
       real rate[3];
       int counted;
+      int longest;
 
       set_registers();
-      for (int t = 32; t < 48; t++)
+      for (int t = 32; t < 64; t++)
         command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
-      for (int lane = 0; lane < LANES; lane++)
-        for (int k = 0; k < 4; k++) begin
-          keys[lane][k] = fresh_key(-1, 0, 255);
-          command(OPCODE_WRITE, TABLE_FLOW, place_a(keys[lane][k]),
-                  flow_entry(keys[lane][k], ACTION_TUNNEL, 32 + (4 * lane + k) % 16, random.next(), random.next()));
-        end
+      foreach (keys[k]) begin
+        keys[k] = fresh_key(-1, 0, 255);
+        command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[k], ACTION_TUNNEL, 32 + k % 32, random.next(), random.next()));
+      end
       shared = fresh_key(-1, 0, 255);
       command(OPCODE_WRITE, TABLE_FLOW, place_a(shared), flow_entry(shared, ACTION_TUNNEL, 40, 0, 0));
       wait_idle();
 
       skip_windows = 4;
-      phase_windows = 36;
+      phase_windows = LINE_RATE_WINDOWS - skip_windows;
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int w = 0; w < 40; w++)
-          send(lane, window_of(lane, keys[lane][w % 4], 16'(random.range(0, 4095))));
+        for (int w = 0; w < LINE_RATE_WINDOWS; w++)
+          send(lane, window_of(lane, keys[random.below(LINE_RATE_KEYS)], 16'(random.range(0, 4095))));
         for (int w = 0; w < 40; w++)
           send(lane, window_of(lane, shared, 16'(random.range(0, 4095))));
       end
@@ -711,6 +720,7 @@ package hpe_bench_pkg;
 
       total = 0;
       phase_total = '{0.0, 0.0};
+      longest = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int phase = 0; phase < 2; phase++) begin
           rate[phase] = 1000.0 * windows_counted[phase][lane] / (window_last[phase][lane] - window_first[phase][lane] + 1);
@@ -718,14 +728,18 @@ package hpe_bench_pkg;
         end
         counted = windows_counted[0][lane] + windows_counted[1][lane];
         rate[2] = 1000.0 * counted / (window_last[1][lane] - window_first[0][lane] + 1);
-        $display("lane %0d: %0d windows, %0.1f per kcycle on its own keys, %0.1f on the shared key, %0.1f in all",
-                 lane, counted, rate[0], rate[1], rate[2]);
+        $display("lane %0d: %0d windows, %0.1f per kcycle on random keys, %0.1f on the shared key, %0.1f in all, longest gap %0d cycles",
+                 lane, counted, rate[0], rate[1], rate[2], window_gap[lane]);
         total += rate[2];
+        if (window_gap[lane] > longest)
+          longest = window_gap[lane];
       end
-      $display("FIGURE windows_per_kcycle %0.1f", total);
+      $display("FIGURE windows_per_kcycle %0.2f", total);
       if (total < 1000.0 || phase_total[0] < 1000.0 || phase_total[1] < 1000.0)
-        board.error($sformatf("%0.1f windows per kcycle (%0.1f on own keys, %0.1f on one key), below the required 1000",
+        board.error($sformatf("%0.2f windows per kcycle (%0.2f on random keys, %0.2f on one key), below the required 1000",
                               total, phase_total[0], phase_total[1]));
+      if (longest > 8)
+        board.error($sformatf("%0d cycles between two accepted windows of one lane, more than 8", longest));
     endtask
 
     // HAND-WORKED CASES
