@@ -48,7 +48,9 @@ The testbench runs are these:
 Run              What it drives
 ================ ==============================================================
 ``workload``     all lanes flooding 10-beat copies to 16-member lists, with the
-                 source a member at a position that moves with every window
+                 source a member at a position that moves with every window,
+                 then 24 windows per lane to a one-member list and 24 to a
+                 two-member list whose other member is the source
 ``line_rate``    8-beat unicast tunnel copies on every lane, 1,000 windows per
                  lane to keys drawn at random from 256 flows, then all lanes to
                  one key

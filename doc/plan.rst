@@ -202,15 +202,18 @@ The testbench measures both rates and prints each as a ``FIGURE`` line. It
 counts from each lane's first steady-state copy or window to its last, not from
 reset, and the workload run does not print the window figure.
 
-============== ============================================================= ================================
+============== ============================================================= ======================================
 Run            Traffic                                                       Figure
-============== ============================================================= ================================
-``workload``   all lanes flooding 10-beat copies, egress always ready        ``copies_per_kcycle``, at least
-                                                                             800 (850 M copies/s)
+============== ============================================================= ======================================
+``workload``   all lanes flooding 10-beat copies, egress always ready, first ``copies_per_kcycle``, at least 800
+               to 16-member lists, then with one copy per window from        (850 M copies/s), and
+               one-member lists and from two-member lists that hold the      ``one_member_copies_per_kcycle`` and
+               source                                                        ``skipped_member_copies_per_kcycle``,
+                                                                             each at least 800
 ``line_rate``  unicast 8-beat tunnel copies on every lane, 1,000 windows per ``windows_per_kcycle``, at least
-               lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles
-               then 40 to one key, no configuration traffic                  between accepted windows
-============== ============================================================= ================================
+               lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles between
+               then 40 to one key, no configuration traffic                  accepted windows
+============== ============================================================= ======================================
 
 The line-rate figure has no margin, because 1,000 per kcycle is exactly one
 window per 8 cycles on each lane. One stall of a few cycles moves it only in

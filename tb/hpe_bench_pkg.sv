@@ -631,14 +631,40 @@ package hpe_bench_pkg;
 
     // TESTS
 
+    function real copy_rate();
+      real total;
+      real rate;
+      total = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rate = 1000.0 * copies_counted[lane] / (copy_last[lane] - copy_first[lane] + 1);
+        $display("lane %0d: %0d copies in cycles %0d to %0d, %0.1f per kcycle", lane, copies_counted[lane],
+                 copy_first[lane], copy_last[lane], rate);
+        total += rate;
+      end
+      return total;
+    endfunction
+
+    function void restart_copy_count(int skip);
+      skip_copies = skip;
+      for (int lane = 0; lane < LANES; lane++) begin
+        copies_seen[lane] = 0;
+        copies_counted[lane] = 0;
+      end
+    endfunction
+
     // All lanes flood 10-beat copies: IPv4 windows of 128 bytes (78 inner bytes) to sixteen IPv6 tunnels
     // with a tag, the window's source being one of the members at a position that moves with every window.
+    // Then floods that leave one copy, from a list of one member and from a list of two whose other member
+    // is the source.
     task test_workload();
       logic [15:0] members[LANES][$];
       logic [71:0] keys[LANES][2];
+      logic [71:0] single_keys[LANES];
+      logic [71:0] pair_keys[LANES];
+      logic [15:0] pair_sources[LANES];
+      logic [15:0] source;
       frame_spec_t spec;
       real total;
-      real rate;
 
       set_registers();
       for (int t = 16; t < 32; t++)
@@ -666,18 +692,58 @@ package hpe_bench_pkg;
       wait_idle();
       measuring = 0;
 
-      total = 0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        rate = 1000.0 * copies_counted[lane] / (copy_last[lane] - copy_first[lane] + 1);
-        $display("lane %0d: %0d copies in cycles %0d to %0d, %0.1f per kcycle", lane, copies_counted[lane],
-                 copy_first[lane], copy_last[lane], rate);
-        total += rate;
-      end
+      total = copy_rate();
       $display("FIGURE copies_per_kcycle %0.1f", total);
       if (total < 800.0)
         board.error($sformatf("%0.1f copies per kcycle, below the required 800 (a 10-beat copy every 10 cycles per lane)", total));
       $display("FIGURE workload_start_ns %0.1f", steady_start * period_ns);
       $display("FIGURE workload_end_ns %0.1f", steady_end * period_ns);
+
+      // ONE COPY PER WINDOW
+      // Lists at words 96 to 103 hold one tunnel, and lists at words 104 to 111 add the source before
+      // it on even lanes and after it on odd ones. The source is a tunnel on lanes 0, 1, 4 and 5 and a
+      // VM port on the others.
+      for (int lane = 0; lane < LANES; lane++) begin
+        pair_sources[lane] = lane % 4 < 2 ? tunnel_member(16 + (lane + 8) % 16) : 16'(random.range(0, 4095));
+        write_list(96 + lane, {tunnel_member(16 + lane)});
+        if (lane % 2)
+          write_list(104 + lane, {tunnel_member(16 + lane), pair_sources[lane]});
+        else
+          write_list(104 + lane, {pair_sources[lane], tunnel_member(16 + lane)});
+        single_keys[lane] = fresh_key(-1, 0, 255);
+        pair_keys[lane] = fresh_key(-1, 0, 255);
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(single_keys[lane]),
+                flow_entry(single_keys[lane], ACTION_FLOOD, random.next(), random.next(), 96 + lane));
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(pair_keys[lane]),
+                flow_entry(pair_keys[lane], ACTION_FLOOD, random.next(), random.next(), 104 + lane));
+      end
+      wait_idle();
+
+      restart_copy_count(4);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < 24; w++) begin
+          source = w % 2 ? tunnel_member(16 + (lane + 1 + w % 15) % 16) : 16'(random.range(0, 4095));
+          send(lane, window_of(lane, single_keys[lane], source));
+        end
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE one_member_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle from one-member lists, below the required 800", total));
+
+      restart_copy_count(4);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < 24; w++)
+          send(lane, window_of(lane, pair_keys[lane], pair_sources[lane]));
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE skipped_member_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle from two-member lists that skip the source, below the required 800", total));
       $display("FIGURE cycles %0d", cycle);
     endtask
 
