@@ -73,11 +73,13 @@ Run              What it drives
                  across the transfers of a flood, 64 across a command's trip
                  (reads, lane counter reads and tunnel writes) and 63 across a
                  register, flow or flood write of a new value
-``reset_table``  ``rst_tbl_n`` alone in 8 trials with inserts and lookups, and
-                 104 across a lookup, the transfers of a flood and a command,
-                 the commands in turn reads, lane counter reads and writes of
-                 new values to a tunnel entry, a register, a flood word and a
-                 flow entry
+``reset_table``  ``rst_tbl_n`` alone in 8 trials with inserts and lookups, 104
+                 across a lookup, the transfers of a flood and a command, the
+                 commands in turn reads, lane counter reads and writes of new
+                 values to a tunnel entry, a register, a flood word and a flow
+                 entry, and 48 in the 6 cycles after a command that waits
+                 behind three tunnel windows on one lane, with the windows in
+                 each phase of the lane's tunnel slot
 ``reset_maint``  ``rst_mnt_n`` alone in 16 trials during commands from 4 lanes,
                  64 across one command in the engine, 24 with that lane's
                  egress stopped behind 4 to 6 copies, and 63 across a register,

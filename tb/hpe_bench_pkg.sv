@@ -1774,7 +1774,53 @@ package hpe_bench_pkg;
       anew_sweep(7, 7, 1, 0);
     endtask
 
+    // A table reset on lane 0, offset cycles after the last beat of a command behind three tunnel
+    // windows. Their copies fill the lane's copy queue, and where the reset meets their tunnel reads
+    // they hold it full through the reset. The lead delays the first window, so that trials can put the
+    // windows in each phase of the lane's tunnel slot. The command is a register read, a lane counter
+    // read or a tunnel write. After the reset a command and a window wait for the clear sweep.
+    localparam int SWEEP_TUNNEL = 228;
+    localparam int SWEEP_WRITE_TUNNEL = 229;
+
+    task command_reset(logic [71:0] keys[3], int kind, int lead, int offset);
+      hpe_packet packet;
+      int first;
+      foreach (keys[k])
+        command_on(0, OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[k], ACTION_TUNNEL, SWEEP_TUNNEL, 0, 0));
+      wait_idle();
+
+      first = accepted_windows[0];
+      foreach (keys[k]) begin
+        packet = window_of(0, keys[k], 16'h0fff);
+        packet.gap = k == 0 ? lead : 0;
+        send(0, packet);
+      end
+      case (kind)
+        0: command_on(0, OPCODE_READ, TABLE_REGISTER, REGISTER_SRC_MAC, 0);
+        1: command_on(0, OPCODE_READ, TABLE_REGISTER, REGISTER_COPIES, 0);
+        default: command_on(0, OPCODE_WRITE, TABLE_TUNNEL, SWEEP_WRITE_TUNNEL, tunnel_entry(1, 0, random));
+      endcase
+      while (accepted_windows[0] < first + 4)
+        @(posedge port.clk_core);
+      cycles(offset);
+      fork
+        pulse(0, 1, 0, RESET_CYCLES);
+        begin
+          cycles(RESET_CYCLES - 4);
+          command_on(0, OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[0], ACTION_TUNNEL, SWEEP_TUNNEL, 0, 0));
+          command_on(0, OPCODE_READ, TABLE_TUNNEL, SWEEP_TUNNEL, 0);
+          send(0, window_of(0, keys[0], 16'h0fff));
+        end
+      join
+      wait_idle();
+      if (kind == 2) begin
+        command_on(0, OPCODE_READ, TABLE_TUNNEL, SWEEP_WRITE_TUNNEL, 0);
+        wait_idle();
+      end
+    endtask
+
     task test_reset_table();
+      logic [71:0] sweep_keys[3];
       logic [71:0] late_key;
       logic [127:0] late_entry;
       logic [71:0] unicast_key;
@@ -1882,6 +1928,14 @@ package hpe_bench_pkg;
             command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_LOST, 0);
       end
       wait_idle();
+
+      // just after a command that waits behind three tunnel windows, with the windows in each phase of
+      // the lane's tunnel slot
+      command_on(0, OPCODE_WRITE, TABLE_TUNNEL, SWEEP_TUNNEL, tunnel_entry(0, 0, random));
+      foreach (sweep_keys[k])
+        sweep_keys[k] = fresh_key(-1, 0, 255);
+      for (int trial = 0; trial < 48; trial++)
+        command_reset(sweep_keys, trial % 3, trial / 6, trial % 6);
       set_registers();
       replay_flows();
       wait_idle();
