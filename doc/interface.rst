@@ -229,9 +229,10 @@ Bits    Field
 31      release: the window produced no copy and this beat carries no data
 ======= ==================================================================================
 
-Every window that is accepted ends in exactly one beat with bit 30 set, unless
-a core reset of its lane removes it first. A window lost to a reset produces no
-beat, and the packet buffer is expected to reclaim its handle after the reset.
+Every window that is accepted ends in exactly one copy or release beat with
+bit 30 set, unless a core reset of its lane removes it first. A window lost to
+a reset produces no beat, and the packet buffer is expected to reclaim its
+handle after the reset.
 
 Configuration
 -------------
@@ -246,15 +247,17 @@ Bytes   Field
 14      opcode: 1 read, 2 write, 3 insert, 4 delete
 15      tag, returned in the reply
 16      table: 0 flow, 1 tunnel, 2 flood, 3 register
-17      reserved
+17      reserved, ignored
 18-21   address, big-endian
-22-23   reserved
+22-23   reserved, ignored
 24-55   data, 256 bits, big-endian (byte 24 holds bits 255:248)
 ======= =====================================================================
 
 A table entry occupies the low bits of the data field (flow entry in 127:0,
-flood word in 63:0). A flow address is ``{bank[2:0], index[7:0]}``. Insert and
-delete take a flow entry, whose key selects the place.
+flood word in 63:0), and the other bits are ignored on a write and zero in a
+reply. A flow address is ``{bank[2:0], index[7:0]}``. Insert and delete take a
+flow entry, whose key selects the place. Where both places hold the key, place
+A is used. Insert and delete on any other table answer status 3.
 
 The reply is a 4-beat copy of kind 3 (64 bytes): bytes 0 to 5 the command's
 source MAC, 6 to 11 its destination MAC, 12 and 13 ``88b5``, 14 the opcode with
@@ -273,9 +276,10 @@ write            writes the entry or register; reply data zero. A flow write als
 insert           reads both places of the key. An entry with an equal valid key is overwritten
                  there, else the entry goes to place A if it is invalid, else to place B if
                  it is invalid, else status 1 and nothing is written. The stored entry has
-                 valid set and age zero. Reply data holds the address in bits 10:0
-delete           clears the valid entry with an equal key at either place (status 0, address
-                 in data bits 10:0) or answers status 2
+                 valid set and age zero. Reply data holds the address in bits 10:0. An
+                 insert or delete also clears the entry's hit bit
+delete           finds the valid entry with an equal key and writes the entry as zero
+                 (status 0, address in data bits 10:0), or answers status 2
 ================ ============================================================================
 
 Registers (table 3):
@@ -292,25 +296,34 @@ Address Name               Bits Description
 0x10    ``MALFORMED``      32   lane counter, read only: malformed windows
 0x11    ``LOST``           32   lane counter, read only: windows dropped after a table reset
 0x12    ``EXCEPTIONS``     32   lane counter, read only: exception copies
-0x13    ``WINDOWS``        32   lane counter, read only: windows accepted
-0x14    ``COPIES``         32   lane counter, read only: copies and replies emitted, release beats not counted
+0x13    ``WINDOWS``        32   lane counter, read only: windows accepted, malformed and
+                                configuration windows included; a read counts its own window
+0x14    ``COPIES``         32   lane counter, read only: copies and replies emitted, release
+                                beats not counted; a read does not count its own reply
 ======= ================== ==== ============================================================
 
-Registers 0x00 to 0x05 are global and reset by ``rst_tbl_n`` to zero. The lane
-counters belong to the lane that carries the command, are answered by that
-lane, and are reset by its ``rst_core_n``; a write to them answers status 3, as
-does any other address. A register write takes effect for copies whose windows
-are accepted after its reply has left the egress; for windows already accepted
-the order is free.
+Data bits above a register's width are ignored and read as zero. Registers
+0x00 to 0x05 are global and reset by ``rst_tbl_n`` to zero. The lane counters
+belong to the lane that carries the command, are answered by that lane, and are
+reset by its ``rst_core_n``; a write to them answers status 3, as does any other
+address. A register write takes effect for copies whose windows are accepted
+after its reply has left the egress; for windows already accepted the order is
+free.
 
 Aging. While ``AGE_CONTROL[0]`` is set, the sweep visits the flow entries in
 address order, one every ``interval`` ``clk_mnt`` cycles (an interval of 0 is
-taken as 1), and wraps. A valid entry whose hit bit is set gets age 0 and its
-hit bit cleared. Otherwise its age rises by one, and when it reaches the limit
-the entry is cleared (valid and age zero). A limit of 0 is taken as 15. A
-lookup hit sets the entry's hit bit in the cycle of its bank read. Bits 3:1 and
-15:8 of ``AGE_CONTROL`` have no effect, and they are stored and read back as
+taken as 1), and wraps. A command in progress delays the next visit, so the
+interval is a minimum. An invalid entry is left unchanged. A valid entry whose
+hit bit is set gets age 0 and its hit bit cleared. Otherwise its age rises by
+one, and when its age reaches or passes the limit the entry's valid bit and age
+are cleared and its other fields kept. A limit of 0 is taken as 15. A lookup
+hit sets the entry's hit bit in the cycle of its bank read. Bits 3:1 and 15:8
+of ``AGE_CONTROL`` have no effect, and they are stored and read back as
 written.
+
+Clearing ``AGE_CONTROL[0]`` pauses the sweep, and setting it again resumes at
+the next address. A table or maintenance reset restarts it at address 0. The
+first visit comes at most one interval after the enable takes effect.
 
 Where requests meet
 -------------------
@@ -323,7 +336,9 @@ Where requests meet
   between the order is free.
 - Two tunnel or flood copies during a write: both copies are written in the
   same ``clk_tbl`` cycle, so every read returns either the old or the new entry
-  whole, never a mix of halves.
+  whole, never a mix of halves. Copies of windows accepted before the reply to
+  a tunnel or flood write has left the egress may each show the old or the new
+  entry, in any order.
 - Aging against a hit: the sweep reads and clears the hit bit in one cycle. A
   hit in a later cycle counts for the next pass.
 - Insert against the clear sweep after ``rst_tbl_n``: commands wait until every
@@ -347,21 +362,23 @@ through reset pipeline registers.
 ========== ===========================================================================================
 Reset      Effect
 ========== ===========================================================================================
-rst_core_n Every lane's core side is cleared: windows held are discarded without copies or release
-           beats, ``rx_tready`` and ``tx_tvalid`` are low. The lane's ``clk_tbl`` state of those windows
-           (flood members, prefetched tunnel entries, lookup tags, a command waiting for its reply)
-           is flushed, and responses still in flight are dropped. Lane counters clear. Tables,
-           registers and other lanes' configuration commands are not affected.
+rst_core_n Every lane's core side is cleared, and windows held are discarded without copies or
+           release beats. ``rx_tready`` is low from the fifth and ``tx_tvalid`` from the sixth
+           ``clk_core`` edge after ``rst_core_n`` falls at the port. The lane's ``clk_tbl`` state
+           of those windows (flood members, prefetched tunnel entries, lookup tags, a command
+           waiting for its reply) is flushed, and responses still in flight are dropped. Lane
+           counters clear. Tables, registers and other lanes' configuration commands are not
+           affected.
 rst_tbl_n  The crossbar, arbiters, lane lookup sides and ``hpe_maint`` are reset, and the global
-           registers clear. Every flow bank then writes zero to its 256 entries, one per
-           ``clk_tbl`` cycle. Lookups meanwhile answer miss, and configuration commands wait until
-           every bank has finished. Windows whose lookup response or configuration command was
-           lost are dropped, counted in ``LOST``, and end in a release beat. Windows accepted
-           before the reset ended may still carry the global register values from before it. ``rx_tready`` is low while the lookup side is in
-           reset. Tunnel and flood tables keep their contents.
+           registers clear. Every flow bank then writes zero to its 256 entries and clears their
+           hit bits, one per ``clk_tbl`` cycle. Lookups meanwhile answer miss, and configuration
+           commands wait until every bank has finished. ``rx_tready`` is low from the tenth
+           ``clk_core`` edge after ``rst_tbl_n`` falls at the port. Windows whose lookup response
+           or configuration command was lost are dropped, counted in ``LOST``, and end in a
+           release beat. Windows accepted before the reset ended may still carry the global
+           register values from before it. Tunnel and flood tables keep their contents.
 rst_mnt_n  The command in progress is aborted without a reply: the lane that sent it emits a release
-           beat for that window. The aging sweep restarts at address 0. Tables and registers keep
-           their contents.
+           beat for that window. Tables and registers keep their contents.
 ========== ===========================================================================================
 
 Windows held through a reset
@@ -470,18 +487,21 @@ gate.
 A lookup request in cycle ``n`` is answered at the earliest in cycle ``n+4``, so
 the round trip from the lane's request register to its result register is 5
 ``clk_tbl`` cycles without bank conflicts, against 7 allowed. The top holds up
-to two requests of each lane.
+to two requests of each lane. The other response fields are ignored when
+``lk_rsp_hit`` is 0.
 
 ``tf_slot`` rises once every 4 cycles for each lane, in the lane's fixed slot
 (lane number modulo 4). The top leaves out a strobe when it gives that slot to
 a maintenance write. A tunnel or flood request is never refused once made, and
 its data returns exactly 4 cycles later.
 
-Configuration words. A command is five words: word 0 is ``{opcode, tag, table,
-8'h00, address[31:0]}`` from bit 63 down, and words 1 to 4 are data bits 255:192
-down to 63:0. ``cf_req_first`` marks word 0 and ``cf_req_last`` word 4. A word with ``cf_req_first`` discards any incomplete command of that
-lane. The lane sends a new command only after the previous one was answered or
-aborted. Response word 0 is ``{type, opcode | 8'h80, tag, status,
-address[31:0]}`` with type 0 for a reply (words 1 to 4 carry the data), 1 for a
-register broadcast (all lanes; address and data of the register written) and
-2 for an abort (one word).
+Configuration words. The lane answers every command on table 3 with an address
+above 0x05 itself, and sends every other command to the top. A command is five
+words: word 0 is ``{opcode, tag, table, 8'h00, address[31:0]}`` from bit 63
+down, and words 1 to 4 are data bits 255:192 down to 63:0. ``cf_req_first``
+marks word 0 and ``cf_req_last`` word 4. A word with ``cf_req_first`` discards
+any incomplete command of that lane. The lane sends a new command only after
+the previous one was answered or aborted. Response word 0 is ``{type, opcode |
+8'h80, tag, status, address[31:0]}`` with type 0 for a reply (words 1 to 4
+carry the data), 1 for a register broadcast (all lanes; address and data of the
+register written) and 2 for an abort (one word).

@@ -318,9 +318,9 @@ each reset for exactly 32 cycles, alone and together.
 
 The lane's ingress slice is cleared by the second lane stage, like the rest of
 the core side, and ``rx_tready`` still falls from the first, so the slice adds
-no reset stage. ``rx_tready`` is low from the fifth ``clk_core`` edge after
-``rst_core_n`` falls at the top's port (two retiming registers, the top stage,
-the first lane stage and ``rx_tready`` itself).
+no reset stage. The edge at which ``rx_tready`` falls, given in the Interface
+specification, section Resets, counts two retiming registers, the top stage,
+the first lane stage and ``rx_tready`` itself.
 
 Floorplan
 ---------
