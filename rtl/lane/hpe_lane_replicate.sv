@@ -230,9 +230,22 @@ module hpe_lane_replicate
   assign config_begin = (walk_state == WALK_IDLE) & rs_valid & record_config & phase_step
                       & config_idle & tbl_rst_core_n & !config_start & !reply_queued;
 
+  // A table reset drops the command in the configuration unit. It is kept in
+  // config_reset_seen, since new_room can stay low for the whole reset.
+  logic config_reset_seen;
+
   assign config_finish = (walk_state == WALK_CONFIG) & phase_step & new_room & !config_start
-                       & (config_done | !tbl_rst_core_n);
+                       & (config_done | config_reset_seen | !tbl_rst_core_n);
   assign config_lost = !config_done;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n)
+      config_reset_seen <= 1'b0;
+    else if (config_finish)
+      config_reset_seen <= 1'b0;
+    else if (walk_state == WALK_CONFIG && !tbl_rst_core_n)
+      config_reset_seen <= 1'b1;
+  end
 
   // FLOOD WALK
   // The member leaves the table side flood word register, is compared with the
