@@ -455,7 +455,27 @@ module hpe_lane_replicate
 
   // WALK CONTROL
   // A word read for a walk that has ended is dropped when it arrives, and the
-  // next walk starts its list in the other buffer meanwhile.
+  // next walk starts its list in the other buffer meanwhile. The second word
+  // is read only once the first has arrived without the list's end, so a list
+  // of one word costs the lane one table slot.
+  logic [1:0] word_has_end;
+  logic       first_word_open;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      word_has_end[b] = 1'b0;
+      for (int m = 0; m < 4; m++)
+        word_has_end[b] = word_has_end[b] | (flood_word[b][16*m +: 16] == MEMBER_END);
+    end
+  end
+
+  assign first_word_open = phase_step & flood_arrived & flood_arrived_ok
+                         & (walk_state == WALK_FLOOD) & (walk_count == 4'd0)
+                         & (flood_arrived_buffer == walk_base)
+                         & (buffer_state[walk_base] == BUFFER_READING)
+                         & !buffer_stale[walk_base]
+                         & !word_has_end[walk_base];
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       buffer_state_next[b] = buffer_state[b];
@@ -474,9 +494,11 @@ module hpe_lane_replicate
       if (flood_start) begin
         if (buffer_state_next[b] == BUFFER_READING)
           buffer_stale_next[b] = 1'b1;
-        else
+        else if (1'(b) == start_base)
           buffer_state_next[b] = BUFFER_WANTED;
       end
+      if (first_word_open && 1'(b) != walk_base && buffer_state_next[b] == BUFFER_EMPTY)
+        buffer_state_next[b] = BUFFER_WANTED;
       if (word_done && walk_buffer == 1'(b))
         buffer_state_next[b] = word_again ? BUFFER_WANTED : BUFFER_EMPTY;
       if (walk_end) begin
