@@ -70,10 +70,10 @@ module hpe_lane
 );
 
   // Store slots besides the replication slots. Five keep 8-beat unicast
-  // windows at one every 8 cycles with HELD_WINDOWS = 1 when every lookup is
-  // answered at the earliest cycle. The sixth covers a lookup held back by a
-  // bank conflict.
-  localparam int WAIT_SLOTS = 6;
+  // windows at one every 8 cycles when every lookup is answered at the
+  // earliest cycle. With random keys, bank conflicts hold lookups past the
+  // lane's tunnel slot and a window lives up to 75 cycles, which takes seven.
+  localparam int WAIT_SLOTS = 7;
   localparam int SLOTS = WAIT_SLOTS + HELD_WINDOWS;
 
   assign scan_out = '0;
