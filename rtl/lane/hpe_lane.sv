@@ -89,6 +89,7 @@ module hpe_lane
   hpe_lane_reset u_reset (
     .clk_core         (clk_core),
     .clk_tbl          (clk_tbl),
+    .scan_mode        (scan_mode),
     .rst_core_n       (rst_core_n),
     .rst_tbl_n        (rst_tbl_n),
     .core_rst_n       (core_rst_n),
@@ -111,6 +112,7 @@ module hpe_lane
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .accept_enable (accept_enable),
     .rx_tvalid     (rx_tvalid),
     .rx_tready     (rx_tready),
@@ -156,6 +158,7 @@ module hpe_lane
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .accept_enable   (accept_enable),
     .rx_tvalid       (slice_tvalid),
     .rx_tready       (slice_tready),
@@ -217,6 +220,7 @@ module hpe_lane
     .tbl_rst_core_n   (tbl_rst_core_n),
     .shared_edge_next (shared_edge_next),
     .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
     .win_valid        (win_valid),
     .win_ready        (win_ready),
     .win_slot         (win_slot),
@@ -293,6 +297,7 @@ module hpe_lane
     .tbl_rst_core_n   (tbl_rst_core_n),
     .shared_edge_next (shared_edge_next),
     .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
     .rs_valid         (rs_valid),
     .rs_ready         (rs_ready),
     .rs_slot          (rs_slot),
@@ -357,6 +362,7 @@ module hpe_lane
     .core_rst_tbl_n   (core_rst_tbl_n),
     .shared_edge_next (shared_edge_next),
     .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
     .config_start     (config_start),
     .config_slot      (config_slot),
     .config_release   (config_release),
@@ -399,6 +405,7 @@ module hpe_lane
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
     .cd_valid   (cd_valid),
     .cd_ready   (cd_ready),
     .cd_slot    (cd_slot),
@@ -470,7 +477,7 @@ module hpe_lane
       tbl_reset_edges <= tbl_rst_n === 1'b1 ? 4'd0 : tbl_reset_edges + 4'd1;
   end
 
-  a_ready_out_of_reset: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || !tbl_reset_edges[3])
+  a_ready_out_of_reset: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || !tbl_reset_edges[3])
     rx_tready !== 1'b1 || (core_rst_n === 1'b1 && tbl_rst_n === 1'b1));
 
 endmodule

@@ -9,6 +9,7 @@ module hpe_lane_config
   input  logic         core_rst_tbl_n,    // core reset copy, table domain
   input  logic         shared_edge_next,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // REPLICATE HANDSHAKE
   input  logic         config_start,
@@ -383,10 +384,10 @@ module hpe_lane_config
       core_tbl_reset_edges <= core_rst_tbl_n === 1'b1 ? 4'd0 : core_tbl_reset_edges + 4'd1;
   end
 
-  a_counter_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_counter_phase: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     counter === $past(counter) || !$past(shared_edge_next));
 
-  a_start_when_idle: assert property (@(posedge clk_tbl) disable iff (!tbl_reset_edges[3] || !core_tbl_reset_edges[3] || tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
+  a_start_when_idle: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !tbl_reset_edges[3] || !core_tbl_reset_edges[3] || tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
     !config_start || state == STATE_IDLE);
 
 endmodule

@@ -5,6 +5,7 @@ module hpe_lane_front #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         accept_enable,
 
   // INGRESS
@@ -61,6 +62,7 @@ module hpe_lane_front #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .accept_enable   (accept_enable),
     .rx_tvalid       (rx_tvalid),
     .rx_tready       (rx_tready),
@@ -89,6 +91,7 @@ module hpe_lane_front #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
     .alloc_valid (alloc_valid),
     .alloc_slot  (alloc_slot),
     .alloc_take  (alloc_take),
@@ -115,6 +118,7 @@ module hpe_lane_front #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
     .beat_valid  (beat_valid),
     .beat_slot   (beat_slot),
     .beat_index  (beat_index),

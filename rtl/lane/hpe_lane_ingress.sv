@@ -3,6 +3,7 @@ module hpe_lane_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         accept_enable,  // low while the lookup side is in reset
 
   // AXI4-STREAM SLAVE
@@ -140,7 +141,7 @@ module hpe_lane_ingress (
       reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
   end
 
-  a_start_has_slot: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
+  a_start_has_slot: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n)
     !window_start || spare_valid);
 
 endmodule

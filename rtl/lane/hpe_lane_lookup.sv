@@ -10,6 +10,7 @@ module hpe_lane_lookup
   input  logic         tbl_rst_core_n,    // table side in or near reset, core domain
   input  logic         shared_edge_next,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // WINDOW RECORD
   input  logic         win_valid,
@@ -315,17 +316,17 @@ module hpe_lane_lookup
       core_tbl_reset_edges <= core_rst_tbl_n === 1'b1 ? 4'd0 : core_tbl_reset_edges + 4'd1;
   end
 
-  a_issue_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_issue_phase: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     {issue_now, issue_tag} === $past({issue_now, issue_tag}) || !$past(shared_edge_next));
 
-  a_issue_record_stable: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_issue_record_stable: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     !issue_now || !$past(issue_now)
     || (win_valid && {win_key, win_hash_a, win_hash_b} === $past({win_key, win_hash_a, win_hash_b})));
 
-  a_tag_free_at_issue: assert property (@(posedge clk_tbl) disable iff (!tbl_reset_edges[3] || !core_tbl_reset_edges[3] || tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
+  a_tag_free_at_issue: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !tbl_reset_edges[3] || !core_tbl_reset_edges[3] || tbl_rst_n !== 1'b1 || core_rst_tbl_n !== 1'b1)
     !issue_now || !tag_busy[issue_tag] || tag_answered[issue_tag]);
 
-  a_answer_expected: assert property (@(posedge clk_tbl) disable iff (!tbl_reset_edges[3] || tbl_rst_n !== 1'b1)
+  a_answer_expected: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !tbl_reset_edges[3] || tbl_rst_n !== 1'b1)
     !result_valid || (result_tag[1] == 1'b0 && tag_busy[result_tag[0]]));
 
 endmodule

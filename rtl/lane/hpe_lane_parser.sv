@@ -7,6 +7,7 @@ module hpe_lane_parser
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // ACCEPTED BEAT
   input  logic         beat_valid,
@@ -245,6 +246,7 @@ module hpe_lane_parser
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
     .push_valid (record_valid),
     .push_data  ({window_slot, record_kind, record_key, record_hash_a, record_hash_b,
                   record_sport, inner_offset, valid_length, window_user}),

@@ -6,6 +6,7 @@ module hpe_lane_record_fifo #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             scan_mode,
   input  logic             push_valid,
   input  logic [WIDTH-1:0] push_data,
   output logic             pop_valid,
@@ -73,7 +74,7 @@ module hpe_lane_record_fifo #(
       reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n)
     !push_valid || (fill != (POINTER_BITS + 1)'(DEPTH)));
 
 endmodule

@@ -11,6 +11,7 @@ module hpe_lane_replicate
   input  logic         tbl_rst_core_n,    // table side in or near reset, core domain
   input  logic         shared_edge_next,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // RESULT RECORD
   input  logic         rs_valid,
@@ -751,24 +752,24 @@ module hpe_lane_replicate
       core_tbl_reset_edges <= core_rst_tbl_n === 1'b1 ? 4'd0 : core_tbl_reset_edges + 4'd1;
   end
 
-  a_request_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_request_phase: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     {tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
      flood_wanted_index, config_start, config_slot, config_release}
     === $past({tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
               flood_wanted_index, config_start, config_slot, config_release})
     || !$past(shared_edge_next));
 
-  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
+  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
     !tn_req_valid || $past(tf_slot));
 
-  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
+  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
     !fl_req_valid || $past(tf_slot));
 
-  a_descriptor_held: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_descriptor_held: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     !$past(cd_valid && !cd_ready)
     || (cd_valid && {cd_slot, cd_kind, cd_dest, cd_last, cd_handle} === $past({cd_slot, cd_kind, cd_dest, cd_last, cd_handle})));
 
-  a_held_windows: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_held_windows: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     flood_windows <= 2'(HELD_WINDOWS));
 
 endmodule

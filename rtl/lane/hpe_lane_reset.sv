@@ -2,6 +2,7 @@
 module hpe_lane_reset (
   input  logic clk_core,
   input  logic clk_tbl,
+  input  logic scan_mode,
   input  logic rst_core_n,         // from the top, core domain
   input  logic rst_tbl_n,          // from the top, table domain
   output logic core_rst_n,         // lane core reset
@@ -91,10 +92,10 @@ module hpe_lane_reset (
       core_reset_edges <= core_rst_n === 1'b1 ? 4'd0 : core_reset_edges + 4'd1;
   end
 
-  a_phase_alternates: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_phase_alternates: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     shared_edge_next !== $past(shared_edge_next));
 
-  a_core_release_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3])
+  a_core_release_phase: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3])
     core_rst_n !== 1'b1 || $past(core_rst_n) !== 1'b0 || $past(shared_edge_next) === 1'b0);
 
 endmodule

@@ -5,6 +5,7 @@ module hpe_lane_rewrite
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // COPY DESCRIPTOR
   input  logic         cd_valid,
@@ -763,10 +764,10 @@ module hpe_lane_rewrite
   end
 
   always_ff @(posedge clk) begin
-    if (reset_edges[3] && rst_n && cd_accept && accept_span)
+    if (scan_mode !== 1'b1 && reset_edges[3] && rst_n && cd_accept && accept_span)
       assert (cd_length >= 8'(cd_offset) + 8'd14 && cd_offset >= 7'd50)
         else $error("copy descriptor with inner frame outside the window");
-    if (reset_edges[3] && rst_n && cd_accept)
+    if (scan_mode !== 1'b1 && reset_edges[3] && rst_n && cd_accept)
       assert (cd_kind <= 3'd4)
         else $error("copy descriptor of unknown kind");
   end

@@ -3,6 +3,7 @@ module hpe_lane_rx_slice (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         accept_enable,  // low while either lane reset is in progress
 
   // PORT SIDE
@@ -106,10 +107,10 @@ module hpe_lane_rx_slice (
       reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
   end
 
-  a_ready_with_room: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
+  a_ready_with_room: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n)
     !rx_tready || !skid_valid);
 
-  a_head_stable: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
+  a_head_stable: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n)
     !$past(out_tvalid && !out_tready && rst_n)
     || (out_tvalid && {out_tlast, out_tuser, out_tkeep, out_tdata} === $past({out_tlast, out_tuser, out_tkeep, out_tdata})));
 

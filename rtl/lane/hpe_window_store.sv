@@ -5,6 +5,7 @@ module hpe_window_store #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // ALLOCATION AND RELEASE
   output logic         alloc_valid,
@@ -126,13 +127,13 @@ module hpe_window_store #(
 
   assign free_wide = 16'(free_mask);
 
-  a_take_free: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
+  a_take_free: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n)
     !alloc_take || alloc_valid);
 
-  a_release_busy: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
+  a_release_busy: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n)
     !free_valid || ((free_slot < 4'(SLOTS)) && !free_wide[free_slot]));
 
-  a_write_busy: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
+  a_write_busy: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n)
     !wr_valid || ((wr_slot < 4'(SLOTS)) && !free_wide[wr_slot]));
 
 endmodule

@@ -87,7 +87,7 @@ module hpe_clock_gen (
       reset_edges <= full_reset === 1'b0 ? 4'd0 : reset_edges + 4'd1;
   end
 
-  mnt_phase_holds_at_tbl_edge: assert property (@(posedge source_clk) disable iff (!reset_edges[3] || full_reset)
+  mnt_phase_holds_at_tbl_edge: assert property (@(posedge source_clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || full_reset)
     $past(scan_mode || tbl_divider) || mnt_phase == $past(mnt_phase));
 
 endmodule

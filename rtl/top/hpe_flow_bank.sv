@@ -5,6 +5,7 @@ module hpe_flow_bank
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // LOOKUP
   input  logic         lookup_read,
@@ -175,9 +176,9 @@ module hpe_flow_bank
       reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
   end
 
-  lookup_alone: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !lookup_read || !(maint_read || maint_write));
-  maint_after_clear: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !(maint_read || maint_write) || !clearing);
-  sweep_writes_zero: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !clearing || maint_entry == 128'd0);
-  one_clear_at_a_time: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !(age_clear && write_clear));
+  lookup_alone: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) !lookup_read || !(maint_read || maint_write));
+  maint_after_clear: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) !(maint_read || maint_write) || !clearing);
+  sweep_writes_zero: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) !clearing || maint_entry == 128'd0);
+  one_clear_at_a_time: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) !(age_clear && write_clear));
 
 endmodule

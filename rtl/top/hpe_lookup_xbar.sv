@@ -5,6 +5,7 @@ module hpe_lookup_xbar
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // LANE REQUESTS
   input  logic [7:0]   req_valid,
@@ -337,9 +338,9 @@ module hpe_lookup_xbar
     end
   end
 
-  answer_matches_read: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) &answer_checked);
+  answer_matches_read: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) &answer_checked);
   for (genvar l = 0; l < 8; l++) begin : g_check
-    at_most_two_outstanding: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n)
+    at_most_two_outstanding: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n)
       !req_valid[l] || !(entry_valid[2 * l] && entry_valid[2 * l + 1]));
   end
 

@@ -9,6 +9,7 @@ module hpe_maint
   input  logic         registers_rst_n,    // clk_mnt: table reset only
   input  logic         mnt_edge_next,      // this clk_tbl cycle ends on a clk_mnt edge
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // LANE COMMANDS AND RESPONSES
   input  logic [7:0]   cf_req_valid,
@@ -614,13 +615,13 @@ module hpe_maint
       reset_edges <= tbl_rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
   end
 
-  command_valid_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || command_valid == $past(command_valid));
-  command_lane_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || command_lane == $past(command_lane));
-  read_data_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || {read_hit, read_data} == $past({read_hit, read_data}));
-  clearing_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || clearing_seen == $past(clearing_seen));
-  running_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || engine_running == $past(engine_running));
+  command_valid_holds: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || command_valid == $past(command_valid));
+  command_lane_holds: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || command_lane == $past(command_lane));
+  read_data_holds: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || {read_hit, read_data} == $past({read_hit, read_data}));
+  clearing_holds: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || clearing_seen == $past(clearing_seen));
+  running_holds: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !tbl_rst_n) !$past(mnt_edge_next) || engine_running == $past(engine_running));
   for (genvar l = 0; l < 8; l++) begin : g_buffer
-    buffer_holds: assert property (@(posedge clk_tbl) disable iff (!reset_edges[3] || !tbl_rst_n) !(command_valid && command_lane == 3'(l)) || !cf_req_valid[l]);
+    buffer_holds: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !tbl_rst_n) !(command_valid && command_lane == 3'(l)) || !cf_req_valid[l]);
   end
 
 endmodule

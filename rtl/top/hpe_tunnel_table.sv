@@ -3,6 +3,7 @@ module hpe_tunnel_table (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // MAINTENANCE
   input  logic         maint_reserve,   // this cycle ends on a clk_mnt edge: take the slot four edges on
@@ -145,12 +146,12 @@ module hpe_tunnel_table (
       reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
   end
 
-  read_by_owner_or_maintenance: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !sram_enable || sram_maint || $countones(sram_owner) == 1);
-  reserved_slot_is_free: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !(maint_stage[2] && |request_valid));
-  one_request_per_slot: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) $countones(request_valid) <= 1);
+  read_by_owner_or_maintenance: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) !sram_enable || sram_maint || $countones(sram_owner) == 1);
+  reserved_slot_is_free: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) !(maint_stage[2] && |request_valid));
+  one_request_per_slot: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) $countones(request_valid) <= 1);
   for (genvar l = 0; l < 4; l++) begin : g_slot
-    request_in_own_slot: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !request_valid[l] || $past(slot_strobe[l], 2));
-    read_in_own_slot: assert property (@(posedge clk) disable iff (!reset_edges[3] || !rst_n) !sram_owner[l] || ($past(slot_strobe[l], 3) && !sram_maint));
+    request_in_own_slot: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) !request_valid[l] || $past(slot_strobe[l], 2));
+    read_in_own_slot: assert property (@(posedge clk) disable iff (scan_mode === 1'b1 || !reset_edges[3] || !rst_n) !sram_owner[l] || ($past(slot_strobe[l], 3) && !sram_maint));
   end
 
 endmodule

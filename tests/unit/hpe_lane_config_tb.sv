@@ -50,6 +50,7 @@ module hpe_lane_config_tb;
   hpe_lane_reset u_reset (
     .clk_core         (clk_core),
     .clk_tbl          (clk_tbl),
+    .scan_mode        (1'b0),
     .rst_core_n       (rst_core_n),
     .rst_tbl_n        (rst_tbl_n),
     .core_rst_n       (core_rst_n),
@@ -63,6 +64,7 @@ module hpe_lane_config_tb;
   hpe_lane_config dut (
     .clk_core         (clk_core),
     .clk_tbl          (clk_tbl),
+    .scan_mode        (1'b0),
     .core_rst_n       (core_rst_n),
     .tbl_rst_n        (tbl_rst_n),
     .core_rst_tbl_n   (core_rst_tbl_n),

@@ -44,6 +44,7 @@ module hpe_lane_front_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
+    .scan_mode       (1'b0),
     .accept_enable   (accept_enable),
     .rx_tvalid       (rx_tvalid),
     .rx_tready       (rx_tready),

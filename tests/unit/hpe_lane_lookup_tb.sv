@@ -66,6 +66,7 @@ module hpe_lane_lookup_tb;
   hpe_lane_reset u_reset (
     .clk_core         (clk_core),
     .clk_tbl          (clk_tbl),
+    .scan_mode        (1'b0),
     .rst_core_n       (rst_core_n),
     .rst_tbl_n        (rst_tbl_n),
     .core_rst_n       (core_rst_n),
@@ -79,6 +80,7 @@ module hpe_lane_lookup_tb;
   hpe_lane_lookup dut (
     .clk_core         (clk_core),
     .clk_tbl          (clk_tbl),
+    .scan_mode        (1'b0),
     .core_rst_n       (core_rst_n),
     .tbl_rst_n        (tbl_rst_n),
     .core_rst_tbl_n   (core_rst_tbl_n),

@@ -81,6 +81,7 @@ module hpe_lane_replicate_tb;
   hpe_lane_reset u_reset (
     .clk_core         (clk_core),
     .clk_tbl          (clk_tbl),
+    .scan_mode        (1'b0),
     .rst_core_n       (rst_core_n),
     .rst_tbl_n        (rst_tbl_n),
     .core_rst_n       (core_rst_n),
@@ -96,6 +97,7 @@ module hpe_lane_replicate_tb;
   ) dut (
     .clk_core         (clk_core),
     .clk_tbl          (clk_tbl),
+    .scan_mode        (1'b0),
     .core_rst_n       (core_rst_n),
     .core_rst_tbl_n   (core_rst_tbl_n),
     .tbl_rst_core_n   (tbl_rst_core_n),

@@ -6,6 +6,7 @@ module hpe_lane_rewrite_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
   longint cycle = 0;
 
   always #1 clk = ~clk;
