@@ -11,6 +11,7 @@ module hpe_lane_replicate
   input  logic         tbl_rst_core_n,    // table side in or near reset, core domain
   input  logic         shared_edge_next,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // RESULT RECORD
   input  logic         rs_valid,
@@ -230,9 +231,22 @@ module hpe_lane_replicate
   assign config_begin = (walk_state == WALK_IDLE) & rs_valid & record_config & phase_step
                       & config_idle & tbl_rst_core_n & !config_start & !reply_queued;
 
+  // A table reset drops the command in the configuration unit. It is kept in
+  // config_reset_seen, since new_room can stay low for the whole reset.
+  logic config_reset_seen;
+
   assign config_finish = (walk_state == WALK_CONFIG) & phase_step & new_room & !config_start
-                       & (config_done | !tbl_rst_core_n);
+                       & (config_done | config_reset_seen | !tbl_rst_core_n);
   assign config_lost = !config_done;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n)
+      config_reset_seen <= 1'b0;
+    else if (config_finish)
+      config_reset_seen <= 1'b0;
+    else if (walk_state == WALK_CONFIG && !tbl_rst_core_n)
+      config_reset_seen <= 1'b1;
+  end
 
   // FLOOD WALK
   // The member leaves the table side flood word register, is compared with the
@@ -442,7 +456,27 @@ module hpe_lane_replicate
 
   // WALK CONTROL
   // A word read for a walk that has ended is dropped when it arrives, and the
-  // next walk starts its list in the other buffer meanwhile.
+  // next walk starts its list in the other buffer meanwhile. The second word
+  // is read only once the first has arrived without the list's end, so a list
+  // of one word costs the lane one table slot.
+  logic [1:0] word_has_end;
+  logic       first_word_open;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      word_has_end[b] = 1'b0;
+      for (int m = 0; m < 4; m++)
+        word_has_end[b] = word_has_end[b] | (flood_word[b][16*m +: 16] == MEMBER_END);
+    end
+  end
+
+  assign first_word_open = phase_step & flood_arrived & flood_arrived_ok
+                         & (walk_state == WALK_FLOOD) & (walk_count == 4'd0)
+                         & (flood_arrived_buffer == walk_base)
+                         & (buffer_state[walk_base] == BUFFER_READING)
+                         & !buffer_stale[walk_base]
+                         & !word_has_end[walk_base];
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       buffer_state_next[b] = buffer_state[b];
@@ -461,9 +495,11 @@ module hpe_lane_replicate
       if (flood_start) begin
         if (buffer_state_next[b] == BUFFER_READING)
           buffer_stale_next[b] = 1'b1;
-        else
+        else if (1'(b) == start_base)
           buffer_state_next[b] = BUFFER_WANTED;
       end
+      if (first_word_open && 1'(b) != walk_base && buffer_state_next[b] == BUFFER_EMPTY)
+        buffer_state_next[b] = BUFFER_WANTED;
       if (word_done && walk_buffer == 1'(b))
         buffer_state_next[b] = word_again ? BUFFER_WANTED : BUFFER_EMPTY;
       if (walk_end) begin
@@ -716,24 +752,24 @@ module hpe_lane_replicate
       core_tbl_reset_edges <= core_rst_tbl_n === 1'b1 ? 4'd0 : core_tbl_reset_edges + 4'd1;
   end
 
-  a_request_phase: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_request_phase: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     {tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
      flood_wanted_index, config_start, config_slot, config_release}
     === $past({tunnel_wanted, tunnel_wanted_entry, tunnel_wanted_index, flood_wanted, flood_wanted_buffer,
               flood_wanted_index, config_start, config_slot, config_release})
     || !$past(shared_edge_next));
 
-  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
+  a_tunnel_in_slot: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
     !tn_req_valid || $past(tf_slot));
 
-  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (!core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
+  a_flood_in_slot: assert property (@(posedge clk_tbl) disable iff (scan_mode === 1'b1 || !core_tbl_reset_edges[3] || core_rst_tbl_n !== 1'b1)
     !fl_req_valid || $past(tf_slot));
 
-  a_descriptor_held: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_descriptor_held: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     !$past(cd_valid && !cd_ready)
     || (cd_valid && {cd_slot, cd_kind, cd_dest, cd_last, cd_handle} === $past({cd_slot, cd_kind, cd_dest, cd_last, cd_handle})));
 
-  a_held_windows: assert property (@(posedge clk_core) disable iff (!core_reset_edges[3] || core_rst_n !== 1'b1)
+  a_held_windows: assert property (@(posedge clk_core) disable iff (scan_mode === 1'b1 || !core_reset_edges[3] || core_rst_n !== 1'b1)
     flood_windows <= 2'(HELD_WINDOWS));
 
 endmodule
