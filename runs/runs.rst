@@ -161,9 +161,13 @@ Testbench
 
 `bench_resets.rst`_ records the trials that put writes, broadcasts and lane
 counter reads across resets, the lane's mutant check that followed, and the
-testbench's run time before and after.
+testbench's run time before and after. `bench_faults.rst`_ records the cases
+added for four RTL faults (a table reset at a command, line rate with random
+keys, floods of one copy and shift mode), their failures before the RTL
+changes and their results after them.
 
 .. _bench_resets.rst: bench_resets.rst
+.. _bench_faults.rst: bench_faults.rst
 
 Utilization of the lane
 -----------------------

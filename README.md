@@ -22,8 +22,9 @@ four changes since the freeze, each with its reason in its commit: the
 assertions wait for their reset, the clock dividers load from a registered
 full reset, the lane's ports land on registers (the top's sign-off timing at
 the lanes' ingress pins), and the maintenance engine holds its message fields
-while in reset (a failing testbench run). All twelve testbench runs pass, and
-both throughput goals are met exactly.
+while in reset (a failing testbench run). Eleven of the twelve testbench runs
+pass. The workload run fails, because floods that leave one copy per window
+reach 509.6 copies per kcycle against 800. The line rate is met exactly.
 
 The lane's whole sign-off run on run lane-10, at the frozen outline of
 169.128 x 85.590 um, ends SIGNOFF PASS with 27 checks: setup +57.2 ps at SS,
@@ -61,8 +62,8 @@ run.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Copy rate, workload run | at least 800 copies per kcycle | 800 | b37ffbf, landing check; 800 also in the whole lane sign-off run on lane-10 (`runs/signoff.csv`) | met |
-| Window rate, line-rate run | at least 1,000 windows per kcycle | 1,000 | b37ffbf, landing check; whole lane sign-off run on lane-10 | met |
+| Copy rate, workload run | at least 800 copies per kcycle, from 16-member lists and from lists that leave one copy per window | 800.0 from 16-member lists; 509.6 from one-member lists and 509.6 from two-member lists that hold the source | 25c03b4, `tb/run_bench.sh` and the sign-off command's bench check (`runs/bench_faults.rst`) | open |
+| Window rate, line-rate run | at least 1,000 windows per kcycle with keys drawn at random from 256 flows, and at most 8 cycles between accepted windows | 1,000.00, at most 8 cycles on every lane | 25c03b4, `tb/run_bench.sh` and the sign-off command's bench check | met |
 | Coverage | 90% of lines and branches | 99.05% lines, 99.10% branches | b37ffbf, landing check | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (top); 30 of 30, 18 of 20 (lane) | b37ffbf, landing check, and ae21b5e, top's mutant check; 0db61ef, lane's mutant check (`runs/bench_resets.rst`) | met, survivors listed |
 | Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 2126c5c, `checks-round-trip` | met |
