@@ -18,8 +18,11 @@ Each row names the tests and runs that now cover it and what they gave. We
 draw on four kinds of evidence:
 
 - The top testbench (``tb/hpe_bench_pkg.sv``) with its twelve runs, listed
-  below. All twelve pass on the RTL since commit 2126c5c, which fixed the
-  fault of ``hpe_maint`` that ``reset_maint`` had found (row S3). The landing
+  below. All twelve passed on the RTL from commit 2126c5c, which fixed the
+  fault of ``hpe_maint`` that ``reset_maint`` had found (row S3), until
+  ``workload`` gained floods that leave one copy per window. That part fails
+  at 509.6 copies per kcycle, and the other eleven runs pass (record
+  "Testbench cases for four RTL faults"). The landing
   check of commit b37ffbf, which runs the sign-off command's bench, coverage
   and mutant checks, measured ``copies_per_kcycle`` 800 and
   ``windows_per_kcycle`` 1,000, covered 99.05% of the RTL's lines and 99.10%
