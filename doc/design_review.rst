@@ -80,7 +80,7 @@ Run              What it drives
                  across a lookup, the transfers of a flood and a command, the
                  commands in turn reads, lane counter reads and writes of new
                  values to a tunnel entry, a register, a flood word and a flow
-                 entry, and 48 in the 6 cycles after a command that waits
+                 entry, and 32 in the 4 cycles after a command that waits
                  behind three tunnel windows on one lane, with the windows in
                  each phase of the lane's tunnel slot
 ``reset_maint``  ``rst_mnt_n`` alone in 16 trials during commands from 4 lanes,

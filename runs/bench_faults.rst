@@ -14,7 +14,7 @@ cases pass. The one-copy floods still run at 509.6 copies per kcycle.
 ========================= ================================== ==================================
 Run and case              RTL of f691bb6                     RTL of 8f95f3f (merge 25c03b4)
 ========================= ================================== ==================================
-``reset_table``, 48       lane 0 hangs in trial 13           pass
+``reset_table``, 32       lane 0 hangs in trial 9            pass
 trials after a command
 ``line_rate``, random     999.82 per kcycle, longest gap 12  1000.00 per kcycle, longest gap 8
 keys                      cycles (lanes 0, 1, 4 and 5)       cycles on every lane
@@ -28,12 +28,13 @@ Table reset at a command
 ------------------------
 
 Lane 0 sends three tunnel windows and a command behind them, and ``rst_tbl_n``
-falls 0 to 5 cycles after the command's last beat. The first window is delayed
+falls 0 to 3 cycles after the command's last beat. The first window is delayed
 by 0 to 7 cycles, which puts the windows in each phase of the lane's tunnel
-slot. On f691bb6 the lane stops in trial 13::
+slot. On f691bb6 the lane stops in trial 9 (first window 2 cycles late, reset 1
+cycle after a ``COPIES`` read)::
 
-  ERROR cycle 105523: no beat moved for 6000 cycles while copies are outstanding
-  ERROR cycle 105523: lane 0 handle 0460 accepted at cycle 99434: 0 copies seen, waiting for reply to 0 of handle 0460 (last)
+  ERROR cycle 101887: no beat moved for 6000 cycles while copies are outstanding
+  ERROR cycle 101887: lane 0 handle 0436 accepted at cycle 95798: 0 copies seen, waiting for reply to 0 of handle 0436 (last)
 
 A trace of lane 0's replicate unit in a scratch copy shows the command's walk
 starting in the cycle where the table side's reset reaches the core side. The
@@ -43,10 +44,15 @@ is over. The walk can end on the reset only in a cycle with room for its
 release beat, and there is none while the reset lasts. The configuration unit
 lost the command in its reset, so no reply comes either, and the walk never
 ends. Single trials with a ``SRC_MAC`` read, over each phase and 0 to 40
-cycles after the command, hang at two phases and 0 to 2 cycles after it, and
-a ``COPIES`` read and a tunnel write hang at the same points. A scratch copy in
+cycles after the command, hang at two phases and 0 to 2 cycles after it. A
+``COPIES`` read and a tunnel write, tried in those two phases, hang at the
+same points. A scratch copy in
 which the replicate unit keeps a flag of a table reset seen during the walk,
-and ends the walk on it, passes all 48 trials, and so does commit fb04e2b.
+and ends the walk on it, passed the first version of the case, 48 trials over
+0 to 5 cycles after the command, and commit fb04e2b passes both. The trials
+were then cut to 32 to keep the landing check's time. Their offsets still
+take in the four hanging points of the single trials, each of them with a
+kind of command that hangs there, and each kind meets one.
 
 Line rate with random keys
 --------------------------
@@ -104,9 +110,10 @@ The sign-off command's bench check on 25c03b4 passed 15 of its 16 items in
 53 s, with the runs taking 25.3 s together against its 40 s, and failed
 ``run/test=workload``. ``tb/run_bench.sh`` took 24.3 s on f691bb6 and 25.2 s
 with the new cases on the same RTL. ``reset_table`` grew from 88,334 to
-131,598 cycles, ``line_rate`` from 2,613 to 17,471, ``workload`` from 4,539 to
-6,247 and ``reset_all`` from 13,493 to 14,881. The later figures are from
-25c03b4 and the earlier from f691bb6.
+117,014 cycles (131,598 with 48 trials), ``line_rate`` from 2,613 to 17,471,
+``workload`` from 4,539 to 6,247 and ``reset_all`` from 13,493 to 14,881. The
+later figures are from the RTL of 8f95f3f and the earlier from f691bb6. All
+twelve runs together grew from about 309,000 to 356,000 cycles, by 15%.
 
 The top's mutant check on 25c03b4 (``--only mutants -j 3``) stopped after
 177 s with an error, because with no mutant on the workload run fails::

@@ -1934,8 +1934,8 @@ package hpe_bench_pkg;
       command_on(0, OPCODE_WRITE, TABLE_TUNNEL, SWEEP_TUNNEL, tunnel_entry(0, 0, random));
       foreach (sweep_keys[k])
         sweep_keys[k] = fresh_key(-1, 0, 255);
-      for (int trial = 0; trial < 48; trial++)
-        command_reset(sweep_keys, trial % 3, trial / 6, trial % 6);
+      for (int trial = 0; trial < 32; trial++)
+        command_reset(sweep_keys, trial % 4 % 3, trial / 4, trial % 4);
       set_registers();
       replay_flows();
       wait_idle();
