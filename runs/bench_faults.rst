@@ -14,7 +14,7 @@ cases pass. The one-copy floods still run at 509.6 copies per kcycle.
 ========================= ================================== ==================================
 Run and case              RTL of f691bb6                     RTL of 8f95f3f (merge 25c03b4)
 ========================= ================================== ==================================
-``reset_table``, 32       lane 0 hangs in trial 9            pass
+``reset_table``, 32       lanes 2 and 6 hang in trial 1      pass
 trials after a command
 ``line_rate``, random     999.82 per kcycle, longest gap 12  1000.00 per kcycle, longest gap 8
 keys                      cycles (lanes 0, 1, 4 and 5)       cycles on every lane
@@ -27,14 +27,14 @@ with the source
 Table reset at a command
 ------------------------
 
-Lane 0 sends three tunnel windows and a command behind them, and ``rst_tbl_n``
-falls 0 to 3 cycles after the command's last beat. The first window is delayed
-by 0 to 7 cycles, which puts the windows in each phase of the lane's tunnel
-slot. On f691bb6 the lane stops in trial 9 (first window 2 cycles late, reset 1
-cycle after a ``COPIES`` read)::
+Every lane sends three tunnel windows and a command behind them, and
+``rst_tbl_n`` falls 0 to 3 cycles after the command's last beat. The first
+window is delayed by 0 to 7 cycles, which puts the windows in each phase of
+each lane's tunnel slot. On f691bb6 lanes 2 and 6 stop in trial 1 (no delay,
+reset 1 cycle after a ``COPIES`` read)::
 
-  ERROR cycle 101887: no beat moved for 6000 cycles while copies are outstanding
-  ERROR cycle 101887: lane 0 handle 0436 accepted at cycle 95798: 0 copies seen, waiting for reply to 0 of handle 0436 (last)
+  ERROR cycle 95744: no beat moved for 6000 cycles while copies are outstanding
+  ERROR cycle 95744: lane 2 handle 4355 accepted at cycle 88948: 0 copies seen, waiting for reply to 0 of handle 4355 (last)
 
 A trace of lane 0's replicate unit in a scratch copy shows the command's walk
 starting in the cycle where the table side's reset reaches the core side. The
@@ -43,16 +43,24 @@ answers in flight are dropped by the reset, so no copy leaves before the reset
 is over. The walk can end on the reset only in a cycle with room for its
 release beat, and there is none while the reset lasts. The configuration unit
 lost the command in its reset, so no reply comes either, and the walk never
-ends. Single trials with a ``SRC_MAC`` read, over each phase and 0 to 40
-cycles after the command, hang at two phases and 0 to 2 cycles after it. A
-``COPIES`` read and a tunnel write, tried in those two phases, hang at the
-same points. A scratch copy in
-which the replicate unit keeps a flag of a table reset seen during the walk,
-and ends the walk on it, passed the first version of the case, 48 trials over
-0 to 5 cycles after the command, and commit fb04e2b passes both. The trials
-were then cut to 32 to keep the landing check's time. Their offsets still
-take in the four hanging points of the single trials, each of them with a
-kind of command that hangs there, and each kind meets one.
+ends. Single trials on lane 0 alone with a ``SRC_MAC`` read, over each phase
+and 0 to 40 cycles after the command, hang at two phases and 0 to 2 cycles
+after it. A ``COPIES`` read and a tunnel write, tried in those two phases, hang
+at the same points.
+
+The case went through three versions:
+
+- 48 trials on lane 0 alone, 0 to 5 cycles after the command. A scratch copy
+  in which the replicate unit keeps a flag of a table reset seen during the
+  walk, and ends the walk on it, passed them, and so did commit fb04e2b.
+- 32 trials on lane 0 alone, 0 to 3 cycles after the command, to keep the
+  landing check's time. Their offsets still take in the four hanging points
+  of the single trials, and each kind of command meets one of them.
+- 32 trials on every lane at once. The top's mutant check on the first version
+  left the flag's set condition of ``u_lane2`` stuck (survivor 96, below),
+  because only lane 0 met the reset. With that fault written into one lane at
+  a time in a scratch copy of 8f95f3f, the run hangs for each of the eight
+  lanes, and without it the run passes.
 
 Line rate with random keys
 --------------------------
@@ -103,23 +111,42 @@ trial stops the simulator::
 The trial with the resets low passes on f691bb6 in this simulator. On 8f95f3f
 both pass.
 
-Run time
---------
+Run time and other checks
+-------------------------
 
-The sign-off command's bench check on 25c03b4 passed 15 of its 16 items in
-53 s, with the runs taking 25.3 s together against its 40 s, and failed
-``run/test=workload``. ``tb/run_bench.sh`` took 24.3 s on f691bb6 and 25.2 s
-with the new cases on the same RTL. ``reset_table`` grew from 88,334 to
-117,014 cycles (131,598 with 48 trials), ``line_rate`` from 2,613 to 17,471,
-``workload`` from 4,539 to 6,247 and ``reset_all`` from 13,493 to 14,881. The
-later figures are from the RTL of 8f95f3f and the earlier from f691bb6. All
-twelve runs together grew from about 309,000 to 356,000 cycles, by 15%.
+The sign-off command's bench check passes 15 of its 16 items and fails
+``run/test=workload``. Its runs took 25.3 s together on 25c03b4 (load about
+4) and 30.9 s on the final cases (load about 7), against its 40 s.
+``tb/run_bench.sh`` took 24.3 s on f691bb6 and 28.6 s on the final cases with
+the RTL of 8f95f3f (load about 7).
+``reset_table`` grew from 88,334 to 125,606 cycles, ``line_rate`` from 2,613
+to 17,471, ``workload`` from 4,539 to 6,247 and ``reset_all`` from 13,493 to
+14,881. The later figures are from the RTL of 8f95f3f and the earlier from
+f691bb6. All twelve runs together grew from about 309,000 to 365,000 cycles,
+by 18%.
 
-The top's mutant check on 25c03b4 (``--only mutants -j 3``) stopped after
-177 s with an error, because with no mutant on the workload run fails::
+On 25c03b4 the top's coverage and mutant checks stop with an error, because
+with no mutant on the workload run fails::
 
   ERROR mutants      0 of 1 items passed, 177 s
           error run: with no mutant on, run test=workload of hpe_tb does not pass on the RTL as Yosys reads it
 
-No mutant was therefore judged. Not checked: the four-state simulator,
-gate-level runs, coverage, and the lane's own bench and mutant checks.
+In a scratch copy of c9630d1 (the first version of the reset case) in which
+the workload run's two new checks only print, both pass:
+
+- coverage: 99.06% of lines (1,683 of 1,699) and 99.37% of branches (783 of
+  788);
+- mutants (``-j 3``, 1,601 s): 29 of 30, and 15 of 20 in control. Survivors
+  13 (``!beat_extra`` stuck at 1 in ``u_lane2.u_front``), 92
+  (``entry_flying`` of the crossbar set by its reset), 96 (the replicate
+  unit's ``config_reset_seen`` never set in ``u_lane2``), 102 (``toggle_seen``
+  of ``u_lane7`` inverted), 105 (``flood_wanted_buffer`` of ``u_lane0``) and
+  110 (``head_arriving`` of ``u_lane4``).
+
+Not checked: gate-level runs, the lane's own mutant check, and the mutant
+check on the final version of the reset case. The four-state simulator, run
+on ``reset_all``, reports ``read_data_holds`` of ``hpe_maint`` from the first
+reset on and ``a_phase_alternates`` at a core reset release, on f691bb6 with
+the run as it was before these cases. On 8f95f3f with the cases it reports the
+same, and ``a_phase_alternates`` also at the release of the full reset after
+the second shift trial. It was not used to judge the cases.

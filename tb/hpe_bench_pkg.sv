@@ -1774,13 +1774,13 @@ package hpe_bench_pkg;
       anew_sweep(7, 7, 1, 0);
     endtask
 
-    // A table reset on lane 0, offset cycles after the last beat of a command behind three tunnel
+    // A table reset on every lane, offset cycles after the last beat of a command behind three tunnel
     // windows. Their copies fill the lane's copy queue, and where the reset meets their tunnel reads
     // they hold it full through the reset. The lead delays the first window, so that trials can put the
-    // windows in each phase of the lane's tunnel slot. The command is a register read, a lane counter
-    // read or a tunnel write. After the reset a command and a window wait for the clear sweep.
+    // windows in each phase of each lane's tunnel slot. The command is a register read, a lane counter
+    // read or a tunnel write. After the reset commands and windows wait for the clear sweep.
     localparam int SWEEP_TUNNEL = 228;
-    localparam int SWEEP_WRITE_TUNNEL = 229;
+    localparam int SWEEP_WRITE_TUNNEL = 232;
 
     task command_reset(logic [71:0] keys[3], int kind, int lead, int offset);
       hpe_packet packet;
@@ -1790,16 +1790,18 @@ package hpe_bench_pkg;
       wait_idle();
 
       first = accepted_windows[0];
-      foreach (keys[k]) begin
-        packet = window_of(0, keys[k], 16'h0fff);
-        packet.gap = k == 0 ? lead : 0;
-        send(0, packet);
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (keys[k]) begin
+          packet = window_of(lane, keys[k], 16'h0fff);
+          packet.gap = k == 0 ? lead : 0;
+          send(lane, packet);
+        end
+        case (kind)
+          0: command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_SRC_MAC, 0);
+          1: command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_COPIES, 0);
+          default: command_on(lane, OPCODE_WRITE, TABLE_TUNNEL, SWEEP_WRITE_TUNNEL + lane, tunnel_entry(1, 0, random));
+        endcase
       end
-      case (kind)
-        0: command_on(0, OPCODE_READ, TABLE_REGISTER, REGISTER_SRC_MAC, 0);
-        1: command_on(0, OPCODE_READ, TABLE_REGISTER, REGISTER_COPIES, 0);
-        default: command_on(0, OPCODE_WRITE, TABLE_TUNNEL, SWEEP_WRITE_TUNNEL, tunnel_entry(1, 0, random));
-      endcase
       while (accepted_windows[0] < first + 4)
         @(posedge port.clk_core);
       cycles(offset);
@@ -1808,13 +1810,16 @@ package hpe_bench_pkg;
         begin
           cycles(RESET_CYCLES - 4);
           command_on(0, OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[0], ACTION_TUNNEL, SWEEP_TUNNEL, 0, 0));
-          command_on(0, OPCODE_READ, TABLE_TUNNEL, SWEEP_TUNNEL, 0);
-          send(0, window_of(0, keys[0], 16'h0fff));
+          for (int lane = 0; lane < LANES; lane++) begin
+            command_on(lane, OPCODE_READ, TABLE_TUNNEL, SWEEP_TUNNEL, 0);
+            send(lane, window_of(lane, keys[0], 16'h0fff));
+          end
         end
       join
       wait_idle();
       if (kind == 2) begin
-        command_on(0, OPCODE_READ, TABLE_TUNNEL, SWEEP_WRITE_TUNNEL, 0);
+        for (int lane = 0; lane < LANES; lane++)
+          command_on(lane, OPCODE_READ, TABLE_TUNNEL, SWEEP_WRITE_TUNNEL + lane, 0);
         wait_idle();
       end
     endtask
@@ -1929,8 +1934,8 @@ package hpe_bench_pkg;
       end
       wait_idle();
 
-      // just after a command that waits behind three tunnel windows, with the windows in each phase of
-      // the lane's tunnel slot
+      // just after a command that waits behind three tunnel windows on every lane, with the windows in
+      // each phase of the lanes' tunnel slots
       command_on(0, OPCODE_WRITE, TABLE_TUNNEL, SWEEP_TUNNEL, tunnel_entry(0, 0, random));
       foreach (sweep_keys[k])
         sweep_keys[k] = fresh_key(-1, 0, 255);
