@@ -93,10 +93,18 @@ def layer_index(layer):
 
 
 class Checks:
-    def __init__(self):
+    # A listed check is a known miss, named in signoff/pending. It still runs and prints
+    # its figure, and it no longer stops the target.
+    def __init__(self, listed=()):
         self.failures = 0
+        self.misses = 0
+        self.listed = set(listed)
 
     def report(self, name, passed, detail):
+        if not passed and name in self.listed:
+            print(f"MISS  {name:<22} {detail} (listed in signoff/pending)")
+            self.misses += 1
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failures += 1
@@ -277,18 +285,20 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--west", nargs="+", default=["rx_*"])
+    parser.add_argument("--listed", nargs="+", default=[], help="checks whose miss is listed as pending")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     sizes, layers = read_lef(args.lef)
     design = read_def(args.def_file)
 
-    checks = Checks()
+    checks = Checks(args.listed)
     check_outline(checks, design, settings, sizes)
     check_pins(checks, design, settings, args.west)
     check_layers(checks, design, settings, layers)
     check_scan(checks, design, settings)
-    print("FLOORPLAN CHECK", "FAILED" if checks.failures else "PASSED")
+    verdict = "FAILED" if checks.failures else "PASSED WITH LISTED MISSES" if checks.misses else "PASSED"
+    print("FLOORPLAN CHECK", verdict)
     return 1 if checks.failures else 0
 
 
