@@ -536,11 +536,15 @@ it.
        six slots, and two to 50. Its path estimates for the five cycles rest on
        0.5 ps/um of wire and the present crossbar's logic.
      - The ``lookup_round_trip`` check at 5 cycles, ``line_rate`` with random keys at
-       1,000 windows per kcycle with ``WAIT_SLOTS`` = 6, and ``workload`` at 800 copies
+       1,000 windows per kcycle, and ``workload`` at 800 copies
        per kcycle, all on the changed RTL, and timing at placement of the paths
        of change 3. None has run on the changed RTL, which is not written.
+       On the RTL of commit 8f95f3f, the window timeline probe with random
+       keys gave 999.96 to 999.98 windows per kcycle with ``WAIT_SLOTS`` = 6
+       and 1,000 with 7 (plan, section Window timeline).
      - Fixed in the plan (Table column wiring, Change 3 and Round trip and
-       window life). Not yet run.
+       window life). ``WAIT_SLOTS`` is 7, for bank conflicts at line rate
+       rather than for change 3. Change 3 not yet run.
    * - T6
      - The plan offers 1,367 free M7 tracks a line over each lane, but a wire
        can leave M7 only in a 12 um lane channel, whose horizontal layers hold

@@ -10,14 +10,15 @@ rewrite has read the last bytes of its last copy.
 Units and their signals
 -----------------------
 
-Front end (core). Every ``rx`` input goes straight into ``hpe_lane_rx_slice``,
-a register slice of two entries beside the pins, which passes one beat per
-cycle to the front end and drives ``rx_tready`` from a register.
-``hpe_lane_ingress`` writes each beat that it takes from the slice into a free
-slot of ``hpe_window_store``. ``hpe_lane_parser`` reads the same beats as they
-arrive, and ``hpe_lane_hash`` computes the two lookup hashes and the UDP source
-port from its fields. A window record leaves the front end a few cycles after
-the last beat, in window order:
+Front end (core). Every ``rx`` input goes straight into ``hpe_lane_rx_slice``, a
+register slice of two entries beside the pins, which passes one beat per cycle
+to the front end and drives ``rx_tready`` from a register. ``hpe_lane_ingress``
+takes a free slot of ``hpe_window_store`` as its spare before the next window
+starts, so the first beat never waits for the free list, and writes each beat of
+the window that it takes from the slice into that slot. ``hpe_lane_parser``
+reads the same beats as they arrive, and ``hpe_lane_hash`` computes the two
+lookup hashes and the UDP source port from its fields. A window record leaves
+the front end a few cycles after the last beat, in window order:
 
 ================= ===== ===================================================
 Signal            Width Meaning

@@ -96,55 +96,107 @@ synchronizers sit behind wrappers (``hpe_sram_256x128``, ``hpe_sram_256x64``,
 Window timeline
 ---------------
 
-The table follows one window of a unicast tunnel copy at line rate, with an
-outer IPv4 header without a VLAN tag on both sides, so the copy is 8 beats.
-Edges are ``clk_core`` edges counted from the edge that accepts beat 0 at the
-lane's pins. The spread between the two columns comes from the phase of
-``clk_tbl`` and from the wait for the lane's tunnel slot, and it assumes no bank
-conflict.
+The table follows a unicast window whose copy is a tunnel copy, with an outer
+IPv4 header without a VLAN tag on both sides, so the inner frame starts at byte
+50 and the copy is 8 beats. Edges are ``clk_core`` edges counted from the edge
+that accepts beat 0 at the lane's pins. Each figure is the least or the
+greatest over the windows of a run, so a column need not be the path of one
+window. The runs are of ``tests/timeline/run_timeline.sh`` at commit b9e577c,
+whose RTL is that of commit 8f95f3f (record "Window timeline" in the runs):
 
-============================================================== ====== =======
-Step                                                           Best   Worst
-============================================================== ====== =======
-beat 0 accepted into the ingress slice                         0      0
-beat 0 taken by the ingress, store slot taken                  1      1
-beat 3 taken by the ingress, which holds the last key byte     4      4
-key register (parser)                                          5      5
-hash register, written only on an edge that is not shared      6      7
-lane lookup request register (``clk_tbl``)                     7      8
-lane lookup result register, five ``clk_tbl`` cycles later     17     18
-result taken by the core side                                  18     19
-tunnel request register in the lane's slot (wait 0 to 3)       19     26
-tunnel entry in the lane, five ``clk_tbl`` edges later         29     36
-entry taken by the core side, copy descriptor                  31     38
-first beat on ``tx``                                           33     40
-eighth beat on ``tx``, store slot freed about then             40     47
-============================================================== ====== =======
+- Alone. 32 windows on each lane in turn, each sent after the copy before it
+  has left. Every lookup is answered 5 ``clk_tbl`` cycles after its request,
+  and the spread comes from the phase of ``clk_tbl`` and from the wait for the
+  lane's tunnel slot.
+- Line rate. 8,000 windows back to back on every lane, keys drawn at random
+  from 256 flow entries, seeds 1 to 3, the first 100 windows of each lane left
+  out. Bank conflicts hold a lookup for up to 15 ``clk_tbl`` cycles from the
+  request register to the result register.
 
-A unicast tunnel copy therefore takes about 41 ``clk_core`` cycles from its
-first beat in to its last beat out. A window with the deepest header (inner
-offset 94) has its key three cycles later but a shorter copy, and ends within
-two cycles of the worst column.
+================================================== ======= ======= ========= =========
+Step                                               Alone   Alone   Line rate Line rate
+                                                   best    worst   best      worst
+================================================== ======= ======= ========= =========
+beat 0 accepted into the ingress slice             0       0       0         0
+store slot taken as the ingress spare              earlier earlier -7        0
+beat 0 taken by the ingress, written to its slot   1       1       1         1
+key register complete                              5       5       5         5
+hash registers hold the key's hashes               6       6       6         6
+window record queued for the lookup side           10      10      10        10
+lane lookup request register (``clk_tbl``)         12      13      13        29
+lane lookup result register                        22      23      23        43
+result taken by the core side                      23      24      24        44
+tunnel request register in the lane's slot         26      33      35        53
+tunnel entry register in the lane                  36      43      45        63
+copy descriptor taken by the rewrite               37      44      46        64
+first beat on ``tx``                               43      50      52        70
+store slot freed                                   44      51      53        71
+eighth beat on ``tx``                              50      57      59        77
+================================================== ======= ======= ========= =========
 
-The lookup-wait part of the store is sized from this life. The slice delays
-the slot's allocation as much as the rest of the window, so a slot lives from
-edge 1 to edge 47 at most. Windows arrive every 8 cycles, so a slot life of at
-most 46 cycles needs ceil(46 / 8) = 6 slots, which allow lives up to 48
-cycles. We plan ``WAIT_SLOTS`` = 6.
+A window alone therefore takes 50 to 57 cycles from its first beat in to its
+last beat out, and a window at line rate 59 to 77. A window alone finds its
+spare slot taken long before, when the window ahead of it started. The lookup
+waits for the window record, which is queued after beat 7 because the window's
+kind (VXLAN, configuration, exception or malformed) is known only then. A
+deeper header completes its key later but still before the record, so the rest
+of its timeline is the same. With the deepest header (VLAN tag and IPv4
+options, inner offset 94) the ``deep`` run gives the key at edge 8, a copy of 6
+beats, and the slot freed at edge 41 to 48.
 
-Note that this leaves no room for a lookup delayed by a bank conflict past the
-lane's tunnel slot. Such a window waits for the next slot, 8 cycles later, and
-lives up to 54 cycles, which would need a seventh slot. The line-rate run with
-random keys decides this, and ``WAIT_SLOTS`` goes to 7 if its figure falls below
-1,000.
+At line rate the lane's tunnel slot comes once in 8 cycles, which is exactly
+the window rate. A window whose lookup a bank conflict holds past the slot
+takes the next one, and every later window is then one slot behind as well,
+because each slot is already taken by the window before. The delay stays
+until windows stop arriving, so the worst figures are set by the longest bank
+conflict of the run, and they differ by seed: the latest slot release is
+edge 71 with seed 1 and edge 67 with seeds 2 and 3.
+
+Store slots
+~~~~~~~~~~~
+
+The ingress takes a window's slot ahead of the window, as its spare (Lane
+microarchitecture, section Units and their signals), and the rewrite frees the
+slot when it has read the window's last store beat, six cycles before the
+eighth beat leaves on ``tx``. A unicast window can take any free slot, the
+``HELD_WINDOWS`` slots included.
+
+Windows are accepted every 8 cycles. For the window accepted at edge 8k to
+start without a stall, its spare must be taken by edge 8k, so the slot must
+have been freed by edge 8k - 1. The window m places ahead, accepted at edge
+8(k - m), still holds its slot at that edge if its own release edge F, counted
+from its beat 0, is 8m or later. With every release at edge F_max or earlier,
+the store needs 1 + floor(F_max / 8) slots, one for the spare and one for each
+earlier window still held.
+
+================================== ===== ===== ===========================
+Traffic                            F_max Slots ``WAIT_SLOTS`` with
+                                               ``HELD_WINDOWS`` = 2
+================================== ===== ===== ===========================
+alone                              51    7     5
+line rate, random keys             71    9     7
+================================== ===== ===== ===========================
+
+We set ``WAIT_SLOTS`` = 7. Note that this has no margin, because edge 71 is the
+latest release that nine slots allow, and a bank conflict longer than any in
+these runs would stall the ingress for a few cycles. With eight slots
+(``WAIT_SLOTS`` = 6 in a scratch copy of the RTL) the same line-rate runs fall
+short, at 999.96, 999.96 and 999.98 windows per kcycle for seeds 1 to 3, with
+window starts up to 16 cycles apart. With nine every lane accepts a window
+every 8 cycles and the figure is 1,000.00. At line rate all nine slots are busy
+in about 70% of the cycles, and a slot lives 60 to 78 cycles from its
+allocation to its release.
 
 ``HELD_WINDOWS`` counts only flood windows between the start of their list walk
-and their last descriptor. Unicast traffic runs at one window per 8 cycles with
-``HELD_WINDOWS`` = 1. With 1, the next flood cannot start its walk under the
-current one, and the ingress stalls through every flood once the wait part has
-filled. We plan 2, within a range of 1 to 3. Each step changes the store by one
-slot of 1,184 flops. The value is set once, after the first synthesis, to the
-one whose lane comes nearest 26,000 instances, unless that value cuts function.
+and their last descriptor. With 1, the next flood cannot start its walk under
+the current one, and the ingress stalls through every flood once the store has
+filled. The store then also has one slot less, eight, so unicast traffic with
+random keys falls short of one window per 8 cycles as with ``WAIT_SLOTS`` = 6
+(999.96 windows per kcycle with seed 1, in a scratch copy of the RTL with
+``HELD_WINDOWS`` = 1). We plan 2, within a range of 1 to 3. Each step changes
+the store by one slot of 1,184 flops. The value is set once, after the first
+synthesis, to the one whose lane comes nearest 26,000 instances, unless that
+value cuts function.
 
 First synthesis. The lane and the top came out far above their planned sizes
 (cells after synthesis at SS, flops included, registers kept by name):
@@ -164,9 +216,10 @@ cannot start until the last descriptor of the current window. That is below
 the 850 M copies/s of the requirements, so 1 would cut function. With 2 the
 workload run measures 800 copies per kcycle, the minimum the goal allows.
 
-The planned sizes are corrected to the measured ones: about 40,000 cells per
-lane and 42,000 of the top's own. The lane's size is set by the window store,
-8 slots of 1,184 flops with two full read ports (about 2,800 cells a slot).
+The planned sizes are corrected to the measured ones: about 44,000 cells per
+lane (section Floorplan) and 42,000 of the top's own. The lane's size is set by
+the window store, 9 slots of 1,184 flops with two full read ports (about 2,800
+cells a slot).
 The top's is set by the lookup crossbar (about 20,400 cells: a 72-bit key
 compare per waiting request and half, which the combining of equal indexes
 needs), the 2,048 hit bits and the per-lane command buffers. Neither level is
@@ -346,11 +399,14 @@ timing repairs) are not budgeted in it. Run lane-8 reads 58.0% at the floorplan
 and 69.1% of the core routed, fill left out (record "Lane utilization by
 stage"), and both figures are reported.
 
-Note that the store alone may not fit this outline. At ``WAIT_SLOTS`` = 6 and
-``HELD_WINDOWS`` = 2 it holds 8 x 1,184 = 9,472 flops, which as scan flops of
-1.35 x 0.27 um take 3,450 um2, or 82% of the planned cell area. We expect the
-first synthesis to give a larger lane, and the die below is derived again from
-it.
+Note that the store alone nearly fills the planned cell area. At
+``WAIT_SLOTS`` = 7 and ``HELD_WINDOWS`` = 2 it holds 9 x 1,184 = 10,656 flops,
+which as scan flops of 1.35 x 0.27 um take 3,884 um2, or 92% of the planned
+4,210 um2. Synthesis of commit 8f95f3f at SS gives the lane 43,742 cells, of
+which 18,373 are registers, and 7,479.9 um2 with plain flops. With every flop
+counted as its scan twin (0.3645 um2 in place of 0.2916 um2) that is about
+8,819 um2, or 63% of the frozen lane core of 13,930 um2, against the 8,079 um2
+(58%) from which the outline was derived.
 
 Die. Channels are at most 12 um wide. They lie between the lanes, at the die
 edges, between the stack and the first column, and between the columns. Top
@@ -1327,13 +1383,14 @@ Round trip and window life
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lookup stays at 5 ``clk_tbl`` cycles from the lane's request register to
-its result register, against 7 allowed, and tunnel and flood data still
-return exactly 4 cycles after their request. The window timeline, and with it
-``WAIT_SLOTS`` = 6, therefore stands as it is. The two spare cycles stay
-unused, because each one moves the lookup result two ``clk_core`` cycles
-later. One would bring the worst window life to 48 cycles, the most that six
-slots allow, and two to 50, which would need a seventh slot of 1,184 flops
-and a larger lane.
+its result register without bank conflicts, against 7 allowed, and tunnel and
+flood data still return exactly 4 cycles after their request, so the window
+timeline stays as it is. The two spare cycles stay unused, because each one
+moves every lookup result two ``clk_core`` cycles later, and every slot release
+with it. At line rate with random keys the latest release is edge 71, the
+latest that nine slots allow (section Window timeline). One spare cycle taken
+would therefore need a tenth slot of 1,184 flops (``WAIT_SLOTS`` = 8) and a
+larger lane.
 
 Lanes
 ~~~~~

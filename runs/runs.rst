@@ -165,6 +165,11 @@ testbench's run time before and after.
 
 .. _bench_resets.rst: bench_resets.rst
 
+`window_timeline.rst`_ records the lane's window timeline, measured alone and
+at line rate with random keys, and the store slots that follow from it.
+
+.. _window_timeline.rst: window_timeline.rst
+
 Utilization of the lane
 -----------------------
 

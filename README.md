@@ -115,7 +115,7 @@ run of the top on its present layout.
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `lane/`, `top/` |
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
-| `tests/cases/` | hand-worked windows with their expected copies; `tests/unit/` unit benches |
+| `tests/cases/` | hand-worked windows with their expected copies; `tests/unit/` unit benches; `tests/timeline/` the probe of the lane's window timeline |
 | `constraints/` | SDC of each level for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts of each level, make includes, the checks of our own |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools (see `tools/README.rst`) |
@@ -142,6 +142,7 @@ run of the top on its present layout.
 |---|---|
 | `make ci` | the test command: lock comparison, testbench, coverage and mutants, the lane flow through placement with its floorplan, scan and equivalence checks, and the early sign-off of both levels (`.ci/run` installs what it uses and calls it) |
 | `tb/run_bench.sh [test ...]` | builds and runs the testbench alone |
+| `tests/timeline/run_timeline.sh [traffic seed windows]` | measures the lane's window timeline alone and at line rate (plan, section Window timeline) |
 | `make lane`, `make top` | each level from RTL to GDS, the lane with its views |
 | `make views` | the hand-off views of both levels with their checks (`doc/integration.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, and the checks of our own |
