@@ -169,6 +169,11 @@ changes and their results after them.
 .. _bench_resets.rst: bench_resets.rst
 .. _bench_faults.rst: bench_faults.rst
 
+`window_timeline.rst`_ records the lane's window timeline, measured alone and
+at line rate with random keys, and the store slots that follow from it.
+
+.. _window_timeline.rst: window_timeline.rst
+
 Utilization of the lane
 -----------------------
 
