@@ -18,8 +18,11 @@ Each row names the tests and runs that now cover it and what they gave. We
 draw on four kinds of evidence:
 
 - The top testbench (``tb/hpe_bench_pkg.sv``) with its twelve runs, listed
-  below. All twelve pass on the RTL since commit 2126c5c, which fixed the
-  fault of ``hpe_maint`` that ``reset_maint`` had found (row S3). The landing
+  below. All twelve passed on the RTL from commit 2126c5c, which fixed the
+  fault of ``hpe_maint`` that ``reset_maint`` had found (row S3), until
+  ``workload`` gained floods that leave one copy per window. That part fails
+  at 509.6 copies per kcycle, and the other eleven runs pass (record
+  "Testbench cases for four RTL faults"). The landing
   check of commit b37ffbf, which runs the sign-off command's bench, coverage
   and mutant checks, measured ``copies_per_kcycle`` 800 and
   ``windows_per_kcycle`` 1,000, covered 99.05% of the RTL's lines and 99.10%
@@ -48,9 +51,12 @@ The testbench runs are these:
 Run              What it drives
 ================ ==============================================================
 ``workload``     all lanes flooding 10-beat copies to 16-member lists, with the
-                 source a member at a position that moves with every window
-``line_rate``    8-beat unicast tunnel copies on every lane, first to keys of
-                 each lane's own, then all lanes to one key
+                 source a member at a position that moves with every window,
+                 then 24 windows per lane to a one-member list and 24 to a
+                 two-member list whose other member is the source
+``line_rate``    8-beat unicast tunnel copies on every lane, 1,000 windows per
+                 lane to keys drawn at random from 256 flows, then all lanes to
+                 one key
 ``parser``       three hand-worked cases, 36 header variants including short
                  and long windows, and long windows among held ones
 ``flood``        the source at every list position, one-member, repeated,
@@ -70,17 +76,21 @@ Run              What it drives
                  across the transfers of a flood, 64 across a command's trip
                  (reads, lane counter reads and tunnel writes) and 63 across a
                  register, flow or flood write of a new value
-``reset_table``  ``rst_tbl_n`` alone in 8 trials with inserts and lookups, and
-                 104 across a lookup, the transfers of a flood and a command,
-                 the commands in turn reads, lane counter reads and writes of
-                 new values to a tunnel entry, a register, a flood word and a
-                 flow entry
+``reset_table``  ``rst_tbl_n`` alone in 8 trials with inserts and lookups, 104
+                 across a lookup, the transfers of a flood and a command, the
+                 commands in turn reads, lane counter reads and writes of new
+                 values to a tunnel entry, a register, a flood word and a flow
+                 entry, and 32 in the 4 cycles after a command that waits
+                 behind three tunnel windows on every lane, with the windows
+                 in each phase of the lanes' tunnel slots
 ``reset_maint``  ``rst_mnt_n`` alone in 16 trials during commands from 4 lanes,
                  64 across one command in the engine, 24 with that lane's
                  egress stopped behind 4 to 6 copies, and 63 across a register,
                  flow or flood write of a new value
-``reset_all``    the three resets together and overlapping, in 8 trials, from
-                 random register values
+``reset_all``    two trials of 100 ``scan_clk`` cycles in shift mode, with the
+                 functional resets held low and then high, each ended by a full
+                 reset, then the three resets together and overlapping, in 8
+                 trials, from random register values
 ================ ==============================================================
 
 Every run checks each copy against the reference model and ends by draining,

@@ -19,6 +19,7 @@ package hpe_bench_pkg;
     longint cycle;
     longint cycle_limit;
     bit checking;
+    bit scanning;
     int quiet_cycles;
     bit moved;
 
@@ -55,6 +56,8 @@ package hpe_bench_pkg;
     longint window_first[2][LANES];
     longint window_last[2][LANES];
     longint window_start[LANES];
+    longint window_previous[LANES];  // last beat of the lane's last counted window, -1 before
+    int window_gap[LANES];           // longest time between last beats of counted windows
     longint steady_start;
     longint steady_end;
 
@@ -68,6 +71,7 @@ package hpe_bench_pkg;
       cycle = 0;
       cycle_limit = 400000;
       checking = 0;
+      scanning = 0;
       quiet_cycles = 0;
       moved = 0;
       core_low = 0;
@@ -99,6 +103,8 @@ package hpe_bench_pkg;
         copies_seen[lane] = 0;
         copies_counted[lane] = 0;
         windows_seen[lane] = 0;
+        window_previous[lane] = -1;
+        window_gap[lane] = 0;
         for (int phase = 0; phase < 2; phase++)
           windows_counted[phase][lane] = 0;
       end
@@ -129,6 +135,17 @@ package hpe_bench_pkg;
       cycle++;
       board.now = cycle;
       moved = 0;
+
+      // Shift mode clocks every register from scan_clk, so judging starts again after the full
+      // reset that follows it.
+      if (scanning) begin
+        checking = 0;
+        core_low = 0;
+        table_low = 0;
+        maintenance_low = 0;
+        return;
+      end
+
       core_began = !core_n && core_low == 0;
       core_ended = core_n && core_low != 0;
       table_began = !table_n && table_low == 0;
@@ -265,6 +282,9 @@ package hpe_bench_pkg;
         window_first[phase][lane] = window_start[lane];
       window_last[phase][lane] = cycle;
       windows_counted[phase][lane]++;
+      if (window_previous[lane] >= 0 && cycle - window_previous[lane] > window_gap[lane])
+        window_gap[lane] = cycle - window_previous[lane];
+      window_previous[lane] = cycle;
     endfunction
 
     function void count_copy(int lane, hpe_frame frame);
@@ -429,6 +449,48 @@ package hpe_bench_pkg;
         port.rst_mnt_n <= 1'b1;
     endtask
 
+    // SCAN SHIFT
+    // The source mux switches only while both clocks are low, so that no clock gets a short pulse.
+    task both_clocks_low();
+      @(negedge port.scan_clk);
+      if (port.clk_core)
+        @(negedge port.clk_core);
+    endtask
+
+    // 100 scan_clk cycles of random scan data with the functional resets held high or low, then a
+    // full reset, asserted before shift mode ends.
+    task scan_shift(bit resets_low);
+      scanning = 1;
+      both_clocks_low();
+      port.scan_mode = 1'b1;
+      port.scan_en = 1'b1;
+      if (resets_low) begin
+        port.rst_core_n = 1'b0;
+        port.rst_tbl_n = 1'b0;
+        port.rst_mnt_n = 1'b0;
+      end
+      repeat (100) begin
+        @(negedge port.scan_clk);
+        port.scan_in = {random.wide(), 10'(random.next())};
+      end
+
+      @(negedge port.scan_clk);
+      port.scan_en = 1'b0;
+      port.scan_in = '0;
+      port.rst_core_n = 1'b0;
+      port.rst_tbl_n = 1'b0;
+      port.rst_mnt_n = 1'b0;
+      repeat (4) @(negedge port.scan_clk);
+      both_clocks_low();
+      port.scan_mode = 1'b0;
+      scanning = 0;
+      repeat (RESET_CYCLES) @(posedge port.clk_core);
+      port.rst_core_n <= 1'b1;
+      port.rst_tbl_n <= 1'b1;
+      port.rst_mnt_n <= 1'b1;
+      repeat (4) @(posedge port.clk_core);
+    endtask
+
     // WORLD
     // Tunnels 0 to 15 cycle through the four outer header kinds. Flows are placed at hash A.
     logic [71:0] world_keys[$];
@@ -569,14 +631,40 @@ package hpe_bench_pkg;
 
     // TESTS
 
+    function real copy_rate();
+      real total;
+      real rate;
+      total = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rate = 1000.0 * copies_counted[lane] / (copy_last[lane] - copy_first[lane] + 1);
+        $display("lane %0d: %0d copies in cycles %0d to %0d, %0.1f per kcycle", lane, copies_counted[lane],
+                 copy_first[lane], copy_last[lane], rate);
+        total += rate;
+      end
+      return total;
+    endfunction
+
+    function void restart_copy_count(int skip);
+      skip_copies = skip;
+      for (int lane = 0; lane < LANES; lane++) begin
+        copies_seen[lane] = 0;
+        copies_counted[lane] = 0;
+      end
+    endfunction
+
     // All lanes flood 10-beat copies: IPv4 windows of 128 bytes (78 inner bytes) to sixteen IPv6 tunnels
     // with a tag, the window's source being one of the members at a position that moves with every window.
+    // Then floods that leave one copy, from a list of one member and from a list of two whose other member
+    // is the source.
     task test_workload();
       logic [15:0] members[LANES][$];
       logic [71:0] keys[LANES][2];
+      logic [71:0] single_keys[LANES];
+      logic [71:0] pair_keys[LANES];
+      logic [15:0] pair_sources[LANES];
+      logic [15:0] source;
       frame_spec_t spec;
       real total;
-      real rate;
 
       set_registers();
       for (int t = 16; t < 32; t++)
@@ -604,50 +692,92 @@ package hpe_bench_pkg;
       wait_idle();
       measuring = 0;
 
-      total = 0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        rate = 1000.0 * copies_counted[lane] / (copy_last[lane] - copy_first[lane] + 1);
-        $display("lane %0d: %0d copies in cycles %0d to %0d, %0.1f per kcycle", lane, copies_counted[lane],
-                 copy_first[lane], copy_last[lane], rate);
-        total += rate;
-      end
+      total = copy_rate();
       $display("FIGURE copies_per_kcycle %0.1f", total);
       if (total < 800.0)
         board.error($sformatf("%0.1f copies per kcycle, below the required 800 (a 10-beat copy every 10 cycles per lane)", total));
       $display("FIGURE workload_start_ns %0.1f", steady_start * period_ns);
       $display("FIGURE workload_end_ns %0.1f", steady_end * period_ns);
+
+      // ONE COPY PER WINDOW
+      // Lists at words 96 to 103 hold one tunnel, and lists at words 104 to 111 add the source before
+      // it on even lanes and after it on odd ones. The source is a tunnel on lanes 0, 1, 4 and 5 and a
+      // VM port on the others.
+      for (int lane = 0; lane < LANES; lane++) begin
+        pair_sources[lane] = lane % 4 < 2 ? tunnel_member(16 + (lane + 8) % 16) : 16'(random.range(0, 4095));
+        write_list(96 + lane, {tunnel_member(16 + lane)});
+        if (lane % 2)
+          write_list(104 + lane, {tunnel_member(16 + lane), pair_sources[lane]});
+        else
+          write_list(104 + lane, {pair_sources[lane], tunnel_member(16 + lane)});
+        single_keys[lane] = fresh_key(-1, 0, 255);
+        pair_keys[lane] = fresh_key(-1, 0, 255);
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(single_keys[lane]),
+                flow_entry(single_keys[lane], ACTION_FLOOD, random.next(), random.next(), 96 + lane));
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(pair_keys[lane]),
+                flow_entry(pair_keys[lane], ACTION_FLOOD, random.next(), random.next(), 104 + lane));
+      end
+      wait_idle();
+
+      restart_copy_count(4);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < 24; w++) begin
+          source = w % 2 ? tunnel_member(16 + (lane + 1 + w % 15) % 16) : 16'(random.range(0, 4095));
+          send(lane, window_of(lane, single_keys[lane], source));
+        end
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE one_member_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle from one-member lists, below the required 800", total));
+
+      restart_copy_count(4);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < 24; w++)
+          send(lane, window_of(lane, pair_keys[lane], pair_sources[lane]));
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE skipped_member_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle from two-member lists that skip the source, below the required 800", total));
       $display("FIGURE cycles %0d", cycle);
     endtask
 
-    // Unicast tunnel copies of 8 beats on every lane, first to keys of each lane's own, then all lanes
-    // to one key.
+    // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
+    // 32 tunnels, which spreads the lookups over every bank, then all lanes to one key.
+    localparam int LINE_RATE_KEYS = 256;
+    localparam int LINE_RATE_WINDOWS = 1000;
+
     task test_line_rate();
-      logic [71:0] keys[LANES][4];
+      logic [71:0] keys[LINE_RATE_KEYS];
       logic [71:0] shared;
       real total;
       real phase_total[2];
       real rate[3];
       int counted;
+      int longest;
 
       set_registers();
-      for (int t = 32; t < 48; t++)
+      for (int t = 32; t < 64; t++)
         command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
-      for (int lane = 0; lane < LANES; lane++)
-        for (int k = 0; k < 4; k++) begin
-          keys[lane][k] = fresh_key(-1, 0, 255);
-          command(OPCODE_WRITE, TABLE_FLOW, place_a(keys[lane][k]),
-                  flow_entry(keys[lane][k], ACTION_TUNNEL, 32 + (4 * lane + k) % 16, random.next(), random.next()));
-        end
+      foreach (keys[k]) begin
+        keys[k] = fresh_key(-1, 0, 255);
+        command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[k], ACTION_TUNNEL, 32 + k % 32, random.next(), random.next()));
+      end
       shared = fresh_key(-1, 0, 255);
       command(OPCODE_WRITE, TABLE_FLOW, place_a(shared), flow_entry(shared, ACTION_TUNNEL, 40, 0, 0));
       wait_idle();
 
       skip_windows = 4;
-      phase_windows = 36;
+      phase_windows = LINE_RATE_WINDOWS - skip_windows;
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int w = 0; w < 40; w++)
-          send(lane, window_of(lane, keys[lane][w % 4], 16'(random.range(0, 4095))));
+        for (int w = 0; w < LINE_RATE_WINDOWS; w++)
+          send(lane, window_of(lane, keys[random.below(LINE_RATE_KEYS)], 16'(random.range(0, 4095))));
         for (int w = 0; w < 40; w++)
           send(lane, window_of(lane, shared, 16'(random.range(0, 4095))));
       end
@@ -656,6 +786,7 @@ package hpe_bench_pkg;
 
       total = 0;
       phase_total = '{0.0, 0.0};
+      longest = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int phase = 0; phase < 2; phase++) begin
           rate[phase] = 1000.0 * windows_counted[phase][lane] / (window_last[phase][lane] - window_first[phase][lane] + 1);
@@ -663,14 +794,18 @@ package hpe_bench_pkg;
         end
         counted = windows_counted[0][lane] + windows_counted[1][lane];
         rate[2] = 1000.0 * counted / (window_last[1][lane] - window_first[0][lane] + 1);
-        $display("lane %0d: %0d windows, %0.1f per kcycle on its own keys, %0.1f on the shared key, %0.1f in all",
-                 lane, counted, rate[0], rate[1], rate[2]);
+        $display("lane %0d: %0d windows, %0.1f per kcycle on random keys, %0.1f on the shared key, %0.1f in all, longest gap %0d cycles",
+                 lane, counted, rate[0], rate[1], rate[2], window_gap[lane]);
         total += rate[2];
+        if (window_gap[lane] > longest)
+          longest = window_gap[lane];
       end
-      $display("FIGURE windows_per_kcycle %0.1f", total);
+      $display("FIGURE windows_per_kcycle %0.2f", total);
       if (total < 1000.0 || phase_total[0] < 1000.0 || phase_total[1] < 1000.0)
-        board.error($sformatf("%0.1f windows per kcycle (%0.1f on own keys, %0.1f on one key), below the required 1000",
+        board.error($sformatf("%0.2f windows per kcycle (%0.2f on random keys, %0.2f on one key), below the required 1000",
                               total, phase_total[0], phase_total[1]));
+      if (longest > 8)
+        board.error($sformatf("%0d cycles between two accepted windows of one lane, more than 8", longest));
     endtask
 
     // HAND-WORKED CASES
@@ -1639,7 +1774,58 @@ package hpe_bench_pkg;
       anew_sweep(7, 7, 1, 0);
     endtask
 
+    // A table reset on every lane, offset cycles after the last beat of a command behind three tunnel
+    // windows. Their copies fill the lane's copy queue, and where the reset meets their tunnel reads
+    // they hold it full through the reset. The lead delays the first window, so that trials can put the
+    // windows in each phase of each lane's tunnel slot. The command is a register read, a lane counter
+    // read or a tunnel write. After the reset commands and windows wait for the clear sweep.
+    localparam int SWEEP_TUNNEL = 228;
+    localparam int SWEEP_WRITE_TUNNEL = 232;
+
+    task command_reset(logic [71:0] keys[3], int kind, int lead, int offset);
+      hpe_packet packet;
+      int first;
+      foreach (keys[k])
+        command_on(0, OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[k], ACTION_TUNNEL, SWEEP_TUNNEL, 0, 0));
+      wait_idle();
+
+      first = accepted_windows[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (keys[k]) begin
+          packet = window_of(lane, keys[k], 16'h0fff);
+          packet.gap = k == 0 ? lead : 0;
+          send(lane, packet);
+        end
+        case (kind)
+          0: command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_SRC_MAC, 0);
+          1: command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_COPIES, 0);
+          default: command_on(lane, OPCODE_WRITE, TABLE_TUNNEL, SWEEP_WRITE_TUNNEL + lane, tunnel_entry(1, 0, random));
+        endcase
+      end
+      while (accepted_windows[0] < first + 4)
+        @(posedge port.clk_core);
+      cycles(offset);
+      fork
+        pulse(0, 1, 0, RESET_CYCLES);
+        begin
+          cycles(RESET_CYCLES - 4);
+          command_on(0, OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[0], ACTION_TUNNEL, SWEEP_TUNNEL, 0, 0));
+          for (int lane = 0; lane < LANES; lane++) begin
+            command_on(lane, OPCODE_READ, TABLE_TUNNEL, SWEEP_TUNNEL, 0);
+            send(lane, window_of(lane, keys[0], 16'h0fff));
+          end
+        end
+      join
+      wait_idle();
+      if (kind == 2) begin
+        for (int lane = 0; lane < LANES; lane++)
+          command_on(lane, OPCODE_READ, TABLE_TUNNEL, SWEEP_WRITE_TUNNEL + lane, 0);
+        wait_idle();
+      end
+    endtask
+
     task test_reset_table();
+      logic [71:0] sweep_keys[3];
       logic [71:0] late_key;
       logic [127:0] late_entry;
       logic [71:0] unicast_key;
@@ -1747,6 +1933,14 @@ package hpe_bench_pkg;
             command_on(lane, OPCODE_READ, TABLE_REGISTER, REGISTER_LOST, 0);
       end
       wait_idle();
+
+      // just after a command that waits behind three tunnel windows on every lane, with the windows in
+      // each phase of the lanes' tunnel slots
+      command_on(0, OPCODE_WRITE, TABLE_TUNNEL, SWEEP_TUNNEL, tunnel_entry(0, 0, random));
+      foreach (sweep_keys[k])
+        sweep_keys[k] = fresh_key(-1, 0, 255);
+      for (int trial = 0; trial < 32; trial++)
+        command_reset(sweep_keys, trial % 4 % 3, trial / 4, trial % 4);
       set_registers();
       replay_flows();
       wait_idle();
@@ -1840,6 +2034,8 @@ package hpe_bench_pkg;
     endtask
 
     task test_reset_all();
+      scan_shift(1);
+      scan_shift(0);
       standard_world(12);
       for (int offset = 0; offset < 8; offset++) begin
         for (int lane = 0; lane < 6; lane++)
