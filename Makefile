@@ -81,7 +81,7 @@ $(LANE_DIR)/$1.odb: $(LANE_DIR)/$1.sum
 	  { tail -n 40 $(LANE_DIR)/logs/$1.log; exit 1; }
 endef
 
-$(eval $(call lane_stage,1_floorplan,$(LANE_NETLIST),DESIGN:FLOORPLAN))
+$(eval $(call lane_stage,1_floorplan,$(LANE_NETLIST) flow/lane/pins.tcl,DESIGN:FLOORPLAN))
 $(eval $(call lane_stage,2_pdn,$(LANE_DIR)/1_floorplan.odb,DESIGN:FLOORPLAN:POWER GRID))
 $(eval $(call lane_stage,3_scan_swap,$(LANE_DIR)/2_pdn.odb,DESIGN:FLOORPLAN:SCAN))
 $(eval $(call lane_stage,4_global_place,$(LANE_DIR)/3_scan_swap.odb,DESIGN:FLOORPLAN:PLACEMENT))

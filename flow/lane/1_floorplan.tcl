@@ -54,36 +54,9 @@ close $summary
 # Ingress enters on the west edge. The east edge carries, from north to south, the egress
 # that crosses the table column, the clocks and resets from the trunk taps, the lookup,
 # tunnel, flood and configuration buses in the order of the channel logic, and the chains.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
-  }
-  return $names
-}
-
-set west [port_names {rx_tvalid rx_tready rx_tlast rx_tuser* rx_tkeep* rx_tdata*}]
-set east [list \
-  [port_names {tx_tvalid tx_tready tx_tlast tx_tuser* tx_tkeep* tx_tdata*}] \
-  [port_names {clk_core clk_tbl rst_core_n rst_tbl_n scan_mode scan_en}] \
-  [port_names {lk_req_* lk_rsp_*}] \
-  [port_names {tf_slot tn_req_* tn_rsp_*}] \
-  [port_names {fl_req_* fl_rsp_*}] \
-  [port_names {cf_req_* cf_rsp_*}] \
-  [port_names {scan_in* scan_out*}]]
-
-set_io_pin_constraint -pin_names $west -region left:*
-
-set east_count [llength [concat {*}$east]]
-set top_edge [expr {$die_height - $CORE_MARGIN}]
-set span [expr {$die_height - 2 * $CORE_MARGIN}]
-foreach group $east {
-  set bottom_edge [expr {$top_edge - $span * [llength $group] / $east_count}]
-  set_io_pin_constraint -pin_names $group -region [format "right:%.3f-%.3f" $bottom_edge $top_edge]
-  set top_edge $bottom_edge
-}
-set_io_pin_constraint -pin_names {clk_core clk_tbl} -group -order
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $CORE_MARGIN
+# The places are frozen with the outline, because the top's channels, fences and routes
+# are built on them, and the pin placer moves them with every change of the netlist.
+source [file join [file dirname [info script]] pins.tcl]
 
 # TAPS
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME
