@@ -107,6 +107,20 @@ $(LANE_ROUTED_PICTURE): $(LANE_DIR)/12_final.odb flow/lane/picture.tcl
 	  openroad -no_splash -exit flow/lane/picture.tcl > $(LANE_DIR)/logs/picture_routed.log 2>&1 || \
 	  { tail -n 20 $(LANE_DIR)/logs/picture_routed.log; exit 1; }
 
+# LANE DRC
+# The flow's KLayout deck on the whole lane. Sign-off judges a sample of the
+# lane's windows, and the router does not know the corner-to-corner rules.
+DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+LANE_DRC := $(LANE_DIR)/reports/drc.lyrdb
+
+$(LANE_DRC): $(LANE_DIR)/hpe_lane.gds $(DRC_DECK)
+	klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $<) -rd report_file=$(abspath $@) \
+	  > $(LANE_DIR)/logs/drc.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/drc.log; exit 1; }
+
+.PHONY: lane-drc
+lane-drc: $(LANE_DRC)
+	python3 scripts/drc_summary.py $< --name hpe_lane
+
 # LANE VIEWS
 # GDS with the kit's cells, an abstract, and a timing model for each corner, each written
 # in a session of its own from an SDC without driving cells.
