@@ -2,7 +2,7 @@
 module hpe_lane
   import hpe_pkg::*;
 #(
-  parameter int HELD_WINDOWS = 2         // flood windows under replication, 1 to 3
+  parameter int HELD_WINDOWS = 3         // flood windows under replication, 1 to 3
 ) (
   // CLOCKS, RESETS AND SCAN
   input  logic         clk_core,
@@ -69,11 +69,11 @@ module hpe_lane
   input  logic [63:0]  cf_rsp_data
 );
 
-  // Store slots besides the replication slots. Five keep 8-beat unicast
-  // windows at one every 8 cycles when every lookup is answered at the
-  // earliest cycle. With random keys, bank conflicts hold lookups past the
-  // lane's tunnel slot and a window lives up to 75 cycles, which takes seven.
-  localparam int WAIT_SLOTS = 7;
+  // Store slots besides the replication slots. Windows at line rate with
+  // random keys live up to 71 cycles from their slot's allocation to its
+  // release, so the store needs nine slots in all, which unicast traffic fills
+  // whatever the split.
+  localparam int WAIT_SLOTS = 6;
   localparam int SLOTS = WAIT_SLOTS + HELD_WINDOWS;
 
   assign scan_out = '0;
@@ -210,6 +210,8 @@ module hpe_lane
   logic [7:0]   rs_tunnel;
   logic [11:0]  rs_vm_port;
   logic [7:0]   rs_flood;
+  logic         rs_next_flood_valid;
+  logic [7:0]   rs_next_flood;
 
   hpe_lane_lookup u_lookup (
     .clk_core         (clk_core),
@@ -258,7 +260,9 @@ module hpe_lane
     .rs_action        (rs_action),
     .rs_tunnel        (rs_tunnel),
     .rs_vm_port       (rs_vm_port),
-    .rs_flood         (rs_flood)
+    .rs_flood         (rs_flood),
+    .rs_next_flood_valid (rs_next_flood_valid),
+    .rs_next_flood    (rs_next_flood)
   );
 
   // REPLICATION
@@ -313,6 +317,8 @@ module hpe_lane
     .rs_tunnel        (rs_tunnel),
     .rs_vm_port       (rs_vm_port),
     .rs_flood         (rs_flood),
+    .rs_next_flood_valid (rs_next_flood_valid),
+    .rs_next_flood    (rs_next_flood),
     .tf_slot          (tf_slot),
     .tn_req_valid     (tn_req_valid),
     .tn_req_index     (tn_req_index),

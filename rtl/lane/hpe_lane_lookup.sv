@@ -54,7 +54,9 @@ module hpe_lane_lookup
   output logic [1:0]   rs_action,
   output logic [7:0]   rs_tunnel,
   output logic [11:0]  rs_vm_port,
-  output logic [7:0]   rs_flood
+  output logic [7:0]   rs_flood,
+  output logic         rs_next_flood_valid,  // the record after the head is a finished flood
+  output logic [7:0]   rs_next_flood
 );
 
   localparam int RECORDS = 4;
@@ -226,6 +228,21 @@ module hpe_lane_lookup
   assign rs_lost = entry_lost[head];
   assign {rs_slot, rs_kind, rs_tuser, rs_sport, rs_offset, rs_length, rs_vni} = entry_record[head];
   assign {rs_hit, rs_action, rs_tunnel, rs_vm_port, rs_flood} = entry_result[head];
+
+  // NEXT RECORD
+  // The replicate unit reads the next flood list under the current walk.
+  logic [1:0]             next;
+  logic [RECORD_BITS-1:0] next_record;
+  logic [RESULT_BITS-1:0] next_result;
+
+  assign next = head + 2'd1;
+  assign next_record = entry_record[next];
+  assign next_result = entry_result[next];
+  assign rs_next_flood = next_result[7:0];
+  assign rs_next_flood_valid = (fill > 3'd1) & entry_done[next] & !entry_lost[next]
+                             & (next_record[RECORD_BITS-5 -: 2] == WIN_VXLAN)
+                             & next_result[RESULT_BITS-1]
+                             & (next_result[RESULT_BITS-2 -: 2] == ACT_FLOOD);
 
   // REQUEST REGISTER
   logic request_clk;

@@ -29,6 +29,8 @@ module hpe_lane_replicate
   input  logic [7:0]   rs_tunnel,
   input  logic [11:0]  rs_vm_port,
   input  logic [7:0]   rs_flood,
+  input  logic         rs_next_flood_valid,
+  input  logic [7:0]   rs_next_flood,
 
   // TUNNEL AND FLOOD PORTS
   input  logic         tf_slot,
@@ -166,6 +168,11 @@ module hpe_lane_replicate
   logic [7:0] buffer_index [2];
   logic [1:0] flood_windows;    // flood windows from walk start to last descriptor
   logic       phase_step;       // a core edge that no table edge shares
+  logic       prefetch_valid;   // prefetch_buffer holds or reads the next list's first word
+  logic       prefetch_buffer;
+  logic       prefetch_take;
+  logic       prefetch_cancel;
+  logic       prefetch_ready_open;
 
   assign phase_step = !shared_edge_next;
 
@@ -218,9 +225,8 @@ module hpe_lane_replicate
   // where the table side state they test is settled.
   assign flood_start = (walk_state == WALK_IDLE) & rs_valid & record_flood & phase_step
                      & (flood_windows != 2'(HELD_WINDOWS))
-                     & !flood_wanted
-                     & !fl_req_valid;
-  assign start_base = (buffer_state[0] == BUFFER_READING);
+                     & (prefetch_valid | (!flood_wanted & !fl_req_valid));
+  assign start_base = prefetch_valid ? prefetch_buffer : (buffer_state[0] == BUFFER_READING);
 
   // A reply still queued reads its data from the configuration unit, so the
   // next command waits for it to leave, also across a table reset.
@@ -477,13 +483,36 @@ module hpe_lane_replicate
                          & !buffer_stale[walk_base]
                          & !word_has_end[walk_base];
 
+  // The next window's first list word is read into the other buffer while the
+  // current walk stays in its first word, so that back-to-back floods of one
+  // word each take one table slot apiece. A first word without the list's end
+  // takes the buffer back for the second word.
+  // A walk that starts on a prefetched word passes the other buffer on to the
+  // window after it in the same cycle.
+  logic prefetch_target;
+
+  assign prefetch_target = flood_start ? !start_base : !walk_base;
+  assign prefetch_take = phase_step & rs_next_flood_valid
+                       & (buffer_state[prefetch_target] == BUFFER_EMPTY) & !buffer_stale[prefetch_target]
+                       & (((walk_state == WALK_FLOOD) & !prefetch_valid & (walk_count[3:2] == 2'd0)
+                           & ((buffer_state[walk_base] != BUFFER_READY) | word_has_end[walk_base])
+                           & !first_word_open)
+                          | (flood_start & prefetch_valid & !prefetch_ready_open));
+  assign prefetch_cancel = first_word_open & prefetch_valid;
+  assign prefetch_ready_open = flood_start & prefetch_valid & !word_has_end[prefetch_buffer]
+                             & ((buffer_state[prefetch_buffer] == BUFFER_READY)
+                                | (flood_arrived & flood_arrived_ok & (flood_arrived_buffer == prefetch_buffer)
+                                   & (buffer_state[prefetch_buffer] == BUFFER_READING)
+                                   & !buffer_stale[prefetch_buffer]));
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       buffer_state_next[b] = buffer_state[b];
       buffer_stale_next[b] = buffer_stale[b];
       if (phase_step && fl_req_valid && flood_issue_buffer == 1'(b)) begin
         buffer_state_next[b] = BUFFER_READING;
-        buffer_stale_next[b] = (buffer_state[b] != BUFFER_WANTED) | (walk_state != WALK_FLOOD);
+        buffer_stale_next[b] = (buffer_state[b] != BUFFER_WANTED)
+                             | ((walk_state != WALK_FLOOD) & !(prefetch_valid & (prefetch_buffer == 1'(b))));
       end
       if (phase_step && flood_arrived && flood_arrived_buffer == 1'(b) && buffer_state[b] == BUFFER_READING) begin
         buffer_stale_next[b] = 1'b0;
@@ -493,22 +522,46 @@ module hpe_lane_replicate
           buffer_state_next[b] = flood_arrived_ok ? BUFFER_READY : BUFFER_WANTED;
       end
       if (flood_start) begin
+        if (prefetch_valid && 1'(b) == start_base) begin
+          if (buffer_state_next[b] == BUFFER_EMPTY)
+            buffer_state_next[b] = BUFFER_WANTED;
+        end else if (buffer_state_next[b] == BUFFER_READING) begin
+          buffer_stale_next[b] = 1'b1;
+        end else if (1'(b) == start_base || prefetch_ready_open) begin
+          buffer_state_next[b] = BUFFER_WANTED;
+        end
+      end
+      if (first_word_open && 1'(b) != walk_base) begin
         if (buffer_state_next[b] == BUFFER_READING)
           buffer_stale_next[b] = 1'b1;
-        else if (1'(b) == start_base)
+        else
           buffer_state_next[b] = BUFFER_WANTED;
       end
-      if (first_word_open && 1'(b) != walk_base && buffer_state_next[b] == BUFFER_EMPTY)
-        buffer_state_next[b] = BUFFER_WANTED;
       if (word_done && walk_buffer == 1'(b))
         buffer_state_next[b] = word_again ? BUFFER_WANTED : BUFFER_EMPTY;
-      if (walk_end) begin
+      if (walk_end && !(prefetch_valid && !prefetch_cancel && prefetch_buffer == 1'(b))) begin
         if (buffer_state_next[b] == BUFFER_READING)
           buffer_stale_next[b] = 1'b1;
         else
           buffer_state_next[b] = BUFFER_EMPTY;
       end
+      if (prefetch_take && 1'(b) == prefetch_target)
+        buffer_state_next[b] = BUFFER_WANTED;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n)
+      prefetch_valid <= 1'b0;
+    else if (prefetch_take)
+      prefetch_valid <= 1'b1;
+    else if (flood_start || prefetch_cancel)
+      prefetch_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (prefetch_take)
+      prefetch_buffer <= prefetch_target;
   end
 
   always_ff @(posedge clk_core) begin
@@ -552,9 +605,13 @@ module hpe_lane_replicate
   always_ff @(posedge clk_core) begin
     if (flood_start) begin
       buffer_index[start_base] <= rs_flood;
-      buffer_index[!start_base] <= rs_flood + 8'd1;
+      buffer_index[!start_base] <= prefetch_take ? rs_next_flood : rs_flood + 8'd1;
     end else if (word_again) begin
       buffer_index[walk_buffer] <= word_again_index;
+    end else if (prefetch_take) begin
+      buffer_index[!walk_base] <= rs_next_flood;
+    end else if (prefetch_cancel) begin
+      buffer_index[prefetch_buffer] <= rs_flood + 8'd1;
     end
   end
 
@@ -592,8 +649,10 @@ module hpe_lane_replicate
       tunnel_wanted_entry <= tunnel_pick;
       tunnel_wanted_index <= tunnel_pick_index;
       flood_wanted_buffer <= flood_pick;
-      flood_wanted_index <= flood_start ? ((flood_pick == start_base) ? rs_flood : rs_flood + 8'd1)
+      flood_wanted_index <= (prefetch_take && flood_pick == prefetch_target) ? rs_next_flood
+                          : flood_start ? ((flood_pick == start_base) ? rs_flood : rs_flood + 8'd1)
                           : (word_again && walk_buffer == flood_pick) ? word_again_index
+                          : (prefetch_cancel && flood_pick == prefetch_buffer) ? rs_flood + 8'd1
                           : buffer_index[flood_pick];
     end
   end

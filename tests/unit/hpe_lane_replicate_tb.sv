@@ -118,6 +118,8 @@ module hpe_lane_replicate_tb;
     .rs_tunnel        (rs_tunnel),
     .rs_vm_port       (rs_vm_port),
     .rs_flood         (rs_flood),
+    .rs_next_flood_valid (1'b0),
+    .rs_next_flood    (8'd0),
     .tf_slot          (tf_slot),
     .tn_req_valid     (tn_req_valid),
     .tn_req_index     (tn_req_index),
