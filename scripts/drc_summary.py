@@ -7,33 +7,34 @@ from collections import Counter
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="report database written by the deck")
+    parser.add_argument("reports", nargs="+", help="report databases written by the deck")
     parser.add_argument("--name", default="layout")
     args = parser.parse_args()
 
-    try:
-        root = ElementTree.parse(args.report).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        print(f"{args.name}: no readable DRC report: {error}")
-        return 2
-    items = root.find("items")
-    categories = root.find("categories")
-    if items is None or categories is None:
-        print(f"{args.name}: DRC report has no categories or items section")
-        return 2
-
     counts = Counter()
     places = {}
-    for item in items.findall("item"):
-        rule = (item.findtext("category") or "").strip("'")
-        if not rule:
-            print(f"{args.name}: DRC item without a rule")
+    rules = 0
+    for report in args.reports:
+        try:
+            root = ElementTree.parse(report).getroot()
+        except (OSError, ElementTree.ParseError) as error:
+            print(f"{args.name}: no readable DRC report: {error}")
             return 2
-        counts[rule] += 1
-        value = item.find("values/value")
-        places.setdefault(rule, (value.text or "").strip() if value is not None else "")
+        items = root.find("items")
+        categories = root.find("categories")
+        if items is None or categories is None:
+            print(f"{args.name}: {report} has no categories or items section")
+            return 2
+        rules += len(categories.findall("category"))
+        for item in items.findall("item"):
+            rule = (item.findtext("category") or "").strip("'")
+            if not rule:
+                print(f"{args.name}: DRC item without a rule in {report}")
+                return 2
+            counts[rule] += 1
+            value = item.find("values/value")
+            places.setdefault(rule, (value.text or "").strip() if value is not None else "")
 
-    rules = len(categories.findall("category"))
     print(f"{args.name}: {sum(counts.values())} markers, {rules} rules run")
     for rule, count in sorted(counts.items()):
         print(f"  {rule:12s} {count:6d}  first at {places[rule][:90]}")
