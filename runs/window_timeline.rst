@@ -102,14 +102,45 @@ eight-slot runs failed with::
 
   %Fatal: hpe_timeline_tb.sv:273: Assertion failed in hpe_timeline_tb.unnamedblk5: TIMELINE FAIL: a lane fell below one window every 8 cycles
 
+Commit d9c0d58
+--------------
+
+Commit d9c0d58 splits the same nine slots as ``WAIT_SLOTS`` = 6 and
+``HELD_WINDOWS`` = 3, and reads the next flood list under the current walk.
+The five default runs of ``tests/timeline/run_timeline.sh`` on it took 45 s on
+two cores and gave the same least, most and mean edge at every step, and the
+same slot lives, as commit 8f95f3f. The line-rate runs give 1,000.00 windows
+per kcycle with the latest release at edge 71, 67 and 67 for seeds 1 to 3, and
+all nine slots are busy in 69.2%, 70.7% and 70.6% of the lane cycles.
+
+``tb/run_bench.sh`` passes all twelve runs on d9c0d58 in 29.9 s. Two scratch
+copies with ``HELD_WINDOWS`` = 2 ran ``workload`` and ``line_rate`` only:
+
+=================================== ========================== =========================
+RTL                                 ``workload``, one-copy      ``line_rate``
+                                    floods (both parts)
+=================================== ========================== =========================
+d9c0d58, 6 + 3 slots                800.0, pass                1,000.00, pass
+``HELD_WINDOWS`` = 2, 6 + 2 slots   754.7, fail                999.82, fail
+``HELD_WINDOWS`` = 2, 7 + 2 slots   754.7, fail                1,000.00, pass
+=================================== ========================== =========================
+
+From ``build/bench/workload.log`` of the 7 + 2 copy::
+
+  ERROR cycle 5474: 754.7 copies per kcycle from one-member lists, below the required 800
+  ERROR cycle 5798: 754.7 copies per kcycle from two-member lists that skip the source, below the required 800
+
+The 16-member part of ``workload`` gave 800.0 in all three.
+
 Open
 ----
 
 - Nine slots have no margin at line rate, because the latest release of seed
   1 is edge 71, the latest that nine slots allow. A longer bank conflict than
   those of these runs would stall the ingress.
-- With ``HELD_WINDOWS`` = 1 the store has eight slots, and unicast traffic
-  with random keys does not reach one window every 8 cycles.
+- With ``WAIT_SLOTS`` = 6 any ``HELD_WINDOWS`` below 3 leaves the store short
+  of nine slots, and unicast traffic with random keys does not reach one
+  window every 8 cycles.
 - Floods, configuration traffic and egress back-pressure were not run through
   the probe.
 - The probe does not run in the landing check.
