@@ -18,18 +18,15 @@ Each row names the tests and runs that now cover it and what they gave. We
 draw on four kinds of evidence:
 
 - The top testbench (``tb/hpe_bench_pkg.sv``) with its twelve runs, listed
-  below. All twelve passed on the RTL from commit 2126c5c, which fixed the
-  fault of ``hpe_maint`` that ``reset_maint`` had found (row S3), until
-  ``workload`` gained floods that leave one copy per window. That part fails
-  at 509.6 copies per kcycle, and the other eleven runs pass (record
-  "Testbench cases for four RTL faults"). The landing
+  below. All twelve pass on commit d9c0d58, where ``workload`` measures 800.0
+  copies per kcycle also from floods that leave one copy per window. The landing
   check of commit b37ffbf, which runs the sign-off command's bench, coverage
   and mutant checks, measured ``copies_per_kcycle`` 800 and
   ``windows_per_kcycle`` 1,000, covered 99.05% of the RTL's lines and 99.10%
   of its branches, and caught 29 of 30 mutants and 16 of 20 in control (README,
   section Targets and results). The mutants that survive are listed in
   ``signoff/pending``. The testbench builds the engine as it stands, with
-  ``HELD_WINDOWS`` = 2, because the sign-off bench may not override a
+  ``HELD_WINDOWS`` = 3, because the sign-off bench may not override a
   parameter.
 - The assertions in the RTL (``assert property``). The simulator checks them in
   every run of the testbench, and a failed assertion fails the run, so each of
@@ -553,8 +550,9 @@ it.
        keys gave 999.96 to 999.98 windows per kcycle with ``WAIT_SLOTS`` = 6
        and 1,000 with 7 (plan, section Window timeline).
      - Fixed in the plan (Table column wiring, Change 3 and Round trip and
-       window life). ``WAIT_SLOTS`` is 7, for bank conflicts at line rate
-       rather than for change 3. Change 3 not yet run.
+       window life). The store has nine slots (``WAIT_SLOTS`` = 6,
+       ``HELD_WINDOWS`` = 3), for bank conflicts at line rate rather than for
+       change 3. Change 3 not yet run.
    * - T6
      - The plan offers 1,367 free M7 tracks a line over each lane, but a wire
        can leave M7 only in a 12 um lane channel, whose horizontal layers hold

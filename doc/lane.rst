@@ -36,23 +36,41 @@ Signal            Width Meaning
 ``win_tuser``     32    ``tuser`` of the first beat
 ================= ===== ===================================================
 
-The store has ``WAIT_SLOTS + HELD_WINDOWS`` slots of eight beats of 128 data
-and 16 keep bits, and two combinational read ports, one for the rewrite
-(``rd_a_slot``, ``rd_a_beat``, ``rd_a_data``, ``rd_a_keep``) and one for the
-configuration unit (``rd_b_*``). A slot returns to the free list on
-``free_valid`` with ``free_slot``. The front end also gives one-cycle pulses
-``count_window`` and ``count_malformed``.
+The store has nine slots of eight beats of 128 data and 16 keep bits,
+``WAIT_SLOTS`` = 6 plus ``HELD_WINDOWS`` = 3 (plan, section Store slots), and a
+window can take any free slot. The store has two combinational read ports, one
+for the rewrite (``rd_a_slot``, ``rd_a_beat``, ``rd_a_data``, ``rd_a_keep``)
+and one for the configuration unit (``rd_b_*``). A slot returns to the free
+list on ``free_valid`` with ``free_slot``. The front end also gives one-cycle
+pulses ``count_window`` and ``count_malformed``.
 
 Back end (core and tbl). ``hpe_lane_lookup`` issues lookups of VXLAN windows,
-at most two outstanding, and pairs responses with windows by tag.
-``hpe_lane_replicate`` takes records in window order and produces copy
-descriptors: it reads tunnel entries and flood words in the lane's slot,
-decides split-horizon as each flood member enters its two-deep prefetch, and
-keeps at most ``HELD_WINDOWS`` flood windows between the start of their list
-walk and their last descriptor. ``hpe_lane_config`` sends configuration commands
-to the top, answers the lane counters itself, keeps the lane's copies of the
-global registers from the top's broadcasts, and returns replies and aborts to
-the replicate unit. A copy descriptor is:
+at most two outstanding, and pairs responses with windows by tag. Besides the
+record at the head of its queue it shows the list pointer of the record after
+it (``rs_next_flood``), with ``rs_next_flood_valid`` high when that record's
+lookup has returned a flood. ``hpe_lane_replicate`` takes records in window
+order and produces copy descriptors: it reads tunnel entries and flood words in
+the lane's slot, decides split-horizon as each flood member enters its
+two-deep prefetch, and keeps at most ``HELD_WINDOWS`` flood windows between the
+start of their list walk and their last descriptor. ``hpe_lane_config`` sends
+configuration commands to the top, answers the lane counters itself, keeps the
+lane's copies of the global registers from the top's broadcasts, and returns
+replies and aborts to the replicate unit.
+
+Flood walks (core and tbl). A list word holds four members, and the replicate
+unit reads list words into two flood-word buffers. A walk reads its list's
+first word, and its second only once the first has arrived without the list's
+end, so a list of one word costs one flood slot. While a walk stays in its
+first word (fewer than four members passed, the word not yet arrived or holding
+the list's end), the next flood window's first word is read into the other
+buffer, so that the next walk can start on it as soon as the current one ends.
+A first word without the list's end takes that buffer back for its second word,
+and the word read ahead is dropped. A walk that starts on a word read ahead
+passes the other buffer on to the flood window after it in the same cycle,
+unless the word read ahead already shows that its list goes on. A word read for
+a walk that has ended is dropped when it arrives.
+
+A copy descriptor is:
 
 ================= ===== ===================================================
 Signal            Width Meaning

@@ -37,15 +37,15 @@ window and a copy descriptor.
 Unit                       Clock      Job
 ========================== ========== ==============================================================
 ``hpe_lane_ingress``       core       AXI4-Stream slave, eight beats per window, writes the store
-``hpe_window_store``       core       ``WAIT_SLOTS + HELD_WINDOWS`` slots of 8 x (128 + 16) bits
-                                      plus ``tuser``, in flops
+``hpe_window_store``       core       nine slots (``WAIT_SLOTS`` = 6 plus ``HELD_WINDOWS`` = 3)
+                                      of 8 x (128 + 16) bits plus ``tuser``, in flops
 ``hpe_lane_parser``        core       outer Ethernet, one VLAN tag, IPv4 with options or IPv6, UDP,
                                       VXLAN, inner Ethernet, configuration EtherType
 ``hpe_lane_hash``          core       the two lookup hashes and the UDP source port
 ``hpe_lane_lookup``        tbl        request register, two lookups in flight with tags, result
                                       register
-``hpe_lane_replicate``     core, tbl  flood list walk, split-horizon, tunnel prefetch two copies
-                                      ahead
+``hpe_lane_replicate``     core, tbl  flood list walk with the next list's first word read ahead,
+                                      split-horizon, tunnel prefetch two copies ahead
 ``hpe_lane_rewrite``       core       outer header build or strip, byte alignment of the inner frame,
                                       IPv4 checksum
 ``hpe_lane_egress``        core       AXI4-Stream master, up to 10 beats per copy
@@ -101,8 +101,9 @@ IPv4 header without a VLAN tag on both sides, so the inner frame starts at byte
 50 and the copy is 8 beats. Edges are ``clk_core`` edges counted from the edge
 that accepts beat 0 at the lane's pins. Each figure is the least or the
 greatest over the windows of a run, so a column need not be the path of one
-window. The runs are of ``tests/timeline/run_timeline.sh`` at commit b9e577c,
-whose RTL is that of commit 8f95f3f (record "Window timeline" in the runs):
+window. The runs are of ``tests/timeline/run_timeline.sh``, at commit b9e577c on
+the RTL of commit 8f95f3f and again at commit d9c0d58, which gave the same
+figures at every step (record "Window timeline" in the runs):
 
 - Alone. 32 windows on each lane in turn, each sent after the copy before it
   has left. Every lookup is answered 5 ``clk_tbl`` cycles after its request,
@@ -171,50 +172,54 @@ earlier window still held.
 
 ================================== ===== ===== ===========================
 Traffic                            F_max Slots ``WAIT_SLOTS`` with
-                                               ``HELD_WINDOWS`` = 2
+                                               ``HELD_WINDOWS`` = 3
 ================================== ===== ===== ===========================
-alone                              51    7     5
-line rate, random keys             71    9     7
+alone                              51    7     4
+line rate, random keys             71    9     6
 ================================== ===== ===== ===========================
 
-We set ``WAIT_SLOTS`` = 7. Note that this has no margin, because edge 71 is the
-latest release that nine slots allow, and a bank conflict longer than any in
-these runs would stall the ingress for a few cycles. With eight slots
-(``WAIT_SLOTS`` = 6 in a scratch copy of the RTL) the same line-rate runs fall
-short, at 999.96, 999.96 and 999.98 windows per kcycle for seeds 1 to 3, with
-window starts up to 16 cycles apart. With nine every lane accepts a window
-every 8 cycles and the figure is 1,000.00. At line rate all nine slots are busy
-in about 70% of the cycles, and a slot lives 60 to 78 cycles from its
-allocation to its release.
+We set ``WAIT_SLOTS`` = 6, which with ``HELD_WINDOWS`` = 3 (section
+Throughput) gives the nine slots that line rate needs. Note that this has no
+margin, because edge 71 is the latest release that nine slots allow, and a bank
+conflict longer than any in these runs would stall the ingress for a few
+cycles. With eight
+slots the same line-rate runs fall short, at 999.96, 999.96 and 999.98 windows
+per kcycle for seeds 1 to 3, with window starts up to 16 cycles apart (a
+scratch copy of the RTL of commit 8f95f3f with one slot less). With nine every
+lane accepts a window every 8 cycles and the figure is 1,000.00. At line rate
+all nine slots are busy in about 70% of the cycles, and a slot lives 60 to 78
+cycles from its allocation to its release.
 
 ``HELD_WINDOWS`` counts only flood windows between the start of their list walk
-and their last descriptor. With 1, the next flood cannot start its walk under
-the current one, and the ingress stalls through every flood once the store has
-filled. The store then also has one slot less, eight, so unicast traffic with
-random keys falls short of one window per 8 cycles as with ``WAIT_SLOTS`` = 6
-(999.96 windows per kcycle with seed 1, in a scratch copy of the RTL with
-``HELD_WINDOWS`` = 1). We plan 2, within a range of 1 to 3. Each step changes
-the store by one slot of 1,184 flops. The value is set once, after the first
-synthesis, to the one whose lane comes nearest 26,000 instances, unless that
-value cuts function.
+and their last descriptor. The requirements plan 2 and accept 1 to 3. With 1,
+the next flood cannot start its walk under the current one, and the ingress
+stalls through every flood once the store has filled. Each step changes the
+store by one slot of 1,184 flops, so with ``WAIT_SLOTS`` = 6 a value below 3
+also leaves the store short of the nine slots that unicast traffic needs. The
+value is set once, after the first synthesis, to the one whose lane comes
+nearest 26,000 instances, unless that value cuts function.
 
 First synthesis. The lane and the top came out far above their planned sizes
-(cells after synthesis at SS, flops included, registers kept by name):
+(cells after synthesis at SS, flops included, registers kept by name, with
+``WAIT_SLOTS`` = 6 in every row):
 
 ============== ============== ====== =========== ====================================
 Level          HELD_WINDOWS   Cells  Flops       Note
 ============== ============== ====== =========== ====================================
 ``hpe_lane``   1              37,476 15,384      nearest the plan, but cuts flood rate
-``hpe_lane``   2              40,442 16,698      chosen
-``hpe_lane``   3              42,580 18,015
+``hpe_lane``   2              40,442 16,698      cuts the rate of one-copy floods
+``hpe_lane``   3              42,580 18,015      chosen
 ``hpe_top``    (own cells)    41,656 9,983       lanes as black boxes
 ============== ============== ====== =========== ====================================
 
-We set ``HELD_WINDOWS`` = 2. With 1 the lane is nearest 26,000, but its
+We set ``HELD_WINDOWS`` = 3. With 1 the lane is nearest 26,000, but its
 egress is only about two thirds busy during floods, because the next list walk
 cannot start until the last descriptor of the current window. That is below
-the 850 M copies/s of the requirements, so 1 would cut function. With 2 the
-workload run measures 800 copies per kcycle, the minimum the goal allows.
+the 850 M copies/s of the requirements, so 1 would cut function. With 2, floods
+to 16-member lists reach 800 copies per kcycle, but floods that leave one copy
+per window reach only 754.7 (section Throughput), so 2 would cut function as
+well. With 3 the workload run measures 800.0 copies per kcycle in each of its
+three parts, the minimum the goal allows.
 
 The planned sizes are corrected to the measured ones: about 44,000 cells per
 lane (section Floorplan) and 42,000 of the top's own. The lane's size is set by
@@ -247,6 +252,23 @@ a copy every 10 cycles.
   ``clk_tbl`` edges to reach the lane and one ``clk_core`` cycle into the core
   side, 6 + 10 + 1 = 17 cycles. One 10-beat copy hides 10 of them and two hide
   20, so the prefetch runs two copies ahead.
+
+Floods must keep a copy every 10 cycles. A list word holds four members, and
+the lane reads list words in its own flood slot, once in 8 cycles. A walk reads
+its list's second word only when the first does not end the list, and while it
+stays in its first word the next window's first word is read ahead into the
+other of two word buffers (Lane microarchitecture, section Units and their
+signals). A list of one word therefore costs one flood slot, and the next walk
+can start as soon as the current one ends.
+
+A flood that leaves one copy per window (a one-member list, or two members of
+which one is the source) still needs a tunnel read for its copy, and its window
+stays held from the start of its walk until that read gives its descriptor.
+Two held windows then give one copy in 13.25 cycles, 754.7 copies per kcycle
+in the workload run, on scratch copies of commit d9c0d58 with
+``HELD_WINDOWS`` = 2 and eight or nine store slots alike (record "Window
+timeline"). Three give one copy every 10 cycles, 800.0 copies per kcycle on
+commit d9c0d58, so we hold three.
 
 A maintenance write takes one slot on both copies of a half, so the line-rate
 figure is stated without configuration traffic.
@@ -406,13 +428,13 @@ timing repairs) are not budgeted in it. Run lane-8 reads 58.0% at the floorplan
 and 69.1% of the core routed, fill left out (record "Lane utilization by
 stage"), and both figures are reported.
 
-Note that the store alone nearly fills the planned cell area. At
-``WAIT_SLOTS`` = 7 and ``HELD_WINDOWS`` = 2 it holds 9 x 1,184 = 10,656 flops,
+Note that the store alone nearly fills the planned cell area. Its nine slots
+(``WAIT_SLOTS`` = 6 and ``HELD_WINDOWS`` = 3) hold 9 x 1,184 = 10,656 flops,
 which as scan flops of 1.35 x 0.27 um take 3,884 um2, or 92% of the planned
-4,210 um2. Synthesis of commit 8f95f3f at SS gives the lane 43,742 cells, of
-which 18,373 are registers, and 7,479.9 um2 with plain flops. With every flop
+4,210 um2. Synthesis of commit d9c0d58 at SS gives the lane 43,999 cells, of
+which 18,375 are registers, and 7,496.0 um2 with plain flops. With every flop
 counted as its scan twin (0.3645 um2 in place of 0.2916 um2) that is about
-8,819 um2, or 63% of the frozen lane core of 13,930 um2, against the 8,079 um2
+8,836 um2, or 63% of the frozen lane core of 13,930 um2, against the 8,079 um2
 (58%) from which the outline was derived.
 
 Die. Channels are at most 12 um wide. They lie between the lanes, at the die
@@ -1396,7 +1418,7 @@ timeline stays as it is. The two spare cycles stay unused, because each one
 moves every lookup result two ``clk_core`` cycles later, and every slot release
 with it. At line rate with random keys the latest release is edge 71, the
 latest that nine slots allow (section Window timeline). One spare cycle taken
-would therefore need a tenth slot of 1,184 flops (``WAIT_SLOTS`` = 8) and a
+would therefore need a tenth slot of 1,184 flops (``WAIT_SLOTS`` = 7) and a
 larger lane.
 
 Lanes
