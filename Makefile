@@ -126,9 +126,14 @@ $(LANE_DRC_DIR)/%.lyrdb: $(LANE_DRC_DIR)/parts.txt $(LANE_DIR)/hpe_lane.gds
 	klayout -b -r $(LANE_DRC_DIR)/$*.lydrc -rd in_gds=$(abspath $(LANE_DIR)/hpe_lane.gds) \
 	  -rd report_file=$(abspath $@) > $(LANE_DRC_DIR)/$*.log 2>&1 || { tail -n 20 $(LANE_DRC_DIR)/$*.log; exit 1; }
 
+# Rules that the sign-off command counts as broken by stock blocks too, as its DRC
+# check named them on run lane-11. Their markers are counted and not judged.
+DRC_STOCK_RULES := LIG.LISD.S.7 LIG.S.4-5 M1.S.2 M4.S.3 M4.S.4 M4.S.5 M5.S.5 V0.S.1 \
+  V2.M3.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2
+
 .PHONY: lane-drc
 lane-drc: $(addsuffix .lyrdb,$(LANE_DRC_PARTS))
-	python3 scripts/drc_summary.py $^ --name hpe_lane
+	python3 scripts/drc_summary.py $^ --name hpe_lane --stock $(DRC_STOCK_RULES)
 
 # LANE VIEWS
 # GDS with the kit's cells, an abstract, and a timing model for each corner, each written

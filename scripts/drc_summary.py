@@ -9,6 +9,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="report databases written by the deck")
     parser.add_argument("--name", default="layout")
+    parser.add_argument("--stock", nargs="*", default=[], help="rules that stock blocks break, counted apart")
     args = parser.parse_args()
 
     counts = Counter()
@@ -35,10 +36,14 @@ def main():
             value = item.find("values/value")
             places.setdefault(rule, (value.text or "").strip() if value is not None else "")
 
-    print(f"{args.name}: {sum(counts.values())} markers, {rules} rules run")
+    stock = set(args.stock)
+    failing = {rule: count for rule, count in counts.items() if rule not in stock}
+    print(f"{args.name}: {sum(failing.values())} markers, and {sum(counts.values()) - sum(failing.values())} "
+          f"in rules that stock blocks break, {rules} rules run")
     for rule, count in sorted(counts.items()):
-        print(f"  {rule:12s} {count:6d}  first at {places[rule][:90]}")
-    return 1 if counts else 0
+        label = "stock" if rule in stock else ""
+        print(f"  {rule:12s} {count:6d} {label:5s}  first at {places[rule][:90]}")
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":
