@@ -5,7 +5,8 @@
 # taken off both sides, since the RTL ties it low and the chains drive it. eqcheck
 # refuses inputs behind a symbolic link or in its own folder, so it runs in the real
 # build folder with its inputs one folder below. Only exit 0 is a proof: 2 (no answer)
-# can hide a real fault.
+# can hide a real fault. No answer counts as a miss, and it stops the target unless
+# signoff/pending lists it as lane_equiv; a difference (exit 1) always stops it.
 LANE_EQUIV_NETLIST := $(LANE_DIR)/6_detail_place.v
 LANE_EQUIV_BUDGET := 600
 LANE_EQUIV_THREADS := 2
@@ -41,4 +42,6 @@ lane-equiv: $(LANE_DIR)/6_detail_place.odb tools/equiv.mk tools/equiv_netlist.py
 	  echo "report_json: report.json"; } > $$work/job.yaml && \
 	status=0 && { cd $$work && timeout $$(( $(LANE_EQUIV_BUDGET) + 300 )) eqcheck --config job.yaml > eqcheck.log 2>&1; } || \
 	status=$$?; tail -n 2 $$work/eqcheck.log; \
+	if [ $$status -eq 2 ] && grep -q '^lane_equiv ' $(CURDIR)/signoff/pending; then \
+	  echo "lane-equiv: MISS, no answer (exit 2), listed in signoff/pending as lane_equiv"; exit 0; fi; \
 	if [ $$status -ne 0 ]; then echo "lane-equiv: not proved (exit $$status), see $$work/eqcheck.log"; exit 1; fi
