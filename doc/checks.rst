@@ -53,6 +53,20 @@ Key                   Target                   Measured                         
 
 The limits are the specification's and stand in ``flow/checks.mk``.
 
+``make lane-drc`` runs apart from these, on the lane's GDS. The sign-off command
+runs the flow's DRC deck on a sample of the lane's windows, and the router does
+not know the deck's corner-to-corner rules. The target runs the deck's sections
+for V0 to M6 on the whole lane, in five parts side by side from run-time copies
+of the deck, and fails on any marker of a rule outside the list in the
+Makefile, the rules that the sign-off command counts as broken by stock blocks
+too. The front-end sections, which judge only the kit's cells, are left out.
+
+The floorplan check and the lane's equivalence proof pass a known miss that
+``signoff/pending`` names: the floorplan check prints its ``utilization`` item
+as a listed miss, and the proof's no-answer (exit 2) counts as a miss while the
+row ``lane_equiv`` stands. Any other failure, and a difference found by the
+proof, stops them.
+
 ``make check-lane-ports`` runs apart from these, on the synthesized lane, and
 fails where an input passes more than two cells before its first register or
 an output more than one after its last (Lane microarchitecture, section Port

@@ -19,27 +19,36 @@ counted as its scan twin, because the swap follows the floorplan and adds
 0.073 um2 a flop. A margin of four rows (1.08 um) is kept free of cells all
 round the core, so the M6 straps end inside the edge pins.
 
-=============================================== ===============
-Figure (``HELD_WINDOWS`` = 2)                   Value
-=============================================== ===============
-synthesized cells, flops                        40,528, 16,698
-cell area with scan flops                       8,079 um2
+=============================================== ======================
+Figure                                          Value
+=============================================== ======================
+synthesized cells, flops                        43,999, 18,375
+cell area with scan flops                       8,836 um2
 core                                            166.968 x 83.430 um (309 rows)
 die                                             169.128 x 85.590 um
-utilization at the floorplan, after placement   58.0%, 61%
-=============================================== ===============
+utilization at the floorplan, after placement   63.4%, 66.5%
+=============================================== ======================
 
-The outline is larger than the plan's 121 x 60 um, which was drawn for 26,000
-cells. It is derived again at each synthesis until RTL freeze.
+The outline was derived at RTL freeze from 40,528 cells with ``HELD_WINDOWS`` =
+2 and eight store slots (58.0% at the floorplan), and it is frozen, because the
+top's floorplan and the locked die area are built on it. The store's ninth
+slot puts the lane 5.4 points over the plan's 58% (``signoff/pending``, row
+``lane_floorplan``). The placer's target density is 0.76, above the 72.7% that
+it counts with its cell padding.
 
 Pins
 ----
 
-Pins are found by query and placed by region. Ingress (``rx_*``) takes the west
-edge. The east edge holds, from north to south, the groups below, each in a
-stretch of the edge in proportion to its pin count. All signal pins are on M4
-and M6, every second track, and ``clk_core`` and ``clk_tbl`` stand side by
-side on one layer.
+Ingress (``rx_*``) takes the west edge. The east edge holds, from north to
+south, the groups below, each in a stretch of the edge in proportion to its pin
+count. All signal pins are on M4 and M6, every second track, and ``clk_core``
+and ``clk_tbl`` stand side by side on one layer.
+
+The places are frozen with the outline. ``flow/lane/pins.tcl`` places each pin
+where the pin placer put it at commit f691bb6, the pins of top runs top-30 to
+top-36. It is written by ``scripts/lane_pins.py`` from a lane floorplan's DEF.
+A pin side of an odd number of database units grows by one unit inward, so
+M6 pins are 0.070 um long where the placer drew 0.069 um.
 
 ===== ============================================================= ====
 Order Ports                                                         Pins
