@@ -26,9 +26,16 @@ def main():
         if items is None or categories is None:
             print(f"{args.name}: {report} has no categories or items section")
             return 2
-        rules += len(categories.findall("category"))
+        # The deck writes one rule (M1.S.2) under a blank name, so a blank name is taken
+        # from the first word of the rule's description.
+        names = {}
+        for category in categories.findall("category"):
+            name = (category.findtext("name") or "").strip("' ")
+            names[category.findtext("name") or ""] = name or (category.findtext("description") or "").split(" ")[0]
+        rules += len(names)
         for item in items.findall("item"):
-            rule = (item.findtext("category") or "").strip("'")
+            text = (item.findtext("category") or "").strip("'")
+            rule = names.get(text, text.strip())
             if not rule:
                 print(f"{args.name}: DRC item without a rule in {report}")
                 return 2
