@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-if {[file exists $build_dir/12_reroute.spef]} {
-  open_clocked_stage 12_reroute $build_dir/12_reroute.spef
+if {[file exists $build_dir/12_fix.spef]} {
+  open_clocked_stage 12_fix $build_dir/12_fix.spef
 } else {
-  open_clocked_stage 12_reroute placement
+  open_clocked_stage 12_fix placement
 }
 
 # FILL

@@ -197,6 +197,13 @@ set REROUTE_CHECK_BANDS 8
 set REROUTE_TILE 20.0
 set REROUTE_MARGIN 2.0
 
+# FIX
+# Margins in ps of the repair on the rerouted top (12_fix.tcl). Sign-off read the
+# lanes' pins up to 9 ps worse for setup than the flow's timer, and a scan link's hold
+# at FF 2 ps better (run top-37).
+set FIX_SETUP_MARGIN 15
+set FIX_HOLD_MARGIN 5
+
 # ECO
 # Setup slack in ps that the ECO seeks at the lanes' input pins by taking out or shrinking
 # hold cells, and the hold slack that each such pin keeps in every scene (12_eco.tcl,

@@ -38,7 +38,8 @@ $(eval $(call top_stage,10_global_route,$(TOP_DIR)/9_repair.odb flow/top/route_c
 $(eval $(call top_stage,11_detail_route,$(TOP_DIR)/10_global_route.odb flow/top/route_check.tcl,DESIGN:FLOORPLAN:MODES:ROUTING:DETAILED ROUTE))
 $(eval $(call top_stage,12_eco,$(TOP_DIR)/11_detail_route.odb,DESIGN:MODES:CLOCK TREE:TIMING REPAIR:DETAILED ROUTE:ECO))
 $(eval $(call top_stage,12_reroute,$(TOP_DIR)/12_eco.odb flow/top/route_markers.tcl,DESIGN:FLOORPLAN:REROUTE))
-$(eval $(call top_stage,13_final,$(TOP_DIR)/12_reroute.odb,DESIGN:MODES:FILL))
+$(eval $(call top_stage,12_fix,$(TOP_DIR)/12_reroute.odb,DESIGN:MODES:TIMING REPAIR:DETAILED ROUTE:ECO:FIX))
+$(eval $(call top_stage,13_final,$(TOP_DIR)/12_fix.odb,DESIGN:MODES:FILL))
 
 # PICTURES
 TOP_PICTURE := $(TOP_DIR)/reports/hpe_top_placed.png
@@ -68,7 +69,7 @@ $(TOP_GDS): $(TOP_DIR)/13_final.odb $(LANE_GDS) flow/top/gds.py
 	  { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
 
 .PHONY: top-floorplan top-place-macros top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-picture
-.PHONY: top-cts top-repair top-global-route top-detail-route top-eco top-reroute top-final top-gds top
+.PHONY: top-cts top-repair top-global-route top-detail-route top-eco top-reroute top-fix top-final top-gds top
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place-macros: $(TOP_DIR)/2_place_macros.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
@@ -83,6 +84,7 @@ top-global-route: $(TOP_DIR)/10_global_route.odb
 top-detail-route: $(TOP_DIR)/11_detail_route.odb
 top-eco: $(TOP_DIR)/12_eco.odb
 top-reroute: $(TOP_DIR)/12_reroute.odb
+top-fix: $(TOP_DIR)/12_fix.odb
 top-final: $(TOP_DIR)/13_final.odb
 top-gds: $(TOP_GDS)
 # Sign-off times the top at the typical corner too, so the lane's typical view is made
