@@ -13,7 +13,10 @@ if {![file exists $build_dir/12_reroute.spef]} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $FIX_SETUP_MARGIN -skip_pin_swap
-  repair_hold $FIX_HOLD_MARGIN
+  # No early margin at the ports here: with it, the repair put 540 hold buffers on the
+  # lanes' ingress paths that the ECO had trimmed, and 49 of them missed setup at SS
+  # by up to 13.1 ps in sign-off (run top-38).
+  repair_timing -hold -hold_margin $FIX_HOLD_MARGIN
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
