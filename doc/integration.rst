@@ -10,10 +10,11 @@ window and copy formats, the in-band configuration and what each reset does are
 given in the Interface specification, sections Top ports to Resets, and are not
 repeated here.
 
-The block is not signed off (see `What is not signed off`_). The lane is,
-on run lane-10. The views and figures below come from run top-22 of the top
-and run lane-9 of the lane, unless a row names another run; the hand-off
-views have not been made again from runs top-31 and lane-10.
+Neither the block nor the lane is signed off (see `What is not signed
+off`_). The views and figures below come from run top-22 of the top and run
+lane-9 of the lane, unless a row names another run. The hand-off views have
+not been made again from runs top-37 and lane-11, the present layouts, whose
+lane pins are frozen at the places of run lane-10.
 
 Outline and pins
 ----------------
@@ -355,35 +356,40 @@ latency.
 What is not signed off
 ----------------------
 
-The lane is signed off: its whole run on run lane-10 ends SIGNOFF PASS. The
-top is not, and has had no whole sign-off run since run top-18. The items
-below after the first stand in ``signoff/pending`` with their figures and
+Neither level is signed off. The lane's whole run on run lane-11 ends SIGNOFF
+FAIL, and the top has had no whole sign-off run since run top-18. The items
+below after the first two stand in ``signoff/pending`` with their figures and
 runs.
 
-- The top's slack, electrical and clocks checks pass every item in partial
-  sign-off runs (slack and electrical on top-34: setup +1.6 ps at SS, hold
-  +1.2 ps at FF; clocks on top-32), but the top has no whole run on these
-  layouts. The margins at the lanes' ingress pins are a few ps at both
-  corners, and sign-off read them up to 7 ps apart from the flow's timer.
-- Clock insertion (788 ps to ``clk_core`` against 595 ps), skew within
-  ``clk_core`` (550.0 ps, at the generator's scan lockup latch on the root)
-  and crossing skew (494.5 ps on a scan link into a divider), on the sign-off
-  views of top-34 with lane-10.
-- Flat timing: func setup -32.2 ps at SS at a lane's ingress register and
-  -44.3 ps at a ``clk_mnt`` reset synchronizer, hold -7.9 ps at FF, and shift
-  hold -11.2 ps at FF (top-34 with lane-10).
-- Top DRC: 4 M3 corner faults in a fifth of the windows on top-33, three
-  where the top's M3 enters the lanes' pin fringe and one between two of a
-  lane's own vias, which the lane's own run, on 36 of its 153 windows, did
-  not judge.
-- Top routing check: our own run of the routing check's checker finds 239
-  markers on the top's own wires of top-34, none at the lanes' pins, after a
-  reroute stage that takes them from about 1,250.
+- The lane's size: 43,981 cells after synthesis against the 39,000 that the
+  size check allows for the planned 26,000. The top's own cells are 41,387
+  against 24,000 (16,000 planned).
+- The lane's gate-level run of reset_table from a random start fails on both
+  netlists, as the RTL does from that start; from a start of zeros or ones it
+  passes. The cause is not yet traced.
+- The top's timing: the partial sign-off run on top-39 passes every
+  electrical item and all slack items but one, setup at SS at ``u_lane5``'s
+  ``tx_tready`` pin (-8.9 ps, 6 endpoints); hold at FF has 6.9 ps. The clocks
+  check has not run to its end on the present layout.
+- Clock insertion (784 ps to ``clk_core`` against 595 ps), skew within
+  ``clk_core`` (497.7 ps, at the generator's scan lockup latch on the root)
+  and crossing skew (451.1 ps on a scan link into a divider), on the sign-off
+  views of top-37 with lane-11.
+- Flat timing on top-37 with lane-11: func setup -65.9 ps at SS at an egress
+  output, hold -11.4 ps at FF on a scan link between flow banks, and shift
+  setup -1,719.5 ps at two scan inputs inside lane 1, not yet traced.
+- Top DRC: 10 M3 corner faults over the whole die of top-37, all where the
+  top's M3 meets a lane's own M3 in the lane's pin fringe; none inside a lane.
+- Top routing check: our own run of the routing check's checker finds 298
+  markers on the top's own wires of top-37 after the reroute stage.
 - The top's two table channels are 30 um wide against 12 um, so the die is
   226,209 um2 against a goal of 198,700 um2.
-- The lane's routed utilization: 67.7% on lane-10 against the 58% that the
-  plan judges at the floorplan (58.9%).
-- The top's levels check, which has not run with the lane of lane-10.
+- The lane's utilization: 63.4% at the floorplan and 74% routed on lane-11
+  against the plan's 58%, since the window store's ninth slot went into the
+  frozen outline.
+- The lane's own equivalence proof of its placed netlist gives no answer; the
+  sign-off command's equivalence check passes.
+- The top's levels check, which has not run with the lane of lane-11.
 - The testbench gaps that the open list still names (lost counts behind a
   release beat, flow and register writes whose reply leaves after a table
   reset, mutant survivors).

@@ -61,6 +61,12 @@ top-33  top   GDS                -37.4  -1,151.5 +5.4  0        0     -        `
 top-34  top   GDS                -37.1  -1,129.1 +8.7  0        0     146,212  `top_hold_trim.rst`_
 top-35  top   ECO                -65.5  -7,258.5 +6.0  0        0     -        `top_hold_trim.rst`_
 top-36  top   GDS                -37.1  -1,129.1 +8.7  0        0     146,212  `top_hold_trim.rst`_
+P1      lane  GDS                +43.1  0        +1.6  0        0     10,146   `fault_pass.rst`_
+P2      top   global route       -      -        -     184      -     -        `fault_pass.rst`_
+lane-11 lane  GDS                +39.4  0        +1.4  0        0     10,343   `fault_pass.rst`_
+top-37  top   GDS                -98.9  -341.2   -13.8 0        0     146,274  `fault_pass.rst`_
+top-38  top   GDS                -49.9  -245.1   +7.0  0        0     146,305  `fault_pass.rst`_
+top-39  top   GDS                -49.9  -243.3   +7.0  0        0     146,297  `fault_pass.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
@@ -84,6 +90,10 @@ route a netlist with buses removed, as a measure of two RTL changes, and are
 no designs. The global route logs of runs top-26 to top-29 were not kept;
 each passed the flow's limit of 50 gcell edges short.
 
+Runs P1 and P2 are the first lane and top of the layout pass for four RTL
+faults, with seven waiting and two flood slots and the lane's pins where the
+pin placer put them. P2 stopped at global route.
+
 Run R1 starts from the ECO database of run top-25 and runs the stage that
 routes again the nets marked by the routing sign-off's checker, then fill.
 Its slacks are the final ones, and its DRC count is the router's, while the
@@ -102,6 +112,7 @@ checker leaves 281 markers (1,342 on top-25).
 .. _top_port_registers.rst: top_port_registers.rst
 .. _top_route_7.rst: top_route_7.rst
 .. _top_hold_trim.rst: top_hold_trim.rst
+.. _fault_pass.rst: fault_pass.rst
 
 Sign-off runs
 -------------
@@ -119,7 +130,10 @@ run on top-18, stopped before its routing check ended. `signoff_lane_3.rst`_
 is the lane's recorded run on lane-9 (SIGNOFF FAIL on its die area alone),
 whose figures were the ``hpe_lane`` rows of ``signoff.csv`` until
 `signoff_lane_4.rst`_, the lane's recorded run on lane-10 (SIGNOFF PASS), and
-`signoff_top_5.rst`_ the partial runs on top-22.
+`signoff_top_5.rst`_ the partial runs on top-22. The lane's recorded run on
+lane-11 (SIGNOFF FAIL on its gate-level reset_table run, with its size open),
+whose figures are now the ``hpe_lane`` rows of ``signoff.csv``, and the
+partial runs on top-37 to top-39 stand in `fault_pass.rst`_.
 
 .. _signoff_lane_1.rst: signoff_lane_1.rst
 .. _signoff_top_1.rst: signoff_top_1.rst

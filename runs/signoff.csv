@@ -1,21 +1,23 @@
 name,figure,value
 hpe_lane,bench_copies_per_kcycle,800
-hpe_lane,bench_cycles,4338
+hpe_lane,bench_cycles,5770
+hpe_lane,bench_one_member_copies_per_kcycle,800
+hpe_lane,bench_skipped_member_copies_per_kcycle,800
 hpe_lane,bench_windows_per_kcycle,1000
 hpe_lane,bench_workload_end_ns,4082.9
 hpe_lane,bench_workload_start_ns,2662.7
-hpe_lane,cell_area_um2,9391.42
+hpe_lane,cell_area_um2,10297.8
 hpe_lane,core_area_um2,13930.1
 hpe_lane,die_area_um2,14475.7
 hpe_lane,excepted_endpoints,32
 hpe_lane,exceptions,6
-hpe_lane,hold_slack_ns,0.002821
+hpe_lane,hold_slack_ns,0.000998
 hpe_lane,period_ns,0.9412
-hpe_lane,power_mw,7.14268
-hpe_lane,setup_slack_ns,0.057191
-hpe_lane,synth_cells,40979
-hpe_lane,timed_endpoints,69060
-hpe_lane,wire_length_um,359630
+hpe_lane,power_mw,7.2417
+hpe_lane,setup_slack_ns,0.048675
+hpe_lane,synth_cells,43999
+hpe_lane,timed_endpoints,74356
+hpe_lane,wire_length_um,391390
 hpe_top,bench_copies_per_kcycle,800
 hpe_top,bench_cycles,4344
 hpe_top,bench_windows_per_kcycle,1000
