@@ -172,4 +172,6 @@ clean clone of commit 313a861 it passed in 1,422 s (24 minutes) with the
 default CI_CORES=8, beside the last 13 minutes of the lane's whole sign-off run,
 two partial runs of the top and a DRC run, over the aim of 20 minutes; its mutant
 run took 1,339 s. The testbench's cases for four RTL faults added 18% to its
-simulated cycles. It took 1,118 s on commit da9cb53 and 1,462 s on 09623a3.
+simulated cycles. From a clean clone of commit 6e3e2a0 it passed in 1,295 s
+with only its own jobs on the machine, still over the aim; its mutant run took
+1,215 s. It took 1,118 s on commit da9cb53 and 1,462 s on 09623a3.
