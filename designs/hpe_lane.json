@@ -80,7 +80,7 @@
       "+test=config",
       "+test=aging",
       "+test=reset_core",
-      "+test=reset_table",
+      "+test=reset_table +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_maint",
       "+test=reset_all +verilator+rand+reset+2"
     ],

@@ -79,7 +79,8 @@ Run              What it drives
                  values to a tunnel entry, a register, a flood word and a flow
                  entry, and 32 in the 4 cycles after a command that waits
                  behind three tunnel windows on every lane, with the windows
-                 in each phase of the lanes' tunnel slots
+                 in each phase of the lanes' tunnel slots, from random register
+                 and SRAM values
 ``reset_maint``  ``rst_mnt_n`` alone in 16 trials during commands from 4 lanes,
                  64 across one command in the engine, 24 with that lane's
                  egress stopped behind 4 to 6 copies, and 63 across a register,

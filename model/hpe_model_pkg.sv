@@ -819,11 +819,19 @@ package hpe_model_pkg;
       return reply;
     endfunction
 
+    // An undone write of a tunnel entry or flood word that was never written leaves it unknown again,
+    // so that a read of it may show any value.
     function void undo(hpe_change change);
       case (change.table_id)
         TABLE_FLOW:   flow[change.address] = change.earlier[127:0];
-        TABLE_TUNNEL: tunnel[change.address] = change.earlier;
-        TABLE_FLOOD:  flood[change.address] = change.earlier[63:0];
+        TABLE_TUNNEL: begin
+          tunnel[change.address] = change.earlier;
+          tunnel_known[change.address] = change.known_before;
+        end
+        TABLE_FLOOD: begin
+          flood[change.address] = change.earlier[63:0];
+          flood_known[change.address] = change.known_before;
+        end
         default:      void'(write_register(change.address, change.earlier));
       endcase
     endfunction
@@ -831,8 +839,14 @@ package hpe_model_pkg;
     function void redo(hpe_change change);
       case (change.table_id)
         TABLE_FLOW:   flow[change.address] = change.later[127:0];
-        TABLE_TUNNEL: tunnel[change.address] = change.later;
-        TABLE_FLOOD:  flood[change.address] = change.later[63:0];
+        TABLE_TUNNEL: begin
+          tunnel[change.address] = change.later;
+          tunnel_known[change.address] = 1;
+        end
+        TABLE_FLOOD: begin
+          flood[change.address] = change.later[63:0];
+          flood_known[change.address] = 1;
+        end
         default:      void'(write_register(change.address, change.later));
       endcase
     endfunction
