@@ -27,6 +27,7 @@ TRIM_LAYERS = ["M4", "M5", "M6"]
 CUT_LAYERS = ["V4", "V5"]
 STRIP = float(strip)
 CLEARANCE = 0.1  # um of exact drawing around the metal joined to a pin
+M3_FRINGE = 0.13  # um, the pins' depth (84 nm) and a V3 enclosure beyond it
 
 
 # KIT LAYER NUMBERS
@@ -136,6 +137,21 @@ for name in TRIM_LAYERS:
     print("abstract: %s: %d obstruction rectangles as written, %d after, %d shapes of other"
           " metal in the strips, %d pins joined by metal behind them"
           % (name, before, len(rects), real.count(), joined_pins))
+
+# M3 under the pins is closed along both edges. The router reached pins there through
+# V3 from M3, whose enclosures stood at the corners of the lane's own M3 tracks, half a
+# pitch away, and broke the corner spacing rule (M3.S.6) that the router does not check.
+if "M3" not in obstruction:
+    fail("no obstruction on M3 in the abstract")
+fringe = pya.Region()
+fringe.insert(box(0, 0, M3_FRINGE, height))
+fringe.insert(box(width - M3_FRINGE, 0, width, height))
+lane_m3 = pya.Region()
+for line in obstruction["M3"]:
+    lane_m3.insert(box(*[float(value) for value in RECT.match(line).groups()]))
+new_obstruction["M3"] = rectangles(lane_m3 + fringe, "M3")
+print("abstract: M3: %d obstruction rectangles as written, %d with the edge fringes"
+      % (lane_m3.count(), len(new_obstruction["M3"])))
 
 # The abstract draws no cuts. Where the metal is drawn exactly, the lane's own cuts are
 # added, so that the top's cuts keep their spacing to them.
