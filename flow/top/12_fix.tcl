@@ -12,6 +12,85 @@ if {![file exists $build_dir/12_reroute.spef]} {
   report_scenes fix_before
 
   global_route -start_incremental
+  # SCAN INPUTS OF THE LANES
+  # The lanes' timing views give their scan inputs a hold arc and no setup arc, so no
+  # repair times the shift paths from the scan_in ports into the lanes. On run top-39 two
+  # of them carried 37 and 41 slow buffers, 3.3 ns at SS, and missed the shift period by
+  # 1.7 ns in flat timing. In a chain over the budget every hold cell becomes a plain
+  # buffer, and the hold repair below adds back only what hold needs.
+  proc scan_input_chain {lane_pin} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set net [[$block findITerm $lane_pin] getNet]
+    while {![llength [$net getBTerms]]} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [llength [$net getITerms]] != 2} {
+        error "scan input $lane_pin: no single-fanout chain back to a port"
+      }
+      set inst [$driver getInst]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "scan input $lane_pin: [$inst getName] is no buffer"
+      }
+      lappend buffers $inst
+      set net [[lindex $inputs 0] getNet]
+    }
+    return [list [[lindex [$net getBTerms] 0] getName] $buffers]
+  }
+
+  proc scan_input_delays {} {
+    set_mode shift_slow
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne "hpe_lane"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set lane_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![string match */scan_in* $lane_pin]} {
+          continue
+        }
+        lassign [scan_input_chain $lane_pin] port buffers
+        set delay [expr {([get_property [get_pins $lane_pin] arrival_max] \
+                          - [get_property [get_ports $port] arrival_max])}]
+        dict set delays $lane_pin [list $port $delay $buffers]
+      }
+    }
+    set_mode func_slow
+    return $delays
+  }
+
+  set scan_swaps 0
+  dict for {lane_pin chain} [scan_input_delays] {
+    lassign $chain port delay buffers
+    if {$delay <= $FIX_SCAN_INPUT_BUDGET} {
+      continue
+    }
+    puts [format "scan input %s from %s: %.1f ps through %d cells" $lane_pin $port $delay [llength $buffers]]
+    foreach inst $buffers {
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] $FIX_SCAN_BUFFER
+        incr scan_swaps
+      }
+    }
+  }
+  puts "scan inputs: $scan_swaps hold cells made plain buffers"
+  dict for {lane_pin chain} [scan_input_delays] {
+    if {[lindex $chain 1] > $FIX_SCAN_INPUT_BUDGET} {
+      puts [format "scan input %s still %.1f ps before the hold repair" $lane_pin [lindex $chain 1]]
+    }
+  }
+
   repair_timing -setup -setup_margin $FIX_SETUP_MARGIN -skip_pin_swap
   # No early margin at the ports here: with it, the repair put 540 hold buffers on the
   # lanes' ingress paths that the ECO had trimmed, and 49 of them missed setup at SS
@@ -29,5 +108,13 @@ if {![file exists $build_dir/12_reroute.spef]} {
     write_spef $build_dir/12_fix.spef
     read_spef $build_dir/12_fix.spef
     report_scenes fix
+  }
+  set scan_worst 0
+  dict for {lane_pin chain} [scan_input_delays] {
+    set scan_worst [expr {max($scan_worst, [lindex $chain 1])}]
+  }
+  puts [format "scan inputs: longest chain %.1f ps at SS (budget %s ps)" $scan_worst $FIX_SCAN_INPUT_BUDGET]
+  if {$scan_worst > $FIX_SCAN_INPUT_BUDGET} {
+    error "a scan input chain is over its budget after the repair"
   }
 }

@@ -203,6 +203,12 @@ set REROUTE_MARGIN 2.0
 # at FF 2 ps better (run top-37).
 set FIX_SETUP_MARGIN 15
 set FIX_HOLD_MARGIN 5
+# Most ps that the top may spend from a scan_in port to a lane's scan input at SS. Of the
+# 5,000 ps shift period the port budget takes 3,000, the lane's own path to its first
+# flop 230 and the setup 50, and lane 1's clock arrives 170 ps before the register that
+# the port budget counts from, which leaves about 1,550 ps (flat timing of run top-39).
+set FIX_SCAN_INPUT_BUDGET 1300
+set FIX_SCAN_BUFFER BUFx4f_ASAP7_75t_R
 
 # ECO
 # Setup slack in ps that the ECO seeks at the lanes' input pins by taking out or shrinking
