@@ -331,7 +331,11 @@ corner and has one clock pin, ``clk_core``. Paths into ``clk_tbl`` and
 ``clk_core`` with the divided clocks' latency inside. The lane's model has both
 of its clock pins, and times ``rx_*``, ``tx_*`` and ``rst_core_n`` against
 ``clk_core``, every table-side port and ``rst_tbl_n`` against ``clk_tbl``, and
-each scan port against the clock of its chain's end.
+each scan port against the clock of its chain's end. Since the models are of
+mode ``func``, where ``scan_en`` holds every scan flop on its data input, a
+scan input has a hold arc and no setup arc. Shift setup into the lanes is
+therefore timed only flat, and the top's repair stage bounds those paths
+itself (Top layout, section Routing).
 As the model check shows, the models hold the 5% OCV in their setup and hold
 arcs and clock tree paths, while their delays are nominal and take the chip's
 own derate. They hold no clock uncertainty. The chip's 30 ps on ``clk_core``

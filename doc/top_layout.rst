@@ -140,7 +140,12 @@ supply mesh alone, and the DMA stripes are M7 obstructions from the floorplan.
 The lanes own M1 to M6: after the power grid, stage 3 closes each lane on those
 layers but for a strip of 0.2 um along its east and west pin edges, so the top
 crosses a lane on M7 alone. Without this the router threaded top nets up to 38
-um into the gaps of the lane's abstract (run top-11). The lanes' macro grid
+um into the gaps of the lane's abstract (run top-11). Within the strip the
+lane's abstract also closes M3 over the outer 0.13 um, under the pins, because
+the router reached the pins through V3 there and its via enclosures stood at
+the corners of the lane's own M3 tracks, half a pitch off the top's grid,
+which broke the corner spacing rule M3.S.6 that the router does not check (10
+faults on run top-37). The lanes' macro grid
 keeps the core grid's straps 1 um off the lanes, so that an M7 strap over a
 lane's edge does not join a top M6 strap and the lane's own with two via arrays
 2 nm apart. The global route may leave at most 50 gcell edges short of a track
@@ -150,7 +155,13 @@ edge of the east column's ``u_flow_bank6``, where repair buffers of the egress
 nets gather before the nets cross the column on M6. The detailed route is
 capped at 8 iterations, and the router also stops by itself when its count no
 longer falls; three further calls then start again from its wires. Stage 12 repairs the last misses on the extracted wires and
-routes only what it changed, and stage 13 fills the rows with the fillers of
+routes only what it changed. The lanes' timing views give their scan inputs a
+hold arc and no setup arc, so no repair times the shift paths from the
+``scan_in`` ports into the lanes, and on run top-39 two of them carried 37
+and 41 hold cells (3.3 ns at SS against a shift period of 5 ns). The repair
+stage therefore measures each of these 128 paths at SS, turns the hold cells of
+any path over 1,300 ps into plain buffers before its hold repair, and stops if
+a path is still over that after the repair. Stage 13 fills the rows with the fillers of
 all three threshold flavours. A route that extraction refuses for its shorts is
 carried to fill and GDS unrepaired, so that its violations can be inspected and
 judged, and the route and final DRC reports hold them. Run top-11 ended so,
