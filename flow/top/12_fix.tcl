@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] trim.tcl]
 
 # Last misses on the rerouted top, timed on its extracted wires: setup at the egress
 # outputs and the lanes' pins, and hold on scan links that the reroute stage lengthened.
@@ -96,6 +97,10 @@ if {![file exists $build_dir/12_reroute.spef]} {
   # lanes' ingress paths that the ECO had trimmed, and 49 of them missed setup at SS
   # by up to 13.1 ps in sign-off (run top-38).
   repair_timing -hold -hold_margin $FIX_HOLD_MARGIN
+  # The hold repair puts cells back on ingress paths that the ECO trimmed, and sign-off
+  # reads those paths' setup about 13 ps worse than the flow (run top-41), so they are
+  # trimmed again, to a higher target.
+  trim_port_hold $FIX_TRIM_TARGET $TRIM_HOLD_MARGIN
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

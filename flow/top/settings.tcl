@@ -203,6 +203,10 @@ set REROUTE_MARGIN 2.0
 # at FF 2 ps better (run top-37).
 set FIX_SETUP_MARGIN 15
 set FIX_HOLD_MARGIN 5
+# Setup slack in ps that the second hold trim seeks at the lanes' input pins after the
+# hold repair. On run top-41 sign-off read 151 of them 11 ps short where the flow read
+# +0.7 to +6 ps, and both read 28 to 49 ps of hold at FF.
+set FIX_TRIM_TARGET 30
 # Most ps that the top may spend from a scan_in port to a lane's scan input at SS. Of the
 # 5,000 ps shift period the port budget takes 3,000, the lane's own path to its first
 # flop 230 and the setup 50, and lane 1's clock arrives 170 ps before the register that

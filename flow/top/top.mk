@@ -36,9 +36,9 @@ $(eval $(call top_stage,8_cts,$(TOP_DIR)/7_detail_place.odb $(LANE_LIB_SLOW),DES
 $(eval $(call top_stage,9_repair,$(TOP_DIR)/8_cts.odb $(LANE_LIB_FAST),DESIGN:MODES:TIMING REPAIR))
 $(eval $(call top_stage,10_global_route,$(TOP_DIR)/9_repair.odb flow/top/route_check.tcl,DESIGN:FLOORPLAN:MODES:TIMING REPAIR:ROUTING))
 $(eval $(call top_stage,11_detail_route,$(TOP_DIR)/10_global_route.odb flow/top/route_check.tcl,DESIGN:FLOORPLAN:MODES:ROUTING:DETAILED ROUTE))
-$(eval $(call top_stage,12_eco,$(TOP_DIR)/11_detail_route.odb,DESIGN:MODES:CLOCK TREE:TIMING REPAIR:DETAILED ROUTE:ECO))
+$(eval $(call top_stage,12_eco,$(TOP_DIR)/11_detail_route.odb flow/top/trim.tcl,DESIGN:MODES:CLOCK TREE:TIMING REPAIR:DETAILED ROUTE:ECO))
 $(eval $(call top_stage,12_reroute,$(TOP_DIR)/12_eco.odb flow/top/route_markers.tcl,DESIGN:FLOORPLAN:REROUTE))
-$(eval $(call top_stage,12_fix,$(TOP_DIR)/12_reroute.odb,DESIGN:MODES:TIMING REPAIR:DETAILED ROUTE:ECO:FIX))
+$(eval $(call top_stage,12_fix,$(TOP_DIR)/12_reroute.odb flow/top/trim.tcl,DESIGN:MODES:TIMING REPAIR:DETAILED ROUTE:ECO:FIX))
 $(eval $(call top_stage,13_final,$(TOP_DIR)/12_fix.odb,DESIGN:MODES:FILL))
 
 # PICTURES
