@@ -113,14 +113,18 @@ $(LANE_ROUTED_PICTURE): $(LANE_DIR)/12_final.odb flow/lane/picture.tcl
 # deck's sections for the lane's layers, V0 to M6, run in parts side by side from
 # run-time copies. The front-end sections judge the kit's cells alone, whose
 # layout sign-off's LVS holds to the library's, and one of them had not ended
-# after 45 minutes on the lane, so they are left out here.
+# after 45 minutes on the lane, so they are left out here. The part for V1 and V2
+# runs flat in tiles, since in the deck's hierarchical mode it had not ended after
+# three hours.
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 LANE_DRC_DIR := $(LANE_DIR)/drc
 LANE_DRC_GROUPS := V0:M1:M2 M3 V1:V2 V3:M4 M5:V4:V5:M6
+LANE_DRC_TILED := V1:V2
 LANE_DRC_PARTS := $(foreach group,$(LANE_DRC_GROUPS),$(LANE_DRC_DIR)/$(shell echo $(group) | tr 'A-Z:' 'a-z-'))
 
 $(LANE_DRC_DIR)/parts.txt: $(DRC_DECK) scripts/drc_deck_parts.py
-	mkdir -p $(LANE_DRC_DIR) && python3 scripts/drc_deck_parts.py $(DRC_DECK) $(LANE_DRC_DIR) $(LANE_DRC_GROUPS) > $@
+	mkdir -p $(LANE_DRC_DIR) && python3 scripts/drc_deck_parts.py $(DRC_DECK) $(LANE_DRC_DIR) $(LANE_DRC_GROUPS) \
+	  $(addprefix --tiled ,$(LANE_DRC_TILED)) > $@
 
 $(LANE_DRC_DIR)/%.lyrdb: $(LANE_DRC_DIR)/parts.txt $(LANE_DIR)/hpe_lane.gds
 	klayout -b -r $(LANE_DRC_DIR)/$*.lydrc -rd in_gds=$(abspath $(LANE_DIR)/hpe_lane.gds) \
