@@ -161,7 +161,11 @@ hold arc and no setup arc, so no repair times the shift paths from the
 and 41 hold cells (3.3 ns at SS against a shift period of 5 ns). The repair
 stage therefore measures each of these 128 paths at SS, turns the hold cells of
 any path over 1,300 ps into plain buffers before its hold repair, and stops if
-a path is still over that after the repair. Stage 13 fills the rows with the fillers of
+a path is still over that after the repair. Its hold repair also puts cells
+back on ingress paths that the ECO had trimmed, and sign-off read those paths'
+setup about 13 ps worse than the flow on run top-41, with 28 to 49 ps of hold
+at FF, so the stage trims the lanes' input pins again, to 30 ps of setup in
+the flow's timer. Stage 13 fills the rows with the fillers of
 all three threshold flavours. A route that extraction refuses for its shorts is
 carried to fill and GDS unrepaired, so that its violations can be inspected and
 judged, and the route and final DRC reports hold them. Run top-11 ended so,

@@ -67,6 +67,9 @@ lane-11 lane  GDS                +39.4  0        +1.4  0        0     10,343   `
 top-37  top   GDS                -98.9  -341.2   -13.8 0        0     146,274  `fault_pass.rst`_
 top-38  top   GDS                -49.9  -245.1   +7.0  0        0     146,305  `fault_pass.rst`_
 top-39  top   GDS                -49.9  -243.3   +7.0  0        0     146,297  `fault_pass.rst`_
+top-40  top   GDS                -1.3   -2.0     +7.1  0        0     146,665  `fault_pass_2.rst`_
+top-41  top   GDS                -1.3   -2.0     +7.1  0        0     146,666  `fault_pass_2.rst`_
+top-42  top   GDS                -1.6   -1.6     +7.1  0        0     146,612  `fault_pass_2.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
@@ -89,6 +92,9 @@ gcell edges short in a global route of its placement. Runs ch12-e to ch12-m
 route a netlist with buses removed, as a measure of two RTL changes, and are
 no designs. The global route logs of runs top-26 to top-29 were not kept;
 each passed the flow's limit of 50 gcell edges short.
+
+Runs top-41 and top-42 start from the databases of the run before them at the
+repair stage and at the ECO, with the stages before unchanged.
 
 Runs P1 and P2 are the first lane and top of the layout pass for four RTL
 faults, with seven waiting and two flood slots and the lane's pins where the
@@ -113,6 +119,7 @@ checker leaves 281 markers (1,342 on top-25).
 .. _top_route_7.rst: top_route_7.rst
 .. _top_hold_trim.rst: top_hold_trim.rst
 .. _fault_pass.rst: fault_pass.rst
+.. _fault_pass_2.rst: fault_pass_2.rst
 
 Sign-off runs
 -------------
