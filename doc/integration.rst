@@ -361,39 +361,30 @@ What is not signed off
 ----------------------
 
 Neither level is signed off. The lane's whole run on run lane-11 ends SIGNOFF
-FAIL, and the top has had no whole sign-off run since run top-18. The items
-below after the first two stand in ``signoff/pending`` with their figures and
-runs.
+OPEN on its size alone, and the top's whole run on run top-42 ends SIGNOFF
+OPEN on its size, its die area and the levels check. The items below stand in
+``signoff/pending`` with their figures and runs.
 
 - The lane's size: 43,981 cells after synthesis against the 39,000 that the
   size check allows for the planned 26,000. The top's own cells are 41,387
   against 24,000 (16,000 planned).
-- The lane's gate-level run of reset_table from a random start fails on both
-  netlists, as the RTL does from that start; from a start of zeros or ones it
-  passes. The cause is not yet traced.
-- The top's timing: the partial sign-off run on top-39 passes every
-  electrical item and all slack items but one, setup at SS at ``u_lane5``'s
-  ``tx_tready`` pin (-8.9 ps, 6 endpoints); hold at FF has 6.9 ps. The clocks
-  check has not run to its end on the present layout.
-- Clock insertion (784 ps to ``clk_core`` against 595 ps), skew within
-  ``clk_core`` (497.7 ps, at the generator's scan lockup latch on the root)
-  and crossing skew (451.1 ps on a scan link into a divider), on the sign-off
-  views of top-37 with lane-11.
-- Flat timing on top-37 with lane-11: func setup -65.9 ps at SS at an egress
-  output, hold -11.4 ps at FF on a scan link between flow banks, and shift
-  setup -1,719.5 ps at two scan inputs inside lane 1, not yet traced.
-- Top DRC: 10 M3 corner faults over the whole die of top-37, all where the
-  top's M3 meets a lane's own M3 in the lane's pin fringe; none inside a lane.
-- Top routing check: our own run of the routing check's checker finds 298
-  markers on the top's own wires of top-37 after the reroute stage.
+- The top's levels check, which stays open while the lane's run is open.
 - The top's two table channels are 30 um wide against 12 um, so the die is
   226,209 um2 against a goal of 198,700 um2.
+- Clock insertion (797.1 ps to ``clk_core`` against 595 ps), skew within
+  ``clk_core`` (507.0 ps, at the generator's scan lockup latch on the root)
+  and crossing skew (454.6 ps on a scan link into a divider), on the sign-off
+  views of top-42 with lane-11.
+- Flat timing on top-42 with lane-11: func setup -8.4 ps at SS at 133 lane
+  ingress flops and -18.4 ps at a ``clk_mnt`` reset synchronizer. Func hold and
+  both shift checks pass. The lanes' models give scan inputs no setup arc, so
+  the chip must time shift into the block flat, or keep the top's paths from
+  ``scan_in`` to the lanes within the 1,300 ps that the repair stage allows.
 - The lane's utilization: 63.4% at the floorplan and 74% routed on lane-11
   against the plan's 58%, since the window store's ninth slot went into the
   frozen outline.
 - The lane's own equivalence proof of its placed netlist gives no answer; the
   sign-off command's equivalence check passes.
-- The top's levels check, which has not run with the lane of lane-11.
 - The testbench gaps that the open list still names (lost counts behind a
   release beat, flow and register writes whose reply leaves after a table
-  reset, mutant survivors).
+  reset, mutant survivors that no port shows).

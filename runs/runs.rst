@@ -140,7 +140,11 @@ whose figures were the ``hpe_lane`` rows of ``signoff.csv`` until
 `signoff_top_5.rst`_ the partial runs on top-22. The lane's recorded run on
 lane-11 (SIGNOFF FAIL on its gate-level reset_table run, with its size open),
 whose figures are now the ``hpe_lane`` rows of ``signoff.csv``, and the
-partial runs on top-37 to top-39 stand in `fault_pass.rst`_.
+partial runs on top-37 to top-39 stand in `fault_pass.rst`_. The lane's run
+again at daeb0e4 (SIGNOFF OPEN on its size alone) and the top's whole runs on
+top-41 (SIGNOFF FAIL on a stale open row alone) and top-42 (SIGNOFF OPEN on
+its size, die area and levels), whose figures are now the ``hpe_top`` rows of
+``signoff.csv``, stand in `fault_pass_2.rst`_.
 
 .. _signoff_lane_1.rst: signoff_lane_1.rst
 .. _signoff_top_1.rst: signoff_top_1.rst

@@ -19,51 +19,43 @@ generation.
 
 **Status: neither level is signed off.** The RTL is frozen, with changes
 since the freeze each made for a failing testbench run or sign-off item and
-named in its commit. The latest changes mend four faults seen at the ports: a table
-reset as a lane starts a command hung the lane, random keys at line rate left
-999.82 windows per kcycle, floods that leave one copy per window ran at 509.6
-copies per kcycle, and the design's assertions fired in shift mode. All twelve
-testbench runs pass on them, with one-copy floods at 800.0 and random-key line
-rate at 1,000.00 (`runs/fault_pass.rst`).
+named in its commit. The latest RTL changes mend four faults seen at the
+ports: a table reset as a lane starts a command hung the lane, random keys at
+line rate left 999.82 windows per kcycle, floods that leave one copy per
+window ran at 509.6 copies per kcycle, and the design's assertions fired in
+shift mode (`runs/fault_pass.rst`). All twelve testbench runs pass, with
+one-copy floods at 800.0 and random-key line rate at 1,000.00. The reset_table
+run now starts from random register and SRAM values. From such a start it had
+failed, at gate level and in the RTL, because the model kept a tunnel entry
+whose write a table reset had lost marked as written (`runs/fault_pass_2.rst`).
 
-The lane and the top were laid out again with these changes (runs lane-11 and
-top-37). The lane's pins are now frozen with its outline, since the pin placer
-moved them with the netlist and the top's global route then overflowed. The
-window store's ninth slot makes the lane 43,981 cells against the 39,000 that
-the size check allows (26,000 planned), so the lane's whole sign-off run
-cannot pass it. The top's own cells are 41,387 against 24,000 (16,000 planned).
-Both misses stand in `signoff/pending`.
+The lane (run lane-11) has 43,981 cells against the 39,000 that the size check
+allows (26,000 planned), because of the window store's ninth slot. Its whole
+sign-off run at daeb0e4 passes 26 checks, gatesim included, and ends SIGNOFF
+OPEN on its size alone. The flow's DRC deck now ends on the whole lane in all
+five of its parts and finds only rules that stock blocks break.
 
-The lane's whole sign-off run on lane-11 passes slack (setup +48.7 ps at SS,
-hold +1.0 ps at FF), electrical, clocks, DRC on its sampled windows, LVS,
-equivalence, the testbench, coverage and mutants, 25 checks in all. It ends
-SIGNOFF FAIL on the gate-level reset_table run from a random start, which the
-RTL fails from that start too, with the cause not yet traced, and its size
-is open. The flow's DRC deck on the whole lane finds no M3 marker, so the M3
-corner fault inside lane-10 is gone with the new route, and four of its five
-parts find nothing beyond the rules that stock blocks break. The part for V1
-and V2 had not ended after 100 minutes.
+The top's own cells are 41,387 against 24,000 (16,000 planned). Run top-42
+routes to no router violation and no gcell edge short, and its partial
+sign-off run passes every slack item (setup +6.6 ps at SS, hold +6.9 ps at
+FF) and every electrical item. Three flow changes led there. The lane's
+abstract closes M3 under its pins, which removed the 10 M3 corner faults of
+top-37 (none on the whole die of top-41 or top-42). The repair stage bounds the scan
+paths from the top's scan inputs into the lanes, which no timing view covers,
+so flat shift timing went from -1,719.5 ps to +243.1 ps. The repair stage also
+trims the ingress hold cells again after its hold repair, which took the
+lanes' input pins from -11.1 ps (151 pins, top-41) to passing.
+Its whole sign-off run (104 minutes on twelve cores) passes 26 checks,
+routing, DRC on the sampled windows, LVS, clocks and slack among them, and ends
+SIGNOFF OPEN on the top's size, the die area and the levels check, which stays
+open while the lane is. Flat func timing still misses by 8.4 ps inside the lanes and
+18.4 ps at a reset synchronizer, and the clock insertion, skew and crossing
+skew targets are missed. The table channels are 30 um wide against 12 um, so
+the die misses its area goal. The plan designs four RTL changes for 12 um,
+and their third review, which counts tracks by the kit's spacing rules,
+leaves two blocking rows. None is made. `runs/` records each run.
 
-Run top-37 routes to no router violation and no gcell edge short. Its partial
-sign-off run passes every electrical item and fails four slack items: setup at
-an egress output and a lane pin, and hold at FF on one scan link in both
-modes. A new stage repairs the rerouted top on its extracted wires. On top-38
-it mended the egress output and the hold, but its hold repair put buffers back on the lanes'
-ingress paths, which then missed setup by 13.1 ps. Without the margin at the
-ports (top-39) every slack item passes but one: setup misses by 8.9 ps at
-u_lane5's tx_tready pin, where the repair changed nothing. The deck's
-M3 section finds 10 corner faults over the whole die of top-37, all where the
-top's M3 meets a lane's own M3 in the lane's pin fringe, and sign-off's DRC on
-a fifth of the windows marks 6 of them. The routing check's checker leaves
-298 markers after the reroute stage.
-
-The table channels are 30 um wide against 12 um, so the die misses its area
-goal. The plan designs four RTL changes for 12 um, and their third review,
-which counts tracks by the kit's spacing rules, leaves two blocking rows. None
-is made. The top has had no whole sign-off run since top-18. `runs/` records
-each run.
-
-![Routed top, run top-39](doc/images/hpe_top_routed.png)
+![Routed top, run top-42](doc/images/hpe_top_routed.png)
 
 ## Targets and results
 
@@ -75,55 +67,54 @@ run.
 |---|---|---|---|---|
 | Copy rate, workload run | at least 800 copies per kcycle, from 16-member lists and from lists that leave one copy per window | 800.0 from 16-member lists, 800.0 from one-member lists and 800.0 from two-member lists that hold the source | d9c0d58, `tb/run_bench.sh`; the lane's whole sign-off run on lane-11 (bench check, `runs/fault_pass.rst`) | met |
 | Window rate, line-rate run | at least 1,000 windows per kcycle with keys drawn at random from 256 flows, and at most 8 cycles between accepted windows | 1,000.00, at most 8 cycles on every lane | d9c0d58, `tb/run_bench.sh`; the lane's whole sign-off run on lane-11 | met |
-| Coverage | 90% of lines and branches | 98.96% lines, 99.38% branches | 313a861, landing check; passes also in the whole lane sign-off run on lane-11 (d9c0d58) | met |
-| Mutants | 26 of 30, 14 of 20 in control | lane: 29 of 31 caught (1 hung, 1 equivalent), 16 of 20 in control, four survivors listed; top: 29 of 30, 16 of 20 in control, five survivors listed | d9c0d58, whole lane sign-off run on lane-11; 313a861, the top's mutant check in the landing check | met, survivors listed |
+| Coverage | 90% of lines and branches | 98.96% lines, 99.38% branches (the lane alone 98.57%, 99.46%) | 3f16eb0, whole top sign-off run on top-42; daeb0e4, whole lane run | met |
+| Mutants | 26 of 30, 14 of 20 in control | lane: 100% of 30, 16 of 20 in control, four survivors; top: 96.7% of 30, 80% of 20 in control, five survivors; none changes a port of the top (reasons in `signoff/pending`) | 3f16eb0, whole top sign-off run on top-42; daeb0e4, whole lane run | met, survivors listed |
 | Lookup round trip | at most 7 `clk_tbl` cycles | 5 on every lane | 2126c5c, `checks-round-trip` | met |
-| Lane setup, func, SS | 0 ps | +48.7 ps | d9c0d58, whole lane sign-off run on lane-11 (`runs/fault_pass.rst`) | met |
-| Lane hold, func, FF | 0 ps | +1.0 ps | d9c0d58, whole lane sign-off run on lane-11 | met |
-| Lane port skew | 47.1 ps | within it (16 of 16 clock items) | d9c0d58, whole lane sign-off run on lane-11 | met |
+| Lane setup, func, SS | 0 ps | +48.7 ps | daeb0e4, whole lane sign-off run on lane-11 (`runs/fault_pass_2.rst`) | met |
+| Lane hold, func, FF | 0 ps | +1.0 ps | daeb0e4, whole lane sign-off run on lane-11 | met |
+| Lane port skew | 47.1 ps | 11.7 ps (16 of 16 clock items) | daeb0e4, whole lane sign-off run on lane-11 | met |
 | Lane die area | at most 14,476 um2 | 14,475.7 um2 (169.128 x 85.590 um, frozen) | d9c0d58, run lane-11 | met |
 | Lane router violations, overflow | 0 | 0, 0 | d9c0d58, run lane-11 | met |
 | Lane outline | near 2:1 at 58%, judged at the floorplan | 1.98; 63.4% at the floorplan, 66.5% placed, 74% routed (the flow's cell area) | d9c0d58, run lane-11, `check-lane-floorplan` | open: the store's ninth slot in the frozen outline |
 | Instances | about 26,000 per lane and 16,000 at the top (the size check allows 39,000 and 24,000) | 43,981 per lane, 41,387 of the top's own, after synthesis (sign-off's count, buffers and ties aside) | d9c0d58, runs lane-11 and top-37, size check | open |
-| Lane DRC, whole lane | no class of error beyond a stock block's | no marker beyond the rules that sign-off counts as stock in four of the deck's five parts (V0 to M2, M3, V3 to M4, M5 to M6), so the M3.S.6 fault inside lane-10 is gone; the V1 to V2 part had not ended after 100 minutes | f4dafd9, run lane-11, `make lane-drc` | open until the last part ends |
+| Lane DRC, whole lane | no class of error beyond a stock block's | all five parts of the deck end, and none finds a marker beyond the rules that sign-off counts as stock (V1 to V2: 9,610 V2.M3.AUX.2 markers, a stock rule); sign-off's sampled DRC passes | a06e9eb, run lane-11, `make lane-drc`; daeb0e4, whole lane sign-off run | met |
 | Lane routing layers | M1 to M6 | M1 to M6 | 2126c5c, run lane-9, `checks-layout` | met |
 | SLVT share | at most 35% of cells | 3.8% of 526,561 cells in the block | 2126c5c, runs top-22 and lane-9, `checks-layout` | met |
-| Scan chains | at most 1,200 flops | 1,066 (lane), 1,000 (top); every chain of both levels shifts its pattern through | 2126c5c, runs lane-9 and top-22, `checks-scan` | met |
+| Scan chains | at most 1,200 flops | up to 1,149 flops at both levels; every chain of both levels shifts its pattern through | 03bfadc, runs lane-11 and top-42, `checks-scan` | met |
 | Top channels | at most 12 um | 29.592 and 29.936 um for the two table channels; at 12 um the column's wires fill its tracks (`runs/top_floorplan_2.rst`) | 0ed104b, run top-13, `checks-layout` (the same since) | open; the plan designs four RTL changes, none made or laid out, and their third review leaves two blocking rows (Design review, section Third review of the table column changes) |
 | Top die area | at most 198,700 um2 | 226,209 um2 (285.552 x 792.180 um) | b37ffbf, run top-25 | open, follows the channels |
 | M7 reservation | one third of the tracks | 1,502 of 4,462 (33.7%) | b37ffbf, run top-25 | met |
 | Top routing layers | M1 to M7, M8 and M9 for supplies | signals M1 to M7, supplies M1 to M9 | 2126c5c, run top-23, `checks-layout` | met |
-| Top global route | no overflow | no gcell edge short (184 on run P2, whose lane pins the pin placer had moved) | d9c0d58, run top-37 | met |
-| Top detailed route | 0 violations | 0 in the router's count, after the ECO and the reroute stage too | d9c0d58, run top-37 | met in the router's count (see the routing check) |
-| Top setup, the flow's timer | 0 ps | -49.9 ps at the end (TNS -243.3 ps) at u_lane5's egress pins, hold +7.0 ps at FF (top-37 before the repair stage: -98.9 ps, -13.8 ps); the flow's timer reads the egress outputs worse than sign-off's | bb5f6ee, run top-39 | see the sign-off rows |
-| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 784.0 ps (clk_core, at a reset register of the top; 755 to 760 ps in the lanes); 788.3 ps on top-34 | d9c0d58, sign-off views of top-37 with lane-11, `checks-clock-tree` | open |
-| Skew, crossing skew | 100 ps | clk_core skew 497.7 ps at SS to the generator's scan lockup latch on the root, clk_tbl 142.1 ps; crossing skew 451.1 ps on the scan link from a clk_mnt lockup latch to a divider | d9c0d58, sign-off views of top-37 with lane-11, `checks-clock-tree`, `checks-crossing-skew` | open |
-| Flat timing | 0 ps | func setup -65.9 ps at SS at an egress output, hold -11.4 ps at FF on a scan link; shift setup -1,719.5 ps at two scan inputs inside lane 1 (not traced), hold -11.4 ps at FF | d9c0d58, sign-off views of top-37 with lane-11, `checks-flat-timing` | open |
-| Static IR drop, top | 2% per rail | 0.41% VDD, 0.59% VSS (estimate: SRAMs as their views state) | 0d534d9, whole sign-off run on top-18 | met (estimate), not run since |
-| Top sign-off timing | 0 ps | top-39: 35 of 36 slack items pass; setup -8.9 ps at SS at the lane pin u_lane5/tx_tready (6 endpoints), hold +6.9 ps at FF; top-38: -13.1 ps at 49 ingress pins; top-37: four items fail (-18.5 ps at an egress output, -8.9 ps, hold -11.5 ps at FF in both modes); top-34: every item passed | bb5f6ee, partial sign-off run on top-39; 7415238, on top-38; d9c0d58, on top-37 (`runs/fault_pass.rst`) | open |
-| Top slew and port buffers | 320 ps at SS; a buffer at each switching port | every electrical item passes on top-37, top-38 and top-39 | bb5f6ee, partial sign-off run on top-39 | met |
-| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | every clocks item passed on top-32; not run to its end on top-37 to top-39 | a5f2240, partial sign-off run on top-32 | open on the present layout |
-| Top DRC | 0 | 10 M3 corner faults (M3.S.6) over the whole die of top-37 by the deck's M3 section, all within 0.1 um inside a lane's east edge where the top's M3 meets the lane's own; none inside a lane; sign-off's DRC on 464 of 2,320 windows marks 6 of them and nothing else beyond the rules that stock blocks break | d9c0d58, run top-37, sign-off DRC run and the deck's M3 section as our own check | open |
-| Top LVS | no short or open | none | 0d534d9, whole sign-off run on top-18 | met, not run since |
-| Top routing check | no marker, short or open | 298 markers on 136 nets by the routing check's checker, run as our own check after the reroute stage (239 on top-34) | d9c0d58, run top-37 | open |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF FAIL on lane-11 (gatesim on reset_table from a random start; size open); top: no whole run since top-18, whose run was stopped; the partial run on top-37 fails 4 of 36 slack items | d9c0d58, whole lane sign-off run on lane-11, partial runs on top-37; 0d534d9, top-18 (`runs/signoff_top_4.rst`) | open at both levels |
+| Top global route | no overflow | no gcell edge short | c981aab, run top-40 (top-41 and top-42 keep its global route) | met |
+| Top detailed route | 0 violations | 0 in the router's count, after the ECO, the reroute and the repair stage too | 03bfadc, run top-42 | met in the router's count (see the routing check) |
+| Top setup, the flow's timer | 0 ps | -1.6 ps at the end (TNS -1.6 ps) at an egress output, hold +7.1 ps at FF (top-39: -49.9 ps); the flow's timer reads the egress outputs worse and the ingress pins better than sign-off's | 03bfadc, run top-42 | see the sign-off rows |
+| Insertion delay through the hierarchy, SS | 595 ps (clk_core), 714 ps (divided) | 797.1 ps (clk_core, at a reset register of the top; 758 to 766 ps in the lanes), clk_tbl 793.4 ps, clk_mnt 748.9 ps | 03bfadc, sign-off views of top-42 with lane-11, `checks-clock-tree` | open |
+| Skew, crossing skew | 100 ps | clk_core skew 507.0 ps at SS to the generator's scan lockup latch on the root, clk_tbl 126.7 ps; crossing skew 454.6 ps on the scan link from a clk_mnt lockup latch to a divider | 03bfadc, sign-off views of top-42 with lane-11, `checks-clock-tree`, `checks-crossing-skew` | open |
+| Flat timing | 0 ps | func setup -8.4 ps at SS at 133 lane ingress flops and -18.4 ps at a clk_mnt reset synchronizer; func hold at FF, shift setup (+243.1 ps, -1,719.5 ps on top-39) and shift hold pass | 03bfadc, sign-off views of top-42 with lane-11, `checks-flat-timing` | open |
+| Static IR drop, top | 2% per rail | 0.63% (estimate: SRAMs as their views state), 138.3 mW on the workload at TT | 3f16eb0, whole top sign-off run on top-42 | met (estimate) |
+| Top sign-off timing | 0 ps | every slack item passes: setup +6.6 ps at SS, hold +6.9 ps at FF (top-41: -11.1 ps at 151 ingress pins; top-39: -8.9 ps) | 3f16eb0, whole top sign-off run on top-42 (`runs/fault_pass_2.rst`) | met |
+| Top slew and port buffers | 320 ps at SS; a buffer at each switching port | every electrical item passes on top-41 and top-42 | 03bfadc, partial sign-off run on top-42 | met |
+| Top port skew and clock slew (`clocks`) | 47.1 ps func, 250 ps shift; 60 ps clock slew at TT | every clocks item passes (port skew 38.8 ps, clock slew 53.9 ps) | 3f16eb0, whole top sign-off run on top-42 | met |
+| Top DRC | 0 | sign-off's DRC on 464 of 2,320 windows marks nothing beyond the rules that stock blocks break; the deck's M3 section on the whole die finds no marker (10 corner faults on top-37, before the lane's abstract closed M3 under its pins) | 3f16eb0, whole top sign-off run on top-42; c981aab, the M3 section on top-41 and top-42 | met on the sampled windows |
+| Top LVS | no short or open | none | 3f16eb0, whole top sign-off runs on top-41 and top-42 | met |
+| Top routing check | no marker, short or open | none; every routing item passes (298 markers on top-37) | 3f16eb0, whole top sign-off runs on top-41 and top-42 | met |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF OPEN on lane-11, 26 checks pass, open on its size alone; top: SIGNOFF OPEN on top-42, 26 checks pass, open on its size, the die area and the levels check that follows the lane | daeb0e4, whole lane sign-off run on lane-11; 3f16eb0, whole top sign-off run on top-42 (`runs/fault_pass_2.rst`) | open at both levels |
 
 What is closed: the specification, model and testbench, with the four RTL
 faults of the latest pass mended and each held by a testbench case, the
 throughput goals with random keys and one-copy floods, the RTL at full size,
-the lane from RTL to GDS and views with its slack, clocks, DRC on sampled
-windows, LVS, equivalence, coverage and mutants passing in its whole run, the
-lane's own M3 wiring on the whole lane, the top's floorplan, placement, clock
-trees and routes at 30 um channels to no router violation and no gcell edge
-short, the top's slew and port buffers, the scan flush of both levels, and the
-landing check. What is open: both levels' instance counts against the
-specification, the lane's gate-level reset_table run from a random start and
-its utilization, the top's sign-off timing (8.9 ps of setup at one lane pin), the top's channel width and die
-area (the RTL changes for 12 um are designed, with two blocking rows in their
-third review, and not made), the M3 corner faults in the lanes' pin fringe,
-the markers of the routing check's checker, the clock insertion, skew and
-crossing skew through the hierarchy, flat timing, and a whole sign-off run of
-the top.
+the lane from RTL to GDS and views with every check of its whole run but its
+size, the flow's DRC deck on the whole lane, the top's floorplan, placement,
+clock trees and routes at 30 um channels, and every check of the top's whole
+run but its size, die area and levels: slack, electrical, clocks, routing,
+DRC on the sampled windows, LVS, equivalence, gate-level runs, coverage,
+mutants and IR drop. The scan flush of both levels and the landing check pass
+as well. What is open: both levels' instance counts against the
+specification, the lane's utilization, the top's channel width and die area
+(the RTL changes for 12 um are designed, with two blocking rows in their
+third review, and not made), the clock insertion, skew and crossing skew
+through the hierarchy, and flat func timing at SS (8.4 ps inside the lanes,
+18.4 ps at a reset synchronizer).
 
 ## Layout of the repository
 
