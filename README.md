@@ -158,11 +158,8 @@ through the hierarchy, and flat func timing at SS (8.4 ps inside the lanes,
 
 `build/` is created by the flow. It is not part of the repository.
 
-The landing check runs the top's mutant run beside the other jobs. From a
-clean clone of commit 313a861 it passed in 1,422 s (24 minutes) with the
-default CI_CORES=8, beside the last 13 minutes of the lane's whole sign-off run,
-two partial runs of the top and a DRC run, over the aim of 20 minutes; its mutant
-run took 1,339 s. The testbench's cases for four RTL faults added 18% to its
-simulated cycles. From a clean clone of commit 6e3e2a0 it passed in 1,295 s
-with only its own jobs on the machine, still over the aim; its mutant run took
-1,215 s. It took 1,118 s on commit da9cb53 and 1,462 s on 09623a3.
+The landing check runs the top's mutant run beside the other jobs. From clean
+clones of commits 9212eef and 3f16eb0 it passed in 1,044 s and 1,023 s (about
+17 minutes) with the default CI_CORES=8, within the aim of 20 minutes, the
+second beside the single-threaded part of the top's whole sign-off run. It had
+taken 1,295 s on 6e3e2a0 and 1,422 s on 313a861.
