@@ -285,7 +285,7 @@ Run            Traffic                                                       Fig
                one-member lists and from two-member lists that hold the      ``one_member_copies_per_kcycle`` and
                source                                                        ``skipped_member_copies_per_kcycle``,
                                                                              each at least 800
-``line_rate``  unicast 8-beat tunnel copies on every lane, 1,000 windows per ``windows_per_kcycle``, at least
+``line_rate``  unicast 8-beat tunnel copies on every lane, 3,000 windows per ``windows_per_kcycle``, at least
                lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles between
                then 40 to one key, no configuration traffic                  accepted windows
 ============== ============================================================= ======================================
@@ -294,7 +294,9 @@ The line-rate figure has no margin, because 1,000 per kcycle is exactly one
 window per 8 cycles on each lane. One stall of a few cycles moves it only in
 the second decimal, so the run also fails when a lane takes more than 8 cycles
 between two accepted windows after its first four. Random keys spread the
-lookups over every bank, where they meet bank conflicts.
+lookups over every bank, where they meet bank conflicts. Only a few key
+sequences make conflicts that stall a lane, so the run draws its keys from a
+fixed seed (33) with such a sequence, and ``+key_seed=N`` tries another.
 
 Lookup round trip
 -----------------

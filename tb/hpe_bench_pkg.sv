@@ -750,11 +750,18 @@ package hpe_bench_pkg;
     // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
     // 32 tunnels, which spreads the lookups over every bank, then all lanes to one key.
     localparam int LINE_RATE_KEYS = 256;
-    localparam int LINE_RATE_WINDOWS = 1000;
+    localparam int LINE_RATE_WINDOWS = 3000;
+
+    // The keys come from a generator of their own, so that +key_seed=N tries another sequence with
+    // the rest of the run unchanged. Most sequences never stall a lane. Seed 33 is kept because its
+    // bank conflicts do stall one where the lane falls short of line rate.
+    localparam int LINE_RATE_KEY_SEED = 33;
 
     task test_line_rate();
       logic [71:0] keys[LINE_RATE_KEYS];
       logic [71:0] shared;
+      hpe_random key_random;
+      int key_seed;
       real total;
       real phase_total[2];
       real rate[3];
@@ -772,12 +779,17 @@ package hpe_bench_pkg;
       command(OPCODE_WRITE, TABLE_FLOW, place_a(shared), flow_entry(shared, ACTION_TUNNEL, 40, 0, 0));
       wait_idle();
 
+      key_seed = LINE_RATE_KEY_SEED;
+      void'($value$plusargs("key_seed=%d", key_seed));
+      key_random = new(key_seed);
+      $display("line_rate keys from seed %0d", key_seed);
+
       skip_windows = 4;
       phase_windows = LINE_RATE_WINDOWS - skip_windows;
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int w = 0; w < LINE_RATE_WINDOWS; w++)
-          send(lane, window_of(lane, keys[random.below(LINE_RATE_KEYS)], 16'(random.range(0, 4095))));
+          send(lane, window_of(lane, keys[key_random.below(LINE_RATE_KEYS)], 16'(random.range(0, 4095))));
         for (int w = 0; w < 40; w++)
           send(lane, window_of(lane, shared, 16'(random.range(0, 4095))));
       end
