@@ -282,9 +282,12 @@ Run            Traffic                                                       Fig
 ============== ============================================================= ======================================
 ``workload``   all lanes flooding 10-beat copies, egress always ready, first ``copies_per_kcycle``, at least 800
                to 16-member lists, then with one copy per window from        (850 M copies/s), and
-               one-member lists and from two-member lists that hold the      ``one_member_copies_per_kcycle`` and
-               source                                                        ``skipped_member_copies_per_kcycle``,
-                                                                             each at least 800
+               one-member lists and from two-member lists that hold the      ``one_member_copies_per_kcycle``,
+               source, then three copies per window from lists whose first   ``skipped_member_copies_per_kcycle``,
+               word holds three tunnels and the source (at each of the       ``source_in_word_copies_per_kcycle``,
+               four places) and whose second word holds the end, from        ``four_member_copies_per_kcycle`` and
+               such lists of four tunnels, and from the first lists again    ``source_in_word_ipv4_copies_per_kcycle``,
+               with IPv4 tunnels (8-beat copies)                             each at least 800
 ``line_rate``  unicast 8-beat tunnel copies on every lane, 3,000 windows per ``windows_per_kcycle``, at least
                lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles between
                then 40 to one key, no configuration traffic                  accepted windows

@@ -744,7 +744,87 @@ package hpe_bench_pkg;
       $display("FIGURE skipped_member_copies_per_kcycle %0.1f", total);
       if (total < 800.0)
         board.error($sformatf("%0.1f copies per kcycle from two-member lists that skip the source, below the required 800", total));
+
+      // SOURCE IN THE FIRST WORD
+      source_in_word();
       $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // Lists of two words whose first holds tunnels 32 to 34 and the source of the lane's windows, and
+    // whose second starts with the end marker. Each lane has one list for each place of the source,
+    // at words 128 + 8 * lane + 2 * place, and its windows take the four in turn. With IPv6 and a tag
+    // each window gives three 10-beat copies. Then lists of four tunnels without the source, and the
+    // first lists again with tunnels 32 to 34 rewritten as IPv4 without a tag, for 8-beat copies.
+    localparam int SOURCE_WORD_WINDOWS = 32;
+
+    task source_in_word();
+      logic [15:0] sources[LANES];
+      logic [71:0] place_keys[LANES][4];
+      logic [71:0] four_keys[LANES];
+      logic [15:0] members[$];
+      real total;
+
+      for (int t = 32; t < 36; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(1, 1, random));
+      for (int lane = 0; lane < LANES; lane++) begin
+        sources[lane] = lane % 2 ? 16'(random.range(0, 4095)) : tunnel_member(40 + lane);
+        for (int place = 0; place < 4; place++) begin
+          members = {tunnel_member(32), tunnel_member(33), tunnel_member(34)};
+          members.insert(place, sources[lane]);
+          write_list(128 + 8 * lane + 2 * place, members);
+          place_keys[lane][place] = fresh_key(-1, 0, 255);
+          command(OPCODE_WRITE, TABLE_FLOW, place_a(place_keys[lane][place]),
+                  flow_entry(place_keys[lane][place], ACTION_FLOOD, random.next(), random.next(),
+                             128 + 8 * lane + 2 * place));
+        end
+        write_list(192 + 2 * lane, {tunnel_member(32), tunnel_member(33), tunnel_member(34), tunnel_member(35)});
+        four_keys[lane] = fresh_key(-1, 0, 255);
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(four_keys[lane]),
+                flow_entry(four_keys[lane], ACTION_FLOOD, random.next(), random.next(), 192 + 2 * lane));
+      end
+      wait_idle();
+
+      restart_copy_count(6);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
+          send(lane, window_of(lane, place_keys[lane][(w + lane) % 4], sources[lane]));
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE source_in_word_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle from lists with the source among four members of a word, below the required 800",
+                              total));
+
+      restart_copy_count(8);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
+          send(lane, window_of(lane, four_keys[lane], sources[lane]));
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE four_member_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle from lists of four tunnels in a word, below the required 800", total));
+
+      for (int t = 32; t < 35; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
+      wait_idle();
+
+      restart_copy_count(6);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
+          send(lane, window_of(lane, place_keys[lane][(w + lane) % 4], sources[lane]));
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE source_in_word_ipv4_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle of 8 beats from lists with the source among four members of a word, below the required 800",
+                              total));
     endtask
 
     // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
