@@ -457,9 +457,10 @@ package hpe_bench_pkg;
         @(negedge port.clk_core);
     endtask
 
-    // 100 scan_clk cycles of random scan data with the functional resets held high or low, then a
-    // full reset, asserted before shift mode ends.
-    task scan_shift(bit resets_low);
+    // 100 scan_clk cycles of random scan data with the functional resets held high or low. Then
+    // either a full reset asserted before shift mode ends, or, with late_reset, shift mode ends with
+    // the resets still high and the full reset follows on clk_core.
+    task scan_shift(bit resets_low, bit late_reset = 0);
       scanning = 1;
       both_clocks_low();
       port.scan_mode = 1'b1;
@@ -474,16 +475,29 @@ package hpe_bench_pkg;
         port.scan_in = {random.wide(), 10'(random.next())};
       end
 
-      @(negedge port.scan_clk);
-      port.scan_en = 1'b0;
-      port.scan_in = '0;
-      port.rst_core_n = 1'b0;
-      port.rst_tbl_n = 1'b0;
-      port.rst_mnt_n = 1'b0;
-      repeat (4) @(negedge port.scan_clk);
-      both_clocks_low();
-      port.scan_mode = 1'b0;
-      scanning = 0;
+      if (late_reset) begin
+        both_clocks_low();
+        port.scan_en = 1'b0;
+        port.scan_mode = 1'b0;
+        port.scan_in = '0;
+        scanning = 0;
+        $display("cycle %0d: shift mode ends with the resets high", cycle);
+        repeat (4) @(posedge port.clk_core);
+        port.rst_core_n <= 1'b0;
+        port.rst_tbl_n <= 1'b0;
+        port.rst_mnt_n <= 1'b0;
+      end else begin
+        @(negedge port.scan_clk);
+        port.scan_en = 1'b0;
+        port.scan_in = '0;
+        port.rst_core_n = 1'b0;
+        port.rst_tbl_n = 1'b0;
+        port.rst_mnt_n = 1'b0;
+        repeat (4) @(negedge port.scan_clk);
+        both_clocks_low();
+        port.scan_mode = 1'b0;
+        scanning = 0;
+      end
       repeat (RESET_CYCLES) @(posedge port.clk_core);
       port.rst_core_n <= 1'b1;
       port.rst_tbl_n <= 1'b1;
@@ -2163,6 +2177,20 @@ package hpe_bench_pkg;
         wait_idle();
         counter_reads(offset);
       end
+
+      // SHIFT WITH THE RESETS HIGH
+      // The state after a shift is undefined until the full reset that follows shift mode, and the
+      // world is written again after it.
+      scan_shift(0, 1);
+      set_registers();
+      set_tunnels(0, 16);
+      standard_lists();
+      replay_flows();
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++)
+        world_traffic(lane, 6, 10);
+      wait_idle();
+      counter_reads(0);
     endtask
   endclass
 
