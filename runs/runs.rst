@@ -189,10 +189,14 @@ counter reads across resets, the lane's mutant check that followed, and the
 testbench's run time before and after. `bench_faults.rst`_ records the cases
 added for four RTL faults (a table reset at a command, line rate with random
 keys, floods of one copy and shift mode), their failures before the RTL
-changes and their results after them.
+changes and their results after them. `bench_faults_2.rst`_ records the cases
+for three more (line rate on a fixed key sequence, floods whose first list word
+holds the source among four members, and shift mode ended with the resets
+high), which fail on the present RTL.
 
 .. _bench_resets.rst: bench_resets.rst
 .. _bench_faults.rst: bench_faults.rst
+.. _bench_faults_2.rst: bench_faults_2.rst
 
 `window_timeline.rst`_ records the lane's window timeline, measured alone and
 at line rate with random keys, and the store slots that follow from it.

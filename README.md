@@ -23,9 +23,13 @@ named in its commit. The latest RTL changes mend four faults seen at the
 ports: a table reset as a lane starts a command hung the lane, random keys at
 line rate left 999.82 windows per kcycle, floods that leave one copy per
 window ran at 509.6 copies per kcycle, and the design's assertions fired in
-shift mode (`runs/fault_pass.rst`). All twelve testbench runs pass, with
-one-copy floods at 800.0 and random-key line rate at 1,000.00. The reset_table
-run now starts from random register and SRAM values. From such a start it had
+shift mode (`runs/fault_pass.rst`). Three testbench runs fail on cases for
+three more faults, which stay listed in `signoff/pending`
+(`runs/bench_faults_2.rst`). On a fixed random key sequence line_rate stalls a
+lane for 10 cycles (999.99 windows per kcycle), workload floods from lists
+that hold the source among four members of a word at 605.0 copies per kcycle,
+and reset_all stops on an assertion when shift mode ends with the resets high.
+The other nine runs pass. The reset_table run now starts from random register and SRAM values. From such a start it had
 failed, at gate level and in the RTL, because the model kept a tunnel entry
 whose write a table reset had lost marked as written (`runs/fault_pass_2.rst`).
 
