@@ -457,9 +457,10 @@ package hpe_bench_pkg;
         @(negedge port.clk_core);
     endtask
 
-    // 100 scan_clk cycles of random scan data with the functional resets held high or low, then a
-    // full reset, asserted before shift mode ends.
-    task scan_shift(bit resets_low);
+    // 100 scan_clk cycles of random scan data with the functional resets held high or low. Then
+    // either a full reset asserted before shift mode ends, or, with late_reset, shift mode ends with
+    // the resets still high and the full reset follows on clk_core.
+    task scan_shift(bit resets_low, bit late_reset = 0);
       scanning = 1;
       both_clocks_low();
       port.scan_mode = 1'b1;
@@ -474,16 +475,29 @@ package hpe_bench_pkg;
         port.scan_in = {random.wide(), 10'(random.next())};
       end
 
-      @(negedge port.scan_clk);
-      port.scan_en = 1'b0;
-      port.scan_in = '0;
-      port.rst_core_n = 1'b0;
-      port.rst_tbl_n = 1'b0;
-      port.rst_mnt_n = 1'b0;
-      repeat (4) @(negedge port.scan_clk);
-      both_clocks_low();
-      port.scan_mode = 1'b0;
-      scanning = 0;
+      if (late_reset) begin
+        both_clocks_low();
+        port.scan_en = 1'b0;
+        port.scan_mode = 1'b0;
+        port.scan_in = '0;
+        scanning = 0;
+        $display("cycle %0d: shift mode ends with the resets high", cycle);
+        repeat (4) @(posedge port.clk_core);
+        port.rst_core_n <= 1'b0;
+        port.rst_tbl_n <= 1'b0;
+        port.rst_mnt_n <= 1'b0;
+      end else begin
+        @(negedge port.scan_clk);
+        port.scan_en = 1'b0;
+        port.scan_in = '0;
+        port.rst_core_n = 1'b0;
+        port.rst_tbl_n = 1'b0;
+        port.rst_mnt_n = 1'b0;
+        repeat (4) @(negedge port.scan_clk);
+        both_clocks_low();
+        port.scan_mode = 1'b0;
+        scanning = 0;
+      end
       repeat (RESET_CYCLES) @(posedge port.clk_core);
       port.rst_core_n <= 1'b1;
       port.rst_tbl_n <= 1'b1;
@@ -744,17 +758,104 @@ package hpe_bench_pkg;
       $display("FIGURE skipped_member_copies_per_kcycle %0.1f", total);
       if (total < 800.0)
         board.error($sformatf("%0.1f copies per kcycle from two-member lists that skip the source, below the required 800", total));
+
+      // SOURCE IN THE FIRST WORD
+      source_in_word();
       $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // Lists of two words whose first holds tunnels 32 to 34 and the source of the lane's windows, and
+    // whose second starts with the end marker. Each lane has one list for each place of the source,
+    // at words 128 + 8 * lane + 2 * place, and its windows take the four in turn. With IPv6 and a tag
+    // each window gives three 10-beat copies. Then lists of four tunnels without the source, and the
+    // first lists again with tunnels 32 to 34 rewritten as IPv4 without a tag, for 8-beat copies.
+    localparam int SOURCE_WORD_WINDOWS = 32;
+
+    task source_in_word();
+      logic [15:0] sources[LANES];
+      logic [71:0] place_keys[LANES][4];
+      logic [71:0] four_keys[LANES];
+      logic [15:0] members[$];
+      real total;
+
+      for (int t = 32; t < 36; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(1, 1, random));
+      for (int lane = 0; lane < LANES; lane++) begin
+        sources[lane] = lane % 2 ? 16'(random.range(0, 4095)) : tunnel_member(40 + lane);
+        for (int place = 0; place < 4; place++) begin
+          members = {tunnel_member(32), tunnel_member(33), tunnel_member(34)};
+          members.insert(place, sources[lane]);
+          write_list(128 + 8 * lane + 2 * place, members);
+          place_keys[lane][place] = fresh_key(-1, 0, 255);
+          command(OPCODE_WRITE, TABLE_FLOW, place_a(place_keys[lane][place]),
+                  flow_entry(place_keys[lane][place], ACTION_FLOOD, random.next(), random.next(),
+                             128 + 8 * lane + 2 * place));
+        end
+        write_list(192 + 2 * lane, {tunnel_member(32), tunnel_member(33), tunnel_member(34), tunnel_member(35)});
+        four_keys[lane] = fresh_key(-1, 0, 255);
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(four_keys[lane]),
+                flow_entry(four_keys[lane], ACTION_FLOOD, random.next(), random.next(), 192 + 2 * lane));
+      end
+      wait_idle();
+
+      restart_copy_count(6);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
+          send(lane, window_of(lane, place_keys[lane][(w + lane) % 4], sources[lane]));
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE source_in_word_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle from lists with the source among four members of a word, below the required 800",
+                              total));
+
+      restart_copy_count(8);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
+          send(lane, window_of(lane, four_keys[lane], sources[lane]));
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE four_member_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle from lists of four tunnels in a word, below the required 800", total));
+
+      for (int t = 32; t < 35; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
+      wait_idle();
+
+      restart_copy_count(6);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
+          send(lane, window_of(lane, place_keys[lane][(w + lane) % 4], sources[lane]));
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE source_in_word_ipv4_copies_per_kcycle %0.1f", total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle of 8 beats from lists with the source among four members of a word, below the required 800",
+                              total));
     endtask
 
     // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
     // 32 tunnels, which spreads the lookups over every bank, then all lanes to one key.
     localparam int LINE_RATE_KEYS = 256;
-    localparam int LINE_RATE_WINDOWS = 1000;
+    localparam int LINE_RATE_WINDOWS = 3000;
+
+    // The keys come from a generator of their own, so that +key_seed=N tries another sequence with
+    // the rest of the run unchanged. Most sequences never stall a lane. Seed 33 is kept because its
+    // bank conflicts do stall one where the lane falls short of line rate.
+    localparam int LINE_RATE_KEY_SEED = 33;
 
     task test_line_rate();
       logic [71:0] keys[LINE_RATE_KEYS];
       logic [71:0] shared;
+      hpe_random key_random;
+      int key_seed;
       real total;
       real phase_total[2];
       real rate[3];
@@ -772,12 +873,17 @@ package hpe_bench_pkg;
       command(OPCODE_WRITE, TABLE_FLOW, place_a(shared), flow_entry(shared, ACTION_TUNNEL, 40, 0, 0));
       wait_idle();
 
+      key_seed = LINE_RATE_KEY_SEED;
+      void'($value$plusargs("key_seed=%d", key_seed));
+      key_random = new(key_seed);
+      $display("line_rate keys from seed %0d", key_seed);
+
       skip_windows = 4;
       phase_windows = LINE_RATE_WINDOWS - skip_windows;
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int w = 0; w < LINE_RATE_WINDOWS; w++)
-          send(lane, window_of(lane, keys[random.below(LINE_RATE_KEYS)], 16'(random.range(0, 4095))));
+          send(lane, window_of(lane, keys[key_random.below(LINE_RATE_KEYS)], 16'(random.range(0, 4095))));
         for (int w = 0; w < 40; w++)
           send(lane, window_of(lane, shared, 16'(random.range(0, 4095))));
       end
@@ -2071,6 +2177,20 @@ package hpe_bench_pkg;
         wait_idle();
         counter_reads(offset);
       end
+
+      // SHIFT WITH THE RESETS HIGH
+      // The state after a shift is undefined until the full reset that follows shift mode, and the
+      // world is written again after it.
+      scan_shift(0, 1);
+      set_registers();
+      set_tunnels(0, 16);
+      standard_lists();
+      replay_flows();
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++)
+        world_traffic(lane, 6, 10);
+      wait_idle();
+      counter_reads(0);
     endtask
   endclass
 
