@@ -462,7 +462,8 @@ module hpe_lane
   );
 
   // CHECKS
-  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // Each check starts once its reset has been low for eight edges in a row, after power-up
+  // and again after shift mode, which leaves the state undefined. A run from
   // random register values also starts the retimed resets and $past() at random, which
   // can show a reset low for up to five edges before the real one arrives.
   logic [3:0] core_reset_edges;
@@ -474,12 +475,16 @@ module hpe_lane
   end
 
   always @(posedge clk_core) begin
-    if (!core_reset_edges[3])
+    if (scan_mode === 1'b1)
+      core_reset_edges <= 4'd0;
+    else if (!core_reset_edges[3])
       core_reset_edges <= core_rst_n === 1'b1 ? 4'd0 : core_reset_edges + 4'd1;
   end
 
   always @(posedge clk_tbl) begin
-    if (!tbl_reset_edges[3])
+    if (scan_mode === 1'b1)
+      tbl_reset_edges <= 4'd0;
+    else if (!tbl_reset_edges[3])
       tbl_reset_edges <= tbl_rst_n === 1'b1 ? 4'd0 : tbl_reset_edges + 4'd1;
   end
 

@@ -751,7 +751,8 @@ module hpe_lane_rewrite
   end
 
   // PROTOCOL CHECKS
-  // Each check starts once its reset has been low for eight edges in a row. A run from
+  // Each check starts once its reset has been low for eight edges in a row, after power-up
+  // and again after shift mode, which leaves the state undefined. A run from
   // random register values also starts the retimed resets and $past() at random, which
   // can show a reset low for up to five edges before the real one arrives.
   logic [3:0] reset_edges;
@@ -759,7 +760,9 @@ module hpe_lane_rewrite
   initial reset_edges = 4'd0;
 
   always @(posedge clk) begin
-    if (!reset_edges[3])
+    if (scan_mode === 1'b1)
+      reset_edges <= 4'd0;
+    else if (!reset_edges[3])
       reset_edges <= rst_n === 1'b1 ? 4'd0 : reset_edges + 4'd1;
   end
 

@@ -76,14 +76,17 @@ module hpe_clock_gen (
 
   // CROSSING CHECKS
   // Quiet through a full reset, since the dividers start from any state. The check starts once
-  // the full reset has been high for eight edges in a row, because a run from random register
-  // values also starts the decode register and $past() at random.
+  // the full reset has been high for eight edges in a row, after power-up and again after shift
+  // mode, because a run from random register values also starts the decode register and $past()
+  // at random.
   logic [3:0] reset_edges;
 
   initial reset_edges = 4'd0;
 
   always @(posedge source_clk) begin
-    if (!reset_edges[3])
+    if (scan_mode === 1'b1)
+      reset_edges <= 4'd0;
+    else if (!reset_edges[3])
       reset_edges <= full_reset === 1'b0 ? 4'd0 : reset_edges + 4'd1;
   end
 
