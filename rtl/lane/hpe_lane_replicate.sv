@@ -173,6 +173,12 @@ module hpe_lane_replicate
   logic       prefetch_take;
   logic       prefetch_cancel;
   logic       prefetch_ready_open;
+  logic [1:0] list_words;       // last word of the last list walked
+  logic [1:0] word_has_end;
+  logic       next_arriving;    // the walk's next word lands at this edge
+  logic       next_end_known;
+  logic       next_open_known;
+  logic       next_predicted_last;
 
   assign phase_step = !shared_edge_next;
 
@@ -289,7 +295,14 @@ module hpe_lane_replicate
   assign walk_end = walk_step & member_final;
 
   assign word_done = walk_step & !member_final & (walk_count[1:0] == 2'd3);
-  assign word_again = word_done & !walk_count[3];
+  // The word after the next is read at once only where the next word is known to be open,
+  // or, while it is still on its way, where the last list did not end in it.
+  assign next_arriving = phase_step & flood_arrived & flood_arrived_ok & (flood_arrived_buffer == !walk_buffer)
+                       & (buffer_state[!walk_buffer] == BUFFER_READING) & !buffer_stale[!walk_buffer];
+  assign next_end_known = ((buffer_state[!walk_buffer] == BUFFER_READY) | next_arriving) & word_has_end[!walk_buffer];
+  assign next_open_known = ((buffer_state[!walk_buffer] == BUFFER_READY) | next_arriving) & !word_has_end[!walk_buffer];
+  assign next_predicted_last = (walk_count[3:2] + 2'd1) >= list_words;
+  assign word_again = word_done & !walk_count[3] & !next_end_known & (next_open_known | !next_predicted_last);
   assign word_again_index = rs_flood + {5'd0, walk_count[3:2] + 3'd2};
 
   // NEW DESCRIPTOR
@@ -465,8 +478,9 @@ module hpe_lane_replicate
   // next walk starts its list in the other buffer meanwhile. The second word
   // is read only once the first has arrived without the list's end, so a list
   // of one word costs the lane one table slot.
-  logic [1:0] word_has_end;
-  logic       first_word_open;
+  logic       word_open;
+  logic [7:0] word_open_index;
+  logic       ahead_free;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -476,29 +490,48 @@ module hpe_lane_replicate
     end
   end
 
-  assign first_word_open = phase_step & flood_arrived & flood_arrived_ok
-                         & (walk_state == WALK_FLOOD) & (walk_count == 4'd0)
-                         & (flood_arrived_buffer == walk_base)
-                         & (buffer_state[walk_base] == BUFFER_READING)
-                         & !buffer_stale[walk_base]
-                         & !word_has_end[walk_base];
+  // Past the first word, the other buffer may already read the word after, as word_again
+  // decided, and is then left alone.
+  assign ahead_free = ((buffer_state[!walk_buffer] == BUFFER_EMPTY) & !buffer_stale[!walk_buffer])
+                    | (prefetch_valid & (prefetch_buffer == !walk_buffer));
+  assign word_open = phase_step & flood_arrived & flood_arrived_ok
+                   & (walk_state == WALK_FLOOD) & (walk_count[1:0] == 2'd0) & (walk_count[3:2] != 2'd3)
+                   & (flood_arrived_buffer == walk_buffer)
+                   & (buffer_state[walk_buffer] == BUFFER_READING)
+                   & !buffer_stale[walk_buffer]
+                   & !word_has_end[walk_buffer]
+                   & ((walk_count[3:2] == 2'd0) | ahead_free);
+  assign word_open_index = rs_flood + {6'd0, walk_count[3:2]} + 8'd1;
 
-  // The next window's first list word is read into the other buffer while the
-  // current walk stays in its first word, so that back-to-back floods of one
-  // word each take one table slot apiece. A first word without the list's end
-  // takes the buffer back for the second word.
+  // The next window's first list word is read into the other buffer once the
+  // walk is in the last word of its list, and ahead of that word's arrival
+  // where the last list walked ended in the same word, so that back-to-back
+  // floods of one word each take one table slot apiece. A word that then
+  // arrives without the list's end takes the buffer back for the word after.
   // A walk that starts on a prefetched word passes the other buffer on to the
   // window after it in the same cycle.
   logic prefetch_target;
+  logic walk_last_known;
+  logic walk_last_predicted;
+  logic prefetch_end_known;
 
-  assign prefetch_target = flood_start ? !start_base : !walk_base;
+  assign walk_last_known = (walk_count[3:2] == 2'd3)
+                         | ((buffer_state[walk_buffer] == BUFFER_READY) & word_has_end[walk_buffer]);
+  assign walk_last_predicted = (buffer_state[walk_buffer] != BUFFER_READY) & (walk_count[3:2] >= list_words);
+  assign prefetch_end_known = word_has_end[prefetch_buffer]
+                            & ((buffer_state[prefetch_buffer] == BUFFER_READY)
+                               | (flood_arrived & flood_arrived_ok & (flood_arrived_buffer == prefetch_buffer)
+                                  & (buffer_state[prefetch_buffer] == BUFFER_READING)
+                                  & !buffer_stale[prefetch_buffer]));
+
+  assign prefetch_target = flood_start ? !start_base : !walk_buffer;
   assign prefetch_take = phase_step & rs_next_flood_valid
                        & (buffer_state[prefetch_target] == BUFFER_EMPTY) & !buffer_stale[prefetch_target]
-                       & (((walk_state == WALK_FLOOD) & !prefetch_valid & (walk_count[3:2] == 2'd0)
-                           & ((buffer_state[walk_base] != BUFFER_READY) | word_has_end[walk_base])
-                           & !first_word_open)
-                          | (flood_start & prefetch_valid & !prefetch_ready_open));
-  assign prefetch_cancel = first_word_open & prefetch_valid;
+                       & (((walk_state == WALK_FLOOD) & !prefetch_valid
+                           & (walk_last_known | walk_last_predicted) & !word_open)
+                          | (flood_start & prefetch_valid & !prefetch_ready_open
+                             & ((list_words == 2'd0) | prefetch_end_known)));
+  assign prefetch_cancel = word_open & prefetch_valid;
   assign prefetch_ready_open = flood_start & prefetch_valid & !word_has_end[prefetch_buffer]
                              & ((buffer_state[prefetch_buffer] == BUFFER_READY)
                                 | (flood_arrived & flood_arrived_ok & (flood_arrived_buffer == prefetch_buffer)
@@ -531,7 +564,7 @@ module hpe_lane_replicate
           buffer_state_next[b] = BUFFER_WANTED;
         end
       end
-      if (first_word_open && 1'(b) != walk_base) begin
+      if (word_open && 1'(b) != walk_buffer) begin
         if (buffer_state_next[b] == BUFFER_READING)
           buffer_stale_next[b] = 1'b1;
         else
@@ -570,6 +603,7 @@ module hpe_lane_replicate
       walk_count <= '0;
       walk_base <= 1'b0;
       tail_open <= 1'b0;
+      list_words <= '0;
       flood_windows <= '0;
       buffer_stale <= '0;
       for (int b = 0; b < 2; b++)
@@ -598,6 +632,9 @@ module hpe_lane_replicate
       else if (walk_close)
         tail_open <= 1'b0;
 
+      if (walk_end)
+        list_words <= walk_count[3:2];
+
       flood_windows <= flood_windows + 2'(flood_start) - 2'(cd_take && entry_flood[queue_head] && cd_last);
     end
   end
@@ -609,9 +646,9 @@ module hpe_lane_replicate
     end else if (word_again) begin
       buffer_index[walk_buffer] <= word_again_index;
     end else if (prefetch_take) begin
-      buffer_index[!walk_base] <= rs_next_flood;
-    end else if (prefetch_cancel) begin
-      buffer_index[prefetch_buffer] <= rs_flood + 8'd1;
+      buffer_index[prefetch_target] <= rs_next_flood;
+    end else if (word_open) begin
+      buffer_index[!walk_buffer] <= word_open_index;
     end
   end
 
@@ -652,7 +689,7 @@ module hpe_lane_replicate
       flood_wanted_index <= (prefetch_take && flood_pick == prefetch_target) ? rs_next_flood
                           : flood_start ? ((flood_pick == start_base) ? rs_flood : rs_flood + 8'd1)
                           : (word_again && walk_buffer == flood_pick) ? word_again_index
-                          : (prefetch_cancel && flood_pick == prefetch_buffer) ? rs_flood + 8'd1
+                          : (word_open && flood_pick == !walk_buffer) ? word_open_index
                           : buffer_index[flood_pick];
     end
   end
