@@ -69,11 +69,11 @@ module hpe_lane
   input  logic [63:0]  cf_rsp_data
 );
 
-  // Store slots besides the replication slots. Windows at line rate with
-  // random keys live up to 71 cycles from their slot's allocation to its
-  // release, so the store needs nine slots in all, which unicast traffic fills
-  // whatever the split.
-  localparam int WAIT_SLOTS = 6;
+  // Store slots besides the replication slots. A lookup that waits out every
+  // other request in its bank's round robin releases its window's slot by
+  // edge 83, so line rate needs eleven slots in all, which unicast traffic
+  // fills whatever the split.
+  localparam int WAIT_SLOTS = 8;
   localparam int SLOTS = WAIT_SLOTS + HELD_WINDOWS;
 
   assign scan_out = '0;
