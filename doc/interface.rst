@@ -501,7 +501,9 @@ words: word 0 is ``{opcode, tag, table, 8'h00, address[31:0]}`` from bit 63
 down, and words 1 to 4 are data bits 255:192 down to 63:0. ``cf_req_first``
 marks word 0 and ``cf_req_last`` word 4. A word with ``cf_req_first`` discards
 any incomplete command of that lane. The lane sends a new command only after
-the previous one was answered or aborted. Response word 0 is ``{type, opcode |
+the previous one was answered or aborted. A table reset can still lose a
+command after its reply has arrived, until the reply's copy starts at ``tx``.
+Response word 0 is ``{type, opcode |
 8'h80, tag, status, address[31:0]}`` with type 0 for a reply (words 1 to 4
 carry the data), 1 for a register broadcast (all lanes; address and data of the
 register written) and 2 for an abort (one word).
