@@ -62,6 +62,16 @@ proc size_up_slew_drivers {} {
   # buffer midway between its driver and itself.
   foreach pin [slew_violators] {
     set load [get_pins $pin]
+    if {[get_property $load direction] eq "output"} {
+      # A driver over the limit with no larger cell gets a buffer beside it for all its loads.
+      set loads [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == input"]
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
+      set location [list [ord::dbu_to_microns [[$inst getBBox] xCenter]] [ord::dbu_to_microns [[$inst getBBox] yCenter]]]
+      insert_buffer -buffer_cell $::SLEW_BUFFER -load_pins $loads -location $location \
+        -buffer_name slew_buffer -net_name slew_buffer
+      puts "slew: buffer at $location behind $pin"
+      continue
+    }
     set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
     if {[llength $driver] != 1} {
       puts "slew: $pin has no single driver, left as it is"
