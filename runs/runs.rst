@@ -192,11 +192,14 @@ keys, floods of one copy and shift mode), their failures before the RTL
 changes and their results after them. `bench_faults_2.rst`_ records the cases
 for three more (line rate on a fixed key sequence, floods whose first list word
 holds the source among four members, and shift mode ended with the resets
-high), which fail on the present RTL.
+high), which failed on the RTL of 1fdf391. `fault_pass_3.rst`_ records the
+RTL mends for those three, the testbench and window timeline figures before
+and after, and the failures that other seeds of the testbench still show.
 
 .. _bench_resets.rst: bench_resets.rst
 .. _bench_faults.rst: bench_faults.rst
 .. _bench_faults_2.rst: bench_faults_2.rst
+.. _fault_pass_3.rst: fault_pass_3.rst
 
 `window_timeline.rst`_ records the lane's window timeline, measured alone and
 at line rate with random keys, and the store slots that follow from it.
