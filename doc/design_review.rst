@@ -551,9 +551,9 @@ it.
        keys gave 999.96 to 999.98 windows per kcycle with ``WAIT_SLOTS`` = 6
        and 1,000 with 7 (plan, section Window timeline).
      - Fixed in the plan (Table column wiring, Change 3 and Round trip and
-       window life). The store has nine slots (``WAIT_SLOTS`` = 6,
-       ``HELD_WINDOWS`` = 3), for bank conflicts at line rate rather than for
-       change 3. Change 3 not yet run.
+       window life). The store has eleven slots (``WAIT_SLOTS`` = 8,
+       ``HELD_WINDOWS`` = 3), for the longest lookup that the bank arbitration
+       allows rather than for change 3. Change 3 not yet run.
    * - T6
      - The plan offers 1,367 free M7 tracks a line over each lane, but a wire
        can leave M7 only in a 12 um lane channel, whose horizontal layers hold

@@ -36,8 +36,8 @@ Signal            Width Meaning
 ``win_tuser``     32    ``tuser`` of the first beat
 ================= ===== ===================================================
 
-The store has nine slots of eight beats of 128 data and 16 keep bits,
-``WAIT_SLOTS`` = 6 plus ``HELD_WINDOWS`` = 3 (plan, section Store slots), and a
+The store has eleven slots of eight beats of 128 data and 16 keep bits,
+``WAIT_SLOTS`` = 8 plus ``HELD_WINDOWS`` = 3 (plan, section Store slots), and a
 window can take any free slot. The store has two combinational read ports, one
 for the rewrite (``rd_a_slot``, ``rd_a_beat``, ``rd_a_data``, ``rd_a_keep``)
 and one for the configuration unit (``rd_b_*``). A slot returns to the free

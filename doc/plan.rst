@@ -37,7 +37,7 @@ window and a copy descriptor.
 Unit                       Clock      Job
 ========================== ========== ==============================================================
 ``hpe_lane_ingress``       core       AXI4-Stream slave, eight beats per window, writes the store
-``hpe_window_store``       core       nine slots (``WAIT_SLOTS`` = 6 plus ``HELD_WINDOWS`` = 3)
+``hpe_window_store``       core       eleven slots (``WAIT_SLOTS`` = 8 plus ``HELD_WINDOWS`` = 3)
                                       of 8 x (128 + 16) bits plus ``tuser``, in flops
 ``hpe_lane_parser``        core       outer Ethernet, one VLAN tag, IPv4 with options or IPv6, UDP,
                                       VXLAN, inner Ethernet, configuration EtherType
@@ -102,8 +102,9 @@ IPv4 header without a VLAN tag on both sides, so the inner frame starts at byte
 that accepts beat 0 at the lane's pins. Each figure is the least or the
 greatest over the windows of a run, so a column need not be the path of one
 window. The runs are of ``tests/timeline/run_timeline.sh``, at commit b9e577c on
-the RTL of commit 8f95f3f and again at commit d9c0d58, which gave the same
-figures at every step (record "Window timeline" in the runs):
+the RTL of commit 8f95f3f, again at commit d9c0d58, and on the RTL of commit
+8cfbc0c with eleven store slots, which all gave the same figures at every step
+(records "Window timeline" and "Mends for three more RTL faults" in the runs):
 
 - Alone. 32 windows on each lane in turn, each sent after the copy before it
   has left. Every lookup is answered 5 ``clk_tbl`` cycles after its request,
@@ -170,34 +171,82 @@ from its beat 0, is 8m or later. With every release at edge F_max or earlier,
 the store needs 1 + floor(F_max / 8) slots, one for the spare and one for each
 earlier window still held.
 
+The store is sized for the longest lookup that the bank arbitration allows,
+not for the longest seen in runs. Each flow bank has a round-robin arbiter over
+the 16 request entries of ``hpe_lookup_xbar``, two for each lane. A waiting
+request is granted after at most the 15 other entries, at one grant per
+``clk_tbl`` cycle, so without maintenance traffic a lookup takes at most
+5 + 15 = 20 ``clk_tbl`` cycles from the lane's request register to its result
+register. Where both of the lane's entries complete in the same cycle, the
+second waits one more cycle for the lane's response register. The bound is
+therefore 21 ``clk_tbl`` cycles, or 42 ``clk_core`` edges.
+
+A window whose lookup takes that long then passes the later steps of the table
+above with the table's own offsets between them:
+
+============================================ ==== ==============================
+Step                                         Edge Edges after the step before
+============================================ ==== ==============================
+lane lookup request register                 13   latest alone
+lane lookup result register                  55   42
+result taken by the core side                56   1
+tunnel request register in the lane's slot   65   3 to 9 (26 - 23 and 33 - 24
+                                                  alone)
+tunnel entry register in the lane            75   10
+copy descriptor taken by the rewrite         76   1
+first beat on ``tx``                         82   6
+store slot freed                             83   1
+eighth beat on ``tx``                        89   6
+============================================ ==== ==============================
+
+Such a lookup takes a later tunnel slot, and the windows behind it take later
+slots as well, because each slot is already taken by the window ahead (section
+Window timeline). Each of them is still released at the same edge from its own
+beat 0, since the slot and the windows both come once in 8 cycles. The slip
+therefore does not add up over conflicts, and it grows only where a later
+lookup is itself held longer. Keys that load one bank with more than one
+lookup per ``clk_tbl`` cycle for long exceed what the banks serve, and no store
+size holds line rate for them. Line rate is stated for keys spread over the
+banks, as random keys are.
+
+Note that the bound starts from the request register at edge 13. A request
+that waits in the lookup unit, which keeps at most two lookups in flight and
+four records, is sampled later (up to edge 29 at line rate in the table above),
+and the bound does not cover such a request that a bank conflict then holds
+long as well.
+
 ================================== ===== ===== ===========================
 Traffic                            F_max Slots ``WAIT_SLOTS`` with
                                                ``HELD_WINDOWS`` = 3
 ================================== ===== ===== ===========================
 alone                              51    7     4
-line rate, random keys             71    9     6
+line rate, random keys, in runs    71    9     6
+longest lookup the arbitration     83    11    8
+allows
 ================================== ===== ===== ===========================
 
-We set ``WAIT_SLOTS`` = 6, which with ``HELD_WINDOWS`` = 3 (section
-Throughput) gives the nine slots that line rate needs. Note that this has no
-margin, because edge 71 is the latest release that nine slots allow, and a bank
-conflict longer than any in these runs would stall the ingress for a few
-cycles. With eight
-slots the same line-rate runs fall short, at 999.96, 999.96 and 999.98 windows
-per kcycle for seeds 1 to 3, with window starts up to 16 cycles apart (a
-scratch copy of the RTL of commit 8f95f3f with one slot less). With nine every
-lane accepts a window every 8 cycles and the figure is 1,000.00. At line rate
-all nine slots are busy in about 70% of the cycles, and a slot lives 60 to 78
-cycles from its allocation to its release.
+We set ``WAIT_SLOTS`` = 8, which with ``HELD_WINDOWS`` = 3 (section Throughput)
+gives the eleven slots that the arbitration bound needs. Eleven slots allow a
+release as late as edge 87, four edges after the bound and 16 after the latest
+release seen in the runs. With eight slots the line-rate runs of the probe fall
+short, at 999.96 to 999.98 windows per kcycle (record "Window timeline"). With
+nine, ``line_rate`` on key sequence 33 (``+key_seed=33``, 3,000 windows a lane)
+takes 10 cycles between two windows of lane 0 and gives 999.99, and of the key
+sequences 1 to 100, sequences 35 and 66 stall a lane in the same way. With
+eleven, all twelve testbench runs pass, and ``line_rate`` passes on every one
+of the key sequences 1 to 100, as it does on a scratch copy with ten slots
+(record "Mends for three more RTL faults"). At line rate in the probe at most
+ten of the eleven slots are busy at once, nine or more in about 76% of the
+cycles, and a slot lives 60 to 78 cycles from its allocation to its release.
 
 ``HELD_WINDOWS`` counts only flood windows between the start of their list walk
 and their last descriptor. The requirements plan 2 and accept 1 to 3. With 1,
 the next flood cannot start its walk under the current one, and the ingress
 stalls through every flood once the store has filled. Each step changes the
-store by one slot of 1,184 flops, so with ``WAIT_SLOTS`` = 6 a value below 3
-also leaves the store short of the nine slots that unicast traffic needs. The
-value is set once, after the first synthesis, to the one whose lane comes
-nearest 26,000 instances, unless that value cuts function.
+store by one slot of 1,184 flops, so with ``WAIT_SLOTS`` = 8 a value below 3
+also leaves the store short of the eleven slots that the arbitration bound
+needs. The value is set once, after the first synthesis, to the one whose lane
+comes nearest 26,000 instances, unless that value cuts function.
 
 First synthesis. The lane and the top came out far above their planned sizes
 (cells after synthesis at SS, flops included, registers kept by name, with
@@ -223,8 +272,10 @@ three parts, the minimum the goal allows.
 
 The planned sizes are corrected to the measured ones: about 44,000 cells per
 lane (section Floorplan) and 42,000 of the top's own. The lane's size is set by
-the window store, 9 slots of 1,184 flops with two full read ports (about 2,800
-cells a slot).
+the window store, with two full read ports on slots of 1,184 flops (about
+2,800 cells a slot). That synthesis had nine slots. The store now has eleven
+(section Store slots), so the lane's row in the table is two slots short of
+the present RTL.
 The top's is set by the lookup crossbar (about 20,400 cells: a 72-bit key
 compare per waiting request and half, which the combining of equal indexes
 needs), the 2,048 hit bits and the per-lane command buffers. Neither level is
@@ -299,7 +350,8 @@ the second decimal, so the run also fails when a lane takes more than 8 cycles
 between two accepted windows after its first four. Random keys spread the
 lookups over every bank, where they meet bank conflicts. Only a few key
 sequences make conflicts that stall a lane, so the run draws its keys from a
-fixed seed (33) with such a sequence, and ``+key_seed=N`` tries another.
+fixed seed (33) whose sequence stalled a lane of nine store slots, and
+``+key_seed=N`` tries another.
 
 Lookup round trip
 -----------------
@@ -433,14 +485,14 @@ timing repairs) are not budgeted in it. Run lane-8 reads 58.0% at the floorplan
 and 69.1% of the core routed, fill left out (record "Lane utilization by
 stage"), and both figures are reported.
 
-Note that the store alone nearly fills the planned cell area. Its nine slots
-(``WAIT_SLOTS`` = 6 and ``HELD_WINDOWS`` = 3) hold 9 x 1,184 = 10,656 flops,
-which as scan flops of 1.35 x 0.27 um take 3,884 um2, or 92% of the planned
-4,210 um2. Synthesis of commit d9c0d58 at SS gives the lane 43,999 cells, of
-which 18,375 are registers, and 7,496.0 um2 with plain flops. With every flop
-counted as its scan twin (0.3645 um2 in place of 0.2916 um2) that is about
-8,836 um2, or 63% of the frozen lane core of 13,930 um2, against the 8,079 um2
-(58%) from which the outline was derived.
+Note that the store alone exceeds the planned cell area. Its eleven slots
+(``WAIT_SLOTS`` = 8 and ``HELD_WINDOWS`` = 3) hold 11 x 1,184 = 13,024 flops,
+which as scan flops of 1.35 x 0.27 um take 4,747 um2, or 113% of the planned
+4,210 um2. With nine slots, synthesis of commit d9c0d58 at SS gives the lane
+43,999 cells, of which 18,375 are registers, and 7,496.0 um2 with plain flops.
+With every flop counted as its scan twin (0.3645 um2 in place of 0.2916 um2)
+that is about 8,836 um2, or 63% of the frozen lane core of 13,930 um2, against
+the 8,079 um2 (58%) from which the outline was derived.
 
 Die. Channels are at most 12 um wide. They lie between the lanes, at the die
 edges, between the stack and the first column, and between the columns. Top
@@ -1421,10 +1473,10 @@ its result register without bank conflicts, against 7 allowed, and tunnel and
 flood data still return exactly 4 cycles after their request, so the window
 timeline stays as it is. The two spare cycles stay unused, because each one
 moves every lookup result two ``clk_core`` cycles later, and every slot release
-with it. At line rate with random keys the latest release is edge 71, the
-latest that nine slots allow (section Window timeline). One spare cycle taken
-would therefore need a tenth slot of 1,184 flops (``WAIT_SLOTS`` = 7) and a
-larger lane.
+with it. The store is sized for a release at edge 83 after the longest lookup
+that the arbitration allows, and its eleven slots allow edge 87 (section Store
+slots). One spare cycle taken would move that release to edge 85, and two
+would use up the store's margin.
 
 Lanes
 ~~~~~
