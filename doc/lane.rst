@@ -58,17 +58,26 @@ lane's copies of the global registers from the top's broadcasts, and returns
 replies and aborts to the replicate unit.
 
 Flood walks (core and tbl). A list word holds four members, and the replicate
-unit reads list words into two flood-word buffers. A walk reads its list's
-first word, and its second only once the first has arrived without the list's
-end, so a list of one word costs one flood slot. While a walk stays in its
-first word (fewer than four members passed, the word not yet arrived or holding
-the list's end), the next flood window's first word is read into the other
-buffer, so that the next walk can start on it as soon as the current one ends.
-A first word without the list's end takes that buffer back for its second word,
-and the word read ahead is dropped. A walk that starts on a word read ahead
-passes the other buffer on to the flood window after it in the same cycle,
-unless the word read ahead already shows that its list goes on. A word read for
-a walk that has ended is dropped when it arrives.
+unit reads list words into two flood-word buffers, the walk's own and the other.
+When a walk ends, the unit keeps the index of the word in which its list ended
+(``list_words``), and the reads ahead of the next walks follow it:
+
+- The next flood window's first word is read into the other buffer before the
+  walk's own word has arrived only where the last list ended in a word no later
+  than that one. Otherwise it is read once the walk's word is known to hold the
+  list's end or is the list's fourth word.
+- As the walk leaves a word, the word after the next is read into the walk's
+  own buffer only where the next word is known to be open, or is still on its
+  way and the last list went on past it.
+- A word that arrives without the list's end takes the other buffer back for
+  the word after it, and a word read ahead there for the next window is
+  dropped.
+
+A walk that starts on a word read ahead passes the other buffer on to the flood
+window after it in the same cycle, unless that word already shows that its list
+goes on, and only where the last list ended in its first word or the word read
+ahead is known to hold its end. A word read for a walk that has ended is
+dropped when it arrives.
 
 A copy descriptor is:
 

@@ -305,12 +305,19 @@ a copy every 10 cycles.
   20, so the prefetch runs two copies ahead.
 
 Floods must keep a copy every 10 cycles. A list word holds four members, and
-the lane reads list words in its own flood slot, once in 8 cycles. A walk reads
-its list's second word only when the first does not end the list, and while it
-stays in its first word the next window's first word is read ahead into the
-other of two word buffers (Lane microarchitecture, section Units and their
-signals). A list of one word therefore costs one flood slot, and the next walk
-can start as soon as the current one ends.
+the lane reads list words in its own flood slot, once in 8 cycles, into two
+word buffers. The reads ahead follow the length of the last list walked, which
+the lane keeps (Lane microarchitecture, section Units and their signals):
+
+- The next window's first word is read ahead of the walk's own word only where
+  the last list ended in that word or an earlier one. Otherwise it is read once
+  the walk's word is known to end the list or is the list's fourth.
+- A word past the next is read only where the next word is known to be open,
+  or is on its way and the last list went on past it.
+- A word that arrives open takes the other buffer back for the word after it.
+
+A list of one word costs one flood slot, and after another such list the next
+walk can start as soon as the current one ends.
 
 A flood that leaves one copy per window (a one-member list, or two members of
 which one is the source) still needs a tunnel read for its copy, and its window
@@ -320,6 +327,15 @@ in the workload run, on scratch copies of commit d9c0d58 with
 ``HELD_WINDOWS`` = 2 and eight or nine store slots alike (record "Window
 timeline"). Three give one copy every 10 cycles, 800.0 copies per kcycle on
 commit d9c0d58, so we hold three.
+
+The ``workload`` run on the RTL of commit 8cfbc0c gives 800.0 copies per kcycle
+in each of its parts with 10-beat copies (16-member lists, one-member lists,
+two-member lists that hold the source, lists that hold the source among four
+members of their first word, and lists of four tunnels without the source), and
+1,000.0 with 8-beat copies. These figures hold for the run's own window order.
+With other seeds of the testbench's random source, 7 of 140 leave one or two
+lanes 2 to 12 cycles late in one of the parts that give one copy per window, at
+788.7 to 799.0 copies per kcycle (record "Mends for three more RTL faults").
 
 A maintenance write takes one slot on both copies of a half, so the line-rate
 figure is stated without configuration traffic.
