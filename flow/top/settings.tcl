@@ -211,7 +211,10 @@ set FIX_TRIM_TARGET 30
 # 5,000 ps shift period the port budget takes 3,000, the lane's own path to its first
 # flop 230 and the setup 50, and lane 1's clock arrives 170 ps before the register that
 # the port budget counts from, which leaves about 1,550 ps (flat timing of run top-39).
-set FIX_SCAN_INPUT_BUDGET 1300
+# On run top-43 the chain from scan_in[0] to lane 0 kept 26 plain buffers and 1,356 ps
+# once its hold cells were swapped, so the bound stands 150 ps inside that room, and
+# flat shift timing judges the rest.
+set FIX_SCAN_INPUT_BUDGET 1400
 set FIX_SCAN_BUFFER BUFx4f_ASAP7_75t_R
 
 # ECO
