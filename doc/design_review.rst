@@ -9,7 +9,9 @@ T1 to T10 review the plan's changes for 12 um table channels (section Table
 column changes below), and rows U1 to U11 review the plan's rework of them
 (section Second review of the table column changes). The plan has been
 reworked again to answer those rows, and no layout or simulation has been run
-on either rework.
+on either rework. Rows V1 to V13 come from a third review of that rework. Rows
+W1 to W5 review the eleven-slot window store and the flood read-ahead (section
+Review of the store sizing and the flood read-ahead).
 
 Tests and runs
 --------------
@@ -1178,4 +1180,152 @@ west column (V2), so the 12 um column does not fit as planned.
        checks of the cut.
      - The testbench runs after the cut, with the list of assertions compared
        before and after it.
+     - Open
+
+Review of the store sizing and the flood read-ahead
+---------------------------------------------------
+
+We read the plan's sections Window timeline, Store slots, Throughput, Floorplan,
+Scan and clock gating and Round trip and window life, the Lane
+microarchitecture note's section Flood walks, and the RTL of the replicate and
+lookup units, the lane and the lookup crossbar. We recomputed the store
+derivation from the crossbar's arbiter and worked the flood walks cycle by
+cycle from a trace of the replicate unit's requests, arrivals and walk events
+on lane 0. The cases were run on the testbench as it stands and on scratch
+copies outside the repository, which add the cases below as testbench runs
+and, for the sizing, change ``WAIT_SLOTS`` or take the replicate unit from
+before the read-ahead change. No RTL or testbench file of the repository was
+changed, and nothing was synthesized or placed for this review.
+
+We found these points sound:
+
+- The arithmetic of the store. A round-robin pointer that moves only past the
+  granted entry lets each of the 15 other request entries go ahead of a waiting
+  one at most once, the lane's response register adds one cycle, so 21
+  ``clk_tbl`` cycles, 42 edges, a release at edge 83 and 1 + floor(83 / 8) = 11
+  slots follow, and eleven slots allow a release at edge 87.
+- Random keys. ``line_rate`` passes with eleven slots on every key sequence
+  from 101 to 400 (``+key_seed=N``), at 1,000.00 windows per kcycle.
+- Back-to-back floods of every pair of list lengths among 1, 2, 3, 4, 5, 7, 8,
+  9, 12, 13 and 16 members, taken in turn with the source outside the list, and
+  every length of two or more with the source at each place, repeated, give
+  800.0 copies per kcycle with 10-beat copies. A unicast window between floods keeps 800.0,
+  and repeated four-member lists that hold the source give 800.0 with 10-beat
+  and 1,000.0 with 8-beat copies.
+- A word read ahead for a window is read only after that window's lookup has
+  returned, so a window accepted after the reply to a flood write has left the
+  egress reads the new word, as the Interface specification asks (section
+  Where requests meet).
+- ``flood``, ``reset_core``, ``reset_table`` and ``workload`` with the bench's
+  seeds 2 to 6 (``+seed=N``) pass, apart from ``workload`` with seed 4, which
+  is the one-copy gap already listed in ``signoff/pending``.
+
+We did not work the rate after a table reset in mid-walk (the length of the
+last list survives it, so only the read-ahead is affected), ``HELD_WINDOWS``
+of 1 or 2 with the new read-ahead, configuration traffic during line rate,
+which the plan excludes, or the timing of the read-ahead logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 19 36 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - Floods whose list length alternates miss the copy rate. A four-member
+       list that holds the source (three copies, its end in the second word)
+       taken in turn with a one-member list gives 667.4 copies per kcycle with
+       10-beat copies (80 windows a lane) and 666.7 with 8-beat copies,
+       against 800. On lane 0 the four-member walk follows a list that ended
+       in its first word, so it reads the next window's word ahead. Its own
+       word arrives open 10 cycles after its request, the read ahead is
+       dropped, and the second word is requested 14 cycles after the first
+       arrived, once the dropped read has landed. The one-member walk then
+       follows a list that ended in its second word, so the next four-member
+       word is requested only after that walk ends. A pair of windows takes 48
+       cycles for four copies instead of 40. The same happens with two
+       four-member lists that hold the source and then a one-member list
+       (777.9), and with a
+       one-member list, one holding only the source and a four-member list
+       (716.4). The replicate unit before the change gives 614.8, 637.0 and
+       560.3 on these cases.
+     - major
+     - Keep the word read ahead for the next window when the walk's word
+       arrives open, and read the walk's next word into its own buffer as
+       soon as the walk leaves its word, or add a third list word buffer.
+       Then measure alternating word counts in the testbench.
+     - A testbench case that takes list lengths in turn, at 8 and 10 beats.
+       None in the repository.
+     - Open
+   * - W2
+     - The store bound leaves out maintenance, and aging at an interval that
+       the plan calls enough breaks line rate. With ``AGE_CONTROL`` enabled at
+       an interval of 2 ``clk_mnt`` cycles, ``line_rate`` on key sequence 33
+       gives 999.36 windows per kcycle, with gaps of 10 to 30 cycles on six
+       lanes. With fifteen slots it still gives 999.99 with a gap of 10
+       cycles, because a visit takes 2 of the swept bank's 4 cycles and leaves
+       exactly the 50% that lookups need. Intervals 3 and 4 pass with eleven
+       slots on the same keys.
+     - major
+     - State in the Interface specification (register ``AGE_CONTROL``) the
+       shortest interval that keeps line rate, and count the maintenance
+       cycles in the store bound. At an interval of 3 a visit takes 2 of every
+       6 cycles, so the 15 grants can take 23 cycles, the lookup 29 and the
+       release comes near edge 99, which needs 13 slots (our estimate).
+     - ``line_rate`` with aging enabled at intervals 2, 3 and 4. None in the
+       repository.
+     - Open
+   * - W3
+     - The bound does not cover a lookup that waits in the lane's lookup
+       unit, and keys spread evenly over the banks can make that wait. With
+       the lanes in step and three windows in a row to one bank of half A,
+       then the next bank, each bank carries 50% of its cycles, but 24 lookups
+       reach one bank within 12 ``clk_tbl`` cycles, more than the crossbar's
+       16 request entries hold. Each lane's third lookup must then wait in the
+       lane behind its own two. The
+       run gives 999.30 windows per kcycle and a gap of 16 cycles with eleven
+       slots, 999.74 with twelve, 999.92 with thirteen, and 1,000.00 with
+       fourteen and fifteen. The plan states line rate for keys spread over
+       the banks and gives no figure by which this case is excluded. With two
+       windows in a row eleven slots pass. With four in a row the banks fall
+       behind, at 698.1 with eleven slots and 700.5 with fifteen.
+     - major
+     - Either size the lookup-wait part from a bound that includes the wait in
+       the lookup unit, or state the condition on keys in numbers that a test
+       can check and bound the store for it. Add the burst pattern to
+       ``line_rate``.
+     - A ``line_rate`` case with bursts of 2, 3 and 4 windows per bank. None
+       in the repository.
+     - Open
+   * - W4
+     - The eleven slots are not carried into the sections that depend on the
+       lane's size. Section Floorplan derives 63% utilization from nine slots,
+       and section Scan and clock gating gives 1,043 or 1,044 flops per chain
+       from the first synthesis. ``signoff/pending`` gives for run lane-12,
+       with eleven slots, 49,499 cells, 75.4% utilization placed and 85%
+       routed against 58%, and sixteen chains of 1,312 or 1,313 flops against
+       1,200.
+     - major
+     - Restate both sections with the eleven-slot figures and say which
+       target the frozen outline and the sixteen scan inputs then miss, or
+       reduce the store once W2 and W3 have given it a stated bound.
+     - The CI floorplan check, which lists the utilization and the chain
+       lengths as misses. The plan's text is not changed.
+     - Open
+   * - W5
+     - A flood window that leaves no copy between floods on all lanes misses
+       the copy rate. A three-member list, a one-member list that holds only
+       the source and a one-member list in turn give 754.3 copies per kcycle,
+       with the replicate unit from before and after the read-ahead change
+       alike. One lane alone gives one copy every 10 cycles in the same
+       order, so the loss comes with the other lanes. The cause is not traced.
+     - minor
+     - Trace the case on all lanes before any change, and state in section
+       Throughput which flood windows without a copy the rate covers.
+     - A ``workload`` part with windows that leave no copy. None in the
+       repository.
      - Open
