@@ -1314,8 +1314,9 @@ which the plan excludes, or the timing of the read-ahead logic.
        target the frozen outline and the sixteen scan inputs then miss, or
        reduce the store once W2 and W3 have given it a stated bound.
      - The CI floorplan check, which lists the utilization and the chain
-       lengths as misses. The plan's text is not changed.
-     - Open
+       lengths as misses. Sections Floorplan and Scan and clock gating now
+       give the eleven-slot figures and both misses.
+     - Text fixed, targets missed
    * - W5
      - A flood window that leaves no copy between floods on all lanes misses
        the copy rate. A three-member list, a one-member list that holds only

@@ -508,7 +508,10 @@ which as scan flops of 1.35 x 0.27 um take 4,747 um2, or 113% of the planned
 43,999 cells, of which 18,375 are registers, and 7,496.0 um2 with plain flops.
 With every flop counted as its scan twin (0.3645 um2 in place of 0.2916 um2)
 that is about 8,836 um2, or 63% of the frozen lane core of 13,930 um2, against
-the 8,079 um2 (58%) from which the outline was derived.
+the 8,079 um2 (58%) from which the outline was derived. With eleven slots the
+lane has 49,499 cells (run lane-12, sign-off's count), needs a placement
+density of at least 0.81 in the same outline, and reads 75.4% placed and 85%
+routed, so the utilization target is missed (listed in ``signoff/pending``).
 
 Die. Channels are at most 12 um wide. They lie between the lanes, at the die
 edges, between the stack and the first column, and between the columns. Top
@@ -1636,8 +1639,11 @@ on their test enable.
 Scan flops replace plain flops after the floorplan, and the chains are stitched
 by location after a first global placement. The first synthesis gave 16,698
 flops per lane and 9,983 at the top, so there are sixteen chains in each lane
-(1,043 or 1,044 flops) and ten at the top (998 or 999), 138 in all, numbered as
-in the Interface specification, at most 1,200 flops each. Chains are
+and ten at the top (998 or 999), 138 in all, numbered as in the Interface
+specification, at most 1,200 flops each. With the eleven-slot store the lane's
+chains hold 1,312 or 1,313 flops (run lane-12), over that limit. More chains
+need more scan ports on the lane and the top, which the interface does not
+have, so the miss is listed in ``signoff/pending``. Chains are
 ordered by clock tree, a lockup latch is placed wherever a chain changes tree or
 partition, and no chain ends on the first stage of a synchronizer. At 200 MHz a
 chain of 1,200 flops shifts in 6 us.
