@@ -6,8 +6,10 @@ open_clocked_stage 7_cts
 # Setup first, then hold, each over both modes at both corners. Pins are not swapped,
 # so every gate keeps its logic and the netlist stays easy to prove against the RTL.
 estimate_parasitics -placement
+set_dont_use [get_lib_cells */HB*]
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $HOLD_MARGIN
 
 # LEGAL PLACEMENT
