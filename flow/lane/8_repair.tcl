@@ -6,6 +6,19 @@ open_clocked_stage 7_cts
 # Setup first, then hold, each over both modes at both corners. Pins are not swapped,
 # so every gate keeps its logic and the netlist stays easy to prove against the RTL.
 estimate_parasitics -placement
+
+# READY AND EGRESS OUTPUTS
+# The top takes the lane's clock-to-output as it stands, and with the SDC's budgets the
+# lane left rx_tready 116 ps of slack and 80 ps later than on run lane-11 (lane-13), which
+# the top's ready paths could not absorb. The repair aims these outputs at a tighter
+# budget. Later stages and sign-off read the SDC's.
+foreach scene {func_slow func_fast} {
+  set_mode $scene
+  set_output_delay {*}[at_mean_arrival clk_core] -max $REPAIR_OUTPUT_DELAY \
+    [get_ports {rx_tready tx_tvalid tx_tdata* tx_tkeep* tx_tuser* tx_tlast}]
+}
+set_mode func_slow
+
 set_dont_use [get_lib_cells */HB*]
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap

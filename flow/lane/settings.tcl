@@ -50,6 +50,9 @@ set CTS_MAX_SKEW 25
 # TIMING REPAIR
 set SETUP_MARGIN 20
 set HOLD_MARGIN 6
+# Output delay in ps that the repair stage gives rx_tready and the egress outputs, against
+# 490 and 515 in the SDC, so that they leave the lane near their lane-11 arcs.
+set REPAIR_OUTPUT_DELAY 650
 
 # ECO
 set ECO_HOLD_BUFFER BUFx2_ASAP7_75t_L
