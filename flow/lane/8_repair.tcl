@@ -11,11 +11,13 @@ estimate_parasitics -placement
 # The top takes the lane's clock-to-output as it stands, and with the SDC's budgets the
 # lane left rx_tready 116 ps of slack and 80 ps later than on run lane-11 (lane-13), which
 # the top's ready paths could not absorb. The repair aims these outputs at a tighter
-# budget. Later stages and sign-off read the SDC's.
+# budget, and at the load of the top's wire to its first buffer, which reached 24 fF on
+# run top-44 against 5 fF in the SDC. Later stages and sign-off read the SDC's.
 foreach scene {func_slow func_fast} {
   set_mode $scene
-  set_output_delay {*}[at_mean_arrival clk_core] -max $REPAIR_OUTPUT_DELAY \
-    [get_ports {rx_tready tx_tvalid tx_tdata* tx_tkeep* tx_tuser* tx_tlast}]
+  set outputs [get_ports {rx_tready tx_tvalid tx_tdata* tx_tkeep* tx_tuser* tx_tlast}]
+  set_output_delay {*}[at_mean_arrival clk_core] -max $REPAIR_OUTPUT_DELAY $outputs
+  set_load $REPAIR_OUTPUT_LOAD $outputs
 }
 set_mode func_slow
 

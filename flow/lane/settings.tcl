@@ -50,9 +50,11 @@ set CTS_MAX_SKEW 25
 # TIMING REPAIR
 set SETUP_MARGIN 20
 set HOLD_MARGIN 6
-# Output delay in ps that the repair stage gives rx_tready and the egress outputs, against
-# 490 and 515 in the SDC, so that they leave the lane near their lane-11 arcs.
+# Output delay in ps and load in fF that the repair stage gives rx_tready and the egress
+# outputs, against 490 and 515 ps and 5 fF in the SDC, so that their arcs stay short at the
+# loads that the top gives them.
 set REPAIR_OUTPUT_DELAY 650
+set REPAIR_OUTPUT_LOAD 20
 
 # ECO
 set ECO_HOLD_BUFFER BUFx2_ASAP7_75t_L
