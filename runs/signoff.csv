@@ -1,23 +1,26 @@
 name,figure,value
 hpe_lane,bench_copies_per_kcycle,800
-hpe_lane,bench_cycles,5770
+hpe_lane,bench_cycles,12516
+hpe_lane,bench_four_member_copies_per_kcycle,800
 hpe_lane,bench_one_member_copies_per_kcycle,800
 hpe_lane,bench_skipped_member_copies_per_kcycle,800
+hpe_lane,bench_source_in_word_copies_per_kcycle,800
+hpe_lane,bench_source_in_word_ipv4_copies_per_kcycle,1000
 hpe_lane,bench_windows_per_kcycle,1000
 hpe_lane,bench_workload_end_ns,4082.9
 hpe_lane,bench_workload_start_ns,2662.7
-hpe_lane,cell_area_um2,10297.8
+hpe_lane,cell_area_um2,11626.5
 hpe_lane,core_area_um2,13930.1
 hpe_lane,die_area_um2,14475.7
 hpe_lane,excepted_endpoints,32
 hpe_lane,exceptions,6
-hpe_lane,hold_slack_ns,0.000998
+hpe_lane,hold_slack_ns,0.001519
 hpe_lane,period_ns,0.9412
-hpe_lane,power_mw,7.2417
-hpe_lane,setup_slack_ns,0.048675
-hpe_lane,synth_cells,43999
-hpe_lane,timed_endpoints,74356
-hpe_lane,wire_length_um,391390
+hpe_lane,power_mw,8.90498
+hpe_lane,setup_slack_ns,0.039326
+hpe_lane,synth_cells,49517
+hpe_lane,timed_endpoints,84912
+hpe_lane,wire_length_um,443424
 hpe_top,bench_copies_per_kcycle,800
 hpe_top,bench_cycles,5770
 hpe_top,bench_one_member_copies_per_kcycle,800
