@@ -22,19 +22,23 @@ round the core, so the M6 straps end inside the edge pins.
 =============================================== ======================
 Figure                                          Value
 =============================================== ======================
-synthesized cells, flops                        43,999, 18,375
-cell area with scan flops                       8,836 um2
+synthesized cells, flops                        49,517, 21,005
+cell area with scan flops                       10,056 um2
 core                                            166.968 x 83.430 um (309 rows)
 die                                             169.128 x 85.590 um
-utilization at the floorplan, after placement   63.4%, 66.5%
+utilization at the floorplan, placed            72.2%, 75.4%
 =============================================== ======================
 
 The outline was derived at RTL freeze from 40,528 cells with ``HELD_WINDOWS`` =
 2 and eight store slots (58.0% at the floorplan), and it is frozen, because the
-top's floorplan and the locked die area are built on it. The store's ninth
-slot puts the lane 5.4 points over the plan's 58% (``signoff/pending``, row
-``lane_floorplan``). The placer's target density is 0.76, above the 72.7% that
-it counts with its cell padding.
+top's floorplan and the locked die area are built on it. The window store
+has eleven slots (``WAIT_SLOTS`` = 8 and ``HELD_WINDOWS`` = 3), which the plan
+derives from the longest lookup that the bank arbitration allows (section
+Store slots). Their flops put the lane 14 points over the plan's 58% at the
+floorplan, and the floorplan check reads 75.4% on the placed lane, with every
+flop counted as its scan twin (``signoff/pending``, row ``lane_floorplan``).
+The cells need a placement density of at least 0.81 in this outline, so the
+placer's target density is 0.86.
 
 Pins
 ----
@@ -156,14 +160,16 @@ and the last flop drives ``scan_out[c]`` in place of the RTL's tie.
 The chains start in ``clk_core`` because ``scan_in`` is timed to it. The
 ``clk_tbl`` root reaches the lane about 100 ps later, so a first flop on that
 tree would need as much hold delay behind every scan input. Each chain holds
-1,043 or 1,044 flops, within the limit of 1,200, and 15 chains change tree once.
+1,312 or 1,313 flops, over the limit of 1,200, because the lane has sixteen
+scan inputs (plan, section Scan and clock gating, and ``signoff/pending``, row
+``lane_scan_chains``). Fifteen chains change tree once.
 
 Clock trees
 -----------
 
 Both trees are built at SS from LVT buffers (``BUFx12f``, ``BUFx16f`` and
 ``BUFx24``, with ``BUFx24`` at the root), with clock wires estimated on M5 and a
-skew limit of 25 ps. The tree builder balances the branches behind the 101
+skew limit of 25 ps. The tree builder balances the branches behind the 131
 clock gates against the free ones. The ``clk_tbl`` tree serves only the lookup
 side, so it comes out shallower, which makes up for most of the later divided
 root. Smaller buffers gave trees one level deeper and about 25 ps slower.
@@ -171,24 +177,23 @@ root. Smaller buffers gave trees one level deeper and about 25 ps slower.
 =========================== ============ ============
 Tree after routing          ``clk_core`` ``clk_tbl``
 =========================== ============ ============
-network latency at SS (ps)  208 to 291   168 to 204
-network latency at FF (ps)  132 to 186   101 to 125
+network latency at SS (ps)  216 to 288   167 to 206
+network latency at FF (ps)  135 to 186   101 to 126
 =========================== ============ ============
 
 These figures carry the 5% derates, early on the least and late on the
-largest. The ``clk_core`` tree is about 35 ps over the plan's lane part of
-230 ps, which the 49 ps of margin through the hierarchy covers, and the
-``clk_tbl`` tree is about 75 ps shallower than the ``clk_core`` tree, not
-100 ps. Crossing pairs therefore see ``clk_tbl`` about 25 ps late in nominal
-terms.
+largest. The lane's slow timing model puts the registers 263 ps behind the
+``clk_core`` pin and 166 ps behind the ``clk_tbl`` pin. The ``clk_core`` tree is
+therefore about 33 ps over the plan's lane part of 230 ps, which the 49 ps of
+margin through the hierarchy covers, and the ``clk_tbl`` tree is 97 ps
+shallower, so crossing pairs see ``clk_tbl`` about 3 ps late in nominal terms.
 
 ``rst_core_n`` may arrive 445 ps after the mean clock edge and as soon as the
 edge itself, and its first register takes it on an ordinary leaf. With the
 earlier budget of 627 ps that register met setup at SS and hold at FF only on
-a clock taken two buffers up the tree, which broke the port skew limit
-(section Sign-off). The top drives the port from a register of its own for
-each lane, and the smaller budget still leaves it about 400 ps from that
-register to the pin.
+a clock taken two buffers up the tree, which broke the port skew limit. The
+top drives the port from a register of its own for each lane, and the smaller
+budget still leaves it about 400 ps from that register to the pin.
 
 Timing repair and routing
 -------------------------
@@ -207,10 +212,11 @@ Stage                         Work
 ============================= =================================================
 ``7_cts``                     clock trees, legal placement
 ``8_repair``                  slew, setup (20 ps margin) and hold (6 ps margin)
-                              on placement estimates, pins not swapped
+                              on placement estimates, pins not swapped, delay
+                              cells for hold only
 ``9_global_route``            global routing on M2 to M6 (clocks on M4 to M6),
-                              the same repair on the global routes, antenna
-                              check
+                              the same repair on the global routes with the
+                              SDC's budgets, antenna check
 ``10_detail_route``           detailed routing, extraction
 ``11_eco``                    repair on the extracted wires with LVT buffers in
                               place of hold cells on late paths, threshold
@@ -218,6 +224,17 @@ Stage                         Work
 ``12_final``                  fillers of each threshold, final database,
                               netlist and SPEF
 ============================= =================================================
+
+The delay cells (``HB*``) are kept for hold. The placer's timing repair and
+the repair stage's slew and setup repair may not use them, because as buffers
+on the port paths they lengthen the lane's clock-to-output, which the top's
+egress and ready paths must absorb. For the same reason the repair stage gives
+``rx_tready`` and the egress outputs an output delay of 650 ps and a load of
+20 fF in the functional scenes, where the SDC has 490 and 515 ps and 5 fF. The
+load stands for the top's wire to its first buffer. Later stages and sign-off
+read the SDC's values. In the slow timing model the ``rx_tready`` arc takes
+386.7 ps and the largest egress arc 392.6 ps at the smallest load, and
+``tx_tdata[13]`` about 392 ps at 24 fF.
 
 Hold cells grow about 2.4 times in delay from FF to SS and LVT buffers about
 2.0 times, so the ECO stage bars hold cells. Its hold repair aims a hair under
@@ -262,78 +279,64 @@ clock gate bound in its wrapper.
 Results
 -------
 
-Run lane-8 (``runs/lane_route_1.rst``), from the frozen RTL with
-``HELD_WINDOWS`` = 2. Slacks are in ps from the flow's own timing, with 5% OCV
-and uncertainty, at SS for setup and at both corners for hold. Up to global
+Run lane-15 is the present layout. It takes the floorplan of run lane-12 and
+the placement and clock trees of run lane-13, and runs the stages from timing
+repair on. Slacks are in ps from the flow's own timing, with 5% OCV and
+uncertainty, at SS for setup and at both corners for hold. Up to global
 routing the wires are estimated, after it they are extracted.
 
 ================ ========== ========== ======== ======== ========
 Stage            Setup WNS  Setup TNS  Hold WNS Hold WNS Area um2
                  SS         SS         SS       FF
 ================ ========== ========== ======== ======== ========
-placement        +65.7      0                            8,486
-timing repair    +3.3       0          +30.3    +6.7     9,557
-global route     -17.6      -185.5     +28.4    +6.0     9,625
-detailed route   +10.9      0          +27.2    +3.7     9,625
-final            +9.1       0          +27.2    +3.7     9,625
+placement        +38.7      0                            10,522
+timing repair    +2.3       0          +25.0    +6.2     11,564
+global route     +25.1      0          +22.3    +5.9     11,672
+detailed route   +37.3      0          +26.8    +2.3     11,672
+final            +37.3      0          +26.8    +2.3     11,672
 ================ ========== ========== ======== ======== ========
 
-The shift mode meets setup by over a nanosecond and hold as in ``func``.
-Global routing ends with no overflow, and detailed routing and the ECO stage
-leave no violation. The final lane holds 58,714 cells besides 156,568 fillers,
-with 1,394 clock buffers and 101 clock gates. Hold repair put in about 10,900
-buffers, nearly all on the chains' scan inputs, where neighbouring flops hang
-on different leaves of the tree.
+Before its repair the global route read -2.7 ps of setup at SS and -1.4 ps of
+hold at FF. The shift mode meets setup by over a nanosecond and hold as in
+``func``. Global routing ends with no overflow, and detailed routing and the
+ECO stage leave no violation. The final lane holds 68,049 cells besides 84,675
+fillers, with 1,304 clock buffers and 131 clock gates. Hold repair put in
+about 10,700 buffers, 9,106 of them in the repair stage.
 
 ============================== =========================================
 Figure                         Value
 ============================== =========================================
-cell area                      9,625 um2, 69% of the core
-run time, netlist to views     10 minutes on four threads
+cell area                      11,672 um2, 84% of the core
+run time, netlist to views     about 4 minutes on four threads
 ============================== =========================================
 
 Sign-off
 --------
 
-The whole sign-off run on this layout took 91 minutes with four cores. It
-passed 19 checks, among them slack (setup +10.8 ps, hold +3.3 ps), electrical,
-routing, DRC, LVS, the power grid and IR drop, equivalence with the
-synthesized netlist and with the RTL, the testbench, coverage and mutants. It
-failed these:
+The whole sign-off run on lane-15 at commit abc5fe0 took 50 minutes on
+eight cores. It ends SIGNOFF OPEN on the size check alone, with 49,499 cells
+against at most 39,000 (``signoff/pending``, row ``hpe_lane:size``), and the
+other 26 checks pass.
 
 =================== ============================================================
-Check               Cause
+Check               Result
 =================== ============================================================
-``structure``       ``scan_mode`` reaches no cell in the lane; passes now that
-                    the configuration allows it with its reason
-``crossings``       ``clk_core`` and ``clk_tbl`` were not yet stated as related;
-                    passes now that they are
-``gatesim``         the top's assertion ``read_data_holds`` fires 3 ns into
-                    every run from a random start, before the resets act, with
-                    the synthesized netlist as with the routed one
-``sdc``,            the constraint audit at SS did not finish within its hour;
-``exceptions``,     with three hours, in a run of these checks alone (103
-``constrained``     minutes), all three pass
-``clocks``          stopped with the same audit; in the run of its own it
-                    fails one item, the port skew of ``u_reset.core_stage``
-                    (59.7 ps before the mean arrival at SS, against 47.1 ps),
-                    whose clock is early on purpose
-``record``          the run was made without ``--record``
+``slack``           setup +39.3 ps at SS, hold +1.5 ps at FF
+``clocks``          port skew 9.9 ps, against 47.1 ps
+``coverage``        98.61% of lines, 99.48% of branches
+``mutants``         30 of 30 caught, 17 of 20 in control; the three survivors
+                    have their reasons in ``signoff/pending``
+``ir``              0.57% on VDD and 0.43% on VSS, against the lane's 1%
+``drc``             no error beyond the rules that stock blocks break, on 36 of
+                    the die's 153 windows
+``equiv``, ``rtl``  compared with ``scan_en`` and ``scan_mode`` at 0; 26 of the
+                    RTL's 63,374 compare points rest on 20,000 random cycles
+``lvs``             the GDS's metal and vias traced to the cells' pins, since
+                    ASAP7 has no LVS deck
 =================== ============================================================
 
-The open items stand in ``signoff/pending`` with their figures. The early
-clock behind ``rst_core_n`` was the third attempt at that port's window. Its
-first register had to take the port between hold at FF, with a minimum delay
-of 0 ps, and setup at SS, with 627 ps outside the lane, while the top's early
-and late arrivals differ by 58 ps at SS and 37 ps at FF. On its own leaf the
-register missed setup by 1.7 ps and hold by 3.1 ps, one buffer up it missed
-hold by 0.86 ps, and two buffers up it met both but stood outside the port
-skew limit. The port's budget is now 445 ps and the register is back on its
-own leaf, which widens the window by 182 ps. Routed with that change, it
-meets setup at SS by 104.3 ps and hold at FF by 19.7 ps in the sign-off
-timer (record "Registers at the lane's ports"). Its port skew has not been
-measured, because the ``clocks`` check waits for the constraint audit, which
-had not ended after 86 minutes.
+The utilization and the chain length are our own checks and stay listed in
+``signoff/pending`` (rows ``lane_floorplan`` and ``lane_scan_chains``).
 
 Not done here: insertion delay and crossing skew through the hierarchy, which
 need the routed top, and flat timing of the lane inside the top.
