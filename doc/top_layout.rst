@@ -6,14 +6,15 @@ abstract and the fourteen SRAMs from the kit. The flow runs from the netlist
 through the floorplan, the power grid, the scan swap, global placement, scan
 stitching and detailed placement (placement stages 1 to 7), then the clock
 trees, timing repair, global and detailed routing, an ECO stage on the
-extracted wires, a route of the nets that the routing sign-off's checker
-marks, and fill (stages 8 to 13), one script per stage in
-``flow/top``, each reading the database of the stage before. ``make top`` runs
-it to the GDS and the routed picture, and ``tools/README.rst`` names the tool
-behind each step. The floorplan is that of the plan, section Floorplan. The
-clock trees follow its section Clock trees with one change, which needs the
-plan's review: the trunks' taps serve the lanes alone, and the top's registers
-take trees of their own from the generator, as described below.
+extracted wires, a route of the nets that the routing sign-off's checker marks,
+a repair of the last misses on the rerouted wires, and fill (stages 8 to 13),
+one script per stage in ``flow/top``, each reading the database of the stage
+before. ``make top`` runs it to the GDS and the routed picture, and
+``tools/README.rst`` names the tool behind each step. The floorplan is that of
+the plan, section Floorplan. The clock trees follow its section Clock trees
+with one change, which needs the plan's review: the trunks' taps serve the
+lanes alone, and the top's registers take trees of their own from the
+generator, as described below.
 
 The lanes enter through their LEF abstract and their slow and fast timing
 views. Stages 8 and 9 time the lanes by these views, so every figure below
@@ -72,12 +73,12 @@ muxes of the divided roots. Its cells are on the root of every tree, so stage
 they are. ``clk_core`` and ``scan_clk`` climb from the south edge to the
 source mux in a chain of their own.
 
-Trunks. The ``clk_core`` and ``clk_tbl`` roots each drive a binary trunk in
-the east channel of the stack. Every branching point lies midway between the
-pins of the lanes that it serves, so the wire from the generator to each lane
-is 366 um long with five ``BUFx16f`` buffers, whatever the lane. The lane's
-clock pin is the only load of its tap, and every lane sees each clock at the
-same time, within 0.5 ps at SS. ``clk_mnt`` reaches no lane and has no trunk.
+Trunks. The ``clk_core`` and ``clk_tbl`` roots each drive a binary trunk in the
+east channel of the stack. Every branching point lies midway between the pins
+of the lanes that it serves, so the wire from the generator to each lane is 366
+um long with five SLVT ``BUFx16f`` buffers, whatever the lane. The lane's clock
+pin is the only load of its tap, and every lane sees each clock at the same
+time, within 0.5 ps at SS. ``clk_mnt`` reaches no lane and has no trunk.
 
 Register trees. The top's registers, clock gates and SRAMs take a tree of their
 own from a buffer beside each root. The tree builder makes the gated trees
@@ -89,33 +90,45 @@ their own, well before the registers that they talk to.
 
 Balance. Every register, in a lane or at the top, should see its clock at one
 time. The lanes' registers see it at the pin plus the inner latency of the
-lane's Liberty view (265 ps for ``clk_core`` and 162 ps for ``clk_tbl`` at SS),
-the top's at the mean arrival of their tree. The latest of the five groups
-sets the target, and the others get delay cells ahead of their first buffer.
-Each lane trunk is delayed on its own, and the ``clk_tbl`` pin then follows
-the ``clk_core`` pin by 84 ps (667 and 751 ps at SS), against the 100 ps that
-the lane's constraints assume.
+lane's slow timing model (263 ps for ``clk_core`` and 166 ps for ``clk_tbl``),
+the top's at the mean arrival of their tree. The latest of the five groups sets
+the target, and every other group gets LVT buffers (``BUFx2``) ahead of its
+first buffer until it arrives within 12 ps of the target. A lane clock is
+delayed ahead of its trunk's first buffer, so all eight lanes keep one arrival.
+Delay cells are not used here, because their delay grows more from FF to SS
+than that of the lanes' LVT trees. A register tree padded with them met the
+lanes at SS but ran 110 ps ahead of them at FF, and the lanes' inputs then took
+hold buffers that broke setup at SS. The top's ``clk_core`` registers are
+counted 40 ps early, which puts them up to 40 ps after the target (31 ps on run
+top-45). The mean arrival from which the port budgets count also takes in the
+lanes' clock pins, ahead of the lanes' registers, and it would otherwise sit
+about 100 ps before the registers that the egress outputs leave. On run top-45
+the ``clk_tbl`` pin follows the ``clk_core`` pin by 108 ps (404 and 512 ps at
+SS), against the 100 ps that the lane's constraints assume.
 
 Bypass. In shift the divided roots take the source through the bypass
 (``hpe_clock_delay``) instead of a divider. Stage 8 measures the divider's
 clock pin to the mux input at SS and tries chains of one to three cells of
-seven kinds for the bypass. It keeps the nearest, three ``BUFx4`` at 125.6 ps
-against 130.2 ps.
+seven kinds, each in LVT and RVT, for the bypass. On run top-45 it kept the
+nearest, three LVT ``BUFx3`` at 66.2 ps against 63.9 ps.
 
-=================================== ============ ===========
-Group at SS (func, 5% derates)      Before       Balanced
-=================================== ============ ===========
-lane registers on ``clk_core``      670.4 ps     932.6 ps
-lane registers on ``clk_tbl``       804.6 ps     923.0 ps
-top registers on ``clk_core``       452.6 ps     919.5 ps
-top registers on ``clk_tbl``        929.3 ps     934.3 ps
-top registers on ``clk_mnt``        555.9 ps     927.7 ps
-=================================== ============ ===========
+=============================================== ========== ==========
+Group at SS (func, 5% derates), run top-45      Before     Balanced
+=============================================== ========== ==========
+lane registers on ``clk_core``                  666.7 ps   666.7 ps
+lane registers on ``clk_tbl``                   678.0 ps   678.0 ps
+top registers on ``clk_core``, 40 ps early      386.1 ps   668.8 ps
+top registers on ``clk_tbl``                    640.6 ps   677.7 ps
+top registers on ``clk_mnt``                    566.9 ps   674.4 ps
+=============================================== ========== ==========
 
-The ``clk_tbl`` register tree sets the target, because the registers of a
-crossbar entry or a maintenance buffer word sit far apart behind one gate. At
-about 930 ps every clock is over its insertion target (595 ps for ``clk_core``
-and 714 ps for the divided clocks), which ``signoff/pending`` records.
+The lanes' ``clk_tbl`` registers set the target of 678 ps. There the
+``clk_core`` registers stand 72 to 114 ps over their insertion target of
+595 ps, and the divided clocks within their 714 ps. On the routed wires of
+run top-45 the flow's latency report at SS reaches 771.8 ps for ``clk_core``,
+811.2 ps for ``clk_tbl`` and 739.8 ps for ``clk_mnt`` at the top's latest
+registers, all over their targets, and ``signoff/pending`` records the
+insertion through the hierarchy (row ``clock_tree``).
 
 Timing repair
 -------------
@@ -131,6 +144,17 @@ After the tree the electrical repair runs once. On the global routes and the
 extracted wires only timing is repaired: there the electrical repair buffered
 46,864 nets for length and for coupling over the lanes and SRAMs, which no
 limit asks for, and its 54,323 buffers overflowed the table channels.
+
+The ECO stage meets the slew limit on the extracted wires by its own means.
+The driver of every pin over the limit takes the next larger cell of its own
+function and threshold, for up to three rounds. A long wire keeps its slew
+whatever drives it, so an input pin still over the limit then gets an SLVT
+``BUFx6f`` midway between its driver and itself. A driver that is itself over
+the limit and has no larger cell gets that buffer beside it, for all its
+loads. Clock pins over 62 ps at SS are treated apart: their driver takes the
+next larger tree buffer, and a pin still over that behind the largest one
+gets a small clock buffer of its own. On run top-45 no pin was over the slew
+limit when the ECO began, and eight clock pins took their own buffer.
 
 Routing
 -------
@@ -149,35 +173,40 @@ faults on run top-37). The lanes' macro grid
 keeps the core grid's straps 1 um off the lanes, so that an M7 strap over a
 lane's edge does not join a top M6 strap and the lane's own with two via arrays
 2 nm apart. The global route may leave at most 50 gcell edges short of a track
-before the detailed route starts, and stops the stage otherwise. At 30 um the
-route after the repair left 11 such edges, each one track short, at the pin
-edge of the east column's ``u_flow_bank6``, where repair buffers of the egress
-nets gather before the nets cross the column on M6. The detailed route is
-capped at 8 iterations, and the router also stops by itself when its count no
-longer falls; three further calls then start again from its wires. Stage 12 repairs the last misses on the extracted wires and
-routes only what it changed. The lanes' timing views give their scan inputs a
-hold arc and no setup arc, so no repair times the shift paths from the
-``scan_in`` ports into the lanes, and on run top-39 two of them carried 37
-and 41 hold cells (3.3 ns at SS against a shift period of 5 ns). The repair
-stage therefore measures each of these 128 paths at SS, turns the hold cells of
-any path over 1,300 ps into plain buffers before its hold repair, and stops if
-a path is still over that after the repair. Its hold repair also puts cells
-back on ingress paths that the ECO had trimmed, and sign-off read those paths'
-setup about 13 ps worse than the flow on run top-41, with 28 to 49 ps of hold
-at FF, so the stage trims the lanes' input pins again, to 30 ps of setup in
-the flow's timer. Stage 13 fills the rows with the fillers of
-all three threshold flavours. A route that extraction refuses for its shorts is
-carried to fill and GDS unrepaired, so that its violations can be inspected and
-judged, and the route and final DRC reports hold them. Run top-11 ended so,
-with 1,404 violations after the route and 1,323 in the final check (346
-shorts), most of them on M6 and V6 within 1.5 um of the lanes' edges. Run
-top-12, with the lanes closed, ended with 1,414 after the route, now outside
-the lanes' east edge and most of all at the north-east corners of ``u_lane4``
-and ``u_lane5``, where the lanes' table replies run from lane to lane, and at
-the pin edge of the west SRAM column (record "Top routing with the lanes
-closed"). Its final check counts 1,622, of which 266 are top supply shapes that
-reach into a lane, against the lanes' routing obstructions, which the GDS does
-not carry.
+before the detailed route starts, and stops the stage otherwise. On run
+top-45 the route after the repair left none. The detailed route is capped at 8
+iterations, and the router also stops by itself when its count no longer
+falls. Three further calls then start again from its wires.
+
+Stage ``12_fix`` repairs the last misses on the extracted wires of the
+rerouted top and routes only what it changed. The lanes' timing views give
+their scan inputs a hold arc and no setup arc, so no repair times the shift
+paths from the ``scan_in`` ports into the lanes, and on run top-39 two of them
+carried 37 and 41 hold cells (3.3 ns at SS against a shift period of 5 ns).
+The stage therefore measures each of these 128 paths at SS, turns the hold
+cells of any path over 1,400 ps into plain buffers before its hold repair,
+and stops if a path is still over that after the repair. Of the shift period
+about 1,550 ps are free for this path, and the bound stays 150 ps inside that
+room, because the chain from ``scan_in[0]`` into lane 0 still took 1,356 ps
+with plain buffers alone (run top-43). Flat shift timing judges the rest. On
+run top-45 no path was over the bound, and the longest takes 1,024.9 ps at
+SS. The stage's hold repair also puts cells back on ingress paths that the
+ECO had trimmed, and sign-off read those paths' setup about 13 ps worse than
+the flow on run top-41, with 28 to 49 ps of hold at FF, so the stage trims the
+lanes' input pins again, to 30 ps of setup in the flow's timer.
+
+Stage 13 fills the rows with the fillers of all three threshold flavours. A
+route that extraction refuses for its shorts is carried to fill and GDS
+unrepaired, so that its violations can be inspected and judged, and the route
+and final DRC reports hold them. Run top-11 ended so, with 1,404 violations
+after the route and 1,323 in the final check (346 shorts), most of them on M6
+and V6 within 1.5 um of the lanes' edges. Run top-12, with the lanes closed,
+ended with 1,414 after the route, now outside the lanes' east edge and most of
+all at the north-east corners of ``u_lane4`` and ``u_lane5``, where the lanes'
+table replies run from lane to lane, and at the pin edge of the west SRAM
+column (record "Top routing with the lanes closed"). Its final check counts
+1,622, of which 266 are top supply shapes that reach into a lane, against the
+lanes' routing obstructions, which the GDS does not carry.
 
 Those two corners were the mouths of the channels on either side of
 ``u_lane4``, where global placement had packed the crossbar's cells at 36 to
@@ -199,8 +228,36 @@ loosely. On run top-25 the stage took the checker's count from 1,342 markers
 to 281. Most of the rest are the router's jogs of one track through M2 at
 the top's cells east of the east SRAM column and at the SRAMs' pin edges,
 which it builds again on every route (record "Top routing to the sign-off
-checker's count"). The stage takes about 37 minutes, nearly all of it in three
-runs of the checker, which needs 15 GB.
+checker's count"). On run top-45 it took the count from 1,160 markers to 350
+in about 19 minutes, nearly all of it in three runs of the checker, which
+needs 15 GB.
+
+Results
+-------
+
+Run top-45 is the present layout, built with the lanes of run lane-15. Slacks
+are in ps from the flow's own timing, with the lanes as their timing views, at
+SS for setup and at both corners for hold, the worse of the two modes. Up to
+global routing the wires are estimated, after it they are extracted.
+
+================ ========== ========== ======== ======== ========
+Stage            Setup WNS  Setup TNS  Hold WNS Hold WNS Area um2
+                 SS         SS         SS       FF
+================ ========== ========== ======== ======== ========
+placement        -37.8      -37.8                        146,518
+timing repair    +19.1      0          +25.0    +7.3     145,821
+global route     +1.0       0          +25.3    +9.5     146,713
+detailed route   +19.7      0          +25.4    -4.0
+ECO              +15.6      0          +19.9    +6.4
+``12_fix``       +20.8      0          +19.9    +6.4
+final            +20.8      0          +19.9    +6.4     146,756
+================ ========== ========== ======== ======== ========
+
+The shift mode meets setup by over half a nanosecond. Global routing leaves no
+gcell edge short, and the detailed route, the ECO and ``12_fix`` leave no
+router violation. The final check counts 162 shorts, all of them top supply
+shapes on M5 and M6 against obstructions within the lanes' outlines. The run
+took about 28 minutes from the netlist to the GDS on four threads.
 
 Floorplan change
 ----------------
