@@ -101,6 +101,26 @@ if {![file exists $build_dir/12_reroute.spef]} {
   # reads those paths' setup about 13 ps worse than the flow (run top-41), so they are
   # trimmed again, to a higher target.
   trim_port_hold $FIX_TRIM_TARGET $TRIM_HOLD_MARGIN
+
+  # READY INPUTS OF THE LANES
+  # Sign-off launches the ready ports from their reference register about 9 ps later
+  # against the lane's clock than the flow does, and on run top-45 read hold at the
+  # tx_tready pins of lanes 4, 2 and 6 at -1.4, -0.6 and -0.4 ps at FF, where the flow
+  # read +8.5 ps and more. Such a pin gets a delay cell beside it, where the cell drives
+  # no long wire (beside the driver it cost 130 ps of setup at SS).
+  set_mode func_fast
+  set block [ord::get_db_block]
+  foreach pin [get_pins u_lane*/tx_tready] {
+    if {[get_property $pin slack_min] >= $FIX_READY_HOLD} {
+      continue
+    }
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    insert_buffer -buffer_cell $FIX_READY_BUFFER -load_pins $pin -location $location \
+      -buffer_name ready_hold -net_name ready_hold
+    puts "ready hold: delay cell ahead of [get_full_name $pin] at $location"
+  }
+  set_mode func_slow
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -216,6 +216,11 @@ set FIX_TRIM_TARGET 30
 # flat shift timing judges the rest.
 set FIX_SCAN_INPUT_BUDGET 1400
 set FIX_SCAN_BUFFER BUFx4f_ASAP7_75t_R
+# Hold in ps that the flow must read at a lane's tx_tready pin at FF, and the cell that a
+# pin with less gets. A plain buffer adds about 12 ps at FF, which sign-off's 9 ps needs;
+# a hold cell left these paths 5 ps of setup at SS (run top-46).
+set FIX_READY_HOLD 15
+set FIX_READY_BUFFER BUFx2_ASAP7_75t_R
 
 # ECO
 # Setup slack in ps that the ECO seeks at the lanes' input pins by taking out or shrinking
