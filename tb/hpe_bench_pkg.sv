@@ -666,6 +666,17 @@ package hpe_bench_pkg;
       end
     endfunction
 
+    // The end of a measured part of the workload, held to a copy every 10 cycles per lane.
+    task finish_copy_part(string figure, string what);
+      real total;
+      wait_idle();
+      measuring = 0;
+      total = copy_rate();
+      $display("FIGURE %s %0.1f", figure, total);
+      if (total < 800.0)
+        board.error($sformatf("%0.1f copies per kcycle %s, below the required 800", total, what));
+    endtask
+
     // All lanes flood 10-beat copies: IPv4 windows of 128 bytes (78 inner bytes) to sixteen IPv6 tunnels
     // with a tag, the window's source being one of the members at a position that moves with every window.
     // Then floods that leave one copy, from a list of one member and from a list of two whose other member
@@ -740,24 +751,14 @@ package hpe_bench_pkg;
           source = w % 2 ? tunnel_member(16 + (lane + 1 + w % 15) % 16) : 16'(random.range(0, 4095));
           send(lane, window_of(lane, single_keys[lane], source));
         end
-      wait_idle();
-      measuring = 0;
-      total = copy_rate();
-      $display("FIGURE one_member_copies_per_kcycle %0.1f", total);
-      if (total < 800.0)
-        board.error($sformatf("%0.1f copies per kcycle from one-member lists, below the required 800", total));
+      finish_copy_part("one_member_copies_per_kcycle", "from one-member lists");
 
       restart_copy_count(4);
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++)
         for (int w = 0; w < 24; w++)
           send(lane, window_of(lane, pair_keys[lane], pair_sources[lane]));
-      wait_idle();
-      measuring = 0;
-      total = copy_rate();
-      $display("FIGURE skipped_member_copies_per_kcycle %0.1f", total);
-      if (total < 800.0)
-        board.error($sformatf("%0.1f copies per kcycle from two-member lists that skip the source, below the required 800", total));
+      finish_copy_part("skipped_member_copies_per_kcycle", "from two-member lists that skip the source");
 
       // SOURCE IN THE FIRST WORD
       source_in_word();
@@ -776,7 +777,6 @@ package hpe_bench_pkg;
       logic [71:0] place_keys[LANES][4];
       logic [71:0] four_keys[LANES];
       logic [15:0] members[$];
-      real total;
 
       for (int t = 32; t < 36; t++)
         command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(1, 1, random));
@@ -803,25 +803,14 @@ package hpe_bench_pkg;
       for (int lane = 0; lane < LANES; lane++)
         for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
           send(lane, window_of(lane, place_keys[lane][(w + lane) % 4], sources[lane]));
-      wait_idle();
-      measuring = 0;
-      total = copy_rate();
-      $display("FIGURE source_in_word_copies_per_kcycle %0.1f", total);
-      if (total < 800.0)
-        board.error($sformatf("%0.1f copies per kcycle from lists with the source among four members of a word, below the required 800",
-                              total));
+      finish_copy_part("source_in_word_copies_per_kcycle", "from lists with the source among four members of a word");
 
       restart_copy_count(8);
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++)
         for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
           send(lane, window_of(lane, four_keys[lane], sources[lane]));
-      wait_idle();
-      measuring = 0;
-      total = copy_rate();
-      $display("FIGURE four_member_copies_per_kcycle %0.1f", total);
-      if (total < 800.0)
-        board.error($sformatf("%0.1f copies per kcycle from lists of four tunnels in a word, below the required 800", total));
+      finish_copy_part("four_member_copies_per_kcycle", "from lists of four tunnels in a word");
 
       for (int t = 32; t < 35; t++)
         command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
@@ -832,13 +821,7 @@ package hpe_bench_pkg;
       for (int lane = 0; lane < LANES; lane++)
         for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
           send(lane, window_of(lane, place_keys[lane][(w + lane) % 4], sources[lane]));
-      wait_idle();
-      measuring = 0;
-      total = copy_rate();
-      $display("FIGURE source_in_word_ipv4_copies_per_kcycle %0.1f", total);
-      if (total < 800.0)
-        board.error($sformatf("%0.1f copies per kcycle of 8 beats from lists with the source among four members of a word, below the required 800",
-                              total));
+      finish_copy_part("source_in_word_ipv4_copies_per_kcycle", "of 8 beats from lists with the source among four members of a word");
     endtask
 
     // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
