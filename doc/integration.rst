@@ -13,7 +13,7 @@ repeated here.
 Neither the block nor the lane is signed off (see `What is not signed
 off`_). The views and figures below come from run top-22 of the top and run
 lane-9 of the lane, unless a row names another run. The hand-off views have
-not been made again from runs top-37 and lane-11, the present layouts, whose
+not been made again from runs top-46 and lane-15, the present layouts, whose
 lane pins are frozen at the places of run lane-10.
 
 Outline and pins
@@ -360,29 +360,35 @@ latency.
 What is not signed off
 ----------------------
 
-Neither level is signed off. The lane's whole run on run lane-11 ends SIGNOFF
-OPEN on its size alone, and the top's whole run on run top-42 ends SIGNOFF
-OPEN on its size, its die area and the levels check. The items below stand in
-``signoff/pending`` with their figures and runs.
+Neither level is signed off. The lane's whole run on run lane-15 ends SIGNOFF
+OPEN on its size alone. The top's whole run on run top-45 ends SIGNOFF FAIL on
+the hold of three lane ``tx_tready`` pins at FF (1.4 ps at most), with its
+size, its die area and the levels check open. Run top-46 mends those three
+pins, and a partial run on it passes slack, electrical, LVS, equivalence and
+the gate-level runs, but no whole run has been made on it. The items below
+stand in ``signoff/pending`` with their figures and runs.
 
-- The lane's size: 43,981 cells after synthesis against the 39,000 that the
-  size check allows for the planned 26,000. The top's own cells are 41,387
-  against 24,000 (16,000 planned).
+- The lane's size: 49,499 cells after synthesis against the 39,000 that the
+  size check allows for the planned 26,000, since the window store has eleven
+  slots. The top's own cells are 41,387 against 24,000 (16,000 planned).
+- The lane's sixteen scan chains hold 1,312 or 1,313 flops against 1,200.
 - The top's levels check, which stays open while the lane's run is open.
 - The top's two table channels are 30 um wide against 12 um, so the die is
   226,209 um2 against a goal of 198,700 um2.
-- Clock insertion (797.1 ps to ``clk_core`` against 595 ps), skew within
-  ``clk_core`` (507.0 ps, at the generator's scan lockup latch on the root)
-  and crossing skew (454.6 ps on a scan link into a divider), on the sign-off
-  views of top-42 with lane-11.
-- Flat timing on top-42 with lane-11: func setup -8.4 ps at SS at 133 lane
-  ingress flops and -18.4 ps at a ``clk_mnt`` reset synchronizer. Func hold and
-  both shift checks pass. The lanes' models give scan inputs no setup arc, so
-  the chip must time shift into the block flat, or keep the top's paths from
-  ``scan_in`` to the lanes within the 1,300 ps that the repair stage allows.
-- The lane's utilization: 63.4% at the floorplan and 74% routed on lane-11
-  against the plan's 58%, since the window store's ninth slot went into the
-  frozen outline.
+- Clock insertion (804.0 ps to ``clk_core`` against 595 ps), skew within
+  ``clk_core`` (523.4 ps, at the generator's scan lockup latch on the root)
+  and crossing skew (494.2 ps on a scan link into a divider), on the sign-off
+  views of top-46 with lane-15.
+- Flat timing on top-46 with lane-15: func setup -22.6 ps at SS at 177
+  endpoints inside the lanes and -6.7 ps at a ``clk_mnt`` reset synchronizer,
+  func hold -8.1 ps at FF at 293 endpoints inside the lanes and shift hold
+  -9.3 ps, where the lane's own sign-off reads +1.5 ps. Shift setup passes.
+  The lanes' models give scan inputs no setup arc, so the chip must time shift
+  into the block flat, or keep the top's paths from ``scan_in`` to the lanes
+  within the 1,400 ps that the repair stage allows.
+- The lane's utilization: 75.4% placed and 84% routed on lane-15 against the
+  plan's 58%, since the window store's eleven slots went into the frozen
+  outline.
 - The lane's own equivalence proof of its placed netlist gives no answer; the
   sign-off command's equivalence check passes.
 - The testbench gaps that the open list still names (lost counts behind a

@@ -6,8 +6,8 @@ runs of the testbench on the RTL of 1fdf391: ``line_rate`` on key sequence 33,
 ``workload`` for floods whose first list word holds the source among three
 tunnels, and ``reset_all`` where shift mode ends with the resets high. Commits
 3753a5c, 40c60b6 and 8cfbc0c mend one fault each, and all twelve runs pass on
-the RTL of 8cfbc0c. No synthesis, layout or sign-off run was made for this
-record.
+the RTL of 8cfbc0c. Section Layout pass records the lane and top laid out
+with all three, and their sign-off runs.
 
 =========================================== ============================== ==============================
 Run and case                                RTL of 1fdf391                 RTL of 8cfbc0c
@@ -180,6 +180,99 @@ Configuration with seed 2. ``config`` fails with ``+seed=2`` on the RTL of
 
 The cause was not traced. It may lie in the RTL or in the testbench's model.
 
+Layout pass
+-----------
+
+Both levels were laid out once more with the three mends, the lane four times
+(lane-12 to lane-15) and the top three (top-43 to top-45), each run from its
+synthesis.
+
+Lane-12 (1b55043). With eleven slots the lane synthesizes to 49,517 cells, and
+its placement stopped at the old target density of 0.76, since the cells need
+at least 0.81 in the frozen outline: the target is now 0.86. The lane routed
+clean with setup +34.7 ps, at 85% of the core, but its chains hold 1,312 or
+1,313 flops against 1,200, because it has sixteen scan inputs. The floorplan
+check lists both misses.
+
+Top-43. The ECO stage stopped on a driver that was itself over the slew limit
+(an ``OAI221xp5`` with no larger cell), where the midway buffer meant for
+loads refused its output pin (32c3718 buffers such a driver beside it). The
+repair stage then stopped with the chain from ``scan_in[0]`` into lane 0 at
+1,355.5 ps against its bound of 1,300 ps (c47fc58 sets 1,400 ps, inside the
+1,550 ps that the shift period leaves). Its timing was far off in any case:
+
+::
+
+  func_slow  setup WNS    -77.6 TNS   -21091.8  hold WNS     20.6 TNS        0.0
+  u_lane5/tx_tdata[87] (hpe_lane)   545.6 ps   (clock-to-output in the lane's model)
+
+Cause. The lane's placer and repair had used ``HB1xp67`` delay cells as
+buffers on its port paths, and its clock-to-output rose to 453 ps at the
+smallest load on ``tx_tdata[87]`` and 473 ps on ``rx_tready``, while the lane's
+own budgets still left them over 80 ps of slack.
+
+Lane-13 (ca554a7) bars the delay cells from the placer's and the repair stage's
+design and setup repair. Lane-14 (e1a047b) gives ``rx_tready`` and the egress
+outputs an output delay of 650 ps in the repair stage, against 490 and 515 ps
+in the SDC. Top-44, on lane-14, met +30.0 ps after its repair at placement,
+but at global route a lane pin drove 24 fF to the top's first buffer, where
+the lane's arc read 479 ps, and the repair buffered 56,338 nets and left three
+gcell edges short. Lane-15 (abc5fe0) also loads these outputs with 20 fF in
+the repair stage.
+
+============================= ============ ============ ============
+Arc at SS, smallest load, ps  lane-12      lane-14      lane-15
+============================= ============ ============ ============
+``tx_tdata[87]``              453.2        406.3        362.8
+largest egress arc            -            404.5        392.6
+``rx_tready``                 472.8        387.3        386.7
+``tx_tdata[13]`` at 24 fF     -            479 (top)    about 392
+============================= ============ ============ ============
+
+Top-45, on lane-15, routes with no gcell edge short and no router violation,
+and the flow's final timing reads setup +20.8 ps at SS and hold +6.4 ps at FF
+(top-42: -1.6 and +7.1). The longest scan input chain is 1,024.9 ps.
+
+Whole sign-off runs. The lane's run on lane-15 at abc5fe0 (50 minutes on
+eight cores) ends SIGNOFF OPEN on its size alone: 26 checks pass, setup
++39.3 ps at SS, hold +1.5 ps at FF, port skew 9.9 ps, coverage 98.61% of lines
+and 99.48% of branches, all 30 mutants and 17 of 20 in control caught, IR drop
+0.57%. Its figures are now the ``hpe_lane`` rows of ``signoff.csv``. 
+
+The top's whole run on top-45 (116 minutes on twelve cores, at f87c131)
+passes 25 checks, routing, DRC on 464 of 2,320 windows, LVS, clocks,
+equivalence, gate-level runs, coverage (98.98% of lines, 99.40% of branches),
+mutants (29 of 30, 17 of 20 in control) and IR drop (0.77%) among them, and
+ends SIGNOFF FAIL on three hold ends alone, with size, die area and levels
+open:
+
+::
+
+  fail hold/func/FF: -0.001379 ns (at least 0), tx4_tready to u_lane4/tx_tready; 3 of 26903 endpoints miss
+
+The flow read +8.5 ps and more at those pins, because sign-off launches the
+ready ports from their reference register about 9 ps later against the lanes'
+clocks. Run top-46 (da3b26c) puts a buffer ahead of each lane ``tx_tready``
+pin that the flow reads short of 15 ps of hold. A hold cell there left 5 ps of
+setup at SS, and one placed beside the driver instead of the pin -130 ps, so
+the stage places a plain buffer beside the pin: the flow then reads +22.5 to
++25.4 ps of hold and +15.6 ps of setup at those pins. Only the repair stage,
+fill and GDS ran again. A partial run on top-46 (e713bae) passes slack (setup +19.5 ps at SS, hold +0.03 ps at FF),
+electrical, LVS, equivalence, placement and the gate-level runs in 28 minutes
+on twelve cores. The other checks were not run on top-46.
+
+The checks of our own on the views of top-46 with lane-15 (``make checks``,
+9 minutes) pass the scan flush (138 chains), the lookup round trip, reset
+unknowns, routing layers and the SLVT share (5.1%), and leave open, as listed:
+clock insertion (804.0 ps), skew (523.4 ps), crossing skew (494.2 ps), the
+floorplans, and flat timing, which now misses setup at SS by 22.6 ps at 177
+endpoints inside the lanes and hold at FF by 8.1 ps at 293 endpoints inside
+the lanes (func) and 9.3 ps (shift), where the lane alone reads +1.5 ps of
+hold. The deck's M3 section finds no marker on the GDS of top-46, and the
+flow's deck on the whole lane of lane-15 nothing beyond the stock rules
+(18,500 markers in them).
+
+
 Commands
 --------
 
@@ -203,11 +296,9 @@ outside the work tree.
 Not checked
 -----------
 
-- Synthesis of the eleven-slot lane, so its cell count and area are not known
-  here, and no layout or sign-off run of the mended RTL.
-- Coverage, mutants and gate-level runs of the testbench.
+- A whole sign-off run of top-46, and the routing check and sampled DRC on it.
 - The bound of 83 edges assumes the lookup request at edge 13. A request that
   waits in the lookup unit for a tag and is then held by a long bank conflict
-  was not analysed or provoked.
+  is shown by the review of the store sizing (row W3) to need more slots.
 - The causes of the one-copy flood gaps beyond the trace of seed 4, and of the
   ``config`` errors with seed 2.

@@ -70,6 +70,13 @@ top-39  top   GDS                -49.9  -243.3   +7.0  0        0     146,297  `
 top-40  top   GDS                -1.3   -2.0     +7.1  0        0     146,665  `fault_pass_2.rst`_
 top-41  top   GDS                -1.3   -2.0     +7.1  0        0     146,666  `fault_pass_2.rst`_
 top-42  top   GDS                -1.6   -1.6     +7.1  0        0     146,612  `fault_pass_2.rst`_
+lane-12 lane  GDS                +34.7  0        +2.0  0        0     11,809   `fault_pass_3.rst`_
+top-43  top   repair (12_fix)    -77.6  -21,092  +4.2  0        0     -        `fault_pass_3.rst`_
+lane-13 lane  GDS                +36.7  0        +2.5  0        0     11,661   `fault_pass_3.rst`_
+lane-14 lane  GDS                +42.4  0        +2.1  0        0     -        `fault_pass_3.rst`_
+top-44  top   global route       -93.0  -6,862   +10.3 3        -     -        `fault_pass_3.rst`_
+lane-15 lane  GDS                +37.3  0        +2.3  0        0     11,672   `fault_pass_3.rst`_
+top-45  top   GDS                +20.8  0        +6.4  0        0     146,756  `fault_pass_3.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
