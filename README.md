@@ -169,8 +169,7 @@ of top-46, the layout that the flow now builds.
 
 `build/` is created by the flow. It is not part of the repository.
 
-The landing check runs the top's mutant run beside the other jobs. From clean
-clones of commits 9212eef and 3f16eb0 it passed in 1,044 s and 1,023 s (about
-17 minutes) with the default CI_CORES=8, within the aim of 20 minutes, the
-second beside the single-threaded part of the top's whole sign-off run. It had
-taken 1,295 s on 6e3e2a0 and 1,422 s on 313a861.
+The landing check runs the top's mutant run beside the other jobs. From a
+clean clone of commit 8afcb03 it passed in 941 s (about 16 minutes) with the
+default CI_CORES=8, within the aim of 20 minutes. It had taken 1,044 s on
+9212eef, 1,295 s on 6e3e2a0 and 1,422 s on 313a861.
