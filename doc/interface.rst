@@ -310,10 +310,13 @@ address. A register write takes effect for copies whose windows are accepted
 after its reply has left the egress; for windows already accepted the order is
 free.
 
-Aging. While ``AGE_CONTROL[0]`` is set, the sweep visits the flow entries in
-address order, one every ``interval`` ``clk_mnt`` cycles (an interval of 0 is
-taken as 1), and wraps. A command in progress delays the next visit, so the
-interval is a minimum. An invalid entry is left unchanged. A valid entry whose
+Aging. While ``AGE_CONTROL[0]`` is set, the sweep visits the flow entries one
+every ``interval`` ``clk_mnt`` cycles (an interval of 0 or 1 is taken as 2), and
+wraps after 2,048 visits. Visit n of a pass goes to the flow address whose bank
+(address bits 10:8) is n mod 8 and whose index (bits 7:0) is n div 8, so the
+sweep takes addresses 0x000, 0x100, 0x200 up to 0x700, then 0x001, 0x101 and
+so on. A command in progress delays the next visit, so the interval is a
+minimum. An invalid entry is left unchanged. A valid entry whose
 hit bit is set gets age 0 and its hit bit cleared. Otherwise its age rises by
 one, and when its age reaches or passes the limit the entry's valid bit and age
 are cleared and its other fields kept. A limit of 0 is taken as 15. A lookup
@@ -322,7 +325,7 @@ of ``AGE_CONTROL`` have no effect, and they are stored and read back as
 written.
 
 Clearing ``AGE_CONTROL[0]`` pauses the sweep, and setting it again resumes at
-the next address. A table or maintenance reset restarts it at address 0. The
+the next visit. A table or maintenance reset restarts it at visit 0 (address 0). The
 first visit comes at most one interval after the enable takes effect.
 
 Where requests meet

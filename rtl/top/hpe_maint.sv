@@ -99,6 +99,7 @@ module hpe_maint
   logic         place_a_valid;
   logic         place_a_match;
   logic [10:0]  sweep_address;
+  logic [10:0]  visit_address;    // bank in the low bits of the sweep count
   logic [15:0]  interval_count;
   logic [1:0]   age_pipe_valid;
   logic [10:0]  age_pipe_address [2];
@@ -367,7 +368,10 @@ module hpe_maint
   assign table_data = command_data;
 
   // AGING
-  assign interval = age_control[31:16] == 16'd0 ? 16'd1 : age_control[31:16];
+  // The sweep steps through the banks before the indexes and waits at least two clk_mnt
+  // cycles between visits, so a visit takes two of every 32 clk_tbl cycles of its bank.
+  assign interval = age_control[31:16] < 16'd2 ? 16'd2 : age_control[31:16];
+  assign visit_address = {sweep_address[2:0], sweep_address[10:3]};
   assign age_limit = age_control[7:4] == 4'd0 ? 5'd15 : {1'b0, age_control[7:4]};
   assign visit_due = age_control[0] && interval_count >= interval - 16'd1;
   assign command_start = state == IDLE && command_valid && !clearing_seen && age_pipe_valid == 2'd0;
@@ -405,7 +409,7 @@ module hpe_maint
   end
 
   always_ff @(posedge clk_mnt) begin
-    age_pipe_address[0] <= sweep_address;
+    age_pipe_address[0] <= visit_address;
     age_pipe_address[1] <= age_pipe_address[0];
   end
 
@@ -541,7 +545,7 @@ module hpe_maint
 
   always_ff @(posedge clk_mnt) begin
     if (visit) begin
-      flow_read_address <= sweep_address;
+      flow_read_address <= visit_address;
       flow_read_age <= 1'b1;
     end else begin
       flow_read_address <= state == PLACES ? place_b : (state == IDLE && command_opcode == OP_READ ? command_address[10:0] : place_a);
