@@ -199,7 +199,7 @@ include tools/equiv.mk
 .PHONY: check-lane-floorplan
 check-lane-floorplan: $(LANE_DIR)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(LANE_DIR)/6_detail_place.def \
-	  --settings flow/lane/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) --listed utilization 'scan chains'
+	  --settings flow/lane/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) --listed utilization
 
 # Every lane port other than clocks and scan meets a register within two cells.
 .PHONY: check-lane-ports

@@ -22,7 +22,7 @@ module hpe_tb;
 
   // PORTS
   hpe_tb_if port (clk_core, scan_clk);
-  logic [137:0] scan_out;
+  logic [169:0] scan_out;
 
   logic rx_tvalid[LANES];
   logic rx_tready[LANES];

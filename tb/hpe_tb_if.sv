@@ -4,5 +4,5 @@ interface hpe_tb_if (input logic clk_core, input logic scan_clk);
   logic rst_mnt_n;
   logic scan_mode;
   logic scan_en;
-  logic [137:0] scan_in;
+  logic [169:0] scan_in;
 endinterface

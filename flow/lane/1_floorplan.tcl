@@ -58,6 +58,22 @@ close $summary
 # are built on them, and the pin placer moves them with every change of the netlist.
 source [file join [file dirname [info script]] pins.tcl]
 
+# Chains 16 to 19 came after the outline, and stand on the free tracks above the other
+# chains' pins.
+set added_scan_pins {
+  scan_in[16]  M4 4.3320  scan_in[17]  M6 4.3680
+  scan_in[18]  M4 4.4280  scan_in[19]  M6 4.4960
+  scan_out[16] M4 4.5240  scan_out[17] M6 4.6240
+  scan_out[18] M4 4.6200  scan_out[19] M6 4.7520
+}
+foreach {pin layer y} $added_scan_pins {
+  if {$layer eq "M4"} {
+    place_pin -pin_name $pin -layer M4 -location [list 169.0860 $y] -pin_size {0.084 0.024}
+  } else {
+    place_pin -pin_name $pin -layer M6 -location [list 169.0930 $y] -pin_size {0.070 0.032}
+  }
+}
+
 # TAPS
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME
 

@@ -80,9 +80,9 @@ set LANE_POWER_MW 15.0
 set RAM_POWER_MW {fakeram_256x128 3.5 fakeram_256x64 2.0}
 
 # SCAN
-# Top chains take scan_in and scan_out bits 128 to 137, and the lanes own the rest.
+# Top chains take scan_in and scan_out bits 160 to 169, and the lanes own the rest.
 set SCAN_CHAINS 10
-set SCAN_FIRST_BIT 128
+set SCAN_FIRST_BIT 160
 set SCAN_CHAIN_LIMIT 1200
 set SCAN_LOCKUP_CELL DLLx1_ASAP7_75t_R
 set GENERATOR_LOCKUP scan_lockup_generator

@@ -12,10 +12,10 @@ module hpe_lane
   // Both scan inputs are connected by scan insertion after synthesis.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_mode,
-  input  logic [15:0]  scan_in,
+  input  logic [19:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         scan_en,
-  output logic [15:0]  scan_out,
+  output logic [19:0]  scan_out,
 
   // INGRESS
   input  logic         rx_tvalid,

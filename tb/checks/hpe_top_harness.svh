@@ -17,7 +17,7 @@
 
   logic clk_core;
   logic rst_n;
-  logic [137:0] scan_out;
+  logic [169:0] scan_out;
 
   logic         rx_tvalid [LANES];
   logic         rx_tready [LANES];
