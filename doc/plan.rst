@@ -344,21 +344,29 @@ The testbench measures both rates and prints each as a ``FIGURE`` line. It
 counts from each lane's first steady-state copy or window to its last, not from
 reset, and the workload run does not print the window figure.
 
-============== ============================================================= ======================================
-Run            Traffic                                                       Figure
-============== ============================================================= ======================================
-``workload``   all lanes flooding 10-beat copies, egress always ready, first ``copies_per_kcycle``, at least 800
-               to 16-member lists, then with one copy per window from        (850 M copies/s), and
-               one-member lists and from two-member lists that hold the      ``one_member_copies_per_kcycle``,
-               source, then three copies per window from lists whose first   ``skipped_member_copies_per_kcycle``,
-               word holds three tunnels and the source (at each of the       ``source_in_word_copies_per_kcycle``,
-               four places) and whose second word holds the end, from        ``four_member_copies_per_kcycle`` and
-               such lists of four tunnels, and from the first lists again    ``source_in_word_ipv4_copies_per_kcycle``,
-               with IPv4 tunnels (8-beat copies)                             each at least 800
-``line_rate``  unicast 8-beat tunnel copies on every lane, 3,000 windows per ``windows_per_kcycle``, at least
-               lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles between
-               then 40 to one key, no configuration traffic                  accepted windows
-============== ============================================================= ======================================
+==================== ============================================================= ======================================
+Run                  Traffic                                                       Figure
+==================== ============================================================= ======================================
+``workload``         all lanes flooding 10-beat copies, egress always ready, first ``copies_per_kcycle``, at least 800
+                     to 16-member lists, then with one copy per window from        (850 M copies/s), and
+                     one-member lists and from two-member lists that hold the      ``one_member_copies_per_kcycle``,
+                     source, then three copies per window from lists whose first   ``skipped_member_copies_per_kcycle``,
+                     word holds three tunnels and the source (at each of the       ``source_in_word_copies_per_kcycle``,
+                     four places) and whose second word holds the end, from        ``four_member_copies_per_kcycle`` and
+                     such lists of four tunnels, and from the first lists again    ``source_in_word_ipv4_copies_per_kcycle``,
+                     with IPv4 tunnels (8-beat copies)                             each at least 800
+``line_rate``        unicast 8-beat tunnel copies on every lane, 3,000 windows per ``windows_per_kcycle``, at least
+                     lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles between
+                     then 40 to one key, no configuration traffic                  accepted windows
+``line_rate_bursts`` the traffic of ``line_rate`` with 64 flows placed in each     ``burst_windows_per_kcycle``, at least
+                     bank of half A, all lanes in step, each sending 3 windows in  1,000, and ``burst_longest_gap``, at
+                     a row to one bank and then to the next (``+bank_burst=N``),   most 8 cycles
+                     keys from seed 2, the first 250 windows of a lane not counted
+``line_rate_aging``  the random keys of ``line_rate`` with the sweep enabled at    ``aging_windows_per_kcycle``, at least
+                     age limit 15 and an interval of 2 ``clk_mnt`` cycles          1,000, and ``aging_longest_gap``, at
+                     (``+age_interval=N``), the first 250 windows of a lane not    most 8 cycles
+                     counted, then every flow entry read back
+==================== ============================================================= ======================================
 
 The line-rate figure has no margin, because 1,000 per kcycle is exactly one
 window per 8 cycles on each lane. One stall of a few cycles moves it only in
@@ -368,6 +376,24 @@ lookups over every bank, where they meet bank conflicts. Only a few key
 sequences make conflicts that stall a lane, so the run draws its keys from a
 fixed seed (33) whose sequence stalled a lane of nine store slots, and
 ``+key_seed=N`` tries another.
+
+Two more line-rate runs keep the same figure on traffic that the random keys
+rarely make. In ``line_rate_bursts`` the lanes run in step, so each bank of
+half A gets the 24 lookups of one burst on all lanes and then none for three
+bursts. In ``line_rate_aging`` the sweep reads and writes the flow banks under
+full load. Neither passes on
+the RTL of commit 26d7599:
+
+==================== ========== ================== ===============
+Run                  Key seeds  Windows per kcycle Longest gap
+==================== ========== ================== ===============
+``line_rate_bursts`` 2 to 8     999.88 to 999.95   16 cycles
+``line_rate_bursts`` 1          1,000.00           8 cycles
+``line_rate_aging``  33, 1 to 4 999.30 to 999.97   14 to 30 cycles
+==================== ========== ================== ===============
+
+With bursts of 2 windows (``+bank_burst=2``) key seeds 2, 7 and 8 fail, at
+999.98 to 999.99 with gaps of 10 cycles, and the other five pass.
 
 Lookup round trip
 -----------------

@@ -85,6 +85,7 @@ package hpe_bench_pkg;
       steady_end = -1;
       command_lane = 0;
       feeding = 0;
+      sweeping = 0;
       foreach (place_taken[i])
         place_taken[i] = 0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -326,6 +327,8 @@ package hpe_bench_pkg;
       case (test)
         "workload":     test_workload();
         "line_rate":    test_line_rate();
+        "line_rate_bursts": test_line_rate_bursts();
+        "line_rate_aging":  test_line_rate_aging();
         "parser":       test_parser();
         "flood":        test_flood();
         "banks":        test_banks();
@@ -827,6 +830,7 @@ package hpe_bench_pkg;
     // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
     // 32 tunnels, which spreads the lookups over every bank, then all lanes to one key.
     localparam int LINE_RATE_KEYS = 256;
+    localparam int BANK_KEYS = 64;
     localparam int LINE_RATE_WINDOWS = 3000;
 
     // The keys come from a generator of their own, so that +key_seed=N tries another sequence with
@@ -834,32 +838,67 @@ package hpe_bench_pkg;
     // bank conflicts do stall one where the lane falls short of line rate.
     localparam int LINE_RATE_KEY_SEED = 33;
 
+    // Tunnels 32 to 63 are IPv4 without a tag. With by_bank set, keys 64 * b to 64 * b + 63 have
+    // their place A in bank b.
+    function void line_rate_flows(ref logic [71:0] keys[LINE_RATE_KEYS], input bit by_bank);
+      set_registers();
+      for (int t = 32; t < 64; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
+      foreach (keys[k]) begin
+        keys[k] = fresh_key(by_bank ? k / BANK_KEYS : -1, 0, 255);
+        command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[k], ACTION_TUNNEL, 32 + k % 32, random.next(), random.next()));
+      end
+    endfunction
+
+    function hpe_random line_rate_keys(int key_seed);
+      hpe_random key_random;
+      void'($value$plusargs("key_seed=%d", key_seed));
+      key_random = new(key_seed);
+      $display("%s keys from seed %0d", test, key_seed);
+      return key_random;
+    endfunction
+
+    // The end of a measured line-rate part, held to a window every 8 cycles per lane
+    task finish_window_part(string name);
+      real total;
+      real rate;
+      int longest;
+
+      wait_idle();
+      measuring = 0;
+      total = 0;
+      longest = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rate = 1000.0 * windows_counted[0][lane] / (window_last[0][lane] - window_first[0][lane] + 1);
+        $display("lane %0d: %0d windows in cycles %0d to %0d, %0.2f per kcycle, longest gap %0d cycles", lane,
+                 windows_counted[0][lane], window_first[0][lane], window_last[0][lane], rate, window_gap[lane]);
+        total += rate;
+        if (window_gap[lane] > longest)
+          longest = window_gap[lane];
+      end
+      $display("FIGURE %s_windows_per_kcycle %0.2f", name, total);
+      $display("FIGURE %s_longest_gap %0d", name, longest);
+      if (total < 1000.0)
+        board.error($sformatf("%0.3f windows per kcycle, below the required 1000", total));
+      if (longest > 8)
+        board.error($sformatf("%0d cycles between two accepted windows of one lane, more than 8", longest));
+    endtask
+
     task test_line_rate();
       logic [71:0] keys[LINE_RATE_KEYS];
       logic [71:0] shared;
       hpe_random key_random;
-      int key_seed;
       real total;
       real phase_total[2];
       real rate[3];
       int counted;
       int longest;
 
-      set_registers();
-      for (int t = 32; t < 64; t++)
-        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
-      foreach (keys[k]) begin
-        keys[k] = fresh_key(-1, 0, 255);
-        command(OPCODE_INSERT, TABLE_FLOW, 0, flow_entry(keys[k], ACTION_TUNNEL, 32 + k % 32, random.next(), random.next()));
-      end
+      line_rate_flows(keys, 0);
       shared = fresh_key(-1, 0, 255);
       command(OPCODE_WRITE, TABLE_FLOW, place_a(shared), flow_entry(shared, ACTION_TUNNEL, 40, 0, 0));
       wait_idle();
-
-      key_seed = LINE_RATE_KEY_SEED;
-      void'($value$plusargs("key_seed=%d", key_seed));
-      key_random = new(key_seed);
-      $display("line_rate keys from seed %0d", key_seed);
+      key_random = line_rate_keys(LINE_RATE_KEY_SEED);
 
       skip_windows = 4;
       phase_windows = LINE_RATE_WINDOWS - skip_windows;
@@ -895,6 +934,88 @@ package hpe_bench_pkg;
                               total, phase_total[0], phase_total[1]));
       if (longest > 8)
         board.error($sformatf("%0d cycles between two accepted windows of one lane, more than 8", longest));
+    endtask
+
+    // All lanes in step, each sending a burst of windows (+bank_burst=N, 3 by default) to keys of one
+    // bank of half A, then a burst to the next bank, round the four. The first 250 windows of a lane
+    // (2,000 cycles) are not counted.
+    localparam int BURST_KEY_SEED = 2;
+    localparam int STEADY_SKIP = 250;
+
+    task test_line_rate_bursts();
+      logic [71:0] keys[LINE_RATE_KEYS];
+      hpe_random key_random;
+      int burst;
+      int bank;
+
+      line_rate_flows(keys, 1);
+      wait_idle();
+      key_random = line_rate_keys(BURST_KEY_SEED);
+      burst = 3;
+      void'($value$plusargs("bank_burst=%d", burst));
+      $display("%0d windows in a row to each bank", burst);
+
+      // every lane's first window is offered in the same cycle
+      skip_windows = STEADY_SKIP;
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < LINE_RATE_WINDOWS; w++) begin
+          bank = w / burst % 4;
+          send(lane, window_of(lane, keys[BANK_KEYS * bank + key_random.below(BANK_KEYS)], 16'(random.range(0, 4095))));
+        end
+      finish_window_part("burst");
+    endtask
+
+    // The model follows the sweep with one visit per interval from the reply that enables it to the
+    // reply that pauses it. Both replies lag their register write by about the same time, so the
+    // model visits the same addresses to within one at either end.
+    bit sweeping;
+
+    task sweep_mirror(int interval);
+      int address;
+      address = 0;
+      while (sweeping) begin
+        cycles(4 * interval);
+        if (!sweeping)
+          break;
+        board.model.age_visit(address);
+        address = (address + 1) % FLOW_ENTRIES;
+      end
+    endtask
+
+    // The random-key traffic of line_rate with the sweep running at age limit 15, so no key in use
+    // ages out. The flow entries are read back once the sweep is paused.
+    task test_line_rate_aging();
+      logic [71:0] keys[LINE_RATE_KEYS];
+      hpe_random key_random;
+      int interval;
+
+      line_rate_flows(keys, 0);
+      wait_idle();
+      key_random = line_rate_keys(LINE_RATE_KEY_SEED);
+      interval = 2;
+      void'($value$plusargs("age_interval=%d", interval));
+      $display("sweep interval %0d clk_mnt cycles", interval);
+
+      command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'(interval), 8'h00, 8'hf1});
+      wait_idle();
+      sweeping = 1;
+      fork
+        sweep_mirror(interval);
+      join_none
+
+      skip_windows = STEADY_SKIP;
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < LINE_RATE_WINDOWS; w++)
+          send(lane, window_of(lane, keys[key_random.below(LINE_RATE_KEYS)], 16'(random.range(0, 4095))));
+      finish_window_part("aging");
+
+      command(OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'(interval), 8'h00, 8'hf0});
+      wait_idle();
+      sweeping = 0;
+      foreach (keys[k])
+        command(OPCODE_READ, TABLE_FLOW, place_a(keys[k]), 0);
     endtask
 
     // HAND-WORKED CASES

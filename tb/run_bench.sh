@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/bench
-tests=(workload line_rate parser flood banks backpressure config aging reset_core reset_table reset_maint reset_all)
+tests=(workload line_rate line_rate_bursts line_rate_aging parser flood banks backpressure config aging reset_core reset_table reset_maint reset_all)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
@@ -32,7 +32,7 @@ make -s -C "$out/obj" -f Vbench.mk -j "${BENCH_JOBS:-4}" OPT_FAST=-O1 OPT_GLOBAL
 # RUNS
 failed=0
 total_start=$(date +%s.%N)
-printf '%-14s %-6s %8s  %s\n' test result seconds figures
+printf '%-17s %-6s %8s  %s\n' test result seconds figures
 for test in "${tests[@]}"; do
   log="$out/$test.log"
   start=$(date +%s.%N)
@@ -49,7 +49,7 @@ print(next((r for r in runs if r.split()[0] == "+test=" + sys.argv[1]), "+test="
     failed=$((failed + 1))
   fi
   figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ' || true)
-  printf '%-14s %-6s %8.2f  %s\n' "$test" "$result" "$seconds" "$figures"
+  printf '%-17s %-6s %8.2f  %s\n' "$test" "$result" "$seconds" "$figures"
 done
 printf 'all runs took %.1f seconds, %d failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed"
 [ "$failed" -eq 0 ]
