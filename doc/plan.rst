@@ -337,6 +337,12 @@ With other seeds of the testbench's random source, 7 of 140 leave one or two
 lanes 2 to 12 cycles late in one of the parts that give one copy per window, at
 788.7 to 799.0 copies per kcycle (record "Mends for three more RTL faults").
 
+Floods whose lists change length from window to window fall short on the RTL
+of commit 26d7599. With the testbench seeds 1 to 5 the workload run gives
+670.5 copies per kcycle in the order AB, 777.8 to 778.9 in AAB and 714.3 in
+ABB. Rounds with a window that leaves no copy give 754.2, where 4 copies per
+41 cycles on each lane would give 780.5.
+
 A maintenance write takes one slot on both copies of a half, so the line-rate
 figure is stated without configuration traffic.
 
@@ -351,10 +357,16 @@ Run                  Traffic                                                    
                      to 16-member lists, then with one copy per window from        (850 M copies/s), and
                      one-member lists and from two-member lists that hold the      ``one_member_copies_per_kcycle``,
                      source, then three copies per window from lists whose first   ``skipped_member_copies_per_kcycle``,
-                     word holds three tunnels and the source (at each of the       ``source_in_word_copies_per_kcycle``,
-                     four places) and whose second word holds the end, from        ``four_member_copies_per_kcycle`` and
-                     such lists of four tunnels, and from the first lists again    ``source_in_word_ipv4_copies_per_kcycle``,
-                     with IPv4 tunnels (8-beat copies)                             each at least 800
+                     word holds three tunnels and the source (at each of the four  ``source_in_word_copies_per_kcycle``,
+                     places) and whose second word holds the end, from such lists  ``four_member_copies_per_kcycle``,
+                     of four tunnels, and from the first lists again with IPv4     ``source_in_word_ipv4_copies_per_kcycle``,
+                     tunnels (8-beat copies), then windows of three copies (A) and ``mixed_ab_copies_per_kcycle``,
+                     of one copy (B) in the orders AB, AAB and ABB, then rounds of ``mixed_aab_copies_per_kcycle`` and
+                     three windows that leave three copies, no copy (a list that   ``mixed_abb_copies_per_kcycle``, each
+                     holds only the source) and one copy                           at least 800, and
+                                                                                   ``zero_copy_round_copies_per_kcycle``,
+                                                                                   at least 780.5 (4 copies per 41
+                                                                                   cycles)
 ``line_rate``        unicast 8-beat tunnel copies on every lane, 3,000 windows per ``windows_per_kcycle``, at least
                      lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles between
                      then 40 to one key, no configuration traffic                  accepted windows

@@ -669,15 +669,15 @@ package hpe_bench_pkg;
       end
     endfunction
 
-    // The end of a measured part of the workload, held to a copy every 10 cycles per lane.
-    task finish_copy_part(string figure, string what);
+    // The end of a measured part of the workload, by default held to a copy every 10 cycles per lane
+    task finish_copy_part(string figure, string what, real minimum = 800.0);
       real total;
       wait_idle();
       measuring = 0;
       total = copy_rate();
       $display("FIGURE %s %0.1f", figure, total);
-      if (total < 800.0)
-        board.error($sformatf("%0.1f copies per kcycle %s, below the required 800", total, what));
+      if (total < minimum)
+        board.error($sformatf("%0.1f copies per kcycle %s, below the required %0.1f", total, what, minimum));
     endtask
 
     // All lanes flood 10-beat copies: IPv4 windows of 128 bytes (78 inner bytes) to sixteen IPv6 tunnels
@@ -765,6 +765,7 @@ package hpe_bench_pkg;
 
       // SOURCE IN THE FIRST WORD
       source_in_word();
+      mixed_lists();
       $display("FIGURE cycles %0d", cycle);
     endtask
 
@@ -774,10 +775,10 @@ package hpe_bench_pkg;
     // each window gives three 10-beat copies. Then lists of four tunnels without the source, and the
     // first lists again with tunnels 32 to 34 rewritten as IPv4 without a tag, for 8-beat copies.
     localparam int SOURCE_WORD_WINDOWS = 32;
+    logic [15:0] sources[LANES];
+    logic [71:0] place_keys[LANES][4];
 
     task source_in_word();
-      logic [15:0] sources[LANES];
-      logic [71:0] place_keys[LANES][4];
       logic [71:0] four_keys[LANES];
       logic [15:0] members[$];
 
@@ -825,6 +826,60 @@ package hpe_bench_pkg;
         for (int w = 0; w < SOURCE_WORD_WINDOWS; w++)
           send(lane, window_of(lane, place_keys[lane][(w + lane) % 4], sources[lane]));
       finish_copy_part("source_in_word_ipv4_copies_per_kcycle", "of 8 beats from lists with the source among four members of a word");
+    endtask
+
+    // Windows that take lists of different lengths in turn, with tunnels 32 to 34 rewritten as IPv6
+    // with a tag. Letter a stands for the lists of source_in_word (three copies, the places in turn),
+    // b for a list of tunnel 32 alone at word 208 + lane, c for tunnels 32 to 34 at word 216 + lane
+    // and d for a list that holds only the lane's source at word 224 + lane (a release beat).
+    localparam int MIXED_WINDOWS = 48;
+    logic [71:0] mixed_keys[LANES][4];
+
+    task mixed_lists();
+      logic [15:0] lists[4][$];
+
+      for (int t = 32; t < 35; t++)
+        command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(1, 1, random));
+      for (int lane = 0; lane < LANES; lane++) begin
+        lists[1] = {tunnel_member(32)};
+        lists[2] = {tunnel_member(32), tunnel_member(33), tunnel_member(34)};
+        lists[3] = {sources[lane]};
+        for (int letter = 1; letter < 4; letter++) begin
+          write_list(200 + 8 * letter + lane, lists[letter]);
+          mixed_keys[lane][letter] = fresh_key(-1, 0, 255);
+          command(OPCODE_WRITE, TABLE_FLOW, place_a(mixed_keys[lane][letter]),
+                  flow_entry(mixed_keys[lane][letter], ACTION_FLOOD, random.next(), random.next(), 200 + 8 * letter + lane));
+        end
+      end
+      wait_idle();
+
+      send_in_order("ab", "mixed_ab_copies_per_kcycle", 800.0);
+      send_in_order("aab", "mixed_aab_copies_per_kcycle", 800.0);
+      send_in_order("abb", "mixed_abb_copies_per_kcycle", 800.0);
+      // three 10-beat copies, a release beat and a 10-beat copy in 41 cycles: 8 x 4 / 41 = 780.49, shown as 780.5
+      send_in_order("cdb", "zero_copy_round_copies_per_kcycle", 780.45);
+    endtask
+
+    // Counting starts at the third pass through the order, so that whole passes are measured.
+    task send_in_order(string order, string figure, real minimum);
+      int pass_copies;
+      logic [71:0] key;
+
+      pass_copies = 0;
+      for (int i = 0; i < order.len(); i++)
+        pass_copies += order[i] == "a" || order[i] == "c" ? 3 : order[i] == "b" ? 1 : 0;
+
+      restart_copy_count(2 * pass_copies);
+      measuring = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < MIXED_WINDOWS; w++) begin
+          if (order[w % order.len()] == "a")
+            key = place_keys[lane][(w + lane) % 4];
+          else
+            key = mixed_keys[lane][order[w % order.len()] - "a"];
+          send(lane, window_of(lane, key, sources[lane]));
+        end
+      finish_copy_part(figure, $sformatf("from windows in the order %s", order), minimum);
     endtask
 
     // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
