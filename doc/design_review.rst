@@ -1258,8 +1258,9 @@ which the plan excludes, or the timing of the read-ahead logic.
        arrives open, and read the walk's next word into its own buffer as
        soon as the walk leaves its word, or add a third list word buffer.
        Then measure alternating word counts in the testbench.
-     - A testbench case that takes list lengths in turn, at 8 and 10 beats.
-       None in the repository.
+     - The ``workload`` parts ``mixed_ab``, ``mixed_aab`` and ``mixed_abb``
+       (a three-copy list and a one-copy list in turn, 10 beats only), at
+       670.5, 777.8 to 778.9 and 714.3 on commit 26d7599. No case at 8 beats.
      - Open
    * - W2
      - The store bound leaves out maintenance, and aging at an interval that
@@ -1276,8 +1277,9 @@ which the plan excludes, or the timing of the read-ahead logic.
        cycles in the store bound. At an interval of 3 a visit takes 2 of every
        6 cycles, so the 15 grants can take 23 cycles, the lookup 29 and the
        release comes near edge 99, which needs 13 slots (our estimate).
-     - ``line_rate`` with aging enabled at intervals 2, 3 and 4. None in the
-       repository.
+     - ``line_rate_aging`` (``+age_interval=N``, 2 by default), at 999.30
+       with a gap of 30 cycles on commit 26d7599. Intervals 3 and 4 pass there
+       on key sequence 33.
      - Open
    * - W3
      - The bound does not cover a lookup that waits in the lane's lookup
@@ -1298,8 +1300,9 @@ which the plan excludes, or the timing of the read-ahead logic.
        the lookup unit, or state the condition on keys in numbers that a test
        can check and bound the store for it. Add the burst pattern to
        ``line_rate``.
-     - A ``line_rate`` case with bursts of 2, 3 and 4 windows per bank. None
-       in the repository.
+     - ``line_rate_bursts`` (``+bank_burst=N``, 3 by default), at 999.93
+       with a gap of 16 cycles on commit 26d7599. On key seed 2, bursts of 2
+       give 999.99 and bursts of 4 pass.
      - Open
    * - W4
      - The eleven slots are not carried into the sections that depend on the
@@ -1327,6 +1330,6 @@ which the plan excludes, or the timing of the read-ahead logic.
      - minor
      - Trace the case on all lanes before any change, and state in section
        Throughput which flood windows without a copy the rate covers.
-     - A ``workload`` part with windows that leave no copy. None in the
-       repository.
+     - The ``workload`` part ``zero_copy_round``, at 754.2 copies per kcycle
+       against 780.5 on commit 26d7599.
      - Open
