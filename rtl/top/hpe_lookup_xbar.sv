@@ -63,9 +63,10 @@ module hpe_lookup_xbar
 
   // ARBITRATION
   logic [ENTRIES-1:0] bank_requests [8];
-  logic [3:0]         bank_pointer  [8];
+  logic [ENTRIES-1:0] bank_oldest   [8];
   logic [3:0]         bank_grant    [8];
   logic [ENTRIES-1:0] entry_marked  [2];
+  logic [ENTRIES-1:0] entry_older   [ENTRIES];  // entry_older[e][i]: entry i came before entry e
 
   // ANSWERS
   logic [2:0]         answer_bank   [2][ENTRIES];
@@ -80,16 +81,6 @@ module hpe_lookup_xbar
   logic [ENTRIES-1:0] allocate;
   logic [2*ENTRIES-1:0] answer_checked;
 
-  function automatic logic [3:0] round_robin(input logic [ENTRIES-1:0] requests, input logic [3:0] pointer);
-    logic [2*ENTRIES-1:0] rotated;
-    rotated = {requests, requests} >> pointer;
-    round_robin = pointer;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (rotated[i])
-        round_robin = pointer + 4'(i);
-    end
-  endfunction
-
   // BANK REQUESTS
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -101,7 +92,8 @@ module hpe_lookup_xbar
   end
 
   // GRANTS
-  // The maintenance slot wins its bank, and the grant drives the SRAM address directly.
+  // Each bank serves its oldest waiting request, and the grant drives the SRAM address
+  // directly. The maintenance slot wins its bank.
   always_comb begin
     bank_maint_index = maint_read ? maint_read_address[7:0] : maint_write_address[7:0];
     bank_maint_age = maint_read_age;
@@ -109,18 +101,27 @@ module hpe_lookup_xbar
     for (int b = 0; b < 8; b++) begin
       bank_maint_read[b] = maint_read && maint_read_address[10:8] == 3'(b);
       bank_maint_write[b] = maint_write && maint_write_address[10:8] == 3'(b);
-      bank_grant[b] = round_robin(bank_requests[b], bank_pointer[b]);
+      bank_grant[b] = 4'd0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        bank_oldest[b][e] = bank_requests[b][e] && (bank_requests[b] & entry_older[e]) == '0;
+        if (bank_oldest[b][e])
+          bank_grant[b] = 4'(e);
+      end
       bank_lookup[b] = |bank_requests[b] && !bank_maint_read[b] && !bank_maint_write[b];
       bank_lookup_index[b] = entry_hash[b / 4][bank_grant[b]][7:0];
     end
   end
 
+  // AGE ORDER
+  // Requests of one cycle are ordered by entry number.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (!rst_n)
-        bank_pointer[b] <= 4'd0;
-      else if (bank_lookup[b])
-        bank_pointer[b] <= bank_grant[b] + 4'd1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (allocate[e])
+          entry_older[e][i] <= entry_valid[i] || (allocate[i] && i < e);
+        else if (allocate[i])
+          entry_older[e][i] <= 1'b0;
+      end
     end
   end
 
