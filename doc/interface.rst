@@ -81,6 +81,15 @@ are ignored by the parser and are not part of any rebuilt copy.
 while the window store has no free slot. No beat is accepted while
 ``rx_tready`` is low.
 
+With every egress ready and no configuration traffic, each lane accepts a
+window every 8 cycles, at any aging interval, as long as the keys stay within
+what the flow banks serve. The limit is counted on the lookups of all lanes'
+VXLAN windows, by hash A for banks 0 to 3 and by hash B for banks 4 to 7:
+no bank gets more than 24 lookups in any 16 consecutive ``clk_tbl`` cycles,
+nor more than one per ``clk_tbl`` cycle over any longer span. Random keys stay
+within it. Beyond it, ``rx_tready`` can drop for some cycles while lookups wait
+at a bank.
+
 Parser
 ------
 

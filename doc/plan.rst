@@ -172,14 +172,17 @@ the store needs 1 + floor(F_max / 8) slots, one for the spare and one for each
 earlier window still held.
 
 The store is sized for the longest lookup that the bank arbitration allows,
-not for the longest seen in runs. Each flow bank has a round-robin arbiter over
-the 16 request entries of ``hpe_lookup_xbar``, two for each lane. A waiting
-request is granted after at most the 15 other entries, at one grant per
-``clk_tbl`` cycle, so without maintenance traffic a lookup takes at most
-5 + 15 = 20 ``clk_tbl`` cycles from the lane's request register to its result
-register. Where both of the lane's entries complete in the same cycle, the
-second waits one more cycle for the lane's response register. The bound is
-therefore 21 ``clk_tbl`` cycles, or 42 ``clk_core`` edges.
+not for the longest seen in runs. Each flow bank grants the oldest of the
+requests that wait for it among the 16 request entries of ``hpe_lookup_xbar``,
+two for each lane. A waiting request is granted after at most the 15 other
+entries, at one grant per ``clk_tbl`` cycle. In that time the aging sweep takes
+at most two more cycles of the bank, because a visit reads and then writes its
+entry and the sweep comes back to the same bank only after 32 ``clk_tbl``
+cycles (Interface specification, section Registers). A lookup therefore takes
+at most 5 + 15 + 2 = 22 ``clk_tbl`` cycles from the lane's request register to
+its result register. Where both of the lane's entries complete in the same
+cycle, the second waits one more cycle for the lane's response register. The
+bound is therefore 23 ``clk_tbl`` cycles, or 46 ``clk_core`` edges.
 
 A window whose lookup takes that long then passes the later steps of the table
 above with the table's own offsets between them:
@@ -188,15 +191,15 @@ above with the table's own offsets between them:
 Step                                         Edge Edges after the step before
 ============================================ ==== ==============================
 lane lookup request register                 13   latest alone
-lane lookup result register                  55   42
-result taken by the core side                56   1
-tunnel request register in the lane's slot   65   3 to 9 (26 - 23 and 33 - 24
+lane lookup result register                  59   46
+result taken by the core side                60   1
+tunnel request register in the lane's slot   69   3 to 9 (26 - 23 and 33 - 24
                                                   alone)
-tunnel entry register in the lane            75   10
-copy descriptor taken by the rewrite         76   1
-first beat on ``tx``                         82   6
-store slot freed                             83   1
-eighth beat on ``tx``                        89   6
+tunnel entry register in the lane            79   10
+copy descriptor taken by the rewrite         80   1
+first beat on ``tx``                         86   6
+store slot freed                             87   1
+eighth beat on ``tx``                        93   6
 ============================================ ==== ==============================
 
 Such a lookup takes a later tunnel slot, and the windows behind it take later
@@ -204,16 +207,25 @@ slots as well, because each slot is already taken by the window ahead (section
 Window timeline). Each of them is still released at the same edge from its own
 beat 0, since the slot and the windows both come once in 8 cycles. The slip
 therefore does not add up over conflicts, and it grows only where a later
-lookup is itself held longer. Keys that load one bank with more than one
-lookup per ``clk_tbl`` cycle for long exceed what the banks serve, and no store
-size holds line rate for them. Line rate is stated for keys spread over the
-banks, as random keys are.
+lookup is itself held longer.
+
+Keys that load one bank with more than one lookup per ``clk_tbl`` cycle for
+long exceed what the banks serve, and no store size holds line rate for them.
+We state line rate for keys that give no bank more than 24 lookups in any 16
+consecutive ``clk_tbl`` cycles, nor more than one per cycle over any longer
+span (Interface specification, section Ingress). Random keys give a bank half
+a lookup per cycle, and 25 or more in 16 cycles with a probability of about
+4 x 10^-10 for each span. At the limit, every lane sends three windows to one
+bank of half A and then three to the next, 24 lookups to a bank in 12 cycles.
+The ``line_rate_bursts`` run sends that traffic and holds line rate on key draws
+1 to 8. Bursts of one, two and five windows a bank pass on the same draws, and
+bursts of four, six and eight windows, which exceed the limit, stall a lane on
+some of them.
 
 Note that the bound starts from the request register at edge 13. A request
-that waits in the lookup unit, which keeps at most two lookups in flight and
-four records, is sampled later (up to edge 29 at line rate in the table above),
-and the bound does not cover such a request that a bank conflict then holds
-long as well.
+that waits in the lookup unit for one of its two lookups in flight is sampled
+later (up to edge 29 at line rate in the table above). No derivation bounds
+that wait for keys within the limit, and the runs above measure it.
 
 ================================== ===== ===== ===========================
 Traffic                            F_max Slots ``WAIT_SLOTS`` with
@@ -221,19 +233,19 @@ Traffic                            F_max Slots ``WAIT_SLOTS`` with
 ================================== ===== ===== ===========================
 alone                              51    7     4
 line rate, random keys, in runs    71    9     6
-longest lookup the arbitration     83    11    8
+longest lookup the arbitration     87    11    8
 allows
 ================================== ===== ===== ===========================
 
 We set ``WAIT_SLOTS`` = 8, which with ``HELD_WINDOWS`` = 3 (section Throughput)
 gives the eleven slots that the arbitration bound needs. Eleven slots allow a
-release as late as edge 87, four edges after the bound and 16 after the latest
-release seen in the runs. With eight slots the line-rate runs of the probe fall
+release as late as edge 87, which is the bound, and 16 edges after the latest
+release seen in the random-key runs. With eight slots the line-rate runs of the probe fall
 short, at 999.96 to 999.98 windows per kcycle (record "Window timeline"). With
 nine, ``line_rate`` on key sequence 33 (``+key_seed=33``, 3,000 windows a lane)
 takes 10 cycles between two windows of lane 0 and gives 999.99, and of the key
 sequences 1 to 100, sequences 35 and 66 stall a lane in the same way. With
-eleven, all twelve testbench runs pass, and ``line_rate`` passes on every one
+eleven, all testbench runs pass, and ``line_rate`` passes on every one
 of the key sequences 1 to 100, as it does on a scratch copy with ten slots
 (record "Mends for three more RTL faults"). At line rate in the probe at most
 ten of the eleven slots are busy at once, nine or more in about 76% of the
@@ -889,10 +901,9 @@ bank's arbiter grants no lookup in that cycle. An assertion checks that no
 bank is read for a lookup at the edge before its maintenance read.
 
 A maintenance read now costs its bank two lookup slots. An aging visit, a read
-and a write, takes at most three of its bank's ``clk_tbl`` cycles, so the bank
-that the sweep visits keeps at least half of its cycles for lookups, as line
-rate needs, at an aging interval of 3 ``clk_mnt`` cycles or more (6 cycles, 3
-taken). Today an interval of 2 is enough. The line-rate figure is measured
+and a write, takes at most three of its bank's ``clk_tbl`` cycles. The sweep
+visits the banks in turn at two ``clk_mnt`` cycles at least, so a bank loses at
+most 3 of every 32 cycles (2 today). The line-rate figure is measured
 without configuration traffic and without aging, and neither figure changes.
 
 Timing. The read register (``read_data`` of ``hpe_maint``) is clocked by
