@@ -24,11 +24,15 @@ set_clock_uncertainty -hold 8 [get_clocks clk_tbl]
 # Early and late arrivals at the lane ports, per corner: the top's part of each tree,
 # late with 5% OCV, early less the top's skew and with 5% OCV. clk_tbl comes one divider
 # later, and that gap shrinks at the fast corner, so one set of values for every corner
-# would overstate hold on crossings.
+# would overstate hold on crossings. The clk_tbl values give the lane the crossings' margins
+# that flat timing of run top-46 with lane-15 read at each lane's clock pins, less 4 ps, with
+# the shared path's 24 ps of pessimism (FF) removed: clk_tbl early at least 10 ps (FF) and
+# 26 ps (SS) after clk_core late, and clk_tbl late at most 78 ps (FF) and 136 ps (SS) after
+# clk_core early.
 set latency [dict create \
-  slow    {clk_core {247 305 290} clk_tbl {342 410 390}} \
-  typical {clk_core {190 234 223} clk_tbl {263 315 300}} \
-  fast    {clk_core {158 195 186} clk_tbl {219 262 250}}]
+  slow    {clk_core {247 305 290} clk_tbl {331 383 357}} \
+  typical {clk_core {190 234 223} clk_tbl {254 290 272}} \
+  fast    {clk_core {158 195 186} clk_tbl {205 236 220}}]
 
 # Before the tree, ideal clocks see the nominal arrival plus the lane's own tree budget,
 # because early and late values on an ideal clock would also skew paths within one clock.

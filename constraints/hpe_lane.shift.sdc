@@ -25,9 +25,9 @@ set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_tbl}]
 # source through a delay equal to the divider's, so both ports keep their functional
 # arrivals per corner.
 set latency [dict create \
-  slow    {clk_core {247 305 290} clk_tbl {342 410 390}} \
-  typical {clk_core {190 234 223} clk_tbl {263 315 300}} \
-  fast    {clk_core {158 195 186} clk_tbl {219 262 250}}]
+  slow    {clk_core {247 305 290} clk_tbl {331 383 357}} \
+  typical {clk_core {190 234 223} clk_tbl {254 290 272}} \
+  fast    {clk_core {158 195 186} clk_tbl {205 236 220}}]
 set lane_tree {clk_core 230 clk_tbl 130}
 
 foreach {clock port} {scan_clk clk_core scan_clk_tbl clk_tbl} {
