@@ -68,9 +68,10 @@ Run              What it drives
 ``config``       every register and table, out-of-range commands, command
                  windows of 0 to 56 valid bytes, a write to ``STATUS``, inserts,
                  deletes, counters, and lookups that meet writes of their entry
-``aging``        four aging phases, two over 16 entries of bank 0, one over
-                 every bank and one over every address, the first three with the
-                 unused bits of ``AGE_CONTROL`` set
+``aging``        four aging phases, two over the first 16 visits of a pass (one
+                 paused and resumed, one bounded by an entry at visit 48), one
+                 over every bank and one over every address, the first three
+                 with the unused bits of ``AGE_CONTROL`` set
 ``reset_core``   ``rst_core_n`` alone in 16 trials during mixed traffic, 20
                  across the transfers of a flood, 64 across a command's trip
                  (reads, lane counter reads and tunnel writes) and 63 across a

@@ -851,7 +851,21 @@ package hpe_model_pkg;
       endcase
     endfunction
 
-    // AGING, ONE VISIT OF THE SWEEP
+    // AGING
+    // Visit n of a pass goes to bank n mod 8 and index n div 8.
+    function int visit_address(int visit);
+      return 256 * (visit % 8) + visit % FLOW_ENTRIES / 8;
+    endfunction
+
+    function int sweep_interval();
+      return age_control[31:16] < 2 ? 2 : age_control[31:16];
+    endfunction
+
+    function void age_sweep(int first, int visits);
+      for (int visit = first; visit < first + visits; visit++)
+        age_visit(visit_address(visit));
+    endfunction
+
     function void age_visit(int address);
       logic [3:0] limit;
       logic [3:0] age;

@@ -1443,10 +1443,12 @@ package hpe_bench_pkg;
     endtask
 
     // AGING
-    // Test entries sit at addresses 0 to 15 of bank 0, where the sweep comes first after a maintenance
-    // reset, and no other entry is placed below address 256. The sweep is stopped long before it could
-    // come back, so every test entry is visited exactly once per phase. The first three phases write
-    // AGE_CONTROL with its unused bits set, which must change nothing.
+    // Test entry n takes visit n of a pass (indices 0 and 1 of every bank), where the sweep comes
+    // first after a maintenance reset. Until phase 3 the only other entry in the first 1,024 visits
+    // is the one at BOUND_VISIT, and the sweep is stopped long before it could come back, so every
+    // test entry is visited exactly once per phase. The first three phases write AGE_CONTROL with
+    // its unused bits set, which must change nothing.
+    localparam int BOUND_VISIT = 48;   // beyond phase 2 at an interval of 2, within it at 1
     bit feeding;
     logic [71:0] fed_keys[$];
 
@@ -1459,11 +1461,19 @@ package hpe_bench_pkg;
       end
     endtask
 
+    // Banks 0 to 3 take the key at hash A, banks 4 to 7 at hash B.
+    function logic [71:0] key_placed(int address);
+      if (address < FLOW_ENTRIES / 2)
+        return fresh_key(address / 256, address % 256, address % 256);
+      return key_at_b(random, address / 256, address % 256);
+    endfunction
+
     task read_aging_entries();
       command_lanes = {4, 5, 6, 7};
       command(OPCODE_READ, TABLE_REGISTER, REGISTER_AGE_CONTROL, 0);
-      for (int address = 0; address < 16; address++)
-        command(OPCODE_READ, TABLE_FLOW, address, 0);
+      for (int visit = 0; visit < 16; visit++)
+        command(OPCODE_READ, TABLE_FLOW, board.model.visit_address(visit), 0);
+      command(OPCODE_READ, TABLE_FLOW, board.model.visit_address(BOUND_VISIT), 0);
       wait_lane_idle(4);
       wait_lane_idle(5);
       wait_lane_idle(6);
@@ -1473,36 +1483,39 @@ package hpe_bench_pkg;
     task test_aging();
       logic [71:0] keys[16];
       logic [127:0] entries[16];
+      logic [71:0] bound_key;
       logic [71:0] late_keys[$];
+      int late_addresses[$];
       logic [127:0] entry;
 
       set_registers();
       set_tunnels(0, 16);
-      for (int address = 0; address < 16; address++) begin
-        keys[address] = fresh_key(0, address, address);
-        entries[address] = flow_entry(keys[address], ACTION_TUNNEL, address, 0, 0);
-        if (address >= 8 && address < 12)
-          entries[address][105:102] = 4'd1;
-        command(OPCODE_WRITE, TABLE_FLOW, address, entries[address]);
+      for (int visit = 0; visit < 16; visit++) begin
+        keys[visit] = key_placed(board.model.visit_address(visit));
+        entries[visit] = flow_entry(keys[visit], ACTION_TUNNEL, visit, 0, 0);
+        if (visit >= 8 && visit < 12)
+          entries[visit][105:102] = 4'd1;
+        command(OPCODE_WRITE, TABLE_FLOW, board.model.visit_address(visit), entries[visit]);
       end
       for (int i = 0; i < 8; i++) begin
-        fed_keys.push_back(fresh_key(i % 3 + 1, 32, 255));
+        fed_keys.push_back(fresh_key(i % 3 + 1, 128, 255));
         command(OPCODE_WRITE, TABLE_FLOW, place_a(fed_keys[i]), flow_entry(fed_keys[i], ACTION_LOCAL, i, i, i));
       end
       wait_idle();
 
       // entries 12 to 15 are hit, then written again, which clears their hit bits
       for (int lane = 0; lane < LANES; lane++)
-        for (int address = 12; address < 16; address++)
-          send(lane, window_of(lane, keys[address], some_source()));
+        for (int visit = 12; visit < 16; visit++)
+          send(lane, window_of(lane, keys[visit], some_source()));
       wait_idle();
-      for (int address = 12; address < 16; address++)
-        command(OPCODE_WRITE, TABLE_FLOW, address, entries[address]);
+      for (int visit = 12; visit < 16; visit++)
+        command(OPCODE_WRITE, TABLE_FLOW, board.model.visit_address(visit), entries[visit]);
       wait_idle();
 
-      // phase 1: limit 2, interval 4, entries 4 to 7 kept alive by traffic
-      for (int address = 4; address < 8; address++)
-        fed_keys.push_back(keys[address]);
+      // phase 1: limit 2, interval 4, entries 4 to 7 kept alive by traffic, paused among the test
+      // entries and resumed, which must go on at the next visit
+      for (int visit = 4; visit < 8; visit++)
+        fed_keys.push_back(keys[visit]);
       feeding = 1;
       fork
         feeder();
@@ -1512,18 +1525,27 @@ package hpe_bench_pkg;
       cycles(4);
       command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'hff, 8'h2f});
       wait_lane_idle(4);
-      cycles(700);
+      cycles(100);
       command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'hff, 8'h2e});
       wait_lane_idle(4);
-      for (int address = 0; address < 16; address++)
-        board.model.age_visit(address);
+      cycles(200);
+      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'hff, 8'h2f});
+      wait_lane_idle(4);
+      cycles(500);
+      command_on(4, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd4, 8'hff, 8'h2e});
+      wait_lane_idle(4);
+      board.model.age_sweep(0, 16);
       read_aging_entries();
 
-      // phase 2: limit 0 taken as 15, interval 0 taken as 1
-      for (int address = 0; address < 4; address++) begin
-        entries[address][105:102] = 4'd14;
-        command_on(5, OPCODE_WRITE, TABLE_FLOW, address, entries[address]);
+      // phase 2: limit 0 taken as 15, interval 0 taken as 2, with an entry at BOUND_VISIT that the
+      // sweep must not reach
+      for (int visit = 0; visit < 4; visit++) begin
+        entries[visit][105:102] = 4'd14;
+        command_on(5, OPCODE_WRITE, TABLE_FLOW, board.model.visit_address(visit), entries[visit]);
       end
+      bound_key = key_placed(board.model.visit_address(BOUND_VISIT));
+      command_on(5, OPCODE_WRITE, TABLE_FLOW, board.model.visit_address(BOUND_VISIT),
+                 flow_entry(bound_key, ACTION_TUNNEL, 0, 0, 0));
       wait_lane_idle(5);
       pulse(0, 0, 1, RESET_CYCLES);
       cycles(4);
@@ -1532,30 +1554,29 @@ package hpe_bench_pkg;
       cycles(200);
       command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd0, 8'ha5, 8'h04});
       wait_lane_idle(5);
-      for (int address = 0; address < 16; address++)
-        board.model.age_visit(address);
+      board.model.age_sweep(0, 16);
       feeding = 0;
       wait_idle();
       read_aging_entries();
 
       // aged out entries miss, kept ones still hit
       for (int lane = 0; lane < LANES; lane++)
-        for (int address = 0; address < 16; address += 3)
-          send(lane, window_of(lane, keys[address], some_source()));
+        for (int visit = 0; visit < 16; visit += 3)
+          send(lane, window_of(lane, keys[visit], some_source()));
       wait_idle();
 
-      // phase 3: limit 3 and interval 1 over the whole table, stopped before the sweep comes back to
-      // address 0, with entries at indices 16 to 19 of every bank
-      for (int bank = 0; bank < 4; bank++)
-        for (int i = 0; i < 4; i++)
-          late_keys.push_back(fresh_key(bank, 16 + i, 16 + i));
-      for (int bank = 4; bank < 8; bank++)
-        for (int i = 0; i < 4; i++)
-          late_keys.push_back(key_at_b(random, bank, 16 + i));
+      // phase 3: limit 3 and interval 1 taken as 2 over the whole table, stopped before the sweep
+      // comes back to visit 0, with entries at indices 32 * bank + 2 to 32 * bank + 5 of every bank,
+      // which the sweep takes from visit 16 in bank 0 to visit 1839 in bank 7
+      for (int bank = 0; bank < 8; bank++)
+        for (int i = 0; i < 4; i++) begin
+          late_addresses.push_back(256 * bank + 32 * bank + 2 + i);
+          late_keys.push_back(key_placed(late_addresses[$]));
+        end
       foreach (late_keys[k]) begin
         entry = flow_entry(late_keys[k], ACTION_TUNNEL, k / 4, 0, 0);
         entry[105:102] = k % 4 == 0 ? 4'd2 : 4'd0;
-        command_on(4 + k % 4, OPCODE_WRITE, TABLE_FLOW, 256 * (k / 4) + 16 + k % 4, entry);
+        command_on(4 + k % 4, OPCODE_WRITE, TABLE_FLOW, late_addresses[k], entry);
         if (k % 4 >= 2)
           fed_keys.push_back(late_keys[k]);
       end
@@ -1569,23 +1590,22 @@ package hpe_bench_pkg;
       cycles(4);
       command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h81, 8'h3d});
       wait_lane_idle(5);
-      cycles(7600);
+      cycles(15600);
       command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h18, 8'h32});
       wait_lane_idle(5);
       feeding = 0;
       wait_idle();
-      for (int address = 0; address < FLOW_ENTRIES; address++)
-        board.model.age_visit(address);
+      board.model.age_sweep(0, FLOW_ENTRIES);
       read_aging_entries();
-      for (int bank = 0; bank < 8; bank++)
-        for (int i = 0; i < 4; i++)
-          command_on(4 + i, OPCODE_READ, TABLE_FLOW, 256 * bank + 16 + i, 0);
+      foreach (late_addresses[k])
+        command_on(4 + k % 4, OPCODE_READ, TABLE_FLOW, late_addresses[k], 0);
       foreach (late_keys[k])
         send(k % 4, window_of(k % 4, late_keys[k], some_source()));
       wait_idle();
       command_lanes = {0, 1, 2, 3, 4, 5, 6, 7};
 
-      // phase 4: an entry at every address, limit 1 and interval 1, for the hit bit of each address
+      // phase 4: an entry at every address, limit 1 and interval 1 taken as 2, for the hit bit of each
+      // address
       every_address_aging();
     endtask
 
@@ -1622,27 +1642,31 @@ package hpe_bench_pkg;
       end
     endfunction
 
-    task look_up_places(logic [71:0] keys[FLOW_ENTRIES], int first, int last);
-      for (int address = first; address <= last; address++)
+    task look_up_visits(logic [71:0] keys[FLOW_ENTRIES], int first, int last);
+      int address;
+      for (int visit = first; visit <= last; visit++) begin
+        address = board.model.visit_address(visit);
         send(address % LANES, window_of(address % LANES, keys[address], some_source()));
+      end
       wait_idle();
     endtask
 
-    // From address 0 with limit 1 and interval 1, stopped within 64 visits past the count
+    // From visit 0 with limit 1 and interval 1 taken as 2. The pause is sent exactly one interval per
+    // visit after the enable's reply, so the last visits are made only if the first comes within one
+    // interval of the enable.
     task sweep_from_start(int visits);
       pulse(0, 0, 1, RESET_CYCLES);
       cycles(4);
       command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h11});
       wait_lane_idle(5);
-      cycles(4 * visits + 64);
+      cycles(4 * board.model.sweep_interval() * visits);
       command_on(5, OPCODE_WRITE, TABLE_REGISTER, REGISTER_AGE_CONTROL, {16'd1, 8'h00, 8'h10});
       wait_lane_idle(5);
-      for (int visit = 0; visit < visits; visit++)
-        board.model.age_visit(visit % FLOW_ENTRIES);
+      board.model.age_sweep(0, visits);
     endtask
 
     // Each address is kept once by its hit bit and cleared once without it. Entries that are not hit
-    // go at their first visit, so a few more visits of the lowest addresses change nothing.
+    // go at their first visit, so a few more visits at the start of a pass change nothing.
     task every_address_aging();
       logic [71:0] keys[FLOW_ENTRIES];
 
@@ -1652,22 +1676,23 @@ package hpe_bench_pkg;
         command(OPCODE_WRITE, TABLE_FLOW, address, flow_entry(keys[address], ACTION_DROP, 0, 0, 0));
       wait_idle();
 
-      // one pass keeps the entries from 64 up, which were hit
-      look_up_places(keys, 64, FLOW_ENTRIES - 1);
+      // one pass keeps the entries from visit 64 up, which were hit
+      look_up_visits(keys, 64, FLOW_ENTRIES - 1);
       sweep_from_start(FLOW_ENTRIES);
-      look_up_places(keys, 64, FLOW_ENTRIES - 1);
+      look_up_visits(keys, 64, FLOW_ENTRIES - 1);
 
-      // a short pass keeps entries 0 to 63, written again and hit
-      for (int address = 0; address < 64; address++)
-        command(OPCODE_WRITE, TABLE_FLOW, address, flow_entry(keys[address], ACTION_DROP, 0, 0, 0));
+      // a short pass keeps the entries of visits 0 to 63, written again and hit
+      for (int visit = 0; visit < 64; visit++)
+        command(OPCODE_WRITE, TABLE_FLOW, board.model.visit_address(visit),
+                flow_entry(keys[board.model.visit_address(visit)], ACTION_DROP, 0, 0, 0));
       wait_idle();
-      look_up_places(keys, 0, 63);
+      look_up_visits(keys, 0, 63);
       sweep_from_start(64);
-      look_up_places(keys, 0, 63);
+      look_up_visits(keys, 0, 63);
 
       // two passes clear every entry, hit or not
       sweep_from_start(2 * FLOW_ENTRIES);
-      look_up_places(keys, 0, FLOW_ENTRIES - 1);
+      look_up_visits(keys, 0, FLOW_ENTRIES - 1);
     endtask
 
     // RESETS
