@@ -213,6 +213,12 @@ at line rate with random keys, and the store slots that follow from it.
 
 .. _window_timeline.rst: window_timeline.rst
 
+`bench_aging.rst`_ records the aging run's failure on the bank-first sweep of
+0aa0435, the run's new placement of its entries by visit, the visits of each
+phase before and after, and the scratch changes that the new run catches.
+
+.. _bench_aging.rst: bench_aging.rst
+
 Utilization of the lane
 -----------------------
 
