@@ -1026,15 +1026,15 @@ package hpe_bench_pkg;
     // model visits the same addresses to within one at either end.
     bit sweeping;
 
-    task sweep_mirror(int interval);
-      int address;
-      address = 0;
+    task sweep_mirror();
+      int visit;
+      visit = 0;
       while (sweeping) begin
-        cycles(4 * interval);
+        cycles(4 * board.model.sweep_interval());
         if (!sweeping)
           break;
-        board.model.age_visit(address);
-        address = (address + 1) % FLOW_ENTRIES;
+        board.model.age_sweep(visit, 1);
+        visit = (visit + 1) % FLOW_ENTRIES;
       end
     endtask
 
@@ -1056,7 +1056,7 @@ package hpe_bench_pkg;
       wait_idle();
       sweeping = 1;
       fork
-        sweep_mirror(interval);
+        sweep_mirror();
       join_none
 
       skip_windows = STEADY_SKIP;
