@@ -57,6 +57,14 @@ configuration commands to the top, answers the lane counters itself, keeps the
 lane's copies of the global registers from the top's broadcasts, and returns
 replies and aborts to the replicate unit.
 
+Copy queue (core and tbl). Descriptors wait in a queue of three entries in
+copy order, with one hold register in front of it. A tunnel copy also takes
+one of two tunnel entry registers on the table side, in the same order, and
+its entry is read into that register in the lane's tunnel slot, the oldest
+waiting copy first. Other descriptors take no tunnel register. A register is
+free again when the rewrite takes its copy, and it can be written anew at the
+same edge.
+
 Flood walks (core and tbl). A list word holds four members, and the replicate
 unit reads list words into two flood-word buffers, the walk's own and the other.
 When a walk ends, the unit keeps the index of the word in which its list ended

@@ -303,6 +303,13 @@ a copy every 10 cycles.
   ``clk_tbl`` edges to reach the lane and one ``clk_core`` cycle into the core
   side, 6 + 10 + 1 = 17 cycles. One 10-beat copy hides 10 of them and two hide
   20, so the prefetch runs two copies ahead.
+- The two places ahead are the lane's two tunnel entry registers, which only
+  tunnel copies take. The copy queue has a third entry, so a release, local
+  copy or reply queued between tunnel copies does not hold back the read of the
+  tunnel copy behind it. A window that leaves no copy ends in a release beat
+  of one cycle. Floods that leave three copies, none and one in turn therefore
+  take 41 cycles for four 10-beat copies, 780.5 copies per kcycle over eight
+  lanes.
 
 Floods must keep a copy every 10 cycles. A list word holds four members, and
 the lane reads list words in its own flood slot, once in 8 cycles, into two

@@ -116,26 +116,44 @@ module hpe_lane_replicate
   logic [63:0]  flood_word [2];
 
   // COPY QUEUE
-  // Two entries in copy order, each with its own tunnel entry register on the
-  // table side. An entry leaves when the rewrite takes its descriptor.
-  logic [1:0]             entry_valid;
-  logic [1:0]             entry_closed;    // last flag known
-  logic [1:0]             entry_last;
-  logic [1:0]             entry_flood;
-  logic [1:0]             entry_reply;
-  logic [2:0]             entry_kind [2];
-  logic [11:0]            entry_dest [2];
-  logic [1:0]             entry_state [2];
-  logic [1:0]             entry_state_next [2];
-  logic [WINDOW_BITS-1:0] entry_window [2];
-  logic                   queue_head;
-  logic                   queue_tail;
-  logic                   can_alloc;
+  // Three entries in copy order and two tunnel entry registers on the table
+  // side, taken by tunnel copies in the same order. A release, local copy or
+  // reply needs no register, so it never holds back the read of the tunnel
+  // copy behind it. An entry leaves when the rewrite takes its descriptor.
+  logic [2:0]             entry_valid;
+  logic [2:0]             entry_closed;    // last flag known
+  logic [2:0]             entry_last;
+  logic [2:0]             entry_flood;
+  logic [2:0]             entry_reply;
+  logic [2:0]             entry_tunnel;
+  logic [2:0]             entry_kind [3];
+  logic [11:0]            entry_dest [3];
+  logic [WINDOW_BITS-1:0] entry_window [3];
+  logic [1:0]             queue_head;
+  logic [1:0]             queue_tail;
+  logic [1:0]             queue_newest;    // entry written before the tail
+  logic                   entry_free;
   logic                   cd_take;
 
   // An entry can be refilled in the cycle its descriptor leaves.
   assign cd_take = cd_valid & cd_ready;
-  assign can_alloc = !entry_valid[queue_tail] | (cd_take & (queue_head == queue_tail));
+  assign entry_free = !entry_valid[queue_tail] | (cd_take & (queue_head == queue_tail));
+  assign queue_newest = (queue_tail == 2'd0) ? 2'd2 : queue_tail - 2'd1;
+
+  // TUNNEL ENTRY REGISTERS
+  logic [1:0] tunnel_used;
+  logic [1:0] tunnel_state [2];
+  logic [1:0] tunnel_state_next [2];
+  logic [7:0] tunnel_index [2];
+  logic       tunnel_head;       // register of the oldest queued tunnel copy
+  logic       tunnel_tail;
+  logic       tunnel_head_next;
+  logic       tunnel_free;
+  logic       tunnel_take;
+
+  assign tunnel_take = cd_take & entry_tunnel[queue_head];
+  assign tunnel_free = !tunnel_used[tunnel_tail] | (tunnel_take & (tunnel_head == tunnel_tail));
+  assign tunnel_head_next = tunnel_head ^ tunnel_take;
 
   logic                   release_pending;   // configuration release waits for a core-only edge
 
@@ -148,12 +166,14 @@ module hpe_lane_replicate
   logic                   hold_flood;
   logic                   hold_reply;
   logic [2:0]             hold_kind;
+  logic                   hold_kind_tunnel;
   logic [11:0]            hold_dest;
   logic [WINDOW_BITS-1:0] hold_window;
   logic                   hold_move;
   logic                   new_room;
 
-  assign hold_move = hold_valid & can_alloc;
+  assign hold_kind_tunnel = (hold_kind == KIND_TUNNEL);
+  assign hold_move = hold_valid & entry_free & (!hold_kind_tunnel | tunnel_free);
   assign new_room = !hold_valid | hold_move;
 
   // WALK STATE
@@ -315,7 +335,7 @@ module hpe_lane_replicate
   logic        new_direct;
 
   assign new_valid = single_new | walk_take | walk_release | config_finish;
-  assign new_direct = new_valid & !hold_valid & can_alloc;
+  assign new_direct = new_valid & !hold_valid & entry_free & ((new_kind != KIND_TUNNEL) | tunnel_free);
   assign rs_ready = single_new | walk_end | config_finish;
 
   always_comb begin
@@ -398,18 +418,56 @@ module hpe_lane_replicate
   assign alloc_reply = hold_valid ? hold_reply : new_reply;
   assign alloc_window = hold_valid ? hold_window : {rs_slot, rs_tuser[15:0], rs_offset, rs_length, rs_sport, rs_vni};
 
-  // ENTRY STATE
+  // TUNNEL REGISTER STATE
+  logic alloc_tunnel;
+
+  assign alloc_tunnel = alloc & (alloc_kind == KIND_TUNNEL);
+
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      entry_state_next[e] = entry_state[e];
-      if (phase_step && tn_req_valid && tunnel_issue_entry == 1'(e))
-        entry_state_next[e] = ENTRY_READING;
-      if (phase_step && tunnel_arrived && tunnel_arrived_entry == 1'(e) && entry_state[e] == ENTRY_READING)
-        entry_state_next[e] = tunnel_arrived_ok ? ENTRY_READY : ENTRY_WANTED;
-      if (alloc && queue_tail == 1'(e))
-        entry_state_next[e] = (alloc_kind == KIND_TUNNEL) ? ENTRY_WANTED : ENTRY_READY;
+    for (int r = 0; r < 2; r++) begin
+      tunnel_state_next[r] = tunnel_state[r];
+      if (phase_step && tn_req_valid && tunnel_issue_entry == 1'(r))
+        tunnel_state_next[r] = ENTRY_READING;
+      if (phase_step && tunnel_arrived && tunnel_arrived_entry == 1'(r) && tunnel_state[r] == ENTRY_READING)
+        tunnel_state_next[r] = tunnel_arrived_ok ? ENTRY_READY : ENTRY_WANTED;
+      if (alloc_tunnel && tunnel_tail == 1'(r))
+        tunnel_state_next[r] = ENTRY_WANTED;
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      tunnel_used <= '0;
+      tunnel_head <= 1'b0;
+      tunnel_tail <= 1'b0;
+      for (int r = 0; r < 2; r++)
+        tunnel_state[r] <= ENTRY_READY;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        tunnel_state[r] <= tunnel_state_next[r];
+        if (alloc_tunnel && tunnel_tail == 1'(r))
+          tunnel_used[r] <= 1'b1;
+        else if (tunnel_take && tunnel_head == 1'(r))
+          tunnel_used[r] <= 1'b0;
+      end
+      if (alloc_tunnel)
+        tunnel_tail <= !tunnel_tail;
+      tunnel_head <= tunnel_head_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 2; r++)
+      if (alloc_tunnel && tunnel_tail == 1'(r))
+        tunnel_index[r] <= alloc_dest[7:0];
+  end
+
+  // QUEUE STATE
+  logic [1:0] queue_tail_step;
+  logic [1:0] queue_head_step;
+
+  assign queue_tail_step = (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
+  assign queue_head_step = (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -418,50 +476,49 @@ module hpe_lane_replicate
       entry_last <= '0;
       entry_flood <= '0;
       entry_reply <= '0;
-      queue_head <= 1'b0;
-      queue_tail <= 1'b0;
-      for (int e = 0; e < 2; e++)
-        entry_state[e] <= ENTRY_READY;
+      entry_tunnel <= '0;
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        entry_state[e] <= entry_state_next[e];
-        if (alloc && queue_tail == 1'(e)) begin
+      for (int e = 0; e < 3; e++) begin
+        if (alloc && queue_tail == 2'(e)) begin
           entry_valid[e] <= 1'b1;
           entry_closed[e] <= alloc_closed;
           entry_last[e] <= alloc_last;
           entry_flood[e] <= alloc_flood;
           entry_reply[e] <= alloc_reply;
-        end else if (cd_take && queue_head == 1'(e)) begin
+          entry_tunnel[e] <= (alloc_kind == KIND_TUNNEL);
+        end else if (cd_take && queue_head == 2'(e)) begin
           entry_valid[e] <= 1'b0;
         end
-        if (close_queue && queue_tail != 1'(e)) begin
+        if (close_queue && queue_newest == 2'(e)) begin
           entry_closed[e] <= 1'b1;
           entry_last[e] <= !member_take;
         end
       end
       if (alloc)
-        queue_tail <= !queue_tail;
+        queue_tail <= queue_tail_step;
       if (cd_take)
-        queue_head <= !queue_head;
+        queue_head <= queue_head_step;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    for (int e = 0; e < 2; e++) begin
-      if (alloc && queue_tail == 1'(e)) begin
+    for (int e = 0; e < 3; e++) begin
+      if (alloc && queue_tail == 2'(e)) begin
         entry_kind[e] <= alloc_kind;
         entry_dest[e] <= alloc_dest;
       end
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_window
+  for (genvar e = 0; e < 3; e++) begin : g_window
     logic                   window_clk;
     logic [WINDOW_BITS-1:0] window;
 
     hpe_clock_gate u_window_gate (
       .clk         (clk_core),
-      .enable      (alloc & (queue_tail == 1'(e))),
+      .enable      (alloc & (queue_tail == 2'(e))),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
     );
@@ -663,20 +720,22 @@ module hpe_lane_replicate
 
   assign walk_buffer_next = flood_start ? start_base : walk_buffer ^ word_done;
 
+  // The oldest tunnel copy is read first. Its register is the one left after this
+  // edge's take, since the register freed by the take may be written anew at once.
   always_comb begin
-    tunnel_pick = (entry_state_next[queue_head] == ENTRY_WANTED) ? queue_head : !queue_head;
+    tunnel_pick = (tunnel_state_next[tunnel_head_next] == ENTRY_WANTED) ? tunnel_head_next : !tunnel_head_next;
     flood_pick = (buffer_state_next[walk_buffer_next] == BUFFER_WANTED) ? walk_buffer_next : !walk_buffer_next;
   end
 
   // A new entry is written at this edge too, so its index comes from the allocation.
-  assign tunnel_pick_index = (alloc && queue_tail == tunnel_pick) ? alloc_dest[7:0] : entry_dest[tunnel_pick][7:0];
+  assign tunnel_pick_index = (alloc_tunnel && tunnel_tail == tunnel_pick) ? alloc_dest[7:0] : tunnel_index[tunnel_pick];
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       tunnel_wanted <= 1'b0;
       flood_wanted <= 1'b0;
     end else if (phase_step) begin
-      tunnel_wanted <= (entry_state_next[tunnel_pick] == ENTRY_WANTED);
+      tunnel_wanted <= (tunnel_state_next[tunnel_pick] == ENTRY_WANTED);
       flood_wanted <= (buffer_state_next[flood_pick] == BUFFER_WANTED);
     end
   end
@@ -724,17 +783,17 @@ module hpe_lane_replicate
   // before its state is updated on the next core-only edge.
   logic head_arriving;
 
-  assign head_arriving = (entry_state[queue_head] == ENTRY_READING)
+  assign head_arriving = (tunnel_state[tunnel_head] == ENTRY_READING)
                        & tunnel_arrived
-                       & (tunnel_arrived_entry == queue_head)
+                       & (tunnel_arrived_entry == tunnel_head)
                        & tunnel_arrived_ok;
   assign cd_valid = entry_valid[queue_head] & entry_closed[queue_head]
-                  & ((entry_state[queue_head] == ENTRY_READY) | head_arriving);
+                  & (!entry_tunnel[queue_head] | (tunnel_state[tunnel_head] == ENTRY_READY) | head_arriving);
   assign cd_kind = entry_kind[queue_head];
   assign cd_dest = entry_dest[queue_head];
   assign cd_last = entry_last[queue_head];
   assign {cd_slot, cd_handle, cd_offset, cd_length, cd_sport, cd_vni} = entry_window[queue_head];
-  assign cd_entry = entry_reply[queue_head] ? config_data : tunnel_data[queue_head];
+  assign cd_entry = entry_reply[queue_head] ? config_data : tunnel_data[tunnel_head];
   assign cd_reply = config_reply;
 
   // COUNTER PULSES
