@@ -66,26 +66,23 @@ free again when the rewrite takes its copy, and it can be written anew at the
 same edge.
 
 Flood walks (core and tbl). A list word holds four members, and the replicate
-unit reads list words into two flood-word buffers, the walk's own and the other.
-When a walk ends, the unit keeps the index of the word in which its list ended
-(``list_words``), and the reads ahead of the next walks follow it:
+unit reads list words into three flood-word buffers. During a walk one buffer
+holds the walk's current word, one its next word, and the third, the spare,
+the first word of the next flood window's list. In each flood slot the unit
+reads for the current word first, then for the next word, then for the spare:
 
-- The next flood window's first word is read into the other buffer before the
-  walk's own word has arrived only where the last list ended in a word no later
-  than that one. Otherwise it is read once the walk's word is known to hold the
-  list's end or is the list's fourth word.
-- As the walk leaves a word, the word after the next is read into the walk's
-  own buffer only where the next word is known to be open, or is still on its
-  way and the last list went on past it.
-- A word that arrives without the list's end takes the other buffer back for
-  the word after it, and a word read ahead there for the next window is
-  dropped.
+- The next word is read once the current word has arrived without the list's
+  end. As the walk leaves a word, the word after the next is read into the
+  buffer that it leaves, where the next word has already arrived without the
+  end.
+- The spare reads the next flood window's first word as soon as that window's
+  lookup has returned a flood and the spare is free, whatever the length of the
+  current list. It keeps the word until that window's walk starts.
 
-A walk that starts on a word read ahead passes the other buffer on to the flood
-window after it in the same cycle, unless that word already shows that its list
-goes on, and only where the last list ended in its first word or the word read
-ahead is known to hold its end. A word read for a walk that has ended is
-dropped when it arrives.
+A walk starts on the word read ahead for it and hands one of the two other
+buffers to the flood window after it in the same cycle. No read depends on the
+length of an earlier list. A word read for a walk that has ended is dropped
+when it arrives.
 
 A copy descriptor is:
 
@@ -150,8 +147,8 @@ Inputs                                                 First registers          
                                                        ``tx_tvalid``, ``skid_valid``, ``count_copy``
 ``lk_rsp_*``, ``cf_rsp_*``                             the lookup result and configuration response  0, and 1
                                                        registers                                     on each valid
-``tn_rsp_*``, ``fl_rsp_*``                             the two tunnel and two flood answer buffers,  0
-                                                       the arrival flags
+``tn_rsp_*``, ``fl_rsp_*``                             the two tunnel and three flood answer         0
+                                                       buffers, the arrival flags
 ``tf_slot``                                            ``tn_req_valid``, ``fl_req_valid``            2
 ``rst_core_n``, ``rst_tbl_n``                          ``u_reset.core_stage``, ``u_reset.tbl_stage`` 0
 ====================================================== ============================================= =============

@@ -312,19 +312,19 @@ a copy every 10 cycles.
   lanes.
 
 Floods must keep a copy every 10 cycles. A list word holds four members, and
-the lane reads list words in its own flood slot, once in 8 cycles, into two
-word buffers. The reads ahead follow the length of the last list walked, which
-the lane keeps (Lane microarchitecture, section Units and their signals):
+the lane reads list words in its own flood slot, once in 8 cycles, into three
+word buffers: the walk's current word, its next word, and a spare for the next
+flood window's first word (Lane microarchitecture, section Units and their
+signals). A flood read takes as long as a tunnel read.
 
-- The next window's first word is read ahead of the walk's own word only where
-  the last list ended in that word or an earlier one. Otherwise it is read once
-  the walk's word is known to end the list or is the list's fourth.
-- A word past the next is read only where the next word is known to be open,
-  or is on its way and the last list went on past it.
-- A word that arrives open takes the other buffer back for the word after it.
-
-A list of one word costs one flood slot, and after another such list the next
-walk can start as soon as the current one ends.
+- The next word is read only once the current one has arrived without the
+  list's end, so a list of one word costs one flood slot.
+- The spare reads the next window's first word from the start of the walk,
+  whatever the length of the list, and keeps it for that window.
+- A two-word list of three copies followed by a one-word list needs three
+  reads in the 40 cycles of its four copies, in which five slots come. The
+  next window's first word is read while the current list's words are still
+  arriving, so no list waits for the reads of the one before it.
 
 A flood that leaves one copy per window (a one-member list, or two members of
 which one is the source) still needs a tunnel read for its copy, and its window

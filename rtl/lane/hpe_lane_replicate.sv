@@ -100,7 +100,7 @@ module hpe_lane_replicate
   logic       tunnel_wanted_entry;
   logic [7:0] tunnel_wanted_index;
   logic       flood_wanted;
-  logic       flood_wanted_buffer;
+  logic [1:0] flood_wanted_buffer;
   logic [7:0] flood_wanted_index;
 
   // TABLE SIDE REGISTERS SEEN BY THE CORE
@@ -109,11 +109,11 @@ module hpe_lane_replicate
   logic         tunnel_arrived_entry;
   logic         tunnel_arrived_ok;
   logic [255:0] tunnel_data [2];
-  logic         flood_issue_buffer;
+  logic [1:0]   flood_issue_buffer;
   logic         flood_arrived;
-  logic         flood_arrived_buffer;
+  logic [1:0]   flood_arrived_buffer;
   logic         flood_arrived_ok;
-  logic [63:0]  flood_word [2];
+  logic [63:0]  flood_word [3];
 
   // COPY QUEUE
   // Three entries in copy order and two tunnel entry registers on the table
@@ -177,28 +177,33 @@ module hpe_lane_replicate
   assign new_room = !hold_valid | hold_move;
 
   // WALK STATE
+  // Three flood word buffers: the walk's current word, its next word, and the
+  // spare, which reads the next flood window's first word.
   logic [1:0] walk_state;
   logic [3:0] walk_count;       // flood members passed
-  logic       walk_base;        // buffer of the first list word
+  logic [1:0] walk_buffer;      // buffer of the current word
+  logic [1:0] walk_other;       // buffer of the next word
+  logic [1:0] walk_spare;
   logic       tail_open;        // newest descriptor waits for its last flag
-  logic [1:0] buffer_state [2];
-  logic [1:0] buffer_state_next [2];
-  logic [1:0] buffer_stale;     // word read for a walk that has ended
-  logic [1:0] buffer_stale_next;
-  logic [7:0] buffer_index [2];
+  logic [1:0] buffer_state [3];
+  logic [1:0] buffer_state_next [3];
+  logic [2:0] buffer_stale;     // word read for a walk that has ended
+  logic [2:0] buffer_stale_next;
+  logic [2:0] buffer_rewant;    // read again once the stale word has landed
+  logic [2:0] buffer_rewant_next;
+  logic [7:0] buffer_index [3];
+  logic [7:0] buffer_index_next [3];
   logic [1:0] flood_windows;    // flood windows from walk start to last descriptor
   logic       phase_step;       // a core edge that no table edge shares
   logic       prefetch_valid;   // prefetch_buffer holds or reads the next list's first word
-  logic       prefetch_buffer;
+  logic [1:0] prefetch_buffer;
   logic       prefetch_take;
-  logic       prefetch_cancel;
   logic       prefetch_ready_open;
-  logic [1:0] list_words;       // last word of the last list walked
-  logic [1:0] word_has_end;
+  logic [2:0] word_has_end;
   logic       next_arriving;    // the walk's next word lands at this edge
-  logic       next_end_known;
   logic       next_open_known;
-  logic       next_predicted_last;
+
+  assign walk_spare = 2'd3 ^ walk_buffer ^ walk_other;
 
   assign phase_step = !shared_edge_next;
 
@@ -209,7 +214,9 @@ module hpe_lane_replicate
   logic [2:0]  single_kind;
   logic [11:0] single_dest;
   logic        flood_start;
-  logic        start_base;
+  logic [1:0]  start_base;
+  logic [1:0]  start_other;
+  logic [1:0]  start_spare;
   logic        config_begin;
   logic        config_finish;
   logic        config_lost;
@@ -252,7 +259,26 @@ module hpe_lane_replicate
   assign flood_start = (walk_state == WALK_IDLE) & rs_valid & record_flood & phase_step
                      & (flood_windows != 2'(HELD_WINDOWS))
                      & (prefetch_valid | (!flood_wanted & !fl_req_valid));
-  assign start_base = prefetch_valid ? prefetch_buffer : (buffer_state[0] == BUFFER_READING);
+
+  // A walk starts on the word read ahead for it, or else on a buffer with no
+  // read in flight. Its next word goes to another such buffer where there is one.
+  logic [1:0] other_low;
+  logic [1:0] other_high;
+
+  always_comb begin
+    if (prefetch_valid)
+      start_base = prefetch_buffer;
+    else if (buffer_state[0] != BUFFER_READING)
+      start_base = 2'd0;
+    else if (buffer_state[1] != BUFFER_READING)
+      start_base = 2'd1;
+    else
+      start_base = 2'd2;
+    other_low = (start_base == 2'd0) ? 2'd1 : 2'd0;
+    other_high = (start_base == 2'd2) ? 2'd1 : 2'd2;
+    start_other = (buffer_state[other_low] == BUFFER_READING) ? other_high : other_low;
+    start_spare = 2'd3 ^ start_base ^ start_other;
+  end
 
   // A reply still queued reads its data from the configuration unit, so the
   // next command waits for it to leave, also across a table reset.
@@ -284,7 +310,6 @@ module hpe_lane_replicate
   // The member leaves the table side flood word register, is compared with the
   // source port and becomes a descriptor in the same core cycle, so a skipped
   // member never costs a tunnel read.
-  logic        walk_buffer;
   logic [15:0] member;
   logic        member_end;
   logic        member_source;
@@ -300,7 +325,6 @@ module hpe_lane_replicate
   logic        word_again;
   logic [7:0]  word_again_index;
 
-  assign walk_buffer = walk_count[2] ^ walk_base;
   assign member = flood_word[walk_buffer][16*walk_count[1:0] +: 16];
   assign member_end = (member == MEMBER_END);
   assign member_source = (member == rs_tuser[31:16]);
@@ -315,14 +339,13 @@ module hpe_lane_replicate
   assign walk_end = walk_step & member_final;
 
   assign word_done = walk_step & !member_final & (walk_count[1:0] == 2'd3);
-  // The word after the next is read at once only where the next word is known to be open,
-  // or, while it is still on its way, where the last list did not end in it.
-  assign next_arriving = phase_step & flood_arrived & flood_arrived_ok & (flood_arrived_buffer == !walk_buffer)
-                       & (buffer_state[!walk_buffer] == BUFFER_READING) & !buffer_stale[!walk_buffer];
-  assign next_end_known = ((buffer_state[!walk_buffer] == BUFFER_READY) | next_arriving) & word_has_end[!walk_buffer];
-  assign next_open_known = ((buffer_state[!walk_buffer] == BUFFER_READY) | next_arriving) & !word_has_end[!walk_buffer];
-  assign next_predicted_last = (walk_count[3:2] + 2'd1) >= list_words;
-  assign word_again = word_done & !walk_count[3] & !next_end_known & (next_open_known | !next_predicted_last);
+
+  // The word after the next is read as the walk leaves a word only where the
+  // next word has landed without the list's end. Otherwise word_open reads it.
+  assign next_arriving = phase_step & flood_arrived & flood_arrived_ok & (flood_arrived_buffer == walk_other)
+                       & (buffer_state[walk_other] == BUFFER_READING) & !buffer_stale[walk_other];
+  assign next_open_known = ((buffer_state[walk_other] == BUFFER_READY) | next_arriving) & !word_has_end[walk_other];
+  assign word_again = word_done & !walk_count[3] & next_open_known;
   assign word_again_index = rs_flood + {5'd0, walk_count[3:2] + 3'd2};
 
   // NEW DESCRIPTOR
@@ -531,26 +554,24 @@ module hpe_lane_replicate
   end
 
   // WALK CONTROL
-  // A word read for a walk that has ended is dropped when it arrives, and the
-  // next walk starts its list in the other buffer meanwhile. The second word
-  // is read only once the first has arrived without the list's end, so a list
-  // of one word costs the lane one table slot.
+  // The next word is read only once the current one has arrived without the
+  // list's end, so a list of one word costs the lane one table slot. A word
+  // read for a walk that has ended is dropped when it arrives.
   logic       word_open;
   logic [7:0] word_open_index;
   logic       ahead_free;
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < 3; b++) begin
       word_has_end[b] = 1'b0;
       for (int m = 0; m < 4; m++)
         word_has_end[b] = word_has_end[b] | (flood_word[b][16*m +: 16] == MEMBER_END);
     end
   end
 
-  // Past the first word, the other buffer may already read the word after, as word_again
-  // decided, and is then left alone.
-  assign ahead_free = ((buffer_state[!walk_buffer] == BUFFER_EMPTY) & !buffer_stale[!walk_buffer])
-                    | (prefetch_valid & (prefetch_buffer == !walk_buffer));
+  // Past the first word, the next buffer may already read the word after, as
+  // word_again decided, and is then left alone.
+  assign ahead_free = (buffer_state[walk_other] == BUFFER_EMPTY) & !buffer_stale[walk_other];
   assign word_open = phase_step & flood_arrived & flood_arrived_ok
                    & (walk_state == WALK_FLOOD) & (walk_count[1:0] == 2'd0) & (walk_count[3:2] != 2'd3)
                    & (flood_arrived_buffer == walk_buffer)
@@ -560,35 +581,16 @@ module hpe_lane_replicate
                    & ((walk_count[3:2] == 2'd0) | ahead_free);
   assign word_open_index = rs_flood + {6'd0, walk_count[3:2]} + 8'd1;
 
-  // The next window's first list word is read into the other buffer once the
-  // walk is in the last word of its list, and ahead of that word's arrival
-  // where the last list walked ended in the same word, so that back-to-back
-  // floods of one word each take one table slot apiece. A word that then
-  // arrives without the list's end takes the buffer back for the word after.
-  // A walk that starts on a prefetched word passes the other buffer on to the
+  // The spare reads the next flood window's first word from the start of the
+  // walk on, whatever the length of the current list, and keeps it until that
+  // walk starts. A walk that starts on it hands the buffer left over to the
   // window after it in the same cycle.
-  logic prefetch_target;
-  logic walk_last_known;
-  logic walk_last_predicted;
-  logic prefetch_end_known;
+  logic [1:0] prefetch_target;
 
-  assign walk_last_known = (walk_count[3:2] == 2'd3)
-                         | ((buffer_state[walk_buffer] == BUFFER_READY) & word_has_end[walk_buffer]);
-  assign walk_last_predicted = (buffer_state[walk_buffer] != BUFFER_READY) & (walk_count[3:2] >= list_words);
-  assign prefetch_end_known = word_has_end[prefetch_buffer]
-                            & ((buffer_state[prefetch_buffer] == BUFFER_READY)
-                               | (flood_arrived & flood_arrived_ok & (flood_arrived_buffer == prefetch_buffer)
-                                  & (buffer_state[prefetch_buffer] == BUFFER_READING)
-                                  & !buffer_stale[prefetch_buffer]));
-
-  assign prefetch_target = flood_start ? !start_base : !walk_buffer;
+  assign prefetch_target = flood_start ? start_spare : walk_spare;
   assign prefetch_take = phase_step & rs_next_flood_valid
                        & (buffer_state[prefetch_target] == BUFFER_EMPTY) & !buffer_stale[prefetch_target]
-                       & (((walk_state == WALK_FLOOD) & !prefetch_valid
-                           & (walk_last_known | walk_last_predicted) & !word_open)
-                          | (flood_start & prefetch_valid & !prefetch_ready_open
-                             & ((list_words == 2'd0) | prefetch_end_known)));
-  assign prefetch_cancel = word_open & prefetch_valid;
+                       & (flood_start | ((walk_state == WALK_FLOOD) & !prefetch_valid));
   assign prefetch_ready_open = flood_start & prefetch_valid & !word_has_end[prefetch_buffer]
                              & ((buffer_state[prefetch_buffer] == BUFFER_READY)
                                 | (flood_arrived & flood_arrived_ok & (flood_arrived_buffer == prefetch_buffer)
@@ -596,47 +598,78 @@ module hpe_lane_replicate
                                    & !buffer_stale[prefetch_buffer]));
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < 3; b++) begin
       buffer_state_next[b] = buffer_state[b];
       buffer_stale_next[b] = buffer_stale[b];
-      if (phase_step && fl_req_valid && flood_issue_buffer == 1'(b)) begin
+      buffer_rewant_next[b] = buffer_rewant[b];
+
+      // issue and arrival
+      if (phase_step && fl_req_valid && flood_issue_buffer == 2'(b)) begin
         buffer_state_next[b] = BUFFER_READING;
         buffer_stale_next[b] = (buffer_state[b] != BUFFER_WANTED)
-                             | ((walk_state != WALK_FLOOD) & !(prefetch_valid & (prefetch_buffer == 1'(b))));
+                             | ((walk_state != WALK_FLOOD) & !(prefetch_valid & (prefetch_buffer == 2'(b))));
+        buffer_rewant_next[b] = 1'b0;
       end
-      if (phase_step && flood_arrived && flood_arrived_buffer == 1'(b) && buffer_state[b] == BUFFER_READING) begin
+      if (phase_step && flood_arrived && flood_arrived_buffer == 2'(b) && buffer_state[b] == BUFFER_READING) begin
         buffer_stale_next[b] = 1'b0;
+        buffer_rewant_next[b] = 1'b0;
         if (buffer_stale[b])
-          buffer_state_next[b] = (walk_state == WALK_FLOOD || flood_start) ? BUFFER_WANTED : BUFFER_EMPTY;
+          buffer_state_next[b] = buffer_rewant[b] ? BUFFER_WANTED : BUFFER_EMPTY;
         else
           buffer_state_next[b] = flood_arrived_ok ? BUFFER_READY : BUFFER_WANTED;
       end
+
+      // walk start
       if (flood_start) begin
-        if (prefetch_valid && 1'(b) == start_base) begin
-          if (buffer_state_next[b] == BUFFER_EMPTY)
+        if (2'(b) == start_base) begin
+          if (!prefetch_valid || buffer_state_next[b] == BUFFER_EMPTY)
             buffer_state_next[b] = BUFFER_WANTED;
         end else if (buffer_state_next[b] == BUFFER_READING) begin
           buffer_stale_next[b] = 1'b1;
-        end else if (1'(b) == start_base || prefetch_ready_open) begin
+          buffer_rewant_next[b] = prefetch_ready_open & (2'(b) == start_other);
+        end else if (prefetch_ready_open && 2'(b) == start_other) begin
+          buffer_state_next[b] = BUFFER_WANTED;
+        end else begin
+          buffer_state_next[b] = BUFFER_EMPTY;
+        end
+      end
+
+      // walk steps
+      if (word_open && 2'(b) == walk_other) begin
+        if (buffer_state_next[b] == BUFFER_READING) begin
+          buffer_stale_next[b] = 1'b1;
+          buffer_rewant_next[b] = 1'b1;
+        end else begin
           buffer_state_next[b] = BUFFER_WANTED;
         end
       end
-      if (word_open && 1'(b) != walk_buffer) begin
-        if (buffer_state_next[b] == BUFFER_READING)
-          buffer_stale_next[b] = 1'b1;
-        else
-          buffer_state_next[b] = BUFFER_WANTED;
-      end
-      if (word_done && walk_buffer == 1'(b))
+      if (word_done && walk_buffer == 2'(b))
         buffer_state_next[b] = word_again ? BUFFER_WANTED : BUFFER_EMPTY;
-      if (walk_end && !(prefetch_valid && !prefetch_cancel && prefetch_buffer == 1'(b))) begin
+      if (walk_end && !(prefetch_valid && prefetch_buffer == 2'(b))) begin
+        buffer_rewant_next[b] = 1'b0;
         if (buffer_state_next[b] == BUFFER_READING)
           buffer_stale_next[b] = 1'b1;
         else
           buffer_state_next[b] = BUFFER_EMPTY;
       end
-      if (prefetch_take && 1'(b) == prefetch_target)
+      if (prefetch_take && 2'(b) == prefetch_target)
         buffer_state_next[b] = BUFFER_WANTED;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      buffer_index_next[b] = buffer_index[b];
+      if (flood_start && 2'(b) == start_base)
+        buffer_index_next[b] = rs_flood;
+      if (flood_start && 2'(b) == start_other)
+        buffer_index_next[b] = rs_flood + 8'd1;
+      if (word_again && 2'(b) == walk_buffer)
+        buffer_index_next[b] = word_again_index;
+      if (word_open && 2'(b) == walk_other)
+        buffer_index_next[b] = word_open_index;
+      if (prefetch_take && 2'(b) == prefetch_target)
+        buffer_index_next[b] = rs_next_flood;
     end
   end
 
@@ -645,29 +678,33 @@ module hpe_lane_replicate
       prefetch_valid <= 1'b0;
     else if (prefetch_take)
       prefetch_valid <= 1'b1;
-    else if (flood_start || prefetch_cancel)
+    else if (flood_start)
       prefetch_valid <= 1'b0;
   end
 
   always_ff @(posedge clk_core) begin
     if (prefetch_take)
       prefetch_buffer <= prefetch_target;
+    for (int b = 0; b < 3; b++)
+      buffer_index[b] <= buffer_index_next[b];
   end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       walk_state <= WALK_IDLE;
       walk_count <= '0;
-      walk_base <= 1'b0;
+      walk_buffer <= 2'd0;
+      walk_other <= 2'd1;
       tail_open <= 1'b0;
-      list_words <= '0;
       flood_windows <= '0;
       buffer_stale <= '0;
-      for (int b = 0; b < 2; b++)
+      buffer_rewant <= '0;
+      for (int b = 0; b < 3; b++)
         buffer_state[b] <= BUFFER_EMPTY;
     end else begin
       buffer_stale <= buffer_stale_next;
-      for (int b = 0; b < 2; b++)
+      buffer_rewant <= buffer_rewant_next;
+      for (int b = 0; b < 3; b++)
         buffer_state[b] <= buffer_state_next[b];
 
       if (flood_start)
@@ -679,9 +716,14 @@ module hpe_lane_replicate
 
       if (flood_start) begin
         walk_count <= '0;
-        walk_base <= start_base;
+        walk_buffer <= start_base;
+        walk_other <= start_other;
       end else if (walk_step) begin
         walk_count <= walk_count + 4'd1;
+        if (word_done) begin
+          walk_buffer <= walk_other;
+          walk_other <= walk_buffer;
+        end
       end
 
       if (walk_take)
@@ -689,42 +731,36 @@ module hpe_lane_replicate
       else if (walk_close)
         tail_open <= 1'b0;
 
-      if (walk_end)
-        list_words <= walk_count[3:2];
-
       flood_windows <= flood_windows + 2'(flood_start) - 2'(cd_take && entry_flood[queue_head] && cd_last);
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (flood_start) begin
-      buffer_index[start_base] <= rs_flood;
-      buffer_index[!start_base] <= prefetch_take ? rs_next_flood : rs_flood + 8'd1;
-    end else if (word_again) begin
-      buffer_index[walk_buffer] <= word_again_index;
-    end else if (prefetch_take) begin
-      buffer_index[prefetch_target] <= rs_next_flood;
-    end else if (word_open) begin
-      buffer_index[!walk_buffer] <= word_open_index;
     end
   end
 
   // READ REQUESTS TO THE TABLE SIDE
   // Each request is a level that the table side issues in the lane's slot.
   // The level moves on once the issue is seen, always on a core-only edge.
+  // Flood words are read in walk order: the current word, the next word, then
+  // the spare.
   logic       tunnel_pick;
-  logic       flood_pick;
-
-  logic       walk_buffer_next;
+  logic [1:0] flood_pick;
+  logic [1:0] walk_buffer_next;
+  logic [1:0] walk_other_next;
+  logic [1:0] walk_spare_next;
   logic [7:0] tunnel_pick_index;
 
-  assign walk_buffer_next = flood_start ? start_base : walk_buffer ^ word_done;
+  assign walk_buffer_next = flood_start ? start_base : word_done ? walk_other : walk_buffer;
+  assign walk_other_next = flood_start ? start_other : word_done ? walk_buffer : walk_other;
+  assign walk_spare_next = 2'd3 ^ walk_buffer_next ^ walk_other_next;
 
   // The oldest tunnel copy is read first. Its register is the one left after this
   // edge's take, since the register freed by the take may be written anew at once.
   always_comb begin
     tunnel_pick = (tunnel_state_next[tunnel_head_next] == ENTRY_WANTED) ? tunnel_head_next : !tunnel_head_next;
-    flood_pick = (buffer_state_next[walk_buffer_next] == BUFFER_WANTED) ? walk_buffer_next : !walk_buffer_next;
+    if (buffer_state_next[walk_buffer_next] == BUFFER_WANTED)
+      flood_pick = walk_buffer_next;
+    else if (buffer_state_next[walk_other_next] == BUFFER_WANTED)
+      flood_pick = walk_other_next;
+    else
+      flood_pick = walk_spare_next;
   end
 
   // A new entry is written at this edge too, so its index comes from the allocation.
@@ -745,11 +781,7 @@ module hpe_lane_replicate
       tunnel_wanted_entry <= tunnel_pick;
       tunnel_wanted_index <= tunnel_pick_index;
       flood_wanted_buffer <= flood_pick;
-      flood_wanted_index <= (prefetch_take && flood_pick == prefetch_target) ? rs_next_flood
-                          : flood_start ? ((flood_pick == start_base) ? rs_flood : rs_flood + 8'd1)
-                          : (word_again && walk_buffer == flood_pick) ? word_again_index
-                          : (word_open && flood_pick == !walk_buffer) ? word_open_index
-                          : buffer_index[flood_pick];
+      flood_wanted_index <= buffer_index_next[flood_pick];
     end
   end
 
@@ -813,7 +845,7 @@ module hpe_lane_replicate
   logic [3:0] tunnel_flight;
   logic [3:0] tunnel_flight_entry;
   logic [3:0] flood_flight;
-  logic [3:0] flood_flight_buffer;
+  logic [7:0] flood_flight_buffer;      // two bits per stage
 
   always_ff @(posedge clk_tbl) begin
     if (!core_rst_tbl_n) begin
@@ -839,10 +871,10 @@ module hpe_lane_replicate
     fl_req_index <= flood_wanted_index;
     flood_issue_buffer <= flood_wanted_buffer;
     tunnel_flight_entry <= {tunnel_flight_entry[2:0], tunnel_issue_entry};
-    flood_flight_buffer <= {flood_flight_buffer[2:0], flood_issue_buffer};
+    flood_flight_buffer <= {flood_flight_buffer[5:0], flood_issue_buffer};
     tunnel_arrived_entry <= tunnel_flight_entry[3];
     tunnel_arrived_ok <= tn_rsp_valid;
-    flood_arrived_buffer <= flood_flight_buffer[3];
+    flood_arrived_buffer <= flood_flight_buffer[7:6];
     flood_arrived_ok <= fl_rsp_valid;
   end
 
@@ -866,12 +898,12 @@ module hpe_lane_replicate
     assign tunnel_data[e] = data;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_flood
+  for (genvar b = 0; b < 3; b++) begin : g_flood
     logic flood_clk;
 
     hpe_clock_gate u_flood_gate (
       .clk         (clk_tbl),
-      .enable      (flood_flight[3] & (flood_flight_buffer[3] == 1'(b))),
+      .enable      (flood_flight[3] & (flood_flight_buffer[7:6] == 2'(b))),
       .test_enable (scan_en),
       .gated_clk   (flood_clk)
     );
