@@ -135,9 +135,37 @@ module hpe_lane_replicate
   logic                   entry_free;
   logic                   cd_take;
 
+  // ENTRY READ VIEWS
+  // The indexes of the three-entry arrays here and of the flood word buffers
+  // never reach 3. The fourth place repeats the third, so every read has one
+  // defined value in simulation and in the netlist.
+  logic [3:0]             entry_valid_read;
+  logic [3:0]             entry_closed_read;
+  logic [3:0]             entry_last_read;
+  logic [3:0]             entry_flood_read;
+  logic [3:0]             entry_reply_read;
+  logic [3:0]             entry_tunnel_read;
+  logic [2:0]             entry_kind_read [4];
+  logic [11:0]            entry_dest_read [4];
+  logic [WINDOW_BITS-1:0] entry_window_read [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry_read
+    localparam int SOURCE = (i == 3) ? 2 : i;
+
+    assign entry_valid_read[i] = entry_valid[SOURCE];
+    assign entry_closed_read[i] = entry_closed[SOURCE];
+    assign entry_last_read[i] = entry_last[SOURCE];
+    assign entry_flood_read[i] = entry_flood[SOURCE];
+    assign entry_reply_read[i] = entry_reply[SOURCE];
+    assign entry_tunnel_read[i] = entry_tunnel[SOURCE];
+    assign entry_kind_read[i] = entry_kind[SOURCE];
+    assign entry_dest_read[i] = entry_dest[SOURCE];
+    assign entry_window_read[i] = entry_window[SOURCE];
+  end
+
   // An entry can be refilled in the cycle its descriptor leaves.
   assign cd_take = cd_valid & cd_ready;
-  assign entry_free = !entry_valid[queue_tail] | (cd_take & (queue_head == queue_tail));
+  assign entry_free = !entry_valid_read[queue_tail] | (cd_take & (queue_head == queue_tail));
   assign queue_newest = (queue_tail == 2'd0) ? 2'd2 : queue_tail - 2'd1;
 
   // TUNNEL ENTRY REGISTERS
@@ -151,7 +179,7 @@ module hpe_lane_replicate
   logic       tunnel_free;
   logic       tunnel_take;
 
-  assign tunnel_take = cd_take & entry_tunnel[queue_head];
+  assign tunnel_take = cd_take & entry_tunnel_read[queue_head];
   assign tunnel_free = !tunnel_used[tunnel_tail] | (tunnel_take & (tunnel_head == tunnel_tail));
   assign tunnel_head_next = tunnel_head ^ tunnel_take;
 
@@ -204,6 +232,25 @@ module hpe_lane_replicate
   logic       next_open_known;
 
   assign walk_spare = 2'd3 ^ walk_buffer ^ walk_other;
+
+  // BUFFER READ VIEWS
+  logic [1:0]  buffer_state_read [4];
+  logic [1:0]  buffer_state_next_read [4];
+  logic [3:0]  buffer_stale_read;
+  logic [7:0]  buffer_index_next_read [4];
+  logic [3:0]  word_has_end_read;
+  logic [63:0] flood_word_read [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_buffer_read
+    localparam int SOURCE = (i == 3) ? 2 : i;
+
+    assign buffer_state_read[i] = buffer_state[SOURCE];
+    assign buffer_state_next_read[i] = buffer_state_next[SOURCE];
+    assign buffer_stale_read[i] = buffer_stale[SOURCE];
+    assign buffer_index_next_read[i] = buffer_index_next[SOURCE];
+    assign word_has_end_read[i] = word_has_end[SOURCE];
+    assign flood_word_read[i] = flood_word[SOURCE];
+  end
 
   assign phase_step = !shared_edge_next;
 
@@ -276,7 +323,7 @@ module hpe_lane_replicate
       start_base = 2'd2;
     other_low = (start_base == 2'd0) ? 2'd1 : 2'd0;
     other_high = (start_base == 2'd2) ? 2'd1 : 2'd2;
-    start_other = (buffer_state[other_low] == BUFFER_READING) ? other_high : other_low;
+    start_other = (buffer_state_read[other_low] == BUFFER_READING) ? other_high : other_low;
     start_spare = 2'd3 ^ start_base ^ start_other;
   end
 
@@ -325,12 +372,12 @@ module hpe_lane_replicate
   logic        word_again;
   logic [7:0]  word_again_index;
 
-  assign member = flood_word[walk_buffer][16*walk_count[1:0] +: 16];
+  assign member = flood_word_read[walk_buffer][16*walk_count[1:0] +: 16];
   assign member_end = (member == MEMBER_END);
   assign member_source = (member == rs_tuser[31:16]);
   assign member_take = !member_end & !member_source;
   assign member_final = member_end | (walk_count == 4'd15);
-  assign walk_ready = (walk_state == WALK_FLOOD) & (buffer_state[walk_buffer] == BUFFER_READY);
+  assign walk_ready = (walk_state == WALK_FLOOD) & (buffer_state_read[walk_buffer] == BUFFER_READY);
 
   assign walk_take = walk_ready & member_take & new_room;
   assign walk_release = walk_ready & !member_take & member_final & !tail_open & new_room;
@@ -343,8 +390,8 @@ module hpe_lane_replicate
   // The word after the next is read as the walk leaves a word only where the
   // next word has landed without the list's end. Otherwise word_open reads it.
   assign next_arriving = phase_step & flood_arrived & flood_arrived_ok & (flood_arrived_buffer == walk_other)
-                       & (buffer_state[walk_other] == BUFFER_READING) & !buffer_stale[walk_other];
-  assign next_open_known = ((buffer_state[walk_other] == BUFFER_READY) | next_arriving) & !word_has_end[walk_other];
+                       & (buffer_state_read[walk_other] == BUFFER_READING) & !buffer_stale_read[walk_other];
+  assign next_open_known = ((buffer_state_read[walk_other] == BUFFER_READY) | next_arriving) & !word_has_end_read[walk_other];
   assign word_again = word_done & !walk_count[3] & next_open_known;
   assign word_again_index = rs_flood + {5'd0, walk_count[3:2] + 3'd2};
 
@@ -571,13 +618,13 @@ module hpe_lane_replicate
 
   // Past the first word, the next buffer may already read the word after, as
   // word_again decided, and is then left alone.
-  assign ahead_free = (buffer_state[walk_other] == BUFFER_EMPTY) & !buffer_stale[walk_other];
+  assign ahead_free = (buffer_state_read[walk_other] == BUFFER_EMPTY) & !buffer_stale_read[walk_other];
   assign word_open = phase_step & flood_arrived & flood_arrived_ok
                    & (walk_state == WALK_FLOOD) & (walk_count[1:0] == 2'd0) & (walk_count[3:2] != 2'd3)
                    & (flood_arrived_buffer == walk_buffer)
-                   & (buffer_state[walk_buffer] == BUFFER_READING)
-                   & !buffer_stale[walk_buffer]
-                   & !word_has_end[walk_buffer]
+                   & (buffer_state_read[walk_buffer] == BUFFER_READING)
+                   & !buffer_stale_read[walk_buffer]
+                   & !word_has_end_read[walk_buffer]
                    & ((walk_count[3:2] == 2'd0) | ahead_free);
   assign word_open_index = rs_flood + {6'd0, walk_count[3:2]} + 8'd1;
 
@@ -589,13 +636,13 @@ module hpe_lane_replicate
 
   assign prefetch_target = flood_start ? start_spare : walk_spare;
   assign prefetch_take = phase_step & rs_next_flood_valid
-                       & (buffer_state[prefetch_target] == BUFFER_EMPTY) & !buffer_stale[prefetch_target]
+                       & (buffer_state_read[prefetch_target] == BUFFER_EMPTY) & !buffer_stale_read[prefetch_target]
                        & (flood_start | ((walk_state == WALK_FLOOD) & !prefetch_valid));
-  assign prefetch_ready_open = flood_start & prefetch_valid & !word_has_end[prefetch_buffer]
-                             & ((buffer_state[prefetch_buffer] == BUFFER_READY)
+  assign prefetch_ready_open = flood_start & prefetch_valid & !word_has_end_read[prefetch_buffer]
+                             & ((buffer_state_read[prefetch_buffer] == BUFFER_READY)
                                 | (flood_arrived & flood_arrived_ok & (flood_arrived_buffer == prefetch_buffer)
-                                   & (buffer_state[prefetch_buffer] == BUFFER_READING)
-                                   & !buffer_stale[prefetch_buffer]));
+                                   & (buffer_state_read[prefetch_buffer] == BUFFER_READING)
+                                   & !buffer_stale_read[prefetch_buffer]));
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
@@ -731,7 +778,7 @@ module hpe_lane_replicate
       else if (walk_close)
         tail_open <= 1'b0;
 
-      flood_windows <= flood_windows + 2'(flood_start) - 2'(cd_take && entry_flood[queue_head] && cd_last);
+      flood_windows <= flood_windows + 2'(flood_start) - 2'(cd_take && entry_flood_read[queue_head] && cd_last);
     end
   end
 
@@ -755,9 +802,9 @@ module hpe_lane_replicate
   // edge's take, since the register freed by the take may be written anew at once.
   always_comb begin
     tunnel_pick = (tunnel_state_next[tunnel_head_next] == ENTRY_WANTED) ? tunnel_head_next : !tunnel_head_next;
-    if (buffer_state_next[walk_buffer_next] == BUFFER_WANTED)
+    if (buffer_state_next_read[walk_buffer_next] == BUFFER_WANTED)
       flood_pick = walk_buffer_next;
-    else if (buffer_state_next[walk_other_next] == BUFFER_WANTED)
+    else if (buffer_state_next_read[walk_other_next] == BUFFER_WANTED)
       flood_pick = walk_other_next;
     else
       flood_pick = walk_spare_next;
@@ -772,7 +819,7 @@ module hpe_lane_replicate
       flood_wanted <= 1'b0;
     end else if (phase_step) begin
       tunnel_wanted <= (tunnel_state_next[tunnel_pick] == ENTRY_WANTED);
-      flood_wanted <= (buffer_state_next[flood_pick] == BUFFER_WANTED);
+      flood_wanted <= (buffer_state_next_read[flood_pick] == BUFFER_WANTED);
     end
   end
 
@@ -781,7 +828,7 @@ module hpe_lane_replicate
       tunnel_wanted_entry <= tunnel_pick;
       tunnel_wanted_index <= tunnel_pick_index;
       flood_wanted_buffer <= flood_pick;
-      flood_wanted_index <= buffer_index_next[flood_pick];
+      flood_wanted_index <= buffer_index_next_read[flood_pick];
     end
   end
 
@@ -789,7 +836,7 @@ module hpe_lane_replicate
   logic release_event;
 
   assign release_event = (config_finish & config_done & config_abort)
-                       | (cd_take & entry_reply[queue_head]);
+                       | (cd_take & entry_reply_read[queue_head]);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -819,13 +866,13 @@ module hpe_lane_replicate
                        & tunnel_arrived
                        & (tunnel_arrived_entry == tunnel_head)
                        & tunnel_arrived_ok;
-  assign cd_valid = entry_valid[queue_head] & entry_closed[queue_head]
-                  & (!entry_tunnel[queue_head] | (tunnel_state[tunnel_head] == ENTRY_READY) | head_arriving);
-  assign cd_kind = entry_kind[queue_head];
-  assign cd_dest = entry_dest[queue_head];
-  assign cd_last = entry_last[queue_head];
-  assign {cd_slot, cd_handle, cd_offset, cd_length, cd_sport, cd_vni} = entry_window[queue_head];
-  assign cd_entry = entry_reply[queue_head] ? config_data : tunnel_data[tunnel_head];
+  assign cd_valid = entry_valid_read[queue_head] & entry_closed_read[queue_head]
+                  & (!entry_tunnel_read[queue_head] | (tunnel_state[tunnel_head] == ENTRY_READY) | head_arriving);
+  assign cd_kind = entry_kind_read[queue_head];
+  assign cd_dest = entry_dest_read[queue_head];
+  assign cd_last = entry_last_read[queue_head];
+  assign {cd_slot, cd_handle, cd_offset, cd_length, cd_sport, cd_vni} = entry_window_read[queue_head];
+  assign cd_entry = entry_reply_read[queue_head] ? config_data : tunnel_data[tunnel_head];
   assign cd_reply = config_reply;
 
   // COUNTER PULSES
