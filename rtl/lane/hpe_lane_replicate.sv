@@ -100,7 +100,7 @@ module hpe_lane_replicate
   logic       tunnel_wanted_entry;
   logic [7:0] tunnel_wanted_index;
   logic       flood_wanted;
-  logic       flood_wanted_buffer;
+  logic [1:0] flood_wanted_buffer;
   logic [7:0] flood_wanted_index;
 
   // TABLE SIDE REGISTERS SEEN BY THE CORE
@@ -109,33 +109,79 @@ module hpe_lane_replicate
   logic         tunnel_arrived_entry;
   logic         tunnel_arrived_ok;
   logic [255:0] tunnel_data [2];
-  logic         flood_issue_buffer;
+  logic [1:0]   flood_issue_buffer;
   logic         flood_arrived;
-  logic         flood_arrived_buffer;
+  logic [1:0]   flood_arrived_buffer;
   logic         flood_arrived_ok;
-  logic [63:0]  flood_word [2];
+  logic [63:0]  flood_word [3];
 
   // COPY QUEUE
-  // Two entries in copy order, each with its own tunnel entry register on the
-  // table side. An entry leaves when the rewrite takes its descriptor.
-  logic [1:0]             entry_valid;
-  logic [1:0]             entry_closed;    // last flag known
-  logic [1:0]             entry_last;
-  logic [1:0]             entry_flood;
-  logic [1:0]             entry_reply;
-  logic [2:0]             entry_kind [2];
-  logic [11:0]            entry_dest [2];
-  logic [1:0]             entry_state [2];
-  logic [1:0]             entry_state_next [2];
-  logic [WINDOW_BITS-1:0] entry_window [2];
-  logic                   queue_head;
-  logic                   queue_tail;
-  logic                   can_alloc;
+  // Three entries in copy order and two tunnel entry registers on the table
+  // side, taken by tunnel copies in the same order. A release, local copy or
+  // reply needs no register, so it never holds back the read of the tunnel
+  // copy behind it. An entry leaves when the rewrite takes its descriptor.
+  logic [2:0]             entry_valid;
+  logic [2:0]             entry_closed;    // last flag known
+  logic [2:0]             entry_last;
+  logic [2:0]             entry_flood;
+  logic [2:0]             entry_reply;
+  logic [2:0]             entry_tunnel;
+  logic [2:0]             entry_kind [3];
+  logic [11:0]            entry_dest [3];
+  logic [WINDOW_BITS-1:0] entry_window [3];
+  logic [1:0]             queue_head;
+  logic [1:0]             queue_tail;
+  logic [1:0]             queue_newest;    // entry written before the tail
+  logic                   entry_free;
   logic                   cd_take;
+
+  // ENTRY READ VIEWS
+  // The indexes of the three-entry arrays here and of the flood word buffers
+  // never reach 3. The fourth place repeats the third, so every read has one
+  // defined value in simulation and in the netlist.
+  logic [3:0]             entry_valid_read;
+  logic [3:0]             entry_closed_read;
+  logic [3:0]             entry_last_read;
+  logic [3:0]             entry_flood_read;
+  logic [3:0]             entry_reply_read;
+  logic [3:0]             entry_tunnel_read;
+  logic [2:0]             entry_kind_read [4];
+  logic [11:0]            entry_dest_read [4];
+  logic [WINDOW_BITS-1:0] entry_window_read [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry_read
+    localparam int SOURCE = (i == 3) ? 2 : i;
+
+    assign entry_valid_read[i] = entry_valid[SOURCE];
+    assign entry_closed_read[i] = entry_closed[SOURCE];
+    assign entry_last_read[i] = entry_last[SOURCE];
+    assign entry_flood_read[i] = entry_flood[SOURCE];
+    assign entry_reply_read[i] = entry_reply[SOURCE];
+    assign entry_tunnel_read[i] = entry_tunnel[SOURCE];
+    assign entry_kind_read[i] = entry_kind[SOURCE];
+    assign entry_dest_read[i] = entry_dest[SOURCE];
+    assign entry_window_read[i] = entry_window[SOURCE];
+  end
 
   // An entry can be refilled in the cycle its descriptor leaves.
   assign cd_take = cd_valid & cd_ready;
-  assign can_alloc = !entry_valid[queue_tail] | (cd_take & (queue_head == queue_tail));
+  assign entry_free = !entry_valid_read[queue_tail] | (cd_take & (queue_head == queue_tail));
+  assign queue_newest = (queue_tail == 2'd0) ? 2'd2 : queue_tail - 2'd1;
+
+  // TUNNEL ENTRY REGISTERS
+  logic [1:0] tunnel_used;
+  logic [1:0] tunnel_state [2];
+  logic [1:0] tunnel_state_next [2];
+  logic [7:0] tunnel_index [2];
+  logic       tunnel_head;       // register of the oldest queued tunnel copy
+  logic       tunnel_tail;
+  logic       tunnel_head_next;
+  logic       tunnel_free;
+  logic       tunnel_take;
+
+  assign tunnel_take = cd_take & entry_tunnel_read[queue_head];
+  assign tunnel_free = !tunnel_used[tunnel_tail] | (tunnel_take & (tunnel_head == tunnel_tail));
+  assign tunnel_head_next = tunnel_head ^ tunnel_take;
 
   logic                   release_pending;   // configuration release waits for a core-only edge
 
@@ -148,37 +194,63 @@ module hpe_lane_replicate
   logic                   hold_flood;
   logic                   hold_reply;
   logic [2:0]             hold_kind;
+  logic                   hold_kind_tunnel;
   logic [11:0]            hold_dest;
   logic [WINDOW_BITS-1:0] hold_window;
   logic                   hold_move;
   logic                   new_room;
 
-  assign hold_move = hold_valid & can_alloc;
+  assign hold_kind_tunnel = (hold_kind == KIND_TUNNEL);
+  assign hold_move = hold_valid & entry_free & (!hold_kind_tunnel | tunnel_free);
   assign new_room = !hold_valid | hold_move;
 
   // WALK STATE
+  // Three flood word buffers: the walk's current word, its next word, and the
+  // spare, which reads the next flood window's first word.
   logic [1:0] walk_state;
   logic [3:0] walk_count;       // flood members passed
-  logic       walk_base;        // buffer of the first list word
+  logic [1:0] walk_buffer;      // buffer of the current word
+  logic [1:0] walk_other;       // buffer of the next word
+  logic [1:0] walk_spare;
   logic       tail_open;        // newest descriptor waits for its last flag
-  logic [1:0] buffer_state [2];
-  logic [1:0] buffer_state_next [2];
-  logic [1:0] buffer_stale;     // word read for a walk that has ended
-  logic [1:0] buffer_stale_next;
-  logic [7:0] buffer_index [2];
+  logic [1:0] buffer_state [3];
+  logic [1:0] buffer_state_next [3];
+  logic [2:0] buffer_stale;     // word read for a walk that has ended
+  logic [2:0] buffer_stale_next;
+  logic [2:0] buffer_rewant;    // read again once the stale word has landed
+  logic [2:0] buffer_rewant_next;
+  logic [7:0] buffer_index [3];
+  logic [7:0] buffer_index_next [3];
   logic [1:0] flood_windows;    // flood windows from walk start to last descriptor
   logic       phase_step;       // a core edge that no table edge shares
   logic       prefetch_valid;   // prefetch_buffer holds or reads the next list's first word
-  logic       prefetch_buffer;
+  logic [1:0] prefetch_buffer;
   logic       prefetch_take;
-  logic       prefetch_cancel;
   logic       prefetch_ready_open;
-  logic [1:0] list_words;       // last word of the last list walked
-  logic [1:0] word_has_end;
+  logic [2:0] word_has_end;
   logic       next_arriving;    // the walk's next word lands at this edge
-  logic       next_end_known;
   logic       next_open_known;
-  logic       next_predicted_last;
+
+  assign walk_spare = 2'd3 ^ walk_buffer ^ walk_other;
+
+  // BUFFER READ VIEWS
+  logic [1:0]  buffer_state_read [4];
+  logic [1:0]  buffer_state_next_read [4];
+  logic [3:0]  buffer_stale_read;
+  logic [7:0]  buffer_index_next_read [4];
+  logic [3:0]  word_has_end_read;
+  logic [63:0] flood_word_read [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_buffer_read
+    localparam int SOURCE = (i == 3) ? 2 : i;
+
+    assign buffer_state_read[i] = buffer_state[SOURCE];
+    assign buffer_state_next_read[i] = buffer_state_next[SOURCE];
+    assign buffer_stale_read[i] = buffer_stale[SOURCE];
+    assign buffer_index_next_read[i] = buffer_index_next[SOURCE];
+    assign word_has_end_read[i] = word_has_end[SOURCE];
+    assign flood_word_read[i] = flood_word[SOURCE];
+  end
 
   assign phase_step = !shared_edge_next;
 
@@ -189,7 +261,9 @@ module hpe_lane_replicate
   logic [2:0]  single_kind;
   logic [11:0] single_dest;
   logic        flood_start;
-  logic        start_base;
+  logic [1:0]  start_base;
+  logic [1:0]  start_other;
+  logic [1:0]  start_spare;
   logic        config_begin;
   logic        config_finish;
   logic        config_lost;
@@ -232,7 +306,26 @@ module hpe_lane_replicate
   assign flood_start = (walk_state == WALK_IDLE) & rs_valid & record_flood & phase_step
                      & (flood_windows != 2'(HELD_WINDOWS))
                      & (prefetch_valid | (!flood_wanted & !fl_req_valid));
-  assign start_base = prefetch_valid ? prefetch_buffer : (buffer_state[0] == BUFFER_READING);
+
+  // A walk starts on the word read ahead for it, or else on a buffer with no
+  // read in flight. Its next word goes to another such buffer where there is one.
+  logic [1:0] other_low;
+  logic [1:0] other_high;
+
+  always_comb begin
+    if (prefetch_valid)
+      start_base = prefetch_buffer;
+    else if (buffer_state[0] != BUFFER_READING)
+      start_base = 2'd0;
+    else if (buffer_state[1] != BUFFER_READING)
+      start_base = 2'd1;
+    else
+      start_base = 2'd2;
+    other_low = (start_base == 2'd0) ? 2'd1 : 2'd0;
+    other_high = (start_base == 2'd2) ? 2'd1 : 2'd2;
+    start_other = (buffer_state_read[other_low] == BUFFER_READING) ? other_high : other_low;
+    start_spare = 2'd3 ^ start_base ^ start_other;
+  end
 
   // A reply still queued reads its data from the configuration unit, so the
   // next command waits for it to leave, also across a table reset.
@@ -264,7 +357,6 @@ module hpe_lane_replicate
   // The member leaves the table side flood word register, is compared with the
   // source port and becomes a descriptor in the same core cycle, so a skipped
   // member never costs a tunnel read.
-  logic        walk_buffer;
   logic [15:0] member;
   logic        member_end;
   logic        member_source;
@@ -280,13 +372,12 @@ module hpe_lane_replicate
   logic        word_again;
   logic [7:0]  word_again_index;
 
-  assign walk_buffer = walk_count[2] ^ walk_base;
-  assign member = flood_word[walk_buffer][16*walk_count[1:0] +: 16];
+  assign member = flood_word_read[walk_buffer][16*walk_count[1:0] +: 16];
   assign member_end = (member == MEMBER_END);
   assign member_source = (member == rs_tuser[31:16]);
   assign member_take = !member_end & !member_source;
   assign member_final = member_end | (walk_count == 4'd15);
-  assign walk_ready = (walk_state == WALK_FLOOD) & (buffer_state[walk_buffer] == BUFFER_READY);
+  assign walk_ready = (walk_state == WALK_FLOOD) & (buffer_state_read[walk_buffer] == BUFFER_READY);
 
   assign walk_take = walk_ready & member_take & new_room;
   assign walk_release = walk_ready & !member_take & member_final & !tail_open & new_room;
@@ -295,14 +386,13 @@ module hpe_lane_replicate
   assign walk_end = walk_step & member_final;
 
   assign word_done = walk_step & !member_final & (walk_count[1:0] == 2'd3);
-  // The word after the next is read at once only where the next word is known to be open,
-  // or, while it is still on its way, where the last list did not end in it.
-  assign next_arriving = phase_step & flood_arrived & flood_arrived_ok & (flood_arrived_buffer == !walk_buffer)
-                       & (buffer_state[!walk_buffer] == BUFFER_READING) & !buffer_stale[!walk_buffer];
-  assign next_end_known = ((buffer_state[!walk_buffer] == BUFFER_READY) | next_arriving) & word_has_end[!walk_buffer];
-  assign next_open_known = ((buffer_state[!walk_buffer] == BUFFER_READY) | next_arriving) & !word_has_end[!walk_buffer];
-  assign next_predicted_last = (walk_count[3:2] + 2'd1) >= list_words;
-  assign word_again = word_done & !walk_count[3] & !next_end_known & (next_open_known | !next_predicted_last);
+
+  // The word after the next is read as the walk leaves a word only where the
+  // next word has landed without the list's end. Otherwise word_open reads it.
+  assign next_arriving = phase_step & flood_arrived & flood_arrived_ok & (flood_arrived_buffer == walk_other)
+                       & (buffer_state_read[walk_other] == BUFFER_READING) & !buffer_stale_read[walk_other];
+  assign next_open_known = ((buffer_state_read[walk_other] == BUFFER_READY) | next_arriving) & !word_has_end_read[walk_other];
+  assign word_again = word_done & !walk_count[3] & next_open_known;
   assign word_again_index = rs_flood + {5'd0, walk_count[3:2] + 3'd2};
 
   // NEW DESCRIPTOR
@@ -315,7 +405,7 @@ module hpe_lane_replicate
   logic        new_direct;
 
   assign new_valid = single_new | walk_take | walk_release | config_finish;
-  assign new_direct = new_valid & !hold_valid & can_alloc;
+  assign new_direct = new_valid & !hold_valid & entry_free & ((new_kind != KIND_TUNNEL) | tunnel_free);
   assign rs_ready = single_new | walk_end | config_finish;
 
   always_comb begin
@@ -398,18 +488,56 @@ module hpe_lane_replicate
   assign alloc_reply = hold_valid ? hold_reply : new_reply;
   assign alloc_window = hold_valid ? hold_window : {rs_slot, rs_tuser[15:0], rs_offset, rs_length, rs_sport, rs_vni};
 
-  // ENTRY STATE
+  // TUNNEL REGISTER STATE
+  logic alloc_tunnel;
+
+  assign alloc_tunnel = alloc & (alloc_kind == KIND_TUNNEL);
+
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      entry_state_next[e] = entry_state[e];
-      if (phase_step && tn_req_valid && tunnel_issue_entry == 1'(e))
-        entry_state_next[e] = ENTRY_READING;
-      if (phase_step && tunnel_arrived && tunnel_arrived_entry == 1'(e) && entry_state[e] == ENTRY_READING)
-        entry_state_next[e] = tunnel_arrived_ok ? ENTRY_READY : ENTRY_WANTED;
-      if (alloc && queue_tail == 1'(e))
-        entry_state_next[e] = (alloc_kind == KIND_TUNNEL) ? ENTRY_WANTED : ENTRY_READY;
+    for (int r = 0; r < 2; r++) begin
+      tunnel_state_next[r] = tunnel_state[r];
+      if (phase_step && tn_req_valid && tunnel_issue_entry == 1'(r))
+        tunnel_state_next[r] = ENTRY_READING;
+      if (phase_step && tunnel_arrived && tunnel_arrived_entry == 1'(r) && tunnel_state[r] == ENTRY_READING)
+        tunnel_state_next[r] = tunnel_arrived_ok ? ENTRY_READY : ENTRY_WANTED;
+      if (alloc_tunnel && tunnel_tail == 1'(r))
+        tunnel_state_next[r] = ENTRY_WANTED;
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      tunnel_used <= '0;
+      tunnel_head <= 1'b0;
+      tunnel_tail <= 1'b0;
+      for (int r = 0; r < 2; r++)
+        tunnel_state[r] <= ENTRY_READY;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        tunnel_state[r] <= tunnel_state_next[r];
+        if (alloc_tunnel && tunnel_tail == 1'(r))
+          tunnel_used[r] <= 1'b1;
+        else if (tunnel_take && tunnel_head == 1'(r))
+          tunnel_used[r] <= 1'b0;
+      end
+      if (alloc_tunnel)
+        tunnel_tail <= !tunnel_tail;
+      tunnel_head <= tunnel_head_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 2; r++)
+      if (alloc_tunnel && tunnel_tail == 1'(r))
+        tunnel_index[r] <= alloc_dest[7:0];
+  end
+
+  // QUEUE STATE
+  logic [1:0] queue_tail_step;
+  logic [1:0] queue_head_step;
+
+  assign queue_tail_step = (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
+  assign queue_head_step = (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -418,50 +546,49 @@ module hpe_lane_replicate
       entry_last <= '0;
       entry_flood <= '0;
       entry_reply <= '0;
-      queue_head <= 1'b0;
-      queue_tail <= 1'b0;
-      for (int e = 0; e < 2; e++)
-        entry_state[e] <= ENTRY_READY;
+      entry_tunnel <= '0;
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        entry_state[e] <= entry_state_next[e];
-        if (alloc && queue_tail == 1'(e)) begin
+      for (int e = 0; e < 3; e++) begin
+        if (alloc && queue_tail == 2'(e)) begin
           entry_valid[e] <= 1'b1;
           entry_closed[e] <= alloc_closed;
           entry_last[e] <= alloc_last;
           entry_flood[e] <= alloc_flood;
           entry_reply[e] <= alloc_reply;
-        end else if (cd_take && queue_head == 1'(e)) begin
+          entry_tunnel[e] <= (alloc_kind == KIND_TUNNEL);
+        end else if (cd_take && queue_head == 2'(e)) begin
           entry_valid[e] <= 1'b0;
         end
-        if (close_queue && queue_tail != 1'(e)) begin
+        if (close_queue && queue_newest == 2'(e)) begin
           entry_closed[e] <= 1'b1;
           entry_last[e] <= !member_take;
         end
       end
       if (alloc)
-        queue_tail <= !queue_tail;
+        queue_tail <= queue_tail_step;
       if (cd_take)
-        queue_head <= !queue_head;
+        queue_head <= queue_head_step;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    for (int e = 0; e < 2; e++) begin
-      if (alloc && queue_tail == 1'(e)) begin
+    for (int e = 0; e < 3; e++) begin
+      if (alloc && queue_tail == 2'(e)) begin
         entry_kind[e] <= alloc_kind;
         entry_dest[e] <= alloc_dest;
       end
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_window
+  for (genvar e = 0; e < 3; e++) begin : g_window
     logic                   window_clk;
     logic [WINDOW_BITS-1:0] window;
 
     hpe_clock_gate u_window_gate (
       .clk         (clk_core),
-      .enable      (alloc & (queue_tail == 1'(e))),
+      .enable      (alloc & (queue_tail == 2'(e))),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
     );
@@ -474,112 +601,122 @@ module hpe_lane_replicate
   end
 
   // WALK CONTROL
-  // A word read for a walk that has ended is dropped when it arrives, and the
-  // next walk starts its list in the other buffer meanwhile. The second word
-  // is read only once the first has arrived without the list's end, so a list
-  // of one word costs the lane one table slot.
+  // The next word is read only once the current one has arrived without the
+  // list's end, so a list of one word costs the lane one table slot. A word
+  // read for a walk that has ended is dropped when it arrives.
   logic       word_open;
   logic [7:0] word_open_index;
   logic       ahead_free;
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < 3; b++) begin
       word_has_end[b] = 1'b0;
       for (int m = 0; m < 4; m++)
         word_has_end[b] = word_has_end[b] | (flood_word[b][16*m +: 16] == MEMBER_END);
     end
   end
 
-  // Past the first word, the other buffer may already read the word after, as word_again
-  // decided, and is then left alone.
-  assign ahead_free = ((buffer_state[!walk_buffer] == BUFFER_EMPTY) & !buffer_stale[!walk_buffer])
-                    | (prefetch_valid & (prefetch_buffer == !walk_buffer));
+  // Past the first word, the next buffer may already read the word after, as
+  // word_again decided, and is then left alone.
+  assign ahead_free = (buffer_state_read[walk_other] == BUFFER_EMPTY) & !buffer_stale_read[walk_other];
   assign word_open = phase_step & flood_arrived & flood_arrived_ok
                    & (walk_state == WALK_FLOOD) & (walk_count[1:0] == 2'd0) & (walk_count[3:2] != 2'd3)
                    & (flood_arrived_buffer == walk_buffer)
-                   & (buffer_state[walk_buffer] == BUFFER_READING)
-                   & !buffer_stale[walk_buffer]
-                   & !word_has_end[walk_buffer]
+                   & (buffer_state_read[walk_buffer] == BUFFER_READING)
+                   & !buffer_stale_read[walk_buffer]
+                   & !word_has_end_read[walk_buffer]
                    & ((walk_count[3:2] == 2'd0) | ahead_free);
   assign word_open_index = rs_flood + {6'd0, walk_count[3:2]} + 8'd1;
 
-  // The next window's first list word is read into the other buffer once the
-  // walk is in the last word of its list, and ahead of that word's arrival
-  // where the last list walked ended in the same word, so that back-to-back
-  // floods of one word each take one table slot apiece. A word that then
-  // arrives without the list's end takes the buffer back for the word after.
-  // A walk that starts on a prefetched word passes the other buffer on to the
+  // The spare reads the next flood window's first word from the start of the
+  // walk on, whatever the length of the current list, and keeps it until that
+  // walk starts. A walk that starts on it hands the buffer left over to the
   // window after it in the same cycle.
-  logic prefetch_target;
-  logic walk_last_known;
-  logic walk_last_predicted;
-  logic prefetch_end_known;
+  logic [1:0] prefetch_target;
 
-  assign walk_last_known = (walk_count[3:2] == 2'd3)
-                         | ((buffer_state[walk_buffer] == BUFFER_READY) & word_has_end[walk_buffer]);
-  assign walk_last_predicted = (buffer_state[walk_buffer] != BUFFER_READY) & (walk_count[3:2] >= list_words);
-  assign prefetch_end_known = word_has_end[prefetch_buffer]
-                            & ((buffer_state[prefetch_buffer] == BUFFER_READY)
-                               | (flood_arrived & flood_arrived_ok & (flood_arrived_buffer == prefetch_buffer)
-                                  & (buffer_state[prefetch_buffer] == BUFFER_READING)
-                                  & !buffer_stale[prefetch_buffer]));
-
-  assign prefetch_target = flood_start ? !start_base : !walk_buffer;
+  assign prefetch_target = flood_start ? start_spare : walk_spare;
   assign prefetch_take = phase_step & rs_next_flood_valid
-                       & (buffer_state[prefetch_target] == BUFFER_EMPTY) & !buffer_stale[prefetch_target]
-                       & (((walk_state == WALK_FLOOD) & !prefetch_valid
-                           & (walk_last_known | walk_last_predicted) & !word_open)
-                          | (flood_start & prefetch_valid & !prefetch_ready_open
-                             & ((list_words == 2'd0) | prefetch_end_known)));
-  assign prefetch_cancel = word_open & prefetch_valid;
-  assign prefetch_ready_open = flood_start & prefetch_valid & !word_has_end[prefetch_buffer]
-                             & ((buffer_state[prefetch_buffer] == BUFFER_READY)
+                       & (buffer_state_read[prefetch_target] == BUFFER_EMPTY) & !buffer_stale_read[prefetch_target]
+                       & (flood_start | ((walk_state == WALK_FLOOD) & !prefetch_valid));
+  assign prefetch_ready_open = flood_start & prefetch_valid & !word_has_end_read[prefetch_buffer]
+                             & ((buffer_state_read[prefetch_buffer] == BUFFER_READY)
                                 | (flood_arrived & flood_arrived_ok & (flood_arrived_buffer == prefetch_buffer)
-                                   & (buffer_state[prefetch_buffer] == BUFFER_READING)
-                                   & !buffer_stale[prefetch_buffer]));
+                                   & (buffer_state_read[prefetch_buffer] == BUFFER_READING)
+                                   & !buffer_stale_read[prefetch_buffer]));
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < 3; b++) begin
       buffer_state_next[b] = buffer_state[b];
       buffer_stale_next[b] = buffer_stale[b];
-      if (phase_step && fl_req_valid && flood_issue_buffer == 1'(b)) begin
+      buffer_rewant_next[b] = buffer_rewant[b];
+
+      // issue and arrival
+      if (phase_step && fl_req_valid && flood_issue_buffer == 2'(b)) begin
         buffer_state_next[b] = BUFFER_READING;
         buffer_stale_next[b] = (buffer_state[b] != BUFFER_WANTED)
-                             | ((walk_state != WALK_FLOOD) & !(prefetch_valid & (prefetch_buffer == 1'(b))));
+                             | ((walk_state != WALK_FLOOD) & !(prefetch_valid & (prefetch_buffer == 2'(b))));
+        buffer_rewant_next[b] = 1'b0;
       end
-      if (phase_step && flood_arrived && flood_arrived_buffer == 1'(b) && buffer_state[b] == BUFFER_READING) begin
+      if (phase_step && flood_arrived && flood_arrived_buffer == 2'(b) && buffer_state[b] == BUFFER_READING) begin
         buffer_stale_next[b] = 1'b0;
+        buffer_rewant_next[b] = 1'b0;
         if (buffer_stale[b])
-          buffer_state_next[b] = (walk_state == WALK_FLOOD || flood_start) ? BUFFER_WANTED : BUFFER_EMPTY;
+          buffer_state_next[b] = buffer_rewant[b] ? BUFFER_WANTED : BUFFER_EMPTY;
         else
           buffer_state_next[b] = flood_arrived_ok ? BUFFER_READY : BUFFER_WANTED;
       end
+
+      // walk start
       if (flood_start) begin
-        if (prefetch_valid && 1'(b) == start_base) begin
-          if (buffer_state_next[b] == BUFFER_EMPTY)
+        if (2'(b) == start_base) begin
+          if (!prefetch_valid || buffer_state_next[b] == BUFFER_EMPTY)
             buffer_state_next[b] = BUFFER_WANTED;
         end else if (buffer_state_next[b] == BUFFER_READING) begin
           buffer_stale_next[b] = 1'b1;
-        end else if (1'(b) == start_base || prefetch_ready_open) begin
+          buffer_rewant_next[b] = prefetch_ready_open & (2'(b) == start_other);
+        end else if (prefetch_ready_open && 2'(b) == start_other) begin
+          buffer_state_next[b] = BUFFER_WANTED;
+        end else begin
+          buffer_state_next[b] = BUFFER_EMPTY;
+        end
+      end
+
+      // walk steps
+      if (word_open && 2'(b) == walk_other) begin
+        if (buffer_state_next[b] == BUFFER_READING) begin
+          buffer_stale_next[b] = 1'b1;
+          buffer_rewant_next[b] = 1'b1;
+        end else begin
           buffer_state_next[b] = BUFFER_WANTED;
         end
       end
-      if (word_open && 1'(b) != walk_buffer) begin
-        if (buffer_state_next[b] == BUFFER_READING)
-          buffer_stale_next[b] = 1'b1;
-        else
-          buffer_state_next[b] = BUFFER_WANTED;
-      end
-      if (word_done && walk_buffer == 1'(b))
+      if (word_done && walk_buffer == 2'(b))
         buffer_state_next[b] = word_again ? BUFFER_WANTED : BUFFER_EMPTY;
-      if (walk_end && !(prefetch_valid && !prefetch_cancel && prefetch_buffer == 1'(b))) begin
+      if (walk_end && !(prefetch_valid && prefetch_buffer == 2'(b))) begin
+        buffer_rewant_next[b] = 1'b0;
         if (buffer_state_next[b] == BUFFER_READING)
           buffer_stale_next[b] = 1'b1;
         else
           buffer_state_next[b] = BUFFER_EMPTY;
       end
-      if (prefetch_take && 1'(b) == prefetch_target)
+      if (prefetch_take && 2'(b) == prefetch_target)
         buffer_state_next[b] = BUFFER_WANTED;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      buffer_index_next[b] = buffer_index[b];
+      if (flood_start && 2'(b) == start_base)
+        buffer_index_next[b] = rs_flood;
+      if (flood_start && 2'(b) == start_other)
+        buffer_index_next[b] = rs_flood + 8'd1;
+      if (word_again && 2'(b) == walk_buffer)
+        buffer_index_next[b] = word_again_index;
+      if (word_open && 2'(b) == walk_other)
+        buffer_index_next[b] = word_open_index;
+      if (prefetch_take && 2'(b) == prefetch_target)
+        buffer_index_next[b] = rs_next_flood;
     end
   end
 
@@ -588,29 +725,33 @@ module hpe_lane_replicate
       prefetch_valid <= 1'b0;
     else if (prefetch_take)
       prefetch_valid <= 1'b1;
-    else if (flood_start || prefetch_cancel)
+    else if (flood_start)
       prefetch_valid <= 1'b0;
   end
 
   always_ff @(posedge clk_core) begin
     if (prefetch_take)
       prefetch_buffer <= prefetch_target;
+    for (int b = 0; b < 3; b++)
+      buffer_index[b] <= buffer_index_next[b];
   end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       walk_state <= WALK_IDLE;
       walk_count <= '0;
-      walk_base <= 1'b0;
+      walk_buffer <= 2'd0;
+      walk_other <= 2'd1;
       tail_open <= 1'b0;
-      list_words <= '0;
       flood_windows <= '0;
       buffer_stale <= '0;
-      for (int b = 0; b < 2; b++)
+      buffer_rewant <= '0;
+      for (int b = 0; b < 3; b++)
         buffer_state[b] <= BUFFER_EMPTY;
     end else begin
       buffer_stale <= buffer_stale_next;
-      for (int b = 0; b < 2; b++)
+      buffer_rewant <= buffer_rewant_next;
+      for (int b = 0; b < 3; b++)
         buffer_state[b] <= buffer_state_next[b];
 
       if (flood_start)
@@ -622,9 +763,14 @@ module hpe_lane_replicate
 
       if (flood_start) begin
         walk_count <= '0;
-        walk_base <= start_base;
+        walk_buffer <= start_base;
+        walk_other <= start_other;
       end else if (walk_step) begin
         walk_count <= walk_count + 4'd1;
+        if (word_done) begin
+          walk_buffer <= walk_other;
+          walk_other <= walk_buffer;
+        end
       end
 
       if (walk_take)
@@ -632,52 +778,48 @@ module hpe_lane_replicate
       else if (walk_close)
         tail_open <= 1'b0;
 
-      if (walk_end)
-        list_words <= walk_count[3:2];
-
-      flood_windows <= flood_windows + 2'(flood_start) - 2'(cd_take && entry_flood[queue_head] && cd_last);
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (flood_start) begin
-      buffer_index[start_base] <= rs_flood;
-      buffer_index[!start_base] <= prefetch_take ? rs_next_flood : rs_flood + 8'd1;
-    end else if (word_again) begin
-      buffer_index[walk_buffer] <= word_again_index;
-    end else if (prefetch_take) begin
-      buffer_index[prefetch_target] <= rs_next_flood;
-    end else if (word_open) begin
-      buffer_index[!walk_buffer] <= word_open_index;
+      flood_windows <= flood_windows + 2'(flood_start) - 2'(cd_take && entry_flood_read[queue_head] && cd_last);
     end
   end
 
   // READ REQUESTS TO THE TABLE SIDE
   // Each request is a level that the table side issues in the lane's slot.
   // The level moves on once the issue is seen, always on a core-only edge.
+  // Flood words are read in walk order: the current word, the next word, then
+  // the spare.
   logic       tunnel_pick;
-  logic       flood_pick;
-
-  logic       walk_buffer_next;
+  logic [1:0] flood_pick;
+  logic [1:0] walk_buffer_next;
+  logic [1:0] walk_other_next;
+  logic [1:0] walk_spare_next;
   logic [7:0] tunnel_pick_index;
 
-  assign walk_buffer_next = flood_start ? start_base : walk_buffer ^ word_done;
+  assign walk_buffer_next = flood_start ? start_base : word_done ? walk_other : walk_buffer;
+  assign walk_other_next = flood_start ? start_other : word_done ? walk_buffer : walk_other;
+  assign walk_spare_next = 2'd3 ^ walk_buffer_next ^ walk_other_next;
 
+  // The oldest tunnel copy is read first. Its register is the one left after this
+  // edge's take, since the register freed by the take may be written anew at once.
   always_comb begin
-    tunnel_pick = (entry_state_next[queue_head] == ENTRY_WANTED) ? queue_head : !queue_head;
-    flood_pick = (buffer_state_next[walk_buffer_next] == BUFFER_WANTED) ? walk_buffer_next : !walk_buffer_next;
+    tunnel_pick = (tunnel_state_next[tunnel_head_next] == ENTRY_WANTED) ? tunnel_head_next : !tunnel_head_next;
+    if (buffer_state_next_read[walk_buffer_next] == BUFFER_WANTED)
+      flood_pick = walk_buffer_next;
+    else if (buffer_state_next_read[walk_other_next] == BUFFER_WANTED)
+      flood_pick = walk_other_next;
+    else
+      flood_pick = walk_spare_next;
   end
 
   // A new entry is written at this edge too, so its index comes from the allocation.
-  assign tunnel_pick_index = (alloc && queue_tail == tunnel_pick) ? alloc_dest[7:0] : entry_dest[tunnel_pick][7:0];
+  assign tunnel_pick_index = (alloc_tunnel && tunnel_tail == tunnel_pick) ? alloc_dest[7:0] : tunnel_index[tunnel_pick];
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       tunnel_wanted <= 1'b0;
       flood_wanted <= 1'b0;
     end else if (phase_step) begin
-      tunnel_wanted <= (entry_state_next[tunnel_pick] == ENTRY_WANTED);
-      flood_wanted <= (buffer_state_next[flood_pick] == BUFFER_WANTED);
+      tunnel_wanted <= (tunnel_state_next[tunnel_pick] == ENTRY_WANTED);
+      flood_wanted <= (buffer_state_next_read[flood_pick] == BUFFER_WANTED);
     end
   end
 
@@ -686,11 +828,7 @@ module hpe_lane_replicate
       tunnel_wanted_entry <= tunnel_pick;
       tunnel_wanted_index <= tunnel_pick_index;
       flood_wanted_buffer <= flood_pick;
-      flood_wanted_index <= (prefetch_take && flood_pick == prefetch_target) ? rs_next_flood
-                          : flood_start ? ((flood_pick == start_base) ? rs_flood : rs_flood + 8'd1)
-                          : (word_again && walk_buffer == flood_pick) ? word_again_index
-                          : (word_open && flood_pick == !walk_buffer) ? word_open_index
-                          : buffer_index[flood_pick];
+      flood_wanted_index <= buffer_index_next_read[flood_pick];
     end
   end
 
@@ -698,7 +836,7 @@ module hpe_lane_replicate
   logic release_event;
 
   assign release_event = (config_finish & config_done & config_abort)
-                       | (cd_take & entry_reply[queue_head]);
+                       | (cd_take & entry_reply_read[queue_head]);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -724,17 +862,17 @@ module hpe_lane_replicate
   // before its state is updated on the next core-only edge.
   logic head_arriving;
 
-  assign head_arriving = (entry_state[queue_head] == ENTRY_READING)
+  assign head_arriving = (tunnel_state[tunnel_head] == ENTRY_READING)
                        & tunnel_arrived
-                       & (tunnel_arrived_entry == queue_head)
+                       & (tunnel_arrived_entry == tunnel_head)
                        & tunnel_arrived_ok;
-  assign cd_valid = entry_valid[queue_head] & entry_closed[queue_head]
-                  & ((entry_state[queue_head] == ENTRY_READY) | head_arriving);
-  assign cd_kind = entry_kind[queue_head];
-  assign cd_dest = entry_dest[queue_head];
-  assign cd_last = entry_last[queue_head];
-  assign {cd_slot, cd_handle, cd_offset, cd_length, cd_sport, cd_vni} = entry_window[queue_head];
-  assign cd_entry = entry_reply[queue_head] ? config_data : tunnel_data[queue_head];
+  assign cd_valid = entry_valid_read[queue_head] & entry_closed_read[queue_head]
+                  & (!entry_tunnel_read[queue_head] | (tunnel_state[tunnel_head] == ENTRY_READY) | head_arriving);
+  assign cd_kind = entry_kind_read[queue_head];
+  assign cd_dest = entry_dest_read[queue_head];
+  assign cd_last = entry_last_read[queue_head];
+  assign {cd_slot, cd_handle, cd_offset, cd_length, cd_sport, cd_vni} = entry_window_read[queue_head];
+  assign cd_entry = entry_reply_read[queue_head] ? config_data : tunnel_data[tunnel_head];
   assign cd_reply = config_reply;
 
   // COUNTER PULSES
@@ -754,7 +892,7 @@ module hpe_lane_replicate
   logic [3:0] tunnel_flight;
   logic [3:0] tunnel_flight_entry;
   logic [3:0] flood_flight;
-  logic [3:0] flood_flight_buffer;
+  logic [7:0] flood_flight_buffer;      // two bits per stage
 
   always_ff @(posedge clk_tbl) begin
     if (!core_rst_tbl_n) begin
@@ -780,10 +918,10 @@ module hpe_lane_replicate
     fl_req_index <= flood_wanted_index;
     flood_issue_buffer <= flood_wanted_buffer;
     tunnel_flight_entry <= {tunnel_flight_entry[2:0], tunnel_issue_entry};
-    flood_flight_buffer <= {flood_flight_buffer[2:0], flood_issue_buffer};
+    flood_flight_buffer <= {flood_flight_buffer[5:0], flood_issue_buffer};
     tunnel_arrived_entry <= tunnel_flight_entry[3];
     tunnel_arrived_ok <= tn_rsp_valid;
-    flood_arrived_buffer <= flood_flight_buffer[3];
+    flood_arrived_buffer <= flood_flight_buffer[7:6];
     flood_arrived_ok <= fl_rsp_valid;
   end
 
@@ -807,12 +945,12 @@ module hpe_lane_replicate
     assign tunnel_data[e] = data;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_flood
+  for (genvar b = 0; b < 3; b++) begin : g_flood
     logic flood_clk;
 
     hpe_clock_gate u_flood_gate (
       .clk         (clk_tbl),
-      .enable      (flood_flight[3] & (flood_flight_buffer[3] == 1'(b))),
+      .enable      (flood_flight[3] & (flood_flight_buffer[7:6] == 2'(b))),
       .test_enable (scan_en),
       .gated_clk   (flood_clk)
     );
