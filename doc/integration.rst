@@ -238,12 +238,11 @@ abstract drawn at its pins").
 Scan
 ----
 
-The block has 138 chains, 16 in each lane and 10 at the top. On the routed
-netlists of runs lane-9 and top-22 our scan shift check finds 1,065 or 1,066
-flops on a lane chain and 999 or 1,000 on a top chain, with the clock dividers
-on a top chain, and shifts a pattern through every chain of both levels.
-``scan_in[16L+c]`` and ``scan_out[16L+c]`` are chain ``c`` of lane ``L``, and
-bits 128 to 137 the top chains. A lockup latch (``DLLx1_ASAP7_75t_R``) sits
+The block has 170 chains, 20 in each lane and 10 at the top. The lane's
+chains hold 1,060 or 1,061 flops on run lane-16, and the top's about 1,000,
+with the clock dividers on a top chain. ``scan_in[20L+c]`` and
+``scan_out[20L+c]`` are chain ``c`` of lane ``L``, and bits 160 to 169 the top
+chains. A lockup latch (``DLLx1_ASAP7_75t_R``) sits
 wherever a chain passes from one clock tree to another or into a lane, and a
 lane chain starts on its ``clk_core`` flops and ends on its ``clk_tbl`` flops.
 The ASAP7 scan flop has only ``QN``, so a chain inverts at every flop, and its
@@ -371,7 +370,6 @@ stand in ``signoff/pending`` with their figures and runs.
 - The lane's size: 49,499 cells after synthesis against the 39,000 that the
   size check allows for the planned 26,000, since the window store has eleven
   slots. The top's own cells are 41,387 against 24,000 (16,000 planned).
-- The lane's sixteen scan chains hold 1,312 or 1,313 flops against 1,200.
 - The top's levels check, which stays open while the lane's run is open.
 - The top's two table channels are 30 um wide against 12 um, so the die is
   226,209 um2 against a goal of 198,700 um2.

@@ -34,8 +34,8 @@ Port                          Dir   Width Description
 ``rst_mnt_n``                 in    1     maintenance reset, active low, synchronous to ``clk_core``
 ``scan_mode``                 in    1     1 in scan shift mode (clock source is ``scan_clk``)
 ``scan_en``                   in    1     scan shift enable
-``scan_in``                   in    138   chain inputs: bits ``16L+c`` feed lane ``L`` chain ``c``, bits 128 to 137 the top chains
-``scan_out``                  out   138   chain outputs, numbered as ``scan_in``
+``scan_in``                   in    170   chain inputs: bits ``20L+c`` feed lane ``L`` chain ``c``, bits 160 to 169 the top chains
+``scan_out``                  out   170   chain outputs, numbered as ``scan_in``
 ``rxL_tvalid``                in    1     ingress AXI4-Stream, west edge
 ``rxL_tready``                out   1
 ``rxL_tdata``                 in    128
@@ -455,8 +455,8 @@ Port               Dir   Width Description
                                top for each lane, synchronous to ``clk_tbl``
 ``scan_mode``      in    1
 ``scan_en``        in    1
-``scan_in``        in    16    sixteen chains of at most 1,200 flops
-``scan_out``       out   16
+``scan_in``        in    20    twenty chains of at most 1,200 flops
+``scan_out``       out   20
 ``lk_req_valid``   out   1     lookup request
 ``lk_req_tag``     out   2     returned with the response; at most two requests outstanding
 ``lk_req_key``     out   72

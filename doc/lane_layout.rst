@@ -148,7 +148,7 @@ electrical repair. The ASAP7 scan flops have only ``QN``, so the chains invert
 at every flop.
 
 After global placement the flops are stitched into one chain for each
-``scan_in`` port, sixteen in all, by location. Chain ``c`` takes the ``c``-th
+``scan_in`` port, twenty in all, by location. Chain ``c`` takes the ``c``-th
 horizontal band of the core from the south, with an equal share of the flops.
 Inside a band the ``clk_core`` flops come first, then a lockup latch
 (``DLLx1``, clocked by ``clk_core``, transparent while it is low), then the
@@ -160,9 +160,9 @@ and the last flop drives ``scan_out[c]`` in place of the RTL's tie.
 The chains start in ``clk_core`` because ``scan_in`` is timed to it. The
 ``clk_tbl`` root reaches the lane about 100 ps later, so a first flop on that
 tree would need as much hold delay behind every scan input. Each chain holds
-1,312 or 1,313 flops, over the limit of 1,200, because the lane has sixteen
-scan inputs (plan, section Scan and clock gating, and ``signoff/pending``, row
-``lane_scan_chains``). Fifteen chains change tree once.
+1,060 or 1,061 flops on run lane-16, against the limit of 1,200. Eighteen
+chains change tree once, and the two northmost bands hold only ``clk_core``
+flops.
 
 Clock trees
 -----------

@@ -665,15 +665,15 @@ Edge             Layers Ports                                                   
 ================ ====== ================================================================ ======
 top, west        M4, M6 ``rxL_*``, 179 per lane, in the rows of lane L                    1,432
 top, east        M4, M6 ``txL_*``, 179 per lane, in the rows of lane L                    1,432
-top, south       M5     ``clk_core``, ``scan_clk``, three resets, ``scan_mode``,            283
-                        ``scan_en``, 138 ``scan_in`` and 138 ``scan_out``
+top, south       M5     ``clk_core``, ``scan_clk``, three resets, ``scan_mode``,            347
+                        ``scan_en``, 170 ``scan_in`` and 170 ``scan_out``
 lane, west       M4, M6 ``rx_*``                                                         179
-lane, east       M4, M6 ``tx_*`` (179), table side (604), clocks, resets, ``scan_mode``, 821
-                        ``scan_en`` (6) and 32 scan
+lane, east       M4, M6 ``tx_*`` (179), table side (604), clocks, resets, ``scan_mode``, 829
+                        ``scan_en`` (6) and 40 scan
 ================ ====== ================================================================ ======
 
-The lane's east edge of 85.59 um has 1,783 M4 and 1,337 M6 tracks, so its 821
-pins take 26% of them.
+The lane's east edge of 85.59 um has 1,783 M4 and 1,337 M6 tracks, so its 829
+pins take 27% of them.
 
 =========================================== ===== ============
 Lane east-edge band                         Pins  Height (um)
@@ -1693,13 +1693,11 @@ so the roots keep one relation in both modes. Every flop shifts on
 on their test enable.
 
 Scan flops replace plain flops after the floorplan, and the chains are stitched
-by location after a first global placement. The first synthesis gave 16,698
-flops per lane and 9,983 at the top, so there are sixteen chains in each lane
-and ten at the top (998 or 999), 138 in all, numbered as in the Interface
-specification, at most 1,200 flops each. With the eleven-slot store the lane's
-chains hold 1,312 or 1,313 flops (run lane-12), over that limit. More chains
-need more scan ports on the lane and the top, which the interface does not
-have, so the miss is listed in ``signoff/pending``. Chains are
+by location after a first global placement, at most 1,200 flops each. The
+lane has about 21,200 flops with the eleven-slot store, so it has twenty
+chains (1,060 or 1,061 flops on run lane-16), and the top's 9,983 of the first
+synthesis take ten (about 1,000). That makes 170 in all, numbered as in the
+Interface specification. Chains are
 ordered by clock tree, a lockup latch is placed wherever a chain changes tree or
 partition, and no chain ends on the first stage of a synchronizer. At 200 MHz a
 chain of 1,200 flops shifts in 6 us.
