@@ -1261,8 +1261,10 @@ which the plan excludes, or the timing of the read-ahead logic.
        Then measure alternating word counts in the testbench.
      - The ``workload`` parts ``mixed_ab``, ``mixed_aab`` and ``mixed_abb``
        (a three-copy list and a one-copy list in turn, 10 beats only), at
-       670.5, 777.8 to 778.9 and 714.3 on commit 26d7599. No case at 8 beats.
-     - Open
+       670.5, 777.8 to 778.9 and 714.3 on commit 26d7599, 800.0 each on
+       4053124. No case at 8 beats in the bench (1,000.0 each in the probe of
+       record "Flood rate with mixed list lengths and with copyless windows").
+     - Fixed in c78654f (three list word buffers, no length guess)
    * - W2
      - The store bound leaves out maintenance, and aging at an interval that
        the plan calls enough breaks line rate. With ``AGE_CONTROL`` enabled at
@@ -1279,9 +1281,11 @@ which the plan excludes, or the timing of the read-ahead logic.
        6 cycles, so the 15 grants can take 23 cycles, the lookup 29 and the
        release comes near edge 99, which needs 13 slots (our estimate).
      - ``line_rate_aging`` (``+age_interval=N``, 2 by default), at 999.30
-       with a gap of 30 cycles on commit 26d7599. Intervals 3 and 4 pass there
-       on key sequence 33.
-     - Open
+       with a gap of 30 cycles on commit 26d7599, 1,000.00 on 4053124 at
+       intervals 1 and 2. Intervals 3 and 4 pass on 26d7599 on key sequence
+       33.
+     - Fixed in 0aa0435 (the sweep visits the banks in turn, an interval
+       below 2 is taken as 2, and the store bound counts two visit cycles)
    * - W3
      - The bound does not cover a lookup that waits in the lane's lookup
        unit, and keys spread evenly over the banks can make that wait. With
@@ -1302,9 +1306,13 @@ which the plan excludes, or the timing of the read-ahead logic.
        can check and bound the store for it. Add the burst pattern to
        ``line_rate``.
      - ``line_rate_bursts`` (``+bank_burst=N``, 3 by default), at 999.93
-       with a gap of 16 cycles on commit 26d7599. On key seed 2, bursts of 2
-       give 999.99 and bursts of 4 pass.
-     - Open
+       with a gap of 16 cycles on commit 26d7599, 1,000.00 on 4053124 on key
+       draws 1 to 8. On 26d7599 and key seed 2, bursts of 2 give 999.99 and
+       bursts of 4 pass.
+     - Fixed for bursts of up to three windows a bank in e498b1d (each bank
+       grants its oldest request); the plan and the Interface specification
+       state the key limit in numbers. The wait in the lane is measured, not
+       bounded, and bursts of four or more stall a lane on some draws
    * - W4
      - The eleven slots are not carried into the sections that depend on the
        lane's size. Section Floorplan derives 63% utilization from nine slots,
@@ -1317,20 +1325,22 @@ which the plan excludes, or the timing of the read-ahead logic.
      - Restate both sections with the eleven-slot figures and say which
        target the frozen outline and the sixteen scan inputs then miss, or
        reduce the store once W2 and W3 have given it a stated bound.
-     - The CI floorplan check, which lists the utilization and the chain
-       lengths as misses. Sections Floorplan and Scan and clock gating now
-       give the eleven-slot figures and both misses.
-     - Text fixed, targets missed
+     - The CI floorplan check, which lists the utilization as a miss and
+       fails on a chain over 1,200 flops. Section Floorplan gives the
+       eleven-slot figures.
+     - Text fixed; the lane has twenty chains of 1,060 or 1,061 flops since
+       910130e (run lane-16); utilization missed
    * - W5
      - A flood window that leaves no copy between floods on all lanes misses
        the copy rate. A three-member list, a one-member list that holds only
        the source and a one-member list in turn give 754.3 copies per kcycle,
        with the replicate unit from before and after the read-ahead change
-       alike. One lane alone gives one copy every 10 cycles in the same
-       order, so the loss comes with the other lanes. The cause is not traced.
+       alike, and one lane alone shows the same loss. The cause is traced in
+       record "Flood rate with mixed list lengths and with copyless windows".
      - minor
      - Trace the case on all lanes before any change, and state in section
        Throughput which flood windows without a copy the rate covers.
      - The ``workload`` part ``zero_copy_round``, at 754.2 copies per kcycle
-       against 780.5 on commit 26d7599.
-     - Open
+       against 780.5 on commit 26d7599, 780.5 on 4053124.
+     - Fixed in d3c450c (three-entry copy queue, tunnel copies with their own
+       two entry registers)

@@ -1,10 +1,12 @@
 Flood rate with mixed list lengths and with copyless windows
 ============================================================
 
-Two flood cases missed the copy rate on the RTL of 26d7599, and the bench has
-no case for either. We drove both from stimulus kept outside the repository,
-built on the bench's own tasks, on all eight lanes with 78-byte inner frames
-and every egress always ready:
+Two flood cases missed the copy rate on the RTL of 26d7599. The figures below
+come from stimulus kept outside the repository, built on the bench's own tasks,
+on all eight lanes with 78-byte inner frames and every egress always ready.
+The bench's ``workload`` run now holds both cases in its parts ``mixed_ab``,
+``mixed_aab``, ``mixed_abb`` and ``zero_copy_round`` (record "Line rate under
+bursts and aging, mixed flood lists and copyless windows"):
 
 - Mixed lengths. List A holds three tunnels (IPv6 with a tag) and the window's
   source in its first word, with the end marker opening its second word. List

@@ -1,0 +1,113 @@
+Line rate under bursts and aging, mixed flood lists and copyless windows
+========================================================================
+
+Four cases of the testbench failed on the RTL of 26d7599, each added before
+its mend: ``line_rate_bursts`` (every lane sends three windows to one bank of
+half A, then three to the next), ``line_rate_aging`` (the random-key traffic
+of ``line_rate`` with the sweep at an interval of 2), and the ``workload``
+parts with list lengths in turn and with windows that leave no copy. Commits
+0aa0435, e498b1d, d3c450c and c78654f mend them, and all fourteen runs pass on
+the RTL of 4053124. Section Layout pass records the lane and the top laid out
+with all of it and their whole sign-off runs.
+
+=============================================== ================= =================
+Run and case                                    RTL of 26d7599    RTL of 4053124
+=============================================== ================= =================
+``line_rate_bursts``, bursts of 3, key draws    1 of 8 pass,      8 of 8 pass,
+1 to 8                                          999.88 to 999.95, 1000.00, 8 cycles
+                                                16 cycles
+``line_rate_bursts``, bursts of 2, draws 1 to 8 5 of 8 pass       8 of 8 pass
+``line_rate_aging``, interval 2, key sequences  0 of 5 pass,      5 of 5 pass,
+33, 1 to 4                                      999.30 to 999.97, 1000.00, 8 cycles
+                                                14 to 30 cycles
+``line_rate``, key sequences 1 to 100           100 pass          100 pass
+``workload``, lists A B in turn                 670.5             800.0
+``workload``, lists A A B                       777.8 to 778.9    800.0
+``workload``, lists A B B                       714.3             800.0
+``workload``, rounds C D E with a copyless      754.2             780.5
+window (4 copies in 41 cycles: 780.5)
+all fourteen runs                               11 pass           14 pass, 32.6 s
+=============================================== ================= =================
+
+Line rate figures are windows per kcycle, ``workload`` figures copies per
+kcycle, both summed over the lanes. The left column is the testbench of
+commit da14cf2, which branched from 26d7599, on the RTL of 26d7599.
+
+Bank bursts
+-----------
+
+Cause. Each flow bank had a round-robin arbiter over the 16 request entries of
+the crossbar. With the lanes in step and three windows in a row to one bank, a
+bank gets 24 lookups within 12 ``clk_tbl`` cycles. A request that had just
+missed the pointer waited while entries that were filled later, by the same
+lanes' next lookups, were granted ahead of it. That lane's window then missed
+its tunnel slot, and its store slot was freed past the edge that eleven slots
+allow::
+
+  line_rate_bursts, key draw 2: 999.93 windows per kcycle, longest gap 16
+
+Fix (e498b1d). Each bank grants the oldest of its waiting requests. An age
+matrix over the 16 entries (240 flops at the top) records which entry came
+first, and requests of one cycle are ordered by entry number. The bound of
+the plan (section Store slots) is unchanged, a request still waits for at most
+the 15 other entries.
+
+Figures on 4053124 (key draws 1 to 8 each):
+
+============================== ======= =====================
+Windows a lane to each bank    Pass    Failing draws
+============================== ======= =====================
+1                              8       none
+2                              8       none
+3                              8       none
+4                              6       7, 8
+5                              8       none
+6                              7       2
+8                              6       2, 6
+============================== ======= =====================
+
+Bursts of three give 24 lookups to a bank in 12 cycles, which is the limit
+that the plan and the Interface specification now state (no bank more than 24
+lookups in any 16 ``clk_tbl`` cycles, nor more than one per cycle over a
+longer span). Bursts of four and more exceed it. Nothing bounds the wait of a
+lookup in the lane for one of its two tags by derivation, and these runs are
+the evidence for the limit.
+
+Aging at an interval of 2
+-------------------------
+
+Cause. The sweep visited the 256 entries of one bank in a row, and each visit
+reads and writes its bank. At an interval of 2 ``clk_mnt`` cycles the swept
+bank kept half of its ``clk_tbl`` cycles for lookups, which is their mean
+load, so lookups queued at that bank for the whole of its part of the pass.
+
+Fix (0aa0435). Visit n goes to bank n mod 8 and index n div 8, and an
+interval of 0 or 1 is taken as 2. A bank then loses two of every 32 cycles,
+and a waiting lookup meets at most one visit. The Interface specification
+(section Registers) gives the order, and the aging run and the model follow it
+(2ab45c0, ff9eab0).
+
+Flood lists of mixed lengths and copyless windows
+-------------------------------------------------
+
+Record "Flood rate with mixed list lengths and with copyless windows" gives the
+causes and fixes (d3c450c, c78654f). With the bench's seeds 1 to 140 the four
+new ``workload`` parts pass on 4053124. In the same sweep 8 of the 140 seeds
+(26, 32, 43, 45, 62, 81, 95, 132) leave a one-copy part at 789.5 to 797.1
+copies per kcycle, the miss that ``signoff/pending`` lists as
+``bench_one_copy_seeds``.
+
+Not run or still open
+---------------------
+
+- Bursts of four, six and eight windows a bank stall a lane on some draws
+  (table above). They exceed the stated limit.
+- The ``config`` run fails with the bench's seeds 2 and 4. In both the copies
+  belong to windows accepted before the replies to a flow write and a tunnel
+  write, and show the flow entry from before its write with the tunnel entry
+  from after its write, which the Interface specification allows. The model
+  offers only the all-old and all-new outcomes.
+- In the team simulator the assertion ``read_data_holds`` of ``hpe_maint``
+  fires at every ``clk_mnt`` edge until about 1.85 us into a run, while the
+  read register still holds unknown values, and the runs end in BENCH PASS.
+  Verilator, which the testbench script uses, does not show it.
