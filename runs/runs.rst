@@ -77,6 +77,11 @@ lane-14 lane  GDS                +42.4  0        +2.1  0        0     -        `
 top-44  top   global route       -93.0  -6,862   +10.3 3        -     -        `fault_pass_3.rst`_
 lane-15 lane  GDS                +37.3  0        +2.3  0        0     11,672   `fault_pass_3.rst`_
 top-45  top   GDS                +20.8  0        +6.4  0        0     146,756  `fault_pass_3.rst`_
+top-46  top   GDS                +15.6  0        +6.4  0        0     -        `fault_pass_3.rst`_
+L16-a   lane  GDS                +23.8  0        +12.6 -        2     12,362   `fault_pass_4.rst`_
+L16-b   lane  GDS                +20.2  0        +2.4  -        0     11,658   `fault_pass_4.rst`_
+lane-16 lane  GDS                +71.9  0        +2.7  1        0     12,075   `fault_pass_4.rst`_
+top-47  top   GDS                +23.2  0        +6.3  0        0     147,752  `fault_pass_4.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
 ch12-c  top   detailed placement +33.5  0        -     136,663  -     145,964  `top_floorplan_2.rst`_
@@ -218,6 +223,15 @@ at line rate with random keys, and the store slots that follow from it.
 phase before and after, and the scratch changes that the new run catches.
 
 .. _bench_aging.rst: bench_aging.rst
+
+`fault_pass_4.rst`_ records the mends for line rate under bank bursts and with
+the aging sweep at an interval of 2, and for floods of mixed list lengths and
+copyless windows, with their testbench figures before and after, the layout
+pass (lane trials L16-a and L16-b, lane-16, top-47) and its sign-off runs.
+`replicate_rates.rst`_ gives the replicate unit's two mends in detail.
+
+.. _fault_pass_4.rst: fault_pass_4.rst
+.. _replicate_rates.rst: replicate_rates.rst
 
 Utilization of the lane
 -----------------------
