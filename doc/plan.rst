@@ -347,20 +347,16 @@ in the workload run, on scratch copies of commit d9c0d58 with
 timeline"). Three give one copy every 10 cycles, 800.0 copies per kcycle on
 commit d9c0d58, so we hold three.
 
-The ``workload`` run on the RTL of commit 8cfbc0c gives 800.0 copies per kcycle
+The ``workload`` run on the RTL of commit 4053124 gives 800.0 copies per kcycle
 in each of its parts with 10-beat copies (16-member lists, one-member lists,
 two-member lists that hold the source, lists that hold the source among four
-members of their first word, and lists of four tunnels without the source), and
-1,000.0 with 8-beat copies. These figures hold for the run's own window order.
-With other seeds of the testbench's random source, 7 of 140 leave one or two
-lanes 2 to 12 cycles late in one of the parts that give one copy per window, at
-788.7 to 799.0 copies per kcycle (record "Mends for three more RTL faults").
-
-Floods whose lists change length from window to window fall short on the RTL
-of commit 26d7599. With the testbench seeds 1 to 5 the workload run gives
-670.5 copies per kcycle in the order AB, 777.8 to 778.9 in AAB and 714.3 in
-ABB. Rounds with a window that leaves no copy give 754.2, where 4 copies per
-41 cycles on each lane would give 780.5.
+members of their first word, lists of four tunnels without the source, and
+lists of three copies and of one copy in the orders AB, AAB and ABB), 1,000.0
+with 8-beat copies, and 780.5 in the rounds with a window that leaves no copy.
+These figures hold for the run's own window order. With other seeds of the
+testbench's random source, 8 of 140 leave one lane late in one of the parts
+that give one copy per window, at 789.5 to 797.1 copies per kcycle
+(``signoff/pending``, row ``bench_one_copy_seeds``).
 
 A maintenance write takes one slot on both copies of a half, so the line-rate
 figure is stated without configuration traffic.
@@ -412,19 +408,12 @@ Two more line-rate runs keep the same figure on traffic that the random keys
 rarely make. In ``line_rate_bursts`` the lanes run in step, so each bank of
 half A gets the 24 lookups of one burst on all lanes and then none for three
 bursts. In ``line_rate_aging`` the sweep reads and writes the flow banks under
-full load. Neither passes on
-the RTL of commit 26d7599:
-
-==================== ========== ================== ===============
-Run                  Key seeds  Windows per kcycle Longest gap
-==================== ========== ================== ===============
-``line_rate_bursts`` 2 to 8     999.88 to 999.95   16 cycles
-``line_rate_bursts`` 1          1,000.00           8 cycles
-``line_rate_aging``  33, 1 to 4 999.30 to 999.97   14 to 30 cycles
-==================== ========== ================== ===============
-
-With bursts of 2 windows (``+bank_burst=2``) key seeds 2, 7 and 8 fail, at
-999.98 to 999.99 with gaps of 10 cycles, and the other five pass.
+full load. On the RTL of commit 4053124 both give 1,000.00 windows per kcycle
+with at most 8 cycles between windows, ``line_rate_bursts`` with bursts of
+one, two and three windows a bank on key draws 1 to 8 and ``line_rate_aging``
+at intervals 1 and 2 on key sequences 33 and 1 to 4. Bursts of four or more
+windows a bank exceed the key limit of section Store slots and stall a lane on
+some draws.
 
 Lookup round trip
 -----------------
