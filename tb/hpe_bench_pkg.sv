@@ -532,6 +532,20 @@ package hpe_bench_pkg;
 
     function logic [71:0] fresh_key(int bank, int low, int high);
       logic [71:0] key;
+      int free_places;
+
+      // A range with no free place would keep the draw below spinning at one simulated time, where
+      // neither watchdog can see it, so the run stops here.
+      free_places = 0;
+      for (int place = 0; place < FLOW_ENTRIES / 2; place++)
+        if ((bank < 0 || place / 256 == bank) && place % 256 >= low && place % 256 <= high && !place_taken[place])
+          free_places++;
+      if (free_places == 0) begin
+        board.error($sformatf("no free place A left in bank %0d at indexes %0d to %0d", bank, low, high));
+        verdict();
+        return key_at(random, bank, low, high, -1);
+      end
+
       do
         key = key_at(random, bank, low, high, -1);
       while (place_taken[place_a(key)]);
