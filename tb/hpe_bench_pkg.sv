@@ -1480,6 +1480,8 @@ package hpe_bench_pkg;
       logic [127:0] entry;
       int place;
 
+      // Flow address 0 is written below with a key whose place A it is, so no world key may take it.
+      place_taken[0] = 1;
       standard_world(16);
 
       // every register
@@ -1502,7 +1504,7 @@ package hpe_bench_pkg;
       wait_idle();
 
       // every table, at both ends and out of range
-      command(OPCODE_WRITE, TABLE_FLOW, 0, flow_entry(fresh_key(0, 0, 0), ACTION_LOCAL, 1, 2, 3));
+      command(OPCODE_WRITE, TABLE_FLOW, 0, flow_entry(key_at(random, 0, 0, 0, -1), ACTION_LOCAL, 1, 2, 3));
       command(OPCODE_WRITE, TABLE_FLOW, 2047, flow_entry(key_at(random, -1, 0, 255, -1), ACTION_DROP, 4, 5, 6));
       place_taken[2047] = 1;
       command(OPCODE_WRITE, TABLE_TUNNEL, 255, tunnel_entry(1, 0, random));
