@@ -385,6 +385,8 @@ package hpe_tb_pkg;
     function void error(string text);
       errors++;
       $display("ERROR cycle %0d: %s", now, text);
+      // Flushed at once, because a run killed at the script's time limit loses whatever stdout still holds.
+      $fflush;
     endfunction
 
     function hpe_version push_version(int index, logic [127:0] value, longint accepted, longint settled);
