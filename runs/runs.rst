@@ -224,6 +224,12 @@ phase before and after, and the scratch changes that the new run catches.
 
 .. _bench_aging.rst: bench_aging.rst
 
+`bench_config_seed.rst`_ records why the config run with seed 12 never ended
+and left an empty log, the testbench changes that followed, and seeds 1 to 20
+before and after them.
+
+.. _bench_config_seed.rst: bench_config_seed.rst
+
 `fault_pass_4.rst`_ records the mends for line rate under bank bursts and with
 the aging sweep at an interval of 2, and for floods of mixed list lengths and
 copyless windows, with their testbench figures before and after, the layout
