@@ -532,6 +532,20 @@ package hpe_bench_pkg;
 
     function logic [71:0] fresh_key(int bank, int low, int high);
       logic [71:0] key;
+      int free_places;
+
+      // A range with no free place would keep the draw below spinning at one simulated time, where
+      // neither watchdog can see it, so the run stops here.
+      free_places = 0;
+      for (int place = 0; place < FLOW_ENTRIES / 2; place++)
+        if ((bank < 0 || place / 256 == bank) && place % 256 >= low && place % 256 <= high && !place_taken[place])
+          free_places++;
+      if (free_places == 0) begin
+        board.error($sformatf("no free place A left in bank %0d at indexes %0d to %0d", bank, low, high));
+        verdict();
+        return key_at(random, bank, low, high, -1);
+      end
+
       do
         key = key_at(random, bank, low, high, -1);
       while (place_taken[place_a(key)]);
@@ -1466,6 +1480,8 @@ package hpe_bench_pkg;
       logic [127:0] entry;
       int place;
 
+      // Flow address 0 is written below with a key whose place A it is, so no world key may take it.
+      place_taken[0] = 1;
       standard_world(16);
 
       // every register
@@ -1488,7 +1504,7 @@ package hpe_bench_pkg;
       wait_idle();
 
       // every table, at both ends and out of range
-      command(OPCODE_WRITE, TABLE_FLOW, 0, flow_entry(fresh_key(0, 0, 0), ACTION_LOCAL, 1, 2, 3));
+      command(OPCODE_WRITE, TABLE_FLOW, 0, flow_entry(key_at(random, 0, 0, 0, -1), ACTION_LOCAL, 1, 2, 3));
       command(OPCODE_WRITE, TABLE_FLOW, 2047, flow_entry(key_at(random, -1, 0, 255, -1), ACTION_DROP, 4, 5, 6));
       place_taken[2047] = 1;
       command(OPCODE_WRITE, TABLE_TUNNEL, 255, tunnel_entry(1, 0, random));
