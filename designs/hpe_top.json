@@ -78,8 +78,6 @@
     "plusargs": [
       "+test=workload",
       "+test=line_rate",
-      "+test=line_rate_bursts",
-      "+test=line_rate_aging",
       "+test=parser",
       "+test=flood",
       "+test=banks",

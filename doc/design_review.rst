@@ -1280,9 +1280,9 @@ which the plan excludes, or the timing of the read-ahead logic.
        cycles in the store bound. At an interval of 3 a visit takes 2 of every
        6 cycles, so the 15 grants can take 23 cycles, the lookup 29 and the
        release comes near edge 99, which needs 13 slots (our estimate).
-     - ``line_rate_aging`` (``+age_interval=N``, 2 by default), at 999.30
-       with a gap of 30 cycles on commit 26d7599, 1,000.00 on 4053124 at
-       intervals 1 and 2. Intervals 3 and 4 pass on 26d7599 on key sequence
+     - The aging part of ``line_rate`` (``+age_interval=N``, 2 by default),
+       at 999.30 with a gap of 30 cycles on commit 26d7599, 1,000.00 on
+       4053124 at intervals 1 and 2. Intervals 3 and 4 pass on 26d7599 on key sequence
        33.
      - Fixed in 0aa0435 (the sweep visits the banks in turn, an interval
        below 2 is taken as 2, and the store bound counts two visit cycles)
@@ -1305,9 +1305,9 @@ which the plan excludes, or the timing of the read-ahead logic.
        the lookup unit, or state the condition on keys in numbers that a test
        can check and bound the store for it. Add the burst pattern to
        ``line_rate``.
-     - ``line_rate_bursts`` (``+bank_burst=N``, 3 by default), at 999.93
-       with a gap of 16 cycles on commit 26d7599, 1,000.00 on 4053124 on key
-       draws 1 to 8. On 26d7599 and key seed 2, bursts of 2 give 999.99 and
+     - The burst part of ``line_rate`` (``+bank_burst=N``, 3 by default), at
+       999.93 with a gap of 16 cycles on commit 26d7599, 1,000.00 on 4053124
+       on key draws 1 to 8. On 26d7599 and key seed 2, bursts of 2 give 999.99 and
        bursts of 4 pass.
      - Fixed for bursts of up to three windows a bank in e498b1d (each bank
        grants its oldest request); the plan and the Interface specification

@@ -217,8 +217,8 @@ span (Interface specification, section Ingress). Random keys give a bank half
 a lookup per cycle, and 25 or more in 16 cycles with a probability of about
 4 x 10^-10 for each span. At the limit, every lane sends three windows to one
 bank of half A and then three to the next, 24 lookups to a bank in 12 cycles.
-The ``line_rate_bursts`` run sends that traffic and holds line rate on key draws
-1 to 8. Bursts of one, two and five windows a bank pass on the same draws, and
+The burst part of the ``line_rate`` run sends that traffic and holds line rate
+on key draws 1 to 8. Bursts of one, two and five windows a bank pass on the same draws, and
 bursts of four, six and eight windows, which exceed the limit, stall a lane on
 some of them.
 
@@ -382,17 +382,18 @@ Run                  Traffic                                                    
                                                                                    ``zero_copy_round_copies_per_kcycle``,
                                                                                    at least 780.5 (4 copies per 41
                                                                                    cycles)
-``line_rate``        unicast 8-beat tunnel copies on every lane, 3,000 windows per ``windows_per_kcycle``, at least
-                     lane to keys drawn at random from 256 flows over 32 tunnels,  1,000, and at most 8 cycles between
-                     then 40 to one key, no configuration traffic                  accepted windows
-``line_rate_bursts`` the traffic of ``line_rate`` with 64 flows placed in each     ``burst_windows_per_kcycle``, at least
-                     bank of half A, all lanes in step, each sending 3 windows in  1,000, and ``burst_longest_gap``, at
-                     a row to one bank and then to the next (``+bank_burst=N``),   most 8 cycles
-                     keys from seed 2, the first 250 windows of a lane not counted
-``line_rate_aging``  the random keys of ``line_rate`` with the sweep enabled at    ``aging_windows_per_kcycle``, at least
-                     age limit 15 and an interval of 2 ``clk_mnt`` cycles          1,000, and ``aging_longest_gap``, at
-                     (``+age_interval=N``), the first 250 windows of a lane not    most 8 cycles
-                     counted, then every flow entry read back
+``line_rate``        four parts, each started from idle with every lane's first    ``windows_per_kcycle``,
+                     window offered in the same cycle and no configuration         ``burst_windows_per_kcycle`` and
+                     traffic: unicast 8-beat tunnel copies on every lane, 3,000    ``aging_windows_per_kcycle``, each at
+                     windows per lane to keys drawn at random from 256 flows over  least 1,000, and at most 8 cycles
+                     32 tunnels, then 40 to one key, then the same copies with 64  between accepted windows in every
+                     flows placed in each bank of half A, each lane sending 3      part (``burst_longest_gap`` and
+                     windows in a row to one bank and then to the next             ``aging_longest_gap`` for the last two)
+                     (``+bank_burst=N``), then the random keys of the first part
+                     with the sweep enabled at age limit 15 and an interval of 2
+                     ``clk_mnt`` cycles (``+age_interval=N``), followed by a read
+                     of every flow entry. The first 250 windows of a lane are not
+                     counted in the burst and aging parts.
 ==================== ============================================================= ======================================
 
 The line-rate figure has no margin, because 1,000 per kcycle is exactly one
@@ -402,18 +403,21 @@ between two accepted windows after its first four. Random keys spread the
 lookups over every bank, where they meet bank conflicts. Only a few key
 sequences make conflicts that stall a lane, so the run draws its keys from a
 fixed seed (33) whose sequence stalled a lane of nine store slots, and
-``+key_seed=N`` tries another.
+``+key_seed=N`` tries another. The burst part has its own default draw (2), so
+it takes its seed from ``+burst_key_seed=N`` and ``+key_seed=N`` applies to the
+random-key and aging parts. Each part clears the flows of the part before and
+builds its own from the bench seed, so it sees the same flows whichever parts
+ran before it.
 
-Two more line-rate runs keep the same figure on traffic that the random keys
-rarely make. In ``line_rate_bursts`` the lanes run in step, so each bank of
-half A gets the 24 lookups of one burst on all lanes and then none for three
-bursts. In ``line_rate_aging`` the sweep reads and writes the flow banks under
-full load. On the RTL of commit 4053124 both give 1,000.00 windows per kcycle
-with at most 8 cycles between windows, ``line_rate_bursts`` with bursts of
-one, two and three windows a bank on key draws 1 to 8 and ``line_rate_aging``
-at intervals 1 and 2 on key sequences 33 and 1 to 4. Bursts of four or more
-windows a bank exceed the key limit of section Store slots and stall a lane on
-some draws.
+The burst and aging parts hold the same figure on traffic that the random keys
+rarely make. In the burst part the lanes run in step, so each bank of half A
+gets the 24 lookups of one burst on all lanes and then none for three bursts.
+In the aging part the sweep reads and writes the flow banks under full load.
+On the RTL of commit 4053124 both give 1,000.00 windows per kcycle with at
+most 8 cycles between windows, the burst part with bursts of one, two and three
+windows a bank on key draws 1 to 8 and the aging part at intervals 1 and 2 on
+key sequences 33 and 1 to 4. Bursts of four or more windows a bank exceed the
+key limit of section Store slots and stall a lane on some draws.
 
 Lookup round trip
 -----------------

@@ -2,23 +2,24 @@ Line rate under bursts and aging, mixed flood lists and copyless windows
 ========================================================================
 
 Four cases of the testbench failed on the RTL of 26d7599, each added before
-its mend: ``line_rate_bursts`` (every lane sends three windows to one bank of
-half A, then three to the next), ``line_rate_aging`` (the random-key traffic
-of ``line_rate`` with the sweep at an interval of 2), and the ``workload``
-parts with list lengths in turn and with windows that leave no copy. Commits
-0aa0435, e498b1d, d3c450c and c78654f mend them, and all fourteen runs pass on
-the RTL of 4053124. Section Layout pass records the lane and the top laid out
-with all of it and their whole sign-off runs.
+its mend: the burst part of ``line_rate`` (every lane sends three windows to
+one bank of half A, then three to the next), the aging part of ``line_rate``
+(the random-key traffic with the sweep at an interval of 2), and the
+``workload`` parts with list lengths in turn and with windows that leave no
+copy. Commits 0aa0435, e498b1d, d3c450c and c78654f mend them, and all
+fourteen runs pass on the RTL of 4053124. Section Layout pass records the lane
+and the top laid out with all of it and their whole sign-off runs.
 
 =============================================== ================= =================
 Run and case                                    RTL of 26d7599    RTL of 4053124
 =============================================== ================= =================
-``line_rate_bursts``, bursts of 3, key draws    1 of 8 pass,      8 of 8 pass,
-1 to 8                                          999.88 to 999.95, 1000.00, 8 cycles
+``line_rate`` burst part, bursts of 3, key      1 of 8 pass,      8 of 8 pass,
+draws 1 to 8                                    999.88 to 999.95, 1000.00, 8 cycles
                                                 16 cycles
-``line_rate_bursts``, bursts of 2, draws 1 to 8 5 of 8 pass       8 of 8 pass
-``line_rate_aging``, interval 2, key sequences  0 of 5 pass,      5 of 5 pass,
-33, 1 to 4                                      999.30 to 999.97, 1000.00, 8 cycles
+``line_rate`` burst part, bursts of 2, draws 1  5 of 8 pass       8 of 8 pass
+to 8
+``line_rate`` aging part, interval 2, key       0 of 5 pass,      5 of 5 pass,
+sequences 33, 1 to 4                            999.30 to 999.97, 1000.00, 8 cycles
                                                 14 to 30 cycles
 ``line_rate``, key sequences 1 to 100           100 pass          100 pass
 ``workload``, lists A B in turn                 670.5             800.0
@@ -44,7 +45,7 @@ lanes' next lookups, were granted ahead of it. That lane's window then missed
 its tunnel slot, and its store slot was freed past the edge that eleven slots
 allow::
 
-  line_rate_bursts, key draw 2: 999.93 windows per kcycle, longest gap 16
+  line_rate burst part, key draw 2: 999.93 windows per kcycle, longest gap 16
 
 Fix (e498b1d). Each bank grants the oldest of its waiting requests. An age
 matrix over the 16 entries (240 flops at the top) records which entry came

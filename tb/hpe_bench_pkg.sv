@@ -13,6 +13,7 @@ package hpe_bench_pkg;
     virtual hpe_tb_if port;
     real period_ns;
     string test;
+    int seed;
     hpe_scoreboard board;
     hpe_random random;
     hpe_random ready_random;
@@ -65,6 +66,7 @@ package hpe_bench_pkg;
       this.port = port;
       this.period_ns = period_ns;
       this.test = test;
+      this.seed = seed;
       board = new;
       random = new(seed);
       ready_random = new(seed + 1000);
@@ -327,8 +329,6 @@ package hpe_bench_pkg;
       case (test)
         "workload":     test_workload();
         "line_rate":    test_line_rate();
-        "line_rate_bursts": test_line_rate_bursts();
-        "line_rate_aging":  test_line_rate_aging();
         "parser":       test_parser();
         "flood":        test_flood();
         "banks":        test_banks();
@@ -882,20 +882,30 @@ package hpe_bench_pkg;
       finish_copy_part(figure, $sformatf("from windows in the order %s", order), minimum);
     endtask
 
-    // Unicast tunnel copies of 8 beats on every lane, to keys drawn at random from 256 flows over
-    // 32 tunnels, which spreads the lookups over every bank, then all lanes to one key.
+    // LINE RATE
+    // Four parts, each from idle: unicast tunnel copies of 8 beats on every lane to keys drawn at
+    // random from 256 flows over 32 tunnels, which spreads the lookups over every bank, then all
+    // lanes to one key, then bursts to one bank at a time, then the random keys with the sweep on.
     localparam int LINE_RATE_KEYS = 256;
     localparam int BANK_KEYS = 64;
     localparam int LINE_RATE_WINDOWS = 3000;
 
-    // The keys come from a generator of their own, so that +key_seed=N tries another sequence with
-    // the rest of the run unchanged. Most sequences never stall a lane. Seed 33 is kept because its
-    // bank conflicts do stall one where the lane falls short of line rate.
+    // The keys come from a generator of their own, so that +key_seed=N (random keys) or
+    // +burst_key_seed=N (bursts) tries another sequence with the rest of the run unchanged. Most
+    // sequences never stall a lane. Seed 33 is kept because its bank conflicts do stall one where
+    // the lane falls short of line rate.
     localparam int LINE_RATE_KEY_SEED = 33;
 
     // Tunnels 32 to 63 are IPv4 without a tag. With by_bank set, keys 64 * b to 64 * b + 63 have
-    // their place A in bank b.
+    // their place A in bank b. The flows of the part before are cleared first, and the draw starts
+    // again from the bench seed, so that a part sees the same flows whatever ran before it.
     function void line_rate_flows(ref logic [71:0] keys[LINE_RATE_KEYS], input bit by_bank);
+      foreach (place_taken[place])
+        if (place_taken[place]) begin
+          command(OPCODE_WRITE, TABLE_FLOW, place, 0);
+          place_taken[place] = 0;
+        end
+      random = new(seed);
       set_registers();
       for (int t = 32; t < 64; t++)
         command(OPCODE_WRITE, TABLE_TUNNEL, t, tunnel_entry(0, 0, random));
@@ -905,12 +915,24 @@ package hpe_bench_pkg;
       end
     endfunction
 
-    function hpe_random line_rate_keys(int key_seed);
+    function hpe_random line_rate_keys(string plusarg, int key_seed);
       hpe_random key_random;
-      void'($value$plusargs("key_seed=%d", key_seed));
+      void'($value$plusargs({plusarg, "=%d"}, key_seed));
       key_random = new(key_seed);
-      $display("%s keys from seed %0d", test, key_seed);
+      $display("keys from %s %0d", plusarg, key_seed);
       return key_random;
+    endfunction
+
+    function void restart_window_count(int skip, int first_phase);
+      skip_windows = skip;
+      phase_windows = first_phase;
+      for (int lane = 0; lane < LANES; lane++) begin
+        windows_seen[lane] = 0;
+        window_previous[lane] = -1;
+        window_gap[lane] = 0;
+        for (int phase = 0; phase < 2; phase++)
+          windows_counted[phase][lane] = 0;
+      end
     endfunction
 
     // The end of a measured line-rate part, held to a window every 8 cycles per lane
@@ -940,6 +962,12 @@ package hpe_bench_pkg;
     endtask
 
     task test_line_rate();
+      line_rate_random();
+      line_rate_bursts();
+      line_rate_aging();
+    endtask
+
+    task line_rate_random();
       logic [71:0] keys[LINE_RATE_KEYS];
       logic [71:0] shared;
       hpe_random key_random;
@@ -953,10 +981,9 @@ package hpe_bench_pkg;
       shared = fresh_key(-1, 0, 255);
       command(OPCODE_WRITE, TABLE_FLOW, place_a(shared), flow_entry(shared, ACTION_TUNNEL, 40, 0, 0));
       wait_idle();
-      key_random = line_rate_keys(LINE_RATE_KEY_SEED);
+      key_random = line_rate_keys("key_seed", LINE_RATE_KEY_SEED);
 
-      skip_windows = 4;
-      phase_windows = LINE_RATE_WINDOWS - skip_windows;
+      restart_window_count(4, LINE_RATE_WINDOWS - 4);
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int w = 0; w < LINE_RATE_WINDOWS; w++)
@@ -997,7 +1024,7 @@ package hpe_bench_pkg;
     localparam int BURST_KEY_SEED = 2;
     localparam int STEADY_SKIP = 250;
 
-    task test_line_rate_bursts();
+    task line_rate_bursts();
       logic [71:0] keys[LINE_RATE_KEYS];
       hpe_random key_random;
       int burst;
@@ -1005,13 +1032,13 @@ package hpe_bench_pkg;
 
       line_rate_flows(keys, 1);
       wait_idle();
-      key_random = line_rate_keys(BURST_KEY_SEED);
+      key_random = line_rate_keys("burst_key_seed", BURST_KEY_SEED);
       burst = 3;
       void'($value$plusargs("bank_burst=%d", burst));
       $display("%0d windows in a row to each bank", burst);
 
       // every lane's first window is offered in the same cycle
-      skip_windows = STEADY_SKIP;
+      restart_window_count(STEADY_SKIP, LINE_RATE_WINDOWS);
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++)
         for (int w = 0; w < LINE_RATE_WINDOWS; w++) begin
@@ -1040,14 +1067,14 @@ package hpe_bench_pkg;
 
     // The random-key traffic of line_rate with the sweep running at age limit 15, so no key in use
     // ages out. The flow entries are read back once the sweep is paused.
-    task test_line_rate_aging();
+    task line_rate_aging();
       logic [71:0] keys[LINE_RATE_KEYS];
       hpe_random key_random;
       int interval;
 
       line_rate_flows(keys, 0);
       wait_idle();
-      key_random = line_rate_keys(LINE_RATE_KEY_SEED);
+      key_random = line_rate_keys("key_seed", LINE_RATE_KEY_SEED);
       interval = 2;
       void'($value$plusargs("age_interval=%d", interval));
       $display("sweep interval %0d clk_mnt cycles", interval);
@@ -1059,7 +1086,7 @@ package hpe_bench_pkg;
         sweep_mirror();
       join_none
 
-      skip_windows = STEADY_SKIP;
+      restart_window_count(STEADY_SKIP, LINE_RATE_WINDOWS);
       measuring = 1;
       for (int lane = 0; lane < LANES; lane++)
         for (int w = 0; w < LINE_RATE_WINDOWS; w++)

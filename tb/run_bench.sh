@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/bench
-tests=(workload line_rate line_rate_bursts line_rate_aging parser flood banks backpressure config aging reset_core reset_table reset_maint reset_all)
+tests=(workload line_rate parser flood banks backpressure config aging reset_core reset_table reset_maint reset_all)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
