@@ -218,9 +218,9 @@ a lookup per cycle, and 25 or more in 16 cycles with a probability of about
 4 x 10^-10 for each span. At the limit, every lane sends three windows to one
 bank of half A and then three to the next, 24 lookups to a bank in 12 cycles.
 The burst part of the ``line_rate`` run sends that traffic and holds line rate
-on key draws 1 to 8. Bursts of one, two and five windows a bank pass on the same draws, and
-bursts of four, six and eight windows, which exceed the limit, stall a lane on
-some of them.
+on key draws 1 to 8, as it does with bursts of one and two windows a bank.
+Bursts of four, five, six and eight windows, which exceed the limit, stall a
+lane on one to three of the eight draws.
 
 Note that the bound starts from the request register at edge 13. A request
 that waits in the lookup unit for one of its two lookups in flight is sampled

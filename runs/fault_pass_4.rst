@@ -53,7 +53,11 @@ first, and requests of one cycle are ordered by entry number. The bound of
 the plan (section Store slots) is unchanged, a request still waits for at most
 the 15 other entries.
 
-Figures on 4053124 (key draws 1 to 8 each):
+Figures of the burst part of ``line_rate`` on 3e35ad6, where the part runs
+after the random-key part (``+bank_burst=N``, ``+burst_key_seed=N`` for draws 1
+to 8). The separate run of 4053124 gave the same passes for bursts of one to
+three, and failed draws 7 and 8 with four, 2 with six and 2 and 6 with eight,
+at another clock phase of the start.
 
 ============================== ======= =====================
 Windows a lane to each bank    Pass    Failing draws
@@ -61,11 +65,14 @@ Windows a lane to each bank    Pass    Failing draws
 1                              8       none
 2                              8       none
 3                              8       none
-4                              6       7, 8
-5                              8       none
-6                              7       2
-8                              6       2, 6
+4                              7       7
+5                              7       7
+6                              7       6
+8                              5       2, 5, 7
 ============================== ======= =====================
+
+One run with five windows and draw 1 ended without output in the sweep, and
+passed on three runs after it. The cause was not found.
 
 Bursts of three give 24 lookups to a bank in 12 cycles, which is the limit
 that the plan and the Interface specification now state (no bank more than 24
