@@ -7,8 +7,12 @@ one bank of half A, then three to the next), the aging part of ``line_rate``
 (the random-key traffic with the sweep at an interval of 2), and the
 ``workload`` parts with list lengths in turn and with windows that leave no
 copy. Commits 0aa0435, e498b1d, d3c450c and c78654f mend them, and all
-fourteen runs pass on the RTL of 4053124. Section Layout pass records the lane
-and the top laid out with all of it and their whole sign-off runs.
+fourteen runs of that time pass on the RTL of 4053124. The burst and aging
+cases were then two runs of their own. The sign-off command allows at most
+twelve runs, so since 3e35ad6 they are parts of ``line_rate`` and the
+testbench has twelve runs again, all passing (31.7 s). Section Layout pass
+records the lane and the top laid out with all of it and their whole sign-off
+runs.
 
 =============================================== ================= =================
 Run and case                                    RTL of 26d7599    RTL of 4053124
