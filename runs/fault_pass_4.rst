@@ -123,3 +123,71 @@ Not run or still open
   fires at every ``clk_mnt`` edge until about 1.85 us into a run, while the
   read register still holds unknown values, and the runs end in BENCH PASS.
   Verilator, which the testbench script uses, does not show it.
+
+Layout pass
+-----------
+
+Three changes of constraints and flow came with the RTL. The lane has twenty
+scan chains instead of sixteen (910130e), because the eleven-slot store left
+sixteen chains at 1,312 or 1,313 flops against 1,200. The top has 170 scan
+ports, and the four added chains of each lane stand on free east-edge tracks.
+The CI floorplan check fails again on a chain over the limit: with a limit of
+1,000 in a scratch copy of the lane's settings it prints ``FAIL scan chains
+20 chains of 1060 to 1061 flops (limit 1000)`` and ``FLOORPLAN CHECK FAILED``.
+
+Flat timing of top-46 with lane-15 had missed hold at FF by 8.1 ps at 293 lane
+ends, every one a ``clk_tbl`` to ``clk_core`` crossing inside a lane. A report
+of the worst path shows why::
+
+  u_lane1/u_config.src_ipv4[20] (clk_tbl) -> u_lane1/u_rewrite.copy_checksum_source[4] (clk_core)
+  clk_tbl at the lane's pin (clk_trunk_clk_tbl_1_1/Y)    349.7 ps early
+  clk_core at the lane's pin (clk_trunk_clk_core_1_1/Y)  367.9 ps late
+  clock reconvergence pessimism                          -24.0 ps
+  slack (VIOLATED)                                        -8.1 ps
+
+The lane's constraints put ``clk_tbl``'s early arrival 24 ps after
+``clk_core``'s late one at FF, where the top's trunks give 14 ps on lane 1
+once the shared path's pessimism is removed. We measured the arrivals at the
+clock pins of all eight lanes at both corners and gave the lane's ``clk_tbl``
+source latencies the measured margins less 4 ps (8593fbe, FF 205/236 ps, SS
+331/383 ps).
+
+Two trials of the lane, on the RTL before the replicate unit's mends, chose
+between a wider hold margin and the new latencies:
+
+======= ========================================== ============ ========== ========== ===============
+Run     Change                                     Setup at SS  Hold at FF Cell area  Repair buffers
+======= ========================================== ============ ========== ========== ===============
+L16-a   hold margin 16 ps in repair, 10 ps in ECO  +23.8 ps     +12.6 ps   12,362 um2 10,571 over
+                                                                                      lane-15, 2 router
+                                                                                      markers
+L16-b   ``clk_tbl`` latencies from flat timing     +20.2 ps     +2.4 ps    11,658 um2 1,031 over
+                                                                                      lane-15
+======= ========================================== ============ ========== ========== ===============
+
+L16-a put a margin on every end, 89% of the core area, and its ECO left two
+end-of-line markers on M2. L16-b repairs only the crossings that the top's
+trees make short, so the flow keeps its margins of 6 ps.
+
+Lane-16 is the lane with all of it (``make lane`` at 4053124, 4.5 minutes):
+setup +71.9 ps at SS and hold +2.7 ps at FF in the flow, 87% of the core area
+routed, 76.2% placed, one gcell edge one track short in global routing, no
+router marker, and twenty chains of 1,060 or 1,061 flops. Top-47 is the top
+with it (``make top``, 26 minutes): setup +23.2 ps and hold +6.3 ps in the
+flow after the repair stage, no gcell edge short, no router marker. The repair
+stage put no delay cell ahead of a lane's ``tx_tready`` (every pin read at
+least 15 ps of hold), and its scan input chains reach 1,389.6 ps against
+1,400. The deck's M3 section on the top's GDS finds no marker.
+
+Flat timing of top-47 with lane-16, on the flow's parasitics of the top and the
+lane's sign-off parasitics, before the sign-off runs:
+
+====================== ============================ ==============================
+Corner                 Worst hold                   Worst setup
+====================== ============================ ==============================
+FF                     +2.1 ps (a lane store flop)  passes
+SS                     passes                       -12.0 ps at a lane's ingress
+                                                    slice from the ``rx`` ports,
+                                                    -15.0 ps at the ``clk_mnt``
+                                                    reset synchronizer
+====================== ============================ ==============================
