@@ -22,11 +22,11 @@ round the core, so the M6 straps end inside the edge pins.
 =============================================== ======================
 Figure                                          Value
 =============================================== ======================
-synthesized cells, flops                        49,517, 21,005
-cell area with scan flops                       10,056 um2
+synthesized cells, flops                        50,182, 21,212
+cell area with scan flops                       10,150 um2
 core                                            166.968 x 83.430 um (309 rows)
 die                                             169.128 x 85.590 um
-utilization at the floorplan, placed            72.2%, 75.4%
+utilization at the floorplan, placed            72.9%, 76.2%
 =============================================== ======================
 
 The outline was derived at RTL freeze from 40,528 cells with ``HELD_WINDOWS`` =
@@ -34,11 +34,11 @@ The outline was derived at RTL freeze from 40,528 cells with ``HELD_WINDOWS`` =
 top's floorplan and the locked die area are built on it. The window store
 has eleven slots (``WAIT_SLOTS`` = 8 and ``HELD_WINDOWS`` = 3), which the plan
 derives from the longest lookup that the bank arbitration allows (section
-Store slots). Their flops put the lane 14 points over the plan's 58% at the
-floorplan, and the floorplan check reads 75.4% on the placed lane, with every
-flop counted as its scan twin (``signoff/pending``, row ``lane_floorplan``).
-The cells need a placement density of at least 0.81 in this outline, so the
-placer's target density is 0.86.
+Store slots). Their flops put the lane 15 points over the plan's 58% at the
+floorplan, and the floorplan check reads 76.2% on the placed lane of run
+lane-16, with every flop counted as its scan twin (``signoff/pending``, row
+``lane_floorplan``). Global placement of lane-16 starts at 83.6% of the free
+area, so the placer's target density is 0.86.
 
 Pins
 ----
@@ -51,6 +51,9 @@ and ``clk_tbl`` stand side by side on one layer.
 The places are frozen with the outline. ``flow/lane/pins.tcl`` places each pin
 where the pin placer put it at commit f691bb6, the pins of top runs top-30 to
 top-36. It is written by ``scripts/lane_pins.py`` from a lane floorplan's DEF.
+The pins of chains 16 to 19 came after the outline and stand on free tracks
+just north of the other scan pins (y 4.33 to 4.75 um), placed by the floorplan
+script.
 A pin side of an odd number of database units grows by one unit inward, so
 M6 pins are 0.070 um long where the placer drew 0.069 um.
 
@@ -63,7 +66,7 @@ Order Ports                                                         Pins
 4     ``tf_slot``, ``tn_req_*``, ``tn_rsp_*``                        267
 5     ``fl_req_*``, ``fl_rsp_*``                                      74
 6     ``cf_req_*``, ``cf_rsp_*``                                     134
-7     ``scan_in``, ``scan_out``                                       32
+7     ``scan_in``, ``scan_out``                                       40
 ===== ============================================================= ====
 
 Power grid
@@ -92,24 +95,37 @@ uncertainties and the 5% derates are those of the specification's limits. In
 trunks arrive apart and a source latency belongs to a clock.
 
 Source latency. Each lane clock port carries the top's part of its tree as
-source latency, late with 5% OCV and early less the top's 30 ps skew budget and
-with 5% OCV. The typical and fast values scale the slow ones by the delay of a
-buffer stage whose wire takes a fifth of the delay (0.77 at TT, 0.64 at FF).
-The SDC picks the set from ``SIGNOFF_ROLE`` and defaults to slow.
+source latency. For ``clk_core`` this is the plan's top part, late with 5% OCV
+and early less the top's 30 ps skew budget and with 5% OCV, and the typical
+and fast values scale the slow ones by the delay of a buffer stage whose wire
+takes a fifth of the delay (0.77 at TT, 0.64 at FF). The ``clk_tbl`` values
+keep the margins to ``clk_core`` that flat timing of run top-46 read at the
+eight lanes' clock pins, less 4 ps:
+
+- early ``clk_tbl`` at least 26 ps (SS), 20 ps (TT) and 10 ps (FF) after late
+  ``clk_core``
+- late ``clk_tbl`` at most 136 ps (SS), 100 ps (TT) and 78 ps (FF) after early
+  ``clk_core``
+
+Derived from the plan's top part instead, the first margin was 24 ps wider at
+FF than the top's trunks give, and flat timing of top-46 with lane-15 missed
+hold by 8.1 ps on ``clk_tbl`` to ``clk_core`` crossings inside the lanes. The
+SDC picks the set from ``SIGNOFF_ROLE`` and defaults to slow.
 
 =========== ============== ============== ==============
 Port (ps)   Slow           Typical        Fast
             early / late   early / late   early / late
 =========== ============== ============== ==============
 clk_core    247 / 305      190 / 234      158 / 195
-clk_tbl     342 / 410      263 / 315      219 / 262
+clk_tbl     331 / 383      254 / 290      205 / 236
 =========== ============== ============== ==============
 
 Before the clock tree is built the clocks are ideal, and early and late values
 on one clock would skew every path inside it, since no common path can take the
-difference back. So the ideal clocks get the nominal top part (290 and 390 ps)
-and the lane's own tree budget as network latency (230 and 130 ps), which puts
-both trees at 520 ps.
+difference back. So the ideal clocks get one nominal top part, the plan's
+290 ps for ``clk_core`` and 357 ps, the middle of the slow range, for
+``clk_tbl``, and the lane's own tree budget as network latency (230 and
+130 ps), which puts the trees at 520 and 487 ps.
 
 Port budgets. Data ports follow the plan (Modes and constraints). The other
 ports run between registers, and we give the top two thirds of the period, as
@@ -160,33 +176,36 @@ and the last flop drives ``scan_out[c]`` in place of the RTL's tie.
 The chains start in ``clk_core`` because ``scan_in`` is timed to it. The
 ``clk_tbl`` root reaches the lane about 100 ps later, so a first flop on that
 tree would need as much hold delay behind every scan input. Each chain holds
-1,060 or 1,061 flops on run lane-16, against the limit of 1,200. Eighteen
-chains change tree once, and the two northmost bands hold only ``clk_core``
-flops.
+1,060 or 1,061 flops on run lane-16, against the limit of 1,200. Nineteen
+chains change tree once, and the northmost band (chain 19) holds only
+``clk_core`` flops.
 
 Clock trees
 -----------
 
 Both trees are built at SS from LVT buffers (``BUFx12f``, ``BUFx16f`` and
 ``BUFx24``, with ``BUFx24`` at the root), with clock wires estimated on M5 and a
-skew limit of 25 ps. The tree builder balances the branches behind the 131
+skew limit of 25 ps. The tree builder balances the branches behind the 133
 clock gates against the free ones. The ``clk_tbl`` tree serves only the lookup
-side, so it comes out shallower, which makes up for most of the later divided
-root. Smaller buffers gave trees one level deeper and about 25 ps slower.
+side, so it comes out shallower, which makes up for the later divided root. Smaller buffers gave trees one level deeper and about 25 ps slower.
 
 =========================== ============ ============
-Tree after routing          ``clk_core`` ``clk_tbl``
+Tree after routing, lane-16 ``clk_core`` ``clk_tbl``
 =========================== ============ ============
-network latency at SS (ps)  216 to 288   167 to 206
-network latency at FF (ps)  135 to 186   101 to 126
+network latency at SS (ps)  224 to 295   149 to 191
+network latency at FF (ps)  137 to 190   89 to 115
 =========================== ============ ============
 
-These figures carry the 5% derates, early on the least and late on the
-largest. The lane's slow timing model puts the registers 263 ps behind the
-``clk_core`` pin and 166 ps behind the ``clk_tbl`` pin. The ``clk_core`` tree is
-therefore about 33 ps over the plan's lane part of 230 ps, which the 49 ps of
-margin through the hierarchy covers, and the ``clk_tbl`` tree is 97 ps
-shallower, so crossing pairs see ``clk_tbl`` about 3 ps late in nominal terms.
+These figures are the rising edges of the flow's final latency report and
+carry the 5% derates, early on the least and late on the largest. The lane's
+slow timing model puts the registers 268.5 ps behind the ``clk_core`` pin and
+156.1 ps behind the ``clk_tbl`` pin (its clock tree arcs at the smallest slew).
+The ``clk_core`` tree is therefore about 39 ps over the plan's lane part of
+230 ps, which the 49 ps of margin through the hierarchy covers, and the
+``clk_tbl`` tree is 112 ps shallower. On run top-47, where the ``clk_tbl`` pins
+follow the ``clk_core`` pins by 106 ps at SS, the lanes' ``clk_tbl`` registers
+see their edge 6 ps before the ``clk_core`` registers (Top layout, section
+Clock trees).
 
 ``rst_core_n`` may arrive 445 ps after the mean clock edge and as soon as the
 edge itself, and its first register takes it on an ordinary leaf. With the
@@ -232,9 +251,11 @@ egress and ready paths must absorb. For the same reason the repair stage gives
 ``rx_tready`` and the egress outputs an output delay of 650 ps and a load of
 20 fF in the functional scenes, where the SDC has 490 and 515 ps and 5 fF. The
 load stands for the top's wire to its first buffer. Later stages and sign-off
-read the SDC's values. In the slow timing model the ``rx_tready`` arc takes
-386.7 ps and the largest egress arc 392.6 ps at the smallest load, and
-``tx_tdata[13]`` about 392 ps at 24 fF.
+read the SDC's values. In the slow timing model of lane-16 the ``rx_tready``
+arc takes 395.1 ps and the largest egress arc 393.8 ps (``tx_tkeep[9]``) at
+the smallest slew and load, and ``tx_tdata[13]`` about 404 ps at 24 fF. These
+are the first of the two arcs that the model gives each output, and the
+second reads 23 to 25 ps more.
 
 Hold cells grow about 2.4 times in delay from FF to SS and LVT buffers about
 2.0 times, so the ECO stage bars hold cells. Its hold repair aims a hair under
@@ -279,64 +300,72 @@ clock gate bound in its wrapper.
 Results
 -------
 
-Run lane-15 is the present layout. It takes the floorplan of run lane-12 and
-the placement and clock trees of run lane-13, and runs the stages from timing
-repair on. Slacks are in ps from the flow's own timing, with 5% OCV and
-uncertainty, at SS for setup and at both corners for hold. Up to global
-routing the wires are estimated, after it they are extracted.
+Run lane-16 is the present layout, built by ``make lane`` with the RTL and
+constraints of commit 4053124 through every stage. Slacks are in ps from the
+flow's own timing, with 5% OCV and uncertainty, at SS for setup and at both
+corners for hold. Up to global routing the wires are estimated, after it they
+are extracted.
 
 ================ ========== ========== ======== ======== ========
 Stage            Setup WNS  Setup TNS  Hold WNS Hold WNS Area um2
                  SS         SS         SS       FF
 ================ ========== ========== ======== ======== ========
-placement        +38.7      0                            10,522
-timing repair    +2.3       0          +25.0    +6.2     11,564
-global route     +25.1      0          +22.3    +5.9     11,672
-detailed route   +37.3      0          +26.8    +2.3     11,672
-final            +37.3      0          +26.8    +2.3     11,672
+placement        +26.7      0                            10,612
+timing repair    +6.9       0          +23.7    +5.0     11,950
+global route     +75.5      0          +19.7    +6.0     12,075
+detailed route   +71.9      0          +18.6    +2.7     12,075
+final            +71.9      0          +18.6    +2.7     12,075
 ================ ========== ========== ======== ======== ========
 
-Before its repair the global route read -2.7 ps of setup at SS and -1.4 ps of
+Before its repair the global route read -3.5 ps of setup at SS and -1.2 ps of
 hold at FF. The shift mode meets setup by over a nanosecond and hold as in
-``func``. Global routing ends with no overflow, and detailed routing and the
-ECO stage leave no violation. The final lane holds 68,049 cells besides 84,675
-fillers, with 1,304 clock buffers and 131 clock gates. Hold repair put in
-about 10,700 buffers, 9,106 of them in the repair stage.
+``func``. The first global routes left 107 gcell edges short, and the
+router's extra iterations cleared them, so the final congestion report shows
+no overflow. Detailed routing and the ECO stage leave no violation, and the
+ECO stage found nothing to repair. The final lane holds 72,268 cells besides
+70,428 fillers, with 1,855 clock buffers and 133 clock gates. Hold repair put
+in 13,590 buffers, 11,742 of them in the repair stage and 1,848 on the global
+routes.
 
 ============================== =========================================
 Figure                         Value
 ============================== =========================================
-cell area                      11,672 um2, 84% of the core
-run time, netlist to views     about 4 minutes on four threads
+cell area                      12,075 um2, 87% of the core
+run time of ``make lane``      4.5 minutes on four threads
 ============================== =========================================
 
 Sign-off
 --------
 
-The whole sign-off run on lane-15 at commit abc5fe0 took 50 minutes on
-eight cores. It ends SIGNOFF OPEN on the size check alone, with 49,499 cells
-against at most 39,000 (``signoff/pending``, row ``hpe_lane:size``), and the
-other 26 checks pass.
+The whole sign-off run on lane-16, with the sources of commit 4053124, took
+61 minutes. It ends SIGNOFF FAIL on the record check alone, because
+``runs/signoff.csv`` did not yet hold the run's new figures (setup slack, cell
+area, power, the bench's cycles and excepted endpoints, and four new bench
+figures). The size check stays open with 50,160 cells against at most
+39,000 (``signoff/pending``, row ``hpe_lane:size``), and the other 26 checks
+pass.
 
 =================== ============================================================
 Check               Result
 =================== ============================================================
-``slack``           setup +39.3 ps at SS, hold +1.5 ps at FF
-``clocks``          port skew 9.9 ps, against 47.1 ps
-``coverage``        98.61% of lines, 99.48% of branches
-``mutants``         30 of 30 caught, 17 of 20 in control; the three survivors
-                    have their reasons in ``signoff/pending``
-``ir``              0.57% on VDD and 0.43% on VSS, against the lane's 1%
+``slack``           setup +84.6 ps at SS, hold +2.0 ps at FF
+``clocks``          port skew 11.0 ps, against 47.1 ps, and clock skew 26.2 ps
+``coverage``        98.01% of lines, 98.66% of branches
+``mutants``         27 of 30 caught, 18 of 20 in control; the five survivors
+                    (20, 21 and 23 of the full draw, 91 and 96 of the control
+                    draw) have their reasons in ``signoff/pending``
+``ir``              0.62% on VDD and 0.56% on VSS, against the lane's 1%
 ``drc``             no error beyond the rules that stock blocks break, on 36 of
                     the die's 153 windows
 ``equiv``, ``rtl``  compared with ``scan_en`` and ``scan_mode`` at 0; 26 of the
-                    RTL's 63,374 compare points rest on 20,000 random cycles
+                    RTL's 63,995 compare points rest on 20,000 random cycles
 ``lvs``             the GDS's metal and vias traced to the cells' pins, since
                     ASAP7 has no LVS deck
 =================== ============================================================
 
-The utilization and the chain length are our own checks and stay listed in
-``signoff/pending`` (rows ``lane_floorplan`` and ``lane_scan_chains``).
+The utilization is our own check and stays listed in ``signoff/pending`` (row
+``lane_floorplan``). The chain length, also our own check, is within its
+limit.
 
 Not done here: insertion delay and crossing skew through the hierarchy, which
 need the routed top, and flat timing of the lane inside the top.
