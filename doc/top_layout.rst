@@ -77,8 +77,7 @@ Trunks. The ``clk_core`` and ``clk_tbl`` roots each drive a binary trunk in the
 east channel of the stack. Every branching point lies midway between the pins
 of the lanes that it serves, so the wire from the generator to each lane is 366
 um long with five SLVT ``BUFx16f`` buffers, whatever the lane. The lane's clock
-pin is the only load of its tap, and every lane sees each clock at the same
-time, within 0.5 ps at SS. ``clk_mnt`` reaches no lane and has no trunk.
+pin is the only load of its tap. ``clk_mnt`` reaches no lane and has no trunk.
 
 Register trees. The top's registers, clock gates and SRAMs take a tree of their
 own from a buffer beside each root. The tree builder makes the gated trees
@@ -90,43 +89,45 @@ their own, well before the registers that they talk to.
 
 Balance. Every register, in a lane or at the top, should see its clock at one
 time. The lanes' registers see it at the pin plus the inner latency of the
-lane's slow timing model (263 ps for ``clk_core`` and 166 ps for ``clk_tbl``),
-the top's at the mean arrival of their tree. The latest of the five groups sets
-the target, and every other group gets LVT buffers (``BUFx2``) ahead of its
-first buffer until it arrives within 12 ps of the target. A lane clock is
+lane's slow timing model (268.5 ps for ``clk_core`` and 156.1 ps for
+``clk_tbl`` on run lane-16), the top's at the mean arrival of their tree. The
+latest of the five groups sets the target, and every other group gets LVT
+buffers (``BUFx2``) ahead of its first buffer until it arrives within 12 ps of
+the target. A lane clock is
 delayed ahead of its trunk's first buffer, so all eight lanes keep one arrival.
 Delay cells are not used here, because their delay grows more from FF to SS
 than that of the lanes' LVT trees. A register tree padded with them met the
 lanes at SS but ran 110 ps ahead of them at FF, and the lanes' inputs then took
 hold buffers that broke setup at SS. The top's ``clk_core`` registers are
-counted 40 ps early, which puts them up to 40 ps after the target (31 ps on run
-top-45). The mean arrival from which the port budgets count also takes in the
+counted 40 ps early, which puts them up to 40 ps after the target (36 ps on run
+top-47). The mean arrival from which the port budgets count also takes in the
 lanes' clock pins, ahead of the lanes' registers, and it would otherwise sit
-about 100 ps before the registers that the egress outputs leave. On run top-45
-the ``clk_tbl`` pin follows the ``clk_core`` pin by 108 ps (404 and 512 ps at
-SS), against the 100 ps that the lane's constraints assume.
+about 100 ps before the registers that the egress outputs leave. On run top-47
+the ``clk_tbl`` pin follows the ``clk_core`` pin by 106 ps (405 and 512 ps at
+SS).
 
 Bypass. In shift the divided roots take the source through the bypass
 (``hpe_clock_delay``) instead of a divider. Stage 8 measures the divider's
 clock pin to the mux input at SS and tries chains of one to three cells of
-seven kinds, each in LVT and RVT, for the bypass. On run top-45 it kept the
-nearest, three LVT ``BUFx3`` at 66.2 ps against 63.9 ps.
+seven kinds, each in LVT and RVT, for the bypass. On run top-47 it kept the
+nearest, three LVT ``BUFx3`` at 66.4 ps against 64.0 ps.
 
 =============================================== ========== ==========
-Group at SS (func, 5% derates), run top-45      Before     Balanced
+Group at SS (func, 5% derates), run top-47      Before     Balanced
 =============================================== ========== ==========
-lane registers on ``clk_core``                  666.7 ps   666.7 ps
-lane registers on ``clk_tbl``                   678.0 ps   678.0 ps
-top registers on ``clk_core``, 40 ps early      386.1 ps   668.8 ps
-top registers on ``clk_tbl``                    640.6 ps   677.7 ps
-top registers on ``clk_mnt``                    566.9 ps   674.4 ps
+lane registers on ``clk_core``                  673.9 ps   673.9 ps
+lane registers on ``clk_tbl``                   667.7 ps   667.7 ps
+top registers on ``clk_core``, 40 ps early      387.2 ps   669.9 ps
+top registers on ``clk_tbl``                    638.8 ps   675.7 ps
+top registers on ``clk_mnt``                    598.4 ps   669.1 ps
 =============================================== ========== ==========
 
-The lanes' ``clk_tbl`` registers set the target of 678 ps. There the
-``clk_core`` registers stand 72 to 114 ps over their insertion target of
+The lanes' ``clk_core`` registers set the target of 673.9 ps, and the lanes'
+``clk_tbl`` registers stay 6.2 ps ahead of it, within the tolerance. There the
+``clk_core`` registers stand 79 to 115 ps over their insertion target of
 595 ps, and the divided clocks within their 714 ps. On the routed wires of
-run top-45 the flow's latency report at SS reaches 771.8 ps for ``clk_core``,
-811.2 ps for ``clk_tbl`` and 739.8 ps for ``clk_mnt`` at the top's latest
+run top-47 the flow's latency report at SS reaches 774.5 ps for ``clk_core``,
+807.7 ps for ``clk_tbl`` and 743.7 ps for ``clk_mnt`` at the top's latest
 registers, all over their targets, and ``signoff/pending`` records the
 insertion through the hierarchy (row ``clock_tree``).
 
@@ -153,8 +154,10 @@ whatever drives it, so an input pin still over the limit then gets an SLVT
 the limit and has no larger cell gets that buffer beside it, for all its
 loads. Clock pins over 62 ps at SS are treated apart: their driver takes the
 next larger tree buffer, and a pin still over that behind the largest one
-gets a small clock buffer of its own. On run top-45 no pin was over the slew
-limit when the ECO began, and eight clock pins took their own buffer.
+gets a small clock buffer of its own. On run top-47 nine input pins were over
+the slew limit of 320 ps when the ECO began (383.3 ps at worst). Their two
+drivers took larger cells, each of the nine pins then got its own buffer, and
+eight clock pins took their own buffer.
 
 Routing
 -------
@@ -174,7 +177,7 @@ keeps the core grid's straps 1 um off the lanes, so that an M7 strap over a
 lane's edge does not join a top M6 strap and the lane's own with two via arrays
 2 nm apart. The global route may leave at most 50 gcell edges short of a track
 before the detailed route starts, and stops the stage otherwise. On run
-top-45 the route after the repair left none. The detailed route is capped at 8
+top-47 the route after the repair left none. The detailed route is capped at 8
 iterations, and the router also stops by itself when its count no longer
 falls. Three further calls then start again from its wires.
 
@@ -183,17 +186,19 @@ rerouted top and routes only what it changed. The lanes' timing views give
 their scan inputs a hold arc and no setup arc, so no repair times the shift
 paths from the ``scan_in`` ports into the lanes, and on run top-39 two of them
 carried 37 and 41 hold cells (3.3 ns at SS against a shift period of 5 ns).
-The stage therefore measures each of these 128 paths at SS, turns the hold
+The stage therefore measures each of these 160 paths at SS, turns the hold
 cells of any path over 1,400 ps into plain buffers before its hold repair,
 and stops if a path is still over that after the repair. Of the shift period
 about 1,550 ps are free for this path, and the bound stays 150 ps inside that
 room, because the chain from ``scan_in[0]`` into lane 0 still took 1,356 ps
 with plain buffers alone (run top-43). Flat shift timing judges the rest. On
-run top-45 no path was over the bound, and the longest takes 1,024.9 ps at
-SS. The stage's hold repair also puts cells back on ingress paths that the
-ECO had trimmed, and sign-off read those paths' setup about 13 ps worse than
-the flow on run top-41, with 28 to 49 ps of hold at FF, so the stage trims the
-lanes' input pins again, to 30 ps of setup in the flow's timer.
+run top-47 four paths were over the bound when the stage began (1,415.0 to
+1,633.2 ps), 43 of their hold cells became plain buffers, and the longest path
+takes 1,389.6 ps at SS after the repair. The stage's hold repair also puts
+cells back on ingress paths that the ECO had trimmed, and sign-off read those
+paths' setup about 13 ps worse than the flow on run top-41, with 28 to 49 ps
+of hold at FF, so the stage trims the lanes' input pins again, to 30 ps of
+setup in the flow's timer (885 pins on run top-47).
 
 Stage 13 fills the rows with the fillers of all three threshold flavours. A
 route that extraction refuses for its shorts is carried to fill and GDS
@@ -228,36 +233,37 @@ loosely. On run top-25 the stage took the checker's count from 1,342 markers
 to 281. Most of the rest are the router's jogs of one track through M2 at
 the top's cells east of the east SRAM column and at the SRAMs' pin edges,
 which it builds again on every route (record "Top routing to the sign-off
-checker's count"). On run top-45 it took the count from 1,160 markers to 350
-in about 19 minutes, nearly all of it in three runs of the checker, which
-needs 15 GB.
+checker's count"). On run top-47 it took the count from 1,312 markers on 533
+nets to 306 on 140 nets in about 18 minutes, nearly all of it in the three
+runs of the checker.
 
 Results
 -------
 
-Run top-45 is the present layout, built with the lanes of run lane-15. Slacks
-are in ps from the flow's own timing, with the lanes as their timing views, at
-SS for setup and at both corners for hold, the worse of the two modes. Up to
-global routing the wires are estimated, after it they are extracted.
+Run top-47 is the present layout, built by ``make top`` with the RTL of commit
+4053124 and the lanes of run lane-16. Slacks are in ps from the flow's own
+timing, with the lanes as their timing views, at SS for setup and at both
+corners for hold, the worse of the two modes. Up to global routing the wires
+are estimated, after it they are extracted.
 
 ================ ========== ========== ======== ======== ========
 Stage            Setup WNS  Setup TNS  Hold WNS Hold WNS Area um2
                  SS         SS         SS       FF
 ================ ========== ========== ======== ======== ========
-placement        -37.8      -37.8                        146,518
-timing repair    +19.1      0          +25.0    +7.3     145,821
-global route     +1.0       0          +25.3    +9.5     146,713
-detailed route   +19.7      0          +25.4    -4.0
-ECO              +15.6      0          +19.9    +6.4
-``12_fix``       +20.8      0          +19.9    +6.4
-final            +20.8      0          +19.9    +6.4     146,756
+placement        +95.1      0                            146,728
+timing repair    +19.2      0          +23.7    +8.5     147,247
+global route     +2.3       0          +24.3    +9.3     147,730
+detailed route   +3.9       0          +24.6    -3.6
+ECO              +15.0      0          +19.5    +6.3
+``12_fix``       +23.2      0          +19.5    +6.3
+final            +23.2      0          +19.5    +6.3     147,752
 ================ ========== ========== ======== ======== ========
 
 The shift mode meets setup by over half a nanosecond. Global routing leaves no
 gcell edge short, and the detailed route, the ECO and ``12_fix`` leave no
-router violation. The final check counts 162 shorts, all of them top supply
+router violation. The final check counts 170 shorts, all of them top supply
 shapes on M5 and M6 against obstructions within the lanes' outlines. The run
-took about 28 minutes from the netlist to the GDS on four threads.
+took about 26 minutes from the netlist to the GDS on four threads.
 
 Floorplan change
 ----------------
