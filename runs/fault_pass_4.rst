@@ -171,8 +171,8 @@ trees make short, so the flow keeps its margins of 6 ps.
 
 Lane-16 is the lane with all of it (``make lane`` at 4053124, 4.5 minutes):
 setup +71.9 ps at SS and hold +2.7 ps at FF in the flow, 87% of the core area
-routed, 76.2% placed, one gcell edge one track short in global routing, no
-router marker, and twenty chains of 1,060 or 1,061 flops. Top-47 is the top
+routed, 76.2% placed, no gcell edge short after the global router's extra
+iterations, no router marker, and twenty chains of 1,060 or 1,061 flops. Top-47 is the top
 with it (``make top``, 26 minutes): setup +23.2 ps and hold +6.3 ps in the
 flow after the repair stage, no gcell edge short, no router marker. The repair
 stage put no delay cell ahead of a lane's ``tx_tready`` (every pin read at

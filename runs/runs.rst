@@ -80,7 +80,7 @@ top-45  top   GDS                +20.8  0        +6.4  0        0     146,756  `
 top-46  top   GDS                +15.6  0        +6.4  0        0     -        `fault_pass_3.rst`_
 L16-a   lane  GDS                +23.8  0        +12.6 -        2     12,362   `fault_pass_4.rst`_
 L16-b   lane  GDS                +20.2  0        +2.4  -        0     11,658   `fault_pass_4.rst`_
-lane-16 lane  GDS                +71.9  0        +2.7  1        0     12,075   `fault_pass_4.rst`_
+lane-16 lane  GDS                +71.9  0        +2.7  0        0     12,075   `fault_pass_4.rst`_
 top-47  top   GDS                +23.2  0        +6.3  0        0     147,752  `fault_pass_4.rst`_
 ch12-a  top   global route       -216.6 -346,746 -75.0 112,046  -     148,214  `top_floorplan_2.rst`_
 ch12-b  top   detailed placement +46.8  0        -     492,697  -     146,890  `top_floorplan_2.rst`_
