@@ -1297,6 +1297,7 @@ package hpe_bench_pkg;
       logic [71:0] key_ports;
       logic [71:0] key_four;
       logic [71:0] key_mixed;
+      logic [71:0] key_three[LANES];
       logic [15:0] list[$];
       frame_spec_t spec;
       int lane;
@@ -1373,6 +1374,45 @@ package hpe_bench_pkg;
         for (lane = 0; lane < LANES; lane++)
           send(lane, window_of(lane, key_sixteen, sixteen[random.below(16)]));
       wait_idle();
+
+      // next list read ahead while a list of three words is walked
+      for (lane = 0; lane < LANES; lane++) begin
+        list.delete();
+        for (int i = 0; i < 11; i++)
+          list.push_back(tunnel_member((lane + 3 * i) % 16));
+        write_list(160 + 4 * lane, list);
+        key_three[lane] = fresh_key(-1, 0, 255);
+        command(OPCODE_WRITE, TABLE_FLOW, place_a(key_three[lane]), flow_entry(key_three[lane], ACTION_FLOOD, 0, 0, 160 + 4 * lane));
+      end
+      wait_idle();
+      fork
+        read_ahead_walks(0, key_four, key_three[0], key_one);
+        read_ahead_walks(1, key_four, key_three[1], key_one);
+        read_ahead_walks(2, key_four, key_three[2], key_one);
+        read_ahead_walks(3, key_four, key_three[3], key_one);
+        read_ahead_walks(4, key_four, key_three[4], key_one);
+        read_ahead_walks(5, key_four, key_three[5], key_one);
+        read_ahead_walks(6, key_four, key_three[6], key_one);
+        read_ahead_walks(7, key_four, key_three[7], key_one);
+      join
+    endtask
+
+    // The copies of the first window fill the copy queue, so the walk of the long list leaves its
+    // first word only as room frees, after the second word has landed, and asks then for the third.
+    // The last window's lookup ends at a random point of that walk, so the first word of its list is
+    // asked for in the same few table slots.
+    task read_ahead_walks(int lane, logic [71:0] key_ahead, logic [71:0] key_long, logic [71:0] key_next);
+      hpe_packet packet;
+      ready_percent[lane] = 70;
+      for (int trial = 0; trial < 40; trial++) begin
+        send(lane, window_of(lane, key_ahead, 16'h0999));
+        send(lane, window_of(lane, key_long, 16'h0999));
+        packet = window_of(lane, key_next, 16'h0999);
+        packet.gap = random.range(44, 59);
+        send(lane, packet);
+        wait_lane_idle(lane);
+      end
+      ready_percent[lane] = 100;
     endtask
 
     // BANK CONFLICTS
