@@ -230,6 +230,12 @@ before and after them.
 
 .. _bench_config_seed.rst: bench_config_seed.rst
 
+`bench_survivors_top47.rst`_ records the four mutants that survived run top-47,
+the flood run's new part that catches mutant 105, and its results on a scratch
+copy of the RTL and on the mutant netlist.
+
+.. _bench_survivors_top47.rst: bench_survivors_top47.rst
+
 `fault_pass_4.rst`_ records the mends for line rate under bank bursts and with
 the aging sweep at an interval of 2, and for floods of mixed list lengths and
 copyless windows, with their testbench figures before and after, the layout
