@@ -13,8 +13,9 @@ repeated here.
 Neither the block nor the lane is signed off (see `What is not signed
 off`_). The views and figures below come from run top-22 of the top and run
 lane-9 of the lane, unless a row names another run. The hand-off views have
-not been made again from runs top-46 and lane-15, the present layouts, whose
-lane pins are frozen at the places of run lane-10.
+not been made again from runs top-47 and lane-16, the present layouts, whose
+lane pins stand at the places of run lane-10 with the eight scan pins of
+chains 16 to 19 added.
 
 Outline and pins
 ----------------
@@ -359,34 +360,36 @@ latency.
 What is not signed off
 ----------------------
 
-Neither level is signed off. The lane's whole run on run lane-15 ends SIGNOFF
-OPEN on its size alone. The top's whole run on run top-45 ends SIGNOFF FAIL on
-the hold of three lane ``tx_tready`` pins at FF (1.4 ps at most), with its
-size, its die area and the levels check open. Run top-46 mends those three
-pins, and a partial run on it passes slack, electrical, LVS, equivalence and
-the gate-level runs, but no whole run has been made on it. The items below
-stand in ``signoff/pending`` with their figures and runs.
+Neither level is signed off. The lane's whole run on run lane-16 passes 26
+checks and ends SIGNOFF FAIL on its record check alone, because its new
+figures were not yet recorded, with its size open. Partial runs with
+``--record`` have since renewed the recorded figures. The top's whole run on
+run top-47 passes 26 checks and ends SIGNOFF OPEN on its size, its die area and
+the levels check. The items below stand in ``signoff/pending`` with their
+figures and runs.
 
-- The lane's size: 49,499 cells after synthesis against the 39,000 that the
+- The lane's size: 50,160 cells after synthesis against the 39,000 that the
   size check allows for the planned 26,000, since the window store has eleven
-  slots. The top's own cells are 41,387 against 24,000 (16,000 planned).
-- The top's levels check, which stays open while the lane's run is open.
+  slots. The top's own cells are 41,640 against 24,000 (16,000 planned).
+- The top's levels check, which stays open while the lane's run is not a pass.
 - The top's two table channels are 30 um wide against 12 um, so the die is
   226,209 um2 against a goal of 198,700 um2.
-- Clock insertion (804.0 ps to ``clk_core`` against 595 ps), skew within
-  ``clk_core`` (523.4 ps, at the generator's scan lockup latch on the root)
-  and crossing skew (494.2 ps on a scan link into a divider), on the sign-off
-  views of top-46 with lane-15.
-- Flat timing on top-46 with lane-15: func setup -22.6 ps at SS at 177
-  endpoints inside the lanes and -6.7 ps at a ``clk_mnt`` reset synchronizer,
-  func hold -8.1 ps at FF at 293 endpoints inside the lanes and shift hold
-  -9.3 ps, where the lane's own sign-off reads +1.5 ps. Shift setup passes.
-  The lanes' models give scan inputs no setup arc, so the chip must time shift
-  into the block flat, or keep the top's paths from ``scan_in`` to the lanes
-  within the 1,400 ps that the repair stage allows.
-- The lane's utilization: 75.4% placed and 84% routed on lane-15 against the
+- Clock insertion (820.6 ps to ``clk_core`` against 595 ps), skew within
+  ``clk_core`` (527.0 ps, at the generator's scan lockup latch on the root)
+  and crossing skew (484.9 ps on a scan link into a divider), on the sign-off
+  views of top-47 with lane-16.
+- Flat timing on top-47 with lane-16: func setup -16.3 ps at SS at 341 lane
+  ingress ends fed from the ``rx`` ports, and -19.4 ps at a ``clk_mnt`` reset
+  synchronizer. Hold at FF and shift mode pass. The lanes' models give scan
+  inputs no setup arc, so the chip must time shift into the block flat, or
+  keep the top's paths from ``scan_in`` to the lanes within the 1,400 ps that
+  the repair stage allows.
+- The lane's utilization: 76.2% placed and 87% routed on lane-16 against the
   plan's 58%, since the window store's eleven slots went into the frozen
   outline.
+- Line rate holds for keys within the limit that the Interface specification
+  gives (section Ingress). Bursts of four or more windows a lane to one bank
+  can stall a lane.
 - The lane's own equivalence proof of its placed netlist gives no answer; the
   sign-off command's equivalence check passes.
 - The testbench gaps that the open list still names (lost counts behind a
